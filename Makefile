@@ -1,0 +1,34 @@
+# Calaisa-RMU build
+
+.DEFAULT_GOAL := help
+
+include flow/common.mk
+include flow/rail.mk
+-include flow/top.mk
+
+# Floorplan check self-test
+# Each case damages a copy of the globally placed partition, and the check must fail on every one of them.
+FLOORPLAN_CASES = $(sort $(wildcard tests/cases/check_floorplan/*.tcl))
+
+check-floorplan-selftest: $(RAIL_BUILD)/3_1_global_place.odb
+	@failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  echo "case $$name"; \
+	  if env $(call stage_env,FLOW_LEFS) FLOW_DESIGN=rmu_rail FLOW_INPUT=$< CHECK_TARGETS=$(RAIL_TARGETS) \
+	       CHECK_SETTINGS='utilisation=58 min_layer=M2 max_layer=M6' CHECK_DAMAGE=$$case \
+	       $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(RAIL_BUILD)/logs/selftest_$$name.log 2>&1; then \
+	    echo "  not caught: the check passed"; failed=$$((failed + 1)); \
+	  else \
+	    grep -E '^FAIL' $(RAIL_BUILD)/logs/selftest_$$name.log | head -n 3 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "$$(( $(words $(FLOORPLAN_CASES)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-floorplan-selftest: FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
+
+help:
+	@echo "rail-synth rail-floorplan rail-place rail-abstract ci-rail check-floorplan-selftest"
+
+.PHONY: check-floorplan-selftest help

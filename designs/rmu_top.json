@@ -1,0 +1,197 @@
+{
+  "top": "rmu_top",
+  "files": [
+    "rtl/rmu_pkg.sv",
+    "rtl/common/rmu_clock_gate.sv",
+    "rtl/common/rmu_clock_mux.sv",
+    "rtl/common/rmu_reset_sync.sv",
+    "rtl/common/rmu_sync.sv",
+    "rtl/common/rmu_sync_reset.sv",
+    "rtl/mem/fakeram_256x64.sv",
+    "rtl/mem/fakeregfile_128x64.sv",
+    "rtl/mem/fakeregfile_64x64.sv",
+    "rtl/mem/rmu_ram_256x64.sv",
+    "rtl/mem/rmu_regfile_128x64.sv",
+    "rtl/mem/rmu_regfile_64x64.sv",
+    "rtl/rail/rmu_rail.sv",
+    "rtl/rail/rmu_rail_counters.sv",
+    "rtl/rail/rmu_rail_crossing.sv",
+    "rtl/rail/rmu_rail_desc_check.sv",
+    "rtl/rail/rmu_rail_desc_fifo.sv",
+    "rtl/rail/rmu_rail_desc_input.sv",
+    "rtl/rail/rmu_rail_drain.sv",
+    "rtl/rail/rmu_rail_gate.sv",
+    "rtl/rail/rmu_rail_hold.sv",
+    "rtl/rail/rmu_rail_lookup.sv",
+    "rtl/rail/rmu_rail_place_fifo.sv",
+    "rtl/top/rmu_bank.sv",
+    "rtl/top/rmu_bank_arbiter.sv",
+    "rtl/top/rmu_bank_cluster.sv",
+    "rtl/top/rmu_bank_pick.sv",
+    "rtl/top/rmu_bank_queue.sv",
+    "rtl/top/rmu_cfg.sv",
+    "rtl/top/rmu_cmpl.sv",
+    "rtl/top/rmu_cmpl_merge.sv",
+    "rtl/top/rmu_match.sv",
+    "rtl/top/rmu_match_buffer.sv",
+    "rtl/top/rmu_match_wait.sv",
+    "rtl/top/rmu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rail0_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rail1_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rail2_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rail3_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rail4_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rail5_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rail6_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rail7_rx_clk",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail0_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail1_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail2_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail3_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail4_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail5_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail6_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail7_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rmu_tb",
+    "files": [
+      "tb/rmu_ref_pkg.sv",
+      "tb/rmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=ordering",
+      "+test=bank_hazards",
+      "+test=backpressure",
+      "+test=config",
+      "+test=faults",
+      "+test=model_traces"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/rmu_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "rmu_rail"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/rmu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_placements_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,289 @@
+Calaisa-RMU design review
+=========================
+
+The plan was checked against the requirements alone by working concrete
+cases through it: ordinary traffic, limits, errors, resets and mode changes,
+and its area, pin, timing, clock and power budgets. Rows R1 to R13 come from
+that first reading. Rows S1 to S6 come from a second reading of the plan,
+and their fixes are now part of ``doc/spec.rst``. Rows F1 to F8 were found while the specification was
+written. Every row names the bench run, model or layout check that covers
+it. A run marked planned does not yet contain the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One 64-fragment message striped 8 per rail offers 3.125 lookups a
+       core cycle to one bank, which took one lookup a cycle. The unit ran
+       at 32% of line rate, and 7 of 8 lane slots came back as retries.
+     - high
+     - Each bank arbiter picks one message a cycle and accepts every lookup
+       for it, one per rail, applied as one read-modify-write.
+     - ``test=workload`` (``FIGURE placements_per_kcycle`` at least 3,100,
+       goal ``bench_placements_per_kcycle``)
+   * - R2
+     - A one-fragment message, or one whose fragments all read the slot
+       before the match, completed about 19 cycles after its header left
+       the partition, past the 10-cycle bank path.
+     - high
+     - The 10-cycle bound applies to fragments of matched messages. The
+       first pass has its own budget (28 cycles) and bound (32 cycles).
+     - ``test=latency``
+   * - R3
+     - Headers 5 and 6 of one peer reach the match unit in consecutive
+       cycles. Header 6 reads the epoch before 5's increment is written,
+       enters the wait list after the increment has passed, and the peer's
+       ordered messages stop for good.
+     - high
+     - Increments in flight are forwarded to the compare, and a header
+       entering the wait list is checked against the increment of the same
+       cycle.
+     - ``make model`` (``pipeline.m``), ``test=ordering``,
+       ``test=model_traces``
+   * - R4
+     - Lookups of messages S, T, S are granted in consecutive cycles in one
+       bank. The second S reads the row before the first S is written, and
+       one fragment is lost from the count.
+     - medium
+     - The update stage forwards from every older operation whose write has
+       not landed, matched by row.
+     - ``make model`` (``pipeline.m``), ``test=bank_hazards``
+   * - R5
+     - Each search reads all four single-port way macros and each post
+       writes one, so the match unit sustains at most 0.5 messages a cycle,
+       and one-fragment messages reach 16% of line rate.
+     - medium
+     - Way valid bits are registers, so a match needs no write. The limit
+       and the smallest line-rate message (7 fragments) are stated.
+     - ``test=latency`` (message rate), ``test=ordering`` (equal-tag
+       headers one cycle apart)
+   * - R6
+     - With the bank gate closed a lookup enters the ungated lane register,
+       but the gated arbiter and input register get no edge until edge 3 or
+       4, and the next lookup overwrites the lane register at edge 2.
+     - high
+     - Lane registers, arbiters and bank input registers run on the ungated
+       clock and the gate covers the SRAM read onward, so the registered
+       wake opens it at edge 3.
+     - ``test=bank_hazards``, ``signoff`` slack (gating at SS and FF) and
+       exceptions
+   * - R7
+     - With ``cmpl_ready`` low for 1 us, about 390 completions back up into
+       the bank output stage, which also carries responses and releases,
+       while lookups keep arriving without credits. One-fragment messages
+       in eight banks also make 3 completions a cycle for one output.
+     - high
+     - Per-bank completion and match-request queues. Arbitration reserves
+       room for every operation in flight and answers ``retry`` while space
+       is short.
+     - ``test=backpressure``
+   * - R8
+     - An rx reset alone set the descriptor FIFO's write pointer to 0 with
+       the read pointer at 19, so 13 stale entries were read again. A core
+       reset alone replayed stale placements, and a sender with 16 credits
+       sent into a register still in reset.
+     - high
+     - Both sides of both FIFOs reset together. An rx reset flushes the
+       rail's in-flight and held fragments as dropped and restarts the
+       sequence check. Credits return only after the release.
+     - ``test=reset_rx``, ``test=reset_core``, ``test=reset_cfg``,
+       ``signoff`` crossings
+   * - R9
+     - Peer 5's message 100 is late and messages 101 to 116 fill the wait
+       list. Header 117 can neither wait nor go back, so either matching
+       stops for every peer or message 117 never completes.
+     - high
+     - The match unit never blocks its input. A header that finds the wait
+       list full returns to its bank as ``DEFERRED``, is kept in the bitmap
+       word, and is sent again at most once every 16 cycles a bank.
+     - ``make model`` (``messages.m``), ``test=ordering``
+   * - R10
+     - After the unit idles, an AXI epoch write or slot abort targets a
+       regfile behind a closed gate that only traffic wakes, and the access
+       hangs or is lost.
+     - medium
+     - A pending configuration access wakes its gate, and the AXI ready or
+       response waits for it.
+     - ``test=config``
+   * - R11
+     - The bank cluster draws about 3 W/mm2 from its SRAMs. Alternating
+       bumps on a 40 um grid give 3% to 7% drop there against a top share
+       of 2%, while the partition's own drop is near 0.2%.
+     - high
+     - 0.5% for the partition and 2.5% for the top. VDD and VSS each on
+       its own 40 um bump grid, sources on the straps under each bump, and
+       an early top IR run with the SRAM powers.
+     - planned: early IR run of the placed top; ``signoff`` ir at both
+       levels
+   * - R12
+     - Taps at 180 ps and 220 ps, each within 20 ps of plan, with 80 ps of
+       spread inside a partition give 120 ps of domain skew. An idle-state
+       register clocked at the gate also sits 300 ps from the registers
+       that it samples.
+     - medium
+     - Taps within 10 ps of plan, at most 60 ps of spread in any local
+       tree, and enable registers balanced with the other sinks (about
+       700 ps for an enable). See also F1.
+     - planned: the project's clock-tree script (insertion, skew and tap
+       latency at SS and FF, flat over the hierarchy), ``signoff`` clocks
+   * - R13
+     - 22,000 cells at 0.15 um2 in 65 x 88 um is already 57.7% before scan
+       flops, the clock tree, repair and hold buffers, which add 15% to 35%.
+       The top's estimate also left out about five hold buffers an SRAM
+       input.
+     - medium
+     - Outlines are sized from 1.25 times the synthesized area (72 x 99 um).
+       SRAM clocks are planned about 30 ps early, and the top is recounted
+       with one hold buffer an SRAM input (700 x 188 um).
+     - ``scripts/check_floorplan`` in CI, ``signoff`` placement
+   * - S1
+     - A sender holds 10 credits when ``core_rst_n`` alone resets the
+       rail's crossing. After the release the rail returns 16 fresh
+       credits, and the sender sends 26 descriptors into a 16-entry FIFO.
+     - high
+     - Each rail drives ``desc_ready``, low while any part of its crossing
+       is in reset. The sender clears its credits while it is low and gets
+       16 after it rises.
+     - ``test=reset_core`` (credit case), ``test=reset_rx``
+   * - S2
+     - The match operation placed the header, so its placement reached the
+       rail without a lookup. The placement FIFO reserves room only for
+       lookups in flight, and with 8 placements reserved the header's had
+       no slot.
+     - high
+     - The header's lookup is answered ``held`` and the release replays it
+       like every held fragment, so every placement answers a lookup.
+     - ``test=faults`` (header held and replayed), ``make model``
+       (``messages.m``)
+   * - S3
+     - A ``DROP`` of fragment 3 before the match set bit 3 of the bitmap
+       word while the word held a deferred header's match fields. The
+       header, when sent again, searched a corrupted tag.
+     - high
+     - Before the match a ``DROP`` changes only the state word. The match
+       operation clears the bitmap word before any fragment bit is set.
+     - ``test=bank_hazards`` (drop while deferred), ``make model``
+       (``messages.m``), ``make -C model faults``
+   * - S4
+     - Rail 2's rx reset discards the placement of a fragment already
+       counted as placed. The last fragment arrives on rail 5 and the
+       message completes ``ok`` with a fragment never placed.
+     - high
+     - The rail sends a ``TAINT`` to every bank, whose sweep marks every
+       live message ``dropped``. ``doc/interface.rst`` (Resets) states the
+       interval around the reset (see F7).
+     - ``test=reset_rx``
+   * - S5
+     - Receive A is stored in way 2 of a set, and receive B, with the same
+       tag and peer, later in way 0. With hits picked by way number, the
+       header matched B although A was posted first.
+     - medium
+     - The receive posted first wins (see F3 for how the age is kept).
+     - ``test=ordering``
+   * - S6
+     - A rail reset reached running core logic as an asynchronous signal
+       into synchronous-reset flops. Released near a core edge, it cleared
+       some bits of the Gray read pointer and not others, and a stale entry
+       was read.
+     - high
+     - A foreign reset passes through ``rmu_sync_reset`` for assertion and
+       release, and acts as a synchronous flush that blocks FIFO reads
+       before it clears the pointers.
+     - ``signoff`` crossings, ``test=reset_rx``, ``test=reset_core``
+   * - F1
+     - Tap A at 190 ps with its tree from 240 ps to 300 ps, tap B at 210 ps
+       with its tree from 300 ps to 360 ps. Every share is met (10 ps and
+       60 ps), yet the sinks span 430 ps to 570 ps, 140 ps of skew against
+       100 ps.
+     - medium
+     - Every local tree is centred on its planned 300 ps, so every core sink
+       lies between 460 ps and 540 ps.
+     - planned: the project's clock-tree script, ``signoff`` clocks
+   * - F2
+     - A slot abort enters bank 3 in the cycle in which a match result
+       enters bank 0. Both send a release from stage 5, and the bus carries
+       one, so either the rails never replay bank 0's message (it never
+       completes) or they keep the aborted key's held copies.
+     - high
+     - A slot abort enters a bank only in a cycle in which no match result
+       enters any bank.
+     - planned: ``test=config`` (aborts during match traffic)
+   * - F3
+     - Receive A (tag T, peer P) waits in set s while 1,500 other receives
+       are posted and matched. Receive B (T, P) then lands in set s. The
+       11-bit stamps differ by 1,500, which a wrap-safe compare reads as B
+       older, and the header matches B. The limit of 1,024 live receives
+       bounds their number, not the spread of their stamps.
+     - high
+     - Six age bits a set in registers, one per pair of ways, written when
+       a receive is stored, pick the oldest hit. The stamp is not needed.
+     - planned: ``test=ordering`` (1,500 posts between two equal receives)
+   * - F4
+     - Message K matches receive 5, two of its four fragments are placed,
+       and K is aborted. Its completion says ``aborted`` with ``recv_id``
+       0. The way is free, but no completion names receive 5, so the host
+       can never reuse it. A ``protocol`` completion after the match has
+       the same fault.
+     - medium
+     - A completion carries the ``recv_id`` whenever the message was
+       matched, whatever its status (``doc/interface.rst``, Completion
+       record).
+     - planned: ``test=config`` (abort of a matched message),
+       ``test=faults`` (duplicate after the match)
+   * - F5
+     - Fragments 0 to 2 of a matched message are placed, then a duplicate
+       of fragment 1 arrives and the message completes ``protocol``.
+       ``doc/interface.rst`` says that fragments of such a message are
+       never placed, so a model built from it predicts no placements.
+     - medium
+     - Fragments placed before the fault was seen stay placed, and the
+       interface says so (Placement command).
+     - ``test=faults``
+   * - F6
+     - Rail 1's rx reset empties a descriptor FIFO that holds fragments 2
+       and 3 of message K, whose fragments 0 and 1 were counted. The sweep
+       marks K ``dropped``, but its count stays at 2 of 4, so K never
+       completes and its key stays in use.
+     - high
+     - None in hardware, since the rail never read those fragments.
+       ``desc_ready`` rises only after the flush's ``DROP`` lookups are
+       answered, and the host then aborts the keys left open.
+     - planned: ``test=reset_rx`` (fragments in the FIFO at the reset,
+       then an abort)
+   * - F7
+     - ``cmpl_ready`` is low. Rail 2's lookup of the last fragment of K,
+       sent just before its core side sees rail 2's reset, is counted
+       placed and completes K ``ok`` before the ``TAINT`` sweep reaches it,
+       while rail 2 discards the placement. ``cmpl_ready`` rises 1,000
+       cycles later and K is delivered ``ok``, outside the interval of 64
+       cycles before the reset that ``doc/interface.rst`` allows.
+     - high
+     - From the cycle a ``TAINT`` reaches a lane register until a bank
+       accepts its own, the bank marks every completion it makes
+       ``dropped``, and records queued behind the output register are
+       marked too. The interval is stated by the cycle in which a record is
+       first offered, from 64 core cycles before the reset to 16 after it.
+     - planned: ``test=reset_rx`` (``cmpl_ready`` low across the reset)
+   * - F8
+     - A two-fragment message has its header sent twice before the match.
+       The second header is counted in ``SEARCH``, so after the release the
+       first replayed fragment completes the message and the other opens a
+       new slot. A replayed header there searches again and takes a second
+       receive, and neither slot ever completes.
+     - medium
+     - A second header in ``SEARCH`` is discarded uncounted, like every
+       other duplicate.
+     - planned: ``test=faults`` (header sent twice before its match)
+
+Two points were kept as they are. The design has 1,743 pins, 5.6% over the
+requirement's approximate 1,650, eight of them the ``desc_ready`` outputs.
+The south edge holds them, at three M5 tracks a pin in the crowded east
+region.
+A sender that reuses a live message key is outside the contract. Where the
+unit can see it, it is counted as a protocol error.

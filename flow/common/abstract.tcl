@@ -1,0 +1,22 @@
+# Views for the level above
+source flow/common/load.tcl
+
+load_design
+
+# Leave the drivers out of the constraints, so that the model's arcs start at the pins
+set ::sdc_without_drivers 1
+read_constraints $::env(FLOW_SDC)
+set_wire_parasitics
+estimate_parasitics -placement
+
+set corner $::env(VIEW_CORNER)
+set design $::env(FLOW_DESIGN)
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name ${design}_${corner} $::env(FLOW_OUTPUT)
+puts "wrote $::env(FLOW_OUTPUT)"
+
+# Write the abstract once, with the slow view
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+  puts "wrote $::env(VIEW_DIR)/$design.lef"
+}

@@ -1,0 +1,212 @@
+# Top floorplan
+
+source flow/common/load.tcl
+load_design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Sort instances by name, numbers in order
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort -dictionary [dict keys $named]] {dict get $named $name}]
+}
+
+# Find the partitions and the SRAMs by master
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $::env(TOP_PARTITION)} {
+    lappend partitions $inst
+  } elseif {[$master isBlock]} {
+    lappend srams $inst
+  }
+}
+set partitions [by_name $partitions]
+set partition_count [llength $partitions]
+if {$partition_count != 8} {
+  error "expected 8 instances of $::env(TOP_PARTITION), found $partition_count"
+}
+set part_master [[lindex $partitions 0] getMaster]
+set part_w [um [$part_master getWidth]]
+set part_h [um [$part_master getHeight]]
+puts [format "partition %s: %.2f x %.2f um" [$part_master getName] $part_w $part_h]
+
+# Measure the top's own cells and the SRAMs
+set cell_area 0.0
+set cell_count 0
+set sram_area 0.0
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $::env(TOP_PARTITION)} continue
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr sram_inputs
+      }
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set hold_master [$db findMaster $::env(TOP_HOLD_BUFFER)]
+set hold_area [expr {$sram_inputs * [um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
+puts [format "top cells: %d, %.1f um2; SRAMs: %d, %.1f um2, %d inputs" $cell_count $cell_area [llength $srams] $sram_area $sram_inputs]
+
+# Size the core
+# The row holds eight partitions with their channels and the east region. The height gives the top's
+# utilisation target over the partitions, the SRAMs, the grown cell area and one hold buffer per SRAM input.
+set site [[$db findMaster $::env(TOP_HOLD_BUFFER)] getSite]
+set site_w [um [$site getWidth]]
+set row_h [um [$site getHeight]]
+set channel $::env(TOP_CHANNEL)
+set east $::env(TOP_EAST)
+set margin $::env(TOP_MARGIN)
+set strip [expr {round($::env(TOP_STRIP) / $row_h) * $row_h}]
+set core_w [expr {8 * $part_w + 7 * $channel + $east}]
+set placed_area [expr {8 * $part_w * $part_h + $sram_area + $::env(TOP_GROWTH) * $cell_area + $hold_area}]
+set core_area [expr {$placed_area / ($::env(TOP_UTILISATION) / 100.0)}]
+set core_h [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
+set die_w [expr {ceil(($core_w + 2 * $margin) / $site_w) * $site_w}]
+set die_h [expr {$core_h + 2 * $margin}]
+puts [format "placed area %.0f um2 at %s%% gives core %.2f x %.2f um, die %.2f x %.2f um" \
+  $placed_area $::env(TOP_UTILISATION) $core_w $core_h $die_w $die_h]
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $margin $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}]] \
+  -site [$site getName]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# Place a macro by its lower left corner in um
+proc place_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Place the partitions in a row above the south strip, rail r under rail r's pins
+set row_y [expr {$core_y0 + $strip}]
+set index 0
+foreach inst $partitions {
+  set x [expr {$core_x0 + round($index * ($part_w + $channel) / $site_w) * $site_w}]
+  place_macro $inst $x $row_y R0
+  dict set part_x $index $x
+  incr index
+}
+set part_top [expr {$row_y + $part_h}]
+puts [format "partition row: y %.2f to %.2f um, channels %.2f um" $row_y $part_top \
+  [expr {[dict get $part_x 1] - [dict get $part_x 0] - $part_w}]]
+
+# Sort the SRAMs into banks and the match unit
+set bank_rams {}
+set way_rams {}
+set epoch_rams {}
+foreach inst [by_name $srams] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(TOP_BANK_RAM) && [regexp {bank[^0-9/]*([0-9]+)} $name -> bank]} {
+    dict lappend bank_rams $bank $inst
+  } elseif {$master eq $::env(TOP_WAY_RAM)} {
+    lappend way_rams $inst
+  } elseif {$master eq $::env(TOP_EPOCH_RAM)} {
+    lappend epoch_rams $inst
+  } else {
+    error "SRAM $name ($master) belongs to no region"
+  }
+}
+if {[dict size $bank_rams] != 8 || [llength $way_rams] != 4 || [llength $epoch_rams] != 1} {
+  error "expected 8 banks of two regfiles, 4 ways and 1 epoch table"
+}
+
+# Align a macro's top with the core's top row
+proc top_row_y {height} {
+  upvar core_y0 core_y0 core_y1 core_y1 row_h row_h
+  return [expr {$core_y0 + floor(($core_y1 - $height - $core_y0) / $row_h) * $row_h}]
+}
+
+# Place the bank tiles above partitions 2 to 5
+# Each tile mirrors its first regfile so that both face the bank logic between them, and tiles stand back to back.
+set cluster_x0 [dict get $part_x 2]
+set cluster_x1 [expr {[dict get $part_x 5] + $part_w}]
+set tile_w [expr {($cluster_x1 - $cluster_x0) / 8.0}]
+set bank 0
+foreach {bank_id pair} [lsort -stride 2 -index 0 -integer $bank_rams] {
+  lassign $pair left right
+  set rf_w [um [[$left getMaster] getWidth]]
+  set rf_h [um [[$left getMaster] getHeight]]
+  set y [top_row_y $rf_h]
+  set x_left [expr {$cluster_x0 + $bank * $tile_w}]
+  set x_right [expr {$cluster_x0 + ($bank + 1) * $tile_w - $rf_w}]
+  place_macro $left [format %.3f $x_left] $y MY
+  place_macro $right [format %.3f $x_right] $y R0
+  incr bank
+}
+puts [format "bank cluster: x %.2f to %.2f um, tiles %.2f um, logic %.2f um between regfiles" \
+  $cluster_x0 $cluster_x1 $tile_w [expr {$tile_w - 2 * $rf_w}]]
+
+# Place the match unit above partitions 6 and 7
+# The ways stand as two facing pairs with the compare logic between them, and the epoch regfile faces the
+# wait list. Every gap holds at least 14 um of rows, so that each row segment gets its taps.
+set min_rows $::env(TOP_MIN_ROW_WIDTH)
+set way_w [um [[[lindex $way_rams 0] getMaster] getWidth]]
+set way_h [um [[[lindex $way_rams 0] getMaster] getHeight]]
+set epoch [lindex $epoch_rams 0]
+set epoch_w [um [[$epoch getMaster] getWidth]]
+set epoch_h [um [[$epoch getMaster] getHeight]]
+set match_x0 [expr {$cluster_x1 + $min_rows}]
+set match_x1 [expr {[dict get $part_x 7] + $part_w}]
+set logic_w [expr {($match_x1 - $match_x0 - 4 * $way_w - $epoch_w) / 3.0}]
+if {$logic_w < $min_rows} {
+  error [format "match unit logic columns of %.2f um are narrower than %.2f um" $logic_w $min_rows]
+}
+set y [top_row_y $way_h]
+lassign $way_rams way0 way1 way2 way3
+place_macro $way0 [format %.3f $match_x0] $y MY
+place_macro $way1 [format %.3f [expr {$match_x0 + $way_w + $logic_w}]] $y R0
+place_macro $way2 [format %.3f [expr {$match_x0 + 2 * $way_w + $logic_w}]] $y MY
+place_macro $way3 [format %.3f [expr {$match_x0 + 3 * $way_w + 2 * $logic_w}]] $y R0
+place_macro $epoch [format %.3f [expr {$match_x1 - $epoch_w}]] [top_row_y $epoch_h] R0
+puts [format "match unit: x %.2f to %.2f um, logic columns %.2f um" $match_x0 $match_x1 $logic_w]
+
+# Cut the rows
+# Rows stop flush at every macro edge, and the segments left in the channels between partitions are removed.
+cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width $min_rows
+
+# Insert taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TOP_TAP_CELL) -endcap_master $::env(TOP_TAP_CELL) \
+  -halo_width_x 0 -halo_width_y 0
+
+# Report the floorplan
+set rows_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rows_area [expr {$rows_area + [um [$box dx]] * [um [$box dy]]}]
+}
+file mkdir $::env(FLOW_REPORTS)
+set report [open $::env(FLOW_REPORTS)/floorplan.txt w]
+puts $report [format "die %.2f x %.2f um" $die_w $die_h]
+puts $report [format "core %.2f x %.2f um, %.0f um2" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]]
+puts $report [format "partitions 8 x %.2f x %.2f um, channels %.2f um, strip %.2f um, band %.2f um" \
+  $part_w $part_h [expr {[dict get $part_x 1] - [dict get $part_x 0] - $part_w}] $strip [expr {$core_y1 - $part_top}]]
+puts $report [format "top cells %d, %.1f um2; SRAMs %.1f um2; hold buffers %d" $cell_count $cell_area $sram_area $sram_inputs]
+puts $report [format "planned utilisation %.1f%%; rows %.0f um2" \
+  [expr {100.0 * $placed_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}] $rows_area]
+close $report
+
+save_stage

@@ -1,0 +1,34 @@
+// Simulation model of the fakeregfile_64x64 macro
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [64];
+  logic [63:0] collision;
+
+  // Mark bits written at the read edge, assuming one clock on both ports
+  assign collision = (wen_in && (waddr_in == raddr_in)) ? wmask_in : '0;
+
+  // Read into the output register, unknown where a write to the row lands at the same edge
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= (mem[raddr_in] & ~collision) | ({64{1'bx}} & collision);
+    end
+  end
+
+  // Write the masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule

@@ -1,0 +1,823 @@
+// Message bank
+module rmu_bank
+  import rmu_pkg::*;
+#(
+  parameter logic [2:0] BANK = 3'd0,
+  parameter int CMPL_DEPTH = 4,
+  parameter int REISSUE_GAP = 16
+) (
+  input  logic                                clk,
+  input  logic                                gated_clk,
+  input  logic                                rst_n,
+
+  // lane registers, cycle 1
+  input  logic [NUM_RAILS-1:0]                target,
+  input  logic [NUM_RAILS-1:0][6:0]           lane_row,
+  input  logic [NUM_RAILS-1:0][5:0]           lane_frag_last,
+  input  logic [NUM_RAILS-1:0]                lane_header,
+  input  logic [NUM_RAILS-1:0]                lane_taint,
+  input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] lane_same,
+  input  logic [NUM_RAILS-1:0]                starving,
+  input  logic [NUM_RAILS-1:0]                header_grant,
+  output logic [NUM_RAILS-1:0]                accept,
+
+  // shared lane stages 2 to 4
+  input  logic [NUM_RAILS-1:0]                stage2_header,
+  input  logic [56:0]                         stage4_fields,
+  input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] stage2_older_fragment,
+  input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] stage3_same_fragment,
+  input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] stage3_older_fragment,
+  input  logic [NUM_RAILS-1:0][5:0]           stage3_frag_idx,
+  input  logic [NUM_RAILS-1:0]                stage4_drop,
+  input  logic [NUM_RAILS-1:0][5:0]           stage4_frag_idx,
+
+  // match results and slot aborts
+  input  logic                                mrsp_valid,
+  input  match_rsp_t                          mrsp_data,
+  input  logic                                abort_request,
+  input  logic [6:0]                          abort_row,
+  output logic                                abort_issue,
+  output logic                                abort_done,
+  output logic                                abort_refused,
+
+  // output stage, cycle 5
+  output logic [NUM_RAILS-1:0]                rsp_accept,
+  output outcome_e [NUM_RAILS-1:0]            rsp_outcome,
+  output logic [9:0]                          rsp_recv_id,
+  output logic                                rel_valid,
+  output release_t                            rel_data,
+
+  // queues
+  output logic                                cmpl_head_valid,
+  output logic [59:0]                         cmpl_head_data,
+  input  logic                                cmpl_pop,
+  output logic                                taint_seen,
+  input  logic                                taint_mark,
+  output logic                                mreq_head_valid,
+  output match_req_t                          mreq_head_data,
+  input  logic                                mreq_pop,
+
+  // state for the gate and the configuration unit
+  output logic                                busy,
+  output logic                                clear_done,
+  input  logic                                stat_clear,
+  output logic [31:0]                         stat_lookups,
+  output logic [31:0]                         stat_retries,
+  output logic [31:0]                         stat_completions,
+  output logic [15:0]                         stat_protocol_errors
+);
+
+  localparam int CMPL_COUNT = $clog2(CMPL_DEPTH + 1);
+  localparam int GAP_WIDTH = $clog2(REISSUE_GAP);
+
+  typedef enum logic [2:0] {
+    SLOT_FREE    = 3'd0,
+    SLOT_OPEN    = 3'd1,
+    SLOT_SEARCH  = 3'd2,
+    SLOT_MATCHED = 3'd3,
+    SLOT_NOMATCH = 3'd4
+  } slot_state_e;
+
+  // message-state word, bits 59:0 of the state regfile
+  // The revisit bit marks a deferred header to re-issue or a completion still owed.
+  typedef struct packed {
+    logic        revisit;
+    logic [15:0] msg_seq;
+    logic [7:0]  peer;
+    logic [9:0]  recv_id;
+    logic [6:0]  drop_count;
+    logic        dropped;
+    logic        protocol;
+    logic [5:0]  frag_last;
+    logic [6:0]  count;
+    slot_state_e state;
+  } slot_t;
+
+  typedef enum logic [2:0] {
+    OP_LOOKUP = 3'd0,
+    OP_MATCH  = 3'd1,
+    OP_CLEAR  = 3'd2,
+    OP_TAINT  = 3'd3,
+    OP_ABORT  = 3'd4,
+    OP_PROBE  = 3'd5
+  } op_e;
+
+  typedef struct packed {
+    op_e                  op;
+    logic [6:0]           row;
+    logic [5:0]           frag_last;
+    logic [NUM_RAILS-1:0] accept;
+    logic                 request;
+    match_result_e        result;
+    logic [9:0]           recv_id;
+  } op_t;
+
+  // header match fields as carried on the lanes
+  typedef struct packed {
+    logic        ordered;
+    logic [7:0]  peer;
+    logic [15:0] msg_seq;
+    logic [31:0] tag;
+  } fields_t;
+
+  function automatic logic [3:0] ones(input logic [NUM_RAILS-1:0] bits);
+    logic [3:0] sum;
+    sum = '0;
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      sum = sum + {3'b0, bits[lane]};
+    end
+    return sum;
+  endfunction
+
+  // stage registers
+  logic                 s2_valid;
+  op_t                  s2;
+  logic [NUM_RAILS-1:0] s2_retried;
+  logic                 s3_valid;
+  op_t                  s3;
+  logic [NUM_RAILS-1:0] s3_header;
+  logic                 s3_hit_z;
+  logic [NUM_RAILS-1:0] s3_fragment_z;
+  logic                 s4_valid;
+  op_t                  s4;
+  fields_t              fields;
+  logic [NUM_RAILS-1:0] s4_header;
+  logic [NUM_RAILS-1:0] s4_dup;
+  logic [NUM_RAILS-1:0] s4_lane_bit;
+  logic [NUM_RAILS-1:0] s4_fragment_y;
+  slot_t                s4_word;
+  logic                 s4_hit_y;
+  logic                 s5_valid;
+  logic [6:0]           s5_row;
+  slot_t                s5_word;
+  logic                 s5_set;
+  logic                 s5_clear;
+  logic [NUM_RAILS-1:0] s5_accept;
+  outcome_e [NUM_RAILS-1:0] s5_outcome;
+  logic [9:0]           s5_recv_id;
+  logic                 s5_release;
+  logic                 s5_flush;
+  logic [NUM_RAILS-1:0] s5_protocol;
+  logic                 s5_stale;
+  logic                 s5_abort;
+  logic                 s5_refused;
+
+  // sweeps, and the scan for rows to revisit
+  logic                 clearing;
+  logic                 tainting;
+  logic [6:0]           sweep_row;
+  logic [7:0]           revisit_rows;
+  logic [6:0]           scan_row;
+  logic [GAP_WIDTH-1:0] probe_wait;
+  logic [GAP_WIDTH-1:0] reissue_wait;
+
+  // queue state
+  logic [CMPL_COUNT-1:0] cmpl_count;
+
+  // Choose the operation, cycle 1
+
+  logic                 mrsp_here;
+  logic                 sweep_op;
+  logic                 abort_op;
+  logic                 probe_op;
+  logic                 grant_enable;
+  logic [2:0]           in_flight;
+  logic                 requests_in_flight;
+  logic                 cmpl_room;
+  logic                 mreq_room;
+  logic [NUM_RAILS-1:0] candidate;
+  logic                 taint_accept;
+  op_t                  s2_next;
+  logic                 s2_valid_next;
+
+  // Reserve queue room for every operation already between stages 2 and 4
+  assign in_flight = {2'b0, s2_valid} + {2'b0, s3_valid} + {2'b0, s4_valid};
+  assign requests_in_flight = (s2_valid && s2.request) || (s3_valid && s3.request)
+                           || (s4_valid && s4.request);
+  assign cmpl_room = ({1'b0, cmpl_count} + 4'(in_flight)) < 4'(CMPL_DEPTH);
+  assign mreq_room = !mreq_head_valid && !requests_in_flight;
+
+  assign mrsp_here = mrsp_valid && (mrsp_data.bank == BANK);
+  assign sweep_op = !mrsp_here && (clearing || tainting);
+
+  // Issue an abort only when no match result is on its way, so releases never meet
+  assign abort_op = !mrsp_here && !clearing && !tainting && abort_request && !mrsp_valid && cmpl_room;
+  assign abort_issue = abort_op;
+
+  // Lookups for this bank, less those the queues have no room for
+  always_comb begin
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      candidate[lane] = target[lane]
+                     && (lane_taint[lane]
+                         || (cmpl_room && (!lane_header[lane] || (header_grant[lane] && mreq_room))));
+    end
+  end
+
+  // Probe the next row in an idle slot, and ahead of lookups once every REISSUE_GAP cycles
+  assign probe_op = !mrsp_here && !clearing && !tainting && !abort_op && (revisit_rows != '0)
+                 && mreq_room && cmpl_room && ((probe_wait == '0) || !(|candidate));
+
+  assign grant_enable = !mrsp_here && !clearing && !tainting && !abort_op && !probe_op;
+
+  rmu_bank_arbiter #(
+    .LANES (NUM_RAILS)
+  ) u_arbiter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .grant_enable (grant_enable),
+    .request      (candidate),
+    .starving     (starving),
+    .same_message (lane_same),
+    .accept       (accept)
+  );
+
+  assign taint_accept = |(accept & lane_taint);
+
+  // Build the stage 2 operation
+  always_comb begin
+    s2_next = '0;
+    s2_next.accept = accept;
+    s2_next.result = mrsp_data.result;
+    s2_next.recv_id = mrsp_data.recv_id;
+    if (mrsp_here) begin
+      s2_next.op = OP_MATCH;
+      s2_next.row = mrsp_data.row;
+    end else if (clearing) begin
+      s2_next.op = OP_CLEAR;
+      s2_next.row = sweep_row;
+    end else if (tainting) begin
+      s2_next.op = OP_TAINT;
+      s2_next.row = sweep_row;
+    end else if (abort_op) begin
+      s2_next.op = OP_ABORT;
+      s2_next.row = abort_row;
+    end else if (probe_op) begin
+      s2_next.op = OP_PROBE;
+      s2_next.row = scan_row;
+      s2_next.request = 1'b1;
+    end else if (taint_accept) begin
+      s2_next.op = OP_TAINT;
+    end else begin
+      s2_next.op = OP_LOOKUP;
+      s2_next.request = |(accept & lane_header);
+      for (int lane = 0; lane < NUM_RAILS; lane++) begin
+        if (accept[lane]) begin
+          s2_next.row = s2_next.row | lane_row[lane];
+          s2_next.frag_last = s2_next.frag_last | lane_frag_last[lane];
+        end
+      end
+    end
+  end
+
+  assign s2_valid_next = mrsp_here || sweep_op || abort_op || probe_op || (|accept);
+
+  // Stage 2 register, on the ungated clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_retried <= '0;
+    end else begin
+      s2_valid <= s2_valid_next;
+      s2_retried <= target & ~accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid_next) begin
+      s2 <= s2_next;
+    end
+  end
+
+  // Step the clearing sweep after reset and the sweep a TAINT lookup starts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      tainting <= 1'b0;
+      sweep_row <= '0;
+    end else if (sweep_op) begin
+      sweep_row <= sweep_row + 7'd1;
+      if (sweep_row == 7'(BANK_ROWS - 1)) begin
+        clearing <= 1'b0;
+        tainting <= 1'b0;
+      end
+    end else if (taint_accept) begin
+      tainting <= 1'b1;
+      sweep_row <= 7'd1;
+    end
+  end
+
+  assign clear_done = !clearing;
+
+  // Read both regfiles, cycle 2
+
+  logic [NUM_RAILS-1:0] header2;
+  logic [NUM_RAILS-1:0] fragment_z2;
+  // Bits 63:60 of the state word are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]          state_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]          bitmap_read;
+  logic                 hit_z_next;
+
+  assign header2 = s2.accept & stage2_header;
+
+  // The write of the operation two ahead lands at this read's edge
+  assign hit_z_next = s2_valid && s4_valid && (s2.row == s4.row);
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      fragment_z2[lane] = |(stage2_older_fragment[lane] & s4.accept);
+    end
+  end
+
+  logic        slot_write;
+  slot_t       word_write;
+  logic        bitmap_write;
+  logic [63:0] bitmap_data;
+  logic [63:0] bitmap_mask;
+
+  rmu_regfile_128x64 u_state (
+    .clk           (gated_clk),
+    .read_enable   (s2_valid && (s2.op != OP_CLEAR)),
+    .read_address  (s2.row),
+    .read_data     (state_read),
+    .write_enable  (slot_write),
+    .write_address (s4.row),
+    .write_data    ({4'b0, word_write}),
+    .write_mask    ({64{1'b1}})
+  );
+
+  rmu_regfile_128x64 u_bitmap (
+    .clk           (gated_clk),
+    .read_enable   (s2_valid && (s2.op != OP_CLEAR)),
+    .read_address  (s2.row),
+    .read_data     (bitmap_read),
+    .write_enable  (bitmap_write),
+    .write_address (s4.row),
+    .write_data    (bitmap_data),
+    .write_mask    (bitmap_mask)
+  );
+
+  // Stage 3 register, gated from here on
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (s2_valid) begin
+      s3 <= s2;
+      s3_header <= header2;
+      s3_hit_z <= hit_z_next;
+      s3_fragment_z <= fragment_z2;
+    end
+  end
+
+  // Take the read data, cycle 3
+
+  slot_t                word3;
+  logic [NUM_RAILS-1:0] read_bit3;
+  logic [NUM_RAILS-1:0] lane_bit3;
+  logic [NUM_RAILS-1:0] fragment_y3;
+  logic [NUM_RAILS-1:0] dup3;
+  logic                 hit_y_next;
+
+  assign word3 = s3_hit_z ? s5_word : slot_t'(state_read[59:0]);
+
+  // Select each lane's bitmap bit, and apply the write that landed at the read edge
+  always_comb begin
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      read_bit3[lane] = bitmap_read[stage3_frag_idx[lane]];
+      lane_bit3[lane] = s3_hit_z ? ((read_bit3[lane] && !s5_clear) || (s5_set && s3_fragment_z[lane]))
+                                 : read_bit3[lane];
+      fragment_y3[lane] = |(stage3_older_fragment[lane] & s4.accept);
+    end
+  end
+
+  // Mark lanes whose fragment an earlier lane of the same operation carries
+  always_comb begin
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      dup3[lane] = s3.accept[lane]
+                && |(s3.accept & stage3_same_fragment[lane] & NUM_RAILS'((1 << lane) - 1));
+    end
+  end
+
+  // The write of the operation one ahead lands after this read
+  assign hit_y_next = s3_valid && s4_valid && (s3.row == s4.row);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (s3_valid) begin
+      s4 <= s3;
+      s4_header <= s3_header;
+      s4_dup <= dup3;
+      s4_lane_bit <= lane_bit3;
+      s4_fragment_y <= fragment_y3;
+      s4_word <= word3;
+      s4_hit_y <= hit_y_next;
+    end
+  end
+
+  // Update the slot and write it back, cycle 4
+
+  slot_t                word;
+  logic [NUM_RAILS-1:0] lane_bit;
+  slot_t                base;
+  logic                 allocate;
+  logic                 mismatch;
+  logic                 before_match;
+  logic [NUM_RAILS-1:0] fragment;
+  logic [NUM_RAILS-1:0] fresh;
+  logic [NUM_RAILS-1:0] drop_counted;
+  logic [NUM_RAILS-1:0] drop_repeated;
+  logic [NUM_RAILS-1:0] protocol_lanes;
+  logic [NUM_RAILS-1:0] held;
+  logic [NUM_RAILS-1:0] placed;
+  logic [63:0]          fragment_bits;
+  logic                 header_request;
+  slot_t                word_next;
+  logic [7:0]           remaining;
+  logic [3:0]           counted_number;
+  logic [3:0]           dropped_number;
+  logic                 complete;
+  status_e              status;
+  logic                 release_now;
+  logic                 flush_now;
+  logic                 stale;
+  logic                 bitmap_set;
+  logic                 bitmap_clear;
+  logic                 bitmap_store;
+  logic                 cmpl_space;
+  logic                 refused;
+  logic                 mreq_push;
+  logic                 reissue;
+  logic [56:0]          cmpl_entry;
+  outcome_e [NUM_RAILS-1:0] outcome;
+
+  // At most one header is taken in a cycle across the banks, so its fields are shared.
+  assign fields = fields_t'(stage4_fields);
+
+  // Forward the write of the operation one ahead
+  assign word = s4_hit_y ? s5_word : s4_word;
+  assign lane_bit = s4_hit_y ? ((s4_lane_bit & ~{NUM_RAILS{s5_clear}}) | ({NUM_RAILS{s5_set}} & s4_fragment_y))
+                             : s4_lane_bit;
+
+  // Allocate a free slot to the lookup's message
+  assign allocate = (word.state == SLOT_FREE);
+
+  always_comb begin
+    base = word;
+    if (allocate) begin
+      base = '0;
+      base.state = SLOT_OPEN;
+      base.frag_last = s4.frag_last;
+    end
+  end
+
+  assign mismatch = !allocate && (word.frag_last != s4.frag_last);
+  assign before_match = (base.state == SLOT_OPEN) || (base.state == SLOT_SEARCH);
+  assign fragment = s4.accept & ~stage4_drop;
+  assign fresh = s4.accept & ~s4_dup & ~lane_bit;
+
+  // Sort the lanes of a lookup by the slot's state
+  always_comb begin
+    drop_counted = '0;
+    drop_repeated = '0;
+    protocol_lanes = '0;
+    held = '0;
+    placed = '0;
+    if (s4.op == OP_LOOKUP) begin
+      if (mismatch) begin
+        protocol_lanes = s4.accept;
+      end else if (before_match) begin
+        drop_counted = s4.accept & stage4_drop & ~s4_dup;
+        protocol_lanes = fragment & (s4_dup | (s4_header & {NUM_RAILS{base.state == SLOT_SEARCH}}));
+        held = fragment & ~protocol_lanes;
+      end else begin
+        drop_counted = fresh & stage4_drop;
+        drop_repeated = s4.accept & stage4_drop & ~fresh;
+        protocol_lanes = fragment & ~fresh;
+        placed = (base.state == SLOT_MATCHED) ? (fragment & fresh) : '0;
+      end
+    end
+  end
+
+  // Count each case apart and select late, so only the fresh lanes' count is on the long path
+  always_comb begin
+    if (mismatch) begin
+      counted_number = ones(s4.accept & ~s4_dup);
+      dropped_number = '0;
+    end else if (before_match) begin
+      counted_number = ones(s4.accept & stage4_drop & ~s4_dup);
+      dropped_number = counted_number;
+    end else begin
+      counted_number = ones(fresh);
+      dropped_number = ones(fresh & stage4_drop);
+    end
+  end
+
+  // Compare the new lanes with the fragments still missing, off the count adder
+  assign remaining = {2'b0, base.frag_last} + 8'd1 - {1'b0, base.count};
+
+  assign header_request = !mismatch && (base.state == SLOT_OPEN) && |(s4_header & ~s4_dup);
+
+  always_comb begin
+    fragment_bits = '0;
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      if (s4.accept[lane]) begin
+        fragment_bits[stage4_frag_idx[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // A match result cannot wait, so a completion it makes while the queue is full is owed and
+  // made later by a probe of the row.
+  assign cmpl_space = (cmpl_count != CMPL_COUNT'(CMPL_DEPTH));
+
+  // Apply the operation
+  always_comb begin
+    word_next = word;
+    complete = 1'b0;
+    release_now = 1'b0;
+    flush_now = 1'b0;
+    stale = 1'b0;
+    bitmap_set = 1'b0;
+    bitmap_clear = 1'b0;
+    bitmap_store = 1'b0;
+    refused = 1'b0;
+    mreq_push = 1'b0;
+    reissue = 1'b0;
+    case (s4.op)
+      OP_LOOKUP: begin
+        word_next = base;
+        word_next.count = base.count + {3'b0, counted_number};
+        word_next.drop_count = base.drop_count + {3'b0, dropped_number};
+        word_next.protocol = base.protocol || (|protocol_lanes);
+        word_next.dropped = base.dropped || (|drop_counted) || (|drop_repeated);
+        if (header_request) begin
+          word_next.state = SLOT_SEARCH;
+          word_next.peer = fields.peer;
+          word_next.msg_seq = fields.msg_seq;
+          bitmap_store = 1'b1;
+          mreq_push = 1'b1;
+        end else if (!before_match && !mismatch) begin
+          bitmap_set = 1'b1;
+        end
+        complete = !header_request && (base.state != SLOT_SEARCH)
+                && (remaining[7] || ({4'b0, counted_number} >= remaining));
+      end
+      OP_MATCH: begin
+        if (word.state == SLOT_SEARCH) begin
+          if (s4.result == MR_DEFERRED) begin
+            word_next.revisit = 1'b1;
+          end else begin
+            stale = (s4.result == MR_STALE);
+            word_next.state = (s4.result == MR_MATCHED) ? SLOT_MATCHED : SLOT_NOMATCH;
+            word_next.recv_id = (s4.result == MR_MATCHED) ? s4.recv_id : '0;
+            word_next.protocol = word.protocol || stale;
+            bitmap_clear = 1'b1;
+            release_now = 1'b1;
+            complete = (word.count > {1'b0, word.frag_last}) && cmpl_space;
+            word_next.revisit = (word.count > {1'b0, word.frag_last}) && !cmpl_space;
+          end
+        end
+      end
+      OP_CLEAR: begin
+        word_next = '0;
+        bitmap_clear = 1'b1;
+      end
+      OP_TAINT: begin
+        word_next.dropped = word.dropped || (word.state != SLOT_FREE);
+      end
+      OP_ABORT: begin
+        refused = (word.state == SLOT_SEARCH);
+        complete = (word.state != SLOT_FREE) && !refused;
+        release_now = complete;
+        flush_now = complete;
+      end
+      OP_PROBE: begin
+        if (word.revisit) begin
+          if (word.state == SLOT_SEARCH) begin
+            reissue = (reissue_wait == '0);
+            mreq_push = reissue;
+            word_next.revisit = !reissue;
+          end else begin
+            word_next.revisit = 1'b0;
+            complete = (word.state != SLOT_FREE) && (word.count > {1'b0, word.frag_last});
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Report the completion, status by precedence
+  always_comb begin
+    if (s4.op == OP_ABORT) begin
+      status = ST_ABORTED;
+    end else if (word_next.protocol) begin
+      status = ST_PROTOCOL;
+    end else if (word_next.state == SLOT_NOMATCH) begin
+      status = ST_NO_MATCH;
+    end else if (word_next.dropped) begin
+      status = ST_DROPPED;
+    end else begin
+      status = ST_OK;
+    end
+  end
+
+  // The receive of a matched message goes into its completion whatever the status.
+  assign cmpl_entry = {word_next.drop_count, word_next.msg_seq, word_next.peer, word_next.frag_last,
+                       word_next.recv_id, s4.row, status};
+
+  assign slot_write = s4_valid;
+  assign word_write = complete ? slot_t'('0) : word_next;
+
+  // Write only the bits that change, so the bitmap needs no forwarding
+  assign bitmap_write = s4_valid && (bitmap_set || bitmap_clear || bitmap_store);
+  assign bitmap_mask = bitmap_set ? fragment_bits : {64{1'b1}};
+  assign bitmap_data = bitmap_store ? {31'b0, fields.ordered, fields.tag} : {64{bitmap_set}};
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      if (placed[lane]) begin
+        outcome[lane] = RSP_PLACED;
+      end else if (held[lane]) begin
+        outcome[lane] = RSP_HELD;
+      end else begin
+        outcome[lane] = RSP_DISCARD;
+      end
+    end
+  end
+
+  // Stage 5, the bank output register
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (s4_valid) begin
+      s5_row <= s4.row;
+      s5_word <= word_write;
+      s5_set <= bitmap_set;
+      s5_clear <= bitmap_clear || bitmap_store;
+      s5_accept <= s4.accept;
+      s5_outcome <= outcome;
+      s5_recv_id <= word_next.recv_id;
+      s5_release <= release_now;
+      s5_flush <= flush_now;
+      s5_protocol <= (s4.op == OP_LOOKUP) ? protocol_lanes : '0;
+      s5_stale <= stale;
+      s5_abort <= (s4.op == OP_ABORT);
+      s5_refused <= refused;
+    end
+  end
+
+  assign rsp_accept = s5_valid ? s5_accept : '0;
+  assign rsp_outcome = s5_outcome;
+  assign rsp_recv_id = s5_recv_id;
+  assign rel_valid = s5_valid && s5_release;
+  assign rel_data.flush = s5_flush;
+  assign rel_data.msg_key = slot_key(BANK, s5_row);
+  assign abort_done = s5_valid && s5_abort;
+  assign abort_refused = s5_refused;
+
+  // Queue completions on the ungated clock
+
+  logic        cmpl_push;
+  logic [56:0] cmpl_head;
+
+  assign cmpl_push = s4_valid && complete;
+
+  rmu_bank_queue #(
+    .WIDTH (57),
+    .DEPTH (CMPL_DEPTH)
+  ) u_cmpl_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (cmpl_push),
+    .push_data  (cmpl_entry),
+    .pop        (cmpl_pop),
+    .mark       (taint_mark),
+    .head_valid (cmpl_head_valid),
+    .head_data  (cmpl_head),
+    .count      (cmpl_count)
+  );
+
+  assign cmpl_head_data = {cmpl_head[56:10], cmpl_head[2:0], slot_key(BANK, cmpl_head[9:3])};
+
+  // Report a TAINT operation to every completion queue
+  assign taint_seen = s4_valid && (s4.op == OP_TAINT);
+
+  // Hold one match request
+  // A probe loads the deferred tag from the bitmap word in stage 3, and no other request can be
+  // in flight then, since a probe waits for the request register and stage 2 to 4 to be free.
+
+  logic probe_read;
+  logic header_push;
+
+  assign probe_read = s3_valid && (s3.op == OP_PROBE);
+  assign header_push = s4_valid && mreq_push && !reissue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mreq_head_valid <= 1'b0;
+    end else if (s4_valid && mreq_push) begin
+      mreq_head_valid <= 1'b1;
+    end else if (mreq_pop) begin
+      mreq_head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_read || header_push) begin
+      mreq_head_data.ordered <= probe_read ? bitmap_read[32] : fields.ordered;
+      mreq_head_data.tag <= probe_read ? bitmap_read[31:0] : fields.tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid && mreq_push) begin
+      mreq_head_data.bank <= BANK;
+      mreq_head_data.row <= s4.row;
+      mreq_head_data.peer <= reissue ? word.peer : fields.peer;
+      mreq_head_data.msg_seq <= reissue ? word.msg_seq : fields.msg_seq;
+    end
+  end
+
+  // Track rows to revisit, and space out probes and re-issues
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      revisit_rows <= '0;
+      scan_row <= '0;
+      probe_wait <= '0;
+      reissue_wait <= '0;
+    end else begin
+      if (s4_valid && (s4.op != OP_CLEAR) && (word_write.revisit != word.revisit)) begin
+        revisit_rows <= word_write.revisit ? (revisit_rows + 8'd1) : (revisit_rows - 8'd1);
+      end
+      if (probe_op) begin
+        scan_row <= scan_row + 7'd1;
+        probe_wait <= GAP_WIDTH'(REISSUE_GAP - 1);
+      end else if (probe_wait != '0) begin
+        probe_wait <= probe_wait - GAP_WIDTH'(1);
+      end
+      if (s4_valid && reissue) begin
+        reissue_wait <= GAP_WIDTH'(REISSUE_GAP - 1);
+      end else if (reissue_wait != '0) begin
+        reissue_wait <= reissue_wait - GAP_WIDTH'(1);
+      end
+    end
+  end
+
+  assign busy = s2_valid || s3_valid || s4_valid || clearing || tainting || (revisit_rows != '0);
+
+  // Count lookups, retries, completions and protocol errors
+  // Each counter loads only when it changes, so its flops take a clock gate.
+
+  logic counter_clear;
+
+  assign counter_clear = !rst_n || stat_clear;
+
+  always_ff @(posedge clk) begin
+    if (counter_clear || s2_valid) begin
+      stat_lookups <= counter_clear ? '0 : (stat_lookups + 32'(ones(s2.accept)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_clear || (|s2_retried)) begin
+      stat_retries <= counter_clear ? '0 : (stat_retries + 32'(ones(s2_retried)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_clear || cmpl_push) begin
+      stat_completions <= counter_clear ? '0 : (stat_completions + 32'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_clear || (s5_valid && ((|s5_protocol) || s5_stale))) begin
+      stat_protocol_errors <= counter_clear ? '0
+                            : (stat_protocol_errors + 16'(ones(s5_protocol)) + {15'b0, s5_stale});
+    end
+  end
+
+endmodule

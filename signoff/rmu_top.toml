@@ -1,0 +1,58 @@
+# Top-level sign-off configuration
+include = "signoff/rmu_top.limits.toml"
+design = "designs/rmu_top.json"
+patience = 4
+
+# cfg_clk is divided from the same PLL as core_clk and edge aligned with it
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/rmu_top/1_synth.v"
+odb = "build/rmu_top/6_final.odb"
+gds = "build/rmu_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmu_top.shift.sdc"]
+
+# Drivers and loads of every port; the budgets of the interfaces are the specification's
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Memories behind wrappers, with the project's own simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/mem/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/mem/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/mem/fakeram_256x64.sv"]
+
+# Hardened rail partition
+[[macro]]
+name = "rmu_rail"
+lef = "build/rmu_rail/abstract/rmu_rail.lef"
+gds = "build/rmu_rail/6_final.gds"
+lib = { slow = "build/rmu_rail/abstract/rmu_rail_SS.lib", typical = "build/rmu_rail/abstract/rmu_rail_TT.lib", fast = "build/rmu_rail/abstract/rmu_rail_FF.lib" }
+
+[power]
+workload = "test=workload"
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after floorplan and are stitched by location in the layout"

@@ -1,0 +1,687 @@
+// Calaisa-RMU reference model
+package rmu_ref_pkg;
+  import rmu_pkg::*;
+
+  typedef class ref_msg;
+
+  // posted receive as accepted at the port
+  class ref_post;
+    bit [9:0]  recv_id;
+    bit [31:0] tag;
+    bit [7:0]  peer;
+    longint    accepted;
+    int        era;
+    bit        full;
+    ref_msg    matched_by;
+  endclass
+
+  // descriptor as sent on a rail
+  class ref_frag;
+    int     rail;
+    desc_t  desc;
+    longint sent;
+    ref_msg msg;
+    bit     placed;
+    bit     lost_ok;
+  endclass
+
+  // one message instance of a key
+  class ref_msg;
+    int        serial;
+    bit [9:0]  key;
+    int        era;
+    int        total;
+    bit [5:0]  frag_last;
+    ref_frag   frags[$];
+    bit [63:0] idx_sent;
+    bit [63:0] idx_placed;
+    bit        has_header;
+    longint    header_sent;
+    bit        ordered;
+    bit [7:0]  peer;
+    bit [15:0] msg_seq;
+    bit [31:0] tag;
+    int        epoch_gen;
+    bit        dup;
+    bit        mismatch;
+    bit        stale;
+    bit        matched;
+    bit [9:0]  recv_id;
+    ref_post   post;
+    bit        any_place;
+    longint    first_place;
+    bit        done;
+    longint    done_at;
+    status_e   status;
+    bit [6:0]  drop_count;
+    bit        taint_may;
+    longint    taint_at;
+    bit        lost_ok;
+    bit        abort_req;
+    bit        discarded;
+    longint    discarded_at;
+    bit        has_expect;
+    status_e   expect_status;
+
+    function bit protocol_expected();
+      return dup || mismatch || stale;
+    endfunction
+
+    // distinct fragments sent; a duplicate is discarded without being counted
+    function int distinct();
+      return $countones(idx_sent);
+    endfunction
+
+    function longint first_seen();
+      if (any_place && (!done || first_place < done_at))
+        return first_place;
+      return done_at;
+    endfunction
+  endclass
+
+  class rmu_ref;
+    // settings
+    int max_reports = 20;
+    int insert_margin = 64;
+    int taint_before = 100;
+    int taint_after = 1000;
+    int reset_place_window = 40;
+
+    // results
+    int errors;
+    int notes;
+    int placements;
+    int completions;
+    int by_status[8];
+    int posts_accepted;
+    int matches_seen;
+
+    // keys and receives freed by completions, for the stimulus side
+    bit [9:0] freed_keys[$];
+    bit [9:0] freed_recvs[$];
+
+    // state
+    int        era;
+    int        serial;
+    ref_msg    key_q[1024][$];
+    ref_msg    all_msgs[$];
+    ref_post   posts[$];
+    ref_post   post_by_recv[1024];
+    ref_frag   by_ref[int][$];
+    int        epoch_next[256];
+    int        epoch_gen[256];
+    bit        pending_seq[int];
+    status_e   expect_next[int];
+
+    function new();
+      era = 0;
+      serial = 0;
+      errors = 0;
+      notes = 0;
+      placements = 0;
+      completions = 0;
+      posts_accepted = 0;
+      matches_seen = 0;
+      foreach (by_status[i])
+        by_status[i] = 0;
+      foreach (epoch_next[i]) begin
+        epoch_next[i] = 0;
+        epoch_gen[i] = 0;
+      end
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= max_reports)
+        $display("ERROR model: %s", text);
+    endfunction
+
+    function void note(string text);
+      notes++;
+      if (notes <= max_reports)
+        $display("note model: %s", text);
+    endfunction
+
+    // state on the message's key
+    function ref_msg open_msg(bit [9:0] key);
+      foreach (key_q[key][i]) begin
+        ref_msg m = key_q[key][i];
+        if (!m.done && !m.discarded)
+          return m;
+      end
+      return null;
+    endfunction
+
+    function bit key_busy(bit [9:0] key);
+      return open_msg(key) != null;
+    endfunction
+
+    // expected status of the key's open message, or of its next one
+    function void expect_status(bit [9:0] key, status_e status);
+      ref_msg m = open_msg(key);
+      if (m != null) begin
+        m.has_expect = 1;
+        m.expect_status = status;
+      end
+      else
+        expect_next[key] = status;
+    endfunction
+
+    // raise a peer's epoch over every waiting header
+    function void epoch_advance(bit [7:0] peer);
+      while (pending_seq.exists({peer, epoch_next[peer][15:0]})) begin
+        pending_seq.delete({peer, epoch_next[peer][15:0]});
+        epoch_next[peer] = (epoch_next[peer] + 1) & 16'hffff;
+      end
+    endfunction
+
+    // descriptor sent on a rail
+    function ref_frag desc_sent(int rail, desc_t d, longint t);
+      ref_msg m = open_msg(d.msg_key);
+      ref_frag f = new();
+      if (m != null && m.distinct() >= m.total && !m.idx_sent[d.frag_idx])
+        error($sformatf("key %0d fragment %0d beyond frag_last %0d (rail %0d, cycle %0d)", d.msg_key, d.frag_idx,
+                        m.frag_last, rail, t));
+      if (m == null) begin
+        m = new();
+        m.serial = serial++;
+        m.key = d.msg_key;
+        m.era = era;
+        m.frag_last = d.frag_last;
+        m.total = int'(d.frag_last) + 1;
+        if (expect_next.exists(d.msg_key)) begin
+          m.has_expect = 1;
+          m.expect_status = expect_next[d.msg_key];
+          expect_next.delete(d.msg_key);
+        end
+        key_q[d.msg_key].push_back(m);
+        all_msgs.push_back(m);
+      end
+      f.rail = rail;
+      f.desc = d;
+      f.sent = t;
+      f.msg = m;
+      m.frags.push_back(f);
+      by_ref[{rail[15:0], d.payload_ref}].push_back(f);
+
+      // record protocol faults
+      if (m.idx_sent[d.frag_idx])
+        m.dup = 1;
+      m.idx_sent[d.frag_idx] = 1;
+      if (d.frag_last != m.frag_last)
+        m.mismatch = 1;
+
+      // take the match fields and track the epoch
+      if (d.frag_idx == 0 && !m.has_header) begin
+        m.has_header = 1;
+        m.header_sent = t;
+        m.ordered = d.ordered;
+        m.peer = d.peer;
+        m.msg_seq = d.msg_seq;
+        m.tag = d.tag;
+        m.epoch_gen = epoch_gen[d.peer];
+        if (d.ordered) begin
+          bit [15:0] ahead = d.msg_seq - epoch_next[d.peer][15:0];
+          if (ahead == 0) begin
+            epoch_next[d.peer] = (epoch_next[d.peer] + 1) & 16'hffff;
+            epoch_advance(d.peer);
+          end
+          else if (ahead[15])
+            m.stale = 1;
+          else if (pending_seq.exists({d.peer, d.msg_seq}))
+            m.stale = 1;
+          else
+            pending_seq[{d.peer, d.msg_seq}] = 1;
+        end
+      end
+      return f;
+    endfunction
+
+    // descriptor sent while desc_ready fell, or caught in a reset
+    function void desc_lost(ref_frag f);
+      f.lost_ok = 1;
+      f.msg.lost_ok = 1;
+    endfunction
+
+    // posted receive accepted at the port
+    function void post_accepted(post_t p, longint t);
+      ref_post r = post_by_recv[p.recv_id];
+      if (r != null && r.era == era && !r.full) begin
+        if (r.matched_by == null || !r.matched_by.done)
+          error($sformatf("recv_id %0d posted again while live (cycle %0d)", p.recv_id, t));
+      end
+      r = new();
+      r.recv_id = p.recv_id;
+      r.tag = p.tag;
+      r.peer = p.peer;
+      r.accepted = t;
+      r.era = era;
+      post_by_recv[p.recv_id] = r;
+      posts.push_back(r);
+      posts_accepted++;
+    endfunction
+
+    // tie a message to the receive named by the design
+    function void bind_recv(ref_msg m, bit [9:0] recv_id, longint t, string where);
+      ref_post p = post_by_recv[recv_id];
+      if (m.matched) begin
+        if (m.recv_id != recv_id)
+          error($sformatf("%s: key %0d names recv_id %0d, earlier %0d", where, m.key, recv_id, m.recv_id));
+        return;
+      end
+      if (p == null || p.era != m.era || p.full) begin
+        error($sformatf("%s: key %0d names recv_id %0d, which is not posted", where, m.key, recv_id));
+        return;
+      end
+      if (p.matched_by != null && p.matched_by != m) begin
+        error($sformatf("%s: key %0d names recv_id %0d, already matched by key %0d", where, m.key, recv_id,
+                        p.matched_by.key));
+        return;
+      end
+      if (!m.has_header) begin
+        error($sformatf("%s: key %0d matched before its header was sent", where, m.key));
+        return;
+      end
+      if (p.tag != m.tag || p.peer != m.peer)
+        error($sformatf("%s: key %0d (tag %h peer %0d) matched recv_id %0d (tag %h peer %0d)", where, m.key,
+                        m.tag, m.peer, recv_id, p.tag, p.peer));
+      if (p.accepted > t)
+        error($sformatf("%s: key %0d matched recv_id %0d before it was posted", where, m.key, recv_id));
+      m.matched = 1;
+      m.recv_id = recv_id;
+      m.post = p;
+      p.matched_by = m;
+      matches_seen++;
+    endfunction
+
+    // placement command on a rail
+    function void place_seen(int rail, place_t pl, longint t);
+      int index = {rail[15:0], pl.payload_ref};
+      ref_frag f = null;
+      ref_msg m;
+      placements++;
+      if (by_ref.exists(index)) begin
+        foreach (by_ref[index][i]) begin
+          if (!by_ref[index][i].placed) begin
+            f = by_ref[index][i];
+            break;
+          end
+        end
+      end
+      if (f == null) begin
+        error($sformatf("rail %0d placement %h without a descriptor (cycle %0d)", rail, pl, t));
+        return;
+      end
+      m = f.msg;
+      if (f.desc.frag_idx != pl.frag_idx)
+        error($sformatf("rail %0d placement of payload %h names fragment %0d, sent as %0d", rail, pl.payload_ref,
+                        pl.frag_idx, f.desc.frag_idx));
+      if (m.discarded && t > m.discarded_at + reset_place_window)
+        error($sformatf("rail %0d placement of key %0d long after a core reset", rail, m.key));
+      if (m.done && (m.status == ST_NO_MATCH || m.status == ST_POST_FULL))
+        error($sformatf("rail %0d placement of key %0d, which completed %0d", rail, m.key, m.status));
+      if (m.idx_placed[pl.frag_idx])
+        error($sformatf("rail %0d fragment %0d of key %0d placed twice", rail, pl.frag_idx, m.key));
+      m.idx_placed[pl.frag_idx] = 1;
+      f.placed = 1;
+      if (!m.any_place) begin
+        m.any_place = 1;
+        m.first_place = t;
+      end
+      if (!m.discarded)
+        bind_recv(m, pl.recv_id, t, $sformatf("rail %0d placement", rail));
+    endfunction
+
+    // completion record
+    function void cmpl_seen(cmpl_t c, longint t);
+      ref_msg m;
+      completions++;
+      by_status[c.status]++;
+      if (c.reserved_hi != 0 || c.reserved_lo != 0 || c.reserved_st != 0)
+        error($sformatf("completion %h has reserved bits set", c));
+
+      // returned posts
+      if (c.status == ST_POST_FULL) begin
+        ref_post p = post_by_recv[c.recv_id];
+        cmpl_t bare = '0;
+        bare.status = ST_POST_FULL;
+        bare.recv_id = c.recv_id;
+        if (c != bare)
+          error($sformatf("post_full record %h carries more than status and recv_id", c));
+        if (p == null || p.era != era || p.full || p.matched_by != null)
+          error($sformatf("post_full for recv_id %0d, which has no pending post", c.recv_id));
+        else
+          p.full = 1;
+        freed_recvs.push_back(c.recv_id);
+        return;
+      end
+
+      m = open_msg(c.msg_key);
+      if (m == null) begin
+        error($sformatf("completion for key %0d, which has no open message (cycle %0d)", c.msg_key, t));
+        return;
+      end
+      m.done = 1;
+      m.done_at = t;
+      m.status = c.status;
+      m.drop_count = c.drop_count;
+      freed_keys.push_back(c.msg_key);
+
+      if (c.status > ST_POST_FULL)
+        error($sformatf("key %0d completes with unknown status %0d", c.msg_key, c.status));
+      if (c.frag_last != m.frag_last)
+        error($sformatf("key %0d completes with frag_last %0d, sent %0d", c.msg_key, c.frag_last, m.frag_last));
+      if (m.has_expect && c.status != m.expect_status) begin
+        error($sformatf("key %0d completes with status %0d, expected %0d", c.msg_key, c.status, m.expect_status));
+        dump(m);
+      end
+
+      // aborted messages carry what was counted
+      if (c.status == ST_ABORTED) begin
+        if (!m.abort_req)
+          error($sformatf("key %0d completes aborted without an abort", c.msg_key));
+        if (c.recv_id != 0)
+          error($sformatf("aborted key %0d carries recv_id %0d", c.msg_key, c.recv_id));
+        return;
+      end
+
+      if (m.distinct() < m.total)
+        error($sformatf("key %0d completes after %0d of %0d fragments were sent", c.msg_key, m.distinct(), m.total));
+      if (m.has_header && (c.peer != m.peer || c.msg_seq != m.msg_seq))
+        error($sformatf("key %0d completes with peer %0d msg_seq %0d, header had %0d %0d", c.msg_key, c.peer,
+                        c.msg_seq, m.peer, m.msg_seq));
+      if (int'(c.drop_count) > m.total)
+        error($sformatf("key %0d completes with %0d drops of %0d fragments", c.msg_key, c.drop_count, m.total));
+
+      // status by the first fault that applies
+      if (m.protocol_expected() && c.status != ST_PROTOCOL)
+        error($sformatf("key %0d completes with status %0d, expected protocol (dup %0d mismatch %0d stale %0d)",
+                        c.msg_key, c.status, m.dup, m.mismatch, m.stale));
+      if (!m.protocol_expected() && c.status == ST_PROTOCOL)
+        error($sformatf("key %0d completes protocol without a protocol fault", c.msg_key));
+
+      case (c.status)
+        ST_OK, ST_DROPPED: begin
+          bind_recv(m, c.recv_id, t, "completion");
+          if (c.status == ST_OK && c.drop_count != 0)
+            error($sformatf("key %0d completes ok with %0d drops", c.msg_key, c.drop_count));
+          if (c.status == ST_DROPPED && c.drop_count == 0 && !m.taint_may)
+            error($sformatf("key %0d completes dropped with no drop and no rail reset", c.msg_key));
+          if (m.matched)
+            freed_recvs.push_back(c.recv_id);
+        end
+        ST_NO_MATCH: begin
+          if (c.recv_id != 0)
+            error($sformatf("no_match key %0d carries recv_id %0d", c.msg_key, c.recv_id));
+          if (m.any_place)
+            error($sformatf("no_match key %0d had placements", c.msg_key));
+          if (!m.has_header)
+            error($sformatf("key %0d completes no_match without a header", c.msg_key));
+        end
+        ST_PROTOCOL: begin
+          if (c.recv_id != 0)
+            error($sformatf("protocol key %0d carries recv_id %0d", c.msg_key, c.recv_id));
+          if (m.stale && m.any_place)
+            error($sformatf("stale ordered key %0d had placements", c.msg_key));
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // AXI epoch write
+    function void epoch_write(bit [7:0] peer, bit [15:0] value);
+      epoch_next[peer] = value;
+      epoch_gen[peer]++;
+      epoch_advance(peer);
+    endfunction
+
+    // AXI slot abort, marked before the write since its completion may come first
+    function void abort_request(bit [9:0] key);
+      ref_msg m = open_msg(key);
+      if (m != null)
+        m.abort_req = 1;
+    endfunction
+
+    // abort refused: the message goes on
+    function void abort_refused(bit [9:0] key);
+      ref_msg m = open_msg(key);
+      if (m != null)
+        m.abort_req = 0;
+    endfunction
+
+    // a message that an OKAY abort left without a completion
+    function void abort_settled(bit [9:0] key);
+      ref_msg m = open_msg(key);
+      if (m == null)
+        return;
+      if (!m.abort_req)
+        return;
+      foreach (m.frags[i]) begin
+        if (!m.frags[i].lost_ok) begin
+          error($sformatf("abort of key %0d gave no completion, but fragment %0d reached the rail", key,
+                          m.frags[i].desc.frag_idx));
+          dump(m);
+          return;
+        end
+      end
+      m.discarded = 1;
+      m.discarded_at = 0;
+      freed_keys.push_back(key);
+    endfunction
+
+    // rail rx reset asserted
+    function void rail_reset(int rail, longint t);
+      foreach (all_msgs[i]) begin
+        ref_msg m = all_msgs[i];
+        if (m.discarded || m.era != era)
+          continue;
+        if (!m.done) begin
+          if (!m.taint_may)
+            m.taint_at = t;
+          m.taint_may = 1;
+        end
+        foreach (m.frags[j]) begin
+          ref_frag f = m.frags[j];
+          if (f.rail == rail && !f.placed && (!m.done || m.done_at + 64 >= t)) begin
+            f.lost_ok = 1;
+            m.lost_ok = 1;
+          end
+        end
+      end
+    endfunction
+
+    // core reset asserted; placements of messages that completed just before may be lost with the crossings
+    function void core_reset(longint t);
+      foreach (all_msgs[i]) begin
+        ref_msg m = all_msgs[i];
+        if (!m.done && !m.discarded) begin
+          m.discarded = 1;
+          m.discarded_at = t;
+        end
+        if (m.done && !m.discarded && m.done_at + 64 >= t) begin
+          foreach (m.frags[j]) begin
+            if (!m.frags[j].placed) begin
+              m.frags[j].lost_ok = 1;
+              m.lost_ok = 1;
+            end
+          end
+        end
+      end
+      foreach (post_by_recv[i])
+        post_by_recv[i] = null;
+      foreach (epoch_next[i]) begin
+        epoch_next[i] = 0;
+        epoch_gen[i]++;
+      end
+      pending_seq.delete();
+      era++;
+    endfunction
+
+    // messages that may never complete, for the stimulus side to abort
+    function void stuck_keys(ref bit [9:0] keys[$]);
+      foreach (all_msgs[i]) begin
+        ref_msg m = all_msgs[i];
+        if (!m.done && !m.discarded && m.era == era)
+          keys.push_back(m.key);
+      end
+    endfunction
+
+    function int open_count();
+      int n = 0;
+      foreach (all_msgs[i]) begin
+        if (!all_msgs[i].done && !all_msgs[i].discarded)
+          n++;
+      end
+      return n;
+    endfunction
+
+    // print a message's record for a failure report
+    function void dump(ref_msg m);
+      $display("  key %0d bank %0d row %0d: frag_last %0d, header %0d at %0d, ordered %0d peer %0d seq %0d tag %h, matched %0d recv %0d, taint %0d at %0d",
+               m.key, key_bank(m.key), key_row(m.key), m.frag_last, m.has_header, m.header_sent, m.ordered, m.peer,
+               m.msg_seq, m.tag, m.matched, m.recv_id, m.taint_may, m.taint_at);
+      foreach (m.frags[i])
+        $display("    fragment %0d rail %0d payload %h sent %0d placed %0d lost_ok %0d", m.frags[i].desc.frag_idx,
+                 m.frags[i].rail, m.frags[i].desc.payload_ref, m.frags[i].sent, m.frags[i].placed, m.frags[i].lost_ok);
+    endfunction
+
+    // check drops, placements and every receive once traffic has drained
+    function void finish();
+      foreach (all_msgs[i]) begin
+        ref_msg m = all_msgs[i];
+        int placed = 0;
+        if (m.discarded)
+          continue;
+        if (!m.done) begin
+          error($sformatf("key %0d never completed (%0d of %0d fragments sent, lost_ok %0d)", m.key,
+                          m.distinct(), m.total, m.lost_ok));
+          dump(m);
+          continue;
+        end
+        foreach (m.frags[j]) begin
+          if (m.frags[j].placed)
+            placed++;
+        end
+        if (m.status == ST_OK || m.status == ST_DROPPED) begin
+          int want = m.total - int'(m.drop_count);
+          placed = $countones(m.idx_placed);
+          if (placed > want)
+            error($sformatf("key %0d has %0d placements, %0d fragments less %0d drops", m.key, placed, m.total,
+                            m.drop_count));
+          if (placed < want && !m.lost_ok)
+            error($sformatf("key %0d has %0d placements, %0d fragments less %0d drops", m.key, placed, m.total,
+                            m.drop_count));
+          foreach (m.frags[j]) begin
+            ref_frag f = m.frags[j];
+            if (f.placed || f.lost_ok)
+              continue;
+            if (m.any_place && f.sent > m.first_place && !m.idx_placed[f.desc.frag_idx])
+              error($sformatf("key %0d fragment %0d on rail %0d dropped, though sent after the message was placed",
+                              m.key, f.desc.frag_idx, f.rail));
+          end
+          if (m.status == ST_OK && m.taint_may && m.frags[0].sent + taint_before < m.taint_at &&
+              m.done_at > m.taint_at + taint_after)
+            error($sformatf("key %0d was live across a rail reset and completes ok", m.key));
+        end
+      end
+      check_posts();
+      check_order();
+    endfunction
+
+    // oldest receive first, no_match only with nothing to match
+    function void check_posts();
+      foreach (posts[i]) begin
+        ref_post p = posts[i];
+        if (p.full)
+          continue;
+        foreach (posts[j]) begin
+          ref_post q = posts[j];
+          if (j <= i)
+            continue;
+          if (q.full || q.era != p.era || q.tag != p.tag || q.peer != p.peer)
+            continue;
+          // q is younger than p
+          if (q.matched_by != null && p.matched_by == null)
+            error($sformatf("recv_id %0d matched by key %0d while older recv_id %0d stayed posted", q.recv_id,
+                            q.matched_by.key, p.recv_id));
+          if (q.matched_by != null && p.matched_by != null &&
+              q.matched_by.first_seen() < p.matched_by.header_sent)
+            error($sformatf("key %0d took younger recv_id %0d before key %0d took recv_id %0d", q.matched_by.key,
+                            q.recv_id, p.matched_by.key, p.recv_id));
+        end
+      end
+
+      foreach (all_msgs[i]) begin
+        ref_msg m = all_msgs[i];
+        if (m.discarded || !m.done || m.status != ST_NO_MATCH)
+          continue;
+        foreach (posts[j]) begin
+          ref_post p = posts[j];
+          if (p.full || p.era != m.era || p.tag != m.tag || p.peer != m.peer)
+            continue;
+          if (p.accepted >= m.header_sent)
+            continue;
+          if (p.matched_by == null || p.matched_by.header_sent > m.done_at)
+            error($sformatf("key %0d completes no_match while recv_id %0d (tag %h peer %0d) was posted",
+                            m.key, p.recv_id, p.tag, p.peer));
+        end
+      end
+
+      // full sets
+      foreach (posts[i]) begin
+        ref_post p = posts[i];
+        int live_max = 0;
+        int live_min = 0;
+        foreach (posts[j]) begin
+          ref_post q = posts[j];
+          if (j == i || q.full || q.era != p.era || q.accepted >= p.accepted)
+            continue;
+          if (tag_set(q.tag) != tag_set(p.tag))
+            continue;
+          if (q.matched_by == null || q.matched_by.first_seen() >= p.accepted)
+            live_max++;
+          if (q.matched_by == null || q.matched_by.header_sent > p.accepted + insert_margin)
+            live_min++;
+        end
+        if (p.full && live_max < MATCH_WAYS)
+          error($sformatf("recv_id %0d returned post_full with at most %0d receives in its set", p.recv_id,
+                          live_max));
+        if (!p.full && live_min >= MATCH_WAYS)
+          error($sformatf("recv_id %0d stored while its set held %0d receives", p.recv_id, live_min));
+      end
+    endfunction
+
+    // ordered messages of a peer matched in msg_seq order
+    function void check_order();
+      foreach (all_msgs[i]) begin
+        ref_msg a = all_msgs[i];
+        if (a.discarded || !a.done || !a.ordered || a.stale || a.status == ST_ABORTED)
+          continue;
+        foreach (all_msgs[j]) begin
+          ref_msg b = all_msgs[j];
+          bit [15:0] ahead;
+          if (b.discarded || !b.done || !b.ordered || b.stale || b.status == ST_ABORTED)
+            continue;
+          if (b.peer != a.peer || b.era != a.era || b.epoch_gen != a.epoch_gen)
+            continue;
+          ahead = b.msg_seq - a.msg_seq;
+          if (ahead == 0 || ahead[15])
+            continue;
+          if (b.first_seen() < a.header_sent)
+            error($sformatf("peer %0d msg_seq %0d (key %0d) matched before msg_seq %0d (key %0d) was sent", a.peer,
+                            b.msg_seq, b.key, a.msg_seq, a.key));
+          if (a.matched && b.matched && a.post.tag == b.post.tag && a.post.accepted > b.post.accepted)
+            error($sformatf("peer %0d msg_seq %0d took a younger receive than msg_seq %0d", a.peer, a.msg_seq,
+                            b.msg_seq));
+        end
+      end
+    endfunction
+
+    function void summary();
+      $display("model: %0d placements, %0d completions (ok %0d dropped %0d no_match %0d protocol %0d aborted %0d post_full %0d), %0d posts, %0d errors",
+               placements, completions, by_status[0], by_status[1], by_status[2], by_status[3], by_status[4],
+               by_status[5], posts_accepted, errors);
+    endfunction
+  endclass
+
+endpackage

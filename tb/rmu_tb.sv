@@ -1,0 +1,2007 @@
+// Calaisa-RMU top-level testbench
+module rmu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rmu_pkg::*;
+  import rmu_ref_pkg::*;
+
+  // Inputs are driven 50 ps after their clock edge. Outputs of the core and cfg domains are sampled
+  // 50 ps later, after any path from the inputs has settled. Rail outputs are registered, so they are
+  // sampled right after the drive, and a credit seen in a cycle is used from the next one.
+  localparam real DRIVE = 0.05;
+  localparam real SETTLE = 0.05;
+  localparam real STEP = 0.025;
+
+  // Bounds at the ports, in core cycles from the rx_clk edge that samples the descriptor to the core
+  // edge that raises cmpl_valid: 12 to cross into the core and 10 of bank path for the last fragment of
+  // a matched message, and 44 for the first pass of a one-fragment message.
+  localparam int CROSSING_CYCLES = 12;
+  localparam int BANK_PATH_LIMIT = 10;
+  localparam int FIRST_PASS_LIMIT = 44;
+
+  // registers
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_COUNTER_CLEAR = 12'h00C;
+  localparam bit [11:0] REG_EPOCH_PEER = 12'h010;
+  localparam bit [11:0] REG_EPOCH_VALUE = 12'h014;
+  localparam bit [11:0] REG_ABORT_KEY = 12'h018;
+  localparam bit [11:0] REG_RAIL = 12'h100;
+  localparam bit [11:0] REG_BANK = 12'h200;
+  localparam bit [11:0] REG_MATCH = 12'h300;
+  localparam bit [1:0] OKAY = 2'd0;
+  localparam bit [1:0] SLVERR = 2'd2;
+
+  // ports
+  logic         rx_clk [8];
+  logic         rx_rst_n [8];
+  logic         desc_valid [8];
+  logic [127:0] desc_data [8];
+  logic         desc_credit [8];
+  logic         desc_ready [8];
+  logic         place_valid [8];
+  logic [31:0]  place_data [8];
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         post_valid;
+  logic [127:0] post_data;
+  logic         post_ready;
+  logic         cmpl_valid;
+  logic [127:0] cmpl_data;
+  logic         cmpl_ready;
+  logic [11:0]  axi_awaddr;
+  logic [2:0]   axi_awprot;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [11:0]  axi_araddr;
+  logic [2:0]   axi_arprot;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [17:0]  scan_in;
+  logic [17:0]  scan_out;
+
+  rmu_top dut (
+    .rail0_desc_valid  (desc_valid[0]),
+    .rail0_desc_data   (desc_data[0]),
+    .rail0_desc_credit (desc_credit[0]),
+    .rail0_desc_ready  (desc_ready[0]),
+    .rail0_place_valid (place_valid[0]),
+    .rail0_place_data  (place_data[0]),
+    .rail0_rx_clk      (rx_clk[0]),
+    .rail0_rx_rst_n    (rx_rst_n[0]),
+    .rail1_desc_valid  (desc_valid[1]),
+    .rail1_desc_data   (desc_data[1]),
+    .rail1_desc_credit (desc_credit[1]),
+    .rail1_desc_ready  (desc_ready[1]),
+    .rail1_place_valid (place_valid[1]),
+    .rail1_place_data  (place_data[1]),
+    .rail1_rx_clk      (rx_clk[1]),
+    .rail1_rx_rst_n    (rx_rst_n[1]),
+    .rail2_desc_valid  (desc_valid[2]),
+    .rail2_desc_data   (desc_data[2]),
+    .rail2_desc_credit (desc_credit[2]),
+    .rail2_desc_ready  (desc_ready[2]),
+    .rail2_place_valid (place_valid[2]),
+    .rail2_place_data  (place_data[2]),
+    .rail2_rx_clk      (rx_clk[2]),
+    .rail2_rx_rst_n    (rx_rst_n[2]),
+    .rail3_desc_valid  (desc_valid[3]),
+    .rail3_desc_data   (desc_data[3]),
+    .rail3_desc_credit (desc_credit[3]),
+    .rail3_desc_ready  (desc_ready[3]),
+    .rail3_place_valid (place_valid[3]),
+    .rail3_place_data  (place_data[3]),
+    .rail3_rx_clk      (rx_clk[3]),
+    .rail3_rx_rst_n    (rx_rst_n[3]),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .rail4_desc_valid  (desc_valid[4]),
+    .rail4_desc_data   (desc_data[4]),
+    .rail4_desc_credit (desc_credit[4]),
+    .rail4_desc_ready  (desc_ready[4]),
+    .rail4_place_valid (place_valid[4]),
+    .rail4_place_data  (place_data[4]),
+    .rail4_rx_clk      (rx_clk[4]),
+    .rail4_rx_rst_n    (rx_rst_n[4]),
+    .rail5_desc_valid  (desc_valid[5]),
+    .rail5_desc_data   (desc_data[5]),
+    .rail5_desc_credit (desc_credit[5]),
+    .rail5_desc_ready  (desc_ready[5]),
+    .rail5_place_valid (place_valid[5]),
+    .rail5_place_data  (place_data[5]),
+    .rail5_rx_clk      (rx_clk[5]),
+    .rail5_rx_rst_n    (rx_rst_n[5]),
+    .rail6_desc_valid  (desc_valid[6]),
+    .rail6_desc_data   (desc_data[6]),
+    .rail6_desc_credit (desc_credit[6]),
+    .rail6_desc_ready  (desc_ready[6]),
+    .rail6_place_valid (place_valid[6]),
+    .rail6_place_data  (place_data[6]),
+    .rail6_rx_clk      (rx_clk[6]),
+    .rail6_rx_rst_n    (rx_rst_n[6]),
+    .rail7_desc_valid  (desc_valid[7]),
+    .rail7_desc_data   (desc_data[7]),
+    .rail7_desc_credit (desc_credit[7]),
+    .rail7_desc_ready  (desc_ready[7]),
+    .rail7_place_valid (place_valid[7]),
+    .rail7_place_data  (place_data[7]),
+    .rail7_rx_clk      (rx_clk[7]),
+    .rail7_rx_rst_n    (rx_rst_n[7]),
+    .post_valid        (post_valid),
+    .post_data         (post_data),
+    .post_ready        (post_ready),
+    .cmpl_valid        (cmpl_valid),
+    .cmpl_data         (cmpl_data),
+    .cmpl_ready        (cmpl_ready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awprot        (axi_awprot),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_bresp         (axi_bresp),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_araddr        (axi_araddr),
+    .axi_arprot        (axi_arprot),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .cfg_clk           (cfg_clk),
+    .cfg_rst_n         (cfg_rst_n),
+    .scan_clk          (scan_clk),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // run state
+  rmu_ref model;
+  string  test_name;
+  real    core_period = 0.0;
+  real    rx_period [8] = '{default: 0.0};
+  real    rx_phase [8] = '{default: 0.0};
+  longint cycle = 0;
+  int     bench_errors = 0;
+  bit     running = 0;
+  bit     judging = 0;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("ERROR bench @%0d: %s", cycle, text);
+    if (bench_errors == 100) begin
+      $display("too many errors, run %s stopped", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // end a run that cannot go on
+  task automatic give_up(string text);
+    fail(text);
+    model.summary();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // descriptor waiting at a sender
+  class desc_item;
+    desc_t  desc;
+    longint not_before;
+    bit     bad_seq;
+    longint sent_at;
+    real    sampled_ns;
+    bit     sent;
+  endclass
+
+  // AXI4-Lite request
+  class axi_req;
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit [31:0] rdata;
+    bit        done;
+  endclass
+
+  // clocks
+
+  initial begin
+    scan_clk = 0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // Start core_clk and cfg_clk on one rising edge, so that cfg_clk rises on every second core edge.
+  initial begin
+    core_clk = 0;
+    wait (core_period > 0.0);
+    #(core_period);
+    forever begin
+      core_clk = 1;
+      #(core_period / 2.0);
+      core_clk = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    cfg_clk = 0;
+    wait (core_period > 0.0);
+    #(core_period);
+    forever begin
+      cfg_clk = 1;
+      #(core_period);
+      cfg_clk = 0;
+      #(core_period);
+    end
+  end
+
+  // Place every rx edge on its ideal time, so that the rounding to 1 ps never accumulates.
+  for (genvar r = 0; r < 8; r++) begin : g_rx_clock
+    initial begin
+      real edge_time;
+      rx_clk[r] = 0;
+      wait (rx_period[r] > 0.0);
+      edge_time = rx_phase[r];
+      forever begin
+        edge_time = edge_time + rx_period[r] / 2.0;
+        #(edge_time - $realtime);
+        rx_clk[r] = ~rx_clk[r];
+      end
+    end
+  end
+
+  // rail senders and DMA writers
+
+  desc_item rail_q [8][$];
+  bit       rail_pause [8] = '{default: 0};
+  int       credits [8] = '{default: 0};
+  int       credits_since_ready [8] = '{default: 0};
+  int       sent_since_ready [8] = '{default: 0};
+  int       ready_cycles [8] = '{default: 0};
+  bit       ready_seen [8] = '{default: 0};
+  bit       rail_in_reset [8] = '{default: 0};
+  int       reset_samples [8] = '{default: 0};
+  int       core_reset_samples [8] = '{default: 0};
+  bit [15:0] rail_seq [8] = '{default: '0};
+  bit [15:0] payload_next [8] = '{default: '0};
+  ref_frag  sent_now [8];
+  desc_item item_now [8];
+  longint   place_count [8] = '{default: 0};
+  longint   desc_count [8] = '{default: 0};
+  longint   window_start = 0;
+  longint   window_end = 0;
+  longint   window_places = 0;
+  longint   window_descs = 0;
+  longint   starved [8] = '{default: 0};
+  longint   credit_stalls [8] = '{default: 0};
+  longint   last_activity = 0;
+
+  task automatic rail_drive(int r);
+    desc_item item;
+    desc_t d;
+    sent_now[r] = null;
+    item_now[r] = null;
+    desc_valid[r] = 0;
+    desc_data[r] = '0;
+    if (rail_in_reset[r])
+      return;
+    if (ready_seen[r] && credits[r] == 0 && rail_q[r].size() > 0 && cycle >= window_start && cycle < window_end)
+      credit_stalls[r]++;
+    if (!ready_seen[r] || credits[r] == 0 || rail_pause[r])
+      return;
+    if (rail_q[r].size() == 0) begin
+      if (running)
+        starved[r]++;
+      return;
+    end
+    if (rail_q[r][0].not_before > cycle)
+      return;
+    item = rail_q[r].pop_front();
+    d = item.desc;
+    if (item.bad_seq)
+      rail_seq[r] = rail_seq[r] + 16'd3;
+    d.rail_seq = rail_seq[r];
+    rail_seq[r] = rail_seq[r] + 16'd1;
+    d.payload_ref = payload_next[r];
+    payload_next[r] = payload_next[r] + 16'd1;
+    item.desc = d;
+    item.sent = 1;
+    item.sent_at = cycle;
+    item.sampled_ns = $realtime - DRIVE + rx_period[r];
+    desc_valid[r] = 1;
+    desc_data[r] = d;
+    credits[r]--;
+    sent_since_ready[r]++;
+    desc_count[r]++;
+    last_activity = cycle;
+    if (cycle >= window_start && cycle < window_end)
+      window_descs++;
+    sent_now[r] = model.desc_sent(r, d, cycle);
+    item_now[r] = item;
+  endtask
+
+  task automatic rail_sample(int r);
+    bit ready = desc_ready[r];
+    bit credit = desc_credit[r];
+
+    // judge nothing before the power-on reset has acted
+    if (!judging) begin
+      credits[r] = 0;
+      ready_seen[r] = 0;
+      ready_cycles[r] = 0;
+      return;
+    end
+    if (!ready) begin
+      if (sent_now[r] != null)
+        model.desc_lost(sent_now[r]);
+      if (credit)
+        fail($sformatf("rail %0d returns a credit while desc_ready is low", r));
+      credits[r] = 0;
+      credits_since_ready[r] = 0;
+      sent_since_ready[r] = 0;
+      ready_cycles[r] = 0;
+    end
+    else begin
+      if (ready_cycles[r] < 16 && !credit)
+        fail($sformatf("rail %0d gives no credit in cycle %0d after desc_ready rose", r, ready_cycles[r]));
+      if (ready_cycles[r] < 1000)
+        ready_cycles[r]++;
+      if (credit) begin
+        credits[r]++;
+        credits_since_ready[r]++;
+      end
+      if (credits_since_ready[r] > 16 + sent_since_ready[r])
+        fail($sformatf("rail %0d returned %0d credits for %0d descriptors", r, credits_since_ready[r],
+                       sent_since_ready[r]));
+    end
+    // desc_ready falls at once with rx_rst_n, and within a few cycles of core_rst_n
+    if (rail_in_reset[r])
+      reset_samples[r]++;
+    else
+      reset_samples[r] = 0;
+    if (!core_rst_n)
+      core_reset_samples[r]++;
+    else
+      core_reset_samples[r] = 0;
+    if (ready && (reset_samples[r] >= 2 || core_reset_samples[r] >= 4))
+      fail($sformatf("rail %0d desc_ready high while its crossing is in reset", r));
+    ready_seen[r] = ready;
+    if (place_valid[r] === 1'b1) begin
+      model.place_seen(r, place_t'(place_data[r]), cycle);
+      place_count[r]++;
+      last_activity = cycle;
+      if (cycle >= window_start && cycle < window_end)
+        window_places++;
+    end
+    else if (place_valid[r] !== 1'b0 && !rail_in_reset[r])
+      fail($sformatf("rail %0d place_valid is %b", r, place_valid[r]));
+  endtask
+
+  for (genvar r = 0; r < 8; r++) begin : g_rail
+    initial begin
+      desc_valid[r] = 0;
+      desc_data[r] = '0;
+      wait (rx_period[r] > 0.0);
+      forever begin
+        @(posedge rx_clk[r]);
+        #(DRIVE);
+        rail_drive(r);
+        rail_sample(r);
+      end
+    end
+  end
+
+  // host side, core_clk
+
+  post_t   post_q [$];
+  bit      post_hold = 0;
+  bit      post_ready_seen = 0;
+  longint  posts_accepted = 0;
+  bit      cmpl_valid_seen = 0;
+  cmpl_t   cmpl_data_seen = '0;
+  bit      cmpl_taken = 0;
+  int      cmpl_mode = 0;
+  int      cmpl_ready_pct = 0;
+  longint  core_release = 0;
+  bit      sweep_reported = 0;
+  int      core_reset_cycles = 0;
+  cmpl_t   cmpl_last [bit [9:0]];
+  int      cmpl_n [bit [9:0]];
+  real     cmpl_edge_ns [bit [9:0]];
+  longint  cmpl_count = 0;
+  longint  cmpl_window = 0;
+  bit      key_rsv [1024] = '{default: 0};
+  bit      recv_rsv [1024] = '{default: 0};
+  int      recv_set [1024] = '{default: 0};
+  int      set_live [256] = '{default: 0};
+
+  task automatic core_drive();
+    generate_traffic();
+
+    // transfers at this edge
+    if (post_valid && post_ready_seen) begin
+      model.post_accepted(post_q.pop_front(), cycle);
+      posts_accepted++;
+    end
+    cmpl_taken = cmpl_valid_seen && cmpl_ready;
+    if (cmpl_taken) begin
+      model.cmpl_seen(cmpl_data_seen, cycle);
+      cmpl_count++;
+      last_activity = cycle;
+      if (cycle >= window_start && cycle < window_end)
+        cmpl_window++;
+      if (cmpl_data_seen.status != ST_POST_FULL) begin
+        if (cmpl_n.exists(cmpl_data_seen.msg_key))
+          cmpl_n[cmpl_data_seen.msg_key]++;
+        else
+          cmpl_n[cmpl_data_seen.msg_key] = 1;
+        cmpl_last[cmpl_data_seen.msg_key] = cmpl_data_seen;
+      end
+    end
+
+    // return keys and receives that completions named
+    while (model.freed_keys.size() > 0)
+      key_rsv[model.freed_keys.pop_front()] = 0;
+    while (model.freed_recvs.size() > 0) begin
+      bit [9:0] id = model.freed_recvs.pop_front();
+      if (recv_rsv[id]) begin
+        recv_rsv[id] = 0;
+        set_live[recv_set[id]]--;
+      end
+    end
+
+    // drive the next cycle
+    post_valid = core_rst_n && !post_hold && post_q.size() > 0;
+    post_data = post_valid ? post_q[0] : '0;
+    case (cmpl_mode)
+      0: cmpl_ready = 1;
+      1: cmpl_ready = ($urandom_range(99) < cmpl_ready_pct);
+      default: cmpl_ready = 0;
+    endcase
+  endtask
+
+  // core edges from a descriptor's sampling edge to the edge that raised its completion
+  function automatic real cmpl_cycles(bit [9:0] key, desc_item item);
+    if (!cmpl_edge_ns.exists(key))
+      return 1.0e6;
+    return (cmpl_edge_ns[key] - item.sampled_ns) / core_period;
+  endfunction
+
+  task automatic core_sample();
+    if (!judging)
+      return;
+    if (cmpl_valid === 1'b1 && (!cmpl_valid_seen || cmpl_taken))
+      cmpl_edge_ns[cmpl_data[9:0]] = $realtime - DRIVE - SETTLE;
+    if (cmpl_valid_seen && !cmpl_taken && core_rst_n) begin
+      if (cmpl_valid !== 1'b1 || cmpl_data !== 128'(cmpl_data_seen))
+        fail("cmpl_valid or cmpl_data changed before cmpl_ready was high");
+    end
+    if (!core_rst_n)
+      core_reset_cycles++;
+    else
+      core_reset_cycles = 0;
+    if (core_reset_cycles > 1 || (core_rst_n && cycle < core_release + BANK_ROWS)) begin
+      if (post_ready === 1'b1 && !sweep_reported) begin
+        fail($sformatf("post_ready high %0d cycles after core_rst_n release, during the %0d-cycle clearing sweep",
+                       cycle - core_release, BANK_ROWS));
+        sweep_reported = 1;
+      end
+    end
+    else
+      sweep_reported = 0;
+    if (core_reset_cycles > 1 && cmpl_valid === 1'b1)
+      fail("cmpl_valid high during core reset");
+    post_ready_seen = (post_ready === 1'b1);
+    cmpl_valid_seen = (cmpl_valid === 1'b1);
+    cmpl_data_seen = cmpl_t'(cmpl_data);
+  endtask
+
+  initial begin
+    cycle = 0;
+    post_valid = 0;
+    post_data = '0;
+    cmpl_ready = 0;
+    wait (core_period > 0.0);
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      #(DRIVE);
+      core_drive();
+      #(SETTLE);
+      core_sample();
+    end
+  end
+
+  // AXI4-Lite master, cfg_clk
+
+  axi_req axi_q [$];
+  axi_req axi_cur;
+  int     axi_state = 0;
+  int     axi_wait = 0;
+  bit     aw_seen = 0;
+  bit     w_seen = 0;
+  bit     ar_seen = 0;
+  bit     b_seen = 0;
+  bit     r_seen = 0;
+  bit [1:0] bresp_seen = '0;
+  bit [1:0] rresp_seen = '0;
+  bit [31:0] rdata_seen = '0;
+
+  task automatic cfg_drive();
+    if (!cfg_rst_n) begin
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_bready = 0;
+      axi_rready = 0;
+      if (axi_state != 0)
+        fail("cfg_rst_n asserted during an AXI access");
+      axi_state = 0;
+      return;
+    end
+
+    // address and data phase
+    if (axi_state == 1) begin
+      bit taken = axi_cur.write ? (aw_seen && w_seen) : ar_seen;
+      if (axi_cur.write && aw_seen != w_seen)
+        fail("axi_awready and axi_wready are not raised together");
+      if (taken) begin
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_arvalid = 0;
+        axi_bready = axi_cur.write;
+        axi_rready = !axi_cur.write;
+        axi_state = 2;
+        axi_wait = 0;
+      end
+    end
+    else if (axi_state == 2) begin
+      bit taken = axi_cur.write ? b_seen : r_seen;
+      if (taken) begin
+        axi_cur.resp = axi_cur.write ? bresp_seen : rresp_seen;
+        axi_cur.rdata = rdata_seen;
+        axi_cur.done = 1;
+        axi_bready = 0;
+        axi_rready = 0;
+        axi_state = 0;
+      end
+    end
+    if (axi_state != 0) begin
+      axi_wait++;
+      if (axi_wait == 4000) begin
+        fail($sformatf("AXI access to %h gets no answer", axi_cur.addr));
+        axi_cur.resp = 2'd3;
+        axi_cur.done = 1;
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_arvalid = 0;
+        axi_bready = 0;
+        axi_rready = 0;
+        axi_state = 0;
+      end
+    end
+
+    // next request
+    if (axi_state == 0 && axi_q.size() > 0) begin
+      axi_cur = axi_q.pop_front();
+      axi_wait = 0;
+      axi_state = 1;
+      axi_awaddr = axi_cur.write ? axi_cur.addr : '0;
+      axi_wdata = axi_cur.write ? axi_cur.data : '0;
+      axi_araddr = axi_cur.write ? '0 : axi_cur.addr;
+      axi_awvalid = axi_cur.write;
+      axi_wvalid = axi_cur.write;
+      axi_arvalid = !axi_cur.write;
+    end
+  endtask
+
+  task automatic cfg_sample();
+    aw_seen = (axi_awready === 1'b1);
+    w_seen = (axi_wready === 1'b1);
+    ar_seen = (axi_arready === 1'b1);
+    b_seen = (axi_bvalid === 1'b1);
+    r_seen = (axi_rvalid === 1'b1);
+    bresp_seen = axi_bresp;
+    rresp_seen = axi_rresp;
+    rdata_seen = axi_rdata;
+    if (!judging)
+      return;
+    if (!cfg_rst_n) begin
+      if (aw_seen || w_seen || ar_seen || b_seen || r_seen)
+        fail("AXI ready or valid high during cfg_rst_n");
+    end
+    else if (axi_state != 2 && (b_seen || r_seen))
+      fail("AXI response without an accepted request");
+    else if (axi_state == 2 && axi_cur.write && r_seen)
+      fail("AXI read response during a write");
+    else if (axi_state == 2 && !axi_cur.write && b_seen)
+      fail("AXI write response during a read");
+  endtask
+
+  initial begin
+    axi_awaddr = '0;
+    axi_awprot = '0;
+    axi_awvalid = 0;
+    axi_wdata = '0;
+    axi_wstrb = 4'hf;
+    axi_wvalid = 0;
+    axi_bready = 0;
+    axi_araddr = '0;
+    axi_arprot = '0;
+    axi_arvalid = 0;
+    axi_rready = 0;
+    axi_state = 0;
+    wait (core_period > 0.0);
+    forever begin
+      @(posedge cfg_clk);
+      #(DRIVE);
+      cfg_drive();
+      #(SETTLE);
+      cfg_sample();
+    end
+  end
+
+  task automatic axi_access(input bit write, input bit [11:0] addr, input bit [31:0] data, output bit [1:0] resp,
+                            output bit [31:0] rdata);
+    axi_req req = new();
+    req.write = write;
+    req.addr = addr;
+    req.data = data;
+    axi_q.push_back(req);
+    while (!req.done)
+      @(posedge cfg_clk);
+    #(STEP);
+    resp = req.resp;
+    rdata = req.rdata;
+  endtask
+
+  task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, input bit [1:0] want = OKAY);
+    bit [1:0] resp;
+    bit [31:0] rdata;
+    axi_access(1, addr, data, resp, rdata);
+    if (resp != want)
+      fail($sformatf("AXI write %h to %h answers %0d, expected %0d", data, addr, resp, want));
+  endtask
+
+  task automatic axi_read(input bit [11:0] addr, output bit [31:0] rdata, input bit [1:0] want = OKAY);
+    bit [1:0] resp;
+    axi_access(0, addr, '0, resp, rdata);
+    if (resp != want)
+      fail($sformatf("AXI read of %h answers %0d, expected %0d", addr, resp, want));
+  endtask
+
+  task automatic axi_expect(input bit [11:0] addr, input bit [31:0] value, input bit [31:0] mask = 32'hffffffff);
+    bit [31:0] rdata;
+    axi_read(addr, rdata);
+    if ((rdata & mask) != (value & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, rdata, value, mask));
+  endtask
+
+  // stimulus helpers
+
+  task automatic step(int n = 1);
+    repeat (n) @(posedge core_clk);
+    #(STEP);
+  endtask
+
+  function automatic int free_key(int bank = -1);
+    int start = $urandom_range(1023);
+    for (int i = 0; i < 1024; i++) begin
+      int k = (start + i) % 1024;
+      if (key_rsv[k] || model.key_busy(10'(k)))
+        continue;
+      if (bank >= 0 && key_bank(10'(k)) != 3'(bank))
+        continue;
+      key_rsv[k] = 1;
+      return k;
+    end
+    return -1;
+  endfunction
+
+  function automatic int free_recv();
+    int start = $urandom_range(1023);
+    for (int i = 0; i < 1024; i++) begin
+      int id = (start + i) % 1024;
+      if (!recv_rsv[id])
+        return id;
+    end
+    return -1;
+  endfunction
+
+  // random tag whose set has room for more receives, counting every receive not yet named by a completion
+  function automatic bit [31:0] free_tag(int room = 1);
+    bit [31:0] tag;
+    do
+      tag = $urandom();
+    while (set_live[tag_set(tag)] > MATCH_WAYS - 1 - room);
+    return tag;
+  endfunction
+
+  function automatic int post_recv(bit [31:0] tag, bit [7:0] peer);
+    post_t p = '0;
+    int id = free_recv();
+    if (id < 0) begin
+      fail("no free recv_id");
+      return 0;
+    end
+    recv_rsv[id] = 1;
+    recv_set[id] = tag_set(tag);
+    set_live[recv_set[id]]++;
+    p.tag = tag;
+    p.peer = peer;
+    p.recv_id = 10'(id);
+    post_q.push_back(p);
+    return id;
+  endfunction
+
+  task automatic wait_posts();
+    int guard = 0;
+    while (post_q.size() > 0 && guard < 20000) begin
+      step();
+      guard++;
+    end
+    if (post_q.size() > 0)
+      fail("posted receives are not accepted");
+  endtask
+
+  function automatic desc_item make_frag(bit [9:0] key, int idx, int last, bit ordered, bit [7:0] peer,
+                                         bit [15:0] seq, bit [31:0] tag, longint not_before = 0);
+    desc_item item = new();
+    desc_t d = '0;
+    d.msg_key = key;
+    d.frag_idx = 6'(idx);
+    d.frag_last = 6'(last);
+    if (idx == 0) begin
+      d.ordered = ordered;
+      d.peer = peer;
+      d.msg_seq = seq;
+      d.tag = tag;
+    end
+    else begin
+      // match fields of other fragments are read by nobody
+      d.peer = 8'($urandom());
+      d.msg_seq = 16'($urandom());
+      d.tag = $urandom();
+    end
+    item.desc = d;
+    item.not_before = not_before;
+    return item;
+  endfunction
+
+  function automatic desc_item queue_frag(int rail, bit [9:0] key, int idx, int last, bit ordered, bit [7:0] peer,
+                                          bit [15:0] seq, bit [31:0] tag, longint not_before = 0);
+    desc_item item = make_frag(key, idx, last, ordered, peer, seq, tag, not_before);
+    rail_q[rail].push_back(item);
+    return item;
+  endfunction
+
+  function automatic int shortest_rail();
+    int best = 0;
+    for (int r = 1; r < 8; r++) begin
+      if (rail_q[r].size() < rail_q[best].size())
+        best = r;
+    end
+    return best;
+  endfunction
+
+  // stripe a message over every rail, each fragment on the rail with the shortest queue
+  function automatic void queue_striped(bit [9:0] key, int frags, bit ordered, bit [7:0] peer, bit [15:0] seq,
+                                        bit [31:0] tag);
+    for (int i = 0; i < frags; i++)
+      void'(queue_frag(shortest_rail(), key, i, frags - 1, ordered, peer, seq, tag));
+  endfunction
+
+  // message with its receive posted, sent once the post is accepted
+  class plan;
+    bit [9:0]  key;
+    int        frags;
+    bit        ordered;
+    bit [7:0]  peer;
+    bit [15:0] seq;
+    bit [31:0] tag;
+    longint    post_index;
+  endclass
+
+  plan    plans [$];
+  bit [15:0] peer_seq [256] = '{default: '0};
+
+  function automatic plan new_plan(int frags, bit ordered, bit [7:0] peer, int bank = -1, bit post = 1);
+    plan p = new();
+    int key = free_key(bank);
+    if (key < 0)
+      return null;
+    p.key = 10'(key);
+    p.frags = frags;
+    p.ordered = ordered;
+    p.peer = peer;
+    p.seq = ordered ? peer_seq[peer] : 16'($urandom());
+    if (ordered)
+      peer_seq[peer] = peer_seq[peer] + 16'd1;
+    p.tag = free_tag();
+    if (post)
+      void'(post_recv(p.tag, peer));
+    p.post_index = posts_accepted + post_q.size();
+    return p;
+  endfunction
+
+  // move messages whose posts are accepted to the rails
+  function automatic void release_plans();
+    while (plans.size() > 0 && plans[0].post_index <= posts_accepted) begin
+      plan p = plans.pop_front();
+      queue_striped(p.key, p.frags, p.ordered, p.peer, p.seq, p.tag);
+    end
+  endfunction
+
+  function automatic bit rails_empty();
+    for (int r = 0; r < 8; r++) begin
+      if (rail_q[r].size() > 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // wait until every queued descriptor is sent and every message completes
+  task automatic drain(int limit = 20000);
+    int guard = 0;
+    while (guard < limit) begin
+      release_plans();
+      if (plans.size() == 0 && rails_empty() && post_q.size() == 0 && model.open_count() == 0)
+        break;
+      step();
+      guard++;
+    end
+    step(200);
+  endtask
+
+  // abort every message that a reset left without some of its fragments
+  task automatic abort_stuck();
+    bit [9:0] keys [$];
+    model.stuck_keys(keys);
+    foreach (keys[i]) begin
+      bit [1:0] resp;
+      bit [31:0] rdata;
+      model.abort_request(keys[i]);
+      axi_access(1, REG_ABORT_KEY, 32'(keys[i]), resp, rdata);
+      $display("abort key %0d after reset: response %0d", keys[i], resp);
+      if (resp != OKAY)
+        model.abort_refused(keys[i]);
+    end
+    step(300);
+    foreach (keys[i])
+      model.abort_settled(keys[i]);
+  endtask
+
+  task automatic wait_sweep();
+    bit [31:0] status;
+    int guard = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      guard++;
+    end while (!status[0] && guard < 200);
+    if (!status[0])
+      give_up("clearing sweep never reports done");
+  endtask
+
+  task automatic wait_rails_ready();
+    int guard = 0;
+    while (guard < 400) begin
+      bit all = 1;
+      for (int r = 0; r < 8; r++) begin
+        if (!ready_seen[r] || ready_cycles[r] < 17)
+          all = 0;
+      end
+      if (all)
+        break;
+      step();
+      guard++;
+    end
+    if (guard == 400)
+      give_up("desc_ready does not rise on every rail");
+  endtask
+
+  // wait until both gates report closed
+  task automatic wait_gates_closed(int limit, string where);
+    bit [31:0] status;
+    int guard = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      guard++;
+    end while ((status[1] || status[2]) && guard < limit);
+    if (status[1] || status[2])
+      fail($sformatf("%s: gates still open (STATUS %h)", where, status));
+    else
+      $display("%s: bank and match gates closed", where);
+  endtask
+
+  task automatic rail_reset(int r, int cycles);
+    @(posedge rx_clk[r]);
+    #(STEP);
+    rx_rst_n[r] = 0;
+    rail_in_reset[r] = 1;
+    model.rail_reset(r, cycle);
+    $display("rail %0d rx reset at cycle %0d", r, cycle);
+    repeat (cycles) @(posedge rx_clk[r]);
+    #(STEP);
+    rx_rst_n[r] = 1;
+    rail_in_reset[r] = 0;
+    rail_seq[r] = 16'($urandom());
+  endtask
+
+  // every reset low, then released with cfg and core on one cfg_clk edge
+  task automatic power_on();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    for (int r = 0; r < 8; r++) begin
+      rx_rst_n[r] = 0;
+      rail_in_reset[r] = 1;
+      rail_seq[r] = 16'($urandom());
+    end
+    core_release = 64'd1 << 40;
+    repeat (20) @(posedge cfg_clk);
+    #(STEP);
+    cfg_rst_n = 1;
+    core_rst_n = 1;
+    core_release = cycle;
+    judging = 1;
+    for (int r = 0; r < 8; r++) begin
+      rx_rst_n[r] = 1;
+      rail_in_reset[r] = 0;
+    end
+    wait_sweep();
+    wait_rails_ready();
+    $display("reset done at cycle %0d", cycle);
+  endtask
+
+  // traffic generator
+
+  bit gen_on = 0;
+  int gen_min_frags = 0;
+  int gen_max_frags = 0;
+  int gen_ordered_pct = 0;
+  int gen_peers = 0;
+  int gen_depth = 0;
+
+  task automatic generate_traffic();
+    int total = 0;
+    int queued = 0;
+    if (gen_on) begin
+      foreach (plans[i])
+        total += plans[i].frags;
+      while (total < gen_depth * 8 && plans.size() < 32) begin
+        int frags = $urandom_range(gen_max_frags, gen_min_frags);
+        bit [7:0] peer = 8'($urandom_range(gen_peers - 1));
+        bit ordered = ($urandom_range(99) < gen_ordered_pct);
+        plan p = new_plan(frags, ordered, peer);
+        if (p == null)
+          break;
+        plans.push_back(p);
+        total += frags;
+      end
+    end
+    if (gen_on || plans.size() > 0) begin
+      for (int r = 0; r < 8; r++)
+        queued += rail_q[r].size();
+      if (queued < gen_depth * 8)
+        release_plans();
+    end
+  endtask
+
+
+  // runs
+
+  task automatic run_workload();
+    longint window;
+    longint rate;
+    gen_min_frags = 8;
+    gen_max_frags = 64;
+    gen_ordered_pct = 30;
+    gen_peers = 64;
+    gen_depth = 24;
+    gen_on = 1;
+    running = 1;
+    step(2000);
+    window = 8000;
+    window_start = cycle;
+    window_end = cycle + window;
+    window_places = 0;
+    window_descs = 0;
+    for (int r = 0; r < 8; r++)
+      starved[r] = 0;
+    $display("steady window from cycle %0d for %0d cycles", window_start, window);
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    for (int i = 0; i < 8; i++) begin
+      step(window / 8);
+      $display("cycle %0d: %0d placements in window, %0d completions", cycle, window_places, cmpl_count);
+    end
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    running = 0;
+    gen_on = 0;
+    rate = window_places * 1000 / window;
+    for (int r = 0; r < 8; r++) begin
+      if (starved[r] > 0)
+        $display("note: rail %0d sender had credits and no descriptor in %0d cycles", r, starved[r]);
+      $display("rail %0d: waited for a credit in %0d of %0d rx cycles of the window", r, credit_stalls[r],
+               longint'(real'(window) / 2.56));
+    end
+    drain();
+    $display("descriptors sent in the window: %0d a kcycle; messages dropped: %0d of %0d", window_descs * 1000 / window,
+             model.by_status[ST_DROPPED], model.completions);
+    $display("FIGURE placements_per_kcycle %0d", rate);
+    $display("FIGURE cycles %0d", cycle);
+    if (rate < 3100)
+      $display("note: placements_per_kcycle %0d is below the 3,100 goal", rate);
+  endtask
+
+  task automatic send_burst(int messages, int min_frags, int max_frags);
+    for (int i = 0; i < messages; i++) begin
+      plan p = new_plan($urandom_range(max_frags, min_frags), 0, 8'($urandom_range(31)));
+      plans.push_back(p);
+    end
+    wait_posts();
+    release_plans();
+  endtask
+
+  task automatic run_idle();
+    longint idle_start;
+    wait_gates_closed(100, "idle after reset");
+    send_burst(12, 1, 16);
+    drain();
+    wait_gates_closed(100, "idle after the burst");
+    idle_start = cycle;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    step(3000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (last_activity > idle_start)
+      fail($sformatf("port activity at cycle %0d during the idle window", last_activity));
+    wait_gates_closed(4, "end of the idle window");
+  endtask
+
+  // one matched two-fragment message whose last fragment is sent alone after a gap
+  task automatic bank_path_probe(int rail, int gap, output real latency);
+    plan p = new_plan(2, 0, 8'(rail));
+    desc_item last;
+    int guard = 0;
+    wait_posts();
+    void'(queue_frag(rail, p.key, 0, 1, 0, p.peer, p.seq, p.tag));
+    while (model.placements == 0 || !header_placed(p.key)) begin
+      step();
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("header of key %0d is never placed", p.key));
+        latency = 0;
+        return;
+      end
+    end
+    step(gap);
+    last = queue_frag((rail + 3) % 8, p.key, 1, 1, 0, 8'($urandom()), 16'($urandom()), $urandom());
+    guard = 0;
+    while (model.key_busy(p.key) && guard < 2000) begin
+      step();
+      guard++;
+    end
+    latency = cmpl_cycles(p.key, last);
+  endtask
+
+  function automatic bit header_placed(bit [9:0] key);
+    ref_msg m = model.open_msg(key);
+    return m != null && m.any_place;
+  endfunction
+
+  task automatic run_latency();
+    real latency;
+    real worst;
+    real best;
+    real first_worst;
+    longint start;
+    longint done_before;
+    int messages;
+
+    // bank path of a matched message, with the gates open and after they closed
+    worst = 0.0;
+    best = 1000.0;
+    for (int i = 0; i < 16; i++) begin
+      int gap = (i < 8) ? 20 + i : 300 + 7 * i;
+      bank_path_probe(i % 8, gap, latency);
+      $display("bank path probe %0d (gap %0d): %.1f core cycles from the sampling rx edge to cmpl_valid", i, gap,
+               latency);
+      if (latency > worst)
+        worst = latency;
+      if (latency < best)
+        best = latency;
+    end
+    $display("FIGURE last_fragment_cycles %0d", $rtoi($ceil(worst)));
+    $display("last fragment: %.1f to %.1f cycles, bound %0d (%0d crossing and %0d bank path)", best, worst,
+             CROSSING_CYCLES + BANK_PATH_LIMIT, CROSSING_CYCLES, BANK_PATH_LIMIT);
+    if (worst > real'(CROSSING_CYCLES + BANK_PATH_LIMIT))
+      fail($sformatf("last fragment completes %.1f cycles after its descriptor, bound %0d", worst,
+                     CROSSING_CYCLES + BANK_PATH_LIMIT));
+
+    // first pass of a one-fragment message, gates open and closed
+    first_worst = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      plan p = new_plan(1, 0, 8'(i));
+      desc_item item;
+      int guard = 0;
+      wait_posts();
+      step((i < 4) ? 30 : 400);
+      item = queue_frag(i, p.key, 0, 0, 0, p.peer, p.seq, p.tag);
+      while (!item.sent || model.key_busy(p.key)) begin
+        step();
+        guard++;
+        if (guard > 2000)
+          break;
+      end
+      latency = cmpl_cycles(p.key, item);
+      $display("first pass probe %0d: %.1f core cycles from the sampling rx edge to cmpl_valid", i, latency);
+      if (latency > first_worst)
+        first_worst = latency;
+    end
+    $display("FIGURE first_pass_cycles %0d", $rtoi($ceil(first_worst)));
+    if (first_worst > real'(FIRST_PASS_LIMIT))
+      fail($sformatf("one-fragment message completes %.1f cycles after its descriptor, bound %0d", first_worst,
+                     FIRST_PASS_LIMIT));
+
+    // message rate of one-fragment messages from every rail, receives posted ahead
+    messages = 320;
+    for (int i = 0; i < messages; i++) begin
+      plan p = new_plan(1, 0, 8'($urandom_range(255)));
+      plans.push_back(p);
+      if (post_q.size() > 64)
+        wait_posts();
+    end
+    wait_posts();
+    done_before = cmpl_count;
+    window_start = cycle + 100;
+    window_end = cycle + 500;
+    cmpl_window = 0;
+    release_plans();
+    step(500);
+    $display("posts ahead: %0d completions in cycles %0d to %0d", cmpl_window, window_start, window_end);
+    $display("FIGURE messages_per_kcycle_posted_ahead %0d", cmpl_window * 1000 / (window_end - window_start));
+    drain();
+
+    // the same with each receive posted just before its message, so that inserts and searches share the port
+    done_before = cmpl_count;
+    start = cycle;
+    for (int i = 0; i < messages; i++)
+      plans.push_back(new_plan(1, 0, 8'($urandom_range(255))));
+    while (cmpl_count - done_before < messages && cycle < start + 5000) begin
+      release_plans();
+      step();
+    end
+    $display("posts alongside: %0d messages in %0d cycles", cmpl_count - done_before, cycle - start);
+    $display("FIGURE messages_per_kcycle %0d", (cmpl_count - done_before) * 1000 / (cycle - start));
+    if ((cmpl_count - done_before) * 2 > (cycle - start))
+      fail($sformatf("%0d messages with their posts in %0d cycles exceeds 0.5 a cycle", cmpl_count - done_before,
+                     cycle - start));
+    drain();
+  endtask
+
+  // traffic with each rail's reset, with messages held open across it
+  task automatic run_reset_rx();
+    gen_min_frags = 2;
+    gen_max_frags = 24;
+    gen_ordered_pct = 0;
+    gen_peers = 32;
+    gen_depth = 6;
+    gen_on = 1;
+    for (int r = 0; r < 8; r++) begin
+      plan across;
+      step($urandom_range(300, 150));
+
+      // a message on other rails whose last fragment comes long after the reset
+      across = new_plan(3, 0, 8'(100 + r));
+      wait_posts();
+      void'(queue_frag((r + 1) % 8, across.key, 0, 2, 0, across.peer, across.seq, across.tag));
+      void'(queue_frag((r + 2) % 8, across.key, 1, 2, 0, 8'(0), 16'(0), 32'(0)));
+      step(60);
+      rail_reset(r, 8);
+      $display("rail %0d released at cycle %0d", r, cycle);
+      model.expect_status(across.key, ST_DROPPED);
+      fork
+        begin
+          plan late = across;
+          int rail = (r + 3) % 8;
+          step(1200);
+          void'(queue_frag(rail, late.key, 2, 2, 0, 8'(0), 16'(0), 32'(0)));
+        end
+      join_none
+    end
+    gen_on = 0;
+    step(1500);
+    drain(4000);
+    abort_stuck();
+    drain(2000);
+  endtask
+
+  task automatic run_reset_core();
+    bit [31:0] status;
+    gen_min_frags = 4;
+    gen_max_frags = 40;
+    gen_ordered_pct = 20;
+    gen_peers = 16;
+    gen_depth = 12;
+    gen_on = 1;
+    step(1500);
+
+    // Hold cmpl_ready and posts low for a cycle first, so that no transfer crosses the reset edge.
+    gen_on = 0;
+    cmpl_mode = 2;
+    post_hold = 1;
+    step(2);
+    core_rst_n = 0;
+    model.core_reset(cycle);
+    $display("core reset at cycle %0d", cycle);
+    plans.delete();
+    for (int r = 0; r < 8; r++)
+      rail_q[r].delete();
+    post_q.delete();
+    for (int i = 0; i < 1024; i++) begin
+      key_rsv[i] = 0;
+      recv_rsv[i] = 0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      set_live[i] = 0;
+      peer_seq[i] = 0;
+    end
+    step(20);
+
+    // offer a post and a descriptor from the first cycle after release
+    begin
+      plan p = new_plan(2, 0, 8'd3);
+      plans.push_back(p);
+    end
+    core_rst_n = 1;
+    core_release = cycle;
+    cmpl_mode = 0;
+    post_hold = 0;
+    axi_read(REG_STATUS, status);
+    if (status[0])
+      fail("STATUS reports the clearing sweep done right after core reset");
+    release_plans();
+    wait_sweep();
+    wait_rails_ready();
+    gen_on = 1;
+    step(1500);
+    gen_on = 0;
+    drain();
+  endtask
+
+  task automatic run_reset_cfg();
+    bit [31:0] value;
+    gen_min_frags = 4;
+    gen_max_frags = 32;
+    gen_ordered_pct = 20;
+    gen_peers = 16;
+    gen_depth = 12;
+    gen_on = 1;
+    step(600);
+    axi_write(REG_CONTROL, 32'h0000_000f);
+    axi_write(REG_EPOCH_PEER, 32'd77);
+    axi_expect(REG_CONTROL, 32'h0000_000f);
+
+    // reset the configuration unit alone, and read in its first cycle after release
+    @(posedge cfg_clk);
+    #(STEP);
+    cfg_rst_n = 0;
+    $display("cfg reset at cycle %0d", cycle);
+    repeat (10) @(posedge cfg_clk);
+    #(STEP);
+    begin
+      axi_req req = new();
+      req.write = 0;
+      req.addr = REG_ID;
+      axi_q.push_back(req);
+      cfg_rst_n = 1;
+      while (!req.done)
+        @(posedge cfg_clk);
+      #(STEP);
+      if (req.resp != OKAY || req.rdata != 32'h524D5501)
+        fail($sformatf("ID read in the first cycle after cfg reset: %h, response %0d", req.rdata, req.resp));
+    end
+    axi_expect(REG_CONTROL, 32'h0000_00ff);
+    axi_expect(REG_EPOCH_PEER, 32'd0);
+    axi_read(REG_BANK + 12'h008, value);
+    $display("bank 0 completions %0d right after cfg reset", value);
+    if (value > 8)
+      fail($sformatf("bank 0 completion counter %0d is not cleared by cfg reset", value));
+    step(1500);
+    gen_on = 0;
+    drain();
+  endtask
+
+  // wait until a key's next message completes
+  function automatic int done_mark(bit [9:0] key);
+    return cmpl_n.exists(key) ? cmpl_n[key] : 0;
+  endfunction
+
+  task automatic wait_done(bit [9:0] key, int limit = 3000, int mark = -1);
+    int guard = 0;
+    int start_mark = (mark >= 0) ? mark : done_mark(key);
+    while (done_mark(key) == start_mark && guard < limit) begin
+      step();
+      guard++;
+    end
+    if (guard == limit)
+      fail($sformatf("key %0d does not complete", key));
+  endtask
+
+  task automatic run_ordering();
+    bit [31:0] tag;
+    int recv [$];
+    bit [9:0] keys [$];
+
+    // consecutive ordered headers of one peer on two rails
+    $display("ordering: consecutive ordered headers");
+    for (int i = 0; i < 12; i++) begin
+      plan a = new_plan(1, 1, 8'd7);
+      plan b = new_plan(1, 1, 8'd7);
+      longint at;
+      wait_posts();
+      at = cycle + 2;
+      if (i % 2 == 0) begin
+        void'(queue_frag(i % 8, a.key, 0, 0, 1, a.peer, a.seq, a.tag, at));
+        void'(queue_frag((i + 3) % 8, b.key, 0, 0, 1, b.peer, b.seq, b.tag, at));
+      end
+      else begin
+        void'(queue_frag(i % 8, b.key, 0, 0, 1, b.peer, b.seq, b.tag, at));
+        void'(queue_frag((i + 3) % 8, a.key, 0, 0, 1, a.peer, a.seq, a.tag, at + 1));
+      end
+      step(30);
+    end
+    drain();
+
+    // equal-tag receives matched in posting order, ordered headers sent in reverse
+    $display("ordering: equal-tag receives");
+    tag = free_tag(3);
+    for (int i = 0; i < 3; i++)
+      recv.push_back(post_recv(tag, 8'd9));
+    wait_posts();
+    for (int i = 2; i >= 0; i--) begin
+      int key = free_key();
+      keys.push_front(10'(key));
+      void'(queue_frag(i, 10'(key), 0, 1, 1, 8'd9, peer_seq[9] + 16'(i), tag, cycle + 20 * (2 - i)));
+      void'(queue_frag(i + 4, 10'(key), 1, 1, 1, 8'd0, 16'd0, 32'd0));
+    end
+    peer_seq[9] = peer_seq[9] + 16'd3;
+    drain();
+    foreach (keys[i]) begin
+      if (cmpl_last[keys[i]].recv_id != 10'(recv[i]))
+        fail($sformatf("ordered msg_seq %0d of peer 9 took recv_id %0d, expected %0d", i, cmpl_last[keys[i]].recv_id,
+                       recv[i]));
+    end
+
+    // unordered equal-tag messages, one after the other
+    tag = free_tag(3);
+    recv.delete();
+    keys.delete();
+    for (int i = 0; i < 3; i++)
+      recv.push_back(post_recv(tag, 8'd10));
+    wait_posts();
+    for (int i = 0; i < 3; i++) begin
+      int key = free_key();
+      keys.push_back(10'(key));
+      void'(queue_frag(i, 10'(key), 0, 0, 0, 8'd10, 16'd0, tag));
+      wait_done(10'(key));
+      if (cmpl_last[10'(key)].recv_id != 10'(recv[i]))
+        fail($sformatf("unordered message %0d of tag %h took recv_id %0d, expected %0d", i, tag,
+                       cmpl_last[10'(key)].recv_id, recv[i]));
+    end
+
+    // more early ordered headers than the wait list holds
+    $display("ordering: wait list overflow");
+    begin
+      plan late;
+      plan early [$];
+      late = new_plan(2, 1, 8'd11);
+      for (int i = 0; i < WAIT_LIST_DEPTH + 2; i++)
+        early.push_back(new_plan(1, 1, 8'd11));
+      wait_posts();
+      foreach (early[i])
+        void'(queue_frag(i % 8, early[i].key, 0, 0, 1, early[i].peer, early[i].seq, early[i].tag));
+      step(400);
+      void'(queue_frag(2, late.key, 0, 1, 1, late.peer, late.seq, late.tag));
+      void'(queue_frag(5, late.key, 1, 1, 1, 8'd0, 16'd0, 32'd0));
+      drain();
+    end
+
+    // two same-tag headers one cycle apart, one receive
+    $display("ordering: same-tag headers");
+    for (int i = 0; i < 4; i++) begin
+      int key_a = free_key();
+      int key_b = free_key();
+      int ok = 0;
+      tag = free_tag();
+      void'(post_recv(tag, 8'd13));
+      wait_posts();
+      void'(queue_frag(i, 10'(key_a), 0, 0, 0, 8'd13, 16'd0, tag, cycle + 3));
+      void'(queue_frag(i + 4, 10'(key_b), 0, 0, 0, 8'd13, 16'd0, tag, cycle + 3 + i % 2));
+      drain();
+      ok = (cmpl_last[10'(key_a)].status == ST_OK) + (cmpl_last[10'(key_b)].status == ST_OK);
+      ok += 2 * ((cmpl_last[10'(key_a)].status == ST_NO_MATCH) + (cmpl_last[10'(key_b)].status == ST_NO_MATCH));
+      if (ok != 3)
+        fail($sformatf("same-tag headers complete %0d and %0d, expected one ok and one no_match",
+                       cmpl_last[10'(key_a)].status, cmpl_last[10'(key_b)].status));
+    end
+  endtask
+
+  task automatic run_bank_hazards();
+    real latency;
+    real worst;
+
+    // S, T, S grants in one bank: two matched messages streamed from alternate rails
+    $display("bank hazards: S, T, S grants");
+    for (int round = 0; round < 3; round++) begin
+      int bank = round * 3;
+      plan s = new_plan(60, 0, 8'd1, bank);
+      plan t = new_plan(40, 0, 8'd2, bank);
+      plan u = new_plan(30, 0, 8'd3, bank);
+      wait_posts();
+      void'(queue_frag(0, s.key, 0, 59, 0, s.peer, s.seq, s.tag));
+      void'(queue_frag(1, t.key, 0, 39, 0, t.peer, t.seq, t.tag));
+      void'(queue_frag(2, u.key, 0, 29, 0, u.peer, u.seq, u.tag));
+      step(120);
+      for (int i = 1; i < 60; i++)
+        void'(queue_frag((2 * i) % 8, s.key, i, 59, 0, 8'd0, 16'd0, 32'd0));
+      for (int i = 1; i < 40; i++)
+        void'(queue_frag((2 * i + 1) % 8, t.key, i, 39, 0, 8'd0, 16'd0, 32'd0));
+      if (round > 0) begin
+        for (int i = 1; i < 30; i++)
+          void'(queue_frag((i + round) % 8, u.key, i, 29, 0, 8'd0, 16'd0, 32'd0));
+      end
+      else begin
+        for (int i = 1; i < 30; i++)
+          void'(queue_frag(i % 8, u.key, i, 29, 0, 8'd0, 16'd0, 32'd0, cycle + 400));
+      end
+      drain();
+    end
+
+    // last fragments around the closing of the bank gate
+    $display("bank hazards: lookups around the gate closing");
+    worst = 0.0;
+    for (int gap = 0; gap < 24; gap++) begin
+      bank_path_probe(gap % 8, 4 + gap, latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("gate probes: worst %.1f cycles from the sampling rx edge to cmpl_valid", worst);
+    if (worst > real'(CROSSING_CYCLES + BANK_PATH_LIMIT))
+      fail($sformatf("gate probe completes %.1f cycles after its descriptor, bound %0d", worst,
+                     CROSSING_CYCLES + BANK_PATH_LIMIT));
+
+    // drop while the header is deferred
+    $display("bank hazards: drop while the header is deferred");
+    begin
+      plan early [$];
+      plan big;
+      plan first;
+      first = new_plan(1, 1, 8'd20);
+      for (int i = 0; i < WAIT_LIST_DEPTH; i++)
+        early.push_back(new_plan(1, 1, 8'd20));
+      big = new_plan(21, 1, 8'd20);
+      wait_posts();
+      foreach (early[i])
+        void'(queue_frag((i % 4) * 2, early[i].key, 0, 0, 1, early[i].peer, early[i].seq, early[i].tag));
+      step(200);
+      void'(queue_frag(1, big.key, 0, 20, 1, big.peer, big.seq, big.tag));
+      step(200);
+      for (int i = 1; i < 21; i++)
+        void'(queue_frag(3, big.key, i, 20, 1, 8'd0, 16'd0, 32'd0));
+      model.expect_status(big.key, ST_DROPPED);
+      step(600);
+      void'(queue_frag(5, first.key, 0, 0, 1, first.peer, first.seq, first.tag));
+      drain();
+    end
+  endtask
+
+  task automatic run_backpressure();
+    // completions held back while small messages flow into every bank
+    gen_min_frags = 1;
+    gen_max_frags = 3;
+    gen_ordered_pct = 10;
+    gen_peers = 64;
+    gen_depth = 8;
+    cmpl_mode = 2;
+    gen_on = 1;
+    $display("backpressure: cmpl_ready low for 4000 cycles");
+    step(4000);
+    cmpl_mode = 0;
+    step(1000);
+
+    // one-fragment messages over every bank, random cmpl_ready
+    $display("backpressure: one-fragment messages, cmpl_ready 30%%");
+    gen_max_frags = 1;
+    cmpl_mode = 1;
+    cmpl_ready_pct = 30;
+    step(2000);
+    gen_on = 0;
+    drain();
+    cmpl_mode = 0;
+    drain();
+  endtask
+
+  task automatic run_config();
+    bit [31:0] value;
+    int rail_sent [8];
+    int rail_drops [8];
+    int bank_done [8];
+    int lone;
+    int match_count;
+    int no_match_count;
+    int fulls;
+    int posts;
+
+    // identity and plain registers
+    axi_expect(REG_ID, 32'h524D5501);
+    axi_expect(REG_CONTROL, 32'h0000_00ff);
+    axi_expect(REG_STATUS, 32'h1, 32'h1);
+    axi_expect(REG_EPOCH_PEER, 32'd0);
+    axi_write(REG_CONTROL, 32'h0000_005a);
+    axi_expect(REG_CONTROL, 32'h0000_005a);
+    axi_write(REG_CONTROL, 32'h0000_00fb);
+    axi_write(REG_ID, 32'h0, SLVERR);
+    axi_expect(REG_ID, 32'h524D5501);
+    axi_write(REG_STATUS, 32'h0, SLVERR);
+    axi_write(REG_RAIL + 12'h004, 32'h0, SLVERR);
+    axi_read(12'h040, value, SLVERR);
+    axi_write(12'h040, 32'h1234, SLVERR);
+    axi_read(12'h3f0, value, SLVERR);
+    axi_write(REG_EPOCH_PEER, 32'd200);
+    axi_expect(REG_EPOCH_PEER, 32'd200, 32'hff);
+
+    // counters over known traffic, with a sequence gap on a checked and an unchecked rail
+    axi_write(REG_COUNTER_CLEAR, 32'h1);
+    posts = posts_accepted;
+    for (int i = 0; i < 24; i++) begin
+      plan p = new_plan($urandom_range(12, 1), 0, 8'($urandom_range(20)));
+      plans.push_back(p);
+      wait_posts();
+      release_plans();
+      if (i % 3 == 2)
+        drain(3000);
+    end
+    for (int r = 0; r < 8; r++) begin
+      plan p = new_plan(1, 0, 8'd30);
+      desc_item gap;
+      wait_posts();
+      gap = queue_frag(r, p.key, 0, 0, 0, p.peer, p.seq, p.tag);
+      gap.bad_seq = (r == 2 || r == 3);
+      drain(3000);
+    end
+
+    // a fragment held long before its header, which has no receive
+    lone = free_key();
+    void'(queue_frag(1, 10'(lone), 1, 1, 0, 8'd0, 16'd0, 32'd0));
+    step(200);
+    model.expect_status(10'(lone), ST_NO_MATCH);
+    void'(queue_frag(6, 10'(lone), 0, 1, 0, 8'd31, 16'd0, free_tag()));
+    drain(3000);
+
+    // expected counts from the model's record
+    for (int r = 0; r < 8; r++) begin
+      rail_sent[r] = 0;
+      rail_drops[r] = 0;
+    end
+    for (int b = 0; b < 8; b++)
+      bank_done[b] = 0;
+    foreach (model.all_msgs[i]) begin
+      ref_msg m = model.all_msgs[i];
+      foreach (m.frags[j]) begin
+        rail_sent[m.frags[j].rail]++;
+        if (!m.frags[j].placed && (m.status == ST_OK || m.status == ST_DROPPED))
+          rail_drops[m.frags[j].rail]++;
+      end
+      if (m.done)
+        bank_done[key_bank(m.key)]++;
+    end
+    match_count = model.by_status[ST_OK] + model.by_status[ST_DROPPED];
+    no_match_count = model.by_status[ST_NO_MATCH];
+    for (int r = 0; r < 8; r++) begin
+      axi_expect(REG_RAIL + 12'(16 * r), 32'(rail_sent[r]));
+      axi_expect(REG_RAIL + 12'(16 * r) + 12'h4, (r == 3) ? 32'd1 : 32'd0);
+      axi_expect(REG_RAIL + 12'(16 * r) + 12'h8, 32'(rail_drops[r]));
+    end
+    for (int b = 0; b < 8; b++) begin
+      axi_read(REG_BANK + 12'(16 * b), value);
+      if (value == 0 && bank_done[b] > 0)
+        fail($sformatf("bank %0d counts no lookups", b));
+      axi_expect(REG_BANK + 12'(16 * b) + 12'h8, 32'(bank_done[b]));
+      axi_expect(REG_BANK + 12'(16 * b) + 12'hc, 32'd0);
+    end
+    axi_expect(REG_MATCH + 12'h0, 32'(match_count));
+    axi_expect(REG_MATCH + 12'h4, 32'(no_match_count));
+    axi_expect(REG_MATCH + 12'h8, 32'd0);
+    axi_expect(REG_MATCH + 12'hc, 32'(posts_accepted - posts));
+    axi_expect(REG_MATCH + 12'h10, 32'd0);
+    axi_write(REG_COUNTER_CLEAR, 32'h1);
+    axi_expect(REG_RAIL, 32'd0);
+    axi_expect(REG_BANK + 12'h8, 32'd0);
+    axi_expect(REG_MATCH + 12'hc, 32'd0);
+    axi_write(REG_CONTROL, 32'h0000_00ff);
+
+    // epoch write and read with every gate closed
+    wait_gates_closed(100, "before the epoch write");
+    axi_write(REG_EPOCH_PEER, 32'd33);
+    axi_write(REG_EPOCH_VALUE, 32'd100);
+    model.epoch_write(8'd33, 16'd100);
+    peer_seq[33] = 16'd100;
+    axi_expect(REG_EPOCH_VALUE, 32'd100, 32'hffff);
+    begin
+      plan p = new_plan(2, 1, 8'd33);
+      plan q;
+      int stale_key;
+      wait_posts();
+      queue_striped(p.key, 2, 1, 8'd33, p.seq, p.tag);
+      drain();
+      stale_key = free_key();
+      model.expect_status(10'(stale_key), ST_PROTOCOL);
+      void'(queue_frag(4, 10'(stale_key), 0, 0, 1, 8'd33, 16'd99, free_tag()));
+      drain();
+      axi_write(REG_EPOCH_PEER, 32'd33);
+      axi_expect(REG_EPOCH_VALUE, 32'd101, 32'hffff);
+    end
+
+    // slot abort with every gate closed: fragments held without their header
+    wait_gates_closed(100, "before the abort");
+    begin
+      int key = free_key();
+      int mark;
+      void'(queue_frag(2, 10'(key), 1, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(5, 10'(key), 2, 3, 0, 8'd0, 16'd0, 32'd0));
+      step(300);
+      wait_gates_closed(100, "with fragments held");
+      mark = done_mark(10'(key));
+      model.abort_request(10'(key));
+      model.expect_status(10'(key), ST_ABORTED);
+      axi_write(REG_ABORT_KEY, 32'(key));
+      wait_done(10'(key), 500, mark);
+      if (model.key_busy(10'(key)))
+        fail($sformatf("abort of key %0d gives no completion", key));
+      key_rsv[key] = 1;
+      step(100);
+
+      // later fragments of the key start a new message
+      begin
+        bit [31:0] tag = free_tag();
+        void'(post_recv(tag, 8'd35));
+        wait_posts();
+        model.expect_status(10'(key), ST_OK);
+        queue_striped(10'(key), 4, 0, 8'd35, 16'd0, tag);
+        drain();
+      end
+    end
+
+    // abort of a free slot, and abort refused while the header waits for its epoch
+    begin
+      int key = free_key();
+      plan p [$];
+      axi_write(REG_ABORT_KEY, 32'(key));
+      key_rsv[key] = 0;
+      for (int i = 0; i < 3; i++)
+        p.push_back(new_plan(1, 1, 8'd34));
+      wait_posts();
+      void'(queue_frag(1, p[2].key, 0, 0, 1, p[2].peer, p[2].seq, p[2].tag));
+      step(200);
+      axi_write(REG_ABORT_KEY, 32'(p[2].key), SLVERR);
+      void'(queue_frag(2, p[0].key, 0, 0, 1, p[0].peer, p[0].seq, p[0].tag));
+      void'(queue_frag(3, p[1].key, 0, 0, 1, p[1].peer, p[1].seq, p[1].tag));
+      drain();
+    end
+  endtask
+
+  task automatic run_faults();
+    // hold buffer full: fragments of an unmatched message ahead of its header
+    $display("faults: hold buffer full");
+    begin
+      plan p = new_plan(25, 0, 8'd50);
+      wait_posts();
+      for (int i = 1; i < 25; i++)
+        void'(queue_frag(0, p.key, i, 24, 0, 8'd0, 16'd0, 32'd0));
+      model.expect_status(p.key, ST_DROPPED);
+      step(300);
+      void'(queue_frag(1, p.key, 0, 24, 0, p.peer, p.seq, p.tag));
+      drain();
+    end
+
+    // no receive posted
+    $display("faults: no_match");
+    begin
+      int key = free_key();
+      model.expect_status(10'(key), ST_NO_MATCH);
+      queue_striped(10'(key), 6, 0, 8'd51, 16'd0, free_tag());
+      drain();
+    end
+
+    // duplicate fragment, after and before the match
+    $display("faults: duplicates");
+    begin
+      plan p = new_plan(4, 0, 8'd52);
+      plan q = new_plan(4, 0, 8'd52);
+      plan h = new_plan(3, 0, 8'd52);
+      wait_posts();
+      model.expect_status(p.key, ST_PROTOCOL);
+      void'(queue_frag(0, p.key, 0, 3, 0, p.peer, p.seq, p.tag));
+      void'(queue_frag(1, p.key, 1, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(2, p.key, 2, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 100));
+      void'(queue_frag(3, p.key, 1, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 200));
+      void'(queue_frag(4, p.key, 3, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 300));
+      model.expect_status(q.key, ST_PROTOCOL);
+      void'(queue_frag(4, q.key, 2, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(5, q.key, 2, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 20));
+      void'(queue_frag(6, q.key, 0, 3, 0, q.peer, q.seq, q.tag, cycle + 100));
+      void'(queue_frag(7, q.key, 1, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 200));
+      void'(queue_frag(1, q.key, 3, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 300));
+      model.expect_status(h.key, ST_PROTOCOL);
+      void'(queue_frag(0, h.key, 0, 2, 0, h.peer, h.seq, h.tag, cycle + 300));
+      void'(queue_frag(3, h.key, 0, 2, 0, h.peer, h.seq, h.tag, cycle + 400));
+      void'(queue_frag(6, h.key, 1, 2, 0, 8'd0, 16'd0, 32'd0, cycle + 500));
+      void'(queue_frag(7, h.key, 2, 2, 0, 8'd0, 16'd0, 32'd0, cycle + 600));
+      drain();
+    end
+
+    // frag_last that differs from the first fragment's
+    $display("faults: frag_last mismatch");
+    begin
+      plan p = new_plan(4, 0, 8'd53);
+      wait_posts();
+      model.expect_status(p.key, ST_PROTOCOL);
+      void'(queue_frag(0, p.key, 0, 3, 0, p.peer, p.seq, p.tag));
+      void'(queue_frag(1, p.key, 1, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(2, p.key, 2, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(3, p.key, 3, 5, 0, 8'd0, 16'd0, 32'd0, cycle + 200));
+      drain();
+    end
+
+    // ordered header behind its epoch
+    $display("faults: stale ordered header");
+    begin
+      plan p = new_plan(2, 1, 8'd54);
+      int key;
+      wait_posts();
+      queue_striped(p.key, 2, 1, p.peer, p.seq, p.tag);
+      drain();
+      key = free_key();
+      void'(post_recv(free_tag(), 8'd54));
+      model.expect_status(10'(key), ST_PROTOCOL);
+      void'(queue_frag(3, 10'(key), 0, 1, 1, 8'd54, p.seq, free_tag()));
+      void'(queue_frag(4, 10'(key), 1, 1, 1, 8'd0, 16'd0, 32'd0));
+      drain();
+    end
+
+    // a fifth receive in a full set
+    $display("faults: post_full");
+    begin
+      bit [31:0] tags [$];
+      bit [7:0] set;
+      int ids [$];
+      do
+        set = 8'($urandom());
+      while (set_live[set] != 0);
+      for (int i = 0; i < 5; i++) begin
+        bit [31:0] tag = $urandom();
+        tag[7:0] = set ^ tag[15:8] ^ tag[23:16] ^ tag[31:24];
+        tags.push_back(tag);
+        ids.push_back(post_recv(tag, 8'd55));
+      end
+      wait_posts();
+      step(50);
+      if (model.by_status[ST_POST_FULL] != 1)
+        fail($sformatf("%0d post_full records for five receives in one set", model.by_status[ST_POST_FULL]));
+      for (int i = 0; i < 4; i++) begin
+        int key = free_key();
+        model.expect_status(10'(key), ST_OK);
+        queue_striped(10'(key), 3, 0, 8'd55, 16'd0, tags[i]);
+      end
+      drain();
+    end
+
+    // header held and replayed, and a sequence gap that is processed normally
+    $display("faults: held header and sequence gap");
+    begin
+      plan p = new_plan(9, 0, 8'd56);
+      desc_item gap;
+      wait_posts();
+      for (int i = 0; i < 9; i++) begin
+        gap = queue_frag(i % 8, p.key, i, 8, 0, p.peer, p.seq, p.tag, cycle + 10 * (8 - i));
+        gap.bad_seq = (i == 4);
+      end
+      model.expect_status(p.key, ST_OK);
+      drain();
+    end
+  endtask
+
+  // the protocol models' hazards replayed at the ports
+  task automatic run_model_traces();
+    // R3: header n+1 reaches the match unit one cycle after header n
+    $display("trace: ordered headers n and n+1 in consecutive cycles");
+    for (int i = 0; i < 6; i++) begin
+      plan a = new_plan(2, 1, 8'd60);
+      plan b = new_plan(2, 1, 8'd60);
+      wait_posts();
+      void'(queue_frag(0, a.key, 0, 1, 1, a.peer, a.seq, a.tag, cycle + 4));
+      void'(queue_frag(1, b.key, 0, 1, 1, b.peer, b.seq, b.tag, cycle + 4 + i % 3));
+      void'(queue_frag(2, a.key, 1, 1, 1, 8'd0, 16'd0, 32'd0, cycle + 4));
+      void'(queue_frag(3, b.key, 1, 1, 1, 8'd0, 16'd0, 32'd0, cycle + 4));
+      step(40);
+    end
+    drain();
+
+    // header deferred with a full wait list, fragments held, the gap filled last
+    $display("trace: deferred header and held fragments");
+    begin
+      plan first = new_plan(2, 1, 8'd61);
+      plan early [$];
+      for (int i = 0; i < WAIT_LIST_DEPTH + 1; i++)
+        early.push_back(new_plan(2, 1, 8'd61));
+      wait_posts();
+      foreach (early[i]) begin
+        void'(queue_frag(i % 8, early[i].key, 0, 1, 1, early[i].peer, early[i].seq, early[i].tag));
+        void'(queue_frag((i + 4) % 8, early[i].key, 1, 1, 1, 8'd0, 16'd0, 32'd0));
+      end
+      step(300);
+      void'(queue_frag(7, first.key, 1, 1, 1, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(6, first.key, 0, 1, 1, first.peer, first.seq, first.tag, cycle + 30));
+      drain();
+    end
+
+    // a fragment looked up in the cycle of the release, from every rail
+    $display("trace: lookups racing the release");
+    for (int i = 0; i < 8; i++) begin
+      plan p = new_plan(16, 0, 8'd62);
+      wait_posts();
+      void'(queue_frag(i, p.key, 0, 15, 0, p.peer, p.seq, p.tag));
+      for (int j = 1; j < 16; j++)
+        void'(queue_frag((i + j) % 8, p.key, j, 15, 0, 8'd0, 16'd0, 32'd0, cycle + 2 * j));
+      step(30);
+    end
+    drain();
+
+    // rail reset with a message live in the bank and held fragments on other rails
+    $display("trace: rail reset with live and held messages");
+    begin
+      plan live = new_plan(4, 0, 8'd63);
+      plan held = new_plan(3, 1, 8'd63);
+      plan gap = new_plan(1, 1, 8'd63);
+      wait_posts();
+      void'(queue_frag(0, live.key, 0, 3, 0, live.peer, live.seq, live.tag));
+      void'(queue_frag(1, live.key, 1, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(1, held.key, 1, 2, 1, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(2, held.key, 0, 2, 1, held.peer, held.seq, held.tag));
+      void'(queue_frag(3, held.key, 2, 2, 1, 8'd0, 16'd0, 32'd0));
+      step(200);
+      rail_reset(5, 6);
+      step(400);
+      model.expect_status(live.key, ST_DROPPED);
+      model.expect_status(held.key, ST_DROPPED);
+      void'(queue_frag(4, live.key, 2, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(5, live.key, 3, 3, 0, 8'd0, 16'd0, 32'd0));
+      void'(queue_frag(6, gap.key, 0, 0, 1, gap.peer, gap.seq, gap.tag));
+      drain();
+    end
+  endtask
+
+  // main
+
+  // rx clocks within 100 ppm of 390.625 MHz, scaled with the core period
+  task automatic start_clocks(real period_ns);
+    for (int r = 0; r < 8; r++) begin
+      int ppm = $urandom_range(200) - 100;
+      rx_period[r] = 2.56 * period_ns * (1.0 + real'(ppm) * 1.0e-6);
+      rx_phase[r] = 2.56 * period_ns * real'($urandom_range(999)) / 1000.0;
+      $display("rail %0d rx_clk period %.6f ns (%0d ppm), phase %.3f ns", r, rx_period[r], ppm, rx_phase[r]);
+    end
+    core_period = period_ns;
+  endtask
+
+
+  initial begin
+    real period_ns;
+    int seed;
+
+    model = new();
+    bench_errors = 0;
+    running = 0;
+    cmpl_mode = 0;
+    cmpl_ready_pct = 100;
+    window_start = 64'd1 << 40;
+    window_end = 64'd1 << 40;
+    core_release = 64'd1 << 40;
+    post_hold = 0;
+    last_activity = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    for (int r = 0; r < 8; r++) begin
+      rx_rst_n[r] = 0;
+      rail_in_reset[r] = 1;
+      rail_pause[r] = 0;
+      credits[r] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    start_clocks(period_ns);
+    $display("run %s, core_clk %.3f ns, cfg_clk %.3f ns", test_name, core_period, 2.0 * core_period);
+
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "latency": run_latency();
+      "reset_rx": run_reset_rx();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "ordering": run_ordering();
+      "bank_hazards": run_bank_hazards();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "faults": run_faults();
+      "model_traces": run_model_traces();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    // every credit back once traffic has drained
+    step(100);
+    for (int r = 0; r < 8; r++) begin
+      if (credits[r] != DESC_FIFO_DEPTH)
+        fail($sformatf("rail %0d sender holds %0d credits after the run, expected 16", r, credits[r]));
+    end
+    model.finish();
+    model.summary();
+    $display("run %s ends at cycle %0d (%0d ns)", test_name, cycle, longint'($realtime));
+    if (model.errors > 0 || bench_errors > 0) begin
+      $display("%0d model errors, %0d bench errors", model.errors, bench_errors);
+      $display("BENCH FAIL");
+    end
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    longint limit_us;
+    if (!$value$plusargs("limit_us=%d", limit_us))
+      limit_us = 150;
+    #(limit_us * 1000);
+    $display("ERROR watchdog: run %s still going at cycle %0d, %0d messages open", test_name, cycle,
+             model.open_count());
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

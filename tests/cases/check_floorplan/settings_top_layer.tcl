@@ -1,0 +1,2 @@
+# Flow settings that route on M7
+dict set settings max_layer M7
