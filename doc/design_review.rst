@@ -268,7 +268,7 @@ it. A run marked planned does not yet contain the case.
        accepts its own, the bank marks every completion it makes
        ``dropped``, and records queued behind the output register are
        marked too. The interval is stated by the cycle in which a record is
-       first offered, from 64 core cycles before the reset to 16 after it.
+       first offered, from 96 core cycles before the reset to 16 after it.
      - planned: ``test=reset_rx`` (``cmpl_ready`` low across the reset)
    * - F8
      - A two-fragment message has its header sent twice before the match.

@@ -123,7 +123,7 @@ DMA writer obligations
 Each port's DMA writer takes ``place_valid`` and ``place_data`` in every
 ``rx_clk`` cycle, since the rail gives it no backpressure. Placement
 commands of one message come on any rail and in any order. A completion can
-be offered up to 64 core cycles before the last placement command of its
+be offered up to 96 core cycles before the last placement command of its
 message leaves its rail, so the chip must not let the host act on a
 completion until the DMA writers have finished the placements received in
 that time.

@@ -440,7 +440,7 @@ Resets
 
 When a rail reset is seen at the banks, every completion record still
 queued with status ``ok`` is changed to ``dropped``. A completion delivered
-within 64 core cycles before a rail's reset asserts does not guarantee that
+within 96 core cycles before a rail's reset asserts does not guarantee that
 the rail's placement commands for that message left the port, because they
 may still be in the rail's placement FIFO.
 

@@ -143,7 +143,7 @@ edge to its north edge:
    the key, ``frag_idx``, ``frag_last`` and ``payload_ref`` of every fragment
    answered ``held``, and replays the entries of a key when a release names
    it, or discards them when the release has its ``flush`` bit set.
-#. Placement FIFO, 8 x 32 bits, from ``core_clk`` to ``rx_clk``, and the
+#. Placement FIFO, 16 x 32 bits, from ``core_clk`` to ``rx_clk``, and the
    placement output register. A lookup is sent only while the FIFO has room
    for every placement that the lookups in flight could still produce, so the
    FIFO never overflows and ``place_valid`` needs no backpressure.

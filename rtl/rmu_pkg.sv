@@ -7,7 +7,7 @@ package rmu_pkg;
   localparam int BANK_ROWS = 128;
   localparam int INFLIGHT_DEPTH = 8;
   localparam int DESC_FIFO_DEPTH = 16;
-  localparam int PLACE_FIFO_DEPTH = 8;
+  localparam int PLACE_FIFO_DEPTH = 16;
   localparam int WAIT_LIST_DEPTH = 16;
   localparam int MATCH_SETS = 256;
   localparam int MATCH_WAYS = 4;

@@ -44,7 +44,7 @@ module rmu_rail
   logic        rx_clear;
   logic        crossing_run;
   logic        crossing_clear;
-  logic        crossing_rx_cause;
+  logic        crossing_flush;
   logic        draining;
   logic        drained;
 
@@ -124,7 +124,7 @@ module rmu_rail
     .rx_clear      (rx_clear),
     .core_run      (crossing_run),
     .core_clear    (crossing_clear),
-    .core_rx_cause (crossing_rx_cause)
+    .core_flush    (crossing_flush)
   );
 
   // Descriptor input, credits and crossing
@@ -188,8 +188,7 @@ module rmu_rail
   rmu_rail_drain u_drain (
     .clk            (core_gated_clk),
     .rst_n          (core_rst_sync_n),
-    .crossing_busy  (~crossing_run),
-    .rx_cause       (crossing_rx_cause),
+    .flush          (crossing_flush),
     .inflight_empty (inflight_empty),
     .hold_empty     (hold_empty),
     .draining       (draining),

@@ -9,7 +9,7 @@ module rmu_rail_crossing (
   output logic rx_clear,
   output logic core_run,
   output logic core_clear,
-  output logic core_rx_cause
+  output logic core_flush
 );
 
   // Flush sequence on the core side. Bit 0 of the state is low while the
@@ -23,6 +23,8 @@ module rmu_rail_crossing (
 
   state_e     state;
   state_e     state_next;
+  logic       rx_cause;
+  logic       rx_cause_next;
   logic [2:0] clear_timer;
   logic       rx_request_n;
   logic       request_core_n;
@@ -82,7 +84,7 @@ module rmu_rail_crossing (
       // wait until the banks have answered every lookup of the core-side
       // flush, so that desc_ready rises only once the flush is counted.
       CLEAR: begin
-        if (clear_timer == 3'd7 && request_core_n && (drained || !core_rx_cause)) begin
+        if (clear_timer == 3'd7 && request_core_n && (drained || !rx_cause)) begin
           state_next = RELEASE;
         end
       end
@@ -94,22 +96,30 @@ module rmu_rail_crossing (
     endcase
   end
 
+  // Note whether the flush began with an rx reset
+  always_comb begin
+    rx_cause_next = rx_cause;
+    if (state == RUN && state_next == FLUSH) begin
+      rx_cause_next = 1'b1;
+    end else if (state_next == RUN) begin
+      rx_cause_next = 1'b0;
+    end
+  end
+
   // Register the state and its decodes, which reach the issue select
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= FLUSH;
+      rx_cause <= 1'b0;
       core_run <= 1'b0;
       core_clear <= 1'b0;
-      core_rx_cause <= 1'b0;
+      core_flush <= 1'b0;
     end else begin
       state <= state_next;
+      rx_cause <= rx_cause_next;
       core_run <= (state_next == RUN);
       core_clear <= (state_next == CLEAR);
-      if (state == RUN && state_next == FLUSH) begin
-        core_rx_cause <= 1'b1;
-      end else if (state_next == RUN) begin
-        core_rx_cause <= 1'b0;
-      end
+      core_flush <= (state_next != RUN) & rx_cause_next;
     end
   end
 

@@ -2,8 +2,7 @@
 module rmu_rail_drain (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       crossing_busy,
-  input  logic       rx_cause,
+  input  logic       flush,
   input  logic       inflight_empty,
   input  logic       hold_empty,
   output logic       draining,
@@ -14,12 +13,10 @@ module rmu_rail_drain (
 );
 
   logic       flushing;
-  logic       starting;
   logic [7:0] taint_pending;
   logic [7:0] taint_lowest;
 
-  assign starting = crossing_busy & rx_cause;
-  assign draining = flushing | starting;
+  assign draining = flushing | flush;
 
   // Pick the lowest bank still owed a TAINT
   assign taint_lowest = taint_pending & (~taint_pending + 8'd1);
@@ -44,8 +41,8 @@ module rmu_rail_drain (
       flushing <= 1'b0;
       taint_pending <= '0;
     end else begin
-      flushing <= starting | (flushing & ~drained);
-      if (starting && !flushing) begin
+      flushing <= flush | (flushing & ~drained);
+      if (flush && !flushing) begin
         taint_pending <= '1;
       end else if (taint_take) begin
         taint_pending <= taint_pending & ~taint_lowest;

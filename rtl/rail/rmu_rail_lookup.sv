@@ -224,7 +224,6 @@ module rmu_rail_lookup
         if (alloc && free_select[i]) begin
           entry_valid[i] <= 1'b1;
           entry_ready[i] <= 1'b0;
-          entry_pending[i] <= 1'b0;
         end
         if (issue_ready && ready_select[i]) begin
           entry_ready[i] <= 1'b0;

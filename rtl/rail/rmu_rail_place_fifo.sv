@@ -15,19 +15,21 @@ module rmu_rail_place_fifo
   output logic [31:0] place_data
 );
 
-  place_t     storage [8];
-  logic [3:0] write_pointer;
-  logic [3:0] write_gray;
-  logic [3:0] write_gray_rx;
-  logic [3:0] read_pointer;
-  logic [3:0] read_gray;
-  logic [3:0] read_gray_core;
-  logic [3:0] write_next;
-  logic [3:0] read_next;
-  logic       read;
+  localparam int ADDR = $clog2(PLACE_FIFO_DEPTH);
+
+  place_t        storage [PLACE_FIFO_DEPTH];
+  logic [ADDR:0] write_pointer;
+  logic [ADDR:0] write_gray;
+  logic [ADDR:0] write_gray_rx;
+  logic [ADDR:0] read_pointer;
+  logic [ADDR:0] read_gray;
+  logic [ADDR:0] read_gray_core;
+  logic [ADDR:0] write_next;
+  logic [ADDR:0] read_next;
+  logic          read;
 
   // Write side on the gated core clock
-  assign write_next = write_pointer + 4'd1;
+  assign write_next = write_pointer + 1'b1;
 
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
@@ -41,26 +43,26 @@ module rmu_rail_place_fifo
 
   always_ff @(posedge core_clk) begin
     if (write_valid) begin
-      storage[write_pointer[2:0]] <= write_data;
+      storage[write_pointer[ADDR-1:0]] <= write_data;
     end
   end
 
-  // Full when the write pointer is eight ahead of the synchronised read
-  // pointer. The synchronised copy is stale after the gate has been shut,
+  // Full when the write pointer is a whole FIFO ahead of the synchronised
+  // read pointer. The synchronised copy is stale after the gate has been shut,
   // which can only make the FIFO look fuller.
   rmu_sync #(
-    .WIDTH (4)
+    .WIDTH (ADDR + 1)
   ) u_read_sync (
     .clk (core_clk),
     .d   (read_gray),
     .q   (read_gray_core)
   );
 
-  assign full = (write_gray == {~read_gray_core[3:2], read_gray_core[1:0]});
+  assign full = (write_gray == {~read_gray_core[ADDR:ADDR-1], read_gray_core[ADDR-2:0]});
 
   // Read side on rx_clk, one placement per cycle
   rmu_sync #(
-    .WIDTH (4)
+    .WIDTH (ADDR + 1)
   ) u_write_sync (
     .clk (rx_clk),
     .d   (write_gray),
@@ -68,7 +70,7 @@ module rmu_rail_place_fifo
   );
 
   assign read = ~rx_block & (write_gray_rx != read_gray);
-  assign read_next = read_pointer + 4'd1;
+  assign read_next = read_pointer + 1'b1;
 
   always_ff @(posedge rx_clk) begin
     if (rx_clear) begin
@@ -90,7 +92,7 @@ module rmu_rail_place_fifo
 
   always_ff @(posedge rx_clk) begin
     if (read) begin
-      place_data <= storage[read_pointer[2:0]];
+      place_data <= storage[read_pointer[ADDR-1:0]];
     end
   end
 
