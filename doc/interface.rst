@@ -190,8 +190,9 @@ A receive is stored in set ``tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ tag[31:24]``
 of the posted-receive table, in a free way of that set. A post whose set has
 no free way is not stored: it is returned on the completion output with status
 ``post_full`` and its ``recv_id``, so that the host can post it again later.
-``post_ready`` is low during the clearing sweep after ``core_rst_n`` and may
-be low for single cycles while the table port is busy.
+``post_ready`` is low during the clearing sweep after ``core_rst_n``, and may
+be low for up to 8 cycles while the table port is busy or a search of the
+same set is in flight.
 
 Completion record
 -----------------
@@ -323,7 +324,7 @@ Collisions
      - the match operation goes first; the lookup is answered ``retry``
    * - a lookup that read the slot before the match, and the release
      - the lookup's ``held`` reaches its rail before the release
-   * - a post and a header search of the same set, within 4 cycles of each other
+   * - a post and a header search of the same set, within 8 cycles of each other
      - order free: the header may or may not see the new receive
    * - two headers with the same tag and peer one cycle apart, one receive
      - the earlier header matches it, the later finds no match
@@ -341,7 +342,9 @@ Collisions
 Registers
 ---------
 
-AXI4-Lite on ``cfg_clk``. The unit accepts a write when both ``axi_awvalid``
+AXI4-Lite on ``cfg_clk``. A counter read takes about 12 ``cfg_clk`` cycles
+from ``axi_arvalid`` to ``axi_rvalid``, because the counters are collected
+along the partition row. The unit accepts a write when both ``axi_awvalid``
 and ``axi_wvalid`` are high, and raises ``axi_awready`` and ``axi_wready``
 together. One write and one read may be outstanding. Accesses to unmapped
 addresses, and writes to read-only registers, answer ``SLVERR`` (2) and change

@@ -43,18 +43,8 @@ module rmu_cfg
   input  logic                         bank_gate_open,
   input  logic                         match_gate_open,
 
-  input  logic [NUM_RAILS-1:0][31:0]   rail_descriptors,
-  input  logic [NUM_RAILS-1:0][15:0]   rail_seq_errors,
-  input  logic [NUM_RAILS-1:0][15:0]   rail_drops,
-  input  logic [NUM_BANKS-1:0][31:0]   bank_lookups,
-  input  logic [NUM_BANKS-1:0][31:0]   bank_retries,
-  input  logic [NUM_BANKS-1:0][31:0]   bank_completions,
-  input  logic [NUM_BANKS-1:0][15:0]   bank_protocol_errors,
-  input  logic [31:0]                  match_matches,
-  input  logic [31:0]                  match_no_matches,
-  input  logic [31:0]                  match_deferrals,
-  input  logic [31:0]                  match_posts,
-  input  logic [31:0]                  match_full_sets
+  output logic [6:0]                   counter_select,
+  input  logic [31:0]                  counter_word
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -220,48 +210,28 @@ module rmu_cfg
     end
   end
 
-  // Counters, sampled on the core clock at this end of the die
-  logic [31:0] counter_sample;
-  logic        counter_mapped;
-  logic [31:0] counter_value;
-  logic [2:0]  unit;
+  // Counters come over the read chain. The select takes 8 core cycles to reach the west end and the word
+  // 9 more to reach the sample register, so a counter read waits 8 configuration cycles in ST_WAIT.
+  localparam logic [3:0] CHAIN_WAIT = 4'd8;
 
-  assign unit = read_word[4:2];
+  logic [31:0] counter_sample;
+  logic        counter_read;
+  logic        counter_mapped;
+  logic [3:0]  chain_wait;
+
+  assign counter_read = (read_word[9:8] == 2'd0) && (read_word[7:6] != 2'd0);
+  assign counter_select = {read_word[7:6], read_word[4:0]};
 
   always_comb begin
-    counter_value = 32'd0;
-    counter_mapped = 1'b0;
-    if ((read_word[9:6] == 4'h1) && !read_word[5]) begin
-      counter_mapped = (read_word[1:0] != 2'd3);
-      case (read_word[1:0])
-        2'd0: counter_value = rail_descriptors[unit];
-        2'd1: counter_value = {16'd0, rail_seq_errors[unit]};
-        2'd2: counter_value = {16'd0, rail_drops[unit]};
-        default: counter_value = 32'd0;
-      endcase
-    end else if ((read_word[9:6] == 4'h2) && !read_word[5]) begin
-      counter_mapped = 1'b1;
-      case (read_word[1:0])
-        2'd0: counter_value = bank_lookups[unit];
-        2'd1: counter_value = bank_retries[unit];
-        2'd2: counter_value = bank_completions[unit];
-        default: counter_value = {16'd0, bank_protocol_errors[unit]};
-      endcase
-    end else if ((read_word[9:6] == 4'h3) && (read_word[5:0] <= 6'd4)) begin
-      counter_mapped = 1'b1;
-      case (read_word[2:0])
-        3'd0: counter_value = match_matches;
-        3'd1: counter_value = match_no_matches;
-        3'd2: counter_value = match_deferrals;
-        3'd3: counter_value = match_posts;
-        default: counter_value = match_full_sets;
-      endcase
-    end
+    case (read_word[7:6])
+      2'd1: counter_mapped = !read_word[5] && (read_word[1:0] != 2'd3);
+      2'd2: counter_mapped = !read_word[5];
+      default: counter_mapped = (read_word[5:0] <= 6'd4);
+    endcase
   end
 
-  // The read address is held for the whole read, so the core-clock sample is settled when the read completes
   always_ff @(posedge core_clk) begin
-    counter_sample <= counter_value;
+    counter_sample <= counter_word;
   end
 
   // Read channel
@@ -279,7 +249,7 @@ module rmu_cfg
           end
         end
         ST_EXEC: begin
-          if (read_epoch_start) begin
+          if (read_epoch_start || (counter_read && counter_mapped)) begin
             read_state <= ST_WAIT;
           end else if (read_word != REG_EPOCH_VALUE) begin
             read_state <= ST_RESP;
@@ -287,7 +257,7 @@ module rmu_cfg
           end
         end
         ST_WAIT: begin
-          if (epoch_req && epoch_ack) begin
+          if (counter_read ? (chain_wait == 4'd0) : (epoch_req && epoch_ack)) begin
             read_state <= ST_RESP;
             axi_rvalid <= 1'b1;
           end
@@ -308,9 +278,20 @@ module rmu_cfg
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (axi_arready) begin
+      chain_wait <= CHAIN_WAIT;
+    end else if (chain_wait != 4'd0) begin
+      chain_wait <= chain_wait - 1'b1;
+    end
+  end
+
   // Read data
   always_ff @(posedge clk) begin
-    if ((read_state == ST_WAIT) && epoch_req && epoch_ack) begin
+    if ((read_state == ST_WAIT) && counter_read) begin
+      axi_rdata <= counter_sample;
+      axi_rresp <= OKAY;
+    end else if ((read_state == ST_WAIT) && epoch_req && epoch_ack) begin
       axi_rdata <= {16'd0, epoch_rdata};
       axi_rresp <= OKAY;
     end else if ((read_state == ST_EXEC) && (read_word != REG_EPOCH_VALUE)) begin
@@ -323,8 +304,8 @@ module rmu_cfg
         REG_EPOCH_PEER: axi_rdata <= {24'd0, peer_select};
         REG_ABORT_KEY: axi_rdata <= 32'd0;
         default: begin
-          axi_rdata <= counter_mapped ? counter_sample : 32'd0;
-          axi_rresp <= counter_mapped ? OKAY : SLVERR;
+          axi_rdata <= 32'd0;
+          axi_rresp <= SLVERR;
         end
       endcase
     end

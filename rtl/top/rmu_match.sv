@@ -39,13 +39,23 @@ module rmu_match
 );
 
   localparam int WAYS = MATCH_WAYS;
-  localparam int SETS = MATCH_SETS;
 
   typedef enum logic [1:0] {
     OP_SEARCH      = 2'd0,
     OP_EPOCH_READ  = 2'd1,
-    OP_EPOCH_WRITE = 2'd2
+    OP_EPOCH_WRITE = 2'd2,
+    OP_POST        = 2'd3
   } op_e;
+
+  // Age bit of each pair of ways, set while the lower way holds the older receive
+  localparam int PAIRS = 6;
+  localparam int LOWER [PAIRS] = '{0, 0, 0, 1, 1, 2};
+  localparam int UPPER [PAIRS] = '{1, 2, 3, 2, 3, 3};
+
+  typedef struct packed {
+    logic [PAIRS-1:0] age;
+    logic [WAYS-1:0]  valid;
+  } row_t;
 
   typedef struct packed {
     logic [7:0]  set;
@@ -55,8 +65,7 @@ module rmu_match
   } post_entry_t;
 
   typedef struct packed {
-    logic [2:0]  spare;
-    logic [10:0] stamp;
+    logic [13:0] spare;
     logic [9:0]  recv_id;
     logic [7:0]  peer;
     logic [31:0] tag;
@@ -167,7 +176,7 @@ module rmu_match
     end
   end
 
-  // Issue stage: choose one operation and drive the memories
+  // Pick stage: choose the next operation and read its set
 
   logic        header_avail;
   match_req_t  header;
@@ -177,68 +186,127 @@ module rmu_match
   logic        epoch_busy;
   logic        epoch_waited;
   logic        post_turn;
-  logic        issue_epoch;
-  logic        issue_header;
-  logic        issue_post;
+  logic        prefer_post;
+  logic        header_busy;
+  logic        post_busy;
+  logic        pick_epoch;
+  logic        pick_header;
+  logic        pick_post;
+  logic        pick_any;
+  logic [7:0]  pick_set;
+  row_t        pick_row;
+  logic        sweeping;
+  logic [5:0]  sweep_row;
+  logic        issue_valid;
+  op_e         issue_op;
   logic [7:0]  issue_set;
-  logic [7:0]  issue_peer;
-  logic [SETS-1:0][WAYS-1:0] way_valid;
-  logic [3:0]  set_valid;
-  logic [3:0]  set_free;
-  logic [3:0]  post_way;
-  logic        post_store;
-  logic        post_reject;
-  logic [10:0] post_stamp;
-  way_entry_t  post_word;
+  logic        issue_search;
+  logic        issue_store;
+  logic        issue_reject;
+  row_t        issue_row;
+  logic        read_valid;
+  op_e         read_op;
+  logic [7:0]  read_set;
+  row_t        read_row;
+  logic        decide_valid;
+  op_e         decide_op;
+  logic [7:0]  decide_set;
+  row_t        decide_row;
+  logic        write_valid;
+  logic [7:0]  write_set;
+  row_t        write_row;
+  row_t        table_row;
+  logic [3:0]  header_near;
+  logic [3:0]  post_near;
+  logic [3:0]  pick_near;
+
+  function automatic logic table_op(input op_e op);
+    return (op == OP_SEARCH) || (op == OP_POST);
+  endfunction
+
+  // Compare a set with the operations in flight: issue, read and decide stages, then the set write
+  function automatic logic [3:0] near(input logic [7:0] set);
+    near[3] = issue_valid && table_op(issue_op) && (issue_set == set);
+    near[2] = read_valid && table_op(read_op) && (read_set == set);
+    near[1] = decide_valid && table_op(decide_op) && (decide_set == set);
+    near[0] = write_valid && (write_set == set);
+  endfunction
+
+  // A search closes its set until its match is written, since the way that it frees is known only then.
+  // A post in flight hands its new valid and age bits to the next operation of the set instead.
+  function automatic logic searching_in(input logic [3:1] match);
+    return (match[3] && (issue_op == OP_SEARCH)) || (match[2] && (read_op == OP_SEARCH))
+        || (match[1] && (decide_op == OP_SEARCH));
+  endfunction
 
   assign header_avail = relaunch_valid || request_valid;
   assign header = relaunch_valid ? relaunch : request;
   assign header_set = relaunch_valid ? relaunch_set : request_set;
-  assign post_avail = post_head_valid && !full_valid;
+  assign header_near = near(header_set);
+  assign post_near = near(post_head.set);
+  assign header_busy = searching_in(header_near[3:1]);
+  assign post_busy = searching_in(post_near[3:1]);
+  assign post_avail = post_head_valid && !full_valid && !issue_reject;
   assign epoch_avail = epoch_req && !epoch_ack && !epoch_busy;
 
   // Let an epoch access wait one cycle at most, behind a header or post of the same cycle
-  assign issue_epoch = init_done && epoch_avail && (epoch_waited || (!header_avail && !post_avail));
-  assign issue_header = init_done && header_avail && !issue_epoch && (!post_avail || !post_turn);
-  assign issue_post = init_done && post_avail && !issue_epoch && !issue_header;
+  assign pick_epoch = init_done && epoch_avail && (epoch_waited || (!header_avail && !post_avail));
 
-  assign take_relaunch = issue_header && relaunch_valid;
-  assign take_request = issue_header && !relaunch_valid;
-  assign take_post = issue_post;
+  // Choose the set to read from the turn alone, to keep the set-busy compares off the read path.
+  // A preferred operation whose set is closed gives the turn to the other one for the next cycle.
+  assign prefer_post = post_avail && (post_turn || !header_avail);
+  assign pick_header = init_done && header_avail && !prefer_post && !header_busy && !pick_epoch;
+  assign pick_post = init_done && prefer_post && !post_busy && !pick_epoch;
+  assign pick_any = pick_epoch || pick_header || pick_post;
 
-  assign issue_set = issue_post ? post_head.set : header_set;
-  assign issue_peer = issue_epoch ? epoch_peer : header.peer;
+  assign take_relaunch = pick_header && relaunch_valid;
+  assign take_request = pick_header && !relaunch_valid;
+  assign take_post = pick_post;
 
-  // Find a free way for a post
-  assign set_valid = way_valid[issue_set];
-  assign set_free = ~set_valid;
-  assign post_way = set_free & (~set_free + 1'b1);
-  assign post_store = issue_post && (set_free != 4'd0);
-  assign post_reject = issue_post && (set_free == 4'd0);
+  assign pick_set = prefer_post ? post_head.set : header_set;
+  assign pick_near = prefer_post ? post_near : header_near;
 
-  assign post_word.spare = 3'd0;
-  assign post_word.stamp = post_stamp;
-  assign post_word.recv_id = post_head.recv_id;
-  assign post_word.peer = post_head.peer;
-  assign post_word.tag = post_head.tag;
+  rmu_match_sets u_sets (
+    .clk         (gated_clk),
+    .sweep       (sweeping),
+    .sweep_row   (sweep_row),
+    .read_set    (pick_set),
+    .read_valid  (table_row.valid),
+    .read_age    (table_row.age),
+    .write       (write_valid),
+    .write_set   (write_set),
+    .write_valid (write_row.valid),
+    .write_age   (write_row.age)
+  );
+
+  // Take the set from the youngest post in flight, else from the pending write, else from the table
+  always_comb begin
+    if (pick_near[3]) begin
+      pick_row = issue_row;
+    end else if (pick_near[2]) begin
+      pick_row = read_row;
+    end else if (pick_near[1]) begin
+      pick_row = decide_row;
+    end else if (pick_near[0]) begin
+      pick_row = write_row;
+    end else begin
+      pick_row = table_row;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       epoch_busy <= 1'b0;
       epoch_waited <= 1'b0;
       post_turn <= 1'b0;
-      post_stamp <= '0;
     end else begin
-      epoch_waited <= init_done && epoch_avail && !issue_epoch;
-      if (issue_header) begin
-        post_turn <= 1'b1;
-      end else if (issue_post) begin
+      epoch_waited <= init_done && epoch_avail && !pick_epoch;
+      if (pick_post || (prefer_post && post_busy)) begin
         post_turn <= 1'b0;
+      end else if (pick_header || (!prefer_post && header_avail && header_busy)) begin
+        post_turn <= 1'b1;
       end
-      if (post_store) begin
-        post_stamp <= post_stamp + 1'b1;
-      end
-      if (issue_epoch) begin
+      if (pick_epoch) begin
         epoch_busy <= 1'b1;
       end else if (epoch_ack_set) begin
         epoch_busy <= 1'b0;
@@ -246,14 +314,79 @@ module rmu_match
     end
   end
 
+  // Issue stage registers
+
+  logic [7:0]  issue_peer;
+  logic [31:0] issue_tag;
+  logic [9:0]  issue_key;
+  logic        issue_ordered;
+  logic [15:0] issue_seq;
+  row_t        issue_snapshot;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= pick_any;
+    end
+  end
+
+  // The key field carries a post's recv_id or a header's bank and row
+  always_ff @(posedge gated_clk) begin
+    if (pick_any) begin
+      issue_op <= pick_post ? OP_POST : (!pick_epoch ? OP_SEARCH : (epoch_write ? OP_EPOCH_WRITE : OP_EPOCH_READ));
+      issue_set <= pick_set;
+      issue_peer <= pick_epoch ? epoch_peer : (pick_post ? post_head.peer : header.peer);
+      issue_tag <= pick_post ? post_head.tag : header.tag;
+      issue_key <= pick_post ? post_head.recv_id : {header.bank, header.row};
+      issue_ordered <= header.ordered;
+      issue_seq <= header.msg_seq;
+      issue_snapshot <= pick_row;
+    end
+  end
+
+  // Issue stage: drive the memories
+
+  logic        issue_epoch;
+  logic        issue_post;
+  logic [3:0]  issue_free;
+  logic [3:0]  issue_way;
+  way_entry_t  post_word;
+
+  assign issue_search = issue_valid && (issue_op == OP_SEARCH);
+  assign issue_epoch = issue_valid && ((issue_op == OP_EPOCH_READ) || (issue_op == OP_EPOCH_WRITE));
+  assign issue_post = issue_valid && (issue_op == OP_POST);
+
+  // Store a post in the lowest free way of its set
+  assign issue_free = ~issue_snapshot.valid;
+  assign issue_way = issue_free & (~issue_free + 1'b1);
+  assign issue_store = issue_post && (issue_free != 4'd0);
+  assign issue_reject = issue_post && (issue_free == 4'd0);
+
+  // Make the posted way valid and younger than every other way of its set
+  always_comb begin
+    issue_row = issue_snapshot;
+    if (issue_post) begin
+      issue_row.valid = issue_snapshot.valid | issue_way;
+      for (int p = 0; p < PAIRS; p++) begin
+        issue_row.age[p] = issue_way[UPPER[p]] || (issue_snapshot.age[p] && !issue_way[LOWER[p]]);
+      end
+    end
+  end
+
+  assign post_word.spare = '0;
+  assign post_word.recv_id = issue_key;
+  assign post_word.peer = issue_peer;
+  assign post_word.tag = issue_tag;
+
   // Posted-receive ways
   logic [63:0] way_read [WAYS];
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     rmu_ram_256x64 u_ram (
       .clk        (gated_clk),
-      .enable     (issue_header || (post_store && post_way[w])),
-      .write      (post_store),
+      .enable     (issue_search || (issue_store && issue_way[w])),
+      .write      (issue_store),
       .address    (issue_set),
       .write_data (post_word),
       .read_data  (way_read[w])
@@ -261,8 +394,6 @@ module rmu_match
   end
 
   // Epoch counters, four peers a row
-  logic        sweeping;
-  logic [5:0]  sweep_row;
   logic [63:0] epoch_read;
   logic        epoch_write_enable;
   logic [5:0]  epoch_write_row;
@@ -271,7 +402,7 @@ module rmu_match
 
   rmu_regfile_64x64 u_epoch (
     .clk           (gated_clk),
-    .read_enable   (issue_epoch || (issue_header && header.ordered)),
+    .read_enable   (issue_epoch || (issue_search && issue_ordered)),
     .read_address  (issue_peer[7:2]),
     .read_data     (epoch_read),
     .write_enable  (epoch_write_enable),
@@ -280,14 +411,10 @@ module rmu_match
     .write_mask    (epoch_write_mask)
   );
 
-  // Read stage registers
+  // Read stage registers; a stored post follows the searches down to the set write
 
-  logic        read_valid;
-  op_e         read_op;
   match_req_t  read_req;
-  logic [7:0]  read_set;
   logic [15:0] read_update;
-  logic [3:0]  read_live;
   logic        read_near;
   logic        read_far;
 
@@ -295,23 +422,23 @@ module rmu_match
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= issue_header || issue_epoch;
+      read_valid <= issue_search || issue_epoch || issue_store;
     end
   end
 
   // Flag peers shared with the two older operations, for epoch forwarding
   always_ff @(posedge gated_clk) begin
-    if (issue_header || issue_epoch) begin
-      read_op <= !issue_epoch ? OP_SEARCH : (epoch_write ? OP_EPOCH_WRITE : OP_EPOCH_READ);
-      read_req.bank <= header.bank;
-      read_req.row <= header.row;
-      read_req.ordered <= header.ordered;
+    if (issue_search || issue_epoch || issue_store) begin
+      read_op <= issue_op;
+      read_req.bank <= issue_key[9:7];
+      read_req.row <= issue_key[6:0];
+      read_req.ordered <= issue_ordered;
       read_req.peer <= issue_peer;
-      read_req.msg_seq <= header.msg_seq;
-      read_req.tag <= header.tag;
-      read_set <= header_set;
-      read_update <= issue_epoch ? epoch_wdata : (header.msg_seq + 1'b1);
-      read_live <= set_valid;
+      read_req.msg_seq <= issue_seq;
+      read_req.tag <= issue_tag;
+      read_set <= issue_set;
+      read_update <= issue_search ? (issue_seq + 1'b1) : epoch_wdata;
+      read_row <= issue_row;
       read_near <= (issue_peer == read_req.peer);
       read_far <= (issue_peer == decide_req.peer);
     end
@@ -321,33 +448,18 @@ module rmu_match
 
   way_entry_t  way_word [WAYS];
   logic [3:0]  read_hit;
-  logic [5:0]  read_older;
   logic [15:0] epoch_lane;
   logic [15:0] epoch_now;
   logic [15:0] epoch_diff;
-  logic        decide_valid;
-  op_e         decide_op;
   logic        epoch_changed_last;
   logic [15:0] epoch_update_last;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_word[w] = way_entry_t'(way_read[w]);
-      read_hit[w] = read_live[w] && (way_word[w].tag == read_req.tag) && (way_word[w].peer == read_req.peer);
+      read_hit[w] = read_row.valid[w] && (way_word[w].tag == read_req.tag) && (way_word[w].peer == read_req.peer);
     end
   end
-
-  // Order stamps pairwise: bit set when the lower way was posted first
-  function automatic logic posted_before(input logic [10:0] first, input logic [10:0] second);
-    return (second - first) < 11'd1024;
-  endfunction
-
-  assign read_older[0] = posted_before(way_word[0].stamp, way_word[1].stamp);
-  assign read_older[1] = posted_before(way_word[0].stamp, way_word[2].stamp);
-  assign read_older[2] = posted_before(way_word[0].stamp, way_word[3].stamp);
-  assign read_older[3] = posted_before(way_word[1].stamp, way_word[2].stamp);
-  assign read_older[4] = posted_before(way_word[1].stamp, way_word[3].stamp);
-  assign read_older[5] = posted_before(way_word[2].stamp, way_word[3].stamp);
 
   // Take the epoch from the increment in flight, else from the one landing now, else the row
   assign epoch_lane = epoch_read[16 * read_req.peer[1:0] +: 16];
@@ -366,13 +478,10 @@ module rmu_match
 
   // Decide stage registers
 
-  logic [7:0]  decide_set;
   logic [3:0]  decide_hit;
-  logic [5:0]  decide_older;
   logic [WAYS-1:0][9:0] decide_recv_id;
   logic        decide_equal;
   logic        decide_behind;
-  logic [15:0] decide_epoch;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -387,28 +496,21 @@ module rmu_match
       decide_op <= read_op;
       decide_req <= read_req;
       decide_set <= read_set;
-      decide_update <= read_update;
+      // An epoch read returns its value in the update field, which nothing else uses for a read
+      decide_update <= (read_op == OP_EPOCH_READ) ? epoch_now : read_update;
+      decide_row <= read_row;
       decide_hit <= read_hit;
-      decide_older <= read_older;
       for (int w = 0; w < WAYS; w++) begin
         decide_recv_id[w] <= way_word[w].recv_id;
       end
       decide_equal <= (epoch_diff == 16'd0);
       decide_behind <= epoch_diff[15];
-      decide_epoch <= epoch_now;
     end
   end
 
   // Decide stage: pick the oldest hit and act on the epoch
 
-  logic        clear_valid [2];
-  logic [7:0]  clear_set [2];
-  logic [3:0]  clear_way [2];
-  logic [3:0]  cleared;
-  logic [3:0]  hit;
   logic [3:0][3:0] precedes;
-  logic [3:0]  oldest;
-  logic [3:0]  lowest;
   logic [3:0]  win;
   logic [9:0]  win_recv_id;
   logic        searching;
@@ -418,49 +520,27 @@ module rmu_match
   logic        search;
   logic        matched;
   logic        deferred;
-
-  // Drop ways that the last two matches cleared after this search read its valid bits
-  always_comb begin
-    cleared = 4'd0;
-    for (int k = 0; k < 2; k++) begin
-      if (clear_valid[k] && (clear_set[k] == decide_set)) begin
-        cleared = cleared | clear_way[k];
-      end
-    end
-  end
-
-  assign hit = decide_hit & ~cleared;
+  logic        stored;
 
   always_comb begin
     precedes = '0;
-    precedes[0][1] = decide_older[0];
-    precedes[0][2] = decide_older[1];
-    precedes[0][3] = decide_older[2];
-    precedes[1][2] = decide_older[3];
-    precedes[1][3] = decide_older[4];
-    precedes[2][3] = decide_older[5];
-    precedes[1][0] = !decide_older[0];
-    precedes[2][0] = !decide_older[1];
-    precedes[3][0] = !decide_older[2];
-    precedes[2][1] = !decide_older[3];
-    precedes[3][1] = !decide_older[4];
-    precedes[3][2] = !decide_older[5];
+    for (int p = 0; p < PAIRS; p++) begin
+      precedes[LOWER[p]][UPPER[p]] = decide_row.age[p];
+      precedes[UPPER[p]][LOWER[p]] = !decide_row.age[p];
+    end
   end
 
+  // The age bits order the valid ways of a set strictly, so exactly one hit wins
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
-      oldest[i] = hit[i];
+      win[i] = decide_hit[i];
       for (int j = 0; j < WAYS; j++) begin
         if (j != i) begin
-          oldest[i] = oldest[i] && (!hit[j] || precedes[i][j]);
+          win[i] = win[i] && (!decide_hit[j] || precedes[i][j]);
         end
       end
     end
   end
-
-  // Fall back to the lowest hit if stamps that wrapped leave no single oldest
-  assign lowest = hit & (~hit + 1'b1);
-  assign win = (oldest != 4'd0) ? oldest : lowest;
 
   always_comb begin
     win_recv_id = '0;
@@ -474,11 +554,12 @@ module rmu_match
   assign stale = ordered_search && decide_behind;
   assign early = ordered_search && !decide_equal && !decide_behind;
   assign search = searching && (!decide_req.ordered || decide_equal);
-  assign matched = search && (hit != 4'd0);
+  assign matched = search && (decide_hit != 4'd0);
   assign park = early && !wait_full;
   assign deferred = early && wait_full;
+  assign stored = decide_valid && (decide_op == OP_POST);
   assign epoch_changed = (ordered_search && decide_equal) || (decide_valid && (decide_op == OP_EPOCH_WRITE));
-  assign epoch_ack_set = decide_valid && (decide_op != OP_SEARCH);
+  assign epoch_ack_set = decide_valid && ((decide_op == OP_EPOCH_READ) || (decide_op == OP_EPOCH_WRITE));
 
   // Result to the banks
   always_ff @(posedge gated_clk) begin
@@ -506,42 +587,27 @@ module rmu_match
     end
   end
 
-  // Keep the last two clears and the last epoch write for the younger operations
+  // Write stage: a match frees its way, a post writes the bits made at issue
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      clear_valid[0] <= 1'b0;
-      clear_valid[1] <= 1'b0;
+      write_valid <= 1'b0;
       epoch_changed_last <= 1'b0;
     end else begin
-      clear_valid[0] <= matched;
-      clear_valid[1] <= clear_valid[0];
+      write_valid <= matched || stored;
       epoch_changed_last <= epoch_changed;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    clear_set[0] <= decide_set;
-    clear_way[0] <= win;
-    clear_set[1] <= clear_set[0];
-    clear_way[1] <= clear_way[0];
-    epoch_update_last <= decide_update;
+    if (matched || stored) begin
+      write_set <= decide_set;
+      write_row.age <= decide_row.age;
+      write_row.valid <= stored ? decide_row.valid : (decide_row.valid & ~win);
+    end
   end
 
-  // Way valid bits: set by a post at issue, cleared by a match at decide
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      way_valid <= '0;
-    end else begin
-      for (int s = 0; s < SETS; s++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (post_store && (post_head.set == s[7:0]) && post_way[w]) begin
-            way_valid[s][w] <= 1'b1;
-          end else if (matched && (decide_set == s[7:0]) && win[w]) begin
-            way_valid[s][w] <= 1'b0;
-          end
-        end
-      end
-    end
+    epoch_update_last <= decide_update;
   end
 
   // Epoch writes: clearing sweep after reset, then increments and configuration writes
@@ -574,7 +640,7 @@ module rmu_match
 
   always_ff @(posedge gated_clk) begin
     if (epoch_ack_set) begin
-      epoch_rdata <= (decide_op == OP_EPOCH_WRITE) ? decide_update : decide_epoch;
+      epoch_rdata <= decide_update;
     end
   end
 
@@ -582,7 +648,7 @@ module rmu_match
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       full_valid <= 1'b0;
-    end else if (post_reject) begin
+    end else if (issue_reject) begin
       full_valid <= 1'b1;
     end else if (full_ready) begin
       full_valid <= 1'b0;
@@ -590,8 +656,8 @@ module rmu_match
   end
 
   always_ff @(posedge gated_clk) begin
-    if (post_reject) begin
-      full_recv_id <= post_head.recv_id;
+    if (issue_reject) begin
+      full_recv_id <= issue_key;
     end
   end
 
@@ -604,18 +670,28 @@ module rmu_match
       stat_posts <= '0;
       stat_full_sets <= '0;
     end else begin
-      stat_matches <= stat_matches + {31'd0, matched};
-      stat_no_matches <= stat_no_matches + {31'd0, search && !matched};
-      stat_deferrals <= stat_deferrals + {31'd0, deferred};
-      stat_posts <= stat_posts + {31'd0, post_store};
-      stat_full_sets <= stat_full_sets + {31'd0, post_reject};
+      if (matched) begin
+        stat_matches <= stat_matches + 1'b1;
+      end
+      if (search && !matched) begin
+        stat_no_matches <= stat_no_matches + 1'b1;
+      end
+      if (deferred) begin
+        stat_deferrals <= stat_deferrals + 1'b1;
+      end
+      if (issue_store) begin
+        stat_posts <= stat_posts + 1'b1;
+      end
+      if (issue_reject) begin
+        stat_full_sets <= stat_full_sets + 1'b1;
+      end
     end
   end
 
   // Gate enable, one cycle after the state that needs the clock
   always_ff @(posedge clk) begin
     gate_open <= !rst_n || !init_done || mreq_valid || post_valid || request_valid || post_head_valid
-              || relaunch_valid || wait_occupied || read_valid || decide_valid || full_valid
+              || relaunch_valid || wait_occupied || issue_valid || read_valid || decide_valid || write_valid || full_valid
               || epoch_req || epoch_ack || stat_clear;
   end
 

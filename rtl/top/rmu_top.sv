@@ -551,6 +551,28 @@ module rmu_top
     .cmpl_ready        (cmpl_ready)
   );
 
+  // Counter read chain, west to east along the partition row
+  logic [6:0]                        counter_select;
+  logic [31:0]                       counter_word;
+
+  rmu_cfg_chain u_cfg_chain (
+    .clk                  (core_clock),
+    .select               (counter_select),
+    .word                 (counter_word),
+    .rail_descriptors     (rail_descriptors),
+    .rail_seq_errors      (rail_seq_errors),
+    .rail_drops           (rail_drops),
+    .bank_lookups         (bank_lookups),
+    .bank_retries         (bank_retries),
+    .bank_completions     (bank_completions),
+    .bank_protocol_errors (bank_protocol_errors),
+    .match_matches        (match_matches),
+    .match_no_matches     (match_no_matches),
+    .match_deferrals      (match_deferrals),
+    .match_posts          (match_posts),
+    .match_full_sets      (match_full_sets)
+  );
+
   // Registers
   rmu_cfg u_cfg (
     .clk                  (cfg_clock),
@@ -588,18 +610,8 @@ module rmu_top
     .match_init_done      (match_init_done),
     .bank_gate_open       (bank_gate_open),
     .match_gate_open      (match_gate_open),
-    .rail_descriptors     (rail_descriptors),
-    .rail_seq_errors      (rail_seq_errors),
-    .rail_drops           (rail_drops),
-    .bank_lookups         (bank_lookups),
-    .bank_retries         (bank_retries),
-    .bank_completions     (bank_completions),
-    .bank_protocol_errors (bank_protocol_errors),
-    .match_matches        (match_matches),
-    .match_no_matches     (match_no_matches),
-    .match_deferrals      (match_deferrals),
-    .match_posts          (match_posts),
-    .match_full_sets      (match_full_sets)
+    .counter_select       (counter_select),
+    .counter_word         (counter_word)
   );
 
   // The top's own scan chains are stitched by the flow
