@@ -30,10 +30,12 @@
     "rtl/top/rmu_bank_pick.sv",
     "rtl/top/rmu_bank_queue.sv",
     "rtl/top/rmu_cfg.sv",
+    "rtl/top/rmu_cfg_chain.sv",
     "rtl/top/rmu_cmpl.sv",
     "rtl/top/rmu_cmpl_merge.sv",
     "rtl/top/rmu_match.sv",
     "rtl/top/rmu_match_buffer.sv",
+    "rtl/top/rmu_match_sets.sv",
     "rtl/top/rmu_match_wait.sv",
     "rtl/top/rmu_top.sv"
   ],
