@@ -504,6 +504,13 @@ module rmu_top
   logic [31:0]                       match_full_sets;
   logic                              match_init_done;
   logic                              match_gate_open;
+  logic                              match_post_valid;
+  logic                              match_post_ready;
+
+  // Hold posts back until the banks' sweep is done as well, since the
+  // match unit's own sweep is half as long
+  assign match_post_valid = post_valid & bank_init_done;
+  assign post_ready = match_post_ready & bank_init_done;
 
   rmu_match u_match (
     .clk             (core_clock),
@@ -514,9 +521,9 @@ module rmu_top
     .mreq_ready      (mreq_ready),
     .mrsp_valid      (mrsp_valid),
     .mrsp_data       (mrsp_data),
-    .post_valid      (post_valid),
+    .post_valid      (match_post_valid),
     .post_data       (post_data),
-    .post_ready      (post_ready),
+    .post_ready      (match_post_ready),
     .full_valid      (full_valid),
     .full_recv_id    (full_recv_id),
     .full_ready      (full_ready),
