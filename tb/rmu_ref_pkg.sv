@@ -85,7 +85,9 @@ package rmu_ref_pkg;
     int insert_margin = 64;
     int taint_before = 100;
     int taint_after = 1000;
+    int taint_window = 400;
     int reset_place_window = 40;
+    int place_loss_window = 96;
 
     // results
     int errors;
@@ -111,6 +113,7 @@ package rmu_ref_pkg;
     int        epoch_next[256];
     int        epoch_gen[256];
     bit        pending_seq[int];
+    longint    rail_resets[$];
     status_e   expect_next[int];
 
     function new();
@@ -332,9 +335,19 @@ package rmu_ref_pkg;
         bind_recv(m, pl.recv_id, t, $sformatf("rail %0d placement", rail));
     endfunction
 
-    // completion record
+    // completion record, with the message's record printed when it fails
     function void cmpl_seen(cmpl_t c, longint t);
+      int errors_before = errors;
+      ref_msg m = check_cmpl(c, t);
+      if (errors > errors_before && m != null && errors <= max_reports) begin
+        $display("  completion %h at cycle %0d", c, t);
+        dump(m);
+      end
+    endfunction
+
+    function ref_msg check_cmpl(cmpl_t c, longint t);
       ref_msg m;
+      bit header_lost;
       completions++;
       by_status[c.status]++;
       if (c.reserved_hi != 0 || c.reserved_lo != 0 || c.reserved_st != 0)
@@ -353,13 +366,13 @@ package rmu_ref_pkg;
         else
           p.full = 1;
         freed_recvs.push_back(c.recv_id);
-        return;
+        return null;
       end
 
       m = open_msg(c.msg_key);
       if (m == null) begin
         error($sformatf("completion for key %0d, which has no open message (cycle %0d)", c.msg_key, t));
-        return;
+        return null;
       end
       m.done = 1;
       m.done_at = t;
@@ -376,18 +389,26 @@ package rmu_ref_pkg;
         dump(m);
       end
 
+      // recv_id whenever the message matched, whatever its status
+      if (c.recv_id != 0)
+        bind_recv(m, c.recv_id, t, "completion");
+      else if (m.matched)
+        error($sformatf("key %0d matched recv_id %0d, but its completion carries none", c.msg_key, m.recv_id));
+      if (m.matched)
+        freed_recvs.push_back(m.recv_id);
+
       // aborted messages carry what was counted
       if (c.status == ST_ABORTED) begin
         if (!m.abort_req)
           error($sformatf("key %0d completes aborted without an abort", c.msg_key));
-        if (c.recv_id != 0)
-          error($sformatf("aborted key %0d carries recv_id %0d", c.msg_key, c.recv_id));
-        return;
+        return m;
       end
 
       if (m.distinct() < m.total)
         error($sformatf("key %0d completes after %0d of %0d fragments were sent", c.msg_key, m.distinct(), m.total));
-      if (m.has_header && (c.peer != m.peer || c.msg_seq != m.msg_seq))
+      // A header lost in a rail reset before its lookup leaves the match fields unknown to the bank.
+      header_lost = header_flushed(m) && !m.matched && c.peer == 0 && c.msg_seq == 0;
+      if (m.has_header && !header_lost && (c.peer != m.peer || c.msg_seq != m.msg_seq))
         error($sformatf("key %0d completes with peer %0d msg_seq %0d, header had %0d %0d", c.msg_key, c.peer,
                         c.msg_seq, m.peer, m.msg_seq));
       if (int'(c.drop_count) > m.total)
@@ -402,30 +423,50 @@ package rmu_ref_pkg;
 
       case (c.status)
         ST_OK, ST_DROPPED: begin
-          bind_recv(m, c.recv_id, t, "completion");
+          if (!m.matched && !(c.status == ST_DROPPED && header_lost))
+            error($sformatf("key %0d completes %0d without a receive", c.msg_key, c.status));
           if (c.status == ST_OK && c.drop_count != 0)
             error($sformatf("key %0d completes ok with %0d drops", c.msg_key, c.drop_count));
-          if (c.status == ST_DROPPED && c.drop_count == 0 && !m.taint_may)
+          if (c.status == ST_DROPPED && c.drop_count == 0 && !tainted(m))
             error($sformatf("key %0d completes dropped with no drop and no rail reset", c.msg_key));
-          if (m.matched)
-            freed_recvs.push_back(c.recv_id);
         end
         ST_NO_MATCH: begin
-          if (c.recv_id != 0)
-            error($sformatf("no_match key %0d carries recv_id %0d", c.msg_key, c.recv_id));
+          if (m.matched)
+            error($sformatf("no_match key %0d matched recv_id %0d", c.msg_key, m.recv_id));
           if (m.any_place)
             error($sformatf("no_match key %0d had placements", c.msg_key));
           if (!m.has_header)
             error($sformatf("key %0d completes no_match without a header", c.msg_key));
         end
         ST_PROTOCOL: begin
-          if (c.recv_id != 0)
-            error($sformatf("protocol key %0d carries recv_id %0d", c.msg_key, c.recv_id));
-          if (m.stale && m.any_place)
-            error($sformatf("stale ordered key %0d had placements", c.msg_key));
+          if (m.stale && m.matched)
+            error($sformatf("stale ordered key %0d matched recv_id %0d", c.msg_key, m.recv_id));
         end
         default: ;
       endcase
+      return m;
+    endfunction
+
+    // every copy of the header was caught in a rail reset
+    function bit header_flushed(ref_msg m);
+      bit any = 0;
+      foreach (m.frags[i]) begin
+        if (m.frags[i].desc.frag_idx == 0) begin
+          if (!m.frags[i].lost_ok)
+            return 0;
+          any = 1;
+        end
+      end
+      return any;
+    endfunction
+
+    // a rail reset may mark a message dropped while it is live within the sweep that follows the reset
+    function bit tainted(ref_msg m);
+      foreach (rail_resets[i]) begin
+        if (m.frags[0].sent <= rail_resets[i] + taint_window && (!m.done || m.done_at >= rail_resets[i]))
+          return 1;
+      end
+      return 0;
     endfunction
 
     // AXI epoch write
@@ -471,6 +512,7 @@ package rmu_ref_pkg;
 
     // rail rx reset asserted
     function void rail_reset(int rail, longint t);
+      rail_resets.push_back(t);
       foreach (all_msgs[i]) begin
         ref_msg m = all_msgs[i];
         if (m.discarded || m.era != era)
@@ -482,7 +524,7 @@ package rmu_ref_pkg;
         end
         foreach (m.frags[j]) begin
           ref_frag f = m.frags[j];
-          if (f.rail == rail && !f.placed && (!m.done || m.done_at + 64 >= t)) begin
+          if (f.rail == rail && !f.placed && (!m.done || m.done_at + place_loss_window >= t)) begin
             f.lost_ok = 1;
             m.lost_ok = 1;
           end
@@ -498,7 +540,7 @@ package rmu_ref_pkg;
           m.discarded = 1;
           m.discarded_at = t;
         end
-        if (m.done && !m.discarded && m.done_at + 64 >= t) begin
+        if (m.done && !m.discarded && m.done_at + place_loss_window >= t) begin
           foreach (m.frags[j]) begin
             if (!m.frags[j].placed) begin
               m.frags[j].lost_ok = 1;

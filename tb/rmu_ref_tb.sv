@@ -271,7 +271,7 @@ module rmu_ref_tb;
     f[2] = send(2, frag(10'd9, 1, 2), 7);
     place(f[0], 10'd1, 30);
     place(f[1], 10'd1, 31);
-    complete(f[0], ST_PROTOCOL, 10'd0, 0, 40);
+    complete(f[0], ST_PROTOCOL, 10'd1, 0, 40);
     verdict("duplicate counted toward the total", 1);
 
     start();
@@ -283,7 +283,7 @@ module rmu_ref_tb;
     place(f[0], 10'd1, 30);
     place(f[2], 10'd1, 31);
     place(f[3], 10'd1, 32);
-    complete(f[0], ST_PROTOCOL, 10'd0, 0, 40);
+    complete(f[0], ST_PROTOCOL, 10'd1, 0, 40);
     verdict("duplicate completes protocol", 0);
 
     start();
@@ -291,8 +291,16 @@ module rmu_ref_tb;
     f[0] = send(0, frag(10'd9, 0, 1, 0, 8'd2, 16'd0, 32'h99), 5);
     f[1] = send(1, frag(10'd9, 1, 3), 6);
     place(f[0], 10'd1, 30);
-    complete(f[0], ST_PROTOCOL, 10'd0, 0, 40);
+    complete(f[0], ST_PROTOCOL, 10'd1, 0, 40);
     verdict("frag_last mismatch completes protocol", 0);
+
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(0, frag(10'd9, 0, 1, 0, 8'd2, 16'd0, 32'h99), 5);
+    f[1] = send(1, frag(10'd9, 1, 3), 6);
+    place(f[0], 10'd1, 30);
+    complete(f[0], ST_PROTOCOL, 10'd0, 0, 40);
+    verdict("matched protocol message without its recv_id", 1);
 
     start();
     post(10'd1, 32'h99, 8'd2, 0);
@@ -342,7 +350,7 @@ module rmu_ref_tb;
     model.rail_reset(1, 8);
     place(f[0], 10'd1, 30);
     model.abort_request(10'd9);
-    complete(f[0], ST_ABORTED, 10'd0, 0, 400);
+    complete(f[0], ST_ABORTED, 10'd1, 0, 400);
     verdict("fragment lost in a rail reset, message aborted", 0);
 
     start();

@@ -279,7 +279,6 @@ module rmu_tb;
   // rail senders and DMA writers
 
   desc_item rail_q [8][$];
-  bit       rail_pause [8] = '{default: 0};
   int       credits [8] = '{default: 0};
   int       credits_since_ready [8] = '{default: 0};
   int       sent_since_ready [8] = '{default: 0};
@@ -291,9 +290,6 @@ module rmu_tb;
   bit [15:0] rail_seq [8] = '{default: '0};
   bit [15:0] payload_next [8] = '{default: '0};
   ref_frag  sent_now [8];
-  desc_item item_now [8];
-  longint   place_count [8] = '{default: 0};
-  longint   desc_count [8] = '{default: 0};
   longint   window_start = 0;
   longint   window_end = 0;
   longint   window_places = 0;
@@ -306,14 +302,13 @@ module rmu_tb;
     desc_item item;
     desc_t d;
     sent_now[r] = null;
-    item_now[r] = null;
     desc_valid[r] = 0;
     desc_data[r] = '0;
     if (rail_in_reset[r])
       return;
     if (ready_seen[r] && credits[r] == 0 && rail_q[r].size() > 0 && cycle >= window_start && cycle < window_end)
       credit_stalls[r]++;
-    if (!ready_seen[r] || credits[r] == 0 || rail_pause[r])
+    if (!ready_seen[r] || credits[r] == 0)
       return;
     if (rail_q[r].size() == 0) begin
       if (running)
@@ -338,12 +333,10 @@ module rmu_tb;
     desc_data[r] = d;
     credits[r]--;
     sent_since_ready[r]++;
-    desc_count[r]++;
     last_activity = cycle;
     if (cycle >= window_start && cycle < window_end)
       window_descs++;
     sent_now[r] = model.desc_sent(r, d, cycle);
-    item_now[r] = item;
   endtask
 
   task automatic rail_sample(int r);
@@ -394,7 +387,6 @@ module rmu_tb;
     ready_seen[r] = ready;
     if (place_valid[r] === 1'b1) begin
       model.place_seen(r, place_t'(place_data[r]), cycle);
-      place_count[r]++;
       last_activity = cycle;
       if (cycle >= window_start && cycle < window_end)
         window_places++;
@@ -431,6 +423,9 @@ module rmu_tb;
   longint  core_release = 0;
   bit      sweep_reported = 0;
   int      core_reset_cycles = 0;
+  int      post_wait = 0;
+  longint  window_posts = 0;
+  longint  window_post_stalls = 0;
   cmpl_t   cmpl_last [bit [9:0]];
   int      cmpl_n [bit [9:0]];
   real     cmpl_edge_ns [bit [9:0]];
@@ -448,7 +443,11 @@ module rmu_tb;
     if (post_valid && post_ready_seen) begin
       model.post_accepted(post_q.pop_front(), cycle);
       posts_accepted++;
+      if (cycle >= window_start && cycle < window_end)
+        window_posts++;
     end
+    else if (post_valid && cycle >= window_start && cycle < window_end)
+      window_post_stalls++;
     cmpl_taken = cmpl_valid_seen && cmpl_ready;
     if (cmpl_taken) begin
       model.cmpl_seen(cmpl_data_seen, cycle);
@@ -517,6 +516,13 @@ module rmu_tb;
       sweep_reported = 0;
     if (core_reset_cycles > 1 && cmpl_valid === 1'b1)
       fail("cmpl_valid high during core reset");
+    // post_ready low for at most 8 cycles while completions flow
+    if (post_valid && post_ready !== 1'b1 && core_rst_n && cycle >= core_release + BANK_ROWS && cmpl_mode == 0)
+      post_wait++;
+    else
+      post_wait = 0;
+    if (post_wait == 9)
+      fail("post_ready low for more than 8 cycles with a post offered");
     post_ready_seen = (post_ready === 1'b1);
     cmpl_valid_seen = (cmpl_valid === 1'b1);
     cmpl_data_seen = cmpl_t'(cmpl_data);
@@ -703,7 +709,7 @@ module rmu_tb;
       fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, rdata, value, mask));
   endtask
 
-  // stimulus helpers
+  // stimulus
 
   task automatic step(int n = 1);
     repeat (n) @(posedge core_clk);
@@ -724,11 +730,12 @@ module rmu_tb;
     return -1;
   endfunction
 
+  // recv_id 0 is never posted, because a completion carries zero when the message did not match
   function automatic int free_recv();
     int start = $urandom_range(1023);
     for (int i = 0; i < 1024; i++) begin
       int id = (start + i) % 1024;
-      if (!recv_rsv[id])
+      if (!recv_rsv[id] && id != 0)
         return id;
     end
     return -1;
@@ -737,9 +744,12 @@ module rmu_tb;
   // random tag whose set has room for more receives, counting every receive not yet named by a completion
   function automatic bit [31:0] free_tag(int room = 1);
     bit [31:0] tag;
-    do
+    for (int i = 0; i < 4096; i++) begin
       tag = $urandom();
-    while (set_live[tag_set(tag)] > MATCH_WAYS - 1 - room);
+      if (set_live[tag_set(tag)] <= MATCH_WAYS - 1 - room)
+        return tag;
+    end
+    fail("no set of the posted-receive table has room, so completions do not return receives");
     return tag;
   endfunction
 
@@ -794,6 +804,7 @@ module rmu_tb;
     return item;
   endfunction
 
+  // An item waiting for its not_before cycle holds back the items queued behind it on its rail.
   function automatic desc_item queue_frag(int rail, bit [9:0] key, int idx, int last, bit ordered, bit [7:0] peer,
                                           bit [15:0] seq, bit [31:0] tag, longint not_before = 0);
     desc_item item = make_frag(key, idx, last, ordered, peer, seq, tag, not_before);
@@ -1200,6 +1211,36 @@ module rmu_tb;
     if ((cmpl_count - done_before) * 2 > (cycle - start))
       fail($sformatf("%0d messages with their posts in %0d cycles exceeds 0.5 a cycle", cmpl_count - done_before,
                      cycle - start));
+    drain();
+
+    // the smallest message that the specification runs at line rate, 7 fragments striped over every rail
+    gen_min_frags = 7;
+    gen_max_frags = 7;
+    gen_ordered_pct = 0;
+    gen_peers = 64;
+    gen_depth = 16;
+    gen_on = 1;
+    step(600);
+    window_start = cycle;
+    window_end = cycle + 2000;
+    window_places = 0;
+    window_posts = 0;
+    window_post_stalls = 0;
+    running = 1;
+    for (int r = 0; r < 8; r++) begin
+      starved[r] = 0;
+      credit_stalls[r] = 0;
+    end
+    step(2000);
+    running = 0;
+    gen_on = 0;
+    $display("7-fragment messages: %0d posts accepted, post_ready low with a post offered in %0d of 2000 cycles",
+             window_posts, window_post_stalls);
+    $display("rail 0 sender: %0d rx cycles without a descriptor, %0d waiting for a credit", starved[0],
+             credit_stalls[0]);
+    $display("FIGURE seven_fragment_placements_per_kcycle %0d", window_places / 2);
+    if (window_places / 2 < 3100)
+      fail($sformatf("7-fragment messages reach %0d placements a kcycle, not line rate", window_places / 2));
     drain();
   endtask
 
@@ -1750,7 +1791,7 @@ module rmu_tb;
       void'(queue_frag(1, p.key, 1, 3, 0, 8'd0, 16'd0, 32'd0));
       void'(queue_frag(2, p.key, 2, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 100));
       void'(queue_frag(3, p.key, 1, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 200));
-      void'(queue_frag(4, p.key, 3, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 300));
+      void'(queue_frag(3, p.key, 3, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 300));
       model.expect_status(q.key, ST_PROTOCOL);
       void'(queue_frag(4, q.key, 2, 3, 0, 8'd0, 16'd0, 32'd0));
       void'(queue_frag(5, q.key, 2, 3, 0, 8'd0, 16'd0, 32'd0, cycle + 20));
@@ -1800,9 +1841,9 @@ module rmu_tb;
       bit [31:0] tags [$];
       bit [7:0] set;
       int ids [$];
-      do
-        set = 8'($urandom());
-      while (set_live[set] != 0);
+      set = 8'($urandom());
+      for (int i = 0; i < 256 && set_live[set] != 0; i++)
+        set = set + 8'd1;
       for (int i = 0; i < 5; i++) begin
         bit [31:0] tag = $urandom();
         tag[7:0] = set ^ tag[15:8] ^ tag[23:16] ^ tag[31:24];
@@ -1942,7 +1983,6 @@ module rmu_tb;
     for (int r = 0; r < 8; r++) begin
       rx_rst_n[r] = 0;
       rail_in_reset[r] = 1;
-      rail_pause[r] = 0;
       credits[r] = 0;
     end
 
