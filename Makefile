@@ -29,6 +29,13 @@ check-floorplan-selftest: $(RAIL_BUILD)/3_1_global_place.odb
 check-floorplan-selftest: FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
 
 help:
-	@echo "rail-synth rail-floorplan rail-place rail-abstract ci-rail check-floorplan-selftest"
+	@echo "model rail-synth rail-floorplan rail-place rail-abstract ci-rail check-floorplan-selftest top-synth top-floorplan top-place"
 
 .PHONY: check-floorplan-selftest help
+
+# Protocol models, outside CI: rumur from Debian's packages
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	$(MAKE) -C model all faults
+
+.PHONY: model

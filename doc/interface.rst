@@ -443,9 +443,10 @@ Resets
 
 When a rail reset is seen at the banks, every completion record still
 queued with status ``ok`` is changed to ``dropped``. A completion delivered
-within 96 core cycles before a rail's reset asserts does not guarantee that
-the rail's placement commands for that message left the port, because they
-may still be in the rail's placement FIFO.
+from 96 core cycles before a rail's reset asserts until that rail's
+``desc_ready`` rises again does not guarantee that the rail's placement
+commands for that message left the port, because they may still have been in
+the rail's placement FIFO when it was flushed.
 
 Descriptors that were in the rail's descriptor FIFO or in transit when its
 reset asserted are lost without being counted, so their messages stay open.

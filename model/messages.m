@@ -3,6 +3,8 @@
 const
   -- restore the drop update of the bitmap word before the match
   FAULT_DROP_BITMAP : false;
+  -- a header flushed before its lookup sends no match request
+  FAULT_SILENT_HEADER_DROP : false;
 
   RAILS : 2;
   MSGS : 3;
@@ -161,13 +163,7 @@ end;
 
 function recv_exists(j : Recv) : boolean;
 begin
-  if scenario = 3 then
-    return j < 2;
-  endif;
-  if scenario = 2 then
-    return j < 2;
-  endif;
-  return true;
+  return scenario = 1 | j < 2;
 end;
 
 function recv_tag(j : Recv) : Tag;
@@ -492,6 +488,7 @@ begin
     if f = 0 then
       request_match(m, fields_of(m));
       slots[m].state := SEARCH;
+      slots[m].word := fields_of(m);
     endif;
     respond(r, m, f, HOLD, 0);
   case SEARCH:
@@ -518,9 +515,10 @@ begin
 
   -- A header flushed before its lookup still sends the match request, so
   -- that held fragments are released and the peer's epoch moves on.
-  if f = 0 & slots[m].state = OPEN then
+  if !FAULT_SILENT_HEADER_DROP & f = 0 & slots[m].state = OPEN then
     request_match(m, fields_of(m));
     slots[m].state := SEARCH;
+    slots[m].word := fields_of(m);
   endif;
 
   count_fragment(m, f);
@@ -545,7 +543,7 @@ begin
   endfor;
 end;
 
-procedure match_operation(m : Msg; res : Result; j : Recv; w : Word);
+procedure match_operation(m : Msg; res : Result; j : Recv);
 begin
   assert slots[m].state = SEARCH "match result for a slot not in search";
   switch res
@@ -562,7 +560,6 @@ begin
     check_complete(m);
   case DEFERRED_RESULT:
     slots[m].deferred := true;
-    slots[m].word := w;
   case STALE_RESULT:
     error "ordered header behind its epoch";
   endswitch;
@@ -605,9 +602,9 @@ begin
     undefine table[table_count];
     ghost[m].hit := true;
     ghost[m].hit_recv := j;
-    match_operation(m, MATCHED_RESULT, j, 0);
+    match_operation(m, MATCHED_RESULT, j);
   else
-    match_operation(m, NO_MATCH_RESULT, 0, 0);
+    match_operation(m, NO_MATCH_RESULT, 0);
   endif;
 end;
 
@@ -864,10 +861,10 @@ begin
       endif;
     endfor;
     if !placed_in_wait then
-      match_operation(q.msg, DEFERRED_RESULT, 0, q.word);
+      match_operation(q.msg, DEFERRED_RESULT, 0);
     endif;
   else
-    match_operation(q.msg, STALE_RESULT, 0, q.word);
+    match_operation(q.msg, STALE_RESULT, 0);
   endif;
 end;
 
@@ -894,6 +891,31 @@ ruleset m : Msg do
     request_match(m, slots[m].word);
   end;
 end;
+
+-- Every case below must be reached, so that the checks are not empty.
+cover "a full wait list defers a header"
+  exists m : Msg do slots[m].state = SEARCH & slots[m].deferred endexists;
+
+cover "a message completes as no_match"
+  exists m : Msg do ghost[m].completed & ghost[m].searched & !ghost[m].hit endexists;
+
+cover "a drop notice counted while the header search is pending"
+  exists m : Msg do slots[m].state = SEARCH & slots[m].drops > 0 endexists;
+
+cover "a held header is replayed after the release"
+  exists m : Msg do fragments[m][0].where = REPLAY endexists;
+
+cover "a tainted message completes"
+  exists m : Msg do ghost[m].completed & ghost[m].tainted endexists;
+
+cover "an ordered header waits for its epoch"
+  exists i : 0..WAIT_DEPTH-1 do wait_list[i].valid endexists;
+
+cover "a rail reset flushes a placement"
+  exists m : Msg do ghost[m].placement_lost endexists;
+
+cover "a rail reset flushes a descriptor"
+  exists m : Msg do ghost[m].lost endexists;
 
 rule "finished"
   all_done()
