@@ -182,7 +182,7 @@ Posted receive
    * - 39:32
      - ``peer``
    * - 49:40
-     - ``recv_id``, chosen by the host, reused only after a completion names it
+     - ``recv_id``, chosen by the host from 1 to 1,023, reused only after a completion names it; 0 is reserved and means no receive
    * - 127:50
      - reserved
 
@@ -192,7 +192,8 @@ no free way is not stored: it is returned on the completion output with status
 ``post_full`` and its ``recv_id``, so that the host can post it again later.
 ``post_ready`` is low during the clearing sweep after ``core_rst_n``, and may
 be low for up to 8 cycles while the table port is busy or a search of the
-same set is in flight.
+same set is in flight. It also stays low while a ``post_full`` record waits
+for the completion output.
 
 Completion record
 -----------------
@@ -378,7 +379,7 @@ word.
      - ``COUNTER_CLEAR``
      - WO
      -
-     - writing 1 to bit 0 clears every counter
+     - writing 1 to bit 0 clears every counter; events in the 3 ``cfg_clk`` cycles after the write response may be lost
    * - 0x010
      - ``EPOCH_PEER``
      - RW
@@ -410,6 +411,11 @@ word.
      - 0
      - +0 matches, +4 no-matches, +8 deferrals, +C posts, +10 full sets (all 32)
 
+A read of a write-only register returns 0 with ``OKAY``. Address bits
+[1:0] are ignored. Write ``EPOCH_VALUE`` only while the peer has no ordered
+message in the unit, because a waiting header that is behind the written
+value is never searched.
+
 An ``EPOCH_VALUE`` access or an ``ABORT_KEY`` write wakes the gate of the
 unit that it reaches, and its ready or response waits until the access has
 been done. An abort of a free slot answers ``OKAY`` and changes nothing. An
@@ -430,13 +436,20 @@ Resets
    * - ``rail<r>_rx_rst_n`` alone
      - ``desc_ready`` falls at once; both crossing FIFOs of rail r are emptied
        (placements in them are lost); the rail's in-flight and held fragments
-       are counted as dropped at their banks; every live message at every bank
-       is marked ``dropped``; the sequence check restarts
+       are counted as dropped at their banks; every message that is live at
+       any bank from the reset's assertion until 400 core cycles after it
+       (when every bank's sweep has ended) is marked ``dropped``; a header
+       that is dropped before its lookup still sends the message's match
+       request; the sequence check restarts
    * - ``core_rst_n``
      - every rail's crossings, every bank, the match unit and the completion
        unit are reset; then a sweep of 128 cycles frees every slot and zeroes
        every epoch, while lookups are answered ``retry`` and ``post_ready`` is
        low; posted receives are all freed
+   * - every reset
+     - the outputs of the reset domain fall at the first edge of its clock
+       after the reset asserts, so ``post_ready`` and ``cmpl_valid`` can be
+       high in the cycle in which ``core_rst_n`` falls
    * - ``cfg_rst_n`` alone
      - registers return to their reset values and counters clear; AXI outputs
        are idle; the datapath keeps running
