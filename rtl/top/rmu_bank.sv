@@ -27,13 +27,19 @@ module rmu_bank
   input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] stage2_older_fragment,
   input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] stage3_same_fragment,
   input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] stage3_older_fragment,
-  input  logic [NUM_RAILS-1:0][5:0]           stage3_frag_idx,
+  input  logic [NUM_RAILS-1:0][7:0]           stage3_frag_high,
+  input  logic [NUM_RAILS-1:0][7:0]           stage3_frag_low,
+  input  logic [NUM_RAILS-1:0]                stage3_drop,
   input  logic [NUM_RAILS-1:0]                stage4_drop,
-  input  logic [NUM_RAILS-1:0][5:0]           stage4_frag_idx,
+  input  logic [NUM_RAILS-1:0][7:0]           stage4_frag_high,
+  input  logic [NUM_RAILS-1:0][7:0]           stage4_frag_low,
 
   // match results and slot aborts
   input  logic                                mrsp_valid,
-  input  match_rsp_t                          mrsp_data,
+  input  logic [2:0]                          mrsp_bank,
+  input  logic [6:0]                          mrsp_row,
+  input  match_result_e                       stage4_result,
+  input  logic [9:0]                          stage4_recv_id,
   input  logic                                abort_request,
   input  logic [6:0]                          abort_row,
   output logic                                abort_issue,
@@ -108,8 +114,6 @@ module rmu_bank
     logic [5:0]           frag_last;
     logic [NUM_RAILS-1:0] accept;
     logic                 request;
-    match_result_e        result;
-    logic [9:0]           recv_id;
   } op_t;
 
   // header match fields as carried on the lanes
@@ -120,13 +124,12 @@ module rmu_bank
     logic [31:0] tag;
   } fields_t;
 
+  function automatic logic [2:0] half_ones(input logic [NUM_RAILS/2-1:0] bits);
+    return {2'b0, bits[0]} + {2'b0, bits[1]} + {2'b0, bits[2]} + {2'b0, bits[3]};
+  endfunction
+
   function automatic logic [3:0] ones(input logic [NUM_RAILS-1:0] bits);
-    logic [3:0] sum;
-    sum = '0;
-    for (int lane = 0; lane < NUM_RAILS; lane++) begin
-      sum = sum + {3'b0, bits[lane]};
-    end
-    return sum;
+    return {1'b0, half_ones(bits[3:0])} + {1'b0, half_ones(bits[7:4])};
   endfunction
 
   // stage registers
@@ -143,8 +146,14 @@ module rmu_bank
   fields_t              fields;
   logic [NUM_RAILS-1:0] s4_header;
   logic [NUM_RAILS-1:0] s4_dup;
-  logic [NUM_RAILS-1:0] s4_lane_bit;
-  logic [NUM_RAILS-1:0] s4_fragment_y;
+  logic [NUM_RAILS-1:0] s4_fresh_read_lanes;
+  logic [NUM_RAILS-1:0] s4_fresh_set_lanes;
+  logic [3:0]           s4_unique;
+  logic [3:0]           s4_unique_dropped;
+  logic [1:0][2:0]      s4_fresh_read;
+  logic [1:0][2:0]      s4_fresh_read_dropped;
+  logic [1:0][2:0]      s4_fresh_set;
+  logic [1:0][2:0]      s4_fresh_set_dropped;
   slot_t                s4_word;
   logic                 s4_hit_y;
   logic                 s5_valid;
@@ -157,8 +166,7 @@ module rmu_bank
   logic [9:0]           s5_recv_id;
   logic                 s5_release;
   logic                 s5_flush;
-  logic [NUM_RAILS-1:0] s5_protocol;
-  logic                 s5_stale;
+  logic [3:0]           s5_errors;
   logic                 s5_abort;
   logic                 s5_refused;
 
@@ -167,6 +175,8 @@ module rmu_bank
   logic                 tainting;
   logic [6:0]           sweep_row;
   logic [7:0]           revisit_rows;
+  logic                 revisit_up;
+  logic                 revisit_down;
   logic [6:0]           scan_row;
   logic [GAP_WIDTH-1:0] probe_wait;
   logic [GAP_WIDTH-1:0] reissue_wait;
@@ -187,6 +197,7 @@ module rmu_bank
   logic                 mreq_room;
   logic [NUM_RAILS-1:0] candidate;
   logic                 taint_accept;
+  logic                 s2_load;
   op_t                  s2_next;
   logic                 s2_valid_next;
 
@@ -197,7 +208,7 @@ module rmu_bank
   assign cmpl_room = ({1'b0, cmpl_count} + 4'(in_flight)) < 4'(CMPL_DEPTH);
   assign mreq_room = !mreq_head_valid && !requests_in_flight;
 
-  assign mrsp_here = mrsp_valid && (mrsp_data.bank == BANK);
+  assign mrsp_here = mrsp_valid && (mrsp_bank == BANK);
   assign sweep_op = !mrsp_here && (clearing || tainting);
 
   // Issue an abort only when no match result is on its way, so releases never meet
@@ -213,9 +224,10 @@ module rmu_bank
     end
   end
 
-  // Probe the next row in an idle slot, and ahead of lookups once every REISSUE_GAP cycles
+  // Probe the next row when no lane targets the bank, and ahead of lookups once every
+  // REISSUE_GAP cycles. The raw targets keep the arbiter off this path.
   assign probe_op = !mrsp_here && !clearing && !tainting && !abort_op && (revisit_rows != '0)
-                 && mreq_room && cmpl_room && ((probe_wait == '0) || !(|candidate));
+                 && mreq_room && cmpl_room && ((probe_wait == '0) || !(|target));
 
   assign grant_enable = !mrsp_here && !clearing && !tainting && !abort_op && !probe_op;
 
@@ -237,11 +249,9 @@ module rmu_bank
   always_comb begin
     s2_next = '0;
     s2_next.accept = accept;
-    s2_next.result = mrsp_data.result;
-    s2_next.recv_id = mrsp_data.recv_id;
     if (mrsp_here) begin
       s2_next.op = OP_MATCH;
-      s2_next.row = mrsp_data.row;
+      s2_next.row = mrsp_row;
     end else if (clearing) begin
       s2_next.op = OP_CLEAR;
       s2_next.row = sweep_row;
@@ -271,6 +281,10 @@ module rmu_bank
 
   assign s2_valid_next = mrsp_here || sweep_op || abort_op || probe_op || (|accept);
 
+  // Load stage 2 on any candidate rather than on the arbiter's result, to keep its clock
+  // gate enable early. The register is read only while s2_valid is set.
+  assign s2_load = mrsp_here || sweep_op || abort_op || probe_op || (|candidate);
+
   // Stage 2 register, on the ungated clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,7 +297,7 @@ module rmu_bank
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid_next) begin
+    if (s2_load) begin
       s2 <= s2_next;
     end
   end
@@ -383,14 +397,23 @@ module rmu_bank
   logic [NUM_RAILS-1:0] lane_bit3;
   logic [NUM_RAILS-1:0] fragment_y3;
   logic [NUM_RAILS-1:0] dup3;
+  logic [NUM_RAILS-1:0] unique3;
+  logic [NUM_RAILS-1:0] fresh_read3;
+  logic [NUM_RAILS-1:0] fresh_set3;
   logic                 hit_y_next;
 
   assign word3 = s3_hit_z ? s5_word : slot_t'(state_read[59:0]);
 
   // Select each lane's bitmap bit, and apply the write that landed at the read edge
+  // The fragment index arrives decoded as two one-hot halves, so the select is an AND-OR.
   always_comb begin
     for (int lane = 0; lane < NUM_RAILS; lane++) begin
-      read_bit3[lane] = bitmap_read[stage3_frag_idx[lane]];
+      read_bit3[lane] = 1'b0;
+      for (int high = 0; high < 8; high++) begin
+        read_bit3[lane] = read_bit3[lane]
+                       || (stage3_frag_high[lane][high]
+                           && |(stage3_frag_low[lane] & bitmap_read[8 * high +: 8]));
+      end
       lane_bit3[lane] = s3_hit_z ? ((read_bit3[lane] && !s5_clear) || (s5_set && s3_fragment_z[lane]))
                                  : read_bit3[lane];
       fragment_y3[lane] = |(stage3_older_fragment[lane] & s4.accept);
@@ -405,7 +428,15 @@ module rmu_bank
     end
   end
 
-  // The write of the operation one ahead lands after this read
+  // Count the new lanes for each way the write one ahead can change the bitmap
+  // Stage 4 then only selects a count, which keeps the population count off its adder path.
+  // The counts behind the bitmap read are kept in halves, to shorten the path from the read.
+  assign unique3 = s3.accept & ~dup3;
+  assign fresh_read3 = unique3 & ~lane_bit3;
+  assign fresh_set3 = fresh_read3 & ~fragment_y3;
+
+  // The write of the operation one ahead lands after this read, so its word is taken here
+  // straight from stage 4, which keeps the forwarding select off the stage 4 update.
   assign hit_y_next = s3_valid && s4_valid && (s3.row == s4.row);
 
   always_ff @(posedge gated_clk) begin
@@ -421,9 +452,17 @@ module rmu_bank
       s4 <= s3;
       s4_header <= s3_header;
       s4_dup <= dup3;
-      s4_lane_bit <= lane_bit3;
-      s4_fragment_y <= fragment_y3;
-      s4_word <= word3;
+      s4_fresh_read_lanes <= fresh_read3;
+      s4_fresh_set_lanes <= fresh_set3;
+      s4_unique <= ones(unique3);
+      s4_unique_dropped <= ones(unique3 & stage3_drop);
+      for (int half = 0; half < 2; half++) begin
+        s4_fresh_read[half] <= half_ones(fresh_read3[4 * half +: 4]);
+        s4_fresh_read_dropped[half] <= half_ones(fresh_read3[4 * half +: 4] & stage3_drop[4 * half +: 4]);
+        s4_fresh_set[half] <= half_ones(fresh_set3[4 * half +: 4]);
+        s4_fresh_set_dropped[half] <= half_ones(fresh_set3[4 * half +: 4] & stage3_drop[4 * half +: 4]);
+      end
+      s4_word <= hit_y_next ? word_write : word3;
       s4_hit_y <= hit_y_next;
     end
   end
@@ -431,13 +470,14 @@ module rmu_bank
   // Update the slot and write it back, cycle 4
 
   slot_t                word;
-  logic [NUM_RAILS-1:0] lane_bit;
   slot_t                base;
   logic                 allocate;
   logic                 mismatch;
   logic                 before_match;
   logic [NUM_RAILS-1:0] fragment;
   logic [NUM_RAILS-1:0] fresh;
+  logic [3:0]           fresh_number;
+  logic [3:0]           fresh_dropped;
   logic [NUM_RAILS-1:0] drop_counted;
   logic [NUM_RAILS-1:0] drop_repeated;
   logic [NUM_RAILS-1:0] protocol_lanes;
@@ -467,10 +507,7 @@ module rmu_bank
   // At most one header is taken in a cycle across the banks, so its fields are shared.
   assign fields = fields_t'(stage4_fields);
 
-  // Forward the write of the operation one ahead
-  assign word = s4_hit_y ? s5_word : s4_word;
-  assign lane_bit = s4_hit_y ? ((s4_lane_bit & ~{NUM_RAILS{s5_clear}}) | ({NUM_RAILS{s5_set}} & s4_fragment_y))
-                             : s4_lane_bit;
+  assign word = s4_word;
 
   // Allocate a free slot to the lookup's message
   assign allocate = (word.state == SLOT_FREE);
@@ -487,7 +524,21 @@ module rmu_bank
   assign mismatch = !allocate && (word.frag_last != s4.frag_last);
   assign before_match = (base.state == SLOT_OPEN) || (base.state == SLOT_SEARCH);
   assign fragment = s4.accept & ~stage4_drop;
-  assign fresh = s4.accept & ~s4_dup & ~lane_bit;
+  // Take the new lanes that match the bitmap write of the operation one ahead
+  assign fresh = (s4_hit_y && s5_clear) ? (s4.accept & ~s4_dup)
+               : (s4_hit_y && s5_set) ? s4_fresh_set_lanes : s4_fresh_read_lanes;
+
+  // Select the count of new lanes that matches the forwarded bitmap write
+  // A write one ahead either clears the row's bits or sets its own fragments, never both.
+  logic [1:0][2:0] fresh_halves;
+  logic [1:0][2:0] dropped_halves;
+
+  assign fresh_halves = (s4_hit_y && s5_set) ? s4_fresh_set : s4_fresh_read;
+  assign dropped_halves = (s4_hit_y && s5_set) ? s4_fresh_set_dropped : s4_fresh_read_dropped;
+  assign fresh_number = (s4_hit_y && s5_clear) ? s4_unique
+                                              : ({1'b0, fresh_halves[0]} + {1'b0, fresh_halves[1]});
+  assign fresh_dropped = (s4_hit_y && s5_clear) ? s4_unique_dropped
+                                               : ({1'b0, dropped_halves[0]} + {1'b0, dropped_halves[1]});
 
   // Sort the lanes of a lookup by the slot's state
   always_comb begin
@@ -515,14 +566,14 @@ module rmu_bank
   // Count each case apart and select late, so only the fresh lanes' count is on the long path
   always_comb begin
     if (mismatch) begin
-      counted_number = ones(s4.accept & ~s4_dup);
+      counted_number = s4_unique;
       dropped_number = '0;
     end else if (before_match) begin
-      counted_number = ones(s4.accept & stage4_drop & ~s4_dup);
-      dropped_number = counted_number;
+      counted_number = s4_unique_dropped;
+      dropped_number = s4_unique_dropped;
     end else begin
-      counted_number = ones(fresh);
-      dropped_number = ones(fresh & stage4_drop);
+      counted_number = fresh_number;
+      dropped_number = fresh_dropped;
     end
   end
 
@@ -532,10 +583,14 @@ module rmu_bank
   assign header_request = !mismatch && (base.state == SLOT_OPEN) && |(s4_header & ~s4_dup);
 
   always_comb begin
-    fragment_bits = '0;
-    for (int lane = 0; lane < NUM_RAILS; lane++) begin
-      if (s4.accept[lane]) begin
-        fragment_bits[stage4_frag_idx[lane]] = 1'b1;
+    for (int high = 0; high < 8; high++) begin
+      for (int low = 0; low < 8; low++) begin
+        fragment_bits[8 * high + low] = 1'b0;
+        for (int lane = 0; lane < NUM_RAILS; lane++) begin
+          fragment_bits[8 * high + low] = fragment_bits[8 * high + low]
+                                       || (s4.accept[lane] && stage4_frag_high[lane][high]
+                                           && stage4_frag_low[lane][low]);
+        end
       end
     end
   end
@@ -578,12 +633,12 @@ module rmu_bank
       end
       OP_MATCH: begin
         if (word.state == SLOT_SEARCH) begin
-          if (s4.result == MR_DEFERRED) begin
+          if (stage4_result == MR_DEFERRED) begin
             word_next.revisit = 1'b1;
           end else begin
-            stale = (s4.result == MR_STALE);
-            word_next.state = (s4.result == MR_MATCHED) ? SLOT_MATCHED : SLOT_NOMATCH;
-            word_next.recv_id = (s4.result == MR_MATCHED) ? s4.recv_id : '0;
+            stale = (stage4_result == MR_STALE);
+            word_next.state = (stage4_result == MR_MATCHED) ? SLOT_MATCHED : SLOT_NOMATCH;
+            word_next.recv_id = (stage4_result == MR_MATCHED) ? stage4_recv_id : '0;
             word_next.protocol = word.protocol || stale;
             bitmap_clear = 1'b1;
             release_now = 1'b1;
@@ -641,13 +696,29 @@ module rmu_bank
   assign cmpl_entry = {word_next.drop_count, word_next.msg_seq, word_next.peer, word_next.frag_last,
                        word_next.recv_id, s4.row, status};
 
+  // Free a completed slot by its state alone, since allocation ignores the other fields
+  always_comb begin
+    word_write = word_next;
+    if (complete) begin
+      word_write.state = SLOT_FREE;
+      word_write.revisit = 1'b0;
+    end
+  end
+
   assign slot_write = s4_valid;
-  assign word_write = complete ? slot_t'('0) : word_next;
 
   // Write only the bits that change, so the bitmap needs no forwarding
+  // A lookup writes ones under its fragment bits, and a header also stores its match fields in
+  // bits 32:0. The header's other bits are don't-care until the match clears the word, so bits
+  // 63:33 are set by the operation alone and stay off the late slot-state decode.
+  logic bitmap_lookup;
+
+  assign bitmap_lookup = (s4.op == OP_LOOKUP);
   assign bitmap_write = s4_valid && (bitmap_set || bitmap_clear || bitmap_store);
-  assign bitmap_mask = bitmap_set ? fragment_bits : {64{1'b1}};
-  assign bitmap_data = bitmap_store ? {31'b0, fields.ordered, fields.tag} : {64{bitmap_set}};
+  assign bitmap_mask[63:33] = bitmap_lookup ? fragment_bits[63:33] : {31{1'b1}};
+  assign bitmap_data[63:33] = {31{bitmap_lookup}};
+  assign bitmap_mask[32:0] = (bitmap_lookup && !bitmap_store) ? fragment_bits[32:0] : {33{1'b1}};
+  assign bitmap_data[32:0] = bitmap_store ? {fields.ordered, fields.tag} : {33{bitmap_lookup}};
 
   always_comb begin
     for (int lane = 0; lane < NUM_RAILS; lane++) begin
@@ -681,8 +752,7 @@ module rmu_bank
       s5_recv_id <= word_next.recv_id;
       s5_release <= release_now;
       s5_flush <= flush_now;
-      s5_protocol <= (s4.op == OP_LOOKUP) ? protocol_lanes : '0;
-      s5_stale <= stale;
+      s5_errors <= ones(protocol_lanes) + {3'b0, stale};
       s5_abort <= (s4.op == OP_ABORT);
       s5_refused <= refused;
     end
@@ -710,6 +780,7 @@ module rmu_bank
   ) u_cmpl_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .offer      (s4_valid),
     .push       (cmpl_push),
     .push_data  (cmpl_entry),
     .pop        (cmpl_pop),
@@ -761,16 +832,23 @@ module rmu_bank
   end
 
   // Track rows to revisit, and space out probes and re-issues
+  // Count a change of a row's revisit bit one cycle after its write, off the stage 4 path.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       revisit_rows <= '0;
+      revisit_up <= 1'b0;
+      revisit_down <= 1'b0;
       scan_row <= '0;
       probe_wait <= '0;
       reissue_wait <= '0;
     end else begin
-      if (s4_valid && (s4.op != OP_CLEAR) && (word_write.revisit != word.revisit)) begin
-        revisit_rows <= word_write.revisit ? (revisit_rows + 8'd1) : (revisit_rows - 8'd1);
+      revisit_up <= s4_valid && (s4.op != OP_CLEAR) && word_write.revisit && !word.revisit;
+      revisit_down <= s4_valid && (s4.op != OP_CLEAR) && !word_write.revisit && word.revisit;
+      if (revisit_up) begin
+        revisit_rows <= revisit_rows + 8'd1;
+      end else if (revisit_down) begin
+        revisit_rows <= revisit_rows - 8'd1;
       end
       if (probe_op) begin
         scan_row <= scan_row + 7'd1;
@@ -786,37 +864,53 @@ module rmu_bank
     end
   end
 
-  assign busy = s2_valid || s3_valid || s4_valid || clearing || tainting || (revisit_rows != '0);
+  assign busy = s2_valid || s3_valid || s4_valid || clearing || tainting || revisit_up
+             || (revisit_rows != '0);
 
   // Count lookups, retries, completions and protocol errors
-  // Each counter loads only when it changes, so its flops take a clock gate.
+  // Each counter adds an event registered the cycle before, and loads only when it changes,
+  // so its flops take a clock gate.
 
-  logic counter_clear;
+  logic       counter_clear;
+  logic [3:0] lookups_taken;
+  logic [3:0] lookups_retried;
+  logic       cmpl_pushed;
 
   assign counter_clear = !rst_n || stat_clear;
 
   always_ff @(posedge clk) begin
-    if (counter_clear || s2_valid) begin
-      stat_lookups <= counter_clear ? '0 : (stat_lookups + 32'(ones(s2.accept)));
+    if (!rst_n) begin
+      lookups_taken <= '0;
+      lookups_retried <= '0;
+      cmpl_pushed <= 1'b0;
+    end else begin
+      lookups_taken <= s2_valid ? ones(s2.accept) : 4'd0;
+      lookups_retried <= ones(s2_retried);
+      cmpl_pushed <= cmpl_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (counter_clear || (|s2_retried)) begin
-      stat_retries <= counter_clear ? '0 : (stat_retries + 32'(ones(s2_retried)));
+    if (counter_clear || (lookups_taken != '0)) begin
+      stat_lookups <= counter_clear ? '0 : (stat_lookups + 32'(lookups_taken));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (counter_clear || cmpl_push) begin
+    if (counter_clear || (lookups_retried != '0)) begin
+      stat_retries <= counter_clear ? '0 : (stat_retries + 32'(lookups_retried));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_clear || cmpl_pushed) begin
       stat_completions <= counter_clear ? '0 : (stat_completions + 32'd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (counter_clear || (s5_valid && ((|s5_protocol) || s5_stale))) begin
-      stat_protocol_errors <= counter_clear ? '0
-                            : (stat_protocol_errors + 16'(ones(s5_protocol)) + {15'b0, s5_stale});
+    if (counter_clear || (s5_valid && (s5_errors != '0))) begin
+      stat_protocol_errors <= counter_clear ? '0 : (stat_protocol_errors + 16'(s5_errors));
     end
   end
 

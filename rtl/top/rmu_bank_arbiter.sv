@@ -12,18 +12,14 @@ module rmu_bank_arbiter #(
 );
 
   logic [LANES-1:0] above;
-  logic [LANES-1:0] hungry;
-  logic [LANES-1:0] pool;
   logic [LANES-1:0] leader;
 
-  // Let lanes that lost too often in a row go first
-  assign hungry = request & starving;
-  assign pool = (|hungry) ? hungry : request;
-
+  // Pick a leader, lanes that lost too often in a row first
   rmu_bank_pick #(
     .WIDTH (LANES)
   ) u_pick (
-    .request (pool),
+    .request (request),
+    .urgent  (starving),
     .above   (above),
     .pick    (leader)
   );

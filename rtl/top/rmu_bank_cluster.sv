@@ -91,6 +91,7 @@ module rmu_bank_cluster
   end
 
   // Count each rail's losses in a row, at whichever bank its lookups went
+  // The count stops at 4, so its top bit alone marks a starving rail.
   logic [NUM_RAILS-1:0]      lane_accepted;
   logic [NUM_RAILS-1:0][2:0] lane_losses;
   logic [NUM_RAILS-1:0]      lane_starving;
@@ -111,7 +112,7 @@ module rmu_bank_cluster
 
   always_comb begin
     for (int rail = 0; rail < NUM_RAILS; rail++) begin
-      lane_starving[rail] = (lane_losses[rail] == 3'd4);
+      lane_starving[rail] = lane_losses[rail][2];
     end
   end
 
@@ -130,6 +131,42 @@ module rmu_bank_cluster
   always_ff @(posedge clk) begin
     if (mrsp_valid) begin
       mrsp_q <= mrsp_data;
+    end
+  end
+
+  // Carry the match result to stage 4 once for every bank
+  // A bank never refuses a match result, and at most one arrives a cycle.
+  logic          stage2_match_valid;
+  logic          stage3_match_valid;
+  match_result_e stage2_result;
+  match_result_e stage3_result;
+  match_result_e stage4_result;
+  logic [9:0]    stage2_recv_id;
+  logic [9:0]    stage3_recv_id;
+  logic [9:0]    stage4_recv_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_match_valid <= 1'b0;
+      stage3_match_valid <= 1'b0;
+    end else begin
+      stage2_match_valid <= mrsp_valid_q;
+      stage3_match_valid <= stage2_match_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mrsp_valid_q) begin
+      stage2_result <= mrsp_q.result;
+      stage2_recv_id <= mrsp_q.recv_id;
+    end
+    if (stage2_match_valid) begin
+      stage3_result <= stage2_result;
+      stage3_recv_id <= stage2_recv_id;
+    end
+    if (stage3_match_valid) begin
+      stage4_result <= stage3_result;
+      stage4_recv_id <= stage3_recv_id;
     end
   end
 
@@ -200,7 +237,6 @@ module rmu_bank_cluster
   logic [NUM_RAILS-1:0]                    header_grant;
   logic [NUM_RAILS-1:0]                    header_above;
   logic [NUM_RAILS-1:0]                    header_pool;
-  logic [NUM_RAILS-1:0]                    header_hungry;
   logic [56:0]                             header_pick_fields;
   logic                                    header_taken;
   logic                                    stage2_header_valid;
@@ -216,6 +252,10 @@ module rmu_bank_cluster
   logic [NUM_RAILS-1:0][NUM_RAILS-1:0]     stage3_same_fragment;
   logic [NUM_RAILS-1:0][NUM_RAILS-1:0]     stage2_older_fragment;
   logic [NUM_RAILS-1:0][NUM_RAILS-1:0]     stage3_older_fragment;
+  logic [NUM_RAILS-1:0][7:0]               stage3_frag_high;
+  logic [NUM_RAILS-1:0][7:0]               stage3_frag_low;
+  logic [NUM_RAILS-1:0][7:0]               stage4_frag_high;
+  logic [NUM_RAILS-1:0][7:0]               stage4_frag_low;
   logic [NUM_BANKS-1:0]                    bank_taint_seen;
   logic                                    taint_mark;
   logic [NUM_RAILS-1:0]                    stage4_valid;
@@ -248,11 +288,17 @@ module rmu_bank_cluster
       .stage2_older_fragment (stage2_older_fragment),
       .stage3_same_fragment (stage3_same_fragment),
       .stage3_older_fragment (stage3_older_fragment),
-      .stage3_frag_idx      (stage3_frag_idx),
+      .stage3_frag_high     (stage3_frag_high),
+      .stage3_frag_low      (stage3_frag_low),
+      .stage3_drop          (stage3_drop),
       .stage4_drop          (stage4_drop),
-      .stage4_frag_idx      (stage4_frag_idx),
+      .stage4_frag_high     (stage4_frag_high),
+      .stage4_frag_low      (stage4_frag_low),
       .mrsp_valid           (mrsp_valid_q),
-      .mrsp_data            (mrsp_q),
+      .mrsp_bank            (mrsp_q.bank),
+      .mrsp_row             (mrsp_q.row),
+      .stage4_result        (stage4_result),
+      .stage4_recv_id       (stage4_recv_id),
       .abort_request        (abort_pending && (key_bank(abort_key_q) == 3'(bank))),
       .abort_row            (key_row(abort_key_q)),
       .abort_issue          (bank_abort_issue[bank]),
@@ -284,12 +330,12 @@ module rmu_bank_cluster
   // Offer one header a cycle to the banks, round robin, rails that lost too often first
   // The match unit takes at most one request a cycle, so one header's fields travel to stage 4.
   assign header_pool = lane_valid_q & lane_header;
-  assign header_hungry = header_pool & lane_starving;
 
   rmu_bank_pick #(
     .WIDTH (NUM_RAILS)
   ) u_header_pick (
-    .request ((|header_hungry) ? header_hungry : header_pool),
+    .request (header_pool),
+    .urgent  (lane_starving),
     .above   (header_above),
     .pick    (header_grant)
   );
@@ -319,8 +365,10 @@ module rmu_bank_cluster
     end
   end
 
+  // Load the picked header's fields whether or not its bank takes it, to keep the load enable
+  // off the arbiters. Stage 3 copies them only for a header that was taken.
   always_ff @(posedge clk) begin
-    if (header_taken) begin
+    if (|header_pool) begin
       stage2_fields <= header_pick_fields;
     end
     if (stage2_header_valid) begin
@@ -383,6 +431,16 @@ module rmu_bank_cluster
         stage5_retried[rail] <= stage4_retried[rail];
         stage5_id[rail] <= stage4_id[rail];
       end
+    end
+  end
+
+  // Decode each lane's fragment index once for every bank
+  always_comb begin
+    for (int rail = 0; rail < NUM_RAILS; rail++) begin
+      stage3_frag_high[rail] = 8'(1) << stage3_frag_idx[rail][5:3];
+      stage3_frag_low[rail] = 8'(1) << stage3_frag_idx[rail][2:0];
+      stage4_frag_high[rail] = 8'(1) << stage4_frag_idx[rail][5:3];
+      stage4_frag_low[rail] = 8'(1) << stage4_frag_idx[rail][2:0];
     end
   end
 
@@ -461,6 +519,7 @@ module rmu_bank_cluster
     .WIDTH (NUM_BANKS)
   ) u_mreq_pick (
     .request (mreq_head_valid),
+    .urgent  ('0),
     .above   (mreq_above),
     .pick    (mreq_pick)
   );

@@ -5,6 +5,7 @@ module rmu_bank_queue #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       offer,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -20,11 +21,15 @@ module rmu_bank_queue #(
   logic [WIDTH-1:0] entry [DEPTH];
   logic [PTR-1:0]   write_ptr;
   logic [PTR-1:0]   read_ptr;
+  logic             store;
 
-  // Store on push
+  // Store every offered record in the free entry, and keep it by moving the pointer on push
+  // The store does not wait for push, which is decided late in the cycle.
+  assign store = offer && (count != ($clog2(DEPTH+1))'(DEPTH));
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (push && (write_ptr == PTR'(index))) begin
+      if (store && (write_ptr == PTR'(index))) begin
         entry[index][WIDTH-1:1] <= push_data[WIDTH-1:1];
       end
     end
@@ -33,7 +38,7 @@ module rmu_bank_queue #(
   // Turn ok into dropped on a mark, the record pushed with it included
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (push && (write_ptr == PTR'(index))) begin
+      if (store && (write_ptr == PTR'(index))) begin
         entry[index][0] <= push_data[0] || (mark && (push_data[2:0] == 3'd0));
       end else if (mark && (entry[index][2:0] == 3'd0)) begin
         entry[index][0] <= 1'b1;

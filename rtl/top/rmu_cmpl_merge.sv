@@ -34,6 +34,7 @@ module rmu_cmpl_merge #(
     .WIDTH (BANKS)
   ) u_pick (
     .request (head_valid),
+    .urgent  ('0),
     .above   (above),
     .pick    (pick)
   );
