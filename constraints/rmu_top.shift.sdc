@@ -22,7 +22,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
 
 # Drivers and loads of the neighbours
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk scan_clk rail*_rx_clk}]
 set_load 4 [all_outputs]
 
 # Chains and every other port, on the scan clock

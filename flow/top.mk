@@ -75,7 +75,7 @@ TOP_TCL_COMMON = flow/common/load.tcl
 # hold buffer per SRAM input, at 52% utilisation.
 TOP_FLOORPLAN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BANK_RAM TOP_WAY_RAM TOP_EPOCH_RAM TOP_UTILISATION TOP_GROWTH \
   TOP_HOLD_BUFFER TOP_CHANNEL TOP_STRIP TOP_EAST TOP_MARGIN TOP_MIN_ROW_WIDTH \
-  TOP_TAP_CELL TAP_DISTANCE
+  TOP_MACRO_HALO TOP_TAP_CELL TAP_DISTANCE
 $(TOP_BUILD)/%: TOP_PARTITION = rmu_rail
 $(TOP_BUILD)/%: TOP_BANK_RAM = fakeregfile_128x64
 $(TOP_BUILD)/%: TOP_WAY_RAM = fakeram_256x64
@@ -88,6 +88,7 @@ $(TOP_BUILD)/%: TOP_STRIP = 10
 $(TOP_BUILD)/%: TOP_EAST = 60
 $(TOP_BUILD)/%: TOP_MARGIN = 1.08
 $(TOP_BUILD)/%: TOP_MIN_ROW_WIDTH = 14
+$(TOP_BUILD)/%: TOP_MACRO_HALO = 2
 $(TOP_BUILD)/%: TOP_TAP_CELL = TAPCELL_ASAP7_75t_R
 $(TOP_BUILD)/%: TAP_DISTANCE = 24
 
@@ -146,24 +147,15 @@ $(TOP_BUILD)/stamps/3_1_global_place.stamp: $(TOP_BUILD)/2_3_pdn.odb FORCE
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/stamps/3_1_global_place.stamp
 	$(call run_openroad,flow/top/global_place.tcl,$(TOP_BUILD)/logs/3_1_global_place.log,$(TOP_PLACE_VARS))
 
-# Repair, detailed placement, timing, the crossbar band's global route and the picture
-TOP_DETAIL_VARS = $(TOP_PLACE_VARS)
-
+# Repair, detailed placement, timing and a global route of the crossbar band
 $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/stamps/3_2_place.stamp: FLOW_INPUT = $(TOP_BUILD)/3_1_global_place.odb
 $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/stamps/3_2_place.stamp: FLOW_OUTPUT = $(TOP_BUILD)/3_2_place.odb
 
 $(TOP_BUILD)/stamps/3_2_place.stamp: $(TOP_BUILD)/3_1_global_place.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/top/place.tcl $(TOP_TCL_COMMON),$(TOP_DETAIL_VARS))
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/top/place.tcl flow/common/reports.tcl $(TOP_TCL_COMMON),$(TOP_PLACE_VARS))
 
 $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/stamps/3_2_place.stamp
-	$(call run_openroad,flow/top/place.tcl,$(TOP_BUILD)/logs/3_2_place.log,$(TOP_DETAIL_VARS))
-
-# Targets
-top-synth: $(TOP_BUILD)/1_synth.v
-top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
-top-place: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/rmu_top_placed.png
-
-.PHONY: top-synth top-floorplan top-place
+	$(call run_openroad,flow/top/place.tcl,$(TOP_BUILD)/logs/3_2_place.log,$(TOP_PLACE_VARS))
 
 # Layout picture of the placed top
 TOP_PICTURE_VARS = FLOW_LEFS PICTURE_DEF PICTURE_PNG PICTURE_PARTITION PICTURE_WIDTH
@@ -176,3 +168,10 @@ $(TOP_BUILD)/rmu_top_placed.png: $(TOP_BUILD)/3_2_place.odb flow/top/picture.py
 	@echo "klayout picture.py > $@"
 	@env $(call stage_env,$(TOP_PICTURE_VARS)) klayout -zz -r flow/top/picture.py > $(TOP_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+
+# Targets
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
+top-place: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/rmu_top_placed.png
+
+.PHONY: top-synth top-floorplan top-place

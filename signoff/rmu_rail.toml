@@ -16,6 +16,12 @@ name = "shift"
 sdc = ["constraints/rmu_rail.shift.sdc"]
 
 # Port budgets of the partition: the north edge leaves the top 650 ps of wire in each direction
+# Clock inputs come from stronger drivers than data
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.85]

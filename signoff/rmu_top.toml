@@ -20,6 +20,12 @@ name = "shift"
 sdc = ["constraints/rmu_top.shift.sdc"]
 
 # Drivers and loads of every port; the budgets of the interfaces are the specification's
+# Clock inputs come from stronger drivers than data
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.5]

@@ -140,20 +140,24 @@ proc top_row_y {height} {
 }
 
 # Place the bank tiles above partitions 2 to 5
-# Each tile mirrors its first regfile so that both face the bank logic between them, and tiles stand back to back.
-set cluster_x0 [dict get $part_x 2]
-set cluster_x1 [expr {[dict get $part_x 5] + $part_w}]
-set tile_w [expr {($cluster_x1 - $cluster_x0) / 8.0}]
+# Each tile mirrors its first regfile so that both face the bank logic between them, and tiles stand back to
+# back. The cluster is centred on the clock spine and widened where the tiles would leave less than a tapped row
+# segment between their regfiles.
+set min_rows $::env(TOP_MIN_ROW_WIDTH)
+set rf_master [[lindex [dict values $bank_rams] 0 0] getMaster]
+set rf_w [um [$rf_master getWidth]]
+set rf_h [um [$rf_master getHeight]]
+set spine [expr {([dict get $part_x 3] + $part_w + [dict get $part_x 4]) / 2.0}]
+set cluster_w [expr {max([dict get $part_x 5] + $part_w - [dict get $part_x 2], 8 * (2 * $rf_w + $min_rows))}]
+set cluster_x0 [expr {$spine - $cluster_w / 2.0}]
+set cluster_x1 [expr {$spine + $cluster_w / 2.0}]
+set tile_w [expr {$cluster_w / 8.0}]
+set y [top_row_y $rf_h]
 set bank 0
 foreach {bank_id pair} [lsort -stride 2 -index 0 -integer $bank_rams] {
   lassign $pair left right
-  set rf_w [um [[$left getMaster] getWidth]]
-  set rf_h [um [[$left getMaster] getHeight]]
-  set y [top_row_y $rf_h]
-  set x_left [expr {$cluster_x0 + $bank * $tile_w}]
-  set x_right [expr {$cluster_x0 + ($bank + 1) * $tile_w - $rf_w}]
-  place_macro $left [format %.3f $x_left] $y MY
-  place_macro $right [format %.3f $x_right] $y R0
+  place_macro $left [format %.3f [expr {$cluster_x0 + $bank * $tile_w}]] $y MY
+  place_macro $right [format %.3f [expr {$cluster_x0 + ($bank + 1) * $tile_w - $rf_w}]] $y R0
   incr bank
 }
 puts [format "bank cluster: x %.2f to %.2f um, tiles %.2f um, logic %.2f um between regfiles" \
@@ -161,18 +165,18 @@ puts [format "bank cluster: x %.2f to %.2f um, tiles %.2f um, logic %.2f um betw
 
 # Place the match unit above partitions 6 and 7
 # The ways stand as two facing pairs with the compare logic between them, and the epoch regfile faces the
-# wait list. Every gap holds at least 14 um of rows, so that each row segment gets its taps.
-set min_rows $::env(TOP_MIN_ROW_WIDTH)
+# wait list. Every gap holds a tapped row segment, and the unit reaches into the east region if it must.
 set way_w [um [[[lindex $way_rams 0] getMaster] getWidth]]
 set way_h [um [[[lindex $way_rams 0] getMaster] getHeight]]
 set epoch [lindex $epoch_rams 0]
 set epoch_w [um [[$epoch getMaster] getWidth]]
 set epoch_h [um [[$epoch getMaster] getHeight]]
 set match_x0 [expr {$cluster_x1 + $min_rows}]
-set match_x1 [expr {[dict get $part_x 7] + $part_w}]
-set logic_w [expr {($match_x1 - $match_x0 - 4 * $way_w - $epoch_w) / 3.0}]
-if {$logic_w < $min_rows} {
-  error [format "match unit logic columns of %.2f um are narrower than %.2f um" $logic_w $min_rows]
+set macros_w [expr {4 * $way_w + $epoch_w}]
+set logic_w [expr {max($min_rows, ([dict get $part_x 7] + $part_w - $match_x0 - $macros_w) / 3.0)}]
+set match_x1 [expr {$match_x0 + $macros_w + 3 * $logic_w}]
+if {$core_x1 - $match_x1 < $min_rows} {
+  error [format "the match unit ends %.2f um from the core's east edge" [expr {$core_x1 - $match_x1}]]
 }
 set y [top_row_y $way_h]
 lassign $way_rams way0 way1 way2 way3
@@ -182,6 +186,19 @@ place_macro $way2 [format %.3f [expr {$match_x0 + 2 * $way_w + $logic_w}]] $y MY
 place_macro $way3 [format %.3f [expr {$match_x0 + 3 * $way_w + 2 * $logic_w}]] $y R0
 place_macro $epoch [format %.3f [expr {$match_x1 - $epoch_w}]] [top_row_y $epoch_h] R0
 puts [format "match unit: x %.2f to %.2f um, logic columns %.2f um" $match_x0 $match_x1 $logic_w]
+
+# Keep cells off the macro edges
+# A soft blockage around every macro leaves the SRAM and partition pins room for their vias. A hard one would
+# also refuse the row ends' taps, since the rows stand flush with the macros.
+set halo $::env(TOP_MACRO_HALO)
+foreach inst [concat $partitions $srams] {
+  set box [$inst getBBox]
+  set grow [ord::microns_to_dbu $halo]
+  set blockage [odb::dbBlockage_create $block [expr {max([$box xMin] - $grow, [$core xMin])}] \
+    [expr {max([$box yMin] - $grow, [$core yMin])}] [expr {min([$box xMax] + $grow, [$core xMax])}] \
+    [expr {min([$box yMax] + $grow, [$core yMax])}]]
+  $blockage setSoft
+}
 
 # Cut the rows
 # Rows stop flush at every macro edge, and the segments left in the channels between partitions are removed.

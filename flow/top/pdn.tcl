@@ -62,6 +62,13 @@ add_pdn_connect -grid srams -layers {M5 M8}
 
 pdngen
 
+# Check that every strap, via and supply pin hangs together
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net -dont_require_terminals]} {
+    error "the $net grid falls apart"
+  }
+}
+
 # Write the source points under the bumps
 # Each point lies on the M9 strap of its own net, which passes under the bump.
 set handle [open $::env(TOP_SOURCES) w]

@@ -31,6 +31,10 @@ foreach port $ports {
     error "port $port of $::env(TOP_PORT_LIST) is not in the netlist"
   }
 }
+set signals [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]
+if {[llength $signals] != [llength $ports]} {
+  error "the netlist has [llength $signals] ports and $::env(TOP_PORT_LIST) lists [llength $ports]"
+}
 
 # Find the partitions and their columns
 set partitions {}

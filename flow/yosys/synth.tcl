@@ -12,7 +12,8 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 
 # Read the RTL
-set slang_args [list --top $top --ignore-assertions]
+# Small arrays stay flops: inferring memories from them stalls opt_mem for over half an hour at the top
+set slang_args [list --top $top --ignore-assertions --no-implicit-memories]
 foreach setting [split [string trim $::env(SYNTH_PARAMS)]] {
   if {$setting ne ""} { lappend slang_args -G $setting }
 }
@@ -22,6 +23,11 @@ foreach module [split [string trim $::env(SYNTH_BLACKBOXES)]] {
 read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
+
+# Drop parameters from black-box instances, which the hardened views do not have
+foreach module [split [string trim $::env(SYNTH_BLACKBOXES)]] {
+  if {$module ne ""} { setparam -unset HOLD_DEPTH t:$module }
+}
 
 # Elaborate and flatten
 # Sklansky prefix adders keep counters and pointer compares at log depth.
