@@ -72,7 +72,9 @@ module rmu_bank_cluster
   // Decode the lanes once for every bank
   always_comb begin
     for (int rail = 0; rail < NUM_RAILS; rail++) begin
-      lane_header[rail] = (lane_q[rail].kind == LKP_FRAG) && (lane_q[rail].frag_idx == 6'd0);
+      // A header dropped by a rail reset before its lookup still carries the match fields and
+      // starts the search, so the rest of its message can complete.
+      lane_header[rail] = (lane_q[rail].kind != LKP_TAINT) && (lane_q[rail].frag_idx == 6'd0);
       lane_taint[rail] = (lane_q[rail].kind == LKP_TAINT);
       lane_row[rail] = lane_q[rail].row;
       lane_frag_last[rail] = lane_q[rail].frag_last;
