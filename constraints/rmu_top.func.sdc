@@ -74,6 +74,10 @@ set_max_delay -ignore_clock_latency 1000 -to [get_pins {u_rail*/rx_rst_n u_rail*
 set_false_path -hold -to [get_pins {u_rail*/rx_rst_n u_rail*/core_rst_n}]
 
 # Scan chains
-# scan_en is held low in this mode, so the chains carry no functional data and are timed in shift only.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_en is held low in this mode, so these ports carry no functional data. They keep half a
+# period as their budget so that every port has a delay.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
