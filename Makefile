@@ -28,10 +28,13 @@ check-floorplan-selftest: $(RAIL_BUILD)/3_1_global_place.odb
 
 check-floorplan-selftest: FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
 
+# Floorplan and scan targets of the placed partition
+check-floorplan: rail-check-floorplan
+
 help:
 	@echo "model rail-synth rail-floorplan rail-place rail-abstract ci-rail check-floorplan-selftest top-synth top-floorplan top-place"
 
-.PHONY: check-floorplan-selftest help
+.PHONY: check-floorplan check-floorplan-selftest help
 
 # Protocol models, outside CI: rumur from Debian's packages
 model:
