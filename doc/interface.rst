@@ -459,7 +459,10 @@ queued with status ``ok`` is changed to ``dropped``. A completion delivered
 from 96 core cycles before a rail's reset asserts until that rail's
 ``desc_ready`` rises again does not guarantee that the rail's placement
 commands for that message left the port, because they may still have been in
-the rail's placement FIFO when it was flushed.
+the rail's placement FIFO when it was flushed. For the same reason a message
+that completes as ``dropped`` after a rail reset can miss placements that
+``drop_count`` does not count: fragments counted as placed whose placement
+commands were discarded by the flush.
 
 Descriptors that were in the rail's descriptor FIFO or in transit when its
 reset asserted are lost without being counted, so their messages stay open.
