@@ -72,10 +72,12 @@ package rmu_pkg;
   } cmpl_t;
 
   // lookup kinds on a rail lane
+  // A replay is a held fragment sent again after its release, and is never taken as a header.
   typedef enum logic [1:0] {
-    LKP_FRAG  = 2'd0,
-    LKP_DROP  = 2'd1,
-    LKP_TAINT = 2'd2
+    LKP_FRAG   = 2'd0,
+    LKP_DROP   = 2'd1,
+    LKP_TAINT  = 2'd2,
+    LKP_REPLAY = 2'd3
   } lookup_kind_e;
 
   // lookup from a rail toward a bank

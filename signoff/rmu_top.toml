@@ -62,3 +62,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after floorplan and are stitched by location in the layout"
+
+# Messages of 7 fragments at line rate, measured by the bench's latency run
+[[goal]]
+figure = "bench_seven_fragment_placements_per_kcycle"
+min = 3100

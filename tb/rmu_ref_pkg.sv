@@ -23,6 +23,7 @@ package rmu_ref_pkg;
     ref_msg msg;
     bit     placed;
     bit     lost_ok;
+    int     reset_index;
   endclass
 
   // one message instance of a key
@@ -52,6 +53,7 @@ package rmu_ref_pkg;
     longint    first_place;
     bit        done;
     longint    done_at;
+    longint    offered_at;
     status_e   status;
     bit [6:0]  drop_count;
     bit        taint_may;
@@ -83,11 +85,11 @@ package rmu_ref_pkg;
     // settings
     int max_reports = 20;
     int insert_margin = 64;
-    int taint_before = 100;
-    int taint_after = 1000;
     int taint_window = 400;
     int reset_place_window = 40;
     int place_loss_window = 96;
+    int live_margin = 200;
+    int taint_deliver = 50;
 
     // results
     int errors;
@@ -114,6 +116,8 @@ package rmu_ref_pkg;
     int        epoch_gen[256];
     bit        pending_seq[int];
     longint    rail_resets[$];
+    int        reset_rail[$];
+    longint    reset_ready[$];
     status_e   expect_next[int];
 
     function new();
@@ -204,6 +208,7 @@ package rmu_ref_pkg;
       f.desc = d;
       f.sent = t;
       f.msg = m;
+      f.reset_index = -1;
       m.frags.push_back(f);
       by_ref[{rail[15:0], d.payload_ref}].push_back(f);
 
@@ -249,6 +254,8 @@ package rmu_ref_pkg;
     // posted receive accepted at the port
     function void post_accepted(post_t p, longint t);
       ref_post r = post_by_recv[p.recv_id];
+      if (p.recv_id == 0)
+        error($sformatf("recv_id 0 posted, which is reserved (cycle %0d)", t));
       if (r != null && r.era == era && !r.full) begin
         if (r.matched_by == null || !r.matched_by.done)
           error($sformatf("recv_id %0d posted again while live (cycle %0d)", p.recv_id, t));
@@ -336,18 +343,18 @@ package rmu_ref_pkg;
     endfunction
 
     // completion record, with the message's record printed when it fails
-    function void cmpl_seen(cmpl_t c, longint t);
+    function void cmpl_seen(cmpl_t c, longint t, longint offered);
       int errors_before = errors;
-      ref_msg m = check_cmpl(c, t);
+      ref_msg m = check_cmpl(c, t, offered);
       if (errors > errors_before && m != null && errors <= max_reports) begin
         $display("  completion %h at cycle %0d", c, t);
         dump(m);
       end
     endfunction
 
-    function ref_msg check_cmpl(cmpl_t c, longint t);
+    function ref_msg check_cmpl(cmpl_t c, longint t, longint offered);
       ref_msg m;
-      bit header_lost;
+      int live_reset;
       completions++;
       by_status[c.status]++;
       if (c.reserved_hi != 0 || c.reserved_lo != 0 || c.reserved_st != 0)
@@ -376,6 +383,7 @@ package rmu_ref_pkg;
       end
       m.done = 1;
       m.done_at = t;
+      m.offered_at = offered;
       m.status = c.status;
       m.drop_count = c.drop_count;
       freed_keys.push_back(c.msg_key);
@@ -406,9 +414,8 @@ package rmu_ref_pkg;
 
       if (m.distinct() < m.total)
         error($sformatf("key %0d completes after %0d of %0d fragments were sent", c.msg_key, m.distinct(), m.total));
-      // A header lost in a rail reset before its lookup leaves the match fields unknown to the bank.
-      header_lost = header_flushed(m) && !m.matched && c.peer == 0 && c.msg_seq == 0;
-      if (m.has_header && !header_lost && (c.peer != m.peer || c.msg_seq != m.msg_seq))
+      // A header dropped by a rail reset still sends its match fields, so they are always known.
+      if (m.has_header && (c.peer != m.peer || c.msg_seq != m.msg_seq))
         error($sformatf("key %0d completes with peer %0d msg_seq %0d, header had %0d %0d", c.msg_key, c.peer,
                         c.msg_seq, m.peer, m.msg_seq));
       if (int'(c.drop_count) > m.total)
@@ -423,12 +430,16 @@ package rmu_ref_pkg;
 
       case (c.status)
         ST_OK, ST_DROPPED: begin
-          if (!m.matched && !(c.status == ST_DROPPED && header_lost))
+          if (!m.matched)
             error($sformatf("key %0d completes %0d without a receive", c.msg_key, c.status));
           if (c.status == ST_OK && c.drop_count != 0)
             error($sformatf("key %0d completes ok with %0d drops", c.msg_key, c.drop_count));
           if (c.status == ST_DROPPED && c.drop_count == 0 && !tainted(m))
             error($sformatf("key %0d completes dropped with no drop and no rail reset", c.msg_key));
+          live_reset = live_through_reset(m, offered);
+          if (c.status == ST_OK && live_reset >= 0)
+            error($sformatf("key %0d completes ok at cycle %0d, though live at the bank across the reset of rail %0d at cycle %0d",
+                            c.msg_key, offered, reset_rail[live_reset], rail_resets[live_reset]));
         end
         ST_NO_MATCH: begin
           if (m.matched)
@@ -447,19 +458,6 @@ package rmu_ref_pkg;
       return m;
     endfunction
 
-    // every copy of the header was caught in a rail reset
-    function bit header_flushed(ref_msg m);
-      bit any = 0;
-      foreach (m.frags[i]) begin
-        if (m.frags[i].desc.frag_idx == 0) begin
-          if (!m.frags[i].lost_ok)
-            return 0;
-          any = 1;
-        end
-      end
-      return any;
-    endfunction
-
     // a rail reset may mark a message dropped while it is live within the sweep that follows the reset
     function bit tainted(ref_msg m);
       foreach (rail_resets[i]) begin
@@ -467,6 +465,29 @@ package rmu_ref_pkg;
           return 1;
       end
       return 0;
+    endfunction
+
+    // A message known to be at its bank when a rail reset asserted, whose completion was offered after
+    // every bank's sweep, was live throughout the window and must be dropped. It is known to be there when
+    // it had a placement before the reset, or a fragment sent on another rail well before it.
+    function int live_through_reset(ref_msg m, longint offered);
+      foreach (rail_resets[i]) begin
+        bit there = m.any_place && m.first_place < rail_resets[i];
+        if (m.era != era || offered < rail_resets[i] + taint_window + taint_deliver)
+          continue;
+        foreach (m.frags[j]) begin
+          if (m.frags[j].rail != reset_rail[i] && m.frags[j].sent + live_margin < rail_resets[i])
+            there = 1;
+        end
+        if (there)
+          return i;
+      end
+      return -1;
+    endfunction
+
+    // a completion offered inside a reset's placement-loss window
+    function bit in_loss_window(int index, longint offered);
+      return offered + place_loss_window >= rail_resets[index] && offered <= reset_ready[index];
     endfunction
 
     // AXI epoch write
@@ -498,7 +519,7 @@ package rmu_ref_pkg;
       if (!m.abort_req)
         return;
       foreach (m.frags[i]) begin
-        if (!m.frags[i].lost_ok) begin
+        if (!m.frags[i].lost_ok && m.frags[i].reset_index < 0) begin
           error($sformatf("abort of key %0d gave no completion, but fragment %0d reached the rail", key,
                           m.frags[i].desc.frag_idx));
           dump(m);
@@ -512,7 +533,10 @@ package rmu_ref_pkg;
 
     // rail rx reset asserted
     function void rail_reset(int rail, longint t);
+      int index = rail_resets.size();
       rail_resets.push_back(t);
+      reset_rail.push_back(rail);
+      reset_ready.push_back(64'd1 << 40);
       foreach (all_msgs[i]) begin
         ref_msg m = all_msgs[i];
         if (m.discarded || m.era != era)
@@ -525,10 +549,18 @@ package rmu_ref_pkg;
         foreach (m.frags[j]) begin
           ref_frag f = m.frags[j];
           if (f.rail == rail && !f.placed && (!m.done || m.done_at + place_loss_window >= t)) begin
-            f.lost_ok = 1;
+            f.reset_index = index;
             m.lost_ok = 1;
           end
         end
+      end
+    endfunction
+
+    // desc_ready back after a rail reset
+    function void rail_ready(int rail, longint t);
+      foreach (rail_resets[i]) begin
+        if (reset_rail[i] == rail && reset_ready[i] > t && rail_resets[i] <= t)
+          reset_ready[i] = t;
       end
     endfunction
 
@@ -583,8 +615,9 @@ package rmu_ref_pkg;
                m.key, key_bank(m.key), key_row(m.key), m.frag_last, m.has_header, m.header_sent, m.ordered, m.peer,
                m.msg_seq, m.tag, m.matched, m.recv_id, m.taint_may, m.taint_at);
       foreach (m.frags[i])
-        $display("    fragment %0d rail %0d payload %h sent %0d placed %0d lost_ok %0d", m.frags[i].desc.frag_idx,
-                 m.frags[i].rail, m.frags[i].desc.payload_ref, m.frags[i].sent, m.frags[i].placed, m.frags[i].lost_ok);
+        $display("    fragment %0d rail %0d payload %h sent %0d placed %0d lost_ok %0d reset %0d", m.frags[i].desc.frag_idx,
+                 m.frags[i].rail, m.frags[i].desc.payload_ref, m.frags[i].sent, m.frags[i].placed, m.frags[i].lost_ok,
+                 m.frags[i].reset_index);
     endfunction
 
     // check drops, placements and every receive once traffic has drained
@@ -610,24 +643,40 @@ package rmu_ref_pkg;
           if (placed > want)
             error($sformatf("key %0d has %0d placements, %0d fragments less %0d drops", m.key, placed, m.total,
                             m.drop_count));
-          if (placed < want && !m.lost_ok)
-            error($sformatf("key %0d has %0d placements, %0d fragments less %0d drops", m.key, placed, m.total,
-                            m.drop_count));
+          if (placed < want && placed + lost_explained(m) < want) begin
+            error($sformatf("key %0d (status %0d, offered at cycle %0d) has %0d placements, %0d fragments less %0d drops",
+                            m.key, m.status, m.offered_at, placed, m.total, m.drop_count));
+            dump(m);
+          end
           foreach (m.frags[j]) begin
             ref_frag f = m.frags[j];
-            if (f.placed || f.lost_ok)
+            if (f.placed || f.lost_ok || f.reset_index >= 0)
               continue;
             if (m.any_place && f.sent > m.first_place && !m.idx_placed[f.desc.frag_idx])
               error($sformatf("key %0d fragment %0d on rail %0d dropped, though sent after the message was placed",
                               m.key, f.desc.frag_idx, f.rail));
           end
-          if (m.status == ST_OK && m.taint_may && m.frags[0].sent + taint_before < m.taint_at &&
-              m.done_at > m.taint_at + taint_after)
-            error($sformatf("key %0d was live across a rail reset and completes ok", m.key));
         end
       end
       check_posts();
       check_order();
+    endfunction
+
+    // Unplaced fragments that a reset may excuse: a descriptor lost at the port, or a placement flushed
+    // from the rail. An ok completion excuses a flushed placement only inside the reset's loss window.
+    function int lost_explained(ref_msg m);
+      int n = 0;
+      bit [63:0] seen = '0;
+      foreach (m.frags[j]) begin
+        ref_frag f = m.frags[j];
+        if (f.placed || m.idx_placed[f.desc.frag_idx] || seen[f.desc.frag_idx])
+          continue;
+        if (f.lost_ok || (f.reset_index >= 0 && (m.status != ST_OK || in_loss_window(f.reset_index, m.offered_at)))) begin
+          seen[f.desc.frag_idx] = 1;
+          n++;
+        end
+      end
+      return n;
     endfunction
 
     // oldest receive first, no_match only with nothing to match

@@ -53,7 +53,7 @@ module rmu_ref_tb;
     c.peer = m.peer;
     c.msg_seq = m.msg_seq;
     c.drop_count = 7'(drops);
-    model.cmpl_seen(c, t);
+    model.cmpl_seen(c, t, t - 1);
   endfunction
 
   function automatic void start();
@@ -317,29 +317,29 @@ module rmu_ref_tb;
     // full sets
     start();
     for (int i = 0; i < 5; i++)
-      post(10'(i), 32'h0000_0100 * i + 32'(i), 8'd3, i);
+      post(10'(i + 1), 32'h0000_0100 * i + 32'(i), 8'd3, i);
     begin
       cmpl_t c = '0;
       c.status = ST_POST_FULL;
-      c.recv_id = 10'd4;
-      model.cmpl_seen(c, 20);
+      c.recv_id = 10'd5;
+      model.cmpl_seen(c, 20, 19);
     end
     verdict("fifth receive in a set returned", 0);
 
     start();
     for (int i = 0; i < 3; i++)
-      post(10'(i), 32'h0000_0100 * i + 32'(i), 8'd3, i);
+      post(10'(i + 1), 32'h0000_0100 * i + 32'(i), 8'd3, i);
     begin
       cmpl_t c = '0;
       c.status = ST_POST_FULL;
-      c.recv_id = 10'd2;
-      model.cmpl_seen(c, 20);
+      c.recv_id = 10'd3;
+      model.cmpl_seen(c, 20, 19);
     end
     verdict("third receive in a set returned", 1);
 
     start();
     for (int i = 0; i < 5; i++)
-      post(10'(i), 32'h0000_0100 * i + 32'(i), 8'd3, i);
+      post(10'(i + 1), 32'h0000_0100 * i + 32'(i), 8'd3, i);
     verdict("fifth receive in a set stored", 1);
 
     // resets
@@ -385,9 +385,94 @@ module rmu_ref_tb;
       c.msg_key = 10'd9;
       c.status = ST_ABORTED;
       c.frag_last = 6'd1;
-      model.cmpl_seen(c, 40);
+      model.cmpl_seen(c, 40, 39);
     end
     verdict("aborted without an abort", 1);
+
+    // header dropped by a rail reset before its lookup: its match request still goes out
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(1, frag(10'd9, 1, 1), 5);
+    f[1] = send(0, frag(10'd9, 0, 1, 1, 8'd2, 16'd0, 32'h99), 100);
+    model.rail_reset(0, 104);
+    model.rail_ready(0, 200);
+    place(f[0], 10'd1, 160);
+    complete(f[0], ST_DROPPED, 10'd1, 1, 170);
+    verdict("header dropped by a rail reset, matched and dropped", 0);
+
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(1, frag(10'd9, 1, 1), 5);
+    f[1] = send(0, frag(10'd9, 0, 1, 1, 8'd2, 16'd0, 32'h99), 100);
+    model.rail_reset(0, 104);
+    begin
+      cmpl_t c = '0;
+      c.msg_key = 10'd9;
+      c.status = ST_DROPPED;
+      c.frag_last = 6'd1;
+      c.drop_count = 7'd2;
+      model.cmpl_seen(c, 400, 399);
+    end
+    verdict("header dropped by a rail reset, completes without its match fields", 1);
+
+    // placements flushed from a rail: excused for an ok completion only inside the loss window
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(0, frag(10'd9, 0, 1, 0, 8'd2, 16'd0, 32'h99), 5);
+    f[1] = send(1, frag(10'd9, 1, 1), 6);
+    place(f[1], 10'd1, 40);
+    model.rail_reset(0, 44);
+    model.rail_ready(0, 300);
+    complete(f[0], ST_OK, 10'd1, 0, 50);
+    verdict("ok completion inside the loss window, placement flushed", 0);
+
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(0, frag(10'd9, 0, 1, 0, 8'd2, 16'd0, 32'h99), 5);
+    f[1] = send(1, frag(10'd9, 1, 1), 6);
+    place(f[1], 10'd1, 40);
+    model.rail_reset(0, 44);
+    model.rail_ready(0, 300);
+    complete(f[0], ST_OK, 10'd1, 0, 320);
+    verdict("ok completion after desc_ready rose, placement flushed", 1);
+
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(0, frag(10'd9, 0, 1, 0, 8'd2, 16'd0, 32'h99), 5);
+    f[1] = send(1, frag(10'd9, 1, 1), 6);
+    place(f[1], 10'd1, 40);
+    model.rail_reset(0, 44);
+    model.rail_ready(0, 300);
+    complete(f[0], ST_DROPPED, 10'd1, 0, 320);
+    verdict("dropped completion after desc_ready rose, placement flushed", 0);
+
+    // a message at its bank across the whole sweep window completes dropped
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(0, frag(10'd9, 0, 1, 0, 8'd2, 16'd0, 32'h99), 5);
+    model.rail_reset(3, 300);
+    model.rail_ready(3, 330);
+    f[1] = send(1, frag(10'd9, 1, 1), 700);
+    place(f[0], 10'd1, 790);
+    place(f[1], 10'd1, 791);
+    complete(f[0], ST_OK, 10'd1, 0, 800);
+    verdict("message live through the sweep window completes ok", 1);
+
+    start();
+    post(10'd1, 32'h99, 8'd2, 0);
+    f[0] = send(0, frag(10'd9, 0, 1, 0, 8'd2, 16'd0, 32'h99), 250);
+    model.rail_reset(3, 300);
+    model.rail_ready(3, 330);
+    f[1] = send(1, frag(10'd9, 1, 1), 700);
+    place(f[0], 10'd1, 730);
+    place(f[1], 10'd1, 731);
+    complete(f[0], ST_OK, 10'd1, 0, 740);
+    verdict("message sent just before a rail reset may complete ok", 0);
+
+    // reserved recv_id
+    start();
+    post(10'd0, 32'h99, 8'd2, 0);
+    verdict("recv_id 0 posted", 1);
 
     $display("%0d passed, %0d failed", cases - failures, failures);
     $finish;

@@ -71,6 +71,7 @@ module rmu_rail_lookup
   lookup_t     response_lookup;
   logic [15:0] response_payload_ref;
   logic        response_frag;
+  logic        ready_frag;
   logic        response_placed;
   logic        response_place;
   logic        response_pending;
@@ -121,7 +122,7 @@ module rmu_rail_lookup
       alloc_lookup.kind = LKP_TAINT;
       alloc_lookup.bank = taint_bank;
     end else if (candidate_valid) begin
-      alloc_lookup.kind = candidate_drop ? LKP_DROP : LKP_FRAG;
+      alloc_lookup.kind = candidate_drop ? LKP_DROP : LKP_REPLAY;
       alloc_lookup.bank = candidate_bank;
       alloc_lookup.row = candidate_row;
       alloc_lookup.frag_idx = candidate_frag_idx;
@@ -134,7 +135,7 @@ module rmu_rail_lookup
     alloc_lookup.id = free_id;
   end
 
-  // A FRAG waiting for reissue when draining starts goes out as a DROP
+  // A fragment or replay waiting for reissue when draining starts goes out as a DROP
   always_comb begin
     ready_lookup = '0;
     for (int i = 0; i < 8; i++) begin
@@ -143,7 +144,8 @@ module rmu_rail_lookup
       end
     end
     ready_lookup.id = ready_id;
-    ready_to_drop = draining & (ready_lookup.kind == LKP_FRAG);
+    ready_frag = (ready_lookup.kind == LKP_FRAG) | (ready_lookup.kind == LKP_REPLAY);
+    ready_to_drop = draining & ready_frag;
     if (ready_to_drop) begin
       ready_lookup.kind = LKP_DROP;
     end
@@ -169,7 +171,7 @@ module rmu_rail_lookup
   // Decode the response against its entry
   assign response_lookup = entry_lookup[rsp_data.id];
   assign response_payload_ref = entry_payload_ref[rsp_data.id];
-  assign response_frag = (response_lookup.kind == LKP_FRAG);
+  assign response_frag = (response_lookup.kind == LKP_FRAG) | (response_lookup.kind == LKP_REPLAY);
   assign response_placed = rsp_valid & (rsp_data.outcome == RSP_PLACED);
   assign response_held = rsp_valid & (rsp_data.outcome == RSP_HELD);
   assign response_retry = rsp_valid & (rsp_data.outcome == RSP_RETRY);
@@ -258,6 +260,9 @@ module rmu_rail_lookup
       end
       if (rsp_data.id == 3'(i) && response_to_drop) begin
         entry_lookup[i].kind <= LKP_DROP;
+      end
+      if (rsp_data.id == 3'(i) && held_valid && held_replay) begin
+        entry_lookup[i].kind <= LKP_REPLAY;
       end
       if (rsp_valid && rsp_data.id == 3'(i)) begin
         entry_recv_id[i] <= rsp_data.recv_id;

@@ -19,7 +19,9 @@ module rmu_bank
   input  logic [NUM_RAILS-1:0][NUM_RAILS-1:0] lane_same,
   input  logic [NUM_RAILS-1:0]                starving,
   input  logic [NUM_RAILS-1:0]                header_grant,
+  input  logic [NUM_RAILS-1:0]                header_message,
   output logic [NUM_RAILS-1:0]                accept,
+  output logic                                header_room,
 
   // shared lane stages 2 to 4
   input  logic [NUM_RAILS-1:0]                stage2_header,
@@ -35,6 +37,7 @@ module rmu_bank
   input  logic [NUM_RAILS-1:0][7:0]           stage4_frag_low,
 
   // match results and slot aborts
+  input  logic                                mrsp_next,
   input  logic                                mrsp_valid,
   input  logic [2:0]                          mrsp_bank,
   input  logic [6:0]                          mrsp_row,
@@ -196,7 +199,11 @@ module rmu_bank
   logic                 cmpl_room;
   logic                 mreq_room;
   logic [NUM_RAILS-1:0] candidate;
+  logic                 header_here;
+  logic [NUM_RAILS-1:0] header_accept;
+  logic [NUM_RAILS-1:0] lookup_accept;
   logic                 taint_accept;
+  logic                 header_waiting;
   logic                 s2_load;
   op_t                  s2_next;
   logic                 s2_valid_next;
@@ -215,35 +222,58 @@ module rmu_bank
   assign abort_op = !mrsp_here && !clearing && !tainting && abort_request && !mrsp_valid && cmpl_room;
   assign abort_issue = abort_op;
 
-  // Lookups for this bank, less those the queues have no room for
+  // Lookups for the arbiter, less those the queues have no room for
+  // Headers go only through the cluster's header pick, which keeps the pick off the arbiter.
   always_comb begin
     for (int lane = 0; lane < NUM_RAILS; lane++) begin
-      candidate[lane] = target[lane]
-                     && (lane_taint[lane]
-                         || (cmpl_room && (!lane_header[lane] || (header_grant[lane] && mreq_room))));
+      candidate[lane] = target[lane] && (lane_taint[lane] || (cmpl_room && !lane_header[lane]));
     end
   end
 
   // Probe the next row when no lane targets the bank, and ahead of lookups once every
   // REISSUE_GAP cycles. The raw targets keep the arbiter off this path.
+  // Probes wait while a header waits for this bank. A probe takes the match-request slot, and
+  // probes in idle cycles could otherwise fall each time just before the retried header returns.
   assign probe_op = !mrsp_here && !clearing && !tainting && !abort_op && (revisit_rows != '0)
-                 && mreq_room && cmpl_room && ((probe_wait == '0) || !(|target));
+                 && mreq_room && cmpl_room && ((probe_wait == '0) || !(|target)) && !header_waiting;
 
   assign grant_enable = !mrsp_here && !clearing && !tainting && !abort_op && !probe_op;
+
+  // Take the cycle's picked header first, with every other lane of its message
+  // The pick was offered only while header_room was set, so the request has room.
+  assign header_here = |(header_grant & target);
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_RAILS; lane++) begin
+      header_accept[lane] = header_here && grant_enable && cmpl_room && target[lane]
+                         && header_message[lane] && (!lane_header[lane] || header_grant[lane]);
+    end
+  end
 
   rmu_bank_arbiter #(
     .LANES (NUM_RAILS)
   ) u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
-    .grant_enable (grant_enable),
+    .grant_enable (grant_enable && !header_here),
     .request      (candidate),
     .starving     (starving),
     .same_message (lane_same),
-    .accept       (accept)
+    .accept       (lookup_accept)
   );
 
-  assign taint_accept = |(accept & lane_taint);
+  assign accept = lookup_accept | header_accept;
+  assign taint_accept = |(lookup_accept & lane_taint);
+
+  // Note a header answered retry until a header is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_waiting <= 1'b0;
+    end else begin
+      header_waiting <= |(target & lane_header & ~accept)
+                     || (header_waiting && !(|(header_accept & lane_header)));
+    end
+  end
 
   // Build the stage 2 operation
   always_comb begin
@@ -269,7 +299,7 @@ module rmu_bank
       s2_next.op = OP_TAINT;
     end else begin
       s2_next.op = OP_LOOKUP;
-      s2_next.request = |(accept & lane_header);
+      s2_next.request = |(header_accept & lane_header);
       for (int lane = 0; lane < NUM_RAILS; lane++) begin
         if (accept[lane]) begin
           s2_next.row = s2_next.row | lane_row[lane];
@@ -283,7 +313,7 @@ module rmu_bank
 
   // Load stage 2 on any candidate rather than on the arbiter's result, to keep its clock
   // gate enable early. The register is read only while s2_valid is set.
-  assign s2_load = mrsp_here || sweep_op || abort_op || probe_op || (|candidate);
+  assign s2_load = mrsp_here || sweep_op || abort_op || probe_op || header_here || (|candidate);
 
   // Stage 2 register, on the ungated clock
   always_ff @(posedge clk) begin
@@ -321,6 +351,29 @@ module rmu_bank
   end
 
   assign clear_done = !clearing;
+
+  // Tell the header pick a cycle ahead whether a header can be taken
+  // The flag is registered to keep it off the pick. It is cleared for anything this cycle that
+  // can put a match request in flight or hold the arbiter next cycle, so the bank may look full
+  // one cycle longer than it is, but never has a request in flight while it looks free.
+  logic probe_soon;
+  logic room_next;
+
+  assign probe_soon = ((revisit_rows != '0) || revisit_up) && (probe_wait[GAP_WIDTH-1:1] == '0)
+                   && !header_waiting;
+
+  assign room_next = !(mreq_head_valid && !mreq_pop) && !(s2_valid && s2.request)
+                  && !(s3_valid && s3.request) && !(s4_valid && s4.request)
+                  && !header_here && !probe_op && !probe_soon && !mrsp_next
+                  && !clearing && !tainting && !abort_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_room <= 1'b0;
+    end else begin
+      header_room <= room_next;
+    end
+  end
 
   // Read both regfiles, cycle 2
 

@@ -73,8 +73,9 @@ module rmu_bank_cluster
   always_comb begin
     for (int rail = 0; rail < NUM_RAILS; rail++) begin
       // A header dropped by a rail reset before its lookup still carries the match fields and
-      // starts the search, so the rest of its message can complete.
-      lane_header[rail] = (lane_q[rail].kind != LKP_TAINT) && (lane_q[rail].frag_idx == 6'd0);
+      // starts the search, so the rest of its message can complete. A replay carries none.
+      lane_header[rail] = ((lane_q[rail].kind == LKP_FRAG) || (lane_q[rail].kind == LKP_DROP))
+                       && (lane_q[rail].frag_idx == 6'd0);
       lane_taint[rail] = (lane_q[rail].kind == LKP_TAINT);
       lane_row[rail] = lane_q[rail].row;
       lane_frag_last[rail] = lane_q[rail].frag_last;
@@ -227,6 +228,8 @@ module rmu_bank_cluster
   match_req_t [NUM_BANKS-1:0]              mreq_head_data;
   logic [NUM_BANKS-1:0]                    mreq_pop;
   logic [NUM_BANKS-1:0]                    bank_busy;
+  logic [NUM_BANKS-1:0]                    bank_header_room;
+  logic [NUM_RAILS-1:0]                    lane_room;
   logic [NUM_BANKS-1:0]                    bank_clear_done;
 
   // shared lane stages
@@ -237,6 +240,7 @@ module rmu_bank_cluster
   logic [NUM_RAILS-1:0]                    stage2_drop;
   logic [NUM_RAILS-1:0]                    stage2_header;
   logic [NUM_RAILS-1:0]                    header_grant;
+  logic [NUM_RAILS-1:0]                    header_message;
   logic [NUM_RAILS-1:0]                    header_above;
   logic [NUM_RAILS-1:0]                    header_pool;
   logic [56:0]                             header_pick_fields;
@@ -284,8 +288,10 @@ module rmu_bank_cluster
       .lane_same            (lane_same),
       .starving             (lane_starving),
       .accept               (bank_accept[bank]),
+      .header_room          (bank_header_room[bank]),
       .stage2_header        (stage2_header),
       .header_grant         (header_grant),
+      .header_message       (header_message),
       .stage4_fields        (stage4_fields),
       .stage2_older_fragment (stage2_older_fragment),
       .stage3_same_fragment (stage3_same_fragment),
@@ -296,6 +302,7 @@ module rmu_bank_cluster
       .stage4_drop          (stage4_drop),
       .stage4_frag_high     (stage4_frag_high),
       .stage4_frag_low      (stage4_frag_low),
+      .mrsp_next            (mrsp_valid && (mrsp_data.bank == 3'(bank))),
       .mrsp_valid           (mrsp_valid_q),
       .mrsp_bank            (mrsp_q.bank),
       .mrsp_row             (mrsp_q.row),
@@ -329,9 +336,16 @@ module rmu_bank_cluster
     );
   end
 
-  // Offer one header a cycle to the banks, round robin, rails that lost too often first
-  // The match unit takes at most one request a cycle, so one header's fields travel to stage 4.
-  assign header_pool = lane_valid_q & lane_header;
+  // Offer one header a cycle to the banks that can take one, round robin, rails that lost too
+  // often first. The match unit takes at most one request a cycle, so one header's fields travel
+  // to stage 4.
+  always_comb begin
+    for (int rail = 0; rail < NUM_RAILS; rail++) begin
+      lane_room[rail] = bank_header_room[lane_q[rail].bank];
+    end
+  end
+
+  assign header_pool = lane_valid_q & lane_header & lane_room;
 
   rmu_bank_pick #(
     .WIDTH (NUM_RAILS)
@@ -342,11 +356,14 @@ module rmu_bank_cluster
     .pick    (header_grant)
   );
 
+  // Mark the lanes that carry the picked header's message, for whichever bank it targets
   always_comb begin
     header_pick_fields = '0;
+    header_message = '0;
     for (int rail = 0; rail < NUM_RAILS; rail++) begin
       if (header_grant[rail]) begin
         header_pick_fields = header_pick_fields | lane_q[rail][56:0];
+        header_message = header_message | lane_same[rail];
       end
     end
   end
