@@ -20,6 +20,10 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 # Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the paths that cross the bank cluster
+# The lanes reach the farthest bank through about 250 um of wire, which sizing and buffering can partly recover.
+repair_timing -setup -setup_margin 10
 global_connect
 
 # Legalise
