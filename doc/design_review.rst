@@ -5,9 +5,15 @@ The plan was checked against the requirements alone by working concrete
 cases through it: ordinary traffic, limits, errors, resets and mode changes,
 and its area, pin, timing, clock and power budgets. Rows R1 to R13 come from
 that first reading. Rows S1 to S6 come from a second reading of the plan,
-and their fixes are now part of ``doc/spec.rst``. Rows F1 to F8 were found while the specification was
-written. Every row names the bench run, model or layout check that covers
-it. A run marked planned does not yet contain the case.
+and rows F1 to F8 were found while the specification was written. Rows F9
+and F10 come from measurements of the RTL as built, and rows M1 to M6 from
+the protocol models (``make model``). Every fix is part of
+``doc/spec.rst``.
+
+Every row names what covers it: a bench run (``test=NAME``), a protocol
+model or its fault run, a layout run in ``runs/``, or a ``signoff`` check.
+A cover marked planned does not exist yet, and the row names the run that
+will hold it.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +31,17 @@ it. A run marked planned does not yet contain the case.
      - high
      - Each bank arbiter picks one message a cycle and accepts every lookup
        for it, one per rail, applied as one read-modify-write.
-     - ``test=workload`` (``FIGURE placements_per_kcycle`` at least 3,100,
-       goal ``bench_placements_per_kcycle``)
+     - ``test=workload`` (3,121 placements a kcycle, goal
+       ``bench_placements_per_kcycle`` at least 3,100)
    * - R2
      - A one-fragment message, or one whose fragments all read the slot
        before the match, completed about 19 cycles after its header left
        the partition, past the 10-cycle bank path.
      - high
      - The 10-cycle bound applies to fragments of matched messages. The
-       first pass has its own budget (28 cycles) and bound (32 cycles).
-     - ``test=latency``
+       first pass has its own budget (29 cycles) and bound (32 cycles).
+     - ``test=latency`` (16.6 to 17.5 cycles against 22 at the ports, and
+       36.7 to 37.4 against 44)
    * - R3
      - Headers 5 and 6 of one peer reach the match unit in consecutive
        cycles. Header 6 reads the epoch before 5's increment is written,
@@ -43,26 +50,31 @@ it. A run marked planned does not yet contain the case.
      - high
      - Increments in flight are forwarded to the compare, and a header
        entering the wait list is checked against the increment of the same
-       cycle.
-     - ``make model`` (``pipeline.m``), ``test=ordering``,
-       ``test=model_traces``
+       cycle (M5, M6).
+     - ``make model`` (``pipeline.m`` and its fault runs),
+       ``test=ordering``, ``test=model_traces``
    * - R4
      - Lookups of messages S, T, S are granted in consecutive cycles in one
        bank. The second S reads the row before the first S is written, and
        one fragment is lost from the count.
      - medium
-     - The update stage forwards from every older operation whose write has
-       not landed, matched by row.
-     - ``make model`` (``pipeline.m``), ``test=bank_hazards``
+     - The update stage forwards the state word from every older operation
+       whose write has not landed, matched by row (M4). The bitmap is
+       written through the macro's write mask and needs none.
+     - ``make model`` (``pipeline.FAULT_NO_FORWARD``,
+       ``pipeline.FAULT_NEAR_FORWARD``), ``test=bank_hazards``,
+       ``test=model_traces``
    * - R5
      - Each search reads all four single-port way macros and each post
        writes one, so the match unit sustains at most 0.5 messages a cycle,
        and one-fragment messages reach 16% of line rate.
      - medium
-     - Way valid bits are registers, so a match needs no write. The limit
-       and the smallest line-rate message (7 fragments) are stated.
-     - ``test=latency`` (message rate), ``test=ordering`` (equal-tag
-       headers one cycle apart)
+     - Way valid bits and age bits are registers, so a match needs no
+       write. The limit is stated, and 7 fragments is stated as a necessary
+       condition for line rate only (see F10).
+     - ``test=latency`` (463 one-fragment messages a kcycle with posts
+       alongside, at most 500), ``test=ordering`` (same-tag headers one
+       cycle apart)
    * - R6
      - With the bank gate closed a lookup enters the ungated lane register,
        but the gated arbiter and input register get no edge until edge 3 or
@@ -71,38 +83,44 @@ it. A run marked planned does not yet contain the case.
      - Lane registers, arbiters and bank input registers run on the ungated
        clock and the gate covers the SRAM read onward, so the registered
        wake opens it at edge 3.
-     - ``test=bank_hazards``, ``signoff`` slack (gating at SS and FF) and
-       exceptions
+     - ``test=bank_hazards`` (lookups around the gate closing),
+       ``test=latency`` (gates closed). Planned: ``signoff`` slack (gating
+       at SS and FF) and exceptions on the routed top
    * - R7
      - With ``cmpl_ready`` low for 1 us, about 390 completions back up into
        the bank output stage, which also carries responses and releases,
        while lookups keep arriving without credits. One-fragment messages
        in eight banks also make 3 completions a cycle for one output.
      - high
-     - Per-bank completion and match-request queues. Arbitration reserves
-       room for every operation in flight and answers ``retry`` while space
-       is short.
-     - ``test=backpressure``
+     - Each bank has a 4-entry completion queue and a match-request
+       register. A lookup is accepted only with room for every operation in
+       flight, a header only at a bank that flags room, and the rest are
+       answered ``retry``.
+     - ``test=backpressure`` (``cmpl_ready`` low for 4,000 cycles,
+       one-fragment messages with ``cmpl_ready`` high 30% of cycles)
    * - R8
      - An rx reset alone set the descriptor FIFO's write pointer to 0 with
        the read pointer at 19, so 13 stale entries were read again. A core
        reset alone replayed stale placements, and a sender with 16 credits
        sent into a register still in reset.
      - high
-     - Both sides of both FIFOs reset together. An rx reset flushes the
-       rail's in-flight and held fragments as dropped and restarts the
-       sequence check. Credits return only after the release.
-     - ``test=reset_rx``, ``test=reset_core``, ``test=reset_cfg``,
-       ``signoff`` crossings
+     - Both sides of both FIFOs flush together (``RUN``, ``FLUSH``,
+       ``CLEAR``, ``RELEASE``). An rx reset flushes the rail's in-flight and
+       held fragments as drops and restarts the sequence check. Credits
+       return only after ``desc_ready`` rises.
+     - ``test=reset_rx``, ``test=reset_core``, ``test=reset_cfg``.
+       Planned: ``signoff`` crossings on the routed partition
    * - R9
      - Peer 5's message 100 is late and messages 101 to 116 fill the wait
        list. Header 117 can neither wait nor go back, so either matching
        stops for every peer or message 117 never completes.
      - high
      - The match unit never blocks its input. A header that finds the wait
-       list full returns to its bank as ``DEFERRED``, is kept in the bitmap
-       word, and is sent again at most once every 16 cycles a bank.
-     - ``make model`` (``messages.m``), ``test=ordering``
+       list full returns to its bank as ``DEFERRED``. The bank keeps its
+       fields in the bitmap word, sets the row's revisit bit, and a probe
+       sends it again, at most once every 16 cycles a bank.
+     - ``make model`` (``messages.m``), ``test=ordering`` (wait list
+       overflow), ``test=model_traces``
    * - R10
      - After the unit idles, an AXI epoch write or slot abort targets a
        regfile behind a closed gate that only traffic wakes, and the access
@@ -110,7 +128,7 @@ it. A run marked planned does not yet contain the case.
      - medium
      - A pending configuration access wakes its gate, and the AXI ready or
        response waits for it.
-     - ``test=config``
+     - ``test=config`` (epoch access and slot abort with every gate closed)
    * - R11
      - The bank cluster draws about 3 W/mm2 from its SRAMs. Alternating
        bumps on a 40 um grid give 3% to 7% drop there against a top share
@@ -119,8 +137,8 @@ it. A run marked planned does not yet contain the case.
      - 0.5% for the partition and 2.5% for the top. VDD and VSS each on
        its own 40 um bump grid, sources on the straps under each bump, and
        an early top IR run with the SRAM powers.
-     - planned: early IR run of the placed top; ``signoff`` ir at both
-       levels
+     - planned: early IR run of the placed top (after top-02), ``signoff``
+       ir at both levels
    * - R12
      - Taps at 180 ps and 220 ps, each within 20 ps of plan, with 80 ps of
        spread inside a partition give 120 ps of domain skew. An idle-state
@@ -130,18 +148,21 @@ it. A run marked planned does not yet contain the case.
      - Taps within 10 ps of plan, at most 60 ps of spread in any local
        tree, and enable registers balanced with the other sinks (about
        700 ps for an enable). See also F1.
-     - planned: the project's clock-tree script (insertion, skew and tap
-       latency at SS and FF, flat over the hierarchy), ``signoff`` clocks
+     - planned: the project's insertion, skew and tap-latency script at SS
+       and FF on the routed levels, flat over the hierarchy, ``signoff``
+       clocks
    * - R13
      - 22,000 cells at 0.15 um2 in 65 x 88 um is already 57.7% before scan
        flops, the clock tree, repair and hold buffers, which add 15% to 35%.
        The top's estimate also left out about five hold buffers an SRAM
        input.
      - medium
-     - Outlines are sized from 1.25 times the synthesized area (72 x 99 um).
-       SRAM clocks are planned about 30 ps early, and the top is recounted
-       with one hold buffer an SRAM input (700 x 188 um).
-     - ``scripts/check_floorplan`` in CI, ``signoff`` placement
+     - Outlines are sized from 1.25 times the synthesized area (partition
+       about 58 x 78 um). SRAM clocks are planned about 30 ps early, and the
+       top counts one hold buffer an SRAM input (580 x 183 um).
+     - rail-02 (54% after detailed placement), top-02, ``make
+       check-floorplan`` in CI. Planned: utilization of the routed
+       partition
    * - S1
      - A sender holds 10 credits when ``core_rst_n`` alone resets the
        rail's crossing. After the release the rail returns 16 fresh
@@ -153,12 +174,13 @@ it. A run marked planned does not yet contain the case.
      - ``test=reset_core`` (credit case), ``test=reset_rx``
    * - S2
      - The match operation placed the header, so its placement reached the
-       rail without a lookup. The placement FIFO reserves room only for
+       rail without a lookup. The placement FIFO reserved room only for
        lookups in flight, and with 8 placements reserved the header's had
        no slot.
      - high
      - The header's lookup is answered ``held`` and the release replays it
-       like every held fragment, so every placement answers a lookup.
+       like every held fragment, as ``LKP_REPLAY``, so every placement
+       answers a lookup and no replay starts a second search.
      - ``test=faults`` (header held and replayed), ``make model``
        (``messages.m``)
    * - S3
@@ -167,9 +189,9 @@ it. A run marked planned does not yet contain the case.
        header, when sent again, searched a corrupted tag.
      - high
      - Before the match a ``DROP`` changes only the state word. The match
-       operation clears the bitmap word before any fragment bit is set.
+       operation clears the bitmap word before any fragment bit is set (M3).
      - ``test=bank_hazards`` (drop while deferred), ``make model``
-       (``messages.m``), ``make -C model faults``
+       (``messages.FAULT_DROP_BITMAP``), ``test=model_traces``
    * - S4
      - Rail 2's rx reset discards the placement of a fragment already
        counted as placed. The last fragment arrives on rail 5 and the
@@ -177,15 +199,15 @@ it. A run marked planned does not yet contain the case.
      - high
      - The rail sends a ``TAINT`` to every bank, whose sweep marks every
        live message ``dropped``. ``doc/interface.rst`` (Resets) states the
-       interval around the reset (see F7).
-     - ``test=reset_rx``
+       interval around the reset (see F7 and M1).
+     - ``test=reset_rx``, ``test=model_traces``
    * - S5
      - Receive A is stored in way 2 of a set, and receive B, with the same
        tag and peer, later in way 0. With hits picked by way number, the
        header matched B although A was posted first.
      - medium
      - The receive posted first wins (see F3 for how the age is kept).
-     - ``test=ordering``
+     - ``test=ordering`` (equal-tag receives)
    * - S6
      - A rail reset reached running core logic as an asynchronous signal
        into synchronous-reset flops. Released near a core edge, it cleared
@@ -195,7 +217,8 @@ it. A run marked planned does not yet contain the case.
      - A foreign reset passes through ``rmu_sync_reset`` for assertion and
        release, and acts as a synchronous flush that blocks FIFO reads
        before it clears the pointers.
-     - ``signoff`` crossings, ``test=reset_rx``, ``test=reset_core``
+     - ``test=reset_rx``, ``test=reset_core``. Planned: ``signoff``
+       crossings on the routed partition
    * - F1
      - Tap A at 190 ps with its tree from 240 ps to 300 ps, tap B at 210 ps
        with its tree from 300 ps to 360 ps. Every share is met (10 ps and
@@ -204,15 +227,16 @@ it. A run marked planned does not yet contain the case.
      - medium
      - Every local tree is centred on its planned 300 ps, so every core sink
        lies between 460 ps and 540 ps.
-     - planned: the project's clock-tree script, ``signoff`` clocks
+     - planned: the project's tap-latency and skew script on the routed
+       levels, ``signoff`` clocks
    * - F2
      - A slot abort enters bank 3 in the cycle in which a match result
        enters bank 0. Both send a release from stage 5, and the bus carries
        one, so either the rails never replay bank 0's message (it never
        completes) or they keep the aborted key's held copies.
      - high
-     - A slot abort enters a bank only in a cycle in which no match result
-       enters any bank.
+     - A slot abort is taken only in a cycle with no match result
+       registered for any bank.
      - planned: ``test=config`` (aborts during match traffic)
    * - F3
      - Receive A (tag T, peer P) waits in set s while 1,500 other receives
@@ -222,8 +246,9 @@ it. A run marked planned does not yet contain the case.
        bounds their number, not the spread of their stamps.
      - high
      - Six age bits a set in registers, one per pair of ways, written when
-       a receive is stored, pick the oldest hit. The stamp is not needed.
-     - planned: ``test=ordering`` (1,500 posts between two equal receives)
+       a receive is stored, pick the oldest hit. No stamp is stored.
+     - ``test=ordering`` (equal-tag receives). Planned: ``test=ordering``
+       (1,500 posts between two equal receives)
    * - F4
      - Message K matches receive 5, two of its four fragments are placed,
        and K is aborted. Its completion says ``aborted`` with ``recv_id``
@@ -234,17 +259,17 @@ it. A run marked planned does not yet contain the case.
      - A completion carries the ``recv_id`` whenever the message was
        matched, whatever its status (``doc/interface.rst``, Completion
        record).
-     - planned: ``test=config`` (abort of a matched message),
-       ``test=faults`` (duplicate after the match)
+     - ``test=faults`` (duplicate after the match). Planned:
+       ``test=config`` (abort of a matched message)
    * - F5
      - Fragments 0 to 2 of a matched message are placed, then a duplicate
        of fragment 1 arrives and the message completes ``protocol``.
-       ``doc/interface.rst`` says that fragments of such a message are
+       ``doc/interface.rst`` said that fragments of such a message are
        never placed, so a model built from it predicts no placements.
      - medium
      - Fragments placed before the fault was seen stay placed, and the
        interface says so (Placement command).
-     - ``test=faults``
+     - ``test=faults`` (duplicates)
    * - F6
      - Rail 1's rx reset empties a descriptor FIFO that holds fragments 2
        and 3 of message K, whose fragments 0 and 1 were counted. The sweep
@@ -252,24 +277,24 @@ it. A run marked planned does not yet contain the case.
        completes and its key stays in use.
      - high
      - None in hardware, since the rail never read those fragments.
-       ``desc_ready`` rises only after the flush's ``DROP`` lookups are
-       answered, and the host then aborts the keys left open.
-     - planned: ``test=reset_rx`` (fragments in the FIFO at the reset,
-       then an abort)
+       ``desc_ready`` rises only after the flush's ``DROP`` and ``TAINT``
+       lookups are answered, and the host then aborts the keys left open.
+     - ``test=reset_rx`` (keys left open aborted after each reset),
+       ``test=model_traces``
    * - F7
      - ``cmpl_ready`` is low. Rail 2's lookup of the last fragment of K,
        sent just before its core side sees rail 2's reset, is counted
        placed and completes K ``ok`` before the ``TAINT`` sweep reaches it,
        while rail 2 discards the placement. ``cmpl_ready`` rises 1,000
        cycles later and K is delivered ``ok``, outside the interval of 64
-       cycles before the reset that ``doc/interface.rst`` allows.
+       cycles before the reset that ``doc/interface.rst`` allowed.
      - high
-     - From the cycle a ``TAINT`` reaches a lane register until a bank
-       accepts its own, the bank marks every completion it makes
-       ``dropped``, and records queued behind the output register are
-       marked too. The interval is stated by the cycle in which a record is
-       first offered, from 96 core cycles before the reset to 16 after it.
-     - planned: ``test=reset_rx`` (``cmpl_ready`` low across the reset)
+     - While a bank runs a ``TAINT`` sweep, every queued ``ok`` record
+       behind the output register is changed to ``dropped``. The interval
+       runs from 96 core cycles before the reset until ``desc_ready`` rises
+       again (M1).
+     - ``test=reset_rx`` (completions queued behind a low ``cmpl_ready``
+       across a rail reset)
    * - F8
      - A two-fragment message has its header sent twice before the match.
        The second header is counted in ``SEARCH``, so after the release the
@@ -278,12 +303,91 @@ it. A run marked planned does not yet contain the case.
        receive, and neither slot ever completes.
      - medium
      - A second header in ``SEARCH`` is discarded uncounted, like every
-       other duplicate.
-     - planned: ``test=faults`` (header sent twice before its match)
+       other duplicate, and one in the same cycle is answered ``retry``. A
+       replay is never a header.
+     - ``test=faults`` (duplicates). Planned: ``test=faults`` (a second
+       header while the first waits in ``SEARCH``)
+   * - F9
+     - Every fragment is held and then replayed at line rate. A release
+       replays a burst at up to one lookup a core cycle, and placements
+       that find the 8-entry placement FIFO full wait in their in-flight
+       entries and hold back new lookups. The rail reached 382 of 390.6
+       placements per 1,000 core cycles.
+     - medium
+     - The placement FIFO has 16 entries, and a placed response waits in
+       its in-flight entry without a reservation. The rail then reaches
+       390.3.
+     - rail-02 (the partition's measurement), ``test=workload``
+   * - F10
+     - Messages of 7 fragments over every rail, with receives posted
+       alongside, were said to run at line rate because the match unit
+       keeps up (0.5 messages a cycle). The latency run measures 2,676 of
+       3,125 placements a kcycle. About 77% of the fragments reach their
+       bank before the match and are looked up twice, and row conflicts at
+       the banks retry most of the rest.
+     - medium
+     - Not met. The 7-fragment figure is stated as a necessary condition
+       only, with the measured rate and its cause. Picking headers only at
+       banks with room and marking replays raised it from 1,643
+       (bench-rate).
+     - ``test=latency`` (``FIGURE seven_fragment_placements_per_kcycle``),
+       goal ``bench_seven_fragment_placements_per_kcycle`` at least 3,100,
+       listed in ``signoff/pending``
+   * - M1
+     - A message matched, a fragment was placed and its held header was
+       replayed and placed before the rail's core side saw its rx reset.
+       The message completed ``ok`` although the flush discarded a
+       placement.
+     - high
+     - The host's window runs from 96 core cycles before the reset until
+       ``desc_ready`` rises again. ``desc_ready`` rises only after the
+       flush is counted, and queued ``ok`` records turn ``dropped`` during
+       a ``TAINT`` sweep.
+     - ``make model`` (``messages.m``), ``test=model_traces`` (trace a),
+       ``test=reset_rx``
+   * - M2
+     - A header flushed by a rail reset before its lookup was answered left
+       its message hanging. No match request was ever sent, its held
+       fragments stayed held and its peer's epoch never moved on.
+     - high
+     - The ``DROP`` keeps the match fields, and a ``DROP`` of fragment 0 on
+       an open slot starts the search like a header.
+     - ``make model`` (``messages.FAULT_SILENT_HEADER_DROP``),
+       ``test=model_traces`` (trace b)
+   * - M3
+     - The plan's drop update of the bitmap word overwrote a deferred
+       header's match fields (as S3).
+     - high
+     - Before the match a drop changes only the state word.
+     - ``make model`` (``messages.FAULT_DROP_BITMAP``),
+       ``test=model_traces`` (trace c), ``test=bank_hazards``
+   * - M4
+     - A drop granted one or two cycles before the header's grant in the
+       same bank was lost from the count without forwarding from the output
+       stage and the stage after it.
+     - high
+     - The update forwards from every older operation whose write has not
+       landed, not only the next one.
+     - ``make model`` (``pipeline.FAULT_NO_FORWARD``,
+       ``pipeline.FAULT_NEAR_FORWARD``), ``test=model_traces`` (trace d)
+   * - M5
+     - Consecutive ordered headers of one peer: without epoch forwarding
+       the second read the old epoch and waited for good.
+     - high
+     - Increments in flight are forwarded to the compare.
+     - ``make model`` (``pipeline.FAULT_NO_EPOCH_FORWARD``),
+       ``test=model_traces`` (traces e and f), ``test=ordering``
+   * - M6
+     - Header n+1 entered the wait list in the cycle in which header n
+       raised the epoch to n+1, and was never woken.
+     - high
+     - A header entering the wait list is checked against the increment of
+       the same cycle.
+     - ``make model`` (``pipeline.FAULT_NO_WAIT_CHECK``),
+       ``test=model_traces`` (traces e and f)
 
 Two points were kept as they are. The design has 1,743 pins, 5.6% over the
 requirement's approximate 1,650, eight of them the ``desc_ready`` outputs.
 The south edge holds them, at three M5 tracks a pin in the crowded east
-region.
-A sender that reuses a live message key is outside the contract. Where the
-unit can see it, it is counted as a protocol error.
+region. A sender that reuses a live message key is outside the contract.
+Where the unit can see it, it is counted as a protocol error.

@@ -27,8 +27,9 @@ order is:
 
 Rail r's group sits under partition r, so place port r's receive pipeline
 and DMA writer below it. The host interface and the tester connect at the
-east end, whose 413 pins share about 60 um. The LEF view gives every pin's
-layer and position.
+east end, whose 413 pins share about 60 um. The top's pins are placed by
+``flow/top/pins.tcl``, and its LEF view will give every pin's layer and
+position once the top is routed.
 
 The port budgets assume these arrival and required times at the pins.
 
@@ -88,7 +89,9 @@ Each reset is active low and belongs to one clock: ``core_rst_n`` to
 ``rail<r>_rx_clk``. You can assert each one asynchronously, and the block
 synchronises its release. Because the registers reset synchronously, the
 clocks must run while a reset is asserted, and each reset must stay asserted
-for at least 16 cycles of its own clock.
+for at least 16 cycles of its own clock. A rail's ``rx_clk`` and
+``core_clk`` must both run while either of the rail's resets is asserted,
+because the flush of its crossing needs edges on both sides.
 
 At power-up, assert every reset, start every clock, then release the resets
 in any order. After ``core_rst_n`` is released the block clears its tables
@@ -167,34 +170,54 @@ use the shift frequency for it.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout, after the routed
-databases of both levels exist. It writes them to ``build/handoff/rmu_top/``
-and ``build/handoff/rmu_rail/``.
+The partition's views are built by make in ``build/rmu_rail/``. The top
+flow ends at placement today (``make top-place``), so the top's routed
+database and its views do not exist yet, and there is no ``make handoff``
+target. Both come with the top's routing.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Target
      - Contents
-   * - GDS
-     - ``LEVEL.gds``
-     - layout; the top's includes the partitions
    * - LEF
-     - ``LEVEL.lef``
+     - ``abstract/rmu_rail.lef``
+     - ``make rail-abstract``
      - abstract with pins, obstructions and supply pins
    * - Liberty
-     - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
-     - timing model, one corner per file
+     - ``abstract/rmu_rail_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make rail-abstract``
+     - timing model, one corner per file, each written in a session of its
+       own
    * - Netlist
-     - ``LEVEL.v``
-     - final netlist, with scan chains and the clock tree
+     - ``6_final.v``
+     - ``make rail-route``
+     - final netlist, with scan chains and clock trees
    * - SPEF
-     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
-     - parasitics extracted from the final layout
-   * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints by mode, the same as ``constraints/``
+     - ``6_final.spef``
+     - ``make rail-route``
+     - parasitics extracted from the routed layout, one file for both
+       corners because the kit has one set of extraction rules
+   * - DEF
+     - ``6_final.def``
+     - ``make rail-route``
+     - routed layout
+   * - GDS
+     - ``6_final.gds``
+     - ``make rail-gds``
+     - layout, with the standard cells as instances of the kit's GDS
+
+``make rail-final`` builds the GDS and the abstract views together. The LEF
+and Liberty views come from the routed partition, its extracted parasitics
+and its built clock trees, so ``make rail-abstract`` runs the partition
+through routing first. No routed partition is recorded in ``runs/`` yet, and
+the top's placement (top-02) read the partition's placement-time abstract
+(rail-02). The constraints by mode are
+``constraints/rmu_rail.func.sdc`` and ``constraints/rmu_rail.shift.sdc`` for
+the partition, and ``constraints/rmu_top.func.sdc`` and
+``constraints/rmu_top.shift.sdc`` for the top.
 
 The SRAMs are the kit's ``fakeregfile_128x64``, ``fakeregfile_64x64`` and
 ``fakeram_256x64``, which the chip reads from the kit in place. Their views
@@ -206,8 +229,9 @@ Power
 The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal (0.63 V
 at SS). Power comes from flip-chip bumps directly above the block, VDD and
 VSS each on its own 40 um grid and offset from each other by half a pitch,
-about 17 x 4 of each over the die. The top's grid ends in an M8 and M9 mesh
-that the bumps land on. The block's static drop of 3% is measured from the
-bumps, so the package and bump drop is the chip's own budget. The full-load
-and idle power come from the sign-off power run on the workload and are
-recorded in ``runs/``.
+about 14 x 4 of each over the die of about 580 x 183 um. The top's grid ends
+in an M8 and M9 mesh that the bumps land on. The block's static drop of 3% is
+measured from the bumps, so the package and bump drop is the chip's own
+budget. The full-load and idle power will come from the sign-off power run on
+the workload (``test=workload``) of the routed top, which has not been run
+yet.

@@ -273,7 +273,7 @@ discarded or dropped.
      - the message is not matched yet
      - the fragment waits in the rail's hold buffer and is replayed on release
    * - retry
-     - the bank arbiter chose another message, or the bank's queues are short of space, or a sweep runs
+     - the bank took another message, a match result, an abort or a probe that cycle; the lookup is a header and another header was taken that cycle or its bank has no room for a match request; its ``frag_last`` differs from the row taken; the bank's queues are short of space; or a sweep runs
      - the rail issues the lookup again, nothing counted
    * - deferred
      - an ordered header is ahead of its peer's epoch and the wait list is full

@@ -7,8 +7,7 @@ host has posted. Eight copies of one hardened rail partition take fragment
 descriptors from the ports. The top routes every fragment over a crossbar to
 the message bank that owns its message. The bank counts the fragment, tells
 the rail where to place it, and reports a completion when the message is
-whole. The unit is built in ASAP7 with a 1.0 GHz core clock, about 194,000
-placed cells and 21 SRAMs.
+whole. The unit is built in ASAP7 with a 1.0 GHz core clock and 21 SRAMs.
 
 What you see at the ports and registers, field by field, is given in
 ``doc/interface.rst``. This document describes how the unit works, its
@@ -51,72 +50,6 @@ asynchronously and released through a two-flop synchroniser
 (``rmu_reset_sync``) in that domain. These synchronisers contain the only
 unscanned flops of the design.
 
-Resets
-------
-
-Each reset can be asserted alone while traffic runs. The visible result of
-each is listed in ``doc/interface.rst`` (Resets). The mechanisms are as
-follows.
-
-A reset that comes from another clock domain never reaches running logic
-directly. It passes through ``rmu_sync_reset``, which synchronises both its
-assertion and its release, and the receiving side uses it as a synchronous
-flush. The flush first blocks reads of the crossing FIFOs and then clears
-their pointers, so a pointer never moves under a read in progress. A port
-never accepts a transfer while the logic behind it is in reset. This is why
-each rail has ``desc_ready``, which is low while any part of the rail's
-crossing is in reset. After it rises the rail returns its 16 credits in 16
-consecutive ``rx_clk`` cycles.
-
-``rail<r>_rx_rst_n`` alone
-   The rx side of both crossing FIFOs clears at once and ``desc_ready``
-   falls. Descriptors in the descriptor FIFO and placements in the placement
-   FIFO are discarded. Once the core side sees the reset it flushes its
-   crossing, sends one ``TAINT`` lookup to each of the eight banks, and turns
-   every held fragment into a ``DROP`` lookup. An in-flight lookup is
-   finished by its response. A ``placed`` response is discarded (the
-   fragment is already counted), while a ``held`` or ``retry`` response
-   becomes a ``DROP`` lookup. A bank that accepts the ``TAINT`` sweeps its
-   128 rows, one per cycle through its normal read-modify-write pipeline,
-   and sets status ``dropped`` on every live slot. It answers other lookups
-   ``retry`` during the sweep. ``desc_ready`` rises again once both sides
-   are out of reset and every ``DROP`` lookup of the flush has been answered.
-   The rail's sequence check restarts with the first descriptor after the
-   reset.
-
-``core_rst_n``
-   Every bank, the match unit, the completion unit and the core side of
-   every rail reset, and every rail's crossing is held in reset with them.
-   In-flight and held fragments, live messages, posted receives and queued
-   completions are lost, and none of them gives a completion. After the
-   release the banks write every slot free, one row a cycle for 128 cycles,
-   while the match unit clears the way valid bits and zeroes its 64 epoch
-   words one a cycle. Lookups are answered ``retry`` and ``post_ready`` stays low until the
-   sweep is done (``STATUS`` bit 0).
-
-``cfg_rst_n`` alone
-   Only the configuration unit resets. ``CONTROL`` returns to its reset
-   value and every counter clears. The datapath keeps running.
-
-Every regional clock gate is open while its domain is in reset.
-
-A rail reset also affects completions that are already on their way out.
-From the cycle in which any ``TAINT`` lookup reaches a lane register until a
-bank accepts its own ``TAINT``, that bank gives status ``dropped`` to every
-completion it makes. At the same moment every record waiting in the
-completion queues and merge stages behind the output register is marked
-``dropped``. The record in the output register is left as it is, since its
-data must stay stable while it is offered. The interval that the host must
-allow for is therefore stated in ``doc/interface.rst`` as a window around the
-reset (``doc/design_review.rst``, F7).
-
-Messages whose fragments were discarded in the descriptor FIFO, or that were
-sent while ``desc_ready`` fell, can never reach their fragment total. They are
-marked ``dropped`` by the sweep but stay live until the host aborts their
-keys (``ABORT_KEY``) after the rail's ``desc_ready`` has risen again. A
-fragment of an aborted message that is still in the unit opens its slot
-again, like any fragment that arrives after an abort.
-
 Data flow and pipeline
 ----------------------
 
@@ -129,84 +62,138 @@ edge to its north edge:
 #. Descriptor input register and credit return on ``rx_clk``, one credit for
    each descriptor FIFO entry freed.
 #. Descriptor FIFO, 16 entries, asynchronous with Gray-coded pointers. Its
-   storage is written on ``rx_clk`` and keeps only the descriptor bits that
-   are used.
+   storage is written on ``rx_clk`` and keeps only the 111 descriptor bits
+   that are used.
 #. Sequence check of ``rail_seq`` and the key hash. The hash maps the 10-bit
    key to a bank (3 bits) and a row (7 bits). It is a bijection, so two live
    messages never share a slot.
 #. In-flight buffer of 8 entries and the lookup output, one lookup a core
-   cycle. The in-flight entry number travels in the lookup as its ``id``, so
-   a response carries only the outcome and the ``recv_id``. The rail sends
-   ``TAINT`` lookups first, then retries and ``DROP`` lookups, then replays
-   from the hold buffer, then new descriptors.
-#. Hold buffer, ``HOLD_DEPTH`` entries (12, accepted range 8 to 15). It keeps
-   the key, ``frag_idx``, ``frag_last`` and ``payload_ref`` of every fragment
-   answered ``held``, and replays the entries of a key when a release names
-   it, or discards them when the release has its ``flush`` bit set.
+   cycle. The entry number travels in the lookup as its ``id``, so a response
+   carries only the outcome and the ``recv_id``.
+#. Hold buffer, ``HOLD_DEPTH`` entries (15). It keeps the bank, row,
+   ``frag_idx``, ``frag_last`` and ``payload_ref`` of every fragment answered
+   ``held``. A release that names its key marks the entries for replay, and a
+   release with its ``flush`` bit set discards them.
 #. Placement FIFO, 16 x 32 bits, from ``core_clk`` to ``rx_clk``, and the
-   placement output register. A lookup is sent only while the FIFO has room
-   for every placement that the lookups in flight could still produce, so the
-   FIFO never overflows and ``place_valid`` needs no backpressure.
+   placement output register.
 
-A response is handled when it reaches the rail, 7 cycles after its lookup
-left. ``placed`` writes a placement command. ``held`` moves the entry to the
-hold buffer, or turns it into a ``DROP`` lookup when the hold buffer is full.
-``retry`` makes the entry eligible to be sent again. ``discard`` frees it.
+Each cycle the rail sends at most one lookup, chosen in this order:
+
+#. an in-flight entry waiting to be sent again (a retry, or a ``DROP``
+   notice), lowest entry number first,
+#. a ``TAINT`` lookup of a flush (see Resets),
+#. a hold-buffer entry marked for replay, sent as ``LKP_REPLAY``,
+#. a new descriptor, sent as ``LKP_FRAG``.
+
+A new lookup needs a free in-flight entry. Since a response arrives 7
+cycles after its lookup left, an entry can be sent again 8 cycles after it
+was last sent at the earliest.
+
+A replay is marked as such so that the bank never takes it for a header.
+Fragment 0 sent again after its release therefore starts no second search,
+and every message is offered to the match unit once.
+
+The rail handles each response in the cycle it arrives:
+
+* ``placed`` writes the placement command into the placement FIFO. When the
+  FIFO is full, or an older placement is waiting, the in-flight entry keeps
+  the placement and writes it as soon as the FIFO has room. Lookups are not
+  held back for FIFO space.
+* ``held`` moves the fragment to the hold buffer. When the release for its
+  key arrives in the same cycle the entry stays in flight and is sent again
+  as a replay. When the hold buffer is full the entry turns into a ``DROP``
+  lookup.
+* ``retry`` makes the entry eligible to be sent again.
+* ``discard`` frees the entry.
+
+The placement FIFO is 16 entries deep because a release replays a burst of
+held fragments at up to one lookup a core cycle, while the rx side drains
+one placement every 2.56 ns. A placement that finds the FIFO full waits in
+its in-flight entry and keeps that entry from new lookups. With 8 entries
+and every fragment held and replayed, a rail reached 382 placements per
+1,000 core cycles against a line rate of 390.6. With 16 it reaches 390.3.
 
 Every partition port is registered inside the partition next to its pin. A
 north-edge output is valid at most 150 ps after the partition's clock edge,
 and an input must arrive 150 ps plus setup before the next one. That leaves
 the top about 650 ps for a crossbar wire.
 
+The rail counts descriptors (32 bits), sequence errors and drops (16 bits
+each). The descriptor counter is two 16-bit halves with a registered carry,
+so every count reaches the ``stat_*`` port one cycle after its event.
+
 Crossbar and message banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each rail's lookup goes into a lane register at the edge of the bank
-cluster, where all eight bank arbiters see it. Every cycle each bank's
-arbiter picks one message (row) among the lane registers that target the
-bank, round robin over rails. A rail whose lookup has lost four times in a row
-takes priority. Every lookup for the chosen row is accepted, at most one from
-each rail, and the bank applies them in one read-modify-write. The fragment
-bits are ORed into the bitmap, the count rises by the number of new
-fragments, and duplicates are found per fragment. The other lookups are
-answered ``retry``. Their responses are delayed so that they reach the rail 7
-cycles after the lookup left, like every other response, and the crossbar
-needs no credits.
+cluster, where all eight banks see it. Headers and other lookups are taken
+by two mechanisms.
 
-Each bank owns 128 slots, with a message-state word and a bitmap word per slot
-in two regfiles. The state word holds the state, the count, ``frag_last``,
-the status, ``drop_count``, ``recv_id``, ``peer`` and ``msg_seq``. The update
-stage forwards from every older operation whose write has not landed,
-matched by row, so back-to-back operations on one row see each other.
+At most one header is taken in a cycle across the cluster, because the
+match unit takes one request a cycle. A header is a ``LKP_FRAG`` or
+``DROP`` lookup of fragment 0. The header pick chooses one header among the
+lane registers, round robin, with a rail whose lookup has lost four times in
+a row first. Only headers whose bank can take one are offered. Each bank
+registers that flag a cycle ahead and clears it for anything that could put
+a match request in flight, so a bank may look full one cycle longer than it
+is. The cycle's header, with every other lane of its message, goes first at
+its bank, so the match fields (57 bits) of only one header travel down the
+pipeline stages that the banks share. Every other header is answered
+``retry``.
 
-At the bank input register a match result goes first, then a slot abort,
-then a sweep row, then lookups. A match result has no backpressure, so it
-is always taken in the cycle it arrives. A slot abort enters a bank only in a
-cycle in which no match result enters any bank, because both send a release
-and the release bus carries one a cycle.
+For the remaining lookups each bank's arbiter picks one message (row) among
+the lane registers that target the bank, round robin over rails, with the
+same priority for a rail that has lost four times. Every lookup for the
+chosen row with the same ``frag_last`` is accepted, at most one from each
+rail, and the bank applies them in one read-modify-write. A lookup of that
+row with a different ``frag_last`` is answered ``retry`` and is counted as a
+mismatch when it wins. The other lookups are answered ``retry``. Their
+responses are delayed so that they reach the rail 7 cycles after the lookup
+left, like every other response, and the crossbar needs no credits.
 
-Each bank has a completion queue (4 entries) and a match-request queue.
-Lookups are accepted only while both queues have room for every operation
-already in the bank pipeline plus the new one, and are answered ``retry``
-otherwise. Backpressure therefore reaches the rails' in-flight buffers, their
-descriptor FIFOs and finally the senders' credits.
+Each bank owns 128 slots, with a message-state word and a bitmap word per
+slot in two regfiles. The state word holds the state, the count,
+``frag_last``, the status bits, ``drop_count``, ``recv_id``, ``peer``,
+``msg_seq`` and a revisit bit. The update stage forwards the state word from
+every older operation whose write has not landed, matched by row. The bitmap
+is written through the macro's write mask (bits set or cleared), so it needs
+no forwarding.
 
-The outcome of a lookup depends on the kind of lookup and the state of its
-slot.
+Each bank's input register takes, in this order of priority:
+
+#. a match result (it has no backpressure),
+#. a row of the clearing sweep after ``core_rst_n``,
+#. a row of a ``TAINT`` sweep,
+#. a slot abort, taken only in a cycle with no match result registered for
+   any bank, because both send a release and the bus carries one a cycle,
+#. a revisit probe,
+#. the cycle's header with its message, then the arbiter's row.
+
+Each bank has a completion queue of 4 entries and a match-request register.
+A lookup is accepted only while the completion queue has room for every
+operation already in the bank pipeline plus the new one, and is answered
+``retry`` otherwise. Backpressure therefore reaches the rails' in-flight
+buffers, their descriptor FIFOs and finally the senders' credits.
+
+The outcome of a lookup depends on its kind and on the state of its slot.
+A ``LKP_REPLAY`` is treated as a fragment lookup that is never a header.
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - Fragment lookup
+     - Fragment or replay lookup
      - ``DROP`` lookup
    * - ``FREE``
      - Allocate the slot (``OPEN``) and answer ``held``. A header also
-       queues its match request, and the slot goes to ``SEARCH``.
-     - Allocate the slot and count the fragment as dropped.
+       stores its match fields in the bitmap word and queues its match
+       request, and the slot goes to ``SEARCH``.
+     - Allocate the slot and count the fragment as dropped. A drop of
+       fragment 0 also starts the search, like a header.
    * - ``OPEN``
-     - Answer ``held``. A header queues its match request (``SEARCH``).
-     - Count the fragment as dropped.
+     - Answer ``held``. A header starts the search (``SEARCH``).
+     - Count the fragment as dropped. A drop of fragment 0 starts the
+       search.
    * - ``SEARCH``
      - Answer ``held``. A second header is discarded uncounted and sets
        status ``protocol``.
@@ -214,46 +201,89 @@ slot.
    * - ``MATCHED``
      - Set the fragment's bit, count it and answer ``placed``. A duplicate
        is discarded uncounted and sets status ``protocol``.
-     - Count the fragment as dropped and set its bit.
+     - Set the fragment's bit and count it as dropped. A drop of a
+       fragment already counted only sets status ``dropped``.
    * - ``NOMATCH``
      - Count the fragment and answer ``discard``.
      - Count the fragment as dropped.
 
-Counting a fragment as dropped raises the count and ``drop_count`` and sets
-status ``dropped``. Before the match a ``DROP`` lookup changes only the
-state word. The bitmap word is not touched until the match operation, because
-it may hold a deferred header's match fields. A fragment whose ``frag_last``
-differs from the slot's is counted, discarded and sets status ``protocol``.
-When the count reaches ``frag_last + 1`` the bank queues a completion and
-frees the slot.
+``DROP`` and ``TAINT`` lookups are answered ``discard``. Counting a fragment
+as dropped raises the count and ``drop_count`` and sets status ``dropped``.
+Before the match a ``DROP`` changes only the state word, because the bitmap
+word holds the header's match fields until the match operation clears it.
+Duplicates are never counted, whether they arrive in one cycle or after the
+match. A second header in the same cycle as the first is answered
+``retry``. A fragment whose ``frag_last`` differs from the slot's is counted,
+discarded and sets status ``protocol``. When the count reaches
+``frag_last + 1`` the bank queues a completion and frees the slot.
 
-A match result enters the owning bank as an operation of its own.
-``MATCHED`` stores the ``recv_id``, clears the bitmap word and sets the slot
-``MATCHED``. ``NO_MATCH`` sets ``NOMATCH``, and ``STALE`` sets ``NOMATCH`` with
-status ``protocol``. Each of the three sends a release for the key to all
-eight rails, from the same output stage as the lookup responses.
-``DEFERRED`` stores the header's match fields in the bitmap word and marks the
-row in a 128-bit deferred mask. The bank sends a deferred row again as a match
-request, at most one every 16 cycles. When the count is already at the total
-(every fragment dropped), the match operation completes the message.
+A match result enters the owning bank as an operation of its own, and is
+ignored when its row is not in ``SEARCH``. ``MATCHED`` stores the
+``recv_id``, clears the bitmap word and sets the slot ``MATCHED``.
+``NO_MATCH`` sets ``NOMATCH``, and ``STALE`` sets ``NOMATCH`` with status
+``protocol``. Each of the three sends a release for the key to all eight
+rails, from the same output stage as the lookup responses. When the count is
+already at the total (every fragment dropped), the match operation completes
+the message. If the completion queue is full at that moment, the completion
+is owed and the row's revisit bit is set.
+
+``DEFERRED`` sets the row's revisit bit, and the match fields stay in the
+bitmap word. Each bank counts its rows with the bit set and runs a probe
+that steps through the rows when no lane targets the bank, and ahead of
+lookups once every 16 cycles. A probe that finds a deferred row loads the
+fields from the bitmap word and sends the match request again, at most one
+resend every 16 cycles a bank. A probe that finds an owed completion makes
+it. Probes wait while a header for the bank is being answered ``retry``, so
+that a probe cannot take the match-request register each time just before
+the header returns.
 
 Match unit
 ~~~~~~~~~~
 
 The match unit holds the posted-receive table, the per-peer epoch counters
-and the wait list. It takes at most one request a cycle and gives at most one
-result a cycle.
+and the wait list. Requests and posts enter through two-entry input buffers
+on the ungated clock. The unit gives at most one result a cycle, and
+``mreq_ready`` and ``post_ready`` come from the buffers.
 
 The posted-receive table has 256 sets of 4 ways, one single-port SRAM per
-way. A receive is stored in the set of its tag, in a free way, with its tag,
-peer and ``recv_id``. The way valid bits are registers, so a match frees its
-way without an SRAM write and a post finds a free way without a read. A post
-whose set is full is returned on the completion output as ``post_full``. Each
-set also has six age bits in registers, one per pair of ways, written when a
-receive is stored (every valid way of the set is older than the new one). A
-search reads the four ways of the set, compares them in the read cycle, and
-the age bits pick the oldest hit, so the receive posted first wins however
-long it has waited.
+way. A receive is stored in the set of its tag, in the lowest free way, with
+its tag, peer and ``recv_id``. The way valid bits are registers, so a match
+frees its way without an SRAM write and a post finds a free way without a
+read. A post whose set is full is returned on the completion output as
+``post_full``. Each set also has six age bits in registers, one per pair of
+ways, written when a receive is stored (every valid way of the set is older
+than the new one). The age bits order the valid ways strictly, so the
+receive posted first wins however long it has waited.
+
+The pipeline has these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - pick
+     - chooses the operation (a woken wait-list entry, a header, a post or
+       an epoch access) and reads the set's valid and age bits
+   * - access
+     - drives the SRAM enables, and for a post the free way and the new age
+       bits
+   * - read
+     - compares the four ways in the read cycle, and forwards epoch
+       increments still in flight
+   * - decide
+     - picks the oldest hit by the age bits, decides the epoch action,
+       writes the epoch and wakes wait-list entries
+   * - output
+     - result register toward the banks
+
+A result leaves 4 cycles after its request is picked. Headers and posts take
+turns at the pick, and a woken wait-list entry goes ahead of new requests.
+An epoch access waits at most one cycle. A search closes its set until its
+match is written, at most 4 cycles, because the way that it frees is known
+only then. A post in flight passes its new valid and age bits to the next
+operation of its set instead. ``post_ready`` can therefore be low for up to
+about 8 cycles. Woken headers advance one every 4 cycles.
 
 The epoch table holds a 16-bit counter for each of 256 peers, four to a word
 of one regfile. An unordered header is searched at once. An ordered header is
@@ -267,21 +297,34 @@ passed. A header that finds the wait list full is returned to its bank as
 ``DEFERRED``. The unit never blocks its input, and a header equal to its
 epoch never needs a wait-list entry, so the expected message always proceeds.
 
+Software epoch accesses go through the same pipeline. A written value stands
+over a search of the same peer in the same cycle, and a write also wakes
+waiting headers at the written value.
+
 Completion and configuration units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The completion merge takes the eight banks' queues round robin through two
 register stages across the cluster to the completion unit at the east end.
-There an 8-entry queue also takes the match unit's ``post_full`` records and
-feeds the ``cmpl_valid``/``cmpl_data`` output register.
+There a 2-entry queue also takes the match unit's ``post_full`` records and
+feeds the ``cmpl_valid``/``cmpl_data`` output register. A completion record
+carries the ``recv_id`` whenever the message was matched, whatever its
+status.
 
 The configuration unit is an AXI4-Lite slave on ``cfg_clk``. It passes
 requests to the core-clock units as levels held until the unit acknowledges
 them, so a ``cfg_clk`` level seen on two ``core_clk`` edges acts once.
-Counters live in their units and are read through registers at the east end.
 An epoch access or a slot abort wakes the clock gate of the unit it reaches,
-and the AXI ready or response waits until the access is done. A slot abort of
-a message whose header search is pending is refused with ``SLVERR``.
+and the AXI ready or response waits until the access is done. A slot abort
+of a message whose header search is pending is refused with ``SLVERR``.
+
+The counters stay in their units and are collected by a chain along the
+partition row, one register stage at each partition pitch. Stages 2 to 5
+also take the two banks above them and stage 6 the match unit, so no hop is
+longer than a partition pitch. The select travels west and the counter word
+east, one stage a cycle, so a counter read waits 8 ``cfg_clk`` cycles for
+the chain. The counter clear is held for 3 ``cfg_clk`` cycles, and for the
+whole of a ``cfg_rst_n`` reset.
 
 Ordering rule
 -------------
@@ -304,8 +347,9 @@ discarded or dropped. The outcomes are these:
 * ``placed``: the slot is matched and the fragment is new.
 * ``held``: the slot is not matched yet, and the fragment waits in the hold
   buffer for its release.
-* ``retry``: the arbiter chose another row, the bank's queues are short of
-  space, or a sweep runs. Nothing is counted.
+* ``retry``: the bank took another row, another header or an operation of
+  its own, its completion queue is short of space, or a sweep runs. Nothing
+  is counted.
 * ``deferred``: an ordered header is ahead of its epoch and the wait list is
   full. The bank keeps the header and searches again later.
 * ``dropped``: a fragment answered ``held`` finds its hold buffer full, or a
@@ -315,9 +359,6 @@ discarded or dropped. The outcomes are these:
 * protocol error: a duplicate fragment or header, a differing ``frag_last``,
   or a stale ordered header. The message completes with ``protocol``, and
   fragments placed before the fault was seen stay placed.
-
-A completion record carries the ``recv_id`` whenever the message was matched,
-whatever its status.
 
 Bank path
 ---------
@@ -336,10 +377,11 @@ register.
      - lookup register at the partition's north edge
      - partition
    * - 1
-     - crossbar lane register at the edge of the bank cluster
+     - crossbar lane register at the edge of the bank cluster, header pick
+       and arbiter
      - ungated
    * - 2
-     - arbiter result in the bank input register
+     - bank input register
      - ungated
    * - 3
      - SRAM read of the state and bitmap words
@@ -372,10 +414,11 @@ lookup after an idle period.
 First-pass latency
 ------------------
 
-The first pass of a message runs from its header lookup to the replay of its
-held fragments. The budget below assumes that the posted receive is already
-stored, that nothing contends for the bank, the match unit or the release
-bus, and that the header is unordered or equal to its epoch.
+The first pass of a message runs from its header lookup through the match to
+the replay of its held fragments. The budget below assumes that the posted
+receive is already stored, that nothing contends for the bank, the match
+unit or the release bus, and that the header is unordered or equal to its
+epoch. Each row ends in the cycle in which its result is registered.
 
 .. list-table::
    :header-rows: 1
@@ -383,62 +426,205 @@ bus, and that the header is unordered or equal to its epoch.
    * - Step
      - Cycles
      - Ends in cycle
-   * - Header lookup through the bank update (slot to ``SEARCH``, request
-       queued)
-     - 4
-     - 4
-   * - Match request from the bank queue to the match unit's input register
-     - 3
+   * - Header lookup through the bank update (slot to ``SEARCH``, request in
+       the bank's match-request register)
+     - 5
+     - 5
+   * - Cluster's request register toward the match unit
+     - 1
+     - 6
+   * - Match unit input buffer, pick
+     - 1
      - 7
-   * - Search (SRAM read with tag compare, oldest-hit and epoch decision,
-       result register)
+   * - Access, read with the tag compare, decide
      - 3
      - 10
-   * - Result to the bank input register, across the cluster
-     - 2
-     - 12
-   * - Match operation (read, update, output register with the release)
-     - 3
-     - 15
+   * - Result register
+     - 1
+     - 11
+   * - Result register at the cluster, then the bank's match operation
+       (input register, read, update, output register with the release)
+     - 5
+     - 16
    * - Release to the rail's ``rel`` input register
      - 2
-     - 17
-   * - Hold-buffer compare and replayed lookup
+     - 18
+   * - Hold-buffer entry marked for replay, replayed lookup in the ``lkp``
+       register
      - 2
-     - 19
+     - 20
    * - Replayed header through the bank path to the completion output
      - 9
-     - 28
+     - 29
 
-The budget is 28 cycles. The specification's bound is 32 core cycles from the
-header lookup to the completion of a one-fragment message, and is to be
-confirmed by the latency run (``test=latency``). The bound also holds when the
-bank and match gates are closed at the start.
+The budget is 29 core cycles from the header lookup to the completion of a
+one-fragment message, against a bound of 32. It also holds when the bank and
+match gates are closed at the start.
 
 The bench sees only the ports. From the ``rx_clk`` edge that samples a
-descriptor at the port, the lookup leaves the partition within 12 core cycles
-when the descriptor FIFO is empty (two ``rx_clk`` cycles to the FIFO write,
-two synchroniser cycles and up to one of phase, then FIFO read, sequence check
-and lookup output). At the ports the bounds are therefore these:
+descriptor, the lookup leaves the partition within 12 core cycles when the
+descriptor FIFO is empty. At the ports the bounds are therefore these:
 
 * the last fragment of a matched message: ``cmpl_valid`` high at most 22 core
   cycles after the ``rx_clk`` edge that samples its descriptor,
 * a one-fragment message: at most 44 core cycles.
 
+The latency run (``test=latency``) measures 16.6 to 17.5 core cycles for the
+last fragment of a matched message and 36.7 to 37.4 for a one-fragment
+message, with the gates open and closed. The crossing therefore takes about
+8 core cycles, and the first pass about 29, as budgeted.
+
 Throughput
 ----------
 
 At line rate the eight rails deliver 8 x 390.625 MHz = 3.125 fragments per
-core cycle, which the workload run measures as at least 3,100 placements per
-1,000 core cycles (``FIGURE placements_per_kcycle``).
+core cycle. The workload run (``test=workload``, messages of 8 to 64
+fragments) measures 3,121 placements per 1,000 core cycles
+(``FIGURE placements_per_kcycle``), against a goal of at least 3,100.
 
 Every message needs one search, which reads all four ways, and one posted
 receive, which writes one way. Both use the single port of the way SRAMs, so
 the match unit sustains at most 0.5 messages a core cycle. At 3.125 fragments
 a cycle a message must therefore have at least 3.125 / 0.5 = 6.25, that is 7
-fragments, for the unit to run at line rate. Shorter messages are throttled
-through ``retry`` and the senders' credits. Deferred headers sent again take
-search cycles as well.
+fragments, for the match unit to keep up. That is a necessary condition, not
+a sufficient one.
+
+The latency run measures the rates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Figure
+     - Measured
+   * - one-fragment messages, receives posted ahead
+     - ``messages_per_kcycle_posted_ahead``
+     - 687 messages
+   * - one-fragment messages, each receive posted alongside its message
+     - ``messages_per_kcycle``
+     - 463 messages
+   * - 7-fragment messages over every rail, receives alongside
+     - ``seven_fragment_placements_per_kcycle``
+     - 2,676 placements (382 messages)
+
+With receives posted ahead the match unit only searches, and the rate is set
+by the one header a cycle that the cluster takes and by the banks. With
+receives alongside it stays under the 0.5 a cycle of the single port.
+
+Messages of 7 fragments do not reach line rate. They reach 2,676 of 3,125
+placements per 1,000 cycles (86%), so the line-rate figure of the plan is not
+met. The miss is held by a sign-off goal on this figure (at least 3,100) and
+listed in ``signoff/pending``. The limit is the rails' lookup slots, not the
+match unit, which sustains 0.496 searches and 0.495 posts a cycle when both
+are offered every cycle (run bench-rate). A message striped over seven rails
+arrives within about one ``rx_clk`` cycle. Its match operation updates the
+slot 15 cycles after its header's lookup left the rail (see First-pass
+latency), so every fragment looked up within about 12 cycles of its header
+reads the slot before the match. In the latency run about 77% of the
+fragments are looked up twice, answered ``held`` and then replayed (run
+bench-rate). At line
+rate a rail delivers 0.39 fragments a cycle, so held and replayed fragments
+alone take about 0.7 of its one lookup a cycle. The rest must carry the
+retries, most of them row conflicts, because a bank takes one row a cycle.
+Longer messages reach line rate, because their later fragments arrive after
+the match and are placed at once. Shorter messages are throttled through
+``retry`` and the senders' credits.
+
+Resets
+------
+
+Each reset can be asserted alone while traffic runs. The visible result of
+each is listed in ``doc/interface.rst`` (Resets). The mechanisms are as
+follows.
+
+A reset that comes from another clock domain never reaches running logic
+directly. It passes through ``rmu_sync_reset``, which synchronises both its
+assertion and its release, and the receiving side uses it as a synchronous
+flush. A port never accepts a transfer while the logic behind it is in reset.
+This is why each rail has ``desc_ready``, which is low while any part of the
+rail's crossing is in reset. After it rises the rail returns its 16 credits
+in 16 consecutive ``rx_clk`` cycles.
+
+The core side of each rail's crossing steps through four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+   * - ``RUN``
+     - Normal operation. An rx reset, seen through the synchroniser, moves
+       to ``FLUSH``.
+   * - ``FLUSH``
+     - Blocks FIFO reads, asks the rx side to flush, and waits for its
+       acknowledge.
+   * - ``CLEAR``
+     - Clears the core-side pointers, and stays at least 8 core cycles so
+       that the rx side sees settled pointers, and until the rx reset has
+       ended. After an rx reset it also waits until the rail's flush has
+       been answered at the banks.
+   * - ``RELEASE``
+     - Ends the rx side's flush, and returns to ``RUN`` once the rx side
+       has left it.
+
+``core_rst_n`` puts the sequence in ``FLUSH``, so a core reset runs the same
+flush of the crossing. Resets close together merge into one flush. Both
+clocks must run while either reset is asserted, because the flush needs
+edges on both sides.
+
+``rail<r>_rx_rst_n`` alone
+   The rx side of both crossing FIFOs clears at once and ``desc_ready``
+   falls. Descriptors in the descriptor FIFO and placements in the placement
+   FIFO are discarded. Once the core side sees the reset it flushes its
+   crossing and sends one ``TAINT`` lookup to each of the eight banks. While
+   it flushes, a ``placed`` response is discarded (the fragment is already
+   counted), while a ``held`` or ``retry`` response, a fragment waiting to be
+   sent again and every hold-buffer entry become ``DROP`` lookups. A ``DROP``
+   or ``TAINT`` frees its in-flight entry on any outcome other than
+   ``retry``. A bank that accepts a ``TAINT`` sweeps its 128 rows, one per
+   cycle through its normal read-modify-write pipeline, and sets status
+   ``dropped`` on every live slot. It answers other lookups ``retry`` during
+   the sweep. ``desc_ready`` rises again once every ``TAINT`` has been
+   answered and the rail's in-flight and hold buffers are empty. The rail's
+   sequence check restarts with the first descriptor after the reset.
+
+``core_rst_n``
+   Every bank, the match unit, the completion unit and the core side of
+   every rail reset, and every rail's crossing is flushed with them. No
+   ``TAINT`` is sent, since nothing is left to mark. In-flight and held
+   fragments, live messages, posted receives and queued completions are
+   lost, and none of them gives a completion. After the release the banks
+   write every slot free, one row a cycle for 128 cycles, while the match
+   unit clears the way valid bits, four sets a cycle, and zeroes its 64 epoch
+   words one a cycle. Lookups are answered ``retry`` and ``post_ready`` stays
+   low until the banks' sweep is done (``STATUS`` bit 0).
+
+``cfg_rst_n`` alone
+   Only the configuration unit resets. ``CONTROL`` returns to its reset
+   value and every counter clears. The datapath keeps running.
+
+Every regional clock gate is open while its domain is in reset.
+
+A header that becomes a ``DROP`` before its lookup was answered still
+carries its match fields. Its ``DROP`` on an open slot starts the search, so
+the rest of the message can complete and its peer's epoch moves on.
+
+A rail reset also affects completions that are already on their way out.
+While any bank runs a ``TAINT`` sweep, every record with status ``ok``
+waiting in the bank completion queues, the merge stages and the east-end
+queue is changed to ``dropped``. The record in the output register is left
+as it is, since its data must stay stable while it is offered. A completion
+made just before the core side saw the reset can still report ``ok`` while
+the rail flushes one of its placements, so ``doc/interface.rst`` states the
+interval around the reset in which the host must not rely on an ``ok``
+completion.
+
+Messages whose fragments were discarded in the descriptor FIFO, or that were
+sent while ``desc_ready`` fell, can never reach their fragment total. They are
+marked ``dropped`` by the sweep but stay live until the host aborts their
+keys (``ABORT_KEY``) after the rail's ``desc_ready`` has risen again. A
+fragment of an aborted message that is still in the unit opens its slot
+again, like any fragment that arrives after an abort.
 
 Memories
 --------
@@ -476,8 +662,10 @@ Every macro sits behind a wrapper in ``rtl/mem``. The project writes each
 macro's simulation model from its LEF and Liberty pins, because the kit's
 models do not match them. Read data is registered and arrives about 0.22 ns
 after the clock edge, which leaves about 0.7 ns of logic in the read cycle.
-Note that the kit's SRAM views are typical only, so every timing and power
-figure that rests on them is an estimate.
+The macro does not define a read and a write of one row at the same edge,
+so the bank forwards the write that lands at its read edge and never uses
+that read's data for that row. Note that the kit's SRAM views are typical
+only, so every timing and power figure that rests on them is an estimate.
 
 The SRAM clock pins are planned about 30 ps ahead of the registers that drive
 them, inside the skew window, so that the macros' hold time costs at most one
@@ -488,9 +676,9 @@ pins facing the compare logic between them.
 Floorplan
 ---------
 
-The outline is a wide rectangle with every pin on the south edge. Sizes
-below start from 0.15 um2 a placed cell and are recomputed from the first
-synthesis.
+The outline is a wide rectangle with every pin on the south edge. The sizes
+below are derived from the synthesized and placed designs (runs rail-02 and
+top-02).
 
 .. list-table::
    :header-rows: 1
@@ -498,14 +686,14 @@ synthesis.
    * - Region
      - Position
      - Contents
-   * - South strip, about 10 um tall
+   * - South strip, 10 um tall
      - along the south edge
      - pin buffers, clock multiplexers, the ``core_clk`` trunk, the port
        registers at the east end
    * - Partition row
      - above the strip
-     - eight partitions of 72 x 99 um, 8 um channels, partition r under
-       rail r's pins
+     - eight partitions of about 58 x 78 um, 8 um channels, partition r
+       under rail r's pins
    * - Bank cluster
      - above partitions 2 to 5
      - eight bank tiles, each two regfiles mirrored to face the bank logic
@@ -514,7 +702,7 @@ synthesis.
      - above partitions 6 and 7
      - four posted-receive macros as two facing pairs, the epoch regfile,
        the wait list
-   * - East region, about 60 um wide
+   * - East region, 60 um wide
      - east of partition 7
      - posted-receive input, completion output, configuration unit,
        ``cfg_clk`` tree
@@ -523,54 +711,70 @@ Partition
 ~~~~~~~~~
 
 Utilization is the standard-cell area in the routed layout (taps included,
-fill and decap not) over the core area. Scan flops, the clock tree, repair
-and hold buffers add about 25% to the synthesized area, so the outline is
-sized from 1.25 times that area at 58%:
+fill and decap not) over the core area, 58%. Scan flops, the clock tree,
+repair and hold buffers add about 25% to the synthesized area, so the
+outline is sized from 1.25 times that area:
 
-* synthesized area: 22,000 x 0.15 um2 = 3,300 um2,
-* expected routed area: 3,300 x 1.25 = 4,125 um2,
-* core area: 4,125 / 0.58 = 7,112 um2.
+* synthesized: 11,223 cells, about 1,970 um2 (0.175 um2 a cell),
+* expected routed area: 1,970 x 1.25 = 2,460 um2,
+* core area: 2,460 / 0.58 = 4,250 um2.
 
-With the width set by the row below, that is 72 x 99 um (7,128 um2).
+At a height of 1.36 times the width that is a core of 55.8 x 76.1 um, and
+with a margin of 1.08 um on each side an outline of about 58 x 78 um. The
+placed partition has 11,644 cells with its taps and a utilization of 54%.
+
+The plan sized the partition for 22,000 cells at 0.15 um2 (72 x 99 um). The
+partition as built has about half that number of cells, each about 17%
+larger. ``HOLD_DEPTH`` is the only size parameter, and each entry adds about
+107 cells (9,306 cells at depth 8, 10,055 at 15 on the first RTL). Depth 15,
+the top of the accepted range of 8 to 15, is therefore the nearest to
+22,000, and no logic is added to make up the difference.
 
 Top
 ~~~
 
-The row is eight partitions and seven channels, 8 x 72 + 7 x 8 = 632 um.
-With the east region of 60 um and about 8 um of edge margin the die is 700 um
-wide. The channels are 8 um, under the 10 um allowed, and the one between
-partitions 3 and 4 carries the clock spine.
-
-Top utilization counts the partitions' outlines, the SRAMs and the top's
-standard cells over the top's core area, and is 52%.
+The row is eight partitions, seven channels of 8 um and the east region of
+60 um, 8 x 57.7 + 7 x 8 + 60 = 578 um of core. Top utilization counts the
+partitions' outlines, the SRAMs and the top's standard cells over the top's
+core area, 52%.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Eight partitions, 8 x 7,128
-     - 57,024
-   * - 16 ``fakeregfile_128x64`` (8.36 x 33.6 um)
-     - 4,494
-   * - 1 ``fakeregfile_64x64`` (8.36 x 28.0 um)
-     - 234
-   * - 4 ``fakeram_256x64`` (16.72 x 42.0 um)
-     - 2,809
-   * - Top's own cells, 18,000 x 0.15 x 1.25
-     - 3,375
-   * - Hold buffers, one on each of 2,742 SRAM inputs, x 0.15
-     - 411
+   * - Eight partitions, 8 x 57.7 x 77.8
+     - 35,912
+   * - 16 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``,
+       4 ``fakeram_256x64``
+     - 7,537
+   * - Top's own cells, 58,073 cells (8,558 um2) x 1.25
+     - 10,698
+   * - Hold buffers, one on each of 2,742 SRAM inputs
+     - 198
    * - Total
-     - 68,347
+     - 54,345
 
-The core is then 68,347 / 0.52 = 131,400 um2, which at 700 um wide is about
-188 um tall. The die of about 700 x 188 um leaves about 79 um above the
-partitions for the bank band, enough for the 42 um posted-receive macros and
-the lanes. Without the early SRAM clock, about five hold buffers an input
-would add 1,650 um2 and 3 um of height.
+The core is then 54,345 / 0.52 = 104,500 um2, which at 578 um wide is
+181 um tall. With 1.08 um margins the die is 580 x 183 um. Above the strip
+and the partitions that leaves a band of 93 um for the bank cluster, the
+match unit and the lanes. Without the early SRAM clock, about five hold
+buffers an input would add about 800 um2.
 
-About 1,743 pins share the 700 um edge. The east region's 413 pins (posted
+The plan's die was 700 x 188 um. It is narrower because the partitions are
+58 um wide instead of 72. It is nearly as tall because the top's own logic
+synthesizes to 58,073 cells (about 53,400 without buffers and ties) instead
+of the planned 18,000. The plan did not count the registers that the design
+as built keeps in flops: the way valid and age bits of 256 sets (2,560
+flops), the wait list, eight banks' pipeline stages with their forwarding and
+per-lane decode, the completion queues, the counters and their chain. About
+13,300 of the top's placed cells are flops. The bank cluster synthesizes to
+about 44,800 cells and the match and configuration units to about 14,800.
+
+In all, the design places about 165,000 cells (8 x 11,644 in the partitions
+and 71,971 at the top), against the planned 194,000.
+
+The 1,743 pins share the 580 um edge. The east region's 413 pins (posted
 receives, completions, AXI4-Lite, ``cfg_clk``, ``cfg_rst_n`` and scan) fit
 in 60 um at three M5 tracks a pin.
 
@@ -580,14 +784,10 @@ Crossbar wiring
 Rail lanes rise from each partition's north edge into the band and run
 east or west to the bank cluster. The top has no horizontal layer over the
 partitions, because they use M1 to M6 and M7 is vertical. A lane is 85 wires,
-a response lane 16 and the release bus 12. Rails 0 and 1, with their counters,
-cross the cluster's west edge on about 350 wires. Rails 6 and 7, the match and
-completion streams, and the counters of the banks and of rails 0 to 5 cross
-its east edge on about 1,650 wires, 900 of them bank counters. Inside the
-cluster the lanes run side by side on M2, M4 and M6 beside the macros and on
-M6 over them, about 3,400 horizontal tracks in a 79 um band. Check this at
-the first global route, and widen the cluster over partitions 1 to 6 if it
-overflows.
+a response lane 16 and the release bus 12. The counters have no wires of
+their own to the east end. The counter chain carries them on 39 wires
+between neighbouring stages. The global routes of the placed top (top-01 and top-02) have no
+overflow, with M2, M4 and M6 at 24%, 21% and 13% of their capacity in top-01.
 
 Macros keep their north or mirrored orientation, with their pins (left edge,
 M4) facing their logic, and stand flush to a row edge or at least 14 um from
@@ -648,14 +848,19 @@ enable is timed at SS and FF. The gates pass the clock in ``shift`` (enable
 ORed with ``scan_en`` in the gate's test pin).
 
 * A partition wakes when its descriptor FIFO is not empty, as seen by the
-  ungated synchroniser, and stays awake while its in-flight or hold buffer is
-  not empty, a response or release is in its input registers, or a flush
-  runs.
-* The banks wake on any valid lane register and stay awake while an
-  operation is in stages 2 to 5, a match request is outstanding, a row is
-  deferred, an abort is pending, a sweep runs or completions are queued.
-* The match unit wakes on a match request or ``post_valid`` registered on
-  the ungated clock, a pending epoch access, or a wait-list entry.
+  ungated synchroniser, or a descriptor arrives, and stays awake while its
+  in-flight or hold buffer is not empty, a response or release is in its
+  input registers, a flush runs or the counters are being cleared.
+* The banks wake on any valid lane register or a match result in the
+  cluster's result register, and stay awake while an operation is in stages
+  2 to 4, an abort is pending, a sweep runs or a row has its revisit bit set.
+  The gate may close while the match unit searches or completions wait,
+  because the lane and result registers and the completion queues are on the
+  ungated clock.
+* The match unit wakes on a match request or ``post_valid`` at its input,
+  an entry in either input buffer, a pending epoch access or a counter
+  clear, and stays awake while the wait list holds an entry, any stage
+  holds an operation or a ``post_full`` record waits.
 
 If an enable closes at one corner and fails at the other, compare the slack
 of a sample of endpoints at both corners. A loss proportional to path delay
@@ -671,9 +876,10 @@ configuration unit at the east end and is balanced with the east tap's
 ``core_clk`` sinks at 500 ps.
 
 Wide registers with enables (FIFO entries, hold-buffer entries, pipeline
-stages with valids) also get synthesis clock gates, so that an idle design
-draws little beyond the trunk, the ``rx_clk`` roots and leakage. Standard-cell
-power with all rails idle must stay at most 15% of the full-load figure.
+stages with valids, counters) also get synthesis clock gates, so that an idle
+design draws little beyond the trunk, the ``rx_clk`` roots and leakage.
+Standard-cell power with all rails idle must stay at most 15% of the
+full-load figure.
 
 Power grid and IR drop
 ----------------------
@@ -692,8 +898,9 @@ configuration gives the points on the straps under each bump as
 
 For IR analysis each two-port macro draws 4 mW and each single-port macro
 5 mW at 1 GHz, 88 mW for all 21. The 16 bank regfiles put 64 mW on a cluster
-of about 312 x 70 um, about 3 W/mm2, so an early IR run of the top with these
-powers comes before the bump map is fixed.
+about 255 um wide in the 93 um band, 2.7 W/mm2 on average and several times
+that over the macros, so an early IR run of the top with these powers comes
+before the bump map is fixed.
 
 Test
 ----
@@ -713,32 +920,162 @@ Protocol models
 ---------------
 
 The ordering and replay rules are the unit's main job, so they are
-model-checked in Murphi. ``make model`` runs both models, each at the
-smallest size at which requests collide.
+model-checked in Murphi with rumur. ``make model`` runs both models and then
+each fault run, in which one protecting rule is switched off and the model
+must report an error. rumur's C output is compiled with ``-O2 -mcx16`` and
+runs on 4 threads, and a run is stopped after five minutes.
 
-``model/messages.m`` covers messages striped over two rails, headers, a small
-hold buffer that fills, releases, drops, deferral, epochs and a small wait
-list, match and no match, ordered and unordered messages, and a rail reset.
-Any message that a state does not expect is an error. It checks that every
-fragment is counted exactly once, that a message completes exactly once with
-the right status, that no placement is made without a lookup or for a message
-without a match, that ordered messages of a peer match in order, and that
-every message completes once the senders stop.
+.. list-table::
+   :header-rows: 1
 
-``model/pipeline.m`` covers the bank pipeline cycle by cycle (arbiter, input
-register, SRAM read, update with forwarding, write back, output) with the
-state and bitmap words of a few rows, the match operation's priority, and the
-match unit's epoch read-modify-write with forwarding and the wait list. It
-has only the stalls and bypasses stated here. It checks counts and bitmaps
-against a golden count, the order of grants and ordered headers, and deadlock.
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``messages``
+     - 5,734,755
+     - 211 s
+     - no error, all 8 reachability checks reached
+   * - ``pipeline``
+     - 2,562,921
+     - 78 s
+     - no error, all 7 reachability checks reached
+   * - ``messages.FAULT_DROP_BITMAP``
+     - 220,057
+     - 1 s
+     - error: match fields corrupted
+   * - ``messages.FAULT_SILENT_HEADER_DROP``
+     - 474,097
+     - 2 s
+     - error: deadlock
+   * - ``pipeline.FAULT_NO_FORWARD``
+     - 12,435
+     - 0 s
+     - error: count differs from the golden count
+   * - ``pipeline.FAULT_NEAR_FORWARD``
+     - 18,956
+     - 1 s
+     - error
+   * - ``pipeline.FAULT_NO_EPOCH_FORWARD``
+     - 128,551
+     - 3 s
+     - error: waiting header never woken
+   * - ``pipeline.FAULT_NO_WAIT_CHECK``
+     - 13,233
+     - 1 s
+     - error
 
-Each model also runs with its protecting rule removed (``make -C model
-faults``) and must then report an error.
-
-Model results
+Message model
 ~~~~~~~~~~~~~
 
-This section records, for each model, its size, state count, run time, what
-it leaves out, and each counterexample with the bench case that replays it
-(``test=model_traces``). The models had not been run when this version was
-written.
+``model/messages.m`` works at the level of events. One bank holds every
+slot, with two rails, a one-entry hold buffer and a one-entry wait list. It
+starts from three scenarios: three ordered messages of one peer that fill the
+wait list and defer a header, two peers with an ordered and two same-tag
+unordered messages competing for one receive, and two ordered messages with
+one rail reset at any moment. The reset scenario models the descriptor FIFO,
+the in-flight buffer, the response and release lane and the placement FIFO.
+
+It checks that every fragment is counted exactly once, that each message
+completes exactly once with the right status and receive, that no placement
+is made without a lookup, for a ``no_match`` message or twice, that no
+``held`` arrives after the release, that the search uses the header's own
+fields, and that ordered searches follow sequence order. A message that a
+state does not expect is an error. It also checks for deadlock. Messages that
+lost a descriptor in a flushed FIFO, and ordered messages behind them, are
+exempt, because they need a software abort or an epoch write.
+
+It leaves out retries (a later send is modelled instead), aborts and AXI
+epoch writes, senders that break the protocol, core and ``cfg`` resets,
+credits, FIFO depths, completion backpressure, more than one bank,
+``post_full``, messages of three fragments, more than one reset a run, the
+rate limit on resent requests, and a ``TAINT`` sweep that is not atomic.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/pipeline.m`` steps one bank cycle by cycle: the arbiter, the bank
+input register, the SRAM read, the update with write-back, the output stage
+and a stage after it that holds the written value. It has the state and
+bitmap words of three rows (S with 2 fragments on rails 0 and 1, T and U with
+one each, and S, T and U ordered headers 0, 1 and 2 of one peer), match
+operations with priority, deferral and resending, and a match-request queue of
+3 with reservation. The match unit is modelled with its select and epoch
+read, the compare with forwarding, the increment and wake, and the result or
+wait-list insert with the same-cycle check, with a one-entry wait list.
+
+It checks the count and bitmap against a golden record after every update,
+that ``held`` comes before the release, the match order, that wait-list
+entries wake at their epoch, and that no state is stuck. The deadlock check
+is the stuck-state check with the wake-up check, not a full liveness proof,
+because rumur's liveness proof ran past five minutes.
+
+It leaves out the lane register, the response and release latency, the
+``TAINT`` sweep, the clearing sweep, aborts, the completion queue, posts
+(the search result is a free choice), the rate limit on resent requests
+and the round-robin arbiter (the choice is free).
+
+Findings
+~~~~~~~~
+
+Each fault that the models found is a row of ``doc/design_review.rst`` (M1
+to M6), and each counterexample is replayed by the bench
+(``test=model_traces``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Finding
+     - Decision
+   * - M1
+     - A message completed ``ok`` after a rail reset although a placement
+       was lost. It matched, a fragment was placed, and the held header was
+       replayed and placed before the rail's core side saw the reset.
+     - The host's window runs from 96 core cycles before the reset until
+       ``desc_ready`` rises again. ``desc_ready`` rises only after the flush
+       is counted, and queued ``ok`` records turn ``dropped`` on a ``TAINT``.
+   * - M2
+     - A header flushed before its lookup was answered left its message
+       hanging, because no match request was ever sent.
+     - A ``DROP`` of fragment 0 on an open slot starts the search, since it
+       keeps the match fields.
+   * - M3
+     - The plan's drop update of the bitmap word corrupted a deferred
+       header's match fields.
+     - Before the match a drop changes only the state word.
+   * - M4
+     - A drop granted one or two cycles before the header's grant was lost
+       without forwarding from the output stage and the stage after it.
+     - The update forwards from every older operation whose write has not
+       landed.
+   * - M5
+     - Consecutive ordered headers of one peer: without epoch forwarding the
+       second waited for good.
+     - Increments in flight are forwarded to the compare.
+   * - M6
+     - Header n+1 entered the wait list in the cycle in which header n
+       raised the epoch, and was never woken.
+     - A header entering the wait list is checked against the increment of
+       the same cycle.
+
+Writing the models forced these decisions, which the RTL follows:
+
+* A ``DEFERRED`` result cannot carry the match fields, so the header's
+  lookup stores them in the bitmap word when the slot goes to ``SEARCH``.
+* A deferred mark is cleared when its resent request is granted, or a row
+  is searched twice.
+* A match-request reservation that counts every operation in flight blocks
+  three consecutive grants with a short queue, so the bank reserves for
+  header lookups only.
+* ``placed`` answers during a rail's flush are not turned into drops, since
+  they are already counted.
+* A drop after the match sets the fragment's bitmap bit, and a drop on a
+  free slot allocates it.
+* A count reached by drops while the slot is in ``SEARCH`` completes the
+  message at the match operation.
+* The epoch is written at the end of the compare cycle, and woken wait-list
+  entries go ahead of new requests.
+* The model's SRAM returns the old data on a read and a write of one row at
+  one edge. The RTL does not rely on this, because the bank forwards the
+  write that lands at its read edge.
