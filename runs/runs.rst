@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS with 5% OCV
+and the specification's uncertainty; "GR" means parasitics from a global
+route, and placement-stage figures use ideal clocks. Hold is not reported
+before a clock tree exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - core_clk WNS (ps)
+     - core_clk TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area
+     - Record
+   * - rail-01
+     - rmu_rail
+     - detailed placement, GR
+     - -1.2 (GR)
+     - -1.2
+     - not run
+     - 0
+     - not run
+     - 10,241 placed / 52.0 x 70.7 um core
+     - ``rail-01-first-placement.rst``
+   * - rail-02
+     - rmu_rail
+     - detailed placement, GR
+     - -2.3 (GR)
+     - -2.3
+     - not run
+     - 0
+     - not run
+     - 11,644 placed / 55.8 x 76.1 um core
+     - ``rail-02-depth15.rst``
+   * - top-01
+     - rmu_top
+     - detailed placement, GR
+     - -735 (GR)
+     - -906,642
+     - not run
+     - 0
+     - not run
+     - 79,611 placed / 551 x 177 um die
+     - ``top-01-first-placement.rst``
+   * - top-02
+     - rmu_top
+     - detailed placement, GR
+     - -135 (GR)
+     - -14,697
+     - not run
+     - 0
+     - not run
+     - 71,971 placed / 580 x 183 um die
+     - ``top-02-reworked-banks.rst``
+   * - bench-rate
+     - rmu_top
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     - 2,676 placements a kcycle at 7 fragments
+     - ``bench-rate.rst``
+   * - bench-mutants-01
+     - rmu_top
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 and 17 of 20 caught
+     - ``bench-mutants-01.rst``
