@@ -59,6 +59,16 @@ before a clock tree exists.
      - not run
      - 71,971 placed / 580 x 183 um die
      - ``top-02-reworked-banks.rst``
+   * - top-03
+     - rmu_top
+     - detailed placement, GR
+     - -67 (GR), +7.8 (placement)
+     - -3,957
+     - not run
+     - 0
+     - not run
+     - 71,881 placed / 580 x 183 um die
+     - ``top-03-rate-and-repair.rst``
    * - bench-rate
      - rmu_top
      - RTL bench
