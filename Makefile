@@ -32,7 +32,7 @@ check-floorplan-selftest: FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
 check-floorplan: rail-check-floorplan
 
 help:
-	@echo "model rail-synth rail-floorplan rail-place rail-abstract ci-rail check-floorplan-selftest top-synth top-floorplan top-place"
+	@echo "model rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final rail-scan-test rail-scan-selftest ci-rail check-floorplan check-floorplan-selftest top-synth top-floorplan top-place"
 
 .PHONY: check-floorplan check-floorplan-selftest help
 

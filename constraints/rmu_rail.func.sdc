@@ -12,8 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk rx_clk}]
 
 # Hold the test controls at their functional values
 set_case_analysis 0 [get_ports test_mode]
-# Scan enable low in this mode
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that hold repair also sees the shift paths into the scan inputs.
+if {![info exists ::flow_scan_enable_free]} {
+  # Scan enable low in this mode
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Loads and drivers
 set_load 4.0 [all_outputs]
@@ -62,14 +65,14 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # Scan ports
 # Chain 0 holds the rx_clk registers and chain 1 the core_clk ones. The chains carry no function here, so each port
-# gets half its clock's period, as in shift.
-set_input_delay {*}$rx_clock -max [expr {$rx_period / 2}] [get_ports scan_in[0]]
+# gets the budget of the other ports of its clock.
+set_input_delay {*}$rx_clock -max 1150 [get_ports scan_in[0]]
 set_input_delay {*}$rx_clock -min 0 [get_ports scan_in[0]]
-set_output_delay {*}$rx_clock -max [expr {$rx_period / 2}] [get_ports scan_out[0]]
+set_output_delay {*}$rx_clock -max 1150 [get_ports scan_out[0]]
 set_output_delay {*}$rx_clock -min 0 [get_ports scan_out[0]]
-set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports scan_in[1]]
+set_input_delay {*}$core_clock -max [expr {$core_period - $edge_budget}] [get_ports scan_in[1]]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in[1]]
-set_output_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports scan_out[1]]
+set_output_delay {*}$core_clock -max [expr {$core_period - $edge_budget}] [get_ports scan_out[1]]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out[1]]
 
 # Clock crossings

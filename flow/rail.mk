@@ -45,11 +45,12 @@ $(RAIL_BUILD)/%: FLOW_MAX_LAYER = M6
 RAIL_TCL_COMMON = flow/common/load.tcl
 
 # Floorplan
-# The outline holds 1.25 times the synthesized cell area at 58% utilisation, since scan, the clock tree, repair
-# and hold buffers grow the netlist by that much before routing. The height follows the plan's 72 x 98 um tile.
+# The outline holds 1.30 times the synthesized cell area at 58% utilisation, since scan, port buffers, the clock
+# trees, repair and hold buffers grow the netlist by that much before routing (1.27 measured after the trees with
+# the plan's 1.25). The height follows the plan's 72 x 98 um tile.
 RAIL_FLOORPLAN_VARS = $(RAIL_STAGE_VARS) FLOOR_UTILISATION FLOOR_GROWTH FLOOR_ASPECT FLOOR_MARGIN TAP_DISTANCE
 $(RAIL_BUILD)/%: FLOOR_UTILISATION = 58
-$(RAIL_BUILD)/%: FLOOR_GROWTH = 1.25
+$(RAIL_BUILD)/%: FLOOR_GROWTH = 1.30
 $(RAIL_BUILD)/%: FLOOR_ASPECT = 1.36
 $(RAIL_BUILD)/%: FLOOR_MARGIN = 1.08
 $(RAIL_BUILD)/%: TAP_DISTANCE = 24
@@ -106,20 +107,143 @@ $(RAIL_BUILD)/stamps/3_2_place.stamp: $(RAIL_BUILD)/3_1_global_place.odb FORCE
 $(RAIL_BUILD)/3_2_place.odb: $(RAIL_BUILD)/stamps/3_2_place.stamp
 	$(call run_openroad,flow/common/place.tcl,$(RAIL_BUILD)/logs/3_2_place.log,$(RAIL_PLACE_VARS))
 
+# Scan chains
+# Chain 0 takes the rx_clk registers and chain 1 the core_clk ones, so no chain changes clock.
+RAIL_SCAN_VARS = $(RAIL_STAGE_VARS) SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM SCAN_NETLIST
+$(RAIL_BUILD)/%: SCAN_CHAINS = 0 rx_clk 1 core_clk
+$(RAIL_BUILD)/%: SCAN_SYNC_FIRST = *_sync.meta*
+$(RAIL_BUILD)/%: SCAN_STRIP_UM = 4
+$(RAIL_BUILD)/%: SCAN_NETLIST = $(RAIL_BUILD)/3_3_scan.v
+
+$(RAIL_BUILD)/3_3_scan.odb $(RAIL_BUILD)/stamps/3_3_scan.stamp: FLOW_INPUT = $(RAIL_BUILD)/3_2_place.odb
+$(RAIL_BUILD)/3_3_scan.odb $(RAIL_BUILD)/stamps/3_3_scan.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/3_3_scan.odb
+
+$(RAIL_BUILD)/stamps/3_3_scan.stamp: $(RAIL_BUILD)/3_2_place.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/scan_stitch.tcl flow/common/scan_order.tcl $(RAIL_TCL_COMMON),\
+	  $(RAIL_SCAN_VARS))
+
+$(RAIL_BUILD)/3_3_scan.odb: $(RAIL_BUILD)/stamps/3_3_scan.stamp
+	$(call run_openroad,flow/common/scan_stitch.tcl,$(RAIL_BUILD)/logs/3_3_scan.log,$(RAIL_SCAN_VARS))
+
+# Stages after the tree
+# Repair and reports see the slow and the fast corner together.
+RAIL_CORNER_VARS = $(RAIL_STAGE_VARS) FLOW_CORNERS FLOW_LIBS_SS FLOW_LIBS_FF
+$(RAIL_BUILD)/%: FLOW_CORNERS = SS FF
+$(RAIL_BUILD)/%: FLOW_LIBS_SS = $(call asap7_libs,SS,$(RAIL_VT))
+$(RAIL_BUILD)/%: FLOW_LIBS_FF = $(call asap7_libs,FF,$(RAIL_VT))
+
+# Clock trees
+# The core_clk sinks are planned about 300 ps below the partition pin, and rx_clk is matched to it, so a tree
+# that comes out faster is lengthened at its root. Hold is repaired with 4 ps in hand, about what flat timing of a
+# block loses. Each 10 ps of margin costs some 3,000 hold buffers on the scan links, which would take the outline
+# past 58%.
+RAIL_CTS_VARS = $(RAIL_CORNER_VARS) SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM CTS_BUFFERS CTS_ROOT_BUFFER \
+  CTS_CLOCK_LAYER CTS_CORE_LATENCY CTS_RX_LATENCY CTS_DELAY_BUFFER \
+  REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER
+$(RAIL_BUILD)/%: CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(RAIL_BUILD)/%: CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+$(RAIL_BUILD)/%: CTS_CLOCK_LAYER = M5
+$(RAIL_BUILD)/%: CTS_CORE_LATENCY = 300
+$(RAIL_BUILD)/%: CTS_RX_LATENCY = 300
+$(RAIL_BUILD)/%: CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+$(RAIL_BUILD)/%: REPAIR_SETUP_MARGIN = 10
+$(RAIL_BUILD)/%: REPAIR_HOLD_MARGIN = 4
+$(RAIL_BUILD)/%: HOLD_BUFFER = BUFx2_ASAP7_75t_R
+
+$(RAIL_BUILD)/4_1_cts.odb $(RAIL_BUILD)/stamps/4_1_cts.stamp: FLOW_INPUT = $(RAIL_BUILD)/3_3_scan.odb
+$(RAIL_BUILD)/4_1_cts.odb $(RAIL_BUILD)/stamps/4_1_cts.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/4_1_cts.odb
+
+$(RAIL_BUILD)/stamps/4_1_cts.stamp: $(RAIL_BUILD)/3_3_scan.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/rail/cts.tcl flow/common/scan_order.tcl flow/common/hold_mend.tcl \
+	  flow/common/reports.tcl \
+	  $(RAIL_TCL_COMMON),$(RAIL_CTS_VARS))
+
+$(RAIL_BUILD)/4_1_cts.odb: $(RAIL_BUILD)/stamps/4_1_cts.stamp
+	$(call run_openroad,flow/rail/cts.tcl,$(RAIL_BUILD)/logs/4_1_cts.log,$(RAIL_CTS_VARS))
+
+# Global route
+RAIL_GRT_VARS = $(RAIL_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT
+$(RAIL_BUILD)/%: ROUTE_ADJUSTMENT = 0.25
+
+$(RAIL_BUILD)/5_1_grt.odb $(RAIL_BUILD)/stamps/5_1_grt.stamp: FLOW_INPUT = $(RAIL_BUILD)/4_1_cts.odb
+$(RAIL_BUILD)/5_1_grt.odb $(RAIL_BUILD)/stamps/5_1_grt.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_1_grt.odb
+
+$(RAIL_BUILD)/stamps/5_1_grt.stamp: $(RAIL_BUILD)/4_1_cts.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/global_route.tcl flow/common/hold_mend.tcl \
+	  flow/common/reports.tcl $(RAIL_TCL_COMMON),$(RAIL_GRT_VARS))
+
+$(RAIL_BUILD)/5_1_grt.odb: $(RAIL_BUILD)/stamps/5_1_grt.stamp
+	$(call run_openroad,flow/common/global_route.tcl,$(RAIL_BUILD)/logs/5_1_grt.log,$(RAIL_GRT_VARS))
+
+# Detailed route and fill
+RAIL_ROUTE_VARS = $(RAIL_STAGE_VARS) FILL_CELLS
+# Plain fill only: decap cells placed after routing can break spacing to the wires above them.
+$(RAIL_BUILD)/%: FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+$(RAIL_BUILD)/5_2_route.odb $(RAIL_BUILD)/stamps/5_2_route.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_1_grt.odb
+$(RAIL_BUILD)/5_2_route.odb $(RAIL_BUILD)/stamps/5_2_route.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_2_route.odb
+
+$(RAIL_BUILD)/stamps/5_2_route.stamp: $(RAIL_BUILD)/5_1_grt.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(RAIL_TCL_COMMON),$(RAIL_ROUTE_VARS))
+
+$(RAIL_BUILD)/5_2_route.odb: $(RAIL_BUILD)/stamps/5_2_route.stamp
+	$(call run_openroad,flow/common/detail_route.tcl,$(RAIL_BUILD)/logs/5_2_route.log,$(RAIL_ROUTE_VARS))
+
+# Extraction and final reports
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+RAIL_FINAL_VARS = $(RAIL_CORNER_VARS) FINAL_RCX_RULES FINAL_SPEF FINAL_DEF FINAL_NETLIST
+$(RAIL_BUILD)/%: FINAL_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(RAIL_BUILD)/%: FINAL_SPEF = $(RAIL_BUILD)/6_final.spef
+$(RAIL_BUILD)/%: FINAL_DEF = $(RAIL_BUILD)/6_final.def
+$(RAIL_BUILD)/%: FINAL_NETLIST = $(RAIL_BUILD)/6_final.v
+
+$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_2_route.odb
+$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/6_final.odb
+
+$(RAIL_BUILD)/stamps/6_final.stamp: $(RAIL_BUILD)/5_2_route.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/final.tcl flow/common/reports.tcl $(RAIL_TCL_COMMON),$(RAIL_FINAL_VARS))
+
+$(RAIL_BUILD)/6_final.odb: $(RAIL_BUILD)/stamps/6_final.stamp
+	$(call run_openroad,flow/common/final.tcl,$(RAIL_BUILD)/logs/6_final.log,$(RAIL_FINAL_VARS))
+
+$(RAIL_BUILD)/6_final.def $(RAIL_BUILD)/6_final.spef $(RAIL_BUILD)/6_final.v: $(RAIL_BUILD)/6_final.odb
+
+# GDS
+# KLayout reads the technology file with the kit's LEFs named in full, because the file's own paths count from
+# the DEF's folder. Cells stay instances of the kit's GDS.
+RAIL_GDS_FILES = $(foreach vt,$(RAIL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds)
+
+$(RAIL_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(call asap7_lefs,$(RAIL_VT)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(RAIL_BUILD)/stamps/6_final_gds.stamp: $(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/klayout.lyt FORCE
+	$(call write_stamp,$@,$(RAIL_BUILD)/6_final.def $(RAIL_BUILD)/klayout.lyt $(RAIL_GDS_FILES),RAIL_GDS_FILES)
+
+$(RAIL_BUILD)/6_final.gds: $(RAIL_BUILD)/stamps/6_final_gds.stamp
+	@echo "klayout def2stream.py > $(RAIL_BUILD)/logs/6_final_gds.log"
+	@start=$$SECONDS; klayout -zz -rd design_name=rmu_rail -rd in_def=$(RAIL_BUILD)/6_final.def \
+	  -rd in_files="$(RAIL_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(RAIL_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(RAIL_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(RAIL_BUILD)/logs/6_final_gds.log; echo "FAILED: GDS, see $(RAIL_BUILD)/logs/6_final_gds.log"; exit 1; }; \
+	  echo "  done in $$((SECONDS - start)) s"
+
 # Views for the top
-# Each corner's timing model is written in a session of its own, so that no corner borrows another's delays.
-RAIL_VIEW_VARS = $(RAIL_STAGE_VARS) VIEW_CORNER VIEW_DIR
+# Each corner's timing model is written in a session of its own, so that no corner borrows another's delays. They
+# come from the routed partition, its extracted parasitics and its built clock trees.
+RAIL_VIEW_VARS = $(RAIL_STAGE_VARS) VIEW_CORNER VIEW_DIR VIEW_SPEF
 RAIL_VIEW_CORNERS = SS TT FF
 RAIL_VIEWS = $(RAIL_BUILD)/abstract/rmu_rail.lef $(foreach corner,$(RAIL_VIEW_CORNERS),$(RAIL_BUILD)/abstract/rmu_rail_$(corner).lib)
 $(RAIL_BUILD)/%: VIEW_DIR = $(RAIL_BUILD)/abstract
 
-$(RAIL_BUILD)/abstract/rmu_rail_%.lib $(RAIL_BUILD)/stamps/view_%.stamp: FLOW_INPUT = $(RAIL_BUILD)/3_2_place.odb
+$(RAIL_BUILD)/abstract/rmu_rail_%.lib $(RAIL_BUILD)/stamps/view_%.stamp: FLOW_INPUT = $(RAIL_BUILD)/6_final.odb
 $(RAIL_BUILD)/abstract/rmu_rail_%.lib $(RAIL_BUILD)/stamps/view_%.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/abstract/rmu_rail_$*.lib
 $(RAIL_BUILD)/abstract/rmu_rail_%.lib $(RAIL_BUILD)/stamps/view_%.stamp: VIEW_CORNER = $*
+$(RAIL_BUILD)/abstract/rmu_rail_%.lib $(RAIL_BUILD)/stamps/view_%.stamp: VIEW_SPEF = $(RAIL_BUILD)/6_final.spef
 $(RAIL_BUILD)/abstract/rmu_rail_%.lib $(RAIL_BUILD)/stamps/view_%.stamp: FLOW_LIBS = $(call asap7_libs,$*,$(RAIL_VT))
 
-$(RAIL_BUILD)/stamps/view_%.stamp: $(RAIL_BUILD)/3_2_place.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/abstract.tcl $(RAIL_TCL_COMMON),$(RAIL_VIEW_VARS))
+$(RAIL_BUILD)/stamps/view_%.stamp: $(RAIL_BUILD)/6_final.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(VIEW_SPEF) $(FLOW_SDC) flow/common/abstract.tcl $(RAIL_TCL_COMMON),$(RAIL_VIEW_VARS))
 
 $(RAIL_BUILD)/abstract/rmu_rail_%.lib: $(RAIL_BUILD)/stamps/view_%.stamp
 	$(call run_openroad,flow/common/abstract.tcl,$(RAIL_BUILD)/logs/view_$*.log,$(RAIL_VIEW_VARS))
@@ -162,9 +286,48 @@ rail-check-floorplan: $(RAIL_BUILD)/3_1_global_place.odb
 rail-synth: $(RAIL_BUILD)/1_synth.v
 rail-floorplan: $(RAIL_BUILD)/2_3_pdn.odb
 rail-place: $(RAIL_BUILD)/3_2_place.odb
+rail-scan: $(RAIL_BUILD)/3_3_scan.odb
+rail-cts: $(RAIL_BUILD)/4_1_cts.odb
+rail-route: $(RAIL_BUILD)/6_final.odb
+rail-gds: $(RAIL_BUILD)/6_final.gds
 rail-abstract: $(RAIL_VIEWS)
+rail-final: rail-gds rail-abstract
 
 ci-rail: $(foreach mode,$(RAIL_MODES),$(RAIL_BUILD)/reports/checks_$(mode).txt) rail-check-floorplan
 	@echo "ci-rail: synthesis through global placement passed its checks"
 
-.PHONY: rail-synth rail-floorplan rail-place rail-abstract rail-check-floorplan ci-rail
+.PHONY: rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final \
+  rail-check-floorplan ci-rail
+
+# Scan shift simulation
+# The cells are modelled from the kit's Liberty at TT, whose flops update like registers of the RTL, so a clock
+# tree without delays cannot race them.
+RAIL_SIM = $(RAIL_BUILD)/sim
+RAIL_SCAN_TEST_NETLIST ?= $(RAIL_BUILD)/6_final.v
+
+$(RAIL_SIM)/cells.v: $(call asap7_libs,TT,$(RAIL_VT))
+	@mkdir -p $(dir $@)
+	@echo "yosys cell models > $@"
+	@$(YOSYS) -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > $(RAIL_SIM)/cells.log 2>&1
+
+rail-scan-test: $(RAIL_SCAN_TEST_NETLIST) $(RAIL_SIM)/cells.v
+	scripts/scan/shift.sh $(RAIL_SCAN_TEST_NETLIST) $(RAIL_BUILD)/reports/scan_chains.txt $(RAIL_SIM)/cells.v $(RAIL_SIM)/shift
+
+# The check must fail on a chain with a broken link
+rail-scan-selftest: $(RAIL_BUILD)/3_3_scan.odb $(RAIL_SIM)/cells.v
+	@mkdir -p $(RAIL_SIM)/broken
+	@env $(call stage_env,FLOW_LIBS FLOW_INPUT) SCAN_DAMAGED=$(RAIL_SIM)/broken/broken.v \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_shift/broken_link.tcl > $(RAIL_SIM)/broken/damage.log 2>&1 \
+	  || { tail -n 20 $(RAIL_SIM)/broken/damage.log; exit 1; }
+	@grep '^damage' $(RAIL_SIM)/broken/damage.log
+	@if scripts/scan/shift.sh $(RAIL_SIM)/broken/broken.v $(RAIL_BUILD)/reports/scan_chains.txt $(RAIL_SIM)/cells.v \
+	    $(RAIL_SIM)/broken > $(RAIL_SIM)/broken/shift.out 2>&1; then \
+	  echo "rail-scan-selftest: the broken chain passed"; exit 1; \
+	else \
+	  grep -E '^(chain|FAIL)' $(RAIL_SIM)/broken/shift.out | head -n 4; echo "rail-scan-selftest: broken chain caught"; \
+	fi
+
+rail-scan-selftest: FLOW_INPUT = $(RAIL_BUILD)/3_3_scan.odb
+rail-scan-selftest: FLOW_LIBS = $(call asap7_libs,SS,$(RAIL_VT))
+
+.PHONY: rail-scan-test rail-scan-selftest

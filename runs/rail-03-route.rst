@@ -73,6 +73,47 @@ parasitics:
      - 167 to 176, mean 171
      - 10
 
+Global route
+------------
+
+Global routing on M2 to M6 ended without overflow, and ``check_antennas``
+found no violation (the kit's technology LEF states no antenna rules).
+Figures with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After global route
+   * - Cells (taps included)
+     - 12,875
+     - 12,939
+   * - Utilization
+     - 57%
+     - 57%
+   * - SLVT share
+     - 2.2%
+     - 2.3%
+   * - Setup WNS / TNS at SS (ps)
+     - -91.5 / -245
+     - -95.9 / -623
+   * - Setup WNS at FF (ps)
+     - +11.9
+     - +9.7
+   * - Hold WNS at SS / FF (ps)
+     - -49.7 / -41.5
+     - -50.2 / -44.3
+   * - core_clk insertion at SS, skew (ps)
+     - 320 mean, 39
+     - 333 mean, 38
+   * - rx_clk insertion at SS, skew (ps)
+     - 298 mean, 17
+     - 308 mean, 17
+
+Detailed routing ended its first pass with 6,250 violations, most of them
+on M2 and M3, which carry 75% of the wire (M5 and M6 carry 7%).
+
 What fails
 ----------
 
@@ -85,7 +126,10 @@ gates are clocked about 100 ps earlier and need 64 ps of setup::
    Endpoint: _16773_ (rising clock gating-check end-point clocked by core_clk)
    -108.5   slack (VIOLATED)
 
-Registering both buses without the enable removes the gates. Unmapping
+Registering both buses without the enable removes the gates; the RTL now
+does so, and the next run of the flow measures it.
+The outputs ``lkp_valid`` and ``stat_*`` miss their 150 ps edge budget by up
+to 25 ps after global route, behind the port buffers that sign-off asks for. Unmapping
 their enables in synthesis alone was tried: the multiplexers then missed
 by 33 ps behind the fanout of 11.
 
@@ -94,3 +138,14 @@ branch the tree builder lengthened to the latest gated sink, lie 30 to 45 ps
 after the mean clock arrival. Their inputs have 0 ps of hold budget, so they
 miss hold by 40 to 50 ps, and the delay that would mend hold breaks their
 setup at SS. The hold mending therefore leaves them alone.
+
+Not yet run
+-----------
+
+Detailed routing was stopped in its second pass (4,728 violations at 30%),
+so that the session could land its work, so extraction, the final timing at SS and FF,
+the GDS, the views and the scan shift simulation of the routed netlist are
+still to come. The shift simulation passed on the stitched netlist before the
+tree, and fails on a copy with one broken link. Of sign-off, the constraint
+checks (on the globally routed database) and the size, structure and
+crossing checks pass.

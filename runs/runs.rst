@@ -69,6 +69,16 @@ before a clock tree exists.
      - not run
      - 71,881 placed / 580 x 183 um die
      - ``top-03-rate-and-repair.rst``
+   * - rail-03
+     - rmu_rail
+     - global route; detailed route stopped in its second pass
+     - -95.9 (GR)
+     - -623
+     - -50.2 SS, -44.3 FF (GR)
+     - 0
+     - 4,728 in the second pass
+     - 12,939 placed / 56.7 x 77.2 um core
+     - ``rail-03-route.rst``
    * - bench-rate
      - rmu_top
      - RTL bench

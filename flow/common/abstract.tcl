@@ -4,10 +4,18 @@ source flow/common/load.tcl
 load_design
 
 # Leave the drivers out of the constraints, so that the model's arcs start at the pins
+# A routed level gives its extracted parasitics and its built trees; a placed one is estimated with ideal clocks.
 set ::sdc_without_drivers 1
-read_constraints $::env(FLOW_SDC)
-set_wire_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_constraints $::env(FLOW_SDC)
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 set corner $::env(VIEW_CORNER)
 set design $::env(FLOW_DESIGN)

@@ -1,10 +1,20 @@
 # Stage loading and saving
 
 # Read the kit and the stage's input, a netlist with the kit's LEFs or a database that holds them
+# With FLOW_CORNERS set, each named corner reads its own FLOW_LIBS_<corner>, so that repair sees them all.
 proc load_design {} {
   source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-  foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+  if {[info exists ::env(FLOW_CORNERS)] && [string trim $::env(FLOW_CORNERS)] ne ""} {
+    define_corners {*}$::env(FLOW_CORNERS)
+    foreach corner $::env(FLOW_CORNERS) {
+      foreach lib $::env(FLOW_LIBS_$corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty $lib
+    }
   }
   set input $::env(FLOW_INPUT)
   if {[file extension $input] eq ".odb"} {
@@ -35,6 +45,12 @@ proc read_constraints {sdc} {
 proc set_wire_parasitics {} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M4-$::env(FLOW_MAX_LAYER)
+}
+
+# Clock wires on one upper layer
+# The platform's clock estimate of 51 ohm/um is an M1 figure, and the tree routes on M5 and above.
+proc set_clock_parasitics {layer} {
+  set_wire_rc -clock -layer $layer
 }
 
 proc save_stage {} {

@@ -53,3 +53,44 @@ proc report_cells {file} {
   close $handle
   puts [format "cells: %d, SLVT %.1f%%" $total [expr {100.0 * [dict get $flavours SL] / max($total, 1)}]]
 }
+
+# Report setup and hold slack of every corner to a file, one line a corner
+proc report_corner_slack {file} {
+  set handle [open $file w]
+  puts $handle [format "%-6s %12s %12s %12s" corner setup_wns_ps setup_tns_ps hold_wns_ps]
+  foreach name $::env(FLOW_CORNERS) {
+    set scene [sta::find_scene $name]
+    set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    puts $handle [format "%-6s %12.1f %12.1f %12.1f" $name $setup $tns $hold]
+    puts [format "slack: %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $name $setup $tns $hold]
+  }
+  close $handle
+}
+
+# Report each clock's insertion delay and spread at its registers, per corner, to a file
+# Latencies come from the same measurement that places the port budgets, so they are what signoff sees.
+proc report_clock_tree {file} {
+  set handle [open $file w]
+  puts $handle [format "%-10s %-6s %6s %8s %8s %8s %8s" clock corner sinks min_ps mean_ps max_ps skew_ps]
+  set summary {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners { dict lappend times $corner [expr {1e12 * $seconds}] }
+    }
+    dict for {corner values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $handle [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] $low $mean $high \
+        [expr {$high - $low}]]
+      puts [format "clock: %s at %s, %d sinks, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+        $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+      dict set summary $clock $corner [list $low $mean $high]
+    }
+  }
+  close $handle
+  return $summary
+}

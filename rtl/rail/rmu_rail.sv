@@ -165,13 +165,11 @@ module rmu_rail
     end
   end
 
+  // Load the input buses every cycle: an enable from the valid pins would become a clock gate
+  // whose enable arrives with the 150 ps port budget, too late for its setup.
   always_ff @(posedge core_gated_clk) begin
-    if (rsp_valid) begin
-      rsp_data_in <= rsp_data;
-    end
-    if (rel_valid) begin
-      rel_data_in <= rel_data;
-    end
+    rsp_data_in <= rsp_data;
+    rel_data_in <= rel_data;
   end
 
   always_ff @(posedge core_clk) begin

@@ -1,0 +1,54 @@
+# Global route
+source flow/common/load.tcl
+source flow/common/reports.tcl
+source flow/common/hold_mend.tcl
+
+load_design
+set ::flow_scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_wire_parasitics
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
+set reports $::env(FLOW_REPORTS)
+
+# Route on the partition's layers, and stop on any overflow
+set layers $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt
+
+# Repair with routed wire lengths
+# Each round of repair moves cells, so the routes of the nets it touched are redone before the next.
+estimate_parasitics -global_routing
+report_corner_slack $reports/grt_slack_before_repair.txt
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+mend_hold grt_hold $::env(HOLD_BUFFER) 6 -global_routing 60
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+global_connect
+
+# Check antennas
+# The kit's technology LEF states no antenna rules, so a clean check is expected here; diodes follow otherwise.
+set violations [check_antennas -report_file $reports/grt_antennas.txt]
+if {$violations} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $reports/grt_antennas.txt
+}
+
+# Report
+estimate_parasitics -global_routing
+report_corner_slack $reports/grt_slack.txt
+report_clock_timing $reports/grt_timing.txt
+report_clock_tree $reports/grt_tree.txt
+report_cells $reports/grt_cells.txt
+
+save_stage

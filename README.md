@@ -24,11 +24,54 @@ Figures are from commit `FIGURES_COMMIT` unless a row names another run. Timing
 is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty;
 placement-stage figures use ideal clocks.
 
-TARGETS_TABLE
+| Target (specification) | Measured | Run |
+| --- | --- | --- |
+| core_clk 1.0 GHz at SS, partition, placed (within 50 ps at this stage) | -2.3 ps (global-route parasitics), 1 endpoint | rail-02 |
+| core_clk 1.0 GHz at SS, top, placed (within 50 ps at this stage) | +7.8 ps at placement, -67 ps at global route (208 endpoints) | top-03 |
+| rx_clk 2.5597 ns and cfg_clk 2.0 ns at SS, placed | +1,229 ps (partition), +230 ps (top, cfg_clk) | rail-02, top-03 |
+| Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | bench-mutants-01 |
+| 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
+| Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 16.6 to 17.5 from the descriptor's rx edge, crossing included | bench-mutants-01 |
+| First-pass latency (specification: at most 32 core cycles from the header lookup) | 36.7 to 37.4 from the descriptor's rx edge, about 29 from the lookup | bench-mutants-01 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 27 of 30, 17 of 20 | bench-mutants-01 |
+| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 11,644 placed per partition, 58,324 synthesized (top's own), about 165,000 in all | rail-02, top-03 |
+| Utilization: partition 58%, top 52% | 54% (partition, before the clock tree), 51.9% planned at the top | rail-02, top-03 |
+| Channels between partitions at most 10 um | 7.99 um | top-03 |
+| SLVT at most 28% of cells | 0.0% (partition), 0.3% (top) | rail-02, top-03 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition), taps within 20 ps of plan | not built yet | |
+| rx_clk insertion at most 600 ps, skew 80 ps | not built yet | |
+| Idle standard-cell power at most 15% of full load | not measured yet | |
+| Static IR drop at most 0.5% (partition) and 2.5% (top) | not run yet | |
+| Setup, hold, DRC, LVS and every other sign-off check | not run yet at either level | |
 
 ## Status
 
-STATUS_TEXT
+Neither level is signed off. Both levels are synthesized and placed at full
+size on their floorplans; the partition meets its placement-stage timing and
+the top misses by 67 ps at global-route parasitics (runs/top-03). The
+self-checking bench passes all twelve runs and both mutant bars, the two
+protocol models pass with every fault switch caught, and CI holds the
+partition's flow through global placement, the early sign-off of both levels
+and the floorplan and scan check.
+
+Open, with the run or reason:
+
+- The top's core_clk paths across the bank cluster and from `cmpl_ready` to
+  the completion queue miss by up to 67 ps at global route (top-03).
+- 7-fragment messages reach 2,676 placements a kcycle against 3,100; the
+  goal is in `signoff/pending` (runs/bench-rate.rst).
+- Size: the partition is about half its planned 22,000 cells at the largest
+  accepted hold depth, and the top's own logic is 58,324 cells against
+  18,000 planned, about 53,600 without the buffers and ties that the
+  sign-off size check leaves out, just under its 54,000 ceiling.
+- Six mutants survive (runs/bench-mutants-01.rst); two are believed
+  equivalent and one shows only in power.
+- Clock trees, routing, GDS, the hand-off views of the top, IR, power,
+  coverage, gate-level simulation, equivalence, crossings, DRC and LVS have
+  not been run on the top; the partition's first pass to GDS is described
+  below when it exists.
+
+RTL freeze has not been declared.
 
 ## Using the repository
 
