@@ -96,7 +96,7 @@ $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/stamps/2_1_floorplan.stamp: FLOW_INP
 $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/stamps/2_1_floorplan.stamp: FLOW_OUTPUT = $(TOP_BUILD)/2_1_floorplan.odb
 
 $(TOP_BUILD)/stamps/2_1_floorplan.stamp: $(TOP_NETLIST) $(TOP_VIEWS) FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(TOP_VIEWS) flow/top/floorplan.tcl $(TOP_TCL_COMMON),$(TOP_FLOORPLAN_VARS))
+	$(call write_stamp,$@,$(FLOW_INPUT) $(TOP_VIEWS) flow/top/floorplan.tcl flow/common/scan_flops.tcl $(TOP_TCL_COMMON),$(TOP_FLOORPLAN_VARS))
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/stamps/2_1_floorplan.stamp
 	$(call run_openroad,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOORPLAN_VARS))

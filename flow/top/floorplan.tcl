@@ -1,7 +1,11 @@
 # Top floorplan
 
 source flow/common/load.tcl
+source flow/common/scan_flops.tcl
 load_design
+
+# Make every register a scan flop before the area is counted
+swap_scan_flops
 
 set db [ord::get_db]
 set block [ord::get_db_block]

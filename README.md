@@ -20,9 +20,10 @@ unit's five macros above partitions 6 and 7.*
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT` unless a row names another run. Timing
-is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty;
-placement-stage figures use ideal clocks.
+Each figure comes from the run that its row names (records in `runs/`); the
+runs were made on commits up to 8466ef0, and the bench figures on 8466ef0's
+RTL and bench. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty; placement-stage figures use ideal clocks.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -38,8 +39,9 @@ placement-stage figures use ideal clocks.
 | Utilization: partition 58%, top 52% | 54% (partition, before the clock tree), 51.9% planned at the top | rail-02, top-03 |
 | Channels between partitions at most 10 um | 7.99 um | top-03 |
 | SLVT at most 28% of cells | 0.0% (partition), 0.3% (top) | rail-02, top-03 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition), taps within 20 ps of plan | not built yet | |
-| rx_clk insertion at most 600 ps, skew 80 ps | not built yet | |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition), taps within 20 ps of plan | partition: 333 ps mean, 38 ps skew at SS after global route; top tree and trunk not built yet | rail-03 |
+| rx_clk insertion at most 600 ps, skew 80 ps | 308 ps mean, 17 ps skew at SS after global route | rail-03 |
+| Partition setup and hold after the clock tree (SS, FF) | setup -95.9 ps at SS, +9.7 ps at FF; hold -50.2 ps at SS, -44.3 ps at FF (global route) | rail-03 |
 | Idle standard-cell power at most 15% of full load | not measured yet | |
 | Static IR drop at most 0.5% (partition) and 2.5% (top) | not run yet | |
 | Setup, hold, DRC, LVS and every other sign-off check | not run yet at either level | |
@@ -66,10 +68,16 @@ Open, with the run or reason:
   sign-off size check leaves out, just under its 54,000 ceiling.
 - Six mutants survive (runs/bench-mutants-01.rst); two are believed
   equivalent and one shows only in power.
-- Clock trees, routing, GDS, the hand-off views of the top, IR, power,
-  coverage, gate-level simulation, equivalence, crossings, DRC and LVS have
-  not been run on the top; the partition's first pass to GDS is described
-  below when it exists.
+- The partition has scan chains, clock trees and a global route without
+  overflow, but misses setup by 96 ps and hold by 50 ps at its ports after
+  the tree (runs/rail-03-route.rst); its detailed route was stopped in the
+  second pass with 4,728 violations, so it has no GDS, routed views or full
+  sign-off run yet. The input-bus change that removes the worst setup miss
+  is in the RTL and has not been through the flow.
+- Clock trees, routing, GDS and the hand-off views of the top, IR, power,
+  coverage, gate-level simulation, equivalence, DRC and LVS have not been
+  run at either level, and flat timing and the project's own clock, power
+  and four-state scripts do not exist yet.
 
 RTL freeze has not been declared.
 
