@@ -61,3 +61,8 @@ The six survivors, and what is known of each:
        unreachable and is open for the rail's review
 
 Not run: coverage, gate-level simulation.
+
+The same check ran again in a clean-clone CI run on commit 8466ef0 (the
+partition's input buses loaded without enables): all twelve runs passed,
+mutants 2 of 2 items, with the same six survivors and the same figures
+(3,121 placements a kcycle in the workload, 2,676 at 7 fragments).

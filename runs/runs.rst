@@ -79,6 +79,16 @@ before a clock tree exists.
      - 4,728 in the second pass
      - 12,939 placed / 56.7 x 77.2 um core
      - ``rail-03-route.rst``
+   * - top-04
+     - rmu_top
+     - detailed placement, GR, scan flops
+     - -35.8 (GR), +6.6 (placement)
+     - -1,891
+     - not run
+     - 0
+     - not run
+     - 71,642 placed / 580 x 187 um die
+     - ``top-04-scan-flops.rst``
    * - bench-rate
      - rmu_top
      - RTL bench

@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Placed top level](runs/rmu_top_placed.png)
 
-*The placed top level (run top-02): eight partitions along the south edge,
+*The placed top level (run top-04): eight partitions along the south edge,
 the bank cluster's sixteen regfiles above partitions 2 to 5 and the match
 unit's five macros above partitions 6 and 7.*
 
@@ -28,17 +28,17 @@ specification's uncertainty; placement-stage figures use ideal clocks.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | core_clk 1.0 GHz at SS, partition, placed (within 50 ps at this stage) | -2.3 ps (global-route parasitics), 1 endpoint | rail-02 |
-| core_clk 1.0 GHz at SS, top, placed (within 50 ps at this stage) | +7.8 ps at placement, -67 ps at global route (208 endpoints) | top-03 |
-| rx_clk 2.5597 ns and cfg_clk 2.0 ns at SS, placed | +1,229 ps (partition), +230 ps (top, cfg_clk) | rail-02, top-03 |
+| core_clk 1.0 GHz at SS, top, placed with scan flops (within 50 ps at this stage) | +6.6 ps at placement, -35.8 ps at global route (143 endpoints) | top-04 |
+| rx_clk 2.5597 ns and cfg_clk 2.0 ns at SS, placed | +1,229 ps (partition), +175 ps (top, cfg_clk) | rail-02, top-04 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | bench-mutants-01 |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 16.6 to 17.5 from the descriptor's rx edge, crossing included | bench-mutants-01 |
 | First-pass latency (specification: at most 32 core cycles from the header lookup) | 36.7 to 37.4 from the descriptor's rx edge, about 29 from the lookup | bench-mutants-01 |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 27 of 30, 17 of 20 | bench-mutants-01 |
-| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 11,644 placed per partition, 58,324 synthesized (top's own), about 165,000 in all | rail-02, top-03 |
-| Utilization: partition 58%, top 52% | 54% (partition, before the clock tree), 51.9% planned at the top | rail-02, top-03 |
-| Channels between partitions at most 10 um | 7.99 um | top-03 |
-| SLVT at most 28% of cells | 0.0% (partition), 0.3% (top) | rail-02, top-03 |
+| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 11,644 placed per partition, 58,295 synthesized (top's own), about 165,000 in all | rail-02, top-04 |
+| Utilization: partition 58%, top 52% | 54% (partition, before the clock tree), 57% after its tree; 51.9% planned at the top | rail-02, rail-03, top-04 |
+| Channels between partitions at most 10 um | 7.99 um | top-04 |
+| SLVT at most 28% of cells | 2.3% (partition after its tree), 0.3% (top) | rail-03, top-04 |
 | core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition), taps within 20 ps of plan | partition: 333 ps mean, 38 ps skew at SS after global route; top tree and trunk not built yet | rail-03 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 308 ps mean, 17 ps skew at SS after global route | rail-03 |
 | Partition setup and hold after the clock tree (SS, FF) | setup -95.9 ps at SS, +9.7 ps at FF; hold -50.2 ps at SS, -44.3 ps at FF (global route) | rail-03 |
@@ -49,8 +49,9 @@ specification's uncertainty; placement-stage figures use ideal clocks.
 ## Status
 
 Neither level is signed off. Both levels are synthesized and placed at full
-size on their floorplans; the partition meets its placement-stage timing and
-the top misses by 67 ps at global-route parasitics (runs/top-03). The
+size on their floorplans with scan flops, and both meet the placement-stage
+aim of 50 ps (partition -2.3 ps, top -35.8 ps at global-route parasitics;
+runs/rail-02, runs/top-04). The
 self-checking bench passes all twelve runs and both mutant bars, the two
 protocol models pass with every fault switch caught, and CI holds the
 partition's flow through global placement, the early sign-off of both levels
@@ -58,14 +59,15 @@ and the floorplan and scan check.
 
 Open, with the run or reason:
 
-- The top's core_clk paths across the bank cluster and from `cmpl_ready` to
-  the completion queue miss by up to 67 ps at global route (top-03).
+- The top's core_clk paths from the lane registers across the bank cluster
+  miss by up to 36 ps at global route (top-04), before any clock tree.
 - 7-fragment messages reach 2,676 placements a kcycle against 3,100; the
   goal is in `signoff/pending` (runs/bench-rate.rst).
 - Size: the partition is about half its planned 22,000 cells at the largest
   accepted hold depth, and the top's own logic is 58,324 cells against
   18,000 planned, about 53,600 without the buffers and ties that the
-  sign-off size check leaves out, just under its 54,000 ceiling.
+  sign-off size check leaves out, just under its 54,000 ceiling (an
+  estimate from the buffer count; the size check has not run).
 - Six mutants survive (runs/bench-mutants-01.rst); two are believed
   equivalent and one shows only in power.
 - The partition has scan chains, clock trees and a global route without
