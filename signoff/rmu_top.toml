@@ -67,3 +67,14 @@ reason = "scan flops replace plain flops after floorplan and are stitched by loc
 [[goal]]
 figure = "bench_seven_fragment_placements_per_kcycle"
 min = 3100
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "rmu_bank"
+text = ["default: begin"]
+reason = "stage 4 takes its operation only from stage 2, which is loaded with one of the six named codes, so the two unused codes never reach the case"
+
+[[coverage.exclude]]
+module = "rmu_rail_lookup"
+text = ["if (rsp_data.id == 3'(i) && held_valid && held_replay) begin"]
+reason = "a bank answers lookups and sends releases in different operations of its one pipeline, and both leave its output register on the same path to the rails, so a held response never arrives in the cycle of the release for its key"

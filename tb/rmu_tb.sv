@@ -1435,6 +1435,55 @@ module rmu_tb;
     step(600);
     cmpl_mode = 0;
     drain(2000);
+
+    // Rail 2's reset while the sweeps after rail 6's reset answer all its lookups retry. Every fragment in
+    // flight must become exactly one DROP notice, so rail 2's drop counter equals the drops in the completions.
+    $display("reset_rx: rail reset while its lookups are retried");
+    for (int round = 0; round < 3; round++) begin
+      plan msgs [$];
+      desc_item items [$];
+      int marks [$];
+      int reported = 0;
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      for (int i = 0; i < INFLIGHT_DEPTH; i++)
+        msgs.push_back(new_plan(2, 0, 8'(120 + i)));
+      wait_posts();
+      foreach (msgs[i])
+        marks.push_back(done_mark(msgs[i].key));
+      axi_read(REG_RAIL + 12'h028, drops_before);
+
+      // reset rail 6, then send one fragment of each message on rail 2
+      fork
+        rail_reset(6, 8);
+      join_none
+      step(20);
+      foreach (msgs[i]) begin
+        int own = i % 2;
+        items.push_back(queue_frag(2, msgs[i].key, own, 1, 0, msgs[i].peer, msgs[i].seq, msgs[i].tag));
+        void'(queue_frag(3 + i % 3, msgs[i].key, 1 - own, 1, 0, msgs[i].peer, msgs[i].seq, msgs[i].tag));
+      end
+      foreach (items[i])
+        wait_sent(items[i]);
+      step(10 + 8 * round);
+      rail_reset(2, 8, 0);
+      wait_rail_ready(2);
+      wait_rail_ready(6);
+      drain(3000);
+      abort_stuck();
+
+      // compare the rail's count with the completions
+      axi_read(REG_RAIL + 12'h028, drops_after);
+      foreach (msgs[i]) begin
+        if (done_mark(msgs[i].key) != marks[i])
+          reported += int'(cmpl_last[msgs[i].key].drop_count);
+      end
+      $display("round %0d: rail 2 counts %0d drops, completions report %0d", round, drops_after - drops_before,
+               reported);
+      if (int'(drops_after - drops_before) != reported)
+        fail($sformatf("rail 2 counts %0d drops, its messages' completions report %0d", drops_after - drops_before,
+                       reported));
+    end
   endtask
 
   task automatic run_reset_core();
@@ -1744,6 +1793,46 @@ module rmu_tb;
     drain();
     cmpl_mode = 0;
     drain();
+
+    // post_full records and message completions waiting together for cmpl_ready
+    $display("backpressure: post_full records beside queued completions");
+    begin
+      bit [31:0] tags [$];
+      bit [7:0] set = 8'($urandom());
+      int fulls = model.by_status[ST_POST_FULL];
+      for (int i = 0; i < 256 && set_live[set] != 0; i++)
+        set = set + 8'd1;
+      for (int i = 0; i < MATCH_WAYS + 3; i++) begin
+        bit [31:0] tag = $urandom();
+        tag[7:0] = set ^ tag[15:8] ^ tag[23:16] ^ tag[31:24];
+        tags.push_back(tag);
+      end
+      for (int i = 0; i < MATCH_WAYS; i++)
+        void'(post_recv(tags[i], 8'd70));
+      cmpl_mode = 2;
+      for (int i = 0; i < 12; i++)
+        plans.push_back(new_plan($urandom_range(3, 1), 0, 8'd71));
+      wait_posts();
+      release_plans();
+      step(150);
+      for (int i = MATCH_WAYS; i < MATCH_WAYS + 3; i++)
+        void'(post_recv(tags[i], 8'd70));
+      step(50);
+      cmpl_mode = 0;
+      wait_posts();
+      drain();
+      if (model.by_status[ST_POST_FULL] != fulls + 3)
+        fail($sformatf("%0d post_full records for three receives beyond a full set",
+                       model.by_status[ST_POST_FULL] - fulls));
+
+      // match the four stored receives
+      for (int i = 0; i < MATCH_WAYS; i++) begin
+        int key = free_key();
+        model.expect_status(10'(key), ST_OK);
+        queue_striped(10'(key), 2, 0, 8'd70, 16'd0, tags[i]);
+      end
+      drain();
+    end
   endtask
 
   task automatic run_config();
@@ -1913,6 +2002,31 @@ module rmu_tb;
       drain();
       axi_write(REG_EPOCH_PEER, 32'd247);
       axi_expect(REG_EPOCH_VALUE, 32'd1, 32'hffff);
+    end
+
+    // EPOCH_VALUE written and read at once, either channel up to 3 cycles ahead. The read may return the
+    // old or the new value, and the new one must stand.
+    axi_write(REG_EPOCH_PEER, 32'd240);
+    for (int offset = -3; offset <= 3; offset++) begin
+      bit [15:0] previous = peer_seq[240];
+      bit [15:0] written = 16'($urandom());
+      bit [31:0] seen;
+      fork
+        begin
+          repeat ((offset > 0) ? offset : 0) @(posedge cfg_clk);
+          axi_write(REG_EPOCH_VALUE, 32'(written));
+        end
+        begin
+          repeat ((offset < 0) ? -offset : 0) @(posedge cfg_clk);
+          axi_read(REG_EPOCH_VALUE, seen);
+        end
+      join
+      model.epoch_write(8'd240, written);
+      peer_seq[240] = written;
+      $display("epoch write %h, delayed %0d cycles against the read: read %h", written, offset, seen[15:0]);
+      if (seen[15:0] != previous && seen[15:0] != written)
+        fail($sformatf("EPOCH_VALUE reads %h while %h is written over %h", seen[15:0], written, previous));
+      axi_expect(REG_EPOCH_VALUE, 32'(written), 32'hffff);
     end
 
     // slot abort with every gate closed: fragments held without their header
@@ -2140,6 +2254,54 @@ module rmu_tb;
       end
       model.expect_status(p.key, ST_OK);
       drain();
+    end
+
+    // Ordered message n+1 is counted whole by drops while its header waits for n. Then n matches while the
+    // bank's completion queue is full, so the completion of n+1 is owed at its match and must come later.
+    $display("faults: completion owed at the match");
+    begin
+      int bank = $urandom_range(7);
+      int lead_recv;
+      int owed_recv;
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      plan fill = new_plan(HOLD_DEPTH + 1, 0, 8'd58);
+      plan lead = tagged_plan(1, 8'd59, free_tag(), (bank + 1) % 8, lead_recv);
+      plan owed = tagged_plan(2, 8'd59, free_tag(), bank, owed_recv);
+      plan block [$];
+      for (int i = 0; i < 14; i++)
+        block.push_back(new_plan(1, 0, 8'd60, bank));
+      wait_posts();
+
+      // drop both fragments of n+1 at rail 0's full hold buffer
+      for (int i = 1; i <= HOLD_DEPTH; i++)
+        void'(queue_frag(0, fill.key, i, HOLD_DEPTH, 0, 8'd0, 16'd0, 32'd0));
+      step(150);
+      axi_read(REG_RAIL + 12'h008, drops_before);
+      model.expect_status(owed.key, ST_DROPPED);
+      void'(queue_frag(0, owed.key, 0, 1, 1, owed.peer, owed.seq, owed.tag));
+      void'(queue_frag(0, owed.key, 1, 1, 1, 8'd0, 16'd0, 32'd0));
+      step(150);
+      axi_read(REG_RAIL + 12'h008, drops_after);
+      if (drops_after != drops_before + 2)
+        fail($sformatf("rail 0 counts %0d drops for the two fragments of key %0d", drops_after - drops_before,
+                       owed.key));
+
+      // fill the bank's completion queue, then let n match and wake n+1
+      cmpl_mode = 2;
+      foreach (block[i])
+        void'(queue_frag(2 + i % 6, block[i].key, 0, 0, 0, block[i].peer, block[i].seq, block[i].tag));
+      step(300);
+      model.expect_status(lead.key, ST_OK);
+      void'(queue_frag(1, lead.key, 0, 0, 1, lead.peer, lead.seq, lead.tag));
+      step(200);
+      cmpl_mode = 0;
+      void'(queue_frag(1, fill.key, 0, HOLD_DEPTH, 0, fill.peer, fill.seq, fill.tag));
+      drain();
+      if (cmpl_last[owed.key].status != ST_DROPPED || cmpl_last[owed.key].drop_count != 7'd2 ||
+          cmpl_last[owed.key].recv_id != 10'(owed_recv))
+        fail($sformatf("key %0d with both fragments dropped completes as %h, expected dropped, 2 drops, recv_id %0d",
+                       owed.key, cmpl_last[owed.key], owed_recv));
     end
   endtask
 
