@@ -5,6 +5,8 @@
 include flow/common.mk
 include flow/rail.mk
 -include flow/top.mk
+-include flow/checks.mk
+-include flow/sim_checks.mk
 
 # Floorplan check self-test
 # Each case damages a copy of the globally placed partition, and the check must fail on every one of them.
@@ -32,7 +34,11 @@ check-floorplan-selftest: FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
 check-floorplan: rail-check-floorplan
 
 help:
-	@echo "model rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final rail-scan-test rail-scan-selftest ci-rail check-floorplan check-floorplan-selftest top-synth top-floorplan top-place"
+	@echo "model rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final"
+	@echo "rail-scan-test rail-scan-selftest ci-rail check-floorplan check-floorplan-selftest"
+	@echo "top-synth top-floorplan top-place top-cts top-route top-gds"
+	@echo "rail-layout-checks top-layout-checks layout-checks-selftest flat-timing fourstate idle-power sim-checks-selftest"
+	@echo "signoff handoff"
 
 .PHONY: check-floorplan check-floorplan-selftest help
 
@@ -42,3 +48,35 @@ model:
 	$(MAKE) -C model all faults
 
 .PHONY: model
+
+# Full sign-off
+# Every level is rebuilt to GDS, the partition is signed off before the top, and the project's own scripts
+# follow. Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT = build/signoff
+PROJECT_CHECKS = rail-scan-test rail-layout-checks top-layout-checks flat-timing fourstate idle-power
+
+signoff:
+	@failed=""; \
+	$(MAKE) rail-final top-gds || failed="$$failed build"; \
+	signoff run signoff/rmu_rail.toml --out $(SIGNOFF_OUT)/rmu_rail 2>&1 | tee $(SIGNOFF_OUT)-rmu_rail.txt; \
+	tail -n 1 $(SIGNOFF_OUT)-rmu_rail.txt | grep -q 'SIGNOFF PASS' || failed="$$failed rmu_rail"; \
+	signoff run signoff/rmu_top.toml --out $(SIGNOFF_OUT)/rmu_top 2>&1 | tee $(SIGNOFF_OUT)-rmu_top.txt; \
+	tail -n 1 $(SIGNOFF_OUT)-rmu_top.txt | grep -q 'SIGNOFF PASS' || failed="$$failed rmu_top"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+
+handoff: rail-final top-gds
+	@mkdir -p $(HANDOFF)/rmu_rail $(HANDOFF)/rmu_top
+	cp $(RAIL_BUILD)/6_final.gds $(RAIL_BUILD)/6_final.v $(RAIL_BUILD)/6_final.spef $(RAIL_VIEWS) $(HANDOFF)/rmu_rail/
+	cp $(RAIL_SDC_FUNC) $(RAIL_SDC_SHIFT) $(HANDOFF)/rmu_rail/
+	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/rmu_top/
+	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/rmu_top/
+	@ls -l $(HANDOFF)/rmu_rail $(HANDOFF)/rmu_top
+
+.PHONY: signoff handoff

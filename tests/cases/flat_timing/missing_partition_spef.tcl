@@ -1,0 +1,2 @@
+# Partition SPEF that does not exist
+set partition_spef [file rootname $partition_spef].missing.spef

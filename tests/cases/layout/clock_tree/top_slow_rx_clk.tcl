@@ -1,0 +1,17 @@
+# Partition 3's rx_clk pin fed through ten extra buffers
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set partition [$block findInst u_rail3]
+set pin [$partition findITerm rx_clk]
+set previous [$pin getNet]
+$pin disconnect
+for {set index 0} {$index < 10} {incr index} {
+  set buffer [odb::dbInst_create $block $master slow_rx_$index]
+  set net [odb::dbNet_create $block slow_rx_net_$index]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [[$pin getBBox] xMin] [expr {[[$partition getBBox] yMin] - 2000}]
+  $buffer setPlacementStatus PLACED
+  set previous $net
+}
+$pin connect $previous

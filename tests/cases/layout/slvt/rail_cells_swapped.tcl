@@ -1,0 +1,10 @@
+# Two cells in five swapped to their SLVT twins
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(\w+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> base]} continue
+  if {[incr seen] % 5 >= 2} continue
+  set twin [$db findMaster ${base}SL]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+  }
+}
