@@ -42,13 +42,18 @@ set_output_delay {*}$rx_clock -max 1150 $rx_outputs
 set_output_delay {*}$rx_clock -min 0 $rx_outputs
 
 # Crossbar side, core_clk
-# Outputs are valid 150 ps after the clock, and inputs arrive 150 ps plus setup before the next edge.
+# Outputs are valid 150 ps after the clock, and inputs arrive 150 ps plus the input register's setup time (25 ps
+# at SS) before the next edge. Inputs hold for 60 ps after the partition's mean clock arrival. That hold budget
+# pays for the 5% derates on both clock paths, which the timer does not credit back at a reference pin, and the
+# top meets it with the crossbar's response and release wires, which are its shortest paths into a partition.
 set core_clock [at_mean_arrival core_clk]
 set edge_budget 150
+set input_setup 25
+set input_hold 60
 set core_inputs [get_ports {rsp_valid rsp_data[*] rel_valid rel_data[*] cfg_seq_check_en cfg_stat_clear}]
 set core_outputs [get_ports {lkp_valid lkp_data[*] stat_descriptors[*] stat_seq_errors[*] stat_drops[*]}]
-set_input_delay {*}$core_clock -max [expr {$core_period - $edge_budget}] $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
+set_input_delay {*}$core_clock -max [expr {$core_period - $edge_budget - $input_setup}] $core_inputs
+set_input_delay {*}$core_clock -min $input_hold $core_inputs
 set_output_delay {*}$core_clock -max [expr {$core_period - $edge_budget}] $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
@@ -65,13 +70,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # Scan ports
 # Chain 0 holds the rx_clk registers and chain 1 the core_clk ones. The chains carry no function here, so each port
-# gets the budget of the other ports of its clock.
+# gets the budget of the other ports of its clock, hold included.
 set_input_delay {*}$rx_clock -max 1150 [get_ports scan_in[0]]
 set_input_delay {*}$rx_clock -min 0 [get_ports scan_in[0]]
 set_output_delay {*}$rx_clock -max 1150 [get_ports scan_out[0]]
 set_output_delay {*}$rx_clock -min 0 [get_ports scan_out[0]]
-set_input_delay {*}$core_clock -max [expr {$core_period - $edge_budget}] [get_ports scan_in[1]]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in[1]]
+set_input_delay {*}$core_clock -max [expr {$core_period - $edge_budget - $input_setup}] [get_ports scan_in[1]]
+set_input_delay {*}$core_clock -min $input_hold [get_ports scan_in[1]]
 set_output_delay {*}$core_clock -max [expr {$core_period - $edge_budget}] [get_ports scan_out[1]]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out[1]]
 

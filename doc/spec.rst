@@ -113,10 +113,19 @@ its in-flight entry and keeps that entry from new lookups. With 8 entries
 and every fragment held and replayed, a rail reached 382 placements per
 1,000 core cycles against a line rate of 390.6. With 16 it reaches 390.3.
 
-Every partition port is registered inside the partition next to its pin. A
-north-edge output is valid at most 150 ps after the partition's clock edge,
-and an input must arrive 150 ps plus setup before the next one. That leaves
-the top about 650 ps for a crossbar wire.
+Every partition port is registered inside the partition next to its pin,
+and the flow holds those registers at their pins through global placement.
+A north-edge output is valid at most 150 ps after the partition's clock
+edge, and an input must arrive 150 ps plus the register's setup time (25 ps
+at SS) before the next one. That leaves the top about 650 ps for a crossbar
+wire. The top must also hold every north-edge input for 60 ps after the
+partition's clock edge. Each of the two checks at a port register loses
+about 33 ps to the 5% derates on the partition's 330 ps clock tree, which
+the timer does not credit back when a port budget counts from the mean
+clock arrival, so with no hold budget the 150 ps window cannot hold both
+setup and hold. The crossbar's response and release wires, which are the
+top's shortest paths into a partition, run from the bank cluster through
+the band, and flat timing checks that they meet the budget.
 
 The rail counts descriptors (32 bits), sequence errors and drops (16 bits
 each). The descriptor counter is two 16-bit halves with a registered carry,

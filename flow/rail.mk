@@ -85,14 +85,18 @@ $(RAIL_BUILD)/2_3_pdn.odb: $(RAIL_BUILD)/stamps/2_3_pdn.stamp
 	$(call run_openroad,flow/rail/pdn.tcl,$(RAIL_BUILD)/logs/2_3_pdn.log,$(RAIL_STAGE_VARS))
 
 # Global placement
-RAIL_PLACE_VARS = $(RAIL_STAGE_VARS) PLACE_DENSITY
+# Each cell keeps one free site a side, because rows of abutting scan flops left the detailed router 5,600 spacing
+# faults and shorts on M2 and M3 after its first pass with M2 at a 0.5 adjustment.
+RAIL_PLACE_VARS = $(RAIL_STAGE_VARS) PLACE_DENSITY PLACE_PADDING
 $(RAIL_BUILD)/%: PLACE_DENSITY = 0.62
+$(RAIL_BUILD)/%: PLACE_PADDING = 1
 
 $(RAIL_BUILD)/3_1_global_place.odb $(RAIL_BUILD)/stamps/3_1_global_place.stamp: FLOW_INPUT = $(RAIL_BUILD)/2_3_pdn.odb
 $(RAIL_BUILD)/3_1_global_place.odb $(RAIL_BUILD)/stamps/3_1_global_place.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/3_1_global_place.odb
 
 $(RAIL_BUILD)/stamps/3_1_global_place.stamp: $(RAIL_BUILD)/2_3_pdn.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/global_place.tcl $(RAIL_TCL_COMMON),$(RAIL_PLACE_VARS))
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/global_place.tcl flow/common/port_registers.tcl \
+	  $(RAIL_TCL_COMMON),$(RAIL_PLACE_VARS))
 
 $(RAIL_BUILD)/3_1_global_place.odb: $(RAIL_BUILD)/stamps/3_1_global_place.stamp
 	$(call run_openroad,flow/common/global_place.tcl,$(RAIL_BUILD)/logs/3_1_global_place.log,$(RAIL_PLACE_VARS))
@@ -109,7 +113,7 @@ $(RAIL_BUILD)/3_2_place.odb: $(RAIL_BUILD)/stamps/3_2_place.stamp
 
 # Scan chains
 # Chain 0 takes the rx_clk registers and chain 1 the core_clk ones, so no chain changes clock.
-RAIL_SCAN_VARS = $(RAIL_STAGE_VARS) SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM SCAN_NETLIST
+RAIL_SCAN_VARS = $(RAIL_STAGE_VARS) PLACE_PADDING SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM SCAN_NETLIST
 $(RAIL_BUILD)/%: SCAN_CHAINS = 0 rx_clk 1 core_clk
 $(RAIL_BUILD)/%: SCAN_SYNC_FIRST = *_sync.meta*
 $(RAIL_BUILD)/%: SCAN_STRIP_UM = 4
@@ -137,7 +141,7 @@ $(RAIL_BUILD)/%: FLOW_LIBS_FF = $(call asap7_libs,FF,$(RAIL_VT))
 # that comes out faster is lengthened at its root. Hold is repaired with 4 ps in hand, about what flat timing of a
 # block loses. Each 10 ps of margin costs some 3,000 hold buffers on the scan links, which would take the outline
 # past 58%.
-RAIL_CTS_VARS = $(RAIL_CORNER_VARS) SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM CTS_BUFFERS CTS_ROOT_BUFFER \
+RAIL_CTS_VARS = $(RAIL_CORNER_VARS) PLACE_PADDING SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM CTS_BUFFERS CTS_ROOT_BUFFER \
   CTS_CLOCK_LAYER CTS_CORE_LATENCY CTS_RX_LATENCY CTS_DELAY_BUFFER \
   REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER
 $(RAIL_BUILD)/%: CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -162,8 +166,10 @@ $(RAIL_BUILD)/4_1_cts.odb: $(RAIL_BUILD)/stamps/4_1_cts.stamp
 	$(call run_openroad,flow/rail/cts.tcl,$(RAIL_BUILD)/logs/4_1_cts.log,$(RAIL_CTS_VARS))
 
 # Global route
-RAIL_GRT_VARS = $(RAIL_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT
-$(RAIL_BUILD)/%: ROUTE_ADJUSTMENT = 0.25
+RAIL_GRT_VARS = $(RAIL_CORNER_VARS) PLACE_PADDING CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT
+# M2 carries the cell rails and most pin access, and at 0.25 the detailed router was left with 4,700 shorts and
+# spacing faults there and on M3 after two passes, while M5 and M6 stayed almost empty. Upper layers give less.
+$(RAIL_BUILD)/%: ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1
 
 $(RAIL_BUILD)/5_1_grt.odb $(RAIL_BUILD)/stamps/5_1_grt.stamp: FLOW_INPUT = $(RAIL_BUILD)/4_1_cts.odb
 $(RAIL_BUILD)/5_1_grt.odb $(RAIL_BUILD)/stamps/5_1_grt.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_1_grt.odb
@@ -175,10 +181,8 @@ $(RAIL_BUILD)/stamps/5_1_grt.stamp: $(RAIL_BUILD)/4_1_cts.odb FORCE
 $(RAIL_BUILD)/5_1_grt.odb: $(RAIL_BUILD)/stamps/5_1_grt.stamp
 	$(call run_openroad,flow/common/global_route.tcl,$(RAIL_BUILD)/logs/5_1_grt.log,$(RAIL_GRT_VARS))
 
-# Detailed route and fill
-RAIL_ROUTE_VARS = $(RAIL_STAGE_VARS) FILL_CELLS
-# Plain fill only: decap cells placed after routing can break spacing to the wires above them.
-$(RAIL_BUILD)/%: FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Detailed route
+RAIL_ROUTE_VARS = $(RAIL_STAGE_VARS)
 
 $(RAIL_BUILD)/5_2_route.odb $(RAIL_BUILD)/stamps/5_2_route.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_1_grt.odb
 $(RAIL_BUILD)/5_2_route.odb $(RAIL_BUILD)/stamps/5_2_route.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_2_route.odb
@@ -186,8 +190,24 @@ $(RAIL_BUILD)/5_2_route.odb $(RAIL_BUILD)/stamps/5_2_route.stamp: FLOW_OUTPUT = 
 $(RAIL_BUILD)/stamps/5_2_route.stamp: $(RAIL_BUILD)/5_1_grt.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(RAIL_TCL_COMMON),$(RAIL_ROUTE_VARS))
 
+# Detailed routing runs on eight threads, and always on eight, since its result depends on the count.
+$(RAIL_BUILD)/5_2_route.odb: private NUM_THREADS = 8
 $(RAIL_BUILD)/5_2_route.odb: $(RAIL_BUILD)/stamps/5_2_route.stamp
 	$(call run_openroad,flow/common/detail_route.tcl,$(RAIL_BUILD)/logs/5_2_route.log,$(RAIL_ROUTE_VARS))
+
+# Fill
+# Plain fill only: decap cells placed after routing can break spacing to the wires above them.
+RAIL_FILL_VARS = $(RAIL_STAGE_VARS) FILL_CELLS
+$(RAIL_BUILD)/%: FILL_CELLS = $(foreach vt,$(call vt_suffix,$(RAIL_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+$(RAIL_BUILD)/5_3_fill.odb $(RAIL_BUILD)/stamps/5_3_fill.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_2_route.odb
+$(RAIL_BUILD)/5_3_fill.odb $(RAIL_BUILD)/stamps/5_3_fill.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_3_fill.odb
+
+$(RAIL_BUILD)/stamps/5_3_fill.stamp: $(RAIL_BUILD)/5_2_route.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(RAIL_TCL_COMMON),$(RAIL_FILL_VARS))
+
+$(RAIL_BUILD)/5_3_fill.odb: $(RAIL_BUILD)/stamps/5_3_fill.stamp
+	$(call run_openroad,flow/common/fill.tcl,$(RAIL_BUILD)/logs/5_3_fill.log,$(RAIL_FILL_VARS))
 
 # Extraction and final reports
 # The kit has one set of extraction rules, so both corners read the same SPEF.
@@ -197,10 +217,10 @@ $(RAIL_BUILD)/%: FINAL_SPEF = $(RAIL_BUILD)/6_final.spef
 $(RAIL_BUILD)/%: FINAL_DEF = $(RAIL_BUILD)/6_final.def
 $(RAIL_BUILD)/%: FINAL_NETLIST = $(RAIL_BUILD)/6_final.v
 
-$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_2_route.odb
+$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_3_fill.odb
 $(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/6_final.odb
 
-$(RAIL_BUILD)/stamps/6_final.stamp: $(RAIL_BUILD)/5_2_route.odb FORCE
+$(RAIL_BUILD)/stamps/6_final.stamp: $(RAIL_BUILD)/5_3_fill.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/final.tcl flow/common/reports.tcl $(RAIL_TCL_COMMON),$(RAIL_FINAL_VARS))
 
 $(RAIL_BUILD)/6_final.odb: $(RAIL_BUILD)/stamps/6_final.stamp

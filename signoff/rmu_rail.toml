@@ -15,7 +15,8 @@ sdc = ["constraints/rmu_rail.func.sdc"]
 name = "shift"
 sdc = ["constraints/rmu_rail.shift.sdc"]
 
-# Port budgets of the partition: the north edge leaves the top 650 ps of wire in each direction
+# Port budgets of the partition: the north edge leaves the top 650 ps of wire in each direction, and the top holds
+# the crossbar inputs 60 ps past the partition's clock
 # Clock inputs come from stronger drivers than data
 [[timing.port]]
 name = "*_clk"
@@ -24,7 +25,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.85]
+input_ns = [0.06, 0.825]
 output_ns = [0.0, 0.85]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

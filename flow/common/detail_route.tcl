@@ -1,4 +1,4 @@
-# Detailed route and fill
+# Detailed route
 source flow/common/load.tcl
 
 load_design
@@ -8,10 +8,5 @@ set reports $::env(FLOW_REPORTS)
 # The router's own passes end when no violation is left; the count goes to the report.
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-
-# Fill every gap in the rows and join the fill to the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 save_stage

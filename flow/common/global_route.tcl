@@ -4,6 +4,7 @@ source flow/common/reports.tcl
 source flow/common/hold_mend.tcl
 
 load_design
+set_cell_padding
 set ::flow_scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -11,9 +12,12 @@ set_wire_parasitics
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
 set reports $::env(FLOW_REPORTS)
 
-# Route on the partition's layers, and stop on any overflow
-set layers $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
+# Route on the level's layers, and stop on any overflow
+# Each layer gives up its own share of tracks, so that the global routes leave the detailed router room where
+# pins and rails crowd it.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt
 

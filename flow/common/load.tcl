@@ -53,6 +53,14 @@ proc set_clock_parasitics {layer} {
   set_wire_rc -clock -layer $layer
 }
 
+# Keep free sites beside every cell through each legalisation
+# Pins of abutting cells crowd M1 and M2 access, so the partition pads each cell by PLACE_PADDING sites a side.
+proc set_cell_padding {} {
+  if {[info exists ::env(PLACE_PADDING)] && $::env(PLACE_PADDING) > 0} {
+    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+  }
+}
+
 proc save_stage {} {
   file mkdir [file dirname $::env(FLOW_OUTPUT)]
   write_db $::env(FLOW_OUTPUT)

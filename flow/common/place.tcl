@@ -3,6 +3,7 @@ source flow/common/load.tcl
 source flow/common/reports.tcl
 
 load_design
+set_cell_padding
 read_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 

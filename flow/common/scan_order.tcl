@@ -114,6 +114,36 @@ proc keep_end_off_sync {chain pattern} {
   return $chain
 }
 
+# Start a chain at the flop nearest its scan input pin and end it at the flop nearest its scan output pin
+# The ordered chain can begin and end far from both pins, and a port path of the chain then has only the port
+# budget for that wire. The tail is never a synchroniser's first stage.
+proc anchor_chain_ends {chain index pattern} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach {port kind} [list "scan_in\[$index\]" head "scan_out\[$index\]" tail] {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach inst $chain {
+      if {[lsearch -exact $ends $inst] >= 0} continue
+      if {$kind eq "tail" && [string match $pattern [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends head tail
+  set middle [lmap inst $chain {expr {$inst eq $head || $inst eq $tail ? [continue] : $inst}}]
+  puts [format "scan: chain %d starts at %s and ends at %s" $index [$head getName] [$tail getName]]
+  return [list $head {*}$middle $tail]
+}
+
 # Link each scan input to the previous flop's output, from the given net; returns the last flop's output net
 proc link_chain {chain first_net} {
   set previous $first_net

@@ -3,6 +3,7 @@ source flow/common/load.tcl
 source flow/common/scan_order.tcl
 
 load_design
+set_cell_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -43,7 +44,7 @@ foreach {index root} $::env(SCAN_CHAINS) {
     error "scan chain $index: no scan flop is clocked from $root"
   }
   set chain [order_by_location [dict get $domains $root] $strip_um]
-  set chain [keep_end_off_sync $chain $::env(SCAN_SYNC_FIRST)]
+  set chain [anchor_chain_ends $chain $index $::env(SCAN_SYNC_FIRST)]
   dict unset domains $root
 
   # Link the chain from its scan input

@@ -5,6 +5,7 @@ source flow/common/scan_order.tcl
 source flow/common/hold_mend.tcl
 
 load_design
+set_cell_padding
 set ::flow_scan_enable_free 1
 read_constraints $::env(FLOW_SDC)
 set_wire_parasitics
@@ -50,7 +51,7 @@ set domains [scan_domains]
 set chains {}
 foreach {index root} $::env(SCAN_CHAINS) {
   set chain [order_by_clock_leaf [dict get $domains $root] $::env(SCAN_STRIP_UM)]
-  set chain [keep_end_off_sync $chain $::env(SCAN_SYNC_FIRST)]
+  set chain [anchor_chain_ends $chain $index $::env(SCAN_SYNC_FIRST)]
   set last_output [link_chain $chain [scan_head_net $index]]
   set end_cell [$block findInst scan_out_driver_$index]
   [$end_cell findITerm A] disconnect

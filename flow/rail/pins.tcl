@@ -48,9 +48,10 @@ proc place_edge {names edge} {
 }
 
 # Port side in the top's order, then core clock, reset and test
+# The chains run west to east through the partition, so scan inputs stand at the west end and outputs at the east.
 set south [ports_in_order {
-  desc_valid desc_data* desc_credit desc_ready place_valid place_data* rx_clk rx_rst_n
-  core_clk core_rst_n scan_en test_mode scan_in* scan_out*
+  scan_in* desc_valid desc_data* desc_credit desc_ready place_valid place_data* rx_clk rx_rst_n
+  core_clk core_rst_n scan_en test_mode scan_out*
 }]
 place_edge $south south
 

@@ -7,8 +7,8 @@ dict set targets supply_pin_layer M6
 
 # Pin sides, each group west to east with bits ascending
 dict set targets edges south {
-  desc_valid desc_data* desc_credit desc_ready place_valid place_data* rx_clk rx_rst_n
-  core_clk core_rst_n scan_en test_mode scan_in* scan_out*
+  scan_in* desc_valid desc_data* desc_credit desc_ready place_valid place_data* rx_clk rx_rst_n
+  core_clk core_rst_n scan_en test_mode scan_out*
 }
 dict set targets edges north {
   lkp_valid lkp_data* rsp_valid rsp_data* rel_valid rel_data* cfg_seq_check_en cfg_stat_clear
