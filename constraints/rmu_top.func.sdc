@@ -18,7 +18,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Select the functional clocks
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that hold repair also sees the scan links.
+if {![info exists ::flow_scan_enable_free]} {
+  # Scan enable low in this mode
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -74,10 +78,29 @@ set_max_delay -ignore_clock_latency 1000 -to [get_pins {u_rail*/rx_rst_n u_rail*
 set_false_path -hold -to [get_pins {u_rail*/rx_rst_n u_rail*/core_rst_n}]
 
 # Scan chains
-# scan_en is held low in this mode, so these ports carry no functional data. They keep half a
-# period as their budget so that every port has a delay.
+# scan_en is held low in this mode, so these ports carry no functional data. Each keeps half a
+# period of the clock of its chain's registers as its budget, so that every port has a delay:
+# chain 2r is partition r's rx_clk chain, chain 17 the configuration unit's and the rest core_clk.
+for {set rail 0} {$rail < 8} {incr rail} {
+  set outside [at_mean_arrival rx_clk$rail]
+  set chain [expr {2 * $rail}]
+  set_input_delay {*}$outside -max [expr {2559.7 / 2}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {2559.7 / 2}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+set core_chains {}
+for {set chain 1} {$chain < 17} {incr chain 2} {
+  lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend core_chains {scan_in[16]} {scan_out[16]}
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 500 [get_ports [lsearch -all -inline $core_chains scan_in*]]
+set_input_delay {*}$outside -min 0 [get_ports [lsearch -all -inline $core_chains scan_in*]]
+set_output_delay {*}$outside -max 500 [get_ports [lsearch -all -inline $core_chains scan_out*]]
+set_output_delay {*}$outside -min 0 [get_ports [lsearch -all -inline $core_chains scan_out*]]
+set outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$outside -max 1000 [get_ports {scan_in[17]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[17]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[17]}]

@@ -120,10 +120,10 @@ $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/stamps/2_2_pins.stamp
 
 # Power grid
 # VDD and VSS bumps each stand on their own 40 um grid, offset by half a pitch. The source points under them are
-# written for the sign-off configuration's power.sources.
+# written to the file that the sign-off configuration includes for power.sources, so they follow the die.
 TOP_PDN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BUMP_PITCH TOP_SOURCES
 $(TOP_BUILD)/%: TOP_BUMP_PITCH = 40
-$(TOP_BUILD)/%: TOP_SOURCES = $(TOP_BUILD)/power_sources.toml
+$(TOP_BUILD)/%: TOP_SOURCES = signoff/rmu_top.sources.toml
 
 $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/stamps/2_3_pdn.stamp: FLOW_INPUT = $(TOP_BUILD)/2_2_pins.odb
 $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/stamps/2_3_pdn.stamp: FLOW_OUTPUT = $(TOP_BUILD)/2_3_pdn.odb
@@ -157,6 +157,230 @@ $(TOP_BUILD)/stamps/3_2_place.stamp: $(TOP_BUILD)/3_1_global_place.odb FORCE
 $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/stamps/3_2_place.stamp
 	$(call run_openroad,flow/top/place.tcl,$(TOP_BUILD)/logs/3_2_place.log,$(TOP_PLACE_VARS))
 
+# Scan chains
+# Chain 16 takes the core_clk registers and chain 17 the cfg_clk ones, so no chain changes clock and none needs a
+# lockup latch. The top has no synchroniser of its own beyond the unscanned reset flops.
+TOP_SCAN_VARS = $(TOP_STAGE_VARS) SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM SCAN_NETLIST
+$(TOP_BUILD)/%: SCAN_CHAINS = 16 core_clk 17 cfg_clk
+$(TOP_BUILD)/%: SCAN_SYNC_FIRST = *_sync.meta*
+$(TOP_BUILD)/%: SCAN_STRIP_UM = 10
+$(TOP_BUILD)/%: SCAN_NETLIST = $(TOP_BUILD)/3_3_scan.v
+
+$(TOP_BUILD)/3_3_scan.odb $(TOP_BUILD)/stamps/3_3_scan.stamp: FLOW_INPUT = $(TOP_BUILD)/3_2_place.odb
+$(TOP_BUILD)/3_3_scan.odb $(TOP_BUILD)/stamps/3_3_scan.stamp: FLOW_OUTPUT = $(TOP_BUILD)/3_3_scan.odb
+
+$(TOP_BUILD)/stamps/3_3_scan.stamp: $(TOP_BUILD)/3_2_place.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/top/scan.tcl flow/top/clock_root.tcl flow/common/scan_order.tcl $(TOP_TCL_COMMON),\
+	  $(TOP_SCAN_VARS))
+
+$(TOP_BUILD)/3_3_scan.odb: $(TOP_BUILD)/stamps/3_3_scan.stamp
+	$(call run_openroad,flow/top/scan.tcl,$(TOP_BUILD)/logs/3_3_scan.log,$(TOP_SCAN_VARS))
+	@grep '^scan: chain' $(TOP_BUILD)/logs/3_3_scan.log
+
+# Stages after the tree
+# Repair and reports see the slow and the fast corner together, each with the partition's own view.
+ifeq ($(words $(TOP_RAIL_ABSTRACT)),2)
+TOP_RAIL_LIB_FF ?= $(RAIL_BUILD)/abstract/rmu_rail_FF.lib
+else
+TOP_RAIL_LIB_FF ?= $(TOP_RAIL_LIB)
+endif
+TOP_CORNER_VARS = $(TOP_STAGE_VARS) FLOW_CORNERS FLOW_LIBS_SS FLOW_LIBS_FF
+$(TOP_BUILD)/%: FLOW_CORNERS = SS FF
+$(TOP_BUILD)/%: FLOW_LIBS_SS = $(FLOW_LIBS)
+$(TOP_BUILD)/%: FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) \
+  $(TOP_RAIL_LIB_FF)
+
+# Clock trunk and trees
+# The trunk brings core_clk to twelve taps at the latencies of flow/top/trunk_plan.tcl. Below each tap the top's own
+# trees are lengthened to the partition's 300 ps or to the deepest of them, and the SRAM clocks are hung 30 ps
+# ahead of their registers. Repeaters stand at most 100 um apart, about the best spacing for a BUFx12f on M5. The
+# band is split into four sectors with a tree each, since one tree over its 520 um came out 386 ps deep.
+TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_TAP_BUFFER \
+  TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_LOCAL_LATENCY \
+  CTS_SRAM_LEAD BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER
+$(TOP_BUILD)/%: TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
+$(TOP_BUILD)/%: TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: TRUNK_TAP_BUFFER = BUFx4_ASAP7_75t_L
+$(TOP_BUILD)/%: TRUNK_SEGMENT_UM = 100
+$(TOP_BUILD)/%: TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+$(TOP_BUILD)/%: CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: CTS_CLOCK_LAYER = M5
+$(TOP_BUILD)/%: CTS_LOCAL_LATENCY = 300
+$(TOP_BUILD)/%: CTS_SRAM_LEAD = 30
+$(TOP_BUILD)/%: BAND_SECTORS = 4
+$(TOP_BUILD)/%: REPAIR_SETUP_MARGIN = 10
+$(TOP_BUILD)/%: REPAIR_HOLD_MARGIN = 4
+$(TOP_BUILD)/%: HOLD_BUFFER = BUFx2_ASAP7_75t_R
+
+$(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_INPUT = $(TOP_BUILD)/3_3_scan.odb
+$(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_OUTPUT = $(TOP_BUILD)/4_1_cts.odb
+
+$(TOP_BUILD)/stamps/4_1_cts.stamp: $(TOP_BUILD)/3_3_scan.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/top/cts.tcl flow/top/trunk.tcl \
+	  flow/top/trunk_plan.tcl flow/top/clock_root.tcl flow/common/scan_order.tcl flow/common/hold_mend.tcl flow/common/reports.tcl \
+	  $(TOP_TCL_COMMON),$(TOP_CTS_VARS))
+
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts.stamp
+	$(call run_openroad,flow/top/cts.tcl,$(TOP_BUILD)/logs/4_1_cts.log,$(TOP_CTS_VARS))
+	@cat $(TOP_BUILD)/reports/cts_taps.txt
+
+# Global route
+# The crossbar band carries every lane to the banks, so the lower layers keep more room for pin access there.
+TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT
+$(TOP_BUILD)/%: ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+
+$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_INPUT = $(TOP_BUILD)/4_1_cts.odb
+$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_1_grt.odb
+
+$(TOP_BUILD)/stamps/5_1_grt.stamp: $(TOP_BUILD)/4_1_cts.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/common/global_route.tcl \
+	  flow/common/hold_mend.tcl flow/common/reports.tcl $(TOP_TCL_COMMON),$(TOP_GRT_VARS))
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/5_1_grt.stamp
+	$(call run_openroad,flow/common/global_route.tcl,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_GRT_VARS))
+	@cat $(TOP_BUILD)/reports/grt_slack.txt
+
+# Detailed route
+TOP_ROUTE_VARS = $(TOP_STAGE_VARS)
+
+$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/5_2_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/5_2_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/stamps/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
+
+# Detailed routing runs on eight threads, and always on eight, since its result depends on the count.
+$(TOP_BUILD)/5_2_route.odb: private NUM_THREADS = 8
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/5_2_route.stamp
+	$(call run_openroad,flow/common/detail_route.tcl,$(TOP_BUILD)/logs/5_2_route.log,$(TOP_ROUTE_VARS))
+	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_2_route.log | tail -n 3
+
+# Fill
+# Plain fill only: decap cells placed after routing can break spacing to the wires above them.
+TOP_FILL_VARS = $(TOP_STAGE_VARS) FILL_CELLS
+$(TOP_BUILD)/%: FILL_CELLS = $(foreach vt,$(call vt_suffix,$(TOP_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+$(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/5_3_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_route.odb
+$(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/5_3_fill.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_3_fill.odb
+
+$(TOP_BUILD)/stamps/5_3_fill.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(TOP_TCL_COMMON),$(TOP_FILL_VARS))
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/stamps/5_3_fill.stamp
+	$(call run_openroad,flow/common/fill.tcl,$(TOP_BUILD)/logs/5_3_fill.log,$(TOP_FILL_VARS))
+
+# Extraction and final reports
+TOP_FINAL_VARS = $(TOP_CORNER_VARS) FINAL_RCX_RULES FINAL_SPEF FINAL_DEF FINAL_NETLIST
+$(TOP_BUILD)/%: FINAL_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(TOP_BUILD)/%: FINAL_SPEF = $(TOP_BUILD)/6_final.spef
+$(TOP_BUILD)/%: FINAL_DEF = $(TOP_BUILD)/6_final.def
+$(TOP_BUILD)/%: FINAL_NETLIST = $(TOP_BUILD)/6_final.v
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(TOP_BUILD)/5_3_fill.odb
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/6_final.stamp: FLOW_OUTPUT = $(TOP_BUILD)/6_final.odb
+
+$(TOP_BUILD)/stamps/6_final.stamp: $(TOP_BUILD)/5_3_fill.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/common/final.tcl flow/common/reports.tcl \
+	  $(TOP_TCL_COMMON),$(TOP_FINAL_VARS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/6_final.stamp
+	$(call run_openroad,flow/common/final.tcl,$(TOP_BUILD)/logs/6_final.log,$(TOP_FINAL_VARS))
+	@cat $(TOP_BUILD)/reports/final_slack.txt
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# Trunk latencies of the routed top
+# Each tap is measured at both corners with the extracted parasitics and held to its plan, and the top's own
+# registers to the insertion and skew limits.
+TOP_TRUNK_VARS = $(TOP_CORNER_VARS) TRUNK_REPORT TRUNK_SPEF TRUNK_TAP_LIMIT TRUNK_INSERTION_LIMIT TRUNK_SKEW_LIMIT
+$(TOP_BUILD)/%: TRUNK_TAP_LIMIT = 20
+$(TOP_BUILD)/%: TRUNK_INSERTION_LIMIT = 600
+$(TOP_BUILD)/%: TRUNK_SKEW_LIMIT = 100
+$(TOP_BUILD)/reports/trunk.txt: FLOW_INPUT = $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/reports/trunk.txt: TRUNK_SPEF = $(TOP_BUILD)/6_final.spef
+$(TOP_BUILD)/reports/trunk.txt: TRUNK_REPORT = $(TOP_BUILD)/reports/trunk.txt
+
+$(TOP_BUILD)/reports/trunk.txt: $(TOP_BUILD)/6_final.odb flow/top/trunk_report.tcl flow/top/trunk.tcl flow/top/trunk_plan.tcl
+	$(call run_openroad,flow/top/trunk_report.tcl,$(TOP_BUILD)/logs/trunk.log,$(TOP_TRUNK_VARS))
+	@cat $@
+
+# The check must fail on a plan that the trunk misses
+# Every tap of a copy of the plan is moved 50 ps, and the check runs on the clock-tree stage's placement estimate.
+$(TOP_BUILD)/selftest/%: FLOW_INPUT = $(TOP_BUILD)/4_1_cts.odb
+$(TOP_BUILD)/selftest/%: TRUNK_SPEF =
+$(TOP_BUILD)/selftest/%: TRUNK_PLAN = $(TOP_BUILD)/selftest/trunk_plan_moved.tcl
+$(TOP_BUILD)/selftest/%: TRUNK_REPORT = $(TOP_BUILD)/selftest/trunk.txt
+
+$(TOP_BUILD)/selftest/trunk_plan_moved.tcl: flow/top/trunk_plan.tcl
+	@mkdir -p $(dir $@)
+	@perl -pe 's/(SS|FF) (\d+)/"$$1 ".($$2 + 50)/ge' $< > $@
+
+$(TOP_BUILD)/selftest/caught.txt: $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/selftest/trunk_plan_moved.tcl FORCE
+	@if env $(call stage_env,$(TOP_TRUNK_VARS) TRUNK_PLAN) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) \
+	    -exit flow/top/trunk_report.tcl > $(TOP_BUILD)/selftest/trunk.log 2>&1; then \
+	  echo "top-trunk-selftest: the moved plan passed"; exit 1; \
+	else \
+	  grep '^FAIL' $(TOP_BUILD)/selftest/trunk.txt | tee $@; echo "top-trunk-selftest: moved plan caught"; \
+	fi
+
+top-trunk-selftest: $(TOP_BUILD)/selftest/caught.txt
+
+.PHONY: top-trunk-selftest
+
+# GDS
+# The partition comes from its own GDS. The SRAMs are models without a layout, so their cells stay empty.
+TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds) \
+  $(RAIL_BUILD)/6_final.gds
+TOP_GDS_LEFS = $(call asap7_lefs,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LEF_DIR)/$(sram).lef) $(TOP_RAIL_LEF)
+
+$(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_RAIL_LEF)
+	@mkdir -p $(dir $@)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
+
+$(TOP_BUILD)/stamps/6_final_gds.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt FORCE
+	$(call write_stamp,$@,$(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_GDS_FILES),TOP_GDS_FILES)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/6_final_gds.stamp
+	@echo "klayout def2stream.py > $(TOP_BUILD)/logs/6_final_gds.log"
+	@start=$$SECONDS; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rmu_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/6_final_gds.log; echo "FAILED: GDS, see $(TOP_BUILD)/logs/6_final_gds.log"; exit 1; }; \
+	  echo "  done in $$((SECONDS - start)) s"
+
+# Layout picture of the routed top
+$(TOP_BUILD)/rmu_top_routed.png: PICTURE_DEF = $(TOP_BUILD)/6_final.def
+$(TOP_BUILD)/rmu_top_routed.png: PICTURE_PNG = $(TOP_BUILD)/rmu_top_routed.png
+$(TOP_BUILD)/rmu_top_routed.png: PICTURE_PARTITION = rmu_rail
+$(TOP_BUILD)/rmu_top_routed.png: PICTURE_WIDTH = 1400
+$(TOP_BUILD)/rmu_top_routed.png: PICTURE_WIRES = M7 M6 M5 M4
+
+$(TOP_BUILD)/rmu_top_routed.png: $(TOP_BUILD)/6_final.odb flow/top/picture.py
+	@echo "klayout picture.py > $@"
+	@env $(call stage_env,$(TOP_PICTURE_VARS) PICTURE_WIRES) klayout -zz -r flow/top/picture.py > $(TOP_BUILD)/logs/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+
+# Early IR drop
+# The placed top at TT with the default switching activity, the specification's SRAM powers and each partition's
+# estimate of 6.5 mW (its database after the clock trees, at TT, with the same activity), fed at the bump
+# points of the sign-off configuration. Run it before the bump map is fixed.
+TOP_IR_VARS = $(TOP_STAGE_VARS) IR_REPORT IR_ACTIVITY IR_MACRO_MW IR_SUPPLY IR_SOURCES IR_BUMP_UM
+$(TOP_BUILD)/reports/ir_early.txt: FLOW_INPUT = $(TOP_BUILD)/3_2_place.odb
+$(TOP_BUILD)/reports/ir_early.txt: FLOW_LIBS = $(call asap7_libs,TT,$(TOP_VT)) \
+  $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB)
+$(TOP_BUILD)/reports/ir_early.txt: IR_REPORT = $(TOP_BUILD)/reports/ir_early.txt
+$(TOP_BUILD)/reports/ir_early.txt: IR_ACTIVITY = 0.1
+$(TOP_BUILD)/reports/ir_early.txt: IR_MACRO_MW = fakeregfile_128x64 4.0 fakeregfile_64x64 4.0 fakeram_256x64 5.0 rmu_rail 6.5
+$(TOP_BUILD)/reports/ir_early.txt: IR_SUPPLY = 0.7
+$(TOP_BUILD)/reports/ir_early.txt: IR_SOURCES = $(TOP_SOURCES)
+$(TOP_BUILD)/reports/ir_early.txt: IR_BUMP_UM = 1.6
+
+$(TOP_BUILD)/reports/ir_early.txt: $(TOP_BUILD)/3_2_place.odb $(TOP_SOURCES) flow/top/ir.tcl
+	$(call run_openroad,flow/top/ir.tcl,$(TOP_BUILD)/logs/ir_early.log,$(TOP_IR_VARS))
+	@cat $@
+
 # Layout picture of the placed top
 TOP_PICTURE_VARS = FLOW_LEFS PICTURE_DEF PICTURE_PNG PICTURE_PARTITION PICTURE_WIDTH
 $(TOP_BUILD)/rmu_top_placed.png: PICTURE_DEF = $(TOP_BUILD)/3_2_place.def
@@ -173,5 +397,11 @@ $(TOP_BUILD)/rmu_top_placed.png: $(TOP_BUILD)/3_2_place.odb flow/top/picture.py
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/rmu_top_placed.png
+top-scan: $(TOP_BUILD)/3_3_scan.odb
+top-cts: $(TOP_BUILD)/4_1_cts.odb
+top-route: $(TOP_BUILD)/6_final.odb
+top-trunk: $(TOP_BUILD)/reports/trunk.txt
+top-ir: $(TOP_BUILD)/reports/ir_early.txt
+top-gds: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/rmu_top_routed.png $(TOP_BUILD)/reports/trunk.txt
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-trunk top-ir top-gds

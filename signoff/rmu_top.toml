@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = "signoff/rmu_top.limits.toml"
+include = ["signoff/rmu_top.limits.toml", "signoff/rmu_top.sources.toml"]
 design = "designs/rmu_top.json"
 patience = 4
 

@@ -44,6 +44,12 @@ styles = {
     "SRAM": (0xa05000, 0xf0a040, 0),
     "M5.PIN": (0xd00000, 0xd00000, 0),
 }
+# Draw routed wires of the named layers too, lightly, lowest first
+wire_colours = [0xc8d8c0, 0xd8c8e0, 0xe0d0b0, 0xb8d0e0]
+for index, name in enumerate(reversed(os.environ.get("PICTURE_WIRES", "").split())):
+    colour = wire_colours[index % len(wire_colours)]
+    styles[name] = (colour, colour, 0)
+
 for layer in layout.layer_indexes():
     info = layout.get_info(layer)
     if info.name not in styles:

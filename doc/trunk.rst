@@ -1,0 +1,220 @@
+core_clk trunk
+==============
+
+``core_clk`` reaches the top's registers, the two regional gates and the eight
+partitions through a trunk of placed buffers. The trunk brings the clock to
+twelve taps at a planned latency, and a local tree below each tap brings it on
+to the registers. Each partition's own tree is inside its timing view, so a
+partition tap ends at the partition's ``core_clk`` pin.
+
+Trunk layout
+------------
+
+The trunk starts at the ``core_clk`` clock multiplexer in the south strip,
+between rail 3's and rail 4's pin groups. A ``BUFx12f`` root buffer
+(``trunk_root``) is placed beside it and drives three branches.
+
+* A west and an east run go along the south strip with a ``BUFx12f``
+  repeater (``trunk_west_<r>``, ``trunk_east_<r>``) under each partition's
+  ``core_clk`` pin. The repeater feeds the partition's tap buffer, which is
+  placed just below the pin.
+* The east run continues past partition 7 to the east tap, whose buffer is
+  placed below the mean position of the east-end sinks.
+* A spine buffer (``trunk_spine``) drives a wire up the channel between
+  partitions 3 and 4 to ``trunk_north`` at the foot of the band. The channel
+  has no rows, so the spine has no repeater.
+* The band tap hangs on ``trunk_north``. A run of repeaters along the foot of
+  the band, at most ``TRUNK_SEGMENT_UM`` (100 um) apart, goes on to the bank
+  gate and then to the match gate, each with its tap buffer beside the gate.
+
+Every tap is driven by a buffer named ``trunk_tap_<name>``. Its latency is
+measured at the one pin that the buffer drives: the partition's ``core_clk``
+pin, the gate's clock pin, or the root buffer of the band or east tree.
+
+.. list-table:: Taps
+   :header-rows: 1
+
+   * - Tap
+     - Sink
+     - Registers below it
+   * - ``rail0`` to ``rail7``
+     - partition ``core_clk`` pin
+     - the partition's own tree
+   * - ``banks``
+     - ``u_bank_cluster.u_gate.u_icg`` clock pin
+     - bank state, bitmaps and the stages from the SRAM read on
+   * - ``match``
+     - ``u_match.u_gate.u_icg`` clock pin
+     - match unit
+   * - ``band``
+     - band root buffer (``trunk_local_band_<n>``)
+     - lane registers, arbiters, bank input and enable registers
+   * - ``east``
+     - east root buffer (``trunk_local_east_<n>``)
+     - completion and post ports, configuration unit's core side
+
+The plan is kept in ``flow/top/trunk_plan.tcl`` as a Tcl dictionary of the tap
+name and its planned latency in ps at SS and FF. Both the clock-tree stage and
+the check read it. The FF figures assume that the fast corner takes the
+trunk's cells to about 0.6 of their SS delay and leaves its wires as they are.
+
+Local trees
+-----------
+
+Every core sink is planned at 500 ps at SS, 200 ps of trunk and 300 ps of
+local tree (``CTS_LOCAL_LATENCY``). The partition supplies its own 300 ps. At
+the top the local trees are built and then lengthened to at least that figure.
+
+#. The band's sinks spread over 520 um, so they are split into
+   ``BAND_SECTORS`` (4) sectors along the band with about equal numbers of
+   sinks. Each sector has a root buffer at the mean position of its sinks. One
+   tree over the whole band came out 386 ps deep.
+#. Each local tree gets a clock of its own at its root, and
+   ``clock_tree_synthesis`` builds and balances it. The roots are the band
+   sectors, the east root buffer, the two gates' outputs and the ``cfg_clk``
+   multiplexer. The trunk carries no clock at that point, so the tree builder
+   leaves it alone. The temporary clocks are then deleted and the functional
+   constraints are read.
+#. Each gated branch is brought to its tree's mean. An early branch gets
+   delay buffers after its gate, and a late one is fed from a net higher in
+   its tree.
+#. Every branch is lengthened with delay buffers (``BUFx2``) at its root to
+   the latest branch, and at least to 300 ps below its tap. A tree that comes
+   out deeper than planned therefore raises the insertion of all of them, not
+   the skew.
+#. The SRAM clock pins are taken off before the trees are built and are hung
+   afterwards on the buffer of their own tree that brings them nearest to
+   30 ps ahead of that tree's mean (``CTS_SRAM_LEAD``). This keeps them inside
+   the skew window and saves hold buffers at their inputs.
+
+``cfg_clk`` has its own tree at the east end. Delay buffers after its
+multiplexer bring its mean arrival to that of the east tap's ``core_clk``
+sinks, because the two clocks leave the PLL edge-aligned.
+
+Each ``rail<r>_rx_clk`` goes from its multiplexer straight to partition r,
+whose view holds the tree.
+
+Balancing the taps
+------------------
+
+Once the local trees stand, delay buffers are placed in front of each tap
+buffer until the tap is within half a buffer delay (about 8 ps) of its SS
+plan. A tap that comes out later than its plan is left as it is and shows in
+the check. The top's timing is repaired only after this, with the constraints read
+again so that the port budgets follow the built trees.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Tap latency against its plan, SS and FF
+     - 20 ps
+   * - ``core_clk`` insertion at the top's registers
+     - 600 ps
+   * - ``core_clk`` skew across the top's registers
+     - 100 ps
+
+``make top-trunk`` measures every tap and the top's own registers at SS and
+FF from the extracted parasitics of ``6_final``, writes
+``build/rmu_top/reports/trunk.txt`` and fails if any limit is missed. The
+clock-tree stage writes the same tap table from placement parasitics to
+``reports/cts_taps.txt``. Note that the check counts only the top's own
+registers, so the skew between a partition's registers and the top's is not
+part of it. ``make top-trunk-selftest`` runs the check on the clock-tree stage
+with every plan figure moved by 50 ps, and passes only if the check fails.
+
+Measured latencies
+------------------
+
+The figures below come from the clock-tree stage of the development run on the
+top-04 placement (placement parasitics, after the taps were padded and before
+timing repair), with ``BUFx12f`` root and repeaters. The partition views were
+those of that placement. The stage lengthened every local tree to 369.6 ps
+below its tap, the depth of the deepest band sector.
+
+.. list-table:: Tap latencies (ps)
+   :header-rows: 1
+
+   * - Tap
+     - Plan SS
+     - Measured SS
+     - Plan FF
+     - Measured FF
+   * - ``rail0``
+     - 200
+     - 246.8
+     - 130
+     - 148.0
+   * - ``rail1``
+     - 200
+     - 220.8
+     - 130
+     - 128.7
+   * - ``rail2``
+     - 200
+     - 202.4
+     - 130
+     - 114.3
+   * - ``rail3``
+     - 200
+     - 201.5
+     - 130
+     - 109.7
+   * - ``rail4``
+     - 200
+     - 209.7
+     - 130
+     - 117.4
+   * - ``rail5``
+     - 200
+     - 192.8
+     - 130
+     - 111.9
+   * - ``rail6``
+     - 200
+     - 228.1
+     - 130
+     - 135.5
+   * - ``rail7``
+     - 200
+     - 256.7
+     - 130
+     - 156.4
+   * - ``banks``
+     - 200
+     - 275.7
+     - 130
+     - 172.7
+   * - ``match``
+     - 200
+     - 286.2
+     - 130
+     - 177.8
+   * - ``band``
+     - 200
+     - 207.0
+     - 130
+     - 118.5
+   * - ``east``
+     - 200
+     - 283.2
+     - 130
+     - 175.1
+
+Seven taps miss the 20 ps limit at SS, by up to 86 ps. Every buffer stage with
+its wire costs 25 to 35 ps at SS, and the far taps sit six to eight stages
+from the pin: four repeaters to partition 0 or 7, five to the east tap, and
+the spine, the band run and two repeaters to the match gate. Larger repeaters
+(``BUFx24`` root, ``BUFx16f`` runs) were slower still, by 15 to 20 ps, since
+they load the stage before. Multi-drop runs with a repeater only every 100 um
+were slower as well (partition 7 at 310 ps). Meeting 200 ps at the far taps
+needs fewer stages on those paths, for example point-to-point chains from the
+root with one repeater every 100 um and no tap on them, and the plan's FF
+figures need to be set again from such a layout.
+
+Because the local trees are 370 ps deep instead of 300 ps, the latest core
+sinks at SS lie near 670 ps, past the 600 ps limit, with the taps as measured.

@@ -1,0 +1,73 @@
+# core_clk trunk taps and latencies
+source [expr {[info exists ::env(TRUNK_PLAN)] ? $::env(TRUNK_PLAN) : "flow/top/trunk_plan.tcl"}]
+
+# The STA pin of a database pin
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Clock latency of a pin at a corner in ps, midway between early and late, as the port budgets count it
+proc pin_latency {iterm corner} {
+  set vertex [lindex [[sta_pin $iterm] vertices] 0]
+  foreach edge {rise fall} {
+    set found [::clock_arrival::at_vertex $vertex $edge 1]
+    dict for {clock corners} $found {
+      if {[dict exists $corners $corner]} {
+        return [expr {1e12 * [dict get $corners $corner]}]
+      }
+    }
+  }
+  error "no clock arrives at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Each tap's sink pin: the one load of the net that trunk_tap_<name> drives
+proc trunk_taps {} {
+  set block [ord::get_db_block]
+  set taps [dict create]
+  foreach name [dict keys $::trunk_plan] {
+    set buffer [$block findInst trunk_tap_$name]
+    if {$buffer eq "NULL"} {
+      error "no trunk_tap_$name in the layout"
+    }
+    set loads {}
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {[llength $loads] != 1} {
+      error "trunk_tap_$name drives [llength $loads] pins, not one"
+    }
+    dict set taps $name [lindex $loads 0]
+  }
+  return $taps
+}
+
+# Measure every tap at every corner, as a dict of name, corner and ps
+proc tap_latencies {corners} {
+  sta::worst_slack_cmd max
+  set result [dict create]
+  dict for {name term} [trunk_taps] {
+    foreach corner $corners {
+      dict set result $name $corner [pin_latency $term $corner]
+    }
+  }
+  return $result
+}
+
+# Write the taps against the plan; returns the largest miss in ps
+proc report_taps {file corners} {
+  set latencies [tap_latencies $corners]
+  set worst 0.0
+  set handle [open $file w]
+  puts $handle [format "%-8s %-6s %10s %12s %8s" tap corner plan_ps measured_ps miss_ps]
+  dict for {name by_corner} $latencies {
+    dict for {corner measured} $by_corner {
+      set plan [dict get $::trunk_plan $name $corner]
+      set miss [expr {$measured - $plan}]
+      set worst [expr {max($worst, abs($miss))}]
+      puts $handle [format "%-8s %-6s %10.1f %12.1f %8.1f" $name $corner $plan $measured $miss]
+      puts [format "tap: %s at %s, %.1f ps against %.0f planned" $name $corner $measured $plan]
+    }
+  }
+  close $handle
+  return $worst
+}
