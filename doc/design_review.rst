@@ -108,8 +108,8 @@ will hold it.
        ``CLEAR``, ``RELEASE``). An rx reset flushes the rail's in-flight and
        held fragments as drops and restarts the sequence check. Credits
        return only after ``desc_ready`` rises.
-     - ``test=reset_rx``, ``test=reset_core``, ``test=reset_cfg``.
-       Planned: ``signoff`` crossings on the routed partition
+     - ``test=reset_rx``, ``test=reset_core``, ``test=reset_cfg``, and
+       ``signoff`` crossings on the routed partition (rail-04, 9 of 9)
    * - R9
      - Peer 5's message 100 is late and messages 101 to 116 fill the wait
        list. Header 117 can neither wait nor go back, so either matching
@@ -137,8 +137,9 @@ will hold it.
      - 0.5% for the partition and 2.5% for the top. VDD and VSS each on
        its own 40 um bump grid, sources on the straps under each bump, and
        an early top IR run with the SRAM powers.
-     - planned: early IR run of the placed top (after top-02), ``signoff``
-       ir at both levels
+     - early IR run of the placed top (top-05: 9.8% on VDD against the
+       2.5% share, still open), ``signoff`` ir on the routed partition
+       (rail-04: 0.21%). Planned: ``signoff`` ir on the routed top
    * - R12
      - Taps at 180 ps and 220 ps, each within 20 ps of plan, with 80 ps of
        spread inside a partition give 120 ps of domain skew. An idle-state
@@ -148,9 +149,10 @@ will hold it.
      - Taps within 10 ps of plan, at most 60 ps of spread in any local
        tree, and enable registers balanced with the other sinks (about
        700 ps for an enable). See also F1.
-     - planned: the project's insertion, skew and tap-latency script at SS
-       and FF on the routed levels, flat over the hierarchy, ``signoff``
-       clocks
+     - ``rail-layout-checks`` on the routed partition (rail-04: 37.9 ps
+       of ``core_clk`` skew) and ``signoff`` clocks there. The top's trunk
+       misses seven taps by up to 86 ps (top-05, open). Planned:
+       ``top-layout-checks`` and flat timing on the routed top
    * - R13
      - 22,000 cells at 0.15 um2 in 65 x 88 um is already 57.7% before scan
        flops, the clock tree, repair and hold buffers, which add 15% to 35%.
@@ -161,8 +163,8 @@ will hold it.
        about 58 x 78 um). SRAM clocks are planned about 30 ps early, and the
        top counts one hold buffer an SRAM input (580 x 183 um).
      - rail-02 (54% after detailed placement), top-02, ``make
-       check-floorplan`` in CI. Planned: utilization of the routed
-       partition
+       check-floorplan`` in CI, and the routed partition at 57.5%
+       (rail-04)
    * - S1
      - A sender holds 10 credits when ``core_rst_n`` alone resets the
        rail's crossing. After the release the rail returns 16 fresh

@@ -181,33 +181,47 @@ $(RAIL_BUILD)/stamps/5_1_grt.stamp: $(RAIL_BUILD)/4_1_cts.odb FORCE
 $(RAIL_BUILD)/5_1_grt.odb: $(RAIL_BUILD)/stamps/5_1_grt.stamp
 	$(call run_openroad,flow/common/global_route.tcl,$(RAIL_BUILD)/logs/5_1_grt.log,$(RAIL_GRT_VARS))
 
+# Hold in scan shift
+RAIL_HOLD_SHIFT_VARS = $(RAIL_CORNER_VARS) PLACE_PADDING CTS_CLOCK_LAYER REPAIR_HOLD_MARGIN HOLD_SDC
+$(RAIL_BUILD)/%: HOLD_SDC = $(RAIL_SDC_SHIFT)
+
+$(RAIL_BUILD)/5_2_hold_shift.odb $(RAIL_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_1_grt.odb
+$(RAIL_BUILD)/5_2_hold_shift.odb $(RAIL_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_2_hold_shift.odb
+
+$(RAIL_BUILD)/stamps/5_2_hold_shift.stamp: $(RAIL_BUILD)/5_1_grt.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) flow/common/hold_shift.tcl flow/common/reports.tcl $(RAIL_TCL_COMMON),\
+	  $(RAIL_HOLD_SHIFT_VARS))
+
+$(RAIL_BUILD)/5_2_hold_shift.odb: $(RAIL_BUILD)/stamps/5_2_hold_shift.stamp
+	$(call run_openroad,flow/common/hold_shift.tcl,$(RAIL_BUILD)/logs/5_2_hold_shift.log,$(RAIL_HOLD_SHIFT_VARS))
+
 # Detailed route
 RAIL_ROUTE_VARS = $(RAIL_STAGE_VARS)
 
-$(RAIL_BUILD)/5_2_route.odb $(RAIL_BUILD)/stamps/5_2_route.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_1_grt.odb
-$(RAIL_BUILD)/5_2_route.odb $(RAIL_BUILD)/stamps/5_2_route.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_2_route.odb
+$(RAIL_BUILD)/5_3_route.odb $(RAIL_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_2_hold_shift.odb
+$(RAIL_BUILD)/5_3_route.odb $(RAIL_BUILD)/stamps/5_3_route.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_3_route.odb
 
-$(RAIL_BUILD)/stamps/5_2_route.stamp: $(RAIL_BUILD)/5_1_grt.odb FORCE
+$(RAIL_BUILD)/stamps/5_3_route.stamp: $(RAIL_BUILD)/5_2_hold_shift.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(RAIL_TCL_COMMON),$(RAIL_ROUTE_VARS))
 
 # Detailed routing runs on eight threads, and always on eight, since its result depends on the count.
-$(RAIL_BUILD)/5_2_route.odb: private NUM_THREADS = 8
-$(RAIL_BUILD)/5_2_route.odb: $(RAIL_BUILD)/stamps/5_2_route.stamp
-	$(call run_openroad,flow/common/detail_route.tcl,$(RAIL_BUILD)/logs/5_2_route.log,$(RAIL_ROUTE_VARS))
+$(RAIL_BUILD)/5_3_route.odb: private NUM_THREADS = 8
+$(RAIL_BUILD)/5_3_route.odb: $(RAIL_BUILD)/stamps/5_3_route.stamp
+	$(call run_openroad,flow/common/detail_route.tcl,$(RAIL_BUILD)/logs/5_3_route.log,$(RAIL_ROUTE_VARS))
 
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
 RAIL_FILL_VARS = $(RAIL_STAGE_VARS) FILL_CELLS
 $(RAIL_BUILD)/%: FILL_CELLS = $(foreach vt,$(call vt_suffix,$(RAIL_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(RAIL_BUILD)/5_3_fill.odb $(RAIL_BUILD)/stamps/5_3_fill.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_2_route.odb
-$(RAIL_BUILD)/5_3_fill.odb $(RAIL_BUILD)/stamps/5_3_fill.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_3_fill.odb
+$(RAIL_BUILD)/5_4_fill.odb $(RAIL_BUILD)/stamps/5_4_fill.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_3_route.odb
+$(RAIL_BUILD)/5_4_fill.odb $(RAIL_BUILD)/stamps/5_4_fill.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_4_fill.odb
 
-$(RAIL_BUILD)/stamps/5_3_fill.stamp: $(RAIL_BUILD)/5_2_route.odb FORCE
+$(RAIL_BUILD)/stamps/5_4_fill.stamp: $(RAIL_BUILD)/5_3_route.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(RAIL_TCL_COMMON),$(RAIL_FILL_VARS))
 
-$(RAIL_BUILD)/5_3_fill.odb: $(RAIL_BUILD)/stamps/5_3_fill.stamp
-	$(call run_openroad,flow/common/fill.tcl,$(RAIL_BUILD)/logs/5_3_fill.log,$(RAIL_FILL_VARS))
+$(RAIL_BUILD)/5_4_fill.odb: $(RAIL_BUILD)/stamps/5_4_fill.stamp
+	$(call run_openroad,flow/common/fill.tcl,$(RAIL_BUILD)/logs/5_4_fill.log,$(RAIL_FILL_VARS))
 
 # Extraction and final reports
 # The kit has one set of extraction rules, so both corners read the same SPEF.
@@ -217,10 +231,10 @@ $(RAIL_BUILD)/%: FINAL_SPEF = $(RAIL_BUILD)/6_final.spef
 $(RAIL_BUILD)/%: FINAL_DEF = $(RAIL_BUILD)/6_final.def
 $(RAIL_BUILD)/%: FINAL_NETLIST = $(RAIL_BUILD)/6_final.v
 
-$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_3_fill.odb
+$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_4_fill.odb
 $(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/6_final.odb
 
-$(RAIL_BUILD)/stamps/6_final.stamp: $(RAIL_BUILD)/5_3_fill.odb FORCE
+$(RAIL_BUILD)/stamps/6_final.stamp: $(RAIL_BUILD)/5_4_fill.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/final.tcl flow/common/reports.tcl $(RAIL_TCL_COMMON),$(RAIL_FINAL_VARS))
 
 $(RAIL_BUILD)/6_final.odb: $(RAIL_BUILD)/stamps/6_final.stamp
@@ -351,3 +365,21 @@ rail-scan-selftest: FLOW_INPUT = $(RAIL_BUILD)/3_3_scan.odb
 rail-scan-selftest: FLOW_LIBS = $(call asap7_libs,SS,$(RAIL_VT))
 
 .PHONY: rail-scan-test rail-scan-selftest
+
+# Layout picture of the routed partition
+RAIL_PICTURE_VARS = FLOW_LEFS PICTURE_DEF PICTURE_PNG PICTURE_PARTITION PICTURE_WIDTH PICTURE_WIRES
+$(RAIL_BUILD)/rmu_rail_routed.png: FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
+$(RAIL_BUILD)/rmu_rail_routed.png: PICTURE_DEF = $(RAIL_BUILD)/6_final.def
+$(RAIL_BUILD)/rmu_rail_routed.png: PICTURE_PNG = $(RAIL_BUILD)/rmu_rail_routed.png
+$(RAIL_BUILD)/rmu_rail_routed.png: PICTURE_PARTITION = none
+$(RAIL_BUILD)/rmu_rail_routed.png: PICTURE_WIDTH = 500
+$(RAIL_BUILD)/rmu_rail_routed.png: PICTURE_WIRES = M4 M5
+
+$(RAIL_BUILD)/rmu_rail_routed.png: $(RAIL_BUILD)/6_final.odb flow/top/picture.py
+	@echo "klayout picture.py > $@"
+	@env $(call stage_env,$(RAIL_PICTURE_VARS)) klayout -zz -r flow/top/picture.py > $(RAIL_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(RAIL_BUILD)/logs/picture.log; exit 1; }
+
+rail-picture: $(RAIL_BUILD)/rmu_rail_routed.png
+
+.PHONY: rail-picture

@@ -109,3 +109,53 @@ before a clock tree exists.
      -
      - 27 of 30 and 17 of 20 caught
      - ``bench-mutants-01.rst``
+   * - coverage-01
+     - rmu_top
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - lines 99.87%, branches 99.57%
+     - ``coverage-01.rst``
+   * - rail-04
+     - rmu_rail
+     - routed, GDS, views, whole sign-off run
+     - -0.9 (extracted)
+     - -0.9
+     - -1.4 FF func, -20.5 FF shift (extracted)
+     - 0
+     - 0 (router), signoff drc pass
+     - 13,052 routed / 56.6 x 77.2 um core, 57.5%
+     - ``rail-04-ports-and-routing.rst``
+   * - top-05
+     - rmu_top
+     - scan chains, trunk and local-tree trials, early IR
+     - not reached
+     -
+     - not reached
+     -
+     - not run
+     - taps 193 to 304 ps against 200 ps; IR 9.8%
+     - ``top-05-trunk-and-ir.rst``
+   * - checks-01
+     - both
+     - the project's scripts and their bad cases
+     -
+     -
+     -
+     -
+     -
+     - 20 bad cases caught
+     - ``checks-01-project-scripts.rst``
+   * - top-06
+     - rmu_top
+     - detailed placement on the routed partition's outline
+     - not meaningful (ideal top clocks against propagated partition views)
+     -
+     - not reached
+     -
+     - not run
+     - 72,439 placed / 588.65 x 189.27 um die
+     - ``top-06-final-outline.rst``

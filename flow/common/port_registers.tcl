@@ -44,6 +44,10 @@ proc place_port_registers {depth} {
     foreach flop [port_flops_on_net $net $direction $depth] {
       if {[lsearch -exact $placed $flop] >= 0} continue
       lappend placed $flop
+      # Give an output register the double-drive scan flop, since its own QN carries the whole port path
+      if {$direction eq "driver" && [regexp {^SDFHx1_ASAP7_75t_(.*)$} [[$flop getMaster] getName] -> flavour]} {
+        $flop swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_$flavour]
+      }
       dict lappend by_edge $edge [list $pin_x $flop]
     }
   }

@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a level
 import os
 import klayout.db as db
 import klayout.lay as lay
@@ -19,12 +19,17 @@ top = layout.top_cell()
 partition_layer = layout.layer(db.LayerInfo(201, 0, "PARTITION"))
 sram_layer = layout.layer(db.LayerInfo(202, 0, "SRAM"))
 cell_layer = layout.layer(db.LayerInfo(203, 0, "CELL"))
+flop_layer = layout.layer(db.LayerInfo(204, 0, "FLOP"))
 for inst in top.each_inst():
     name = inst.cell.name
     if name == os.environ["PICTURE_PARTITION"]:
         top.shapes(partition_layer).insert(inst.bbox())
     elif name.startswith("fake"):
         top.shapes(sram_layer).insert(inst.bbox())
+    elif name.startswith(("FILLER", "TAPCELL")):
+        continue
+    elif name.startswith(("SDF", "DFF", "DLL", "ICG")):
+        top.shapes(flop_layer).insert(inst.bbox())
     elif "ASAP7" in name:
         top.shapes(cell_layer).insert(inst.bbox())
 
@@ -40,6 +45,7 @@ view.clear_layers()
 styles = {
     "OUTLINE": (0x000000, 0xffffff, 1),
     "CELL": (0x909090, 0xa8a8a8, 0),
+    "FLOP": (0x306030, 0x70b070, 0),
     "PARTITION": (0x2050a0, 0x90b0e0, 0),
     "SRAM": (0xa05000, 0xf0a040, 0),
     "M5.PIN": (0xd00000, 0xd00000, 0),

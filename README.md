@@ -14,83 +14,94 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Placed top level](runs/rmu_top_placed.png)
 
-*The placed top level (run top-04): eight partitions along the south edge,
+*The placed top level (run top-06): eight partitions along the south edge,
 the bank cluster's sixteen regfiles above partitions 2 to 5 and the match
-unit's five macros above partitions 6 and 7.*
+unit's five macros above partitions 6 and 7. The routed partition is in
+`runs/rmu_rail_routed.png` (rail-04, flops in green).*
 
 ## Targets and results
 
-Each figure comes from the run that its row names (records in `runs/`); the
-runs were made on commits up to 8466ef0, and the bench figures on 8466ef0's
-RTL and bench. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty; placement-stage figures use ideal clocks.
+Each figure comes from the run that its row names (records in `runs/`).
+The partition's figures come from its routed database (rail-04, commit
+6e99b43 and this landing's flow), the top's from its placement and clock
+trials. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty. SRAM and partition-view figures at the top are estimates,
+because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| core_clk 1.0 GHz at SS, partition, placed (within 50 ps at this stage) | -2.3 ps (global-route parasitics), 1 endpoint | rail-02 |
-| core_clk 1.0 GHz at SS, top, placed with scan flops (within 50 ps at this stage) | +6.6 ps at placement, -35.8 ps at global route (143 endpoints) | top-04 |
-| rx_clk 2.5597 ns and cfg_clk 2.0 ns at SS, placed | +1,229 ps (partition), +175 ps (top, cfg_clk) | rail-02, top-04 |
-| Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | bench-mutants-01 |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF FAIL: 25 checks pass, `slack` fails by 0.9 ps of setup (func SS), 1.4 ps of hold (func FF) and 20.5 ps of hold (shift FF) | rail-04 |
+| Top sign-off | not run: the top has no routed database yet | |
+| core_clk 1.0 GHz, partition, setup and hold after extraction | setup -0.9 ps (SS), hold -1.4 ps (FF); shift-mode hold -20.5 ps (FF) | rail-04 |
+| core_clk 1.0 GHz, top | placement only; +6.6 ps at placement and -35.8 ps at global route on top-04; no clock tree yet | top-04 |
+| Partition detailed route, DRC, LVS, antennas | 0 router violations after 5 passes (55 min on 8 threads); signoff drc, lvs and routing pass | rail-04 |
+| Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-04 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
-| Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 16.6 to 17.5 from the descriptor's rx edge, crossing included | bench-mutants-01 |
-| First-pass latency (specification: at most 32 core cycles from the header lookup) | 36.7 to 37.4 from the descriptor's rx edge, about 29 from the lookup | bench-mutants-01 |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 27 of 30, 17 of 20 | bench-mutants-01 |
-| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 11,644 placed per partition, 58,295 synthesized (top's own), about 165,000 in all | rail-02, top-04 |
-| Utilization: partition 58%, top 52% | 54% (partition, before the clock tree), 57% after its tree; 51.9% planned at the top | rail-02, rail-03, top-04 |
-| Channels between partitions at most 10 um | 7.99 um | top-04 |
-| SLVT at most 28% of cells | 2.3% (partition after its tree), 0.3% (top) | rail-03, top-04 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition), taps within 20 ps of plan | partition: 333 ps mean, 38 ps skew at SS after global route; top tree and trunk not built yet | rail-03 |
-| rx_clk insertion at most 600 ps, skew 80 ps | 308 ps mean, 17 ps skew at SS after global route | rail-03 |
-| Partition setup and hold after the clock tree (SS, FF) | setup -95.9 ps at SS, +9.7 ps at FF; hold -50.2 ps at SS, -44.3 ps at FF (global route) | rail-03 |
-| Idle standard-cell power at most 15% of full load | not measured yet | |
-| Static IR drop at most 0.5% (partition) and 2.5% (top) | not run yet | |
-| Setup, hold, DRC, LVS and every other sign-off check | not run yet at either level | |
+| Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 18 from the descriptor's rx edge, crossing included | rail-04 (bench) |
+| Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; 98.9% and 98.1% of the partition | coverage-01, rail-04 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 27 of 30, 17 of 20 (top draw); 27 of 30, 18 of 20 (partition draw) | coverage-01, rail-04 |
+| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 13,052 per partition (routed), 72,439 placed at the top (58,295 synthesized), about 177,000 in all | rail-04, top-06 |
+| Utilization: partition 58%, top 52% (within 2 points) | 57.5% routed; 52.0% planned at the top, 50.2% placed (top-04) | rail-04, checks-01 |
+| Channels between partitions at most 10 um | 7.99 um | top-06 |
+| SLVT at most 28% of cells | 2.58% (routed partition), 0.3% of the placed top's cells | rail-04, top-06 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 338.7 ps, 37.9 ps of skew at SS (routed); top: 550 to 808 ps in the last trunk trial, not met | rail-04, top-05 |
+| Every trunk tap within 20 ps of its plan (200 ps at SS) | seven of twelve taps miss, by up to 86 ps | top-05 |
+| rx_clk insertion at most 600 ps, skew 80 ps | 310.6 ps, 22.7 ps of skew at SS (routed partition) | rail-04 |
+| Idle standard-cell power at most 15% of full load | 7.89% at TT (estimate: partition at global route, top without a tree) | checks-01 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.21% (partition, signoff ir); 9.8% in the early top run, not met | rail-04, top-05 |
+| Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
+| Flat timing across the hierarchy | not run on routed levels; the script ran on top-04 with estimated parasitics | checks-01 |
 
 ## Status
 
-Neither level is signed off. Both levels are synthesized and placed at full
-size on their floorplans with scan flops, and both meet the placement-stage
-aim of 50 ps (partition -2.3 ps, top -35.8 ps at global-route parasitics;
-runs/rail-02, runs/top-04). The
-self-checking bench passes all twelve runs and both mutant bars, the two
-protocol models pass with every fault switch caught, and CI holds the
-partition's flow through global placement, the early sign-off of both levels
-and the floorplan and scan check.
+Neither level is signed off. RTL freeze is declared at this landing (see
+below).
 
-Open, with the run or reason:
+The partition is routed, with GDS, hand-off views for SS, TT and FF, and a
+whole sign-off run in both modes in which every check but `slack` passes
+(runs/rail-04-ports-and-routing.rst). Its three slack misses are the
+`shift` crossings between its two clock trees, which share `scan_clk` in
+that mode and which the flow did not repair, and two endpoints within
+1.5 ps in `func`. The flow now repairs hold in `shift` after global
+routing and gives the output registers a double-drive flop; that run was
+not finished at this landing.
 
-- The top's core_clk paths from the lane registers across the bank cluster
-  miss by up to 36 ps at global route (top-04), before any clock tree.
-- 7-fragment messages reach 2,676 placements a kcycle against 3,100; the
-  goal is in `signoff/pending` (runs/bench-rate.rst).
-- Size: the partition is about half its planned 22,000 cells at the largest
-  accepted hold depth, and the top's own logic is 58,324 cells against
-  18,000 planned, about 53,600 without the buffers and ties that the
-  sign-off size check leaves out, just under its 54,000 ceiling (an
-  estimate from the buffer count; the size check has not run).
-- Six mutants survive (runs/bench-mutants-01.rst); two are believed
-  equivalent and one shows only in power.
-- The partition has scan chains, clock trees and a global route without
-  overflow, but misses setup by 96 ps and hold by 50 ps at its ports after
-  the tree (runs/rail-03-route.rst); its detailed route was stopped in the
-  second pass with 4,728 violations, so it has no GDS, routed views or full
-  sign-off run yet. The input-bus change that removes the worst setup miss
-  is in the RTL and has not been through the flow.
-- Clock trees, routing, GDS and the hand-off views of the top, IR, power,
-  coverage, gate-level simulation, equivalence, DRC and LVS have not been
-  run at either level, and flat timing and the project's own clock, power
-  and four-state scripts do not exist yet.
+The top is placed with the routed partition's outline and synthesized
+views from its global route (top-06). Its clock trunk was built in trials
+only (top-05): seven of twelve taps miss the plan's 200 ps by up to 86 ps,
+and the last trial measured core sinks from 550 to 808 ps against the
+600 ps limit. The early IR run gives 9.8% against the top's 2.5% share, and
+even sources along every M9 strap leave 3.6%, so the grid over the bank
+cluster needs more metal. The top has no routed database, GDS or sign-off
+run yet, and flat timing has not run on routed levels.
 
-RTL freeze has not been declared.
+Open items and their figures are listed in `signoff/pending`.
+
+### RTL freeze
+
+The RTL is frozen as of this landing; it has not changed since commit
+8466ef0. After freeze an RTL change needs a reason from a report, a review
+or a failing test, recorded in `runs/`. The outlines that follow from the
+specification's utilization are:
+
+| Level | Core (um) | Die (um) | Die area (um2) | Derivation |
+| --- | --- | --- | --- | --- |
+| `rmu_rail` | 56.646 x 77.220 | 58.806 x 79.380 | 4,668.0 | 1.30 times the synthesized 1,946.6 um2 at 58%, aspect 1.36, 1.08 um margin |
+| `rmu_top` | 586.49 x 187.11 | 588.65 x 189.27 | 111,414 | eight partitions with 8 um channels, a 10 um south strip and a 60 um east region; height for 52% over partitions, SRAMs, 1.25 times the top's cells and one hold buffer per SRAM input |
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: sign-off of lock, design, bench and mutants, the partition flow through global placement with its checks, early sign-off of both levels, and the floorplan check and its self-test |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, mutants and coverage, the partition flow through global placement with its checks, early sign-off of both levels, and the floorplan check and its self-test |
 | `make model` | the two Murphi protocol models and their fault runs (needs `rumur`) |
-| `make rail-place`, `make rail-abstract` | the partition through detailed placement, and its LEF and Liberty views |
-| `make top-synth`, `make top-place` | the top level through synthesis and through detailed placement |
+| `make rail-final` | the partition to GDS and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
+| `make top-place`, `make top-cts`, `make top-gds` | the top level through placement, its clock trunk and trees, and GDS |
+| `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, utilization, channels and SLVT share of each level, and flat timing over both |
+| `make fourstate`, `make idle-power` | the four-state simulation and the idle-power ratio |
+| `make layout-checks-selftest`, `make sim-checks-selftest`, `make rail-scan-selftest` | the bad cases that each of those checks must fail |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts (hours) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `python3 scripts/design_json.py` | rewrites `designs/*.json` from the RTL folders |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
