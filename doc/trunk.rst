@@ -84,7 +84,7 @@ the top the local trees are built and then lengthened to at least that figure.
    the skew.
 #. The SRAM clock pins are taken off before the trees are built and are hung
    afterwards on the buffer of their own tree that brings them nearest to
-   30 ps ahead of that tree's mean (``CTS_SRAM_LEAD``). This keeps them inside
+   30 ps ahead of that tree's mean (``CTS_SRAM_ADVANCE``). This keeps them inside
    the skew window and saves hold buffers at their inputs.
 
 ``cfg_clk`` has its own tree at the east end. Delay buffers after its

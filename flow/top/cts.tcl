@@ -505,7 +505,7 @@ foreach {name root} $branches {
 # Hang the SRAM clock pins on their register trees, ahead of the registers
 # Each pin goes to the buffer of its own tree whose output is nearest the planned arrival, counting about 0.1 ps a
 # micrometre of wire, so that the macros' 50 ps hold costs at most one buffer an input.
-set lead $::env(CTS_SRAM_LEAD)
+set advance $::env(CTS_SRAM_ADVANCE)
 proc tree_buffers {net} {
   set buffers {}
   if {$net eq "NULL"} {
@@ -529,7 +529,7 @@ foreach {term net} $sram_pins {
     foreach buffer [tree_buffers $net] {
       lappend candidates $buffer [pin_latency [$buffer findITerm Y] $slow]
     }
-    dict set sram_targets $net_name [list [expr {$mean - $lead}] $candidates]
+    dict set sram_targets $net_name [list [expr {$mean - $advance}] $candidates]
   }
   lassign [dict get $sram_targets $net_name] target candidates
   lassign [center [$term getInst]] sram_x sram_y
