@@ -31,7 +31,7 @@ RAIL_CHECK_INPUT ?= $(RAIL_BUILD)/6_final.odb
 RAIL_CHECK_PARASITICS ?= $(RAIL_BUILD)/6_final.spef
 RAIL_CHECK_CLOCKS = $(CHECK_BUILD)/rail/partition_clocks.tcl
 RAIL_CHECKS = clock_tree utilisation slvt
-RAIL_CHECK_VARS = CHECK_LEVEL CHECK_INPUT CHECK_TARGETS CHECK_LIBS_SS CHECK_SDC CHECK_PARASITICS CHECK_CLOCK_LAYER \
+RAIL_LAYOUT_CHECK_VARS = CHECK_LEVEL CHECK_INPUT CHECK_TARGETS CHECK_LIBS_SS CHECK_SDC CHECK_PARASITICS CHECK_CLOCK_LAYER \
   CHECK_RECORD CHECK_DAMAGE
 
 rail-layout-checks: CHECK_LEVEL = rail
@@ -44,7 +44,7 @@ rail-layout-checks: CHECK_CLOCK_LAYER = M5
 rail-layout-checks: CHECK_RECORD = $(RAIL_CHECK_CLOCKS)
 rail-layout-checks: CHECK_DAMAGE =
 rail-layout-checks:
-	$(call run_checks,rail,$(RAIL_CHECKS),$(RAIL_CHECK_VARS))
+	$(call run_checks,rail,$(RAIL_CHECKS),$(RAIL_LAYOUT_CHECK_VARS))
 
 # Top
 # The partition's internal clock latencies come from the partition's own clock check, and its cells from its
@@ -56,7 +56,7 @@ TOP_CHECK_RAIL_LIB_SS ?= $(RAIL_BUILD)/abstract/rmu_rail_SS.lib
 TOP_CHECK_RAIL_LIB_FF ?= $(RAIL_BUILD)/abstract/rmu_rail_FF.lib
 TOP_CHECK_PLAN ?= flow/top/trunk_plan.tcl
 TOP_CHECKS = clock_tree trunk_taps utilisation channels slvt
-TOP_CHECK_VARS = CHECK_LEVEL CHECK_INPUT CHECK_TARGETS CHECK_LIBS_SS CHECK_LIBS_FF CHECK_SDC CHECK_PARASITICS \
+TOP_LAYOUT_CHECK_VARS = CHECK_LEVEL CHECK_INPUT CHECK_TARGETS CHECK_LIBS_SS CHECK_LIBS_FF CHECK_SDC CHECK_PARASITICS \
   CHECK_CLOCK_LAYER CHECK_PARTITION CHECK_PARTITION_CLOCKS CHECK_PARTITION_NETLIST CHECK_PLAN CHECK_PREPARE CHECK_DAMAGE
 top_check_libs = $(call asap7_libs,$(1),$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) \
   $(TOP_CHECK_RAIL_LIB_$(1))
@@ -76,7 +76,7 @@ top-layout-checks: CHECK_PLAN = $(TOP_CHECK_PLAN)
 top-layout-checks: CHECK_PREPARE =
 top-layout-checks: CHECK_DAMAGE =
 top-layout-checks:
-	$(call run_checks,top,$(TOP_CHECKS),$(TOP_CHECK_VARS))
+	$(call run_checks,top,$(TOP_CHECKS),$(TOP_LAYOUT_CHECK_VARS))
 
 .PHONY: rail-layout-checks top-layout-checks
 

@@ -87,6 +87,10 @@ that the scripts run. The routed figures are in the README.
    * - idle power at TT
      - partition global route of rail-04, top-04 placement without a tree
      - 3.385 mW idle against 42.913 mW at full load, 7.89%
+   * - idle power at TT
+     - routed partition of rail-04, top-06 placement without a tree
+     - 3.450 mW idle against 44.020 mW at full load, 7.84%; all ten
+       regional gates closed through the idle window
 
 The four-state run keeps every register and SRAM word unknown at the start
 and merges both arms of a ``case`` with an unknown select. It drops the

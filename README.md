@@ -47,7 +47,7 @@ because the kit's SRAM views are typical only.
 | core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 338.7 ps, 37.9 ps of skew at SS (routed); top: 550 to 808 ps in the last trunk trial, not met | rail-04, top-05 |
 | Every trunk tap within 20 ps of its plan (200 ps at SS) | seven of twelve taps miss, by up to 86 ps | top-05 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 310.6 ps, 22.7 ps of skew at SS (routed partition) | rail-04 |
-| Idle standard-cell power at most 15% of full load | 7.89% at TT (estimate: partition at global route, top without a tree) | checks-01 |
+| Idle standard-cell power at most 15% of full load | 7.84% at TT: 3.450 mW idle against 44.020 mW (estimate: routed partition, top placed without its tree) | rail-04, top-06 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.21% (partition, signoff ir); 9.8% in the early top run, not met | rail-04, top-05 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
 | Flat timing across the hierarchy | not run on routed levels; the script ran on top-04 with estimated parasitics | checks-01 |
