@@ -151,10 +151,11 @@ before a clock tree exists.
      - ``checks-01-project-scripts.rst``
    * - top-06
      - rmu_top
-     - detailed placement on the routed partition's outline
-     - not meaningful (ideal top clocks against propagated partition views)
+     - detailed placement on the routed partition's outline; clock stage
+       stopped before repair
+     - -2,034 after the tree, before repair
      -
-     - not reached
+     - -2,025 SS, before repair
      -
      - not run
      - 72,439 placed / 588.65 x 189.27 um die

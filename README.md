@@ -33,7 +33,7 @@ because the kit's SRAM views are typical only.
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF FAIL: 25 checks pass, `slack` fails by 0.9 ps of setup (func SS), 1.4 ps of hold (func FF) and 20.5 ps of hold (shift FF) | rail-04 |
 | Top sign-off | not run: the top has no routed database yet | |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | setup -0.9 ps (SS), hold -1.4 ps (FF); shift-mode hold -20.5 ps (FF) | rail-04 |
-| core_clk 1.0 GHz, top | placement only; +6.6 ps at placement and -35.8 ps at global route on top-04; no clock tree yet | top-04 |
+| core_clk 1.0 GHz, top | +6.6 ps at placement and -35.8 ps at global route on top-04; -2,034 ps after the tree on top-06, before repair, from a clock arrival about 2 ns wrong | top-04, top-06 |
 | Partition detailed route, DRC, LVS, antennas | 0 router violations after 5 passes (55 min on 8 threads); signoff drc, lvs and routing pass | rail-04 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-04 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
@@ -44,7 +44,7 @@ because the kit's SRAM views are typical only.
 | Utilization: partition 58%, top 52% (within 2 points) | 57.5% routed; 52.0% planned at the top, 50.2% placed (top-04) | rail-04, checks-01 |
 | Channels between partitions at most 10 um | 7.99 um | top-06 |
 | SLVT at most 28% of cells | 2.58% (routed partition), 0.3% of the placed top's cells | rail-04, top-06 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 338.7 ps, 37.9 ps of skew at SS (routed); top: 550 to 808 ps in the last trunk trial, not met | rail-04, top-05 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 338.7 ps, 37.9 ps of skew at SS (routed); top: 572.6 to 737.0 ps at SS, 164.4 ps of skew, not met | rail-04, top-06 |
 | Every trunk tap within 20 ps of its plan (200 ps at SS) | seven of twelve taps miss, by up to 86 ps | top-05 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 310.6 ps, 22.7 ps of skew at SS (routed partition) | rail-04 |
 | Idle standard-cell power at most 15% of full load | 7.84% at TT: 3.450 mW idle against 44.020 mW (estimate: routed partition, top placed without its tree) | rail-04, top-06 |
@@ -66,8 +66,12 @@ that mode and which the flow did not repair, and two endpoints within
 routing and gives the output registers a double-drive flop; that run was
 not finished at this landing.
 
-The top is placed with the routed partition's outline and synthesized
-views from its global route (top-06). Its clock trunk was built in trials
+The top is placed with the routed partition's outline and timing views
+from its global route (top-06). Its clock stage on that placement put the
+core sinks between 573 and 737 ps at SS, and the first timing after the
+tree read -2.03 ns of setup and -2.03 ns of hold, which points at a clock
+arrival about 2 ns wrong (the SRAM clock hang is the first suspect); the
+run was stopped before repair. Its clock trunk was built in trials
 only (top-05): seven of twelve taps miss the plan's 200 ps by up to 86 ps,
 and the last trial measured core sinks from 550 to 808 ps against the
 600 ps limit. The early IR run gives 9.8% against the top's 2.5% share, and
