@@ -437,8 +437,12 @@ Resets
      - ``desc_ready`` falls at once; both crossing FIFOs of rail r are emptied
        (placements in them are lost); the rail's in-flight and held fragments
        are counted as dropped at their banks; every message that is live at
-       any bank from the reset's assertion until 400 core cycles after it
-       (when every bank's sweep has ended) is marked ``dropped``; a header
+       any bank from the reset's assertion until every bank's sweep has
+       ended is marked ``dropped``. The sweeps end within 400 core cycles
+       of the reset while ``cmpl_ready`` is high. Each sweep starts from a
+       TAINT lookup that needs a free in-flight entry of the rail, so while
+       ``cmpl_ready`` holds every entry on ``retry`` the window lasts until
+       completions are taken again; a header
        that is dropped before its lookup still sends the message's match
        request; the sequence check restarts
    * - ``core_rst_n``

@@ -160,3 +160,13 @@ before a clock tree exists.
      - not run
      - 72,439 placed / 588.65 x 189.27 um die
      - ``top-06-final-outline.rst``
+   * - bench-mutants-02
+     - both
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 and 18 of 20 (top), 29 of 30 and 19 of 20 (partition)
+     - ``bench-mutants-02.rst``

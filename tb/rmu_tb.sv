@@ -327,7 +327,9 @@ module rmu_tb;
       rail_seq[r] = rail_seq[r] + 16'd3;
     d.rail_seq = rail_seq[r];
     rail_seq[r] = rail_seq[r] + 16'd1;
-    d.payload_ref = payload_next[r];
+    // Flip bit 15 on every second descriptor, so that both levels of each payload bit reach the placements
+    // early in a run.
+    d.payload_ref = payload_next[r] ^ {payload_next[r][0], 15'd0};
     payload_next[r] = payload_next[r] + 16'd1;
     item.desc = d;
     item.sent = 1;
@@ -1435,6 +1437,65 @@ module rmu_tb;
     step(600);
     cmpl_mode = 0;
     drain(2000);
+
+    // Records of alternating status queued behind a low cmpl_ready, so that ok and no_match records sit side
+    // by side in the output queue when rail 3's reset is seen. The no_match records keep their status.
+    $display("reset_rx: mixed records queued across a rail reset");
+    cmpl_mode = 2;
+    begin
+      int bank = $urandom_range(7);
+      for (int i = 0; i < 6; i++) begin
+        plan p = new_plan(1, 0, 8'(140 + i), bank, i % 2 == 0);
+        if (i % 2 == 1)
+          model.expect_status(p.key, ST_NO_MATCH);
+        wait_posts();
+        void'(queue_frag(i % 3, p.key, 0, 0, 0, p.peer, p.seq, p.tag));
+        step(60);
+      end
+    end
+    rail_reset(3, 8);
+    step(600);
+    cmpl_mode = 0;
+    drain(2000);
+
+    // Rail 1's reset while every lookup in its in-flight buffer is answered retry for want of completion queue
+    // room. Its TAINT lookups wait for a free entry, and every bank must still sweep.
+    $display("reset_rx: rail reset with a full in-flight buffer");
+    begin
+      plan across [$];
+      desc_item items [$];
+      int bank = $urandom_range(7);
+      for (int b = 0; b < 8; b++)
+        across.push_back(new_plan(3, 0, 8'(150 + b), b));
+      wait_posts();
+      foreach (across[b]) begin
+        items.push_back(queue_frag(0, across[b].key, 0, 2, 0, across[b].peer, across[b].seq, across[b].tag));
+        items.push_back(queue_frag(2, across[b].key, 1, 2, 0, 8'(0), 16'(0), 32'(0)));
+      end
+      foreach (items[i])
+        wait_sent(items[i]);
+      step(100);
+      foreach (across[b])
+        model.expect_status(across[b].key, ST_DROPPED);
+
+      // fill the queues of one bank through rail 1
+      cmpl_mode = 2;
+      for (int i = 0; i < 16; i++) begin
+        plan p = new_plan(1, 0, 8'(160 + i % 4), bank);
+        wait_posts();
+        void'(queue_frag(1, p.key, 0, 0, 0, p.peer, p.seq, p.tag));
+      end
+      step(150);
+      rail_reset(1, 8);
+      step(30);
+      cmpl_mode = 0;
+      step(1200);
+      foreach (across[b])
+        void'(queue_frag(2, across[b].key, 2, 2, 0, 8'(0), 16'(0), 32'(0)));
+      drain(3000);
+      abort_stuck();
+      drain(2000);
+    end
 
     // Rail 2's reset while the sweeps after rail 6's reset answer all its lookups retry. Every fragment in
     // flight must become exactly one DROP notice, so rail 2's drop counter equals the drops in the completions.
@@ -2616,6 +2677,70 @@ module rmu_tb;
     drain();
   endtask
 
+  // Abort messages whose fragments are held on rail 0 beside those of a longer one, three in its bank and one
+  // on its row in another bank. The first aborts fall while its fragments stream in and are answered held. The
+  // flush releases must leave its entries, which are replayed when it matches.
+  task automatic trace_abort_beside_held();
+    plan p;
+    int mark;
+    int neighbour [4];
+    desc_item last;
+    $display("trace: aborts beside held fragments on rail 0");
+    p = new_plan(10, 0, 8'd64);
+    mark = done_mark(p.key);
+    for (int i = 0; i < 3; i++)
+      neighbour[i] = free_key(key_bank(p.key));
+    neighbour[3] = -1;
+    for (int k = 0; k < 1024; k++) begin
+      if (!key_rsv[k] && !model.key_busy(10'(k)) && key_bank(10'(k)) != key_bank(p.key)
+          && key_row(10'(k)) == key_row(p.key)) begin
+        key_rsv[k] = 1;
+        neighbour[3] = k;
+        break;
+      end
+    end
+    foreach (neighbour[i]) begin
+      if (neighbour[i] < 0) begin
+        fail("no free key beside the held message");
+        return;
+      end
+    end
+    wait_posts();
+
+    // Hold the bank's neighbours, the long message and then the row's neighbour, in this order, so that the
+    // long message takes the middle entries of the hold buffer.
+    for (int i = 0; i < 3; i++)
+      void'(queue_frag(0, 10'(neighbour[i]), 1, 1, 0, 8'd0, 16'd0, 32'd0));
+    step(40);
+    for (int i = 1; i < 10; i++)
+      void'(queue_frag(0, p.key, i, 9, 0, 8'd0, 16'd0, 32'd0));
+    last = queue_frag(0, 10'(neighbour[3]), 1, 1, 0, 8'd0, 16'd0, 32'd0);
+
+    // abort the bank's neighbours while the stream is answered, then the row's neighbour once it is held
+    step(12);
+    foreach (neighbour[i]) begin
+      bit [1:0] resp;
+      bit [31:0] rdata;
+      if (i == 3) begin
+        wait_sent(last);
+        step(40);
+      end
+      model.abort_request(10'(neighbour[i]));
+      axi_access(1, REG_ABORT_KEY, 32'(neighbour[i]), resp, rdata);
+      if (resp != OKAY) begin
+        model.abort_refused(10'(neighbour[i]));
+        fail($sformatf("abort of key %0d, which has no header, answered %0d", neighbour[i], resp));
+      end
+    end
+    step(60);
+
+    // match the long message
+    model.expect_status(p.key, ST_OK);
+    void'(queue_frag(1, p.key, 0, 9, 0, p.peer, p.seq, p.tag));
+    wait_done(p.key, 1000, mark);
+    drain();
+  endtask
+
   // Fill each rail's hold buffer with one fragment more than it holds. Exactly one must be dropped, so no
   // entry was left behind by the traces above.
   task automatic check_hold_capacity();
@@ -2644,6 +2769,7 @@ module rmu_tb;
     trace_drop_grants();
     trace_adjacent_headers();
     trace_release_race();
+    trace_abort_beside_held();
     check_hold_capacity();
   endtask
 

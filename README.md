@@ -39,7 +39,7 @@ because the kit's SRAM views are typical only.
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 18 from the descriptor's rx edge, crossing included | rail-04 (bench) |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; 98.9% and 98.1% of the partition | coverage-01, rail-04 |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 27 of 30, 17 of 20 (top draw); 27 of 30, 18 of 20 (partition draw) | coverage-01, rail-04 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
 | Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 13,052 per partition (routed), 72,439 placed at the top (58,295 synthesized), about 177,000 in all | rail-04, top-06 |
 | Utilization: partition 58%, top 52% (within 2 points) | 57.5% routed; 52.0% planned at the top, 50.2% placed (top-04) | rail-04, checks-01 |
 | Channels between partitions at most 10 um | 7.99 um | top-06 |
@@ -78,6 +78,12 @@ and the last trial measured core sinks from 550 to 808 ps against the
 even sources along every M9 strap leave 3.6%, so the grid over the bank
 cluster needs more metal. The top has no routed database, GDS or sign-off
 run yet, and flat timing has not run on routed levels.
+
+A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
+delays the banks' sweeps until completions are taken, and four records of
+messages live at the reset were then offered ok; the interface now states
+the longer window, and whether those records are right under it is not
+settled (runs/bench-mutants-02.rst).
 
 Open items and their figures are listed in `signoff/pending`.
 
