@@ -170,3 +170,13 @@ before a clock tree exists.
      -
      - 28 of 30 and 18 of 20 (top), 29 of 30 and 19 of 20 (partition)
      - ``bench-mutants-02.rst``
+   * - rail-05
+     - rmu_rail
+     - routed, GDS, views, sign-off timing checks
+     - +0.3 (extracted)
+     - 0
+     - -0.6 FF func, -5.8 SS shift (extracted)
+     - 0
+     - 0 (router)
+     - 12,951 routed / 56.6 x 77.2 um core, 57.4%
+     - ``rail-05-shift-hold.rst``

@@ -9,7 +9,8 @@ set reports $::env(FLOW_REPORTS)
 set partial $::env(FLOW_OUTPUT).partial
 write_db $partial
 write_def $::env(FINAL_DEF)
-write_verilog $::env(FINAL_NETLIST)
+# Leave fill and taps out of the netlist, since they have no function for simulation or equivalence
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FINAL_NETLIST)
 
 # Extract and read the parasitics into each corner
 define_process_corner -ext_model_index 0 X

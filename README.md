@@ -22,17 +22,17 @@ unit's five macros above partitions 6 and 7. The routed partition is in
 ## Targets and results
 
 Each figure comes from the run that its row names (records in `runs/`).
-The partition's figures come from its routed database (rail-04, commit
-6e99b43 and this landing's flow), the top's from its placement and clock
-trials. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+The partition's figures come from its routed databases (rail-04 with a
+whole sign-off run, and rail-05 with the sign-off timing checks, from this
+landing's flow), the top's from its placement and clock trials. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. SRAM and partition-view figures at the top are estimates,
 because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF FAIL: 25 checks pass, `slack` fails by 0.9 ps of setup (func SS), 1.4 ps of hold (func FF) and 20.5 ps of hold (shift FF) | rail-04 |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | 25 checks pass and `slack` fails (rail-04); on rail-05 `slack` misses only hold, by 0.6 ps (func FF) and 5.8 ps (shift SS) | rail-04, rail-05 |
 | Top sign-off | not run: the top has no routed database yet | |
-| core_clk 1.0 GHz, partition, setup and hold after extraction | setup -0.9 ps (SS), hold -1.4 ps (FF); shift-mode hold -20.5 ps (FF) | rail-04 |
+| core_clk 1.0 GHz, partition, setup and hold after extraction | setup +0.3 ps (SS), hold -0.6 ps (func FF), -5.8 ps (shift SS) | rail-05 |
 | core_clk 1.0 GHz, top | +6.6 ps at placement and -35.8 ps at global route on top-04; -2,034 ps after the tree on top-06, before repair, from a clock arrival about 2 ns wrong | top-04, top-06 |
 | Partition detailed route, DRC, LVS, antennas | 0 router violations after 5 passes (55 min on 8 threads); signoff drc, lvs and routing pass | rail-04 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-04 (bench) |
@@ -59,12 +59,13 @@ below).
 
 The partition is routed, with GDS, hand-off views for SS, TT and FF, and a
 whole sign-off run in both modes in which every check but `slack` passes
-(runs/rail-04-ports-and-routing.rst). Its three slack misses are the
-`shift` crossings between its two clock trees, which share `scan_clk` in
-that mode and which the flow did not repair, and two endpoints within
-1.5 ps in `func`. The flow now repairs hold in `shift` after global
-routing and gives the output registers a double-drive flop; that run was
-not finished at this landing.
+(runs/rail-04-ports-and-routing.rst). The flow then gained a hold repair in
+`shift` after global routing, for the crossings between the two clock trees
+that share `scan_clk` in that mode, and double-drive output registers.
+Its run (rail-05) routed clean, and the sign-off timing checks leave hold
+misses of 0.6 ps in `func` and 5.8 ps in `shift` on five endpoints
+(runs/rail-05-shift-hold.rst). The shift simulation passed on rail-05's
+netlist.
 
 The top is placed with the routed partition's outline and timing views
 from its global route (top-06). Its clock stage on that placement put the
