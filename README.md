@@ -24,8 +24,8 @@ unit's five macros above partitions 6 and 7. The routed partition is in
 Each figure comes from the run that its row names (records in `runs/`).
 The partition's figures come from its routed databases (rail-04 with a
 whole sign-off run, and rail-05 with the sign-off timing checks, from this
-landing's flow), the top's from its placement and clock trials. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty. SRAM and partition-view figures at the top are estimates,
+landing's flow), the top's from its placement and clock trials. Timing
+is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. SRAM and partition-view figures at the top are estimates,
 because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
@@ -49,6 +49,7 @@ because the kit's SRAM views are typical only.
 | rx_clk insertion at most 600 ps, skew 80 ps | 310.6 ps, 22.7 ps of skew at SS (routed partition) | rail-04 |
 | Idle standard-cell power at most 15% of full load | 7.84% at TT: 3.450 mW idle against 44.020 mW (estimate: routed partition, top placed without its tree) | rail-04, top-06 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.21% (partition, signoff ir); 9.8% in the early top run, not met | rail-04, top-05 |
+| Scan shift simulation through every chain | both partition chains shift with no mismatch on the routed netlist; the top's chains 16 and 17 not simulated | rail-05 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
 | Flat timing across the hierarchy | not run on routed levels; the script ran on top-04 with estimated parasitics | checks-01 |
 
