@@ -42,8 +42,14 @@ double-drive scan flop. The detailed route took seven passes (5,161, 614,
 
 The repair in ``shift`` met hold with 10 ps in hand at global-route
 parasitics, and the extracted wires took 15 ps of it. The next run repairs
-that stage with a larger margin. Only the timing checks ran on this
-database, so the whole sign-off run of record stays rail-04's.
+that stage with a larger margin. A whole sign-off run on this database then
+ended::
+
+   SIGNOFF OPEN rmu_rail (not signed off): 26 passed; open: slack; not
+   applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The record check passed against rail-04's figures in runs/signoff.csv. The
+partition draw's mutants there were 29 of 30 and 19 of 20.
 
 The shift simulation (``scripts/scan/shift.sh``) passed on this run's
 netlist: both chains shifted 256 bits each with no mismatch. It first

@@ -172,7 +172,7 @@ before a clock tree exists.
      - ``bench-mutants-02.rst``
    * - rail-05
      - rmu_rail
-     - routed, GDS, views, sign-off timing checks
+     - routed, GDS, views, whole sign-off run (OPEN: slack)
      - +0.3 (extracted)
      - 0
      - -0.6 FF func, -5.8 SS shift (extracted)

@@ -22,15 +22,14 @@ unit's five macros above partitions 6 and 7. The routed partition is in
 ## Targets and results
 
 Each figure comes from the run that its row names (records in `runs/`).
-The partition's figures come from its routed databases (rail-04 with a
-whole sign-off run, and rail-05 with the sign-off timing checks, from this
-landing's flow), the top's from its placement and clock trials. Timing
+The partition's figures come from its routed databases (rail-04 and
+rail-05, each with a whole sign-off run, from this landing's flow), the top's from its placement and clock trials. Timing
 is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. SRAM and partition-view figures at the top are estimates,
 because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | 25 checks pass and `slack` fails (rail-04); on rail-05 `slack` misses only hold, by 0.6 ps (func FF) and 5.8 ps (shift SS) | rail-04, rail-05 |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF OPEN on rail-05: 26 checks pass, `slack` is open with hold misses of 0.6 ps (func FF) and 5.8 ps (shift SS) | rail-05 |
 | Top sign-off | not run: the top has no routed database yet | |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | setup +0.3 ps (SS), hold -0.6 ps (func FF), -5.8 ps (shift SS) | rail-05 |
 | core_clk 1.0 GHz, top | +6.6 ps at placement and -35.8 ps at global route on top-04; -2,034 ps after the tree on top-06, before repair, from a clock arrival about 2 ns wrong | top-04, top-06 |
@@ -63,9 +62,9 @@ whole sign-off run in both modes in which every check but `slack` passes
 (runs/rail-04-ports-and-routing.rst). The flow then gained a hold repair in
 `shift` after global routing, for the crossings between the two clock trees
 that share `scan_clk` in that mode, and double-drive output registers.
-Its run (rail-05) routed clean, and the sign-off timing checks leave hold
-misses of 0.6 ps in `func` and 5.8 ps in `shift` on five endpoints
-(runs/rail-05-shift-hold.rst). The shift simulation passed on rail-05's
+Its run (rail-05) routed clean, and its whole sign-off run ends SIGNOFF
+OPEN: every check passes but `slack`, with hold misses of 0.6 ps in `func`
+and 5.8 ps in `shift` on five endpoints (runs/rail-05-shift-hold.rst). The shift simulation passed on rail-05's
 netlist.
 
 The top is placed with the routed partition's outline and timing views
