@@ -166,7 +166,11 @@ $(RAIL_BUILD)/4_1_cts.odb: $(RAIL_BUILD)/stamps/4_1_cts.stamp
 	$(call run_openroad,flow/rail/cts.tcl,$(RAIL_BUILD)/logs/4_1_cts.log,$(RAIL_CTS_VARS))
 
 # Global route
-RAIL_GRT_VARS = $(RAIL_CORNER_VARS) PLACE_PADDING CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT
+RAIL_GRT_VARS = $(RAIL_CORNER_VARS) PLACE_PADDING CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT \
+  ROUTE_HOLD_MARGIN
+# Hold is repaired at global route with 10 ps in hand: rail-05, repaired with 4, missed hold by 0.6 ps at the fast
+# corner after extraction, and flat timing reads a block's hold a few ps worse than the block alone.
+$(RAIL_BUILD)/%: ROUTE_HOLD_MARGIN = 10
 # M2 carries the cell rails and most pin access, and at 0.25 the detailed router was left with 4,700 shorts and
 # spacing faults there and on M3 after two passes, while M5 and M6 stayed almost empty. Upper layers give less.
 $(RAIL_BUILD)/%: ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1
@@ -182,8 +186,11 @@ $(RAIL_BUILD)/5_1_grt.odb: $(RAIL_BUILD)/stamps/5_1_grt.stamp
 	$(call run_openroad,flow/common/global_route.tcl,$(RAIL_BUILD)/logs/5_1_grt.log,$(RAIL_GRT_VARS))
 
 # Hold in scan shift
-RAIL_HOLD_SHIFT_VARS = $(RAIL_CORNER_VARS) PLACE_PADDING CTS_CLOCK_LAYER REPAIR_HOLD_MARGIN HOLD_SDC
+# Shift runs at 10 ns, so hold is repaired with 15 ps in hand at no cost in setup: rail-05, repaired with 4, missed
+# by 5.8 ps at the slow corner after extraction.
+RAIL_HOLD_SHIFT_VARS = $(RAIL_CORNER_VARS) PLACE_PADDING CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN HOLD_SDC
 $(RAIL_BUILD)/%: HOLD_SDC = $(RAIL_SDC_SHIFT)
+$(RAIL_BUILD)/%: SHIFT_HOLD_MARGIN = 15
 
 $(RAIL_BUILD)/5_2_hold_shift.odb $(RAIL_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_1_grt.odb
 $(RAIL_BUILD)/5_2_hold_shift.odb $(RAIL_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_2_hold_shift.odb
@@ -288,6 +295,26 @@ $(RAIL_BUILD)/abstract/rmu_rail_%.lib: $(RAIL_BUILD)/stamps/view_%.stamp
 # The LEF abstract comes with the slow view.
 $(RAIL_BUILD)/abstract/rmu_rail.lef: $(RAIL_BUILD)/abstract/rmu_rail_SS.lib
 
+# Early views
+# Timing models of the globally routed partition, with its built trees and the global route's parasitics, so that
+# the top can be placed and its trunk built while the partition is detail-routed. Their outline and pins are those
+# of the top's stub (the partition's floorplan, blocked on M1 to M6). Sign-off never reads them.
+RAIL_EARLY_VIEWS = $(foreach corner,SS FF,$(RAIL_BUILD)/early_views/rmu_rail_$(corner).lib)
+RAIL_EARLY_VIEW_VARS = $(RAIL_VIEW_VARS) VIEW_GLOBAL_ROUTE VIEW_LEF
+$(RAIL_BUILD)/early_views/%: private FLOW_INPUT = $(RAIL_BUILD)/5_2_hold_shift.odb
+$(RAIL_BUILD)/early_views/%: private VIEW_DIR = $(RAIL_BUILD)/early_views
+$(RAIL_BUILD)/early_views/%: private VIEW_SPEF =
+$(RAIL_BUILD)/early_views/%: private VIEW_GLOBAL_ROUTE = 1
+$(RAIL_BUILD)/early_views/%: private VIEW_LEF = 0
+$(RAIL_BUILD)/early_views/rmu_rail_%.lib: private FLOW_OUTPUT = $(RAIL_BUILD)/early_views/rmu_rail_$*.lib
+$(RAIL_BUILD)/early_views/rmu_rail_%.lib: private VIEW_CORNER = $*
+$(RAIL_BUILD)/early_views/rmu_rail_%.lib: private FLOW_LIBS = $(call asap7_libs,$*,$(RAIL_VT))
+
+$(RAIL_BUILD)/early_views/rmu_rail_%.lib: $(RAIL_BUILD)/5_2_hold_shift.odb $(RAIL_SDC_FUNC) flow/common/abstract.tcl
+	$(call run_openroad,flow/common/abstract.tcl,$(RAIL_BUILD)/logs/early_view_$*.log,$(RAIL_EARLY_VIEW_VARS))
+
+rail-early-views: $(RAIL_EARLY_VIEWS)
+
 # Flow checks
 # Each mode's constraints are read on the globally placed design, and the checks stop the run on any miss.
 RAIL_CHECK_VARS = $(RAIL_STAGE_VARS) CHECK_MODE CHECK_OPEN_GATES
@@ -330,7 +357,7 @@ rail-final: rail-gds rail-abstract
 ci-rail: $(foreach mode,$(RAIL_MODES),$(RAIL_BUILD)/reports/checks_$(mode).txt) rail-check-floorplan
 	@echo "ci-rail: synthesis through global placement passed its checks"
 
-.PHONY: rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final \
+.PHONY: rail-early-views rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final \
   rail-check-floorplan ci-rail
 
 # Scan shift simulation

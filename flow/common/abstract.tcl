@@ -11,6 +11,13 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
   read_spef $::env(VIEW_SPEF)
+} elseif {[info exists ::env(VIEW_GLOBAL_ROUTE)] && $::env(VIEW_GLOBAL_ROUTE) eq "1"} {
+  # A globally routed level gives its built trees and the global route's estimated parasitics: the early views
+  # with which the level above can be placed while this one is routed.
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  set_wire_parasitics
+  estimate_parasitics -global_routing
 } else {
   read_constraints $::env(FLOW_SDC)
   set_wire_parasitics
@@ -24,7 +31,7 @@ write_timing_model -library_name ${design}_${corner} $::env(FLOW_OUTPUT)
 puts "wrote $::env(FLOW_OUTPUT)"
 
 # Write the abstract once, with the slow view
-if {$corner eq "SS"} {
+if {$corner eq "SS" && !([info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) eq "0")} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
   puts "wrote $::env(VIEW_DIR)/$design.lef"
 }
