@@ -16,14 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place the bumps
 # VDD and VSS each have a bump grid of their own, the second offset by half a pitch in both directions,
-# centred on the die.
+# centred on the die. The lattice takes every row and column that stays 6 um inside the die, so that the bank
+# cluster along the north edge has bumps of both nets over it.
 set pitch $::env(TOP_BUMP_PITCH)
 set half [expr {$pitch / 2.0}]
 set die [$block getDieArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
-set columns [expr {int(($die_w - $half) / $half)}]
-set rows [expr {int(($die_h - $half) / $half)}]
+set columns [expr {int(($die_w - 12.0) / $half) + 1}]
+set rows [expr {int(($die_h - 12.0) / $half) + 1}]
 set x0 [expr {($die_w - ($columns - 1) * $half) / 2}]
 set y0 [expr {($die_h - ($rows - 1) * $half) / 2}]
 set core [$block getCoreArea]
@@ -33,14 +34,20 @@ puts [format "bumps: %d columns from %.2f um, %d rows from %.2f um, every %.1f u
 
 # Build the grid for the top's cells
 # M7 straps cross the partitions' M6 supply straps, and M8 and M9 form a mesh under the bumps. The M8 and M9
-# straps run through the bump rows and columns, so every bump lands on straps of its own net. Strap offsets
-# count from the core's corner.
+# straps of each net stand every fifth of a bump pitch and run through its bump rows and columns, so every bump
+# lands on straps of its own net. With straps only under the bumps, the SRAMs' M5 straps ran up to 20 um to the
+# nearest M8 strap of their net, and the early IR run read 9.8%. Signals stop at M7, so M8 and M9 carry power
+# only. Strap offsets count from the core's corner.
+set mesh_pitch [expr {$pitch / 5.0}]
+set mesh_width 1.6
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$half - 1.6}] -pitch $pitch -offset [expr {$strap_y0 - 0.8}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$half - 1.6}] -pitch $pitch -offset [expr {$strap_x0 - 0.8}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset [expr {fmod($strap_y0, $mesh_pitch) - $mesh_width / 2}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset [expr {fmod($strap_x0, $mesh_pitch) - $mesh_width / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
