@@ -5,6 +5,7 @@
 include flow/common.mk
 include flow/rail.mk
 -include flow/top.mk
+include flow/top_scan.mk
 -include flow/checks.mk
 -include flow/sim_checks.mk
 
@@ -35,7 +36,7 @@ check-floorplan: rail-check-floorplan
 
 help:
 	@echo "model rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final"
-	@echo "rail-scan-test rail-scan-selftest ci-rail check-floorplan check-floorplan-selftest"
+	@echo "rail-scan-test rail-scan-selftest top-scan-test top-scan-selftest ci-rail check-floorplan check-floorplan-selftest"
 	@echo "top-synth top-floorplan top-place top-cts top-route top-gds"
 	@echo "rail-layout-checks top-layout-checks layout-checks-selftest flat-timing fourstate idle-power sim-checks-selftest"
 	@echo "signoff handoff"
@@ -53,7 +54,7 @@ model:
 # Every level is rebuilt to GDS, the partition is signed off before the top, and the project's own scripts
 # follow. Each step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = build/signoff
-PROJECT_CHECKS = rail-scan-test rail-layout-checks top-layout-checks flat-timing fourstate idle-power
+PROJECT_CHECKS = rail-scan-test top-scan-test rail-layout-checks top-layout-checks flat-timing fourstate idle-power
 
 signoff:
 	@failed=""; \
