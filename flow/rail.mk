@@ -216,19 +216,45 @@ $(RAIL_BUILD)/5_3_route.odb: private NUM_THREADS = 8
 $(RAIL_BUILD)/5_3_route.odb: $(RAIL_BUILD)/stamps/5_3_route.stamp
 	$(call run_openroad,flow/common/detail_route.tcl,$(RAIL_BUILD)/logs/5_3_route.log,$(RAIL_ROUTE_VARS))
 
+# Hold ECO
+# rail-06 routed with every hold repair met at global route, yet extraction left the placement FIFO's Gray read
+# pointer 4.6 ps short of hold into its synchroniser in shift, where scan_clk drives both trees. The ECO times
+# shift on the extracted parasitics and buffers each register input that misses, and the router lays the
+# signal wires again. Only misses are buffered, since functional setup is timed in the other mode. The miss was
+# at the synchroniser flop's D input, which sign-off times in shift through the scan flop's unconditional hold
+# arc and the flow's timer drops while scan_en is held at 1, so the ECO leaves scan_en free.
+RAIL_ECO_VARS = $(RAIL_CORNER_VARS) FINAL_RCX_RULES HOLD_BUFFER ECO_SDC ECO_SPEF ECO_HOLD_MARGIN ECO_SETUP_ROOM \
+  ECO_FREE_PORTS
+$(RAIL_BUILD)/%: ECO_FREE_PORTS = scan_en
+$(RAIL_BUILD)/%: ECO_SDC = $(RAIL_SDC_SHIFT)
+$(RAIL_BUILD)/%: ECO_SPEF = $(RAIL_BUILD)/5_4_eco_input.spef
+$(RAIL_BUILD)/%: ECO_HOLD_MARGIN = 0
+$(RAIL_BUILD)/%: ECO_SETUP_ROOM = 60
+
+$(RAIL_BUILD)/5_4_eco.odb $(RAIL_BUILD)/stamps/5_4_eco.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_3_route.odb
+$(RAIL_BUILD)/5_4_eco.odb $(RAIL_BUILD)/stamps/5_4_eco.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_4_eco.odb
+
+$(RAIL_BUILD)/stamps/5_4_eco.stamp: $(RAIL_BUILD)/5_3_route.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SDC) flow/common/hold_eco.tcl flow/common/reports.tcl $(RAIL_TCL_COMMON),$(RAIL_ECO_VARS))
+
+$(RAIL_BUILD)/5_4_eco.odb: private NUM_THREADS = 8
+$(RAIL_BUILD)/5_4_eco.odb: $(RAIL_BUILD)/stamps/5_4_eco.stamp
+	$(call run_openroad,flow/common/hold_eco.tcl,$(RAIL_BUILD)/logs/5_4_eco.log,$(RAIL_ECO_VARS))
+	@grep '^eco:' $(RAIL_BUILD)/logs/5_4_eco.log
+
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
 RAIL_FILL_VARS = $(RAIL_STAGE_VARS) FILL_CELLS
 $(RAIL_BUILD)/%: FILL_CELLS = $(foreach vt,$(call vt_suffix,$(RAIL_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(RAIL_BUILD)/5_4_fill.odb $(RAIL_BUILD)/stamps/5_4_fill.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_3_route.odb
-$(RAIL_BUILD)/5_4_fill.odb $(RAIL_BUILD)/stamps/5_4_fill.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_4_fill.odb
+$(RAIL_BUILD)/5_5_fill.odb $(RAIL_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_4_eco.odb
+$(RAIL_BUILD)/5_5_fill.odb $(RAIL_BUILD)/stamps/5_5_fill.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/5_5_fill.odb
 
-$(RAIL_BUILD)/stamps/5_4_fill.stamp: $(RAIL_BUILD)/5_3_route.odb FORCE
+$(RAIL_BUILD)/stamps/5_5_fill.stamp: $(RAIL_BUILD)/5_4_eco.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(RAIL_TCL_COMMON),$(RAIL_FILL_VARS))
 
-$(RAIL_BUILD)/5_4_fill.odb: $(RAIL_BUILD)/stamps/5_4_fill.stamp
-	$(call run_openroad,flow/common/fill.tcl,$(RAIL_BUILD)/logs/5_4_fill.log,$(RAIL_FILL_VARS))
+$(RAIL_BUILD)/5_5_fill.odb: $(RAIL_BUILD)/stamps/5_5_fill.stamp
+	$(call run_openroad,flow/common/fill.tcl,$(RAIL_BUILD)/logs/5_5_fill.log,$(RAIL_FILL_VARS))
 
 # Extraction and final reports
 # The kit has one set of extraction rules, so both corners read the same SPEF.
@@ -238,10 +264,10 @@ $(RAIL_BUILD)/%: FINAL_SPEF = $(RAIL_BUILD)/6_final.spef
 $(RAIL_BUILD)/%: FINAL_DEF = $(RAIL_BUILD)/6_final.def
 $(RAIL_BUILD)/%: FINAL_NETLIST = $(RAIL_BUILD)/6_final.v
 
-$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_4_fill.odb
+$(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(RAIL_BUILD)/5_5_fill.odb
 $(RAIL_BUILD)/6_final.odb $(RAIL_BUILD)/stamps/6_final.stamp: FLOW_OUTPUT = $(RAIL_BUILD)/6_final.odb
 
-$(RAIL_BUILD)/stamps/6_final.stamp: $(RAIL_BUILD)/5_4_fill.odb FORCE
+$(RAIL_BUILD)/stamps/6_final.stamp: $(RAIL_BUILD)/5_5_fill.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) flow/common/final.tcl flow/common/reports.tcl $(RAIL_TCL_COMMON),$(RAIL_FINAL_VARS))
 
 $(RAIL_BUILD)/6_final.odb: $(RAIL_BUILD)/stamps/6_final.stamp
