@@ -12,20 +12,25 @@ Trunk layout
 
 The trunk starts at the ``core_clk`` clock multiplexer in the south strip,
 between rail 3's and rail 4's pin groups. A ``BUFx12f`` root buffer
-(``trunk_root``) is placed beside it and drives three branches.
+(``trunk_root``) is placed beside it. Every trunk buffer is placed by
+``flow/top/cts.tcl`` itself; the tree builder never sees the trunk.
 
-* A west and an east run go along the south strip with a ``BUFx12f``
-  repeater (``trunk_west_<r>``, ``trunk_east_<r>``) under each partition's
-  ``core_clk`` pin. The repeater feeds the partition's tap buffer, which is
-  placed just below the pin.
-* The east run continues past partition 7 to the east tap, whose buffer is
-  placed below the mean position of the east-end sinks.
-* A spine buffer (``trunk_spine``) drives a wire up the channel between
-  partitions 3 and 4 to ``trunk_north`` at the foot of the band. The channel
-  has no rows, so the spine has no repeater.
-* The band tap hangs on ``trunk_north``. A run of repeaters along the foot of
-  the band, at most ``TRUNK_SEGMENT_UM`` (100 um) apart, goes on to the bank
-  gate and then to the match gate, each with its tap buffer beside the gate.
+* Each half of the south strip is a two-level tree. A run of ``BUFx12f``
+  repeaters, at most ``TRUNK_SEGMENT_UM`` (150 um) apart, goes from the root
+  to a hub at the mean x of the half's four partition pins
+  (``trunk_west_<n>``, ``trunk_east_<n>``). The hub drives one buffer midway
+  between each pair of pins (``trunk_pair_01``, ``_23``, ``_45``, ``_67``),
+  and each pair buffer drives the tap buffers of its two partitions, placed
+  just below the pins. So all eight partition taps are the same number of
+  stages from the root.
+* The east tap hangs on the east hub, through a further run
+  (``trunk_east_end_<n>``) where the east-end sinks lie more than one segment
+  away; its buffer sits at the mean position of those sinks.
+* The root also drives ``trunk_north`` at the foot of the band, up the
+  channel between partitions 3 and 4, which has no rows and so no repeater.
+  The band tap hangs on ``trunk_north``, and a run along the foot of the band
+  goes on to the bank gate and to the match gate, each with its tap buffer
+  beside the gate.
 
 Every tap is driven by a buffer named ``trunk_tap_<name>``. Its latency is
 measured at the one pin that the buffer drives: the partition's ``core_clk``
@@ -61,31 +66,36 @@ trunk's cells to about 0.6 of their SS delay and leaves its wires as they are.
 Local trees
 -----------
 
-Every core sink is planned at 500 ps at SS, 200 ps of trunk and 300 ps of
-local tree (``CTS_LOCAL_LATENCY``). The partition supplies its own 300 ps. At
-the top the local trees are built and then lengthened to at least that figure.
+Every core sink is planned at 540 ps at SS: 200 ps of trunk and 340 ps below
+the tap (``CTS_LOCAL_LATENCY``), which is the partition's own insertion from
+its ``core_clk`` pin. At the top the local trees are built and then lengthened
+to that figure.
 
 #. The band's sinks spread over 520 um, so they are split into
-   ``BAND_SECTORS`` (4) sectors along the band with about equal numbers of
-   sinks. Each sector has a root buffer at the mean position of its sinks. One
-   tree over the whole band came out 386 ps deep.
+   ``BAND_SECTORS`` (6) sectors along the band with about equal numbers of
+   sinks. Each sector has a root buffer at the mean position of its sinks.
+   One tree over the whole band came out 386 ps deep, and one of four
+   sectors 390 ps.
 #. Each local tree gets a clock of its own at its root, and
    ``clock_tree_synthesis`` builds and balances it. The roots are the band
    sectors, the east root buffer, the two gates' outputs and the ``cfg_clk``
    multiplexer. The trunk carries no clock at that point, so the tree builder
    leaves it alone. The temporary clocks are then deleted and the functional
    constraints are read.
-#. Each gated branch is brought to its tree's mean. An early branch gets
-   delay buffers after its gate, and a late one is fed from a net higher in
-   its tree.
-#. Every branch is lengthened with delay buffers (``BUFx2``) at its root to
-   the latest branch, and at least to 300 ps below its tap. A tree that comes
-   out deeper than planned therefore raises the insertion of all of them, not
-   the skew.
-#. The SRAM clock pins are taken off before the trees are built and are hung
-   afterwards on the buffer of their own tree that brings them nearest to
-   30 ps ahead of that tree's mean (``CTS_SRAM_ADVANCE``). This keeps them inside
-   the skew window and saves hold buffers at their inputs.
+#. The scan chains are stitched again leaf by leaf of the built trees.
+#. Each gated branch more than one delay buffer earlier than its tree's mean
+   gets delay buffers (``BUFx2``) right after its gate, all in one pass.
+#. Every branch is lengthened with delay buffers at its root to 340 ps below
+   its tap, in two measured rounds. A branch that comes out deeper is left as
+   built and shows in the skew.
+#. The SRAM clock pins are taken off before the trees are built. Afterwards
+   each macro gets a ``BUFx4`` of its own just outside its clock-pin edge
+   (``sram_clock_<n>``), fed from the nearest buffer of its register tree that
+   is early enough, and delay buffers in front of it bring the macro to
+   30 ps ahead of that tree's mean (``CTS_SRAM_ADVANCE``) in two measured
+   rounds. The stage fails if a macro ends more than 100 ps from its plan. A
+   macro hung straight on a distant tree net came out 1.6 ns late from the
+   slew of the long wire.
 
 ``cfg_clk`` has its own tree at the east end. Delay buffers after its
 multiplexer bring its mean arrival to that of the east tap's ``core_clk``

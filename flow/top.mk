@@ -11,30 +11,25 @@ TOP_SYNTH_VT = LVT RVT
 TOP_CORNER = SS
 
 # Partition views
-# The rail flow's abstract and slow timing view are used once they exist. Until then a stub is written from
-# the partition's floorplan: its outline and pins, with the port budgets of its constraints as timing arcs.
-TOP_RAIL_ABSTRACT = $(wildcard $(RAIL_BUILD)/abstract/rmu_rail.lef $(RAIL_BUILD)/abstract/rmu_rail_$(TOP_CORNER).lib)
-ifeq ($(words $(TOP_RAIL_ABSTRACT)),2)
-TOP_RAIL_LEF = $(RAIL_BUILD)/abstract/rmu_rail.lef
-TOP_RAIL_LIB = $(RAIL_BUILD)/abstract/rmu_rail_$(TOP_CORNER).lib
-else
-TOP_RAIL_LEF = $(TOP_BUILD)/rail_stub/rmu_rail.lef
-TOP_RAIL_LIB = $(TOP_BUILD)/rail_stub/rmu_rail_stub.lib
-endif
+# The top is built against the partition's early views: the outline and pins of its floorplan, blocked on M1 to M6
+# (the stub), and the timing models of its global route with built trees (flow/rail.mk). So the top is placed,
+# clocked and routed while the partition is detail-routed. Sign-off reads the routed partition's own views.
+TOP_RAIL_LEF ?= $(TOP_BUILD)/rail_stub/rmu_rail.lef
+TOP_RAIL_LIB ?= $(RAIL_BUILD)/early_views/rmu_rail_$(TOP_CORNER).lib
 TOP_RAIL_FLOORPLAN ?= $(RAIL_BUILD)/2_3_pdn.odb
 
 # Synthesis
 # The partition is hardened and the SRAMs are macros, so all stay black boxes. ABC aims as for the partition.
-$(TOP_BUILD)/%: SYNTH_TOP = rmu_top
-$(TOP_BUILD)/%: SYNTH_FILES = $(TOP_RTL)
-$(TOP_BUILD)/%: SYNTH_PARAMS =
-$(TOP_BUILD)/%: SYNTH_BLACKBOXES = rmu_rail $(TOP_SRAMS)
-$(TOP_BUILD)/%: SYNTH_LIBS = $(call asap7_libs,SS,$(TOP_VT))
-$(TOP_BUILD)/%: SYNTH_ABC_LIBS = $(call asap7_libs,SS,$(TOP_SYNTH_VT))
-$(TOP_BUILD)/%: SYNTH_DFF_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-$(TOP_BUILD)/%: SYNTH_ABC_DELAY = 800
-$(TOP_BUILD)/%: SYNTH_NETLIST = $(TOP_BUILD)/1_synth.v
-$(TOP_BUILD)/%: SYNTH_REPORTS = $(TOP_BUILD)/reports
+$(TOP_BUILD)/%: private SYNTH_TOP = rmu_top
+$(TOP_BUILD)/%: private SYNTH_FILES = $(TOP_RTL)
+$(TOP_BUILD)/%: private SYNTH_PARAMS =
+$(TOP_BUILD)/%: private SYNTH_BLACKBOXES = rmu_rail $(TOP_SRAMS)
+$(TOP_BUILD)/%: private SYNTH_LIBS = $(call asap7_libs,SS,$(TOP_VT))
+$(TOP_BUILD)/%: private SYNTH_ABC_LIBS = $(call asap7_libs,SS,$(TOP_SYNTH_VT))
+$(TOP_BUILD)/%: private SYNTH_DFF_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+$(TOP_BUILD)/%: private SYNTH_ABC_DELAY = 800
+$(TOP_BUILD)/%: private SYNTH_NETLIST = $(TOP_BUILD)/1_synth.v
+$(TOP_BUILD)/%: private SYNTH_REPORTS = $(TOP_BUILD)/reports
 
 $(TOP_BUILD)/stamps/1_synth.stamp: FORCE
 	$(call write_stamp,$@,$(SYNTH_FILES) flow/yosys/synth.tcl,$(SYNTH_VARS))
@@ -45,10 +40,10 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.stamp
 
 # Partition stub
 TOP_STUB_VARS = FLOW_LEFS FLOW_LIBS FLOW_INPUT STUB_DIR
-$(TOP_BUILD)/rail_stub/%: FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
-$(TOP_BUILD)/rail_stub/%: FLOW_LIBS =
-$(TOP_BUILD)/rail_stub/%: FLOW_INPUT = $(TOP_RAIL_FLOORPLAN)
-$(TOP_BUILD)/rail_stub/%: STUB_DIR = $(TOP_BUILD)/rail_stub
+$(TOP_BUILD)/rail_stub/%: private FLOW_LEFS = $(call asap7_lefs,$(RAIL_VT))
+$(TOP_BUILD)/rail_stub/%: private FLOW_LIBS =
+$(TOP_BUILD)/rail_stub/%: private FLOW_INPUT = $(TOP_RAIL_FLOORPLAN)
+$(TOP_BUILD)/rail_stub/%: private STUB_DIR = $(TOP_BUILD)/rail_stub
 
 $(TOP_BUILD)/rail_stub/rmu_rail_stub.lib: $(TOP_RAIL_FLOORPLAN) flow/top/rail_stub.tcl
 	$(call run_openroad,flow/top/rail_stub.tcl,$(TOP_BUILD)/logs/rail_stub.log,$(TOP_STUB_VARS))
@@ -61,13 +56,13 @@ $(TOP_BUILD)/rail_stub/rmu_rail.lef: $(TOP_BUILD)/rail_stub/rmu_rail_stub.lib
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_STAGE_VARS = FLOW_DESIGN FLOW_LEFS FLOW_LIBS FLOW_SDC FLOW_INPUT FLOW_OUTPUT FLOW_REPORTS FLOW_MIN_LAYER FLOW_MAX_LAYER
 TOP_VIEWS = $(TOP_RAIL_LEF) $(TOP_RAIL_LIB)
-$(TOP_BUILD)/%: FLOW_DESIGN = rmu_top
-$(TOP_BUILD)/%: FLOW_LEFS = $(call asap7_lefs,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LEF_DIR)/$(sram).lef) $(TOP_RAIL_LEF)
-$(TOP_BUILD)/%: FLOW_LIBS = $(call asap7_libs,$(TOP_CORNER),$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB)
-$(TOP_BUILD)/%: FLOW_SDC = $(TOP_SDC_FUNC)
-$(TOP_BUILD)/%: FLOW_REPORTS = $(TOP_BUILD)/reports
-$(TOP_BUILD)/%: FLOW_MIN_LAYER = M2
-$(TOP_BUILD)/%: FLOW_MAX_LAYER = M7
+$(TOP_BUILD)/%: private FLOW_DESIGN = rmu_top
+$(TOP_BUILD)/%: private FLOW_LEFS = $(call asap7_lefs,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LEF_DIR)/$(sram).lef) $(TOP_RAIL_LEF)
+$(TOP_BUILD)/%: private FLOW_LIBS = $(call asap7_libs,$(TOP_CORNER),$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB)
+$(TOP_BUILD)/%: private FLOW_SDC = $(TOP_SDC_FUNC)
+$(TOP_BUILD)/%: private FLOW_REPORTS = $(TOP_BUILD)/reports
+$(TOP_BUILD)/%: private FLOW_MIN_LAYER = M2
+$(TOP_BUILD)/%: private FLOW_MAX_LAYER = M7
 TOP_TCL_COMMON = flow/common/load.tcl
 
 # Floorplan
@@ -76,21 +71,21 @@ TOP_TCL_COMMON = flow/common/load.tcl
 TOP_FLOORPLAN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BANK_RAM TOP_WAY_RAM TOP_EPOCH_RAM TOP_UTILISATION TOP_GROWTH \
   TOP_HOLD_BUFFER TOP_CHANNEL TOP_STRIP TOP_EAST TOP_MARGIN TOP_MIN_ROW_WIDTH \
   TOP_MACRO_HALO TOP_TAP_CELL TAP_DISTANCE
-$(TOP_BUILD)/%: TOP_PARTITION = rmu_rail
-$(TOP_BUILD)/%: TOP_BANK_RAM = fakeregfile_128x64
-$(TOP_BUILD)/%: TOP_WAY_RAM = fakeram_256x64
-$(TOP_BUILD)/%: TOP_EPOCH_RAM = fakeregfile_64x64
-$(TOP_BUILD)/%: TOP_UTILISATION = 52
-$(TOP_BUILD)/%: TOP_GROWTH = 1.25
-$(TOP_BUILD)/%: TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-$(TOP_BUILD)/%: TOP_CHANNEL = 8
-$(TOP_BUILD)/%: TOP_STRIP = 10
-$(TOP_BUILD)/%: TOP_EAST = 60
-$(TOP_BUILD)/%: TOP_MARGIN = 1.08
-$(TOP_BUILD)/%: TOP_MIN_ROW_WIDTH = 14
-$(TOP_BUILD)/%: TOP_MACRO_HALO = 2
-$(TOP_BUILD)/%: TOP_TAP_CELL = TAPCELL_ASAP7_75t_R
-$(TOP_BUILD)/%: TAP_DISTANCE = 24
+$(TOP_BUILD)/%: private TOP_PARTITION = rmu_rail
+$(TOP_BUILD)/%: private TOP_BANK_RAM = fakeregfile_128x64
+$(TOP_BUILD)/%: private TOP_WAY_RAM = fakeram_256x64
+$(TOP_BUILD)/%: private TOP_EPOCH_RAM = fakeregfile_64x64
+$(TOP_BUILD)/%: private TOP_UTILISATION = 52
+$(TOP_BUILD)/%: private TOP_GROWTH = 1.25
+$(TOP_BUILD)/%: private TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+$(TOP_BUILD)/%: private TOP_CHANNEL = 8
+$(TOP_BUILD)/%: private TOP_STRIP = 10
+$(TOP_BUILD)/%: private TOP_EAST = 60
+$(TOP_BUILD)/%: private TOP_MARGIN = 1.08
+$(TOP_BUILD)/%: private TOP_MIN_ROW_WIDTH = 14
+$(TOP_BUILD)/%: private TOP_MACRO_HALO = 2
+$(TOP_BUILD)/%: private TOP_TAP_CELL = TAPCELL_ASAP7_75t_R
+$(TOP_BUILD)/%: private TAP_DISTANCE = 24
 
 $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/stamps/2_1_floorplan.stamp: FLOW_INPUT = $(TOP_NETLIST)
 $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/stamps/2_1_floorplan.stamp: FLOW_OUTPUT = $(TOP_BUILD)/2_1_floorplan.odb
@@ -105,9 +100,9 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/stamps/2_1_floorplan.stamp
 # Pins
 # Every pin is on the south edge in the order of the top's port list, each rail's group under its partition.
 TOP_PINS_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_PORT_LIST TOP_PIN_LAYER TOP_PIN_PITCH
-$(TOP_BUILD)/%: TOP_PORT_LIST = rtl/top/rmu_top.sv
-$(TOP_BUILD)/%: TOP_PIN_LAYER = M5
-$(TOP_BUILD)/%: TOP_PIN_PITCH = 3
+$(TOP_BUILD)/%: private TOP_PORT_LIST = rtl/top/rmu_top.sv
+$(TOP_BUILD)/%: private TOP_PIN_LAYER = M5
+$(TOP_BUILD)/%: private TOP_PIN_PITCH = 3
 
 $(TOP_BUILD)/2_2_pins.odb $(TOP_BUILD)/stamps/2_2_pins.stamp: FLOW_INPUT = $(TOP_BUILD)/2_1_floorplan.odb
 $(TOP_BUILD)/2_2_pins.odb $(TOP_BUILD)/stamps/2_2_pins.stamp: FLOW_OUTPUT = $(TOP_BUILD)/2_2_pins.odb
@@ -122,8 +117,8 @@ $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/stamps/2_2_pins.stamp
 # VDD and VSS bumps each stand on their own 40 um grid, offset by half a pitch. The source points under them are
 # written to the file that the sign-off configuration includes for power.sources, so they follow the die.
 TOP_PDN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BUMP_PITCH TOP_SOURCES
-$(TOP_BUILD)/%: TOP_BUMP_PITCH = 40
-$(TOP_BUILD)/%: TOP_SOURCES = signoff/rmu_top.sources.toml
+$(TOP_BUILD)/%: private TOP_BUMP_PITCH = 40
+$(TOP_BUILD)/%: private TOP_SOURCES = signoff/rmu_top.sources.toml
 
 $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/stamps/2_3_pdn.stamp: FLOW_INPUT = $(TOP_BUILD)/2_2_pins.odb
 $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/stamps/2_3_pdn.stamp: FLOW_OUTPUT = $(TOP_BUILD)/2_3_pdn.odb
@@ -136,7 +131,7 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/stamps/2_3_pdn.stamp
 
 # Global placement
 TOP_PLACE_VARS = $(TOP_STAGE_VARS) PLACE_DENSITY
-$(TOP_BUILD)/%: PLACE_DENSITY = 0.60
+$(TOP_BUILD)/%: private PLACE_DENSITY = 0.60
 
 $(TOP_BUILD)/3_1_global_place.odb $(TOP_BUILD)/stamps/3_1_global_place.stamp: FLOW_INPUT = $(TOP_BUILD)/2_3_pdn.odb
 $(TOP_BUILD)/3_1_global_place.odb $(TOP_BUILD)/stamps/3_1_global_place.stamp: FLOW_OUTPUT = $(TOP_BUILD)/3_1_global_place.odb
@@ -161,10 +156,10 @@ $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/stamps/3_2_place.stamp
 # Chain 16 takes the core_clk registers and chain 17 the cfg_clk ones, so no chain changes clock and none needs a
 # lockup latch. The top has no synchroniser of its own beyond the unscanned reset flops.
 TOP_SCAN_VARS = $(TOP_STAGE_VARS) SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM SCAN_NETLIST
-$(TOP_BUILD)/%: SCAN_CHAINS = 16 core_clk 17 cfg_clk
-$(TOP_BUILD)/%: SCAN_SYNC_FIRST = *_sync.meta*
-$(TOP_BUILD)/%: SCAN_STRIP_UM = 10
-$(TOP_BUILD)/%: SCAN_NETLIST = $(TOP_BUILD)/3_3_scan.v
+$(TOP_BUILD)/%: private SCAN_CHAINS = 16 core_clk 17 cfg_clk
+$(TOP_BUILD)/%: private SCAN_SYNC_FIRST = *_sync.meta*
+$(TOP_BUILD)/%: private SCAN_STRIP_UM = 10
+$(TOP_BUILD)/%: private SCAN_NETLIST = $(TOP_BUILD)/3_3_scan.v
 
 $(TOP_BUILD)/3_3_scan.odb $(TOP_BUILD)/stamps/3_3_scan.stamp: FLOW_INPUT = $(TOP_BUILD)/3_2_place.odb
 $(TOP_BUILD)/3_3_scan.odb $(TOP_BUILD)/stamps/3_3_scan.stamp: FLOW_OUTPUT = $(TOP_BUILD)/3_3_scan.odb
@@ -179,40 +174,45 @@ $(TOP_BUILD)/3_3_scan.odb: $(TOP_BUILD)/stamps/3_3_scan.stamp
 
 # Stages after the tree
 # Repair and reports see the slow and the fast corner together, each with the partition's own view.
-ifeq ($(words $(TOP_RAIL_ABSTRACT)),2)
-TOP_RAIL_LIB_FF ?= $(RAIL_BUILD)/abstract/rmu_rail_FF.lib
-else
-TOP_RAIL_LIB_FF ?= $(TOP_RAIL_LIB)
-endif
+TOP_RAIL_LIB_FF ?= $(RAIL_BUILD)/early_views/rmu_rail_FF.lib
 TOP_CORNER_VARS = $(TOP_STAGE_VARS) FLOW_CORNERS FLOW_LIBS_SS FLOW_LIBS_FF
-$(TOP_BUILD)/%: FLOW_CORNERS = SS FF
-$(TOP_BUILD)/%: FLOW_LIBS_SS = $(FLOW_LIBS)
-$(TOP_BUILD)/%: FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) \
+$(TOP_BUILD)/%: private FLOW_CORNERS = SS FF
+$(TOP_BUILD)/%: private FLOW_LIBS_SS = $(FLOW_LIBS)
+$(TOP_BUILD)/%: private FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) \
   $(TOP_RAIL_LIB_FF)
 
 # Clock trunk and trees
-# The trunk brings core_clk to twelve taps at the latencies of flow/top/trunk_plan.tcl. Below each tap the top's own
-# trees are lengthened to the partition's 300 ps or to the deepest of them, and the SRAM clocks are hung 30 ps
-# ahead of their registers. Repeaters stand at most 100 um apart, about the best spacing for a BUFx12f on M5. The
-# band is split into four sectors with a tree each, since one tree over its 520 um came out 386 ps deep.
+# The trunk brings core_clk to twelve taps at the latencies of flow/top/trunk_plan.tcl, with the eight partition
+# taps on a two-level tree in each half of the south strip. Below each tap the top's own trees are lengthened to the
+# partitions' 340 ps from their pins, and each SRAM gets a clock buffer of its own, fed 30 ps ahead of its
+# registers. A BUFx12f on M5 drives up to 150 um between repeaters. The band is split into six sectors with a tree
+# each, since one of four sectors came out 390 ps deep.
 TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_TAP_BUFFER \
   TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_LOCAL_LATENCY \
-  CTS_SRAM_ADVANCE BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER
-$(TOP_BUILD)/%: TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
-$(TOP_BUILD)/%: TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-$(TOP_BUILD)/%: TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
-$(TOP_BUILD)/%: TRUNK_TAP_BUFFER = BUFx4_ASAP7_75t_L
-$(TOP_BUILD)/%: TRUNK_SEGMENT_UM = 100
-$(TOP_BUILD)/%: TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-$(TOP_BUILD)/%: CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-$(TOP_BUILD)/%: CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-$(TOP_BUILD)/%: CTS_CLOCK_LAYER = M5
-$(TOP_BUILD)/%: CTS_LOCAL_LATENCY = 300
-$(TOP_BUILD)/%: CTS_SRAM_ADVANCE = 30
-$(TOP_BUILD)/%: BAND_SECTORS = 4
-$(TOP_BUILD)/%: REPAIR_SETUP_MARGIN = 10
-$(TOP_BUILD)/%: REPAIR_HOLD_MARGIN = 4
-$(TOP_BUILD)/%: HOLD_BUFFER = BUFx2_ASAP7_75t_R
+  CTS_SRAM_ADVANCE CTS_SRAM_BUFFER TOP_MACRO_HALO TRUNK_DELAY_STEP BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS \
+  REPAIR_HOLD_MARGIN HOLD_BUFFER
+$(TOP_BUILD)/%: private TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
+$(TOP_BUILD)/%: private TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: private TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: private TRUNK_TAP_BUFFER = BUFx4_ASAP7_75t_L
+$(TOP_BUILD)/%: private TRUNK_SEGMENT_UM = 150
+$(TOP_BUILD)/%: private TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+$(TOP_BUILD)/%: private TRUNK_DELAY_STEP = 17
+$(TOP_BUILD)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: private CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: private CTS_CLOCK_LAYER = M5
+$(TOP_BUILD)/%: private CTS_LOCAL_LATENCY = 340
+$(TOP_BUILD)/%: private CTS_SRAM_ADVANCE = 30
+$(TOP_BUILD)/%: private CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
+$(TOP_BUILD)/%: private BAND_SECTORS = 6
+$(TOP_BUILD)/%: private REPAIR_SETUP_MARGIN = 10
+$(TOP_BUILD)/%: private REPAIR_HOLD_MARGIN = 4
+$(TOP_BUILD)/%: private HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# Setup repair is bounded to ten iterations on the worst 5% of the violating endpoints, with no last gasp and no
+# gate cloning: on top-07's first trial it worked on a clock-gate enable from the cmpl_ready port that sizing
+# cannot mend, with a full timing update each pass, for 40 minutes without a line of progress, and again with
+# the worst 5% alone. What it leaves stands in the reports.
+$(TOP_BUILD)/%: private REPAIR_SETUP_OPTIONS = -repair_tns 5 -skip_last_gasp -skip_gate_cloning -max_iterations 10
 
 $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_INPUT = $(TOP_BUILD)/3_3_scan.odb
 $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_OUTPUT = $(TOP_BUILD)/4_1_cts.odb
@@ -228,8 +228,11 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts.stamp
 
 # Global route
 # The crossbar band carries every lane to the banks, so the lower layers keep more room for pin access there.
-TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT
-$(TOP_BUILD)/%: ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT \
+  ROUTE_HOLD_MARGIN
+# Hold at global route keeps 10 ps in hand against extraction, as in the partition.
+$(TOP_BUILD)/%: private ROUTE_HOLD_MARGIN = 10
+$(TOP_BUILD)/%: private ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_INPUT = $(TOP_BUILD)/4_1_cts.odb
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_1_grt.odb
@@ -242,46 +245,67 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/5_1_grt.stamp
 	$(call run_openroad,flow/common/global_route.tcl,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_GRT_VARS))
 	@cat $(TOP_BUILD)/reports/grt_slack.txt
 
+# Hold in scan shift
+# scan_clk drives every tree in shift, so the crossings between core_clk and cfg_clk become paths of one clock with
+# a hold check that the functional repair does not see. Shift runs at 10 ns, so hold keeps 15 ps in hand.
+TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN HOLD_SDC
+$(TOP_BUILD)/%: private HOLD_SDC = $(TOP_SDC_SHIFT)
+$(TOP_BUILD)/%: private SHIFT_HOLD_MARGIN = 15
+
+$(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_hold_shift.odb
+
+$(TOP_BUILD)/stamps/5_2_hold_shift.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/common/hold_shift.tcl flow/common/reports.tcl \
+	  $(TOP_TCL_COMMON),$(TOP_HOLD_SHIFT_VARS))
+
+$(TOP_BUILD)/5_2_hold_shift.odb: $(TOP_BUILD)/stamps/5_2_hold_shift.stamp
+	$(call run_openroad,flow/common/hold_shift.tcl,$(TOP_BUILD)/logs/5_2_hold_shift.log,$(TOP_HOLD_SHIFT_VARS))
+	@cat $(TOP_BUILD)/reports/grt_shift_slack.txt
+
 # Detailed route
 TOP_ROUTE_VARS = $(TOP_STAGE_VARS)
 
-$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/5_2_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_1_grt.odb
-$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/stamps/5_2_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_route.odb
+$(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_hold_shift.odb
+$(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_3_route.odb
 
-$(TOP_BUILD)/stamps/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+$(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_hold_shift.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
 
 # Detailed routing runs on eight threads, and always on eight, since its result depends on the count.
-$(TOP_BUILD)/5_2_route.odb: private NUM_THREADS = 8
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/5_2_route.stamp
-	$(call run_openroad,flow/common/detail_route.tcl,$(TOP_BUILD)/logs/5_2_route.log,$(TOP_ROUTE_VARS))
-	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_2_route.log | tail -n 3
+$(TOP_BUILD)/5_3_route.odb: private NUM_THREADS = 8
+$(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
+	$(call run_openroad,flow/common/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
+	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_3_route.log | tail -n 3
+
+# The top has no hold ECO stage: the ECO routes the whole level again (flow/common/hold_eco.tcl), which at the top
+# costs a second detailed route.
 
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
 TOP_FILL_VARS = $(TOP_STAGE_VARS) FILL_CELLS
-$(TOP_BUILD)/%: FILL_CELLS = $(foreach vt,$(call vt_suffix,$(TOP_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+$(TOP_BUILD)/%: private FILL_CELLS = $(foreach vt,$(call vt_suffix,$(TOP_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/5_3_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_route.odb
-$(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/stamps/5_3_fill.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_3_fill.odb
+$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_3_route.odb
+$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_5_fill.odb
 
-$(TOP_BUILD)/stamps/5_3_fill.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
+$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_3_route.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(TOP_TCL_COMMON),$(TOP_FILL_VARS))
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/stamps/5_3_fill.stamp
-	$(call run_openroad,flow/common/fill.tcl,$(TOP_BUILD)/logs/5_3_fill.log,$(TOP_FILL_VARS))
+$(TOP_BUILD)/5_5_fill.odb: $(TOP_BUILD)/stamps/5_5_fill.stamp
+	$(call run_openroad,flow/common/fill.tcl,$(TOP_BUILD)/logs/5_5_fill.log,$(TOP_FILL_VARS))
 
 # Extraction and final reports
 TOP_FINAL_VARS = $(TOP_CORNER_VARS) FINAL_RCX_RULES FINAL_SPEF FINAL_DEF FINAL_NETLIST
-$(TOP_BUILD)/%: FINAL_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-$(TOP_BUILD)/%: FINAL_SPEF = $(TOP_BUILD)/6_final.spef
-$(TOP_BUILD)/%: FINAL_DEF = $(TOP_BUILD)/6_final.def
-$(TOP_BUILD)/%: FINAL_NETLIST = $(TOP_BUILD)/6_final.v
+$(TOP_BUILD)/%: private FINAL_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(TOP_BUILD)/%: private FINAL_SPEF = $(TOP_BUILD)/6_final.spef
+$(TOP_BUILD)/%: private FINAL_DEF = $(TOP_BUILD)/6_final.def
+$(TOP_BUILD)/%: private FINAL_NETLIST = $(TOP_BUILD)/6_final.v
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(TOP_BUILD)/5_3_fill.odb
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/6_final.stamp: FLOW_INPUT = $(TOP_BUILD)/5_5_fill.odb
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/6_final.stamp: FLOW_OUTPUT = $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/stamps/6_final.stamp: $(TOP_BUILD)/5_3_fill.odb FORCE
+$(TOP_BUILD)/stamps/6_final.stamp: $(TOP_BUILD)/5_5_fill.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/common/final.tcl flow/common/reports.tcl \
 	  $(TOP_TCL_COMMON),$(TOP_FINAL_VARS))
 
@@ -295,9 +319,9 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP
 # Each tap is measured at both corners with the extracted parasitics and held to its plan, and the top's own
 # registers to the insertion and skew limits.
 TOP_TRUNK_VARS = $(TOP_CORNER_VARS) TRUNK_REPORT TRUNK_SPEF TRUNK_TAP_LIMIT TRUNK_INSERTION_LIMIT TRUNK_SKEW_LIMIT
-$(TOP_BUILD)/%: TRUNK_TAP_LIMIT = 20
-$(TOP_BUILD)/%: TRUNK_INSERTION_LIMIT = 600
-$(TOP_BUILD)/%: TRUNK_SKEW_LIMIT = 100
+$(TOP_BUILD)/%: private TRUNK_TAP_LIMIT = 20
+$(TOP_BUILD)/%: private TRUNK_INSERTION_LIMIT = 600
+$(TOP_BUILD)/%: private TRUNK_SKEW_LIMIT = 100
 $(TOP_BUILD)/reports/trunk.txt: FLOW_INPUT = $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/reports/trunk.txt: TRUNK_SPEF = $(TOP_BUILD)/6_final.spef
 $(TOP_BUILD)/reports/trunk.txt: TRUNK_REPORT = $(TOP_BUILD)/reports/trunk.txt

@@ -204,11 +204,14 @@ foreach name [dict keys $trunk_plan] {
 }
 
 # Lay the trunk
-# The root buffer sits beside the clock mux. West and east runs in the south strip have a repeater under each
-# partition's core_clk pin, the spine climbs the channel between partitions 3 and 4 unbuffered, since the channel
-# has no rows, and a run along the foot of the band reaches the bank and match gates.
+# The root buffer sits beside the clock mux. Each half of the south strip is a two-level tree: a hub at the middle
+# of its four partition pins, one buffer between each pair of pins, and a tap buffer under each pin, so that all
+# eight partition taps are the same four stages and about 250 um from the root. The east tap hangs on the east hub.
+# The spine climbs the channel between partitions 3 and 4 unbuffered, since the channel has no rows, to one buffer
+# at the foot of the band, which feeds the band tap and a run to each regional gate.
 set trunk_master $::env(TRUNK_BUFFER)
 set tap_master $::env(TRUNK_TAP_BUFFER)
+set segment $::env(TRUNK_SEGMENT_UM)
 set core [$block getCoreArea]
 set strip_y [expr {[um [$core yMin]] + 3.0}]
 set partition_top [um [[[dict get $partitions 0] getBBox] yMax]]
@@ -228,10 +231,10 @@ proc make_tap {name input x y} {
   return $output
 }
 
-# Lay repeaters from x0 to x1 at y, at most one segment apart; returns the last output net
+# Carry a net from x0 to x1 at y with repeaters at most one segment apart, the last one at x1
 proc lay_run {input x0 x1 y prefix} {
-  upvar trunk_master trunk_master
-  set count [expr {max(1, int(ceil(abs($x1 - $x0) / $::env(TRUNK_SEGMENT_UM))))}]
+  upvar trunk_master trunk_master segment segment
+  set count [expr {max(1, int(ceil(abs($x1 - $x0) / $segment)))}]
   set step [expr {($x1 - $x0) / double($count)}]
   for {set index 1} {$index <= $count} {incr index} {
     set input [clock_buffer $trunk_master ${prefix}_$index $input [expr {$x0 + $index * $step}] $y]
@@ -239,54 +242,63 @@ proc lay_run {input x0 x1 y prefix} {
   return $input
 }
 
-# Partition runs
-foreach {side rails} {west {3 2 1 0} east {4 5 6 7}} {
-  set net $root_net
+# Partition halves
+foreach {side rails} {west {0 1 2 3} east {4 5 6 7}} {
+  set pins [dict create]
   foreach rail $rails {
     set pin_box [[[dict get $partitions $rail] findITerm core_clk] getBBox]
-    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set net [clock_buffer $trunk_master trunk_${side}_$rail $net $pin_x $strip_y]
-    make_tap rail$rail $net $pin_x [expr {$partition_foot - 1.5}]
+    dict set pins $rail [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   }
-  dict set run_end $side [list $net $pin_x]
+  set hub_x [expr {[tcl::mathop::+ {*}[dict values $pins]] / 4.0}]
+  set hub_net [lay_run $root_net $mux_x $hub_x $strip_y trunk_$side]
+  dict set hubs $side [list $hub_net $hub_x]
+  foreach {first second} $rails {
+    set pair_x [expr {([dict get $pins $first] + [dict get $pins $second]) / 2}]
+    set pair_net [clock_buffer $trunk_master trunk_pair_$first$second $hub_net $pair_x $strip_y]
+    foreach rail [list $first $second] {
+      make_tap rail$rail $pair_net [dict get $pins $rail] [expr {$partition_foot - 1.5}]
+    }
+  }
 }
 
-# East run to the east-end sinks
+# East end
 set east_x 0.0
 foreach term [dict get $groups east] {
   set east_x [expr {$east_x + [lindex [center [$term getInst]] 0]}]
 }
 set east_x [expr {$east_x / [llength [dict get $groups east]]}]
-lassign [dict get $run_end east] net pin_x
-set net [lay_run $net $pin_x $east_x $strip_y trunk_east_end]
-make_tap east $net $east_x [expr {$strip_y + 1.0}]
+lassign [dict get $hubs east] hub_net hub_x
+if {abs($east_x - $hub_x) > $segment} {
+  set hub_net [lay_run $hub_net $hub_x [expr {$east_x - $segment / 2}] $strip_y trunk_east_end]
+}
+make_tap east $hub_net $east_x [expr {$strip_y + 1.0}]
 
-# Spine and band run
-set spine_net [clock_buffer $trunk_master trunk_spine $root_net $spine_x [expr {$strip_y + 2.0}]]
-set north_net [clock_buffer $trunk_master trunk_north $spine_net $spine_x $band_y]
+# Spine, band tap and gate runs
+set north_net [clock_buffer $trunk_master trunk_north $root_net $spine_x $band_y]
 make_tap band $north_net $spine_x [expr {$band_y + 1.0}]
-set net $north_net
-set run_x $spine_x
 foreach name {banks match} {
   set gate [[lindex [dict get $groups $name] 0] getInst]
   lassign [center $gate] gate_x gate_y
-  set net [lay_run $net $run_x $gate_x $band_y trunk_$name]
+  set net $north_net
+  if {abs($gate_x - $spine_x) > $segment} {
+    set net [lay_run $net $spine_x [expr {$gate_x - $segment / 2}] $band_y trunk_$name]
+  }
   make_tap $name $net [expr {$gate_x - 2.0}] $gate_y
-  set run_x $gate_x
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
 
 # Give the band and east trees one root each
 # A tap is measured at its one load, and the tree builder would split a tap net between registers and gates.
 foreach name {band east} {
   pad_after [[$block findInst trunk_tap_$name] findITerm Y] 1 $::env(CTS_ROOT_BUFFER) trunk_local_$name
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # Split the band into sectors along its length
-# One tree over the whole 520 um band came out 386 ps deep, against 300 planned. Each sector gets a root buffer at
-# the centre of its sinks, with about equal numbers of sinks, so that its tree spans a quarter of the band.
+# One tree over the whole 520 um band came out 386 ps deep, and one of four sectors still 390 ps, against 340 at
+# the partitions' registers. Each sector gets a root buffer at the centre of its sinks, with about equal numbers of
+# sinks.
 set band_root [[[dict get [trunk_taps] band] getInst] findITerm Y]
 set loads {}
 set total 0
@@ -375,15 +387,6 @@ foreach {index root} $::env(SCAN_CHAINS) {
 puts "scan: removed [remove_idle_buffers] buffers left idle by the new links"
 write_chain_report $reports/scan_chains.txt $chains
 
-# Measure a branch below its tap: mean, earliest and latest sink from the tap, and the sink count
-proc branch_latency {tap root} {
-  sta::worst_slack_cmd max
-  set start [pin_latency [dict get [trunk_taps] $tap] $::slow]
-  set sinks [tree_sinks [$root getNet]]
-  lassign [mean_latency $sinks $::slow] mean low high
-  return [list [expr {$mean - $start}] [expr {$low - $start}] [expr {$high - $start}] [llength $sinks]]
-}
-
 # Clock gates directly on a tree, through buffers
 proc tree_gates {net} {
   set gates {}
@@ -403,54 +406,6 @@ proc tree_gates {net} {
   return $gates
 }
 
-# Bring each gated branch of a tree to the mean of the whole tree
-# The tree builder balances gated branches to within about 60 ps. An early branch gets delay buffers after its
-# gate, and a late one is fed from the net above its own whose arrival comes nearest to cancelling the difference.
-proc balance_gates {root corner step} {
-  set mean [lindex [mean_latency [tree_sinks [$root getNet]] $corner] 0]
-  set padded 0
-  set moves {}
-  foreach gate [tree_gates [$root getNet]] {
-    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-    if {![llength $sinks]} continue
-    set late [expr {[lindex [mean_latency $sinks $corner] 0] - $mean}]
-    if {$late < -$step} {
-      set count [expr {int(round(-$late / $step))}]
-      pad_after [$gate findITerm GCLK] $count $::env(TRUNK_DELAY_BUFFER) gate_delay
-      incr padded $count
-      continue
-    }
-    if {$late < 2 * $step} continue
-    set clock_pin [$gate findITerm CLK]
-    set wanted [expr {[pin_latency $clock_pin $corner] - $late}]
-    set net [$clock_pin getNet]
-    set best ""
-    while {1} {
-      set driver ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { set driver $term }
-      }
-      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-      set arrival [pin_latency $driver $corner]
-      if {$best eq "" || abs($arrival - $wanted) < $best_miss} {
-        set best $net
-        set best_miss [expr {abs($arrival - $wanted)}]
-      }
-      if {$driver eq $root} break
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$best ne "" && $best ne [$clock_pin getNet]} {
-      lappend moves $clock_pin $best
-    }
-  }
-  foreach {clock_pin net} $moves {
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
-  estimate_parasitics -placement
-  return [list $padded [expr {[llength $moves] / 2}]]
-}
-
 # The branches below the taps, each with the pin where it is lengthened
 set branches [list east [[[dict get [trunk_taps] east] getInst] findITerm Y]]
 foreach name {banks match} {
@@ -460,52 +415,88 @@ for {set sector 0} {$sector < $sectors} {incr sector} {
   lappend branches band [[$block findInst band_sector_$sector] findITerm Y]
 }
 
-# Balance the gates in each branch
-set means [dict create]
-foreach {name root} $branches {
-  set label "$name [[$root getInst] getName]"
-  lassign [branch_latency $name $root] latency low high count
-  puts [format "cts: branch %s as built, %d sinks, %.1f ps below its tap (%.1f to %.1f)" $label $count $latency $low $high]
-  for {set round 0} {$round < 2} {incr round} {
-    lassign [balance_gates $root $slow 10.0] padded moved
-    puts "cts: branch $label, $padded delay buffers after gates, $moved gates moved up"
-    if {!$padded && !$moved} break
+# Mean latency of each branch below its tap, in one timing update
+proc branch_latencies {} {
+  sta::worst_slack_cmd max
+  set result [dict create]
+  foreach {tap root} $::branches {
+    set start [pin_latency [dict get [trunk_taps] $tap] $::slow]
+    lassign [mean_latency [tree_sinks [$root getNet]] $::slow] mean low high
+    dict set result $root [list [expr {$mean - $start}] [expr {$low - $start}] [expr {$high - $start}]]
   }
-  dict set means $root [lindex [branch_latency $name $root] 0]
+  return $result
 }
 
-# Lengthen every branch to the latest one, and at least to the partition's latency below its tap
-# A branch that comes out deeper than planned raises the target for all, which keeps the skew down at the cost of
-# insertion. The delay of one buffer is learnt from the second one, since the first also unloads the driver above
-# it, and the rest follow in steps.
-set target [tcl::mathfunc::max $::env(CTS_LOCAL_LATENCY) {*}[dict values $means]]
-puts [format "cts: local trees lengthened to %.1f ps below their taps" $target]
+# Bring early gated branches up to the mean of their tree
+# The tree builder balances gated branches to within about 60 ps. A branch more than one delay buffer early gets
+# delay buffers in front of its gate's clock pin, all branches in one pass from one timing update. With them after
+# the gate instead, the gate's own clock stayed early and its enable lost the difference: top-07's first trial
+# met the trees but left 1,285 endpoints short of setup, most of them clock-gate enables 170 to 200 ps early.
 set delay_master $::env(TRUNK_DELAY_BUFFER)
+set delay_step $::env(TRUNK_DELAY_STEP)
+sta::worst_slack_cmd max
+set padded 0
 foreach {name root} $branches {
-  set latency [dict get $means $root]
-  set added 0
-  set step 0.0
-  for {set round 0} {$round < 5 && abs($target - $latency) > max(5.0, $step / 2)} {incr round} {
-    if {$latency > $target} break
-    set more [expr {$round < 2 ? 1 : max(1, int(round(($target - $latency) / $step)))}]
-    pad_after $root $more $delay_master trunk_delay_$name
-    incr added $more
-    estimate_parasitics -placement
-    lassign [branch_latency $name $root] padded low high count
-    if {$round > 0} {
-      set step [expr {max(3.0, ($padded - $latency) / $more)}]
+  set mean [lindex [mean_latency [tree_sinks [$root getNet]] $slow] 0]
+  foreach gate [tree_gates [$root getNet]] {
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set early [expr {$mean - [lindex [mean_latency $sinks $slow] 0]}]
+    set count [expr {int(round($early / $delay_step))}]
+    if {$count > 0} {
+      pad_before [$gate findITerm CLK] $count $delay_master gate_delay
+      incr padded $count
     }
-    set latency $padded
   }
-  lassign [branch_latency $name $root] latency low high count
-  puts [format "cts: branch %s %s, %d delay buffers, %.1f ps below its tap (%.1f to %.1f)" $name \
-    [[$root getInst] getName] $added $latency $low $high]
+}
+estimate_parasitics -placement
+puts "cts: $padded delay buffers after early clock gates"
+
+# Lengthen every branch to the partitions' latency below their pins
+# Delay buffers go in at the branch root, first by the planned step of one buffer and then once more by the step
+# that the first round showed. A branch deeper than the target is left as built.
+set target $::env(CTS_LOCAL_LATENCY)
+set step $delay_step
+for {set round 0} {$round < 2} {incr round} {
+  set before [branch_latencies]
+  set counts [dict create]
+  set added 0
+  dict for {root figures} $before {
+    set count [expr {int(round(($target - [lindex $figures 0]) / $step))}]
+    if {$count > 0} {
+      pad_after $root $count $delay_master trunk_delay
+      dict set counts $root $count
+      incr added $count
+    } else {
+      dict set counts $root 0
+    }
+  }
+  estimate_parasitics -placement
+  if {!$added} break
+  set after [branch_latencies]
+  set gains {}
+  dict for {root count} $counts {
+    if {$count > 0} {
+      lappend gains [expr {([lindex [dict get $after $root] 0] - [lindex [dict get $before $root] 0]) / $count}]
+    }
+  }
+  set step [expr {max(3.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  puts [format "cts: round %d, %d delay buffers at branch roots, %.1f ps each" $round $added $step]
+}
+dict for {root figures} [branch_latencies] {
+  lassign $figures mean low high
+  puts [format "cts: branch %s, %.1f ps below its tap (%.1f to %.1f)" [[$root getInst] getName] $mean $low $high]
 }
 
 # Hang the SRAM clock pins on their register trees, ahead of the registers
-# Each pin goes to the buffer of its own tree whose output is nearest the planned arrival, counting about 0.1 ps a
-# micrometre of wire, so that the macros' 50 ps hold costs at most one buffer an input.
+# Each macro gets a buffer of its own just outside its clock pin edge, fed from the nearest buffer of its tree that
+# is early enough, counting 0.5 ps a micrometre of wire to it. Delay buffers in front of the new buffer then bring
+# the macro to its planned arrival in two measured rounds. A macro pin hung straight on a distant tree net came
+# out 1.6 ns late from the slew of the long wire, and one fed from the nearest leaf buffer 50 to 120 um away came
+# out 30 to 120 ps late.
 set advance $::env(CTS_SRAM_ADVANCE)
+set sram_master $::env(CTS_SRAM_BUFFER)
+set halo $::env(TOP_MACRO_HALO)
 proc tree_buffers {net} {
   set buffers {}
   if {$net eq "NULL"} {
@@ -514,110 +505,174 @@ proc tree_buffers {net} {
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend buffers $inst {*}[tree_buffers [[$inst findITerm Y] getNet]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      if {$master in $::env(CTS_BUFFERS)} {
+        lappend buffers $inst
+      }
+      lappend buffers {*}[tree_buffers [[$inst findITerm Y] getNet]]
     }
   }
   return $buffers
 }
-set sram_targets [dict create]
+
+sta::worst_slack_cmd max
+set sram_groups [dict create]
 foreach {term net} $sram_pins {
-  set net_name [$net getName]
+  dict lappend sram_groups [list [[$term getInst] getName] [$net getName]] $term
+}
+set sram_targets [dict create]
+set sram_plan {}
+set index 0
+dict for {key terms} $sram_groups {
+  lassign $key inst_name net_name
+  set net [$block findNet $net_name]
   if {![dict exists $sram_targets $net_name]} {
     lassign [mean_latency [tree_sinks $net] $slow] mean
-    set candidates {}
+    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set candidates [list [$driver getInst] [pin_latency $driver $slow]]
     foreach buffer [tree_buffers $net] {
       lappend candidates $buffer [pin_latency [$buffer findITerm Y] $slow]
     }
     dict set sram_targets $net_name [list [expr {$mean - $advance}] $candidates]
   }
   lassign [dict get $sram_targets $net_name] target candidates
-  lassign [center [$term getInst]] sram_x sram_y
-  set pin_box [$term getBBox]
+  set pin_box [[lindex $terms 0] getBBox]
   set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   set best ""
+  set earliest ""
   foreach {buffer latency} $candidates {
     lassign [center $buffer] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set score [expr {abs($latency + 0.1 * $distance - $target) + 0.05 * $distance}]
-    if {$best eq "" || $score < $best_score} {
+    if {$earliest eq "" || $latency < $earliest_latency} {
+      set earliest $buffer
+      set earliest_latency $latency
+    }
+    if {$latency + 0.5 * $distance + $delay_step > $target} continue
+    if {$best eq "" || $distance < $best_distance} {
       set best $buffer
-      set best_score $score
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
-    $term connect $net
-  } else {
-    $term connect [[$best findITerm Y] getNet]
+    set best $earliest
   }
+  set source [[lindex [lmap term [$best getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+  set macro_box [[$block findInst $inst_name] getBBox]
+  set x [expr {$pin_x < ([um [$macro_box xMin]] + [um [$macro_box xMax]]) / 2 ? \
+    [um [$macro_box xMin]] - $halo - 1.0 : [um [$macro_box xMax]] + $halo}]
+  set buffer_name sram_clock_[incr index]
+  set output [clock_buffer $sram_master $buffer_name $source $x $pin_y]
+  foreach term $terms {
+    $term connect $output
+  }
+  lappend sram_plan $inst_name $terms $buffer_name $target
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
+
+# Bring each macro to its plan with delay buffers in front of its clock buffer
+set step $delay_step
+for {set round 0} {$round < 2} {incr round} {
+  sta::worst_slack_cmd max
+  set before [dict create]
+  set added 0
+  foreach {inst_name terms buffer_name target} $sram_plan {
+    set early [expr {$target - [pin_latency [lindex $terms 0] $slow]}]
+    dict set before $buffer_name [list $early 0]
+    set count [expr {int(round($early / $step))}]
+    if {$count > 0} {
+      pad_before [[$block findInst $buffer_name] findITerm A] $count $delay_master sram_delay
+      dict set before $buffer_name [list $early $count]
+      incr added $count
+    }
+  }
+  estimate_parasitics -placement
+  if {!$added} break
+  sta::worst_slack_cmd max
+  set gains {}
+  foreach {inst_name terms buffer_name target} $sram_plan {
+    lassign [dict get $before $buffer_name] early count
+    if {$count > 0} {
+      set now [expr {$target - [pin_latency [lindex $terms 0] $slow]}]
+      lappend gains [expr {($early - $now) / $count}]
+    }
+  }
+  set step [expr {max(3.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  puts [format "cts: round %d, %d delay buffers in front of SRAM clock buffers, %.1f ps each" $round $added $step]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Report the macros' clock arrivals
 sta::worst_slack_cmd max
 set sram_report [open $reports/cts_sram_clocks.txt w]
-puts $sram_report [format "%-56s %-6s %10s %10s" pin corner target_ps driver_ps]
-foreach {term net} $sram_pins {
-  set target [lindex [dict get $sram_targets [$net getName]] 0]
-  set driver [lindex [lmap load [[$term getNet] getITerms] {expr {[$load isOutputSignal] ? $load : [continue]}}] 0]
-  set measured [pin_latency $driver $slow]
-  puts $sram_report [format "%-56s %-6s %10.1f %10.1f" "[[$term getInst] getName]/[[$term getMTerm] getName]" $slow \
-    $target $measured]
+puts $sram_report [format "%-56s %-6s %10s %10s" pin corner target_ps measured_ps]
+set sram_worst 0.0
+foreach {inst_name terms buffer_name target} $sram_plan {
+  foreach term $terms {
+    set measured [pin_latency $term $slow]
+    set sram_worst [expr {max($sram_worst, abs($measured - $target))}]
+    puts $sram_report [format "%-56s %-6s %10.1f %10.1f" "$inst_name/[[$term getMTerm] getName]" $slow $target $measured]
+  }
 }
 close $sram_report
-puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins hung on their trees"
-
-# Bring every tap to its plan
-# Delay buffers go in front of a tap buffer until the tap is within half a buffer's delay of its plan. The parasitics
-# of the new nets are estimated before each measurement.
-set plan_step 0.0
-for {set round 0} {$round < 3} {incr round} {
-  set latencies [tap_latencies $slow]
-  set padded 0
-  dict for {name by_corner} $latencies {
-    set miss [expr {[dict get $trunk_plan $name $slow] - [dict get $by_corner $slow]}]
-    set step [expr {$plan_step > 0 ? $plan_step : 15.0}]
-    set count [expr {int(round($miss / $step))}]
-    if {$count > 0} {
-      pad_before [[$block findInst trunk_tap_$name] findITerm A] $count $delay_master trunk_delay_$name
-      incr padded $count
-    }
-    dict set before $name [dict get $by_corner $slow]
-    dict set counts $name $count
-  }
-  if {!$padded} break
-  estimate_parasitics -placement
-  set after [tap_latencies $slow]
-  set steps {}
-  dict for {name count} $counts {
-    if {$count > 0} {
-      lappend steps [expr {([dict get $after $name $slow] - [dict get $before $name]) / $count}]
-    }
-  }
-  set plan_step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-  puts [format "cts: round %d, %d delay buffers in front of taps, %.1f ps each" $round $padded $plan_step]
+puts [format "cts: %d SRAM clock pins hung on %d buffers, worst %.1f ps from plan" [expr {[llength $sram_pins] / 2}] \
+  $index $sram_worst]
+if {$sram_worst > 100.0} {
+  error "an SRAM clock pin is [format %.1f $sram_worst] ps from its planned arrival"
 }
 
+# Bring every tap to its plan
+# Delay buffers go in front of a tap buffer, by the planned step first and by the measured step in a second round.
+set step $delay_step
+for {set round 0} {$round < 2} {incr round} {
+  set before [tap_latencies $slow]
+  set counts [dict create]
+  set added 0
+  dict for {name by_corner} $before {
+    puts [format "cts: round %d, tap %s at %.1f ps" $round $name [dict get $by_corner $slow]]
+    set count [expr {int(round(([dict get $trunk_plan $name $slow] - [dict get $by_corner $slow]) / $step))}]
+    dict set counts $name [expr {max(0, $count)}]
+    if {$count > 0} {
+      pad_before [[$block findInst trunk_tap_$name] findITerm A] $count $delay_master trunk_delay_$name
+      incr added $count
+    }
+  }
+  estimate_parasitics -placement
+  if {!$added} break
+  set after [tap_latencies $slow]
+  set gains {}
+  dict for {name count} $counts {
+    if {$count > 0} {
+      lappend gains [expr {([dict get $after $name $slow] - [dict get $before $name $slow]) / $count}]
+    }
+  }
+  set step [expr {max(3.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  puts [format "cts: round %d, %d delay buffers in front of taps, %.1f ps each" $round $added $step]
+}
 report_taps $reports/cts_taps_placed.txt $corners
 
 # Balance cfg_clk with the east tap's sinks
 # Both clocks leave the same PLL edge-aligned, so their registers' mean arrivals are matched from their pins.
-set east_mean [lindex [mean_latency [tree_sinks [[[$block findInst trunk_tap_east] findITerm Y] getNet]] $slow] 0]
-set cfg_driver [lindex [lmap term [$cfg_root getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-set cfg_mean [lindex [mean_latency [tree_sinks $cfg_root] $slow] 0]
-set added 0
-set step 0.0
-for {set round 0} {$round < 5 && $cfg_mean < $east_mean - max(5.0, $step / 2)} {incr round} {
-  set more [expr {$round < 2 ? 1 : max(1, int(round(($east_mean - $cfg_mean) / $step)))}]
-  pad_after $cfg_driver $more $delay_master cfg_delay
-  incr added $more
+set step $delay_step
+for {set round 0} {$round < 2} {incr round} {
+  sta::worst_slack_cmd max
+  set east_mean [lindex [mean_latency [tree_sinks [[[$block findInst trunk_tap_east] findITerm Y] getNet]] $slow] 0]
+  set cfg_mean [lindex [mean_latency [tree_sinks $cfg_root] $slow] 0]
+  set count [expr {int(round(($east_mean - $cfg_mean) / $step))}]
+  if {$count <= 0} break
+  pad_after $cfg_driver $count $delay_master cfg_delay
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set mean [lindex [mean_latency [tree_sinks $cfg_root] $slow] 0]
-  if {$round > 0} {
-    set step [expr {max(3.0, ($mean - $cfg_mean) / $more)}]
-  }
-  set cfg_mean $mean
+  set step [expr {max(3.0, ($mean - $cfg_mean) / $count)}]
+  puts [format "cts: cfg_clk round %d, %d delay buffers, mean %.1f ps against %.1f at the east tap's sinks" $round \
+    $count $mean $east_mean]
 }
-puts [format "cts: cfg_clk, %d delay buffers, mean %.1f ps against %.1f at the east tap's sinks" $added $cfg_mean $east_mean]
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -629,11 +684,14 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_corner_slack $reports/cts_slack_before_repair.txt
+report_clock_timing $reports/cts_timing_before_repair.txt
 
 # Repair slew and capacitance, then setup and hold at both corners
+# Setup repair is bounded (REPAIR_SETUP_OPTIONS): on top-07's first trial each of its passes on a clock gate's
+# enable path timed the whole design again, and it made no pass in 40 minutes.
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 40
 estimate_parasitics -placement
 mend_hold cts_hold $::env(HOLD_BUFFER) 6 -placement 60
