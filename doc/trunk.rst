@@ -23,9 +23,10 @@ between rail 3's and rail 4's pin groups. A ``BUFx12f`` root buffer
   and each pair buffer drives the tap buffers of its two partitions, placed
   just below the pins. So all eight partition taps are the same number of
   stages from the root.
-* The east tap hangs on the east hub, through a further run
-  (``trunk_east_end_<n>``) where the east-end sinks lie more than one segment
-  away; its buffer sits at the mean position of those sinks.
+* The east tap has a run of its own from the root along the strip
+  (``trunk_east_end_<n>``); its buffer sits at the mean position of the
+  east-end sinks. Hung on the east hub, it made partitions 4 to 7 34 to
+  44 ps later than partitions 0 to 3.
 * The root also drives ``trunk_north`` at the foot of the band, up the
   channel between partitions 3 and 4, which has no rows and so no repeater.
   The band tap hangs on ``trunk_north``, and a run along the foot of the band

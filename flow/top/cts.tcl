@@ -206,7 +206,9 @@ foreach name [dict keys $trunk_plan] {
 # Lay the trunk
 # The root buffer sits beside the clock mux. Each half of the south strip is a two-level tree: a hub at the middle
 # of its four partition pins, one buffer between each pair of pins, and a tap buffer under each pin, so that all
-# eight partition taps are the same four stages and about 250 um from the root. The east tap hangs on the east hub.
+# eight partition taps are the same four stages and about 250 um from the root. The east tap has a run of its own
+# from the root: hung on the east hub in top-07, it loaded that hub, and partitions 4 to 7 came out 34 to 44 ps
+# later than partitions 0 to 3.
 # The spine climbs the channel between partitions 3 and 4 unbuffered, since the channel has no rows, to one buffer
 # at the foot of the band, which feeds the band tap and a run to each regional gate.
 set trunk_master $::env(TRUNK_BUFFER)
@@ -267,11 +269,8 @@ foreach term [dict get $groups east] {
   set east_x [expr {$east_x + [lindex [center [$term getInst]] 0]}]
 }
 set east_x [expr {$east_x / [llength [dict get $groups east]]}]
-lassign [dict get $hubs east] hub_net hub_x
-if {abs($east_x - $hub_x) > $segment} {
-  set hub_net [lay_run $hub_net $hub_x [expr {$east_x - $segment / 2}] $strip_y trunk_east_end]
-}
-make_tap east $hub_net $east_x [expr {$strip_y + 1.0}]
+set east_net [lay_run $root_net $mux_x [expr {$east_x - $segment / 2}] $strip_y trunk_east_end]
+make_tap east $east_net $east_x [expr {$strip_y + 1.0}]
 
 # Spine, band tap and gate runs
 set north_net [clock_buffer $trunk_master trunk_north $root_net $spine_x $band_y]

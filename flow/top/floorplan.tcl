@@ -104,10 +104,26 @@ proc place_macro {inst x y orient} {
 }
 
 # Place the partitions in a row above the south strip, rail r under rail r's pins
+# Each partition stands on the sites and on the top's tracks of its pin layer. Its pins sit on its own tracks of
+# that layer, which start at the same offset as the top's, so a partition off the top's grid has every pin
+# between two tracks: in top-07, pin access found no point at all on cfg_seq_check_en of partitions 0 to 3
+# (DRT-0073), which stood half a pitch off.
+set pin_pitch [[[$db getTech] findLayer $::env(TOP_PARTITION_PIN_LAYER)] getPitchX]
+set site_dbu [$site getWidth]
+set core_x0_dbu [$core xMin]
+set grid $site_dbu
+while {$grid % $pin_pitch != 0} {
+  incr grid $site_dbu
+}
+set first $core_x0_dbu
+while {$first % $pin_pitch != 0} {
+  incr first $site_dbu
+}
 set row_y [expr {$core_y0 + $strip}]
 set index 0
 foreach inst $partitions {
-  set x [expr {$core_x0 + round($index * ($part_w + $channel) / $site_w) * $site_w}]
+  set wanted [ord::microns_to_dbu [expr {$core_x0 + $index * ($part_w + $channel)}]]
+  set x [um [expr {$first + max(0, round(double($wanted - $first) / $grid)) * $grid}]]
   place_macro $inst $x $row_y R0
   dict set part_x $index $x
   incr index
