@@ -398,7 +398,7 @@ $(RAIL_SIM)/cells.v: $(call asap7_libs,TT,$(RAIL_VT))
 	@$(YOSYS) -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > $(RAIL_SIM)/cells.log 2>&1
 
 rail-scan-test: $(RAIL_SCAN_TEST_NETLIST) $(RAIL_SIM)/cells.v
-	scripts/scan/shift.sh $(RAIL_SCAN_TEST_NETLIST) $(RAIL_BUILD)/reports/scan_chains.txt $(RAIL_SIM)/cells.v $(RAIL_SIM)/shift
+	scripts/scan/shift.sh rmu_rail_scan_tb 0 $(RAIL_SCAN_TEST_NETLIST) $(RAIL_BUILD)/reports/scan_chains.txt $(RAIL_SIM)/cells.v $(RAIL_SIM)/shift
 
 # The check must fail on a chain with a broken link
 rail-scan-selftest: $(RAIL_BUILD)/3_3_scan.odb $(RAIL_SIM)/cells.v
@@ -407,7 +407,7 @@ rail-scan-selftest: $(RAIL_BUILD)/3_3_scan.odb $(RAIL_SIM)/cells.v
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_shift/broken_link.tcl > $(RAIL_SIM)/broken/damage.log 2>&1 \
 	  || { tail -n 20 $(RAIL_SIM)/broken/damage.log; exit 1; }
 	@grep '^damage' $(RAIL_SIM)/broken/damage.log
-	@if scripts/scan/shift.sh $(RAIL_SIM)/broken/broken.v $(RAIL_BUILD)/reports/scan_chains.txt $(RAIL_SIM)/cells.v \
+	@if scripts/scan/shift.sh rmu_rail_scan_tb 0 $(RAIL_SIM)/broken/broken.v $(RAIL_BUILD)/reports/scan_chains.txt $(RAIL_SIM)/cells.v \
 	    $(RAIL_SIM)/broken > $(RAIL_SIM)/broken/shift.out 2>&1; then \
 	  echo "rail-scan-selftest: the broken chain passed"; exit 1; \
 	else \

@@ -2,27 +2,19 @@
 `timescale 1ns / 1ps
 module rmu_top_scan_tb;
 
-  localparam int FIRST = 16;
-  localparam int CHAINS = 2;
-  localparam int EXTRA = 256;
-
   logic scan_clk;
   logic [17:0] scan_in;
   logic [17:0] scan_out;
-  logic [CHAINS-1:0] chain_in;
-  logic [CHAINS-1:0] chain_out;
-  int length [CHAINS];
-  int length16;
-  int length17;
-  int cycles;
-  int errors;
-  int checked [CHAINS];
-  logic [CHAINS-1:0] sent [$];
-  logic [CHAINS-1:0] expected;
+  logic [1:0] chain_in;
+
+  scan_shift_check #(.FIRST(16), .CHAINS(2)) check (
+    .scan_clk  (scan_clk),
+    .chain_in  (chain_in),
+    .chain_out (scan_out[17:16])
+  );
 
   // Hold the partitions' scan inputs low
   assign scan_in = {chain_in, 16'b0};
-  assign chain_out = scan_out[FIRST +: CHAINS];
 
   rmu_top dut (
     .rail0_desc_valid  (1'b0),
@@ -124,54 +116,5 @@ module rmu_top_scan_tb;
     .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
-
-  // Scan clock at 100 MHz
-  initial begin
-    scan_clk = 1'b0;
-    forever #5 scan_clk = ~scan_clk;
-  end
-
-  initial begin
-    if (!$value$plusargs("chain16=%d", length16) || !$value$plusargs("chain17=%d", length17)) begin
-      $display("FAIL: give +chain16=N +chain17=N, the chain lengths");
-      $finish;
-    end
-    length = '{length16, length17};
-    cycles = (length[0] > length[1] ? length[0] : length[1]) + EXTRA;
-    $display("shifting %0d cycles through chains of %0d and %0d flops", cycles, length[0], length[1]);
-    errors = 0;
-    checked = '{0, 0};
-    chain_in = '0;
-
-    // Drive a random pattern after each rising edge, and compare what comes out N edges later
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge scan_clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= length[chain]) begin
-          expected = sent[cycle - length[chain]];
-          if (chain_out[chain] !== expected[chain]) begin
-            if (errors < 10) begin
-              $display("chain %0d, cycle %0d: scan_out %b, expected %b", FIRST + chain, cycle, chain_out[chain],
-                       expected[chain]);
-            end
-            errors++;
-          end
-          checked[chain]++;
-        end
-      end
-      chain_in = CHAINS'($urandom);
-      sent.push_back(chain_in);
-      if (cycle % 1000 == 0) begin
-        $display("cycle %0d, %0d mismatches so far", cycle, errors);
-      end
-    end
-
-    if (errors == 0 && checked[0] > 0 && checked[1] > 0) begin
-      $display("PASS: chains 16 and 17 pass %0d and %0d bits", checked[0], checked[1]);
-    end else begin
-      $display("FAIL: %0d mismatches", errors);
-    end
-    $finish;
-  end
 
 endmodule

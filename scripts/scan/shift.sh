@@ -1,31 +1,39 @@
 #!/bin/bash
-# Scan shift simulation of a stitched rail netlist
-# usage: shift.sh NETLIST CHAIN_REPORT CELL_MODELS WORK_DIR
+# Scan shift simulation of a stitched netlist
+# usage: shift.sh BENCH FIRST NETLIST CHAIN_REPORT CELL_MODELS WORK_DIR [SOURCE ...]
+# BENCH is rmu_rail_scan_tb or rmu_top_scan_tb, and FIRST the first of its two chains in the chain report. Any
+# SOURCE is compiled with the netlist, ahead of it.
 set -euo pipefail
 
-netlist=$1
-chains=$2
-models=$3
-work=$4
+bench=$1
+first=$2
+netlist=$3
+chains=$4
+models=$5
+work=$6
+shift 6
 here=$(dirname "$0")
 mkdir -p "$work"
 
 # Read the chain lengths that the stitching wrote
-length0=$(awk '$1 == "chain" && $2 == 0 {print $6}' "$chains")
-length1=$(awk '$1 == "chain" && $2 == 1 {print $6}' "$chains")
-if [ -z "$length0" ] || [ -z "$length1" ]; then
-  echo "FAIL: $chains names no chain 0 or 1"
-  exit 1
-fi
-echo "netlist $netlist, chains of $length0 and $length1 flops"
+lengths=()
+for chain in "$first" "$((first + 1))"; do
+  length=$(awk -v chain="$chain" '$1 == "chain" && $2 == chain {print $6}' "$chains")
+  if [ -z "$length" ]; then
+    echo "FAIL: $chains names no chain $chain"
+    exit 1
+  fi
+  lengths+=("+chain$chain=$length")
+done
+echo "netlist $netlist, ${lengths[*]}"
 
 # Compile the netlist with the kit's cells, read in place, and the bench
 echo "compiling"
-iverilog -g2012 -o "$work/shift.vvp" -s rmu_rail_scan_tb \
-  "$here/rmu_rail_scan_tb.sv" "$here/ICGx1_ASAP7_75t_R.sv" "$models" \
-  "$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v" "$netlist"
+iverilog -g2012 -o "$work/shift.vvp" -s "$bench" \
+  "$here/$bench.sv" "$here/scan_shift_check.sv" "$here/ICGx1_ASAP7_75t_R.sv" "$models" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v" "$@" "$netlist"
 
 # Shift and judge
 echo "simulating"
-vvp -n "$work/shift.vvp" +chain0="$length0" +chain1="$length1" | tee "$work/shift.log"
+vvp -n "$work/shift.vvp" "${lengths[@]}" | tee "$work/shift.log"
 grep -q '^PASS' "$work/shift.log"
