@@ -141,11 +141,11 @@ with every plan figure moved by 50 ps, and passes only if the check fails.
 Measured latencies
 ------------------
 
-The figures below come from the clock-tree stage of the development run on the
-top-04 placement (placement parasitics, after the taps were padded and before
-timing repair), with ``BUFx12f`` root and repeaters. The partition views were
-those of that placement. The stage lengthened every local tree to 369.6 ps
-below its tap, the depth of the deepest band sector.
+The figures below come from the clock-tree stage of top-08 (placement
+parasitics, after the taps were padded and after timing repair; the stage's
+``reports/cts_taps.txt``), with the partition's early views from rail-06's
+global route. The top has no routed database yet, so ``make top-trunk`` and
+``make top-layout-checks`` have not run on extracted parasitics.
 
 .. list-table:: Tap latencies (ps)
    :header-rows: 1
@@ -157,75 +157,74 @@ below its tap, the depth of the deepest band sector.
      - Measured FF
    * - ``rail0``
      - 200
-     - 246.8
+     - 242.7
      - 130
-     - 148.0
+     - 142.5
    * - ``rail1``
      - 200
-     - 220.8
+     - 242.8
      - 130
-     - 128.7
+     - 142.6
    * - ``rail2``
      - 200
-     - 202.4
+     - 242.9
      - 130
-     - 114.3
+     - 142.7
    * - ``rail3``
      - 200
-     - 201.5
+     - 242.8
      - 130
-     - 109.7
+     - 142.7
    * - ``rail4``
      - 200
-     - 209.7
+     - 280.7
      - 130
-     - 117.4
+     - 168.9
    * - ``rail5``
      - 200
-     - 192.8
+     - 280.8
      - 130
-     - 111.9
+     - 169.0
    * - ``rail6``
      - 200
-     - 228.1
+     - 280.7
      - 130
-     - 135.5
+     - 168.8
    * - ``rail7``
      - 200
-     - 256.7
+     - 280.6
      - 130
-     - 156.4
+     - 168.8
    * - ``banks``
      - 200
-     - 275.7
+     - 265.0
      - 130
-     - 172.7
+     - 169.4
    * - ``match``
      - 200
-     - 286.2
+     - 267.1
      - 130
-     - 177.8
+     - 169.9
    * - ``band``
      - 200
-     - 207.0
+     - 206.1
      - 130
-     - 118.5
+     - 115.5
    * - ``east``
      - 200
-     - 283.2
+     - 245.7
      - 130
-     - 175.1
+     - 153.1
 
-Seven taps miss the 20 ps limit at SS, by up to 86 ps. Every buffer stage with
-its wire costs 25 to 35 ps at SS, and the far taps sit six to eight stages
-from the pin: four repeaters to partition 0 or 7, five to the east tap, and
-the spine, the band run and two repeaters to the match gate. Larger repeaters
-(``BUFx24`` root, ``BUFx16f`` runs) were slower still, by 15 to 20 ps, since
-they load the stage before. Multi-drop runs with a repeater only every 100 um
-were slower as well (partition 7 at 310 ps). Meeting 200 ps at the far taps
-needs fewer stages on those paths, for example point-to-point chains from the
-root with one repeater every 100 um and no tap on them, and the plan's FF
-figures need to be set again from such a layout.
+Only the band tap is within 20 ps of its plan at SS. The partition taps are
+four buffer stages from the root in each half, about 30 ps a stage with its
+wire, and the east half's run is the longer, so partitions 4 to 7 sit 38 ps
+behind 0 to 3. The gate and east taps are five or six stages out. Meeting
+200 ps needs fewer stages on the far paths (a hub nearer each half's
+middle, driven straight from the root, and the gates' taps off the spine
+without the band run), and the FF plan needs to be set again from such a
+layout.
 
-Because the local trees are 370 ps deep instead of 300 ps, the latest core
-sinks at SS lie near 670 ps, past the 600 ps limit, with the taps as measured.
+The top's own core sinks read 551.1 to 656.0 ps at SS (104.9 ps of skew)
+and 322.6 to 398.1 ps at FF (75.5 ps). The latest sinks are those of band
+sector 3, whose tree came out 393.9 ps below its tap against 340.

@@ -273,8 +273,9 @@ $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_OUTPUT = $(
 $(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_hold_shift.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
 
-# Detailed routing runs on eight threads, and always on eight, since its result depends on the count.
-$(TOP_BUILD)/5_3_route.odb: private NUM_THREADS = 8
+# Detailed routing runs on fourteen threads, and always on fourteen, since its result depends on the count. It
+# has the machine to itself, and the top has about eight times the partition's cells.
+$(TOP_BUILD)/5_3_route.odb: private NUM_THREADS = 14
 $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
 	$(call run_openroad,flow/common/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_3_route.log | tail -n 3

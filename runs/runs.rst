@@ -180,3 +180,35 @@ before a clock tree exists.
      - 0 (router)
      - 12,951 routed / 56.6 x 77.2 um core, 57.4%
      - ``rail-05-shift-hold.rst``
+   * - rail-06
+     - rmu_rail
+     - routed, hold ECO, GDS, views, whole sign-off run (SIGNOFF PASS)
+     - +1.6 (extracted)
+     - 0
+     - +7.1 FF func, +1.95 FF shift (extracted)
+     - 0
+     - 0 (router), signoff drc pass
+     - 12,200 routed without fill and taps / 56.6 x 77.2 um core, 57.6%
+     - ``rail-06-hold-eco.rst``
+   * - top-07
+     - rmu_top
+     - placement on early views, early IR, clock stage, stopped at global
+       route (DRT-0073)
+     - -173.4 after the tree and bounded repair
+     - -14,206
+     - +5.8 SS, +1.5 FF (placement parasitics)
+     - not reached
+     - not run
+     - 93,075 after the tree / 588.65 x 189.27 um die
+     - ``top-07-early-views-and-trunk.rst``
+   * - top-08
+     - rmu_top
+     - placement with partitions on the M5 grid, clock stage; global route
+       stopped after 100 minutes without converging
+     - -214.3 after the tree and bounded repair
+     - -11,230
+     - +2.0 SS, +1.3 FF (placement parasitics)
+     - not reached (stopped)
+     - not run
+     - 92,105 after the tree / 588.65 x 189.27 um die
+     - ``top-08-grid-aligned-partitions.rst``
