@@ -37,7 +37,12 @@ set rx_clock [at_mean_arrival rx_clk]
 set rx_inputs [get_ports {desc_valid desc_data[*]}]
 set rx_outputs [get_ports {desc_credit desc_ready place_valid place_data[*]}]
 set_input_delay {*}$rx_clock -max 1150 $rx_inputs
-set_input_delay {*}$rx_clock -min 0 $rx_inputs
+# The descriptor's hold of 0 counts from rx_clk at the partition's pin, not from the registers' mean arrival some
+# 300 ps down the tree. A timing view has no clock latency for the top to count from, so with the mean arrival the
+# top had to delay each of the 1,032 descriptor bits by the partition's tree (12,474 hold buffers in top-08). This
+# is tighter than the port budget by the tree's latency, and the partition repairs it once, beside its input
+# register, for all eight copies.
+set_input_delay -clock rx_clk -min 0 $rx_inputs
 set_output_delay {*}$rx_clock -max 1150 $rx_outputs
 set_output_delay {*}$rx_clock -min 0 $rx_outputs
 

@@ -403,7 +403,7 @@ rail-scan-test: $(RAIL_SCAN_TEST_NETLIST) $(RAIL_SIM)/cells.v
 # The check must fail on a chain with a broken link
 rail-scan-selftest: $(RAIL_BUILD)/3_3_scan.odb $(RAIL_SIM)/cells.v
 	@mkdir -p $(RAIL_SIM)/broken
-	@env $(call stage_env,FLOW_LIBS FLOW_INPUT) SCAN_DAMAGED=$(RAIL_SIM)/broken/broken.v \
+	@env $(call stage_env,FLOW_LIBS FLOW_INPUT) SCAN_DAMAGED=$(RAIL_SIM)/broken/broken.v SCAN_CHAIN=1 \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_shift/broken_link.tcl > $(RAIL_SIM)/broken/damage.log 2>&1 \
 	  || { tail -n 20 $(RAIL_SIM)/broken/damage.log; exit 1; }
 	@grep '^damage' $(RAIL_SIM)/broken/damage.log

@@ -29,8 +29,8 @@ top-scan-selftest: $(TOP_SIM)/cells.v
 	  test -f $$file || { echo "top-scan-selftest: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_SIM)/broken
-	@env FLOW_LIBS= FLOW_INPUT=$(TOP_SCAN_SELFTEST_DB) SCAN_DAMAGED=$(TOP_SIM)/broken/broken.v \
-	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_shift/top_broken_link.tcl > $(TOP_SIM)/broken/damage.log 2>&1 \
+	@env FLOW_LIBS= FLOW_INPUT=$(TOP_SCAN_SELFTEST_DB) SCAN_DAMAGED=$(TOP_SIM)/broken/broken.v SCAN_CHAIN=16 \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_shift/broken_link.tcl > $(TOP_SIM)/broken/damage.log 2>&1 \
 	  || { tail -n 20 $(TOP_SIM)/broken/damage.log; exit 1; }
 	@grep -E '^(walked|damage)' $(TOP_SIM)/broken/damage.log
 	@start=$$SECONDS; \

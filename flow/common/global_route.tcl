@@ -33,7 +33,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 estimate_parasitics -global_routing
 set options [expr {[info exists ::env(REPAIR_SETUP_OPTIONS)] ? $::env(REPAIR_SETUP_OPTIONS) : ""}]
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$options
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 mend_hold grt_hold $::env(HOLD_BUFFER) 6 -global_routing 60
 global_route -start_incremental
 detailed_placement

@@ -19,7 +19,7 @@ report_corner_slack $reports/grt_shift_slack_before_repair.txt
 
 # Repair hold and route the new buffers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+repair_hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt
 global_connect

@@ -66,3 +66,20 @@ proc save_stage {} {
   write_db $::env(FLOW_OUTPUT)
   puts "wrote $::env(FLOW_OUTPUT)"
 }
+
+# Hold repair with the kit's delay cells
+# The platform bars every *xp* cell, which takes the HB delay cells too. At the fast corner HB4xp67 gives about 34 ps
+# for 0.10 um2 and BUFx2 about 13 ps for 0.07 um2, so with the delay cells a hold repair takes about half the area
+# and a third of the cells. They are freed for hold repair only, so that setup repair never buffers with them.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7*]
+  if {[llength $delay_cells] == 0} {
+    error "repair_hold: no HB delay cell in the loaded libraries"
+  }
+  unset_dont_use $delay_cells
+  set status [catch {repair_timing -hold {*}$args} result]
+  set_dont_use $delay_cells
+  if {$status} {
+    error $result
+  }
+}

@@ -691,7 +691,7 @@ report_clock_timing $reports/cts_timing_before_repair.txt
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 40
+repair_hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 40
 estimate_parasitics -placement
 mend_hold cts_hold $::env(HOLD_BUFFER) 6 -placement 60
 global_connect

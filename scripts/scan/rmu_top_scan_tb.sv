@@ -16,71 +16,26 @@ module rmu_top_scan_tb;
   // Hold the partitions' scan inputs low
   assign scan_in = {chain_in, 16'b0};
 
+  // A partition's functional ports, held idle
+  `define RMU_RAIL_IDLE(r) \
+    .rail``r``_desc_valid  (1'b0), \
+    .rail``r``_desc_data   ('0), \
+    .rail``r``_desc_credit (), \
+    .rail``r``_desc_ready  (), \
+    .rail``r``_place_valid (), \
+    .rail``r``_place_data  (), \
+    .rail``r``_rx_clk      (1'b0), \
+    .rail``r``_rx_rst_n    (1'b1),
+
   rmu_top dut (
-    .rail0_desc_valid  (1'b0),
-    .rail0_desc_data   ('0),
-    .rail0_desc_credit (),
-    .rail0_desc_ready  (),
-    .rail0_place_valid (),
-    .rail0_place_data  (),
-    .rail0_rx_clk      (1'b0),
-    .rail0_rx_rst_n    (1'b1),
-    .rail1_desc_valid  (1'b0),
-    .rail1_desc_data   ('0),
-    .rail1_desc_credit (),
-    .rail1_desc_ready  (),
-    .rail1_place_valid (),
-    .rail1_place_data  (),
-    .rail1_rx_clk      (1'b0),
-    .rail1_rx_rst_n    (1'b1),
-    .rail2_desc_valid  (1'b0),
-    .rail2_desc_data   ('0),
-    .rail2_desc_credit (),
-    .rail2_desc_ready  (),
-    .rail2_place_valid (),
-    .rail2_place_data  (),
-    .rail2_rx_clk      (1'b0),
-    .rail2_rx_rst_n    (1'b1),
-    .rail3_desc_valid  (1'b0),
-    .rail3_desc_data   ('0),
-    .rail3_desc_credit (),
-    .rail3_desc_ready  (),
-    .rail3_place_valid (),
-    .rail3_place_data  (),
-    .rail3_rx_clk      (1'b0),
-    .rail3_rx_rst_n    (1'b1),
-    .rail4_desc_valid  (1'b0),
-    .rail4_desc_data   ('0),
-    .rail4_desc_credit (),
-    .rail4_desc_ready  (),
-    .rail4_place_valid (),
-    .rail4_place_data  (),
-    .rail4_rx_clk      (1'b0),
-    .rail4_rx_rst_n    (1'b1),
-    .rail5_desc_valid  (1'b0),
-    .rail5_desc_data   ('0),
-    .rail5_desc_credit (),
-    .rail5_desc_ready  (),
-    .rail5_place_valid (),
-    .rail5_place_data  (),
-    .rail5_rx_clk      (1'b0),
-    .rail5_rx_rst_n    (1'b1),
-    .rail6_desc_valid  (1'b0),
-    .rail6_desc_data   ('0),
-    .rail6_desc_credit (),
-    .rail6_desc_ready  (),
-    .rail6_place_valid (),
-    .rail6_place_data  (),
-    .rail6_rx_clk      (1'b0),
-    .rail6_rx_rst_n    (1'b1),
-    .rail7_desc_valid  (1'b0),
-    .rail7_desc_data   ('0),
-    .rail7_desc_credit (),
-    .rail7_desc_ready  (),
-    .rail7_place_valid (),
-    .rail7_place_data  (),
-    .rail7_rx_clk      (1'b0),
-    .rail7_rx_rst_n    (1'b1),
+    `RMU_RAIL_IDLE(0)
+    `RMU_RAIL_IDLE(1)
+    `RMU_RAIL_IDLE(2)
+    `RMU_RAIL_IDLE(3)
+    `RMU_RAIL_IDLE(4)
+    `RMU_RAIL_IDLE(5)
+    `RMU_RAIL_IDLE(6)
+    `RMU_RAIL_IDLE(7)
     .core_clk          (1'b0),
     .core_rst_n        (1'b1),
     .post_valid        (1'b0),
