@@ -19,7 +19,10 @@ report_corner_slack $reports/grt_shift_slack_before_repair.txt
 
 # Repair hold and route the new buffers
 global_route -start_incremental
-repair_hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+# Buffers only, without the delay cells: this session times shift alone, at 10 ns, so it cannot see the functional
+# setup of the paths that it lengthens. With the delay cells, rail-07 put an HB4xp67 (107 ps at SS) on two core_clk
+# inputs of the partition, which then missed functional setup by 82 ps.
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt
 global_connect
