@@ -230,7 +230,9 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts.stamp
 # Global route
 # The crossbar band carries every lane to the banks, so the lower layers keep more room for pin access there.
 TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT \
-  ROUTE_HOLD_MARGIN
+  ROUTE_HOLD_MARGIN ROUTE_CLOCK_NDR
+# The tree nets route without their double spacing (flow/common/global_route.tcl gives the cause).
+$(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
 # Hold at global route keeps 10 ps in hand against extraction, as in the partition.
 $(TOP_BUILD)/%: private ROUTE_HOLD_MARGIN = 10
 $(TOP_BUILD)/%: private ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1

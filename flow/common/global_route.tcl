@@ -18,6 +18,20 @@ set reports $::env(FLOW_REPORTS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Clock nets without non-default rules where ROUTE_CLOCK_NDR is 0
+# The tree builder gives its nets double spacing. Where a region stays congested, the global router takes that rule
+# off one net at a time (GRT-0273), each time after another round of extra iterations: top-08 and top-09 spent 100
+# and 25 minutes so on the top's 1,037 tree nets without converging.
+if {[info exists ::env(ROUTE_CLOCK_NDR)] && $::env(ROUTE_CLOCK_NDR) == 0} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  puts "grt: non-default rules taken off $released nets"
+}
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt
 
