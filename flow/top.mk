@@ -230,9 +230,15 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts.stamp
 # Global route
 # The crossbar band carries every lane to the banks, so the lower layers keep more room for pin access there.
 TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT \
-  ROUTE_HOLD_MARGIN ROUTE_CLOCK_NDR
+  ROUTE_HOLD_MARGIN ROUTE_CLOCK_NDR ROUTE_OPTIONS
 # The tree nets route without their double spacing (flow/common/global_route.tcl gives the cause).
 $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
+# The global route stops after 30 extra iterations and goes on with what overflow is left, which the stage reports
+# and sign-off lists. Without non-default rules, top-09's trial still had 2,982 overflows after 5 iterations, almost
+# all of them horizontal (M6 2,179, M4 484) in the band's upper half between x 220 and 300 um, where the SRAMs along
+# the north edge leave the horizontal wires only M6; at about a minute an iteration, the router's 50 would take an
+# hour.
+$(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 30
 # Hold at global route keeps 10 ps in hand against extraction, as in the partition.
 $(TOP_BUILD)/%: private ROUTE_HOLD_MARGIN = 10
 $(TOP_BUILD)/%: private ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
@@ -251,7 +257,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/5_1_grt.stamp
 # Hold in scan shift
 # scan_clk drives every tree in shift, so the crossings between core_clk and cfg_clk become paths of one clock with
 # a hold check that the functional repair does not see. Shift runs at 10 ns, so hold keeps 15 ps in hand.
-TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN HOLD_SDC
+TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN HOLD_SDC ROUTE_OPTIONS
 $(TOP_BUILD)/%: private HOLD_SDC = $(TOP_SDC_SHIFT)
 $(TOP_BUILD)/%: private SHIFT_HOLD_MARGIN = 15
 

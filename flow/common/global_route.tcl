@@ -32,8 +32,10 @@ if {[info exists ::env(ROUTE_CLOCK_NDR)] && $::env(ROUTE_CLOCK_NDR) == 0} {
   }
   puts "grt: non-default rules taken off $released nets"
 }
+# ROUTE_OPTIONS adds options to each global route, such as a bound on the extra iterations.
+set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
 pin_access
-global_route -congestion_report_file $reports/grt_congestion.rpt
+global_route -congestion_report_file $reports/grt_congestion.rpt {*}$route_options
 
 # Repair with routed wire lengths
 # Each round of repair moves cells, so the routes of the nets it touched are redone before the next.
@@ -42,7 +44,7 @@ report_corner_slack $reports/grt_slack_before_repair.txt
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt {*}$route_options
 
 estimate_parasitics -global_routing
 set options [expr {[info exists ::env(REPAIR_SETUP_OPTIONS)] ? $::env(REPAIR_SETUP_OPTIONS) : ""}]
@@ -51,7 +53,7 @@ repair_hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 mend_hold grt_hold $::env(HOLD_BUFFER) 6 -global_routing 60
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt {*}$route_options
 global_connect
 
 # Check antennas

@@ -24,7 +24,8 @@ global_route -start_incremental
 # inputs of the partition, which then missed functional setup by 82 ps.
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt \
+  {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
 global_connect
 
 estimate_parasitics -global_routing
