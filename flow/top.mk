@@ -233,12 +233,12 @@ TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SET
   ROUTE_HOLD_MARGIN ROUTE_CLOCK_NDR ROUTE_OPTIONS
 # The tree nets route without their double spacing (flow/common/global_route.tcl gives the cause).
 $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
-# The global route stops after 30 extra iterations and goes on with what overflow is left, which the stage reports
-# and sign-off lists. Without non-default rules, top-09's trial still had 2,982 overflows after 5 iterations, almost
-# all of them horizontal (M6 2,179, M4 484) in the band's upper half between x 220 and 300 um, where the SRAMs along
-# the north edge leave the horizontal wires only M6; at about a minute an iteration, the router's 50 would take an
-# hour.
-$(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 30
+# Each global route stops after 8 extra iterations and goes on with what overflow is left, which the stage reports
+# and the pending list carries. Without non-default rules, top-09's trial still had 2,982 overflows after 5
+# iterations, almost all of them horizontal (M6 2,179, M4 484) in the band's upper half between x 220 and 300 um,
+# where the SRAMs along the north edge leave the horizontal wires only M6, and had not converged after 15 more, at
+# about 90 s an iteration. Detailed routing has the tracks that the layer adjustments hold back.
+$(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 8
 # Hold at global route keeps 10 ps in hand against extraction, as in the partition.
 $(TOP_BUILD)/%: private ROUTE_HOLD_MARGIN = 10
 $(TOP_BUILD)/%: private ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
