@@ -272,13 +272,27 @@ $(TOP_BUILD)/5_2_hold_shift.odb: $(TOP_BUILD)/stamps/5_2_hold_shift.stamp
 	$(call run_openroad,flow/common/hold_shift.tcl,$(TOP_BUILD)/logs/5_2_hold_shift.log,$(TOP_HOLD_SHIFT_VARS))
 	@cat $(TOP_BUILD)/reports/grt_shift_slack.txt
 
+# Tie cells out of the macros' halo (flow/top/ties.tcl gives the cause)
+TOP_TIES_VARS = $(TOP_STAGE_VARS) TIE_CLEARANCE_UM ROUTE_OPTIONS
+$(TOP_BUILD)/%: private TIE_CLEARANCE_UM = 2.5
+
+$(TOP_BUILD)/5_2_ties.odb $(TOP_BUILD)/stamps/5_2_ties.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_hold_shift.odb
+$(TOP_BUILD)/5_2_ties.odb $(TOP_BUILD)/stamps/5_2_ties.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_ties.odb
+
+$(TOP_BUILD)/stamps/5_2_ties.stamp: $(TOP_BUILD)/5_2_hold_shift.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/ties.tcl $(TOP_TCL_COMMON),$(TOP_TIES_VARS))
+
+$(TOP_BUILD)/5_2_ties.odb: $(TOP_BUILD)/stamps/5_2_ties.stamp
+	$(call run_openroad,flow/top/ties.tcl,$(TOP_BUILD)/logs/5_2_ties.log,$(TOP_TIES_VARS))
+	@grep '^ties:' $(TOP_BUILD)/logs/5_2_ties.log
+
 # Detailed route
 TOP_ROUTE_VARS = $(TOP_STAGE_VARS)
 
-$(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_hold_shift.odb
+$(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_ties.odb
 $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_3_route.odb
 
-$(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_hold_shift.odb FORCE
+$(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_ties.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
 
 # Detailed routing runs on fourteen threads, and always on fourteen, since its result depends on the count. It
