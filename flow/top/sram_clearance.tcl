@@ -1,19 +1,22 @@
-# Tie cells out of the macros' halo
+# Standard cells out of the SRAMs' halo
 # repair_tie_fanout puts each tie cell beside its load pin, and 600 of the top's 676 ties stood within 2 um of an
-# SRAM, next to the pins on its west edge. top-09's detailed route stopped on one of them (DRT-0255, a TIEHIx1
-# 0.16 um from wmask_in[0] of bank 5's state regfile): between the cell's M1 pin and the macro's M4 pin the
-# router found no legal path. Each such tie moves TIE_CLEARANCE_UM out from the nearest macro edge, the placer
-# legalises only the moved cells, and the global route is redone for their nets.
+# SRAM, next to the pins on its west edge; the SRAM clock buffers and the hold buffers on SRAM inputs stand there
+# too. top-09's detailed route stopped twice at the west edge of bank 5's state regfile (DRT-0255): first on a
+# TIEHIx1 0.16 um from wmask_in[0], then, with the ties moved, on the net of an SRAM clock buffer. Between a cell's
+# M1 pin and the macro's M4 pin at its edge the router found no legal path. Each standard cell within
+# SRAM_CLEARANCE_UM of an SRAM moves out to that distance from the nearest SRAM edge, the placer legalises only the
+# moved cells, and the global route is redone for their nets. The partitions are left alone: their channels are
+# narrower than twice the clearance, and the top reaches their pins from M5.
 source flow/common/load.tcl
 
 load_design
 set_wire_parasitics
 set block [ord::get_db_block]
-set clearance [ord::microns_to_dbu $::env(TIE_CLEARANCE_UM)]
+set clearance [ord::microns_to_dbu $::env(SRAM_CLEARANCE_UM)]
 
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(TOP_PARTITION)} {
     lappend macros [$inst getBBox]
   }
 }
@@ -41,7 +44,8 @@ proc tie_spot {box macro clearance} {
 global_route -start_incremental
 set moved {}
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [string match TAPCELL* [$master getName]]} {
     continue
   }
   foreach macro $macros {
@@ -53,9 +57,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ties: [llength $moved] tie cells moved out of the macros' halo"
+puts "clearance: [llength $moved] cells moved out of the SRAMs' halo"
 if {[llength $moved] == 0} {
-  error "ties: no tie cell stood within the clearance; the stage has nothing to do"
+  error "clearance: no cell stood within the clearance; the stage has nothing to do"
 }
 
 # Legalise the moved cells only
@@ -81,10 +85,10 @@ foreach inst $moved {
     }
   }
 }
-puts "ties: $close moved tie cells within 1 um of a macro after legalisation"
+puts "clearance: $close moved cells within 1 um of an SRAM after legalisation"
 
 # Route the moved cells' nets again
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/grt_congestion_ties.rpt {*}$::env(ROUTE_OPTIONS)
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/grt_congestion_clearance.rpt {*}$::env(ROUTE_OPTIONS)
 global_connect
 
 save_stage
