@@ -36,12 +36,21 @@ set_timing_derate -late 1.05 -net_delay
 set rx_clock [at_mean_arrival rx_clk]
 set rx_inputs [get_ports {desc_valid desc_data[*]}]
 set rx_outputs [get_ports {desc_credit desc_ready place_valid place_data[*]}]
-set_input_delay {*}$rx_clock -max 1150 $rx_inputs
 # The descriptor's hold of 0 counts from rx_clk at the partition's pin, not from the registers' mean arrival some
 # 300 ps down the tree. A timing view has no clock latency for the top to count from, so with the mean arrival the
 # top had to delay each of the 1,032 descriptor bits by the partition's tree (12,474 hold buffers in top-08). This
 # is tighter than the port budget by the tree's latency, and the partition repairs it once, beside its input
-# register, for all eight copies.
+# register, for all eight copies. OpenSTA keeps one reference pin for a port's minimum and maximum delays, so both
+# count from the pin, and the maximum adds the mean arrival to keep its 1,150 ps after the registers' clock (rail-08
+# counted it from the pin too, 295 ps short). With several corners loaded the slow corner's mean is taken, which
+# only tightens the fast one. One more ps keeps the budget at least 1,150 ps after rounding.
+proc rx_mean_arrival {} {
+  if {[catch {mean_clock_arrival rx_clk} latency]} {
+    set latency [mean_clock_arrival rx_clk SS]
+  }
+  return $latency
+}
+set_input_delay -clock rx_clk -max [expr {1151 + [rx_mean_arrival]}] $rx_inputs
 set_input_delay -clock rx_clk -min 0 $rx_inputs
 set_output_delay {*}$rx_clock -max 1150 $rx_outputs
 set_output_delay {*}$rx_clock -min 0 $rx_outputs
