@@ -212,7 +212,7 @@ $(RAIL_BUILD)/stamps/5_3_route.stamp: $(RAIL_BUILD)/5_2_hold_shift.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(RAIL_TCL_COMMON),$(RAIL_ROUTE_VARS))
 
 # Detailed routing runs on eight threads, and always on eight, since its result depends on the count.
-$(RAIL_BUILD)/5_3_route.odb: private NUM_THREADS = 8
+$(RAIL_BUILD)/5_3_route.odb: private override NUM_THREADS = 8
 $(RAIL_BUILD)/5_3_route.odb: $(RAIL_BUILD)/stamps/5_3_route.stamp
 	$(call run_openroad,flow/common/detail_route.tcl,$(RAIL_BUILD)/logs/5_3_route.log,$(RAIL_ROUTE_VARS))
 
@@ -237,7 +237,7 @@ $(RAIL_BUILD)/5_4_eco.odb $(RAIL_BUILD)/stamps/5_4_eco.stamp: FLOW_OUTPUT = $(RA
 $(RAIL_BUILD)/stamps/5_4_eco.stamp: $(RAIL_BUILD)/5_3_route.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SDC) flow/common/hold_eco.tcl flow/common/reports.tcl $(RAIL_TCL_COMMON),$(RAIL_ECO_VARS))
 
-$(RAIL_BUILD)/5_4_eco.odb: private NUM_THREADS = 8
+$(RAIL_BUILD)/5_4_eco.odb: private override NUM_THREADS = 8
 $(RAIL_BUILD)/5_4_eco.odb: $(RAIL_BUILD)/stamps/5_4_eco.stamp
 	$(call run_openroad,flow/common/hold_eco.tcl,$(RAIL_BUILD)/logs/5_4_eco.log,$(RAIL_ECO_VARS))
 	@grep '^eco:' $(RAIL_BUILD)/logs/5_4_eco.log

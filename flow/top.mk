@@ -272,34 +272,36 @@ $(TOP_BUILD)/5_2_hold_shift.odb: $(TOP_BUILD)/stamps/5_2_hold_shift.stamp
 	$(call run_openroad,flow/common/hold_shift.tcl,$(TOP_BUILD)/logs/5_2_hold_shift.log,$(TOP_HOLD_SHIFT_VARS))
 	@cat $(TOP_BUILD)/reports/grt_shift_slack.txt
 
-# Tie cells out of the macros' halo (flow/top/ties.tcl gives the cause)
-TOP_TIES_VARS = $(TOP_STAGE_VARS) TIE_CLEARANCE_UM ROUTE_OPTIONS
-$(TOP_BUILD)/%: private TIE_CLEARANCE_UM = 2.5
+# Standard cells out of the SRAMs' halo (flow/top/sram_clearance.tcl gives the cause)
+TOP_CLEARANCE_VARS = $(TOP_STAGE_VARS) TOP_PARTITION SRAM_CLEARANCE_UM ROUTE_OPTIONS
+$(TOP_BUILD)/%: private SRAM_CLEARANCE_UM = 2.5
 
-$(TOP_BUILD)/5_2_ties.odb $(TOP_BUILD)/stamps/5_2_ties.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_hold_shift.odb
-$(TOP_BUILD)/5_2_ties.odb $(TOP_BUILD)/stamps/5_2_ties.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_ties.odb
+$(TOP_BUILD)/5_2_clearance.odb $(TOP_BUILD)/stamps/5_2_clearance.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_hold_shift.odb
+$(TOP_BUILD)/5_2_clearance.odb $(TOP_BUILD)/stamps/5_2_clearance.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_clearance.odb
 
-$(TOP_BUILD)/stamps/5_2_ties.stamp: $(TOP_BUILD)/5_2_hold_shift.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/ties.tcl $(TOP_TCL_COMMON),$(TOP_TIES_VARS))
+$(TOP_BUILD)/stamps/5_2_clearance.stamp: $(TOP_BUILD)/5_2_hold_shift.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/sram_clearance.tcl $(TOP_TCL_COMMON),$(TOP_CLEARANCE_VARS))
 
-$(TOP_BUILD)/5_2_ties.odb: $(TOP_BUILD)/stamps/5_2_ties.stamp
-	$(call run_openroad,flow/top/ties.tcl,$(TOP_BUILD)/logs/5_2_ties.log,$(TOP_TIES_VARS))
-	@grep '^ties:' $(TOP_BUILD)/logs/5_2_ties.log
+$(TOP_BUILD)/5_2_clearance.odb: $(TOP_BUILD)/stamps/5_2_clearance.stamp
+	$(call run_openroad,flow/top/sram_clearance.tcl,$(TOP_BUILD)/logs/5_2_clearance.log,$(TOP_CLEARANCE_VARS))
+	@grep '^clearance:' $(TOP_BUILD)/logs/5_2_clearance.log
 
 # Detailed route
-TOP_ROUTE_VARS = $(TOP_STAGE_VARS)
+# Three passes of the router, the first over the whole top (flow/top/detail_route.tcl gives the cause).
+TOP_ROUTE_VARS = $(TOP_STAGE_VARS) DETAIL_ROUTE_ITERATIONS
+$(TOP_BUILD)/%: private DETAIL_ROUTE_ITERATIONS = 3
 
-$(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_ties.odb
+$(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_clearance.odb
 $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_3_route.odb
 
-$(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_ties.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
+$(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_clearance.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
 
 # Detailed routing runs on fourteen threads, and always on fourteen, since its result depends on the count. It
 # has the machine to itself, and the top has about eight times the partition's cells.
-$(TOP_BUILD)/5_3_route.odb: private NUM_THREADS = 14
+$(TOP_BUILD)/5_3_route.odb: private override NUM_THREADS = 14
 $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
-	$(call run_openroad,flow/common/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
+	$(call run_openroad,flow/top/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_3_route.log | tail -n 3
 
 # The top has no hold ECO stage: the ECO routes the whole level again (flow/common/hold_eco.tcl), which at the top
