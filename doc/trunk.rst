@@ -141,11 +141,12 @@ with every plan figure moved by 50 ps, and passes only if the check fails.
 Measured latencies
 ------------------
 
-The figures below come from the clock-tree stage of top-08 (placement
+The figures below come from the clock-tree stage of top-09 (placement
 parasitics, after the taps were padded and after timing repair; the stage's
-``reports/cts_taps.txt``), with the partition's early views from rail-06's
-global route. The top has no routed database yet, so ``make top-trunk`` and
-``make top-layout-checks`` have not run on extracted parasitics.
+``reports/cts_taps.txt``), with the partition's early views from rail-07's
+global route. top-08 read within 10 ps of them at every tap. The top has no
+extracted database yet, so ``make top-trunk`` and ``make top-layout-checks``
+have not run on extracted parasitics.
 
 .. list-table:: Tap latencies (ps)
    :header-rows: 1
@@ -157,64 +158,64 @@ global route. The top has no routed database yet, so ``make top-trunk`` and
      - Measured FF
    * - ``rail0``
      - 200
-     - 242.7
-     - 130
-     - 142.5
-   * - ``rail1``
-     - 200
-     - 242.8
-     - 130
-     - 142.6
-   * - ``rail2``
-     - 200
      - 242.9
      - 130
+     - 142.6
+   * - ``rail1``
+     - 200
+     - 243.0
+     - 130
      - 142.7
+   * - ``rail2``
+     - 200
+     - 243.1
+     - 130
+     - 142.8
    * - ``rail3``
      - 200
-     - 242.8
+     - 243.1
      - 130
-     - 142.7
+     - 142.8
    * - ``rail4``
      - 200
-     - 280.7
-     - 130
-     - 168.9
-   * - ``rail5``
-     - 200
-     - 280.8
+     - 281.0
      - 130
      - 169.0
+   * - ``rail5``
+     - 200
+     - 281.1
+     - 130
+     - 169.1
    * - ``rail6``
      - 200
-     - 280.7
+     - 280.9
      - 130
-     - 168.8
+     - 168.9
    * - ``rail7``
      - 200
-     - 280.6
+     - 280.9
      - 130
-     - 168.8
+     - 168.9
    * - ``banks``
      - 200
-     - 265.0
+     - 266.1
      - 130
-     - 169.4
+     - 170.1
    * - ``match``
      - 200
-     - 267.1
+     - 267.9
      - 130
-     - 169.9
+     - 170.8
    * - ``band``
      - 200
-     - 206.1
+     - 206.9
      - 130
-     - 115.5
+     - 116.1
    * - ``east``
      - 200
-     - 245.7
+     - 254.8
      - 130
-     - 153.1
+     - 159.0
 
 Only the band tap is within 20 ps of its plan at SS. The partition taps are
 four buffer stages from the root in each half, about 30 ps a stage with its
@@ -225,6 +226,7 @@ middle, driven straight from the root, and the gates' taps off the spine
 without the band run), and the FF plan needs to be set again from such a
 layout.
 
-The top's own core sinks read 551.1 to 656.0 ps at SS (104.9 ps of skew)
-and 322.6 to 398.1 ps at FF (75.5 ps). The latest sinks are those of band
-sector 3, whose tree came out 393.9 ps below its tap against 340.
+The top's own core sinks read 535.5 to 648.9 ps at SS (113.4 ps of skew)
+and 318.8 to 390.1 ps at FF (71.3 ps) in top-09; top-08 read 551.1 to
+656.0 ps (104.9 ps). The band sectors came out 343.9 to 373.0 ps below their
+tap against 340, and their deepest sinks set the latest arrivals.

@@ -212,3 +212,36 @@ before a clock tree exists.
      - not run
      - 92,105 after the tree / 588.65 x 189.27 um die
      - ``top-08-grid-aligned-partitions.rst``
+   * - rail-07
+     - rmu_rail
+     - descriptor hold inside the partition, delay cells for hold repair;
+       routed, final reports; sign-off stopped
+     - -82.1 (extracted, two core_clk inputs behind a shift hold cell)
+     - -161.6
+     - +12.7 SS, +5.3 FF func (extracted)
+     - 0
+     - 0 (router)
+     - 58% (flow report)
+     - ``rail-07-descriptor-hold.rst``
+   * - rail-08
+     - rmu_rail
+     - shift hold repair on buffers only; routed, hold ECO, GDS, views,
+       whole sign-off run (SIGNOFF FAIL on sdc alone)
+     - +2.5 (sign-off)
+     - 0
+     - +7.1 FF func, +2.8 FF shift (sign-off)
+     - 0
+     - 0 (router), signoff drc pass
+     - 12,417 without fill and taps / 58.4%
+     - ``rail-08-buffers-in-shift.rst``
+   * - top-09
+     - rmu_top
+     - rebuilt on rail-07's early views; clock stage, global route with
+       overflow, detailed route
+     - -236.4 at global route
+     - -31,122
+     - +0.9 SS, -8.4 FF (global route)
+     - 3,926 after 8 extra iterations
+     - see the record
+     - 79,588 at global route / 588.65 x 189.27 um die
+     - ``top-09-descriptor-hold-and-routing.rst``

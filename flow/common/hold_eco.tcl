@@ -109,6 +109,11 @@ if {[llength $pins]} {
   set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
   puts "eco: $index hold buffers inserted and routed"
+  save_stage
+} else {
+  # Nothing to buffer: the routed input goes on as it was. The extraction above drops the detailed router's
+  # min-area patches from the wires, and rail-09, saved after it with no buffer, failed sign-off's routing
+  # check on 445 M4 and 39 M5 min-area rules.
+  file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
+  puts "eco: nothing to buffer; wrote $::env(FLOW_INPUT) unchanged as $::env(FLOW_OUTPUT)"
 }
-
-save_stage
