@@ -144,9 +144,11 @@ Measured latencies
 The figures below come from the clock-tree stage of top-09 (placement
 parasitics, after the taps were padded and after timing repair; the stage's
 ``reports/cts_taps.txt``), with the partition's early views from rail-07's
-global route. top-08 read within 10 ps of them at every tap. The top has no
-extracted database yet, so ``make top-trunk`` and ``make top-layout-checks``
-have not run on extracted parasitics.
+global route. top-08 read within 10 ps of them at every tap. On top-09's
+extracted routes, which still hold router violations, ``make
+top-layout-checks`` read the taps against their plan at SS as: partitions 0
+to 3 within 14.1 ps, partitions 4 to 7 56.7 to 59.3 ps off, banks 93.3,
+match 80.8, band 14.1 and east 20.1 (runs/top-09-descriptor-hold-and-routing.rst).
 
 .. list-table:: Tap latencies (ps)
    :header-rows: 1

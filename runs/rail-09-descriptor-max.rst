@@ -35,4 +35,20 @@ no mismatch``.
 Sign-off
 --------
 
-RAIL09_SIGNOFF
+The first sign-off run on this database failed ``routing`` on 445 M4 and 39
+M5 min-area rules (``note: no wire has a patch: extract_parasitics drops
+them``). The hold ECO had nothing to buffer, but it had extracted the routed
+database and saved it, which drops the detailed router's min-area patches;
+rail-06 and rail-08 routed again after their ECO and so kept them. The ECO
+now passes the routed database on unchanged when it has nothing to buffer
+(``flow/common/hold_eco.tcl``). The stages after it were run again, and
+``signoff run signoff/rmu_rail.toml --record`` ended::
+
+   SIGNOFF PASS rmu_rail: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+   setup/func/SS   +19.9 ps  rsp_valid to rsp_valid_in$_SDFF_PN0_/D
+   hold/func/FF    +6.7 ps   u_hold.entry_payload_ref[52] to u_hold.entry_frag_idx[69]
+   hold/shift/SS   +3.2 ps   scan_in[1] to u_desc_check.seq_expected[5]/SI
+   drop/VDD 0.19486 %, drop/VSS 0.20386 %
+
+Its figures are in ``runs/signoff.csv``.

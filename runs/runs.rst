@@ -237,11 +237,22 @@ before a clock tree exists.
    * - top-09
      - rmu_top
      - rebuilt on rail-07's early views; clock stage, global route with
-       overflow, detailed route
-     - -236.4 at global route
-     - -31,122
+       overflow, bounded detailed route, extraction, GDS, flat timing
+     - -778.5 extracted (-236.4 at global route)
+     - -764,777
      - +0.9 SS, -8.4 FF (global route)
      - 3,926 after 8 extra iterations
-     - see the record
-     - 79,588 at global route / 588.65 x 189.27 um die
+     - 17,240 after three router passes; sign-off not run
+     - 75,069 routed without fill and taps / 588.65 x 189.27 um die
      - ``top-09-descriptor-hold-and-routing.rst``
+   * - rail-09
+     - rmu_rail
+     - descriptor -max after the mean arrival; routed, GDS, views, whole
+       sign-off run (SIGNOFF PASS)
+     - +19.9 (sign-off)
+     - 0
+     - +6.7 FF func, +3.2 SS shift (sign-off)
+     - 0
+     - 0 (router), signoff drc pass
+     - 12,452 without fill and taps / 58.5%
+     - ``rail-09-descriptor-max.rst``

@@ -10,16 +10,16 @@ rmu_rail,bench_placements_per_kcycle,3121
 rmu_rail,bench_seven_fragment_placements_per_kcycle,2676
 rmu_rail,bench_window_end_ns,10183
 rmu_rail,bench_window_start_ns,2183
-rmu_rail,cell_area_um2,2492.9
+rmu_rail,cell_area_um2,2535.4
 rmu_rail,core_area_um2,4374.2
-rmu_rail,die_area_um2,4668
+rmu_rail,die_area_um2,4668.02
 rmu_rail,excepted_endpoints,696
 rmu_rail,exceptions,14
-rmu_rail,hold_slack_ns,0.00195
-rmu_rail,max_delays_ns,13.56
+rmu_rail,hold_slack_ns,0.003238
+rmu_rail,max_delays_ns,13.5597
 rmu_rail,period_ns,1
-rmu_rail,power_mw,3.3571
-rmu_rail,setup_slack_ns,0.001645
+rmu_rail,power_mw,3.3824
+rmu_rail,setup_slack_ns,0.000199
 rmu_rail,synth_cells,10986
 rmu_rail,timed_endpoints,18059
-rmu_rail,wire_length_um,92667
+rmu_rail,wire_length_um,94652.3

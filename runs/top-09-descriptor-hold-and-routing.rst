@@ -139,3 +139,52 @@ on M6; 5,045 of them between x 240 and 280 um and y 160 and 200 um, and
 most of the rest along the regfile row at y 160 to 200 um. They sit where
 the global route overflowed, so the floorplan fault above is their cause,
 and more router passes would not remove it.
+
+Final stage
+-----------
+
+The routes were extracted and timed as they stand, violations and all
+(``6_final``, 299 s), and the GDS written (``runs/rmu_top_routed.png``)::
+
+   corner setup_wns_ps setup_tns_ps  hold_wns_ps     (final_slack.txt)
+   SS           -778.5    -764776.8        -18.1
+   FF             64.5          0.0        -19.2
+   Design area 56868 um^2 52% utilization.
+   75,069 cells without fill and taps
+
+The worst setup paths run from ``u_cfg.clear_hold[0]`` (``cfg_clk``, east
+end) to the banks' statistics counters (``core_clk``), a timed path between
+related clocks. They carry chains of ``BUFx2`` hold buffers (``hold25770``
+to ``hold26086``) that the ``shift`` hold repair put in: in ``shift``
+``scan_clk`` drives both trees, whose means stand 46 ps apart (``cfg_clk``
+638.2 ps, ``core_clk`` 592.1 ps at SS), and that repair times ``shift``
+alone, so it cannot see the functional setup of the paths that it
+lengthens. The same fault cost the partition 82 ps in rail-07. The next run
+should repair ``shift`` hold only where the functional setup has room, as
+the partition's hold ECO does, or bring the two trees' means together.
+
+``make top-layout-checks`` on this database and its SPEF::
+
+   FAIL core_clk_insertion 713.4 600
+   FAIL core_clk_skew 204.6 100
+   PASS rx_clk0_insertion 343.7 600  (all eight 343.5 to 345.2 ps, skew 22.5)
+   PASS core_clk_insertion_u_rail0 547.1 600 ... u_rail5 599.1 600, skew 38.2 in each
+   trunk taps against plan at SS: rail0-3 7.2 to 14.1 ps, rail4-7 56.7 to 59.3, banks 93.3, match 80.8, band 14.1, east 20.1
+   PASS utilisation 51.8 50..54
+   PASS channel 7.72 to 8.15 um
+   PASS slvt_share 3.16 28
+
+``make flat-timing`` (both netlists, each partition copy's SPEF)::
+
+   func  SS  setup -776.0 ps (TNS -763,834.7), hold -56.6 ps
+   func  FF  setup +65.8 ps, hold -29.1 ps
+   shift SS  hold -376.4 ps
+   shift FF  hold -290.8 ps
+   FAIL flat_core_clk_insertion 713.4 600, FAIL flat_core_clk_skew 226.6 100
+
+The ``shift`` hold misses were not read further in this run.
+
+Not run on this database: the top's sign-off run, the routed IR run and
+``make top-scan-test`` on the routed netlist. ``make top-scan-test`` on this run's scan netlist
+(``3_3_scan.v``) passed: chains 16 and 17 (13,152 and 141 flops) shifted
+with no mismatch in 2,139 s.

@@ -12,83 +12,89 @@ counters, the completion output and an AXI4-Lite register block. Each placed
 fragment returns to its rail as a 32-bit placement command for the port's DMA
 writer. The design is built in ASAP7 with 21 SRAM macros.
 
-![Placed top level](runs/rmu_top_placed.png)
+![Routed top level](runs/rmu_top_routed.png)
 
-*The placed top level (run top-08): eight partitions along the south edge,
-the bank cluster's sixteen regfiles above partitions 2 to 5 and the match
-unit's five macros above partitions 6 and 7. The routed partition is in
-`runs/rmu_rail_routed.png` (rail-06, flops in green).*
+*The routed top level (run top-09, with 17,240 router violations left):
+eight partitions along the south edge, the bank cluster's sixteen regfiles
+above partitions 2 to 5 and the match unit's five macros above partitions 6
+and 7. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
+routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 
 ## Targets and results
 
 Each figure comes from the run that its row names (records in `runs/`).
-The partition's figures come from its routed database of rail-06 and its
-whole sign-off run; the top's from its placement and clock stage (top-07,
-top-08), since the top is not routed yet. Timing is at SS (0.63 V, 100 C)
-with 5% OCV and the specification's uncertainty. SRAM and partition-view
-figures at the top are estimates, because the kit's SRAM views are typical
-only and the top was built on the partition's early views.
+The partition's figures come from its routed database of rail-09 and its
+whole sign-off run; the top's from top-09: its clock stage, its global
+route, and its routed database, which still holds 17,240 router
+violations. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainty. SRAM and
+partition-view figures at the top are estimates, because the kit's SRAM
+views are typical only and the top was built on the partition's early
+views.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks | rail-06 |
-| Top sign-off | not run: the top's global route did not converge and was stopped | top-08 |
-| core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +1.6 ps (SS); hold +7.1 ps (func FF), +1.95 ps (shift FF) | rail-06 |
-| core_clk 1.0 GHz, top | -214.3 ps after the tree and a bounded repair (placement parasitics), 447 endpoints, mostly clock-gate enables | top-08 |
-| Partition detailed route, DRC, LVS | 0 router violations after 7 passes, and again after the hold ECO; signoff drc, lvs and routing pass | rail-06 |
-| Top routing with no overflow | not reached: the global route ran 100 minutes without converging | top-08 |
-| Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-06 (bench) |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 26 checks | rail-09 |
+| Top sign-off | not run: the routed top still holds 17,240 router violations | top-09 |
+| core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
+| core_clk 1.0 GHz, top | -778.5 ps after extraction, on `cfg_clk` to `core_clk` paths lengthened by the shift-mode hold repair; -236.4 ps on the global routes (worst a clock-gate enable from `cmpl_ready`) | top-09 |
+| Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
+| Top routing with no overflow | not met: 3,926 overflows after 8 extra iterations, horizontal, in the middle of the bank cluster; 17,240 violations after three router passes | top-09 |
+| Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 18 from the descriptor's rx edge, crossing included | rail-04 (bench) |
-| Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-06 |
+| Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
-| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,200 per partition without fill and taps (routed); 92,105 at the top after the tree, 15,865 of them hold buffers | rail-06, top-08 |
-| Utilization: partition 58%, top 52% (within 2 points) | 57.6% routed; 52.0% planned at the top | rail-06, top-08 |
-| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-08 |
-| SLVT at most 28% of cells | 2.61% (routed partition), 1.8% at the top after the tree | rail-06, top-08 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 337.6 ps, 38.5 ps of skew at SS (routed); top: 551.1 to 656.0 ps at SS, 104.9 ps of skew, not met (placement parasitics) | rail-06, top-08 |
-| Every trunk tap within 20 ps of its plan (200 ps at SS) | 11 of 12 taps miss, by up to 81 ps | top-08 |
-| rx_clk insertion at most 600 ps, skew 80 ps | 313.2 ps, 26.5 ps of skew at SS (routed partition) | rail-06 |
+| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,452 per partition without fill and taps (routed); 75,069 at the top without fill and taps (routed) | rail-09, top-09 |
+| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-09 |
+| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-09 |
+| SLVT at most 28% of cells | 2.59% (routed partition), 3.16% at the top, routed | rail-09, top-09 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); top: 713.4 ps and 204.6 ps of skew at SS on the extracted routes (648.9 ps and 113.4 ps after the tree), not met | rail-09, top-09 |
+| Every trunk tap within 20 ps of its plan (200 ps at SS) | extracted: 7 of 12 taps miss at SS, by up to 93.3 ps (banks); partitions 0 to 3 and the band are within 14.1 ps | top-09 |
+| rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.5 to 345.2 ps at the top | rail-09, top-09 |
 | Idle standard-cell power at most 15% of full load | 7.84% at TT (estimate: routed partition, top placed without its tree); not run again | rail-04, top-06 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); early top run 1.73% (VDD) and 2.41% (VSS) on the new grid | rail-06, top-07 |
-| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-06's netlist; the top's chains 16 and 17 on top-07's scan netlist; each self-test catches a broken link | rail-06, top-07, top-08 |
-| Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | this landing |
-| Flat timing across the hierarchy | not run on routed levels: the top has no routed netlist | |
+| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); early top run 1.73% (VDD) and 2.41% (VSS) | rail-09, top-07 |
+| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 on top-09's scan netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-09's) | rail-09, rail-07, top-09 |
+| Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
+| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -776.0 ps, hold -56.6 ps; func FF hold -29.1 ps; shift SS hold -376.4 ps, shift FF -290.8 ps; core_clk 713.4 ps, 226.6 ps of skew | top-09, rail-09 |
 
 ## Status
 
-The partition is signed off: rail-06's whole sign-off run ends SIGNOFF
-PASS (runs/rail-06-hold-eco.rst). Hold is repaired with 10 ps in hand at
-global route and 15 ps in shift, and a hold ECO stage on the routed
-database buffers the three synchroniser inputs that sign-off times in
-shift through the scan flop's unconditional hold arc, then routes the
-partition again.
+The partition (rail-08) is routed, with GDS and views, and its whole
+sign-off run passes every check but `sdc`
+(runs/rail-08-buffers-in-shift.rst). Its constraints now count the
+descriptor inputs' hold of 0 from `rx_clk` at the partition pin, so that
+the partition, not the top, pays for its own tree's 300 ps on those 129
+bits, once for all eight copies (runs/rail-07-descriptor-hold.rst). Hold
+repair may use the kit's HB delay cells. In rail-08 OpenSTA moved the
+`-max` of those inputs to the pin along with the `-min`, 295 ps looser than
+the budget, which sign-off's `sdc` check caught; the constraints now add
+the registers' mean arrival to the `-max`, and rail-09 with it ends
+SIGNOFF PASS (runs/rail-09-descriptor-max.rst).
 
-The top is not routed, so it has no GDS and no sign-off run, and flat timing
-has not run. It is now built against the partition's early views (the
-stub's outline and pins, the timing of the partition's global route), so it
-no longer waits for the partition's detailed route. top-07 placed it on the
-new power grid (early IR 1.73% and 2.41% against the 2.5% share) and built
-the new trunk, then stopped at global routing on pins without an access
-point: the partitions stood half an M5 pitch off the top's tracks
-(runs/top-07-early-views-and-trunk.rst). top-08 put them on the grid; its
-global route then ran 100 minutes without converging and was stopped
-(runs/top-08-grid-aligned-partitions.rst). The causes found and not yet
-fixed:
+The top (top-09) was rebuilt on the partition's new early views: 1,652 hold
+buffers after the tree against 15,865 in top-08. Its global route no longer
+stalls: the router had spent top-08's 100 minutes taking the tree's
+non-default rules off one net at a time. It now ends after 8 extra
+iterations with 3,926 horizontal overflows in the middle of the bank
+cluster, where the regfiles along the north edge leave the horizontal wires
+M6 alone; that is a floorplan fault, not yet mended, and the rule of no
+overflow before detailed routing is not met. Three detailed routes stopped
+on DRT-0255 at the state regfiles' pin edges; a stage before detailed
+routing now moves standard cells 2.5 um clear of the SRAMs and moves each
+SRAM whose 24 nm pin column held an M5 track by less than one track pitch
+(runs/top-09-descriptor-hold-and-routing.rst). The detailed route, bounded
+at three passes so that it saves its routes, leaves 17,240 violations
+where the global route overflowed. The top was extracted and its GDS
+written as it stands: setup misses by 778.5 ps at SS on `cfg_clk` to
+`core_clk` paths that the `shift` hold repair, which cannot see functional
+setup, lengthened with buffer chains. Flat timing and the top's layout
+checks ran on it and fail.
 
-- 15,865 hold buffers at the top, 12,474 of them in the partition row and
-  the south strip, on the descriptor inputs: the specification's minimum
-  input delay of 0 at the top's pins meets capture registers about 310 ps
-  down the partition's rx_clk tree, while the partition's constraints count
-  that 0 from its registers. The delay belongs in the partition, next to its
-  capture registers, or those registers need a shallow branch of the tree.
-- Setup at the top misses by 214 ps after the tree, mostly on clock-gate
-  enables whose gates' clocks stand 170 to 200 ps ahead of their registers,
-  and on a gate enable from the `cmpl_ready` port through five gates that
-  sizing cannot mend. Setup repair is bounded, since unbounded it timed the
-  whole design again on every pass.
-- The trunk's far taps are 43 to 81 ps later than the plan's 200 ps at SS,
-  and the top's core sinks reach 656 ps at SS against 600.
+Still open at the top: the floorplan of the bank cluster, the `shift`
+hold repair, setup (the `cmpl_ready` gate enable as well), the trunk taps
+(7 of 12 off their plan by up to 93.3 ps at SS), core_clk insertion and skew, the routed IR
+run and the top's sign-off run.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
