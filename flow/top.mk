@@ -70,12 +70,13 @@ TOP_TCL_COMMON = flow/common/load.tcl
 # hold buffer per SRAM input, at 52% utilisation.
 TOP_FLOORPLAN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_PARTITION_PIN_LAYER TOP_BANK_RAM TOP_WAY_RAM TOP_EPOCH_RAM TOP_UTILISATION TOP_GROWTH \
   TOP_HOLD_BUFFER TOP_CHANNEL TOP_STRIP TOP_EAST TOP_MARGIN TOP_MIN_ROW_WIDTH \
-  TOP_MACRO_HALO TOP_TAP_CELL TAP_DISTANCE
+  TOP_MACRO_HALO TOP_TAP_CELL TAP_DISTANCE TOP_SRAM_PIN_LAYER
 $(TOP_BUILD)/%: private TOP_PARTITION = rmu_rail
 $(TOP_BUILD)/%: private TOP_PARTITION_PIN_LAYER = M5
 $(TOP_BUILD)/%: private TOP_BANK_RAM = fakeregfile_128x64
 $(TOP_BUILD)/%: private TOP_WAY_RAM = fakeram_256x64
 $(TOP_BUILD)/%: private TOP_EPOCH_RAM = fakeregfile_64x64
+$(TOP_BUILD)/%: private TOP_SRAM_PIN_LAYER = M4
 $(TOP_BUILD)/%: private TOP_UTILISATION = 52
 $(TOP_BUILD)/%: private TOP_GROWTH = 1.25
 $(TOP_BUILD)/%: private TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_R
@@ -131,7 +132,7 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/stamps/2_3_pdn.stamp
 	$(call run_openroad,flow/top/pdn.tcl,$(TOP_BUILD)/logs/2_3_pdn.log,$(TOP_PDN_VARS))
 
 # Global placement
-TOP_PLACE_VARS = $(TOP_STAGE_VARS) PLACE_DENSITY
+TOP_PLACE_VARS = $(TOP_STAGE_VARS) PLACE_DENSITY ROUTE_ADJUSTMENT
 $(TOP_BUILD)/%: private PLACE_DENSITY = 0.60
 
 $(TOP_BUILD)/3_1_global_place.odb $(TOP_BUILD)/stamps/3_1_global_place.stamp: FLOW_INPUT = $(TOP_BUILD)/2_3_pdn.odb
@@ -186,8 +187,9 @@ $(TOP_BUILD)/%: private FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach
 # The trunk brings core_clk to twelve taps at the latencies of flow/top/trunk_plan.tcl, with the eight partition
 # taps on a two-level tree in each half of the south strip. Below each tap the top's own trees are lengthened to the
 # partitions' 340 ps from their pins, and each SRAM gets a clock buffer of its own, fed 30 ps ahead of its
-# registers. A BUFx12f on M5 drives up to 150 um between repeaters. The band is split into six sectors with a tree
-# each, since one of four sectors came out 390 ps deep.
+# registers. A BUFx12f on M5 drives up to 170 um between repeaters: at 150 um, top-09's east half reached its hub
+# 161 um from the root through two repeaters, and its taps stood 38 ps behind the west half's. The band is split
+# into six sectors with a tree each, since one of four sectors came out 390 ps deep.
 TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_TAP_BUFFER \
   TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_LOCAL_LATENCY \
   CTS_SRAM_ADVANCE CTS_SRAM_BUFFER TOP_MACRO_HALO TRUNK_DELAY_STEP BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS \
@@ -195,8 +197,10 @@ TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TR
 $(TOP_BUILD)/%: private TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
 $(TOP_BUILD)/%: private TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
-$(TOP_BUILD)/%: private TRUNK_TAP_BUFFER = BUFx4_ASAP7_75t_L
-$(TOP_BUILD)/%: private TRUNK_SEGMENT_UM = 150
+# The taps are as strong as the trunk: in top-10 a BUFx4 tap took 52 ps into a partition's core_clk pin and 69 ps
+# into the banks' gate, a fifth of each tap's latency, and every tap stood 45 to 77 ps after its plan at SS.
+$(TOP_BUILD)/%: private TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+$(TOP_BUILD)/%: private TRUNK_SEGMENT_UM = 170
 $(TOP_BUILD)/%: private TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 $(TOP_BUILD)/%: private TRUNK_DELAY_STEP = 17
 $(TOP_BUILD)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -241,7 +245,12 @@ $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
 $(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 8
 # Hold at global route keeps 10 ps in hand against extraction, as in the partition.
 $(TOP_BUILD)/%: private ROUTE_HOLD_MARGIN = 10
-$(TOP_BUILD)/%: private ROUTE_ADJUSTMENT = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+# The horizontal layers hold back less than in the partition, whose pins crowd M2 at 58% utilisation: the band
+# stands at about 20%. On a trial placement of top-10 with the partition's shares, 415 horizontal overflows lined up across
+# the cluster's middle (x 240 to 280 um, the full height of the band), where every lane from the west partitions to
+# the east banks and every bank's path to the match unit cross one cut. M2 at 0.3 and M4 at 0.1 give that cut about
+# 750 more tracks.
+$(TOP_BUILD)/%: private ROUTE_ADJUSTMENT = M2 0.3 M3 0.35 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_INPUT = $(TOP_BUILD)/4_1_cts.odb
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_1_grt.odb
@@ -254,17 +263,38 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/5_1_grt.stamp
 	$(call run_openroad,flow/common/global_route.tcl,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_GRT_VARS))
 	@cat $(TOP_BUILD)/reports/grt_slack.txt
 
-# Hold in scan shift
-# scan_clk drives every tree in shift, so the crossings between core_clk and cfg_clk become paths of one clock with
-# a hold check that the functional repair does not see. Shift runs at 10 ns, so hold keeps 15 ps in hand.
-TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN HOLD_SDC ROUTE_OPTIONS
+# Scan clock balance
+# Before the shift repair, scan_clk's branches to the ten clock muxes are lengthened until the trees meet in shift
+# as in function: cfg_clk's registers with core_clk's, and each partition's rx_clk pin with its core_clk pin, since
+# the partition's shift constraints clock both pins at once (flow/top/scan_clock.tcl gives the cause).
+TOP_SCAN_CLOCK_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER HOLD_SDC ROUTE_OPTIONS SCAN_CLOCK_DELAY_BUFFER \
+  SCAN_CLOCK_DELAY_STEP
 $(TOP_BUILD)/%: private HOLD_SDC = $(TOP_SDC_SHIFT)
+$(TOP_BUILD)/%: private SCAN_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+$(TOP_BUILD)/%: private SCAN_CLOCK_DELAY_STEP = 17
+
+$(TOP_BUILD)/5_2_scan_clock.odb $(TOP_BUILD)/stamps/5_2_scan_clock.stamp: FLOW_INPUT = $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/5_2_scan_clock.odb $(TOP_BUILD)/stamps/5_2_scan_clock.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_scan_clock.odb
+
+$(TOP_BUILD)/stamps/5_2_scan_clock.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/scan_clock.tcl flow/top/trunk.tcl \
+	  flow/common/reports.tcl $(TOP_TCL_COMMON),$(TOP_SCAN_CLOCK_VARS))
+
+$(TOP_BUILD)/5_2_scan_clock.odb: $(TOP_BUILD)/stamps/5_2_scan_clock.stamp
+	$(call run_openroad,flow/top/scan_clock.tcl,$(TOP_BUILD)/logs/5_2_scan_clock.log,$(TOP_SCAN_CLOCK_VARS))
+	@cat $(TOP_BUILD)/reports/grt_scan_clock.txt
+
+# Hold in scan shift
+# scan_clk drives every tree in shift, so the crossings between clocks become paths of one clock with a hold check
+# that the functional repair does not see. With the trees balanced in shift, the repair mends the skew left. Shift runs at 10 ns, so hold
+# keeps 15 ps in hand.
+TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN HOLD_SDC ROUTE_OPTIONS
 $(TOP_BUILD)/%: private SHIFT_HOLD_MARGIN = 15
 
-$(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_scan_clock.odb
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_hold_shift.odb
 
-$(TOP_BUILD)/stamps/5_2_hold_shift.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+$(TOP_BUILD)/stamps/5_2_hold_shift.stamp: $(TOP_BUILD)/5_2_scan_clock.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/common/hold_shift.tcl flow/common/reports.tcl \
 	  $(TOP_TCL_COMMON),$(TOP_HOLD_SHIFT_VARS))
 
@@ -380,16 +410,21 @@ top-trunk-selftest: $(TOP_BUILD)/selftest/caught.txt
 .PHONY: top-trunk-selftest
 
 # GDS
-# The partition comes from its own GDS. The SRAMs are models without a layout, so their cells stay empty.
-TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds) \
-  $(RAIL_BUILD)/6_final.gds
+# The partition comes from its own GDS, less the standard cells that it defines again (flow/top/rail_gds.py gives
+# the cause). The SRAMs are models without a layout, so their cells stay empty.
+TOP_CELL_GDS = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds)
+TOP_GDS_FILES = $(TOP_CELL_GDS) $(TOP_BUILD)/rail_gds/rmu_rail.gds
+
+$(TOP_BUILD)/rail_gds/rmu_rail.gds: $(RAIL_BUILD)/6_final.gds flow/top/rail_gds.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/top/rail_gds.py $< "$(TOP_CELL_GDS)" $@
 TOP_GDS_LEFS = $(call asap7_lefs,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LEF_DIR)/$(sram).lef) $(TOP_RAIL_LEF)
 
 $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_RAIL_LEF)
 	@mkdir -p $(dir $@)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
 
-$(TOP_BUILD)/stamps/6_final_gds.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt FORCE
+$(TOP_BUILD)/stamps/6_final_gds.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/rail_gds/rmu_rail.gds FORCE
 	$(call write_stamp,$@,$(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_GDS_FILES),TOP_GDS_FILES)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/6_final_gds.stamp

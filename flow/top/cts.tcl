@@ -68,46 +68,6 @@ proc pad_after {driver count master prefix} {
 }
 set ::pad_count 0
 
-# Put count buffers in series right before a load pin
-proc pad_before {load count master prefix} {
-  set block [ord::get_db_block]
-  lassign [[$load getInst] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$load getNet]
-    set name ${prefix}_[incr ::pad_count]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    $load disconnect
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $load connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Clock sinks below a net, through buffers, inverters and clock gates
-proc tree_sinks {net} {
-  set sinks {}
-  if {$net eq "NULL"} {
-    return $sinks
-  }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
-    } elseif {[string match ICG* $master]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend sinks $term
-    }
-  }
-  return $sinks
-}
-
 # Clock nets below a net, through clock gates only
 proc gated_nets {net} {
   set nets [list $net]
@@ -118,21 +78,6 @@ proc gated_nets {net} {
     }
   }
   return $nets
-}
-
-# Mean latency in ps of a list of sink pins at a corner
-proc mean_latency {sinks corner} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  set low inf
-  set high -inf
-  foreach term $sinks {
-    set latency [pin_latency $term $corner]
-    set total [expr {$total + $latency}]
-    set low [expr {min($low, $latency)}]
-    set high [expr {max($high, $latency)}]
-  }
-  return [list [expr {$total / [llength $sinks]}] $low $high]
 }
 
 # Find the partitions and the clock roots
@@ -297,8 +242,10 @@ estimate_parasitics -placement
 # Split the band into sectors along its length
 # One tree over the whole 520 um band came out 386 ps deep, and one of four sectors still 390 ps, against 340 at
 # the partitions' registers. Each sector gets a root buffer at the centre of its sinks, with about equal numbers of
-# sinks.
+# sinks, and a feed buffer of its own beside the band's root: in top-09 the root drove all six sector roots, up to
+# 155 um away, over one net, and the farthest came 101.5 ps after it at SS.
 set band_root [[[dict get [trunk_taps] band] getInst] findITerm Y]
+lassign [center [$band_root getInst]] band_root_x band_root_y
 set loads {}
 set total 0
 foreach term [[$band_root getNet] getITerms] {
@@ -330,7 +277,8 @@ dict for {sector group} $members {
     set sum_y [expr {$sum_y + $y * $count}]
     incr weight $count
   }
-  set output [clock_buffer $::env(CTS_ROOT_BUFFER) band_sector_$sector [$band_root getNet] \
+  set feed [clock_buffer $::env(TRUNK_BUFFER) band_feed_$sector [$band_root getNet] $band_root_x $band_root_y]
+  set output [clock_buffer $::env(CTS_ROOT_BUFFER) band_sector_$sector $feed \
     [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
   foreach load $group {
     set term [lindex $load 3]

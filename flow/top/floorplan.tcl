@@ -153,11 +153,20 @@ if {[dict size $bank_rams] != 8 || [llength $way_rams] != 4 || [llength $epoch_r
   error "expected 8 banks of two regfiles, 4 ways and 1 epoch table"
 }
 
-# Align a macro's top with the core's top row
-proc top_row_y {height} {
-  upvar core_y0 core_y0 core_y1 core_y1 row_h row_h
-  return [expr {$core_y0 + floor(($core_y1 - $height - $core_y0) / $row_h) * $row_h}]
+# Place a macro as high as the core allows, on the grid that puts its pins on their layer's tracks
+# The SRAMs' pins are 24 nm squares on M4 whose centres stand a whole number of M4 pitches (48 nm) above the
+# macro's origin, as the tracks do above the die's. top-10 aligned the macros' tops with the core's top row
+# instead, 154.44 um up: every regfile pin stood half a pitch between two M4 tracks, and the detailed route left
+# 13,402 violations, most of them at the pin edges of the regfile row (1,218 off-track M4 shapes, 5,248 M5
+# end-of-line keep-outs between the access stubs of neighbouring pins). The macro's origin goes to the highest
+# multiple of the pitch. A grid of whole rows as well (2.16 um) left a 0.23 um strip between the regfiles' grid
+# halo and the core's edge, which pdngen could not fill (PDN-0179); the row that the macro now overlaps is cut.
+proc top_grid_y {height} {
+  upvar core_y1 core_y1 macro_grid macro_grid
+  return [expr {floor(($core_y1 - $height) / $macro_grid + 1e-9) * $macro_grid}]
 }
+set macro_grid [um [[[$db getTech] findLayer $::env(TOP_SRAM_PIN_LAYER)] getPitch]]
+puts [format "SRAM grid: %.3f um, the %s pitch" $macro_grid $::env(TOP_SRAM_PIN_LAYER)]
 
 # Place the bank tiles above partitions 2 to 5
 # Each tile mirrors its first regfile so that both face the bank logic between them, and tiles stand back to
@@ -172,7 +181,7 @@ set cluster_w [expr {max([dict get $part_x 5] + $part_w - [dict get $part_x 2], 
 set cluster_x0 [expr {$spine - $cluster_w / 2.0}]
 set cluster_x1 [expr {$spine + $cluster_w / 2.0}]
 set tile_w [expr {$cluster_w / 8.0}]
-set y [top_row_y $rf_h]
+set y [top_grid_y $rf_h]
 set bank 0
 foreach {bank_id pair} [lsort -stride 2 -index 0 -integer $bank_rams] {
   lassign $pair left right
@@ -198,13 +207,13 @@ set match_x1 [expr {$match_x0 + $macros_w + 3 * $logic_w}]
 if {$core_x1 - $match_x1 < $min_rows} {
   error [format "the match unit ends %.2f um from the core's east edge" [expr {$core_x1 - $match_x1}]]
 }
-set y [top_row_y $way_h]
+set y [top_grid_y $way_h]
 lassign $way_rams way0 way1 way2 way3
 place_macro $way0 [format %.3f $match_x0] $y MY
 place_macro $way1 [format %.3f [expr {$match_x0 + $way_w + $logic_w}]] $y R0
 place_macro $way2 [format %.3f [expr {$match_x0 + 2 * $way_w + $logic_w}]] $y MY
 place_macro $way3 [format %.3f [expr {$match_x0 + 3 * $way_w + 2 * $logic_w}]] $y R0
-place_macro $epoch [format %.3f [expr {$match_x1 - $epoch_w}]] [top_row_y $epoch_h] R0
+place_macro $epoch [format %.3f [expr {$match_x1 - $epoch_w}]] [top_grid_y $epoch_h] R0
 puts [format "match unit: x %.2f to %.2f um, logic columns %.2f um" $match_x0 $match_x1 $logic_w]
 
 # Keep cells off the macro edges

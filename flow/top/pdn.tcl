@@ -65,7 +65,11 @@ define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeregfile_64x64 
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8}
+# Each M5 strap meets each M8 strap of its net through a stack of three cut layers. Left to fill the M8 strap's
+# 1.6 um, the stacks took the M6 tracks in two fifths of every regfile's height (24 rows of cuts), and M6 is the
+# only horizontal layer over a regfile: top-09's global route overflowed there, with no horizontal capacity left in
+# the gcells under an M8 strap. Three rows of cuts leave those tracks to the signals.
+add_pdn_connect -grid srams -layers {M5 M8} -max_rows 3
 
 pdngen
 

@@ -38,6 +38,10 @@ report_cells $reports/place_cells.txt
 
 # Route globally to see the crossbar band's congestion
 # The band above the partitions carries every lane to the banks on M2 to M7, and the partitions leave only M7.
+# The layers give up the shares that the global route stage holds back, so that congestion is judged here.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_timing $reports/place_timing_grt.txt

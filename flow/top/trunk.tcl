@@ -71,3 +71,58 @@ proc report_taps {file corners} {
   close $handle
   return $worst
 }
+
+# Put count buffers in series right before a load pin
+proc pad_before {load count master prefix} {
+  set block [ord::get_db_block]
+  lassign [[$load getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$load getNet]
+    set name ${prefix}_[incr ::pad_count]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    $load disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $load connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock sinks below a net, through buffers, inverters and clock gates
+proc tree_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $term
+    }
+  }
+  return $sinks
+}
+
+# Mean latency in ps of a list of sink pins at a corner
+proc mean_latency {sinks corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set low inf
+  set high -inf
+  foreach term $sinks {
+    set latency [pin_latency $term $corner]
+    set total [expr {$total + $latency}]
+    set low [expr {min($low, $latency)}]
+    set high [expr {max($high, $latency)}]
+  }
+  return [list [expr {$total / [llength $sinks]}] $low $high]
+}
