@@ -16,7 +16,7 @@ between rail 3's and rail 4's pin groups. A ``BUFx12f`` root buffer
 ``flow/top/cts.tcl`` itself; the tree builder never sees the trunk.
 
 * Each half of the south strip is a two-level tree. A run of ``BUFx12f``
-  repeaters, at most ``TRUNK_SEGMENT_UM`` (150 um) apart, goes from the root
+  repeaters, at most ``TRUNK_SEGMENT_UM`` (170 um) apart, goes from the root
   to a hub at the mean x of the half's four partition pins
   (``trunk_west_<n>``, ``trunk_east_<n>``). The hub drives one buffer midway
   between each pair of pins (``trunk_pair_01``, ``_23``, ``_45``, ``_67``),
@@ -33,7 +33,9 @@ between rail 3's and rail 4's pin groups. A ``BUFx12f`` root buffer
   goes on to the bank gate and to the match gate, each with its tap buffer
   beside the gate.
 
-Every tap is driven by a buffer named ``trunk_tap_<name>``. Its latency is
+Every tap is driven by a ``BUFx12f`` named ``trunk_tap_<name>`` (a ``BUFx4``
+up to top-10, which took 52 ps into a partition pin and 69 ps into the bank
+gate). Its latency is
 measured at the one pin that the buffer drives: the partition's ``core_clk``
 pin, the gate's clock pin, or the root buffer of the band or east tree.
 
@@ -141,14 +143,18 @@ with every plan figure moved by 50 ps, and passes only if the check fails.
 Measured latencies
 ------------------
 
-The figures below come from the clock-tree stage of top-09 (placement
+The figures below come from the clock-tree stage of top-11 (placement
 parasitics, after the taps were padded and after timing repair; the stage's
-``reports/cts_taps.txt``), with the partition's early views from rail-07's
-global route. top-08 read within 10 ps of them at every tap. On top-09's
-extracted routes, which still hold router violations, ``make
-top-layout-checks`` read the taps against their plan at SS as: partitions 0
-to 3 within 14.1 ps, partitions 4 to 7 56.7 to 59.3 ps off, banks 93.3,
-match 80.8, band 14.1 and east 20.1 (runs/top-09-descriptor-hold-and-routing.rst).
+``reports/cts_taps.txt``), built with the scripts as they stand, on the
+partition's early views from rail-09's global route. top-10, with ``BUFx4``
+taps, read 245.8 to 276.8 ps at SS at the same stage. On top-10's extracted
+routes, which still hold router violations, ``make top-layout-checks`` read
+the taps against their plan at SS as: partitions 0 to 3 within 17.8 ps,
+partitions 4 to 7 49.4 to 55.5 ps off, banks 65.7, match 66.7, band 29.8 and
+east 58.7 (runs/top-10-grid-vias-and-scan-clock.rst). No tap of top-11 is yet
+within 20 ps of its plan except the band's; the trunk's own stages (the
+clock multiplexer, the root and a run of two repeaters) take about 150 ps
+before the tap buffer, against a plan of 200 ps for the whole trunk.
 
 .. list-table:: Tap latencies (ps)
    :header-rows: 1
@@ -160,75 +166,75 @@ match 80.8, band 14.1 and east 20.1 (runs/top-09-descriptor-hold-and-routing.rst
      - Measured FF
    * - ``rail0``
      - 200
-     - 242.9
+     - 224.0
      - 130
-     - 142.6
+     - 133.5
    * - ``rail1``
      - 200
-     - 243.0
+     - 224.3
      - 130
-     - 142.7
+     - 133.8
    * - ``rail2``
      - 200
-     - 243.1
+     - 224.2
      - 130
-     - 142.8
+     - 133.7
    * - ``rail3``
      - 200
-     - 243.1
+     - 224.3
      - 130
-     - 142.8
+     - 133.8
    * - ``rail4``
      - 200
-     - 281.0
+     - 251.9
      - 130
-     - 169.0
+     - 159.2
    * - ``rail5``
      - 200
-     - 281.1
+     - 252.2
      - 130
-     - 169.1
+     - 159.4
    * - ``rail6``
      - 200
-     - 280.9
+     - 251.9
      - 130
-     - 168.9
+     - 159.1
    * - ``rail7``
      - 200
-     - 280.9
+     - 252.0
      - 130
-     - 168.9
+     - 159.2
    * - ``banks``
      - 200
-     - 266.1
+     - 232.8
      - 130
-     - 170.1
+     - 153.0
    * - ``match``
      - 200
-     - 267.9
+     - 258.2
      - 130
-     - 170.8
+     - 167.7
    * - ``band``
      - 200
-     - 206.9
+     - 207.3
      - 130
-     - 116.1
+     - 116.0
    * - ``east``
      - 200
-     - 254.8
+     - 262.4
      - 130
-     - 159.0
+     - 173.4
 
-Only the band tap is within 20 ps of its plan at SS. The partition taps are
-four buffer stages from the root in each half, about 30 ps a stage with its
-wire, and the east half's run is the longer, so partitions 4 to 7 sit 38 ps
-behind 0 to 3. The gate and east taps are five or six stages out. Meeting
-200 ps needs fewer stages on the far paths (a hub nearer each half's
-middle, driven straight from the root, and the gates' taps off the spine
-without the band run), and the FF plan needs to be set again from such a
-layout.
+The partition taps are three buffer stages past the root in each half
+(a repeater, the pair buffer and the tap), each about 30 ps with its wire;
+the east half's hub stands 161 um from the root, against 106 um in the
+west, so partitions 4 to 7 sit 28 ps behind 0 to 3. Meeting 200 ps needs
+fewer stages on the far paths (a hub nearer each half's middle, driven
+straight from the root, and the gates' taps off the spine without the band
+run), and the FF plan needs to be set again from such a layout.
 
-The top's own core sinks read 535.5 to 648.9 ps at SS (113.4 ps of skew)
-and 318.8 to 390.1 ps at FF (71.3 ps) in top-09; top-08 read 551.1 to
-656.0 ps (104.9 ps). The band sectors came out 343.9 to 373.0 ps below their
-tap against 340, and their deepest sinks set the latest arrivals.
+The top's own core sinks read 527.1 to 646.2 ps at SS (119.1 ps of skew) in
+top-11's clock stage, and 513.0 to 655.0 ps (142.0 ps) in top-10's. The band
+sectors came out 333.0 to 375.4 ps below their tap in top-10 against 340: the
+tree builder lengthens each sector's ungated branch with up to eleven delay
+buffers to meet its gated branches, and those set the latest arrivals.

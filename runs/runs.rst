@@ -256,3 +256,14 @@ before a clock tree exists.
      - 0 (router), signoff drc pass
      - 12,452 without fill and taps / 58.5%
      - ``rail-09-descriptor-max.rst``
+   * - top-10
+     - rmu_top
+     - grid vias, route shares, scan clock balance; routed, GDS, first whole
+       sign-off run (SIGNOFF FAIL)
+     - -169.2 (sign-off)
+     - -38,951.7 (final stage)
+     - -56.2 SS func, -21.9 FF func, -71.5 FF shift (sign-off)
+     - 42 in the first global route after the tree
+     - 13,402 after four router passes
+     - 79,211 after global route / 51.5%
+     - ``top-10-grid-vias-and-scan-clock.rst``

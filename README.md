@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-09, with 17,240 router violations left):
+*The routed top level (run top-10, with 13,402 router violations left):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 2 to 5 and the match unit's five macros above partitions 6
 and 7. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -24,9 +24,9 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 
 Each figure comes from the run that its row names (records in `runs/`).
 The partition's figures come from its routed database of rail-09 and its
-whole sign-off run; the top's from top-09: its clock stage, its global
-route, and its routed database, which still holds 17,240 router
-violations. Timing is at SS
+whole sign-off run; the top's from top-10: its clock stage, its global
+route, its routed database, which still holds 13,402 router violations,
+and its first whole sign-off run. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. SRAM and
 partition-view figures at the top are estimates, because the kit's SRAM
 views are typical only and the top was built on the partition's early
@@ -35,28 +35,28 @@ views.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 26 checks | rail-09 |
-| Top sign-off | not run: the routed top still holds 17,240 router violations | top-09 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | SIGNOFF FAIL: a whole run in both modes; see Status for the checks that fail | top-10 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
-| core_clk 1.0 GHz, top | -778.5 ps after extraction, on `cfg_clk` to `core_clk` paths lengthened by the shift-mode hold repair; -236.4 ps on the global routes (worst a clock-gate enable from `cmpl_ready`) | top-09 |
+| core_clk 1.0 GHz, top | setup -169.2 ps at SS in sign-off (919 endpoints, bank pipeline stages 2 to 4); hold -56.2 ps (func SS, one scan input), -21.9 ps (func FF), -71.5 ps (shift FF) | top-10 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | not met: 3,926 overflows after 8 extra iterations, horizontal, in the middle of the bank cluster; 17,240 violations after three router passes | top-09 |
+| Top routing with no overflow | placement: 0; after the clock tree, 42 overflows in the first global route (top-09: 3,926); 13,402 violations after the router's four passes, most at the regfiles' pin edges | top-10 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 18 from the descriptor's rx edge, crossing included | rail-04 (bench) |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
-| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,452 per partition without fill and taps (routed); 75,069 at the top without fill and taps (routed) | rail-09, top-09 |
-| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-09 |
-| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-09 |
-| SLVT at most 28% of cells | 2.59% (routed partition), 3.16% at the top, routed | rail-09, top-09 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); top: 713.4 ps and 204.6 ps of skew at SS on the extracted routes (648.9 ps and 113.4 ps after the tree), not met | rail-09, top-09 |
-| Every trunk tap within 20 ps of its plan (200 ps at SS) | extracted: 7 of 12 taps miss at SS, by up to 93.3 ps (banks); partitions 0 to 3 and the band are within 14.1 ps | top-09 |
-| rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.5 to 345.2 ps at the top | rail-09, top-09 |
+| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,452 per partition without fill and taps (routed); 79,211 at the top after global routing | rail-09, top-10 |
+| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.5% at the top, routed | rail-09, top-10 |
+| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-10 |
+| SLVT at most 28% of cells | 2.59% (routed partition), 3.20% at the top, routed | rail-09, top-10 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); top: 671.1 ps and 198.3 ps of skew at SS on the extracted routes (655.0 ps and 142.0 ps after the tree; 646.2 and 119.1 ps after top-11's tree), not met | rail-09, top-10, top-11 |
+| Every trunk tap within 20 ps of its plan (200 ps at SS) | extracted: 8 of 12 taps miss at SS, by up to 66.7 ps (match); partitions 0 to 3 are within 17.8 ps. top-11's stronger tap buffers took the taps to 207 to 262 ps at its clock stage | top-10, top-11 |
+| rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.5 to 344.6 ps at the top | rail-09, top-10 |
 | Idle standard-cell power at most 15% of full load | 7.84% at TT (estimate: routed partition, top placed without its tree); not run again | rail-04, top-06 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); early top run 1.73% (VDD) and 2.41% (VSS) | rail-09, top-07 |
-| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 on top-09's scan netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-09's) | rail-09, rail-07, top-09 |
+| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-10's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-09's) | rail-09, rail-07, top-10, top-09 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
-| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -776.0 ps, hold -56.6 ps; func FF hold -29.1 ps; shift SS hold -376.4 ps, shift FF -290.8 ps; core_clk 713.4 ps, 226.6 ps of skew | top-09, rail-09 |
+| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -169.2 ps, hold -23.2 ps; func FF hold -26.3 ps; shift SS hold -81.9 ps (top-09: -376.4) | top-10, rail-09 |
 
 ## Status
 
@@ -72,29 +72,47 @@ the budget, which sign-off's `sdc` check caught; the constraints now add
 the registers' mean arrival to the `-max`, and rail-09 with it ends
 SIGNOFF PASS (runs/rail-09-descriptor-max.rst).
 
-The top (top-09) was rebuilt on the partition's new early views: 1,652 hold
-buffers after the tree against 15,865 in top-08. Its global route no longer
-stalls: the router had spent top-08's 100 minutes taking the tree's
-non-default rules off one net at a time. It now ends after 8 extra
-iterations with 3,926 horizontal overflows in the middle of the bank
-cluster, where the regfiles along the north edge leave the horizontal wires
-M6 alone; that is a floorplan fault, not yet mended, and the rule of no
-overflow before detailed routing is not met. Three detailed routes stopped
-on DRT-0255 at the state regfiles' pin edges; a stage before detailed
-routing now moves standard cells 2.5 um clear of the SRAMs and moves each
-SRAM whose 24 nm pin column held an M5 track by less than one track pitch
-(runs/top-09-descriptor-hold-and-routing.rst). The detailed route, bounded
-at three passes so that it saves its routes, leaves 17,240 violations
-where the global route overflowed. The top was extracted and its GDS
-written as it stands: setup misses by 778.5 ps at SS on `cfg_clk` to
-`core_clk` paths that the `shift` hold repair, which cannot see functional
-setup, lengthened with buffer chains. Flat timing and the top's layout
-checks ran on it and fail.
+The top (top-10) was rebuilt on rail-09's early views with four changes
+read from top-09 (runs/top-10-grid-vias-and-scan-clock.rst):
 
-Still open at the top: the floorplan of the bank cluster, the `shift`
-hold repair, setup (the `cmpl_ready` gate enable as well), the trunk taps
-(7 of 12 off their plan by up to 93.3 ps at SS), core_clk insertion and skew, the routed IR
-run and the top's sign-off run.
+- The SRAM grid's M5 to M8 vias now have three rows of cuts. Filling the
+  M8 straps' 1.6 um, they had taken the M6 tracks, the only horizontal layer
+  over a regfile, in two fifths of the regfile row. The first global route
+  after the tree ends with 42 overflows, against 3,926 in top-09.
+- The global route holds back less of M2 and M4 at the top than in the
+  partition (0.3 and 0.1), which gives the cluster's middle cut about 750
+  more tracks; placement now judges congestion with the same shares.
+- A new stage balances `scan_clk`'s branches to the ten clock muxes before
+  the `shift` hold repair, so that the trees meet in `shift` as in function.
+  `shift` hold before repair went from -264.0 ps to -29.6 ps, and the
+  functional setup that top-09's repair had cost (-778.5 ps) is recovered: the
+  extracted top reads -169.2 ps, on the banks' pipeline.
+- Trunk segments of 170 um, and a feed buffer for each band sector.
+
+top-10 is routed with 13,402 router violations left (17,240 in top-09),
+most of them at the regfiles' pin edges, and its first whole sign-off run
+ends SIGNOFF FAIL. Besides slack, drc and routing from the routes, it
+showed four faults that the scripts now mend, and that top-11 is the first
+run to carry:
+
+- the regfiles stood half an M4 pitch off the tracks, so every pin was off
+  its track; the floorplan now puts each SRAM's origin on the M4 pitch;
+- `test_mode`, held by case analysis, was never buffered (2.87 ns of slew at
+  a clock mux's select); the scan clock stage now repairs its net;
+- the top's GDS drew every standard cell twice, since the partition's GDS
+  defines them again (lvs: "rmu_rail is not drawn as in its library"); the
+  top now merges a copy of it without them;
+- the configuration listed no reset crossing, constant output or unread
+  input; it now lists them with the interface's reasons, and a run of the
+  structure check alone on top-10's layout passes.
+
+top-11 (trunk taps as `BUFx12f` as well) was still being built when this
+landed; its clock stage put the taps at 207 to 262 ps at SS (top-10: 192 to
+277) with 119.1 ps of skew at the top's sinks.
+
+Still open at the top: routing (the pin edges first), setup, the trunk
+taps, core_clk insertion and skew, the routed IR run, and the sign-off
+items above.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
