@@ -42,31 +42,6 @@ proc clock_buffer {master name input x y} {
   return $output
 }
 
-# Put count buffers in series right after a driver pin, taking over all its loads
-# The buffers are made in the database directly, because insert_buffer on a clock net stops at EST-0104.
-proc pad_after {driver count master prefix} {
-  set block [ord::get_db_block]
-  lassign [[$driver getInst] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$driver getNet]
-    set name ${prefix}_[incr ::pad_count]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        $term disconnect
-        $term connect $output
-      }
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set driver [$inst findITerm Y]
-  }
-}
-set ::pad_count 0
 
 # Clock nets below a net, through clock gates only
 proc gated_nets {net} {
@@ -336,21 +311,7 @@ write_chain_report $reports/scan_chains.txt $chains
 
 # Clock gates directly on a tree, through buffers
 proc tree_gates {net} {
-  set gates {}
-  if {$net eq "NULL"} {
-    return $gates
-  }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend gates {*}[tree_gates [[$inst findITerm Y] getNet]]
-    } elseif {[string match ICG* $master]} {
-      lappend gates $inst
-    }
-  }
-  return $gates
+  return [tree_walk $net 1]
 }
 
 # The branches below the taps, each with the pin where it is lengthened

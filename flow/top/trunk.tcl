@@ -72,44 +72,83 @@ proc report_taps {file corners} {
   return $worst
 }
 
-# Put count buffers in series right before a load pin
-proc pad_before {load count master prefix} {
+# A placed clock buffer at x y (database units) with a clock net of its own on its output
+# The buffers are made in the database directly, because insert_buffer on a clock net stops at EST-0104.
+proc pad_buffer {master prefix x y} {
   set block [ord::get_db_block]
-  lassign [[$load getInst] getLocation] x y
+  set name ${prefix}_[incr ::pad_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+if {![info exists ::pad_count]} {
+  set ::pad_count 0
+}
+
+# Put count buffers in series right after a driver pin, taking over all its loads
+proc pad_after {driver count master prefix} {
+  lassign [[$driver getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set net [$load getNet]
-    set name ${prefix}_[incr ::pad_count]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    $load disconnect
+    set net [$driver getNet]
+    set inst [pad_buffer $master $prefix $x $y]
+    set output [[$inst findITerm Y] getNet]
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $output
+      }
+    }
     [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $load connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    set driver [$inst findITerm Y]
   }
 }
 
-# Clock sinks below a net, through buffers, inverters and clock gates
-proc tree_sinks {net} {
-  set sinks {}
+# Put count buffers in series right before a load pin
+proc pad_before {load count master prefix} {
+  lassign [[$load getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$load getNet]
+    set inst [pad_buffer $master $prefix $x $y]
+    $load disconnect
+    [$inst findITerm A] connect $net
+    $load connect [[$inst findITerm Y] getNet]
+  }
+}
+
+# Walk a clock net through buffers and inverters
+# With gates set, the walk stops at each clock gate and returns the gates; otherwise it goes through them and
+# returns the sink pins.
+proc tree_walk {net gates} {
+  set found {}
   if {$net eq "NULL"} {
-    return $sinks
+    return $found
   }
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+      lappend found {*}[tree_walk [[$inst findITerm Y] getNet] $gates]
     } elseif {[string match ICG* $master]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend sinks $term
+      if {$gates} {
+        lappend found $inst
+      } else {
+        lappend found {*}[tree_walk [[$inst findITerm GCLK] getNet] $gates]
+      }
+    } elseif {!$gates} {
+      lappend found $term
     }
   }
-  return $sinks
+  return $found
+}
+
+# Clock sinks below a net, through buffers, inverters and clock gates
+proc tree_sinks {net} {
+  return [tree_walk $net 0]
 }
 
 # Mean latency in ps of a list of sink pins at a corner
