@@ -275,3 +275,35 @@ Diagnosis of the items that are not the routes' own:
   31:16, above every writable field), read from the final netlist's ports.
   ``signoff run --only structure`` on this layout then passes (7 of 8 items,
   the eighth being the pending row that it made obsolete, since removed).
+
+The run's remaining checks (ran after the items above, 6,994 s in all)::
+
+   FAIL  clocks    port_skew/func/SS/core_clk 52.6 ps (at most 50); clock slew 238.3 ps at TT (at most 60), 65 pins
+   FAIL  macros    overlap: u_bank_cluster.g_bank[1].u_bank.u_state.u_macro and
+                   u_bank_cluster.g_bank[2].u_bank.u_bitmap.u_macro at (199.381, 154.44);
+                   lef/rmu_rail: 12 differences from the LEF that the layout was made with
+   FAIL  routing   3 of 40 items passed (the router's violations)
+   ERROR ir        power.sources: ['M9', 14.327, 14.635] lies on no wire of VDD
+   ERROR record    runs/signoff.csv has no row for rmu_top
+   PASS  exceptions, constrained, sdc, levels;  OPEN goals
+   SIGNOFF FAIL rmu_top (not signed off): 18 passed
+
+The overlap follows from the clearance stage, which moves an SRAM by less
+than a pitch without looking at an abutting SRAM on the side it moves to;
+the ir error and the clock items have not been read further.
+``make top-scan-selftest`` on this run's scan database caught the broken
+link (665 s).
+
+top-11 (partial)
+----------------
+
+top-11 is top-10 with the four fixes above and ``BUFx12f`` taps, built in a
+folder of its own. When this record was written it stood in its detailed
+route: clock stage taps 207.3 to 262.4 ps at SS, core sinks 527.1 to
+646.2 ps (119.1 ps of skew), setup -213.3 ps (placement parasitics); pin
+access found a planar point on every SRAM pin (5,536, against 1,412 planar
+and 4,124 via points in top-10); 24 buffers on ``test_mode``'s net; scan
+clock within 12.7 ps of its targets; global route 40 overflows, setup
+-683.7 ps (SS) and -573.0 ps (FF) after repair (not read yet), ``shift``
+hold +18.6 ps (SS) after its repair; the router's first pass 49,438
+violations (top-10: 63,766).

@@ -106,9 +106,19 @@ run to carry:
   input; it now lists them with the interface's reasons, and a run of the
   structure check alone on top-10's layout passes.
 
-top-11 (trunk taps as `BUFx12f` as well) was still being built when this
-landed; its clock stage put the taps at 207 to 262 ps at SS (top-10: 192 to
-277) with 119.1 ps of skew at the top's sinks.
+The whole run also failed macros (two abutting regfiles overlap after the
+clearance stage's sub-pitch SRAM shift), ir (the bump source points lie on
+no M9 wire of their net), clocks (port-register skew 52.6 ps against 50,
+clock slew on 65 pins in the congested cluster) and record; these are not
+yet mended.
+
+top-11 (the four fixes above and `BUFx12f` trunk taps) was being routed when
+this landed: its clock stage put the taps at 207 to 262 ps at SS (top-10:
+192 to 277) with 119.1 ps of skew at the top's sinks; every SRAM pin had a
+planar access point (top-10: 1,412 of 5,536); the router's first pass left
+49,438 violations (top-10: 63,766). Its global-route stage ended with setup
+at -683.7 ps (SS) and -573.0 ps (FF), far worse than top-10's -157.0 ps,
+which has not been read yet.
 
 Still open at the top: routing (the pin edges first), setup, the trunk
 taps, core_clk insertion and skew, the routed IR run, and the sign-off
