@@ -11,11 +11,15 @@ TOP_SYNTH_VT = LVT RVT
 TOP_CORNER = SS
 
 # Partition views
-# The top is built against the partition's early views: the outline and pins of its floorplan, blocked on M1 to M6
-# (the stub), and the timing models of its global route with built trees (flow/rail.mk). So the top is placed,
-# clocked and routed while the partition is detail-routed. Sign-off reads the routed partition's own views.
-TOP_RAIL_LEF ?= $(TOP_BUILD)/rail_stub/rmu_rail.lef
-TOP_RAIL_LIB ?= $(RAIL_BUILD)/early_views/rmu_rail_$(TOP_CORNER).lib
+# The top is built against the signed-off partition's own views: the LEF abstract of its routed layout and the
+# timing models of its extracted routes, one corner a session (flow/rail.mk), which sign-off reads too. Until
+# top-11 it was built against early views (the floorplan's outline blocked on M1 to M6, and models of the global
+# route), so that it could start while the partition was detail-routed; sign-off then found the final LEF unlike
+# the one the layout was made with, and a top balanced to early latencies misses hold on the final views. The
+# early views stay available: TOP_RAIL_LEF=$(TOP_BUILD)/rail_stub/rmu_rail.lef and TOP_RAIL_VIEW_DIR=early_views.
+TOP_RAIL_VIEW_DIR ?= abstract
+TOP_RAIL_LEF ?= $(RAIL_BUILD)/abstract/rmu_rail.lef
+TOP_RAIL_LIB ?= $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_$(TOP_CORNER).lib
 TOP_RAIL_FLOORPLAN ?= $(RAIL_BUILD)/2_3_pdn.odb
 
 # Synthesis
@@ -117,9 +121,11 @@ $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/stamps/2_2_pins.stamp
 
 # Power grid
 # VDD and VSS bumps each stand on their own 40 um grid, offset by half a pitch. The source points under them are
-# written to the file that the sign-off configuration includes for power.sources, so they follow the die.
-TOP_PDN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BUMP_PITCH TOP_SOURCES
+# written to the file that the sign-off configuration includes for power.sources, so they follow the die: one point
+# on each M9 strap of the bump's net under its 16 um pad.
+TOP_PDN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BUMP_PITCH TOP_BUMP_PAD_UM TOP_SOURCES
 $(TOP_BUILD)/%: private TOP_BUMP_PITCH = 40
+$(TOP_BUILD)/%: private TOP_BUMP_PAD_UM = 16
 $(TOP_BUILD)/%: private TOP_SOURCES = signoff/rmu_top.sources.toml
 
 $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/stamps/2_3_pdn.stamp: FLOW_INPUT = $(TOP_BUILD)/2_2_pins.odb
@@ -176,7 +182,7 @@ $(TOP_BUILD)/3_3_scan.odb: $(TOP_BUILD)/stamps/3_3_scan.stamp
 
 # Stages after the tree
 # Repair and reports see the slow and the fast corner together, each with the partition's own view.
-TOP_RAIL_LIB_FF ?= $(RAIL_BUILD)/early_views/rmu_rail_FF.lib
+TOP_RAIL_LIB_FF ?= $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_FF.lib
 TOP_CORNER_VARS = $(TOP_STAGE_VARS) FLOW_CORNERS FLOW_LIBS_SS FLOW_LIBS_FF
 $(TOP_BUILD)/%: private FLOW_CORNERS = SS FF
 $(TOP_BUILD)/%: private FLOW_LIBS_SS = $(FLOW_LIBS)
@@ -193,7 +199,7 @@ $(TOP_BUILD)/%: private FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach
 TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_TAP_BUFFER \
   TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_LOCAL_LATENCY \
   CTS_SRAM_ADVANCE CTS_SRAM_BUFFER TOP_MACRO_HALO TRUNK_DELAY_STEP BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS \
-  REPAIR_HOLD_MARGIN HOLD_BUFFER
+  REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS
 $(TOP_BUILD)/%: private TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
 $(TOP_BUILD)/%: private TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
@@ -209,6 +215,12 @@ $(TOP_BUILD)/%: private CTS_CLOCK_LAYER = M5
 $(TOP_BUILD)/%: private CTS_LOCAL_LATENCY = 340
 $(TOP_BUILD)/%: private CTS_SRAM_ADVANCE = 30
 $(TOP_BUILD)/%: private CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
+# A leaf net whose registers span more than 100 um is split behind buffers, each group at most 50 um wide.
+$(TOP_BUILD)/%: private CTS_LEAF_SPAN_UM = 100
+$(TOP_BUILD)/%: private CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+# Port registers more than 15 ps before their clock's mean are padded. On top-11's clock stage none of its 269
+# port registers stood more than 30 ps before the mean; top-10's sign-off read them up to 52.6 ps early.
+$(TOP_BUILD)/%: private PORT_CLOCK_WINDOW_PS = 15
 $(TOP_BUILD)/%: private BAND_SECTORS = 6
 $(TOP_BUILD)/%: private REPAIR_SETUP_MARGIN = 10
 $(TOP_BUILD)/%: private REPAIR_HOLD_MARGIN = 4
@@ -216,8 +228,11 @@ $(TOP_BUILD)/%: private HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Setup repair is bounded to ten iterations on the worst 5% of the violating endpoints, with no last gasp and no
 # gate cloning: on top-07's first trial it worked on a clock-gate enable from the cmpl_ready port that sizing
 # cannot mend, with a full timing update each pass, for 40 minutes without a line of progress, and again with
-# the worst 5% alone. What it leaves stands in the reports.
-$(TOP_BUILD)/%: private REPAIR_SETUP_OPTIONS = -repair_tns 5 -skip_last_gasp -skip_gate_cloning -max_iterations 10
+# the worst 5% alone. What it leaves stands in the reports. It removes no buffers: in top-11's global route
+# stage its first moves took the repeaters off the wire from the scan_in[3] port to partition 1's scan_in[1]
+# (94 fF), which then had 1,830 ps of slew, and setup fell from -253.4 to -683.7 ps at SS (-573.0 ps at FF).
+$(TOP_BUILD)/%: private REPAIR_SETUP_OPTIONS = -repair_tns 5 -skip_last_gasp -skip_gate_cloning -skip_buffer_removal \
+  -max_iterations 10
 
 $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_INPUT = $(TOP_BUILD)/3_3_scan.odb
 $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_OUTPUT = $(TOP_BUILD)/4_1_cts.odb

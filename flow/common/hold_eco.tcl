@@ -114,6 +114,9 @@ if {[llength $pins]} {
   # Nothing to buffer: the routed input goes on as it was. The extraction above drops the detailed router's
   # min-area patches from the wires, and rail-09, saved after it with no buffer, failed sign-off's routing
   # check on 445 M4 and 39 M5 min-area rules.
+  # The copy keeps the input's time, older than the stage's stamp, so it is given the present time: make would
+  # otherwise run the stage again at every call.
   file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
+  file mtime $::env(FLOW_OUTPUT) [clock seconds]
   puts "eco: nothing to buffer; wrote $::env(FLOW_INPUT) unchanged as $::env(FLOW_OUTPUT)"
 }

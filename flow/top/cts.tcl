@@ -286,6 +286,89 @@ foreach root $tree_roots {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_enable \
   -dont_use_dummy_load
 delete_clock [get_clocks local_*]
+
+# Split the wide leaves
+# Below a clock gate whose few registers lie far apart, the tree builder drives them all from one or two buffers:
+# in top-10, 14 registers of the crossbar's stage 3 below one gate hung on two BUFx12f whose nets spanned 222 um,
+# and sign-off read 238 ps of clock slew at TT against 60 on 65 such pins. Each leaf net whose registers span
+# more than CTS_LEAF_SPAN_UM along x or y is cut into groups no wider than half that, each behind a buffer of its
+# own at its middle. The branches are balanced afterwards, below.
+proc leaf_nets {net} {
+  set nets {}
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend nets {*}[leaf_nets [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend nets {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
+    } elseif {![[$inst getMaster] isBlock]} {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    lappend nets $net
+  }
+  return $nets
+}
+proc split_leaf {net span master} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend loads [list [um $x] [um $y] $term]
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span} {
+    return 0
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set groups {}
+  set group {}
+  foreach load [lsort -real -index $axis $loads] {
+    if {[llength $group] && [lindex $load $axis] - [lindex $group 0 $axis] > $span / 2.0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  foreach group $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set output [clock_buffer $master leaf_split_[incr ::leaf_split_count] $net $cx $cy]
+    foreach load $group {
+      set term [lindex $load 2]
+      $term disconnect
+      $term connect $output
+    }
+  }
+  return [llength $groups]
+}
+set ::leaf_split_count 0
+set split_nets 0
+foreach root $tree_roots {
+  foreach net [leaf_nets [$root getNet]] {
+    if {[split_leaf $net $::env(CTS_LEAF_SPAN_UM) $::env(CTS_LEAF_BUFFER)]} {
+      incr split_nets
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $split_nets leaf nets wider than $::env(CTS_LEAF_SPAN_UM) um split behind $::leaf_split_count buffers"
 set ::flow_scan_enable_free 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -591,6 +674,68 @@ report_clock_tree $reports/cts_tree_balanced.txt
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Bring early port registers towards their clock's mean
+# Sign-off holds the registers on port paths within 50 ps (5% of the period) of their clock's mean arrival at
+# every corner. In top-10 40 of 187 core_clk port registers stood over after routing, the completion unit's
+# output registers up to 52.6 ps early at SS, while on top-11's clock stage none was 30 ps early. Each
+# flip-flop on a port path more than PORT_CLOCK_WINDOW_PS before its clock's mean at the slow corner gets delay
+# buffers in front of its clock pin, to within one buffer of that window. Clock gates are left alone: they stand
+# before their registers by design.
+proc port_registers {} {
+  set registers [dict create]
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  set paths [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 20 \
+    -unique_paths_to_endpoint]
+  foreach path $paths {
+    set pin [get_property $path startpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  set result {}
+  foreach name [dict keys $registers] {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      lappend result $clock_pin
+    }
+  }
+  return $result
+}
+set window $::env(PORT_CLOCK_WINDOW_PS)
+sta::worst_slack_cmd max
+set means [dict create]
+foreach clock {core_clk cfg_clk} {
+  dict set means $clock [mean_clock_arrival $clock $slow]
+}
+set port_pins [port_registers]
+set padded 0
+set early_pins 0
+foreach term $port_pins {
+  set vertex [lindex [[sta_pin $term] vertices] 0]
+  set clocks [::clock_arrival::at_vertex $vertex rise 1]
+  set clock [lindex [dict keys $clocks] 0]
+  if {![dict exists $means $clock]} continue
+  set early [expr {[dict get $means $clock] - [pin_latency $term $slow] - $window}]
+  set count [expr {int(ceil($early / $delay_step))}]
+  if {$count > 0} {
+    pad_before $term $count $delay_master port_clock_delay
+    incr padded $count
+    incr early_pins
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d port registers, %d more than %s ps before their clock's mean, %d delay buffers" \
+  [llength $port_pins] $early_pins $window $padded]
 report_corner_slack $reports/cts_slack_before_repair.txt
 report_clock_timing $reports/cts_timing_before_repair.txt
 

@@ -182,11 +182,19 @@ set cluster_x0 [expr {$spine - $cluster_w / 2.0}]
 set cluster_x1 [expr {$spine + $cluster_w / 2.0}]
 set tile_w [expr {$cluster_w / 8.0}]
 set y [top_grid_y $rf_h]
+# Tile edges are rounded to the database unit once, and both regfiles beside an edge count from the same value:
+# rounding each regfile's own corner put bank 1's state regfile 1 nm into bank 2's bitmap regfile in top-10
+# (sign-off's macros overlap item at 199.381, 154.44).
+proc tile_edge {index} {
+  upvar cluster_x0 cluster_x0 tile_w tile_w
+  return [ord::microns_to_dbu [expr {$cluster_x0 + $index * $tile_w}]]
+}
+set rf_w_dbu [$rf_master getWidth]
 set bank 0
 foreach {bank_id pair} [lsort -stride 2 -index 0 -integer $bank_rams] {
   lassign $pair left right
-  place_macro $left [format %.3f [expr {$cluster_x0 + $bank * $tile_w}]] $y MY
-  place_macro $right [format %.3f [expr {$cluster_x0 + ($bank + 1) * $tile_w - $rf_w}]] $y R0
+  place_macro $left [um [tile_edge $bank]] $y MY
+  place_macro $right [um [expr {[tile_edge [expr {$bank + 1}]] - $rf_w_dbu}]] $y R0
   incr bank
 }
 puts [format "bank cluster: x %.2f to %.2f um, tiles %.2f um, logic %.2f um between regfiles" \
@@ -216,6 +224,31 @@ place_macro $way3 [format %.3f [expr {$match_x0 + 3 * $way_w + 2 * $logic_w}]] $
 place_macro $epoch [format %.3f [expr {$match_x1 - $epoch_w}]] [top_grid_y $epoch_h] R0
 puts [format "match unit: x %.2f to %.2f um, logic columns %.2f um" $match_x0 $match_x1 $logic_w]
 
+# Put each SRAM's pin column between two M5 tracks
+# An SRAM's signal pins are 24 nm squares on M4 at its pin edge (west for R0, east for MY). Where an M5 track
+# crosses that 24 nm column the detailed router finds no path to the pins (DRT-0255 in top-09). Each SRAM moves
+# by less than one M5 pitch towards its pin edge, where its own logic stands and no macro abuts it, so that the
+# column starts 12 nm past a track. Until top-11 the clearance stage made that move after the power grid was
+# built, and the rows' M1 rails, cut flush at the old edge, then reached into the moved SRAM: 1,488 of top-10's
+# sign-off shorts were such rails against an SRAM's obstruction.
+set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+set pin_column 24
+foreach inst $srams {
+  set box [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set column [expr {$mirrored ? [$box xMax] - $pin_column : [$box xMin]}]
+  set offset [expr {($column - $m5_origin) % $m5_pitch}]
+  set shift [expr {$mirrored ? (12 - $offset) % $m5_pitch : -(($offset - 12) % $m5_pitch)}]
+  if {$shift != 0} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+    puts [format "SRAM %s moved %d nm along x, its pin column was %d nm past an M5 track" [$inst getName] $shift $offset]
+  }
+}
+
 # Keep cells off the macro edges
 # A soft blockage around every macro leaves the SRAM and partition pins room for their vias. A hard one would
 # also refuse the row ends' taps, since the rows stand flush with the macros.
@@ -230,8 +263,13 @@ foreach inst [concat $partitions $srams] {
 }
 
 # Cut the rows
-# Rows stop flush at every macro edge, and the segments left in the channels between partitions are removed.
-cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width $min_rows
+# Rows stop seven sites short of every macro's side and keep 20 nm clear of its top and bottom, and the segments
+# left in the channels between partitions are removed. The rows' M1 and M2 rails run to the rows' ends and are
+# 18 nm wide about the row edges: with rows flush at the macros, each rail touched or entered the macro's
+# obstruction, and sign-off's routing check counted 1,488 shorts between the supply and a macro in top-10. A
+# rail that ends on an M7 strap is drawn on to the strap's far edge (272 nm): with one site, the rails east of
+# partition 7 began 218 nm inside it.
+cut_rows -halo_width_x [um [expr {7 * $site_dbu}]] -halo_width_y 0.02 -row_min_width $min_rows
 
 # Insert taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TOP_TAP_CELL) -endcap_master $::env(TOP_TAP_CELL) \

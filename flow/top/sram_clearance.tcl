@@ -47,66 +47,21 @@ global_route -start_incremental
 # An SRAM's signal pins are 24 nm squares on M4 at its pin edge (west for R0, east for MY). Where an M5 track
 # crossed that 24 nm column, the detailed router found no path to those pins (DRT-0255 on the state regfiles of
 # banks 3, 4 and 5, whose columns held a track 17, 10 and 3 nm in), and where the nearest tracks passed outside it
-# the pins routed. Each such SRAM moves by less than one M5 pitch along x, away from any macro that it abuts, so
-# that the column starts 12 nm past a track; a row's end tap cell in its way steps one site further out, into the
-# room that the clearance below leaves.
+# the pins routed. The floorplan puts every column 12 nm past a track (flow/top/floorplan.tcl), before the rows
+# and the grid are made; this stage moved SRAMs itself until top-11, after the grid, and the rows' rails then
+# reached into them. Here it only checks.
 set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
 set pin_column 24
-set site [ord::microns_to_dbu 0.054]
-set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ne $::env(TOP_PARTITION)} {
-    lappend srams $inst
-  }
-}
-# Is there an instance of the given kind within reach of the macro's side?
-proc side_neighbours {block macro side reach kind} {
-  set box [$macro getBBox]
-  set found {}
-  foreach inst [$block getInsts] {
-    if {$inst eq $macro} continue
-    set master [$inst getMaster]
-    if {$kind eq "macro" && ![$master isBlock]} continue
-    if {$kind eq "tap" && ![string match TAPCELL* [$master getName]]} continue
-    set other [$inst getBBox]
-    if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} continue
-    if {$side eq "east" && [$other xMin] >= [$box xMax] - 1 && [$other xMin] < [$box xMax] + $reach} {
-      lappend found $inst
-    }
-    if {$side eq "west" && [$other xMax] <= [$box xMin] + 1 && [$other xMax] > [$box xMin] - $reach} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-foreach inst $srams {
+  if {![$master isBlock] || [$master getName] eq $::env(TOP_PARTITION)} continue
   set box [$inst getBBox]
   set column [expr {[$inst getOrient] eq "MY" ? [$box xMax] - $pin_column : [$box xMin]}]
   set offset [expr {($column - $m5_origin) % $m5_pitch}]
-  if {$offset >= 1 && $offset <= $m5_pitch - $pin_column - 1} {
-    continue
+  if {$offset < 1 || $offset > $m5_pitch - $pin_column - 1} {
+    error "clearance: [$inst getName]'s pin column starts $offset nm past an M5 track, which crosses it"
   }
-  set east [expr {(12 - $offset) % $m5_pitch}]
-  set shift [expr {[llength [side_neighbours $block $inst east 100 macro]] ? $east - $m5_pitch : $east}]
-  set side [expr {$shift > 0 ? "east" : "west"}]
-  if {[llength [side_neighbours $block $inst $side 100 macro]]} {
-    error "clearance: [$inst getName] abuts macros on both sides"
-  }
-  foreach tap [side_neighbours $block $inst $side [expr {abs($shift) + 1}] tap] {
-    lassign [$tap getLocation] tx ty
-    set tap_status [$tap getPlacementStatus]
-    $tap setPlacementStatus PLACED
-    $tap setLocation [expr {$tx + ($shift > 0 ? $site : -$site)}] $ty
-    $tap setPlacementStatus $tap_status
-  }
-  lassign [$inst getLocation] x y
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
-  $inst setPlacementStatus $status
-  puts "clearance: [$inst getName] moved $shift nm along x, its pin column was $offset nm past an M5 track"
 }
 
 set moved {}
