@@ -143,16 +143,16 @@ with every plan figure moved by 50 ps, and passes only if the check fails.
 Measured latencies
 ------------------
 
-The figures below come from the clock-tree stage of top-11 (placement
-parasitics, after the taps were padded and after timing repair; the stage's
-``reports/cts_taps.txt``), built with the scripts as they stand, on the
-partition's early views from rail-09's global route. top-10, with ``BUFx4``
-taps, read 245.8 to 276.8 ps at SS at the same stage. On top-10's extracted
-routes, which still hold router violations, ``make top-layout-checks`` read
-the taps against their plan at SS as: partitions 0 to 3 within 17.8 ps,
-partitions 4 to 7 49.4 to 55.5 ps off, banks 65.7, match 66.7, band 29.8 and
-east 58.7 (runs/top-10-grid-vias-and-scan-clock.rst). No tap of top-11 is yet
-within 20 ps of its plan except the band's; the trunk's own stages (the
+The figures below come from ``make top-layout-checks`` on top-12's
+extracted routes (``6_final.spef``, the partition's signed-off views; its
+router left 2,552 violations), built with the scripts as they stand
+(runs/top-12-final-views-and-clearances.rst). Partitions 0 to 3 are within
+10.0 ps of the plan at both corners; partitions 4 to 7 stand 35.7 to 36.7 ps
+late at SS, the bank and match gates 31.4 and 32.0 ps, the east tap 23.7 ps,
+and the band tap 23.0 ps early. At top-12's clock stage (placement
+parasitics) the taps read 221.2 to 256.8 ps at SS; top-10's extracted routes
+read partitions 0 to 3 within 17.8 ps and the rest 29.8 to 66.7 ps off
+(runs/top-10-grid-vias-and-scan-clock.rst). The trunk's own stages (the
 clock multiplexer, the root and a run of two repeaters) take about 150 ps
 before the tap buffer, against a plan of 200 ps for the whole trunk.
 
@@ -166,75 +166,78 @@ before the tap buffer, against a plan of 200 ps for the whole trunk.
      - Measured FF
    * - ``rail0``
      - 200
-     - 224.0
+     - 190.2
      - 130
-     - 133.5
+     - 116.7
    * - ``rail1``
      - 200
-     - 224.3
+     - 190.0
      - 130
-     - 133.8
+     - 116.5
    * - ``rail2``
      - 200
-     - 224.2
+     - 200.8
      - 130
-     - 133.7
+     - 126.4
    * - ``rail3``
      - 200
-     - 224.3
+     - 200.6
      - 130
-     - 133.8
+     - 126.3
    * - ``rail4``
      - 200
-     - 251.9
+     - 235.8
      - 130
-     - 159.2
+     - 157.3
    * - ``rail5``
      - 200
-     - 252.2
+     - 235.7
      - 130
-     - 159.4
+     - 157.2
    * - ``rail6``
      - 200
-     - 251.9
+     - 236.7
      - 130
-     - 159.1
+     - 156.1
    * - ``rail7``
      - 200
-     - 252.0
+     - 236.3
      - 130
-     - 159.2
+     - 155.7
    * - ``banks``
      - 200
-     - 232.8
+     - 231.4
      - 130
-     - 153.0
+     - 163.8
    * - ``match``
      - 200
-     - 258.2
+     - 232.0
      - 130
-     - 167.7
+     - 153.8
    * - ``band``
      - 200
-     - 207.3
+     - 177.0
      - 130
-     - 116.0
+     - 96.8
    * - ``east``
      - 200
-     - 262.4
+     - 223.7
      - 130
-     - 173.4
+     - 151.2
 
 The partition taps are three buffer stages past the root in each half
 (a repeater, the pair buffer and the tap), each about 30 ps with its wire;
 the east half's hub stands 161 um from the root, against 106 um in the
-west, so partitions 4 to 7 sit 28 ps behind 0 to 3. Meeting 200 ps needs
+west, so partitions 4 to 7 sit 35 to 46 ps behind 0 to 3 (top-12, extracted). Meeting 200 ps needs
 fewer stages on the far paths (a hub nearer each half's middle, driven
 straight from the root, and the gates' taps off the spine without the band
 run), and the FF plan needs to be set again from such a layout.
 
-The top's own core sinks read 527.1 to 646.2 ps at SS (119.1 ps of skew) in
-top-11's clock stage, and 513.0 to 655.0 ps (142.0 ps) in top-10's. The band
+The top's own core sinks read 532.2 to 673.7 ps at SS (141.5 ps of skew) in
+top-12's clock stage, 527.1 to 646.2 ps (119.1 ps) in top-11's, and 513.0 to
+655.0 ps (142.0 ps) in top-10's; on top-12's extracted routes
+``make top-layout-checks`` reads 685.5 ps of insertion and 194.0 ps of skew.
+top-12's band sectors came out 348.7 to 407.2 ps below their tap. The band
 sectors came out 333.0 to 375.4 ps below their tap in top-10 against 340: the
 tree builder lengthens each sector's ungated branch with up to eleven delay
 buffers to meet its gated branches, and those set the latest arrivals.

@@ -267,3 +267,15 @@ before a clock tree exists.
      - 13,402 after four router passes
      - 79,211 after global route / 51.5%
      - ``top-10-grid-vias-and-scan-clock.rst``
+   * - top-12
+     - rmu_top
+     - partition's signed-off views, SRAMs on the M5 grid in the floorplan,
+       rows clear of macros, 80 nm grid cuts, bump points on the straps;
+       routed, GDS, whole sign-off run (SIGNOFF FAIL, 20 pass)
+     - -333.6 (sign-off)
+     - -41,821.8 (final stage)
+     - -30.5 SS func, -22.4 FF func, -39.6 SS shift, -35.1 FF shift (sign-off)
+     - 35 in the first global route after the tree
+     - 2,552 after four router passes
+     - 79,335 after global route / 51.6%
+     - ``top-12-final-views-and-clearances.rst``

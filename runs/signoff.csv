@@ -23,3 +23,27 @@ rmu_rail,setup_slack_ns,0.000199
 rmu_rail,synth_cells,10986
 rmu_rail,timed_endpoints,18059
 rmu_rail,wire_length_um,94652.3
+rmu_top,bench_cycles,10550
+rmu_top,bench_first_pass_cycles,38
+rmu_top,bench_idle_end_ns,3501
+rmu_top,bench_idle_start_ns,501
+rmu_top,bench_last_fragment_cycles,18
+rmu_top,bench_messages_per_kcycle,463
+rmu_top,bench_messages_per_kcycle_posted_ahead,687
+rmu_top,bench_placements_per_kcycle,3121
+rmu_top,bench_seven_fragment_placements_per_kcycle,2676
+rmu_top,bench_window_end_ns,10183
+rmu_top,bench_window_start_ns,2183
+rmu_top,cell_area_um2,11538.2
+rmu_top,core_area_um2,109739
+rmu_top,die_area_um2,111415
+rmu_top,excepted_endpoints,9764
+rmu_top,exceptions,12
+rmu_top,hold_slack_ns,-0.039553
+rmu_top,max_delays_ns,11
+rmu_top,period_ns,1
+rmu_top,power_mw,229.037
+rmu_top,setup_slack_ns,-0.333584
+rmu_top,synth_cells,58295
+rmu_top,timed_endpoints,61528
+rmu_top,wire_length_um,1.0145e+06

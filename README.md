@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-10, with 13,402 router violations left):
+*The routed top level (run top-12, with 2,552 router violations left):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 2 to 5 and the match unit's five macros above partitions 6
 and 7. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -24,39 +24,38 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 
 Each figure comes from the run that its row names (records in `runs/`).
 The partition's figures come from its routed database of rail-09 and its
-whole sign-off run; the top's from top-10: its clock stage, its global
-route, its routed database, which still holds 13,402 router violations,
-and its first whole sign-off run. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and the specification's uncertainty. SRAM and
-partition-view figures at the top are estimates, because the kit's SRAM
-views are typical only and the top was built on the partition's early
-views.
+whole sign-off run; the top's from top-12: its clock stage, its global
+route, its routed database, which still holds 2,552 router violations,
+and its whole sign-off run, built on the partition's signed-off views.
+Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty. SRAM figures at the top are estimates, because the kit's SRAM
+views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 26 checks | rail-09 |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | SIGNOFF FAIL: a whole run in both modes; see Status for the checks that fail | top-10 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | SIGNOFF FAIL, 20 checks pass, a whole run in both modes; macros and record failed only on their pending rows, since removed; routing, ir, drc, lvs, slack, clocks, electrical and goals stay open (see Status) | top-12 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
-| core_clk 1.0 GHz, top | setup -169.2 ps at SS in sign-off (919 endpoints, bank pipeline stages 2 to 4); hold -56.2 ps (func SS, one scan input), -21.9 ps (func FF), -71.5 ps (shift FF) | top-10 |
+| core_clk 1.0 GHz, top | setup -333.6 ps at SS in sign-off (905 endpoints; the worst is the clock-gate enable from `cmpl_ready`), -121.5 ps at TT and -0.4 ps at FF on that one gate; hold -30.5 ps (func SS), -22.4 ps (func FF), -39.6 ps (shift SS), -35.1 ps (shift FF) | top-12 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | placement: 0; after the clock tree, 42 overflows in the first global route (top-09: 3,926); 13,402 violations after the router's four passes, most at the regfiles' pin edges | top-10 |
+| Top routing with no overflow | placement: 0; after the clock tree, 35 overflows of one track in the first global route (top-10: 42); 2,552 violations after the router's four passes (top-10: 13,402), in the band's middle under the bank cluster | top-12 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles in the cluster; 18 from the descriptor's rx edge, crossing included | rail-04 (bench) |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
-| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,452 per partition without fill and taps (routed); 79,211 at the top after global routing | rail-09, top-10 |
-| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.5% at the top, routed | rail-09, top-10 |
-| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-10 |
-| SLVT at most 28% of cells | 2.59% (routed partition), 3.20% at the top, routed | rail-09, top-10 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); top: 671.1 ps and 198.3 ps of skew at SS on the extracted routes (655.0 ps and 142.0 ps after the tree; 646.2 and 119.1 ps after top-11's tree), not met | rail-09, top-10, top-11 |
-| Every trunk tap within 20 ps of its plan (200 ps at SS) | extracted: 8 of 12 taps miss at SS, by up to 66.7 ps (match); partitions 0 to 3 are within 17.8 ps. top-11's stronger tap buffers took the taps to 207 to 262 ps at its clock stage | top-10, top-11 |
-| rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.5 to 344.6 ps at the top | rail-09, top-10 |
+| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,452 per partition without fill and taps (routed); 79,335 at the top after global routing | rail-09, top-12 |
+| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.6% at the top, routed | rail-09, top-12 |
+| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-12 |
+| SLVT at most 28% of cells | 2.59% (routed partition), 3.44% at the top, routed | rail-09, top-12 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); top: 685.5 ps and 194.0 ps of skew at SS on the extracted routes (673.7 ps and 141.5 ps after the tree), not met | rail-09, top-12 |
+| Every trunk tap within 20 ps of its plan (200 ps at SS) | extracted: partitions 0 to 3 within 10.0 ps at SS and 13.5 ps at FF; the other 8 taps miss by 23.0 to 36.7 ps at SS | top-12 |
+| rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
 | Idle standard-cell power at most 15% of full load | 7.84% at TT (estimate: routed partition, top placed without its tree); not run again | rail-04, top-06 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); early top run 1.73% (VDD) and 2.41% (VSS) | rail-09, top-07 |
-| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-10's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-09's) | rail-09, rail-07, top-10, top-09 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in sign-off, at the bank regfile row, not met | rail-09, top-12 |
+| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-12's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
-| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -169.2 ps, hold -23.2 ps; func FF hold -26.3 ps; shift SS hold -81.9 ps (top-09: -376.4) | top-10, rail-09 |
+| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -289.9 ps, hold -30.5 ps; func FF hold -22.4 ps; shift SS hold -57.6 ps, shift FF -31.6 ps | top-12, rail-09 |
 
 ## Status
 
@@ -72,57 +71,42 @@ the budget, which sign-off's `sdc` check caught; the constraints now add
 the registers' mean arrival to the `-max`, and rail-09 with it ends
 SIGNOFF PASS (runs/rail-09-descriptor-max.rst).
 
-The top (top-10) was rebuilt on rail-09's early views with four changes
-read from top-09 (runs/top-10-grid-vias-and-scan-clock.rst):
+The top (top-12) is built against the partition's signed-off views and
+carries the fixes that top-10's whole sign-off run and top-11's global
+route called for (runs/top-12-final-views-and-clearances.rst):
 
-- The SRAM grid's M5 to M8 vias now have three rows of cuts. Filling the
-  M8 straps' 1.6 um, they had taken the M6 tracks, the only horizontal layer
-  over a regfile, in two fifths of the regfile row. The first global route
-  after the tree ends with 42 overflows, against 3,926 in top-09.
-- The global route holds back less of M2 and M4 at the top than in the
-  partition (0.3 and 0.1), which gives the cluster's middle cut about 750
-  more tracks; placement now judges congestion with the same shares.
-- A new stage balances `scan_clk`'s branches to the ten clock muxes before
-  the `shift` hold repair, so that the trees meet in `shift` as in function.
-  `shift` hold before repair went from -264.0 ps to -29.6 ps, and the
-  functional setup that top-09's repair had cost (-778.5 ps) is recovered: the
-  extracted top reads -169.2 ps, on the banks' pipeline.
-- Trunk segments of 170 um, and a feed buffer for each band sector.
+- SRAM origins on the M4 pitch and pin columns between M5 tracks, set in
+  the floorplan before the rows and the grid: the regfiles' pin edges,
+  where most of top-10's 13,402 router violations stood, are clean.
+- Rows stop seven sites short of every macro (top-10: 1,488 supply shorts
+  into macro obstructions), and the grid's stacks to the M7 straps and the
+  SRAM grid's stacks have an 80 nm cut pitch (top-10: 46,241 V6 spacing
+  errors). The bank tiles' edges are rounded once (two regfiles overlapped
+  by 1 nm). Sign-off's macros check now finds nothing.
+- The bump source points lie on the drawn M9 straps, two under each bump.
+- `test_mode` is buffered, the trunk taps are `BUFx12f`, and setup repair
+  removes no buffers: in top-11's global route stage it removed five, and
+  setup fell from -253.4 to -683.7 ps on a scan wire left with one driver.
+- The clock stage splits leaf nets wider than 100 um, and pads port
+  registers that stand early (none did, at that stage).
+- The top's GDS merges the partition without its standard cells and with
+  its own vias renamed, which the partition's GDS shares by name with the
+  top's. The second fix came after top-12's run: its whole sign-off read
+  the GDS without it, and a run of lvs alone on the GDS streamed again
+  then passes the cell comparison and traces the connections.
 
-top-10 is routed with 13,402 router violations left (17,240 in top-09),
-most of them at the regfiles' pin edges, and its first whole sign-off run
-ends SIGNOFF FAIL. Besides slack, drc and routing from the routes, it
-showed four faults that the scripts now mend, and that top-11 is the first
-run to carry:
-
-- the regfiles stood half an M4 pitch off the tracks, so every pin was off
-  its track; the floorplan now puts each SRAM's origin on the M4 pitch;
-- `test_mode`, held by case analysis, was never buffered (2.87 ns of slew at
-  a clock mux's select); the scan clock stage now repairs its net;
-- the top's GDS drew every standard cell twice, since the partition's GDS
-  defines them again (lvs: "rmu_rail is not drawn as in its library"); the
-  top now merges a copy of it without them;
-- the configuration listed no reset crossing, constant output or unread
-  input; it now lists them with the interface's reasons, and a run of the
-  structure check alone on top-10's layout passes.
-
-The whole run also failed macros (two abutting regfiles overlap after the
-clearance stage's sub-pitch SRAM shift), ir (the bump source points lie on
-no M9 wire of their net), clocks (port-register skew 52.6 ps against 50,
-clock slew on 65 pins in the congested cluster) and record; these are not
-yet mended.
-
-top-11 (the four fixes above and `BUFx12f` trunk taps) was being routed when
-this landed: its clock stage put the taps at 207 to 262 ps at SS (top-10:
-192 to 277) with 119.1 ps of skew at the top's sinks; every SRAM pin had a
-planar access point (top-10: 1,412 of 5,536); the router's first pass left
-49,438 violations (top-10: 63,766). Its global-route stage ended with setup
-at -683.7 ps (SS) and -573.0 ps (FF), far worse than top-10's -157.0 ps,
-which has not been read yet.
-
-Still open at the top: routing (the pin edges first), setup, the trunk
-taps, core_clk insertion and skew, the routed IR run, and the sign-off
-items above.
+top-12 is routed with 2,552 router violations left, all in the band's
+middle under the bank cluster, where the spine's horizontal cut also
+overflowed by 35 tracks in the global route. Its whole sign-off run ends
+SIGNOFF FAIL with 20 checks passing; macros and record failed only because
+their pending rows had nothing left to cover, and the rows are removed.
+The drop analysis now runs and reads 3.74% (VDD) and 5.22% (VSS) at the
+bank cluster's regfile row, against 2.5%. Setup misses by 333.6 ps at SS (905 endpoints), worst on
+the completion output registers' clock gate, whose enable comes from the
+`cmpl_ready` port with half the period as budget while the gate is clocked
+188 ps before the core clock's mean; the bank pipeline follows. Hold
+misses by up to 39.6 ps. core_clk insertion and skew (685.5 ps, 194.0 ps)
+and 8 of 12 trunk taps still miss.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
