@@ -71,6 +71,13 @@ the budget, which sign-off's `sdc` check caught; the constraints now add
 the registers' mean arrival to the `-max`, and rail-09 with it ends
 SIGNOFF PASS (runs/rail-09-descriptor-max.rst).
 
+The first full pass is complete: both levels are routed, with GDS, and
+have had whole sign-off runs in both modes, flat timing and the project's
+own checks. The partition is signed off; the top is not, and every miss
+stands in `signoff/pending` with its figure and cause. The top's first
+global route after the tree still overflows (35 tracks), against the rule
+of no overflow before detailed routing.
+
 The top (top-12) is built against the partition's signed-off views and
 carries the fixes that top-10's whole sign-off run and top-11's global
 route called for (runs/top-12-final-views-and-clearances.rst):
