@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 22,000 cells; ceiling at twice that
-cells = 44000
+# planned size corrected at the first synthesis: about 11,000 cells at
+# HOLD_DEPTH 15, the top of its range (the first estimate was 22,000);
+# ceiling at twice that
+cells = 22000
 
 # partition share of the 3% static IR budget
 [limits]
@@ -30,3 +32,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
+
+# outline at RTL freeze, from 58% utilization: 58.806 x 79.380 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4670

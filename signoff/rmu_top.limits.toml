@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 18,000 cells of the top's own; ceiling at twice that
-cells = 36000
+# planned size corrected at the first synthesis: about 58,000 cells of the
+# top's own (the first estimate was 18,000); ceiling at twice that
+cells = 116000
 
 # top share of the 3% static IR budget
 [limits]
@@ -78,3 +79,8 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_placements_per_kcycle"
 min = 3100
+
+# outline at RTL freeze, from 52% utilization: 588.65 x 189.27 um die
+[[goal]]
+figure = "die_area_um2"
+max = 111420
