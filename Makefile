@@ -8,6 +8,7 @@ include flow/rail.mk
 include flow/top_scan.mk
 -include flow/checks.mk
 -include flow/sim_checks.mk
+include flow/handoff.mk
 
 # Floorplan check self-test
 # Each case damages a copy of the globally placed partition, and the check must fail on every one of them.
@@ -39,7 +40,7 @@ help:
 	@echo "rail-scan-test rail-scan-selftest top-scan-test top-scan-selftest ci-rail check-floorplan check-floorplan-selftest"
 	@echo "top-synth top-floorplan top-place top-cts top-route top-gds"
 	@echo "rail-layout-checks top-layout-checks layout-checks-selftest flat-timing fourstate idle-power sim-checks-selftest"
-	@echo "signoff handoff"
+	@echo "signoff handoff scan-chains scan-chains-selftest"
 
 .PHONY: check-floorplan check-floorplan-selftest help
 
