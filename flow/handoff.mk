@@ -1,5 +1,50 @@
 # Hand-off of both levels
 
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS = SS TT FF
+
+# Top views
+# The top's LEF abstract and its timing models come from the routed top, its extracted parasitics and its built
+# trees, one corner a session as for the partition: with several corners loaded, the fast model took the slow
+# delays. Each session reads the kit, the SRAMs and the partition's view at its own corner.
+TOP_VIEW_DIR = $(TOP_BUILD)/abstract
+TOP_VIEW_SDC = $(TOP_VIEW_DIR)/rmu_top.func.sdc
+TOP_VIEW_VARS = $(TOP_STAGE_VARS) FLOW_CORNERS VIEW_CORNER VIEW_DIR VIEW_SPEF
+TOP_ABSTRACT = $(TOP_VIEW_DIR)/rmu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/rmu_top_$(corner).lib)
+
+# Leave the drivers out of the views' constraints
+# A model would add the neighbour's driver to every arc. The partition's constraints skip them on their own. The
+# top's name them unconditionally, and every top stage hashes that file, so the views read a copy without them.
+$(TOP_VIEW_SDC): $(TOP_SDC_FUNC)
+	@mkdir -p $(dir $@)
+	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
+
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private FLOW_INPUT = $(TOP_BUILD)/6_final.odb
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private FLOW_OUTPUT = $(TOP_VIEW_DIR)/rmu_top_$*.lib
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private FLOW_SDC = $(TOP_VIEW_SDC)
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private FLOW_LIBS = $(call asap7_libs,$*,$(TOP_VT)) \
+  $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_$*.lib
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private FLOW_CORNERS =
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private VIEW_CORNER = $*
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private VIEW_DIR = $(TOP_VIEW_DIR)
+$(TOP_VIEW_DIR)/rmu_top_%.lib $(TOP_BUILD)/stamps/view_%.stamp: private VIEW_SPEF = $(TOP_BUILD)/6_final.spef
+
+$(TOP_BUILD)/stamps/view_%.stamp: $(TOP_BUILD)/6_final.odb $(TOP_VIEW_SDC) $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_%.lib FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(VIEW_SPEF) $(FLOW_SDC) $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_$*.lib \
+	  flow/common/abstract.tcl $(TOP_TCL_COMMON),$(TOP_VIEW_VARS))
+
+$(TOP_VIEW_DIR)/rmu_top_%.lib: $(TOP_BUILD)/stamps/view_%.stamp
+	$(call run_openroad,flow/common/abstract.tcl,$(TOP_BUILD)/logs/view_$*.log,$(TOP_VIEW_VARS))
+
+.PRECIOUS: $(TOP_BUILD)/stamps/view_%.stamp
+
+# The LEF abstract comes with the slow view.
+$(TOP_VIEW_DIR)/rmu_top.lef: $(TOP_VIEW_DIR)/rmu_top_SS.lib
+
+top-abstract: $(TOP_ABSTRACT)
+
+.PHONY: top-abstract
+
 # Scan chains of the routed levels
 # The top reads the partition's table for the length of each chain that passes through a partition.
 SCAN_DESCRIPTION_VARS = FLOW_LIBS FLOW_INPUT SCAN_TABLE SCAN_ORDER SCAN_BLOCK_TABLE
