@@ -70,15 +70,4 @@ signoff:
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# Hand-off views of both levels
-HANDOFF = build/handoff
-
-handoff: rail-final top-gds
-	@mkdir -p $(HANDOFF)/rmu_rail $(HANDOFF)/rmu_top
-	cp $(RAIL_BUILD)/6_final.gds $(RAIL_BUILD)/6_final.v $(RAIL_BUILD)/6_final.spef $(RAIL_VIEWS) $(HANDOFF)/rmu_rail/
-	cp $(RAIL_SDC_FUNC) $(RAIL_SDC_SHIFT) $(HANDOFF)/rmu_rail/
-	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/rmu_top/
-	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/rmu_top/
-	@ls -l $(HANDOFF)/rmu_rail $(HANDOFF)/rmu_top
-
-.PHONY: signoff handoff
+.PHONY: signoff

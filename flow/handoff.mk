@@ -1,6 +1,6 @@
 # Hand-off of both levels
 
-HANDOFF ?= build/handoff
+HANDOFF = build/handoff
 HANDOFF_CORNERS = SS TT FF
 
 # Top views
@@ -99,3 +99,57 @@ scan-chains-selftest: $(RAIL_BUILD)/6_final.odb
 	test $$failed -eq 0
 
 .PHONY: scan-chains scan-chains-selftest
+
+# Hand-off folders
+# handoff_file(level, source, name, stage, contents) copies a file into the level's folder and lists it in the
+# MANIFEST. The contents are passed as a variable where they hold a comma.
+handoff_row = printf '%-26s %-32s %s\n' "$(2)" "$(3)" "$(4)" >> $(HANDOFF)/$(1)/MANIFEST
+handoff_file = cp $(2) $(HANDOFF)/$(1)/$(3) && $(call handoff_row,$(1),$(3),$(4),$(5))
+
+# handoff_start(level, build) empties the level's folder and heads its MANIFEST with the build and the commit.
+handoff_start = rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) && \
+  { echo "$(1) from $(2), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+  echo; printf '%-26s %-32s %s\n' file stage contents; } > $(HANDOFF)/$(1)/MANIFEST
+
+# handoff_grid(level, build) keeps the final DEF's supply wiring, with the vias it draws and the pins.
+handoff_grid = awk '/^(NONDEFAULTRULES|COMPONENTS|NETS) /{skip = 1} !skip {print} /^END (NONDEFAULTRULES|COMPONENTS|NETS)$$/{skip = 0}' \
+  $(2)/6_final.def > $(HANDOFF)/$(1)/$(1).grid.def && \
+  $(call handoff_row,$(1),$(1).grid.def,6_final (final.tcl),$(HANDOFF_GRID_NOTE))
+
+HANDOFF_GRID_NOTE = the final DEF without its cells and signal nets: rows, tracks, vias, pins and the supply wiring
+HANDOFF_LEF_NOTE = LEF abstract: outline, pins, obstructions
+HANDOFF_NETLIST_NOTE = netlist with the scan chains and clock trees, without fill or taps
+# The kit has one set of extraction rules, so the final stage's one extraction stands for every corner, as in
+# sign-off, which writes the same parasitics for SS, TT and FF.
+HANDOFF_SPEF_NOTE = one extraction with the kit's only rules (rcx_patterns.rules), the same file at every corner
+HANDOFF_SDC_NOTE = port budgets from the built trees through /opt/signoff/sdc.tcl
+HANDOFF_SCAN_NOTE = chains: ports, clock, length in flops, lockup latches
+
+# Fill both levels' folders from the final databases
+handoff: rail-final top-gds top-abstract $(RAIL_SCAN_TABLE) $(TOP_SCAN_TABLE)
+	@$(call handoff_start,rmu_rail,$(RAIL_BUILD))
+	@$(call handoff_file,rmu_rail,$(RAIL_BUILD)/6_final.gds,rmu_rail.gds,6_final.gds (rail-gds),GDS with the standard cells as instances of the kit's GDS)
+	@$(call handoff_file,rmu_rail,$(RAIL_BUILD)/abstract/rmu_rail.lef,rmu_rail.lef,view_SS (rail-abstract),$(HANDOFF_LEF_NOTE))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,rmu_rail,$(RAIL_BUILD)/abstract/rmu_rail_$(corner).lib,rmu_rail_$(corner).lib,view_$(corner) (rail-abstract),Liberty timing model at $(corner)) &&) true
+	@$(call handoff_file,rmu_rail,$(RAIL_BUILD)/6_final.v,rmu_rail.v,6_final (final.tcl),$(HANDOFF_NETLIST_NOTE))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,rmu_rail,$(RAIL_BUILD)/6_final.spef,rmu_rail_$(corner).spef,6_final (final.tcl),SPEF at $(corner): $(HANDOFF_SPEF_NOTE)) &&) true
+	@$(call handoff_file,rmu_rail,$(RAIL_SDC_FUNC),rmu_rail.func.sdc,committed constraints,functional mode: $(HANDOFF_SDC_NOTE))
+	@$(call handoff_file,rmu_rail,$(RAIL_SDC_SHIFT),rmu_rail.shift.sdc,committed constraints,shift mode: $(HANDOFF_SDC_NOTE))
+	@$(call handoff_file,rmu_rail,$(RAIL_SCAN_TABLE),rmu_rail.scan_chains.csv,scan_chains (chains.tcl),$(HANDOFF_SCAN_NOTE))
+	@$(call handoff_file,rmu_rail,$(RAIL_BUILD)/reports/scan_order.csv,rmu_rail.scan_order.csv,scan_chains (chains.tcl),every flop of each chain in shift order)
+	@$(call handoff_grid,rmu_rail,$(RAIL_BUILD))
+	@$(call handoff_start,rmu_top,$(TOP_BUILD))
+	@$(call handoff_file,rmu_top,$(TOP_BUILD)/6_final.gds,rmu_top.gds,6_final.gds (top-gds),GDS with the partition merged and the SRAMs as empty cells)
+	@$(call handoff_file,rmu_top,$(TOP_VIEW_DIR)/rmu_top.lef,rmu_top.lef,view_SS (top-abstract),$(HANDOFF_LEF_NOTE))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,rmu_top,$(TOP_VIEW_DIR)/rmu_top_$(corner).lib,rmu_top_$(corner).lib,view_$(corner) (top-abstract),Liberty timing model at $(corner)) &&) true
+	@$(call handoff_file,rmu_top,$(TOP_BUILD)/6_final.v,rmu_top.v,6_final (final.tcl),$(HANDOFF_NETLIST_NOTE))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,rmu_top,$(TOP_BUILD)/6_final.spef,rmu_top_$(corner).spef,6_final (final.tcl),SPEF at $(corner): $(HANDOFF_SPEF_NOTE)) &&) true
+	@$(call handoff_file,rmu_top,$(TOP_SDC_FUNC),rmu_top.func.sdc,committed constraints,functional mode: $(HANDOFF_SDC_NOTE))
+	@$(call handoff_file,rmu_top,$(TOP_SDC_SHIFT),rmu_top.shift.sdc,committed constraints,shift mode: $(HANDOFF_SDC_NOTE))
+	@$(call handoff_file,rmu_top,$(TOP_SCAN_TABLE),rmu_top.scan_chains.csv,scan_chains (chains.tcl),$(HANDOFF_SCAN_NOTE))
+	@$(call handoff_file,rmu_top,$(TOP_BUILD)/reports/scan_order.csv,rmu_top.scan_order.csv,scan_chains (chains.tcl),every flop of each chain in shift order)
+	@$(call handoff_grid,rmu_top,$(TOP_BUILD))
+	@$(call handoff_file,rmu_top,signoff/rmu_top.sources.toml,rmu_top.sources.toml,2_3_pdn (top-floorplan),bump source points under each bump on the M9 straps)
+	@for level in rmu_rail rmu_top; do echo "$(HANDOFF)/$$level:"; sed -n '4,$$p' $(HANDOFF)/$$level/MANIFEST; done
+
+.PHONY: handoff
