@@ -279,3 +279,15 @@ before a clock tree exists.
      - 2,552 after four router passes
      - 79,335 after global route / 51.6%
      - ``top-12-final-views-and-clearances.rst``
+   * - handoff-01
+     - both
+     - views, scan description and hand-off folders from top-12's and
+       rail-09's final databases
+     -
+     -
+     -
+     -
+     -
+     - top views 138 to 157 s a corner; 18 chains described; 4 bad cases
+       caught
+     - ``handoff-01-views-and-scan.rst``
