@@ -28,8 +28,8 @@ order is:
 Rail r's group sits under partition r, so place port r's receive pipeline
 and DMA writer below it. The host interface and the tester connect at the
 east end, whose 413 pins share about 60 um. The top's pins are placed by
-``flow/top/pins.tcl``, and its LEF view will give every pin's layer and
-position once the top is routed.
+``flow/top/pins.tcl``, and its LEF view (``rmu_top.lef`` in the hand-off)
+gives every pin's layer and position.
 
 The port budgets assume these arrival and required times at the pins.
 
@@ -170,54 +170,12 @@ use the shift frequency for it.
 Hand-off views
 --------------
 
-The partition's views are built by make in ``build/rmu_rail/``. The top
-flow ends at placement today (``make top-place``), so the top's routed
-database and its views do not exist yet, and there is no ``make handoff``
-target. Both come with the top's routing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Target
-     - Contents
-   * - LEF
-     - ``abstract/rmu_rail.lef``
-     - ``make rail-abstract``
-     - abstract with pins, obstructions and supply pins
-   * - Liberty
-     - ``abstract/rmu_rail_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``make rail-abstract``
-     - timing model, one corner per file, each written in a session of its
-       own
-   * - Netlist
-     - ``6_final.v``
-     - ``make rail-route``
-     - final netlist, with scan chains and clock trees
-   * - SPEF
-     - ``6_final.spef``
-     - ``make rail-route``
-     - parasitics extracted from the routed layout, one file for both
-       corners because the kit has one set of extraction rules
-   * - DEF
-     - ``6_final.def``
-     - ``make rail-route``
-     - routed layout
-   * - GDS
-     - ``6_final.gds``
-     - ``make rail-gds``
-     - layout, with the standard cells as instances of the kit's GDS
-
-``make rail-final`` builds the GDS and the abstract views together. The LEF
-and Liberty views come from the routed partition, its extracted parasitics
-and its built clock trees, so ``make rail-abstract`` runs the partition
-through routing first. No routed partition is recorded in ``runs/`` yet, and
-the top's placement (top-02) read the partition's placement-time abstract
-(rail-02). The constraints by mode are
-``constraints/rmu_rail.func.sdc`` and ``constraints/rmu_rail.shift.sdc`` for
-the partition, and ``constraints/rmu_top.func.sdc`` and
-``constraints/rmu_top.shift.sdc`` for the top.
+``make handoff`` writes the views of both levels into
+``build/handoff/rmu_rail/`` and ``build/handoff/rmu_top/``: GDS, LEF, Liberty
+and SPEF at SS, TT and FF, the final netlist, the constraints of both modes,
+the scan chains, the supply grid and, for the top, the bump source points.
+Each folder has a ``MANIFEST``. ``doc/handoff.rst`` gives how each view is
+made, the constraints' intent and what is still open.
 
 The SRAMs are the kit's ``fakeregfile_128x64``, ``fakeregfile_64x64`` and
 ``fakeram_256x64``, which the chip reads from the kit in place. Their views

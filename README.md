@@ -142,12 +142,13 @@ specification's utilization are:
 | `bash .ci/run` | the test command: sign-off of lock, design, bench, mutants and coverage, the partition flow through global placement with its checks, early sign-off of both levels, and the floorplan check and its self-test |
 | `make model` | the two Murphi protocol models and their fault runs (needs `rumur`) |
 | `make rail-final` | the partition to GDS and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
-| `make top-place`, `make top-cts`, `make top-gds` | the top level through placement, its clock trunk and trees, and GDS |
+| `make top-place`, `make top-cts`, `make top-gds`, `make top-abstract` | the top level through placement, its clock trunk and trees, GDS, and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
+| `make scan-chains` | the scan chains of both routed levels: ports, clock, length, order and lockup latches |
 | `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, utilization, channels and SLVT share of each level, and flat timing over both |
 | `make fourstate`, `make idle-power` | the four-state simulation and the idle-power ratio |
-| `make rail-scan-test`, `make top-scan-test`, `make layout-checks-selftest`, `make sim-checks-selftest`, `make rail-scan-selftest`, `make top-scan-selftest` | the bad cases that each of those checks must fail |
+| `make rail-scan-test`, `make top-scan-test`, `make layout-checks-selftest`, `make sim-checks-selftest`, `make rail-scan-selftest`, `make top-scan-selftest`, `make scan-chains-selftest` | the bad cases that each of those checks must fail |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of both modes, scan chains and supply grid of both levels in `build/handoff`, each with a MANIFEST (`doc/handoff.rst`) |
 | `python3 scripts/design_json.py` | rewrites `designs/*.json` from the RTL folders |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
@@ -167,6 +168,6 @@ read in place. `rumur` from Debian's packages runs the protocol models.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules |
 | `signoff/` | sign-off configurations, the specification's locked limits, and `pending` |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration and hand-off notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's checks must reject |
