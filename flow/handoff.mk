@@ -73,20 +73,29 @@ scan-chains: $(RAIL_SCAN_TABLE) $(TOP_SCAN_TABLE)
 	@cat $(RAIL_SCAN_TABLE) $(TOP_SCAN_TABLE)
 
 # The description must fail on a broken chain
-# Each case damages the routed partition in memory after it is read. The script must end on its own verdict and
-# exit with an error: an error in the case itself would also stop it, and is not counted as caught.
+# Each case damages a final database in memory after it is read: the top's for a case named top_*, the
+# partition's for the others. The script must end on its own verdict and exit with an error: an error in the case
+# itself would also stop it, and is not counted as caught. The databases are checked here rather than named as
+# prerequisites, so that the test never starts a layout stage.
 SCAN_CHAIN_CASES = $(sort $(wildcard tests/cases/scan_chains/*.tcl))
 SCAN_CHAIN_SELFTEST = $(RAIL_BUILD)/selftest/scan_chains
 
-scan-chains-selftest: $(RAIL_BUILD)/6_final.odb
+scan-chains-selftest: $(RAIL_SCAN_TABLE)
+	@for file in $(RAIL_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb; do \
+	  test -f $$file || { echo "scan-chains-selftest: $$file is missing"; exit 1; }; \
+	done
 	@mkdir -p $(SCAN_CHAIN_SELFTEST)
 	@failed=0; \
 	for case in $(SCAN_CHAIN_CASES); do \
 	  name=$$(basename $$case .tcl); \
-	  echo "case $$name"; \
-	  if env FLOW_LIBS= FLOW_INPUT=$< SCAN_TABLE=$(SCAN_CHAIN_SELFTEST)/$$name.csv SCAN_ORDER=$(SCAN_CHAIN_SELFTEST)/$$name.order.csv \
-	       SCAN_DAMAGE=$$case $(OPENROAD) -no_init -no_splash -exit scripts/scan/chains.tcl \
-	       > $(SCAN_CHAIN_SELFTEST)/$$name.log 2>&1; then \
+	  case $$name in \
+	    top_*) input=$(TOP_BUILD)/6_final.odb; blocks=$(RAIL_SCAN_TABLE) ;; \
+	    *) input=$(RAIL_BUILD)/6_final.odb; blocks= ;; \
+	  esac; \
+	  echo "case $$name on $$input"; \
+	  if env FLOW_LIBS= FLOW_INPUT=$$input SCAN_BLOCK_TABLE=$$blocks SCAN_TABLE=$(SCAN_CHAIN_SELFTEST)/$$name.csv \
+	       SCAN_ORDER=$(SCAN_CHAIN_SELFTEST)/$$name.order.csv SCAN_DAMAGE=$$case \
+	       $(OPENROAD) -no_init -no_splash -exit scripts/scan/chains.tcl > $(SCAN_CHAIN_SELFTEST)/$$name.log 2>&1; then \
 	    echo "  not caught: the description was written"; failed=$$((failed + 1)); \
 	  elif ! grep -q '^FAIL: ' $(SCAN_CHAIN_SELFTEST)/$$name.log; then \
 	    tail -n 3 $(SCAN_CHAIN_SELFTEST)/$$name.log | sed 's/^/  /'; echo "  not caught: the script stopped before its checks"; \

@@ -55,8 +55,8 @@ on each final database (2 s for the partition, 16 s for the top)::
 The order of every chain is the same as in the stitching report of each
 level (``reports/scan_chains.txt``).
 
-``make scan-chains-selftest`` (its recipe, on the copy of rail-09's
-database) damaged the partition four ways, and the script refused each::
+``make scan-chains-selftest`` (its recipe, on the copies) damaged the
+partition four ways and the top once, and the script refused each (24 s)::
 
    case clock_change_without_latch
      FAIL chain 1: u_desc_check.seq_expected\[5\]$_DFFE_PP_ on core_clk follows
@@ -71,12 +71,17 @@ database) damaged the partition four ways, and the script refused each::
    case si_own_output
      FAIL chain 1: rel_data_in\[0\]$_DFF_P_ is reached twice, after chain 1
      FAIL 1049 scan flops are on no chain, among them rel_valid_in$_SDFF_PN0_
-   4 caught, 0 not caught
+   case top_partition_inputs_swapped
+     FAIL chain 0: u_rail0/scan_in[0] is driven from scan_in[1], not from scan_in[0]
+     FAIL chain 1: u_rail0/scan_in[1] is driven from scan_in[0], not from scan_in[1]
+   5 caught, 0 not caught
 
 The first trial counted all four as caught while the cases themselves had
 stopped on an unknown command, since they were sourced before the script's
 procedures. The cases now run after them, and the self-test counts a case
-only when the script ends on its own ``FAIL:`` verdict.
+only when the script ends on its own ``FAIL:`` verdict. With a case that
+damages nothing, the self-test reports ``0 caught, 1 not caught`` and
+fails.
 
 Hand-off folders
 ----------------

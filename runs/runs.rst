@@ -288,6 +288,6 @@ before a clock tree exists.
      -
      -
      -
-     - top views 138 to 157 s a corner; 18 chains described; 4 bad cases
+     - top views 138 to 157 s a corner; 18 chains described; 5 bad cases
        caught
      - ``handoff-01-views-and-scan.rst``
