@@ -409,10 +409,10 @@ port of the chain's registers. The script fails, and writes nothing, if a
 scan input is driven by anything but a flop, a partition's chain or the
 chain's own ``scan_in``, if a flop is reached twice, if a chain changes clock
 without a latch, or if a scan flop is on no chain. ``make scan-chains``
-describes both levels. ``make scan-chains-selftest`` runs the cases in
-``tests/cases/scan_chains/``, those named ``top_*`` on the routed top and
-the others on the routed partition, and passes only if the script refuses
-each of them on its own checks.
+describes both levels. After it, ``make scan-chains-selftest`` runs the
+cases in ``tests/cases/scan_chains/``, those named ``top_*`` on the routed
+top and the others on the routed partition, and passes only if the script
+refuses each of them on its own checks.
 
 .. list-table:: Chains
    :header-rows: 1

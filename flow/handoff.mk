@@ -75,13 +75,13 @@ scan-chains: $(RAIL_SCAN_TABLE) $(TOP_SCAN_TABLE)
 # The description must fail on a broken chain
 # Each case damages a final database in memory after it is read: the top's for a case named top_*, the
 # partition's for the others. The script must end on its own verdict and exit with an error: an error in the case
-# itself would also stop it, and is not counted as caught. The databases are checked here rather than named as
-# prerequisites, so that the test never starts a layout stage.
+# itself would also stop it, and is not counted as caught. The databases and the partition's table are checked
+# here rather than named as prerequisites, so that the test never starts a layout stage (make scan-chains first).
 SCAN_CHAIN_CASES = $(sort $(wildcard tests/cases/scan_chains/*.tcl))
 SCAN_CHAIN_SELFTEST = $(RAIL_BUILD)/selftest/scan_chains
 
-scan-chains-selftest: $(RAIL_SCAN_TABLE)
-	@for file in $(RAIL_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb; do \
+scan-chains-selftest:
+	@for file in $(RAIL_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb $(RAIL_SCAN_TABLE); do \
 	  test -f $$file || { echo "scan-chains-selftest: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(SCAN_CHAIN_SELFTEST)
