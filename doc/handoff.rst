@@ -116,8 +116,8 @@ clock at the registers. Read them after the SPEF and with
 ``clock_tree_built`` set to 1, so that the budgets follow the built trees.
 Every mode has 5% on-chip variation on cells and nets, early and late, and
 the top gives the SRAMs 10% since their views are typical only. Outputs are
-loaded with 4 fF. In ``func`` the inputs are driven by ``BUFx2`` and the
-clocks by ``BUFx4f``.
+loaded with 4 fF, and in both modes the inputs are driven by ``BUFx2`` and
+the clocks by ``BUFx4f``.
 
 .. list-table:: Clocks
    :header-rows: 1

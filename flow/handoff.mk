@@ -117,7 +117,8 @@ handoff_file = cp $(2) $(HANDOFF)/$(1)/$(3) && $(call handoff_row,$(1),$(3),$(4)
 
 # handoff_start(level, build) empties the level's folder and heads its MANIFEST with the build and the commit.
 handoff_start = rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) && \
-  { echo "$(1) from $(2), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+  { echo "$(1) from $(2), commit $$(git rev-parse --short HEAD 2> /dev/null || echo unknown)$$(git diff --quiet HEAD 2> /dev/null \
+  || echo ' with local changes')"; \
   echo; printf '%-26s %-32s %s\n' file stage contents; } > $(HANDOFF)/$(1)/MANIFEST
 
 # handoff_grid(level, build) keeps the final DEF's supply wiring, with the vias it draws and the pins.
