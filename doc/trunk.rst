@@ -11,27 +11,37 @@ Trunk layout
 ------------
 
 The trunk starts at the ``core_clk`` clock multiplexer in the south strip,
-between rail 3's and rail 4's pin groups. A ``BUFx12f`` root buffer
-(``trunk_root``) is placed beside it. Every trunk buffer is placed by
-``flow/top/cts.tcl`` itself; the tree builder never sees the trunk.
+between rail 3's and rail 4's pin groups. Two ``BUFx12f`` root buffers
+(``trunk_root_west`` and ``trunk_root_east``) are placed beside it, one for
+each half. Every trunk buffer is placed by ``flow/top/cts.tcl`` itself, and
+the tree builder never sees the trunk.
 
 * Each half of the south strip is a two-level tree. A run of ``BUFx12f``
-  repeaters, at most ``TRUNK_SEGMENT_UM`` (170 um) apart, goes from the root
-  to a hub at the mean x of the half's four partition pins
+  repeaters, at most ``TRUNK_SEGMENT_UM`` (170 um) apart, goes from the
+  half's root to a hub at the mean x of the half's four partition pins
   (``trunk_west_<n>``, ``trunk_east_<n>``). The hub drives one buffer midway
   between each pair of pins (``trunk_pair_01``, ``_23``, ``_45``, ``_67``),
   and each pair buffer drives the tap buffers of its two partitions, placed
-  just below the pins. So all eight partition taps are the same number of
-  stages from the root.
-* The east tap has a run of its own from the root along the strip
-  (``trunk_east_end_<n>``); its buffer sits at the mean position of the
+  just below the pins. All eight partition taps are the same number of
+  stages from the multiplexer.
+* The multiplexer sits at x 264 um, 106 um from the west hub and 161 um
+  from the east one, so the east half is about 20 ps later by construction.
+  A single root midway between the hubs was tried, and every tap came out
+  later (261 to 267 ps at SS) from the wire between the multiplexer and the
+  root. Two repeaters on each run were tried too, and gained nothing on the
+  east half. The west taps are therefore brought to the plan with delay
+  buffers.
+* The east tap has a run of its own from the east root along the strip
+  (``trunk_east_end_<n>``). Its buffer sits at the mean position of the
   east-end sinks. Hung on the east hub, it made partitions 4 to 7 34 to
   44 ps later than partitions 0 to 3.
-* The root also drives ``trunk_north`` at the foot of the band, up the
+* The west root also drives ``trunk_north`` at the foot of the band, up the
   channel between partitions 3 and 4, which has no rows and so no repeater.
-  The band tap hangs on ``trunk_north``, and a run along the foot of the band
-  goes on to the bank gate and to the match gate, each with its tap buffer
-  beside the gate.
+  The band tap and the taps of the two regional gates hang on
+  ``trunk_north``. The bank gate and the match gate are placed beside their
+  taps at the spine, so that each gated tree starts at the trunk. Until
+  top-12 a run along the foot of the band carried the clock on to each gate
+  where the placer had put it.
 
 Every tap is driven by a ``BUFx12f`` named ``trunk_tap_<name>`` (a ``BUFx4``
 up to top-10, which took 52 ps into a partition pin and 69 ps into the bank
@@ -63,16 +73,56 @@ pin, the gate's clock pin, or the root buffer of the band or east tree.
 
 The plan is kept in ``flow/top/trunk_plan.tcl`` as a Tcl dictionary of the tap
 name and its planned latency in ps at SS and FF. Both the clock-tree stage and
-the check read it. The FF figures assume that the fast corner takes the
-trunk's cells to about 0.6 of their SS delay and leaves its wires as they are.
+the check read it. It was set from the trunk as laid, measured with its tap
+loads alone on top-12's placement before the trees were built.
+
+.. list-table:: Trunk latency by construction (placement parasitics)
+   :header-rows: 1
+
+   * - Taps
+     - SS (ps)
+     - FF (ps)
+   * - ``rail0`` to ``rail3``
+     - 217.0 to 217.6
+     - 131.1 to 131.7
+   * - ``rail4`` to ``rail7``
+     - 236.6 to 237.2
+     - 152.1 to 152.7
+   * - ``banks``, ``match``, ``band``
+     - 150.0 to 150.1
+     - 87.4 to 87.6
+   * - ``east``
+     - 230.8
+     - 152.4
+
+Every tap but the east one is planned at 240 ps at SS and 150 ps at FF, just
+after the latest partition tap by construction. The earlier taps reach the
+plan through delay buffers in front of their tap buffers. Those buffers gain
+more at FF than the trunk's wires do, so the west taps are expected about
+8 ps and the band taps about 7 ps under the FF plan, within the 20 ps limit.
+On top-13's floorplan the match unit reaches into the east region, the east
+tap's run is longer, and its tap came out at 258.3 ps (SS) and 175.5 ps (FF)
+with no delay buffer. It is planned there, and its tree is built 18 ps
+shallower.
 
 Local trees
 -----------
 
-Every core sink is planned at 540 ps at SS: 200 ps of trunk and 340 ps below
-the tap (``CTS_LOCAL_LATENCY``), which is the partition's own insertion from
-its ``core_clk`` pin. At the top the local trees are built and then lengthened
-to that figure.
+Every core sink is planned at 580 ps at SS (``CTS_SINK_TARGET``). A
+partition's sinks are its tap's 240 ps and the partition's own insertion from
+its ``core_clk`` pin (337.6 ps in rail-09). Every top tree is built to 580 ps
+less its tap's plan, 340 ps below most taps and 322 ps below the east tap. That leaves 20 ps of the 600 ps
+insertion limit for extraction, which added 11.8 ps in top-12. The regional
+gates' clock pins stand at their taps, 240 ps, so each gate sees the clock
+about 340 ps before its flops, within the 350 ps that the specification
+allows.
+
+Before the trees are built, every inferred clock gate (not the two regional
+ones) is moved to the centre of the registers that it feeds. A gate left where
+the placer put it, by its enable logic, drives its registers over a long net,
+and the tree builder then lengthens the free branches of the tree to the
+gated ones. top-12's band sectors came out up to 407 ps below their tap in
+that way.
 
 #. The band's sinks spread over 520 um, so they are split into
    ``BAND_SECTORS`` (6) sectors along the band with about equal numbers of
@@ -85,11 +135,17 @@ to that figure.
    multiplexer. The trunk carries no clock at that point, so the tree builder
    leaves it alone. The temporary clocks are then deleted and the functional
    constraints are read.
+#. Every leaf net whose registers span more than ``CTS_LEAF_SPAN_UM``
+   (60 um) is cut into groups at most half that wide. The leaf's driver, a
+   buffer or a clock gate, moves to the first group, and each other group
+   gets a copy of it fed from the same net, so that no register gains a
+   stage.
 #. The scan chains are stitched again leaf by leaf of the built trees.
 #. Each gated branch more than one delay buffer earlier than its tree's mean
-   gets delay buffers (``BUFx2``) right after its gate, all in one pass.
-#. Every branch is lengthened with delay buffers at its root to 340 ps below
-   its tap, in two measured rounds. A branch that comes out deeper is left as
+   gets delay buffers (``BUFx2``) in front of its gate's clock pin, all in
+   one pass.
+#. Every branch is lengthened with delay buffers at its root to its target
+   below its tap, in two measured rounds. A branch that comes out deeper is left as
    built and shows in the skew.
 #. The SRAM clock pins are taken off before the trees are built. Afterwards
    each macro gets a ``BUFx4`` of its own just outside its clock-pin edge

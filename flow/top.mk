@@ -34,6 +34,9 @@ $(TOP_BUILD)/%: private SYNTH_DFF_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_2
 $(TOP_BUILD)/%: private SYNTH_ABC_DELAY = 800
 $(TOP_BUILD)/%: private SYNTH_NETLIST = $(TOP_BUILD)/1_synth.v
 $(TOP_BUILD)/%: private SYNTH_REPORTS = $(TOP_BUILD)/reports
+# The registers behind post_valid and cmpl_ready, ports with a 500 ps budget, keep their enables as multiplexers
+# (flow/yosys/synth.tcl gives the cause): the completion output registers and the posted-receive input buffer.
+$(TOP_BUILD)/%: private SYNTH_UNGATED = u_cmpl.out_held* u_match.u_post_buffer.out_data* u_match.u_post_buffer.second*
 
 $(TOP_BUILD)/stamps/1_synth.stamp: FORCE
 	$(call write_stamp,$@,$(SYNTH_FILES) flow/yosys/synth.tcl,$(SYNTH_VARS))
@@ -74,7 +77,7 @@ TOP_TCL_COMMON = flow/common/load.tcl
 # hold buffer per SRAM input, at 52% utilisation.
 TOP_FLOORPLAN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_PARTITION_PIN_LAYER TOP_BANK_RAM TOP_WAY_RAM TOP_EPOCH_RAM TOP_UTILISATION TOP_GROWTH \
   TOP_HOLD_BUFFER TOP_CHANNEL TOP_STRIP TOP_EAST TOP_MARGIN TOP_MIN_ROW_WIDTH \
-  TOP_MACRO_HALO TOP_TAP_CELL TAP_DISTANCE TOP_SRAM_PIN_LAYER
+  TOP_MACRO_HALO TOP_TAP_CELL TAP_DISTANCE TOP_SRAM_PIN_LAYER TOP_CLUSTER_FROM TOP_CLUSTER_TO TOP_CORE_HEIGHT_UM
 $(TOP_BUILD)/%: private TOP_PARTITION = rmu_rail
 $(TOP_BUILD)/%: private TOP_PARTITION_PIN_LAYER = M5
 $(TOP_BUILD)/%: private TOP_BANK_RAM = fakeregfile_128x64
@@ -92,6 +95,11 @@ $(TOP_BUILD)/%: private TOP_MIN_ROW_WIDTH = 14
 $(TOP_BUILD)/%: private TOP_MACRO_HALO = 2
 $(TOP_BUILD)/%: private TOP_TAP_CELL = TAPCELL_ASAP7_75t_R
 $(TOP_BUILD)/%: private TAP_DISTANCE = 24
+# The bank cluster spans partitions 1 to 6 as far as the match unit leaves room (flow/top/floorplan.tcl).
+$(TOP_BUILD)/%: private TOP_CLUSTER_FROM = 1
+$(TOP_BUILD)/%: private TOP_CLUSTER_TO = 6
+# The core's height as fixed at RTL freeze (187.11 um, a die of 588.65 x 189.27 um)
+$(TOP_BUILD)/%: private TOP_CORE_HEIGHT_UM = 187.11
 
 $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/stamps/2_1_floorplan.stamp: FLOW_INPUT = $(TOP_NETLIST)
 $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/stamps/2_1_floorplan.stamp: FLOW_OUTPUT = $(TOP_BUILD)/2_1_floorplan.odb
@@ -197,9 +205,9 @@ $(TOP_BUILD)/%: private FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach
 # 161 um from the root through two repeaters, and its taps stood 38 ps behind the west half's. The band is split
 # into six sectors with a tree each, since one of four sectors came out 390 ps deep.
 TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_TAP_BUFFER \
-  TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_LOCAL_LATENCY \
+  TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_SINK_TARGET \
   CTS_SRAM_ADVANCE CTS_SRAM_BUFFER TOP_MACRO_HALO TRUNK_DELAY_STEP BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS \
-  REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS
+  REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS REPAIR_DESIGN_OPTIONS
 $(TOP_BUILD)/%: private TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
 $(TOP_BUILD)/%: private TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
@@ -212,16 +220,22 @@ $(TOP_BUILD)/%: private TRUNK_DELAY_STEP = 17
 $(TOP_BUILD)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private CTS_CLOCK_LAYER = M5
-$(TOP_BUILD)/%: private CTS_LOCAL_LATENCY = 340
+# Every core sink is planned at 580 ps at SS: a partition's tap at 240 ps and its own 338 ps below the pin, and the
+# top's trees at 580 ps less their tap's plan (doc/trunk.rst).
+$(TOP_BUILD)/%: private CTS_SINK_TARGET = 580
 $(TOP_BUILD)/%: private CTS_SRAM_ADVANCE = 30
 $(TOP_BUILD)/%: private CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
-# A leaf net whose registers span more than 100 um is split behind buffers, each group at most 50 um wide.
-$(TOP_BUILD)/%: private CTS_LEAF_SPAN_UM = 100
+# A leaf net whose registers span more than 60 um is split behind buffers, each group at most 30 um wide. At 100 um,
+# top-12's sign-off still read 92.4 ps of clock slew at TT on 65 pins against 60.
+$(TOP_BUILD)/%: private CTS_LEAF_SPAN_UM = 60
 $(TOP_BUILD)/%: private CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 # Port registers more than 15 ps before their clock's mean are padded. On top-11's clock stage none of its 269
 # port registers stood more than 30 ps before the mean; top-10's sign-off read them up to 52.6 ps early.
 $(TOP_BUILD)/%: private PORT_CLOCK_WINDOW_PS = 15
 $(TOP_BUILD)/%: private BAND_SECTORS = 6
+# Slew and capacitance are repaired with a fifth in hand at the tree: on top-12's extracted routes 124 pins stood
+# over the slow corner's 320 ps, up to 412 ps.
+$(TOP_BUILD)/%: private REPAIR_DESIGN_OPTIONS = -slew_margin 20 -cap_margin 20
 $(TOP_BUILD)/%: private REPAIR_SETUP_MARGIN = 10
 $(TOP_BUILD)/%: private REPAIR_HOLD_MARGIN = 4
 $(TOP_BUILD)/%: private HOLD_BUFFER = BUFx2_ASAP7_75t_R
@@ -252,12 +266,13 @@ TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SET
   ROUTE_HOLD_MARGIN ROUTE_CLOCK_NDR ROUTE_OPTIONS
 # The tree nets route without their double spacing (flow/common/global_route.tcl gives the cause).
 $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
-# Each global route stops after 8 extra iterations and goes on with what overflow is left, which the stage reports
+# Each global route stops after 30 extra iterations and goes on with what overflow is left, which the stage reports
 # and the pending list carries. Without non-default rules, top-09's trial still had 2,982 overflows after 5
 # iterations, almost all of them horizontal (M6 2,179, M4 484) in the band's upper half between x 220 and 300 um,
 # where the SRAMs along the north edge leave the horizontal wires only M6, and had not converged after 15 more, at
-# about 90 s an iteration. Detailed routing has the tracks that the layer adjustments hold back.
-$(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 8
+# about 90 s an iteration. With the cluster widened, top-13's first route after the tree left 17 overflows of one
+# track each after 8 iterations, all at x 246 to 263 um, where the lanes cross between banks 3 and 4.
+$(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 30
 # Hold at global route keeps 10 ps in hand against extraction, as in the partition.
 $(TOP_BUILD)/%: private ROUTE_HOLD_MARGIN = 10
 # The horizontal layers hold back less than in the partition, whose pins crowd M2 at 58% utilisation: the band
@@ -332,21 +347,21 @@ $(TOP_BUILD)/5_2_clearance.odb: $(TOP_BUILD)/stamps/5_2_clearance.stamp
 	@grep '^clearance:' $(TOP_BUILD)/logs/5_2_clearance.log
 
 # Detailed route
-# Three passes of the router, the first over the whole top (flow/top/detail_route.tcl gives the cause).
-TOP_ROUTE_VARS = $(TOP_STAGE_VARS) DETAIL_ROUTE_ITERATIONS
-$(TOP_BUILD)/%: private DETAIL_ROUTE_ITERATIONS = 3
+# The router runs until no violation is left, as in the partition. Until top-12 its passes were bounded to
+# three after the first, which left 2,552 violations in the band's middle.
+TOP_ROUTE_VARS = $(TOP_STAGE_VARS)
 
 $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_clearance.odb
 $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_3_route.odb
 
 $(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_clearance.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
 
 # Detailed routing runs on fourteen threads, and always on fourteen, since its result depends on the count. It
 # has the machine to itself, and the top has about eight times the partition's cells.
 $(TOP_BUILD)/5_3_route.odb: private override NUM_THREADS = 14
 $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
-	$(call run_openroad,flow/top/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
+	$(call run_openroad,flow/common/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_3_route.log | tail -n 3
 
 # The top has no hold ECO stage: the ECO routes the whole level again (flow/common/hold_eco.tcl), which at the top

@@ -124,13 +124,16 @@ foreach name [dict keys $trunk_plan] {
 }
 
 # Lay the trunk
-# The root buffer sits beside the clock mux. Each half of the south strip is a two-level tree: a hub at the middle
-# of its four partition pins, one buffer between each pair of pins, and a tap buffer under each pin, so that all
-# eight partition taps are the same four stages and about 250 um from the root. The east tap has a run of its own
-# from the root: hung on the east hub in top-07, it loaded that hub, and partitions 4 to 7 came out 34 to 44 ps
-# later than partitions 0 to 3.
-# The spine climbs the channel between partitions 3 and 4 unbuffered, since the channel has no rows, to one buffer
-# at the foot of the band, which feeds the band tap and a run to each regional gate.
+# Each half of the south strip is a two-level tree from a hub at the middle of its four partition pins to a tap
+# buffer under each pin, and each half has a root buffer of its own beside the clock mux. The runs to the hubs have
+# repeaters at most TRUNK_SEGMENT_UM apart, so that both halves have the same stages: in top-12 one root drove all
+# four runs and the east hub stood 161 um away in one segment against 106 um in the west, and the east taps came
+# 28 ps after the west ones. A root midway between the hubs was tried and put every tap later, from the wire
+# between the clock mux and the root. The east tap has a run of its own: hung on the east hub in top-07, it loaded
+# that hub, and partitions 4 to 7 came out 34 to 44 ps later than partitions 0 to 3. The spine climbs the channel
+# between partitions 3 and 4 unbuffered, since the channel has no rows, to one buffer at the foot of the band. That
+# buffer feeds the band tap and the taps of the two regional gates, which stand beside it, so that each gated tree
+# starts at the trunk and not at the far end of a run.
 set trunk_master $::env(TRUNK_BUFFER)
 set tap_master $::env(TRUNK_TAP_BUFFER)
 set segment $::env(TRUNK_SEGMENT_UM)
@@ -140,7 +143,10 @@ set partition_top [um [[[dict get $partitions 0] getBBox] yMax]]
 set partition_foot [um [[[dict get $partitions 0] getBBox] yMin]]
 set band_y [expr {$partition_top + 1.5}]
 set spine_x [expr {([um [[[dict get $partitions 3] getBBox] xMax]] + [um [[[dict get $partitions 4] getBBox] xMin]]) / 2}]
-set root_net [clock_buffer $::env(TRUNK_ROOT_BUFFER) trunk_root $core_root $mux_x $strip_y]
+set roots [dict create]
+foreach side {west east} {
+  dict set roots $side [clock_buffer $::env(TRUNK_ROOT_BUFFER) trunk_root_$side $core_root $mux_x $strip_y]
+}
 
 # Make a tap buffer and move its loads onto its output
 proc make_tap {name input x y} {
@@ -165,6 +171,8 @@ proc lay_run {input x0 x1 y prefix} {
 }
 
 # Partition halves
+# Each hub drives a buffer between each pair of pins, which drives the pair's taps. A hub that drove its four taps
+# directly put them 10 to 20 ps later.
 foreach {side rails} {west {0 1 2 3} east {4 5 6 7}} {
   set pins [dict create]
   foreach rail $rails {
@@ -172,8 +180,7 @@ foreach {side rails} {west {0 1 2 3} east {4 5 6 7}} {
     dict set pins $rail [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   }
   set hub_x [expr {[tcl::mathop::+ {*}[dict values $pins]] / 4.0}]
-  set hub_net [lay_run $root_net $mux_x $hub_x $strip_y trunk_$side]
-  dict set hubs $side [list $hub_net $hub_x]
+  set hub_net [lay_run [dict get $roots $side] $mux_x $hub_x $strip_y trunk_$side]
   foreach {first second} $rails {
     set pair_x [expr {([dict get $pins $first] + [dict get $pins $second]) / 2}]
     set pair_net [clock_buffer $trunk_master trunk_pair_$first$second $hub_net $pair_x $strip_y]
@@ -189,20 +196,19 @@ foreach term [dict get $groups east] {
   set east_x [expr {$east_x + [lindex [center [$term getInst]] 0]}]
 }
 set east_x [expr {$east_x / [llength [dict get $groups east]]}]
-set east_net [lay_run $root_net $mux_x [expr {$east_x - $segment / 2}] $strip_y trunk_east_end]
+set east_net [lay_run [dict get $roots east] $mux_x [expr {$east_x - $segment / 2}] $strip_y trunk_east_end]
 make_tap east $east_net $east_x [expr {$strip_y + 1.0}]
 
-# Spine, band tap and gate runs
-set north_net [clock_buffer $trunk_master trunk_north $root_net $spine_x $band_y]
+# Spine, band tap and the regional gates beside it
+set north_net [clock_buffer $trunk_master trunk_north [dict get $roots west] $spine_x $band_y]
 make_tap band $north_net $spine_x [expr {$band_y + 1.0}]
+set offset -4.0
 foreach name {banks match} {
   set gate [[lindex [dict get $groups $name] 0] getInst]
-  lassign [center $gate] gate_x gate_y
-  set net $north_net
-  if {abs($gate_x - $spine_x) > $segment} {
-    set net [lay_run $net $spine_x [expr {$gate_x - $segment / 2}] $band_y trunk_$name]
-  }
-  make_tap $name $net [expr {$gate_x - 2.0}] $gate_y
+  $gate setLocation [dbu [expr {$spine_x + $offset}]] [dbu [expr {$band_y + 2.0}]]
+  $gate setPlacementStatus PLACED
+  make_tap $name $north_net [expr {$spine_x + $offset}] [expr {$band_y + 1.0}]
+  set offset [expr {-$offset}]
 }
 
 # Give the band and east trees one root each
@@ -213,6 +219,33 @@ foreach name {band east} {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Move the inferred clock gates to their registers
+# A gate placed by its enable logic drives its registers over a long net, and the tree builder then lengthens the
+# free branches of its tree to the gated ones: top-12's band sectors came out up to 407 ps below their tap against
+# 340. Each inferred gate goes to the centre of the registers that it feeds, so that its branch is short.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gates [$inst getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [center [$term getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} continue
+  $inst setLocation [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $moved inferred clock gates moved to the centre of their registers"
 
 # Split the band into sectors along its length
 # One tree over the whole 520 um band came out 386 ps deep, and one of four sectors still 390 ps, against 340 at
@@ -291,8 +324,10 @@ delete_clock [get_clocks local_*]
 # Below a clock gate whose few registers lie far apart, the tree builder drives them all from one or two buffers:
 # in top-10, 14 registers of the crossbar's stage 3 below one gate hung on two BUFx12f whose nets spanned 222 um,
 # and sign-off read 238 ps of clock slew at TT against 60 on 65 such pins. Each leaf net whose registers span
-# more than CTS_LEAF_SPAN_UM along x or y is cut into groups no wider than half that, each behind a buffer of its
-# own at its middle. The branches are balanced afterwards, below.
+# more than CTS_LEAF_SPAN_UM along x or y is cut into groups no wider than half that. The leaf's driver moves to
+# the first group and each other group gets a copy of it (a buffer or a clock gate) at its middle, fed like the
+# original, so that every register keeps its depth. A new buffer stage in front of each group, as until top-13's
+# first clock stage, put those registers 40 to 50 ps after the rest of their tree.
 proc leaf_nets {net} {
   set nets {}
   set sinks 0
@@ -312,6 +347,19 @@ proc leaf_nets {net} {
     lappend nets $net
   }
   return $nets
+}
+proc clock_gate_copy {gate name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK ENA SE} {
+    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm GCLK] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
 }
 proc split_leaf {net span master} {
   set loads {}
@@ -345,10 +393,25 @@ proc split_leaf {net span master} {
     lappend group $load
   }
   lappend groups $group
+  set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  set source [$driver getInst]
+  set source_master [[$source getMaster] getName]
+  set first 1
   foreach group $groups {
     set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set output [clock_buffer $master leaf_split_[incr ::leaf_split_count] $net $cx $cy]
+    if {$first} {
+      set first 0
+      $source setLocation [dbu $cx] [dbu $cy]
+      continue
+    }
+    if {[regexp {^(BUF|INV)} $source_master]} {
+      set output [clock_buffer $source_master leaf_split_[incr ::leaf_split_count] [[$source findITerm A] getNet] $cx $cy]
+    } elseif {[string match ICG* $source_master]} {
+      set output [clock_gate_copy $source leaf_split_[incr ::leaf_split_count] $cx $cy]
+    } else {
+      set output [clock_buffer $master leaf_split_[incr ::leaf_split_count] $net $cx $cy]
+    }
     foreach load $group {
       set term [lindex $load 2]
       $term disconnect
@@ -443,17 +506,21 @@ foreach {name root} $branches {
 estimate_parasitics -placement
 puts "cts: $padded delay buffers after early clock gates"
 
-# Lengthen every branch to the partitions' latency below their pins
-# Delay buffers go in at the branch root, first by the planned step of one buffer and then once more by the step
-# that the first round showed. A branch deeper than the target is left as built.
-set target $::env(CTS_LOCAL_LATENCY)
+# Lengthen every branch to the sink target below its tap's plan
+# Each branch is brought to CTS_SINK_TARGET less its tap's planned latency, the depth that puts its registers with
+# the partitions' registers. Delay buffers go in at the branch root, first by the planned step of one buffer and
+# then once more by the step that the first round showed. A branch deeper than its target is left as built.
+set branch_targets [dict create]
+foreach {name root} $branches {
+  dict set branch_targets $root [expr {$::env(CTS_SINK_TARGET) - [dict get $trunk_plan $name $slow]}]
+}
 set step $delay_step
 for {set round 0} {$round < 2} {incr round} {
   set before [branch_latencies]
   set counts [dict create]
   set added 0
   dict for {root figures} $before {
-    set count [expr {int(round(($target - [lindex $figures 0]) / $step))}]
+    set count [expr {int(round(([dict get $branch_targets $root] - [lindex $figures 0]) / $step))}]
     if {$count > 0} {
       pad_after $root $count $delay_master trunk_delay
       dict set counts $root $count
@@ -742,7 +809,7 @@ report_clock_timing $reports/cts_timing_before_repair.txt
 # Repair slew and capacitance, then setup and hold at both corners
 # Setup repair is bounded (REPAIR_SETUP_OPTIONS): on top-07's first trial each of its passes on a clock gate's
 # enable path timed the whole design again, and it made no pass in 40 minutes.
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
 repair_hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 40

@@ -82,6 +82,11 @@ set core_w [expr {8 * $part_w + 7 * $channel + $east}]
 set placed_area [expr {8 * $part_w * $part_h + $sram_area + $::env(TOP_GROWTH) * $cell_area + $hold_area}]
 set core_area [expr {$placed_area / ($::env(TOP_UTILISATION) / 100.0)}]
 set core_h [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
+# The outline was fixed at RTL freeze (TOP_CORE_HEIGHT_UM), and a later netlist keeps it: the estimate is reported.
+if {[info exists ::env(TOP_CORE_HEIGHT_UM)] && $::env(TOP_CORE_HEIGHT_UM) ne ""} {
+  puts [format "core height %.2f um by the estimate, %.2f um as fixed at RTL freeze" $core_h $::env(TOP_CORE_HEIGHT_UM)]
+  set core_h $::env(TOP_CORE_HEIGHT_UM)
+}
 set die_w [expr {ceil(($core_w + 2 * $margin) / $site_w) * $site_w}]
 set die_h [expr {$core_h + 2 * $margin}]
 puts [format "placed area %.0f um2 at %s%% gives core %.2f x %.2f um, die %.2f x %.2f um" \
@@ -168,18 +173,28 @@ proc top_grid_y {height} {
 set macro_grid [um [[[$db getTech] findLayer $::env(TOP_SRAM_PIN_LAYER)] getPitch]]
 puts [format "SRAM grid: %.3f um, the %s pitch" $macro_grid $::env(TOP_SRAM_PIN_LAYER)]
 
-# Place the bank tiles above partitions 2 to 5
+# Place the bank tiles above partitions TOP_CLUSTER_FROM to TOP_CLUSTER_TO
 # Each tile mirrors its first regfile so that both face the bank logic between them, and tiles stand back to
-# back. The cluster is centred on the clock spine and widened where the tiles would leave less than a tapped row
-# segment between their regfiles.
+# back. top-12's cluster stood over partitions 2 to 5 (x 134.6 to 393.8 um, 15.7 um of logic between a tile's
+# regfiles): its logic packed x 180 to 280 um, the first global route after the tree overflowed on the cut there,
+# and all of the detailed router's 2,552 violations stood in it, while the band over partitions 0 and 1 stayed
+# empty. The architecture's floorplan widens the cluster over partitions 1 to 6 in that case. It reaches east as
+# far as the match unit leaves room: four ways and the epoch regfile with three logic columns of a tapped row
+# segment each, and a row segment on either side of the unit.
 set min_rows $::env(TOP_MIN_ROW_WIDTH)
 set rf_master [[lindex [dict values $bank_rams] 0 0] getMaster]
 set rf_w [um [$rf_master getWidth]]
 set rf_h [um [$rf_master getHeight]]
+set way_w [um [[[lindex $way_rams 0] getMaster] getWidth]]
+set epoch_w [um [[[lindex $epoch_rams 0] getMaster] getWidth]]
+set match_min_w [expr {4 * $way_w + $epoch_w + 3 * $min_rows}]
 set spine [expr {([dict get $part_x 3] + $part_w + [dict get $part_x 4]) / 2.0}]
-set cluster_w [expr {max([dict get $part_x 5] + $part_w - [dict get $part_x 2], 8 * (2 * $rf_w + $min_rows))}]
-set cluster_x0 [expr {$spine - $cluster_w / 2.0}]
-set cluster_x1 [expr {$spine + $cluster_w / 2.0}]
+set cluster_x0 [dict get $part_x $::env(TOP_CLUSTER_FROM)]
+set cluster_x1 [expr {min([dict get $part_x $::env(TOP_CLUSTER_TO)] + $part_w, $core_x1 - $match_min_w - 2 * $min_rows)}]
+set cluster_w [expr {$cluster_x1 - $cluster_x0}]
+if {$cluster_w < 8 * (2 * $rf_w + $min_rows)} {
+  error [format "the bank cluster is %.2f um wide, too narrow for eight tiles" $cluster_w]
+}
 set tile_w [expr {$cluster_w / 8.0}]
 set y [top_grid_y $rf_h]
 # Tile edges are rounded to the database unit once, and both regfiles beside an edge count from the same value:
@@ -203,10 +218,8 @@ puts [format "bank cluster: x %.2f to %.2f um, tiles %.2f um, logic %.2f um betw
 # Place the match unit above partitions 6 and 7
 # The ways stand as two facing pairs with the compare logic between them, and the epoch regfile faces the
 # wait list. Every gap holds a tapped row segment, and the unit reaches into the east region if it must.
-set way_w [um [[[lindex $way_rams 0] getMaster] getWidth]]
 set way_h [um [[[lindex $way_rams 0] getMaster] getHeight]]
 set epoch [lindex $epoch_rams 0]
-set epoch_w [um [[$epoch getMaster] getWidth]]
 set epoch_h [um [[$epoch getMaster] getHeight]]
 set match_x0 [expr {$cluster_x1 + $min_rows}]
 set macros_w [expr {4 * $way_w + $epoch_w}]

@@ -39,6 +39,21 @@ tee -q -o $reports/synth_generic.txt stat
 # Keep register names for equivalence and for the scan and report scripts
 renames -wire
 
+# Keep some enabled registers ungated
+# SYNTH_UNGATED names registers whose enable comes from an input port with a short budget. An inferred gate is
+# clocked ahead of its registers, so such an enable loses that advance as well: in top-12's sign-off the worst
+# setup path (-333.6 ps at SS) ran from cmpl_ready into the gate of the completion output registers. These
+# registers keep their enable as a multiplexer in front of D.
+if {[info exists ::env(SYNTH_UNGATED)] && [string trim $::env(SYNTH_UNGATED)] ne ""} {
+  set selection {}
+  foreach pattern $::env(SYNTH_UNGATED) {
+    lappend selection c:$pattern
+  }
+  set union [lrepeat [expr {[llength $selection] - 1}] %u]
+  tee -q -o $reports/synth_ungated.txt select -count {*}$selection {*}$union
+  dffunmap -ce-only {*}$selection {*}$union
+}
+
 # Gate wide enabled registers
 # The gates' SE pins stay tied low here and are joined to scan_en when the flops become scan flops.
 clockgate -pos $::env(SYNTH_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
