@@ -30,34 +30,38 @@ endef
 RAIL_CHECK_INPUT ?= $(RAIL_BUILD)/6_final.odb
 RAIL_CHECK_PARASITICS ?= $(RAIL_BUILD)/6_final.spef
 RAIL_CHECK_CLOCKS = $(CHECK_BUILD)/rail/partition_clocks.tcl
-RAIL_CHECKS = clock_tree utilisation slvt
-RAIL_LAYOUT_CHECK_VARS = CHECK_LEVEL CHECK_INPUT CHECK_TARGETS CHECK_LIBS_SS CHECK_SDC CHECK_PARASITICS CHECK_CLOCK_LAYER \
-  CHECK_RECORD CHECK_DAMAGE
+RAIL_CHECK_GATES = $(CHECK_BUILD)/rail/partition_gates.tcl
+RAIL_CHECKS = clock_tree gate_advance utilisation slvt
+RAIL_LAYOUT_CHECK_VARS = CHECK_LEVEL CHECK_INPUT CHECK_TARGETS CHECK_LIBS_SS CHECK_LIBS_FF CHECK_SDC CHECK_PARASITICS \
+  CHECK_CLOCK_LAYER CHECK_RECORD CHECK_GATE_RECORD CHECK_DAMAGE
 
 rail-layout-checks: CHECK_LEVEL = rail
 rail-layout-checks: CHECK_INPUT = $(RAIL_CHECK_INPUT)
 rail-layout-checks: CHECK_TARGETS = $(LAYOUT_CHECK_TARGETS)
 rail-layout-checks: CHECK_LIBS_SS = $(call asap7_libs,SS,$(RAIL_VT))
+rail-layout-checks: CHECK_LIBS_FF = $(call asap7_libs,FF,$(RAIL_VT))
 rail-layout-checks: CHECK_SDC = $(RAIL_SDC_FUNC)
 rail-layout-checks: CHECK_PARASITICS = $(RAIL_CHECK_PARASITICS)
 rail-layout-checks: CHECK_CLOCK_LAYER = M5
 rail-layout-checks: CHECK_RECORD = $(RAIL_CHECK_CLOCKS)
+rail-layout-checks: CHECK_GATE_RECORD = $(RAIL_CHECK_GATES)
 rail-layout-checks: CHECK_DAMAGE =
 rail-layout-checks:
 	$(call run_checks,rail,$(RAIL_CHECKS),$(RAIL_LAYOUT_CHECK_VARS))
 
 # Top
-# The partition's internal clock latencies come from the partition's own clock check, and its cells from its
-# netlist. The trunk plan is the top flow's.
+# The partition's internal clock latencies and its gate's advance come from the partition's own checks, and its
+# cells from its netlist. The trunk plan is the top flow's.
 TOP_CHECK_INPUT ?= $(TOP_BUILD)/6_final.odb
 TOP_CHECK_PARASITICS ?= $(TOP_BUILD)/6_final.spef
 TOP_CHECK_RAIL_NETLIST ?= $(RAIL_BUILD)/6_final.v
 TOP_CHECK_RAIL_LIB_SS ?= $(RAIL_BUILD)/abstract/rmu_rail_SS.lib
 TOP_CHECK_RAIL_LIB_FF ?= $(RAIL_BUILD)/abstract/rmu_rail_FF.lib
 TOP_CHECK_PLAN ?= flow/top/trunk_plan.tcl
-TOP_CHECKS = clock_tree trunk_taps utilisation channels slvt
+TOP_CHECKS = clock_tree trunk_taps gate_advance utilisation channels slvt
 TOP_LAYOUT_CHECK_VARS = CHECK_LEVEL CHECK_INPUT CHECK_TARGETS CHECK_LIBS_SS CHECK_LIBS_FF CHECK_SDC CHECK_PARASITICS \
-  CHECK_CLOCK_LAYER CHECK_PARTITION CHECK_PARTITION_CLOCKS CHECK_PARTITION_NETLIST CHECK_PLAN CHECK_PREPARE CHECK_DAMAGE
+  CHECK_CLOCK_LAYER CHECK_PARTITION CHECK_PARTITION_CLOCKS CHECK_PARTITION_GATES CHECK_PARTITION_NETLIST CHECK_PLAN \
+  CHECK_PREPARE CHECK_DAMAGE
 top_check_libs = $(call asap7_libs,$(1),$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) \
   $(TOP_CHECK_RAIL_LIB_$(1))
 
@@ -71,6 +75,7 @@ top-layout-checks: CHECK_PARASITICS = $(TOP_CHECK_PARASITICS)
 top-layout-checks: CHECK_CLOCK_LAYER = M5
 top-layout-checks: CHECK_PARTITION = rmu_rail
 top-layout-checks: CHECK_PARTITION_CLOCKS = $(RAIL_CHECK_CLOCKS)
+top-layout-checks: CHECK_PARTITION_GATES = $(RAIL_CHECK_GATES)
 top-layout-checks: CHECK_PARTITION_NETLIST = $(TOP_CHECK_RAIL_NETLIST)
 top-layout-checks: CHECK_PLAN = $(TOP_CHECK_PLAN)
 top-layout-checks: CHECK_PREPARE =
