@@ -60,16 +60,18 @@ judge() {
 }
 
 # Run each layout check once without damage
-# The top's clock check reads the partition's latencies that the undamaged partition run records.
+# The top's clock and gate checks read the partition's latencies and gate advance that the undamaged partition runs
+# record.
 baseline=$work/baseline
 record=$baseline/rail/partition_clocks.tcl
+gate_record=$baseline/rail/partition_gates.tcl
 for pair in $(for case in $layout_cases; do
     name=$(basename "$case" .tcl)
     echo "${name%%_*}:$(basename "$(dirname "$case")")"
   done | sort -u); do
   level=${pair%%:*}
   check=${pair#*:}
-  run_check "$level" "$check" "$baseline/$level-$check" RAIL_CHECK_CLOCKS="$record"
+  run_check "$level" "$check" "$baseline/$level-$check" RAIL_CHECK_CLOCKS="$record" RAIL_CHECK_GATES="$gate_record"
   log=$baseline/$level-$check/$level/$check.log
   echo "baseline $level $check: $(grep -c '^PASS ' "$log") passed, $(grep -c '^FAIL ' "$log") failed"
 done
@@ -81,11 +83,14 @@ for case in $layout_cases; do
   level=${name%%_*}
   build=$work/$check-$name
   own_record=$record
+  own_gate_record=$gate_record
   if [ "$level" = rail ]; then
     own_record=$build/partition_clocks.tcl
+    own_gate_record=$build/partition_gates.tcl
   fi
   echo "case $check/$name"
-  run_check "$level" "$check" "$build" CHECK_DAMAGE="$case" RAIL_CHECK_CLOCKS="$own_record"
+  run_check "$level" "$check" "$build" CHECK_DAMAGE="$case" RAIL_CHECK_CLOCKS="$own_record" \
+    RAIL_CHECK_GATES="$own_gate_record"
   judge $? "$build/$level/$check.log" "$baseline/$level-$check/$level/$check.log"
 done
 
