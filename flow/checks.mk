@@ -87,11 +87,14 @@ top-layout-checks:
 
 # Self-test
 # Every case in tests/cases/layout must be caught, on the databases named as for the checks. Until the top has its
-# trunk, SELFTEST_SMALL_TRUNK=1 builds a small one of the self-test's own with a plan to match.
+# trunk, SELFTEST_SMALL_TRUNK=1 builds a small one of the self-test's own with a plan to match. SELFTEST_CHECKS
+# names the checks whose cases run, for example SELFTEST_CHECKS="gate_advance flat_timing"; all of them by default.
 SELFTEST_SMALL_TRUNK ?=
+SELFTEST_CHECKS ?=
 
 layout-checks-selftest:
-	@SMALL_TRUNK=$(SELFTEST_SMALL_TRUNK) MAKE="$(MAKE)" scripts/layout/selftest.sh $(CHECK_BUILD)/selftest
+	@SMALL_TRUNK=$(SELFTEST_SMALL_TRUNK) CHECKS="$(SELFTEST_CHECKS)" MAKE="$(MAKE)" scripts/layout/selftest.sh \
+	  $(CHECK_BUILD)/selftest
 
 .PHONY: layout-checks-selftest
 

@@ -3,12 +3,20 @@
 
 # A case tests/cases/layout/CHECK/LEVEL_NAME.tcl damages the level's database in memory, and a case in
 # tests/cases/flat_timing gives flat timing a bad input. A case is caught when a target that passed without it
-# fails with it, or when the check stops where the run without it finished.
+# fails with it, or when the check stops where the run without it finished. CHECKS, when set, keeps only the cases
+# of the checks that it names, flat_timing among them.
 set -u
 work=$1
 make_command=${MAKE:-make}
 layout_cases=$(ls tests/cases/layout/*/*.tcl | grep -v /small_trunk/)
 flat_cases=$(ls tests/cases/flat_timing/*.tcl)
+if [ -n "${CHECKS:-}" ]; then
+  layout_cases=$(for case in $layout_cases; do
+      [[ " $CHECKS " == *" $(basename "$(dirname "$case")") "* ]] && echo "$case"
+    done)
+  [[ " $CHECKS " == *" flat_timing "* ]] || flat_cases=
+  echo "cases of $CHECKS: $(echo $layout_cases $flat_cases | wc -w)"
+fi
 failed=0
 
 # Run one check of one level through make
@@ -95,16 +103,22 @@ for case in $layout_cases; do
 done
 
 # Run flat timing without and with each bad input
-run_flat "$work/flat-baseline"
-base_log=$work/flat-baseline/flat/func_SS.log
-echo "baseline flat timing: $(grep -c '^PASS ' "$base_log") passed, $(grep -c '^FAIL ' "$base_log") failed"
-for case in $flat_cases; do
-  name=$(basename "$case" .tcl)
-  echo "case flat_timing/$name"
-  run_flat "$work/flat-$name" FLAT_CASE="$case"
-  judge $? "$work/flat-$name/flat/func_SS.log" "$base_log"
-done
+if [ -n "$flat_cases" ]; then
+  run_flat "$work/flat-baseline"
+  base_log=$work/flat-baseline/flat/func_SS.log
+  echo "baseline flat timing: $(grep -c '^PASS ' "$base_log") passed, $(grep -c '^FAIL ' "$base_log") failed"
+  for case in $flat_cases; do
+    name=$(basename "$case" .tcl)
+    echo "case flat_timing/$name"
+    run_flat "$work/flat-$name" FLAT_CASE="$case"
+    judge $? "$work/flat-$name/flat/func_SS.log" "$base_log"
+  done
+fi
 
 total=$(echo $layout_cases $flat_cases | wc -w)
+if [ "$total" -eq 0 ]; then
+  echo "self-test: no case among the checks ${CHECKS:-}"
+  exit 1
+fi
 echo "self-test: $((total - failed)) of $total cases caught"
 test $failed -eq 0
