@@ -50,6 +50,7 @@ views are typical only.
 | SLVT at most 28% of cells | 2.59% (routed partition), 3.44% at the top, routed | rail-09, top-12 |
 | core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); top: 685.5 ps and 194.0 ps of skew at SS on the extracted routes (673.7 ps and 141.5 ps after the tree), not met | rail-09, top-12 |
 | Every trunk tap within 20 ps of its plan (200 ps at SS) | extracted: partitions 0 to 3 within 10.0 ps at SS and 13.5 ps at FF; the other 8 taps miss by 23.0 to 36.7 ps at SS | top-12 |
+| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; bank gate 385.6 ps and match gate 352.8 ps at SS, not met (215.8 and 200.2 ps at FF) | rail-09, top-12 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
 | Idle standard-cell power at most 15% of full load | 7.84% at TT (estimate: routed partition, top placed without its tree); not run again | rail-04, top-06 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in sign-off, at the bank regfile row, not met | rail-09, top-12 |
@@ -143,7 +144,7 @@ specification's utilization are:
 | `make model` | the two Murphi protocol models and their fault runs (needs `rumur`) |
 | `make rail-final` | the partition to GDS and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
 | `make top-place`, `make top-cts`, `make top-gds` | the top level through placement, its clock trunk and trees, and GDS |
-| `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, utilization, channels and SLVT share of each level, and flat timing over both |
+| `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, regional clock gate advance, utilization, channels and SLVT share of each level, and flat timing over both |
 | `make fourstate`, `make idle-power` | the four-state simulation and the idle-power ratio |
 | `make rail-scan-test`, `make top-scan-test`, `make layout-checks-selftest`, `make sim-checks-selftest`, `make rail-scan-selftest`, `make top-scan-selftest` | the bad cases that each of those checks must fail |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts (hours) |
