@@ -232,7 +232,8 @@ foreach partition $partitions {
         continue
       }
       judge_gate $label $partition/[dict get $figures name] $quoted $corner $limit \
-        [format "quoted from the partition behind %s at %.1f ps" $pin_name [dict get $sinks $clock $pin_name $corner]]
+        [format "advance quoted from the partition's record, behind %s at %.1f ps" $pin_name \
+          [dict get $sinks $clock $pin_name $corner]]
     }
   }
 }
