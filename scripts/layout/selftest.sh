@@ -3,12 +3,20 @@
 
 # A case tests/cases/layout/CHECK/LEVEL_NAME.tcl damages the level's database in memory, and a case in
 # tests/cases/flat_timing gives flat timing a bad input. A case is caught when a target that passed without it
-# fails with it, or when the check stops where the run without it finished.
+# fails with it, or when the check stops where the run without it finished. CHECKS, when set, keeps only the cases
+# of the checks that it names, flat_timing among them.
 set -u
 work=$1
 make_command=${MAKE:-make}
 layout_cases=$(ls tests/cases/layout/*/*.tcl | grep -v /small_trunk/)
 flat_cases=$(ls tests/cases/flat_timing/*.tcl)
+if [ -n "${CHECKS:-}" ]; then
+  layout_cases=$(for case in $layout_cases; do
+      [[ " $CHECKS " == *" $(basename "$(dirname "$case")") "* ]] && echo "$case"
+    done)
+  [[ " $CHECKS " == *" flat_timing "* ]] || flat_cases=
+  echo "cases of $CHECKS: $(echo $layout_cases $flat_cases | wc -w)"
+fi
 failed=0
 
 # Run one check of one level through make
@@ -60,16 +68,18 @@ judge() {
 }
 
 # Run each layout check once without damage
-# The top's clock check reads the partition's latencies that the undamaged partition run records.
+# The top's clock and gate checks read the partition's latencies and gate advance that the undamaged partition runs
+# record.
 baseline=$work/baseline
 record=$baseline/rail/partition_clocks.tcl
+gate_record=$baseline/rail/partition_gates.tcl
 for pair in $(for case in $layout_cases; do
     name=$(basename "$case" .tcl)
     echo "${name%%_*}:$(basename "$(dirname "$case")")"
   done | sort -u); do
   level=${pair%%:*}
   check=${pair#*:}
-  run_check "$level" "$check" "$baseline/$level-$check" RAIL_CHECK_CLOCKS="$record"
+  run_check "$level" "$check" "$baseline/$level-$check" RAIL_CHECK_CLOCKS="$record" RAIL_CHECK_GATES="$gate_record"
   log=$baseline/$level-$check/$level/$check.log
   echo "baseline $level $check: $(grep -c '^PASS ' "$log") passed, $(grep -c '^FAIL ' "$log") failed"
 done
@@ -81,25 +91,34 @@ for case in $layout_cases; do
   level=${name%%_*}
   build=$work/$check-$name
   own_record=$record
+  own_gate_record=$gate_record
   if [ "$level" = rail ]; then
     own_record=$build/partition_clocks.tcl
+    own_gate_record=$build/partition_gates.tcl
   fi
   echo "case $check/$name"
-  run_check "$level" "$check" "$build" CHECK_DAMAGE="$case" RAIL_CHECK_CLOCKS="$own_record"
+  run_check "$level" "$check" "$build" CHECK_DAMAGE="$case" RAIL_CHECK_CLOCKS="$own_record" \
+    RAIL_CHECK_GATES="$own_gate_record"
   judge $? "$build/$level/$check.log" "$baseline/$level-$check/$level/$check.log"
 done
 
 # Run flat timing without and with each bad input
-run_flat "$work/flat-baseline"
-base_log=$work/flat-baseline/flat/func_SS.log
-echo "baseline flat timing: $(grep -c '^PASS ' "$base_log") passed, $(grep -c '^FAIL ' "$base_log") failed"
-for case in $flat_cases; do
-  name=$(basename "$case" .tcl)
-  echo "case flat_timing/$name"
-  run_flat "$work/flat-$name" FLAT_CASE="$case"
-  judge $? "$work/flat-$name/flat/func_SS.log" "$base_log"
-done
+if [ -n "$flat_cases" ]; then
+  run_flat "$work/flat-baseline"
+  base_log=$work/flat-baseline/flat/func_SS.log
+  echo "baseline flat timing: $(grep -c '^PASS ' "$base_log") passed, $(grep -c '^FAIL ' "$base_log") failed"
+  for case in $flat_cases; do
+    name=$(basename "$case" .tcl)
+    echo "case flat_timing/$name"
+    run_flat "$work/flat-$name" FLAT_CASE="$case"
+    judge $? "$work/flat-$name/flat/func_SS.log" "$base_log"
+  done
+fi
 
 total=$(echo $layout_cases $flat_cases | wc -w)
+if [ "$total" -eq 0 ]; then
+  echo "self-test: no case among the checks ${CHECKS:-}"
+  exit 1
+fi
 echo "self-test: $((total - failed)) of $total cases caught"
 test $failed -eq 0
