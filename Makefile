@@ -8,6 +8,7 @@ include flow/rail.mk
 include flow/top_scan.mk
 -include flow/checks.mk
 -include flow/sim_checks.mk
+include flow/bench.mk
 
 # Floorplan check self-test
 # Each case damages a copy of the globally placed partition, and the check must fail on every one of them.

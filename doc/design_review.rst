@@ -84,8 +84,11 @@ will hold it.
        clock and the gate covers the SRAM read onward, so the registered
        wake opens it at edge 3.
      - ``test=bank_hazards`` (lookups around the gate closing),
-       ``test=latency`` (gates closed). Planned: ``signoff`` slack (gating
-       at SS and FF) and exceptions on the routed top
+       ``test=latency`` (gates closed), and in every run the bench's check
+       that each gate sees its enable register, one cycle after the
+       registered idle state (``make bench-selftest``). Planned:
+       ``signoff`` slack (gating at SS and FF) and exceptions on the routed
+       top
    * - R7
      - With ``cmpl_ready`` low for 1 us, about 390 completions back up into
        the bank output stage, which also carries responses and releases,

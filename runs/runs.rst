@@ -279,3 +279,13 @@ before a clock tree exists.
      - 2,552 after four router passes
      - 79,335 after global route / 51.6%
      - ``top-12-final-views-and-clearances.rst``
+   * - bench-probes-01
+     - rmu_top
+     - RTL bench with probes bound into the RTL
+     -
+     -
+     -
+     -
+     -
+     - ten gate enables checked in every run; 3 of 3 forced enables caught
+     - ``bench-probes-01.rst``

@@ -5,6 +5,7 @@ module rmu_tb;
 
   import rmu_pkg::*;
   import rmu_ref_pkg::*;
+  import rmu_probe_pkg::*;
 
   // Inputs are driven 50 ps after their clock edge. Outputs of the core and cfg domains are sampled
   // 50 ps later, after any path from the inputs has settled. Rail outputs are registered, so they are
@@ -2773,6 +2774,17 @@ module rmu_tb;
     check_hold_capacity();
   endtask
 
+  // regional gate enables seen by the probes
+  function automatic void gate_summary();
+    if (gate_names.size() == 0) begin
+      $display("note: no regional clock gate is visible in this build, so no enable is checked");
+      return;
+    end
+    foreach (gate_names[i])
+      $display("gate enable %s: checked in %0d cycles, closed in %0d", gate_names[i], gate_cycles[i],
+               gate_closed[i]);
+  endfunction
+
   // main
 
   // rx clocks within 100 ppm of 390.625 MHz, scaled with the core period
@@ -2848,9 +2860,10 @@ module rmu_tb;
     end
     model.finish();
     model.summary();
+    gate_summary();
     $display("run %s ends at cycle %0d (%0d ns)", test_name, cycle, longint'($realtime));
-    if (model.errors > 0 || bench_errors > 0) begin
-      $display("%0d model errors, %0d bench errors", model.errors, bench_errors);
+    if (model.errors > 0 || bench_errors > 0 || gate_errors > 0) begin
+      $display("%0d model errors, %0d bench errors, %0d gate enable errors", model.errors, bench_errors, gate_errors);
       $display("BENCH FAIL");
     end
     else

@@ -1,0 +1,83 @@
+// Calaisa-RMU bench probes
+// The probes are bound into the RTL's own modules. A netlist keeps none of them, so there the binds find no
+// target and the bench judges the ports alone.
+
+package rmu_probe_pkg;
+
+  // regional clock gates
+  string  gate_names [$];
+  longint gate_cycles [$];
+  longint gate_closed [$];
+  int     gate_errors = 0;
+
+  function automatic int gate_register(string name);
+    gate_names.push_back(name);
+    gate_cycles.push_back(0);
+    gate_closed.push_back(0);
+    return gate_names.size() - 1;
+  endfunction
+
+endpackage
+
+// Regional clock gate enable
+// The enable that the gate sees must be the value that its register took at the previous edge: open while the
+// domain is in reset, else open when the registered idle state asked for the clock. A term that reaches the
+// gate by any other path shows as a mismatch.
+module rmu_gate_check (
+  input logic clk,
+  input logic rst_n,
+  input logic wake,
+  input logic enable_at_gate
+);
+  import rmu_probe_pkg::*;
+
+  int   index;
+  bit   armed = 0;
+  logic expected;
+
+  initial index = gate_register($sformatf("%m"));
+
+  // Nothing is judged at the first edge, because the enable register holds no reset value before it.
+  always @(posedge clk) begin
+    if (armed) begin
+      gate_cycles[index]++;
+      if (enable_at_gate !== 1'b1)
+        gate_closed[index]++;
+      assert (enable_at_gate === expected)
+      else begin
+        gate_errors++;
+        $error("%m: gate enable %b, but its register took %b from the idle state at the previous edge",
+               enable_at_gate, expected);
+      end
+    end
+    expected <= !rst_n || wake;
+    armed <= 1;
+  end
+
+endmodule
+
+// partition gate: the idle state is its own register
+bind rmu_rail_gate rmu_gate_check u_enable_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .wake           (!idle_state),
+  .enable_at_gate (u_gate.enable)
+);
+
+// bank gate: lane registers, the match result register, a pending abort, stages 2 to 4, sweeps and revisits
+bind rmu_bank_cluster rmu_gate_check u_enable_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .wake           ((|lane_valid_q) || mrsp_valid_q || abort_pending || (|bank_busy)),
+  .enable_at_gate (u_gate.enable)
+);
+
+// match gate: its inputs and buffers, epoch accesses, counter clears, the wait list, every stage and post_full
+bind rmu_match rmu_gate_check u_enable_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .wake           (!init_done || mreq_valid || post_valid || request_valid || post_head_valid || relaunch_valid
+                   || wait_occupied || issue_valid || read_valid || decide_valid || write_valid || full_valid
+                   || epoch_req || epoch_ack || stat_clear),
+  .enable_at_gate (u_gate.enable)
+);
