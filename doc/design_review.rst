@@ -242,7 +242,12 @@ will hold it.
      - high
      - A slot abort is taken only in a cycle with no match result
        registered for any bank.
-     - planned: ``test=config`` (aborts during match traffic)
+     - ``test=config`` (48 aborts of held messages during one-fragment
+       traffic, 16 of them pending beside a registered match result; every
+       message completes or is aborted, the aborted keys are used again
+       with no stale copy placed, and every hold buffer takes its full
+       depth), and in every run the bench's check that no abort is taken
+       beside a match result
    * - F3
      - Receive A (tag T, peer P) waits in set s while 1,500 other receives
        are posted and matched. Receive B (T, P) then lands in set s. The

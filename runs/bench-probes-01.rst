@@ -36,3 +36,44 @@ window, and each of its three cases fails at the first edge::
      case: rmu_tb.dut.u_rail3.u_gate.u_force enable forced to 1 at 1800500
      [1801000] %Error: rmu_probes.sv:56: Assertion failed in rmu_tb.dut.u_rail3.u_gate.u_enable_check: rmu_tb.dut.u_rail3.u_gate.u_enable_check: gate enable 1, but its register took 0 from the idle state at the previous edge
    3 caught, 0 missed
+
+Slot aborts beside match results (F2)
+-------------------------------------
+
+``test=config`` now ends with 48 slot aborts issued through ``ABORT_KEY``
+while one-fragment messages flow from every rail. Each aborted message has
+two to four fragments held on other rails and no header, so each abort
+sends a flush release. The reference model checks that every message
+completes or is aborted, and now also that no fragment of a message aborted
+before its match is ever placed. The 48 keys are then used again for whole
+messages, which must complete ``ok``: a held copy left on a rail would be
+replayed at their release. Last, every rail's hold buffer must take its
+full depth again.
+
+A probe in the bank cluster counts the aborts that were pending in a cycle
+with a match result registered for some bank, the case of F2, and checks in
+every run that no abort is taken in such a cycle::
+
+   slot aborts: 48 in 1062 cycles of traffic with 523 match results registered; 16 aborts pending in a cycle with a match result
+   FIGURE aborts_beside_match_results 16
+
+A first version issued each abort 100 cycles after its fragments were sent,
+with the traffic running. One fragment had waited in its rail's FIFO and was
+still being retried when its abort was taken; its next lookup opened the
+slot again, as the interface states for a fragment that arrives after an
+abort, and the key's next message then completed ``protocol``. Each batch of
+16 messages is now held while the rails are quiet, and aborted under
+traffic.
+
+The abort check fails on ``tests/cases/bench/abort_issue_force.sv``, which
+forces bank 0's abort issue high in a cycle with a registered match result::
+
+   case abort_beside_result, expecting a failure at u_abort_probe
+     case: rmu_tb.dut.u_bank_cluster.u_abort_force abort issue forced beside a match result at 3180500
+     [3181000] %Error: rmu_probes.sv:124: Assertion failed in rmu_tb.dut.u_bank_cluster.u_abort_probe: rmu_tb.dut.u_bank_cluster.u_abort_probe: slot abort taken in a cycle with a match result registered
+
+The model's new rule is among the cases of ``tb/rmu_ref_tb.sv`` (44 of 44
+judged as expected)::
+
+   ERROR model: rail 1 placement of key 12 fragment 2, whose message was aborted unmatched at cycle 60
+   ok   held copy of an aborted message placed at the key's next release (2 errors)

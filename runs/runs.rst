@@ -287,5 +287,6 @@ before a clock tree exists.
      -
      -
      -
-     - ten gate enables checked in every run; 3 of 3 forced enables caught
+     - ten gate enables checked in every run; 16 of 48 aborts beside a
+       match result (F2); 4 of 4 bad inputs caught
      - ``bench-probes-01.rst``

@@ -17,6 +17,13 @@ package rmu_probe_pkg;
     return gate_names.size() - 1;
   endfunction
 
+  // slot aborts at the bank cluster
+  int     abort_probes = 0;
+  int     abort_errors = 0;
+  longint aborts_seen = 0;
+  longint aborts_beside_results = 0;
+  longint match_results = 0;
+
 endpackage
 
 // Regional clock gate enable
@@ -80,4 +87,52 @@ bind rmu_match rmu_gate_check u_enable_check (
                    || wait_occupied || issue_valid || read_valid || decide_valid || write_valid || full_valid
                    || epoch_req || epoch_ack || stat_clear),
   .enable_at_gate (u_gate.enable)
+);
+
+// Slot aborts against match results
+// Counts the aborts that were pending in a cycle with a match result registered for some bank, and checks that
+// no abort is taken in such a cycle, since both would send a release on the one bus.
+module rmu_abort_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic pending,
+  input logic result,
+  input logic taken
+);
+  import rmu_probe_pkg::*;
+
+  bit was_pending = 0;
+  bit beside = 0;
+
+  initial abort_probes++;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (result)
+        match_results++;
+      if (pending && !was_pending) begin
+        aborts_seen++;
+        beside = 0;
+      end
+      if (pending && result && !beside) begin
+        aborts_beside_results++;
+        beside = 1;
+      end
+      assert (!(taken && result))
+      else begin
+        abort_errors++;
+        $error("%m: slot abort taken in a cycle with a match result registered");
+      end
+    end
+    was_pending = rst_n && pending;
+  end
+
+endmodule
+
+bind rmu_bank_cluster rmu_abort_probe u_abort_probe (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .pending (abort_pending),
+  .result  (mrsp_valid_q),
+  .taken   (|bank_abort_issue)
 );

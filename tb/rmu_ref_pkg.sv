@@ -330,6 +330,10 @@ package rmu_ref_pkg;
         error($sformatf("rail %0d placement of key %0d long after a core reset", rail, m.key));
       if (m.done && (m.status == ST_NO_MATCH || m.status == ST_POST_FULL))
         error($sformatf("rail %0d placement of key %0d, which completed %0d", rail, m.key, m.status));
+      // An abort before the match discards every held copy, so none of the message's fragments is ever placed.
+      if (m.done && m.status == ST_ABORTED && !m.matched)
+        error($sformatf("rail %0d placement of key %0d fragment %0d, whose message was aborted unmatched at cycle %0d",
+                        rail, m.key, pl.frag_idx, m.done_at));
       if (m.idx_placed[pl.frag_idx])
         error($sformatf("rail %0d fragment %0d of key %0d placed twice", rail, pl.frag_idx, m.key));
       m.idx_placed[pl.frag_idx] = 1;

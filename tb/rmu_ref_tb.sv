@@ -469,6 +469,25 @@ module rmu_ref_tb;
     complete(f[0], ST_OK, 10'd1, 0, 740);
     verdict("message sent just before a rail reset may complete ok", 0);
 
+    // an aborted message's held copies, and its key used again
+    for (int stale = 0; stale < 2; stale++) begin
+      start();
+      f[0] = send(0, frag(10'd12, 1, 2), 10);
+      f[1] = send(1, frag(10'd12, 2, 2), 11);
+      model.abort_request(10'd12);
+      complete(f[0], ST_ABORTED, 10'd0, 0, 60);
+      post(10'd3, 32'h77, 8'd4, 70);
+      f[2] = send(2, frag(10'd12, 0, 1, 0, 8'd4, 16'd0, 32'h77), 80);
+      f[3] = send(3, frag(10'd12, 1, 1), 81);
+      if (stale)
+        place(f[1], 10'd3, 119);
+      place(f[2], 10'd3, 120);
+      place(f[3], 10'd3, 121);
+      complete(f[2], ST_OK, 10'd3, 0, 130);
+      verdict(stale ? "held copy of an aborted message placed at the key's next release" :
+                      "aborted key used again", stale);
+    end
+
     // reserved recv_id
     start();
     post(10'd0, 32'h99, 8'd2, 0);

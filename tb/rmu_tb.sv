@@ -2155,6 +2155,97 @@ module rmu_tb;
       void'(queue_frag(0, first.key, 0, 0, 1, first.peer, first.seq, first.tag));
       drain();
     end
+
+    config_aborts_in_traffic();
+  endtask
+
+  // Slot aborts while match results flow. Each aborted message has two to four fragments held on other rails and
+  // no header, so its abort sends a flush release, while short messages from every rail keep the match unit busy.
+  task automatic config_aborts_in_traffic();
+    bit [9:0] aborted [$];
+    longint seen_before = aborts_seen;
+    longint beside_before = aborts_beside_results;
+    longint results = 0;
+    longint traffic_cycles = 0;
+    $display("config: slot aborts during match traffic");
+    gen_min_frags = 1;
+    gen_max_frags = 1;
+    gen_ordered_pct = 0;
+    gen_peers = 64;
+    gen_depth = 8;
+    for (int batch = 0; batch < 3; batch++) begin
+      bit [9:0] keys [$];
+      desc_item items [$];
+
+      // Hold each batch's fragments while the rails are quiet. A fragment still retried when its abort lands
+      // would open the slot again, as the interface allows, and that message would never complete.
+      gen_on = 0;
+      while (plans.size() > 0 || !rails_empty())
+        step();
+      for (int k = 0; k < 16; k++) begin
+        int i = 16 * batch + k;
+        int key = free_key(i % 8);
+        int frags = 2 + i % 3;
+        if (key < 0) begin
+          fail("no free key for a slot abort");
+          break;
+        end
+        for (int j = 1; j <= frags; j++)
+          items.push_back(queue_frag((i + 3 * j) % 8, 10'(key), j, frags, 0, 8'd0, 16'd0, 32'd0));
+        keys.push_back(10'(key));
+      end
+      foreach (items[j])
+        wait_sent(items[j]);
+      step(100);
+
+      // abort them one at a time under traffic
+      gen_on = 1;
+      step(200);
+      results -= match_results;
+      traffic_cycles -= cycle;
+      foreach (keys[k]) begin
+        int mark = done_mark(keys[k]);
+        model.abort_request(keys[k]);
+        model.expect_status(keys[k], ST_ABORTED);
+        axi_write(REG_ABORT_KEY, 32'(keys[k]));
+        wait_done(keys[k], 500, mark);
+        key_rsv[keys[k]] = 1;
+        aborted.push_back(keys[k]);
+      end
+      results += match_results;
+      traffic_cycles += cycle;
+      $display("cycle %0d: %0d slot aborts done", cycle, aborted.size());
+    end
+    gen_on = 0;
+    if (abort_probes == 0)
+      $display("note: the bank cluster is not visible in this build, so aborts beside match results are not counted");
+    else begin
+      $display("slot aborts: %0d in %0d cycles of traffic with %0d match results registered; %0d aborts pending in a cycle with a match result",
+               aborts_seen - seen_before, traffic_cycles, results, aborts_beside_results - beside_before);
+      $display("FIGURE aborts_beside_match_results %0d", aborts_beside_results - beside_before);
+    end
+    drain();
+
+    // The aborted keys carry whole messages again. A held copy left on a rail would be replayed at their release
+    // as a fragment of the aborted message, and every hold buffer must then take its full depth again.
+    $display("config: aborted keys used again");
+    foreach (aborted[i]) begin
+      plan p = new();
+      p.key = aborted[i];
+      p.frags = 4;
+      p.ordered = 0;
+      p.peer = 8'd37;
+      p.seq = 16'($urandom());
+      p.tag = free_tag();
+      void'(post_recv(p.tag, p.peer));
+      p.post_index = posts_accepted + post_q.size();
+      model.expect_status(p.key, ST_OK);
+      plans.push_back(p);
+      if (post_q.size() > 16)
+        wait_posts();
+    end
+    drain();
+    check_hold_capacity();
   endtask
 
   task automatic run_faults();
@@ -2862,8 +2953,9 @@ module rmu_tb;
     model.summary();
     gate_summary();
     $display("run %s ends at cycle %0d (%0d ns)", test_name, cycle, longint'($realtime));
-    if (model.errors > 0 || bench_errors > 0 || gate_errors > 0) begin
-      $display("%0d model errors, %0d bench errors, %0d gate enable errors", model.errors, bench_errors, gate_errors);
+    if (model.errors > 0 || bench_errors > 0 || gate_errors > 0 || abort_errors > 0) begin
+      $display("%0d model errors, %0d bench errors, %0d probe errors", model.errors, bench_errors,
+               gate_errors + abort_errors);
       $display("BENCH FAIL");
     end
     else

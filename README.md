@@ -146,7 +146,7 @@ specification's utilization are:
 | `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, utilization, channels and SLVT share of each level, and flat timing over both |
 | `make fourstate`, `make idle-power` | the four-state simulation and the idle-power ratio |
 | `make bench`, `make bench BENCH_RUN=test=config` | the bench built with Verilator and every run of `designs/rmu_top.json`, or one run, with each verdict (`BENCH_BUILD` sets the folder) |
-| `make bench-selftest` | the bench with the gate-enable cases of `tests/cases/bench` bound in, each of which must fail |
+| `make bench-selftest` | the bench with the cases of `tests/cases/bench` bound in (gate enables, an abort beside a match result), each of which must fail |
 | `make rail-scan-test`, `make top-scan-test`, `make layout-checks-selftest`, `make sim-checks-selftest`, `make rail-scan-selftest`, `make top-scan-selftest` | the bad cases that each of those checks must fail |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
