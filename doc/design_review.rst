@@ -257,8 +257,9 @@ will hold it.
      - high
      - Six age bits a set in registers, one per pair of ways, written when
        a receive is stored, pick the oldest hit. No stamp is stored.
-     - ``test=ordering`` (equal-tag receives). Planned: ``test=ordering``
-       (1,500 posts between two equal receives)
+     - ``test=ordering`` (equal-tag receives; 1,500 receives posted and
+       matched between two equal receives, 58 of them in the same set, and
+       the header takes the older)
    * - F4
      - Message K matches receive 5, two of its four fragments are placed,
        and K is aborted. Its completion says ``aborted`` with ``recv_id``

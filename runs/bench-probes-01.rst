@@ -77,3 +77,19 @@ judged as expected)::
 
    ERROR model: rail 1 placement of key 12 fragment 2, whose message was aborted unmatched at cycle 60
    ok   held copy of an aborted message placed at the key's next release (2 errors)
+
+1,500 posts between two equal receives (F3)
+-------------------------------------------
+
+``test=ordering`` now posts receive A (tag T, peer 16), then posts and
+matches 1,500 other receives with one-fragment messages, every fourth in
+A's set while it has a way to spare beside the one kept for B, and only then
+posts receive B (T, 16). The first header for (T, 16) must take A and the
+next B, and the model checks the posting order of every equal pair::
+
+   cycle 4811: 500 receives posted, 22 of them in set 97
+   cycle 5831: 1000 receives posted, 41 of them in set 97
+   cycle 6833: 1500 receives posted, 58 of them in set 97
+   ordering: A (recv_id 592) and B (recv_id 577) in set 97 with 1500 receives between them; headers took 592, then 577
+
+The run grew from 3,949 to 7,541 cycles.

@@ -288,5 +288,6 @@ before a clock tree exists.
      -
      -
      - ten gate enables checked in every run; 16 of 48 aborts beside a
-       match result (F2); 4 of 4 bad inputs caught
+       match result (F2); A before B after 1,500 posts (F3); 4 of 4 bad
+       inputs caught
      - ``bench-probes-01.rst``

@@ -1760,6 +1760,75 @@ module rmu_tb;
         fail($sformatf("same-tag headers complete %0d and %0d, expected one ok and one no_match",
                        cmpl_last[10'(key_a)].status, cmpl_last[10'(key_b)].status));
     end
+
+    ordering_spread_receives();
+  endtask
+
+  // Receive A waits in its set while 1,500 other receives are posted and matched, a share of them in the same
+  // set, so that its other ways are stored and freed many times. Receive B with A's tag and peer then lands in
+  // the set, and a header for them must take A, the older.
+  task automatic ordering_spread_receives();
+    bit [31:0] tag = free_tag(2);
+    bit [7:0] set = tag_set(tag);
+    bit [7:0] peer = 8'd16;
+    int recv_a;
+    int recv_b;
+    int posted = 0;
+    int in_set = 0;
+    int key_a;
+    int key_b;
+    $display("ordering: 1,500 posts between two equal receives");
+    recv_a = post_recv(tag, peer);
+    wait_posts();
+    gen_depth = 8;
+    while (posted < 1500) begin
+      plan p;
+      if (plans.size() >= 32 || post_q.size() >= 8) begin
+        step();
+        continue;
+      end
+      p = new_plan(1, 0, 8'($urandom_range(63)), -1, 0);
+      if (p == null) begin
+        step();
+        continue;
+      end
+
+      // Every fourth receive goes to A's set while it has a way to spare beside the one kept for B.
+      if (posted % 4 == 0 && set_live[set] <= 2) begin
+        do begin
+          p.tag = $urandom();
+          p.tag[7:0] = set ^ p.tag[15:8] ^ p.tag[23:16] ^ p.tag[31:24];
+        end while (p.tag == tag);
+        in_set++;
+      end
+      else if (p.tag == tag)
+        p.tag = ~tag;
+      void'(post_recv(p.tag, p.peer));
+      p.post_index = posts_accepted + post_q.size();
+      plans.push_back(p);
+      posted++;
+      if (posted % 500 == 0)
+        $display("cycle %0d: %0d receives posted, %0d of them in set %0d", cycle, posted, in_set, set);
+    end
+    drain();
+
+    // B, then two headers of A's tag and peer, the second after the first completes
+    recv_b = post_recv(tag, peer);
+    wait_posts();
+    key_a = free_key();
+    model.expect_status(10'(key_a), ST_OK);
+    void'(queue_frag(3, 10'(key_a), 0, 0, 0, peer, 16'd0, tag));
+    wait_done(10'(key_a));
+    key_b = free_key();
+    model.expect_status(10'(key_b), ST_OK);
+    void'(queue_frag(6, 10'(key_b), 0, 0, 0, peer, 16'd0, tag));
+    wait_done(10'(key_b));
+    $display("ordering: A (recv_id %0d) and B (recv_id %0d) in set %0d with %0d receives between them; headers took %0d, then %0d",
+             recv_a, recv_b, set, posted, cmpl_last[10'(key_a)].recv_id, cmpl_last[10'(key_b)].recv_id);
+    if (cmpl_last[10'(key_a)].recv_id != 10'(recv_a) || cmpl_last[10'(key_b)].recv_id != 10'(recv_b))
+      fail($sformatf("tag %h peer %0d: headers took recv_id %0d, then %0d; expected A (%0d), then B (%0d)", tag, peer,
+                     cmpl_last[10'(key_a)].recv_id, cmpl_last[10'(key_b)].recv_id, recv_a, recv_b));
+    drain();
   endtask
 
   task automatic run_bank_hazards();
