@@ -41,7 +41,8 @@ will hold it.
      - The 10-cycle bound applies to fragments of matched messages. The
        first pass has its own budget (29 cycles) and bound (32 cycles).
      - ``test=latency`` (16.6 to 17.5 cycles against 22 at the ports, and
-       36.7 to 37.4 against 44)
+       36.7 to 37.4 against 44; from the partition's lookup register, 9
+       cycles of bank path against 10 and 29 of first pass against 32)
    * - R3
      - Headers 5 and 6 of one peer reach the match unit in consecutive
        cycles. Header 6 reads the epoch before 5's increment is written,

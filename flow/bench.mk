@@ -20,16 +20,16 @@ bench-selftest:
 	@failed=0; \
 	for case in $(BENCH_CASES); do \
 	  name=$$(basename $$case .plusargs); \
-	  expect=$$(awk '$$1 == "#" && $$2 == "expect" {print $$3}' $$case); \
+	  expect=$$(sed -n 's/^# expect //p' $$case); \
 	  run=$$(grep -v '^#' $$case | tr -s ' ' ','); \
-	  echo "case $$name, expecting a failure at $$expect"; \
+	  echo "case $$name, expecting: $$expect"; \
 	  BENCH_THREADS=1 scripts/bench/run.sh $(BENCH_BUILD)/selftest/obj/bench $(BENCH_BUILD)/selftest/$$name $$run \
 	    > /dev/null 2>&1; \
 	  log=$(BENCH_BUILD)/selftest/$$name/$$run.log; \
 	  if grep -q "^$$run: BENCH PASS" $(BENCH_BUILD)/selftest/$$name/summary.txt; then \
 	    echo "  not caught: the run passed"; failed=$$((failed + 1)); \
 	  elif grep -q -F "$$expect" $$log; then \
-	    grep -E '^case:|%Error' $$log | head -n 3 | sed 's/^/  /'; \
+	    grep -E '^case:|%Error|^ERROR' $$log | head -n 3 | sed 's/^/  /'; \
 	  else \
 	    echo "  not caught as expected:"; tail -n 3 $$log | sed 's/^/  /'; failed=$$((failed + 1)); \
 	  fi; \

@@ -3,8 +3,8 @@ bench-probes-01: probes bound into the RTL
 
 The bench gained probes in ``tb/rmu_probes.sv``, bound into the RTL's own
 modules, for what the ports cannot show. In a netlist these modules are
-gone, so the binds find nothing and the bench judges the ports alone, as
-before. ``make bench`` builds the bench with Verilator and runs it outside
+gone, apart from the partition, so the other binds find nothing and the
+bench judges the ports alone, as before. ``make bench`` builds the bench with Verilator and runs it outside
 sign-off.
 
 Regional gate enables
@@ -28,13 +28,13 @@ window, and each of its three cases fails at the first edge::
 
    case bank_enable_forced, expecting a failure at u_bank_cluster.u_enable_check
      case: rmu_tb.dut.u_bank_cluster.u_force enable forced to 1 at 1800500
-     [1801000] %Error: rmu_probes.sv:56: Assertion failed in rmu_tb.dut.u_bank_cluster.u_enable_check: rmu_tb.dut.u_bank_cluster.u_enable_check: gate enable 1, but its register took 0 from the idle state at the previous edge
+     [1801000] %Error: rmu_probes.sv:61: Assertion failed in rmu_tb.dut.u_bank_cluster.u_enable_check: rmu_tb.dut.u_bank_cluster.u_enable_check: gate enable 1, but its register took 0 from the idle state at the previous edge
    case match_enable_forced, expecting a failure at u_match.u_enable_check
      case: rmu_tb.dut.u_match.u_force enable forced to 1 at 1800500
-     [1801000] %Error: rmu_probes.sv:56: Assertion failed in rmu_tb.dut.u_match.u_enable_check: rmu_tb.dut.u_match.u_enable_check: gate enable 1, but its register took 0 from the idle state at the previous edge
+     [1801000] %Error: rmu_probes.sv:61: Assertion failed in rmu_tb.dut.u_match.u_enable_check: rmu_tb.dut.u_match.u_enable_check: gate enable 1, but its register took 0 from the idle state at the previous edge
    case rail3_enable_forced, expecting a failure at u_rail3.u_gate.u_enable_check
      case: rmu_tb.dut.u_rail3.u_gate.u_force enable forced to 1 at 1800500
-     [1801000] %Error: rmu_probes.sv:56: Assertion failed in rmu_tb.dut.u_rail3.u_gate.u_enable_check: rmu_tb.dut.u_rail3.u_gate.u_enable_check: gate enable 1, but its register took 0 from the idle state at the previous edge
+     [1801000] %Error: rmu_probes.sv:61: Assertion failed in rmu_tb.dut.u_rail3.u_gate.u_enable_check: rmu_tb.dut.u_rail3.u_gate.u_enable_check: gate enable 1, but its register took 0 from the idle state at the previous edge
    3 caught, 0 missed
 
 Slot aborts beside match results (F2)
@@ -70,7 +70,7 @@ forces bank 0's abort issue high in a cycle with a registered match result::
 
    case abort_beside_result, expecting a failure at u_abort_probe
      case: rmu_tb.dut.u_bank_cluster.u_abort_force abort issue forced beside a match result at 3180500
-     [3181000] %Error: rmu_probes.sv:124: Assertion failed in rmu_tb.dut.u_bank_cluster.u_abort_probe: rmu_tb.dut.u_bank_cluster.u_abort_probe: slot abort taken in a cycle with a match result registered
+     [3181000] %Error: rmu_probes.sv:129: Assertion failed in rmu_tb.dut.u_bank_cluster.u_abort_probe: rmu_tb.dut.u_bank_cluster.u_abort_probe: slot abort taken in a cycle with a match result registered
 
 The model's new rule is among the cases of ``tb/rmu_ref_tb.sv`` (44 of 44
 judged as expected)::
@@ -93,3 +93,48 @@ next B, and the model checks the posting order of every equal pair::
    ordering: A (recv_id 592) and B (recv_id 577) in set 97 with 1500 receives between them; headers took 592, then 577
 
 The run grew from 3,949 to 7,541 cycles.
+
+Latency from the lookup register
+--------------------------------
+
+The specification counts the bank path and the first pass from the cycle
+in which the lookup is in the partition's ``lkp`` output register, which the
+ports do not show. A probe on each partition's north edge keeps the edge
+that loaded each lookup, and ``test=latency`` now prints both figures and
+holds them to their bounds, beside the port figures that it already
+printed. ``test=bank_hazards`` holds its gate probes to the same bank path
+bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Bound
+   * - ``bank_path_cycles``, last fragment's lookup register to
+       ``cmpl_valid``, 16 probes with the gates open and closed
+     - 9
+     - 10
+   * - ``first_pass_lookup_cycles``, header's first lookup register to
+       ``cmpl_valid`` of a one-fragment message, 8 probes
+     - 29
+     - 32 (budget 29)
+   * - ``last_fragment_cycles``, at the ports from the sampling rx edge
+     - 16.6 to 17.5, printed as 18
+     - 22
+   * - ``first_pass_cycles``, at the ports from the sampling rx edge
+     - 36.7 to 37.4, printed as 38
+     - 44
+
+Where no partition is visible, as in the mutants' flat netlist, the run
+says so and judges the ports alone.
+
+The bound on the bank path fails on ``tests/cases/bench/completion_delay.sv``,
+which holds every record two cycles in the completion unit's queue with its
+data intact. The ports' bound of 22 cycles still passes at 19.5::
+
+   case bank_path_delayed, expecting: bank path of 11 core cycles, bound 10
+     case: rmu_tb.dut.u_cmpl.u_delay holds every completion back 2 cycles
+     ERROR bench @4612: bank path of 11 core cycles, bound 10
+
+``make bench-selftest`` catches all five cases.

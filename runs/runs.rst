@@ -288,6 +288,7 @@ before a clock tree exists.
      -
      -
      - ten gate enables checked in every run; 16 of 48 aborts beside a
-       match result (F2); A before B after 1,500 posts (F3); 4 of 4 bad
-       inputs caught
+       match result (F2); A before B after 1,500 posts (F3); bank path 9,
+       first pass 29 cycles from the lookup register; 5 of 5 bad inputs
+       caught
      - ``bench-probes-01.rst``

@@ -1,6 +1,6 @@
 // Calaisa-RMU bench probes
-// The probes are bound into the RTL's own modules. A netlist keeps none of them, so there the binds find no
-// target and the bench judges the ports alone.
+// The probes are bound into the RTL's own modules. A netlist keeps none of them but the partition, so there
+// the other binds find no target and the bench judges the ports alone.
 
 package rmu_probe_pkg;
 
@@ -23,6 +23,11 @@ package rmu_probe_pkg;
   longint aborts_seen = 0;
   longint aborts_beside_results = 0;
   longint match_results = 0;
+
+  // lookups leaving the partitions, by key and fragment index, kept while a run watches them
+  int  lookup_probes = 0;
+  bit  lookup_watch = 0;
+  real lookup_ns [bit [15:0]][$];
 
 endpackage
 
@@ -135,4 +140,36 @@ bind rmu_bank_cluster rmu_abort_probe u_abort_probe (
   .pending (abort_pending),
   .result  (mrsp_valid_q),
   .taken   (|bank_abort_issue)
+);
+
+// Lookups at a partition's north edge
+// Each lookup of a fragment is kept with the time of the edge that loaded it into the lkp register, which is
+// cycle 0 of the bank path.
+module rmu_lookup_probe (
+  input logic        clk,
+  input logic        valid,
+  input logic [83:0] data
+);
+  import rmu_pkg::*;
+  import rmu_probe_pkg::*;
+
+  real     loaded_at = 0.0;
+  lookup_t lookup;
+
+  initial lookup_probes++;
+
+  // A lookup sampled at an edge was loaded at the edge before.
+  always @(posedge clk) begin
+    lookup = lookup_t'(data);
+    if (lookup_watch && valid === 1'b1 && (lookup.kind == LKP_FRAG || lookup.kind == LKP_REPLAY))
+      lookup_ns[{slot_key(lookup.bank, lookup.row), lookup.frag_idx}].push_back(loaded_at);
+    loaded_at = $realtime;
+  end
+
+endmodule
+
+bind rmu_rail rmu_lookup_probe u_lookup_probe (
+  .clk   (core_clk),
+  .valid (lkp_valid),
+  .data  (lkp_data)
 );

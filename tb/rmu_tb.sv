@@ -21,6 +21,11 @@ module rmu_tb;
   localparam int BANK_PATH_LIMIT = 10;
   localparam int FIRST_PASS_LIMIT = 44;
 
+  // From the lookup register at the partition's north edge, where the probes see it: the first pass of a
+  // one-fragment message is budgeted at 29 core cycles and bounded at 32.
+  localparam int FIRST_PASS_BUDGET = 29;
+  localparam int FIRST_PASS_BOUND = 32;
+
   // The rail's hold buffer depth as built; the traces fill it to force drops.
   localparam int HOLD_DEPTH = 15;
 
@@ -1219,12 +1224,16 @@ module rmu_tb;
     wait_gates_closed(4, "end of the idle window");
   endtask
 
-  // one matched two-fragment message whose last fragment is sent alone after a gap
-  task automatic bank_path_probe(int rail, int gap, output real latency);
+  // One matched two-fragment message whose last fragment is sent alone after a gap. The bank path is counted
+  // from the last fragment's lookup register, -1 where no probe sees it.
+  task automatic bank_path_probe(int rail, int gap, output real latency, output int bank_cycles);
     plan p = new_plan(2, 0, 8'(rail));
     desc_item last;
     int guard = 0;
+    bank_cycles = -1;
     wait_posts();
+    lookup_forget(p.key, 1);
+    lookup_watch = 1;
     void'(queue_frag(rail, p.key, 0, 1, 0, p.peer, p.seq, p.tag));
     while (model.placements == 0 || !header_placed(p.key)) begin
       step();
@@ -1242,8 +1251,25 @@ module rmu_tb;
       step();
       guard++;
     end
+    lookup_watch = 0;
     latency = cmpl_cycles(p.key, last);
+    bank_cycles = lookup_cycles(p.key, 1, 0);
   endtask
+
+  function automatic void lookup_forget(bit [9:0] key, int idx);
+    if (lookup_ns.exists({key, 6'(idx)}))
+      lookup_ns.delete({key, 6'(idx)});
+  endfunction
+
+  // core cycles from a fragment's first or last lookup register to the edge that raised its completion
+  function automatic int lookup_cycles(bit [9:0] key, int idx, bit first);
+    bit [15:0] index = {key, 6'(idx)};
+    real loaded;
+    if (!lookup_ns.exists(index) || lookup_ns[index].size() == 0 || !cmpl_edge_ns.exists(key))
+      return -1;
+    loaded = first ? lookup_ns[index][0] : lookup_ns[index][$];
+    return $rtoi((cmpl_edge_ns[key] - loaded) / core_period + 0.5);
+  endfunction
 
   function automatic bit header_placed(bit [9:0] key);
     ref_msg m = model.open_msg(key);
@@ -1255,6 +1281,12 @@ module rmu_tb;
     real worst;
     real best;
     real first_worst;
+    int bank_cycles;
+    int bank_worst;
+    int bank_best;
+    int first_cycles;
+    int first_best;
+    int first_lookup_worst;
     longint start;
     longint done_before;
     int messages;
@@ -1262,15 +1294,25 @@ module rmu_tb;
     // bank path of a matched message, with the gates open and after they closed
     worst = 0.0;
     best = 1000.0;
+    bank_worst = -1;
+    bank_best = 1000;
     for (int i = 0; i < 16; i++) begin
       int gap = (i < 8) ? 20 + i : 300 + 7 * i;
-      bank_path_probe(i % 8, gap, latency);
-      $display("bank path probe %0d (gap %0d): %.1f core cycles from the sampling rx edge to cmpl_valid", i, gap,
-               latency);
+      bank_path_probe(i % 8, gap, latency, bank_cycles);
+      if (bank_cycles >= 0)
+        $display("bank path probe %0d (gap %0d): %.1f core cycles from the sampling rx edge to cmpl_valid, %0d from the lookup register",
+                 i, gap, latency, bank_cycles);
+      else
+        $display("bank path probe %0d (gap %0d): %.1f core cycles from the sampling rx edge to cmpl_valid", i, gap,
+                 latency);
       if (latency > worst)
         worst = latency;
       if (latency < best)
         best = latency;
+      if (bank_cycles > bank_worst)
+        bank_worst = bank_cycles;
+      if (bank_cycles >= 0 && bank_cycles < bank_best)
+        bank_best = bank_cycles;
     end
     $display("FIGURE last_fragment_cycles %0d", $rtoi($ceil(worst)));
     $display("last fragment: %.1f to %.1f cycles, bound %0d (%0d crossing and %0d bank path)", best, worst,
@@ -1278,15 +1320,28 @@ module rmu_tb;
     if (worst > real'(CROSSING_CYCLES + BANK_PATH_LIMIT))
       fail($sformatf("last fragment completes %.1f cycles after its descriptor, bound %0d", worst,
                      CROSSING_CYCLES + BANK_PATH_LIMIT));
+    if (bank_worst >= 0) begin
+      $display("bank path, matched fragment to completion: %0d to %0d core cycles from the lookup register, bound %0d",
+               bank_best, bank_worst, BANK_PATH_LIMIT);
+      $display("FIGURE bank_path_cycles %0d", bank_worst);
+      if (bank_worst > BANK_PATH_LIMIT)
+        fail($sformatf("bank path of %0d core cycles, bound %0d", bank_worst, BANK_PATH_LIMIT));
+    end
+    else
+      $display("note: no partition's lookup register is visible in this build, so the bank path is judged at the ports only");
 
     // first pass of a one-fragment message, gates open and closed
     first_worst = 0.0;
+    first_best = 1000;
+    first_lookup_worst = -1;
     for (int i = 0; i < 8; i++) begin
       plan p = new_plan(1, 0, 8'(i));
       desc_item item;
       int guard = 0;
       wait_posts();
       step((i < 4) ? 30 : 400);
+      lookup_forget(p.key, 0);
+      lookup_watch = 1;
       item = queue_frag(i, p.key, 0, 0, 0, p.peer, p.seq, p.tag);
       while (!item.sent || model.key_busy(p.key)) begin
         step();
@@ -1294,15 +1349,33 @@ module rmu_tb;
         if (guard > 2000)
           break;
       end
+      lookup_watch = 0;
       latency = cmpl_cycles(p.key, item);
-      $display("first pass probe %0d: %.1f core cycles from the sampling rx edge to cmpl_valid", i, latency);
+      first_cycles = lookup_cycles(p.key, 0, 1);
+      if (first_cycles >= 0)
+        $display("first pass probe %0d: %.1f core cycles from the sampling rx edge to cmpl_valid, %0d from the header's lookup register",
+                 i, latency, first_cycles);
+      else
+        $display("first pass probe %0d: %.1f core cycles from the sampling rx edge to cmpl_valid", i, latency);
       if (latency > first_worst)
         first_worst = latency;
+      if (first_cycles > first_lookup_worst)
+        first_lookup_worst = first_cycles;
+      if (first_cycles >= 0 && first_cycles < first_best)
+        first_best = first_cycles;
     end
     $display("FIGURE first_pass_cycles %0d", $rtoi($ceil(first_worst)));
     if (first_worst > real'(FIRST_PASS_LIMIT))
       fail($sformatf("one-fragment message completes %.1f cycles after its descriptor, bound %0d", first_worst,
                      FIRST_PASS_LIMIT));
+    if (first_lookup_worst >= 0) begin
+      $display("first pass, header lookup to completion: %0d to %0d core cycles, budget %0d, bound %0d", first_best,
+               first_lookup_worst, FIRST_PASS_BUDGET, FIRST_PASS_BOUND);
+      $display("FIGURE first_pass_lookup_cycles %0d", first_lookup_worst);
+      if (first_lookup_worst > FIRST_PASS_BOUND)
+        fail($sformatf("first pass of %0d core cycles from the header's lookup, bound %0d", first_lookup_worst,
+                       FIRST_PASS_BOUND));
+    end
 
     // message rate of one-fragment messages from every rail, receives posted ahead
     messages = 320;
@@ -1834,6 +1907,8 @@ module rmu_tb;
   task automatic run_bank_hazards();
     real latency;
     real worst;
+    int bank_cycles;
+    int bank_worst;
 
     // S, T, S grants in one bank: two matched messages streamed from alternate rails
     $display("bank hazards: S, T, S grants");
@@ -1865,15 +1940,23 @@ module rmu_tb;
     // last fragments around the closing of the bank gate
     $display("bank hazards: lookups around the gate closing");
     worst = 0.0;
+    bank_worst = -1;
     for (int gap = 0; gap < 24; gap++) begin
-      bank_path_probe(gap % 8, 4 + gap, latency);
+      bank_path_probe(gap % 8, 4 + gap, latency, bank_cycles);
       if (latency > worst)
         worst = latency;
+      if (bank_cycles > bank_worst)
+        bank_worst = bank_cycles;
     end
     $display("gate probes: worst %.1f cycles from the sampling rx edge to cmpl_valid", worst);
     if (worst > real'(CROSSING_CYCLES + BANK_PATH_LIMIT))
       fail($sformatf("gate probe completes %.1f cycles after its descriptor, bound %0d", worst,
                      CROSSING_CYCLES + BANK_PATH_LIMIT));
+    if (bank_worst >= 0) begin
+      $display("gate probes: worst bank path %0d core cycles from the lookup register", bank_worst);
+      if (bank_worst > BANK_PATH_LIMIT)
+        fail($sformatf("gate probe's bank path of %0d core cycles, bound %0d", bank_worst, BANK_PATH_LIMIT));
+    end
 
     // drop while the header is deferred
     $display("bank hazards: drop while the header is deferred");
