@@ -68,7 +68,7 @@
       "rtl/top/rmu_match_wait.sv",
       "rtl/top/rmu_top.sv",
       "tb/rmu_ref_pkg.sv",
-      "tb/rmu_probes.sv",
+      "tb/rmu_probe_pkg.sv",
       "tb/rmu_tb.sv"
     ],
     "inc": [],

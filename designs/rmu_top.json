@@ -153,7 +153,7 @@
     "top": "rmu_tb",
     "files": [
       "tb/rmu_ref_pkg.sv",
-      "tb/rmu_probes.sv",
+      "tb/rmu_probe_pkg.sv",
       "tb/rmu_tb.sv"
     ],
     "inc": [],

@@ -41,8 +41,9 @@ will hold it.
      - The 10-cycle bound applies to fragments of matched messages. The
        first pass has its own budget (29 cycles) and bound (32 cycles).
      - ``test=latency`` (16.6 to 17.5 cycles against 22 at the ports, and
-       36.7 to 37.4 against 44; from the partition's lookup register, 9
-       cycles of bank path against 10 and 29 of first pass against 32)
+       36.7 to 37.4 against 44; in ``make bench``, from the partition's
+       lookup register, 9 cycles of bank path against 10 and 29 of first
+       pass against 32)
    * - R3
      - Headers 5 and 6 of one peer reach the match unit in consecutive
        cycles. Header 6 reads the epoch before 5's increment is written,
@@ -85,9 +86,9 @@ will hold it.
        clock and the gate covers the SRAM read onward, so the registered
        wake opens it at edge 3.
      - ``test=bank_hazards`` (lookups around the gate closing),
-       ``test=latency`` (gates closed), and in every run the bench's check
-       that each gate sees its enable register, one cycle after the
-       registered idle state (``make bench-selftest``). Planned:
+       ``test=latency`` (gates closed), and in every run of ``make bench``
+       the check that each gate sees its enable register, one cycle after
+       the registered idle state (``make bench-selftest``). Planned:
        ``signoff`` slack (gating at SS and FF) and exceptions on the routed
        top
    * - R7
@@ -247,8 +248,8 @@ will hold it.
        traffic, 16 of them pending beside a registered match result; every
        message completes or is aborted, the aborted keys are used again
        with no stale copy placed, and every hold buffer takes its full
-       depth), and in every run the bench's check that no abort is taken
-       beside a match result
+       depth), and in every run of ``make bench`` the check that no abort
+       is taken beside a match result
    * - F3
      - Receive A (tag T, peer P) waits in set s while 1,500 other receives
        are posted and matched. Receive B (T, P) then lands in set s. The

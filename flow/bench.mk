@@ -1,4 +1,4 @@
-# Bench runs outside sign-off
+# Bench runs outside sign-off, with the probes of tb/rmu_probes.sv bound into the RTL
 
 BENCH_BUILD ?= build/bench
 BENCH_THREADS ?= 3

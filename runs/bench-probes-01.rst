@@ -2,10 +2,14 @@ bench-probes-01: probes bound into the RTL
 ==========================================
 
 The bench gained probes in ``tb/rmu_probes.sv``, bound into the RTL's own
-modules, for what the ports cannot show. In a netlist these modules are
-gone, apart from the partition, so the other binds find nothing and the
-bench judges the ports alone, as before. ``make bench`` builds the bench with Verilator and runs it outside
-sign-off.
+modules, for what the ports cannot show. Sign-off's design check rejects a
+bench that reaches inside the design (``bench/inside``, one item for each
+bind), so ``designs/rmu_top.json`` names only the probes' results package,
+``tb/rmu_probe_pkg.sv``, and sign-off's runs judge the ports alone, as
+before, with a note where a probe is missing. ``make bench`` builds the
+bench with Verilator and the probes bound in, and runs it; CI runs it as
+its ``bench-probes`` step, with ``make bench-selftest`` after it. The
+figures below come from ``make bench``.
 
 Regional gate enables
 ---------------------
@@ -126,8 +130,8 @@ bound.
      - 36.7 to 37.4, printed as 38
      - 44
 
-Where no partition is visible, as in the mutants' flat netlist, the run
-says so and judges the ports alone.
+In sign-off's runs, where no probe is bound, ``test=latency`` says so and
+judges the ports alone.
 
 The bound on the bank path fails on ``tests/cases/bench/completion_delay.sv``,
 which holds every record two cycles in the completion unit's queue with its

@@ -31,7 +31,7 @@ common = sources("common")
 memories = sources("mem")
 rail = sources("rail")
 top = sources("top")
-bench_files = ["tb/rmu_ref_pkg.sv", "tb/rmu_probes.sv", "tb/rmu_tb.sv"]
+bench_files = ["tb/rmu_ref_pkg.sv", "tb/rmu_probe_pkg.sv", "tb/rmu_tb.sv"]
 plusargs = [f"+test={name}" for name in BENCH_RUNS]
 
 # the first clock is the one whose period the bench is given

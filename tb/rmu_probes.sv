@@ -1,35 +1,6 @@
 // Calaisa-RMU bench probes
-// The probes are bound into the RTL's own modules. A netlist keeps none of them but the partition, so there
-// the other binds find no target and the bench judges the ports alone.
-
-package rmu_probe_pkg;
-
-  // regional clock gates
-  string  gate_names [$];
-  longint gate_cycles [$];
-  longint gate_closed [$];
-  int     gate_errors = 0;
-
-  function automatic int gate_register(string name);
-    gate_names.push_back(name);
-    gate_cycles.push_back(0);
-    gate_closed.push_back(0);
-    return gate_names.size() - 1;
-  endfunction
-
-  // slot aborts at the bank cluster
-  int     abort_probes = 0;
-  int     abort_errors = 0;
-  longint aborts_seen = 0;
-  longint aborts_beside_results = 0;
-  longint match_results = 0;
-
-  // lookups leaving the partitions, by key and fragment index, kept while a run watches them
-  int  lookup_probes = 0;
-  bit  lookup_watch = 0;
-  real lookup_ns [bit [15:0]][$];
-
-endpackage
+// Bound into the RTL's own modules by the project's bench build (make bench). Sign-off's bench must not reach
+// inside the design, so its runs leave this file out and judge the ports alone.
 
 // Regional clock gate enable
 // The enable that the gate sees must be the value that its register took at the previous edge: open while the

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build the bench with Verilator, as sign-off builds it
+# Build the bench with Verilator, as sign-off builds it, and with the probes bound into the RTL
 set -uo pipefail
 
 work=${1:?usage: build.sh WORK_DIR [EXTRA_SOURCES...]}
@@ -20,10 +20,11 @@ if [ ! -s "$work/cells.v" ]; then
     || { echo "build: cell models failed, see $work/cells.log"; exit 2; }
 fi
 
-# RTL and bench files from the design's description, the cell models, then any extra sources
+# RTL and bench files from the design's description, the cell models, the probes that sign-off leaves out, then
+# any extra sources
 sources=$(python3 -c "import json; d = json.load(open('designs/rmu_top.json')); print(' '.join(d['files'] + d['bench']['files']))") \
   || { echo "build: designs/rmu_top.json could not be read"; exit 2; }
-sources="scripts/scan/ICGx1_ASAP7_75t_R.sv $work/cells.v $sources $*"
+sources="scripts/scan/ICGx1_ASAP7_75t_R.sv $work/cells.v $sources tb/rmu_probes.sv $*"
 
 # Rebuild only when a source or the list changes
 key=$(cat $sources | sha256sum | cut -d' ' -f1)-$(echo "$sources" | sha256sum | cut -d' ' -f1)

@@ -41,8 +41,8 @@ views are typical only.
 | Top routing with no overflow | placement: 0; after the clock tree, 35 overflows of one track in the first global route (top-10: 42); 2,552 violations after the router's four passes (top-10: 13,402), in the band's middle under the bank cluster | top-12 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
-| Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`FIGURE bank_path_cycles`); 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
-| First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`FIGURE first_pass_lookup_cycles`); 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
+| Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
+| First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
 | Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,452 per partition without fill and taps (routed); 79,335 at the top after global routing | rail-09, top-12 |
@@ -146,7 +146,7 @@ specification's utilization are:
 | `make top-place`, `make top-cts`, `make top-gds` | the top level through placement, its clock trunk and trees, and GDS |
 | `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, utilization, channels and SLVT share of each level, and flat timing over both |
 | `make fourstate`, `make idle-power` | the four-state simulation and the idle-power ratio |
-| `make bench`, `make bench BENCH_RUN=test=config` | the bench built with Verilator and every run of `designs/rmu_top.json`, or one run, with each verdict (`BENCH_BUILD` sets the folder) |
+| `make bench`, `make bench BENCH_RUN=test=config` | the bench built with Verilator and the probes of `tb/rmu_probes.sv` bound into the RTL, which sign-off leaves out; every run of `designs/rmu_top.json`, or one run, with each verdict (`BENCH_BUILD` sets the folder) |
 | `make bench-selftest` | the bench with the cases of `tests/cases/bench` bound in (gate enables, an abort beside a match result, completions held back), each of which must fail |
 | `make rail-scan-test`, `make top-scan-test`, `make layout-checks-selftest`, `make sim-checks-selftest`, `make rail-scan-selftest`, `make top-scan-selftest` | the bad cases that each of those checks must fail |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts (hours) |
