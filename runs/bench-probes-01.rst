@@ -142,3 +142,39 @@ data intact. The ports' bound of 22 cycles still passes at 19.5::
      ERROR bench @4612: bank path of 11 core cycles, bound 10
 
 ``make bench-selftest`` catches all five cases.
+
+Sign-off and run times
+----------------------
+
+``signoff run signoff/rmu_top.toml --only lock,design,bench,mutants,coverage``
+(CI's function step) passes on the branch, and ``--only lock,design`` of
+``rmu_rail`` passes. The runs of ``test=config`` and ``test=ordering`` in
+sign-off keep every port check above; only the probes' checks and counts are
+left out there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - ``test=config`` cycles
+     - 12,530
+     - 16,828
+   * - ``test=ordering`` cycles
+     - 3,949
+     - 7,541
+   * - Sign-off's RTL simulation of the twelve runs
+     - 7.3 s
+     - 8.5 s
+   * - Mutants check, ``-j 3``
+     - 965 s, 28 of 30 and 18 of 20 (42 caught, 4 hung)
+     - 1,092 s, 28 of 30 and 18 of 20 (45 caught, 1 hung)
+   * - Coverage, lines and branches
+     - 99.87% and 99.57%
+     - 99.87% and 99.57%
+
+The check times come from two runs on a shared machine, and the bench
+check alone took 323 s in the first and 593 s in the second, so the
+mutants' 13% is an upper figure. CI gains two Verilator builds of about
+three minutes each, for ``make bench`` and ``make bench-selftest``.
