@@ -9,6 +9,7 @@ include flow/top_scan.mk
 -include flow/checks.mk
 -include flow/sim_checks.mk
 include flow/handoff.mk
+include flow/bench.mk
 
 # Floorplan check self-test
 # Each case damages a copy of the globally placed partition, and the check must fail on every one of them.

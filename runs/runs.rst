@@ -291,3 +291,16 @@ before a clock tree exists.
      - top views 138 to 157 s a corner; 18 chains described; 5 bad cases
        caught
      - ``handoff-01-views-and-scan.rst``
+   * - bench-probes-01
+     - rmu_top
+     - RTL bench with probes bound into the RTL
+     -
+     -
+     -
+     -
+     -
+     - ten gate enables checked in every run; 16 of 48 aborts beside a
+       match result (F2); A before B after 1,500 posts (F3); bank path 9,
+       first pass 29 cycles from the lookup register; 5 of 5 bad inputs
+       caught
+     - ``bench-probes-01.rst``

@@ -5,6 +5,7 @@ module rmu_tb;
 
   import rmu_pkg::*;
   import rmu_ref_pkg::*;
+  import rmu_probe_pkg::*;
 
   // Inputs are driven 50 ps after their clock edge. Outputs of the core and cfg domains are sampled
   // 50 ps later, after any path from the inputs has settled. Rail outputs are registered, so they are
@@ -19,6 +20,11 @@ module rmu_tb;
   localparam int CROSSING_CYCLES = 12;
   localparam int BANK_PATH_LIMIT = 10;
   localparam int FIRST_PASS_LIMIT = 44;
+
+  // From the lookup register at the partition's north edge, where the probes see it: the first pass of a
+  // one-fragment message is budgeted at 29 core cycles and bounded at 32.
+  localparam int FIRST_PASS_BUDGET = 29;
+  localparam int FIRST_PASS_BOUND = 32;
 
   // The rail's hold buffer depth as built; the traces fill it to force drops.
   localparam int HOLD_DEPTH = 15;
@@ -1218,12 +1224,16 @@ module rmu_tb;
     wait_gates_closed(4, "end of the idle window");
   endtask
 
-  // one matched two-fragment message whose last fragment is sent alone after a gap
-  task automatic bank_path_probe(int rail, int gap, output real latency);
+  // One matched two-fragment message whose last fragment is sent alone after a gap. The bank path is counted
+  // from the last fragment's lookup register, -1 where no probe sees it.
+  task automatic bank_path_probe(int rail, int gap, output real latency, output int bank_cycles);
     plan p = new_plan(2, 0, 8'(rail));
     desc_item last;
     int guard = 0;
+    bank_cycles = -1;
     wait_posts();
+    lookup_forget(p.key, 1);
+    lookup_watch = 1;
     void'(queue_frag(rail, p.key, 0, 1, 0, p.peer, p.seq, p.tag));
     while (model.placements == 0 || !header_placed(p.key)) begin
       step();
@@ -1241,8 +1251,25 @@ module rmu_tb;
       step();
       guard++;
     end
+    lookup_watch = 0;
     latency = cmpl_cycles(p.key, last);
+    bank_cycles = lookup_cycles(p.key, 1, 0);
   endtask
+
+  function automatic void lookup_forget(bit [9:0] key, int idx);
+    if (lookup_ns.exists({key, 6'(idx)}))
+      lookup_ns.delete({key, 6'(idx)});
+  endfunction
+
+  // core cycles from a fragment's first or last lookup register to the edge that raised its completion
+  function automatic int lookup_cycles(bit [9:0] key, int idx, bit first);
+    bit [15:0] index = {key, 6'(idx)};
+    real loaded;
+    if (!lookup_ns.exists(index) || lookup_ns[index].size() == 0 || !cmpl_edge_ns.exists(key))
+      return -1;
+    loaded = first ? lookup_ns[index][0] : lookup_ns[index][$];
+    return $rtoi((cmpl_edge_ns[key] - loaded) / core_period + 0.5);
+  endfunction
 
   function automatic bit header_placed(bit [9:0] key);
     ref_msg m = model.open_msg(key);
@@ -1254,6 +1281,12 @@ module rmu_tb;
     real worst;
     real best;
     real first_worst;
+    int bank_cycles;
+    int bank_worst;
+    int bank_best;
+    int first_cycles;
+    int first_best;
+    int first_lookup_worst;
     longint start;
     longint done_before;
     int messages;
@@ -1261,15 +1294,25 @@ module rmu_tb;
     // bank path of a matched message, with the gates open and after they closed
     worst = 0.0;
     best = 1000.0;
+    bank_worst = -1;
+    bank_best = 1000;
     for (int i = 0; i < 16; i++) begin
       int gap = (i < 8) ? 20 + i : 300 + 7 * i;
-      bank_path_probe(i % 8, gap, latency);
-      $display("bank path probe %0d (gap %0d): %.1f core cycles from the sampling rx edge to cmpl_valid", i, gap,
-               latency);
+      bank_path_probe(i % 8, gap, latency, bank_cycles);
+      if (bank_cycles >= 0)
+        $display("bank path probe %0d (gap %0d): %.1f core cycles from the sampling rx edge to cmpl_valid, %0d from the lookup register",
+                 i, gap, latency, bank_cycles);
+      else
+        $display("bank path probe %0d (gap %0d): %.1f core cycles from the sampling rx edge to cmpl_valid", i, gap,
+                 latency);
       if (latency > worst)
         worst = latency;
       if (latency < best)
         best = latency;
+      if (bank_cycles > bank_worst)
+        bank_worst = bank_cycles;
+      if (bank_cycles >= 0 && bank_cycles < bank_best)
+        bank_best = bank_cycles;
     end
     $display("FIGURE last_fragment_cycles %0d", $rtoi($ceil(worst)));
     $display("last fragment: %.1f to %.1f cycles, bound %0d (%0d crossing and %0d bank path)", best, worst,
@@ -1277,15 +1320,28 @@ module rmu_tb;
     if (worst > real'(CROSSING_CYCLES + BANK_PATH_LIMIT))
       fail($sformatf("last fragment completes %.1f cycles after its descriptor, bound %0d", worst,
                      CROSSING_CYCLES + BANK_PATH_LIMIT));
+    if (bank_worst >= 0) begin
+      $display("bank path, matched fragment to completion: %0d to %0d core cycles from the lookup register, bound %0d",
+               bank_best, bank_worst, BANK_PATH_LIMIT);
+      $display("FIGURE bank_path_cycles %0d", bank_worst);
+      if (bank_worst > BANK_PATH_LIMIT)
+        fail($sformatf("bank path of %0d core cycles, bound %0d", bank_worst, BANK_PATH_LIMIT));
+    end
+    else
+      $display("note: no partition's lookup register is visible in this build, so the bank path is judged at the ports only");
 
     // first pass of a one-fragment message, gates open and closed
     first_worst = 0.0;
+    first_best = 1000;
+    first_lookup_worst = -1;
     for (int i = 0; i < 8; i++) begin
       plan p = new_plan(1, 0, 8'(i));
       desc_item item;
       int guard = 0;
       wait_posts();
       step((i < 4) ? 30 : 400);
+      lookup_forget(p.key, 0);
+      lookup_watch = 1;
       item = queue_frag(i, p.key, 0, 0, 0, p.peer, p.seq, p.tag);
       while (!item.sent || model.key_busy(p.key)) begin
         step();
@@ -1293,15 +1349,33 @@ module rmu_tb;
         if (guard > 2000)
           break;
       end
+      lookup_watch = 0;
       latency = cmpl_cycles(p.key, item);
-      $display("first pass probe %0d: %.1f core cycles from the sampling rx edge to cmpl_valid", i, latency);
+      first_cycles = lookup_cycles(p.key, 0, 1);
+      if (first_cycles >= 0)
+        $display("first pass probe %0d: %.1f core cycles from the sampling rx edge to cmpl_valid, %0d from the header's lookup register",
+                 i, latency, first_cycles);
+      else
+        $display("first pass probe %0d: %.1f core cycles from the sampling rx edge to cmpl_valid", i, latency);
       if (latency > first_worst)
         first_worst = latency;
+      if (first_cycles > first_lookup_worst)
+        first_lookup_worst = first_cycles;
+      if (first_cycles >= 0 && first_cycles < first_best)
+        first_best = first_cycles;
     end
     $display("FIGURE first_pass_cycles %0d", $rtoi($ceil(first_worst)));
     if (first_worst > real'(FIRST_PASS_LIMIT))
       fail($sformatf("one-fragment message completes %.1f cycles after its descriptor, bound %0d", first_worst,
                      FIRST_PASS_LIMIT));
+    if (first_lookup_worst >= 0) begin
+      $display("first pass, header lookup to completion: %0d to %0d core cycles, budget %0d, bound %0d", first_best,
+               first_lookup_worst, FIRST_PASS_BUDGET, FIRST_PASS_BOUND);
+      $display("FIGURE first_pass_lookup_cycles %0d", first_lookup_worst);
+      if (first_lookup_worst > FIRST_PASS_BOUND)
+        fail($sformatf("first pass of %0d core cycles from the header's lookup, bound %0d", first_lookup_worst,
+                       FIRST_PASS_BOUND));
+    end
 
     // message rate of one-fragment messages from every rail, receives posted ahead
     messages = 320;
@@ -1759,11 +1833,82 @@ module rmu_tb;
         fail($sformatf("same-tag headers complete %0d and %0d, expected one ok and one no_match",
                        cmpl_last[10'(key_a)].status, cmpl_last[10'(key_b)].status));
     end
+
+    ordering_spread_receives();
+  endtask
+
+  // Receive A waits in its set while 1,500 other receives are posted and matched, a share of them in the same
+  // set, so that its other ways are stored and freed many times. Receive B with A's tag and peer then lands in
+  // the set, and a header for them must take A, the older.
+  task automatic ordering_spread_receives();
+    bit [31:0] tag = free_tag(2);
+    bit [7:0] set = tag_set(tag);
+    bit [7:0] peer = 8'd16;
+    int recv_a;
+    int recv_b;
+    int posted = 0;
+    int in_set = 0;
+    int key_a;
+    int key_b;
+    $display("ordering: 1,500 posts between two equal receives");
+    recv_a = post_recv(tag, peer);
+    wait_posts();
+    gen_depth = 8;
+    while (posted < 1500) begin
+      plan p;
+      if (plans.size() >= 32 || post_q.size() >= 8) begin
+        step();
+        continue;
+      end
+      p = new_plan(1, 0, 8'($urandom_range(63)), -1, 0);
+      if (p == null) begin
+        step();
+        continue;
+      end
+
+      // Every fourth receive goes to A's set while it has a way to spare beside the one kept for B.
+      if (posted % 4 == 0 && set_live[set] <= 2) begin
+        do begin
+          p.tag = $urandom();
+          p.tag[7:0] = set ^ p.tag[15:8] ^ p.tag[23:16] ^ p.tag[31:24];
+        end while (p.tag == tag);
+        in_set++;
+      end
+      else if (p.tag == tag)
+        p.tag = ~tag;
+      void'(post_recv(p.tag, p.peer));
+      p.post_index = posts_accepted + post_q.size();
+      plans.push_back(p);
+      posted++;
+      if (posted % 500 == 0)
+        $display("cycle %0d: %0d receives posted, %0d of them in set %0d", cycle, posted, in_set, set);
+    end
+    drain();
+
+    // B, then two headers of A's tag and peer, the second after the first completes
+    recv_b = post_recv(tag, peer);
+    wait_posts();
+    key_a = free_key();
+    model.expect_status(10'(key_a), ST_OK);
+    void'(queue_frag(3, 10'(key_a), 0, 0, 0, peer, 16'd0, tag));
+    wait_done(10'(key_a));
+    key_b = free_key();
+    model.expect_status(10'(key_b), ST_OK);
+    void'(queue_frag(6, 10'(key_b), 0, 0, 0, peer, 16'd0, tag));
+    wait_done(10'(key_b));
+    $display("ordering: A (recv_id %0d) and B (recv_id %0d) in set %0d with %0d receives between them; headers took %0d, then %0d",
+             recv_a, recv_b, set, posted, cmpl_last[10'(key_a)].recv_id, cmpl_last[10'(key_b)].recv_id);
+    if (cmpl_last[10'(key_a)].recv_id != 10'(recv_a) || cmpl_last[10'(key_b)].recv_id != 10'(recv_b))
+      fail($sformatf("tag %h peer %0d: headers took recv_id %0d, then %0d; expected A (%0d), then B (%0d)", tag, peer,
+                     cmpl_last[10'(key_a)].recv_id, cmpl_last[10'(key_b)].recv_id, recv_a, recv_b));
+    drain();
   endtask
 
   task automatic run_bank_hazards();
     real latency;
     real worst;
+    int bank_cycles;
+    int bank_worst;
 
     // S, T, S grants in one bank: two matched messages streamed from alternate rails
     $display("bank hazards: S, T, S grants");
@@ -1795,15 +1940,23 @@ module rmu_tb;
     // last fragments around the closing of the bank gate
     $display("bank hazards: lookups around the gate closing");
     worst = 0.0;
+    bank_worst = -1;
     for (int gap = 0; gap < 24; gap++) begin
-      bank_path_probe(gap % 8, 4 + gap, latency);
+      bank_path_probe(gap % 8, 4 + gap, latency, bank_cycles);
       if (latency > worst)
         worst = latency;
+      if (bank_cycles > bank_worst)
+        bank_worst = bank_cycles;
     end
     $display("gate probes: worst %.1f cycles from the sampling rx edge to cmpl_valid", worst);
     if (worst > real'(CROSSING_CYCLES + BANK_PATH_LIMIT))
       fail($sformatf("gate probe completes %.1f cycles after its descriptor, bound %0d", worst,
                      CROSSING_CYCLES + BANK_PATH_LIMIT));
+    if (bank_worst >= 0) begin
+      $display("gate probes: worst bank path %0d core cycles from the lookup register", bank_worst);
+      if (bank_worst > BANK_PATH_LIMIT)
+        fail($sformatf("gate probe's bank path of %0d core cycles, bound %0d", bank_worst, BANK_PATH_LIMIT));
+    end
 
     // drop while the header is deferred
     $display("bank hazards: drop while the header is deferred");
@@ -2154,6 +2307,97 @@ module rmu_tb;
       void'(queue_frag(0, first.key, 0, 0, 1, first.peer, first.seq, first.tag));
       drain();
     end
+
+    config_aborts_in_traffic();
+  endtask
+
+  // Slot aborts while match results flow. Each aborted message has two to four fragments held on other rails and
+  // no header, so its abort sends a flush release, while short messages from every rail keep the match unit busy.
+  task automatic config_aborts_in_traffic();
+    bit [9:0] aborted [$];
+    longint seen_before = aborts_seen;
+    longint beside_before = aborts_beside_results;
+    longint results = 0;
+    longint traffic_cycles = 0;
+    $display("config: slot aborts during match traffic");
+    gen_min_frags = 1;
+    gen_max_frags = 1;
+    gen_ordered_pct = 0;
+    gen_peers = 64;
+    gen_depth = 8;
+    for (int batch = 0; batch < 3; batch++) begin
+      bit [9:0] keys [$];
+      desc_item items [$];
+
+      // Hold each batch's fragments while the rails are quiet. A fragment still retried when its abort lands
+      // would open the slot again, as the interface allows, and that message would never complete.
+      gen_on = 0;
+      while (plans.size() > 0 || !rails_empty())
+        step();
+      for (int k = 0; k < 16; k++) begin
+        int i = 16 * batch + k;
+        int key = free_key(i % 8);
+        int frags = 2 + i % 3;
+        if (key < 0) begin
+          fail("no free key for a slot abort");
+          break;
+        end
+        for (int j = 1; j <= frags; j++)
+          items.push_back(queue_frag((i + 3 * j) % 8, 10'(key), j, frags, 0, 8'd0, 16'd0, 32'd0));
+        keys.push_back(10'(key));
+      end
+      foreach (items[j])
+        wait_sent(items[j]);
+      step(100);
+
+      // abort them one at a time under traffic
+      gen_on = 1;
+      step(200);
+      results -= match_results;
+      traffic_cycles -= cycle;
+      foreach (keys[k]) begin
+        int mark = done_mark(keys[k]);
+        model.abort_request(keys[k]);
+        model.expect_status(keys[k], ST_ABORTED);
+        axi_write(REG_ABORT_KEY, 32'(keys[k]));
+        wait_done(keys[k], 500, mark);
+        key_rsv[keys[k]] = 1;
+        aborted.push_back(keys[k]);
+      end
+      results += match_results;
+      traffic_cycles += cycle;
+      $display("cycle %0d: %0d slot aborts done", cycle, aborted.size());
+    end
+    gen_on = 0;
+    if (abort_probes == 0)
+      $display("note: the bank cluster is not visible in this build, so aborts beside match results are not counted");
+    else begin
+      $display("slot aborts: %0d in %0d cycles of traffic with %0d match results registered; %0d aborts pending in a cycle with a match result",
+               aborts_seen - seen_before, traffic_cycles, results, aborts_beside_results - beside_before);
+      $display("FIGURE aborts_beside_match_results %0d", aborts_beside_results - beside_before);
+    end
+    drain();
+
+    // The aborted keys carry whole messages again. A held copy left on a rail would be replayed at their release
+    // as a fragment of the aborted message, and every hold buffer must then take its full depth again.
+    $display("config: aborted keys used again");
+    foreach (aborted[i]) begin
+      plan p = new();
+      p.key = aborted[i];
+      p.frags = 4;
+      p.ordered = 0;
+      p.peer = 8'd37;
+      p.seq = 16'($urandom());
+      p.tag = free_tag();
+      void'(post_recv(p.tag, p.peer));
+      p.post_index = posts_accepted + post_q.size();
+      model.expect_status(p.key, ST_OK);
+      plans.push_back(p);
+      if (post_q.size() > 16)
+        wait_posts();
+    end
+    drain();
+    check_hold_capacity();
   endtask
 
   task automatic run_faults();
@@ -2773,6 +3017,17 @@ module rmu_tb;
     check_hold_capacity();
   endtask
 
+  // regional gate enables seen by the probes
+  function automatic void gate_summary();
+    if (gate_names.size() == 0) begin
+      $display("note: no regional clock gate is visible in this build, so no enable is checked");
+      return;
+    end
+    foreach (gate_names[i])
+      $display("gate enable %s: checked in %0d cycles, closed in %0d", gate_names[i], gate_cycles[i],
+               gate_closed[i]);
+  endfunction
+
   // main
 
   // rx clocks within 100 ppm of 390.625 MHz, scaled with the core period
@@ -2848,9 +3103,11 @@ module rmu_tb;
     end
     model.finish();
     model.summary();
+    gate_summary();
     $display("run %s ends at cycle %0d (%0d ns)", test_name, cycle, longint'($realtime));
-    if (model.errors > 0 || bench_errors > 0) begin
-      $display("%0d model errors, %0d bench errors", model.errors, bench_errors);
+    if (model.errors > 0 || bench_errors > 0 || gate_errors > 0 || abort_errors > 0) begin
+      $display("%0d model errors, %0d bench errors, %0d probe errors", model.errors, bench_errors,
+               gate_errors + abort_errors);
       $display("BENCH FAIL");
     end
     else
