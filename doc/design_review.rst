@@ -404,3 +404,110 @@ requirement's approximate 1,650, eight of them the ``desc_ready`` outputs.
 The south edge holds them, at three M5 tracks a pin in the crowded east
 region. A sender that reuses a live message key is outside the contract.
 Where the unit can see it, it is counted as a protocol error.
+
+Closure findings
+----------------
+
+Rows C1 to C9 come from reading the first full pass's layout (top-12) and its
+sign-off run. Each fix is in the flow, and each row names the run that
+measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The trunk's two halves were unmatched. One root beside the clock
+       multiplexer drove both runs, the east hub stood 161 um away against
+       106 um in the west, and the plan of 200 ps counted none of the
+       trunk's own stages. 8 of 12 taps missed the plan by 23 to 37 ps.
+     - high
+     - Each half has its own root, and every tap is planned from the trunk
+       as laid, measured with its tap loads alone before the trees are
+       built (``doc/trunk.rst``). The earlier taps reach the plan through
+       delay buffers.
+     - top-13's clock stage (``reports/cts_taps.txt``) and
+       ``make top-layout-checks`` on its extracted routes
+   * - C2
+     - Ungated branches were padded to gated depth. The tree builder
+       lengthens a tree's free branches to its gated ones, and a gate left
+       by its enable logic drove its registers over a long net. top-12's band
+       sectors came out up to 407 ps below their tap against 340.
+     - high
+     - Every inferred gate is moved to the centre of its registers before
+       the trees are built, and wide leaves are split by copies of their
+       driver instead of a new stage.
+     - top-13's clock stage (branch depths in ``logs/4_1_cts.log``); the
+       deepest sectors still reach 467 ps below their tap, listed as a miss
+   * - C3
+     - The regional gates' clock advance was not measured. The
+       specification allows 350 ps between a gate's clock pin and its flops.
+     - medium
+     - ``scripts/layout/gate_advance.tcl`` reports each of the ten gates at
+       SS and FF and fails past 350 ps.
+     - ``make rail-layout-checks``, ``make top-layout-checks``; its
+       damage cases in ``tests/cases/layout/gate_advance``
+   * - C4
+     - A port fed an inferred clock gate. The completion output registers'
+       gate took its enable from ``cmpl_ready``, a port with a 500 ps
+       budget, and lost the gate's clock advance as well: -333.6 ps at SS in
+       top-12's sign-off. ``post_valid`` did the same to the posted-receive
+       buffer (-173.7 ps).
+     - high
+     - Synthesis leaves those registers ungated, with their enables as
+       multiplexers (``SYNTH_UNGATED``).
+     - top-13's sign-off ``slack``
+   * - C5
+     - Hold buffers stood on a port's shared net. In top-12 three buffers
+       (183.6 ps) on ``cmpl_ready``'s net delayed every load, the setup-critical
+       gate enable among them.
+     - medium
+     - Not yet fixed. The hold repair at the global route is shared with the
+       partition's flow.
+     - open
+   * - C6
+     - The cluster was not widened when its middle overflowed. top-12's
+       bank logic packed x 180 to 280 um, the first global route after the
+       tree overflowed on that cut, and every router violation stood there.
+     - high
+     - The bank cluster spans partitions 1 to 6 as far as the match unit
+       leaves room (x 67.8 to 442.3 um).
+     - top-13's global route (``reports/grt_congestion.rpt``)
+   * - C7
+     - The router was capped at four passes and saved its routes with 2,552
+       violations.
+     - high
+     - The top's detailed route runs until no violation is left, as the
+       partition's does.
+     - top-13's detailed route (``logs/5_3_route.log``)
+   * - C8
+     - The bump counts were unequal. The two offset 40 um grids give 75 VDD
+       and 56 VSS bumps on this die, and VSS, with fewer, had the larger
+       drop (5.22% against 3.74%).
+     - high
+     - The bumps are kept. The path from the mesh into the SRAMs' supply
+       pins is strengthened instead, which carried about half of a
+       regfile's drop: SRAM M5 straps of 0.216 um every 1.08 um a net (two
+       cut columns a stack, twice the stacks), and M8 and M9 at 2 um. A
+       balanced 66/65 bump pattern brought VSS down but VDD up, and is not
+       used.
+     - the early IR run on top-13's placement with that grid: 1.61% (VDD)
+       and 2.20% (VSS), against 3.57% and 4.70% with top-13's own grid
+       (``runs/top-13-closure-first-build.rst``); not yet routed
+   * - C9
+     - The early IR run under-read sign-off: 1.73% and 2.41% against 3.74%
+       and 5.22%.
+     - medium
+     - The early run takes sign-off's method. Each SRAM draws its own
+       Liberty power on top of the specification's figure, each partition
+       its signed-off 3.4 mW (the run had 4 to 5 mW and 6.5 mW), M8 and M9
+       take M7's resistance, and the drop is solved without the kit's
+       Liberty loaded, which read 4.60% where sign-off reads 3.74% on the
+       same database.
+     - the early IR run on top-12's placement: 3.73% and 5.34%, against
+       sign-off's 3.74% and 5.22% (``runs/top-13-closure-first-build.rst``)

@@ -347,21 +347,22 @@ $(TOP_BUILD)/5_2_clearance.odb: $(TOP_BUILD)/stamps/5_2_clearance.stamp
 	@grep '^clearance:' $(TOP_BUILD)/logs/5_2_clearance.log
 
 # Detailed route
-# The router runs until no violation is left, as in the partition. Until top-12 its passes were bounded to
-# three after the first, which left 2,552 violations in the band's middle.
-TOP_ROUTE_VARS = $(TOP_STAGE_VARS)
+# The router's passes are bounded by memory, not by convergence (flow/top/detail_route.tcl gives the cause): passes
+# 0 to 13, which took top-13's first route from 53,296 violations to 84.
+TOP_ROUTE_VARS = $(TOP_STAGE_VARS) DETAIL_ROUTE_ITERATIONS
+$(TOP_BUILD)/%: private DETAIL_ROUTE_ITERATIONS = 13
 
 $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_clearance.odb
 $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/stamps/5_3_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_3_route.odb
 
 $(TOP_BUILD)/stamps/5_3_route.stamp: $(TOP_BUILD)/5_2_clearance.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/detail_route.tcl $(TOP_TCL_COMMON),$(TOP_ROUTE_VARS))
 
 # Detailed routing runs on fourteen threads, and always on fourteen, since its result depends on the count. It
 # has the machine to itself, and the top has about eight times the partition's cells.
 $(TOP_BUILD)/5_3_route.odb: private override NUM_THREADS = 14
 $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
-	$(call run_openroad,flow/common/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
+	$(call run_openroad,flow/top/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_3_route.log | tail -n 3
 
 # The top has no hold ECO stage: the ECO routes the whole level again (flow/common/hold_eco.tcl), which at the top
