@@ -463,21 +463,32 @@ $(TOP_BUILD)/rmu_top_routed.png: $(TOP_BUILD)/6_final.odb flow/top/picture.py
 	  || { tail -n 20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
 
 # Early IR drop
-# The placed top at TT with the default switching activity, the specification's SRAM powers and each partition's
-# estimate of 6.5 mW (its database after the clock trees, at TT, with the same activity), fed at the bump
-# points of the sign-off configuration. Run it before the bump map is fixed.
-TOP_IR_VARS = $(TOP_STAGE_VARS) IR_REPORT IR_ACTIVITY IR_MACRO_MW IR_SUPPLY IR_SOURCES IR_BUMP_UM
-$(TOP_BUILD)/reports/ir_early.txt: FLOW_INPUT = $(TOP_BUILD)/3_2_place.odb
-$(TOP_BUILD)/reports/ir_early.txt: FLOW_LIBS = $(call asap7_libs,TT,$(TOP_VT)) \
+# The placed top at TT with the default switching activity, fed at the bump points of the sign-off configuration.
+# Each SRAM draws what sign-off gives it: the specification's figure (4 mW a two-port, 5 mW a single-port SRAM)
+# on top of its own liberty power on the workload, which top-12's sign-off read at 5.35 mW for a bank regfile,
+# 3.43 mW for the epoch regfile and 1.78 mW for a match RAM. Each partition draws its own sign-off's 3.4 mW
+# (rail-09). The first step writes every instance's power and every layer's resistance with the kit loaded; the
+# second solves each net without it, as sign-off does. Run it before the bump map is fixed.
+TOP_IR_VARS = $(TOP_STAGE_VARS) IR_STEP IR_REPORT IR_POWERS IR_ACTIVITY IR_MACRO_MW IR_SUPPLY IR_SOURCES IR_BUMP_UM
+TOP_IR_FILES = $(TOP_BUILD)/reports/ir_early_power.tsv $(TOP_BUILD)/reports/ir_early.txt
+$(TOP_IR_FILES): FLOW_INPUT = $(TOP_BUILD)/3_2_place.odb
+$(TOP_IR_FILES): IR_REPORT = $(TOP_BUILD)/reports/ir_early.txt
+$(TOP_IR_FILES): IR_POWERS = $(TOP_BUILD)/reports/ir_early_power.tsv
+$(TOP_IR_FILES): IR_ACTIVITY = 0.1
+$(TOP_IR_FILES): IR_MACRO_MW = fakeregfile_128x64 9.35 fakeregfile_64x64 7.43 fakeram_256x64 6.78 rmu_rail 3.4
+$(TOP_IR_FILES): IR_SUPPLY = 0.7
+$(TOP_IR_FILES): IR_SOURCES = $(TOP_SOURCES)
+$(TOP_IR_FILES): IR_BUMP_UM = 1.6
+$(TOP_BUILD)/reports/ir_early_power.tsv: IR_STEP = power
+$(TOP_BUILD)/reports/ir_early_power.tsv: FLOW_LIBS = $(call asap7_libs,TT,$(TOP_VT)) \
   $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB)
-$(TOP_BUILD)/reports/ir_early.txt: IR_REPORT = $(TOP_BUILD)/reports/ir_early.txt
-$(TOP_BUILD)/reports/ir_early.txt: IR_ACTIVITY = 0.1
-$(TOP_BUILD)/reports/ir_early.txt: IR_MACRO_MW = fakeregfile_128x64 4.0 fakeregfile_64x64 4.0 fakeram_256x64 5.0 rmu_rail 6.5
-$(TOP_BUILD)/reports/ir_early.txt: IR_SUPPLY = 0.7
-$(TOP_BUILD)/reports/ir_early.txt: IR_SOURCES = $(TOP_SOURCES)
-$(TOP_BUILD)/reports/ir_early.txt: IR_BUMP_UM = 1.6
+$(TOP_BUILD)/reports/ir_early.txt: IR_STEP = drop
+$(TOP_BUILD)/reports/ir_early.txt: FLOW_LIBS =
 
-$(TOP_BUILD)/reports/ir_early.txt: $(TOP_BUILD)/3_2_place.odb $(TOP_SOURCES) flow/top/ir.tcl
+$(TOP_BUILD)/reports/ir_early_power.tsv: $(TOP_BUILD)/3_2_place.odb flow/top/ir.tcl
+	$(call run_openroad,flow/top/ir.tcl,$(TOP_BUILD)/logs/ir_early_power.log,$(TOP_IR_VARS))
+
+$(TOP_BUILD)/reports/ir_early.txt: $(TOP_BUILD)/reports/ir_early_power.tsv $(TOP_SOURCES)
 	$(call run_openroad,flow/top/ir.tcl,$(TOP_BUILD)/logs/ir_early.log,$(TOP_IR_VARS))
 	@cat $@
 
