@@ -39,7 +39,10 @@ puts [format "bumps: %d columns from %.2f um, %d rows from %.2f um, every %.1f u
 # nearest M8 strap of their net, and the early IR run read 9.8%. Signals stop at M7, so M8 and M9 carry power
 # only. Strap offsets count from the core's corner.
 set mesh_pitch [expr {$pitch / 5.0}]
-set mesh_width 1.6
+# M8 and M9 stand at the deck's widest, 2 um (M8.W.5, M9.W.5): sign-off feeds each bump point over a square of
+# the M9 strap's width, and at 1.6 um top-12's placement read 2.40% VDD and 3.38% VSS in the early run, against
+# 1.78% and 2.53% at 2 um.
+set mesh_width 2.0
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -66,7 +69,11 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # The straps take the SRAMs' M4 supply pins up to the M8 mesh, which crosses every SRAM.
 define_pdn_grid -name srams -macro -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+# The straps stand at 0.216 um every 1.08 um a net, so that each M5 to M8 stack takes two columns of cuts and each
+# SRAM twice as many stacks in the same M8 rows, leaving M6 as it was. At 0.12 um every 2.16 um the stacks and the
+# straps took 12 of the 19 mV that a lone bank regfile drew from the bumps, and top-12's sign-off read 3.74% VDD
+# and 5.22% VSS in the regfile row.
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 # Each M5 strap meets each M8 strap of its net through a stack of three cut layers. Left to fill the M8 strap's
 # 1.6 um, the stacks took the M6 tracks in two fifths of every regfile's height (24 rows of cuts), and M6 is the
