@@ -51,23 +51,14 @@ if {$level eq "rail"} {
   foreach clock {core_clk rx_clk} {
     dict set record $clock [spread [latencies $sinks $clock]]
   }
-  file mkdir [file dirname [setting CHECK_RECORD]]
-  set handle [open [setting CHECK_RECORD] w]
-  puts $handle [list set partition_source [setting CHECK_INPUT]]
-  puts $handle [list set partition_clocks $record]
-  close $handle
-  puts "wrote [setting CHECK_RECORD]"
+  write_record CHECK_RECORD partition_clocks $record
   finish
 }
 
 # Read the partition's internal latencies
 # The partition's Liberty view holds no usable figure for them, so they come from the partition's own check, as
 # {count min mean max} from its clock pin.
-set record [setting CHECK_PARTITION_CLOCKS]
-if {![file exists $record]} {
-  error "no partition latencies in $record: run the partition's checks first"
-}
-source $record
+read_record CHECK_PARTITION_CLOCKS "partition latencies"
 puts "partition trees from $partition_source: $partition_clocks"
 
 # Find each partition's clock pins

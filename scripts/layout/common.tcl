@@ -141,3 +141,23 @@ proc spread {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   return [list [llength $values] $low $mean $high]
 }
+
+# Write a partition's figures to the record that the top's check reads
+proc write_record {name variable value} {
+  set file [setting $name]
+  file mkdir [file dirname $file]
+  set handle [open $file w]
+  puts $handle [list set partition_source [setting CHECK_INPUT]]
+  puts $handle [list set $variable $value]
+  close $handle
+  puts "wrote $file"
+}
+
+# Read the partition's record into the global scope
+proc read_record {name what} {
+  set file [setting $name]
+  if {![file exists $file]} {
+    error "no $what in $file: run the partition's checks first"
+  }
+  uplevel #0 [list source $file]
+}

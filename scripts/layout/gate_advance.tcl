@@ -171,26 +171,17 @@ dict for {label name} $gates {
 
 # Record the partition's gate for the top
 if {$level eq "rail"} {
-  file mkdir [file dirname [setting CHECK_GATE_RECORD]]
-  set handle [open [setting CHECK_GATE_RECORD] w]
-  puts $handle [list set partition_source [setting CHECK_INPUT]]
-  puts $handle [list set partition_gates $own]
-  close $handle
-  puts "wrote [setting CHECK_GATE_RECORD]"
+  write_record CHECK_GATE_RECORD partition_gates $own
   finish
 }
 
 # Quote the partitions' gates from the partition's record
 # Each partition's gate and the flops under it lie inside the partition, which the top holds as a block, so the
 # advance is the partition's own and the same in every copy. Only the gate's clock pin moves with the copy's tap.
-set record [setting CHECK_PARTITION_GATES]
-if {![file exists $record]} {
-  error "no partition gate figures in $record: run the partition's checks first"
-}
-source $record
+read_record CHECK_PARTITION_GATES "partition gate figures"
 puts "partition gates from $partition_source"
 if {![dict size $partition_gates]} {
-  error "$record holds no gate"
+  error "[setting CHECK_PARTITION_GATES] holds no gate"
 }
 
 set partitions {}
