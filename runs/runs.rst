@@ -304,3 +304,16 @@ before a clock tree exists.
        first pass 29 cycles from the lookup register; 5 of 5 bad inputs
        caught
      - ``bench-probes-01.rst``
+   * - top-13
+     - rmu_top
+     - first closure build: registers behind short-budget ports ungated,
+       cluster widened over partitions 1 to 6, trunk re-laid and planned
+       as laid, gates at their registers; routed to pass 13, GDS, partial
+       sign-off (timing and layout groups)
+     - -272.6 (sign-off)
+     - -69,640 (sign-off)
+     - -36.7 SS func, -8.7 FF func, -54.8 SS shift, -22.7 FF shift (sign-off)
+     - 3 in the first global route after the tree
+     - 84 after pass 13 (killed for memory in pass 14 when unbounded)
+     - 51.8%
+     - ``top-13-closure-first-build.rst``

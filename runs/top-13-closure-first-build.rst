@@ -139,7 +139,7 @@ setup -94.8 to -90.8 ps, TNS -25.6 to -17.1 ns).
      - Skew (ps)
    * - top-12
      - 532.2
-     - 
+     - not kept
      - 673.7
      - 141.5
    * - top-13
@@ -208,8 +208,10 @@ stubborn tiles (48.8 GB resident, the machine has 47 GB):
    Out of memory: Killed process 10780 (openroad.bin) total-vm:49795280kB, anon-rss:48839276kB
 
 The stage now ends after pass 13, the last that the machine holds
-(``DETAIL_ROUTE_ITERATIONS``), which reproduces the same 84 violations at a
-fixed thread count. That bound comes from memory, not from convergence.
+(``DETAIL_ROUTE_ITERATIONS``). Run again so, on the same thread count, it
+reproduced the same 84 violations: 70 shorts of signal wires to VDD or VSS
+and 14 spacing violations, all on M3, 48 of them at x 200 to 300 um, y 100
+to 150 um. The route took 62 minutes to pass 13 and 1,118,884 vias. That bound comes from memory, not from convergence.
 Passes over stubborn tiles need fewer threads, or a second session on the
 saved routes, which has not been tried.
 
@@ -283,3 +285,129 @@ top-13's own grid reads 3.57% and 4.70% there. top-13 itself is built with
 the old grid; the new one lands after its build and has not been routed. Its
 M5 straps take about half of the M5 tracks over the SRAMs (18% before), and
 neither routing nor the deck has judged it yet.
+
+Routed and extracted
+--------------------
+
+The final stage reads SS setup -272.6 ps (TNS -69.6 ns), hold -36.7 ps; FF
+setup +104.2 ps, hold -8.8 ps. ``make top-layout-checks`` on the extracted
+routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-12
+     - top-13
+     - Limit
+   * - core_clk insertion at the top (SS)
+     - 685.5 ps
+     - 639.0 ps
+     - 600 ps
+   * - core_clk skew at the top (SS)
+     - 194.0 ps
+     - 196.7 ps
+     - 100 ps
+   * - core_clk in each partition, insertion and skew
+     - 
+     - 527.3 to 545.0 ps, 38.2 ps
+     - 600 ps, 80 ps
+   * - Trunk taps against plan (SS)
+     - 8 of 12 off by 23.0 to 36.7 ps
+     - all 12 early, by 34.8 to 85.3 ps
+     - 20 ps
+   * - Bank gate and match gate advance (SS)
+     - 385.6 and 352.8 ps
+     - 367.6 and 334.4 ps
+     - 350 ps
+   * - Utilization
+     - 51.6%
+     - 51.8%
+     - 50 to 54%
+   * - Channels
+     - 7.72 to 8.15 um
+     - 7.72 to 8.15 um
+     - 10 um
+   * - SLVT share
+     - 3.44%
+     - 3.84%
+     - 28%
+
+Every tap came out early on the extracted routes, against 14.1 ps or less
+from the plan at the clock stage. The trunk's wires are estimated there with
+M5's resistance (``set_wire_rc -clock -layer M5``), and the router takes the
+long runs to the upper layers: the plan, set from that estimate, is 35 to
+85 ps too late. The next trunk plan must come from the extracted trunk, or
+the clock stage must estimate the trunk with the layers that it routes on.
+The whole tree moved earlier with it (mean 519.9 ps against 580 planned),
+so the insertion limit is missed only at the deep end of the band sectors.
+
+Flat timing (``make flat-timing``, both netlists, each copy's SPEF) reads
+func SS setup -272.6 ps and hold -12.3 ps, func FF hold -8.7 ps, shift SS
+hold -66.3 ps and shift FF hold -14.7 ps, with the same insertion and skew.
+
+Sign-off
+--------
+
+Two partial runs (``--only``, so ``SIGNOFF PARTIAL``/``FAIL`` and no
+``--record`` row) were made on top-13's database: the timing group in
+``build/signoff_top13_timing`` and the layout group in
+``build/signoff_top13_layout``. A whole run takes over two hours at the top
+and did not fit. The checks not run are power, ir, routing, the function
+and logic checks, and the project checks.
+
+- ``drc`` passes on the 225 windows that the deck ran. Its only failing item
+  was the pending row of top-12's markers, now removed. top-12 left 77
+  markers in 7 rules.
+- ``lvs``: 6 of 7 items pass, 2 shorts (VSS to three signal nets and VDD to
+  three), from the router's M3 shorts (top-12: 109).
+- ``macros``, ``placement``, ``grid``, ``corners`` and ``parasitics`` pass.
+- ``slack``: setup -272.6 ps at SS over 1,543 endpoints; TT and FF setup
+  pass. Hold -36.7 ps (func SS), -13.6 (func TT), -8.7 (func FF), -54.8
+  (shift SS), -13.7 (shift TT), -22.7 (shift FF).
+- ``electrical``: 257 pins over 0.32 ns at SS (worst 0.441 ns), 70 at TT,
+  74 at FF (top-12: 124, 25, 21).
+
+The failing setup endpoints at SS, by start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - Cause
+   * - ``u_cfg.clear_hold`` (``cfg_clk``) into the banks' statistics
+       counters and clock-gate enables
+     - 742
+     - -272.6
+     - Eight hold buffers (about 265 ps) from the shift-mode hold repair on
+       a crossing path, a gate clocked at 369.9 ps and ``cfg_clk``'s
+       registers at 628 ps
+   * - the bank pipeline and the cluster's lanes
+     - about 740
+     - -115.0
+     - skew in the band sectors; the cluster's broadcast nets over 375 um
+   * - ``post_valid`` into the match gate's enable register
+     - 53
+     - -85.3
+     - the enable register samples the port directly
+   * - ``cmpl_ready`` into the ungated completion registers
+     - 60
+     - -27.9
+     - hold buffers on the port's net (top-12: -333.6 ps into their gate)
+
+Next
+----
+
+- Trunk plan from the extracted trunk, or the clock stage's estimate on the
+  routed layers; find what moves the regional gates off their taps.
+- Band sectors: balance gated and free branches without deepening the
+  whole sector, and cap the gate-balancing pads.
+- ``cfg_clk`` to ``core_clk`` paths: keep the shift hold repair from putting
+  buffer chains on functional crossing paths, and bring ``cfg_clk``'s mean to
+  ``core_clk``'s.
+- Hold delay on the branches, not on a port's shared net.
+- The grid merged after the build: route it and run ``ir`` and ``drc``.
+- The router's 84 M3 shorts to the supply, and the slew misses, by a
+  scripted ECO on the routed database.

@@ -14,108 +14,93 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-12, with 2,552 router violations left):
+*The routed top level (run top-13, with 84 router violations left):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
-above partitions 2 to 5 and the match unit's five macros above partitions 6
-and 7. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
+above partitions 1 to 6 and the match unit's five macros above partition 7
+and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
 routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 
 ## Targets and results
 
 Each figure comes from the run that its row names (records in `runs/`).
 The partition's figures come from its routed database of rail-09 and its
-whole sign-off run; the top's from top-12: its clock stage, its global
-route, its routed database, which still holds 2,552 router violations,
-and its whole sign-off run, built on the partition's signed-off views.
+whole sign-off run, made again on the limits as changed at RTL freeze. The
+top's come from top-13, the first closure build (flow of commit 92537a8):
+its clock stage, its global route, its routed database, which still holds
+84 router violations, and two partial sign-off runs (timing and layout
+groups); rows that name top-12 were not run again on top-13. The grid
+change merged after top-13 (commit 65f3dbd) is judged only by the early IR
+run.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. SRAM figures at the top are estimates, because the kit's SRAM
 views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 26 checks | rail-09 |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | SIGNOFF FAIL, 20 checks pass, a whole run in both modes; macros and record failed only on their pending rows, since removed; routing, ir, drc, lvs, slack, clocks, electrical and goals stay open (see Status) | top-12 |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits | rail-09 (`build/signoff_rail13b`) |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-13, partial runs: drc, macros, placement, grid, corners and parasitics pass; lvs (2 shorts), slack and electrical open. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-13, top-12 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
-| core_clk 1.0 GHz, top | setup -333.6 ps at SS in sign-off (905 endpoints; the worst is the clock-gate enable from `cmpl_ready`), -121.5 ps at TT and -0.4 ps at FF on that one gate; hold -30.5 ps (func SS), -22.4 ps (func FF), -39.6 ps (shift SS), -35.1 ps (shift FF) | top-12 |
+| core_clk 1.0 GHz, top | setup -272.6 ps at SS in sign-off (1,543 endpoints, 742 of them from the `cfg_clk` register `u_cfg.clear_hold` through shift-repair hold buffers); TT and FF setup pass; hold -36.7 ps (func SS), -8.7 ps (func FF), -54.8 ps (shift SS), -22.7 ps (shift FF) | top-13 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | placement: 0; after the clock tree, 35 overflows of one track in the first global route (top-10: 42); 2,552 violations after the router's four passes (top-10: 13,402), in the band's middle under the bank cluster | top-12 |
+| Top routing with no overflow | placement: 0; after the clock tree, 3 overflows of one track in the first global route (top-12: 35); 84 violations (M3 shorts to the supply and spacing) after the router's 14 passes (top-12: 2,552) | top-13 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
-| Cells: partition about 22,000, top's own about 18,000, total about 194,000 | 12,452 per partition without fill and taps (routed); 79,335 at the top after global routing | rail-09, top-12 |
-| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.6% at the top, routed | rail-09, top-12 |
-| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-12 |
-| SLVT at most 28% of cells | 2.59% (routed partition), 3.44% at the top, routed | rail-09, top-12 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); top: 685.5 ps and 194.0 ps of skew at SS on the extracted routes (673.7 ps and 141.5 ps after the tree), not met | rail-09, top-12 |
-| Every trunk tap within 20 ps of its plan (200 ps at SS) | extracted: partitions 0 to 3 within 10.0 ps at SS and 13.5 ps at FF; the other 8 taps miss by 23.0 to 36.7 ps at SS | top-12 |
-| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; bank gate 385.6 ps and match gate 352.8 ps at SS, not met (215.8 and 200.2 ps at FF) | rail-09, top-12 |
+| Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 10,986 synthesized per partition (12,452 routed without fill and taps); 59,054 synthesized at the top | rail-09, top-13 |
+| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-13 |
+| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-13 |
+| SLVT at most 28% of cells | 2.59% (routed partition), 3.84% at the top, routed | rail-09, top-13 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top each partition's registers 527.3 to 545.0 ps with 38.2 ps of skew; the domain 639.0 ps and 196.7 ps of skew at SS on the extracted routes, not met | rail-09, top-13 |
+| Every trunk tap within 20 ps of its plan (240 ps at SS, the east tap 258 ps) | within 14.1 ps of plan at the clock stage; on the extracted routes every tap is early by 34.8 to 85.3 ps at SS, not met | top-13 |
+| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 334.4 ps; bank gate 367.6 ps at SS, not met (207.9 ps at FF) | rail-09, top-13 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
 | Idle standard-cell power at most 15% of full load | 7.84% at TT (estimate: routed partition, top placed without its tree); not run again | rail-04, top-06 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in sign-off, at the bank regfile row, not met | rail-09, top-12 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; the grid merged after top-13 reads 1.61% and 2.20% in the early run on top-13's placement, which now reads as sign-off does, not yet routed | rail-09, top-12, top-13 |
 | Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-12's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
-| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -289.9 ps, hold -30.5 ps; func FF hold -22.4 ps; shift SS hold -57.6 ps, shift FF -31.6 ps | top-12, rail-09 |
+| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -272.6 ps, hold -12.3 ps; func FF hold -8.7 ps; shift SS hold -66.3 ps, shift FF -14.7 ps | top-13, rail-09 |
 
 ## Status
 
-The partition (rail-08) is routed, with GDS and views, and its whole
-sign-off run passes every check but `sdc`
-(runs/rail-08-buffers-in-shift.rst). Its constraints now count the
-descriptor inputs' hold of 0 from `rx_clk` at the partition pin, so that
-the partition, not the top, pays for its own tree's 300 ps on those 129
-bits, once for all eight copies (runs/rail-07-descriptor-hold.rst). Hold
-repair may use the kit's HB delay cells. In rail-08 OpenSTA moved the
-`-max` of those inputs to the pin along with the `-min`, 295 ps looser than
-the budget, which sign-off's `sdc` check caught; the constraints now add
-the registers' mean arrival to the `-max`, and rail-09 with it ends
-SIGNOFF PASS (runs/rail-09-descriptor-max.rst).
+The partition is signed off: rail-09's whole sign-off run passes on the
+limits as changed at RTL freeze (the outlines as `die_area_um2` goals and the
+corrected planned sizes), with its figures unchanged. The top is not signed
+off; every miss stands in `signoff/pending` with its figure and cause.
 
-The first full pass is complete: both levels are routed, with GDS, and
-have had whole sign-off runs in both modes, flat timing and the project's
-own checks. The partition is signed off; the top is not, and every miss
-stands in `signoff/pending` with its figure and cause. The top's first
-global route after the tree still overflows (35 tracks), against the rule
-of no overflow before detailed routing.
+Closure of the top has begun with top-13, built from synthesis with the
+first set of fixes (runs/top-13-closure-first-build.rst):
 
-The top (top-12) is built against the partition's signed-off views and
-carries the fixes that top-10's whole sign-off run and top-11's global
-route called for (runs/top-12-final-views-and-clearances.rst):
+- The registers behind `cmpl_ready` and `post_valid` are left ungated by
+  synthesis. The completion path that missed by 333.6 ps into its gate in
+  top-12 misses by 27.9 ps at the registers' inputs.
+- The bank cluster spans partitions 1 to 6. The first global route after
+  the tree leaves 3 overflows of one track (35), and the router 84
+  violations (2,552), all M3 shorts and spacing at the supply.
+- Each half of the trunk has its own root, and every tap is planned from the
+  trunk as laid. At the clock stage every tap is within 14.1 ps of its plan,
+  but the extracted trunk is faster than the clock stage's estimate and
+  every tap comes out 34.8 to 85.3 ps early.
+- Inferred gates stand at their registers, and wide leaves are split by
+  copies of their driver. The band sectors are still up to 467 ps deep
+  below their tap, and core_clk's skew is 196.7 ps.
+- The early IR run now reads as sign-off does, and the grid with stronger
+  stacks into the SRAMs, merged after top-13's build, reads 1.61% and 2.20%
+  on top-13's placement. It has not been routed.
+- The detailed route ran unbounded and came down to 84 violations in 14
+  passes, then was killed for memory in its first pass over stubborn tiles.
+  The stage now stops after that 14th pass.
+- A regional-gate advance check, a scan-chain description and the hand-off
+  views and notes (`make handoff`, `doc/handoff.rst`) are in place. The
+  bench checks every gate enable and covers the review's F2 and F3 cases
+  (`make bench`).
 
-- SRAM origins on the M4 pitch and pin columns between M5 tracks, set in
-  the floorplan before the rows and the grid: the regfiles' pin edges,
-  where most of top-10's 13,402 router violations stood, are clean.
-- Rows stop seven sites short of every macro (top-10: 1,488 supply shorts
-  into macro obstructions), and the grid's stacks to the M7 straps and the
-  SRAM grid's stacks have an 80 nm cut pitch (top-10: 46,241 V6 spacing
-  errors). The bank tiles' edges are rounded once (two regfiles overlapped
-  by 1 nm). Sign-off's macros check now finds nothing.
-- The bump source points lie on the drawn M9 straps, two under each bump.
-- `test_mode` is buffered, the trunk taps are `BUFx12f`, and setup repair
-  removes no buffers: in top-11's global route stage it removed five, and
-  setup fell from -253.4 to -683.7 ps on a scan wire left with one driver.
-- The clock stage splits leaf nets wider than 100 um, and pads port
-  registers that stand early (none did, at that stage).
-- The top's GDS merges the partition without its standard cells and with
-  its own vias renamed, which the partition's GDS shares by name with the
-  top's. The second fix came after top-12's run: its whole sign-off read
-  the GDS without it, and a run of lvs alone on the GDS streamed again
-  then passes the cell comparison and traces the connections.
-
-top-12 is routed with 2,552 router violations left, all in the band's
-middle under the bank cluster, where the spine's horizontal cut also
-overflowed by 35 tracks in the global route. Its whole sign-off run ends
-SIGNOFF FAIL with 20 checks passing; macros and record failed only because
-their pending rows had nothing left to cover, and the rows are removed.
-The drop analysis now runs and reads 3.74% (VDD) and 5.22% (VSS) at the
-bank cluster's regfile row, against 2.5%. Setup misses by 333.6 ps at SS (905 endpoints), worst on
-the completion output registers' clock gate, whose enable comes from the
-`cmpl_ready` port with half the period as budget while the gate is clocked
-188 ps before the core clock's mean; the bank pipeline follows. Hold
-misses by up to 39.6 ps. core_clk insertion and skew (685.5 ps, 194.0 ps)
-and 8 of 12 trunk taps still miss.
+top-13's sign-off was run in two partial runs (timing and layout groups),
+since a whole run takes over two hours at the top. drc passes on the
+windows that it ran. Setup misses by 272.6 ps at SS, hold by up to 54.8 ps,
+and 257 pins are over the slew limit.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
