@@ -199,101 +199,115 @@ with every plan figure moved by 50 ps, and passes only if the check fails.
 Measured latencies
 ------------------
 
-The figures below come from ``make top-layout-checks`` on top-12's
-extracted routes (``6_final.spef``, the partition's signed-off views; its
-router left 2,552 violations), built with the scripts as they stand
-(runs/top-12-final-views-and-clearances.rst). Partitions 0 to 3 are within
-10.0 ps of the plan at both corners; partitions 4 to 7 stand 35.7 to 36.7 ps
-late at SS, the bank and match gates 31.4 and 32.0 ps, the east tap 23.7 ps,
-and the band tap 23.0 ps early. At top-12's clock stage (placement
-parasitics) the taps read 221.2 to 256.8 ps at SS; top-10's extracted routes
-read partitions 0 to 3 within 17.8 ps and the rest 29.8 to 66.7 ps off
-(runs/top-10-grid-vias-and-scan-clock.rst). The trunk's own stages (the
-clock multiplexer, the root and a run of two repeaters) take about 150 ps
-before the tap buffer, against a plan of 200 ps for the whole trunk.
+The figures below come from top-13 (runs/top-13-closure-first-build.rst): its
+clock stage on placement parasitics, and ``make top-layout-checks`` on its
+extracted routes. At the clock stage every tap is within 14.1 ps of its plan.
+On the extracted routes every tap is early, by 34.8 to 85.3 ps at SS, because
+the clock stage estimates the trunk's wires with M5's resistance and the
+router takes the long runs higher. The plan has not been moved after
+measuring, and the misses stand in ``signoff/pending``.
 
 .. list-table:: Tap latencies (ps)
    :header-rows: 1
 
    * - Tap
      - Plan SS
-     - Measured SS
+     - Clock stage SS
+     - Extracted SS
      - Plan FF
-     - Measured FF
+     - Clock stage FF
+     - Extracted FF
    * - ``rail0``
-     - 200
-     - 190.2
-     - 130
-     - 116.7
+     - 240
+     - 238.5
+     - 187.8
+     - 150
+     - 142.2
+     - 120.5
    * - ``rail1``
-     - 200
-     - 190.0
-     - 130
-     - 116.5
+     - 240
+     - 238.6
+     - 187.5
+     - 150
+     - 142.3
+     - 120.3
    * - ``rail2``
-     - 200
-     - 200.8
-     - 130
-     - 126.4
+     - 240
+     - 238.7
+     - 197.6
+     - 150
+     - 142.4
+     - 128.8
    * - ``rail3``
-     - 200
-     - 200.6
-     - 130
-     - 126.3
+     - 240
+     - 238.7
+     - 197.2
+     - 150
+     - 142.3
+     - 128.4
    * - ``rail4``
-     - 200
-     - 235.8
-     - 130
-     - 157.3
+     - 240
+     - 237.1
+     - 205.2
+     - 150
+     - 152.4
+     - 141.4
    * - ``rail5``
-     - 200
-     - 235.7
-     - 130
-     - 157.2
+     - 240
+     - 237.3
+     - 205.1
+     - 150
+     - 152.6
+     - 141.2
    * - ``rail6``
-     - 200
-     - 236.7
-     - 130
-     - 156.1
+     - 240
+     - 237.0
+     - 194.2
+     - 150
+     - 152.3
+     - 131.5
    * - ``rail7``
-     - 200
-     - 236.3
-     - 130
-     - 155.7
+     - 240
+     - 237.1
+     - 194.0
+     - 150
+     - 152.4
+     - 131.3
    * - ``banks``
-     - 200
-     - 231.4
-     - 130
-     - 163.8
+     - 240
+     - 251.9
+     - 202.4
+     - 150
+     - 145.4
+     - 123.8
    * - ``match``
-     - 200
-     - 232.0
-     - 130
-     - 153.8
+     - 240
+     - 231.1
+     - 154.7
+     - 150
+     - 162.4
+     - 115.9
    * - ``band``
-     - 200
-     - 177.0
-     - 130
-     - 96.8
+     - 240
+     - 234.2
+     - 174.6
+     - 150
+     - 135.9
+     - 110.6
    * - ``east``
-     - 200
-     - 223.7
-     - 130
-     - 151.2
+     - 258
+     - 258.3
+     - 201.8
+     - 175
+     - 175.5
+     - 144.0
 
-The partition taps are three buffer stages past the root in each half
-(a repeater, the pair buffer and the tap), each about 30 ps with its wire;
-the east half's hub stands 161 um from the root, against 106 um in the
-west, so partitions 4 to 7 sit 35 to 46 ps behind 0 to 3 (top-12, extracted). Meeting 200 ps needs
-fewer stages on the far paths (a hub nearer each half's middle, driven
-straight from the root, and the gates' taps off the spine without the band
-run), and the FF plan needs to be set again from such a layout.
-
-The top's own core sinks read 532.2 to 673.7 ps at SS (141.5 ps of skew) in
-top-12's clock stage, 527.1 to 646.2 ps (119.1 ps) in top-11's, and 513.0 to
-655.0 ps (142.0 ps) in top-10's; on top-12's extracted routes
-``make top-layout-checks`` reads 685.5 ps of insertion and 194.0 ps of skew.
-top-12's band sectors came out 348.7 to 407.2 ps below their tap. The band
-sectors came out 333.0 to 375.4 ps below their tap in top-10 against 340: the
-tree builder lengthens each sector's ungated branch with up to eleven delay
-buffers to meet its gated branches, and those set the latest arrivals.
+The top's own core sinks read 544.1 to 699.2 ps at SS (mean 578.8 ps, 155.1
+ps of skew) at top-13's clock stage, and 442.3 to 639.0 ps (mean 519.9 ps,
+196.7 ps) on its extracted routes, partitions included. The band sectors
+came out 334.3 to 369.7 ps below their tap on average, and up to 467.2 ps:
+the tree builder lengthens a sector's free branches to its gated ones, and
+the step that brings early gated branches to their tree's mean measures
+against a mean that those deep branches have already raised. top-12's
+sinks read 532.2 to 673.7 ps at its clock stage and 685.5 ps of insertion
+with 194.0 ps of skew extracted.
