@@ -411,3 +411,16 @@ Next
 - The grid merged after the build: route it and run ``ir`` and ``drc``.
 - The router's 84 M3 shorts to the supply, and the slew misses, by a
   scripted ECO on the routed database.
+
+Checks written for this build
+-----------------------------
+
+``scripts/layout/gate_advance.tcl`` measures each regional gate's clock pin
+against the mean of the flops below it at SS and FF, and fails past 350 ps.
+Its damage cases (a partition gate with eight buffers after it, the match
+gate removed) are caught. Run on top-12's extracted databases, the layout
+self-test catches 13 of its 17 cases: ``clock_tree/top_slow_rx_clk`` (rx_clk3
+reaches only 575.6 ps, under 600) and the three ``trunk_taps`` cases are not
+caught there, since moving a tap does not change the extracted parasitics
+and the taps that they damage already fail. These cases need redoing for
+routed databases; they are listed here as a weakness of the self-test.
