@@ -367,6 +367,10 @@ and logic checks, and the project checks.
   (shift SS), -13.7 (shift TT), -22.7 (shift FF).
 - ``electrical``: 257 pins over 0.32 ns at SS (worst 0.441 ns), 70 at TT,
   74 at FF (top-12: 124, 25, 21).
+- ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` of the timing run
+  had not finished after an hour, when these figures were written down; they
+  are not recorded here, and top-12's ``clocks`` row stays in the pending
+  list.
 
 The failing setup endpoints at SS, by start:
 

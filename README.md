@@ -38,7 +38,7 @@ views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits | rail-09 (`build/signoff_rail13b`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-13, partial runs: drc, macros, placement, grid, corners and parasitics pass; lvs (2 shorts), slack and electrical open. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-13, top-12 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-13, partial runs: drc, macros, placement, grid, corners and parasitics pass; lvs (2 shorts), slack and electrical open; clocks, sdc, constrained and exceptions had not finished at this landing. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-13, top-12 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
 | core_clk 1.0 GHz, top | setup -272.6 ps at SS in sign-off (1,543 endpoints, 742 of them from the `cfg_clk` register `u_cfg.clear_hold` through shift-repair hold buffers); TT and FF setup pass; hold -36.7 ps (func SS), -8.7 ps (func FF), -54.8 ps (shift SS), -22.7 ps (shift FF) | top-13 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
