@@ -95,27 +95,37 @@ loads alone on top-12's placement before the trees were built.
      - 230.8
      - 152.4
 
-Every tap but the east one is planned at 240 ps at SS and 150 ps at FF, just
-after the latest partition tap by construction. The earlier taps reach the
-plan through delay buffers in front of their tap buffers. Those buffers gain
-more at FF than the trunk's wires do, so the west taps are expected about
-8 ps and the band taps about 7 ps under the FF plan, within the 20 ps limit.
-On top-13's floorplan the match unit reaches into the east region, the east
-tap's run is longer, and its tap came out at 258.3 ps (SS) and 175.5 ps (FF)
-with no delay buffer. It is planned there, and its tree is built 18 ps
-shallower.
+The plan was first set from these figures (top-13: 240 ps at SS and 150 ps at
+FF, the east tap 258 and 175 ps, sinks at 580 ps). On top-13's extracted
+routes every tap then came out 31.9 to 76.4 ps early. The trunk routes on M4
+and M5 as the clock stage estimates it, and its extracted resistance is M5's
+(19.3 ohm a micrometre), but its seven long nets (804 um) hold 0.13 fF a
+micrometre on the mean against the estimate's 0.172: the clock stage
+overstated each long run by about a third of its wire delay, the most on the
+match tap's run to its gate.
+
+The plan since top-14 comes from the trunk as extracted. The taps that got no
+delay buffer, the latest by construction, stood at 205.1 to 205.2 ps (SS) and
+141.2 to 141.4 ps (FF) for the east half's partitions, and 201.8 and 144.0 ps
+for the east tap. Every tap, the east one too, is planned at 210 ps at SS and
+145 ps at FF (``flow/top/trunk_plan.tcl``), and the earlier taps reach it
+through delay buffers in front of their tap buffers. The clock stage now
+estimates the clock wires at 19.3 ohm and 0.13 fF a micrometre
+(``CTS_CLOCK_RC``), so that the taps it balances are the taps as routed.
 
 Local trees
 -----------
 
-Every core sink is planned at 580 ps at SS (``CTS_SINK_TARGET``). A
-partition's sinks are its tap's 240 ps and the partition's own insertion from
-its ``core_clk`` pin (337.6 ps in rail-09). Every top tree is built to 580 ps
-less its tap's plan, 340 ps below most taps and 322 ps below the east tap. That leaves 20 ps of the 600 ps
-insertion limit for extraction, which added 11.8 ps in top-12. The regional
-gates' clock pins stand at their taps, 240 ps, so each gate sees the clock
-about 340 ps before its flops, within the 350 ps that the specification
-allows.
+Every core sink is planned at 550 ps at SS (``CTS_SINK_TARGET``). A
+partition's sinks are its tap's 210 ps and the partition's own insertion from
+its ``core_clk`` pin (337.6 ps in rail-09). Every top tree is built to 550 ps
+less its tap's plan, 340 ps below each tap. That leaves 50 ps of the 600 ps
+insertion limit for the spread of the trees, whose deep end stood 60 to 120 ps
+below the mean in top-13. The tree builder moves each regional gate, a root of
+its own tree, from its tap to the middle of its registers (top-13: the bank
+gate from 260.0, 94.5 um to 249.0, 135.2 um, the match gate 207 um east),
+so the tap's run to the gate is part of the tap's latency and the gate's
+advance is the depth of its tree, about 340 ps less that run.
 
 Before the trees are built, every inferred clock gate (not the two regional
 ones) is moved to the centre of the registers that it feeds. A gate left where
@@ -203,8 +213,8 @@ The figures below come from top-13 (runs/top-13-closure-first-build.rst): its
 clock stage on placement parasitics, and ``make top-layout-checks`` on its
 extracted routes. At the clock stage every tap is within 14.1 ps of its plan.
 On the extracted routes every tap is early, by 34.8 to 85.3 ps at SS, because
-the clock stage estimates the trunk's wires with M5's resistance and the
-router takes the long runs higher. The plan has not been moved after
+the clock stage estimated the trunk's wires with M5's capacitance, a third
+above the extracted one (see the plan above). The plan has not been moved after
 measuring, and the misses stand in ``signoff/pending``.
 
 .. list-table:: Tap latencies (ps)

@@ -207,7 +207,8 @@ $(TOP_BUILD)/%: private FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach
 TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_TAP_BUFFER \
   TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_SINK_TARGET \
   CTS_SRAM_ADVANCE CTS_SRAM_BUFFER TOP_MACRO_HALO TRUNK_DELAY_STEP BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS \
-  REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS REPAIR_DESIGN_OPTIONS
+  REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS REPAIR_DESIGN_OPTIONS \
+  CTS_CLOCK_RC CTS_GATE_PAD_MAX
 $(TOP_BUILD)/%: private TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
 $(TOP_BUILD)/%: private TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
@@ -220,9 +221,13 @@ $(TOP_BUILD)/%: private TRUNK_DELAY_STEP = 17
 $(TOP_BUILD)/%: private CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private CTS_CLOCK_LAYER = M5
-# Every core sink is planned at 580 ps at SS: a partition's tap at 240 ps and its own 338 ps below the pin, and the
-# top's trees at 580 ps less their tap's plan (doc/trunk.rst).
-$(TOP_BUILD)/%: private CTS_SINK_TARGET = 580
+# Clock wires at the clock stage as top-13's extracted trunk (flow/top/cts.tcl gives the figures).
+$(TOP_BUILD)/%: private CTS_CLOCK_RC = 0.0193 0.13
+# Every core sink is planned at 550 ps at SS: a partition's tap at 210 ps and its own 338 ps below the pin, and the
+# top's trees at 550 ps less their tap's plan (doc/trunk.rst).
+$(TOP_BUILD)/%: private CTS_SINK_TARGET = 550
+# At most three delay buffers (about 60 ps) in front of an early clock gate.
+$(TOP_BUILD)/%: private CTS_GATE_PAD_MAX = 3
 $(TOP_BUILD)/%: private CTS_SRAM_ADVANCE = 30
 $(TOP_BUILD)/%: private CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
 # A leaf net whose registers span more than 60 um is split behind buffers, each group at most 30 um wide. At 100 um,
@@ -317,19 +322,21 @@ $(TOP_BUILD)/5_2_scan_clock.odb: $(TOP_BUILD)/stamps/5_2_scan_clock.stamp
 # Hold in scan shift
 # scan_clk drives every tree in shift, so the crossings between clocks become paths of one clock with a hold check
 # that the functional repair does not see. With the trees balanced in shift, the repair mends the skew left. Shift runs at 10 ns, so hold
-# keeps 15 ps in hand.
-TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN HOLD_SDC ROUTE_OPTIONS
+# keeps 15 ps in hand. The top's repair buffers each failing endpoint pin, so that no shift hold delay stands on a
+# net shared with functional paths (flow/top/hold_shift.tcl gives the cause); each round adds one BUFx2.
+TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN SHIFT_HOLD_ROUNDS HOLD_BUFFER HOLD_SDC ROUTE_OPTIONS
 $(TOP_BUILD)/%: private SHIFT_HOLD_MARGIN = 15
+$(TOP_BUILD)/%: private SHIFT_HOLD_ROUNDS = 6
 
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_scan_clock.odb
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_hold_shift.odb
 
 $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: $(TOP_BUILD)/5_2_scan_clock.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/common/hold_shift.tcl flow/common/reports.tcl \
+	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/hold_shift.tcl flow/common/reports.tcl \
 	  $(TOP_TCL_COMMON),$(TOP_HOLD_SHIFT_VARS))
 
 $(TOP_BUILD)/5_2_hold_shift.odb: $(TOP_BUILD)/stamps/5_2_hold_shift.stamp
-	$(call run_openroad,flow/common/hold_shift.tcl,$(TOP_BUILD)/logs/5_2_hold_shift.log,$(TOP_HOLD_SHIFT_VARS))
+	$(call run_openroad,flow/top/hold_shift.tcl,$(TOP_BUILD)/logs/5_2_hold_shift.log,$(TOP_HOLD_SHIFT_VARS))
 	@cat $(TOP_BUILD)/reports/grt_shift_slack.txt
 
 # Standard cells out of the SRAMs' halo (flow/top/sram_clearance.tcl gives the cause)

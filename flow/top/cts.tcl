@@ -9,6 +9,17 @@ source flow/top/trunk.tcl
 load_design
 set_wire_parasitics
 set_clock_parasitics $::env(CTS_CLOCK_LAYER)
+# Clock wires as extracted
+# M5's estimate (19.3 ohm and 0.172 fF a micrometre) put every tap of top-13 within 14.1 ps of its plan at this
+# stage, and 31.9 to 76.4 ps before it on the extracted routes. The trunk routes on M4 and M5 as estimated, at
+# 19.3 ohm a micrometre, but its extracted nets hold 0.08 to 0.19 fF a micrometre, 0.13 on the mean of its seven
+# long nets (804 um): the estimate's capacitance is a third too high. CTS_CLOCK_RC gives the clock wires that
+# resistance and capacitance (kohm and fF a micrometre) for this stage.
+if {[info exists ::env(CTS_CLOCK_RC)] && $::env(CTS_CLOCK_RC) ne ""} {
+  lassign $::env(CTS_CLOCK_RC) clock_r clock_c
+  set_wire_rc -clock -resistance $clock_r -capacitance $clock_c
+  puts "cts: clock wires at $clock_r kohm and $clock_c fF a micrometre"
+}
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -483,7 +494,9 @@ proc branch_latencies {} {
 
 # Bring early gated branches up to the mean of their tree
 # The tree builder balances gated branches to within about 60 ps. A branch more than one delay buffer early gets
-# delay buffers in front of its gate's clock pin, all branches in one pass from one timing update. With them after
+# delay buffers in front of its gate's clock pin, all branches in one pass from one timing update, at most
+# CTS_GATE_PAD_MAX of them: on top-13 a gate that the tree builder had cloned (clone_1__100075_) got six, and its
+# three registers ended at 699 ps against a mean of 579. With them after
 # the gate instead, the gate's own clock stayed early and its enable lost the difference: top-07's first trial
 # met the trees but left 1,285 endpoints short of setup, most of them clock-gate enables 170 to 200 ps early.
 set delay_master $::env(TRUNK_DELAY_BUFFER)
@@ -496,7 +509,7 @@ foreach {name root} $branches {
     set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
     if {![llength $sinks]} continue
     set early [expr {$mean - [lindex [mean_latency $sinks $slow] 0]}]
-    set count [expr {int(round($early / $delay_step))}]
+    set count [expr {min(int(round($early / $delay_step)), $::env(CTS_GATE_PAD_MAX))}]
     if {$count > 0} {
       pad_before [$gate findITerm CLK] $count $delay_master gate_delay
       incr padded $count

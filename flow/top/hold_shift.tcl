@@ -1,0 +1,66 @@
+# Hold repair in scan shift, at the endpoints
+source flow/common/load.tcl
+source flow/common/reports.tcl
+
+load_design
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
+set reports $::env(FLOW_REPORTS)
+
+# Time the shift mode on the global routes
+# In shift, scan_clk drives every tree, so the crossings between clocks become paths of one clock with a hold
+# check, which the functional repair does not see.
+set ::clock_tree_built 1
+read_constraints $::env(HOLD_SDC)
+set_wire_parasitics
+set_clock_parasitics $::env(CTS_CLOCK_LAYER)
+estimate_parasitics -global_routing
+report_corner_slack $reports/grt_shift_slack_before_repair.txt
+
+# Put the hold delay in front of each failing endpoint, never on a shared net
+# This session times shift alone, at 10 ns, so it cannot see the functional setup of the paths that it lengthens.
+# repair_timing -hold puts its buffers where the failing paths share a net: on top-13 it put six buffers (about
+# 200 ps) behind u_cfg.clear_hold[0], ahead of the fan-out that also feeds 742 functional cfg_clk to core_clk
+# endpoints, whose paths had 238 ps of shift hold in hand at FF, and sign-off then read -272.6 ps of functional
+# setup there. Here each failing endpoint pin gets its own buffer, round by round, so only the paths that fail
+# hold are lengthened. Buffers only, without the delay cells: with them rail-07 put an HB4xp67 (107 ps at SS) on
+# two core_clk inputs of the partition, which then missed functional setup by 82 ps.
+proc hold_endpoint_pins {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    # A top output port cannot take a buffer at its load; none is expected in shift.
+    if {[get_property $pin is_port]} {
+      error "hold_shift: output port [get_full_name $pin] misses shift hold"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+global_route -start_incremental
+set added 0
+set rounds $::env(SHIFT_HOLD_ROUNDS)
+for {set round 0} {$round < $rounds} {incr round} {
+  set pins [hold_endpoint_pins $::env(SHIFT_HOLD_MARGIN)]
+  if {![llength $pins]} break
+  foreach pin $pins {
+    # Named here, since insert_buffer crashes making a name of its own for a load pin
+    insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $pin] -buffer_name shift_hold_$added \
+      -net_name shift_hold_net_$added
+    incr added
+  }
+  puts "hold_shift: round $round, [llength $pins] endpoints buffered"
+  detailed_placement
+  estimate_parasitics -placement
+}
+set left [llength [hold_endpoint_pins $::env(SHIFT_HOLD_MARGIN)]]
+puts "hold_shift: $added buffers at endpoints in $round rounds, $left endpoints left within the margin"
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt \
+  {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
+global_connect
+
+estimate_parasitics -global_routing
+report_corner_slack $reports/grt_shift_slack.txt
+
+save_stage
