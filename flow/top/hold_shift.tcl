@@ -24,37 +24,59 @@ report_corner_slack $reports/grt_shift_slack_before_repair.txt
 # setup there. Here each failing endpoint pin gets its own buffer, round by round, so only the paths that fail
 # hold are lengthened. Buffers only, without the delay cells: with them rail-07 put an HB4xp67 (107 ps at SS) on
 # two core_clk inputs of the partition, which then missed functional setup by 82 ps.
-proc hold_endpoint_pins {margin} {
-  set pins {}
+proc hold_endpoints {margin} {
+  set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_property $path endpoint]
-    # A top output port cannot take a buffer at its load; none is expected in shift.
     if {[get_property $pin is_port]} {
-      error "hold_shift: output port [get_full_name $pin] misses shift hold"
+      # An output port takes its buffer on its net, after the driver, and must be the net's only load
+      # The port's net bears the port's name.
+      set net [get_nets -quiet [get_full_name $pin]]
+      if {[llength $net] != 1} {
+        error "hold_shift: output port [get_full_name $pin] misses shift hold and has no net of its name"
+      }
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        error "hold_shift: output port [get_full_name $pin] misses shift hold on a net with other loads"
+      }
+      # The buffer goes beside the port, where the delay is wanted.
+      set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      lappend ends [list net $net $location]
+    } else {
+      lappend ends [list pin $pin {}]
     }
-    lappend pins $pin
   }
-  return [lsort -unique $pins]
+  return [lsort -unique $ends]
 }
 
 global_route -start_incremental
+# insert_buffer legalises each new buffer with the detailed placer, whose grid exists only once it has run in the
+# session: without this, the first buffer stopped the run (SIGFPE in Opendp::pointOffMacro).
+detailed_placement
 set added 0
 set rounds $::env(SHIFT_HOLD_ROUNDS)
 for {set round 0} {$round < $rounds} {incr round} {
-  set pins [hold_endpoint_pins $::env(SHIFT_HOLD_MARGIN)]
-  if {![llength $pins]} break
-  foreach pin $pins {
+  set ends [hold_endpoints $::env(SHIFT_HOLD_MARGIN)]
+  if {![llength $ends]} break
+  foreach end $ends {
+    lassign $end kind object location
     # Named here, since insert_buffer crashes making a name of its own for a load pin
-    insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $pin] -buffer_name shift_hold_$added \
-      -net_name shift_hold_net_$added
+    if {$kind eq "pin"} {
+      insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $object] -buffer_name shift_hold_$added \
+        -net_name shift_hold_net_$added
+    } else {
+      insert_buffer -buffer_cell $::env(HOLD_BUFFER) -net $object -location $location -buffer_name shift_hold_$added \
+        -net_name shift_hold_net_$added
+    }
     incr added
   }
-  puts "hold_shift: round $round, [llength $pins] endpoints buffered"
+  puts "hold_shift: round $round, [llength $ends] endpoints buffered"
   detailed_placement
   estimate_parasitics -placement
 }
-set left [llength [hold_endpoint_pins $::env(SHIFT_HOLD_MARGIN)]]
+set left [llength [hold_endpoints $::env(SHIFT_HOLD_MARGIN)]]
 puts "hold_shift: $added buffers at endpoints in $round rounds, $left endpoints left within the margin"
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt \
   {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
