@@ -502,7 +502,7 @@ $(TOP_IR_FILES): IR_MACRO_MW = fakeregfile_128x64 9.35 fakeregfile_64x64 7.43 fa
 $(TOP_IR_FILES): IR_SUPPLY = 0.7
 $(TOP_IR_FILES): IR_SOURCES = $(TOP_SOURCES)
 # Sign-off feeds each point over a square of the M9 strap's width (flow/top/pdn.tcl).
-$(TOP_IR_FILES): IR_BUMP_UM = 1.6
+$(TOP_IR_FILES): IR_BUMP_UM = 2.0
 $(TOP_BUILD)/reports/ir_early_power.tsv: IR_STEP = power
 $(TOP_BUILD)/reports/ir_early_power.tsv: FLOW_LIBS = $(call asap7_libs,TT,$(TOP_VT)) \
   $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB)

@@ -39,13 +39,10 @@ puts [format "bumps: %d columns from %.2f um, %d rows from %.2f um, every %.1f u
 # nearest M8 strap of their net, and the early IR run read 9.8%. Signals stop at M7, so M8 and M9 carry power
 # only. Strap offsets count from the core's corner.
 set mesh_pitch [expr {$pitch / 5.0}]
-# M8 and M9 stand at 1.6 um. Sign-off feeds each bump point over a square of the M9 strap's width, and at 2 um (the
-# deck's widest, M8.W.5, M9.W.5) top-12's placement read 1.78% VDD and 2.53% VSS in the early run, against 2.40%
-# and 3.38% at 1.6 um. On top-14's placement, with straps of 2 um, the placement stage's global route stopped in
-# its third extra iteration on an edge usage of 65,535 (GRT-0229, a counter that has wrapped below zero, at the
-# foot of partition 6), and with 1.6 um it ended with no overflow; top-13's route, at 1.6 um, had shown five such
-# wrapped edges without stopping. The router's fault is recorded in the run's record.
-set mesh_width 1.6
+# M8 and M9 stand at the deck's widest, 2 um (M8.W.5, M9.W.5): sign-off feeds each bump point over a square of
+# the M9 strap's width, and at 1.6 um top-12's placement read 2.40% VDD and 3.38% VSS in the early run, against
+# 1.78% and 2.53% at 2 um; on top-14's placement 1.6 um read 2.10% and 2.92%.
+set mesh_width 2.0
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -42,9 +42,19 @@ report_cells $reports/place_cells.txt
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_clock_timing $reports/place_timing_grt.txt
+# The router can stop on an edge whose usage counter has wrapped below zero (GRT-0229, "usage=65535"): top-14's
+# placement did so in its third extra iteration at the foot of partition 6, while the same placement on a grid with
+# 1.6 um M8 and M9 straps, whose routing resources differ by under 0.1%, routed with no overflow. The route here
+# only draws the map, so on that fault the stage goes on without the map and says so.
+if {[catch {global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+  if {![string match *GRT-0229* $message]} {
+    error $message
+  }
+  puts "place: the congestion route stopped on GRT-0229 (a wrapped usage counter); no congestion map at this stage"
+} else {
+  estimate_parasitics -global_routing
+  report_clock_timing $reports/place_timing_grt.txt
+}
 
 save_stage
 write_def [file rootname $::env(FLOW_OUTPUT)].def
