@@ -409,7 +409,7 @@ Closure findings
 ----------------
 
 Rows C1 to C9 come from reading the first full pass's layout (top-12) and its
-sign-off run. Each fix is in the flow, and each row names the run that
+sign-off run, rows C10 to C12 from top-13's. Each fix is in the flow, and each row names the run that
 measures it.
 
 .. list-table::
@@ -511,3 +511,39 @@ measures it.
        same database.
      - the early IR run on top-12's placement: 3.73% and 5.34%, against
        sign-off's 3.74% and 5.22% (``runs/top-13-closure-first-build.rst``)
+   * - C10
+     - The clock stage overstated the trunk. It estimates clock wires with
+       M5's capacitance, 0.172 fF a micrometre, while top-13's extracted
+       trunk (M4 and M5, 804 um in its seven long nets) holds 0.13; every
+       tap that the stage had put within 14.1 ps of its plan came out 31.9
+       to 76.4 ps early on the extracted routes.
+     - high
+     - The clock stage estimates clock wires at 19.3 ohm and 0.13 fF a
+       micrometre (``CTS_CLOCK_RC``), and the plan (210 ps at SS, 145 ps at
+       FF, sinks at 550 ps) comes from top-13's extracted trunk
+       (``doc/trunk.rst``).
+     - top-14's clock stage (``reports/cts_taps.txt``) and its extracted
+       taps (``make top-layout-checks``)
+   * - C11
+     - The regional gates left their taps. The tree builder moves the gate
+       at a tree's root to the middle of its registers: a probe of top-13's
+       clock stage found the bank gate at (260.0, 94.5) um before
+       ``clock_tree_synthesis`` and at (249.0, 135.2) um after it, and the
+       match gate 207 um east.
+     - medium
+     - The gate's position is kept as the tree builder leaves it, and the
+       tap's run to the gate counts in the tap's latency; the gate's advance
+       is the depth of its tree (``doc/trunk.rst``).
+     - ``make top-layout-checks`` (``gate_advance``) on top-14
+   * - C12
+     - The shift hold repair lengthened functional paths. ``repair_timing
+       -hold`` in the shift session put six buffers (about 200 ps) behind
+       ``u_cfg.clear_hold[0]``, ahead of a fan-out that also feeds 742
+       functional ``cfg_clk`` to ``core_clk`` endpoints with 238 ps of shift
+       hold in hand; sign-off read -272.6 ps of functional setup there.
+     - high
+     - The top's shift repair (``flow/top/hold_shift.tcl``) buffers each
+       failing endpoint pin, round by round, and an output port on its own
+       net: on top-13's database 320 buffers in four rounds against 471.
+     - top-14's shift stage (``logs/5_2_hold_shift.log``) and sign-off
+       ``slack``

@@ -321,3 +321,62 @@ the step that brings early gated branches to their tree's mean measures
 against a mean that those deep branches have already raised. top-12's
 sinks read 532.2 to 673.7 ps at its clock stage and 685.5 ps of insertion
 with 194.0 ps of skew extracted.
+
+top-14, on the plan of 210 ps (SS) and 145 ps (FF) and the clock stage's
+estimate from the extracted trunk (runs/top-14-clock-estimate-and-shift-hold.rst):
+
+.. list-table:: Tap latencies of top-14 (ps)
+   :header-rows: 1
+
+   * - Tap
+     - Clock stage SS
+     - Extracted SS
+     - Clock stage FF
+     - Extracted FF
+   * - ``rail0``, ``rail1``
+     - 220.9 to 221.0
+     - 215.7 to 215.9
+     - 131.1
+     - 131.5 to 131.7
+   * - ``rail2``, ``rail3``
+     - 221.1
+     - 225.7 to 226.1
+     - 131.2 to 131.3
+     - 139.7 to 140.0
+   * - ``rail4``, ``rail5``
+     - 216.4 to 216.7
+     - 228.6 to 229.0
+     - 137.9 to 138.1
+     - 150.4 to 150.8
+   * - ``rail6``, ``rail7``
+     - 216.4 to 216.5
+     - 212.2 to 212.5
+     - 137.9 to 138.0
+     - 137.2 to 137.6
+   * - ``banks``
+     - 224.2
+     - 215.0
+     - 129.3
+     - 125.1
+   * - ``match``
+     - 203.1
+     - 187.4
+     - 139.6
+     - 130.1
+   * - ``band``
+     - 207.0
+     - 194.4
+     - 120.5
+     - 113.4
+   * - ``east``
+     - 231.4
+     - 220.3
+     - 155.4
+     - 150.2
+
+Eleven taps are within 20 ps of the plan at SS on the extracted routes; the
+match tap is 22.6 ps early at SS and the band tap 31.6 ps early at FF. The
+clock stage and the extracted routes now differ by -16 to +12 ps a tap,
+against 32 to 76 ps with M5's estimate. The top's own core sinks read 512.6
+to 617.6 ps at the clock stage (mean 550.6 ps, 105.0 ps of skew) and 501.7
+to 637.9 ps extracted (mean 559.8 ps, 136.2 ps of skew).

@@ -4,11 +4,11 @@
 # A case tests/cases/layout/CHECK/LEVEL_NAME.tcl damages the level's database in memory, and a case in
 # tests/cases/flat_timing gives flat timing a bad input. A case is caught when a target that passed without it
 # fails with it, or when the check stops where the run without it finished. CHECKS, when set, keeps only the cases
-# of the checks that it names, flat_timing among them.
+# of the checks that it names, flat_timing among them. tests/cases/layout/lib holds procedures that cases source.
 set -u
 work=$1
 make_command=${MAKE:-make}
-layout_cases=$(ls tests/cases/layout/*/*.tcl | grep -v /small_trunk/)
+layout_cases=$(ls tests/cases/layout/*/*.tcl | grep -v -e /small_trunk/ -e /lib/)
 flat_cases=$(ls tests/cases/flat_timing/*.tcl)
 if [ -n "${CHECKS:-}" ]; then
   layout_cases=$(for case in $layout_cases; do

@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-13, with 84 router violations left):
+*The routed top level (run top-14, with 98 router violations left):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -25,12 +25,12 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 Each figure comes from the run that its row names (records in `runs/`).
 The partition's figures come from its routed database of rail-09 and its
 whole sign-off run, made again on the limits as changed at RTL freeze. The
-top's come from top-13, the first closure build (flow of commit 92537a8):
-its clock stage, its global route, its routed database, which still holds
-84 router violations, and two partial sign-off runs (timing and layout
-groups); rows that name top-12 were not run again on top-13. The grid
-change merged after top-13 (commit 65f3dbd) is judged only by the early IR
-run.
+top's come from top-14 (runs/top-14-clock-estimate-and-shift-hold.rst),
+built from its grid stage with the flow of this landing: its clock stage,
+global route, routed database (98 router violations left), final stage and
+layout checks. Its whole sign-off run had not ended at this landing; rows
+that name top-13 or top-12 come from those runs' sign-off and were not
+measured again.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. SRAM figures at the top are estimates, because the kit's SRAM
 views are typical only.
@@ -38,11 +38,11 @@ views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits | rail-09 (`build/signoff_rail13b`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-13, partial runs: drc, macros, placement, grid, corners and parasitics pass; lvs (2 shorts), slack and electrical open; clocks, sdc, constrained and exceptions had not finished at this landing. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-13, top-12 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-14's whole run (`--record`) had not ended at this landing. top-13, partial runs: drc, macros, placement, grid, corners and parasitics pass; lvs (2 shorts), slack and electrical open. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-14, top-13, top-12 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
-| core_clk 1.0 GHz, top | setup -272.6 ps at SS in sign-off (1,543 endpoints, 742 of them from the `cfg_clk` register `u_cfg.clear_hold` through shift-repair hold buffers); TT and FF setup pass; hold -36.7 ps (func SS), -8.7 ps (func FF), -54.8 ps (shift SS), -22.7 ps (shift FF) | top-13 |
+| core_clk 1.0 GHz, top | final stage on the extracted routes: setup -221.7 ps at SS (TNS -35.2 ns), hold -29.9 ps; FF setup +89.1 ps, hold -22.6 ps. top-13's sign-off: setup -272.6 ps at SS (1,543 endpoints, 742 of them from `u_cfg.clear_hold` through shift-repair hold buffers, now mended at the endpoints), hold down to -54.8 ps (shift SS) | top-14, top-13 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | placement: 0; after the clock tree, 3 overflows of one track in the first global route (top-12: 35); 84 violations (M3 shorts to the supply and spacing) after the router's 14 passes (top-12: 2,552) | top-13 |
+| Top routing with no overflow | not met: the first global route after the tree ends its iterations with 527 edges over capacity and 139 edges whose usage counter wrapped (65,535 on a capacity of 0) in a column inside partition 6 (top-13: 3 and 5); 98 router violations after 14 passes, all M3 shorts and spacing to VDD and VSS at the grid's M2-to-M7 stacks (top-13: 84) | top-14 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
@@ -50,15 +50,15 @@ views are typical only.
 | Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 10,986 synthesized per partition (12,452 routed without fill and taps); 59,054 synthesized at the top | rail-09, top-13 |
-| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-13 |
-| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-13 |
-| SLVT at most 28% of cells | 2.59% (routed partition), 3.84% at the top, routed | rail-09, top-13 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top each partition's registers 527.3 to 545.0 ps with 38.2 ps of skew; the domain 639.0 ps and 196.7 ps of skew at SS on the extracted routes, not met | rail-09, top-13 |
-| Every trunk tap within 20 ps of its plan (240 ps at SS, the east tap 258 ps) | within 14.1 ps of plan at the clock stage; on the extracted routes every tap is early by 34.8 to 85.3 ps at SS, not met | top-13 |
-| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 334.4 ps; bank gate 367.6 ps at SS, not met (207.9 ps at FF) | rail-09, top-13 |
+| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-14 |
+| Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
+| SLVT at most 28% of cells | 2.59% (routed partition), 4.51% at the top, routed | rail-09, top-14 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top each partition's registers 513.7 to 568.8 ps with 38.2 ps of skew; the domain 501.7 to 637.9 ps, 136.2 ps of skew at SS on the extracted routes, not met (top-13: 639.0 and 196.7) | rail-09, top-14 |
+| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 187.4 to 229.0 ps at SS (11 of 12 within 20 ps, match 22.6 ps early) and 113.4 to 150.8 ps at FF (band 31.6 ps early), not met (top-13: every tap 34.8 to 85.3 ps early) | top-14 |
+| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 349.3 ps; bank gate 382.1 ps at SS, not met (214.0 ps at FF; top-13: 367.6 ps) | rail-09, top-14 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
-| Idle standard-cell power at most 15% of full load | 7.84% at TT (estimate: routed partition, top placed without its tree); not run again | rail-04, top-06 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; the grid merged after top-13 reads 1.61% and 2.20% in the early run on top-13's placement, which now reads as sign-off does, not yet routed | rail-09, top-12, top-13 |
+| Idle standard-cell power at most 15% of full load | 15.73% at TT on top-13's routed and extracted top with its tree (`make idle-power`: 8.838 of 56.196 mW; the top's clock network 4.04 mW in idle with all ten regional gates closed), not met; the earlier 7.84% was an estimate on a top placed without its tree | top-13 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; top-14 is routed with the stronger grid, which reads 1.61% and 2.20% in the early run on top-13's placement (2.10% and 2.92% with 1.6 um M8 and M9); its sign-off `ir` had not ended at this landing | rail-09, top-12, top-14 |
 | Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-12's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
 | Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -272.6 ps, hold -12.3 ps; func FF hold -8.7 ps; shift SS hold -66.3 ps, shift FF -14.7 ps | top-13, rail-09 |
@@ -70,37 +70,31 @@ limits as changed at RTL freeze (the outlines as `die_area_um2` goals and the
 corrected planned sizes), with its figures unchanged. The top is not signed
 off; every miss stands in `signoff/pending` with its figure and cause.
 
-Closure of the top has begun with top-13, built from synthesis with the
-first set of fixes (runs/top-13-closure-first-build.rst):
+Closure of the top goes on with top-14, built from its grid stage on top-13's
+synthesis and floorplan (runs/top-14-clock-estimate-and-shift-hold.rst,
+after runs/top-13-closure-first-build.rst):
 
-- The registers behind `cmpl_ready` and `post_valid` are left ungated by
-  synthesis. The completion path that missed by 333.6 ps into its gate in
-  top-12 misses by 27.9 ps at the registers' inputs.
-- The bank cluster spans partitions 1 to 6. The first global route after
-  the tree leaves 3 overflows of one track (35), and the router 84
-  violations (2,552), all M3 shorts and spacing at the supply.
-- Each half of the trunk has its own root, and every tap is planned from the
-  trunk as laid. At the clock stage every tap is within 14.1 ps of its plan,
-  but the extracted trunk is faster than the clock stage's estimate and
-  every tap comes out 34.8 to 85.3 ps early.
-- Inferred gates stand at their registers, and wide leaves are split by
-  copies of their driver. The band sectors are still up to 467 ps deep
-  below their tap, and core_clk's skew is 196.7 ps.
-- The early IR run now reads as sign-off does, and the grid with stronger
-  stacks into the SRAMs, merged after top-13's build, reads 1.61% and 2.20%
-  on top-13's placement. It has not been routed.
-- The detailed route ran unbounded and came down to 84 violations in 14
-  passes, then was killed for memory in its first pass over stubborn tiles.
-  The stage now stops after that 14th pass.
-- A regional-gate advance check, a scan-chain description and the hand-off
-  views and notes (`make handoff`, `doc/handoff.rst`) are in place. The
-  bench checks every gate enable and covers the review's F2 and F3 cases
-  (`make bench`).
+- The clock stage estimates clock wires as top-13's extracted trunk showed
+  them (0.13 fF a micrometre against M5's 0.172), and the taps are planned
+  from that trunk (210 ps at SS, sinks at 550 ps). On the extracted routes
+  11 of 12 taps are within 20 ps at SS (top-13: none), and the top's
+  registers span 501.7 to 637.9 ps with 136.2 ps of skew (196.7 ps).
+- The tree builder itself moves each regional gate to the middle of its
+  registers; that is now known and planned for.
+- The top's shift hold repair buffers each failing endpoint instead of the
+  shared nets, which on top-13 had cost 742 functional endpoints up to
+  272.6 ps of setup. Setup at SS after extraction is -221.7 ps in the final
+  stage (top-13: -272.6 ps), TNS -35.2 ns (-69.6 ns).
+- The stronger grid is built (SRAM M5 straps doubled and widened, M8 and M9
+  at 2 um). With it the first global route after the tree stops improving
+  on 139 edges whose usage counter has wrapped, inside partition 6, and
+  leaves 527 overflows; the router still ends with 98 violations, all M3
+  shorts and spacing to the supply at the grid's M2-to-M7 stacks.
+- Idle power on a routed top with its clock tree was measured for the
+  first time (top-13): 15.73% against 15%.
 
-top-13's sign-off was run in two partial runs (timing and layout groups),
-since a whole run takes over two hours at the top. drc passes on the
-windows that it ran. Setup misses by 272.6 ps at SS, hold by up to 54.8 ps,
-and 257 pins are over the slew limit.
+top-14's whole sign-off run had not ended at this landing. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
