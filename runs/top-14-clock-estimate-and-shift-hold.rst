@@ -293,6 +293,43 @@ insertion (637.9 ps) and skew (136.2 ps) still miss 600 and 100; the late
 end is the band sectors and the east branch, the early end the match
 unit's registers.
 
+Flat timing and scan
+--------------------
+
+``make flat-timing`` (both netlists, each copy's SPEF): func SS setup
+-221.7 ps, hold -29.9 ps; func FF setup +86.8 ps, hold -22.6 ps; shift SS
+hold -66.8 ps, shift FF -25.4 ps; core_clk insertion 637.9 ps and skew
+149.4 ps; each partition's own core_clk and every rx_clk (345.1 to 346.7
+ps, 22.5 ps) within limits. ``make top-scan-test`` on top-14's routed
+netlist: ``PASS: 2 chains shift with no mismatch`` (chains 16 and 17,
+13,152 and 141 flops).
+
+Sign-off
+--------
+
+A whole run with ``--record`` (``build/signoff_top14``, ``-j 10``) was
+started on the routed database at 19:11 and had not ended when these
+figures were written down, 55 minutes in; the session's end stops it, so it
+leaves no ``runs/signoff.csv`` row. The checks that had ended:
+
+::
+
+   PASS  lock, size, structure, design, equiv, bench, coverage, mutants, rtl,
+         gatesim, crossings, grid, placement, macros, power, corners, parasitics
+   OPEN  lvs          6 of 7 items passed: 2 shorts, VDD and VSS to three signal nets each
+   FAIL  drc          3 of 4 items passed: 472 of M7.W.3 at (169.52, 157.74) and on
+   OPEN  slack        setup/func/SS -0.22167 ns, 723 of 30358 endpoints, 35.4 ns in all
+                      hold func SS -29.9, TT -13.3, FF -22.6 ps; shift SS -51.7, TT -35.3, FF -58.5 ps
+   OPEN  electrical   slew: 185 pins over at SS (worst 0.3995 ns), 44 at TT, 67 at FF
+
+The worst setup path is now inside the configuration chain
+(``u_cfg_chain.stage_select[21]`` to ``stage_word[105]``); the
+``u_cfg.clear_hold`` class of top-13 is gone from the head of the list.
+drc's M7.W.3 markers stand over the bank regfiles at y 157.5 um, where the
+stronger grid's stacks from the SRAMs' M5 straps to M8 land on M7; top-13's
+grid passed the deck on the same windows. Not ended: clocks, sdc,
+constrained, exceptions, routing, ir, and the project's records.
+
 Idle power of top-13's routed top
 ---------------------------------
 
@@ -320,6 +357,21 @@ every regional gate closed: the trunk, the band's free branches and the
 delay buffers that lengthen them run on. The clock stage's delay buffers
 (the ``cfg_clk`` branch alone has 21) are part of it.
 
+On top-14's routed top the same run reads 15.43%:
+
+::
+
+   standard-cell power, mW        full load     idle
+     eight partitions               37.072    2.870
+     top's own cells                18.961    5.775
+     total                          56.033    8.644
+   idle by group, mW               partitions      top
+     clock                           2.190    3.820
+   FAIL idle_power_ratio_pct 15.43 15
+
+The top's clock network is 0.22 mW lower in idle than top-13's, with fewer
+delay buffers (sinks planned at 550 ps, not 580).
+
 Layout self-test on routed databases
 ------------------------------------
 
@@ -337,6 +389,33 @@ catch stay in as listed misses. On top-13's extracted routes
    case clock_tree/top_slower_rx_clk
      caught: FAIL rx_clk3_insertion 711.2 600
 
+The same on top-14's extracted routes, after the two new cases were moved
+onto a shared helper (``tests/cases/layout/lib/buffer_chain.tcl``), catches
+5 of 7:
+
+::
+
+   case clock_tree/rail_slow_leaf      caught: FAIL core_clk_skew 180.6 80
+   case clock_tree/top_slow_rx_clk     not caught: every failing target failed without the case too
+   case clock_tree/top_slower_rx_clk   caught: FAIL rx_clk3_insertion 710.5 600
+   case trunk_taps/top_plan_off        caught: FAIL trunk_tap_rail4_SS 31.0 20
+   case trunk_taps/top_tap_delayed     caught: FAIL trunk_tap_rail2_SS 93.0 20
+   case trunk_taps/top_tap_moved       not caught: every failing target failed without the case too
+   case trunk_taps/top_tap_removed     caught: FAIL trunk_tap_rail6_SS missing 20
+
+``top_slow_rx_clk`` (ten buffers, rx_clk3 under 600 ps) and
+``top_tap_moved`` (a moved cell changes no extracted parasitic) stay in as
+listed misses on routed databases. The gate-advance, utilisation, channel
+and SLVT cases were not run again.
+
+The nets on partition 6's pins in the wrapped column (``core_clk``,
+``core_rst_n``, ``rx_rst_n``, ``scan_en``, ``scan_out``, ``test_mode`` at
+its foot, y 11.07 um, and ``stat_drops[9]`` to ``[15]`` at its head, y
+90.3 um, all at x 458.2 to 460.2 um) have no guide inside the partition
+in a probe of the route: the column runs exactly between the partition's
+two rows of pins in that gcell column, and what takes usage there is not
+yet found.
+
 Next
 ----
 
@@ -351,6 +430,10 @@ Next
   210 ps; plan it from the new estimate, or shorten the run.
 - The shift repair at the endpoints: time its last round on the global
   routes, so that it ends with shift hold met there.
+- The SRAM grid's M5-to-M8 stacks: make their M7 pads a width that M7.W.3
+  allows, then run drc on them before the next build.
+- The M2-to-M7 stacks: the router's last violations are M3 at their pads.
+- Hold after the route and slew: a scripted ECO on the routed database.
 - Gated and free branches in the band sectors: the tree builder's own
   latency balancing (``CTS-0033``, 186 delay buffers in top-13) lengthens
   the free branches to the deepest gated one.

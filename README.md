@@ -38,9 +38,9 @@ views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits | rail-09 (`build/signoff_rail13b`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-14's whole run (`--record`) had not ended at this landing. top-13, partial runs: drc, macros, placement, grid, corners and parasitics pass; lvs (2 shorts), slack and electrical open. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-14, top-13, top-12 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-14's whole run (`--record`, started on the routed database) had, at this landing, 17 checks passing (lock, size, structure, design, equiv, bench, coverage, mutants, rtl, gatesim, crossings, grid, placement, macros, power, corners, parasitics); lvs (2 shorts), slack and electrical open; drc fails on 472 M7.W.3 markers at the regfiles, new with the stronger grid; clocks, sdc, constrained, exceptions, routing and ir had not ended. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-14, top-12 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
-| core_clk 1.0 GHz, top | final stage on the extracted routes: setup -221.7 ps at SS (TNS -35.2 ns), hold -29.9 ps; FF setup +89.1 ps, hold -22.6 ps. top-13's sign-off: setup -272.6 ps at SS (1,543 endpoints, 742 of them from `u_cfg.clear_hold` through shift-repair hold buffers, now mended at the endpoints), hold down to -54.8 ps (shift SS) | top-14, top-13 |
+| core_clk 1.0 GHz, top | sign-off: setup -221.7 ps at SS (723 endpoints, TNS -35.4 ns; top-13: -272.6 ps, 1,543); TT and FF setup pass; hold -29.9 ps (func SS), -22.6 ps (func FF), -51.7 ps (shift SS), -58.5 ps (shift FF) | top-14 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
 | Top routing with no overflow | not met: the first global route after the tree ends its iterations with 527 edges over capacity and 139 edges whose usage counter wrapped (65,535 on a capacity of 0) in a column inside partition 6 (top-13: 3 and 5); 98 router violations after 14 passes, all M3 shorts and spacing to VDD and VSS at the grid's M2-to-M7 stacks (top-13: 84) | top-14 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
@@ -57,11 +57,11 @@ views are typical only.
 | Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 187.4 to 229.0 ps at SS (11 of 12 within 20 ps, match 22.6 ps early) and 113.4 to 150.8 ps at FF (band 31.6 ps early), not met (top-13: every tap 34.8 to 85.3 ps early) | top-14 |
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 349.3 ps; bank gate 382.1 ps at SS, not met (214.0 ps at FF; top-13: 367.6 ps) | rail-09, top-14 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
-| Idle standard-cell power at most 15% of full load | 15.73% at TT on top-13's routed and extracted top with its tree (`make idle-power`: 8.838 of 56.196 mW; the top's clock network 4.04 mW in idle with all ten regional gates closed), not met; the earlier 7.84% was an estimate on a top placed without its tree | top-13 |
+| Idle standard-cell power at most 15% of full load | 15.43% at TT on top-14's routed and extracted top with its tree (`make idle-power`: 8.644 of 56.033 mW; the top's clock network 3.82 mW in idle with all ten regional gates closed), not met (top-13: 15.73%); the earlier 7.84% was an estimate on a top placed without its tree | top-14, top-13 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; top-14 is routed with the stronger grid, which reads 1.61% and 2.20% in the early run on top-13's placement (2.10% and 2.92% with 1.6 um M8 and M9); its sign-off `ir` had not ended at this landing | rail-09, top-12, top-14 |
-| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-12's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-12 |
+| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
-| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -272.6 ps, hold -12.3 ps; func FF hold -8.7 ps; shift SS hold -66.3 ps, shift FF -14.7 ps | top-13, rail-09 |
+| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -221.7 ps, hold -29.9 ps; func FF hold -22.6 ps; shift SS hold -66.8 ps, shift FF -25.4 ps; insertion 637.9 ps, skew 149.4 ps | top-14, rail-09 |
 
 ## Status
 
@@ -91,10 +91,13 @@ after runs/top-13-closure-first-build.rst):
   leaves 527 overflows; the router still ends with 98 violations, all M3
   shorts and spacing to the supply at the grid's M2-to-M7 stacks.
 - Idle power on a routed top with its clock tree was measured for the
-  first time (top-13): 15.73% against 15%.
+  first time: 15.73% on top-13 and 15.43% on top-14, against 15%.
 
-top-14's whole sign-off run had not ended at this landing. Every miss
-stands in `signoff/pending` with its figure and cause.
+top-14's whole sign-off run had not ended at this landing: setup misses
+by 221.7 ps at SS over 723 endpoints, hold by up to 58.5 ps, 185 pins are
+over the slew limit, and drc finds 472 M7 width markers at the regfiles,
+new with the stronger grid. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
