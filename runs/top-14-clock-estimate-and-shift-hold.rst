@@ -5,8 +5,8 @@ top-14 is the top rebuilt from its grid stage with the fixes that top-13's
 figures called for (``runs/top-13-closure-first-build.rst``). Synthesis, the
 floorplan and the pins are top-13's, unchanged. It was built with ``make
 top-gds`` on four threads a stage and 14 in detailed routing, on rail-09's
-signed-off views, from the flow of commit 4a82c32 and the two grid commits
-that follow it (the landing commit names the last).
+signed-off views, from the flow as committed at 98f09f9; later commits
+change records, documents and test cases only.
 
 Causes read on top-13
 ---------------------
