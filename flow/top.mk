@@ -324,9 +324,10 @@ $(TOP_BUILD)/5_2_scan_clock.odb: $(TOP_BUILD)/stamps/5_2_scan_clock.stamp
 # that the functional repair does not see. With the trees balanced in shift, the repair mends the skew left. Shift runs at 10 ns, so hold
 # keeps 15 ps in hand. The top's repair buffers each failing endpoint pin, so that no shift hold delay stands on a
 # net shared with functional paths (flow/top/hold_shift.tcl gives the cause); each round adds one BUFx2.
-TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN SHIFT_HOLD_ROUNDS HOLD_BUFFER HOLD_SDC ROUTE_OPTIONS
+TOP_HOLD_SHIFT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER SHIFT_HOLD_MARGIN SHIFT_HOLD_ROUNDS SHIFT_HOLD_ROUTED_ROUNDS HOLD_BUFFER HOLD_SDC ROUTE_OPTIONS
 $(TOP_BUILD)/%: private SHIFT_HOLD_MARGIN = 15
 $(TOP_BUILD)/%: private SHIFT_HOLD_ROUNDS = 6
+$(TOP_BUILD)/%: private SHIFT_HOLD_ROUTED_ROUNDS = 3
 
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_scan_clock.odb
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_hold_shift.odb

@@ -727,22 +727,24 @@ for {set round 0} {$round < 2} {incr round} {
 }
 report_taps $reports/cts_taps_placed.txt $corners
 
-# Balance cfg_clk with the east tap's sinks
-# Both clocks leave the same PLL edge-aligned, so their registers' mean arrivals are matched from their pins.
+# Balance cfg_clk with the domain's planned mean
+# Both clocks leave the same PLL edge-aligned, so their registers' mean arrivals are matched from their pins: cfg_clk's
+# registers are brought to CTS_SINK_TARGET, the mean that the trunk plan gives core_clk's registers. top-14 aimed them
+# at the east tap's sinks instead, the domain's deepest branch, and put them at 615.2 ps against core_clk's 550.6.
 set step $delay_step
+set cfg_target $::env(CTS_SINK_TARGET)
 for {set round 0} {$round < 2} {incr round} {
   sta::worst_slack_cmd max
-  set east_mean [lindex [mean_latency [tree_sinks [[[$block findInst trunk_tap_east] findITerm Y] getNet]] $slow] 0]
   set cfg_mean [lindex [mean_latency [tree_sinks $cfg_root] $slow] 0]
-  set count [expr {int(round(($east_mean - $cfg_mean) / $step))}]
+  set count [expr {int(round(($cfg_target - $cfg_mean) / $step))}]
   if {$count <= 0} break
   pad_after $cfg_driver $count $delay_master cfg_delay
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set mean [lindex [mean_latency [tree_sinks $cfg_root] $slow] 0]
   set step [expr {max(3.0, ($mean - $cfg_mean) / $count)}]
-  puts [format "cts: cfg_clk round %d, %d delay buffers, mean %.1f ps against %.1f at the east tap's sinks" $round \
-    $count $mean $east_mean]
+  puts [format "cts: cfg_clk round %d, %d delay buffers, mean %.1f ps against the planned %.1f" $round \
+    $count $mean $cfg_target]
 }
 global_connect
 detailed_placement

@@ -51,15 +51,9 @@ proc hold_endpoints {margin} {
   return [lsort -unique $ends]
 }
 
-global_route -start_incremental
-# insert_buffer legalises each new buffer with the detailed placer, whose grid exists only once it has run in the
-# session: without this, the first buffer stopped the run (SIGFPE in Opendp::pointOffMacro).
-detailed_placement
-set added 0
-set rounds $::env(SHIFT_HOLD_ROUNDS)
-for {set round 0} {$round < $rounds} {incr round} {
-  set ends [hold_endpoints $::env(SHIFT_HOLD_MARGIN)]
-  if {![llength $ends]} break
+# Each failing endpoint takes one buffer
+proc buffer_endpoints {ends} {
+  global added
   foreach end $ends {
     lassign $end kind object location
     # Named here, since insert_buffer crashes making a name of its own for a load pin
@@ -72,17 +66,51 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
     incr added
   }
+}
+
+proc end_route {} {
+  global reports
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt \
+    {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
+  estimate_parasitics -global_routing
+}
+
+# Rounds on placement parasitics
+global_route -start_incremental
+# insert_buffer legalises each new buffer with the detailed placer, whose grid exists only once it has run in the
+# session: without this, the first buffer stopped the run (SIGFPE in Opendp::pointOffMacro).
+detailed_placement
+set added 0
+set rounds $::env(SHIFT_HOLD_ROUNDS)
+for {set round 0} {$round < $rounds} {incr round} {
+  set ends [hold_endpoints $::env(SHIFT_HOLD_MARGIN)]
+  if {![llength $ends]} break
+  buffer_endpoints $ends
   puts "hold_shift: round $round, [llength $ends] endpoints buffered"
   detailed_placement
   estimate_parasitics -placement
 }
+end_route
+puts "hold_shift: $added buffers in $round rounds on placement parasitics"
+
+# Rounds on the global routes
+# The rounds above time each buffer on placement parasitics, which read the shift paths' hold better than the
+# global routes do: top-14 ended them with every endpoint within the margin and read -25.6 ps at FF on its global
+# routes. The endpoints that the global routes still show failing get their buffers here, each round timed on a
+# new incremental route.
+for {set pass 0} {$pass < $::env(SHIFT_HOLD_ROUTED_ROUNDS)} {incr pass} {
+  set ends [hold_endpoints $::env(SHIFT_HOLD_MARGIN)]
+  if {![llength $ends]} break
+  global_route -start_incremental
+  buffer_endpoints $ends
+  detailed_placement
+  end_route
+  puts "hold_shift: routed round $pass, [llength $ends] endpoints buffered"
+}
 set left [llength [hold_endpoints $::env(SHIFT_HOLD_MARGIN)]]
-puts "hold_shift: $added buffers at endpoints in $round rounds, $left endpoints left within the margin"
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_shift.rpt \
-  {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
+puts "hold_shift: $added buffers at endpoints, $left endpoints left within the margin on the global routes"
 global_connect
 
-estimate_parasitics -global_routing
 report_corner_slack $reports/grt_shift_slack.txt
 
 save_stage

@@ -54,8 +54,12 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitc
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the M2 rails to the M7 straps get a cut pitch of 80 nm: pdngen's default put their V6 cuts
 # 66 nm apart, 34 nm of spacing against the deck's 45 (V6.S.1-2-3), and top-10's sign-off found 46,241 of them
-# in the top's rows.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08
+# in the top's rows. Each stack keeps four columns of cuts, not the seven that span the 0.544 um strap: its M3 pad
+# then covers 0.258 um, not 0.498, and leaves seven M3 tracks of every strap column to the signals. top-13's and
+# top-14's routers ended with 84 and 98 violations, every one an M3 short or spacing to the supply within 0.4 um of
+# a strap column. The stack's single V5 cut is its largest resistance either way (11.8 ohm against 2.5 to 4.3 for
+# the other layers' cuts at four columns).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08 -max_columns 4
 add_pdn_connect -grid top -layers {M7 M8}
 # The kit's default V8 array breaks the spacing rule, so the cuts get a wider pitch.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -79,8 +83,10 @@ add_pdn_connect -grid srams -layers {M4 M5}
 # 1.6 um, the stacks took the M6 tracks in two fifths of every regfile's height (24 rows of cuts), and M6 is the
 # only horizontal layer over a regfile: top-09's global route overflowed there, with no horizontal capacity left in
 # the gcells under an M8 strap. Three rows of cuts leave those tracks to the signals.
-# Their V6 cuts stand 80 nm apart, as in the rows' stacks.
-add_pdn_connect -grid srams -layers {M5 M8} -max_rows 3 -cut_pitch 0.08
+# Their cuts stand 92 nm apart, in two columns and four rows. At 80 nm the 0.216 um strap took three columns and
+# the stack's M7 pad came out 0.192 um wide, six times M7's minimum width, which the deck forbids (M7.W.3): top-14's
+# sign-off drc found 472 such markers over the regfile row. At 92 nm the pad is 0.124 um wide and 0.308 um high.
+add_pdn_connect -grid srams -layers {M5 M8} -max_rows 4 -cut_pitch 0.092
 
 pdngen
 
