@@ -39,7 +39,7 @@ check-floorplan: rail-check-floorplan
 help:
 	@echo "model rail-synth rail-floorplan rail-place rail-scan rail-cts rail-route rail-gds rail-abstract rail-final"
 	@echo "rail-scan-test rail-scan-selftest top-scan-test top-scan-selftest ci-rail check-floorplan check-floorplan-selftest"
-	@echo "top-synth top-floorplan top-place top-cts top-route top-gds top-abstract"
+	@echo "top-synth top-floorplan top-place top-cts top-route top-gds top-abstract top-maps"
 	@echo "rail-layout-checks top-layout-checks layout-checks-selftest flat-timing fourstate idle-power sim-checks-selftest"
 	@echo "signoff handoff scan-chains scan-chains-selftest"
 

@@ -529,6 +529,32 @@ $(TOP_BUILD)/rmu_top_placed.png: $(TOP_BUILD)/3_2_place.odb flow/top/picture.py
 	@env $(call stage_env,$(TOP_PICTURE_VARS)) klayout -zz -r flow/top/picture.py > $(TOP_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 
+# Density and global-route demand maps
+# The placed top (the placement stage's congestion route) and the first global route after the tree, in tiles of
+# ten gcells: standard-cell density and the guides' demand on M2 to M7 (flow/top/maps.tcl), drawn by flow/top/maps.py.
+TOP_MAP_VARS = $(TOP_STAGE_VARS) MAP_TILE_UM MAP_LAYERS MAP_CSV
+TOP_MAPS = $(foreach stage,place grt,$(TOP_BUILD)/maps/$(stage)_density.png $(TOP_BUILD)/maps/$(stage)_demand.png)
+$(TOP_BUILD)/maps/%: private MAP_TILE_UM = 5.7
+$(TOP_BUILD)/maps/%: private MAP_LAYERS = M2 M3 M4 M5 M6 M7
+$(TOP_BUILD)/maps/%.csv: private MAP_CSV = $(TOP_BUILD)/maps/$*.csv
+$(TOP_BUILD)/maps/%.csv: private FLOW_OUTPUT = $(TOP_BUILD)/maps/$*.csv
+$(TOP_BUILD)/maps/place.csv: private FLOW_INPUT = $(TOP_BUILD)/3_2_place.odb
+$(TOP_BUILD)/maps/grt.csv: private FLOW_INPUT = $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/maps/place.csv: $(TOP_BUILD)/3_2_place.odb
+$(TOP_BUILD)/maps/grt.csv: $(TOP_BUILD)/5_1_grt.odb
+
+$(TOP_BUILD)/maps/%.csv: flow/top/maps.tcl
+	$(call run_openroad,flow/top/maps.tcl,$(TOP_BUILD)/logs/maps_$*.log,$(TOP_MAP_VARS))
+	@grep '^maps:' $(TOP_BUILD)/logs/maps_$*.log
+
+$(TOP_BUILD)/maps/%_demand.png: $(TOP_BUILD)/maps/%_density.png
+$(TOP_BUILD)/maps/%_density.png: $(TOP_BUILD)/maps/%.csv flow/top/maps.py
+	python3 flow/top/maps.py $< $(TOP_BUILD)/maps/$*_density.png $(TOP_BUILD)/maps/$*_demand.png
+
+top-maps: $(TOP_MAPS)
+
+.PHONY: top-maps
+
 # Targets
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
