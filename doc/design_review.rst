@@ -547,3 +547,51 @@ measures it.
        net: on top-13's database 320 buffers in four rounds against 471.
      - top-14's shift stage (``logs/5_2_hold_shift.log``) and sign-off
        ``slack``
+   * - C13
+     - The SRAM grid's stacks broke a width rule. At a cut pitch of 80 nm
+       the 0.216 um M5 strap took three columns of cuts, and each M5-to-M8
+       stack's M7 pad came out 0.192 um wide, six times M7's 32 nm minimum,
+       which the kit's deck forbids (M7.W.3: an M7 width may not be an even
+       multiple of the minimum). top-14's sign-off drc found 472 markers
+       over the regfile row.
+     - high
+     - The stacks take a cut pitch of 92 nm in two columns and four rows
+       (``flow/top/pdn.tcl``): the M7 pad is 0.124 um wide and the M6 pad
+       0.308 um high, neither a multiple that the deck forbids.
+     - a probe layout of one bank regfile under the top's grid, streamed
+       and run through the kit's deck: 132 M7.W.3 markers at 80 nm, none at
+       92 nm and no rule broken that the 80 nm layout did not break; top-15's
+       sign-off drc not yet run
+   * - C14
+     - The M2-to-M7 stacks took M3 from the signals. Each stack spanned the
+       0.544 um M7 strap with seven columns of cuts, and its M3 pad (0.498
+       um) covered fourteen M3 tracks every 0.54 um along each strap column.
+       Every one of top-13's 84 and top-14's 98 router violations was an M3
+       short or spacing to the supply within 0.4 um of a strap column.
+     - high
+     - The stacks keep four columns (``-max_columns 4``); the M3 pad is
+       0.258 um. The single V5 cut of each stack, unchanged, stays its
+       largest resistance.
+     - top-15's placement: the early IR run reads 1.64% and 2.19% (top-14's
+       grid on top-13's placement: 1.61% and 2.20%), and the placement's
+       congestion route ends with no overflow and no wrapped counter;
+       top-15's detailed route not yet ended
+   * - C15
+     - ``cfg_clk`` was balanced to the wrong target. The clock stage
+       brought its registers to the east tap's sinks, the domain's deepest
+       branch (597.5 ps), and they stood at 615.2 ps against core_clk's
+       mean of 550.6 ps in top-14.
+     - medium
+     - Its registers are brought to the planned sink mean
+       (``CTS_SINK_TARGET``, 550 ps).
+     - top-15's clock stage: cfg_clk 553.8 to 566.2 ps (mean 560.4) against
+       core_clk's mean of 558.2 ps
+   * - C16
+     - The top's shift hold repair timed its rounds on placement
+       parasitics only. top-14's rounds ended with every endpoint met there
+       and read -25.6 ps at FF on the global routes that followed.
+     - medium
+     - Further rounds are timed on the global routes, each after an
+       incremental route (``SHIFT_HOLD_ROUTED_ROUNDS``).
+     - top-15's shift stage (``logs/5_2_hold_shift.log``): 983 buffers, FF
+       shift hold -0.1 ps on the global routes (top-14: -25.6 ps)

@@ -249,7 +249,8 @@ before a clock tree exists.
      - rmu_rail
      - descriptor -max after the mean arrival; routed, GDS, views, whole
        sign-off run (SIGNOFF PASS)
-     - +19.9 (sign-off)
+     - +0.2 (sign-off, the output stat_drops[7]; +19.9 the worst register
+       path)
      - 0
      - +6.7 FF func, +3.2 SS shift (sign-off)
      - 0
@@ -317,3 +318,36 @@ before a clock tree exists.
      - 84 after pass 13 (killed for memory in pass 14 when unbounded)
      - 51.8%
      - ``top-13-closure-first-build.rst``
+   * - top-14
+     - rmu_top
+     - clock estimate from the extracted trunk, shift hold at the
+       endpoints, stronger grid; routed to pass 13, GDS, partial sign-off
+     - -221.7 (sign-off)
+     - -35,400 (sign-off)
+     - -29.9 SS func, -22.6 FF func, -51.7 SS shift, -58.5 FF shift (sign-off)
+     - 527, and 139 wrapped counters, in the first global route after the tree
+     - 98 after pass 13; signoff drc 472 M7.W.3
+     - 51.8%
+     - ``top-14-clock-estimate-and-shift-hold.rst``
+   * - rail-10
+     - rmu_rail
+     - rail-09 built again from an empty build folder; whole sign-off run
+       (SIGNOFF PASS)
+     - +0.2 (sign-off, output port); +0.6 (final stage)
+     - 0
+     - +6.7 FF func, +3.2 SS shift (sign-off)
+     - 0
+     - 0 (router), signoff drc pass
+     - as rail-09
+     - ``top-15-grid-stacks-and-rebuild.rst``
+   * - top-15
+     - rmu_top
+     - built again from synthesis; grid stacks narrowed, cfg_clk to plan;
+       detailed route started at landing
+     - -190.0 (GR, after the tree); -86.3 (clock stage)
+     - -35,816 (GR)
+     - +10.8 SS, -17.0 FF func; -0.1 FF shift (GR)
+     - 0 in the placement's congestion route
+     - not run
+     - 79,580 after the clock stage
+     - ``top-15-grid-stacks-and-rebuild.rst``

@@ -23,26 +23,29 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 ## Targets and results
 
 Each figure comes from the run that its row names (records in `runs/`).
-The partition's figures come from its routed database of rail-09 and its
-whole sign-off run, made again on the limits as changed at RTL freeze. The
-top's come from top-14 (runs/top-14-clock-estimate-and-shift-hold.rst),
-built from its grid stage with the flow of this landing: its clock stage,
-global route, routed database (98 router violations left), final stage and
-layout checks. Its whole sign-off run had not ended at this landing; rows
-that name top-13 or top-12 come from those runs' sign-off and were not
-measured again.
+The partition's figures come from rail-10, the partition built again from
+an empty build folder on the flow of this landing, whose whole sign-off run
+passes with every figure of rail-09's (runs/top-15-grid-stacks-and-rebuild.rst).
+The top's come from top-14 (runs/top-14-clock-estimate-and-shift-hold.rst)
+where the row names it: its clock stage, global route, routed database (98
+router violations left), final stage, layout checks and an unfinished
+sign-off run. top-15, the top built again from synthesis on with the grid's
+stacks changed, had reached its global route at this landing; rows that
+name it give its placement, early IR and clock stage figures. Rows that name
+top-13 or top-12 come from those runs' sign-off and were not measured
+again.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. SRAM figures at the top are estimates, because the kit's SRAM
 views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits | rail-09 (`build/signoff_rail13b`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-14's whole run (`--record`, started on the routed database) had, at this landing, 17 checks passing (lock, size, structure, design, equiv, bench, coverage, mutants, rtl, gatesim, crossings, grid, placement, macros, power, corners, parasitics); lvs (2 shorts), slack and electrical open; drc fails on 472 M7.W.3 markers at the regfiles, new with the stronger grid; clocks, sdc, constrained, exceptions, routing and ir had not ended. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-14, top-12 |
-| core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +19.9 ps (SS); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-09 |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits, on this landing's flow | rail-10 (`build/signoff_rail15`), rail-09 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-14's whole run (`--record`, started on the routed database) had, at this landing, 17 checks passing (lock, size, structure, design, equiv, bench, coverage, mutants, rtl, gatesim, crossings, grid, placement, macros, power, corners, parasitics); lvs (2 shorts), slack and electrical open; drc fails on 472 M7.W.3 markers at the regfiles, from the SRAM stacks' M7 pads, which top-15's grid makes 0.124 um wide (no sign-off run on top-15 yet); clocks, sdc, constrained, exceptions, routing and ir had not ended. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-14, top-15, top-12 |
+| core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +0.2 ps at SS (the output `stat_drops[7]` against its port budget; worst register path +19.9 ps); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-10, rail-09 |
 | core_clk 1.0 GHz, top | sign-off: setup -221.7 ps at SS (723 endpoints, TNS -35.4 ns; top-13: -272.6 ps, 1,543); TT and FF setup pass; hold -29.9 ps (func SS), -22.6 ps (func FF), -51.7 ps (shift SS), -58.5 ps (shift FF) | top-14 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | not met: the first global route after the tree ends its iterations with 527 edges over capacity and 139 edges whose usage counter wrapped (65,535 on a capacity of 0) in a column inside partition 6 (top-13: 3 and 5); 98 router violations after 14 passes, all M3 shorts and spacing to VDD and VSS at the grid's M2-to-M7 stacks (top-13: 84) | top-14 |
+| Top routing with no overflow | top-15's placement route (before the tree) ends with no overflow, with the M2-to-M7 stacks at four cut columns; its first global route after the tree had not ended at this landing. top-14: not met: the first global route after the tree ends its iterations with 527 edges over capacity and 139 edges whose usage counter wrapped (65,535 on a capacity of 0) in a column inside partition 6 (top-13: 3 and 5); 98 router violations after 14 passes, all M3 shorts and spacing to VDD and VSS at the grid's M2-to-M7 stacks (top-13: 84) | top-14 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
@@ -58,46 +61,57 @@ views are typical only.
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 349.3 ps; bank gate 382.1 ps at SS, not met (214.0 ps at FF; top-13: 367.6 ps) | rail-09, top-14 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
 | Idle standard-cell power at most 15% of full load | 15.43% at TT on top-14's routed and extracted top with its tree (`make idle-power`: 8.644 of 56.033 mW; the top's clock network 3.82 mW in idle with all ten regional gates closed), not met (top-13: 15.73%); the earlier 7.84% was an estimate on a top placed without its tree | top-14, top-13 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; top-14 is routed with the stronger grid, which reads 1.61% and 2.20% in the early run on top-13's placement (2.10% and 2.92% with 1.6 um M8 and M9); its sign-off `ir` had not ended at this landing | rail-09, top-12, top-14 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; the stronger grid reads 1.64% and 2.19% in the early run on top-15's placement, with its narrower stacks (1.61% and 2.20% on top-13's placement; 2.10% and 2.92% with 1.6 um M8 and M9); no sign-off `ir` on a routed top with it has ended | rail-10, top-12, top-15 |
 | Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
 | Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -221.7 ps, hold -29.9 ps; func FF hold -22.6 ps; shift SS hold -66.8 ps, shift FF -25.4 ps; insertion 637.9 ps, skew 149.4 ps | top-14, rail-09 |
 
 ## Status
 
-The partition is signed off: rail-09's whole sign-off run passes on the
-limits as changed at RTL freeze (the outlines as `die_area_um2` goals and the
-corrected planned sizes), with its figures unchanged. The top is not signed
-off; every miss stands in `signoff/pending` with its figure and cause.
-
-Closure of the top goes on with top-14, built from its grid stage on top-13's
-synthesis and floorplan (runs/top-14-clock-estimate-and-shift-hold.rst,
-after runs/top-13-closure-first-build.rst):
-
-- The clock stage estimates clock wires as top-13's extracted trunk showed
-  them (0.13 fF a micrometre against M5's 0.172), and the taps are planned
-  from that trunk (210 ps at SS, sinks at 550 ps). On the extracted routes
-  11 of 12 taps are within 20 ps at SS (top-13: none), and the top's
-  registers span 501.7 to 637.9 ps with 136.2 ps of skew (196.7 ps).
-- The tree builder itself moves each regional gate to the middle of its
-  registers; that is now known and planned for.
-- The top's shift hold repair buffers each failing endpoint instead of the
-  shared nets, which on top-13 had cost 742 functional endpoints up to
-  272.6 ps of setup. Setup at SS after extraction is -221.7 ps in the final
-  stage (top-13: -272.6 ps), TNS -35.2 ns (-69.6 ns).
-- The stronger grid is built (SRAM M5 straps doubled and widened, M8 and M9
-  at 2 um). With it the first global route after the tree stops improving
-  on 139 edges whose usage counter has wrapped, inside partition 6, and
-  leaves 527 overflows; the router still ends with 98 violations, all M3
-  shorts and spacing to the supply at the grid's M2-to-M7 stacks.
-- Idle power on a routed top with its clock tree was measured for the
-  first time: 15.73% on top-13 and 15.43% on top-14, against 15%.
-
-top-14's whole sign-off run had not ended at this landing: setup misses
-by 221.7 ps at SS over 723 endpoints, hold by up to 58.5 ps, 185 pins are
-over the slew limit, and drc finds 472 M7 width markers at the regfiles,
-new with the stronger grid. Every miss stands in `signoff/pending` with its
+The partition is signed off: rail-10, the partition built again from an
+empty build folder on a new machine with this landing's flow, gave rail-09's
+figures to the decimal (the same violations after each router pass), and
+its whole sign-off run passes on the limits as changed at RTL freeze. The
+top is not signed off; every miss stands in `signoff/pending` with its
 figure and cause.
+
+Closure of the top goes on with top-15, the top built again from synthesis
+on (runs/top-15-grid-stacks-and-rebuild.rst, after
+runs/top-14-clock-estimate-and-shift-hold.rst). At this landing it had
+passed its placement, early IR run and clock stage, and its first global
+route after the tree was in its hold repair:
+
+- The supply grid's stacks now take shapes that the kit's deck and the
+  router allow. The SRAM stacks' M7 pads were 0.192 um wide, six times
+  M7's minimum, which broke M7.W.3 472 times in top-14's drc. They are
+  now 0.124 um, and a probe layout of one regfile under the grid passes
+  the deck with no such marker.
+  - The M2-to-M7 stacks keep four columns of cuts, so their M3 pads take
+    7 tracks of each strap column, not 14. Each of top-14's 98 router
+    violations was an M3 short or spacing at those pads.
+  - With the narrower stacks, the placement's congestion route ends with
+    no overflow and no wrapped usage counter (top-14: it stopped on
+    GRT-0229). The early IR run reads 1.64% (VDD) and 2.19% (VSS).
+- `cfg_clk` is balanced to the planned sink mean. Its registers stand at
+  560.4 ps against core_clk's 558.2 (top-14: 615.2 against 550.6).
+- Placement density and global-route demand maps are drawn
+  (`make top-maps`, `runs/maps/`). The bank cluster's logic packs
+  x 190 to 420 um under the regfile row, at most 0.75 of a tile's tracks.
+- A fault was found at the clock stage: its timing repair swapped eight
+  clock-tree cells to SLVT, three branch-root delay buffers among them.
+  Over the repair the top's skew widened from 102.7 to 130.3 ps, and the
+  stage put in 2,108 hold buffers (top-14: 28).
+  - Holding every clock cell through the repair stopped `repair_design`
+    (RSZ-3006): the held gates' enable inputs could not be buffered. That
+    attempt is not in the flow.
+- The shift hold repair now also times rounds on the global routes. Shift
+  hold at FF there is -0.1 ps (top-14: -25.6). top-15's detailed route
+  had started and not ended at this landing.
+
+top-15 has no routed database at this landing, so top-14's routed and
+sign-off figures stand in the table: setup misses by 221.7 ps at SS over
+723 endpoints, hold by up to 58.5 ps, and 185 pins are over the slew limit.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
@@ -127,6 +141,7 @@ specification's utilization are:
 | `make model` | the two Murphi protocol models and their fault runs (needs `rumur`) |
 | `make rail-final` | the partition to GDS and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
 | `make top-place`, `make top-cts`, `make top-gds`, `make top-abstract` | the top level through placement, its clock trunk and trees, GDS, and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
+| `make top-maps` | standard-cell density and global-route demand of the placed top and of its first global route after the tree, as small pictures in `build/rmu_top/maps` |
 | `make scan-chains` | the scan chains of both routed levels: ports, clock, length, order and lockup latches |
 | `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, regional clock gate advance, utilization, channels and SLVT share of each level, and flat timing over both |
 | `make fourstate`, `make idle-power` | the four-state simulation and the idle-power ratio |
