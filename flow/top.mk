@@ -257,7 +257,7 @@ $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_INPUT = $(TOP_B
 $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/stamps/4_1_cts.stamp: FLOW_OUTPUT = $(TOP_BUILD)/4_1_cts.odb
 
 $(TOP_BUILD)/stamps/4_1_cts.stamp: $(TOP_BUILD)/3_3_scan.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/top/cts.tcl flow/top/trunk.tcl \
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/top/cts.tcl flow/top/trunk.tcl flow/top/clock_keep.tcl \
 	  flow/top/trunk_plan.tcl flow/top/clock_root.tcl flow/common/scan_order.tcl flow/common/hold_mend.tcl flow/common/reports.tcl \
 	  $(TOP_TCL_COMMON),$(TOP_CTS_VARS))
 
@@ -291,11 +291,11 @@ $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_INPUT = $(TOP_B
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_BUILD)/stamps/5_1_grt.stamp: $(TOP_BUILD)/4_1_cts.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/common/global_route.tcl \
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/top/global_route.tcl flow/top/clock_keep.tcl flow/common/global_route.tcl \
 	  flow/common/hold_mend.tcl flow/common/reports.tcl $(TOP_TCL_COMMON),$(TOP_GRT_VARS))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/5_1_grt.stamp
-	$(call run_openroad,flow/common/global_route.tcl,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_GRT_VARS))
+	$(call run_openroad,flow/top/global_route.tcl,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_GRT_VARS))
 	@cat $(TOP_BUILD)/reports/grt_slack.txt
 
 # Scan clock balance

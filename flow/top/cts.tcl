@@ -5,6 +5,7 @@ source flow/common/scan_order.tcl
 source flow/top/clock_root.tcl
 source flow/common/hold_mend.tcl
 source flow/top/trunk.tcl
+source flow/top/clock_keep.tcl
 
 load_design
 set_wire_parasitics

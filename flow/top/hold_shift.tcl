@@ -14,6 +14,9 @@ read_constraints $::env(HOLD_SDC)
 set_wire_parasitics
 set_clock_parasitics $::env(CTS_CLOCK_LAYER)
 estimate_parasitics -global_routing
+# The SDC's port budgets follow the register nearest scan_clk's mean when it is read: read it again now that the
+# wires are estimated (flow/top/global_route.tcl gives the cause).
+read_constraints $::env(HOLD_SDC)
 report_corner_slack $reports/grt_shift_slack_before_repair.txt
 
 # Put the hold delay in front of each failing endpoint, never on a shared net

@@ -150,6 +150,8 @@ read_constraints $::env(HOLD_SDC)
 set_wire_parasitics
 set_clock_parasitics $::env(CTS_CLOCK_LAYER)
 estimate_parasitics -global_routing
+# Read again with the wires estimated, so that the port budgets follow the routed trees (flow/top/global_route.tcl).
+read_constraints $::env(HOLD_SDC)
 report_corner_slack $reports/grt_shift_slack_unbalanced.txt
 
 # The new buffers are routed before the hold repair times anything through them
