@@ -524,6 +524,21 @@ puts "cts: $padded delay buffers after early clock gates"
 # Each branch is brought to CTS_SINK_TARGET less its tap's planned latency, the depth that puts its registers with
 # the partitions' registers. Delay buffers go in at the branch root, first by the planned step of one buffer and
 # then once more by the step that the first round showed. A branch deeper than its target is left as built.
+# They go in front of the root's input, so that each drives one buffer's pin and the root still drives its tree.
+# Put after the root, the last of them drove the whole tree's first net: in top-15 each band sector got one to three
+# and came out 16.8 to 30.4 ps deeper than its target (band sector 5's one BUFx2 took 47.8 ps at a 72.4 ps slew and
+# slowed the tree's first buffer from about 25 to 43.8 ps), so every sector ended 16 to 30 ps after the match
+# unit's branch, and the clock stage read 105.9 ps of skew: 4,150 registers at 520 to 550 ps, 8,600 at 560 to 600.
+proc branch_root_input {root} {
+  set inst [$root getInst]
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL"} {
+      return $term
+    }
+  }
+  error "branch root [$inst getName] has no clock input"
+}
 set branch_targets [dict create]
 foreach {name root} $branches {
   dict set branch_targets $root [expr {$::env(CTS_SINK_TARGET) - [dict get $trunk_plan $name $slow]}]
@@ -536,7 +551,7 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {root figures} $before {
     set count [expr {int(round(([dict get $branch_targets $root] - [lindex $figures 0]) / $step))}]
     if {$count > 0} {
-      pad_after $root $count $delay_master trunk_delay
+      pad_before [branch_root_input $root] $count $delay_master trunk_delay
       dict set counts $root $count
       incr added $count
     } else {
