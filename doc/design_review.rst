@@ -561,7 +561,7 @@ measures it.
      - a probe layout of one bank regfile under the top's grid, streamed
        and run through the kit's deck: 132 M7.W.3 markers at 80 nm, none at
        92 nm and no rule broken that the 80 nm layout did not break; top-15's
-       sign-off drc not yet run
+       sign-off drc: no marker in the 225 windows that it drew
    * - C14
      - The M2-to-M7 stacks took M3 from the signals. Each stack spanned the
        0.544 um M7 strap with seven columns of cuts, and its M3 pad (0.498
@@ -575,7 +575,8 @@ measures it.
      - top-15's placement: the early IR run reads 1.64% and 2.19% (top-14's
        grid on top-13's placement: 1.61% and 2.20%), and the placement's
        congestion route ends with no overflow and no wrapped counter;
-       top-15's detailed route not yet ended
+       top-15's detailed route ends with 13 violations after pass 13
+       (top-14: 98)
    * - C15
      - ``cfg_clk`` was balanced to the wrong target. The clock stage
        brought its registers to the east tap's sinks, the domain's deepest
@@ -595,3 +596,41 @@ measures it.
        incremental route (``SHIFT_HOLD_ROUTED_ROUNDS``).
      - top-15's shift stage (``logs/5_2_hold_shift.log``): 983 buffers, FF
        shift hold -0.1 ps on the global routes (top-14: -25.6 ps)
+   * - C17
+     - The clock stage's setup repair swapped clock-tree cells to a faster
+       flavour. In top-15 eight cells that drive clock nets went to SLVT,
+       among them three branch-root delay buffers of the match unit, and
+       core_clk's skew rose from 102.7 ps before the repair to 130.3 ps.
+     - high
+     - Every buffer and inverter in a clock network is held through each
+       ``repair_timing`` in the top's clock and global-route stages and
+       released after it (``flow/top/clock_keep.tcl``); clock gates are left
+       free, since their enables take data paths.
+     - top-16's clock stage with the cells held: 2,755 held, none changed,
+       skew 105.9 ps after the repair (102.7 before it)
+   * - C18
+     - The top's global-route and shift stages set the port budgets from
+       trees without wires. The SDC's ``at_mean_arrival`` picks the register
+       nearest a clock's mean when the SDC is read, and those stages read it
+       before estimating any wire: top-15's core_clk ports counted from a
+       register at 779.5 ps on the global routes against a mean of 606.0
+       ps, and its worst path at that stage (-198.4 ps, ``scan_in[1]`` into
+       ``u_rail0``) came from it.
+     - high
+     - The stages read the SDC again after the first estimate on the global
+       routes (``flow/top/global_route.tcl``, ``hold_shift.tcl``,
+       ``scan_clock.tcl``); the shared stage that the partition signed off
+       with is unchanged.
+     - top-16's global route: SS setup -176.1 ps before repair (top-15:
+       -199.3), its ports counted from a register at the routed mean
+   * - C19
+     - Branch-root delay buffers overshot their target. The clock stage put
+       them after each branch root, so the last drove the tree's first net:
+       top-15's band sectors ended 16.8 to 30.4 ps deeper than their target
+       of 340 ps below the tap, and the match unit's registers stood about
+       40 ps before the band's.
+     - high
+     - The buffers go in front of the root's input
+       (``flow/top/cts.tcl``).
+     - top-16's clock stage: every branch 339.7 to 347.5 ps below its tap
+       but the east tap's (359.3), skew 88.4 ps (105.9 without the change)

@@ -343,11 +343,23 @@ before a clock tree exists.
    * - top-15
      - rmu_top
      - built again from synthesis; grid stacks narrowed, cfg_clk to plan;
-       detailed route started at landing
-     - -190.0 (GR, after the tree); -86.3 (clock stage)
-     - -35,816 (GR)
-     - +10.8 SS, -17.0 FF func; -0.1 FF shift (GR)
-     - 0 in the placement's congestion route
+       routed to pass 13, GDS, whole sign-off run
+     - -148.9 (final stage, extracted); sign-off run not ended
+     - -39,983 (final stage)
+     - -28.3 SS, -23.9 FF func (final stage); flat: -60.8 SS shift, -27.3 FF shift
+     - 0 in the first global route after the tree
+     - 13 after pass 13; signoff drc passes
+     - 51.8%
+     - ``top-15-grid-stacks-and-rebuild.rst``, ``top-16-clock-cells-and-branch-pads.rst``
+   * - top-16
+     - rmu_top
+     - from the clock stage on: clock cells held through repair, branch
+       pads before their roots, port budgets read on the global routes;
+       not routed in detail
+     - -86.8 (clock stage); -144.3 (GR, after its setup pass)
+     - -9,410 (clock stage)
+     - +3.3 SS, +2.0 FF func (clock stage)
+     - 0 in the first global route after the tree
      - not run
-     - 79,580 after the clock stage
-     - ``top-15-grid-stacks-and-rebuild.rst``
+     - 79,265 cells after the clock stage
+     - ``top-16-clock-cells-and-branch-pads.rst``

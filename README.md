@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-14, with 98 router violations left):
+*The routed top level (run top-15, with 13 router violations left):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -26,14 +26,14 @@ Each figure comes from the run that its row names (records in `runs/`).
 The partition's figures come from rail-10, the partition built again from
 an empty build folder on the flow of this landing, whose whole sign-off run
 passes with every figure of rail-09's (runs/top-15-grid-stacks-and-rebuild.rst).
-The top's come from top-14 (runs/top-14-clock-estimate-and-shift-hold.rst)
-where the row names it: its clock stage, global route, routed database (98
-router violations left), final stage, layout checks and an unfinished
-sign-off run. top-15, the top built again from synthesis on with the grid's
-stacks changed, had reached its global route at this landing; rows that
-name it give its placement, early IR and clock stage figures. Rows that name
-top-13 or top-12 come from those runs' sign-off and were not measured
-again.
+The top's come from top-15 (runs/top-16-clock-cells-and-branch-pads.rst,
+after runs/top-15-grid-stacks-and-rebuild.rst) where the row names it: the
+top built again from synthesis on, routed (13 router violations left),
+extracted, with a whole sign-off run, flat timing and the layout checks, from
+the flow at 3036172. top-16, built from the clock stage on with this
+landing's clock and port-budget fixes, has reached its global route; rows
+that name it give its clock stage figures. Rows that name top-14, top-13 or
+top-12 come from those runs and were not measured again.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. SRAM figures at the top are estimates, because the kit's SRAM
 views are typical only.
@@ -41,11 +41,11 @@ views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits, on this landing's flow | rail-10 (`build/signoff_rail15`), rail-09 |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-14's whole run (`--record`, started on the routed database) had, at this landing, 17 checks passing (lock, size, structure, design, equiv, bench, coverage, mutants, rtl, gatesim, crossings, grid, placement, macros, power, corners, parasitics); lvs (2 shorts), slack and electrical open; drc fails on 472 M7.W.3 markers at the regfiles, from the SRAM stacks' M7 pads, which top-15's grid makes 0.124 um wide (no sign-off run on top-15 yet); clocks, sdc, constrained, exceptions, routing and ir had not ended. top-12's whole run: SIGNOFF FAIL, 20 checks pass | top-14, top-15, top-12 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-15's whole run (`--record`, on the routed and extracted top) had not ended at this landing: 15 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, grid, placement, mutants, rtl, crossings, parasitics, corners) and drc found no marker in its windows (its one failing item is the pending row, removed here); lvs, routing, slack, electrical, clocks and ir had not reported. top-14's run: drc 472 M7.W.3, lvs 2 shorts, setup -221.7 ps | top-15, top-14 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +0.2 ps at SS (the output `stat_drops[7]` against its port budget; worst register path +19.9 ps); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-10, rail-09 |
-| core_clk 1.0 GHz, top | sign-off: setup -221.7 ps at SS (723 endpoints, TNS -35.4 ns; top-13: -272.6 ps, 1,543); TT and FF setup pass; hold -29.9 ps (func SS), -22.6 ps (func FF), -51.7 ps (shift SS), -58.5 ps (shift FF) | top-14 |
+| core_clk 1.0 GHz, top | final stage (extracted): setup -148.9 ps at SS (910 endpoints, TNS -40.0 ns; top-14's sign-off: -221.7 ps); FF setup +95.9 ps; hold -28.3 ps (SS), -23.9 ps (FF); its sign-off run had not reported slack at this landing | top-15 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | top-15's placement route (before the tree) ends with no overflow, with the M2-to-M7 stacks at four cut columns; its first global route after the tree had not ended at this landing. top-14: not met: the first global route after the tree ends its iterations with 527 edges over capacity and 139 edges whose usage counter wrapped (65,535 on a capacity of 0) in a column inside partition 6 (top-13: 3 and 5); 98 router violations after 14 passes, all M3 shorts and spacing to VDD and VSS at the grid's M2-to-M7 stacks (top-13: 84) | top-14 |
+| Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 13 violations (M2: 1 EOL, 1 short, 3 eolKeepOut; M3: 8 shorts), still converging (28, 13, 13 over the last three passes; top-14: 98, all at the M2-to-M7 stacks) | top-15 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
@@ -55,16 +55,16 @@ views are typical only.
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 10,986 synthesized per partition (12,452 routed without fill and taps); 59,054 synthesized at the top | rail-09, top-13 |
 | Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
-| SLVT at most 28% of cells | 2.59% (routed partition), 4.51% at the top, routed | rail-09, top-14 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top each partition's registers 513.7 to 568.8 ps with 38.2 ps of skew; the domain 501.7 to 637.9 ps, 136.2 ps of skew at SS on the extracted routes, not met (top-13: 639.0 and 196.7) | rail-09, top-14 |
-| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 187.4 to 229.0 ps at SS (11 of 12 within 20 ps, match 22.6 ps early) and 113.4 to 150.8 ps at FF (band 31.6 ps early), not met (top-13: every tap 34.8 to 85.3 ps early) | top-14 |
-| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 349.3 ps; bank gate 382.1 ps at SS, not met (214.0 ps at FF; top-13: 367.6 ps) | rail-09, top-14 |
+| SLVT at most 28% of cells | 2.59% (routed partition), 4.27% at the top, routed | rail-09, top-15 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); the domain at the top on the extracted routes: 672.2 ps, 197.0 ps of skew (the top's registers 492.2 to 672.2 ps, 180.0 ps), not met; top-16's clock stage reads 521.5 to 609.9 ps, 88.4 ps of skew (top-15 there: 495.7 to 626.0 ps, 130.3 ps) | rail-09, top-15, top-16 |
+| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 21 of 24 within 20 ps; banks 22.1 ps (FF), match 23.9 ps (SS), band 27.7 ps (FF) off plan, not met | top-15 |
+| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 331.8 ps; bank gate 390.8 ps at SS, not met (220.0 ps at FF; top-14: 382.1 ps) | rail-09, top-15 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
-| Idle standard-cell power at most 15% of full load | 15.43% at TT on top-14's routed and extracted top with its tree (`make idle-power`: 8.644 of 56.033 mW; the top's clock network 3.82 mW in idle with all ten regional gates closed), not met (top-13: 15.73%); the earlier 7.84% was an estimate on a top placed without its tree | top-14, top-13 |
+| Idle standard-cell power at most 15% of full load | 15.36% at TT on top-15's routed and extracted top with its tree (`make idle-power`), not met (top-14: 15.43%) | top-15, top-14 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; the stronger grid reads 1.64% and 2.19% in the early run on top-15's placement, with its narrower stacks (1.61% and 2.20% on top-13's placement; 2.10% and 2.92% with 1.6 um M8 and M9); no sign-off `ir` on a routed top with it has ended | rail-10, top-12, top-15 |
 | Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
-| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -221.7 ps, hold -29.9 ps; func FF hold -22.6 ps; shift SS hold -66.8 ps, shift FF -25.4 ps; insertion 637.9 ps, skew 149.4 ps | top-14, rail-09 |
+| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -148.9 ps, hold -21.2 ps; func FF hold -23.9 ps; shift SS hold -60.8 ps, shift FF -27.3 ps; insertion 672.2 ps, skew 197.0 ps | top-15, rail-10 |
 
 ## Status
 
@@ -75,43 +75,36 @@ its whole sign-off run passes on the limits as changed at RTL freeze. The
 top is not signed off; every miss stands in `signoff/pending` with its
 figure and cause.
 
-Closure of the top goes on with top-15, the top built again from synthesis
-on (runs/top-15-grid-stacks-and-rebuild.rst, after
-runs/top-14-clock-estimate-and-shift-hold.rst). At this landing it had
-passed its placement, early IR run and clock stage, and its first global
-route after the tree was in its hold repair:
+Closure of the top goes on (runs/top-16-clock-cells-and-branch-pads.rst,
+after runs/top-15-grid-stacks-and-rebuild.rst). top-15, the top built again
+from synthesis on with the grid's stacks narrowed, is now routed, extracted
+and through a whole sign-off run:
 
-- The supply grid's stacks now take shapes that the kit's deck and the
-  router allow. The SRAM stacks' M7 pads were 0.192 um wide, six times
-  M7's minimum, which broke M7.W.3 472 times in top-14's drc. They are
-  now 0.124 um, and a probe layout of one regfile under the grid passes
-  the deck with no such marker.
-  - The M2-to-M7 stacks keep four columns of cuts, so their M3 pads take
-    7 tracks of each strap column, not 14. Each of top-14's 98 router
-    violations was an M3 short or spacing at those pads.
-  - With the narrower stacks, the placement's congestion route ends with
-    no overflow and no wrapped usage counter (top-14: it stopped on
-    GRT-0229). The early IR run reads 1.64% (VDD) and 2.19% (VSS).
-- `cfg_clk` is balanced to the planned sink mean. Its registers stand at
-  560.4 ps against core_clk's 558.2 (top-14: 615.2 against 550.6).
-- Placement density and global-route demand maps are drawn
-  (`make top-maps`, `runs/maps/`). The bank cluster's logic packs
-  x 190 to 420 um under the regfile row, at most 0.75 of a tile's tracks.
-- A fault was found at the clock stage: its timing repair swapped eight
-  clock-tree cells to SLVT, three branch-root delay buffers among them.
-  Over the repair the top's skew widened from 102.7 to 130.3 ps, and the
-  stage put in 2,108 hold buffers (top-14: 28).
-  - Holding every clock cell through the repair stopped `repair_design`
-    (RSZ-3006): the held gates' enable inputs could not be buffered. That
-    attempt is not in the flow.
-- The shift hold repair now also times rounds on the global routes. Shift
-  hold at FF there is -0.1 ps (top-14: -25.6). top-15's detailed route
-  had started and not ended at this landing.
+- Its GDS passes sign-off's drc: the 472 M7.W.3 markers of top-14 are gone
+  with the SRAM stacks' 0.124 um M7 pads. Of that run's checks, 15 had passed and none other failed by this landing; lvs, routing, slack, electrical, clocks and ir had not reported.
+- The detailed route ends with 13 violations after its bounded 14 passes
+  (top-14: 98, all at the grid's M2-to-M7 stacks).
+- Setup at SS is -148.9 ps after extraction (top-14: -221.7); the clock
+  tree is the cause that leads: 180.0 ps of skew at the top's registers.
 
-top-15 has no routed database at this landing, so top-14's routed and
-sign-off figures stand in the table: setup misses by 221.7 ps at SS over
-723 endpoints, hold by up to 58.5 ps, and 185 pins are over the slew limit.
-Every miss stands in `signoff/pending` with its figure and cause.
+The clock and port-budget faults read on top-15's databases are fixed in
+this landing's flow, and top-16 is built with them from the clock stage on:
+
+- The clock stage's and the global route's timing repair no longer swap
+  clock-tree cells to SLVT: every tree buffer and inverter is held through
+  `repair_timing`. top-15's repair had moved eight, and its skew from
+  102.7 to 130.3 ps.
+- Branch-root delay buffers stand in front of the root, so the last no
+  longer drives the whole tree with a slow edge. Every branch ends within
+  7.5 ps of its target but the east tap's. At the clock stage core_clk's
+  skew is 88.4 ps (top-15: 130.3) and the stage needs 1,792 hold buffers
+  (2,108).
+- The global-route and shift stages read the SDC again once the wires are
+  estimated. Before, they referenced the ports to a register 173.5 ps
+  after the routed clock's mean, which made top-15's worst path at that
+  stage.
+
+top-16 has no detailed route yet; its global route was in its hold repair at this landing, after a setup pass that ended at -144.3 ps over 685 endpoints (top-15: -190.0 over 1,001).
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
