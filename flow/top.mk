@@ -208,7 +208,7 @@ TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TR
   TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_SINK_TARGET \
   CTS_SRAM_ADVANCE CTS_SRAM_BUFFER TOP_MACRO_HALO TRUNK_DELAY_STEP BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS \
   REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS REPAIR_DESIGN_OPTIONS \
-  CTS_CLOCK_RC CTS_GATE_PAD_MAX
+  CTS_CLOCK_RC CTS_GATE_PAD_MAX ROUTE_ADJUSTMENT ROUTE_CLOCK_NDR ROUTE_OPTIONS
 $(TOP_BUILD)/%: private TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
 $(TOP_BUILD)/%: private TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 $(TOP_BUILD)/%: private TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
@@ -267,8 +267,8 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts.stamp
 
 # Global route
 # The crossbar band carries every lane to the banks, so the lower layers keep more room for pin access there.
-TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS REPAIR_HOLD_MARGIN HOLD_BUFFER ROUTE_ADJUSTMENT \
-  ROUTE_HOLD_MARGIN ROUTE_CLOCK_NDR ROUTE_OPTIONS
+TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS HOLD_BUFFER ROUTE_ADJUSTMENT \
+  ROUTE_HOLD_MARGIN ROUTE_HOLD_SETUP_ROOM ROUTE_HOLD_ROUNDS ROUTE_CLOCK_NDR ROUTE_OPTIONS
 # The tree nets route without their double spacing (flow/common/global_route.tcl gives the cause).
 $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
 # Each global route stops after 30 extra iterations and goes on with what overflow is left, which the stage reports
@@ -278,8 +278,12 @@ $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
 # about 90 s an iteration. With the cluster widened, top-13's first route after the tree left 17 overflows of one
 # track each after 8 iterations, all at x 246 to 263 um, where the lanes cross between banks 3 and 4.
 $(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 30
-# Hold at global route keeps 10 ps in hand against extraction, as in the partition.
+# Hold at global route keeps 10 ps in hand against extraction, as in the partition, in at most four rounds of one
+# buffer at each failing endpoint (flow/top/global_route.tcl), where the endpoint's setup slack keeps 30 ps: one
+# BUFx2 takes about 15 ps at SS.
 $(TOP_BUILD)/%: private ROUTE_HOLD_MARGIN = 10
+$(TOP_BUILD)/%: private ROUTE_HOLD_SETUP_ROOM = 30
+$(TOP_BUILD)/%: private ROUTE_HOLD_ROUNDS = 4
 # The horizontal layers hold back less than in the partition, whose pins crowd M2 at 58% utilisation: the band
 # stands at about 20%. On a trial placement of top-10 with the partition's shares, 415 horizontal overflows lined up across
 # the cluster's middle (x 240 to 280 um, the full height of the band), where every lane from the west partitions to
@@ -291,8 +295,8 @@ $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_INPUT = $(TOP_B
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/stamps/5_1_grt.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_BUILD)/stamps/5_1_grt.stamp: $(TOP_BUILD)/4_1_cts.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/top/global_route.tcl flow/top/clock_keep.tcl flow/common/global_route.tcl \
-	  flow/common/hold_mend.tcl flow/common/reports.tcl $(TOP_TCL_COMMON),$(TOP_GRT_VARS))
+	$(call write_stamp,$@,$(FLOW_INPUT) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/top/global_route.tcl flow/top/clock_keep.tcl \
+	  flow/top/hold_endpoints.tcl flow/common/reports.tcl $(TOP_TCL_COMMON),$(TOP_GRT_VARS))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/5_1_grt.stamp
 	$(call run_openroad,flow/top/global_route.tcl,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_GRT_VARS))
@@ -333,7 +337,7 @@ $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_I
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_hold_shift.odb
 
 $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: $(TOP_BUILD)/5_2_scan_clock.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/hold_shift.tcl flow/common/reports.tcl \
+	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/hold_shift.tcl flow/top/hold_endpoints.tcl flow/common/reports.tcl \
 	  $(TOP_TCL_COMMON),$(TOP_HOLD_SHIFT_VARS))
 
 $(TOP_BUILD)/5_2_hold_shift.odb: $(TOP_BUILD)/stamps/5_2_hold_shift.stamp

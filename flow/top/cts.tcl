@@ -539,9 +539,57 @@ proc branch_root_input {root} {
   }
   error "branch root [$inst getName] has no clock input"
 }
+
+# Read each branch's tree on the global routes
+# The clock wires' estimate here (CTS_CLOCK_RC) is the extracted trunk's, whose long nets run on M4 and M5. The
+# trees below the branch roots route their short nets lower, and on top-15's extracted routes they came out 4 to
+# 40 ps deeper than this stage had read them (band sectors 3.9 to 30.4 ps, the banks' gate 40.5, the match unit's
+# gate 19.4), while the global routes had read the same trees within 0 to 17 ps of the extraction, save band
+# sector 5's (28). From the root's input up, the global routes read the long feeds 30 to 44 ps slower than the
+# extraction, and this stage's estimate within 4 ps. So each branch's tree below its root's input is read once on
+# a global route of the whole level, its excess over this stage's estimate is taken off the branch's target, and
+# the delay buffers in front of the root, which sit on the estimated part, make up the rest. The east branch has
+# no root below its tap and keeps its target; top-15's estimate had read it 6.9 ps deep.
+proc below_root_depths {} {
+  sta::worst_slack_cmd max
+  set result [dict create]
+  foreach {tap root} $::branches {
+    if {$tap eq "east"} continue
+    set start [pin_latency [branch_root_input $root] $::slow]
+    set mean [lindex [mean_latency [tree_sinks [$root getNet]] $::slow] 0]
+    dict set result $root [expr {$mean - $start}]
+  }
+  return $result
+}
+set estimated_depths [below_root_depths]
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The global-route stage takes the tree nets' non-default rules off (flow/common/global_route.tcl gives the cause).
+if {$::env(ROUTE_CLOCK_NDR) == 0} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+pin_access
+global_route -congestion_report_file $reports/cts_congestion.rpt {*}$::env(ROUTE_OPTIONS)
+estimate_parasitics -global_routing
+set routed_depths [below_root_depths]
+estimate_parasitics -placement
+set branch_excess [dict create]
+dict for {root depth} $estimated_depths {
+  set excess [expr {[dict get $routed_depths $root] - $depth}]
+  dict set branch_excess $root $excess
+  puts [format "cts: branch %s, %.1f ps below its root's input on the estimate, %.1f on the global routes" \
+    [[$root getInst] getName] $depth [dict get $routed_depths $root]]
+}
+
 set branch_targets [dict create]
 foreach {name root} $branches {
-  dict set branch_targets $root [expr {$::env(CTS_SINK_TARGET) - [dict get $trunk_plan $name $slow]}]
+  set excess [expr {[dict exists $branch_excess $root] ? [dict get $branch_excess $root] : 0.0}]
+  dict set branch_targets $root [expr {$::env(CTS_SINK_TARGET) - [dict get $trunk_plan $name $slow] - $excess}]
 }
 set step $delay_step
 for {set round 0} {$round < 2} {incr round} {
@@ -572,7 +620,8 @@ for {set round 0} {$round < 2} {incr round} {
 }
 dict for {root figures} [branch_latencies] {
   lassign $figures mean low high
-  puts [format "cts: branch %s, %.1f ps below its tap (%.1f to %.1f)" [[$root getInst] getName] $mean $low $high]
+  puts [format "cts: branch %s, %.1f ps below its tap (%.1f to %.1f) against %.1f on this estimate" \
+    [[$root getInst] getName] $mean $low $high [dict get $branch_targets $root]]
 }
 
 # Hang the SRAM clock pins on their register trees, ahead of the registers
