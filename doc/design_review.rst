@@ -634,3 +634,28 @@ measures it.
        (``flow/top/cts.tcl``).
      - top-16's clock stage: every branch 339.7 to 347.5 ps below its tap
        but the east tap's (359.3), skew 88.4 ps (105.9 without the change)
+   * - C20
+     - The clock stage under-read the trees below the branch roots. Its
+       clock wire figures come from the extracted trunk, and the local
+       trees route lower: top-15's extracted trees stood 4 to 40 ps deeper
+       than the stage had read them, unevenly, while the global routes read
+       them within 0 to 17 ps (band sector 5: 28).
+     - high
+     - The clock stage measures each branch's tree once on a global route
+       of the whole level and takes its excess over the estimate off the
+       branch's target (``flow/top/cts.tcl``).
+     - top-17's clock stage: excess 14.1 to 28.8 ps a branch; core_clk skew
+       115.1 ps on its global routes (top-15: 170.6). Not yet measured on
+       an extraction.
+   * - C21
+     - Hold repair at the top's global route was unbounded in time and put
+       its buffers on shared nets: 63 minutes for nine buffers in top-15,
+       more than 90 minutes on top-16's 1,440 endpoints, and a 131.8 ps
+       delay cell on ``relaunch_valid``'s output ahead of 88 loads.
+     - high
+     - One buffer at each failing endpoint a round, where setup keeps 30
+       ps, for at most four rounds on incremental routes
+       (``flow/top/global_route.tcl``, ``flow/top/hold_endpoints.tcl``).
+     - top-17's global route: 1,517 buffers in four rounds, hold +10.1 ps
+       at SS and -32.0 ps at FF (75 endpoints without setup room), stage
+       68 minutes

@@ -363,3 +363,14 @@ before a clock tree exists.
      - not run
      - 79,265 cells after the clock stage
      - ``top-16-clock-cells-and-branch-pads.rst``
+   * - top-17
+     - rmu_top
+     - from the clock stage on: branch targets read on a global route,
+       hold at the endpoints in bounded rounds; not routed in detail
+     - -59.9 (clock stage); -144.8 (GR, 539 endpoints)
+     - -8,486 (clock stage); -15,223 (GR)
+     - +10.1 SS, -32.0 FF func (GR, 1,517 endpoint buffers)
+     - 0 in the first global route after the tree
+     - not run
+     - 79,113 cells after the clock stage
+     - ``top-17-branches-on-global-routes.rst``

@@ -30,9 +30,12 @@ The top's come from top-15 (runs/top-16-clock-cells-and-branch-pads.rst,
 after runs/top-15-grid-stacks-and-rebuild.rst) where the row names it: the
 top built again from synthesis on, routed (13 router violations left),
 extracted, with a whole sign-off run, flat timing and the layout checks, from
-the flow at 3036172. top-16, built from the clock stage on with this
-landing's clock and port-budget fixes, has reached its global route; rows
-that name it give its clock stage figures. Rows that name top-14, top-13 or
+the flow at 3036172. top-16 (clock cells held, branch pads before
+their roots) and top-17 (this landing's flow: branch targets read on a
+global route, hold at the endpoints in bounded rounds) were built from the
+clock stage on and judged at the clock stage and the global route; rows
+that name them give those figures (runs/top-17-branches-on-global-routes.rst).
+Neither is routed in detail. Rows that name top-14, top-13 or
 top-12 come from those runs and were not measured again.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. SRAM figures at the top are estimates, because the kit's SRAM
@@ -56,7 +59,7 @@ views are typical only.
 | Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
 | SLVT at most 28% of cells | 2.59% (routed partition), 4.27% at the top, routed | rail-09, top-15 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); the domain at the top on the extracted routes: 672.2 ps, 197.0 ps of skew (the top's registers 492.2 to 672.2 ps, 180.0 ps), not met; top-16's clock stage reads 521.5 to 609.9 ps, 88.4 ps of skew (top-15 there: 495.7 to 626.0 ps, 130.3 ps) | rail-09, top-15, top-16 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); the domain at the top on the extracted routes: 672.2 ps, 197.0 ps of skew (the top's registers 492.2 to 672.2 ps, 180.0 ps), not met; top-16's clock stage reads 521.5 to 609.9 ps, 88.4 ps of skew (top-15 there: 495.7 to 626.0 ps, 130.3 ps); top-17's global routes read 553.9 to 668.9 ps, 115.1 ps of skew (top-15 there: 170.6 ps) | rail-09, top-15, top-16, top-17 |
 | Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 21 of 24 within 20 ps; banks 22.1 ps (FF), match 23.9 ps (SS), band 27.7 ps (FF) off plan, not met | top-15 |
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 331.8 ps; bank gate 390.8 ps at SS, not met (220.0 ps at FF; top-14: 382.1 ps) | rail-09, top-15 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
@@ -75,7 +78,7 @@ its whole sign-off run passes on the limits as changed at RTL freeze. The
 top is not signed off; every miss stands in `signoff/pending` with its
 figure and cause.
 
-Closure of the top goes on (runs/top-16-clock-cells-and-branch-pads.rst,
+Closure of the top goes on (runs/top-17-branches-on-global-routes.rst, runs/top-16-clock-cells-and-branch-pads.rst,
 after runs/top-15-grid-stacks-and-rebuild.rst). top-15, the top built again
 from synthesis on with the grid's stacks narrowed, is now routed, extracted
 and through a whole sign-off run:
@@ -104,7 +107,25 @@ this landing's flow, and top-16 is built with them from the clock stage on:
   after the routed clock's mean, which made top-15's worst path at that
   stage.
 
-top-16 has no detailed route yet; its global route was in its hold repair at this landing, after a setup pass that ended at -144.3 ps over 685 endpoints (top-15: -190.0 over 1,001).
+top-16's global route was stopped in its hold repair (more than 90
+minutes on the global routes). top-17, built from the clock stage on with
+this landing's flow (runs/top-17-branches-on-global-routes.rst):
+
+- The clock stage reads each branch's tree below its root once on a global
+  route and lowers that branch's target by the excess (14.1 to 28.8 ps):
+  top-15's extraction had shown the stage's estimate reads the trunk
+  right and the local trees 4 to 40 ps short. On the global routes
+  core_clk's skew is 115.1 ps (top-15: 170.6); the latest register, in
+  the east branch, is at 668.9 ps.
+- Hold at the global route goes at the failing endpoints in four bounded
+  rounds: 1,517 buffers, SS hold +10.1 ps, FF -32.0 ps at 75 endpoints
+  without setup room; the stage took 68 minutes.
+- Setup on the global routes is -144.8 ps over 539 endpoints (top-15
+  there: 908); the worst are two scan inputs into partitions 0 and 1,
+  then the bank cluster's own paths (402, worst -74.9 ps).
+
+top-17 has no detailed route: its shift stages were running at this
+landing. The figures of this landing come from the flow at its commit.
 
 A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
 delays the banks' sweeps until completions are taken, and four records of
