@@ -267,8 +267,8 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts.stamp
 
 # Global route
 # The crossbar band carries every lane to the banks, so the lower layers keep more room for pin access there.
-TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS HOLD_BUFFER ROUTE_ADJUSTMENT \
-  ROUTE_HOLD_MARGIN ROUTE_HOLD_SETUP_ROOM ROUTE_HOLD_ROUNDS ROUTE_CLOCK_NDR ROUTE_OPTIONS
+TOP_GRT_VARS = $(TOP_CORNER_VARS) CTS_CLOCK_LAYER REPAIR_SETUP_MARGIN ROUTE_SETUP_OPTIONS REPAIR_DESIGN_OPTIONS HOLD_BUFFER \
+  ROUTE_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_HOLD_SETUP_ROOM ROUTE_HOLD_ROUNDS ROUTE_CLOCK_NDR ROUTE_OPTIONS
 # The tree nets route without their double spacing (flow/common/global_route.tcl gives the cause).
 $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
 # Each global route stops after 30 extra iterations and goes on with what overflow is left, which the stage reports
@@ -278,6 +278,12 @@ $(TOP_BUILD)/%: private ROUTE_CLOCK_NDR = 0
 # about 90 s an iteration. With the cluster widened, top-13's first route after the tree left 17 overflows of one
 # track each after 8 iterations, all at x 246 to 263 um, where the lanes cross between banks 3 and 4.
 $(TOP_BUILD)/%: private ROUTE_OPTIONS = -allow_congestion -congestion_iterations 30
+# Setup repair on the global routes works on every violating endpoint, at most 30 moves each. On top-17's global
+# routes the clock stage's bound (5% of the endpoints, ten iterations) left TNS at -15.2 ns at SS. In top-18 this
+# repair took TNS from -41.3 to -1.7 ns, mostly by Vt swaps (SLVT 5.7% of the cells after the stage, top-17 5.3%).
+# The worst endpoints, the scan inputs of partitions 0 and 1, stay where sizing cannot reach them.
+$(TOP_BUILD)/%: private ROUTE_SETUP_OPTIONS = -repair_tns 100 -skip_last_gasp -skip_gate_cloning -skip_buffer_removal \
+  -max_iterations 30
 # Hold at global route keeps 10 ps in hand against extraction, as in the partition, in at most four rounds of one
 # buffer at each failing endpoint (flow/top/global_route.tcl), where the endpoint's setup slack keeps 30 ps: one
 # BUFx2 takes about 15 ps at SS.

@@ -54,15 +54,14 @@ foreach {name pin} [array get ::clock_arrival::chosen] {
 estimate_parasitics -global_routing
 report_corner_slack $reports/grt_slack_before_repair.txt
 
-# Repair slew and capacitance, then setup, with routed wire lengths
+# Repair slew and capacitance with the clock stage's margins, then setup, with routed wire lengths
 # Each round of repair moves cells, so the routes of the nets it touched are redone before the next.
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt {*}$route_options
 estimate_parasitics -global_routing
-set options [expr {[info exists ::env(REPAIR_SETUP_OPTIONS)] ? $::env(REPAIR_SETUP_OPTIONS) : ""}]
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$options
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$::env(ROUTE_SETUP_OPTIONS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt {*}$route_options
