@@ -659,3 +659,39 @@ measures it.
      - top-17's global route: 1,517 buffers in four rounds, hold +10.1 ps
        at SS and -32.0 ps at FF (75 endpoints without setup room), stage
        68 minutes
+   * - C22
+     - Setup repair at the top's clock stage and global route was bounded to
+       the worst 5% of the violating endpoints and ten iterations, so most
+       endpoints were never repaired: top-17's global route ended at -144.8
+       ps and TNS -15.2 ns at SS, while the same database on placement
+       estimates read -117.0 ps and 324 endpoints.
+     - high
+     - The global route repairs every violating endpoint, at most 30 moves
+       each (``ROUTE_SETUP_OPTIONS`` in ``flow/top.mk``); the clock stage
+       keeps its bound.
+     - top-18's global route: -117.5 ps and TNS -1.7 ns at SS, 152 failing
+       endpoints (top-17: -144.8 ps, -15.2 ns, 539); a trial repair of
+       top-17's global-route database took 21 minutes
+   * - C23
+     - Every Test pin sits at the east end of the south edge, in the plan's
+       order, so partition r's chain ports stand up to 580 um from its
+       ``scan_in`` and ``scan_out`` pins. In ``func`` their budget is half a
+       core_clk period, and partition 0's ``scan_in[1]`` missed setup by
+       38.6 ps in top-15's sign-off (-140.1 ps for partition 1's on
+       top-17's global routes), with 241 ps of setup inside the partition.
+     - medium
+     - None yet. The pin order is the plan's, and the specification gives
+       the Test interface no ``func`` budget, since it runs on ``scan_clk``
+       in ``shift`` only. The row stays open under ``rmu_top:slack``.
+     - top-15's sign-off (``slack``), top-17's global route
+   * - C24
+     - The top's global-route stage repaired slew and capacitance without
+       the margins that the clock stage uses, so pins that the extraction
+       reads over 320 ps were left: top-15's sign-off read 223 pins over at
+       SS (worst 425 ps).
+     - medium
+     - The stage repairs with the clock stage's 20% margins
+       (``flow/top/global_route.tcl``).
+     - top-18's global route: 228 slew and one capacitance violation
+       repaired with 324 buffers (top-17: 64 with 96); its extraction and
+       sign-off are not yet run

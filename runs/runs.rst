@@ -366,11 +366,25 @@ before a clock tree exists.
    * - top-17
      - rmu_top
      - from the clock stage on: branch targets read on a global route,
-       hold at the endpoints in bounded rounds; not routed in detail
-     - -59.9 (clock stage); -144.8 (GR, 539 endpoints)
-     - -8,486 (clock stage); -15,223 (GR)
-     - +10.1 SS, -32.0 FF func (GR, 1,517 endpoint buffers)
+       hold at the endpoints in bounded rounds; routed to pass 13, GDS,
+       whole sign-off run
+     - -59.9 (clock stage); -144.8 (GR, 539 endpoints); -115.4 (final
+       stage, extracted, 711 endpoints)
+     - -8,486 (clock stage); -15,223 (GR); -21,980 (final stage)
+     - +10.1 SS, -32.0 FF func (GR, 1,517 endpoint buffers); -32.6 SS,
+       -18.7 FF func (final stage)
+     - 0 in the first global route after the tree
+     - 2 after pass 13 (M3 shorts to VDD)
+     - 81,690 cells without fill, 51.8%
+     - ``top-17-branches-on-global-routes.rst``, ``top-17-route-and-extraction.rst``
+   * - top-18
+     - rmu_top
+     - top-17's clock stage; global route with setup repair at every
+       endpoint and slew margins; shift stages; not routed in detail
+     - -117.5 (GR, 152 endpoints)
+     - -1,743 (GR)
+     - +10.1 SS, -4.9 FF func (GR, 1,389 endpoint buffers)
      - 0 in the first global route after the tree
      - not run
-     - 79,113 cells after the clock stage
-     - ``top-17-branches-on-global-routes.rst``
+     - 80,981 cells after the global route
+     - ``top-18-setup-repair-at-global-route.rst``

@@ -1,0 +1,108 @@
+Closure history of the top level
+================================
+
+The partition (``rmu_rail``) is signed off, and closure of the top level
+(``rmu_top``) goes on. Each run group below has its own record in
+``runs/``, and the figures of every run are in runs/runs.rst. Every miss of
+the top stands in ``signoff/pending`` with its figure and cause.
+
+top-15: grid stacks narrowed and the top built again
+----------------------------------------------------
+
+top-15, the top built again from synthesis on with the grid's stacks
+narrowed, is now routed, extracted and through a whole sign-off run
+(runs/top-15-grid-stacks-and-rebuild.rst):
+
+- Its GDS passes sign-off's drc: the 472 M7.W.3 markers of top-14 are gone
+  with the SRAM stacks' 0.124 um M7 pads. Of that run's checks, 15 had
+  passed and none other failed by this landing; lvs, routing, slack,
+  electrical, clocks and ir had not reported.
+- The detailed route ends with 13 violations after its bounded 14 passes
+  (top-14: 98, all at the grid's M2-to-M7 stacks).
+- Setup at SS is -148.9 ps after extraction (top-14: -221.7); the clock
+  tree is the cause that leads: 180.0 ps of skew at the top's registers.
+
+top-16: clock cells held and branch pads
+----------------------------------------
+
+The clock and port-budget faults read on top-15's databases are fixed in
+this landing's flow, and top-16 is built with them from the clock stage on
+(runs/top-16-clock-cells-and-branch-pads.rst):
+
+- The clock stage's and the global route's timing repair no longer swap
+  clock-tree cells to SLVT: every tree buffer and inverter is held through
+  ``repair_timing``. top-15's repair had moved eight, and its skew from
+  102.7 to 130.3 ps.
+- Branch-root delay buffers stand in front of the root, so the last no
+  longer drives the whole tree with a slow edge. Every branch ends within
+  7.5 ps of its target but the east tap's. At the clock stage core_clk's
+  skew is 88.4 ps (top-15: 130.3) and the stage needs 1,792 hold buffers
+  (2,108).
+- The global-route and shift stages read the SDC again once the wires are
+  estimated. Before, they referenced the ports to a register 173.5 ps
+  after the routed clock's mean, which made top-15's worst path at that
+  stage.
+
+top-16's global route was stopped in its hold repair (more than 90 minutes
+on the global routes).
+
+top-17: branch targets read on global routes
+--------------------------------------------
+
+top-17 is built from the clock stage on with this landing's flow
+(runs/top-17-branches-on-global-routes.rst):
+
+- The clock stage reads each branch's tree below its root once on a global
+  route and lowers that branch's target by the excess (14.1 to 28.8 ps):
+  top-15's extraction had shown the stage's estimate reads the trunk right
+  and the local trees 4 to 40 ps short. On the global routes core_clk's
+  skew is 115.1 ps (top-15: 170.6); the latest register, in the east
+  branch, is at 668.9 ps.
+- Hold at the global route goes at the failing endpoints in four bounded
+  rounds: 1,517 buffers, SS hold +10.1 ps, FF -32.0 ps at 75 endpoints
+  without setup room; the stage took 68 minutes.
+- Setup on the global routes is -144.8 ps over 539 endpoints (top-15
+  there: 908); the worst are two scan inputs into partitions 0 and 1, then
+  the bank cluster's own paths (402, worst -74.9 ps).
+
+top-17 was then routed, extracted and signed off in the next landing
+(below).
+
+top-17: routed, extracted and signed off
+----------------------------------------
+
+top-17, on the flow at c038e85, was taken through the detailed route,
+extraction, a whole sign-off run, flat timing and the layout checks
+(runs/top-17-route-and-extraction.rst).
+
+- The detailed route ends with 2 violations after pass 13 (top-15: 13),
+  both M3 shorts of a signal to VDD at grid stacks. Sign-off's lvs reads
+  them as its one short.
+- Setup at SS is -115.4 ps after extraction over 711 endpoints (top-15:
+  -148.9 ps, 910). The top's core_clk registers stand 504.6 to 629.6 ps,
+  124.9 ps of skew (top-15: 180.0).
+- The bank gate now stands 343.3 ps ahead of its flops, inside the 350 ps
+  limit. 22 of 24 taps are within 20 ps of plan.
+- The clock stage's correction was right for the band sectors and 44 to
+  64 ps short for the bank gate, the match gate and the east tap, and the
+  gated subtrees inside each branch spread its registers by up to 107 ps.
+
+top-18: setup repair at every endpoint on the global routes
+-----------------------------------------------------------
+
+The global route's setup repair had kept the clock stage's bound (5% of
+the violating endpoints, ten iterations). top-18, top-17's clock stage with
+a global route that repairs every endpoint and repairs slew with margins,
+ends that stage at -117.5 ps and TNS -1.7 ns over 152 endpoints (top-17:
+-144.8 ps, -15.2 ns, 539), and -35.5 ps without the scan inputs of
+partitions 0 to 3 (runs/top-18-setup-repair-at-global-route.rst). It has
+no detailed route yet.
+
+Rail reset while completions are held back
+------------------------------------------
+
+A rail reset while ``cmpl_ready`` holds every in-flight entry on ``retry``
+delays the banks' sweeps until completions are taken, and four records of
+messages live at the reset were then offered ok; the interface now states
+the longer window, and whether those records are right under it is not
+settled (runs/bench-mutants-02.rst). This issue is still open.

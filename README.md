@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-15, with 13 router violations left):
+*The routed top level (run top-17, with 2 router violations left):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -22,33 +22,28 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 
 ## Targets and results
 
-Each figure comes from the run that its row names (records in `runs/`).
-The partition's figures come from rail-10, the partition built again from
-an empty build folder on the flow of this landing, whose whole sign-off run
-passes with every figure of rail-09's (runs/top-15-grid-stacks-and-rebuild.rst).
-The top's come from top-15 (runs/top-16-clock-cells-and-branch-pads.rst,
-after runs/top-15-grid-stacks-and-rebuild.rst) where the row names it: the
-top built again from synthesis on, routed (13 router violations left),
-extracted, with a whole sign-off run, flat timing and the layout checks, from
-the flow at 3036172. top-16 (clock cells held, branch pads before
-their roots) and top-17 (this landing's flow: branch targets read on a
-global route, hold at the endpoints in bounded rounds) were built from the
-clock stage on and judged at the clock stage and the global route; rows
-that name them give those figures (runs/top-17-branches-on-global-routes.rst).
-Neither is routed in detail. Rows that name top-14, top-13 or
-top-12 come from those runs and were not measured again.
-Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty. SRAM figures at the top are estimates, because the kit's SRAM
-views are typical only.
+Each row names the run that its figures come from, and every run has its
+record in `runs/`. The partition's figures come from rail-10, the partition
+built again from an empty build folder, and from rail-09, whose figures
+rail-10 repeats. Most of the top's figures come from top-17, the top built
+from the clock stage on with the flow at c038e85 on top-15's placement, then
+routed, extracted and taken through a whole sign-off run, flat timing and
+the layout checks (runs/top-17-route-and-extraction.rst). top-18, top-17's
+clock stage with the global route of this landing's flow, was judged at the
+global route only (runs/top-18-setup-repair-at-global-route.rst). Rows that
+name top-15, top-14, top-13 or top-12 come from those runs and were not
+measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty. SRAM figures at the top are estimates, because
+the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits, on this landing's flow | rail-10 (`build/signoff_rail15`), rail-09 |
 | Top sign-off (`signoff run signoff/rmu_top.toml`) | top-15's whole run (`--record`, on the routed and extracted top) had not ended at this landing: 15 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, grid, placement, mutants, rtl, crossings, parasitics, corners) and drc found no marker in its windows (its one failing item is the pending row, removed here); lvs, routing, slack, electrical, clocks and ir had not reported. top-14's run: drc 472 M7.W.3, lvs 2 shorts, setup -221.7 ps | top-15, top-14 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +0.2 ps at SS (the output `stat_drops[7]` against its port budget; worst register path +19.9 ps); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-10, rail-09 |
-| core_clk 1.0 GHz, top | final stage (extracted): setup -148.9 ps at SS (910 endpoints, TNS -40.0 ns; top-14's sign-off: -221.7 ps); FF setup +95.9 ps; hold -28.3 ps (SS), -23.9 ps (FF); its sign-off run had not reported slack at this landing | top-15 |
+| core_clk 1.0 GHz, top | final stage (extracted): setup -115.4 ps at SS (711 endpoints, TNS -22.0 ns; top-15: -148.9 ps, 910); FF setup +110.9 ps; hold -32.6 ps (SS), -18.7 ps (FF); top-18's global route, with setup repaired at every endpoint, reads -117.5 ps over 152 endpoints (TNS -1.7 ns), -35.5 ps without the scan inputs of partitions 0 to 3 | top-17, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 13 violations (M2: 1 EOL, 1 short, 3 eolKeepOut; M3: 8 shorts), still converging (28, 13, 13 over the last three passes; top-14: 98, all at the M2-to-M7 stacks) | top-15 |
+| Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at grid stacks (top-15: 13) | top-17 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
@@ -58,82 +53,43 @@ views are typical only.
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 10,986 synthesized per partition (12,452 routed without fill and taps); 59,054 synthesized at the top | rail-09, top-13 |
 | Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
-| SLVT at most 28% of cells | 2.59% (routed partition), 4.27% at the top, routed | rail-09, top-15 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); the domain at the top on the extracted routes: 672.2 ps, 197.0 ps of skew (the top's registers 492.2 to 672.2 ps, 180.0 ps), not met; top-16's clock stage reads 521.5 to 609.9 ps, 88.4 ps of skew (top-15 there: 495.7 to 626.0 ps, 130.3 ps); top-17's global routes read 553.9 to 668.9 ps, 115.1 ps of skew (top-15 there: 170.6 ps) | rail-09, top-15, top-16, top-17 |
-| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 21 of 24 within 20 ps; banks 22.1 ps (FF), match 23.9 ps (SS), band 27.7 ps (FF) off plan, not met | top-15 |
-| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 331.8 ps; bank gate 390.8 ps at SS, not met (220.0 ps at FF; top-14: 382.1 ps) | rail-09, top-15 |
+| SLVT at most 28% of cells | 2.59% (routed partition), 3.96% at the top, routed | rail-09, top-17 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top on the extracted routes: 629.6 ps and 124.9 ps of skew (make top-layout-checks; flat across both levels 143.9 ps), not met (top-15: 672.2 ps, 197.0 ps flat) | rail-09, top-17 |
+| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 22 of 24 within 20 ps; banks 22.6 ps and band 28.8 ps off plan at FF, not met | top-17 |
+| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-09, top-17 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
-| Idle standard-cell power at most 15% of full load | 15.36% at TT on top-15's routed and extracted top with its tree (`make idle-power`), not met (top-14: 15.43%) | top-15, top-14 |
+| Idle standard-cell power at most 15% of full load | 15.34% at TT on top-17's routed and extracted top with its tree (`make idle-power`; 8.579 of 55.941 mW, the top's clock network 3.770 mW of it), not met (top-15: 15.36%) | top-17 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; the stronger grid reads 1.64% and 2.19% in the early run on top-15's placement, with its narrower stacks (1.61% and 2.20% on top-13's placement; 2.10% and 2.92% with 1.6 um M8 and M9); no sign-off `ir` on a routed top with it has ended | rail-10, top-12, top-15 |
 | Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
-| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -148.9 ps, hold -21.2 ps; func FF hold -23.9 ps; shift SS hold -60.8 ps, shift FF -27.3 ps; insertion 672.2 ps, skew 197.0 ps | top-15, rail-10 |
+| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -115.4 ps, hold -32.6 ps; func FF hold -18.7 ps; shift SS hold -64.4 ps, shift FF -26.2 ps; insertion 629.6 ps, skew 143.9 ps | top-17, rail-10 |
 
 ## Status
 
-The partition is signed off: rail-10, the partition built again from an
-empty build folder on a new machine with this landing's flow, gave rail-09's
-figures to the decimal (the same violations after each router pass), and
-its whole sign-off run passes on the limits as changed at RTL freeze. The
-top is not signed off; every miss stands in `signoff/pending` with its
-figure and cause.
+The partition is signed off. rail-10, the partition built again from an
+empty build folder on a new machine with this landing's flow, gives rail-09's
+figures to the decimal, and its whole sign-off run passes on the limits as
+changed at RTL freeze.
 
-Closure of the top goes on (runs/top-17-branches-on-global-routes.rst, runs/top-16-clock-cells-and-branch-pads.rst,
-after runs/top-15-grid-stacks-and-rebuild.rst). top-15, the top built again
-from synthesis on with the grid's stacks narrowed, is now routed, extracted
-and through a whole sign-off run:
+The top is not signed off. top-15 passes sign-off's drc, and these items are
+still open:
 
-- Its GDS passes sign-off's drc: the 472 M7.W.3 markers of top-14 are gone
-  with the SRAM stacks' 0.124 um M7 pads. Of that run's checks, 15 had passed and none other failed by this landing; lvs, routing, slack, electrical, clocks and ir had not reported.
-- The detailed route ends with 13 violations after its bounded 14 passes
-  (top-14: 98, all at the grid's M2-to-M7 stacks).
-- Setup at SS is -148.9 ps after extraction (top-14: -221.7); the clock
-  tree is the cause that leads: 180.0 ps of skew at the top's registers.
+- setup and hold after extraction, and flat timing across the hierarchy
+- core_clk insertion and skew, three trunk taps and the bank gate's advance
+- the last violations of the detailed route
+- the sign-off checks that had not reported on top-15 (lvs, routing, slack,
+  electrical, clocks and ir)
+- static IR drop and idle power
+- the placement rate of 7-fragment messages at line rate
+- a rail reset while `cmpl_ready` holds every in-flight entry on `retry`
+  delays the banks' sweeps, and whether the records of messages live at the
+  reset are right under the longer window is not settled
+  (runs/bench-mutants-02.rst)
 
-The clock and port-budget faults read on top-15's databases are fixed in
-this landing's flow, and top-16 is built with them from the clock stage on:
-
-- The clock stage's and the global route's timing repair no longer swap
-  clock-tree cells to SLVT: every tree buffer and inverter is held through
-  `repair_timing`. top-15's repair had moved eight, and its skew from
-  102.7 to 130.3 ps.
-- Branch-root delay buffers stand in front of the root, so the last no
-  longer drives the whole tree with a slow edge. Every branch ends within
-  7.5 ps of its target but the east tap's. At the clock stage core_clk's
-  skew is 88.4 ps (top-15: 130.3) and the stage needs 1,792 hold buffers
-  (2,108).
-- The global-route and shift stages read the SDC again once the wires are
-  estimated. Before, they referenced the ports to a register 173.5 ps
-  after the routed clock's mean, which made top-15's worst path at that
-  stage.
-
-top-16's global route was stopped in its hold repair (more than 90
-minutes on the global routes). top-17, built from the clock stage on with
-this landing's flow (runs/top-17-branches-on-global-routes.rst):
-
-- The clock stage reads each branch's tree below its root once on a global
-  route and lowers that branch's target by the excess (14.1 to 28.8 ps):
-  top-15's extraction had shown the stage's estimate reads the trunk
-  right and the local trees 4 to 40 ps short. On the global routes
-  core_clk's skew is 115.1 ps (top-15: 170.6); the latest register, in
-  the east branch, is at 668.9 ps.
-- Hold at the global route goes at the failing endpoints in four bounded
-  rounds: 1,517 buffers, SS hold +10.1 ps, FF -32.0 ps at 75 endpoints
-  without setup room; the stage took 68 minutes.
-- Setup on the global routes is -144.8 ps over 539 endpoints (top-15
-  there: 908); the worst are two scan inputs into partitions 0 and 1,
-  then the bank cluster's own paths (402, worst -74.9 ps).
-
-top-17 has no detailed route: its shift stages were running at this
-landing. The figures of this landing come from the flow at its commit.
-
-A rail reset while `cmpl_ready` holds every in-flight entry on `retry`
-delays the banks' sweeps until completions are taken, and four records of
-messages live at the reset were then offered ok; the interface now states
-the longer window, and whether those records are right under it is not
-settled (runs/bench-mutants-02.rst).
-
-Open items and their figures are listed in `signoff/pending`.
+Every miss of the top stands in `signoff/pending` with its figure and cause.
+Release 1.0 has not been declared yet. The closure of the top, run by run,
+is described in runs/history.rst, and the figures of every run are in
+runs/runs.rst.
 
 ### RTL freeze
 
@@ -184,5 +140,5 @@ read in place. `rumur` from Debian's packages runs the protocol models.
 | `signoff/` | sign-off configurations, the specification's locked limits, and `pending` |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration and hand-off notes |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table, a record of each run that decided something, and the closure history of the top (`history.rst`) |
 | `tests/cases/` | bad inputs that the project's checks must reject |
