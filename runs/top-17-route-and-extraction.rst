@@ -130,11 +130,38 @@ clock network draws 3.770 mW of the idle figure (top-15: 15.36%).
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The whole run (``--out build/signoff_top17 --record -j 8``) started at
+the GDS and had not ended at this landing, after 2 hours 35 minutes. Its
+lines so far, with the pending rows' texts cut:
+
+::
+
+   PASS  lock  size  design  structure  equiv  bench  coverage  crossings
+         gatesim  grid  mutants  rtl  parasitics  corners  placement  power
+   PASS  drc          3 of 3 items passed, 4504 s
+   OPEN  lvs          6 of 7 items passed, 4060 s
+           fail shorts: 1 shorts: VDD to _041302_ to _053613_
+   OPEN  electrical   7 of 13 items passed, 6767 s
+           fail slew/func/SS: 232 pins over; worst u_bank_cluster.g_bank[0].u_bank.u_cmpl_queue.entry[118]$_DFFE_PP_/D 0.4029 ns (at most 0.32)
+   OPEN  slack        35 of 42 items passed, 6787 s
+           fail setup/func/SS: -0.11538 ns (at least 0), u_bank_cluster.lane_q[394]$_DFFE_PP_/QN to u_bank_cluster.g_bank[5].u_bank.s2[13]$_SDFFCE_PP0P_/D; 711 of 30358 endpoints miss, by 21.89 ns in all
+           fail hold/func/SS: -0.03257 ns (at least 0), u_bank_cluster.rsp_data[24]$_DFFE_PP_/QN to u_bank_cluster.g_bank[0].u_bank.s5_word[44]$_DFFE_PP_/SI; 30 of 30340 endpoints miss
+
+The lvs short is the router's two M3 shorts to VDD, and nothing else
+(top-15: 3 shorts). The port budgets now pass; top-15's run had failed
+``output_setup`` at ``cmpl_data[4]``. Slew at SS is over the limit on 232
+pins, most of them data pins in the banks' completion queues, which the
+global route of top-18 repairs with a margin (review row C24). ``routing``,
+``clocks`` and ``ir`` had not reported; of ``ir``, the VDD analysis had
+ended with a worst drop of 15.2 mV, 2.17% against the top's 2.5%, on the
+routed top with the stronger grid (VSS not yet analysed).
 
 Not done
 --------
 
+- The whole sign-off run had not ended at this landing: ``routing``,
+  ``clocks`` and ``ir`` (VSS) are unreported, and its ``--record`` line is
+  not yet in ``runs/signoff.csv``.
 - No ECO on the routed database: the two router shorts, the SS hold
   misses and the slew misses stand as routed.
 - The clock stage's branch correction for the bank gate, the match gate

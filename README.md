@@ -39,7 +39,7 @@ the kit's SRAM views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits, on this landing's flow | rail-10 (`build/signoff_rail15`), rail-09 |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-15's whole run (`--record`, on the routed and extracted top) had not ended at this landing: 15 checks passed (lock, size, design, structure, equiv, bench, coverage, gatesim, grid, placement, mutants, rtl, crossings, parasitics, corners) and drc found no marker in its windows (its one failing item is the pending row, removed here); lvs, routing, slack, electrical, clocks and ir had not reported. top-14's run: drc 472 M7.W.3, lvs 2 shorts, setup -221.7 ps | top-15, top-14 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-17's whole run (`--record`, on the routed and extracted top) had not ended at this landing: 17 checks passed (lock, size, design, structure, equiv, bench, coverage, crossings, gatesim, grid, mutants, rtl, drc, parasitics, corners, placement, power); lvs (1 short, VDD to the router's two shorted nets), electrical (232 slew pins at SS) and slack (setup -115.4 ps, hold -32.6 ps) are open; routing, clocks and ir had not reported, and ir's VDD analysis had read 2.17% | top-17 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +0.2 ps at SS (the output `stat_drops[7]` against its port budget; worst register path +19.9 ps); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-10, rail-09 |
 | core_clk 1.0 GHz, top | final stage (extracted): setup -115.4 ps at SS (711 endpoints, TNS -22.0 ns; top-15: -148.9 ps, 910); FF setup +110.9 ps; hold -32.6 ps (SS), -18.7 ps (FF); top-18's global route, with setup repaired at every endpoint, reads -117.5 ps over 152 endpoints (TNS -1.7 ns), -35.5 ps without the scan inputs of partitions 0 to 3 | top-17, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
@@ -59,7 +59,7 @@ the kit's SRAM views are typical only.
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-09, top-17 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
 | Idle standard-cell power at most 15% of full load | 15.34% at TT on top-17's routed and extracted top with its tree (`make idle-power`; 8.579 of 55.941 mW, the top's clock network 3.770 mW of it), not met (top-15: 15.36%) | top-17 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top 3.74% (VDD) and 5.22% (VSS) in top-12's sign-off, not met; the stronger grid reads 1.64% and 2.19% in the early run on top-15's placement, with its narrower stacks (1.61% and 2.20% on top-13's placement; 2.10% and 2.92% with 1.6 um M8 and M9); no sign-off `ir` on a routed top with it has ended | rail-10, top-12, top-15 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD before this landing, VSS not yet analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-10, top-17, top-15, top-12 |
 | Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
 | Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -115.4 ps, hold -32.6 ps; func FF hold -18.7 ps; shift SS hold -64.4 ps, shift FF -26.2 ps; insertion 629.6 ps, skew 143.9 ps | top-17, rail-10 |
@@ -71,16 +71,18 @@ empty build folder on a new machine with this landing's flow, gives rail-09's
 figures to the decimal, and its whole sign-off run passes on the limits as
 changed at RTL freeze.
 
-The top is not signed off. top-15 passes sign-off's drc, and these items are
-still open:
+The top is not signed off. top-17 passes sign-off's drc, and its whole
+sign-off run had not ended at this landing. These items are still open:
 
 - setup and hold after extraction, and flat timing across the hierarchy
-- core_clk insertion and skew, three trunk taps and the bank gate's advance
-- the last violations of the detailed route
-- the sign-off checks that had not reported on top-15 (lvs, routing, slack,
-  electrical, clocks and ir)
-- static IR drop and idle power
+- core_clk insertion and skew, and two trunk taps at FF
+- the router's two shorts to VDD, which lvs reads as one short
+- slew at 232 pins, and the sign-off checks that had not reported on
+  top-17 (routing, clocks and ir)
+- static IR drop (VDD read 2.17% before this landing) and idle power
 - the placement rate of 7-fragment messages at line rate
+- the scan inputs of partitions 0 to 3, which sit at the east end of the
+  south edge by the pin plan (review row C23)
 - a rail reset while `cmpl_ready` holds every in-flight entry on `retry`
   delays the banks' sweeps, and whether the records of messages live at the
   reset are right under the longer window is not settled
