@@ -383,18 +383,91 @@ $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
 	$(call run_openroad,flow/top/detail_route.tcl,$(TOP_BUILD)/logs/5_3_route.log,$(TOP_ROUTE_VARS))
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_3_route.log | tail -n 3
 
-# The top has no hold ECO stage: the ECO routes the whole level again (flow/common/hold_eco.tcl), which at the top
-# costs a second detailed route.
+# ECO on the routed database
+# The partition's hold ECO (flow/common/hold_eco.tcl) routes the whole level again, which at the top costs a second
+# detailed route. The top's ECO times the routed level on its own extraction (flow/top/eco_extract.tcl) and repairs
+# it in two stages, since one session holds one mode's constraints: slew, setup and hold in the functional mode
+# (flow/top/eco_func.tcl), then scan_clk at the partitions' pins and hold in shift (flow/top/eco_shift.tcl). Only
+# the nets that they change, and those that the router left in violations, are routed again
+# (flow/top/eco_route.tcl); every other wire stays as routed.
+TOP_ECO_VARS = $(TOP_CORNER_VARS) FINAL_RCX_RULES ECO_SPEF
+$(TOP_BUILD)/%: private ECO_SPEF = $(TOP_BUILD)/5_4_eco_input.spef
+
+$(TOP_BUILD)/5_4_eco_input.spef $(TOP_BUILD)/stamps/5_4_eco_input.stamp: FLOW_INPUT = $(TOP_BUILD)/5_3_route.odb
+$(TOP_BUILD)/5_4_eco_input.spef $(TOP_BUILD)/stamps/5_4_eco_input.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_input.spef
+
+$(TOP_BUILD)/stamps/5_4_eco_input.stamp: $(TOP_BUILD)/5_3_route.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_extract.tcl $(TOP_TCL_COMMON),$(TOP_ECO_VARS))
+
+$(TOP_BUILD)/5_4_eco_input.spef: $(TOP_BUILD)/stamps/5_4_eco_input.stamp
+	$(call run_openroad,flow/top/eco_extract.tcl,$(TOP_BUILD)/logs/5_4_eco_input.log,$(TOP_ECO_VARS))
+
+# Slew and capacitance are repaired with 10% in hand: the extraction is sign-off's own, and only the new buffers'
+# wires are estimated. Setup repair is bounded as at global route. Hold keeps 5 ps in hand against sign-off's own
+# extraction, in at most four rounds, at pins whose setup keeps 20 ps: one BUFx2 takes about 15 ps at SS.
+TOP_ECO_REPAIR_VARS = $(TOP_ECO_VARS) ECO_STAGE ECO_DESIGN_OPTIONS REPAIR_SETUP_MARGIN ECO_SETUP_OPTIONS HOLD_BUFFER \
+  HOLD_SDC ECO_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_ROUNDS ECO_ROUTE_DRC ECO_FUNC_SETUP ROUTE_ADJUSTMENT \
+  ROUTE_OPTIONS SCAN_CLOCK_DELAY_BUFFER SCAN_CLOCK_DELAY_STEP ECO_PRIOR_NETS
+$(TOP_BUILD)/%: private ECO_DESIGN_OPTIONS = -slew_margin 10 -cap_margin 10
+$(TOP_BUILD)/%: private ECO_SETUP_OPTIONS = $(ROUTE_SETUP_OPTIONS)
+$(TOP_BUILD)/%: private ECO_HOLD_MARGIN = 5
+$(TOP_BUILD)/%: private ECO_HOLD_SETUP_ROOM = 20
+$(TOP_BUILD)/%: private ECO_HOLD_ROUNDS = 4
+$(TOP_BUILD)/%: private ECO_ROUTE_DRC = $(TOP_BUILD)/reports/route_drc.rpt
+$(TOP_BUILD)/%: private ECO_FUNC_SETUP = $(TOP_BUILD)/reports/eco_func_setup.txt
+TOP_ECO_TCL = flow/top/eco_common.tcl flow/top/clock_keep.tcl flow/top/hold_endpoints.tcl flow/common/reports.tcl \
+  $(TOP_TCL_COMMON)
+
+$(TOP_BUILD)/5_4_eco_func.odb $(TOP_BUILD)/stamps/5_4_eco_func.stamp: FLOW_INPUT = $(TOP_BUILD)/5_3_route.odb
+$(TOP_BUILD)/5_4_eco_func.odb $(TOP_BUILD)/stamps/5_4_eco_func.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_func.odb
+$(TOP_BUILD)/5_4_eco_func.odb $(TOP_BUILD)/stamps/5_4_eco_func.stamp: private ECO_STAGE = func
+
+$(TOP_BUILD)/stamps/5_4_eco_func.stamp: $(TOP_BUILD)/5_3_route.odb $(TOP_BUILD)/5_4_eco_input.spef FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SPEF) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) flow/top/eco_func.tcl $(TOP_ECO_TCL),\
+	  $(TOP_ECO_REPAIR_VARS))
+
+$(TOP_BUILD)/5_4_eco_func.odb: $(TOP_BUILD)/stamps/5_4_eco_func.stamp
+	$(call run_openroad,flow/top/eco_func.tcl,$(TOP_BUILD)/logs/5_4_eco_func.log,$(TOP_ECO_REPAIR_VARS))
+	@grep '^eco:' $(TOP_BUILD)/logs/5_4_eco_func.log
+
+$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_func.odb
+$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_shift.odb
+$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: private ECO_STAGE = shift
+# The nets that the functional stage changed are estimated from the placement, since the extraction predates them.
+$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: private ECO_PRIOR_NETS = $(TOP_BUILD)/reports/eco_func_nets.txt
+
+$(TOP_BUILD)/stamps/5_4_eco_shift.stamp: $(TOP_BUILD)/5_4_eco_func.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SPEF) $(ECO_FUNC_SETUP) $(ECO_PRIOR_NETS) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/eco_shift.tcl \
+	  flow/top/eco_scan_clock.tcl flow/top/trunk.tcl flow/top/trunk_plan.tcl $(TOP_ECO_TCL),$(TOP_ECO_REPAIR_VARS))
+
+$(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/stamps/5_4_eco_shift.stamp
+	$(call run_openroad,flow/top/eco_shift.tcl,$(TOP_BUILD)/logs/5_4_eco_shift.log,$(TOP_ECO_REPAIR_VARS))
+	@grep '^eco:' $(TOP_BUILD)/logs/5_4_eco_shift.log
+
+# The ECO's detailed route runs on fourteen threads, as the route does, and always on fourteen, since its result
+# depends on the count.
+TOP_ECO_ROUTE_VARS = $(TOP_STAGE_VARS) ECO_ROUTE_ATTEMPTS
+$(TOP_BUILD)/%: private ECO_ROUTE_ATTEMPTS = 3
+$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/stamps/5_4_eco.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_shift.odb
+$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/stamps/5_4_eco.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco.odb
+
+$(TOP_BUILD)/stamps/5_4_eco.stamp: $(TOP_BUILD)/5_4_eco_shift.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_route.tcl $(TOP_TCL_COMMON),$(TOP_ECO_ROUTE_VARS))
+
+$(TOP_BUILD)/5_4_eco.odb: private override NUM_THREADS = 14
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco.stamp
+	$(call run_openroad,flow/top/eco_route.tcl,$(TOP_BUILD)/logs/5_4_eco.log,$(TOP_ECO_ROUTE_VARS))
+	@grep -E 'eco_route:|Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_4_eco.log | tail -n 4
 
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
 TOP_FILL_VARS = $(TOP_STAGE_VARS) FILL_CELLS
 $(TOP_BUILD)/%: private FILL_CELLS = $(foreach vt,$(call vt_suffix,$(TOP_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_3_route.odb
+$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco.odb
 $(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_5_fill.odb
 
-$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_3_route.odb FORCE
+$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_4_eco.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(TOP_TCL_COMMON),$(TOP_FILL_VARS))
 
 $(TOP_BUILD)/5_5_fill.odb: $(TOP_BUILD)/stamps/5_5_fill.stamp
