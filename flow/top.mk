@@ -387,9 +387,10 @@ $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
 # The partition's hold ECO (flow/common/hold_eco.tcl) routes the whole level again, which at the top costs a second
 # detailed route. The top's ECO times the routed level on its own extraction (flow/top/eco_extract.tcl) and repairs
 # it in two stages, since one session holds one mode's constraints: slew, setup and hold in the functional mode
-# (flow/top/eco_func.tcl), then scan_clk at the partitions' pins and hold in shift (flow/top/eco_shift.tcl). Only
-# the nets that they change, and those that the router left in violations, are routed again
-# (flow/top/eco_route.tcl); every other wire stays as routed.
+# (flow/top/eco_func.tcl), then hold in shift, with scan_clk measured at the partitions' pins
+# (flow/top/eco_shift.tcl). Only the nets that they change, and those that the router left in violations, are
+# routed again (flow/top/eco_route.tcl); every other wire stays as routed. The scan clock's delay buffer and step
+# are in the stages' settings from a first shift stage that moved them; they no longer act.
 TOP_ECO_VARS = $(TOP_CORNER_VARS) FINAL_RCX_RULES ECO_SPEF
 $(TOP_BUILD)/%: private ECO_SPEF = $(TOP_BUILD)/5_4_eco_input.spef
 

@@ -1,8 +1,7 @@
 # Top ECO, shift mode: scan_clk at the partitions' pins, and hold
 # In shift, scan_clk drives every tree through the clock muxes, so the crossings between clocks become paths of
 # one clock with a hold check. On the routed level's extraction:
-# 1. each partition's rx_clk pin is brought back to its core_clk pin by whole delay buffers on its mux's scan
-#    input (flow/top/eco_scan_clock.tcl);
+# 1. each partition's rx_clk pin is measured against its core_clk pin and reported (flow/top/eco_scan_clock.tcl);
 # 2. hold, as in the functional stage, where the pin's functional setup slack (ECO_FUNC_SETUP, written by
 #    flow/top/eco_func.tcl) keeps ECO_HOLD_SETUP_ROOM (ps); a pin that the file does not give is read in shift.
 source flow/top/eco_common.tcl
@@ -22,9 +21,9 @@ if {![dict size $func_setup]} {
 report_corner_slack $reports/eco_shift_slack_before.txt
 
 # 1. scan_clk at the partitions' pins
-eco_scan_clock_balance $reports/eco_scan_clock.txt [lindex $::env(FLOW_CORNERS) 0] $::env(SCAN_CLOCK_DELAY_BUFFER)
-eco_legalize
-report_corner_slack $reports/eco_shift_slack_balanced.txt
+foreach corner $::env(FLOW_CORNERS) {
+  eco_scan_clock_report $reports/eco_scan_clock_$corner.txt $corner
+}
 
 # 2. Hold
 for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
