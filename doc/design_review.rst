@@ -695,3 +695,53 @@ measures it.
      - top-18's global route: 228 slew and one capacitance violation
        repaired with 324 buffers (top-17: 64 with 96); its extraction and
        sign-off are not yet run
+   * - C25
+     - The top had no ECO on its routed database: the partition's hold ECO
+       destroys every signal wire and routes the level again, a second
+       three-hour route at the top, so the router's shorts, slew misses and
+       hold misses went to sign-off as extraction found them (top-17: 2
+       shorts, 232 slew pins, hold -32.6 ps at SS).
+     - high
+     - ECO stages between the route and fill (``flow/top/eco_*.tcl``): the
+       routed top is timed on its own extraction in each mode, slew,
+       setup and hold are repaired, only new and resized cells move, and
+       only the changed nets and the nets in router violations are routed
+       again.
+     - top-18's ECO stages (``runs/top-18-route-and-eco.rst``): setup
+       -120.9 to -16.3 ps and hold to +5.2 ps at SS in the functional
+       stage's session; not yet extracted after the ECO's route, which had
+       not ended
+   * - C26
+     - scan_clk's delay chains to the partitions' rx_clk muxes are set on
+       placement parasitics at the scan clock stage, so on the extraction
+       each partition's rx_clk pin reached it 10 to 49 ps after its core_clk
+       pin (top-17), against the partition's shift constraints, which put
+       scan_clk on both pins at once. Flat timing read shift SS hold -64.4
+       ps inside partition 7, core_clk registers into its rx_clk flush
+       synchroniser, and shift FF hold -26.2 ps the other way, rx_clk
+       registers into a core_clk synchroniser of partition 4.
+     - medium
+     - None yet. The shift ECO measures each rx_clk pin against its
+       core_clk pin on the extraction and reports it
+       (``flow/top/eco_scan_clock.tcl``). Both directions fail in flat
+       timing, at different corners, so moving one pin against the other
+       mends one side by breaking the other: the partition itself needs
+       hold margin on its shift crossings for the top's clock variation.
+       A first shift ECO that cut the chains by database edits stopped
+       with EST-0104 in the hold repair after it.
+     - top-18's shift ECO and flat timing (``runs/top-18-route-and-eco.rst``)
+   * - C27
+     - Idle power is mostly the band's free clock trees: on top-17's routed
+       top at TT the top's idle clock network draws 3.77 mW of 8.58, and a
+       probe of each cell's idle power puts 1.92 mW of it in the band
+       sectors' trees (204 buffers, nearly all BUFx12f) and 0.95 mW in the
+       tree builder's 163 delay buffers, also BUFx12f. The tree builder
+       picks the strongest buffer that ``CTS_BUFFERS`` offers.
+     - medium
+     - None yet. A trial clock stage on top-18's placement with
+       ``CTS_BUFFERS`` cut to BUFx4 and BUFx8 (the root and taps kept at
+       BUFx12f) built branches within 15 ps of top-18's, and then stopped
+       at its own check: an SRAM clock pin hung 155.8 ps from its planned
+       arrival (top-18: 64.0 ps at most), so its power was not measured.
+     - top-17's idle power and the trial clock stage
+       (``runs/top-18-route-and-eco.rst``)

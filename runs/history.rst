@@ -95,8 +95,20 @@ the violating endpoints, ten iterations). top-18, top-17's clock stage with
 a global route that repairs every endpoint and repairs slew with margins,
 ends that stage at -117.5 ps and TNS -1.7 ns over 152 endpoints (top-17:
 -144.8 ps, -15.2 ns, 539), and -35.5 ps without the scan inputs of
-partitions 0 to 3 (runs/top-18-setup-repair-at-global-route.rst). It has
-no detailed route yet.
+partitions 0 to 3 (runs/top-18-setup-repair-at-global-route.rst).
+
+top-18: detailed route and the first ECO on the routed top
+----------------------------------------------------------
+
+top-18's route ends like top-17's, with 2 shorts to VDD at one grid stack,
+and its extraction reads -120.9 ps over 304 endpoints, the global route's
+hold buffers on ``post_valid``'s paths among the worst. The top had had no
+ECO, since the partition's routes the whole level again. The new ECO
+stages repair on the routed top's own extraction and route again only what
+they change: the functional stage read setup -16.3 ps and hold +5.2 ps in
+its session. Their detailed route re-routes 4,012 nets, because the global
+router takes the nets of Vt-swapped cells as changed, and had not ended at
+the landing (runs/top-18-route-and-eco.rst).
 
 Rail reset while completions are held back
 ------------------------------------------

@@ -380,11 +380,17 @@ before a clock tree exists.
    * - top-18
      - rmu_top
      - top-17's clock stage; global route with setup repair at every
-       endpoint and slew margins; shift stages; not routed in detail
-     - -117.5 (GR, 152 endpoints)
-     - -1,743 (GR)
-     - +10.1 SS, -4.9 FF func (GR, 1,389 endpoint buffers)
+       endpoint and slew margins; shift stages; detailed route,
+       extraction; ECO functional and shift stages; the ECO's detailed
+       route not ended
+     - -117.5 (GR, 152 endpoints); -120.9 extracted (304); -16.3 in the
+       functional ECO's session
+     - -1,743 (GR); -8,276 extracted; -179 in the ECO's session
+     - extracted -35.5 SS, -15.8 FF func; after the ECO stages in their
+       sessions +5.2 SS, +5.5 FF func, +9.2 SS, +6.5 FF shift
      - 0 in the first global route after the tree
-     - not run
+     - 2 after pass 13 (M3 shorts to VDD); the ECO's route 3,175 after
+       its pass 1, then DRT-1231 and a new start, not ended
      - 80,981 cells after the global route
-     - ``top-18-setup-repair-at-global-route.rst``
+     - ``top-18-setup-repair-at-global-route.rst``,
+       ``top-18-route-and-eco.rst``
