@@ -745,3 +745,37 @@ measures it.
        arrival (top-18: 64.0 ps at most), so its power was not measured.
      - top-17's idle power and the trial clock stage
        (``runs/top-18-route-and-eco.rst``)
+   * - C28
+     - The top's ECO opened its incremental global route before its
+       repairs, and the global router takes every net of a cell whose
+       master changes as changed, Vt swaps too, and removes its wires:
+       top-18's first ECO route had 4,012 nets to lay again for some 500
+       that the ECO changed, read 19,000 violations after its first pass,
+       and stopped with DRT-1231 in its third.
+     - medium
+     - The repairs run with the incremental global route closed;
+       ``eco_finish`` (``flow/top/eco_common.tcl``) opens it on the
+       finished netlist and marks only the changed nets: a net that the
+       stage loaded by taking one of its pins off and on again, a net that
+       the stage made by making it again inside the incremental route,
+       since the global router gives no guides to a net that it did not
+       see made. A trial on the partition's route showed each of the
+       three: a Vt swap before the route opens keeps its wires, a
+       reconnected pin's net is routed again, and a net made before it
+       opens gets no guides (one made inside gets seven).
+     - top-18's second ECO (``runs/top-18-eco-route.rst``): 526 nets
+       without wires at the ECO's route
+   * - C29
+     - The ECO's detailed route can stop at its very end with DRT-0206
+       (its connectivity check) on nets that the ECO did not change: on
+       top-18, after 47 minutes and three passes, six nets beside the grid
+       stack at x 246.8 um, where the ECO routes the route's two shorted
+       nets again, had been torn up and laid again without reaching a pin.
+       The route's result is lost with the stop.
+     - low
+     - ``flow/top/eco_route.tcl`` reads the nets that the check names from
+       the stage's log, destroys their wires and routes again, as for
+       DRT-1231; ``ECO_ROUTE_CLEAR`` gives the nets that an earlier run on
+       the same input named, so that the route starts where its retry
+       would.
+     - top-18's second ECO (``runs/top-18-eco-route.rst``)

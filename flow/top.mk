@@ -389,8 +389,7 @@ $(TOP_BUILD)/5_3_route.odb: $(TOP_BUILD)/stamps/5_3_route.stamp
 # it in two stages, since one session holds one mode's constraints: slew, setup and hold in the functional mode
 # (flow/top/eco_func.tcl), then hold in shift, with scan_clk measured at the partitions' pins
 # (flow/top/eco_shift.tcl). Only the nets that they change, and those that the router left in violations, are
-# routed again (flow/top/eco_route.tcl); every other wire stays as routed. The scan clock's delay buffer and step
-# are in the stages' settings from a first shift stage that moved them; they no longer act.
+# routed again (flow/top/eco_route.tcl); every other wire stays as routed.
 TOP_ECO_VARS = $(TOP_CORNER_VARS) FINAL_RCX_RULES ECO_SPEF
 $(TOP_BUILD)/%: private ECO_SPEF = $(TOP_BUILD)/5_4_eco_input.spef
 
@@ -408,7 +407,7 @@ $(TOP_BUILD)/5_4_eco_input.spef: $(TOP_BUILD)/stamps/5_4_eco_input.stamp
 # extraction, in at most four rounds, at pins whose setup keeps 20 ps: one BUFx2 takes about 15 ps at SS.
 TOP_ECO_REPAIR_VARS = $(TOP_ECO_VARS) ECO_STAGE ECO_DESIGN_OPTIONS REPAIR_SETUP_MARGIN ECO_SETUP_OPTIONS HOLD_BUFFER \
   HOLD_SDC ECO_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_ROUNDS ECO_ROUTE_DRC ECO_FUNC_SETUP ROUTE_ADJUSTMENT \
-  ROUTE_OPTIONS SCAN_CLOCK_DELAY_BUFFER SCAN_CLOCK_DELAY_STEP ECO_PRIOR_NETS
+  ROUTE_OPTIONS ECO_PRIOR_NETS
 $(TOP_BUILD)/%: private ECO_DESIGN_OPTIONS = -slew_margin 10 -cap_margin 10
 $(TOP_BUILD)/%: private ECO_SETUP_OPTIONS = $(ROUTE_SETUP_OPTIONS)
 $(TOP_BUILD)/%: private ECO_HOLD_MARGIN = 5
@@ -416,7 +415,7 @@ $(TOP_BUILD)/%: private ECO_HOLD_SETUP_ROOM = 20
 $(TOP_BUILD)/%: private ECO_HOLD_ROUNDS = 4
 $(TOP_BUILD)/%: private ECO_ROUTE_DRC = $(TOP_BUILD)/reports/route_drc.rpt
 $(TOP_BUILD)/%: private ECO_FUNC_SETUP = $(TOP_BUILD)/reports/eco_func_setup.txt
-TOP_ECO_TCL = flow/top/eco_common.tcl flow/top/clock_keep.tcl flow/top/hold_endpoints.tcl flow/common/reports.tcl \
+TOP_ECO_TCL = flow/top/eco_common.tcl flow/top/clock_keep.tcl flow/common/reports.tcl \
   $(TOP_TCL_COMMON)
 
 $(TOP_BUILD)/5_4_eco_func.odb $(TOP_BUILD)/stamps/5_4_eco_func.stamp: FLOW_INPUT = $(TOP_BUILD)/5_3_route.odb
@@ -447,8 +446,15 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/stamps/5_4_eco_shift.stamp
 
 # The ECO's detailed route runs on fourteen threads, as the route does, and always on fourteen, since its result
 # depends on the count.
-TOP_ECO_ROUTE_VARS = $(TOP_STAGE_VARS) ECO_ROUTE_ATTEMPTS
+TOP_ECO_ROUTE_VARS = $(TOP_STAGE_VARS) ECO_ROUTE_ATTEMPTS ECO_ROUTE_LOG ECO_ROUTE_CLEAR
 $(TOP_BUILD)/%: private ECO_ROUTE_ATTEMPTS = 3
+$(TOP_BUILD)/%: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_eco.log
+# The six nets that top-18's first run of this stage stopped on with DRT-0206 after 47 minutes, none of them
+# changed by the ECO: two beside the grid stack at x 246.8 um whose two shorts the functional ECO routes again,
+# four at y 114 to 116 um (runs/top-18-eco-route.rst). The list
+# belongs to top-18's route and is emptied for a new one: names like these exist in every synthesis of the top, so
+# on another route it would only lay six nets again.
+$(TOP_BUILD)/%: private ECO_ROUTE_CLEAR = _022079_ _022129_ _028443_ _028470_ _028473_ _029275_
 $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/stamps/5_4_eco.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_shift.odb
 $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/stamps/5_4_eco.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco.odb
 

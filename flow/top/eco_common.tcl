@@ -3,12 +3,15 @@
 # legalises only the new and resized cells, destroys the wires of every net that it changed, and routes those nets
 # again globally; flow/top/eco_route.tcl lays their wires. A swap between Vt flavours keeps the cell's outline and
 # pins, so it moves nothing and keeps its wires.
+# The repairs run before the incremental global route opens. Opened first, it takes every net on a cell whose master
+# changes as changed, Vt swaps too, and removes its wires: top-18's first ECO route had 4,012 nets to lay again, for
+# 39 changed in the shift stage and some hundreds in the functional one. eco_finish opens it on the finished
+# netlist and marks only the changed nets (eco_mark_nets).
 source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/top/clock_keep.tcl
-source flow/top/hold_endpoints.tcl
 
-# Load the stage's input, its extraction and the mode's constraints, and open an incremental global route
+# Load the stage's input, its extraction and the mode's constraints
 # The SPEF is read once more after the constraints, because a load set after it is timed wrongly until then. Nets
 # that an earlier ECO stage changed, listed in ECO_PRIOR_NETS, are estimated from the placement.
 proc eco_load {sdc} {
@@ -44,13 +47,15 @@ proc eco_load {sdc} {
     }
     eco_estimate_nets $names
   }
-  # Every cell's footprint and origin, to find what the stage changes
+  # Every cell's footprint and origin, and every net's pin count, to find what the stage changes
   set ::before [dict create]
   foreach inst [$::block getInsts] {
     dict set ::before [$inst getName] [eco_footprint $inst]
   }
-  set ::eco_neighbours {}
-  global_route -start_incremental
+  set ::before_nets [dict create]
+  foreach net [$::block getNets] {
+    dict set ::before_nets [$net getName] [eco_net_pins $net]
+  }
   # insert_buffer legalises with the detailed placer, whose grid exists only once it has run in the session
   eco_legalize
 }
@@ -71,6 +76,10 @@ proc eco_electrical {} {
 # A cell's footprint: its master without the Vt flavour, and its origin
 proc eco_footprint {inst} {
   return [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getOrigin]]
+}
+
+proc eco_net_pins {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
 proc eco_changed {inst} {
@@ -97,17 +106,12 @@ proc eco_legalize {} {
   eco_estimate_changed
 }
 
-# Every signal and clock net on a new or changed cell, or on a listed neighbour, as a dict of name and database net
+# Every signal and clock net on a new or changed cell, and every net that is new or whose pin count changed (the
+# nets that a removed buffer joins), as a dict of name and database net
 proc eco_changed_nets {} {
   set nets [dict create]
-  set insts [lmap name [lsort -unique $::eco_neighbours] {$::block findInst $name}]
   foreach inst [$::block getInsts] {
-    if {[eco_changed $inst]} {
-      lappend insts $inst
-    }
-  }
-  foreach inst $insts {
-    if {$inst eq "NULL" || $inst eq ""} continue
+    if {![eco_changed $inst]} continue
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -115,7 +119,53 @@ proc eco_changed_nets {} {
       }
     }
   }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] != [eco_net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
   return $nets
+}
+
+# Open the incremental global route and mark the given nets (a dict of name and database net) as changed
+# A net that existed when the stage loaded is marked by taking one of its pins off and on again. A net that the
+# stage made is unknown to the global router, which then routes it not at all (a trial on the partition's route
+# left such a net without guides); it is made again inside the incremental route, with its pins, under its name.
+# Returns the dict with the new nets' database objects.
+proc eco_mark_nets {nets} {
+  global_route -start_incremental
+  set marked [dict create]
+  dict for {name net} $nets {
+    if {[dict exists $::before_nets $name]} {
+      set term [lindex [$net getITerms] 0]
+      if {$term ne ""} {
+        $term disconnect
+        $term connect $net
+      } else {
+        set term [lindex [$net getBTerms] 0]
+        $term disconnect
+        $term connect $net
+      }
+      dict set marked $name $net
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      error "eco: the new net $name has a port"
+    }
+    set type [$net getSigType]
+    set fresh [odb::dbNet_create $::block ${name}__eco_remade]
+    $fresh setSigType $type
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    dict set marked $name $fresh
+  }
+  return $marked
 }
 
 # Nets that an edit changes lose their extracted parasitics: the extraction still lists their old pins, and a
@@ -229,6 +279,7 @@ proc eco_finish {extra_nets} {
   }
   eco_log "$new_cells new cells, $changed_cells resized or moved; wires of $destroyed nets destroyed ([dict size $touched] nets changed, $extra of them only for router violations)"
   check_placement -verbose
+  set touched [eco_mark_nets $touched]
   global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_$::env(ECO_STAGE)_congestion.rpt \
     {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
   global_connect
