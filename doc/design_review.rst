@@ -779,3 +779,18 @@ measures it.
        the same input named, so that the route starts where its retry
        would.
      - top-18's second ECO (``runs/top-18-eco-route.rst``)
+   * - C30
+     - The detailed router can end an ECO's route with no violation and
+       still leave nets open that the ECO did not change: top-18's ECO
+       route ended clean with two nets without any wire (beside nets that
+       its first attempt had stopped on) and three that miss a pin of one
+       cell. The router's own check did not report them; the flat timing
+       check's annotation test did, on the final extraction (8 loaded
+       pins without parasitics).
+     - high
+     - Two stages between the ECO's route and fill: ``eco_check``
+       extracts the routed database and lists every net with a loaded pin
+       that has no parasitics, or with no wires (``flow/top/eco_check.tcl``),
+       and ``eco_open`` routes those nets again with their wires destroyed
+       (``flow/top/eco_open.tcl``).
+     - top-18's check and open stages (``runs/top-18-eco-route.rst``)

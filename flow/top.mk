@@ -466,15 +466,43 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco.stamp
 	$(call run_openroad,flow/top/eco_route.tcl,$(TOP_BUILD)/logs/5_4_eco.log,$(TOP_ECO_ROUTE_VARS))
 	@grep -E 'eco_route:|Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_4_eco.log | tail -n 4
 
+# Nets that the ECO's route left open: found on an extraction of its database (flow/top/eco_check.tcl, no database
+# saved) and routed again (flow/top/eco_open.tcl). The route runs on eight threads, always, since the router's
+# result depends on the count.
+$(TOP_BUILD)/%: private ECO_OPEN_NETS = $(TOP_BUILD)/reports/eco_open_nets.txt
+TOP_ECO_CHECK_VARS = $(TOP_CORNER_VARS) FINAL_RCX_RULES ECO_OPEN_NETS
+$(TOP_BUILD)/reports/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_check.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco.odb
+$(TOP_BUILD)/reports/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_check.stamp: FLOW_OUTPUT = $(TOP_BUILD)/reports/eco_open_nets.txt
+
+$(TOP_BUILD)/stamps/5_4_eco_check.stamp: $(TOP_BUILD)/5_4_eco.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_check.tcl $(TOP_TCL_COMMON),$(TOP_ECO_CHECK_VARS))
+
+$(TOP_BUILD)/reports/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_eco_check.stamp
+	$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_eco_check.log,$(TOP_ECO_CHECK_VARS))
+	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_eco_check.log | tail -n 1
+
+TOP_ECO_OPEN_VARS = $(TOP_STAGE_VARS) ECO_OPEN_ATTEMPTS ECO_OPEN_NETS
+$(TOP_BUILD)/%: private ECO_OPEN_ATTEMPTS = 2
+$(TOP_BUILD)/5_4_eco_open.odb $(TOP_BUILD)/stamps/5_4_eco_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco.odb
+$(TOP_BUILD)/5_4_eco_open.odb $(TOP_BUILD)/stamps/5_4_eco_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_open.odb
+
+$(TOP_BUILD)/stamps/5_4_eco_open.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/reports/eco_open_nets.txt FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_OPEN_NETS) flow/top/eco_open.tcl $(TOP_TCL_COMMON),$(TOP_ECO_OPEN_VARS))
+
+$(TOP_BUILD)/5_4_eco_open.odb: private override NUM_THREADS = 8
+$(TOP_BUILD)/5_4_eco_open.odb: $(TOP_BUILD)/stamps/5_4_eco_open.stamp
+	$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_eco_open.log,$(TOP_ECO_OPEN_VARS))
+	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_eco_open.log
+
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
 TOP_FILL_VARS = $(TOP_STAGE_VARS) FILL_CELLS
 $(TOP_BUILD)/%: private FILL_CELLS = $(foreach vt,$(call vt_suffix,$(TOP_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco.odb
+$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_open.odb
 $(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_5_fill.odb
 
-$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_4_eco.odb FORCE
+$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_4_eco_open.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(TOP_TCL_COMMON),$(TOP_FILL_VARS))
 
 $(TOP_BUILD)/5_5_fill.odb: $(TOP_BUILD)/stamps/5_5_fill.stamp
