@@ -729,7 +729,12 @@ measures it.
        hold margin on its shift crossings for the top's clock variation.
        A first shift ECO that cut the chains by database edits stopped
        with EST-0104 in the hold repair after it.
-     - top-18's shift ECO and flat timing (``runs/top-18-route-and-eco.rst``)
+       The partition's own extraction gives the failing paths +66.9 ps
+       (SS) and +20.1 ps (FF), so on top-17 the top took about 131 and 46
+       ps from them.
+     - top-18's shift ECO (``runs/top-18-route-and-eco.rst``); flat timing
+       on top-18 stops on the open nets of row C30
+       (``runs/top-18-eco-route.rst``)
    * - C27
      - Idle power is mostly the band's free clock trees: on top-17's routed
        top at TT the top's idle clock network draws 3.77 mW of 8.58, and a
@@ -793,4 +798,6 @@ measures it.
        that has no parasitics, or with no wires (``flow/top/eco_check.tcl``),
        and ``eco_open`` routes those nets again with their wires destroyed
        (``flow/top/eco_open.tcl``).
-     - top-18's check and open stages (``runs/top-18-eco-route.rst``)
+     - top-18's check and open stages (``runs/top-18-eco-route.rst``):
+       the five nets routed again with no violation left, and flat
+       timing's annotation test passes on the final extraction

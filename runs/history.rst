@@ -110,6 +110,19 @@ its session. Their detailed route re-routes 4,012 nets, because the global
 router takes the nets of Vt-swapped cells as changed, and had not ended at
 the landing (runs/top-18-route-and-eco.rst).
 
+top-18: the ECO routed and extracted
+------------------------------------
+
+The ECO's stages now repair with the incremental global route closed and
+mark only the nets that they changed when it opens, so Vt swaps keep their
+wires: the ECO's route lays 526 nets (first run: 4,012) and ends with no
+violation, the route's two shorts to VDD gone. After the ECO the extraction
+reads setup -32.6 ps at SS over 84 endpoints (before: -120.9 ps over 304)
+and hold +4.5 ps (SS) and -0.5 ps (FF). The router left five nets that the
+ECO had not changed open without reporting them; the flat timing check's
+annotation test found them, and two new stages find such nets on an
+extraction and route them again (runs/top-18-eco-route.rst).
+
 Rail reset while completions are held back
 ------------------------------------------
 

@@ -394,3 +394,17 @@ before a clock tree exists.
      - 80,981 cells after the global route
      - ``top-18-setup-repair-at-global-route.rst``,
        ``top-18-route-and-eco.rst``
+   * - top-18 ECO
+     - rmu_top
+     - top-18's route; the ECO's functional and shift stages again, with
+       the incremental global route opened after the repairs; the ECO's
+       detailed route (526 nets), final stage, GDS, layout checks, idle
+       power, whole sign-off run (not ended at the landing); check and
+       open stages for the nets that the ECO's route left open
+     - -32.6 extracted after the ECO (84 endpoints)
+     - -781 extracted after the ECO
+     - extracted after the ECO +4.5 SS, -0.5 FF func
+     - as top-18
+     - the ECO's route 0 after 9 passes; five untouched nets left open
+     - as top-18, 224 ECO cells more
+     - ``top-18-eco-route.rst``

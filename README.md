@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-17, with 2 router violations left):
+*The routed top level (run top-18 after its ECO):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -25,29 +25,25 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 Each row names the run that its figures come from, and every run has its
 record in `runs/`. The partition's figures come from rail-10, the partition
 built again from an empty build folder, and from rail-09, whose figures
-rail-10 repeats. Most of the top's figures come from top-17, the top built
-from the clock stage on with the flow at c038e85 on top-15's placement, then
-routed, extracted and taken through a whole sign-off run, flat timing and
-the layout checks (runs/top-17-route-and-extraction.rst). top-18, top-17's
-clock stage with the global route that repairs every endpoint, is routed
-and extracted, and its ECO on the routed database, which this landing adds,
-has run its functional and shift stages; the ECO's detailed route had not
-ended at this landing, so top-18 has no extraction after its ECO and no
-sign-off run (runs/top-18-setup-repair-at-global-route.rst,
-runs/top-18-route-and-eco.rst). Rows that
-name top-15, top-14, top-13 or top-12 come from those runs and were not
-measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty. SRAM figures at the top are estimates, because
-the kit's SRAM views are typical only.
+rail-10 repeats. Most of the top's figures come from top-18 after its ECO:
+top-17's clock stage with the global route that repairs every endpoint
+(flow at fcbbe67 up to the detailed route), then the ECO stages of this
+landing's flow (533da6f; the check and open stages 16cb556) on the routed database, the final stage, the
+layout checks, idle power and a whole sign-off run
+(runs/top-18-eco-route.rst). Rows that name top-17, top-15, top-14,
+top-13 or top-12 come from those runs and were not measured again. Timing
+is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
+SRAM figures at the top are estimates, because the kit's SRAM views are
+typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits, on this landing's flow | rail-10 (`build/signoff_rail15`), rail-09 |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-17's whole run (`--record`, on the routed and extracted top) did not end (the session that ran it stopped it, and the checks below are those that reported): 17 checks passed (lock, size, design, structure, equiv, bench, coverage, crossings, gatesim, grid, mutants, rtl, drc, parasitics, corners, placement, power); lvs (1 short, VDD to the router's two shorted nets), electrical (232 slew pins at SS) and slack (setup -115.4 ps, hold -32.6 ps) are open; routing, clocks and ir had not reported, and ir's VDD analysis had read 2.17% | top-17 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | top-18's whole run (`--record`, on the ECO's routed and extracted top) had not ended at this landing; of the checks that reported, 15 passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, rtl, grid, drc, placement, crossings, corners); parasitics fails (5 open nets), slack (setup -29.7 ps, hold -25.6 ps in shift at SS) and electrical (71 slew pins at SS) are open; routing, lvs, clocks, ir and the project checks had not reported | top-18 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +0.2 ps at SS (the output `stat_drops[7]` against its port budget; worst register path +19.9 ps); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-10, rail-09 |
-| core_clk 1.0 GHz, top | top-17's final stage (extracted): setup -115.4 ps at SS (711 endpoints, TNS -22.0 ns); hold -32.6 ps (SS), -18.7 ps (FF). top-18's extracted route before its ECO: setup -120.9 ps over 304 endpoints (TNS -8.3 ns; post_valid into the match unit -121.3 ps, the bank cluster -72.8 ps), hold -35.5 ps (SS), -15.8 ps (FF); its functional ECO reads setup -16.3 ps (TNS -0.18 ns) and hold +5.2 ps (SS), +5.5 ps (FF) in its session, not yet routed and extracted | top-17, top-18 |
+| core_clk 1.0 GHz, top | top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
-| Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um (top-17: 2, one at the same stack); the ECO routes both nets again, and its route had not ended at this landing | top-18, top-17 |
+| Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-18 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
@@ -58,15 +54,15 @@ the kit's SRAM views are typical only.
 | Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
 | SLVT at most 28% of cells | 2.59% (routed partition), 3.96% at the top, routed | rail-09, top-17 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top on the extracted routes: 629.6 ps and 124.9 ps of skew (make top-layout-checks; flat across both levels 143.9 ps), not met (top-15: 672.2 ps, 197.0 ps flat) | rail-09, top-17 |
-| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 22 of 24 within 20 ps; banks 22.6 ps and band 28.8 ps off plan at FF, not met | top-17 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top on the extracted routes after the ECO: 627.3 ps and 126.3 ps of skew (make top-layout-checks), not met (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-09, top-18, top-17 |
+| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 22 of 24 within 20 ps; banks 22.7 ps and band 28.6 ps off plan at FF, not met (top-17: 22.6 and 28.8) | top-18 |
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-09, top-17 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
-| Idle standard-cell power at most 15% of full load | 15.34% at TT on top-17's routed and extracted top with its tree (`make idle-power`; 8.579 of 55.941 mW, the top's clock network 3.770 mW of it), not met (top-15: 15.36%); the band sectors' free trees of BUFx12f draw 1.92 mW and the tree builder's BUFx12f delay buffers 0.91 mW of it (review row C27) | top-17 |
+| Idle standard-cell power at most 15% of full load | 15.36% at TT on top-18's routed and extracted top after its ECO (`make idle-power`; 8.609 of 56.034 mW, the top's clock network 3.769 mW of it), not met (top-17: 15.34%); the tree builder's 163 BUFx12f delay buffers made BUFx4 cut the top's idle clock power by 0.42 mW at a trial clock stage, for 14 ps more skew there (review row C27) | top-18 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD before this landing, VSS not yet analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-10, top-17, top-15, top-12 |
 | Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
-| Flat timing across the hierarchy | ran on the routed levels (both netlists, each copy's SPEF), and fails: func SS setup -115.4 ps, hold -32.6 ps; func FF hold -18.7 ps; shift SS hold -64.4 ps, shift FF -26.2 ps; insertion 629.6 ps, skew 143.9 ps | top-17, rail-10 |
+| Flat timing across the hierarchy | not run on top-18: each of its four runs stops at its annotation test on the five open nets. On top-17 it fails: func SS setup -115.4 ps, hold -32.6 ps; func FF hold -18.7 ps; shift SS hold -64.4 ps, shift FF -26.2 ps; insertion 629.6 ps, skew 143.9 ps | top-18, top-17, rail-10 |
 
 ## Status
 
@@ -75,18 +71,25 @@ empty build folder on a new machine with this landing's flow, gives rail-09's
 figures to the decimal, and its whole sign-off run passes on the limits as
 changed at RTL freeze.
 
-The top is not signed off. top-17 passes sign-off's drc; its whole
-sign-off run did not end. top-18 carries the first ECO on the routed top
-(`flow/top/eco_*.tcl`), whose functional stage takes setup at SS from
--120.9 to -16.3 ps and hold to +5.2 ps in its session; its detailed route
-had not ended at this landing. These items are still open:
+The top is not signed off. top-18 carries the ECO on the routed top
+(`flow/top/eco_*.tcl`): after it the extraction reads setup -32.6 ps at SS
+over 84 endpoints (before: -120.9 ps over 304) and hold +4.5 ps (SS) and
+-0.5 ps (FF), and its route ends with no violation. Its whole sign-off run
+had not ended at this landing: 15 checks had passed, drc among them,
+parasitics failed on five open nets, and slack and electrical were open.
+The router left five nets that the ECO had not changed open
+without reporting them (review row C30); two new stages, `eco_check` and
+`eco_open`, find such nets on an extraction and route them again: on top-18 they
+route the five again with no violation left, and the flat timing check's
+annotation test then passes; that database is not yet signed off. These
+items are still open:
 
 - setup and hold after extraction, and flat timing across the hierarchy
-  (shift hold inside the partitions in both directions, review row C26)
+  (not run on top-18: it stops on the five open nets; shift hold inside the
+  partitions in both directions on top-17, review row C26)
+- the sign-off of the database with the five open nets routed again
 - core_clk insertion and skew, and two trunk taps at FF
-- the router's two shorts to VDD, which lvs reads as one short
-- slew (232 pins on top-17, 94 on top-18 before its ECO), and the sign-off
-  checks that had not reported on top-17 (routing, clocks and ir)
+- slew, and the sign-off checks that have not reported on top-18
 - static IR drop (VDD read 2.17% on top-17) and idle power (review row C27)
 - the placement rate of 7-fragment messages at line rate
 - the scan inputs of partitions 0 to 3, which sit at the east end of the
