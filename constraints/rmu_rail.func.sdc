@@ -64,7 +64,7 @@ set core_clock [at_mean_arrival core_clk]
 set edge_budget 150
 set input_setup 25
 set input_hold 60
-set core_inputs [get_ports {rsp_valid rsp_data[*] rel_valid rel_data[*] cfg_seq_check_en cfg_stat_clear}]
+set core_inputs [get_ports {rsp_valid rsp_data[*] rel_valid rel_data[*] cfg_seq_check_en cfg_stat_clear flush_hold}]
 set core_outputs [get_ports {lkp_valid lkp_data[*] stat_descriptors[*] stat_seq_errors[*] stat_drops[*]}]
 set_input_delay {*}$core_clock -max [expr {$core_period - $edge_budget - $input_setup}] $core_inputs
 set_input_delay {*}$core_clock -min $input_hold $core_inputs

@@ -31,8 +31,8 @@ set_timing_derate -late 1.05 -net_delay
 # Shift gives the partition and the top half of the scan period each at every port.
 set scan_clock [at_mean_arrival scan_clk]
 set port_budget [expr {$scan_period / 2}]
-set data_inputs [get_ports {desc_valid desc_data[*] rsp_valid rsp_data[*] rel_valid rel_data[*] cfg_seq_check_en cfg_stat_clear scan_in[*]}]
-set crossbar_inputs [get_ports {rsp_valid rsp_data[*] rel_valid rel_data[*] cfg_seq_check_en cfg_stat_clear scan_in[1]}]
+set data_inputs [get_ports {desc_valid desc_data[*] rsp_valid rsp_data[*] rel_valid rel_data[*] cfg_seq_check_en cfg_stat_clear flush_hold scan_in[*]}]
+set crossbar_inputs [get_ports {rsp_valid rsp_data[*] rel_valid rel_data[*] cfg_seq_check_en cfg_stat_clear flush_hold scan_in[1]}]
 set data_outputs [all_outputs]
 set_input_delay {*}$scan_clock -max $port_budget $data_inputs
 set_input_delay {*}$scan_clock -min 0 $data_inputs

@@ -57,7 +57,7 @@ place_edge $south south
 
 # Crossbar side
 set north [ports_in_order {
-  lkp_valid lkp_data* rsp_valid rsp_data* rel_valid rel_data* cfg_seq_check_en cfg_stat_clear
+  lkp_valid lkp_data* rsp_valid rsp_data* rel_valid rel_data* cfg_seq_check_en cfg_stat_clear flush_hold
   stat_descriptors* stat_seq_errors* stat_drops*
 }]
 place_edge $north north

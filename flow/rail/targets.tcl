@@ -11,7 +11,7 @@ dict set targets edges south {
   core_clk core_rst_n scan_en test_mode scan_out*
 }
 dict set targets edges north {
-  lkp_valid lkp_data* rsp_valid rsp_data* rel_valid rel_data* cfg_seq_check_en cfg_stat_clear
+  lkp_valid lkp_data* rsp_valid rsp_data* rel_valid rel_data* cfg_seq_check_en cfg_stat_clear flush_hold
   stat_descriptors* stat_seq_errors* stat_drops*
 }
 

@@ -31,6 +31,7 @@ module rmu_rail
   input  logic [10:0]  rel_data,
   input  logic         cfg_seq_check_en,
   input  logic         cfg_stat_clear,
+  input  logic         flush_hold,
   output logic [31:0]  stat_descriptors,
   output logic [15:0]  stat_seq_errors,
   output logic [15:0]  stat_drops
@@ -120,6 +121,7 @@ module rmu_rail
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
     .drained       (drained),
+    .flush_hold    (flush_hold),
     .rx_block      (rx_block),
     .rx_clear      (rx_clear),
     .core_run      (crossing_run),

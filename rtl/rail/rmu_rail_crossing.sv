@@ -5,6 +5,7 @@ module rmu_rail_crossing (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic drained,
+  input  logic flush_hold,
   output logic rx_block,
   output logic rx_clear,
   output logic core_run,
@@ -82,9 +83,10 @@ module rmu_rail_crossing (
       // sees settled pointers before its flush ends. A pointer that jumps
       // to zero changes several Gray bits at once. After an rx reset, also
       // wait until the banks have answered every lookup of the core-side
-      // flush, so that desc_ready rises only once the flush is counted.
+      // flush, so that desc_ready rises only once the flush is counted, and
+      // while the top holds a completion record offered across the reset.
       CLEAR: begin
-        if (clear_timer == 3'd7 && request_core_n && (drained || !rx_cause)) begin
+        if (clear_timer == 3'd7 && request_core_n && ((drained && !flush_hold) || !rx_cause)) begin
           state_next = RELEASE;
         end
       end

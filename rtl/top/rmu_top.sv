@@ -208,6 +208,7 @@ module rmu_top
   release_t                          rel_data;
   logic [NUM_RAILS-1:0]              seq_check_en;
   logic                              stat_clear;
+  logic                              flush_hold;
   logic [NUM_RAILS-1:0][31:0]        rail_descriptors;
   logic [NUM_RAILS-1:0][15:0]        rail_seq_errors;
   logic [NUM_RAILS-1:0][15:0]        rail_drops;
@@ -235,6 +236,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[0]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[0]),
     .stat_seq_errors  (rail_seq_errors[0]),
     .stat_drops       (rail_drops[0])
@@ -263,6 +265,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[1]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[1]),
     .stat_seq_errors  (rail_seq_errors[1]),
     .stat_drops       (rail_drops[1])
@@ -291,6 +294,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[2]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[2]),
     .stat_seq_errors  (rail_seq_errors[2]),
     .stat_drops       (rail_drops[2])
@@ -319,6 +323,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[3]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[3]),
     .stat_seq_errors  (rail_seq_errors[3]),
     .stat_drops       (rail_drops[3])
@@ -347,6 +352,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[4]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[4]),
     .stat_seq_errors  (rail_seq_errors[4]),
     .stat_drops       (rail_drops[4])
@@ -375,6 +381,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[5]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[5]),
     .stat_seq_errors  (rail_seq_errors[5]),
     .stat_drops       (rail_drops[5])
@@ -403,6 +410,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[6]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[6]),
     .stat_seq_errors  (rail_seq_errors[6]),
     .stat_drops       (rail_drops[6])
@@ -431,6 +439,7 @@ module rmu_top
     .rel_data         (rel_data),
     .cfg_seq_check_en (seq_check_en[7]),
     .cfg_stat_clear   (stat_clear),
+    .flush_hold       (flush_hold),
     .stat_descriptors (rail_descriptors[7]),
     .stat_seq_errors  (rail_seq_errors[7]),
     .stat_drops       (rail_drops[7])
@@ -542,6 +551,8 @@ module rmu_top
     .init_done       (match_init_done),
     .gate_open       (match_gate_open)
   );
+
+  assign flush_hold = 1'b0;
 
   // Completion output
   rmu_cmpl u_cmpl (

@@ -35,6 +35,7 @@ module rmu_rail_scan_tb;
     .rel_data         ('0),
     .cfg_seq_check_en (1'b0),
     .cfg_stat_clear   (1'b0),
+    .flush_hold       (1'b0),
     .stat_descriptors (),
     .stat_seq_errors  (),
     .stat_drops       ()
