@@ -449,12 +449,10 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/stamps/5_4_eco_shift.stamp
 TOP_ECO_ROUTE_VARS = $(TOP_STAGE_VARS) ECO_ROUTE_ATTEMPTS ECO_ROUTE_LOG ECO_ROUTE_CLEAR
 $(TOP_BUILD)/%: private ECO_ROUTE_ATTEMPTS = 3
 $(TOP_BUILD)/%: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_eco.log
-# The six nets that top-18's first run of this stage stopped on with DRT-0206 after 47 minutes, none of them
-# changed by the ECO: two beside the grid stack at x 246.8 um whose two shorts the functional ECO routes again,
-# four at y 114 to 116 um (runs/top-18-eco-route.rst). The list
-# belongs to top-18's route and is emptied for a new one: names like these exist in every synthesis of the top, so
-# on another route it would only lay six nets again.
-$(TOP_BUILD)/%: private ECO_ROUTE_CLEAR = _022079_ _022129_ _028443_ _028470_ _028473_ _029275_
+# Nets whose wires the ECO's route destroys before its first attempt, for a route that is known to stop on them
+# with DRT-0206. Names like these exist in every synthesis of the top, so a list belongs to one route only; top-18's
+# six are in runs/top-18-eco-route.rst.
+$(TOP_BUILD)/%: private ECO_ROUTE_CLEAR =
 $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/stamps/5_4_eco.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_shift.odb
 $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/stamps/5_4_eco.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco.odb
 
