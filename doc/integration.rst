@@ -81,6 +81,12 @@ chip's clock tree leaves between the two pins must be added to the block's
 constraints and timed again. The rx clocks are asynchronous to everything
 else, and every crossing inside the block has its own synchroniser.
 
+A rail's ``rx_clk`` may stop while the rail is idle, that is while its sender
+holds all 16 credits and no fragment that the rail received is held, in
+flight or waiting to be placed. Start it again before the sender sends, and
+keep it running while ``core_rst_n`` or the rail's ``rx_rst_n`` is asserted
+(see Resets and sequencing).
+
 Resets and sequencing
 ---------------------
 
@@ -102,7 +108,10 @@ out of reset on both sides.
 In operation you can assert any one reset alone, in the middle of traffic.
 The effect of each is given in ``doc/interface.rst`` (Resets). After
 ``core_rst_n`` every live message and every posted receive is gone without a
-completion, so the host must post its receives again.
+completion, so the host must post its receives again. A message that the
+reset cuts cannot complete. Its fragments that arrive after the reset open a
+slot that never completes, so the sender must not send the rest of such a
+message, or the host must abort its key once the sender has stopped.
 
 Sender obligations
 ------------------
@@ -143,7 +152,8 @@ completions on ``cmpl_valid``/``cmpl_data``. It must:
 * take completions in any order, and expect that holding ``cmpl_ready`` low
   slows every rail through its credits,
 * set an ordered peer's epoch through ``EPOCH_PEER`` and ``EPOCH_VALUE``
-  only while that peer has no ordered message in flight,
+  only while that peer has no ordered message in flight, or to recover a
+  lost ordered header as below,
 * after a rail reset, abort through ``ABORT_KEY`` every message key that
   stays open once the rail's ``desc_ready`` has risen again, because
   fragments lost in the reset can never complete it,
@@ -151,8 +161,18 @@ completions on ``cmpl_valid``/``cmpl_data``. It must:
   arrives after the abort opens the slot again, and the key must then be
   aborted again.
 
-An abort of a message whose header search is pending answers ``SLVERR``. You
-can simply repeat it.
+An abort of a message whose header search is pending answers ``SLVERR``.
+When the search will end, because the message is unordered or the earlier
+messages of its peer are still on their way, you can simply repeat it.
+
+A rail reset can lose the header of an ordered message in the crossing. The
+peer's next message then waits for an epoch that never comes, and its abort
+is refused every time. After a rail reset, when an ordered message stays open
+with its abort refused, read its peer's ``EPOCH_VALUE``. If the value is the
+``msg_seq`` of a message whose header was sent on the reset rail and that
+never completed, abort that message's key and write the peer's
+``EPOCH_VALUE`` with the next ``msg_seq``. The waiting message is then
+searched. Repeat this while the epoch stops at another such message.
 
 Test mode and scan
 ------------------

@@ -214,9 +214,9 @@ Completion record
    * - 31:26
      - ``frag_last``
    * - 39:32
-     - ``peer``
+     - ``peer`` of the message's header, for an unordered message too
    * - 55:40
-     - ``msg_seq``
+     - ``msg_seq`` of the message's header, for an unordered message too
    * - 62:56
      - ``drop_count``, the number of fragments counted as dropped
    * - 127:63
@@ -224,7 +224,9 @@ Completion record
 
 ``cmpl_valid`` stays high with stable data until ``cmpl_ready`` is sampled
 high. Completions of different messages are delivered in any order. A
-``post_full`` record has only ``status`` and ``recv_id`` set.
+``post_full`` record has only ``status`` and ``recv_id`` set. ``peer`` and
+``msg_seq`` are zero when the message's header never reached its bank, or
+reached it with a ``frag_last`` that differs from the slot's.
 
 When a message has several faults, its status is the first that applies of
 ``protocol``, ``no_match``, ``dropped`` and ``ok``.
@@ -304,8 +306,8 @@ after ``core_rst_n``. An equal header is searched, and the epoch is then
 raised by one, whether it matched or not. A header that is ahead of the epoch
 (by 1 to 32,767) waits in the 16-entry wait list until the epoch reaches it;
 if the wait list is full it is deferred and searched again later. A header
-behind the epoch is a protocol error. Ordered messages of one peer are thus
-matched in ``msg_seq`` order, however their headers arrive.
+behind the epoch (by 1 to 32,768) is a protocol error. Ordered messages of
+one peer are thus matched in ``msg_seq`` order, however their headers arrive.
 
 Collisions
 ----------
@@ -337,15 +339,18 @@ Collisions
      - the abort waits for the next cycle without a match result
    * - a slot abort of a message whose header search is pending
      - refused with ``SLVERR``, nothing changes
+   * - a slot abort and a completion of the same slot that the bank still owes
+       because its completion queue was full
+     - order free, with exactly one record, either ``aborted`` or the owed one
    * - a rail reset and live messages at any bank
      - every live message is marked ``dropped``
 
 Registers
 ---------
 
-AXI4-Lite on ``cfg_clk``. A counter read takes about 12 ``cfg_clk`` cycles
-from ``axi_arvalid`` to ``axi_rvalid``, because the counters are collected
-along the partition row. The unit accepts a write when both ``axi_awvalid``
+AXI4-Lite on ``cfg_clk``. A counter read takes 11 ``cfg_clk`` cycles from
+``axi_arvalid`` to ``axi_rvalid``, because the counters are collected along
+the partition row. The unit accepts a write when both ``axi_awvalid``
 and ``axi_wvalid`` are high, and raises ``axi_awready`` and ``axi_wready``
 together. One write and one read may be outstanding. Accesses to unmapped
 addresses, and writes to read-only registers, answer ``SLVERR`` (2) and change
@@ -399,7 +404,7 @@ word.
      - rail r counters
      - RO
      - 0
-     - +0 descriptors (32), +4 sequence errors (16), +8 dropped fragments (16)
+     - +0 descriptors read from the descriptor FIFO (32), +4 sequence errors (16), +8 dropped fragments (16)
    * - 0x200 + 0x10 b
      - bank b counters
      - RO
@@ -409,12 +414,20 @@ word.
      - match counters
      - RO
      - 0
-     - +0 matches, +4 no-matches, +8 deferrals, +C posts, +10 full sets (all 32)
+     - +0 matches, +4 no-matches, +8 deferrals, +C posts stored, +10 posts returned as ``post_full`` (all 32)
+
+Every counter wraps. Descriptors lost in a reset, in the descriptor FIFO or
+on their way to it, are not counted. A message's bank is
+``key[2:0] ^ key[5:3] ^ key[8:6]`` and its row ``key[9:3]``, where ``key`` is
+its ``msg_key``. A stale ordered header counts as a protocol error of its
+bank, not as a no-match.
 
 A read of a write-only register returns 0 with ``OKAY``. Address bits
-[1:0] are ignored. Write ``EPOCH_VALUE`` only while the peer has no ordered
-message in the unit, because a waiting header that is behind the written
-value is never searched.
+[1:0] are ignored. A waiting header that is behind the written
+``EPOCH_VALUE`` is never searched. Write it only while the peer has no
+ordered message in the unit, or with the ``msg_seq`` that follows an ordered
+message whose header a rail reset lost (``doc/integration.rst``, Host
+obligations).
 
 An ``EPOCH_VALUE`` access or an ``ABORT_KEY`` write wakes the gate of the
 unit that it reaches, and its ready or response waits until the access has
@@ -436,9 +449,10 @@ Resets
    * - ``rail<r>_rx_rst_n`` alone
      - ``desc_ready`` falls at once; both crossing FIFOs of rail r are emptied
        (placements in them are lost); the rail's in-flight and held fragments
-       are counted as dropped at their banks; every message that is live at
-       any bank from the reset's assertion until every bank's sweep has
-       ended is marked ``dropped``. The sweeps end within 400 core cycles
+       are counted as dropped at their banks; each bank's sweep marks
+       ``dropped`` every message that is live at the bank when the sweep
+       passes its row, so a message opened after its row was swept can
+       complete ``ok``. The sweeps end within 400 core cycles
        of the reset while ``cmpl_ready`` is high. Each sweep starts from a
        TAINT lookup that needs a free in-flight entry of the rail, so while
        ``cmpl_ready`` holds every entry on ``retry`` the window lasts until
@@ -447,9 +461,12 @@ Resets
        request; the sequence check restarts
    * - ``core_rst_n``
      - every rail's crossings, every bank, the match unit and the completion
-       unit are reset; then a sweep of 128 cycles frees every slot and zeroes
-       every epoch, while lookups are answered ``retry`` and ``post_ready`` is
-       low; posted receives are all freed
+       unit are reset, and every counter clears; then a sweep of 128 cycles
+       frees every slot and zeroes every epoch, while lookups are answered
+       ``retry`` and ``post_ready`` is low; posted receives are all freed. A
+       completion delivered within 96 core cycles before the reset asserts
+       does not guarantee that its placement commands left the ports,
+       because the reset flushes every placement FIFO
    * - every reset
      - the outputs of the reset domain fall at the first edge of its clock
        after the reset asserts, so ``post_ready`` and ``cmpl_valid`` can be
@@ -481,7 +498,8 @@ The partition ``rmu_rail`` has the rail's ports without the ``rail<r>_``
 prefix (``desc_*``, ``place_*``, ``rx_clk``, ``rx_rst_n``), with ``core_clk``,
 ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]`` and
 ``scan_out[1:0]`` on its south edge, and these on its north edge, all on
-``core_clk`` and registered inside the partition:
+``core_clk``. Every one of them except ``flush_hold`` is registered inside
+the partition next to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -493,20 +511,115 @@ prefix (``desc_*``, ``place_*``, ``rx_clk``, ``rx_rst_n``), with ``core_clk``,
    * - ``lkp_valid``, ``lkp_data``
      - out
      - 1, 84
-     - lookup (``lookup_t``)
+     - lookup, at most one a cycle
    * - ``rsp_valid``, ``rsp_data``
      - in
      - 1, 15
-     - response (``response_t``), 7 cycles after the lookup left
+     - response, 7 cycles after the lookup left
    * - ``rel_valid``, ``rel_data``
      - in
      - 1, 11
-     - release (``release_t``)
+     - release of a message key, sent to every rail
    * - ``cfg_seq_check_en``, ``cfg_stat_clear``
      - in
      - 1, 1
      - static settings from the configuration unit
+   * - ``flush_hold``
+     - in
+     - 1
+     - while high, a flush that began with an rx reset does not end, so
+       ``desc_ready`` stays low. The top's completion output holds it high
+       while a record that stood in its output register at a rail reset
+       waits to be taken
    * - ``stat_descriptors``, ``stat_seq_errors``, ``stat_drops``
      - out
      - 32, 16, 16
      - counters
+
+.. list-table:: Lookup (``lkp_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 83:82
+     - ``kind``
+     - 0 ``FRAG``, 1 ``DROP``, 2 ``TAINT``, 3 ``REPLAY``
+   * - 81:79
+     - ``id``
+     - in-flight entry, returned in the response
+   * - 78:76
+     - ``bank``
+     - ``key[2:0] ^ key[5:3] ^ key[8:6]``
+   * - 75:69
+     - ``row``
+     - ``key[9:3]``
+   * - 68:63
+     - ``frag_idx``
+     - from the descriptor
+   * - 62:57
+     - ``frag_last``
+     - from the descriptor
+   * - 56
+     - ``ordered``
+     - match field
+   * - 55:48
+     - ``peer``
+     - match field
+   * - 47:32
+     - ``msg_seq``
+     - match field
+   * - 31:0
+     - ``tag``
+     - match field
+
+Every kind carries its ``id``. The other fields depend on the kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Fields
+   * - ``FRAG``
+     - every field, from the descriptor
+   * - ``DROP`` of a fragment still in flight
+     - every field of the fragment's lookup, so the ``DROP`` of a header
+       carries its match fields
+   * - ``DROP`` of a hold-buffer entry
+     - ``bank``, ``row``, ``frag_idx`` and ``frag_last``, with the match
+       fields zero
+   * - ``TAINT``
+     - ``bank``, with ``row`` and every other field zero
+   * - ``REPLAY``
+     - ``bank``, ``row``, ``frag_idx`` and ``frag_last``. A replay from the
+       hold buffer has its match fields zero. The bank never takes a replay
+       for a header, so it reads no match fields from it
+
+.. list-table:: Response (``rsp_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 14:12
+     - ``id``
+     - the lookup's ``id``
+   * - 11:10
+     - ``outcome``
+     - 0 ``placed``, 1 ``held``, 2 ``retry``, 3 ``discard``
+   * - 9:0
+     - ``recv_id``
+     - the message's receive, used by a ``placed`` response
+
+.. list-table:: Release (``rel_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 10
+     - ``flush``
+     - 1 discards the held copies of the key (an abort), 0 replays them
+   * - 9:0
+     - ``msg_key``
+     - the released message

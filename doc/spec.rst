@@ -65,8 +65,8 @@ edge to its north edge:
    storage is written on ``rx_clk`` and keeps only the 111 descriptor bits
    that are used.
 #. Sequence check of ``rail_seq`` and the key hash. The hash maps the 10-bit
-   key to a bank (3 bits) and a row (7 bits). It is a bijection, so two live
-   messages never share a slot.
+   key to bank ``key[2:0] ^ key[5:3] ^ key[8:6]`` and row ``key[9:3]``. It
+   is a bijection, so two live messages never share a slot.
 #. In-flight buffer of 8 entries and the lookup output, one lookup a core
    cycle. The entry number travels in the lookup as its ``id``, so a response
    carries only the outcome and the ``recv_id``.
@@ -292,7 +292,8 @@ An epoch access waits at most one cycle. A search closes its set until its
 match is written, at most 4 cycles, because the way that it frees is known
 only then. A post in flight passes its new valid and age bits to the next
 operation of its set instead. ``post_ready`` can therefore be low for up to
-about 8 cycles. Woken headers advance one every 4 cycles.
+about 8 cycles. A woken header passes a relaunch register before the pick,
+so woken headers advance one every 5 cycles (16 take 80 cycles).
 
 The epoch table holds a 16-bit counter for each of 256 peers, four to a word
 of one regfile. An unordered header is searched at once. An ordered header is
