@@ -288,17 +288,17 @@ Each timing exception carries its reason in the SDC, as below.
 Clock plan
 ----------
 
-The clock plan is in ``doc/trunk.rst``. ``core_clk`` enters between rail 3's
-and rail 4's pin groups, and a trunk of ``BUFx12f`` buffers, placed by
-``flow/top/cts.tcl``, brings it to twelve taps: the eight partitions'
-``core_clk`` pins, the bank and match clock gates, and the roots of the band
-and east trees. Each tap is planned at 200 ps at SS (130 ps at FF). Below
-each tap the top's own trees are built and lengthened to the partition's
-340 ps, so every core sink is planned at 540 ps at SS. Each SRAM has a clock
-buffer of its own, 30 ps ahead of its registers. ``cfg_clk`` has its own tree
-at the east end, delayed to meet the east tap's ``core_clk`` sinks. Each
-``rail<r>_rx_clk`` goes from its multiplexer straight to its partition,
-whose tree is inside its view. In test mode each root takes ``scan_clk``.
+``core_clk`` enters between rail 3's and rail 4's pin groups, and a trunk of
+``BUFx12f`` buffers, placed by ``flow/top/cts.tcl``, brings it to twelve
+taps: the eight partitions' ``core_clk`` pins, the bank and match clock gates,
+and the roots of the band and east trees. Below each tap the top's own trees
+are built to meet the partitions' sinks, and each SRAM has a clock buffer of
+its own, a little ahead of its registers. ``cfg_clk`` has its own tree at the
+east end, balanced to the planned mean of the ``core_clk`` sinks. The planned
+latencies of the taps, the sinks, the SRAMs and ``cfg_clk`` are given in
+``doc/trunk.rst`` (Plan). Each ``rail<r>_rx_clk`` goes from its multiplexer
+straight to its partition, whose tree is inside its view. In test mode each
+root takes ``scan_clk``.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -315,19 +315,13 @@ whose tree is inside its view. In test mode each root takes ``scan_clk``.
      - 600 ps, 80 ps
      - 309.8 ps, 22.5 ps
      - rail-09
-   * - Trunk taps against plan
-     - 20 ps
-     - partitions 0 to 3 within 10.0 ps (SS) and 13.5 ps (FF); the other
-       eight 23.0 to 36.7 ps off at SS
-     - top-12
-   * - Top ``core_clk`` insertion and skew at SS
-     - 600 ps, 100 ps
-     - 685.5 ps, 194.0 ps
-     - top-12
    * - Top ``rx_clk`` insertion
      - 600 ps
      - 343.7 to 345.6 ps
      - top-12
+
+The top's trunk taps, ``core_clk`` insertion and ``core_clk`` skew are open
+items (see Open items).
 
 Floorplan and pins
 ------------------
@@ -361,7 +355,7 @@ Power grid and IR drop
 The partition's grid has M1 and M2 rails, 0.12 um M5 straps every 5.4 um,
 and 0.288 um M6 straps every 5.4 um, which are its supply pins. The top's M7
 straps (0.544 um every 10.8 um) cross the partitions' M6 straps and feed the
-top's rows. M8 and M9 form a mesh of 1.6 um straps every 8 um, a fifth of
+top's rows. M8 and M9 form a mesh of 2.0 um straps every 8 um, a fifth of
 the 40 um bump pitch, and carry power only. VDD and VSS bumps each stand on
 their own 40 um grid, offset by half a pitch: 75 VDD and 56 VSS bumps. The
 floorplan stage writes ``signoff/rmu_top.sources.toml`` with one point on
@@ -384,11 +378,8 @@ grids are in ``rmu_rail.grid.def`` and in the partition's LEF supply pins.
      - 0.19%
      - 0.20%
      - rail-09
-   * - Top
-     - 2.5%
-     - 3.74% (26.2 mV at bank 1's state regfile)
-     - 5.22% (36.5 mV at bank 6's bitmap regfile)
-     - top-12
+
+The top's static drop, against its 2.5%, is an open item (see Open items).
 
 Scan
 ----
@@ -460,82 +451,49 @@ and chains 16 and 17 on top-12's (``make rail-scan-test``,
 Open items
 ----------
 
-The partition is signed off (rail-09, SIGNOFF PASS). The top is not: its
-whole sign-off run ends SIGNOFF FAIL with 20 checks passing (top-12). Every
-miss stands in ``signoff/pending``, quoted here by key with its figure.
+The partition is signed off (SIGNOFF PASS). The top is not. Every miss of the
+top stands in ``signoff/pending`` under its key, with its figure, its cause
+and the run that measured it, and the README's results table gives the
+current figures. The keys cover these items:
 
 .. list-table::
    :header-rows: 1
 
    * - Key
-     - Figure
-     - Run
+     - Item
    * - ``rmu_top:slack``
-     - setup -333.6 ps (func SS, 905 endpoints), -121.5 ps (func TT),
-       -0.4 ps (func FF), each first on ``cmpl_ready`` to the gate
-       ``_98338_/ENA``; hold -30.5 ps (func SS), -20.3 ps (func TT),
-       -22.4 ps (func FF), -39.6 ps (shift SS), -35.1 ps (shift FF)
-     - top-12
+     - setup and hold in sign-off, in both modes
    * - ``rmu_top_setup``
-     - -333.6 ps at SS after extraction, 905 endpoints, on the completion
-       output registers' clock gate, whose enable comes from ``cmpl_ready``
-       with a 500 ps budget while the gate is clocked 188 ps before the mean
-     - top-12
+     - setup at SS on the final extraction
    * - ``rmu_top_flat_timing``
-     - func SS setup -289.9 ps, hold -30.5 ps; func FF hold -22.4 ps;
-       ``core_clk`` insertion 685.5 ps and skew 219.2 ps
-     - top-12 with rail-09
+     - timing across the hierarchy, with the partitions flat
    * - ``rmu_top:clocks``
-     - ``core_clk`` port-register skew 60.7 ps against 50; clock slew
-       92.4 ps at TT against 60 ps on 65 of 13,297 clock pins
-     - top-12
+     - ``core_clk`` skew at the port registers, and clock slew
    * - ``rmu_top_core_clk_insertion``
-     - 685.5 ps at SS against 600 ps
-     - top-12
+     - ``core_clk`` insertion at the top's registers
    * - ``rmu_top_core_clk_skew``
-     - 194.0 ps at SS against 100 ps
-     - top-12
+     - ``core_clk`` skew across the top's registers
    * - ``rmu_top_trunk_taps``
-     - 8 of 12 taps beyond 20 ps of their plan at SS (partitions 4 to 7 by
-       35.7 to 36.7 ps, banks 31.4, match 32.0, band 23.0 early, east 23.7)
-     - top-12
+     - trunk taps against their plan
    * - ``rmu_top_routing``
-     - 35 horizontal overflows of one track in the first global route after
-       the tree; 2,552 router violations after four passes, 1,093 of them
-       shorts, in the band's middle under the bank cluster
-     - top-12
+     - nets that the ECO's route leaves open, and the sign-off of the route
+       that closes them
    * - ``rmu_top:routing``
-     - 3 of 28 items pass; 969 shorts on M2 and M3
-     - top-12
-   * - ``rmu_top:drc``
-     - on the GDS streamed again with the renamed partition vias, 77
-       markers in 7 rules, all at x 189 to 268 um, y 113 to 152 um
-     - top-12
+     - the sign-off routing check
+   * - ``rmu_top:parasitics``
+     - loaded nets without parasitics in the sign-off extraction
    * - ``rmu_top:lvs``
-     - on the same GDS, the cell comparison passes and 109 shorts remain,
-       VDD to VSS among them
-     - top-12
+     - layout against netlist
    * - ``rmu_top:electrical``
-     - 124 pins over the 0.32 ns slew limit at SS (worst 0.412 ns), 25 at
-       TT and 21 at FF
-     - top-12
+     - slew at every corner
    * - ``rmu_top:ir``
-     - drop/VDD 3.7373% and drop/VSS 5.2197% against 2.5%
-     - top-12
+     - static IR drop in sign-off
    * - ``rmu_top_ir_drop``
-     - 3.74% on VDD and 5.22% on VSS, at the regfile row along the north
-       edge, fed from 150 and 112 points
-     - top-12
+     - static IR drop, the project's check
+   * - ``rmu_top_idle_power``
+     - standard-cell power with every rail idle, as a share of full load
    * - ``rmu_top:goals:bench_seven_fragment_placements_per_kcycle``
-     - 2,676 of 3,100
-     - bench-rate
-
-top-12's GDS as its run streamed it drew five of the partition's ten via
-cells twice and one as both definitions. ``flow/top/rail_gds.py`` now renames them, and the drc and lvs
-figures above come from single checks on the GDS streamed again that way.
-The GDS in top-12's build folder, which the hand-off copies, was streamed
-again too, and its partition cell holds the vias under their ``rmu_rail_``
-names. A whole sign-off run on such a GDS has not been made.
+     - placements of 7-fragment messages at line rate
 
 The views have these limits of their own:
 

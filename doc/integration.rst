@@ -210,6 +210,7 @@ VSS each on its own 40 um grid and offset from each other by half a pitch,
 about 14 x 4 of each over the die of about 580 x 183 um. The top's grid ends
 in an M8 and M9 mesh that the bumps land on. The block's static drop of 3% is
 measured from the bumps, so the package and bump drop is the chip's own
-budget. The full-load and idle power will come from the sign-off power run on
-the workload (``test=workload``) of the routed top, which has not been run
-yet.
+budget. ``make idle-power`` gives the standard-cell power of the routed top
+at TT under the workload (``test=workload``) and with every rail idle
+(``test=idle``). The idle share is still open, and its current figure is in
+the README's results table and in ``signoff/pending``.

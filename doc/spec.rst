@@ -809,53 +809,32 @@ Clock plan and trunk
 ``core_clk`` enters at the center of the south edge and is distributed as a
 trunk. It runs east and west along the south strip with one tap at each
 partition's ``core_clk`` pin, and a spine runs north through the channel
-between partitions 3 and 4 to the bank band. Every core sink is planned at
-500 ps from the pin: about 200 ps of trunk to the tap and about 300 ps of
-local tree below it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tap
-     - Planned latency from the ``core_clk`` pin (SS)
-   * - Partition ``core_clk`` pins, eight taps
-     - 200 ps each
-   * - Message-bank gate and match gate
-     - 200 ps each
-   * - Band ungated tap (lane registers, arbiters, bank input registers,
-       enable registers)
-     - 200 ps
-   * - East ungated tap (port registers, configuration unit's core side)
-     - 200 ps
+between partitions 3 and 4 to the bank band. The trunk has twelve taps: the
+eight partition ``core_clk`` pins, the message-bank gate, the match gate, the
+band's ungated tree (lane registers, arbiters, bank input registers, enable
+registers) and the east ungated tree (port registers, configuration unit's
+core side). A local tree below each tap brings the clock to the registers.
+The planned latency of every tap and sink, and how the flow builds the trunk
+and the trees to it, are given in ``doc/trunk.rst``.
 
 The limits are 600 ps of insertion, 100 ps of skew across the domain, 80 ps
 inside a partition, and 20 ps between a tap's planned and measured latency.
-They are divided as follows:
-
-* every tap is within 10 ps of its plan,
-* every local tree spreads its sinks over at most 60 ps, centred on its
-  planned 300 ps (within 270 ps to 330 ps of its tap).
-
-Every core sink then lies between 460 ps and 540 ps, which gives at most
-80 ps of skew across the domain and 60 ps inside a partition, and 60 ps of
-margin on insertion. The spread alone does not bound the skew, because two
-trees of 60 ps spread with different means can differ by far more
-(``doc/design_review.rst``, F1). A tap's plan may be moved to make up for its
-tree's measured mean, as long as every sink stays in the 460 ps to 540 ps
-window.
+Every local tree is built to a common sink latency, not only to a spread of
+its own, because two trees of equal spread with different means can differ
+by far more (``doc/design_review.rst``, F1).
 
 There are ten regional clock gates: one inside each partition next to its
 clock pin, one over the message banks and one over the match unit. Each gate
 enable comes from a register on the ungated clock, one cycle after the
 registered idle state, and has no timing exception. The enable registers are
-balanced with the other sinks at 500 ps, and a gate sees the clock about
-300 ps (at most 350 ps) before the flops that it feeds. An enable launched at
-500 ps must reach its gate by the gate's next edge at 1,200 ps, so it has
-about 700 ps at SS (650 ps at the 350 ps limit), less the clock-to-output,
-the gate's setup and 30 ps of uncertainty. On hold the enable is launched
-about 300 ps after the gate's edge, which covers the hold time at FF. Every
-enable is timed at SS and FF. The gates pass the clock in ``shift`` (enable
-ORed with ``scan_en`` in the gate's test pin).
+balanced with the other sinks, and a gate sees the clock about 300 ps (at
+most 350 ps) before the flops that it feeds. An enable must reach its gate by
+the gate's next edge, one period less that advance after its launch, so it
+has about 700 ps at SS (650 ps at the 350 ps limit), less the
+clock-to-output, the gate's setup and 30 ps of uncertainty. On hold the
+enable is launched about 300 ps after the gate's edge, which covers the hold
+time at FF. Every enable is timed at SS and FF. The gates pass the clock in
+``shift`` (enable ORed with ``scan_en`` in the gate's test pin).
 
 * A partition wakes when its descriptor FIFO is not empty, as seen by the
   ungated synchroniser, or a descriptor arrives, and stays awake while its
@@ -882,8 +861,8 @@ the slower one (temperature inversion, same note, its library check at
 
 ``rx_clk<r>`` enters under its partition and reaches only that partition,
 with at most 600 ps of insertion and 80 ps of skew. ``cfg_clk`` serves the
-configuration unit at the east end and is balanced with the east tap's
-``core_clk`` sinks at 500 ps.
+configuration unit at the east end, and its registers are balanced to the
+planned mean of the ``core_clk`` sinks (``doc/trunk.rst``).
 
 Wide registers with enables (FIFO entries, hold-buffer entries, pipeline
 stages with valids, counters) also get synthesis clock gates, so that an idle
