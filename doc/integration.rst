@@ -168,11 +168,12 @@ messages of its peer are still on their way, you can simply repeat it.
 A rail reset can lose the header of an ordered message in the crossing. The
 peer's next message then waits for an epoch that never comes, and its abort
 is refused every time. After a rail reset, when an ordered message stays open
-with its abort refused, read its peer's ``EPOCH_VALUE``. If the value is the
-``msg_seq`` of a message whose header was sent on the reset rail and that
-never completed, abort that message's key and write the peer's
-``EPOCH_VALUE`` with the next ``msg_seq``. The waiting message is then
-searched. Repeat this while the epoch stops at another such message.
+with its abort refused, read its peer's ``EPOCH_VALUE`` (with the peer in
+``EPOCH_PEER``). If the value is the ``msg_seq`` of a message whose header was
+sent on the reset rail and that never completed, abort that message's key and
+write the peer's ``EPOCH_VALUE`` with the next ``msg_seq``. The waiting
+message is then searched. Repeat this while the epoch stops at another such
+message.
 
 Test mode and scan
 ------------------
