@@ -97,8 +97,9 @@ The rail handles each response in the cycle it arrives:
 
 * ``placed`` writes the placement command into the placement FIFO. When the
   FIFO is full, or an older placement is waiting, the in-flight entry keeps
-  the placement and writes it as soon as the FIFO has room. Lookups are not
-  held back for FIFO space.
+  the placement and writes it as soon as the FIFO has room. Waiting
+  placements are written in the order of their responses, from a queue of
+  in-flight entry numbers. Lookups are not held back for FIFO space.
 * ``held`` moves the fragment to the hold buffer. When the release for its
   key arrives in the same cycle the entry stays in flight and is sent again
   as a replay. When the hold buffer is full the entry turns into a ``DROP``

@@ -81,7 +81,11 @@ module rmu_rail_lookup
   logic        response_ready;
   logic        response_to_drop;
 
-  logic [7:0]  pending_select;
+  localparam int WAIT_COUNT_BITS = $clog2(INFLIGHT_DEPTH + 1);
+
+  logic [2:0]  wait_queue [INFLIGHT_DEPTH];
+  logic [WAIT_COUNT_BITS-1:0] wait_count;
+  logic [2:0]  wait_head;
   logic        pending_any;
   logic        write_pending;
   logic        write_response;
@@ -187,7 +191,7 @@ module rmu_rail_lookup
   // that finds the FIFO full, or another placement waiting, stays in the
   // in-flight buffer until the FIFO has room. Placements are discarded
   // while draining, because the bank has already counted them.
-  assign pending_select = entry_pending & (~entry_pending + 8'd1);
+  assign wait_head = wait_queue[0];
   assign pending_any = |entry_pending;
   assign response_place = response_placed & response_frag & ~draining;
   assign write_pending = pending_any & ~place_full & ~draining;
@@ -195,13 +199,31 @@ module rmu_rail_lookup
   assign response_pending = response_place & ~write_response;
   assign place_write = write_pending | write_response;
 
-  always_comb begin
-    pending_data = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (pending_select[i]) begin
-        pending_data.recv_id = entry_recv_id[i];
-        pending_data.frag_idx = entry_lookup[i].frag_idx;
-        pending_data.payload_ref = entry_payload_ref[i];
+  assign pending_data.recv_id = entry_recv_id[wait_head];
+  assign pending_data.frag_idx = entry_lookup[wait_head].frag_idx;
+  assign pending_data.payload_ref = entry_payload_ref[wait_head];
+
+  // Queue waiting entries in the order of their answers. Free entries are
+  // allocated from the bottom, so taking the lowest waiting entry first
+  // would let newer answers overtake an older placement without bound.
+  always_ff @(posedge clk) begin
+    if (!rst_n || draining) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + WAIT_COUNT_BITS'(response_pending) - WAIT_COUNT_BITS'(write_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < INFLIGHT_DEPTH; k++) begin
+      if (write_pending) begin
+        if (response_pending && WAIT_COUNT_BITS'(k + 1) == wait_count) begin
+          wait_queue[k] <= rsp_data.id;
+        end else if (k < INFLIGHT_DEPTH - 1) begin
+          wait_queue[k] <= wait_queue[k + 1];
+        end
+      end else if (response_pending && WAIT_COUNT_BITS'(k) == wait_count) begin
+        wait_queue[k] <= rsp_data.id;
       end
     end
   end
@@ -241,7 +263,7 @@ module rmu_rail_lookup
             entry_pending[i] <= 1'b1;
           end
         end
-        if (entry_pending[i] && (draining || (write_pending && pending_select[i]))) begin
+        if (entry_pending[i] && (draining || (write_pending && wait_head == 3'(i)))) begin
           entry_valid[i] <= 1'b0;
           entry_pending[i] <= 1'b0;
         end
