@@ -85,6 +85,10 @@ Each cycle the rail sends at most one lookup, chosen in this order:
 #. a hold-buffer entry marked for replay, sent as ``LKP_REPLAY``,
 #. a new descriptor, sent as ``LKP_FRAG``.
 
+Hold-buffer entries marked for replay are sent in batches. A batch takes
+every entry marked when it starts, lowest entry number first, and an entry
+marked later waits for the next batch.
+
 A new lookup needs a free in-flight entry. Since a response arrives 7
 cycles after its lookup left, an entry can be sent again 8 cycles after it
 was last sent at the earliest.

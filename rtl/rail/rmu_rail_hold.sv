@@ -51,6 +51,10 @@ module rmu_rail_hold
   logic [DEPTH-1:0] free_select;
   logic [DEPTH-1:0] candidate_set;
   logic [DEPTH-1:0] candidate_select;
+  logic [DEPTH-1:0] entry_turn;
+  logic [DEPTH-1:0] leaving;
+  logic [DEPTH-1:0] turn_left;
+  logic [DEPTH-1:0] released_next;
 
   // Compare the released key with every entry and the one being written
   assign release_bank = key_bank(release_data.msg_key);
@@ -78,7 +82,7 @@ module rmu_rail_hold
   // Offer released entries for replay, or every entry as a DROP while
   // draining. Nothing is offered in a cycle with a flush release, which
   // may be discarding the entry.
-  assign candidate_set = draining ? entry_valid : (entry_valid & entry_replay);
+  assign candidate_set = draining ? entry_valid : (entry_valid & entry_turn);
   assign candidate_select = candidate_set & (~candidate_set + 1'b1);
   assign candidate_valid = (|candidate_set) & ~release_flush;
   assign candidate_drop = draining;
@@ -120,6 +124,24 @@ module rmu_rail_hold
           entry_valid[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Replay released entries a batch at a time, lowest first within the
+  // batch. An entry released while a batch is offered waits for the next
+  // one, so entries refilled and released again at the bottom cannot
+  // overtake it without bound.
+  assign leaving = ({DEPTH{candidate_take}} & candidate_select) | ({DEPTH{release_flush}} & release_hit);
+  assign turn_left = entry_turn & ~leaving;
+  assign released_next = entry_valid & ~leaving & (entry_replay | release_hit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_turn <= '0;
+    end else if (|turn_left) begin
+      entry_turn <= turn_left;
+    end else begin
+      entry_turn <= released_next;
     end
   end
 
