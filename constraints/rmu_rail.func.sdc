@@ -77,7 +77,9 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rx_rst_n]
 # Same reason: the synchroniser, not the timer, guards the release.
 set_false_path -hold -from [get_ports rx_rst_n]
-# Core reset, bounded the same way
+# Core reset, bounded the same way. It also clears u_core_reset_rx on rx_clk, which forces desc_ready and
+# desc_credit low, and the core period is the tighter bound there. The timer does not follow the clear pin through
+# to those ports, so their path starts at the synchroniser's last flop on rx_clk.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # Core reset release, guarded by its synchroniser
 set_false_path -hold -from [get_ports core_rst_n]

@@ -44,7 +44,8 @@ set_output_delay {*}$scan_clock -min 0 $data_outputs
 
 # Resets
 # In test mode the reset synchronisers pass their input straight through, so each reset reaches the registers of its
-# domain without a clock. One scan period bounds it, and the tester holds it still across the edge.
+# domain without a clock, and core_rst_n reaches desc_ready and desc_credit through their gate. One scan period bounds
+# it, less the output budget on that port path, and the tester holds it still across the edge.
 set_max_delay -ignore_clock_latency $scan_period -from [get_ports {rx_rst_n core_rst_n}]
 # Same reason: the resets do not move during a shift.
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]

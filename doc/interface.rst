@@ -446,8 +446,10 @@ Resets
        that is dropped before its lookup still sends the message's match
        request; the sequence check restarts
    * - ``core_rst_n``
-     - every rail's crossings, every bank, the match unit and the completion
-       unit are reset; then a sweep of 128 cycles frees every slot and zeroes
+     - every rail's ``desc_ready`` and ``desc_credit`` fall at once and are
+       low from the first ``rx_clk`` edge after the assertion; every rail's
+       crossings, every bank, the match unit and the completion unit are
+       reset; then a sweep of 128 cycles frees every slot and zeroes
        every epoch, while lookups are answered ``retry`` and ``post_ready`` is
        low; posted receives are all freed
    * - every reset

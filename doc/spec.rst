@@ -120,6 +120,8 @@ and every fragment held and replayed, a rail reached 382 placements per
 
 Every partition port is registered inside the partition next to its pin,
 and the flow holds those registers at their pins through global placement.
+``desc_ready`` and ``desc_credit`` also pass a gate with the core reset (see
+Resets).
 A north-edge output is valid at most 150 ps after the partition's clock
 edge, and an input must arrive 150 ps plus the register's setup time (25 ps
 at SS) before the next one. That leaves the top about 650 ps for a crossbar
@@ -603,6 +605,12 @@ edges on both sides.
    sequence check restarts with the first descriptor after the reset.
 
 ``core_rst_n``
+   Every rail's ``desc_ready`` and ``desc_credit`` fall at once. A reset
+   synchroniser of ``core_rst_n`` on each ``rx_clk`` gates these two outputs
+   and nothing else, and the rx side's registers are cleared two to three
+   ``rx_clk`` cycles later by the crossing's flush. The gate opens two
+   ``rx_clk`` edges after the release, long after that flush has begun,
+   because ``core_rst_n`` is held for at least 16 core cycles.
    Every bank, the match unit, the completion unit and the core side of
    every rail reset, and every rail's crossing is flushed with them. No
    ``TAINT`` is sent, since nothing is left to mark. In-flight and held

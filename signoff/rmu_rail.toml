@@ -83,7 +83,7 @@ reason = "placement FIFO words written on core_clk; the rx side reads an entry o
 scheme = "reset"
 from = ["rx_rst_n", "core_rst_n"]
 modes = ["func"]
-reason = "each port reset is asserted asynchronously and released through its two-flop reset synchroniser (u_rx_reset, u_core_reset)"
+reason = "each port reset is asserted asynchronously and released through its two-flop reset synchroniser (u_rx_reset, u_core_reset, and u_core_reset_rx, which gates desc_ready and desc_credit on rx_clk)"
 
 [[crossing]]
 scheme = "other"

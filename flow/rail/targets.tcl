@@ -24,5 +24,5 @@ dict set targets macro_row_gap_um 14.0
 # Only the reset synchronisers' own flops stay plain.
 dict set targets register_masters {DFF* SDF* DHL* DLL*}
 dict set targets scan_masters SDF*
-dict set targets unscanned {u_rx_reset.* u_core_reset.*}
+dict set targets unscanned {u_rx_reset.* u_core_reset.* u_core_reset_rx.*}
 dict set targets scan_min_share_pct 100.0

@@ -39,6 +39,7 @@ module rmu_rail
 
   logic        rx_rst_sync_n;
   logic        core_rst_sync_n;
+  logic        core_rst_rx_n;
   logic        core_gated_clk;
 
   logic        rx_block;
@@ -114,6 +115,14 @@ module rmu_rail
     .rst_n_out (core_rst_sync_n)
   );
 
+  // Core reset on rx_clk, only to hold desc_ready and desc_credit low
+  rmu_reset_sync u_core_reset_rx (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_rx_n)
+  );
+
   // Flush both crossing FIFOs together
   rmu_rail_crossing u_crossing (
     .rx_clk        (rx_clk),
@@ -131,15 +140,16 @@ module rmu_rail
 
   // Descriptor input, credits and crossing
   rmu_rail_desc_input u_desc_input (
-    .rx_clk      (rx_clk),
-    .rx_block    (rx_block),
-    .desc_valid  (desc_valid),
-    .desc_data   (desc_data),
-    .read_count  (fifo_read_count),
-    .write_valid (fifo_write_valid),
-    .write_data  (fifo_write_data),
-    .desc_credit (desc_credit),
-    .desc_ready  (desc_ready)
+    .rx_clk        (rx_clk),
+    .rx_block      (rx_block),
+    .core_rst_rx_n (core_rst_rx_n),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .read_count    (fifo_read_count),
+    .write_valid   (fifo_write_valid),
+    .write_data    (fifo_write_data),
+    .desc_credit   (desc_credit),
+    .desc_ready    (desc_ready)
   );
 
   rmu_rail_desc_fifo u_desc_fifo (
