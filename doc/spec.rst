@@ -85,6 +85,10 @@ Each cycle the rail sends at most one lookup, chosen in this order:
 #. a hold-buffer entry marked for replay, sent as ``LKP_REPLAY``,
 #. a new descriptor, sent as ``LKP_FRAG``.
 
+Hold-buffer entries marked for replay are sent in batches. A batch takes
+every entry marked when it starts, lowest entry number first, and an entry
+marked later waits for the next batch.
+
 A new lookup needs a free in-flight entry. Since a response arrives 7
 cycles after its lookup left, an entry can be sent again 8 cycles after it
 was last sent at the earliest.
@@ -97,8 +101,9 @@ The rail handles each response in the cycle it arrives:
 
 * ``placed`` writes the placement command into the placement FIFO. When the
   FIFO is full, or an older placement is waiting, the in-flight entry keeps
-  the placement and writes it as soon as the FIFO has room. Lookups are not
-  held back for FIFO space.
+  the placement and writes it as soon as the FIFO has room. Waiting
+  placements are written in the order of their responses, from a queue of
+  in-flight entry numbers. Lookups are not held back for FIFO space.
 * ``held`` moves the fragment to the hold buffer. When the release for its
   key arrives in the same cycle the entry stays in flight and is sent again
   as a replay. When the hold buffer is full the entry turns into a ``DROP``
@@ -115,6 +120,8 @@ and every fragment held and replayed, a rail reached 382 placements per
 
 Every partition port is registered inside the partition next to its pin,
 and the flow holds those registers at their pins through global placement.
+``desc_ready`` and ``desc_credit`` also pass a gate with the core reset (see
+Resets).
 A north-edge output is valid at most 150 ps after the partition's clock
 edge, and an input must arrive 150 ps plus the register's setup time (25 ps
 at SS) before the next one. That leaves the top about 650 ps for a crossbar
@@ -599,6 +606,12 @@ edges on both sides.
    sequence check restarts with the first descriptor after the reset.
 
 ``core_rst_n``
+   Every rail's ``desc_ready`` and ``desc_credit`` fall at once. A reset
+   synchroniser of ``core_rst_n`` on each ``rx_clk`` gates these two outputs
+   and nothing else, and the rx side's registers are cleared two to three
+   ``rx_clk`` cycles later by the crossing's flush. The gate opens two
+   ``rx_clk`` edges after the release, long after that flush has begun,
+   because ``core_rst_n`` is held for at least 16 core cycles.
    Every bank, the match unit, the completion unit and the core side of
    every rail reset, and every rail's crossing is flushed with them. No
    ``TAINT`` is sent, since nothing is left to mark. In-flight and held
