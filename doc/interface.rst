@@ -500,8 +500,8 @@ The partition ``rmu_rail`` has the rail's ports without the ``rail<r>_``
 prefix (``desc_*``, ``place_*``, ``rx_clk``, ``rx_rst_n``), with ``core_clk``,
 ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]`` and
 ``scan_out[1:0]`` on its south edge, and these on its north edge, all on
-``core_clk``. Every one of them except ``flush_hold`` is registered inside
-the partition next to its pin.
+``core_clk``. Every one of them is registered inside the partition next to
+its pin.
 
 .. list-table::
    :header-rows: 1

@@ -49,6 +49,7 @@ module rmu_rail
   logic        crossing_flush;
   logic        draining;
   logic        drained;
+  logic        flush_hold_in;
 
   logic        fifo_write_valid;
   logic [110:0] fifo_write_data;
@@ -130,7 +131,7 @@ module rmu_rail
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
     .drained       (drained),
-    .flush_hold    (flush_hold),
+    .flush_hold    (flush_hold_in),
     .rx_block      (rx_block),
     .rx_clear      (rx_clear),
     .core_run      (crossing_run),
@@ -188,9 +189,11 @@ module rmu_rail
     if (!core_rst_sync_n) begin
       seq_check_en <= 1'b1;
       stat_clear <= 1'b0;
+      flush_hold_in <= 1'b0;
     end else begin
       seq_check_en <= cfg_seq_check_en;
       stat_clear <= cfg_stat_clear;
+      flush_hold_in <= flush_hold;
     end
   end
 
