@@ -287,7 +287,9 @@ The pipeline has these stages:
      - result register toward the banks
 
 A result leaves 4 cycles after its request is picked. Headers and posts take
-turns at the pick, and a woken wait-list entry goes ahead of new requests.
+turns at the pick, and a woken wait-list entry goes ahead of new requests. A
+post keeps its turn until it is picked, since a header of its set picked
+while the set is closed would close it again.
 An epoch access waits at most one cycle. A search closes its set until its
 match is written, at most 4 cycles, because the way that it frees is known
 only then. A post in flight passes its new valid and age bits to the next

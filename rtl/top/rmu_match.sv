@@ -253,7 +253,8 @@ module rmu_match
   assign pick_epoch = init_done && epoch_avail && (epoch_waited || (!header_avail && !post_avail));
 
   // Choose the set to read from the turn alone, to keep the set-busy compares off the read path.
-  // A preferred operation whose set is closed gives the turn to the other one for the next cycle.
+  // A header whose set is closed gives the turn to the post for the next cycle. A post keeps its
+  // turn until it is picked, because a header of its set picked in between would close the set again.
   assign prefer_post = post_avail && (post_turn || !header_avail);
   assign pick_header = init_done && header_avail && !prefer_post && !header_busy && !pick_epoch;
   assign pick_post = init_done && prefer_post && !post_busy && !pick_epoch;
@@ -301,7 +302,7 @@ module rmu_match
       post_turn <= 1'b0;
     end else begin
       epoch_waited <= init_done && epoch_avail && !pick_epoch;
-      if (pick_post || (prefer_post && post_busy)) begin
+      if (pick_post) begin
         post_turn <= 1'b0;
       end else if (pick_header || (!prefer_post && header_avail && header_busy)) begin
         post_turn <= 1'b1;
