@@ -238,13 +238,20 @@ is owed and the row's revisit bit is set.
 
 ``DEFERRED`` sets the row's revisit bit, and the match fields stay in the
 bitmap word. Each bank counts its rows with the bit set and runs a probe
-that steps through the rows when no lane targets the bank, and ahead of
-lookups once every 16 cycles. A probe that finds a deferred row loads the
-fields from the bitmap word and sends the match request again, at most one
-resend every 16 cycles a bank. A probe that finds an owed completion makes
-it. Probes wait while a header for the bank is being answered ``retry``, so
-that a probe cannot take the match-request register each time just before
-the header returns.
+that steps through the rows, one row a probe, when no lane targets the bank,
+and ahead of lookups once every 16 cycles. A probe that finds a deferred row
+loads the fields from the bitmap word and sends the match request again. The
+next probe waits until 16 cycles have passed since that resend, so every
+deferred row that a probe finds is sent again, at most one resend every 16
+cycles a bank. A probe that finds an owed completion makes it. Probes wait
+while a header for the bank is being answered ``retry``, so that a probe
+cannot take the match-request register each time just before the header
+returns, and once a header is taken the next probe goes ahead of the next
+header. Every row with its bit set is thus visited once in each pass of 128
+probes. Probes follow each other within 16 cycles, or 19 cycles after a
+resend, so a pass takes at most 2,432 cycles plus the cycles in which a probe
+waits for room in the completion queue, for the match-request register to
+empty, for one header, or for a sweep or an abort.
 
 Match unit
 ~~~~~~~~~~

@@ -183,6 +183,9 @@ module rmu_bank
   logic [6:0]           scan_row;
   logic [GAP_WIDTH-1:0] probe_wait;
   logic [GAP_WIDTH-1:0] reissue_wait;
+  logic                 probe_first;
+  logic                 probe_first_next;
+  logic                 probe_held;
 
   // queue state
   logic [CMPL_COUNT-1:0] cmpl_count;
@@ -204,6 +207,8 @@ module rmu_bank
   logic [NUM_RAILS-1:0] lookup_accept;
   logic                 taint_accept;
   logic                 header_waiting;
+  logic                 header_waiting_next;
+  logic                 header_taken;
   logic                 s2_load;
   op_t                  s2_next;
   logic                 s2_valid_next;
@@ -232,10 +237,12 @@ module rmu_bank
 
   // Probe the next row when no lane targets the bank, and ahead of lookups once every
   // REISSUE_GAP cycles. The raw targets keep the arbiter off this path.
-  // Probes wait while a header waits for this bank. A probe takes the match-request slot, and
-  // probes in idle cycles could otherwise fall each time just before the retried header returns.
+  // Probes wait while a header waits for this bank, except the first one after a header is taken.
+  // A probe takes the match-request slot, and probes in idle cycles could otherwise fall each time
+  // just before the retried header returns. Probes also wait out the resend gap, so a probe never
+  // passes a deferred row without sending it.
   assign probe_op = !mrsp_here && !clearing && !tainting && !abort_op && (revisit_rows != '0)
-                 && mreq_room && cmpl_room && ((probe_wait == '0) || !(|target)) && !header_waiting;
+                 && mreq_room && cmpl_room && ((probe_wait == '0) || !(|target)) && !probe_held;
 
   assign grant_enable = !mrsp_here && !clearing && !tainting && !abort_op && !probe_op;
 
@@ -265,13 +272,19 @@ module rmu_bank
   assign accept = lookup_accept | header_accept;
   assign taint_accept = |(lookup_accept & lane_taint);
 
-  // Note a header answered retry until a header is taken
+  // Note a header answered retry until a header is taken, then give the next probe its turn
+  // Header lanes reach only the header accept, which keeps the arbiter off these registers.
+  assign header_taken = |(header_accept & lane_header);
+  assign header_waiting_next = |(target & lane_header & ~header_accept) || (header_waiting && !header_taken);
+  assign probe_first_next = header_taken || (probe_first && !probe_op);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_waiting <= 1'b0;
+      probe_first <= 1'b0;
     end else begin
-      header_waiting <= |(target & lane_header & ~accept)
-                     || (header_waiting && !(|(header_accept & lane_header)));
+      header_waiting <= header_waiting_next;
+      probe_first <= probe_first_next;
     end
   end
 
@@ -360,7 +373,7 @@ module rmu_bank
   logic room_next;
 
   assign probe_soon = ((revisit_rows != '0) || revisit_up) && (probe_wait[GAP_WIDTH-1:1] == '0)
-                   && !header_waiting;
+                   && (reissue_wait[GAP_WIDTH-1:1] == '0) && (!header_waiting || probe_first);
 
   assign room_next = !(mreq_head_valid && !mreq_pop) && !(s2_valid && s2.request)
                   && !(s3_valid && s3.request) && !(s4_valid && s4.request)
@@ -713,14 +726,15 @@ module rmu_bank
         release_now = complete;
         flush_now = complete;
       end
+      // A probe starts only after the resend gap and with the request register free, so it
+      // sends every deferred row that it finds
       OP_PROBE: begin
         if (word.revisit) begin
+          word_next.revisit = 1'b0;
           if (word.state == SLOT_SEARCH) begin
-            reissue = (reissue_wait == '0);
-            mreq_push = reissue;
-            word_next.revisit = !reissue;
+            reissue = 1'b1;
+            mreq_push = 1'b1;
           end else begin
-            word_next.revisit = 1'b0;
             complete = (word.state != SLOT_FREE) && (word.count > {1'b0, word.frag_last});
           end
         end
@@ -895,6 +909,7 @@ module rmu_bank
       scan_row <= '0;
       probe_wait <= '0;
       reissue_wait <= '0;
+      probe_held <= 1'b0;
     end else begin
       revisit_up <= s4_valid && (s4.op != OP_CLEAR) && word_write.revisit && !word.revisit;
       revisit_down <= s4_valid && (s4.op != OP_CLEAR) && !word_write.revisit && word.revisit;
@@ -914,6 +929,8 @@ module rmu_bank
       end else if (reissue_wait != '0) begin
         reissue_wait <= reissue_wait - GAP_WIDTH'(1);
       end
+      probe_held <= (header_waiting_next && !probe_first_next) || (s4_valid && reissue)
+                 || (reissue_wait[GAP_WIDTH-1:1] != '0);
     end
   end
 
