@@ -144,6 +144,9 @@ completions on ``cmpl_valid``/``cmpl_data``. It must:
   slows every rail through its credits,
 * set an ordered peer's epoch through ``EPOCH_PEER`` and ``EPOCH_VALUE``
   only while that peer has no ordered message in flight,
+* take the completion offered when a rail is reset, because that rail's
+  ``desc_ready`` stays low until an ``ok`` record offered across its reset
+  has been taken,
 * after a rail reset, abort through ``ABORT_KEY`` every message key that
   stays open once the rail's ``desc_ready`` has risen again, because
   fragments lost in the reset can never complete it,

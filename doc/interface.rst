@@ -463,7 +463,11 @@ queued with status ``ok`` is changed to ``dropped``. A completion delivered
 from 96 core cycles before a rail's reset asserts until that rail's
 ``desc_ready`` rises again does not guarantee that the rail's placement
 commands for that message left the port, because they may still have been in
-the rail's placement FIFO when it was flushed. For the same reason a message
+the rail's placement FIFO when it was flushed. An ``ok`` record that is
+offered on ``cmpl_valid`` when the reset is seen at the banks stays as it
+is, and the ``desc_ready`` of every rail still in its flush after an rx reset
+stays low until the host takes the record, so the record is delivered inside
+this window. For the same reason a message
 that completes as ``dropped`` after a rail reset can miss placements that
 ``drop_count`` does not count: fragments counted as placed whose placement
 commands were discarded by the flush.

@@ -580,7 +580,7 @@ The core side of each rail's crossing steps through four states:
      - Clears the core-side pointers, and stays at least 8 core cycles so
        that the rx side sees settled pointers, and until the rx reset has
        ended. After an rx reset it also waits until the rail's flush has
-       been answered at the banks.
+       been answered at the banks and ``flush_hold`` is low.
    * - ``RELEASE``
      - Ends the rx side's flush, and returns to ``RUN`` once the rx side
        has left it.
@@ -630,8 +630,13 @@ the rest of the message can complete and its peer's epoch moves on.
 A rail reset also affects completions that are already on their way out.
 While any bank runs a ``TAINT`` sweep, every record with status ``ok``
 waiting in the bank completion queues, the merge stages and the east-end
-queue is changed to ``dropped``. The record in the output register is left
-as it is, since its data must stay stable while it is offered. A completion
+queue is changed to ``dropped``, and so is a record that leaves the queue
+for the output register in a cycle of the sweep. The record in the output
+register is left as it is, since its data must stay stable while it is
+offered. If it is ``ok`` and not taken in a cycle of the sweep, the completion
+unit raises ``flush_hold`` to every partition until the host takes it. While
+``flush_hold`` is high a flush that began with an rx reset does not end, so
+the record is delivered before that rail's ``desc_ready`` rises. A completion
 made just before the core side saw the reset can still report ``ok`` while
 the rail flushes one of its placements, so ``doc/interface.rst`` states the
 interval around the reset in which the host must not rely on an ``ok``
@@ -1053,6 +1058,8 @@ to M6), and each counterexample is replayed by the bench
      - The host's window runs from 96 core cycles before the reset until
        ``desc_ready`` rises again. ``desc_ready`` rises only after the flush
        is counted, and queued ``ok`` records turn ``dropped`` on a ``TAINT``.
+       An ``ok`` record offered at the output then keeps ``desc_ready`` low
+       until it is taken.
    * - M2
      - A header flushed before its lookup was answered left its message
        hanging, because no match request was ever sent.

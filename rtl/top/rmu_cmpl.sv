@@ -22,7 +22,10 @@ module rmu_cmpl
   // completion port
   output logic       cmpl_valid,
   output cmpl_t      cmpl_data,
-  input  logic       cmpl_ready
+  input  logic       cmpl_ready,
+
+  // to every partition's crossing
+  output logic       flush_hold
 );
 
   localparam int PTR = $clog2(DEPTH);
@@ -123,8 +126,12 @@ module rmu_cmpl
   assign take_full = full_valid && (!queue_valid || full_turn);
   assign pop = out_load && queue_valid && !take_full;
 
+  // A record leaving the queue under the mark is marked on its way to the output register
   always_comb begin
     out_record = entry[read_ptr];
+    if (mark && (out_record.status == ST_OK)) begin
+      out_record.status = ST_DROPPED;
+    end
     if (take_full) begin
       out_record = '0;
       out_record.status = ST_POST_FULL;
@@ -148,6 +155,20 @@ module rmu_cmpl
   always_ff @(posedge clk) begin
     if (out_load && (queue_valid || full_valid)) begin
       out_held <= out_record;
+    end
+  end
+
+  // Hold every partition's flush while an ok record that stood here under the mark waits
+  // The record must stay stable while it is offered, so the flush of the reset rail may not end
+  // before the host takes it. The flag is high from the second cycle after a bank's TAINT
+  // operation in stage 4 (taint_mark, then this register). The partition sees that TAINT's
+  // response in the third cycle and drained can rise in the fourth, so the flag leads the end of
+  // the flush by two cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_hold <= 1'b0;
+    end else begin
+      flush_hold <= cmpl_valid && !cmpl_ready && (flush_hold || (mark && (out_held.status == ST_OK)));
     end
   end
 

@@ -552,8 +552,6 @@ module rmu_top
     .gate_open       (match_gate_open)
   );
 
-  assign flush_hold = 1'b0;
-
   // Completion output
   rmu_cmpl u_cmpl (
     .clk               (core_clock),
@@ -566,7 +564,8 @@ module rmu_top
     .post_full_ready   (full_ready),
     .cmpl_valid        (cmpl_valid),
     .cmpl_data         (cmpl_data),
-    .cmpl_ready        (cmpl_ready)
+    .cmpl_ready        (cmpl_ready),
+    .flush_hold        (flush_hold)
   );
 
   // Counter read chain, west to east along the partition row
