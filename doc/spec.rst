@@ -245,13 +245,20 @@ is owed and the row's revisit bit is set.
 
 ``DEFERRED`` sets the row's revisit bit, and the match fields stay in the
 bitmap word. Each bank counts its rows with the bit set and runs a probe
-that steps through the rows when no lane targets the bank, and ahead of
-lookups once every 16 cycles. A probe that finds a deferred row loads the
-fields from the bitmap word and sends the match request again, at most one
-resend every 16 cycles a bank. A probe that finds an owed completion makes
-it. Probes wait while a header for the bank is being answered ``retry``, so
-that a probe cannot take the match-request register each time just before
-the header returns.
+that steps through the rows, one row a probe, when no lane targets the bank,
+and ahead of lookups once every 16 cycles. A probe that finds a deferred row
+loads the fields from the bitmap word and sends the match request again. The
+next probe waits until 16 cycles have passed since that resend, so every
+deferred row that a probe finds is sent again, at most one resend every 16
+cycles a bank. A probe that finds an owed completion makes it. Probes wait
+while a header for the bank is being answered ``retry``, so that a probe
+cannot take the match-request register each time just before the header
+returns, and once a header is taken the next probe goes ahead of the next
+header. Every row with its bit set is thus visited once in each pass of 128
+probes. Probes follow each other within 16 cycles, or 19 cycles after a
+resend, so a pass takes at most 2,432 cycles plus the cycles in which a probe
+waits for room in the completion queue, for the match-request register to
+empty, for one header, or for a sweep or an abort.
 
 Match unit
 ~~~~~~~~~~
@@ -294,7 +301,9 @@ The pipeline has these stages:
      - result register toward the banks
 
 A result leaves 4 cycles after its request is picked. Headers and posts take
-turns at the pick, and a woken wait-list entry goes ahead of new requests.
+turns at the pick, and a woken wait-list entry goes ahead of new requests. A
+post keeps its turn until it is picked, since a header of its set picked
+while the set is closed would close it again.
 An epoch access waits at most one cycle. A search closes its set until its
 match is written, at most 4 cycles, because the way that it frees is known
 only then. A post in flight passes its new valid and age bits to the next
@@ -579,7 +588,7 @@ The core side of each rail's crossing steps through four states:
      - Clears the core-side pointers, and stays at least 8 core cycles so
        that the rx side sees settled pointers, and until the rx reset has
        ended. After an rx reset it also waits until the rail's flush has
-       been answered at the banks.
+       been answered at the banks and ``flush_hold`` is low.
    * - ``RELEASE``
      - Ends the rx side's flush, and returns to ``RUN`` once the rx side
        has left it.
@@ -635,8 +644,13 @@ the rest of the message can complete and its peer's epoch moves on.
 A rail reset also affects completions that are already on their way out.
 While any bank runs a ``TAINT`` sweep, every record with status ``ok``
 waiting in the bank completion queues, the merge stages and the east-end
-queue is changed to ``dropped``. The record in the output register is left
-as it is, since its data must stay stable while it is offered. A completion
+queue is changed to ``dropped``, and so is a record that leaves the queue
+for the output register in a cycle of the sweep. The record in the output
+register is left as it is, since its data must stay stable while it is
+offered. If it is ``ok`` and not taken in a cycle of the sweep, the completion
+unit raises ``flush_hold`` to every partition until the host takes it. While
+``flush_hold`` is high a flush that began with an rx reset does not end, so
+the record is delivered before that rail's ``desc_ready`` rises. A completion
 made just before the core side saw the reset can still report ``ok`` while
 the rail flushes one of its placements, so ``doc/interface.rst`` states the
 interval around the reset in which the host must not rely on an ``ok``
@@ -1037,6 +1051,8 @@ to M6), and each counterexample is replayed by the bench
      - The host's window runs from 96 core cycles before the reset until
        ``desc_ready`` rises again. ``desc_ready`` rises only after the flush
        is counted, and queued ``ok`` records turn ``dropped`` on a ``TAINT``.
+       An ``ok`` record offered at the output then keeps ``desc_ready`` low
+       until it is taken.
    * - M2
      - A header flushed before its lookup was answered left its message
        hanging, because no match request was ever sent.
