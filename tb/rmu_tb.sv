@@ -191,6 +191,7 @@ module rmu_tb;
   // run state
   rmu_ref model;
   string  test_name;
+  string  then_name = "";
   real    core_period = 0.0;
   real    rx_period [8] = '{default: 0.0};
   real    rx_phase [8] = '{default: 0.0};
@@ -3030,6 +3031,25 @@ module rmu_tb;
 
   // main
 
+  // A run may name a second test with +then=NAME, which starts once the first has drained.
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "latency": run_latency();
+      "reset_rx": run_reset_rx();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "ordering": run_ordering();
+      "bank_hazards": run_bank_hazards();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "faults": run_faults();
+      "model_traces": run_model_traces();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   // rx clocks within 100 ppm of 390.625 MHz, scaled with the core period
   task automatic start_clocks(real period_ns);
     for (int r = 0; r < 8; r++) begin
@@ -3069,6 +3089,8 @@ module rmu_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed))
@@ -3076,24 +3098,15 @@ module rmu_tb;
     void'($urandom(seed));
 
     start_clocks(period_ns);
-    $display("run %s, core_clk %.3f ns, cfg_clk %.3f ns", test_name, core_period, 2.0 * core_period);
+    $display("run %s%s, core_clk %.3f ns, cfg_clk %.3f ns", test_name, (then_name != "") ? {", then ", then_name} : "",
+             core_period, 2.0 * core_period);
 
     power_on();
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "latency": run_latency();
-      "reset_rx": run_reset_rx();
-      "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
-      "ordering": run_ordering();
-      "bank_hazards": run_bank_hazards();
-      "backpressure": run_backpressure();
-      "config": run_config();
-      "faults": run_faults();
-      "model_traces": run_model_traces();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_test(test_name);
+    if (then_name != "") begin
+      $display("run %s from cycle %0d", then_name, cycle);
+      run_test(then_name);
+    end
 
     // every credit back once traffic has drained
     step(100);
