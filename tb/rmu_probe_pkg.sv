@@ -28,4 +28,10 @@ package rmu_probe_pkg;
   bit  lookup_watch = 0;
   real lookup_ns [bit [15:0]][$];
 
+  // placed answers at each partition's north edge, as key and fragment index in answer order, kept while a
+  // run watches them
+  int  answer_probes = 0;
+  bit  answer_watch = 0;
+  bit [15:0] placed_answers [8][$];
+
 endpackage

@@ -144,3 +144,51 @@ bind rmu_rail rmu_lookup_probe u_lookup_probe (
   .valid (lkp_valid),
   .data  (lkp_data)
 );
+
+// Placed answers at a partition's north edge
+// An entry is not sent again before its response is back, so the lookup that an entry last sent is the one
+// that its response answers.
+module rmu_answer_probe (
+  input logic        clk,
+  input logic        lkp_valid,
+  input logic [83:0] lkp_data,
+  input logic        rsp_valid,
+  input logic [14:0] rsp_data
+);
+  import rmu_pkg::*;
+  import rmu_probe_pkg::*;
+
+  int        rail = -1;
+  bit [15:0] entry_sent [8];
+  lookup_t   lookup;
+  response_t response;
+
+  // find the rail's number in the instance path
+  initial begin
+    string path = $sformatf("%m");
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_rail" && path[i + 6] >= "0" && path[i + 6] <= "7")
+        rail = path[i + 6] - "0";
+    end
+    if (rail >= 0)
+      answer_probes++;
+  end
+
+  always @(posedge clk) begin
+    response = response_t'(rsp_data);
+    if (answer_watch && rail >= 0 && rsp_valid === 1'b1 && response.outcome == RSP_PLACED)
+      placed_answers[rail].push_back(entry_sent[response.id]);
+    lookup = lookup_t'(lkp_data);
+    if (lkp_valid === 1'b1)
+      entry_sent[lookup.id] = {slot_key(lookup.bank, lookup.row), lookup.frag_idx};
+  end
+
+endmodule
+
+bind rmu_rail rmu_answer_probe u_answer_probe (
+  .clk       (core_clk),
+  .lkp_valid (lkp_valid),
+  .lkp_data  (lkp_data),
+  .rsp_valid (rsp_valid),
+  .rsp_data  (rsp_data)
+);

@@ -22,6 +22,7 @@ package rmu_ref_pkg;
     longint sent;
     ref_msg msg;
     bit     placed;
+    longint placed_at;
     bit     lost_ok;
     int     reset_index;
   endclass
@@ -87,6 +88,7 @@ package rmu_ref_pkg;
     int insert_margin = 64;
     int taint_window = 400;
     int reset_place_window = 40;
+    // also the most that a placement may leave after its completion was offered
     int place_loss_window = 96;
     int live_margin = 200;
     int taint_deliver = 50;
@@ -99,6 +101,8 @@ package rmu_ref_pkg;
     int by_status[8];
     int posts_accepted;
     int matches_seen;
+    longint place_lag_worst;
+    bit [9:0] place_lag_key;
 
     // keys and receives freed by completions, for the stimulus side
     bit [9:0] freed_keys[$];
@@ -129,6 +133,8 @@ package rmu_ref_pkg;
       completions = 0;
       posts_accepted = 0;
       matches_seen = 0;
+      place_lag_worst = 0;
+      place_lag_key = 0;
       foreach (by_status[i])
         by_status[i] = 0;
       foreach (epoch_next[i]) begin
@@ -304,20 +310,35 @@ package rmu_ref_pkg;
       matches_seen++;
     endfunction
 
-    // placement command on a rail
-    function void place_seen(int rail, place_t pl, longint t);
-      int index = {rail[15:0], pl.payload_ref};
-      ref_frag f = null;
-      ref_msg m;
-      placements++;
+    // oldest fragment not yet placed that a placement's payload_ref names on its rail
+    function ref_frag frag_of(int rail, bit [15:0] payload_ref);
+      int index = {rail[15:0], payload_ref};
       if (by_ref.exists(index)) begin
         foreach (by_ref[index][i]) begin
-          if (!by_ref[index][i].placed) begin
-            f = by_ref[index][i];
-            break;
-          end
+          if (!by_ref[index][i].placed)
+            return by_ref[index][i];
         end
       end
+      return null;
+    endfunction
+
+    // A placement may leave its rail at most place_loss_window cycles after its completion was offered.
+    function void place_lag(ref_frag f, longint offered, string where);
+      longint lag = f.placed_at - offered;
+      if (lag > place_lag_worst) begin
+        place_lag_worst = lag;
+        place_lag_key = f.msg.key;
+      end
+      if (lag > place_loss_window)
+        error($sformatf("%s: rail %0d placement of key %0d fragment %0d left at cycle %0d, %0d cycles after its completion was offered (at most %0d)",
+                        where, f.rail, f.msg.key, f.desc.frag_idx, f.placed_at, lag, place_loss_window));
+    endfunction
+
+    // placement command on a rail
+    function void place_seen(int rail, place_t pl, longint t);
+      ref_frag f = frag_of(rail, pl.payload_ref);
+      ref_msg m;
+      placements++;
       if (f == null) begin
         error($sformatf("rail %0d placement %h without a descriptor (cycle %0d)", rail, pl, t));
         return;
@@ -338,6 +359,9 @@ package rmu_ref_pkg;
         error($sformatf("rail %0d fragment %0d of key %0d placed twice", rail, pl.frag_idx, m.key));
       m.idx_placed[pl.frag_idx] = 1;
       f.placed = 1;
+      f.placed_at = t;
+      if (m.done && !m.discarded)
+        place_lag(f, m.offered_at, "placement");
       if (!m.any_place) begin
         m.any_place = 1;
         m.first_place = t;
@@ -408,6 +432,10 @@ package rmu_ref_pkg;
         error($sformatf("key %0d matched recv_id %0d, but its completion carries none", c.msg_key, m.recv_id));
       if (m.matched)
         freed_recvs.push_back(m.recv_id);
+      foreach (m.frags[i]) begin
+        if (m.frags[i].placed)
+          place_lag(m.frags[i], offered, "completion");
+      end
 
       // aborted messages carry what was counted
       if (c.status == ST_ABORTED) begin
@@ -776,6 +804,8 @@ package rmu_ref_pkg;
       $display("model: %0d placements, %0d completions (ok %0d dropped %0d no_match %0d protocol %0d aborted %0d post_full %0d), %0d posts, %0d errors",
                placements, completions, by_status[0], by_status[1], by_status[2], by_status[3], by_status[4],
                by_status[5], posts_accepted, errors);
+      $display("model: latest placement %0d core cycles after its completion was offered (key %0d), at most %0d",
+               place_lag_worst, place_lag_key, place_loss_window);
     endfunction
   endclass
 

@@ -297,6 +297,8 @@ module rmu_tb;
   bit       rail_in_reset [8] = '{default: 0};
   int       reset_samples [8] = '{default: 0};
   int       core_reset_samples [8] = '{default: 0};
+  longint   answers_out_of_order = 0;
+  string    answer_first_miss = "";
   bit [15:0] rail_seq [8] = '{default: '0};
   bit [15:0] payload_next [8] = '{default: '0};
   ref_frag  sent_now [8];
@@ -353,6 +355,32 @@ module rmu_tb;
     sent_now[r] = model.desc_sent(r, d, cycle);
   endtask
 
+  // A placement must leave in the order of the placed answers at its partition's north edge.
+  function automatic void answer_order(int r, place_t pl);
+    ref_frag f = model.frag_of(r, pl.payload_ref);
+    bit [15:0] answer;
+    int at = -1;
+    if (f == null)
+      return;
+    answer = {f.msg.key, pl.frag_idx};
+    foreach (placed_answers[r][i]) begin
+      if (placed_answers[r][i] == answer) begin
+        at = i;
+        break;
+      end
+    end
+    if (at < 0)
+      return;
+    if (at > 0) begin
+      answers_out_of_order++;
+      if (answer_first_miss == "")
+        answer_first_miss = $sformatf("rail %0d at cycle %0d placed key %0d fragment %0d ahead of %0d older placed answers, the oldest key %0d fragment %0d",
+                                      r, cycle, f.msg.key, pl.frag_idx, at, placed_answers[r][0][15:6],
+                                      placed_answers[r][0][5:0]);
+    end
+    placed_answers[r].delete(at);
+  endfunction
+
   task automatic rail_sample(int r);
     bit ready = desc_ready[r];
     bit credit = desc_credit[r];
@@ -402,6 +430,8 @@ module rmu_tb;
       model.rail_ready(r, cycle);
     ready_seen[r] = ready;
     if (place_valid[r] === 1'b1) begin
+      if (answer_watch)
+        answer_order(r, place_t'(place_data[r]));
       model.place_seen(r, place_t'(place_data[r]), cycle);
       last_activity = cycle;
       if (cycle >= window_start && cycle < window_end)
@@ -3018,6 +3048,97 @@ module rmu_tb;
     check_hold_capacity();
   endtask
 
+  // One rail's stream of 64-fragment matched messages at line rate. Each header is sent alone, and the rest of
+  // its message once the header is placed, behind the header of a new message. Three headers are kept waiting
+  // for their placement, so that the rail does not run dry while one of them waits.
+  task automatic placement_stream(int rail, longint stop_at);
+    plan waiting [$];
+    int guard = 0;
+    while (cycle < stop_at || waiting.size() > 0) begin
+      while (cycle < stop_at && waiting.size() < 3) begin
+        plan p = new_plan(64, 0, 8'(84 + rail));
+        if (p == null) begin
+          fail("placement_order: no free key");
+          break;
+        end
+        while (p.post_index > posts_accepted)
+          step();
+        void'(queue_frag(rail, p.key, 0, 63, 0, p.peer, p.seq, p.tag));
+        waiting.push_back(p);
+      end
+      foreach (waiting[i]) begin
+        if (frag_placed(waiting[i].key, 0)) begin
+          plan p = waiting[i];
+          waiting.delete(i);
+          for (int j = 1; j < 64; j++)
+            void'(queue_frag(rail, p.key, j, 63, 0, 8'd0, 16'd0, 32'd0));
+          guard = 0;
+          break;
+        end
+      end
+      step();
+      guard++;
+      if (guard == 5000) begin
+        fail($sformatf("placement_order: no header of rail %0d placed in 5000 cycles", rail));
+        break;
+      end
+    end
+  endtask
+
+  // Two rails at line rate with cmpl_ready held low once, so that placed answers then come faster than the
+  // rails drain and placements wait in their in-flight entries. They must leave in the order of their placed
+  // answers, and each within 96 core cycles of its completion's offer (the model checks this in every run).
+  task automatic run_placement_order();
+    longint stop_at;
+    int low;
+    $display("placement_order: 64-fragment messages at line rate on rails 0 and 1");
+    for (int r = 0; r < 8; r++)
+      placed_answers[r].delete();
+    answers_out_of_order = 0;
+    answer_first_miss = "";
+    answer_watch = 1;
+    model.place_lag_worst = 0;
+    stop_at = cycle + 5000;
+    fork
+      placement_stream(0, stop_at);
+      placement_stream(1, stop_at);
+    join_none
+    step(1000);
+    low = $urandom_range(300, 200);
+    $display("cycle %0d: cmpl_ready low for %0d cycles", cycle, low);
+    cmpl_mode = 2;
+
+    // Six one-fragment messages in every bank from the other rails fill the banks' completion queues, so that
+    // the banks answer rails 0 and 1 retry until cmpl_ready rises.
+    begin
+      plan fill [$];
+      for (int i = 0; i < 48; i++)
+        fill.push_back(new_plan(1, 0, 8'(86 + i % 6), i % 8));
+      wait_posts();
+      foreach (fill[i])
+        void'(queue_frag(2 + i % 6, fill[i].key, 0, 0, 0, fill[i].peer, fill[i].seq, fill[i].tag));
+    end
+    step(low);
+    cmpl_mode = 0;
+    step(int'(stop_at - cycle));
+    drain(6000);
+    answer_watch = 0;
+
+    $display("placement_order: worst placement %0d core cycles after its completion's offer (key %0d), at most %0d",
+             model.place_lag_worst, model.place_lag_key, model.place_loss_window);
+    if (model.place_lag_worst > model.place_loss_window)
+      fail($sformatf("a placement left its rail %0d core cycles after its completion was offered, at most %0d (DMA writer obligations)",
+                     model.place_lag_worst, model.place_loss_window));
+    if (answer_probes == 0)
+      $display("note: no partition's north edge is visible in this build, so the order of placed answers is not checked");
+    else begin
+      $display("placement_order: %0d placements left ahead of an older placed answer", answers_out_of_order);
+      if (answers_out_of_order > 0)
+        fail($sformatf("%0d placements overtook an older waiting placement, which must be written first; %s",
+                       answers_out_of_order, answer_first_miss));
+    end
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3046,6 +3167,7 @@ module rmu_tb;
       "config": run_config();
       "faults": run_faults();
       "model_traces": run_model_traces();
+      "placement_order": run_placement_order();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
