@@ -473,6 +473,8 @@ module rmu_tb;
   bit      sweep_reported = 0;
   int      core_reset_cycles = 0;
   int      post_wait = 0;
+  int      post_low = 0;
+  int      post_low_worst = 0;
   longint  window_posts = 0;
   longint  window_post_stalls = 0;
   cmpl_t   cmpl_last [bit [9:0]];
@@ -590,6 +592,14 @@ module rmu_tb;
         post_wait_judge();
       post_wait = 0;
     end
+    // longest stretch of post_ready low after the clearing sweep, with a post offered or not
+    if (post_ready !== 1'b1 && core_rst_n && cycle >= core_release + BANK_ROWS) begin
+      post_low++;
+      if (post_low > post_low_worst)
+        post_low_worst = post_low;
+    end
+    else
+      post_low = 0;
     post_ready_seen = (post_ready === 1'b1);
     cmpl_valid_seen = (cmpl_valid === 1'b1);
     cmpl_data_seen = cmpl_t'(cmpl_data);
@@ -3139,6 +3149,83 @@ module rmu_tb;
     end
   endtask
 
+  bit stream_on = 0;
+
+  // One-fragment unordered messages of one tag and peer, with no receive, from every rail at line rate. In each of
+  // four rounds, a cycle later each time, a receive of that tag and peer is posted and then one with another
+  // tag of its set. post_ready must never stay low for more than 8 cycles, and a header sent more than 8 cycles
+  // after the first receive is taken must not complete no_match while the receive is still there.
+  task automatic run_post_stream();
+    bit [31:0] tag = free_tag(3);
+    bit [7:0] peer = 8'd95;
+    int recv [4];
+    longint taken [4];
+    int missed [4];
+    $display("post_stream: tag %h (set %0d) peer %0d from every rail, no receive", tag, tag_set(tag), peer);
+
+    // keep two messages queued on every rail
+    stream_on = 1;
+    fork
+      while (stream_on) begin
+        for (int r = 0; r < 8; r++) begin
+          while (rail_q[r].size() < 2) begin
+            int key = free_key();
+            if (key < 0)
+              break;
+            void'(queue_frag(r, 10'(key), 0, 0, 0, peer, 16'd0, tag));
+          end
+        end
+        step();
+      end
+    join_none
+    step(300);
+    post_low_worst = 0;
+
+    // the receive, then another of its set, whose own header follows later
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] other;
+      int key;
+      step(100 + round);
+      do begin
+        other = $urandom();
+        other[7:0] = tag_set(tag) ^ other[15:8] ^ other[23:16] ^ other[31:24];
+      end while (other == tag);
+      recv[round] = post_recv(tag, peer);
+      void'(post_recv(other, 8'(96 + round)));
+      $display("cycle %0d: receive %0d of tag %h offered, then one of tag %h", cycle, recv[round], tag, other);
+      step(250);
+      key = free_key();
+      model.expect_status(10'(key), ST_OK);
+      void'(queue_frag(round, 10'(key), 0, 0, 0, 8'(96 + round), 16'd0, other));
+    end
+    stream_on = 0;
+    wait_posts();
+    drain(4000);
+
+    // no_match after the post's 8 cycles, with the receive matched later or never
+    for (int round = 0; round < 4; round++) begin
+      ref_post p = model.post_by_recv[recv[round]];
+      taken[round] = p.accepted;
+      missed[round] = 0;
+      foreach (model.all_msgs[i]) begin
+        ref_msg m = model.all_msgs[i];
+        if (m.has_header && m.tag == tag && m.peer == peer && m.done && m.status == ST_NO_MATCH &&
+            m.header_sent > p.accepted + 8 && (p.matched_by == null || p.matched_by.header_sent > m.done_at))
+          missed[round]++;
+      end
+      $display("post_stream round %0d: receive %0d taken at cycle %0d, %s; %0d later headers completed no_match", round,
+               recv[round], taken[round], (p.matched_by == null) ? "never matched" :
+               $sformatf("matched by the header sent at cycle %0d", p.matched_by.header_sent), missed[round]);
+      if (missed[round] > 0)
+        fail($sformatf("%0d headers of tag %h peer %0d sent more than 8 cycles after receive %0d was taken (cycle %0d) completed no_match before it matched (collisions)",
+                       missed[round], tag, peer, recv[round], taken[round]));
+    end
+    $display("post_stream: post_ready low for at most %0d consecutive cycles", post_low_worst);
+    if (post_low_worst > 8)
+      fail($sformatf("post_ready low for %0d consecutive cycles while headers of its set arrive, at most 8 (posted receive)",
+                     post_low_worst));
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3168,6 +3255,7 @@ module rmu_tb;
       "faults": run_faults();
       "model_traces": run_model_traces();
       "placement_order": run_placement_order();
+      "post_stream": run_post_stream();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
