@@ -3226,6 +3226,95 @@ module rmu_tb;
                      post_low_worst));
   endtask
 
+  // plan of an ordered one-fragment message of a peer at a given slot, with its receive posted
+  function automatic plan slot_plan(bit [7:0] peer, int bank, int row);
+    plan p = new();
+    p.key = slot_key(3'(bank), 7'(row));
+    if (key_rsv[p.key] || model.key_busy(p.key)) begin
+      fail($sformatf("key %0d (bank %0d row %0d) is in use", p.key, bank, row));
+      return null;
+    end
+    key_rsv[p.key] = 1;
+    p.frags = 1;
+    p.ordered = 1;
+    p.peer = peer;
+    p.seq = peer_seq[peer];
+    peer_seq[peer] = peer_seq[peer] + 16'd1;
+    p.tag = free_tag();
+    void'(post_recv(p.tag, peer));
+    p.post_index = posts_accepted + post_q.size();
+    return p;
+  endfunction
+
+  // Peer A's headers 2 to 17 ahead of its epoch fill the wait list, so peer B's headers E+1 to E+5 in bank 2 are
+  // deferred, E+4 in row 32 and E+5 in row 31. B's header E then lets each of the five be searched in turn when
+  // its bank resends it. Within a pass of the bank's probe over its 128 rows a deferred row is resent in row
+  // order, so these five need at most three passes after E, about 1,500 cycles; each must complete within 2,000
+  // cycles of E.
+  task automatic run_deferred_resend();
+    bit [7:0] peer_a = 8'd92;
+    bit [7:0] peer_b = 8'd93;
+    int rows [5] = '{10, 16, 22, 32, 31};
+    plan a [$];
+    plan b [$];
+    plan head;
+    bit [31:0] deferrals_before;
+    bit [31:0] deferrals_after;
+    longint start;
+    int open;
+    $display("deferred_resend: peer %0d's headers in bank 2 deferred behind a full wait list", peer_b);
+    for (int i = 0; i < WAIT_LIST_DEPTH + 2; i++)
+      a.push_back(new_plan(1, 1, peer_a, (i % 7 < 2) ? i % 7 : i % 7 + 1));
+    head = new_plan(1, 1, peer_b, 5);
+    foreach (rows[i])
+      b.push_back(slot_plan(peer_b, 2, rows[i]));
+    foreach (b[i]) begin
+      if (b[i] == null)
+        give_up("deferred_resend: a slot of bank 2 is taken");
+    end
+    wait_posts();
+
+    // fill the wait list, then defer B's five
+    for (int i = 2; i < a.size(); i++)
+      void'(queue_frag(i % 8, a[i].key, 0, 0, 1, a[i].peer, a[i].seq, a[i].tag));
+    step(300);
+    axi_read(REG_MATCH + 12'h008, deferrals_before);
+    foreach (b[i])
+      void'(queue_frag((i + 3) % 8, b[i].key, 0, 0, 1, b[i].peer, b[i].seq, b[i].tag));
+    step(200);
+    axi_read(REG_MATCH + 12'h008, deferrals_after);
+    $display("deferred_resend: %0d deferrals for B's five headers", deferrals_after - deferrals_before);
+    if (deferrals_after - deferrals_before < 5)
+      fail($sformatf("deferred_resend: %0d deferrals for five headers behind a full wait list",
+                     deferrals_after - deferrals_before));
+
+    // header E, then every one of B's messages within the bound
+    start = cycle;
+    void'(queue_frag(0, head.key, 0, 0, 1, head.peer, head.seq, head.tag));
+    do begin
+      step();
+      open = model.key_busy(head.key);
+      foreach (b[i])
+        open += model.key_busy(b[i].key);
+    end while (open > 0 && cycle < start + 2000);
+    foreach (b[i]) begin
+      if (model.key_busy(b[i].key))
+        fail($sformatf("peer %0d msg_seq %0d (key %0d, bank 2 row %0d) still open 2000 cycles after header %0d was sent; a deferred header must be searched again",
+                       peer_b, b[i].seq, b[i].key, rows[i], head.seq));
+      else
+        $display("deferred_resend: msg_seq %0d (row %0d) completed at cycle %0d, %0d after header %0d was sent",
+                 b[i].seq, rows[i], model.key_q[b[i].key][$].done_at, model.key_q[b[i].key][$].done_at - start,
+                 head.seq);
+    end
+    if (open > 0)
+      give_up("deferred_resend: peer B's messages cannot be aborted while their searches are pending");
+
+    // let A's headers go
+    void'(queue_frag(1, a[0].key, 0, 0, 1, a[0].peer, a[0].seq, a[0].tag));
+    void'(queue_frag(2, a[1].key, 0, 0, 1, a[1].peer, a[1].seq, a[1].tag));
+    drain();
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3256,6 +3345,7 @@ module rmu_tb;
       "model_traces": run_model_traces();
       "placement_order": run_placement_order();
       "post_stream": run_post_stream();
+      "deferred_resend": run_deferred_resend();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
