@@ -517,9 +517,10 @@ package rmu_ref_pkg;
       return -1;
     endfunction
 
-    // a completion offered inside a reset's placement-loss window
-    function bit in_loss_window(int index, longint offered);
-      return offered + place_loss_window >= rail_resets[index] && offered <= reset_ready[index];
+    // A completion offered at most place_loss_window cycles before a reset, and delivered before the rail's
+    // desc_ready rose again, may miss placements that the reset flushed.
+    function bit in_loss_window(int index, longint offered, longint delivered);
+      return offered + place_loss_window >= rail_resets[index] && delivered <= reset_ready[index];
     endfunction
 
     // AXI epoch write
@@ -703,7 +704,7 @@ package rmu_ref_pkg;
         ref_frag f = m.frags[j];
         if (f.placed || m.idx_placed[f.desc.frag_idx] || seen[f.desc.frag_idx])
           continue;
-        if (f.lost_ok || (f.reset_index >= 0 && (m.status != ST_OK || in_loss_window(f.reset_index, m.offered_at)))) begin
+        if (f.lost_ok || (f.reset_index >= 0 && (m.status != ST_OK || in_loss_window(f.reset_index, m.offered_at, m.done_at)))) begin
           seen[f.desc.frag_idx] = 1;
           n++;
         end

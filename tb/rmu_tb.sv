@@ -3315,6 +3315,76 @@ module rmu_tb;
     drain();
   endtask
 
+  // A 15-fragment message on rail 2 is held, then matched, so that most of its placements wait in the rail when
+  // its ok record reaches the output. cmpl_ready stays low over the rail's reset and until 100 cycles after
+  // desc_ready rises, or for 3,000 cycles if it does not. An ok record taken after desc_ready rose must have
+  // every placement out of the rail.
+  task automatic run_reset_rx_record();
+    int rail = 2;
+    plan p = new_plan(15, 0, 8'd97, -1, 0);
+    desc_item items [$];
+    desc_item header;
+    int guard = 0;
+    longint offered;
+    longint rose = -1;
+    ref_msg m;
+    int placed;
+    int mark = done_mark(p.key);
+    $display("reset_rx_record: ok record held at the output across rail %0d's reset", rail);
+    for (int i = 1; i < 15; i++)
+      items.push_back(queue_frag(rail, p.key, i, 14, 0, 8'd0, 16'd0, 32'd0));
+    foreach (items[i])
+      wait_sent(items[i]);
+    step(100);
+    void'(post_recv(p.tag, p.peer));
+    wait_posts();
+
+    // the record waits at the output while the placements drain
+    cmpl_mode = 2;
+    header = queue_frag(rail, p.key, 0, 14, 0, p.peer, p.seq, p.tag);
+    while (!(cmpl_valid_seen && cmpl_data_seen.msg_key == p.key) && guard < 2000) begin
+      step();
+      guard++;
+    end
+    if (guard == 2000) begin
+      cmpl_mode = 0;
+      give_up($sformatf("reset_rx_record: key %0d's record never reaches the output", p.key));
+    end
+    offered = cycle;
+    m = model.open_msg(p.key);
+    $display("cycle %0d: key %0d offered with status %0d and %0d of 15 placements out", cycle, p.key,
+             cmpl_data_seen.status, $countones(m.idx_placed));
+    rail_reset(rail, 16, 0);
+
+    // cmpl_ready high 100 cycles after desc_ready rises, or once the wait gives up
+    guard = 0;
+    while (!ready_seen[rail] && guard < 3000) begin
+      step();
+      guard++;
+    end
+    if (ready_seen[rail]) begin
+      rose = cycle;
+      step(100);
+    end
+    else
+      $display("cycle %0d: desc_ready of rail %0d still low, cmpl_ready raised", cycle, rail);
+    cmpl_mode = 0;
+    wait_done(p.key, 500, mark);
+    if (rose < 0) begin
+      wait_rail_ready(rail);
+      rose = cycle;
+    end
+    m = model.key_q[p.key][$];
+    placed = $countones(m.idx_placed);
+    $display("reset_rx_record: offered at cycle %0d, rail reset at %0d, taken at %0d with status %0d, desc_ready high by %0d, %0d of 15 placements out",
+             offered, model.rail_resets[$], m.done_at, m.status, rose, placed);
+    if (m.done && m.status == ST_OK && m.done_at > rose && placed < 15)
+      fail($sformatf("key %0d delivered ok at cycle %0d, after rail %0d's desc_ready rose (by cycle %0d), with %0d of its 15 placement commands never out of the rail (resets)",
+                     p.key, m.done_at, rail, rose, 15 - placed));
+    drain(2000);
+    abort_stuck();
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3346,6 +3416,7 @@ module rmu_tb;
       "placement_order": run_placement_order();
       "post_stream": run_post_stream();
       "deferred_resend": run_deferred_resend();
+      "reset_rx_record": run_reset_rx_record();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
