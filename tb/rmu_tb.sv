@@ -297,6 +297,8 @@ module rmu_tb;
   bit       rail_in_reset [8] = '{default: 0};
   int       reset_samples [8] = '{default: 0};
   int       core_reset_samples [8] = '{default: 0};
+  bit       core_ready_reported [8] = '{default: 0};
+  real      core_reset_ns = 0.0;
   longint   answers_out_of_order = 0;
   string    answer_first_miss = "";
   bit [15:0] rail_seq [8] = '{default: '0};
@@ -354,6 +356,9 @@ module rmu_tb;
       window_descs++;
     sent_now[r] = model.desc_sent(r, d, cycle);
   endtask
+
+  always @(negedge core_rst_n)
+    core_reset_ns = $realtime;
 
   // A placement must leave in the order of the placed answers at its partition's north edge.
   function automatic void answer_order(int r, place_t pl);
@@ -415,17 +420,26 @@ module rmu_tb;
         fail($sformatf("rail %0d returned %0d credits for %0d descriptors", r, credits_since_ready[r],
                        sent_since_ready[r]));
     end
-    // desc_ready falls at once with rx_rst_n, and within a few cycles of core_rst_n
+    // desc_ready falls at once with rx_rst_n
     if (rail_in_reset[r])
       reset_samples[r]++;
     else
       reset_samples[r] = 0;
-    if (!core_rst_n)
-      core_reset_samples[r]++;
-    else
-      core_reset_samples[r] = 0;
-    if (ready && (reset_samples[r] >= 2 || core_reset_samples[r] >= 4))
+    if (ready && reset_samples[r] >= 2)
       fail($sformatf("rail %0d desc_ready high while its crossing is in reset", r));
+
+    // desc_ready low from the first rx edge after core_rst_n asserts
+    if (core_rst_n) begin
+      core_reset_samples[r] = 0;
+      core_ready_reported[r] = 0;
+    end
+    else if ($realtime - DRIVE > core_reset_ns) begin
+      core_reset_samples[r]++;
+      if (ready && !core_ready_reported[r])
+        fail($sformatf("rail %0d desc_ready high at rx edge %0d after core_rst_n asserted, %.3f ns after it; it must be low from the first",
+                       r, core_reset_samples[r], $realtime - DRIVE - core_reset_ns));
+      core_ready_reported[r] |= ready;
+    end
     if (ready && !ready_seen[r])
       model.rail_ready(r, cycle);
     ready_seen[r] = ready;
@@ -1662,21 +1676,8 @@ module rmu_tb;
     end
   endtask
 
-  task automatic run_reset_core();
-    bit [31:0] status;
-    gen_min_frags = 4;
-    gen_max_frags = 40;
-    gen_ordered_pct = 20;
-    gen_peers = 16;
-    gen_depth = 12;
-    gen_on = 1;
-    step(1500);
-
-    // Hold cmpl_ready and posts low for a cycle first, so that no transfer crosses the reset edge.
-    gen_on = 0;
-    cmpl_mode = 2;
-    post_hold = 1;
-    step(2);
+  // Assert core_rst_n now, and forget every message, receive and epoch that it takes with it.
+  function automatic void core_reset_assert();
     core_rst_n = 0;
     model.core_reset(cycle);
     $display("core reset at cycle %0d", cycle);
@@ -1692,6 +1693,24 @@ module rmu_tb;
       set_live[i] = 0;
       peer_seq[i] = 0;
     end
+  endfunction
+
+  task automatic run_reset_core();
+    bit [31:0] status;
+    gen_min_frags = 4;
+    gen_max_frags = 40;
+    gen_ordered_pct = 20;
+    gen_peers = 16;
+    gen_depth = 12;
+    gen_on = 1;
+    step(1500);
+
+    // Hold cmpl_ready and posts low for a cycle first, so that no transfer crosses the reset edge.
+    gen_on = 0;
+    cmpl_mode = 2;
+    post_hold = 1;
+    step(2);
+    core_reset_assert();
     step(20);
 
     // offer a post and a descriptor from the first cycle after release
@@ -3385,6 +3404,53 @@ module rmu_tb;
     abort_stuck();
   endtask
 
+  // Senders idle with their 16 credits while core_rst_n asserts, at a later point of the core cycle each round,
+  // and a one-fragment message is queued on every rail at once. desc_ready must be low from the first rx edge
+  // after the assertion, which rail_sample checks at every edge, so only descriptors sent in the cycle in which
+  // it falls are lost. Any other would have been taken in reset, and its message must still complete.
+  task automatic run_reset_core_ready();
+    for (int round = 0; round < 8; round++) begin
+      desc_item items [8];
+      bit [9:0] keys [8];
+      int lost = 0;
+      int taken = 0;
+      drain(2000);
+      wait_rails_ready();
+      step();
+      #(core_period * real'(round) / 8.0);
+      core_reset_assert();
+      for (int r = 0; r < 8; r++) begin
+        keys[r] = 10'(free_key());
+        items[r] = queue_frag(r, keys[r], 0, 0, 0, 8'(98), 16'd0, $urandom());
+      end
+      step(20);
+      core_rst_n = 1;
+      core_release = cycle;
+      wait_sweep();
+      wait_rails_ready();
+      step(300);
+
+      // a descriptor taken with desc_ready high completes; one sent as it fell is lost
+      for (int r = 0; r < 8; r++) begin
+        ref_msg m = model.key_q[keys[r]].size() > 0 ? model.key_q[keys[r]][$] : null;
+        if (!items[r].sent || m == null)
+          continue;
+        if (m.lost_ok)
+          lost++;
+        else begin
+          taken++;
+          if (!m.done)
+            fail($sformatf("rail %0d: descriptor of key %0d taken with desc_ready high %.3f ns after core_rst_n asserted never completes",
+                           r, keys[r], items[r].sampled_ns - core_reset_ns));
+        end
+      end
+      $display("reset_core_ready round %0d: core_rst_n at %.3f ns, %0d descriptors lost as desc_ready fell, %0d taken",
+               round, core_reset_ns, lost, taken);
+      abort_stuck();
+    end
+    drain();
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3417,6 +3483,7 @@ module rmu_tb;
       "post_stream": run_post_stream();
       "deferred_resend": run_deferred_resend();
       "reset_rx_record": run_reset_rx_record();
+      "reset_core_ready": run_reset_core_ready();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
