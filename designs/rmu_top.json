@@ -163,12 +163,12 @@
       "+test=workload",
       "+test=idle",
       "+test=latency",
-      "+test=reset_rx",
-      "+test=reset_core",
+      "+test=reset_rx +then=reset_rx_record",
+      "+test=reset_core +then=reset_core_ready",
       "+test=reset_cfg",
-      "+test=ordering",
-      "+test=bank_hazards",
-      "+test=backpressure",
+      "+test=ordering +then=post_stream",
+      "+test=bank_hazards +then=deferred_resend",
+      "+test=backpressure +then=placement_order",
       "+test=config",
       "+test=faults",
       "+test=model_traces"

@@ -8,9 +8,11 @@ after adding or removing a file: python3 scripts/design_json.py
 import glob
 import json
 
+# Sign-off takes at most twelve runs, so a run may go on with a second test (+then=NAME)
 BENCH_RUNS = [
-    "workload", "idle", "latency", "reset_rx", "reset_core", "reset_cfg",
-    "ordering", "bank_hazards", "backpressure", "config", "faults", "model_traces",
+    "workload", "idle", "latency", "reset_rx +then=reset_rx_record", "reset_core +then=reset_core_ready",
+    "reset_cfg", "ordering +then=post_stream", "bank_hazards +then=deferred_resend",
+    "backpressure +then=placement_order", "config", "faults", "model_traces",
 ]
 
 

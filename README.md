@@ -135,6 +135,18 @@ specification's utilization are:
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of both modes, scan chains and supply grid of both levels in `build/handoff`, each with a MANIFEST (`doc/handoff.rst`) |
 | `python3 scripts/design_json.py` | rewrites `designs/*.json` from the RTL folders |
 
+Sign-off takes at most twelve bench runs, so five tests go on in the run of
+an earlier one (`+then=NAME` in `designs/rmu_top.json`). Each can also run
+alone, for example `make bench BENCH_RUN=test=post_stream`.
+
+| Test | After | What it checks |
+| --- | --- | --- |
+| `placement_order` | `backpressure` | placements waiting in a rail leave in the order of their `placed` answers, and within 96 core cycles of their completion's offer, which the model checks in every run |
+| `post_stream` | `ordering` | `post_ready` is low for at most 8 cycles while headers of its set stream in, and later headers find the receive |
+| `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles |
+| `reset_rx_record` | `reset_rx` | an `ok` record held at the output across a rail reset is not delivered after `desc_ready` rises with placements flushed |
+| `reset_core_ready` | `reset_core` | `desc_ready` is low from the first `rx_clk` edge after `core_rst_n` asserts, which every run checks |
+
 Tools: the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
