@@ -3243,6 +3243,41 @@ module rmu_tb;
     if (post_low_worst > 8)
       fail($sformatf("post_ready low for %0d consecutive cycles while headers of its set arrive, at most 8 (posted receive)",
                      post_low_worst));
+
+    // A post offered in every cycle, each followed by its header, with 60% of the tags in four sets. A stretch of
+    // 9 cycles shows in about four of ten runs of 1,000 messages, so the part runs 3,000.
+    begin
+      bit [7:0] sets [4];
+      longint start = cycle;
+      foreach (sets[i])
+        sets[i] = 8'($urandom());
+      post_low_worst = 0;
+      for (int i = 0; i < 3000; i++) begin
+        plan p = new_plan(1, 0, 8'($urandom_range(255)), -1, 0);
+        bit [7:0] set = sets[$urandom_range(3)];
+        if (p == null) begin
+          step();
+          continue;
+        end
+        if ($urandom_range(99) < 60 && set_live[set] < MATCH_WAYS - 1) begin
+          p.tag = $urandom();
+          p.tag[7:0] = set ^ p.tag[15:8] ^ p.tag[23:16] ^ p.tag[31:24];
+        end
+        void'(post_recv(p.tag, p.peer));
+        p.post_index = posts_accepted + post_q.size();
+        plans.push_back(p);
+        while (post_q.size() > 4) begin
+          release_plans();
+          step();
+        end
+      end
+      drain();
+      $display("post_stream: 3,000 posts with their headers in %0d cycles, post_ready low for at most %0d consecutive cycles",
+               cycle - start, post_low_worst);
+      if (post_low_worst > 8)
+        fail($sformatf("post_ready low for %0d consecutive cycles with posts and headers in four sets, at most 8 (posted receive)",
+                       post_low_worst));
+    end
   endtask
 
   // plan of an ordered one-fragment message of a peer at a given slot, with its receive posted
