@@ -191,6 +191,7 @@ module rmu_tb;
   // run state
   rmu_ref model;
   string  test_name;
+  string  then_name = "";
   real    core_period = 0.0;
   real    rx_period [8] = '{default: 0.0};
   real    rx_phase [8] = '{default: 0.0};
@@ -296,6 +297,10 @@ module rmu_tb;
   bit       rail_in_reset [8] = '{default: 0};
   int       reset_samples [8] = '{default: 0};
   int       core_reset_samples [8] = '{default: 0};
+  bit       core_ready_reported [8] = '{default: 0};
+  real      core_reset_ns = 0.0;
+  longint   answers_out_of_order = 0;
+  string    answer_first_miss = "";
   bit [15:0] rail_seq [8] = '{default: '0};
   bit [15:0] payload_next [8] = '{default: '0};
   ref_frag  sent_now [8];
@@ -352,6 +357,35 @@ module rmu_tb;
     sent_now[r] = model.desc_sent(r, d, cycle);
   endtask
 
+  always @(negedge core_rst_n)
+    core_reset_ns = $realtime;
+
+  // A placement must leave in the order of the placed answers at its partition's north edge.
+  function automatic void answer_order(int r, place_t pl);
+    ref_frag f = model.frag_of(r, pl.payload_ref);
+    bit [15:0] answer;
+    int at = -1;
+    if (f == null)
+      return;
+    answer = {f.msg.key, pl.frag_idx};
+    foreach (placed_answers[r][i]) begin
+      if (placed_answers[r][i] == answer) begin
+        at = i;
+        break;
+      end
+    end
+    if (at < 0)
+      return;
+    if (at > 0) begin
+      answers_out_of_order++;
+      if (answer_first_miss == "")
+        answer_first_miss = $sformatf("rail %0d at cycle %0d placed key %0d fragment %0d ahead of %0d older placed answers, the oldest key %0d fragment %0d",
+                                      r, cycle, f.msg.key, pl.frag_idx, at, placed_answers[r][0][15:6],
+                                      placed_answers[r][0][5:0]);
+    end
+    placed_answers[r].delete(at);
+  endfunction
+
   task automatic rail_sample(int r);
     bit ready = desc_ready[r];
     bit credit = desc_credit[r];
@@ -386,21 +420,32 @@ module rmu_tb;
         fail($sformatf("rail %0d returned %0d credits for %0d descriptors", r, credits_since_ready[r],
                        sent_since_ready[r]));
     end
-    // desc_ready falls at once with rx_rst_n, and within a few cycles of core_rst_n
+    // desc_ready falls at once with rx_rst_n
     if (rail_in_reset[r])
       reset_samples[r]++;
     else
       reset_samples[r] = 0;
-    if (!core_rst_n)
-      core_reset_samples[r]++;
-    else
-      core_reset_samples[r] = 0;
-    if (ready && (reset_samples[r] >= 2 || core_reset_samples[r] >= 4))
+    if (ready && reset_samples[r] >= 2)
       fail($sformatf("rail %0d desc_ready high while its crossing is in reset", r));
+
+    // desc_ready low from the first rx edge after core_rst_n asserts
+    if (core_rst_n) begin
+      core_reset_samples[r] = 0;
+      core_ready_reported[r] = 0;
+    end
+    else if ($realtime - DRIVE > core_reset_ns) begin
+      core_reset_samples[r]++;
+      if (ready && !core_ready_reported[r])
+        fail($sformatf("rail %0d desc_ready high at rx edge %0d after core_rst_n asserted, %.3f ns after it; it must be low from the first",
+                       r, core_reset_samples[r], $realtime - DRIVE - core_reset_ns));
+      core_ready_reported[r] |= ready;
+    end
     if (ready && !ready_seen[r])
       model.rail_ready(r, cycle);
     ready_seen[r] = ready;
     if (place_valid[r] === 1'b1) begin
+      if (answer_watch)
+        answer_order(r, place_t'(place_data[r]));
       model.place_seen(r, place_t'(place_data[r]), cycle);
       last_activity = cycle;
       if (cycle >= window_start && cycle < window_end)
@@ -442,6 +487,8 @@ module rmu_tb;
   bit      sweep_reported = 0;
   int      core_reset_cycles = 0;
   int      post_wait = 0;
+  int      post_low = 0;
+  int      post_low_worst = 0;
   longint  window_posts = 0;
   longint  window_post_stalls = 0;
   cmpl_t   cmpl_last [bit [9:0]];
@@ -559,6 +606,14 @@ module rmu_tb;
         post_wait_judge();
       post_wait = 0;
     end
+    // longest stretch of post_ready low after the clearing sweep, with a post offered or not
+    if (post_ready !== 1'b1 && core_rst_n && cycle >= core_release + BANK_ROWS) begin
+      post_low++;
+      if (post_low > post_low_worst)
+        post_low_worst = post_low;
+    end
+    else
+      post_low = 0;
     post_ready_seen = (post_ready === 1'b1);
     cmpl_valid_seen = (cmpl_valid === 1'b1);
     cmpl_data_seen = cmpl_t'(cmpl_data);
@@ -1621,21 +1676,8 @@ module rmu_tb;
     end
   endtask
 
-  task automatic run_reset_core();
-    bit [31:0] status;
-    gen_min_frags = 4;
-    gen_max_frags = 40;
-    gen_ordered_pct = 20;
-    gen_peers = 16;
-    gen_depth = 12;
-    gen_on = 1;
-    step(1500);
-
-    // Hold cmpl_ready and posts low for a cycle first, so that no transfer crosses the reset edge.
-    gen_on = 0;
-    cmpl_mode = 2;
-    post_hold = 1;
-    step(2);
+  // Assert core_rst_n now, and forget every message, receive and epoch that it takes with it.
+  function automatic void core_reset_assert();
     core_rst_n = 0;
     model.core_reset(cycle);
     $display("core reset at cycle %0d", cycle);
@@ -1651,6 +1693,24 @@ module rmu_tb;
       set_live[i] = 0;
       peer_seq[i] = 0;
     end
+  endfunction
+
+  task automatic run_reset_core();
+    bit [31:0] status;
+    gen_min_frags = 4;
+    gen_max_frags = 40;
+    gen_ordered_pct = 20;
+    gen_peers = 16;
+    gen_depth = 12;
+    gen_on = 1;
+    step(1500);
+
+    // Hold cmpl_ready and posts low for a cycle first, so that no transfer crosses the reset edge.
+    gen_on = 0;
+    cmpl_mode = 2;
+    post_hold = 1;
+    step(2);
+    core_reset_assert();
     step(20);
 
     // offer a post and a descriptor from the first cycle after release
@@ -3017,6 +3077,415 @@ module rmu_tb;
     check_hold_capacity();
   endtask
 
+  // One rail's stream of 64-fragment matched messages at line rate. Each header is sent alone, and the rest of
+  // its message once the header is placed, behind the header of a new message. Three headers are kept waiting
+  // for their placement, so that the rail does not run dry while one of them waits.
+  task automatic placement_stream(int rail, longint stop_at);
+    plan waiting [$];
+    int guard = 0;
+    while (cycle < stop_at || waiting.size() > 0) begin
+      while (cycle < stop_at && waiting.size() < 3) begin
+        plan p = new_plan(64, 0, 8'(84 + rail));
+        if (p == null) begin
+          fail("placement_order: no free key");
+          break;
+        end
+        while (p.post_index > posts_accepted)
+          step();
+        void'(queue_frag(rail, p.key, 0, 63, 0, p.peer, p.seq, p.tag));
+        waiting.push_back(p);
+      end
+      foreach (waiting[i]) begin
+        if (frag_placed(waiting[i].key, 0)) begin
+          plan p = waiting[i];
+          waiting.delete(i);
+          for (int j = 1; j < 64; j++)
+            void'(queue_frag(rail, p.key, j, 63, 0, 8'd0, 16'd0, 32'd0));
+          guard = 0;
+          break;
+        end
+      end
+      step();
+      guard++;
+      if (guard == 5000) begin
+        fail($sformatf("placement_order: no header of rail %0d placed in 5000 cycles", rail));
+        break;
+      end
+    end
+  endtask
+
+  // Two rails at line rate with cmpl_ready held low once, so that placed answers then come faster than the
+  // rails drain and placements wait in their in-flight entries. They must leave in the order of their placed
+  // answers, and each within 96 core cycles of its completion's offer (the model checks this in every run).
+  task automatic run_placement_order();
+    longint stop_at;
+    int low;
+    $display("placement_order: 64-fragment messages at line rate on rails 0 and 1");
+    for (int r = 0; r < 8; r++)
+      placed_answers[r].delete();
+    answers_out_of_order = 0;
+    answer_first_miss = "";
+    answer_watch = 1;
+    model.place_lag_worst = 0;
+    stop_at = cycle + 5000;
+    fork
+      placement_stream(0, stop_at);
+      placement_stream(1, stop_at);
+    join_none
+    step(1000);
+    low = $urandom_range(300, 200);
+    $display("cycle %0d: cmpl_ready low for %0d cycles", cycle, low);
+    cmpl_mode = 2;
+
+    // Six one-fragment messages in every bank from the other rails fill the banks' completion queues, so that
+    // the banks answer rails 0 and 1 retry until cmpl_ready rises.
+    begin
+      plan fill [$];
+      for (int i = 0; i < 48; i++)
+        fill.push_back(new_plan(1, 0, 8'(86 + i % 6), i % 8));
+      wait_posts();
+      foreach (fill[i])
+        void'(queue_frag(2 + i % 6, fill[i].key, 0, 0, 0, fill[i].peer, fill[i].seq, fill[i].tag));
+    end
+    step(low);
+    cmpl_mode = 0;
+    step(int'(stop_at - cycle));
+    drain(6000);
+    answer_watch = 0;
+
+    $display("placement_order: worst placement %0d core cycles after its completion's offer (key %0d), at most %0d",
+             model.place_lag_worst, model.place_lag_key, model.place_loss_window);
+    if (model.place_lag_worst > model.place_loss_window)
+      fail($sformatf("a placement left its rail %0d core cycles after its completion was offered, at most %0d (DMA writer obligations)",
+                     model.place_lag_worst, model.place_loss_window));
+    if (answer_probes == 0)
+      $display("note: no partition's north edge is visible in this build, so the order of placed answers is not checked");
+    else begin
+      $display("placement_order: %0d placements left ahead of an older placed answer", answers_out_of_order);
+      if (answers_out_of_order > 0)
+        fail($sformatf("%0d placements overtook an older waiting placement, which must be written first; %s",
+                       answers_out_of_order, answer_first_miss));
+    end
+  endtask
+
+  bit stream_on = 0;
+
+  // One-fragment unordered messages of one tag and peer, with no receive, from every rail at line rate. In each of
+  // four rounds, a cycle later each time, a receive of that tag and peer is posted and then one with another
+  // tag of its set. post_ready must never stay low for more than 8 cycles, and a header sent more than 8 cycles
+  // after the first receive is taken must not complete no_match while the receive is still there.
+  task automatic run_post_stream();
+    bit [31:0] tag = free_tag(3);
+    bit [7:0] peer = 8'd95;
+    int recv [4];
+    longint taken [4];
+    int missed [4];
+    $display("post_stream: tag %h (set %0d) peer %0d from every rail, no receive", tag, tag_set(tag), peer);
+
+    // keep two messages queued on every rail
+    stream_on = 1;
+    fork
+      while (stream_on) begin
+        for (int r = 0; r < 8; r++) begin
+          while (rail_q[r].size() < 2) begin
+            int key = free_key();
+            if (key < 0)
+              break;
+            void'(queue_frag(r, 10'(key), 0, 0, 0, peer, 16'd0, tag));
+          end
+        end
+        step();
+      end
+    join_none
+    step(300);
+    post_low_worst = 0;
+
+    // the receive, then another of its set, whose own header follows later
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] other;
+      int key;
+      step(100 + round);
+      do begin
+        other = $urandom();
+        other[7:0] = tag_set(tag) ^ other[15:8] ^ other[23:16] ^ other[31:24];
+      end while (other == tag);
+      recv[round] = post_recv(tag, peer);
+      void'(post_recv(other, 8'(96 + round)));
+      $display("cycle %0d: receive %0d of tag %h offered, then one of tag %h", cycle, recv[round], tag, other);
+      step(250);
+      key = free_key();
+      model.expect_status(10'(key), ST_OK);
+      void'(queue_frag(round, 10'(key), 0, 0, 0, 8'(96 + round), 16'd0, other));
+    end
+    stream_on = 0;
+    wait_posts();
+    drain(4000);
+
+    // no_match after the post's 8 cycles, with the receive matched later or never
+    for (int round = 0; round < 4; round++) begin
+      ref_post p = model.post_by_recv[recv[round]];
+      taken[round] = p.accepted;
+      missed[round] = 0;
+      foreach (model.all_msgs[i]) begin
+        ref_msg m = model.all_msgs[i];
+        if (m.has_header && m.tag == tag && m.peer == peer && m.done && m.status == ST_NO_MATCH &&
+            m.header_sent > p.accepted + 8 && (p.matched_by == null || p.matched_by.header_sent > m.done_at))
+          missed[round]++;
+      end
+      $display("post_stream round %0d: receive %0d taken at cycle %0d, %s; %0d later headers completed no_match", round,
+               recv[round], taken[round], (p.matched_by == null) ? "never matched" :
+               $sformatf("matched by the header sent at cycle %0d", p.matched_by.header_sent), missed[round]);
+      if (missed[round] > 0)
+        fail($sformatf("%0d headers of tag %h peer %0d sent more than 8 cycles after receive %0d was taken (cycle %0d) completed no_match before it matched (collisions)",
+                       missed[round], tag, peer, recv[round], taken[round]));
+    end
+    $display("post_stream: post_ready low for at most %0d consecutive cycles", post_low_worst);
+    if (post_low_worst > 8)
+      fail($sformatf("post_ready low for %0d consecutive cycles while headers of its set arrive, at most 8 (posted receive)",
+                     post_low_worst));
+
+    // A post offered in every cycle, each followed by its header, with 60% of the tags in four sets. A stretch of
+    // 9 cycles shows in about four of ten runs of 1,000 messages, so the part runs 3,000.
+    begin
+      bit [7:0] sets [4];
+      longint start = cycle;
+      foreach (sets[i])
+        sets[i] = 8'($urandom());
+      post_low_worst = 0;
+      for (int i = 0; i < 3000; i++) begin
+        plan p = new_plan(1, 0, 8'($urandom_range(255)), -1, 0);
+        bit [7:0] set = sets[$urandom_range(3)];
+        if (p == null) begin
+          step();
+          continue;
+        end
+        if ($urandom_range(99) < 60 && set_live[set] < MATCH_WAYS - 1) begin
+          p.tag = $urandom();
+          p.tag[7:0] = set ^ p.tag[15:8] ^ p.tag[23:16] ^ p.tag[31:24];
+        end
+        void'(post_recv(p.tag, p.peer));
+        p.post_index = posts_accepted + post_q.size();
+        plans.push_back(p);
+        while (post_q.size() > 4) begin
+          release_plans();
+          step();
+        end
+      end
+      drain();
+      $display("post_stream: 3,000 posts with their headers in %0d cycles, post_ready low for at most %0d consecutive cycles",
+               cycle - start, post_low_worst);
+      if (post_low_worst > 8)
+        fail($sformatf("post_ready low for %0d consecutive cycles with posts and headers in four sets, at most 8 (posted receive)",
+                       post_low_worst));
+    end
+  endtask
+
+  // plan of an ordered one-fragment message of a peer at a given slot, with its receive posted
+  function automatic plan slot_plan(bit [7:0] peer, int bank, int row);
+    plan p = new();
+    p.key = slot_key(3'(bank), 7'(row));
+    if (key_rsv[p.key] || model.key_busy(p.key)) begin
+      fail($sformatf("key %0d (bank %0d row %0d) is in use", p.key, bank, row));
+      return null;
+    end
+    key_rsv[p.key] = 1;
+    p.frags = 1;
+    p.ordered = 1;
+    p.peer = peer;
+    p.seq = peer_seq[peer];
+    peer_seq[peer] = peer_seq[peer] + 16'd1;
+    p.tag = free_tag();
+    void'(post_recv(p.tag, peer));
+    p.post_index = posts_accepted + post_q.size();
+    return p;
+  endfunction
+
+  // Peer A's headers 2 to 17 ahead of its epoch fill the wait list, so peer B's headers E+1 to E+5 in bank 2 are
+  // deferred, E+4 in row 32 and E+5 in row 31. B's header E then lets each of the five be searched in turn when
+  // its bank resends it. Within a pass of the bank's probe over its 128 rows a deferred row is resent in row
+  // order, so these five need at most three passes after E, about 1,500 cycles; each must complete within 2,000
+  // cycles of E.
+  task automatic run_deferred_resend();
+    bit [7:0] peer_a = 8'd92;
+    bit [7:0] peer_b = 8'd93;
+    int rows [5] = '{10, 16, 22, 32, 31};
+    plan a [$];
+    plan b [$];
+    plan head;
+    bit [31:0] deferrals_before;
+    bit [31:0] deferrals_after;
+    longint start;
+    int open;
+    $display("deferred_resend: peer %0d's headers in bank 2 deferred behind a full wait list", peer_b);
+    for (int i = 0; i < WAIT_LIST_DEPTH + 2; i++)
+      a.push_back(new_plan(1, 1, peer_a, (i % 7 < 2) ? i % 7 : i % 7 + 1));
+    head = new_plan(1, 1, peer_b, 5);
+    foreach (rows[i])
+      b.push_back(slot_plan(peer_b, 2, rows[i]));
+    foreach (b[i]) begin
+      if (b[i] == null)
+        give_up("deferred_resend: a slot of bank 2 is taken");
+    end
+    wait_posts();
+
+    // fill the wait list, then defer B's five
+    for (int i = 2; i < a.size(); i++)
+      void'(queue_frag(i % 8, a[i].key, 0, 0, 1, a[i].peer, a[i].seq, a[i].tag));
+    step(300);
+    axi_read(REG_MATCH + 12'h008, deferrals_before);
+    foreach (b[i])
+      void'(queue_frag((i + 3) % 8, b[i].key, 0, 0, 1, b[i].peer, b[i].seq, b[i].tag));
+    step(200);
+    axi_read(REG_MATCH + 12'h008, deferrals_after);
+    $display("deferred_resend: %0d deferrals for B's five headers", deferrals_after - deferrals_before);
+    if (deferrals_after - deferrals_before < 5)
+      fail($sformatf("deferred_resend: %0d deferrals for five headers behind a full wait list",
+                     deferrals_after - deferrals_before));
+
+    // header E, then every one of B's messages within the bound
+    start = cycle;
+    void'(queue_frag(0, head.key, 0, 0, 1, head.peer, head.seq, head.tag));
+    do begin
+      step();
+      open = model.key_busy(head.key);
+      foreach (b[i])
+        open += model.key_busy(b[i].key);
+    end while (open > 0 && cycle < start + 2000);
+    foreach (b[i]) begin
+      if (model.key_busy(b[i].key))
+        fail($sformatf("peer %0d msg_seq %0d (key %0d, bank 2 row %0d) still open 2000 cycles after header %0d was sent; a deferred header must be searched again",
+                       peer_b, b[i].seq, b[i].key, rows[i], head.seq));
+      else
+        $display("deferred_resend: msg_seq %0d (row %0d) completed at cycle %0d, %0d after header %0d was sent",
+                 b[i].seq, rows[i], model.key_q[b[i].key][$].done_at, model.key_q[b[i].key][$].done_at - start,
+                 head.seq);
+    end
+    if (open > 0)
+      give_up("deferred_resend: peer B's messages cannot be aborted while their searches are pending");
+
+    // let A's headers go
+    void'(queue_frag(1, a[0].key, 0, 0, 1, a[0].peer, a[0].seq, a[0].tag));
+    void'(queue_frag(2, a[1].key, 0, 0, 1, a[1].peer, a[1].seq, a[1].tag));
+    drain();
+  endtask
+
+  // A 15-fragment message on rail 2 is held, then matched, so that most of its placements wait in the rail when
+  // its ok record reaches the output. cmpl_ready stays low over the rail's reset and until 100 cycles after
+  // desc_ready rises, or for 3,000 cycles if it does not. An ok record taken after desc_ready rose must have
+  // every placement out of the rail.
+  task automatic run_reset_rx_record();
+    int rail = 2;
+    plan p = new_plan(15, 0, 8'd97, -1, 0);
+    desc_item items [$];
+    desc_item header;
+    int guard = 0;
+    longint offered;
+    longint rose = -1;
+    ref_msg m;
+    int placed;
+    int mark = done_mark(p.key);
+    $display("reset_rx_record: ok record held at the output across rail %0d's reset", rail);
+    for (int i = 1; i < 15; i++)
+      items.push_back(queue_frag(rail, p.key, i, 14, 0, 8'd0, 16'd0, 32'd0));
+    foreach (items[i])
+      wait_sent(items[i]);
+    step(100);
+    void'(post_recv(p.tag, p.peer));
+    wait_posts();
+
+    // the record waits at the output while the placements drain
+    cmpl_mode = 2;
+    header = queue_frag(rail, p.key, 0, 14, 0, p.peer, p.seq, p.tag);
+    while (!(cmpl_valid_seen && cmpl_data_seen.msg_key == p.key) && guard < 2000) begin
+      step();
+      guard++;
+    end
+    if (guard == 2000) begin
+      cmpl_mode = 0;
+      give_up($sformatf("reset_rx_record: key %0d's record never reaches the output", p.key));
+    end
+    offered = cycle;
+    m = model.open_msg(p.key);
+    $display("cycle %0d: key %0d offered with status %0d and %0d of 15 placements out", cycle, p.key,
+             cmpl_data_seen.status, $countones(m.idx_placed));
+    rail_reset(rail, 16, 0);
+
+    // cmpl_ready high 100 cycles after desc_ready rises, or once the wait gives up
+    guard = 0;
+    while (!ready_seen[rail] && guard < 3000) begin
+      step();
+      guard++;
+    end
+    if (ready_seen[rail]) begin
+      rose = cycle;
+      step(100);
+    end
+    else
+      $display("cycle %0d: desc_ready of rail %0d still low, cmpl_ready raised", cycle, rail);
+    cmpl_mode = 0;
+    wait_done(p.key, 500, mark);
+    if (rose < 0) begin
+      wait_rail_ready(rail);
+      rose = cycle;
+    end
+    m = model.key_q[p.key][$];
+    placed = $countones(m.idx_placed);
+    $display("reset_rx_record: offered at cycle %0d, rail reset at %0d, taken at %0d with status %0d, desc_ready high by %0d, %0d of 15 placements out",
+             offered, model.rail_resets[$], m.done_at, m.status, rose, placed);
+    if (m.done && m.status == ST_OK && m.done_at > rose && placed < 15)
+      fail($sformatf("key %0d delivered ok at cycle %0d, after rail %0d's desc_ready rose (by cycle %0d), with %0d of its 15 placement commands never out of the rail (resets)",
+                     p.key, m.done_at, rail, rose, 15 - placed));
+    drain(2000);
+    abort_stuck();
+  endtask
+
+  // Senders idle with their 16 credits while core_rst_n asserts, at a later point of the core cycle each round,
+  // and a one-fragment message is queued on every rail at once. desc_ready must be low from the first rx edge
+  // after the assertion, which rail_sample checks at every edge, so only descriptors sent in the cycle in which
+  // it falls are lost. Any other would have been taken in reset, and its message must still complete.
+  task automatic run_reset_core_ready();
+    for (int round = 0; round < 8; round++) begin
+      desc_item items [8];
+      bit [9:0] keys [8];
+      int lost = 0;
+      int taken = 0;
+      drain(2000);
+      wait_rails_ready();
+      step();
+      #(core_period * real'(round) / 8.0);
+      core_reset_assert();
+      for (int r = 0; r < 8; r++) begin
+        keys[r] = 10'(free_key());
+        items[r] = queue_frag(r, keys[r], 0, 0, 0, 8'(98), 16'd0, $urandom());
+      end
+      step(20);
+      core_rst_n = 1;
+      core_release = cycle;
+      wait_sweep();
+      wait_rails_ready();
+      step(300);
+
+      // a descriptor taken with desc_ready high completes; one sent as it fell is lost
+      for (int r = 0; r < 8; r++) begin
+        ref_msg m = model.key_q[keys[r]].size() > 0 ? model.key_q[keys[r]][$] : null;
+        if (!items[r].sent || m == null)
+          continue;
+        if (m.lost_ok)
+          lost++;
+        else begin
+          taken++;
+          if (!m.done)
+            fail($sformatf("rail %0d: descriptor of key %0d taken with desc_ready high %.3f ns after core_rst_n asserted never completes",
+                           r, keys[r], items[r].sampled_ns - core_reset_ns));
+        end
+      end
+      $display("reset_core_ready round %0d: core_rst_n at %.3f ns, %0d descriptors lost as desc_ready fell, %0d taken",
+               round, core_reset_ns, lost, taken);
+      abort_stuck();
+    end
+    drain();
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3029,6 +3498,30 @@ module rmu_tb;
   endfunction
 
   // main
+
+  // A run may name a second test with +then=NAME, which starts once the first has drained.
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "latency": run_latency();
+      "reset_rx": run_reset_rx();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "ordering": run_ordering();
+      "bank_hazards": run_bank_hazards();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "faults": run_faults();
+      "model_traces": run_model_traces();
+      "placement_order": run_placement_order();
+      "post_stream": run_post_stream();
+      "deferred_resend": run_deferred_resend();
+      "reset_rx_record": run_reset_rx_record();
+      "reset_core_ready": run_reset_core_ready();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
 
   // rx clocks within 100 ppm of 390.625 MHz, scaled with the core period
   task automatic start_clocks(real period_ns);
@@ -3069,6 +3562,8 @@ module rmu_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed))
@@ -3076,24 +3571,15 @@ module rmu_tb;
     void'($urandom(seed));
 
     start_clocks(period_ns);
-    $display("run %s, core_clk %.3f ns, cfg_clk %.3f ns", test_name, core_period, 2.0 * core_period);
+    $display("run %s%s, core_clk %.3f ns, cfg_clk %.3f ns", test_name, (then_name != "") ? {", then ", then_name} : "",
+             core_period, 2.0 * core_period);
 
     power_on();
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "latency": run_latency();
-      "reset_rx": run_reset_rx();
-      "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
-      "ordering": run_ordering();
-      "bank_hazards": run_bank_hazards();
-      "backpressure": run_backpressure();
-      "config": run_config();
-      "faults": run_faults();
-      "model_traces": run_model_traces();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_test(test_name);
+    if (then_name != "") begin
+      $display("run %s from cycle %0d", then_name, cycle);
+      run_test(then_name);
+    end
 
     // every credit back once traffic has drained
     step(100);
