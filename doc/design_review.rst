@@ -405,6 +405,99 @@ The south edge holds them, at three M5 tracks a pin in the crowded east
 region. A sender that reuses a live message key is outside the contract.
 Where the unit can see it, it is counted as a protocol error.
 
+RTL faults at legal input
+-------------------------
+
+Rows D1 to D5 are faults of the RTL at legal input, found by directed cases
+against the specification and the interface after the first layouts. Rows D6
+and D7 are further cases of the same patterns, found while D1 and D3 were
+mended. Each test named fails on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the placement FIFO full, placements wait in their in-flight
+       entries. The rail wrote the lowest-numbered waiting entry first and
+       allocated the lowest free entry, so low entries kept taking new
+       ``placed`` answers while a higher one waited: at the top a
+       placement left its rail 7,800 to 8,600 core cycles after its
+       message's completion was offered.
+     - high
+     - Waiting placements are written in the order of their ``placed``
+       answers, from a queue of in-flight entry numbers
+       (``rtl/rail/rmu_rail_lookup.sv``).
+     - ``test=placement_order``, and in every run the model's check that a
+       placement leaves within 96 core cycles of its completion's offer
+   * - D2
+     - A post whose set was closed by a search passed its turn to the
+       headers, and a header of the same set was picked as soon as the set
+       reopened, closing it again. With one tag streaming in from every
+       rail, ``post_ready`` stayed low for over 2,000 cycles and the headers
+       that arrived meanwhile completed ``no_match``.
+     - high
+     - The post keeps its turn at the pick until it is picked
+       (``rtl/top/rmu_match.sv``).
+     - ``test=post_stream``
+   * - D3
+     - A bank's probe advanced on every probe and passed a deferred row
+       while the 16-cycle resend gap ran. With rows 31 and 32 deferred, row
+       32 met the gap on every pass, was never searched again and hung its
+       peer.
+     - high
+     - Probes wait until the resend gap has run, so every deferred row
+       that a probe finds is sent again (``rtl/top/rmu_bank.sv``).
+     - ``test=deferred_resend``
+   * - D4
+     - An ``ok`` record standing in the completion output register across a
+       rail reset stayed ``ok``, since an offered record must stay stable,
+       and the rail's flush ended regardless: the record was delivered after
+       ``desc_ready`` rose with 11 of its 15 placements flushed.
+     - high
+     - The completion output holds ``flush_hold`` high while such a record
+       waits, and the partition's crossing does not end a flush after an rx
+       reset while it is high, so the record is delivered before
+       ``desc_ready`` rises. A record loaded into the output register in a
+       mark cycle is marked on the way in.
+     - ``test=reset_rx_record``
+   * - D5
+     - ``desc_ready`` fell only at the third ``rx_clk`` edge after
+       ``core_rst_n`` asserted, so a descriptor taken with ``desc_ready``
+       high was written and then flushed, and its message never completed.
+     - medium
+     - A reset synchroniser of ``core_rst_n`` on ``rx_clk`` gates
+       ``desc_ready`` and ``desc_credit`` low at once, while the rx flops
+       still clear through the synchronised flush.
+     - ``test=reset_core_ready``, and in every run the bench's check that
+       ``desc_ready`` is low at every ``rx_clk`` edge after ``core_rst_n``
+       asserts
+   * - D6
+     - New held fragments fill the lowest free hold entries, and the replay
+       pick took the lowest released entry first, so a fragment released
+       early in a high entry could be overtaken by later releases: 1,148
+       core cycles from release to replay with 80% of cycles carrying an
+       unrelated release.
+     - medium
+     - Released entries are replayed in batches. A batch takes every entry
+       released when it starts (``rtl/rail/rmu_rail_hold.sv``); the same
+       case then takes 177 cycles.
+     - planned: a bench test of its own
+   * - D7
+     - A bank's probe also waited while any header for the bank was
+       answered ``retry``, so a steady stream of headers into one bank
+       stopped the scan: no deferred header was resent in 30,000 cycles.
+     - high
+     - Once a header is taken, the next probe goes ahead of the next
+       header, so probes and headers take turns; every deferred row is
+       resent within one pass of 128 probes (``rtl/top/rmu_bank.sv``).
+     - planned: a bench test of its own
+
 Closure findings
 ----------------
 
