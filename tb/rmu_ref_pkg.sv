@@ -684,35 +684,47 @@ package rmu_ref_pkg;
     endfunction
 
     // oldest receive first, no_match only with nothing to match
+    // Posts are grouped by era, tag and peer, and by era and set, so that a long run is not checked pair by pair.
     function void check_posts();
+      int same_match [bit [71:0]][$];
+      int same_set [bit [39:0]][$];
       foreach (posts[i]) begin
-        ref_post p = posts[i];
-        if (p.full)
-          continue;
-        foreach (posts[j]) begin
-          ref_post q = posts[j];
-          if (j <= i)
+        same_match[{32'(posts[i].era), posts[i].tag, posts[i].peer}].push_back(i);
+        same_set[{32'(posts[i].era), tag_set(posts[i].tag)}].push_back(i);
+      end
+
+      foreach (same_match[k]) begin
+        foreach (same_match[k][a]) begin
+          ref_post p = posts[same_match[k][a]];
+          if (p.full)
             continue;
-          if (q.full || q.era != p.era || q.tag != p.tag || q.peer != p.peer)
-            continue;
-          // q is younger than p
-          if (q.matched_by != null && p.matched_by == null)
-            error($sformatf("recv_id %0d matched by key %0d while older recv_id %0d stayed posted", q.recv_id,
-                            q.matched_by.key, p.recv_id));
-          if (q.matched_by != null && p.matched_by != null &&
-              q.matched_by.first_seen() < p.matched_by.header_sent)
-            error($sformatf("key %0d took younger recv_id %0d before key %0d took recv_id %0d", q.matched_by.key,
-                            q.recv_id, p.matched_by.key, p.recv_id));
+          for (int b = a + 1; b < same_match[k].size(); b++) begin
+            ref_post q = posts[same_match[k][b]];
+            if (q.full)
+              continue;
+            // q is younger than p
+            if (q.matched_by != null && p.matched_by == null)
+              error($sformatf("recv_id %0d matched by key %0d while older recv_id %0d stayed posted", q.recv_id,
+                              q.matched_by.key, p.recv_id));
+            if (q.matched_by != null && p.matched_by != null &&
+                q.matched_by.first_seen() < p.matched_by.header_sent)
+              error($sformatf("key %0d took younger recv_id %0d before key %0d took recv_id %0d", q.matched_by.key,
+                              q.recv_id, p.matched_by.key, p.recv_id));
+          end
         end
       end
 
       foreach (all_msgs[i]) begin
         ref_msg m = all_msgs[i];
+        bit [71:0] k;
         if (m.discarded || !m.done || m.status != ST_NO_MATCH)
           continue;
-        foreach (posts[j]) begin
-          ref_post p = posts[j];
-          if (p.full || p.era != m.era || p.tag != m.tag || p.peer != m.peer)
+        k = {32'(m.era), m.tag, m.peer};
+        if (!same_match.exists(k))
+          continue;
+        foreach (same_match[k][j]) begin
+          ref_post p = posts[same_match[k][j]];
+          if (p.full)
             continue;
           if (p.accepted >= m.header_sent)
             continue;
@@ -723,26 +735,26 @@ package rmu_ref_pkg;
       end
 
       // full sets
-      foreach (posts[i]) begin
-        ref_post p = posts[i];
-        int live_max = 0;
-        int live_min = 0;
-        foreach (posts[j]) begin
-          ref_post q = posts[j];
-          if (j == i || q.full || q.era != p.era || q.accepted >= p.accepted)
-            continue;
-          if (tag_set(q.tag) != tag_set(p.tag))
-            continue;
-          if (q.matched_by == null || q.matched_by.first_seen() >= p.accepted)
-            live_max++;
-          if (q.matched_by == null || q.matched_by.header_sent > p.accepted + insert_margin)
-            live_min++;
+      foreach (same_set[k]) begin
+        foreach (same_set[k][a]) begin
+          ref_post p = posts[same_set[k][a]];
+          int live_max = 0;
+          int live_min = 0;
+          foreach (same_set[k][b]) begin
+            ref_post q = posts[same_set[k][b]];
+            if (b == a || q.full || q.accepted >= p.accepted)
+              continue;
+            if (q.matched_by == null || q.matched_by.first_seen() >= p.accepted)
+              live_max++;
+            if (q.matched_by == null || q.matched_by.header_sent > p.accepted + insert_margin)
+              live_min++;
+          end
+          if (p.full && live_max < MATCH_WAYS)
+            error($sformatf("recv_id %0d returned post_full with at most %0d receives in its set", p.recv_id,
+                            live_max));
+          if (!p.full && live_min >= MATCH_WAYS)
+            error($sformatf("recv_id %0d stored while its set held %0d receives", p.recv_id, live_min));
         end
-        if (p.full && live_max < MATCH_WAYS)
-          error($sformatf("recv_id %0d returned post_full with at most %0d receives in its set", p.recv_id,
-                          live_max));
-        if (!p.full && live_min >= MATCH_WAYS)
-          error($sformatf("recv_id %0d stored while its set held %0d receives", p.recv_id, live_min));
       end
     endfunction
 
