@@ -303,6 +303,8 @@ module rmu_tb;
   longint   window_end = 0;
   longint   window_places = 0;
   longint   window_descs = 0;
+  longint   window_drops = 0;
+  longint   window_dropped_msgs = 0;
   longint   starved [8] = '{default: 0};
   longint   credit_stalls [8] = '{default: 0};
   longint   last_activity = 0;
@@ -461,6 +463,10 @@ module rmu_tb;
     if (post_valid && post_ready_seen) begin
       model.post_accepted(post_q.pop_front(), cycle);
       posts_accepted++;
+      foreach (plans[i]) begin
+        if (plans[i].post_index == posts_accepted)
+          plans[i].posted_at = cycle;
+      end
       if (cycle >= window_start && cycle < window_end)
         window_posts++;
     end
@@ -473,8 +479,13 @@ module rmu_tb;
         last_full_take = cycle;
       cmpl_count++;
       last_activity = cycle;
-      if (cycle >= window_start && cycle < window_end)
+      if (cycle >= window_start && cycle < window_end) begin
         cmpl_window++;
+        if (cmpl_data_seen.status == ST_DROPPED) begin
+          window_dropped_msgs++;
+          window_drops += cmpl_data_seen.drop_count;
+        end
+      end
       if (cmpl_data_seen.status != ST_POST_FULL) begin
         if (cmpl_n.exists(cmpl_data_seen.msg_key))
           cmpl_n[cmpl_data_seen.msg_key]++;
@@ -927,6 +938,7 @@ module rmu_tb;
     bit [15:0] seq;
     bit [31:0] tag;
     longint    post_index;
+    longint    posted_at;
   endclass
 
   plan    plans [$];
@@ -948,15 +960,53 @@ module rmu_tb;
     if (post)
       void'(post_recv(p.tag, peer));
     p.post_index = posts_accepted + post_q.size();
+    p.posted_at = 0;
     return p;
+  endfunction
+
+  // Fixed striping: fragment i of a message goes on rail (start + i) mod gen_rails, and the start moves on by
+  // one for each message. The fragments are queued in index order or shuffled.
+  bit gen_fixed = 0;
+  bit gen_shuffle = 0;
+  int gen_rails = 8;
+  int gen_start = 0;
+
+  function automatic void queue_fixed(plan p);
+    int order [$];
+    for (int i = 0; i < p.frags; i++)
+      order.push_back(i);
+    if (gen_shuffle) begin
+      for (int i = p.frags - 1; i > 0; i--) begin
+        int j = $urandom_range(i);
+        int swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+    end
+    foreach (order[k])
+      void'(queue_frag((gen_start + order[k]) % gen_rails, p.key, order[k], p.frags - 1, p.ordered, p.peer, p.seq,
+                       p.tag));
+    gen_start = (gen_start + 1) % gen_rails;
+  endfunction
+
+  // Move the oldest message to the rails once its post has been accepted gen_post_lead cycles ago.
+  int gen_post_lead = 0;
+
+  function automatic bit release_one();
+    plan p;
+    if (plans.size() == 0 || plans[0].post_index > posts_accepted || cycle < plans[0].posted_at + gen_post_lead)
+      return 0;
+    p = plans.pop_front();
+    if (gen_fixed)
+      queue_fixed(p);
+    else
+      queue_striped(p.key, p.frags, p.ordered, p.peer, p.seq, p.tag);
+    return 1;
   endfunction
 
   // move messages whose posts are accepted to the rails
   function automatic void release_plans();
-    while (plans.size() > 0 && plans[0].post_index <= posts_accepted) begin
-      plan p = plans.pop_front();
-      queue_striped(p.key, p.frags, p.ordered, p.peer, p.seq, p.tag);
-    end
+    while (release_one());
   endfunction
 
   function automatic bit rails_empty();
@@ -1090,14 +1140,18 @@ module rmu_tb;
   int gen_ordered_pct = 0;
   int gen_peers = 0;
   int gen_depth = 0;
+  int gen_posts_ahead = 0;
 
+  // Messages are planned, and their receives posted, until gen_depth fragments a rail wait, or until
+  // gen_posts_ahead messages wait when that is set. With gen_posts_ahead, messages move to the rails one at a
+  // time while the rails hold fewer than gen_depth fragments each.
   task automatic generate_traffic();
     int total = 0;
     int queued = 0;
     if (gen_on) begin
       foreach (plans[i])
         total += plans[i].frags;
-      while (total < gen_depth * 8 && plans.size() < 32) begin
+      while (gen_posts_ahead > 0 ? plans.size() < gen_posts_ahead : (total < gen_depth * 8 && plans.size() < 32)) begin
         int frags = $urandom_range(gen_max_frags, gen_min_frags);
         bit [7:0] peer = 8'($urandom_range(gen_peers - 1));
         bit ordered = ($urandom_range(99) < gen_ordered_pct);
@@ -1111,7 +1165,15 @@ module rmu_tb;
     if (gen_on || plans.size() > 0) begin
       for (int r = 0; r < 8; r++)
         queued += rail_q[r].size();
-      if (queued < gen_depth * 8)
+      if (gen_posts_ahead > 0) begin
+        while (queued < gen_depth * gen_rails && plans.size() > 0) begin
+          int frags = plans[0].frags;
+          if (!release_one())
+            break;
+          queued += frags;
+        end
+      end
+      else if (queued < gen_depth * 8)
         release_plans();
     end
   endtask
@@ -1119,51 +1181,105 @@ module rmu_tb;
 
   // runs
 
+  // Read the lookups taken and retried at each bank, and each rail's descriptors and dropped fragments. Each
+  // window reads them at its start and end, in the same order, so every difference spans about the window.
+  task automatic read_rate_counters(output bit [31:0] raw [32]);
+    for (int u = 0; u < 8; u++) begin
+      axi_read(REG_BANK + 12'(16 * u), raw[u]);
+      axi_read(REG_BANK + 12'(16 * u + 4), raw[8 + u]);
+      axi_read(REG_RAIL + 12'(16 * u), raw[16 + u]);
+      axi_read(REG_RAIL + 12'(16 * u + 8), raw[24 + u]);
+    end
+  endtask
+
+  function automatic void report_rate_counters(string traffic, bit [31:0] first [32], bit [31:0] last [32]);
+    longint sum [4] = '{default: 0};
+    for (int i = 0; i < 32; i++)
+      sum[i / 8] += (i < 24) ? longint'(last[i] - first[i]) : longint'(16'(last[i] - first[i]));
+    $display("%s: %.2f lookups taken and %.2f retried at the banks per descriptor, %0d fragments dropped at the rails",
+             traffic, real'(sum[0]) / real'(sum[2]), real'(sum[1]) / real'(sum[2]), sum[3]);
+  endfunction
+
+  // Unordered messages of 8 to 64 fragments on every rail at line rate, with 24 receives posted ahead, each
+  // accepted at least 20 cycles before its message goes to the rails. The fragments are striped over the rails
+  // in index order, then shuffled. The run's figure is the lower of the two rates, since a sender may use either.
   task automatic run_workload();
-    longint window;
+    longint index_rate;
+    longint random_rate;
     longint rate;
     gen_min_frags = 8;
     gen_max_frags = 64;
-    gen_ordered_pct = 30;
+    gen_ordered_pct = 0;
     gen_peers = 64;
     gen_depth = 24;
+    gen_posts_ahead = 24;
+    gen_post_lead = 20;
+    gen_fixed = 1;
+    gen_rails = 8;
+    gen_shuffle = 0;
     gen_on = 1;
     running = 1;
-    step(2000);
-    window = 8000;
-    window_start = cycle;
-    window_end = cycle + window;
-    window_places = 0;
-    window_descs = 0;
-    for (int r = 0; r < 8; r++)
-      starved[r] = 0;
-    $display("steady window from cycle %0d for %0d cycles", window_start, window);
     fork
       read_counters_live();
       write_epoch_live();
     join_none
-    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    workload_window("index", 1, index_rate);
+    gen_shuffle = 1;
+    workload_window("random", 0, random_rate);
+    running = 0;
+    gen_on = 0;
+    drain();
+    rate = (random_rate < index_rate) ? random_rate : index_rate;
+    $display("messages dropped in the run: %0d of %0d", model.by_status[ST_DROPPED], model.completions);
+    $display("FIGURE placements_per_kcycle %0d", rate);
+    $display("FIGURE cycles %0d", cycle);
+    if (rate < 3100)
+      $display("note: placements_per_kcycle %0d is below the 3,100 goal", rate);
+  endtask
+
+  // Warm up for 4,000 cycles in the current fragment order, then count placements over 20,000 cycles. The
+  // window of the index order is the one that the power script reads.
+  task automatic workload_window(string order, bit power_window, output longint rate);
+    longint window = 20000;
+    bit [31:0] counts_before [32];
+    bit [31:0] counts_after [32];
+    step(4000);
+    window_start = cycle;
+    window_end = cycle + window;
+    window_places = 0;
+    window_descs = 0;
+    window_drops = 0;
+    window_dropped_msgs = 0;
+    for (int r = 0; r < 8; r++) begin
+      starved[r] = 0;
+      credit_stalls[r] = 0;
+    end
+    $display("%s order: steady window from cycle %0d for %0d cycles", order, window_start, window);
+    if (power_window)
+      $display("FIGURE window_start_ns %0d", longint'($realtime));
+    fork
+      read_rate_counters(counts_before);
+    join_none
     for (int i = 0; i < 8; i++) begin
       step(window / 8);
       $display("cycle %0d: %0d placements in window, %0d completions", cycle, window_places, cmpl_count);
     end
-    $display("FIGURE window_end_ns %0d", longint'($realtime));
-    running = 0;
-    gen_on = 0;
+    if (power_window)
+      $display("FIGURE window_end_ns %0d", longint'($realtime));
     rate = window_places * 1000 / window;
+
+    // report the window
+    read_rate_counters(counts_after);
     for (int r = 0; r < 8; r++) begin
       if (starved[r] > 0)
         $display("note: rail %0d sender had credits and no descriptor in %0d cycles", r, starved[r]);
       $display("rail %0d: waited for a credit in %0d of %0d rx cycles of the window", r, credit_stalls[r],
                longint'(real'(window) / 2.56));
     end
-    drain();
-    $display("descriptors sent in the window: %0d a kcycle; messages dropped: %0d of %0d", window_descs * 1000 / window,
-             model.by_status[ST_DROPPED], model.completions);
-    $display("FIGURE placements_per_kcycle %0d", rate);
-    $display("FIGURE cycles %0d", cycle);
-    if (rate < 3100)
-      $display("note: placements_per_kcycle %0d is below the 3,100 goal", rate);
+    $display("%s order: %0d descriptors a kcycle sent, %0d fragments dropped in %0d messages completed dropped",
+             order, window_descs * 1000 / window, window_drops, window_dropped_msgs);
+    report_rate_counters({order, " order"}, counts_before, counts_after);
+    $display("FIGURE placements_per_kcycle_%s_order %0d", order, rate);
   endtask
 
   // Read the rail descriptor counters while traffic runs. Each read lies between the descriptors sent when it
@@ -1277,6 +1393,7 @@ module rmu_tb;
   endfunction
 
   task automatic run_latency();
+    longint seven_rate;
     real latency;
     real worst;
     real best;
@@ -1412,17 +1529,53 @@ module rmu_tb;
                      cycle - start));
     drain();
 
-    // the smallest message that the specification runs at line rate, 7 fragments striped over every rail
+    // The smallest message that the specification runs at line rate: 7 fragments striped over the rails, each
+    // receive posted just before its message
     gen_min_frags = 7;
     gen_max_frags = 7;
     gen_ordered_pct = 0;
     gen_peers = 64;
     gen_depth = 16;
+    gen_posts_ahead = 2;
+    gen_post_lead = 0;
+    gen_fixed = 1;
     gen_on = 1;
-    step(600);
+    if (!$value$plusargs("seven_rails=%d", gen_rails))
+      gen_rails = 8;
+    seven_rate = 1 << 30;
+    for (int shuffle = 0; shuffle < 2; shuffle++) begin
+      longint rate;
+      string order;
+      if (shuffle)
+        order = "random";
+      else
+        order = "index";
+      gen_shuffle = shuffle;
+      seven_fragment_window(order, rate);
+      if (rate < seven_rate)
+        seven_rate = rate;
+    end
+    gen_on = 0;
+    // The line-rate bar for 7-fragment messages is held by a sign-off goal on this figure, so
+    // that a miss stays visible while the other checks of this run still gate the bench.
+    $display("FIGURE seven_fragment_placements_per_kcycle %0d", seven_rate);
+    if (seven_rate < 3100)
+      $display("7-fragment messages reach %0d placements a kcycle, below line rate (3,100)", seven_rate);
+    drain();
+  endtask
+
+  // Warm up for 4,000 cycles, then count placements of 7-fragment messages over 20,000 cycles.
+  task automatic seven_fragment_window(string order, output longint rate);
+    longint window = 20000;
+    string traffic = $sformatf("%0d rails, %s order", gen_rails, order);
+    bit [31:0] counts_before [32];
+    bit [31:0] counts_after [32];
+    step(4000);
     window_start = cycle;
-    window_end = cycle + 2000;
+    window_end = cycle + window;
     window_places = 0;
+    window_descs = 0;
+    window_drops = 0;
     window_posts = 0;
     window_post_stalls = 0;
     running = 1;
@@ -1430,19 +1583,21 @@ module rmu_tb;
       starved[r] = 0;
       credit_stalls[r] = 0;
     end
-    step(2000);
+    fork
+      read_rate_counters(counts_before);
+    join_none
+    step(window);
     running = 0;
-    gen_on = 0;
-    $display("7-fragment messages: %0d posts accepted, post_ready low with a post offered in %0d of 2000 cycles",
-             window_posts, window_post_stalls);
-    $display("rail 0 sender: %0d rx cycles without a descriptor, %0d waiting for a credit", starved[0],
+    rate = window_places * 1000 / window;
+    read_rate_counters(counts_after);
+    $display("7-fragment messages, %s: %0d placements a kcycle, %0d descriptors a kcycle, %0d fragments dropped",
+             traffic, rate, window_descs * 1000 / window, window_drops);
+    $display("  %0d posts accepted, post_ready low with a post offered in %0d of %0d cycles", window_posts,
+             window_post_stalls, window);
+    $display("  rail 0 sender: %0d rx cycles without a descriptor, %0d waiting for a credit", starved[0],
              credit_stalls[0]);
-    // The line-rate bar for 7-fragment messages is held by a sign-off goal on this figure, so
-    // that a miss stays visible while the other checks of this run still gate the bench.
-    $display("FIGURE seven_fragment_placements_per_kcycle %0d", window_places / 2);
-    if (window_places / 2 < 3100)
-      $display("7-fragment messages reach %0d placements a kcycle, below line rate (3,100)", window_places / 2);
-    drain();
+    report_rate_counters({"  ", traffic}, counts_before, counts_after);
+    $display("FIGURE seven_fragment_placements_per_kcycle_%s_order %0d", order, rate);
   endtask
 
   // traffic with each rail's reset, with messages held open across it
