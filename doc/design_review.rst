@@ -31,7 +31,7 @@ will hold it.
      - high
      - Each bank arbiter picks one message a cycle and accepts every lookup
        for it, one per rail, applied as one read-modify-write.
-     - ``test=workload`` (3,121 placements a kcycle, goal
+     - ``test=workload`` (``FIGURE placements_per_kcycle``, goal
        ``bench_placements_per_kcycle`` at least 3,100)
    * - R2
      - A one-fragment message, or one whose fragments all read the slot
@@ -334,10 +334,11 @@ will hold it.
    * - F10
      - Messages of 7 fragments over every rail, with receives posted
        alongside, were said to run at line rate because the match unit
-       keeps up (0.5 messages a cycle). The latency run measures 2,676 of
-       3,125 placements a kcycle. About 77% of the fragments reach their
-       bank before the match and are looked up twice, and row conflicts at
-       the banks retry most of the rest.
+       keeps up (0.5 messages a cycle). The latency run measures about
+       2,600 of 3,125 placements a kcycle (see Throughput in the
+       specification). Most fragments reach their bank before the match and
+       are looked up twice, and row conflicts at the banks retry many of the
+       rest.
      - medium
      - Not met. The 7-fragment figure is stated as a necessary condition
        only, with the measured rate and its cause. Picking headers only at

@@ -487,9 +487,9 @@ Throughput
 ----------
 
 At line rate the eight rails deliver 8 x 390.625 MHz = 3.125 fragments per
-core cycle. The workload run (``test=workload``, messages of 8 to 64
-fragments) measures 3,121 placements per 1,000 core cycles
-(``FIGURE placements_per_kcycle``), against a goal of at least 3,100.
+core cycle. The goal is at least 3,100 placements per 1,000 core cycles
+(``bench_placements_per_kcycle``), and the same bar is set for messages of 7
+fragments (``bench_seven_fragment_placements_per_kcycle``).
 
 Every message needs one search, which reads all four ways, and one posted
 receive, which writes one way. Both use the single port of the way SRAMs, so
@@ -498,46 +498,114 @@ a cycle a message must therefore have at least 3.125 / 0.5 = 6.25, that is 7
 fragments, for the match unit to keep up. That is a necessary condition, not
 a sufficient one.
 
-The latency run measures the rates below.
+The rates depend on the traffic, so each figure below comes with its own.
+For the fragment rates every rail is driven at line rate, with its
+``rx_clk`` within 100 ppm of 390.625 MHz, and its sender has a descriptor
+ready whenever it holds a credit. Messages are unordered. Fragment i of a
+message is sent on rail (s + i) mod 8, where s moves on by one for each
+message. In index order each rail sends its fragments of a message in
+ascending index, so the header leaves first. In random order every message
+is sent in its own random permutation, each fragment still on its rail. Each window lasts 20,000 core cycles and follows 4,000
+cycles of the same traffic. The workload run (``test=workload``) keeps 24
+receives posted ahead of their messages, each accepted at least 20 cycles
+before its message goes to the rails. The latency run (``test=latency``)
+posts each receive just before its message, with at most two such posts
+waiting.
 
 .. list-table::
    :header-rows: 1
 
    * - Traffic
      - Figure
-     - Measured
-   * - one-fragment messages, receives posted ahead
-     - ``messages_per_kcycle_posted_ahead``
-     - 687 messages
-   * - one-fragment messages, each receive posted alongside its message
-     - ``messages_per_kcycle``
-     - 463 messages
-   * - 7-fragment messages over every rail, receives alongside
-     - ``seven_fragment_placements_per_kcycle``
-     - 2,676 placements (382 messages)
+     - Seed 1
+     - Seeds 1 to 6
+   * - 8 to 64 fragments, index order (``test=workload``)
+     - ``placements_per_kcycle_index_order``
+     - 3,102
+     - 3,050 to 3,102
+   * - 8 to 64 fragments, random order (``test=workload``)
+     - ``placements_per_kcycle_random_order``
+     - 3,005
+     - 3,004 to 3,017
+   * - 7 fragments, index order (``test=latency``)
+     - ``seven_fragment_placements_per_kcycle_index_order``
+     - 2,613
+     - 2,599 to 2,633
+   * - 7 fragments, random order (``test=latency``)
+     - ``seven_fragment_placements_per_kcycle_random_order``
+     - 2,618
+     - 2,609 to 2,627
+
+``FIGURE placements_per_kcycle`` is the lower of the two workload windows,
+and ``FIGURE seven_fragment_placements_per_kcycle`` the lower of the two
+7-fragment windows, because a sender may use either order. With seed 1 (the
+sign-off run) they are 3,005 and 2,613, so neither goal is met. With
+``+seven_rails=7`` the latency run stripes its 7-fragment messages over rails
+0 to 6 and leaves rail 7 idle. It then measures 2,413 to 2,438 placements
+(seeds 1 to 3), against 2,734 offered.
+
+The latency run also measures one-fragment messages, which show the match
+unit's rate:
+
+* 687 messages per 1,000 cycles (``messages_per_kcycle_posted_ahead``) with
+  320 receives posted before any message is sent, counted over 400 cycles,
+* 463 (``messages_per_kcycle``) with each receive posted just before its
+  message, counted until all 320 messages complete.
 
 With receives posted ahead the match unit only searches, and the rate is set
 by the one header a cycle that the cluster takes and by the banks. With
-receives alongside it stays under the 0.5 a cycle of the single port.
+receives alongside it stays under the 0.5 a cycle of the single port. Alone,
+with posts and headers offered every cycle, the match unit sustains 0.496
+searches and 0.495 posts a cycle (run bench-rate).
 
-Messages of 7 fragments do not reach line rate. They reach 2,676 of 3,125
-placements per 1,000 cycles (86%), so the line-rate figure of the plan is not
-met. The miss is held by a sign-off goal on this figure (at least 3,100) and
-listed in ``signoff/pending``. The limit is the rails' lookup slots, not the
-match unit, which sustains 0.496 searches and 0.495 posts a cycle when both
-are offered every cycle (run bench-rate). A message striped over seven rails
-arrives within about one ``rx_clk`` cycle. Its match operation updates the
-slot 15 cycles after its header's lookup left the rail (see First-pass
-latency), so every fragment looked up within about 12 cycles of its header
-reads the slot before the match. In the latency run about 77% of the
-fragments are looked up twice, answered ``held`` and then replayed (run
-bench-rate). At line
-rate a rail delivers 0.39 fragments a cycle, so held and replayed fragments
-alone take about 0.7 of its one lookup a cycle. The rest must carry the
-retries, most of them row conflicts, because a bank takes one row a cycle.
-Longer messages reach line rate, because their later fragments arrive after
-the match and are placed at once. Shorter messages are throttled through
-``retry`` and the senders' credits.
+The fragment rates are limited by the rails, not by the match unit. The
+release for a message reaches the rails 18 cycles after its header's lookup
+(see First-pass latency), and by then a message of 36 fragments, the mean of
+the workload, has arrived in full. Every fragment looked up before the
+release is answered ``held`` and replayed, so it takes two lookups. Each
+window of both runs prints the lookups taken and retried at the banks for
+each descriptor, read from the bank and rail counters. Over seeds 1 to 6
+they are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Lookups taken per descriptor
+     - Retried per descriptor
+     - Descriptors per 1,000 cycles
+     - Fragments dropped in the window
+   * - 8 to 64 fragments, index order
+     - 1.67 to 1.69
+     - 0.20 to 0.23
+     - 3,116 to 3,120
+     - 371 to 1,304
+   * - 8 to 64 fragments, random order
+     - 1.84 to 1.86
+     - 0.20 to 0.21
+     - 3,105 to 3,112
+     - 1,807 to 2,086
+   * - 7 fragments, 8 rails
+     - 1.85 to 1.86
+     - 0.85 to 0.88
+     - 2,601 to 2,635
+     - 16 to 63
+
+Replays and retries go ahead of new descriptors on a rail's one lookup a
+cycle, so the descriptor FIFOs fill and the senders wait for credits. With 7
+fragments a rail needs about 2.7 lookups for each descriptor and takes 0.33
+descriptors a cycle, which uses about 0.89 of its lookup slot. Over seven
+rails it takes 0.35 descriptors a cycle at 2.56 lookups each, the same 0.89.
+Most of the retries are row conflicts, because a bank takes one row a cycle.
+Longer messages reach closer to line rate, because their later fragments
+arrive after the release and are placed at once.
+
+In the workload the larger loss is the hold buffer. A fragment answered
+``held`` when its rail's 15 entries are full is dropped, and its message
+completes ``dropped``. In random order the header comes on average halfway
+through its message, so more fragments wait for it and more are dropped.
+Together with the descriptors lost to credit waits, the drops account for
+the 3,004 to 3,017 placements of random order.
 
 Resets
 ------
