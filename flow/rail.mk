@@ -45,13 +45,14 @@ $(RAIL_BUILD)/%: FLOW_MAX_LAYER = M6
 RAIL_TCL_COMMON = flow/common/load.tcl
 
 # Floorplan
-# The outline holds 1.30 times the synthesized cell area at 58% utilisation, since scan, port buffers, the clock
-# trees, repair and hold buffers grow the netlist by that much before routing (1.27 measured after the trees with
-# the plan's 1.25). The height follows the plan's 72 x 98 um tile.
-RAIL_FLOORPLAN_VARS = $(RAIL_STAGE_VARS) FLOOR_UTILISATION FLOOR_GROWTH FLOOR_ASPECT FLOOR_MARGIN TAP_DISTANCE
-$(RAIL_BUILD)/%: FLOOR_UTILISATION = 58
-$(RAIL_BUILD)/%: FLOOR_GROWTH = 1.30
-$(RAIL_BUILD)/%: FLOOR_ASPECT = 1.36
+# The outline is the one fixed at RTL freeze: 1.30 times the synthesized cell area of then (1,946.6 um2) at 58%
+# utilisation, since scan, port buffers, the clock trees, repair and hold buffers grow the netlist by that much
+# before routing, at the aspect of the plan's 72 x 98 um tile, snapped to whole sites and an even number of rows.
+# A later RTL change fills it further rather than moving the outline, which the top's floorplan and the
+# specification's die area of at most 4,670 um2 are built on.
+RAIL_FLOORPLAN_VARS = $(RAIL_STAGE_VARS) FLOOR_CORE_WIDTH FLOOR_CORE_HEIGHT FLOOR_MARGIN TAP_DISTANCE
+$(RAIL_BUILD)/%: FLOOR_CORE_WIDTH = 56.646
+$(RAIL_BUILD)/%: FLOOR_CORE_HEIGHT = 77.220
 $(RAIL_BUILD)/%: FLOOR_MARGIN = 1.08
 $(RAIL_BUILD)/%: TAP_DISTANCE = 24
 

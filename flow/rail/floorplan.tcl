@@ -5,28 +5,21 @@ source flow/common/scan_flops.tcl
 load_design
 read_constraints $::env(FLOW_SDC)
 
-# Size the core from the synthesized area
+# Report the synthesized area against the fixed core
 set block [ord::get_db_block]
 set synth_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set synth_area [expr {$synth_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set growth $::env(FLOOR_GROWTH)
-set utilisation [expr {$::env(FLOOR_UTILISATION) / 100.0}]
-set core_area [expr {$growth * $synth_area / $utilisation}]
-set aspect $::env(FLOOR_ASPECT)
-
-# Snap the core to whole sites and an even number of rows
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect * $core_width / (2 * $row_height)) * 2 * $row_height}]
+set core_width $::env(FLOOR_CORE_WIDTH)
+set core_height $::env(FLOOR_CORE_HEIGHT)
 set margin $::env(FLOOR_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "synthesized area %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
-  $synth_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+puts [format "synthesized area %.1f um2, %.1f%% of core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
+  $synth_area [expr {100.0 * $synth_area / ($core_width * $core_height)}] $core_width $core_height \
+  [expr {$core_width * $core_height}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
