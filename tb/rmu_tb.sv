@@ -3486,6 +3486,85 @@ module rmu_tb;
     drain();
   endtask
 
+  // Rail 0 holds fourteen fragments of message L and then one of message H, so that H's fragment takes the top
+  // entry of its hold buffer. Rail 0 and rails 2 to 7 then stream matched messages into L's bank, where each rail
+  // wins about one lookup in seven, and rail 1 sends H's header and then L's. H is released a few cycles before L,
+  // so its fragment goes out in the batch ahead of L's fourteen. H must complete within 100 core cycles of the rx
+  // edge that samples its header: the 44 of a first pass at the ports, and 56 for rail 0 to free an in-flight entry
+  // while its lookups lose at the busy bank (seven rails, each lookup answered after 8 cycles). Replayed behind L's
+  // fragments, H's would wait for fourteen of rail 0's wins there.
+  localparam int HOLD_REPLAY_BOUND = FIRST_PASS_LIMIT + 7 * 8;
+
+  task automatic run_hold_replay();
+    real worst = 0.0;
+    for (int round = 0; round < 6; round++) begin
+      int bank = (3 * round + 1) % 8;
+      int rails [7] = '{0, 2, 3, 4, 5, 6, 7};
+      plan held = new_plan(2, 0, 8'd100, (bank + 4) % 8);
+      plan lead = new_plan(15, 0, 8'd101, bank);
+      plan stream [7];
+      desc_item item;
+      desc_item header;
+      int mark = done_mark(held.key);
+      real took;
+      foreach (stream[i])
+        stream[i] = new_plan(64, 0, 8'(102 + i), bank);
+      wait_posts();
+
+      // the streamed messages matched first, so that their other fragments are placed
+      foreach (stream[i])
+        void'(queue_frag(rails[i], stream[i].key, 0, 63, 0, stream[i].peer, stream[i].seq, stream[i].tag));
+      foreach (stream[i])
+        wait_placed(stream[i].key, 0, 2000);
+
+      // L's fragments 1 to 14 held on rail 0 in entries 0 to 13, then H's in entry 14
+      for (int i = 1; i < 15; i++)
+        void'(queue_frag(0, lead.key, i, 14, 0, 8'd0, 16'd0, 32'd0));
+      item = queue_frag(0, held.key, 1, 1, 0, 8'd0, 16'd0, 32'd0);
+      wait_sent(item);
+      step(60);
+
+      // contend for L's bank, then release H and L in this order
+      foreach (stream[i]) begin
+        for (int j = 1; j < 64; j++)
+          void'(queue_frag(rails[i], stream[i].key, j, 63, 0, 8'd0, 16'd0, 32'd0));
+      end
+      step(150);
+      lookup_forget(held.key, 1);
+      for (int i = 1; i < 15; i++)
+        lookup_forget(lead.key, i);
+      lookup_watch = 1;
+      model.expect_status(held.key, ST_OK);
+      model.expect_status(lead.key, ST_OK);
+      header = queue_frag(1, held.key, 0, 1, 0, held.peer, held.seq, held.tag);
+      void'(queue_frag(1, lead.key, 0, 14, 0, lead.peer, lead.seq, lead.tag));
+      wait_done(held.key, 3000, mark);
+      lookup_watch = 0;
+      took = cmpl_cycles(held.key, header);
+      if (took > worst)
+        worst = took;
+
+      // replays of L that went out ahead of H's, as the lookup probes saw them
+      if (lookup_probes > 0 && lookup_ns.exists({held.key, 6'd1})) begin
+        real replayed = lookup_ns[{held.key, 6'd1}][0];
+        int ahead = 0;
+        for (int i = 1; i < 15; i++) begin
+          if (lookup_ns.exists({lead.key, 6'(i)}) && lookup_ns[{lead.key, 6'(i)}][0] < replayed)
+            ahead++;
+        end
+        $display("hold_replay round %0d: %0d of L's fragments replayed ahead of H's", round, ahead);
+      end
+      $display("hold_replay round %0d: bank %0d contended, H (key %0d) completes %.1f core cycles after its header was sampled",
+               round, bank, held.key, took);
+      if (took > real'(HOLD_REPLAY_BOUND))
+        fail($sformatf("key %0d completes %.1f core cycles after its header was sampled, at most %0d: its fragment held on rail 0 and released first is replayed behind fragments released after it (hold buffer replay batches)",
+                       held.key, took, HOLD_REPLAY_BOUND));
+      drain();
+    end
+    $display("hold_replay: worst %.1f core cycles from H's header to its completion, at most %0d", worst,
+             HOLD_REPLAY_BOUND);
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3519,6 +3598,7 @@ module rmu_tb;
       "deferred_resend": run_deferred_resend();
       "reset_rx_record": run_reset_rx_record();
       "reset_core_ready": run_reset_core_ready();
+      "hold_replay": run_hold_replay();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
