@@ -3565,6 +3565,97 @@ module rmu_tb;
              HOLD_REPLAY_BOUND);
   endtask
 
+  // Peer A's headers 2 to 17 ahead of its epoch fill the wait list, so peer B's headers E+1 and E+2 in bank 4, rows
+  // 40 and 20, are deferred. Rails 2 to 7 then keep one-fragment messages without a receive streaming into bank 4,
+  // so that a header for the bank is nearly always answered retry, and header E is sent on rail 0. E+1 must be
+  // searched again and complete within 5,000 cycles of E's completion, and E+2 within as many of E+1's. That is
+  // one pass of the bank's probe (128 probes at most 19 cycles apart, 2,432 cycles), as much again for each probe
+  // to let one header of the stream go first, and the search itself. From row 40 the probe reaches row 20 only
+  // late in its pass.
+  localparam int DEFER_STREAM_BOUND = 5000;
+
+  task automatic run_deferred_stream();
+    bit [7:0] peer_a = 8'd110;
+    bit [7:0] peer_b = 8'd111;
+    bit [7:0] peer_s = 8'd112;
+    bit [31:0] tag_s = free_tag(3);
+    int bank = 4;
+    int rows [2] = '{40, 20};
+    plan a [$];
+    plan b [$];
+    plan head;
+    bit [31:0] deferrals_before;
+    bit [31:0] deferrals_after;
+    longint last_done;
+    $display("deferred_stream: peer %0d's headers in bank %0d deferred while headers stream into it", peer_b, bank);
+    for (int i = 0; i < WAIT_LIST_DEPTH + 2; i++)
+      a.push_back(new_plan(1, 1, peer_a, (bank + 1 + i % 7) % 8));
+    head = new_plan(1, 1, peer_b, (bank + 3) % 8);
+    foreach (rows[i])
+      b.push_back(slot_plan(peer_b, bank, rows[i]));
+    foreach (b[i]) begin
+      if (b[i] == null)
+        give_up("deferred_stream: a slot of the bank is taken");
+    end
+    wait_posts();
+
+    // fill the wait list, then defer B's headers
+    for (int i = 2; i < a.size(); i++)
+      void'(queue_frag(i % 8, a[i].key, 0, 0, 1, a[i].peer, a[i].seq, a[i].tag));
+    step(300);
+    axi_read(REG_MATCH + 12'h008, deferrals_before);
+    foreach (b[i])
+      void'(queue_frag(i, b[i].key, 0, 0, 1, b[i].peer, b[i].seq, b[i].tag));
+    step(200);
+    axi_read(REG_MATCH + 12'h008, deferrals_after);
+    $display("deferred_stream: %0d deferrals for B's %0d headers", deferrals_after - deferrals_before, b.size());
+    if (deferrals_after - deferrals_before < b.size())
+      fail($sformatf("deferred_stream: %0d deferrals for %0d headers behind a full wait list",
+                     deferrals_after - deferrals_before, b.size()));
+
+    // keep two messages queued on each of rails 2 to 7
+    stream_on = 1;
+    fork
+      while (stream_on) begin
+        for (int r = 2; r < 8; r++) begin
+          while (rail_q[r].size() < 2) begin
+            int key = free_key(bank);
+            if (key < 0)
+              break;
+            void'(queue_frag(r, 10'(key), 0, 0, 0, peer_s, 16'd0, tag_s));
+          end
+        end
+        step();
+      end
+    join_none
+    step(300);
+
+    // header E, then each deferred header within the bound of the completion before it
+    void'(queue_frag(0, head.key, 0, 0, 1, head.peer, head.seq, head.tag));
+    wait_done(head.key, 1000);
+    last_done = model.key_q[head.key][$].done_at;
+    $display("deferred_stream: msg_seq %0d completed at cycle %0d", head.seq, last_done);
+    foreach (b[i]) begin
+      while (model.key_busy(b[i].key) && cycle < last_done + DEFER_STREAM_BOUND)
+        step();
+      if (model.key_busy(b[i].key)) begin
+        fail($sformatf("peer %0d msg_seq %0d (key %0d, bank %0d row %0d) still open %0d cycles after msg_seq %0d completed, while headers stream into its bank; a deferred header must be searched again",
+                       peer_b, b[i].seq, b[i].key, bank, rows[i], DEFER_STREAM_BOUND, b[i].seq - 16'd1));
+        break;
+      end
+      $display("deferred_stream: msg_seq %0d (row %0d) completed at cycle %0d, %0d after msg_seq %0d", b[i].seq,
+               rows[i], model.key_q[b[i].key][$].done_at, model.key_q[b[i].key][$].done_at - last_done,
+               b[i].seq - 16'd1);
+      last_done = model.key_q[b[i].key][$].done_at;
+    end
+    stream_on = 0;
+
+    // let A's headers go
+    void'(queue_frag(1, a[0].key, 0, 0, 1, a[0].peer, a[0].seq, a[0].tag));
+    void'(queue_frag(0, a[1].key, 0, 0, 1, a[1].peer, a[1].seq, a[1].tag));
+    drain();
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3599,6 +3690,7 @@ module rmu_tb;
       "reset_rx_record": run_reset_rx_record();
       "reset_core_ready": run_reset_core_ready();
       "hold_replay": run_hold_replay();
+      "deferred_stream": run_deferred_stream();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
