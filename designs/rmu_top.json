@@ -170,8 +170,8 @@
       "+test=bank_hazards +then=deferred_resend",
       "+test=backpressure +then=placement_order",
       "+test=config",
-      "+test=faults",
-      "+test=model_traces"
+      "+test=faults +then=deferred_stream",
+      "+test=model_traces +then=hold_replay"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,7 +12,8 @@ import json
 BENCH_RUNS = [
     "workload", "idle", "latency", "reset_rx +then=reset_rx_record", "reset_core +then=reset_core_ready",
     "reset_cfg", "ordering +then=post_stream", "bank_hazards +then=deferred_resend",
-    "backpressure +then=placement_order", "config", "faults", "model_traces",
+    "backpressure +then=placement_order", "config", "faults +then=deferred_stream",
+    "model_traces +then=hold_replay",
 ]
 
 

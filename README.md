@@ -146,6 +146,8 @@ alone, for example `make bench BENCH_RUN=test=post_stream`.
 | `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles |
 | `reset_rx_record` | `reset_rx` | an `ok` record held at the output across a rail reset is not delivered after `desc_ready` rises with placements flushed |
 | `reset_core_ready` | `reset_core` | `desc_ready` is low from the first `rx_clk` edge after `core_rst_n` asserts, which every run checks |
+| `hold_replay` | `model_traces` | a fragment held at the top of a rail's hold buffer and released first is replayed ahead of fourteen below it released later, while the rail's lookups lose at a busy bank, so its message completes within 100 core cycles of its header |
+| `deferred_stream` | `faults` | two deferred headers in one bank are each searched again within 5,000 cycles of the completion before them while headers stream into the bank |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
