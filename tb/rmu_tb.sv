@@ -3641,6 +3641,176 @@ module rmu_tb;
     drain();
   endtask
 
+  // Rail 0 holds fourteen fragments of message L and then one of message H, so that H's fragment takes the top
+  // entry of its hold buffer. Rail 0 and rails 2 to 7 then stream matched messages into L's bank, where each rail
+  // wins about one lookup in seven, and rail 1 sends H's header and then L's. H is released a few cycles before L,
+  // so its fragment goes out in the batch ahead of L's fourteen. H must complete within 100 core cycles of the rx
+  // edge that samples its header: the 44 of a first pass at the ports, and 56 for rail 0 to free an in-flight entry
+  // while its lookups lose at the busy bank (seven rails, each lookup answered after 8 cycles). Replayed behind L's
+  // fragments, H's would wait for fourteen of rail 0's wins there.
+  localparam int HOLD_REPLAY_BOUND = FIRST_PASS_LIMIT + 7 * 8;
+
+  task automatic run_hold_replay();
+    real worst = 0.0;
+    for (int round = 0; round < 6; round++) begin
+      int bank = (3 * round + 1) % 8;
+      int rails [7] = '{0, 2, 3, 4, 5, 6, 7};
+      plan held = new_plan(2, 0, 8'd100, (bank + 4) % 8);
+      plan lead = new_plan(15, 0, 8'd101, bank);
+      plan stream [7];
+      desc_item item;
+      desc_item header;
+      int mark = done_mark(held.key);
+      real took;
+      foreach (stream[i])
+        stream[i] = new_plan(64, 0, 8'(102 + i), bank);
+      wait_posts();
+
+      // the streamed messages matched first, so that their other fragments are placed
+      foreach (stream[i])
+        void'(queue_frag(rails[i], stream[i].key, 0, 63, 0, stream[i].peer, stream[i].seq, stream[i].tag));
+      foreach (stream[i])
+        wait_placed(stream[i].key, 0, 2000);
+
+      // L's fragments 1 to 14 held on rail 0 in entries 0 to 13, then H's in entry 14
+      for (int i = 1; i < 15; i++)
+        void'(queue_frag(0, lead.key, i, 14, 0, 8'd0, 16'd0, 32'd0));
+      item = queue_frag(0, held.key, 1, 1, 0, 8'd0, 16'd0, 32'd0);
+      wait_sent(item);
+      step(60);
+
+      // contend for L's bank, then release H and L in this order
+      foreach (stream[i]) begin
+        for (int j = 1; j < 64; j++)
+          void'(queue_frag(rails[i], stream[i].key, j, 63, 0, 8'd0, 16'd0, 32'd0));
+      end
+      step(150);
+      lookup_forget(held.key, 1);
+      for (int i = 1; i < 15; i++)
+        lookup_forget(lead.key, i);
+      lookup_watch = 1;
+      model.expect_status(held.key, ST_OK);
+      model.expect_status(lead.key, ST_OK);
+      header = queue_frag(1, held.key, 0, 1, 0, held.peer, held.seq, held.tag);
+      void'(queue_frag(1, lead.key, 0, 14, 0, lead.peer, lead.seq, lead.tag));
+      wait_done(held.key, 3000, mark);
+      lookup_watch = 0;
+      took = cmpl_cycles(held.key, header);
+      if (took > worst)
+        worst = took;
+
+      // replays of L that went out ahead of H's, as the lookup probes saw them
+      if (lookup_probes > 0 && lookup_ns.exists({held.key, 6'd1})) begin
+        real replayed = lookup_ns[{held.key, 6'd1}][0];
+        int ahead = 0;
+        for (int i = 1; i < 15; i++) begin
+          if (lookup_ns.exists({lead.key, 6'(i)}) && lookup_ns[{lead.key, 6'(i)}][0] < replayed)
+            ahead++;
+        end
+        $display("hold_replay round %0d: %0d of L's fragments replayed ahead of H's", round, ahead);
+      end
+      $display("hold_replay round %0d: bank %0d contended, H (key %0d) completes %.1f core cycles after its header was sampled",
+               round, bank, held.key, took);
+      if (took > real'(HOLD_REPLAY_BOUND))
+        fail($sformatf("key %0d completes %.1f core cycles after its header was sampled, at most %0d: its fragment held on rail 0 and released first is replayed behind fragments released after it (hold buffer replay batches)",
+                       held.key, took, HOLD_REPLAY_BOUND));
+      drain();
+    end
+    $display("hold_replay: worst %.1f core cycles from H's header to its completion, at most %0d", worst,
+             HOLD_REPLAY_BOUND);
+  endtask
+
+  // Peer A's headers 2 to 17 ahead of its epoch fill the wait list, so peer B's headers E+1 and E+2 in bank 4, rows
+  // 40 and 20, are deferred. Rails 2 to 7 then keep one-fragment messages without a receive streaming into bank 4,
+  // so that a header for the bank is nearly always answered retry, and header E is sent on rail 0. E+1 must be
+  // searched again and complete within 5,000 cycles of E's completion, and E+2 within as many of E+1's. That is
+  // one pass of the bank's probe (128 probes at most 19 cycles apart, 2,432 cycles), as much again for each probe
+  // to let one header of the stream go first, and the search itself. From row 40 the probe reaches row 20 only
+  // late in its pass.
+  localparam int DEFER_STREAM_BOUND = 5000;
+
+  task automatic run_deferred_stream();
+    bit [7:0] peer_a = 8'd110;
+    bit [7:0] peer_b = 8'd111;
+    bit [7:0] peer_s = 8'd112;
+    bit [31:0] tag_s = free_tag(3);
+    int bank = 4;
+    int rows [2] = '{40, 20};
+    plan a [$];
+    plan b [$];
+    plan head;
+    bit [31:0] deferrals_before;
+    bit [31:0] deferrals_after;
+    longint last_done;
+    $display("deferred_stream: peer %0d's headers in bank %0d deferred while headers stream into it", peer_b, bank);
+    for (int i = 0; i < WAIT_LIST_DEPTH + 2; i++)
+      a.push_back(new_plan(1, 1, peer_a, (bank + 1 + i % 7) % 8));
+    head = new_plan(1, 1, peer_b, (bank + 3) % 8);
+    foreach (rows[i])
+      b.push_back(slot_plan(peer_b, bank, rows[i]));
+    foreach (b[i]) begin
+      if (b[i] == null)
+        give_up("deferred_stream: a slot of the bank is taken");
+    end
+    wait_posts();
+
+    // fill the wait list, then defer B's headers
+    for (int i = 2; i < a.size(); i++)
+      void'(queue_frag(i % 8, a[i].key, 0, 0, 1, a[i].peer, a[i].seq, a[i].tag));
+    step(300);
+    axi_read(REG_MATCH + 12'h008, deferrals_before);
+    foreach (b[i])
+      void'(queue_frag(i, b[i].key, 0, 0, 1, b[i].peer, b[i].seq, b[i].tag));
+    step(200);
+    axi_read(REG_MATCH + 12'h008, deferrals_after);
+    $display("deferred_stream: %0d deferrals for B's %0d headers", deferrals_after - deferrals_before, b.size());
+    if (deferrals_after - deferrals_before < b.size())
+      fail($sformatf("deferred_stream: %0d deferrals for %0d headers behind a full wait list",
+                     deferrals_after - deferrals_before, b.size()));
+
+    // keep two messages queued on each of rails 2 to 7
+    stream_on = 1;
+    fork
+      while (stream_on) begin
+        for (int r = 2; r < 8; r++) begin
+          while (rail_q[r].size() < 2) begin
+            int key = free_key(bank);
+            if (key < 0)
+              break;
+            void'(queue_frag(r, 10'(key), 0, 0, 0, peer_s, 16'd0, tag_s));
+          end
+        end
+        step();
+      end
+    join_none
+    step(300);
+
+    // header E, then each deferred header within the bound of the completion before it
+    void'(queue_frag(0, head.key, 0, 0, 1, head.peer, head.seq, head.tag));
+    wait_done(head.key, 1000);
+    last_done = model.key_q[head.key][$].done_at;
+    $display("deferred_stream: msg_seq %0d completed at cycle %0d", head.seq, last_done);
+    foreach (b[i]) begin
+      while (model.key_busy(b[i].key) && cycle < last_done + DEFER_STREAM_BOUND)
+        step();
+      if (model.key_busy(b[i].key)) begin
+        fail($sformatf("peer %0d msg_seq %0d (key %0d, bank %0d row %0d) still open %0d cycles after msg_seq %0d completed, while headers stream into its bank; a deferred header must be searched again",
+                       peer_b, b[i].seq, b[i].key, bank, rows[i], DEFER_STREAM_BOUND, b[i].seq - 16'd1));
+        break;
+      end
+      $display("deferred_stream: msg_seq %0d (row %0d) completed at cycle %0d, %0d after msg_seq %0d", b[i].seq,
+               rows[i], model.key_q[b[i].key][$].done_at, model.key_q[b[i].key][$].done_at - last_done,
+               b[i].seq - 16'd1);
+      last_done = model.key_q[b[i].key][$].done_at;
+    end
+    stream_on = 0;
+
+    // let A's headers go
+    void'(queue_frag(1, a[0].key, 0, 0, 1, a[0].peer, a[0].seq, a[0].tag));
+    void'(queue_frag(0, a[1].key, 0, 0, 1, a[1].peer, a[1].seq, a[1].tag));
+    drain();
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -3674,6 +3844,8 @@ module rmu_tb;
       "deferred_resend": run_deferred_resend();
       "reset_rx_record": run_reset_rx_record();
       "reset_core_ready": run_reset_core_ready();
+      "hold_replay": run_hold_replay();
+      "deferred_stream": run_deferred_stream();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
