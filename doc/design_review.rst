@@ -488,7 +488,7 @@ mended. Each test named fails on the RTL before its fix.
      - Released entries are replayed in batches. A batch takes every entry
        released when it starts (``rtl/rail/rmu_rail_hold.sv``); the same
        case then takes 177 cycles.
-     - planned: a bench test of its own
+     - ``test=hold_replay``
    * - D7
      - A bank's probe also waited while any header for the bank was
        answered ``retry``, so a steady stream of headers into one bank
@@ -497,7 +497,7 @@ mended. Each test named fails on the RTL before its fix.
      - Once a header is taken, the next probe goes ahead of the next
        header, so probes and headers take turns; every deferred row is
        resent within one pass of 128 probes (``rtl/top/rmu_bank.sv``).
-     - planned: a bench test of its own
+     - ``test=deferred_stream``
 
 Closure findings
 ----------------

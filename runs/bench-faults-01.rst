@@ -62,12 +62,19 @@ the order. ``reset_core_ready``'s check that a descriptor taken with
 ``desc_ready`` high completes never comes into play on the fixed RTL, since
 every descriptor then falls in the cycle in which ``desc_ready`` falls.
 
-The two further cases (D6, the hold buffer's replay order, and D7, probes
-held off by a stream of headers into one bank) were shown by directed cases
-outside the bench: 1,148 cycles from release to replay before and 177 after,
-and no deferred header resent in 30,000 cycles before and all within 3,866
-after. Their bench tests are listed as planned in the design review until
-they land.
+The two further cases have tests of their own. ``hold_replay`` (after
+``model_traces``) holds 14 fragments of one message and then one of a second
+in rail 0's hold buffer and releases the second message first, while six
+rails stream into the first message's bank; the second message must complete
+within 100 core cycles of its header. Before the batch fix it took 130.6 to
+166.3 cycles (seeds 1 to 4), after it 37.0 to 48.1. At the top the only
+releases without a match come from ``ABORT_KEY`` writes, so the test shows a
+bounded delay; the unbounded case (1,148 cycles from release to replay with
+80% of cycles carrying an unrelated release, 177 after the fix) was shown on
+the partition alone outside the bench. ``deferred_stream`` (after
+``faults``) defers two headers of one bank while six rails stream headers
+into it; each must complete within 5,000 cycles of the completion before it.
+Before the fix neither did, after it they took 1,126 and 2,169 cycles.
 
 Cells at synthesis in the flow: the partition 11,301 (rail-10: 10,986), the
 top 59,604 (top-18: 58,295 in sign-off's count). The partition's die stays at

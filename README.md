@@ -135,7 +135,7 @@ specification's utilization are:
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of both modes, scan chains and supply grid of both levels in `build/handoff`, each with a MANIFEST (`doc/handoff.rst`) |
 | `python3 scripts/design_json.py` | rewrites `designs/*.json` from the RTL folders |
 
-Sign-off takes at most twelve bench runs, so five tests go on in the run of
+Sign-off takes at most twelve bench runs, so seven tests go on in the run of
 an earlier one (`+then=NAME` in `designs/rmu_top.json`). Each can also run
 alone, for example `make bench BENCH_RUN=test=post_stream`.
 
