@@ -534,29 +534,31 @@ waiting.
 
    * - Traffic
      - Figure
-     - Seed 1
-     - Seeds 1 to 6
+     - Sign-off, seed 1
+     - ``make bench``, seeds 1 to 6
    * - 8 to 64 fragments, index order (``test=workload``)
      - ``placements_per_kcycle_index_order``
-     - 3,102
+     - 3,077
      - 3,050 to 3,102
    * - 8 to 64 fragments, random order (``test=workload``)
      - ``placements_per_kcycle_random_order``
-     - 3,005
+     - 2,992
      - 3,004 to 3,017
    * - 7 fragments, index order (``test=latency``)
      - ``seven_fragment_placements_per_kcycle_index_order``
-     - 2,613
+     - 2,607
      - 2,599 to 2,633
    * - 7 fragments, random order (``test=latency``)
      - ``seven_fragment_placements_per_kcycle_random_order``
-     - 2,618
+     - 2,613
      - 2,609 to 2,627
 
 ``FIGURE placements_per_kcycle`` is the lower of the two workload windows,
 and ``FIGURE seven_fragment_placements_per_kcycle`` the lower of the two
-7-fragment windows, because a sender may use either order. With seed 1 (the
-sign-off run) they are 3,005 and 2,613, so neither goal is met. With
+7-fragment windows, because a sender may use either order. In sign-off's
+run they are 2,992 and 2,607, so neither goal is met. The bench that
+``make bench`` builds has the probes bound in, and its random sequence
+differs from sign-off's. With
 ``+seven_rails=7`` the latency run stripes its 7-fragment messages over rails
 0 to 6 and leaves rail 7 idle. It then measures 2,413 to 2,438 placements
 (seeds 1 to 3), against 2,734 offered.

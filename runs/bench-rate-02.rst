@@ -23,23 +23,33 @@ errors as before.
    :header-rows: 1
 
    * - Traffic
-     - Seed 1
-     - Seeds 1 to 6
+     - ``make bench``, seed 1
+     - ``make bench``, seeds 1 to 6
+     - Sign-off, seed 1
    * - 8 to 64 fragments, index order
      - 3,102
      - 3,050 to 3,102
+     - 3,077
    * - 8 to 64 fragments, random order (``placements_per_kcycle``)
      - 3,005
      - 3,004 to 3,017
+     - 2,992
    * - 7 fragments, index order
      - 2,613
      - 2,599 to 2,633
+     - 2,607
    * - 7 fragments, random order
      - 2,618
      - 2,609 to 2,627
+     - 2,613
    * - 7 fragments over rails 0 to 6 (``+seven_rails=7``, seeds 1 to 3)
      - 2,413
      - 2,413 to 2,438, of 2,734 offered
+     - not run
+
+The sign-off figures come from ``signoff run signoff/rmu_top.toml --only
+lock,design,bench,mutants,coverage`` on this landing's bench; ``make bench``
+binds the probes in, and its random sequence differs.
 
 Counters read at each end of a window:
 
@@ -76,7 +86,7 @@ descriptor FIFOs fill and the senders wait for credits, so the rails take
 fragments dropped on hold-buffer overflow, whose messages complete
 ``dropped``. With 7 fragments a rail's one lookup a cycle is 0.89 used, and
 that slot is the limit. Neither goal is met: ``bench_placements_per_kcycle``
-(3,005) and ``bench_seven_fragment_placements_per_kcycle`` (2,613) stand in
+(2,992) and ``bench_seven_fragment_placements_per_kcycle`` (2,607) stand in
 ``signoff/pending``.
 
 The idle-power check reads the workload's index-order window (4,183 to
