@@ -44,9 +44,11 @@ proc place_port_registers {depth} {
     foreach flop [port_flops_on_net $net $direction $depth] {
       if {[lsearch -exact $placed $flop] >= 0} continue
       lappend placed $flop
-      # Give an output register the double-drive scan flop, since its own QN carries the whole port path
-      if {$direction eq "driver" && [regexp {^SDFHx1_ASAP7_75t_(.*)$} [[$flop getMaster] getName] -> flavour]} {
-        $flop swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_$flavour]
+      # Give an output register the double-drive SLVT scan flop, since its own QN carries the whole port path.
+      # Its budget is 150 ps less the register's lateness against the clock's mean, and the LVT flop left rail-12's
+      # counter outputs 3 ps short at SS with the register 10 ps late; the tree does not place port registers early.
+      if {$direction eq "driver" && [regexp {^SDFHx[12]_ASAP7_75t_} [[$flop getMaster] getName]]} {
+        $flop swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_SL]
       }
       dict lappend by_edge $edge [list $pin_x $flop]
     }
