@@ -408,3 +408,37 @@ before a clock tree exists.
      - the ECO's route 0 after 9 passes; five untouched nets left open
      - as top-18, 224 ECO cells more
      - ``top-18-eco-route.rst``
+   * - rail-11
+     - rmu_rail
+     - this landing's RTL from an empty build folder; outline sized from
+       synthesis; routed, GDS, views, whole sign-off run (goals fail: die
+       4,783.7 um2 against 4,670)
+     - +2.5 (final stage)
+     - 0
+     - +13.8 SS, +3.8 FF func (final stage)
+     - 0
+     - 0 (router)
+     - 11,301 synthesized / 59.454 x 80.460 um die
+     - ``rail-11-repaired-rtl.rst``
+   * - rail-12
+     - rmu_rail
+     - rail-11 in the outline fixed at RTL freeze; routed, hold ECO (3
+       buffers), GDS, views; sign-off stopped
+     - -3.0 (final stage, counter outputs against their port budget)
+     - -6.0
+     - +10.6 SS, +4.1 FF func (final stage)
+     - 0
+     - 0 (router)
+     - 2,598 um2 / 59%
+     - ``rail-11-repaired-rtl.rst``
+   * - rail-13
+     - rmu_rail
+     - rail-12 with SLVT output port registers, from global placement;
+       routed, GDS, views, layout checks, scan shift, whole sign-off run
+     - +4.4 (final stage); RAIL13_ROW_SLACK
+     - 0
+     - +12.1 SS, +4.7 FF func (final stage)
+     - 0
+     - 0 (router); RAIL13_ROW_DRC
+     - 2,590 um2 / 59.2%
+     - ``rail-11-repaired-rtl.rst``

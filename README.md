@@ -14,7 +14,8 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-18 after its ECO):
+*The routed top level (run top-18 after its ECO, on the RTL before this
+landing's repairs):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -23,75 +24,83 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 ## Targets and results
 
 Each row names the run that its figures come from, and every run has its
-record in `runs/`. The partition's figures come from rail-10, the partition
-built again from an empty build folder, and from rail-09, whose figures
-rail-10 repeats. Most of the top's figures come from top-18 after its ECO:
-top-17's clock stage with the global route that repairs every endpoint
-(flow at fcbbe67 up to the detailed route), then the ECO stages of this
-landing's flow (533da6f; the check and open stages 16cb556) on the routed database, the final stage, the
-layout checks, idle power and a whole sign-off run
-(runs/top-18-eco-route.rst). Rows that name top-17, top-15, top-14,
-top-13 or top-12 come from those runs and were not measured again. Timing
-is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
-SRAM figures at the top are estimates, because the kit's SRAM views are
-typical only.
+record in `runs/`. The RTL changed at this landing for seven faults at legal
+input (design review rows D1 to D7, runs/bench-faults-01.rst). The bench,
+coverage, mutants and rate figures, and the partition's figures, come from
+this landing's RTL: the partition is rail-13, built from an empty build
+folder (runs/rail-11-repaired-rtl.rst). The top has not been laid out on
+this RTL yet: its run top-19 was started at this landing. The top's layout
+figures come from top-18 after its ECO, built from the RTL at 2a99da5
+before the repairs, with the flow at fcbbe67 up to the detailed route and
+the ECO stages at 533da6f and 16cb556 (runs/top-18-eco-route.rst). Rows
+that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
+were not measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+the specification's uncertainty. SRAM figures at the top are estimates,
+because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on the changed limits, on this landing's flow | rail-10 (`build/signoff_rail15`), rail-09 |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | RAIL13_SIGNOFF | rail-13 (`build/signoff_rail13`) |
 | Top sign-off (`signoff run signoff/rmu_top.toml`) | top-18's whole run (`--record`, on the ECO's routed and extracted top) had not ended at this landing; of the checks that reported, 15 passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, rtl, grid, drc, placement, crossings, corners); parasitics fails (5 open nets), slack (setup -29.7 ps, hold -25.6 ps in shift at SS) and electrical (71 slew pins at SS) are open; routing, lvs, clocks, ir and the project checks had not reported | top-18 |
-| core_clk 1.0 GHz, partition, setup and hold after extraction (sign-off) | setup +0.2 ps at SS (the output `stat_drops[7]` against its port budget; worst register path +19.9 ps); hold +6.7 ps (func FF), +3.2 ps (shift SS) | rail-10, rail-09 |
+| core_clk 1.0 GHz, partition, setup and hold after extraction | flow's final stage: setup +4.4 ps at SS, hold +12.1 ps (SS) and +4.7 ps (FF); RAIL13_SLACK | rail-13 |
 | core_clk 1.0 GHz, top | top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-18 |
-| Partition detailed route, DRC, LVS | 0 router violations; signoff drc, lvs and routing pass | rail-09 |
+| Partition detailed route, DRC, LVS | 0 router violations (1,515 s); RAIL13_DRC | rail-13 |
 | Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-18 |
-| Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 3,121 | rail-09 (bench) |
-| 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,676, not met | bench-rate |
+| Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 2,992 in sign-off's run, not met: 8 to 64-fragment messages striped over the rails, random order, over 20,000 cycles after 4,000 (3,077 in index order; `make bench` seeds 1 to 6: 3,004 to 3,017 and 3,050 to 3,102) | bench-rate-02 |
+| 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,607 in sign-off's run, not met (`make bench` seeds 1 to 6: 2,599 to 2,618) | bench-rate-02 |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
-| Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
-| Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 10,986 synthesized per partition (12,452 routed without fill and taps); 59,054 synthesized at the top | rail-09, top-13 |
-| Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-14 |
+| Coverage of lines and branches, at least 90% | 99.87% and 99.58% over the whole RTL (sign-off coverage) | this landing's RTL |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 16 of 20 (top draw, sign-off mutants); RAIL13_MUTANTS (partition draw) | this landing's RTL, rail-13 |
+| Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295) | rail-13, top-19 synthesis |
+| Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
-| SLVT at most 28% of cells | 2.59% (routed partition), 3.96% at the top, routed | rail-09, top-17 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 339.8 ps, 38.2 ps of skew at SS (routed); at the top on the extracted routes after the ECO: 627.3 ps and 126.3 ps of skew (make top-layout-checks), not met (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-09, top-18, top-17 |
+| SLVT at most 28% of cells | 2.48% (routed partition), 3.96% at the top, routed | rail-13, top-17 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 333.9 ps, 44.9 ps of skew at SS (routed); at the top on the extracted routes after the ECO: 627.3 ps and 126.3 ps of skew (make top-layout-checks), not met (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-13, top-18, top-17 |
 | Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 22 of 24 within 20 ps; banks 22.7 ps and band 28.6 ps off plan at FF, not met (top-17: 22.6 and 28.8) | top-18 |
-| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 242.7 ps at SS, 134.9 ps at FF, quoted for every copy at the top; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-09, top-17 |
-| rx_clk insertion at most 600 ps, skew 80 ps | 309.8 ps, 22.5 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-09, top-12 |
+| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-13, top-17 |
+| rx_clk insertion at most 600 ps, skew 80 ps | 302.3 ps, 18.0 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-13, top-12 |
 | Idle standard-cell power at most 15% of full load | 15.36% at TT on top-18's routed and extracted top after its ECO (`make idle-power`; 8.609 of 56.034 mW, the top's clock network 3.769 mW of it), not met (top-17: 15.34%); the tree builder's 163 BUFx12f delay buffers made BUFx4 cut the top's idle clock power by 0.42 mW at a trial clock stage, for 14 ps more skew there (review row C27) | top-18 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.20% (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD before this landing, VSS not yet analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-10, top-17, top-15, top-12 |
-| Scan shift simulation through every chain | both partition chains shift with no mismatch on rail-09's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-09, rail-07, top-14, top-12 |
-| Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles | checks-01 |
+| Static IR drop: partition 0.5%, top 2.5% | RAIL13_IR (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD, VSS not analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-13, top-17, top-15, top-12 |
+| Scan shift simulation through every chain | both partition chains (1,969 and 2,459 flops) shift with no mismatch on rail-13's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-13, rail-07, top-14, top-12 |
+| Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles (`make fourstate` on this landing's RTL) | this landing's RTL |
 | Flat timing across the hierarchy | not run on top-18: each of its four runs stops at its annotation test on the five open nets. On top-17 it fails: func SS setup -115.4 ps, hold -32.6 ps; func FF hold -18.7 ps; shift SS hold -64.4 ps, shift FF -26.2 ps; insertion 629.6 ps, skew 143.9 ps | top-18, top-17, rail-10 |
 
 ## Status
 
-The partition is signed off. rail-10, the partition built again from an
-empty build folder on a new machine with this landing's flow, gives rail-09's
-figures to the decimal, and its whole sign-off run passes on the limits as
-changed at RTL freeze.
+The RTL changed at this landing for seven faults at legal input, each with a
+bench test that fails on the RTL before its fix (design review rows D1 to
+D7, runs/bench-faults-01.rst): placements waiting in a rail now leave in the
+order of their answers, a post keeps its turn at the match unit's pick, a
+bank's probe resends every deferred row it finds and takes turns with
+headers, the completion output holds the partitions' flush (`flush_hold`)
+while an `ok` record offered across a rail reset waits, `desc_ready` falls
+at once when `core_rst_n` asserts, and a rail's hold buffer replays in
+batches. The bench, coverage and mutants pass on it. The workload now runs
+a sender's traffic (fragments striped over the rails, in index and in random
+order, 20,000 cycles), and on it the placement rate misses its goal:
+2,992 against 3,100 (runs/bench-rate-02.rst).
 
-The top is not signed off. top-18 carries the ECO on the routed top
-(`flow/top/eco_*.tcl`): after it the extraction reads setup -32.6 ps at SS
-over 84 endpoints (before: -120.9 ps over 304) and hold +4.5 ps (SS) and
--0.5 ps (FF), and its route ends with no violation. Its whole sign-off run
-had not ended at this landing: 15 checks had passed, drc among them,
-parasitics failed on five open nets, and slack and electrical were open.
-The router left five nets that the ECO had not changed open
-without reporting them (review row C30); two new stages, `eco_check` and
-`eco_open`, find such nets on an extraction and route them again: on top-18 they
-route the five again with no violation left, and the flat timing check's
-annotation test then passes; that database is not yet signed off. These
-items are still open:
+RAIL13_STATUS
 
+The top is not signed off, and it has not been laid out on this RTL: its run
+top-19 (from synthesis, 59,604 cells) was started at this landing and had
+not reached its global route. The top's layout figures above are top-18's,
+on the RTL at 2a99da5, whose whole sign-off run had not ended: 15 checks had
+passed, drc among them, parasitics failed on five open nets that the
+`eco_check` and `eco_open` stages now route again, and slack and electrical
+were open. These items are still open:
+
+- the top's layout, sign-off and project checks on this landing's RTL
 - setup and hold after extraction, and flat timing across the hierarchy
   (not run on top-18: it stops on the five open nets; shift hold inside the
   partitions in both directions on top-17, review row C26)
-- the sign-off of the database with the five open nets routed again
 - core_clk insertion and skew, and two trunk taps at FF
 - slew, and the sign-off checks that have not reported on top-18
-- static IR drop (VDD read 2.17% on top-17) and idle power (review row C27)
-- the placement rate of 7-fragment messages at line rate
+- static IR drop (VDD read 2.17% on top-17) and idle power (review row C27;
+  the power check now reads the workload's new window, not yet measured)
+- the placement rates of the workload and of 7-fragment messages at line
+  rate
 - the scan inputs of partitions 0 to 3, which sit at the east end of the
   south edge by the pin plan (review row C23)
 - a rail reset while `cmpl_ready` holds every in-flight entry on `retry`
@@ -99,17 +108,18 @@ items are still open:
   reset are right under the longer window is not settled
   (runs/bench-mutants-02.rst)
 
-Every miss of the top stands in `signoff/pending` with its figure and cause.
-Release 1.0 has not been declared yet. The closure of the top, run by run,
-is described in runs/history.rst, and the figures of every run are in
+Every miss stands in `signoff/pending` with its figure and cause. Release
+1.0 has not been declared yet. The closure of the top, run by run, is
+described in runs/history.rst, and the figures of every run are in
 runs/runs.rst.
 
 ### RTL freeze
 
-RTL freeze was declared at commit 8466ef0, and the RTL has not changed since
-then. After freeze an RTL change needs a reason from a report, a review
-or a failing test, recorded in `runs/`. The outlines that follow from the
-specification's utilization are:
+RTL freeze was declared at commit 8466ef0. After freeze an RTL change needs
+a reason from a report, a review or a failing test, recorded in `runs/`;
+the RTL changed once since, for the faults of runs/bench-faults-01.rst. The
+outlines that follow from the specification's utilization were fixed at
+freeze, and the flow builds them whatever a later synthesis gives:
 
 | Level | Core (um) | Die (um) | Die area (um2) | Derivation |
 | --- | --- | --- | --- | --- |
