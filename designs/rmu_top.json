@@ -161,7 +161,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +then=gate_wake",
       "+test=latency",
       "+test=reset_rx +then=reset_rx_record",
       "+test=reset_core +then=reset_core_ready",

@@ -10,7 +10,7 @@ import json
 
 # Sign-off takes at most twelve runs, so a run may go on with a second test (+then=NAME)
 BENCH_RUNS = [
-    "workload", "idle", "latency", "reset_rx +then=reset_rx_record", "reset_core +then=reset_core_ready",
+    "workload", "idle +then=gate_wake", "latency", "reset_rx +then=reset_rx_record", "reset_core +then=reset_core_ready",
     "reset_cfg", "ordering +then=post_stream", "bank_hazards +then=deferred_resend",
     "backpressure +then=placement_order", "config", "faults +then=deferred_stream",
     "model_traces +then=hold_replay",

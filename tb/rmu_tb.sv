@@ -1395,6 +1395,62 @@ module rmu_tb;
     wait_gates_closed(4, "end of the idle window");
   endtask
 
+  // A partition's gate closes while the partition is idle and stays open while its hold buffer keeps a
+  // fragment. A descriptor that finds the gate closed waits for the idle-state and enable registers, so its
+  // message completes two core cycles later than when the gate is open. Each rail's last fragments are timed
+  // both ways, six of each, and the two means must differ by 1 to 3 cycles, since the crossing alone varies
+  // by about a cycle with the phase of rx_clk.
+  localparam int WAKE_SAMPLES = 6;
+  localparam real WAKE_CYCLES = 2.0;
+
+  task automatic run_gate_wake();
+    real asleep [8] = '{default: 0.0};
+    real awake [8] = '{default: 0.0};
+    real latency;
+    int bank_cycles;
+    plan keep [8];
+
+    // gates closed: the header goes on another rail, and the rail is idle for 40 cycles before its fragment
+    $display("gate_wake: last fragments reaching idle partitions");
+    for (int i = 0; i < WAKE_SAMPLES; i++) begin
+      for (int r = 0; r < 8; r++) begin
+        bank_path_probe((r + 5) % 8, 40, latency, bank_cycles);
+        asleep[r] += latency / WAKE_SAMPLES;
+      end
+    end
+
+    // gates open: fragment 1 of a message whose header waits is held on every rail
+    $display("gate_wake: the same with a held fragment on every rail");
+    for (int r = 0; r < 8; r++) begin
+      keep[r] = new_plan(2, 0, 8'(r));
+      void'(queue_frag(r, keep[r].key, 1, 1, 0, 8'($urandom()), 16'($urandom()), $urandom()));
+    end
+    wait_posts();
+    step(200);
+    for (int i = 0; i < WAKE_SAMPLES; i++) begin
+      for (int r = 0; r < 8; r++) begin
+        bank_path_probe((r + 5) % 8, 40, latency, bank_cycles);
+        awake[r] += latency / WAKE_SAMPLES;
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      if (model.open_msg(keep[r].key) == null || model.open_msg(keep[r].key).any_place)
+        fail($sformatf("gate_wake: rail %0d's held fragment of key %0d did not stay held", r, keep[r].key));
+    end
+
+    // release the held fragments, then compare
+    for (int r = 0; r < 8; r++)
+      void'(queue_frag((r + 5) % 8, keep[r].key, 0, 1, 0, keep[r].peer, keep[r].seq, keep[r].tag));
+    drain();
+    for (int r = 0; r < 8; r++) begin
+      $display("gate_wake: rail %0d, %.2f core cycles from the sampling rx edge to cmpl_valid with its gate closed, %.2f open",
+               r, asleep[r], awake[r]);
+      if (asleep[r] - awake[r] < WAKE_CYCLES - 1.0 || asleep[r] - awake[r] > WAKE_CYCLES + 1.0)
+        fail($sformatf("gate_wake: rail %0d's wake from a closed gate costs %.2f core cycles, expected %.0f (the idle-state and enable registers)",
+                       r, asleep[r] - awake[r], WAKE_CYCLES));
+    end
+  endtask
+
   // One matched two-fragment message whose last fragment is sent alone after a gap. The bank path is counted
   // from the last fragment's lookup register, -1 where no probe sees it.
   task automatic bank_path_probe(int rail, int gap, output real latency, output int bank_cycles);
@@ -3846,6 +3902,7 @@ module rmu_tb;
       "reset_core_ready": run_reset_core_ready();
       "hold_replay": run_hold_replay();
       "deferred_stream": run_deferred_stream();
+      "gate_wake": run_gate_wake();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

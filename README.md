@@ -135,7 +135,7 @@ specification's utilization are:
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of both modes, scan chains and supply grid of both levels in `build/handoff`, each with a MANIFEST (`doc/handoff.rst`) |
 | `python3 scripts/design_json.py` | rewrites `designs/*.json` from the RTL folders |
 
-Sign-off takes at most twelve bench runs, so seven tests go on in the run of
+Sign-off takes at most twelve bench runs, so eight tests go on in the run of
 an earlier one (`+then=NAME` in `designs/rmu_top.json`). Each can also run
 alone, for example `make bench BENCH_RUN=test=post_stream`.
 
@@ -148,6 +148,7 @@ alone, for example `make bench BENCH_RUN=test=post_stream`.
 | `reset_core_ready` | `reset_core` | `desc_ready` is low from the first `rx_clk` edge after `core_rst_n` asserts, which every run checks |
 | `hold_replay` | `model_traces` | a fragment held at the top of a rail's hold buffer and released first is replayed ahead of fourteen below it released later, while the rail's lookups lose at a busy bank, so its message completes within 100 core cycles of its header |
 | `deferred_stream` | `faults` | two deferred headers in one bank are each searched again within 5,000 cycles of the completion before them while headers stream into the bank |
+| `gate_wake` | `idle` | on every rail, a last fragment that finds the partition's clock gate closed completes 1 to 3 core cycles later, on average, than one that finds it held open by a fragment in the hold buffer |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
