@@ -3573,11 +3573,95 @@ module rmu_tb;
     end
     if (open > 0)
       give_up("deferred_resend: peer B's messages cannot be aborted while their searches are pending");
+    deferred_every_bank();
 
     // let A's headers go
     void'(queue_frag(1, a[0].key, 0, 0, 1, a[0].peer, a[0].seq, a[0].tag));
     void'(queue_frag(2, a[1].key, 0, 0, 1, a[1].peer, a[1].seq, a[1].tag));
     drain();
+  endtask
+
+  // With A's headers still filling the wait list, each bank b gets a deferred header, E_b+1 of its own peer
+  // C_b. While it waits, the bank's probe visits a row every few cycles whenever no lane targets the bank. An
+  // unordered one-fragment message is then sent into each bank in turn. Its header may be answered retry once,
+  // after which the probes wait and it is taken at its next try, so it must complete within
+  // PROBED_HEADER_LIMIT cycles of its descriptor. Last, header E_b goes into every bank, and E_b+1 must be
+  // resent and complete within one pass of its bank's probe, DEFER_PASS_BOUND cycles after E_b completes.
+  localparam int PROBED_HEADER_LIMIT = FIRST_PASS_LIMIT + 16;
+  localparam int DEFER_PASS_BOUND = 3000;
+
+  task automatic deferred_every_bank();
+    plan head [8];
+    plan next [8];
+    int marks [8];
+    bit [31:0] deferrals_before;
+    bit [31:0] deferrals_after;
+    real worst = 0.0;
+    $display("deferred_resend: a deferred header in every bank");
+    for (int b = 0; b < 8; b++) begin
+      head[b] = new_plan(1, 1, 8'(120 + b), b);
+      next[b] = new_plan(1, 1, 8'(120 + b), b);
+      if (head[b] == null || next[b] == null)
+        give_up($sformatf("deferred_resend: no free key in bank %0d", b));
+    end
+    wait_posts();
+    axi_read(REG_MATCH + 12'h008, deferrals_before);
+    for (int b = 0; b < 8; b++)
+      void'(queue_frag(b, next[b].key, 0, 0, 1, next[b].peer, next[b].seq, next[b].tag));
+    step(300);
+    axi_read(REG_MATCH + 12'h008, deferrals_after);
+    $display("deferred_resend: %0d deferrals for the eight headers E_b+1", deferrals_after - deferrals_before);
+    if (deferrals_after - deferrals_before < 8)
+      fail($sformatf("deferred_resend: %0d deferrals for eight headers behind a full wait list",
+                     deferrals_after - deferrals_before));
+
+    // fresh headers into banks whose probe runs
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        plan p = new_plan(1, 0, 8'($urandom_range(255)), b);
+        desc_item item;
+        real latency;
+        int guard = 0;
+        wait_posts();
+        step(50);
+        item = queue_frag((b + 3 + i) % 8, p.key, 0, 0, 0, p.peer, p.seq, p.tag);
+        while ((!item.sent || model.key_busy(p.key)) && guard < 3000) begin
+          step();
+          guard++;
+        end
+        latency = cmpl_cycles(p.key, item);
+        if (latency > worst)
+          worst = latency;
+        if (latency > real'(PROBED_HEADER_LIMIT))
+          fail($sformatf("deferred_resend: a header into bank %0d, whose probe runs for a deferred row, completes %.1f cycles after its descriptor, bound %0d",
+                         b, latency, PROBED_HEADER_LIMIT));
+      end
+    end
+    $display("deferred_resend: headers into probed banks complete at most %.1f cycles after their descriptors, bound %0d",
+             worst, PROBED_HEADER_LIMIT);
+
+    // header E_b into every bank, then each E_b+1 within a pass of the probe
+    for (int b = 0; b < 8; b++) begin
+      marks[b] = done_mark(head[b].key);
+      void'(queue_frag((b + 4) % 8, head[b].key, 0, 0, 1, head[b].peer, head[b].seq, head[b].tag));
+    end
+    for (int b = 0; b < 8; b++) begin
+      longint done_at;
+      wait_done(head[b].key, 1000, marks[b]);
+      done_at = model.key_q[head[b].key][$].done_at;
+      while (model.key_busy(next[b].key) && cycle < done_at + DEFER_PASS_BOUND)
+        step();
+      if (model.key_busy(next[b].key))
+        fail($sformatf("peer %0d msg_seq %0d (key %0d, bank %0d) still open %0d cycles after msg_seq %0d completed; the bank's probe must resend a deferred header",
+                       next[b].peer, next[b].seq, next[b].key, b, DEFER_PASS_BOUND, head[b].seq));
+      else
+        $display("deferred_resend: bank %0d, msg_seq %0d completed %0d cycles after msg_seq %0d", b, next[b].seq,
+                 model.key_q[next[b].key][$].done_at - done_at, head[b].seq);
+    end
+    foreach (next[b]) begin
+      if (model.key_busy(next[b].key))
+        give_up("deferred_resend: a deferred header cannot be aborted while its search is pending");
+    end
   endtask
 
   // A 15-fragment message on rail 2 is held, then matched, so that most of its placements wait in the rail when

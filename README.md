@@ -143,7 +143,7 @@ alone, for example `make bench BENCH_RUN=test=post_stream`.
 | --- | --- | --- |
 | `placement_order` | `backpressure` | placements waiting in a rail leave in the order of their `placed` answers, and within 96 core cycles of their completion's offer, which the model checks in every run |
 | `post_stream` | `ordering` | `post_ready` is low for at most 8 cycles while headers of its set stream in, and later headers find the receive |
-| `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles |
+| `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles; then with a deferred header in every bank, a new header into each bank completes within 60 cycles of its descriptor, and each deferred header is searched again within 3,000 cycles of the completion before it |
 | `reset_rx_record` | `reset_rx` | an `ok` record held at the output across a rail reset is not delivered after `desc_ready` rises with placements flushed |
 | `reset_core_ready` | `reset_core` | `desc_ready` is low from the first `rx_clk` edge after `core_rst_n` asserts, which every run checks |
 | `hold_replay` | `model_traces` | a fragment held at the top of a rail's hold buffer and released first is replayed ahead of fourteen below it released later, while the rail's lookups lose at a busy bank, so its message completes within 100 core cycles of its header |
