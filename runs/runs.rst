@@ -408,3 +408,13 @@ before a clock tree exists.
      - the ECO's route 0 after 9 passes; five untouched nets left open
      - as top-18, 224 ECO cells more
      - ``top-18-eco-route.rst``
+   * - bench-mutants-03
+     - rmu_top
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 and 18 of 20 (top)
+     - ``bench-mutants-03.rst``

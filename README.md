@@ -49,7 +49,7 @@ typical only.
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.57% over the whole RTL; sign-off coverage passes in CI | coverage-01, rail-09 |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 18 of 20 (top draw); 29 of 30, 19 of 20 (partition draw) | bench-mutants-02 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left equivalent); 29 of 30, 19 of 20 (partition draw) | bench-mutants-03, bench-mutants-02 |
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 10,986 synthesized per partition (12,452 routed without fill and taps); 59,054 synthesized at the top | rail-09, top-13 |
 | Utilization: partition 58%, top 52% (within 2 points) | 58.5% routed; 51.8% at the top, routed | rail-09, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
