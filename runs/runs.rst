@@ -442,3 +442,13 @@ before a clock tree exists.
      - 0 (router); RAIL13_ROW_DRC
      - 2,590 um2 / 59.2%
      - ``rail-11-repaired-rtl.rst``
+   * - bench-mutants-03
+     - rmu_top
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 and 18 of 20 (top)
+     - ``bench-mutants-03.rst``

@@ -1395,6 +1395,62 @@ module rmu_tb;
     wait_gates_closed(4, "end of the idle window");
   endtask
 
+  // A partition's gate closes while the partition is idle and stays open while its hold buffer keeps a
+  // fragment. A descriptor that finds the gate closed waits for the idle-state and enable registers, so its
+  // message completes two core cycles later than when the gate is open. Each rail's last fragments are timed
+  // both ways, six of each, and the two means must differ by 1 to 3 cycles, since the crossing alone varies
+  // by about a cycle with the phase of rx_clk.
+  localparam int WAKE_SAMPLES = 6;
+  localparam real WAKE_CYCLES = 2.0;
+
+  task automatic run_gate_wake();
+    real asleep [8] = '{default: 0.0};
+    real awake [8] = '{default: 0.0};
+    real latency;
+    int bank_cycles;
+    plan keep [8];
+
+    // gates closed: the header goes on another rail, and the rail is idle for 40 cycles before its fragment
+    $display("gate_wake: last fragments reaching idle partitions");
+    for (int i = 0; i < WAKE_SAMPLES; i++) begin
+      for (int r = 0; r < 8; r++) begin
+        bank_path_probe((r + 5) % 8, 40, latency, bank_cycles);
+        asleep[r] += latency / WAKE_SAMPLES;
+      end
+    end
+
+    // gates open: fragment 1 of a message whose header waits is held on every rail
+    $display("gate_wake: the same with a held fragment on every rail");
+    for (int r = 0; r < 8; r++) begin
+      keep[r] = new_plan(2, 0, 8'(r));
+      void'(queue_frag(r, keep[r].key, 1, 1, 0, 8'($urandom()), 16'($urandom()), $urandom()));
+    end
+    wait_posts();
+    step(200);
+    for (int i = 0; i < WAKE_SAMPLES; i++) begin
+      for (int r = 0; r < 8; r++) begin
+        bank_path_probe((r + 5) % 8, 40, latency, bank_cycles);
+        awake[r] += latency / WAKE_SAMPLES;
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      if (model.open_msg(keep[r].key) == null || model.open_msg(keep[r].key).any_place)
+        fail($sformatf("gate_wake: rail %0d's held fragment of key %0d did not stay held", r, keep[r].key));
+    end
+
+    // release the held fragments, then compare
+    for (int r = 0; r < 8; r++)
+      void'(queue_frag((r + 5) % 8, keep[r].key, 0, 1, 0, keep[r].peer, keep[r].seq, keep[r].tag));
+    drain();
+    for (int r = 0; r < 8; r++) begin
+      $display("gate_wake: rail %0d, %.2f core cycles from the sampling rx edge to cmpl_valid with its gate closed, %.2f open",
+               r, asleep[r], awake[r]);
+      if (asleep[r] - awake[r] < WAKE_CYCLES - 1.0 || asleep[r] - awake[r] > WAKE_CYCLES + 1.0)
+        fail($sformatf("gate_wake: rail %0d's wake from a closed gate costs %.2f core cycles, expected %.0f (the idle-state and enable registers)",
+                       r, asleep[r] - awake[r], WAKE_CYCLES));
+    end
+  endtask
+
   // One matched two-fragment message whose last fragment is sent alone after a gap. The bank path is counted
   // from the last fragment's lookup register, -1 where no probe sees it.
   task automatic bank_path_probe(int rail, int gap, output real latency, output int bank_cycles);
@@ -3517,11 +3573,95 @@ module rmu_tb;
     end
     if (open > 0)
       give_up("deferred_resend: peer B's messages cannot be aborted while their searches are pending");
+    deferred_every_bank();
 
     // let A's headers go
     void'(queue_frag(1, a[0].key, 0, 0, 1, a[0].peer, a[0].seq, a[0].tag));
     void'(queue_frag(2, a[1].key, 0, 0, 1, a[1].peer, a[1].seq, a[1].tag));
     drain();
+  endtask
+
+  // With A's headers still filling the wait list, each bank b gets a deferred header, E_b+1 of its own peer
+  // C_b. While it waits, the bank's probe visits a row every few cycles whenever no lane targets the bank. An
+  // unordered one-fragment message is then sent into each bank in turn. Its header may be answered retry once,
+  // after which the probes wait and it is taken at its next try, so it must complete within
+  // PROBED_HEADER_LIMIT cycles of its descriptor. Last, header E_b goes into every bank, and E_b+1 must be
+  // resent and complete within one pass of its bank's probe, DEFER_PASS_BOUND cycles after E_b completes.
+  localparam int PROBED_HEADER_LIMIT = FIRST_PASS_LIMIT + 16;
+  localparam int DEFER_PASS_BOUND = 3000;
+
+  task automatic deferred_every_bank();
+    plan head [8];
+    plan next [8];
+    int marks [8];
+    bit [31:0] deferrals_before;
+    bit [31:0] deferrals_after;
+    real worst = 0.0;
+    $display("deferred_resend: a deferred header in every bank");
+    for (int b = 0; b < 8; b++) begin
+      head[b] = new_plan(1, 1, 8'(120 + b), b);
+      next[b] = new_plan(1, 1, 8'(120 + b), b);
+      if (head[b] == null || next[b] == null)
+        give_up($sformatf("deferred_resend: no free key in bank %0d", b));
+    end
+    wait_posts();
+    axi_read(REG_MATCH + 12'h008, deferrals_before);
+    for (int b = 0; b < 8; b++)
+      void'(queue_frag(b, next[b].key, 0, 0, 1, next[b].peer, next[b].seq, next[b].tag));
+    step(300);
+    axi_read(REG_MATCH + 12'h008, deferrals_after);
+    $display("deferred_resend: %0d deferrals for the eight headers E_b+1", deferrals_after - deferrals_before);
+    if (deferrals_after - deferrals_before < 8)
+      fail($sformatf("deferred_resend: %0d deferrals for eight headers behind a full wait list",
+                     deferrals_after - deferrals_before));
+
+    // fresh headers into banks whose probe runs
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        plan p = new_plan(1, 0, 8'($urandom_range(255)), b);
+        desc_item item;
+        real latency;
+        int guard = 0;
+        wait_posts();
+        step(50);
+        item = queue_frag((b + 3 + i) % 8, p.key, 0, 0, 0, p.peer, p.seq, p.tag);
+        while ((!item.sent || model.key_busy(p.key)) && guard < 3000) begin
+          step();
+          guard++;
+        end
+        latency = cmpl_cycles(p.key, item);
+        if (latency > worst)
+          worst = latency;
+        if (latency > real'(PROBED_HEADER_LIMIT))
+          fail($sformatf("deferred_resend: a header into bank %0d, whose probe runs for a deferred row, completes %.1f cycles after its descriptor, bound %0d",
+                         b, latency, PROBED_HEADER_LIMIT));
+      end
+    end
+    $display("deferred_resend: headers into probed banks complete at most %.1f cycles after their descriptors, bound %0d",
+             worst, PROBED_HEADER_LIMIT);
+
+    // header E_b into every bank, then each E_b+1 within a pass of the probe
+    for (int b = 0; b < 8; b++) begin
+      marks[b] = done_mark(head[b].key);
+      void'(queue_frag((b + 4) % 8, head[b].key, 0, 0, 1, head[b].peer, head[b].seq, head[b].tag));
+    end
+    for (int b = 0; b < 8; b++) begin
+      longint done_at;
+      wait_done(head[b].key, 1000, marks[b]);
+      done_at = model.key_q[head[b].key][$].done_at;
+      while (model.key_busy(next[b].key) && cycle < done_at + DEFER_PASS_BOUND)
+        step();
+      if (model.key_busy(next[b].key))
+        fail($sformatf("peer %0d msg_seq %0d (key %0d, bank %0d) still open %0d cycles after msg_seq %0d completed; the bank's probe must resend a deferred header",
+                       next[b].peer, next[b].seq, next[b].key, b, DEFER_PASS_BOUND, head[b].seq));
+      else
+        $display("deferred_resend: bank %0d, msg_seq %0d completed %0d cycles after msg_seq %0d", b, next[b].seq,
+                 model.key_q[next[b].key][$].done_at - done_at, head[b].seq);
+    end
+    foreach (next[b]) begin
+      if (model.key_busy(next[b].key))
+        give_up("deferred_resend: a deferred header cannot be aborted while its search is pending");
+    end
   endtask
 
   // A 15-fragment message on rail 2 is held, then matched, so that most of its placements wait in the rail when
@@ -3846,6 +3986,7 @@ module rmu_tb;
       "reset_core_ready": run_reset_core_ready();
       "hold_replay": run_hold_replay();
       "deferred_stream": run_deferred_stream();
+      "gate_wake": run_gate_wake();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

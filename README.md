@@ -51,7 +51,7 @@ because the kit's SRAM views are typical only.
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.58% over the whole RTL (sign-off coverage) | this landing's RTL |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 28 of 30, 16 of 20 (top draw, sign-off mutants); RAIL13_MUTANTS (partition draw) | this landing's RTL, rail-13 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); RAIL13_MUTANTS (partition draw) | bench-mutants-03, rail-13 |
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295) | rail-13, top-19 synthesis |
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
@@ -145,7 +145,7 @@ freeze, and the flow builds them whatever a later synthesis gives:
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of both modes, scan chains and supply grid of both levels in `build/handoff`, each with a MANIFEST (`doc/handoff.rst`) |
 | `python3 scripts/design_json.py` | rewrites `designs/*.json` from the RTL folders |
 
-Sign-off takes at most twelve bench runs, so seven tests go on in the run of
+Sign-off takes at most twelve bench runs, so eight tests go on in the run of
 an earlier one (`+then=NAME` in `designs/rmu_top.json`). Each can also run
 alone, for example `make bench BENCH_RUN=test=post_stream`.
 
@@ -153,11 +153,12 @@ alone, for example `make bench BENCH_RUN=test=post_stream`.
 | --- | --- | --- |
 | `placement_order` | `backpressure` | placements waiting in a rail leave in the order of their `placed` answers, and within 96 core cycles of their completion's offer, which the model checks in every run |
 | `post_stream` | `ordering` | `post_ready` is low for at most 8 cycles while headers of its set stream in, and later headers find the receive |
-| `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles |
+| `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles; then with a deferred header in every bank, a new header into each bank completes within 60 cycles of its descriptor, and each deferred header is searched again within 3,000 cycles of the completion before it |
 | `reset_rx_record` | `reset_rx` | an `ok` record held at the output across a rail reset is not delivered after `desc_ready` rises with placements flushed |
 | `reset_core_ready` | `reset_core` | `desc_ready` is low from the first `rx_clk` edge after `core_rst_n` asserts, which every run checks |
 | `hold_replay` | `model_traces` | a fragment held at the top of a rail's hold buffer and released first is replayed ahead of fourteen below it released later, while the rail's lookups lose at a busy bank, so its message completes within 100 core cycles of its header |
 | `deferred_stream` | `faults` | two deferred headers in one bank are each searched again within 5,000 cycles of the completion before them while headers stream into the bank |
+| `gate_wake` | `idle` | on every rail, a last fragment that finds the partition's clock gate closed completes 1 to 3 core cycles later, on average, than one that finds it held open by a fragment in the hold buffer |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
