@@ -3511,6 +3511,29 @@ module rmu_tb;
     return p;
   endfunction
 
+  // Fill the wait list with peer A's headers from the third on, then send peer B's headers, each of which must be
+  // deferred
+  task automatic defer_behind_wait_list(string name, int bank, plan a [$], plan b [$], int rail_offset);
+    bit [31:0] deferrals_before;
+    bit [31:0] deferrals_after;
+    foreach (b[i]) begin
+      if (b[i] == null)
+        give_up($sformatf("%s: a slot of bank %0d is taken", name, bank));
+    end
+    wait_posts();
+    for (int i = 2; i < a.size(); i++)
+      void'(queue_frag(i % 8, a[i].key, 0, 0, 1, a[i].peer, a[i].seq, a[i].tag));
+    step(300);
+    axi_read(REG_MATCH + 12'h008, deferrals_before);
+    foreach (b[i])
+      void'(queue_frag((i + rail_offset) % 8, b[i].key, 0, 0, 1, b[i].peer, b[i].seq, b[i].tag));
+    step(200);
+    axi_read(REG_MATCH + 12'h008, deferrals_after);
+    $display("%s: %0d deferrals for B's %0d headers", name, deferrals_after - deferrals_before, b.size());
+    if (deferrals_after - deferrals_before < b.size())
+      fail($sformatf("%s: %0d deferrals for %0d headers behind a full wait list", name, deferrals_after - deferrals_before, b.size()));
+  endtask
+
   // Peer A's headers 2 to 17 ahead of its epoch fill the wait list, so peer B's headers E+1 to E+5 in bank 2 are
   // deferred, E+4 in row 32 and E+5 in row 31. B's header E then lets each of the five be searched in turn when
   // its bank resends it. Within a pass of the bank's probe over its 128 rows a deferred row is resent in row
@@ -3523,8 +3546,6 @@ module rmu_tb;
     plan a [$];
     plan b [$];
     plan head;
-    bit [31:0] deferrals_before;
-    bit [31:0] deferrals_after;
     longint start;
     int open;
     $display("deferred_resend: peer %0d's headers in bank 2 deferred behind a full wait list", peer_b);
@@ -3533,25 +3554,7 @@ module rmu_tb;
     head = new_plan(1, 1, peer_b, 5);
     foreach (rows[i])
       b.push_back(slot_plan(peer_b, 2, rows[i]));
-    foreach (b[i]) begin
-      if (b[i] == null)
-        give_up("deferred_resend: a slot of bank 2 is taken");
-    end
-    wait_posts();
-
-    // fill the wait list, then defer B's five
-    for (int i = 2; i < a.size(); i++)
-      void'(queue_frag(i % 8, a[i].key, 0, 0, 1, a[i].peer, a[i].seq, a[i].tag));
-    step(300);
-    axi_read(REG_MATCH + 12'h008, deferrals_before);
-    foreach (b[i])
-      void'(queue_frag((i + 3) % 8, b[i].key, 0, 0, 1, b[i].peer, b[i].seq, b[i].tag));
-    step(200);
-    axi_read(REG_MATCH + 12'h008, deferrals_after);
-    $display("deferred_resend: %0d deferrals for B's five headers", deferrals_after - deferrals_before);
-    if (deferrals_after - deferrals_before < 5)
-      fail($sformatf("deferred_resend: %0d deferrals for five headers behind a full wait list",
-                     deferrals_after - deferrals_before));
+    defer_behind_wait_list("deferred_resend", 2, a, b, 3);
 
     // header E, then every one of B's messages within the bound
     start = cycle;
@@ -3879,8 +3882,6 @@ module rmu_tb;
     plan a [$];
     plan b [$];
     plan head;
-    bit [31:0] deferrals_before;
-    bit [31:0] deferrals_after;
     longint last_done;
     $display("deferred_stream: peer %0d's headers in bank %0d deferred while headers stream into it", peer_b, bank);
     for (int i = 0; i < WAIT_LIST_DEPTH + 2; i++)
@@ -3888,25 +3889,7 @@ module rmu_tb;
     head = new_plan(1, 1, peer_b, (bank + 3) % 8);
     foreach (rows[i])
       b.push_back(slot_plan(peer_b, bank, rows[i]));
-    foreach (b[i]) begin
-      if (b[i] == null)
-        give_up("deferred_stream: a slot of the bank is taken");
-    end
-    wait_posts();
-
-    // fill the wait list, then defer B's headers
-    for (int i = 2; i < a.size(); i++)
-      void'(queue_frag(i % 8, a[i].key, 0, 0, 1, a[i].peer, a[i].seq, a[i].tag));
-    step(300);
-    axi_read(REG_MATCH + 12'h008, deferrals_before);
-    foreach (b[i])
-      void'(queue_frag(i, b[i].key, 0, 0, 1, b[i].peer, b[i].seq, b[i].tag));
-    step(200);
-    axi_read(REG_MATCH + 12'h008, deferrals_after);
-    $display("deferred_stream: %0d deferrals for B's %0d headers", deferrals_after - deferrals_before, b.size());
-    if (deferrals_after - deferrals_before < b.size())
-      fail($sformatf("deferred_stream: %0d deferrals for %0d headers behind a full wait list",
-                     deferrals_after - deferrals_before, b.size()));
+    defer_behind_wait_list("deferred_stream", bank, a, b, 0);
 
     // keep two messages queued on each of rails 2 to 7
     stream_on = 1;
