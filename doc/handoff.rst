@@ -14,7 +14,10 @@ with the partition's views.
 holds, headed by the build folder and the commit it came from. Every figure
 below names the run that made it. Today's figures come from top-12 for the
 top and rail-09 for the partition, and the release run's figures replace
-them row by row. The top is not signed off (see Open items).
+them row by row. The RTL has changed since that run, and ``make handoff``
+has not been run on rail-13, the partition as it stands, whose core chain
+holds 2,459 flops, nor on a top built from that RTL. The top is not signed
+off (see Open items).
 
 Views
 -----

@@ -829,6 +829,10 @@ outline is sized from 1.25 times that area:
 At a height of 1.36 times the width that is a core of 55.8 x 76.1 um, and
 with a margin of 1.08 um on each side an outline of about 58 x 78 um. The
 placed partition has 11,644 cells with its taps and a utilization of 54%.
+The outline was fixed at RTL freeze at a core of 56.646 x 77.220 um (die
+58.806 x 79.380 um, 4,668 um2), and the flow builds that outline whatever a
+later synthesis gives. The partition's RTL as it stands fills it to 59%
+after routing (rail-13).
 
 The plan sized the partition for 22,000 cells at 0.15 um2 (72 x 99 um). The
 partition as built has about half that number of cells, each about 17%

@@ -131,3 +131,18 @@ delays the banks' sweeps until completions are taken, and four records of
 messages live at the reset were then offered ok; the interface now states
 the longer window, and whether those records are right under it is not
 settled (runs/bench-mutants-02.rst). This issue is still open.
+
+Repaired RTL: the partition again, the top started again
+--------------------------------------------------------
+
+Seven faults of the RTL at legal input were fixed, each with a bench test
+that fails before its fix (design review rows D1 to D7,
+runs/bench-faults-01.rst), and the workload now measures the placement rate
+on a sender's traffic, which misses its goal (runs/bench-rate-02.rst). Both
+levels were built again from an empty build folder. The partition's
+floorplan had sized its outline from each synthesis, so the larger RTL grew
+the die past the specification's 4,670 um2 (rail-11); the flow now builds
+the outline fixed at RTL freeze, in which the counter outputs first missed
+their port budget by 3.0 ps (rail-12) and then met it with SLVT output
+registers (rail-13, runs/rail-11-repaired-rtl.rst). The top, top-19, was
+started on rail-13's views (runs/top-19-repaired-rtl.rst).

@@ -442,6 +442,17 @@ before a clock tree exists.
      - 0 (router); RAIL13_ROW_DRC
      - 2,590 um2 / 59.2%
      - ``rail-11-repaired-rtl.rst``
+   * - top-19
+     - rmu_top
+     - this landing's RTL and rail-13's views from an empty build folder;
+       placement, clock stage; global route not ended at the landing
+     - +4.1 (placement, ideal clocks); -89.4 (clock stage)
+     - -15,089 (clock stage)
+     - +2.0 SS, +2.1 FF func (clock stage)
+     - 0 in the placement's global route
+     - not run
+     - 79,932 cells after the clock stage / 52%
+     - ``top-19-repaired-rtl.rst``
    * - bench-mutants-03
      - rmu_top
      - RTL bench and mutants
