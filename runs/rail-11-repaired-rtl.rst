@@ -67,3 +67,57 @@ Built again from global placement.
 
    clock stage    (cts_slack.txt)    SS setup +0.6, hold +10.5; FF hold +4.1
    global route   (grt_slack.txt)    SS setup +5.5; FF hold +10.0
+   detailed route                    0 violations (1,515 s)
+   hold ECO                          eco: 0 register inputs under 0 ps of hold, 0 to buffer
+   final          (final_slack.txt)  SS setup +4.4, hold +12.1; FF setup +51.8, hold +4.7
+
+Cells without fill: 76,685 instances with taps and fill in the report,
+2,590 um2 of standard cells, 59.2% of the core.
+
+Layout checks (``make rail-layout-checks``)::
+
+   PASS core_clk_insertion 333.9 600
+   PASS core_clk_skew 44.9 80
+   PASS rx_clk_insertion 302.3 600
+   PASS rx_clk_skew 18.0 80
+   PASS gate_advance_rail_SS 240.8 350
+   PASS gate_advance_rail_FF 133.5 350
+   PASS utilisation 59.2 56..60
+   PASS slvt_share 2.48 28
+
+``make rail-scan-test``: chain 0 1,969 flops, chain 1 2,459 flops,
+``PASS: 2 chains shift with no mismatch``. ``make fourstate`` on the RTL:
+0 of 31 control outputs unknown.
+
+Sign-off
+--------
+
+``signoff run signoff/rmu_rail.toml --record`` (``build/signoff_rail13b``,
+on the bench of df6afa6) ended::
+
+   SIGNOFF PASS rmu_rail: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS          +5.3 ps  flush_hold to flush_hold_in/D
+   output_setup/func/SS   +6.9 ps  u_lookup.lkp_data[2] to lkp_data[2]
+   hold/func/FF           +4.7 ps  u_lookup.entry_recv_id[64] to u_crossing.u_acknowledge_sync.q/SI
+   hold/shift/SS          +0.3 ps  u_place_fifo.read_gray[2] to u_place_fifo.u_read_sync.meta[2]/D
+   ir drop/VDD            0.231%   ir drop/VSS  0.258%
+   mutants all            27 of 30; control 19 of 20
+
+An earlier run on the same database, with the bench before the tests of
+bench-mutants-03, passed every check it reached and was stopped for the run
+above.
+
+Four mutants of the partition's draw survive:
+
+- 4: ``rmu_rail_hold.sv:135``, bit 8 of ``~leaving`` stuck at 0 in the
+  replay batch (``turn_left``),
+- 11: ``rmu_rail_gate.sv:24``, ``draining`` stuck at 0 in the gate's idle
+  term,
+- 23: the write address of the lookup's wait queue, bit 1 inverted,
+- 102: ``rmu_rail_lookup.sv:220``, the wait queue's count compare stuck at 1.
+
+Three of them lie in the new wait queue and replay batches. Sign-off's bench
+judges each placement by the 96-cycle rule only; the order of placements is
+checked by the probes of ``make bench``, which sign-off leaves out. They have
+no better test yet.

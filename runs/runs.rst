@@ -435,11 +435,12 @@ before a clock tree exists.
      - rmu_rail
      - rail-12 with SLVT output port registers, from global placement;
        routed, GDS, views, layout checks, scan shift, whole sign-off run
-     - +4.4 (final stage); RAIL13_ROW_SLACK
+       (SIGNOFF PASS)
+     - +4.4 (final stage); +5.3 (sign-off, flush_hold into its pin register)
      - 0
      - +12.1 SS, +4.7 FF func (final stage)
      - 0
-     - 0 (router); RAIL13_ROW_DRC
+     - 0 (router), signoff drc pass
      - 2,590 um2 / 59.2%
      - ``rail-11-repaired-rtl.rst``
    * - top-19

@@ -1,28 +1,32 @@
 name,figure,value
-rmu_rail,bench_cycles,10571
+rmu_rail,bench_cycles,52292
 rmu_rail,bench_first_pass_cycles,38
 rmu_rail,bench_idle_end_ns,3501
 rmu_rail,bench_idle_start_ns,501
 rmu_rail,bench_last_fragment_cycles,18
 rmu_rail,bench_messages_per_kcycle,457
 rmu_rail,bench_messages_per_kcycle_posted_ahead,687
-rmu_rail,bench_placements_per_kcycle,3122
-rmu_rail,bench_seven_fragment_placements_per_kcycle,2653
-rmu_rail,bench_window_end_ns,10183
-rmu_rail,bench_window_start_ns,2183
-rmu_rail,cell_area_um2,2578.63
-rmu_rail,core_area_um2,4486.12
-rmu_rail,die_area_um2,4783.67
+rmu_rail,bench_placements_per_kcycle,2992
+rmu_rail,bench_placements_per_kcycle_index_order,3077
+rmu_rail,bench_placements_per_kcycle_random_order,2992
+rmu_rail,bench_seven_fragment_placements_per_kcycle,2607
+rmu_rail,bench_seven_fragment_placements_per_kcycle_index_order,2607
+rmu_rail,bench_seven_fragment_placements_per_kcycle_random_order,2613
+rmu_rail,bench_window_end_ns,24183
+rmu_rail,bench_window_start_ns,4183
+rmu_rail,cell_area_um2,2565.07
+rmu_rail,core_area_um2,4374.2
+rmu_rail,die_area_um2,4668.02
 rmu_rail,excepted_endpoints,746
 rmu_rail,exceptions,14
-rmu_rail,hold_slack_ns,0.00113
+rmu_rail,hold_slack_ns,0.000283
 rmu_rail,max_delays_ns,13.5597
 rmu_rail,period_ns,1
-rmu_rail,power_mw,3.44823
-rmu_rail,setup_slack_ns,0.002817
+rmu_rail,power_mw,3.64061
+rmu_rail,setup_slack_ns,0.005298
 rmu_rail,synth_cells,11301
 rmu_rail,timed_endpoints,18240
-rmu_rail,wire_length_um,94529.4
+rmu_rail,wire_length_um,93584.3
 rmu_top,bench_cycles,10550
 rmu_top,bench_first_pass_cycles,38
 rmu_top,bench_idle_end_ns,3501

@@ -40,18 +40,18 @@ because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | RAIL13_SIGNOFF | rail-13 (`build/signoff_rail13`) |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13`) |
 | Top sign-off (`signoff run signoff/rmu_top.toml`) | top-18's whole run (`--record`, on the ECO's routed and extracted top) had not ended at this landing; of the checks that reported, 15 passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, rtl, grid, drc, placement, crossings, corners); parasitics fails (5 open nets), slack (setup -29.7 ps, hold -25.6 ps in shift at SS) and electrical (71 slew pins at SS) are open; routing, lvs, clocks, ir and the project checks had not reported | top-18 |
-| core_clk 1.0 GHz, partition, setup and hold after extraction | flow's final stage: setup +4.4 ps at SS, hold +12.1 ps (SS) and +4.7 ps (FF); RAIL13_SLACK | rail-13 |
+| core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
 | core_clk 1.0 GHz, top | top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-18 |
-| Partition detailed route, DRC, LVS | 0 router violations (1,515 s); RAIL13_DRC | rail-13 |
+| Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
 | Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-18 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 2,992 in sign-off's run, not met: 8 to 64-fragment messages striped over the rails, random order, over 20,000 cycles after 4,000 (3,077 in index order; `make bench` seeds 1 to 6: 3,004 to 3,017 and 3,050 to 3,102) | bench-rate-02 |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,607 in sign-off's run, not met (`make bench` seeds 1 to 6: 2,599 to 2,618) | bench-rate-02 |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.58% over the whole RTL (sign-off coverage) | this landing's RTL |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); RAIL13_MUTANTS (partition draw) | bench-mutants-03, rail-13 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); 27 of 30, 19 of 20 (partition draw; three of its four survivors lie in the new wait queue and replay batches and have no test yet) | bench-mutants-03, rail-13 |
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295) | rail-13, top-19 synthesis |
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
@@ -61,7 +61,7 @@ because the kit's SRAM views are typical only.
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-13, top-17 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 302.3 ps, 18.0 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-13, top-12 |
 | Idle standard-cell power at most 15% of full load | 15.36% at TT on top-18's routed and extracted top after its ECO (`make idle-power`; 8.609 of 56.034 mW, the top's clock network 3.769 mW of it), not met (top-17: 15.34%); the tree builder's 163 BUFx12f delay buffers made BUFx4 cut the top's idle clock power by 0.42 mW at a trial clock stage, for 14 ps more skew there (review row C27) | top-18 |
-| Static IR drop: partition 0.5%, top 2.5% | RAIL13_IR (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD, VSS not analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-13, top-17, top-15, top-12 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD, VSS not analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-13, top-17, top-15, top-12 |
 | Scan shift simulation through every chain | both partition chains (1,969 and 2,459 flops) shift with no mismatch on rail-13's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-13, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles (`make fourstate` on this landing's RTL) | this landing's RTL |
 | Flat timing across the hierarchy | not run on top-18: each of its four runs stops at its annotation test on the five open nets. On top-17 it fails: func SS setup -115.4 ps, hold -32.6 ps; func FF hold -18.7 ps; shift SS hold -64.4 ps, shift FF -26.2 ps; insertion 629.6 ps, skew 143.9 ps | top-18, top-17, rail-10 |
@@ -81,7 +81,14 @@ a sender's traffic (fragments striped over the rails, in index and in random
 order, 20,000 cycles), and on it the placement rate misses its goal:
 2,992 against 3,100 (runs/bench-rate-02.rst).
 
-RAIL13_STATUS
+The partition is signed off on this RTL. rail-13, built from an empty build
+folder in the outline fixed at RTL freeze, passes its whole sign-off run (27
+checks) and every layout check (runs/rail-11-repaired-rtl.rst). Its mutants
+check passes at 27 of 30 and 19 of 20, but four mutants survive, three of
+them in the new logic (the lookup's wait queue and the hold buffer's replay
+batches): sign-off's bench judges placements by the 96-cycle rule and not
+by their order, which only the probes of `make bench` check. They have no
+better test yet.
 
 The top is not signed off, and it has not been laid out on this RTL: its run
 top-19 (from synthesis, 59,604 cells) was started at this landing and had
