@@ -91,14 +91,17 @@ by their order, which only the probes of `make bench` check. They have no
 better test yet.
 
 The top is not signed off, and it has not been laid out on this RTL: its run
-top-19 (from synthesis, 59,604 cells) was started at this landing and had
-not reached its global route. The top's layout figures above are top-18's,
+top-19 (from synthesis, 59,604 cells) was started at this landing, read
+setup -89.4 ps at SS at its clock stage and was in its global route
+(runs/top-19-repaired-rtl.rst). The top's layout figures above are top-18's,
 on the RTL at 2a99da5, whose whole sign-off run had not ended: 15 checks had
 passed, drc among them, parasitics failed on five open nets that the
 `eco_check` and `eco_open` stages now route again, and slack and electrical
 were open. These items are still open:
 
-- the top's layout, sign-off and project checks on this landing's RTL
+- the top's layout, sign-off and project checks on this landing's RTL,
+  and the hand-off of both levels on it
+- tests for the partition draw's four surviving mutants
 - setup and hold after extraction, and flat timing across the hierarchy
   (not run on top-18: it stops on the five open nets; shift hold inside the
   partitions in both directions on top-17, review row C26)
