@@ -1906,14 +1906,19 @@ module rmu_tb;
     end
   endfunction
 
-  task automatic run_reset_core();
-    bit [31:0] status;
+  // Start the reset runs' traffic: 4 to max_frags fragments, a fifth of the messages ordered, 16 peers
+  function automatic void reset_traffic(int max_frags);
     gen_min_frags = 4;
-    gen_max_frags = 40;
+    gen_max_frags = max_frags;
     gen_ordered_pct = 20;
     gen_peers = 16;
     gen_depth = 12;
     gen_on = 1;
+  endfunction
+
+  task automatic run_reset_core();
+    bit [31:0] status;
+    reset_traffic(40);
     step(1500);
 
     // Hold cmpl_ready and posts low for a cycle first, so that no transfer crosses the reset edge.
@@ -1947,12 +1952,7 @@ module rmu_tb;
 
   task automatic run_reset_cfg();
     bit [31:0] value;
-    gen_min_frags = 4;
-    gen_max_frags = 32;
-    gen_ordered_pct = 20;
-    gen_peers = 16;
-    gen_depth = 12;
-    gen_on = 1;
+    reset_traffic(32);
     step(600);
     axi_write(REG_CONTROL, 32'h0000_000f);
     axi_write(REG_EPOCH_PEER, 32'd77);
