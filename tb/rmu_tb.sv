@@ -3377,6 +3377,73 @@ module rmu_tb;
         fail($sformatf("%0d placements overtook an older waiting placement, which must be written first; %s",
                        answers_out_of_order, answer_first_miss));
     end
+
+    // batches replayed into waiting placements, seen at the ports
+    for (int round = 0; round < 4; round++)
+      placement_burst(round, 4 * round);
+  endtask
+
+  // Rail 0 holds fragments 1 to 15 of message L in entries 0 to 14 of its hold buffer, and streams a matched
+  // message into bank X while cmpl_ready is low and one-fragment messages from rails 2 to 7 fill the completion
+  // path, so that its in-flight entries retry and its descriptor FIFO fills. L's header is sent on rail 1 into
+  // bank Y, and cmpl_ready rises lead cycles later. The retries, L's replays and the queued descriptors are then
+  // answered placed nearly every cycle, faster than the rail drains, so that placements wait in their in-flight
+  // entries. A batch is replayed lowest entry first and waiting placements are written in the order of their
+  // answers, so L's fragments must leave rail 0 in index order.
+  task automatic placement_burst(int round, int lead);
+    int bank_x = (3 * round) % 8;
+    plan stream = new_plan(48, 0, 8'd191, bank_x);
+    plan held = new_plan(16, 0, 8'd190, (bank_x + 4) % 8);
+    plan fill [24];
+    desc_item item;
+    ref_msg m;
+    ref_frag left [$];
+    bit in_order = 1;
+    string order = "";
+    foreach (fill[i])
+      fill[i] = new_plan(1, 0, 8'd194, bank_x);
+    wait_posts();
+
+    // the stream's header placed first, then L's fragments held
+    void'(queue_frag(0, stream.key, 0, 47, 0, stream.peer, stream.seq, stream.tag));
+    wait_placed(stream.key, 0, 2000);
+    step(50);
+    for (int i = 1; i < 16; i++)
+      item = queue_frag(0, held.key, i, 15, 0, 8'd0, 16'd0, 32'd0);
+    wait_sent(item);
+    step(60);
+
+    // back bank X up, then rail 0 behind it
+    cmpl_mode = 2;
+    foreach (fill[i])
+      void'(queue_frag(2 + i % 6, fill[i].key, 0, 0, 0, fill[i].peer, fill[i].seq, fill[i].tag));
+    step(40);
+    for (int i = 1; i < 48; i++)
+      void'(queue_frag(0, stream.key, i, 47, 0, 8'd0, 16'd0, 32'd0));
+    step(120);
+
+    void'(queue_frag(1, held.key, 0, 15, 0, held.peer, held.seq, held.tag));
+    step(lead);
+    cmpl_mode = 0;
+    drain();
+
+    // order in which L's fragments left rail 0
+    m = model.key_q[held.key][$];
+    foreach (m.frags[i]) begin
+      if (m.frags[i].rail == 0 && m.frags[i].placed)
+        left.push_back(m.frags[i]);
+    end
+    left.sort(f) with (f.placed_at);
+    foreach (left[i]) begin
+      order = {order, $sformatf(" %0d", left[i].desc.frag_idx)};
+      if (left[i].desc.frag_idx != 6'(i + 1))
+        in_order = 0;
+    end
+    $display("placement_burst round %0d: bank %0d backed up, cmpl_ready high %0d cycles after L's header; L (key %0d) left rail 0 as%s",
+             round, bank_x, lead, held.key, order);
+    if (left.size() != 15 || !in_order)
+      fail($sformatf("placement_burst round %0d: L's fragments left rail 0 as%s, expected 1 to 15 in order (replay batches, waiting placements)",
+                     round, order));
   endtask
 
   bit stream_on = 0;
