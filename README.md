@@ -149,7 +149,7 @@ freeze, and the flow builds them whatever a later synthesis gives:
 | `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, regional clock gate advance, utilization, channels and SLVT share of each level, and flat timing over both |
 | `make fourstate`, `make idle-power` | the four-state simulation and the idle-power ratio |
 | `make bench`, `make bench BENCH_RUN=test=config` | the bench built with Verilator and the probes of `tb/rmu_probes.sv` bound into the RTL, which sign-off leaves out; every run of `designs/rmu_top.json`, or one run, with each verdict (`BENCH_BUILD` sets the folder) |
-| `make bench-selftest` | the bench with the cases of `tests/cases/bench` bound in (gate enables, an abort beside a match result, completions held back), each of which must fail |
+| `make bench-selftest` | the bench with the cases of `tests/cases/bench` bound in (gate enables, an abort beside a match result, completions held back, a hold entry replayed after its batch), each of which must fail |
 | `make rail-scan-test`, `make top-scan-test`, `make layout-checks-selftest`, `make sim-checks-selftest`, `make rail-scan-selftest`, `make top-scan-selftest`, `make scan-chains-selftest` | the bad cases that each of those checks must fail |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's scripts (hours) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of both modes, scan chains and supply grid of both levels in `build/handoff`, each with a MANIFEST (`doc/handoff.rst`) |
@@ -161,7 +161,7 @@ alone, for example `make bench BENCH_RUN=test=post_stream`.
 
 | Test | After | What it checks |
 | --- | --- | --- |
-| `placement_order` | `backpressure` | placements waiting in a rail leave in the order of their `placed` answers, and within 96 core cycles of their completion's offer, which the model checks in every run |
+| `placement_order` | `backpressure` | placements waiting in a rail leave in the order of their `placed` answers, and within 96 core cycles of their completion's offer, which the model checks in every run; then, in four rounds, a batch of 15 fragments held in rail 0 is replayed into waiting placements and must leave the place port in the order of its hold entries |
 | `post_stream` | `ordering` | `post_ready` is low for at most 8 cycles while headers of its set stream in, and later headers find the receive |
 | `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles; then with a deferred header in every bank, a new header into each bank completes within 60 cycles of its descriptor, and each deferred header is searched again within 3,000 cycles of the completion before it |
 | `reset_rx_record` | `reset_rx` | an `ok` record held at the output across a rail reset is not delivered after `desc_ready` rises with placements flushed |
