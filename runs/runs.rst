@@ -464,3 +464,13 @@ before a clock tree exists.
      -
      - 29 of 30 and 18 of 20 (top)
      - ``bench-mutants-03.rst``
+   * - bench-mutants-04
+     - rmu_rail
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 and 19 of 20 (partition), 29 of 30 and 18 of 20 (top)
+     - ``bench-mutants-04.rst``
