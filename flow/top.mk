@@ -446,7 +446,10 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/stamps/5_4_eco_shift.stamp
 
 # The ECO's detailed route runs on fourteen threads, as the route does, and always on fourteen, since its result
 # depends on the count.
-TOP_ECO_ROUTE_VARS = $(TOP_STAGE_VARS) ECO_ROUTE_ATTEMPTS ECO_ROUTE_LOG ECO_ROUTE_CLEAR
+TOP_ECO_ROUTE_VARS = $(TOP_STAGE_VARS) ECO_ROUTE_ATTEMPTS ECO_ROUTE_LOG ECO_ROUTE_CLEAR ECO_ROUTE_FULL DETAIL_ROUTE_ITERATIONS
+# Every net is routed again from its guides, bounded as the first route is (flow/top/eco_route.tcl gives the cause).
+# At 0 only the changed nets are, as in top-18's ECO.
+$(TOP_BUILD)/%: private ECO_ROUTE_FULL = 1
 $(TOP_BUILD)/%: private ECO_ROUTE_ATTEMPTS = 3
 $(TOP_BUILD)/%: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_eco.log
 # Nets whose wires the ECO's route destroys before its first attempt, for a route that is known to stop on them

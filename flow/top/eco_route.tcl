@@ -41,12 +41,29 @@ foreach name [expr {[info exists ::env(ECO_ROUTE_CLEAR)] ? $::env(ECO_ROUTE_CLEA
 }
 puts "eco_route: wires of $cleared nets in ECO_ROUTE_CLEAR destroyed"
 
+# Route every net again where ECO_ROUTE_FULL is 1
+# An incremental route that lays the changed nets among the kept wires can stall in a crowded region (top-19: 350
+# violations in the band's centre, unchanged over its last 40 passes). Laid again from their guides all together,
+# the nets converge as in the first route, so the route then stops at DETAIL_ROUTE_ITERATIONS passes, as that one does.
+set route_limit {}
+if {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL) == 1} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set route_limit [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+  puts "eco_route: wires of all $cleared routed signal and clock nets destroyed"
+}
+
 for {set attempt 1} {1} {incr attempt} {
   set mark "eco_route: attempt $attempt begins"
   puts $mark
   flush stdout
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -verbose 1 {*}$route_limit} message]
   set output [utl::teeStringEnd]
   if {!$failed} break
   set stop [expr {[string match *DRT-1231* "$output $message"] ? "DRT-1231" : \
