@@ -121,3 +121,21 @@ Three of them lie in the new wait queue and replay batches. Sign-off's bench
 judges each placement by the 96-cycle rule only; the order of placements is
 checked by the probes of ``make bench``, which sign-off leaves out. They have
 no better test yet.
+
+Sign-off on the new bench
+-------------------------
+
+The bench then gained the ``placement_burst`` rounds of
+``test=placement_order`` (runs/bench-mutants-04.rst), and rail-13's whole
+sign-off run was repeated on the same database (``signoff run
+signoff/rmu_rail.toml --record``, three cores, 3,957 s):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1071 s
+   PASS  mutants      2 of 2 items passed, 3957 s
+   SIGNOFF PASS rmu_rail: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every recorded figure is unchanged. The mutants check now catches 28 of 30
+and 19 of 20: mutant 4 fails ``placement_burst``, and 11, 23 and 102 survive
+for the reasons that bench-mutants-04 gives.

@@ -40,7 +40,7 @@ because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13`) |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13c`) |
 | Top sign-off (`signoff run signoff/rmu_top.toml`) | top-18's whole run (`--record`, on the ECO's routed and extracted top) had not ended at this landing; of the checks that reported, 15 passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, rtl, grid, drc, placement, crossings, corners); parasitics fails (5 open nets), slack (setup -29.7 ps, hold -25.6 ps in shift at SS) and electrical (71 slew pins at SS) are open; routing, lvs, clocks, ir and the project checks had not reported | top-18 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
 | core_clk 1.0 GHz, top | top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-18 |
@@ -51,7 +51,7 @@ because the kit's SRAM views are typical only.
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.58% over the whole RTL (sign-off coverage) | this landing's RTL |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); 27 of 30, 19 of 20 (partition draw; three of its four survivors lie in the new wait queue and replay batches and have no test yet) | bench-mutants-03, rail-13 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); 28 of 30, 19 of 20 (partition draw: 23 and 102 cannot act at the specified clock ratio, and 11, which shifts one reset's wake by a cycle, has no test) | bench-mutants-03, bench-mutants-04, rail-13 |
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295) | rail-13, top-19 synthesis |
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
@@ -83,12 +83,17 @@ order, 20,000 cycles), and on it the placement rate misses its goal:
 
 The partition is signed off on this RTL. rail-13, built from an empty build
 folder in the outline fixed at RTL freeze, passes its whole sign-off run (27
-checks) and every layout check (runs/rail-11-repaired-rtl.rst). Its mutants
-check passes at 27 of 30 and 19 of 20, but four mutants survive, three of
-them in the new logic (the lookup's wait queue and the hold buffer's replay
-batches): sign-off's bench judges placements by the 96-cycle rule and not
-by their order, which only the probes of `make bench` check. They have no
-better test yet.
+checks) and every layout check (runs/rail-11-repaired-rtl.rst). Its whole
+run was repeated on this landing's bench and passes again (27 checks,
+`build/signoff_rail13c`). The bench now checks the order in which a rail's
+replayed fragments leave its place port (`placement_burst`), which catches
+the partition draw's mutant 4, so that draw gives 28 of 30 and 19 of 20.
+Mutants 23 and 102 act only with six or seven placements waiting in a rail,
+which the specified clock ratio never allows, and their port traces match
+the design's over the whole bench. Mutant 11 closes the partition gate one
+cycle earlier after a rail reset. It is not equivalent, but no rule of the
+specification tells the two apart, and it has no test
+(runs/bench-mutants-04.rst).
 
 The top is not signed off, and it has not been laid out on this RTL: its run
 top-19 (from synthesis, 59,604 cells) was started at this landing, read
@@ -101,7 +106,8 @@ were open. These items are still open:
 
 - the top's layout, sign-off and project checks on this landing's RTL,
   and the hand-off of both levels on it
-- tests for the partition draw's four surviving mutants
+- a test for the partition draw's mutant 11 (the gate's wake cycle after a
+  rail reset)
 - setup and hold after extraction, and flat timing across the hierarchy
   (not run on top-18: it stops on the five open nets; shift hold inside the
   partitions in both directions on top-17, review row C26)
