@@ -468,8 +468,8 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco.stamp
 	@grep -E 'eco_route:|Total wire length|Total number of vias|Number of violations' $(TOP_BUILD)/logs/5_4_eco.log | tail -n 4
 
 # Nets that the ECO's route left open: found on an extraction of its database (flow/top/eco_check.tcl, no database
-# saved) and routed again (flow/top/eco_open.tcl). The route runs on eight threads, always, since the router's
-# result depends on the count.
+# saved) and routed again (flow/top/eco_open.tcl), with the signal nets of the violations that the route ended with.
+# The route runs on eight threads, always, since the router's result depends on the count.
 $(TOP_BUILD)/%: private ECO_OPEN_NETS = $(TOP_BUILD)/reports/eco_open_nets.txt
 TOP_ECO_CHECK_VARS = $(TOP_CORNER_VARS) FINAL_RCX_RULES ECO_OPEN_NETS
 $(TOP_BUILD)/reports/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_check.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco.odb
@@ -482,13 +482,14 @@ $(TOP_BUILD)/reports/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_eco_check.stamp
 	$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_eco_check.log,$(TOP_ECO_CHECK_VARS))
 	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_eco_check.log | tail -n 1
 
-TOP_ECO_OPEN_VARS = $(TOP_STAGE_VARS) ECO_OPEN_ATTEMPTS ECO_OPEN_NETS
+TOP_ECO_OPEN_VARS = $(TOP_STAGE_VARS) ECO_OPEN_ATTEMPTS ECO_OPEN_NETS ECO_OPEN_DRC
+$(TOP_BUILD)/%: private ECO_OPEN_DRC = $(TOP_BUILD)/reports/eco_route_drc.rpt
 $(TOP_BUILD)/%: private ECO_OPEN_ATTEMPTS = 2
 $(TOP_BUILD)/5_4_eco_open.odb $(TOP_BUILD)/stamps/5_4_eco_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco.odb
 $(TOP_BUILD)/5_4_eco_open.odb $(TOP_BUILD)/stamps/5_4_eco_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_open.odb
 
 $(TOP_BUILD)/stamps/5_4_eco_open.stamp: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/reports/eco_open_nets.txt FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_OPEN_NETS) flow/top/eco_open.tcl $(TOP_TCL_COMMON),$(TOP_ECO_OPEN_VARS))
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_OPEN_NETS) $(ECO_OPEN_DRC) flow/top/eco_open.tcl $(TOP_TCL_COMMON),$(TOP_ECO_OPEN_VARS))
 
 $(TOP_BUILD)/5_4_eco_open.odb: private override NUM_THREADS = 8
 $(TOP_BUILD)/5_4_eco_open.odb: $(TOP_BUILD)/stamps/5_4_eco_open.stamp

@@ -1,6 +1,7 @@
-# Top ECO, nets that the ECO's detailed route left open, routed again
-# The nets that flow/top/eco_check.tcl lists (ECO_OPEN_NETS) lose what wires they have and are routed again on their
-# guides, at most ECO_OPEN_ATTEMPTS times while a net has no wires; the stage stops if one is still without wires.
+# Top ECO, nets that the ECO's detailed route left open or in violations, routed again
+# The nets that flow/top/eco_check.tcl lists (ECO_OPEN_NETS), and the signal nets of the violations that the ECO's
+# route ended with (ECO_OPEN_DRC), lose what wires they have and are routed again on their guides, at most
+# ECO_OPEN_ATTEMPTS times while a net has no wires; the stage stops if one is still without wires.
 # Whether each net now reaches all of its pins is read again by the final stage's extraction and by the flat
 # timing check's annotation test.
 source flow/common/load.tcl
@@ -19,6 +20,26 @@ set names [lmap line [lrange $lines 1 end] {lindex $line 0}]
 if {[llength $names] != $count} {
   error "eco_open: $::env(ECO_OPEN_NETS) lists [llength $names] nets, its header $count"
 }
+
+# Add the signal nets of the route's violations
+# A short to the grid names VDD or VSS as well; only the signal net is laid again.
+set handle [open $::env(ECO_OPEN_DRC)]
+set report [read $handle]
+close $handle
+set shorted {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    error "eco_open: $::env(ECO_OPEN_DRC) names $name, which is not a net of this level"
+  }
+  if {[$net getSigType] in {SIGNAL CLOCK} && $name ni $names && $name ni $shorted} {
+    lappend shorted $name
+  }
+}
+puts "eco_open: [regexp -all {violation type} $report] violations of the route, on [llength $shorted] signal nets: $shorted"
+lappend names {*}$shorted
+set count [llength $names]
+
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL" || $net eq ""} {
