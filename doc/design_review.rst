@@ -898,8 +898,7 @@ measures it.
    * - C31
      - The ECO's route lays only the changed nets among the kept wires. On
        top-19 the ECO changed 480 nets in the functional stage and 64 in
-       shift, many of them hold buffers in the band's centre, and the route
-       rose from the first route's 23 violations to 3,649 after its first
+       shift, and the route rose from the first route's 23 violations to 3,649 after its first
        pass. Its third attempt ended after 64 passes at 350, unchanged over
        the last 40, 66 of them against VDD or VSS, nearly all between x 200
        and 300 um and y 80 and 160 um.
@@ -908,4 +907,6 @@ measures it.
        destroys the wires of every signal and clock net and lays them all
        again from their guides, bounded at ``DETAIL_ROUTE_ITERATIONS``
        passes as the first route is (``flow/top/eco_route.tcl``).
-     - top-19's ECO route (``runs/top-19-repaired-rtl.rst``)
+     - top-19's full ECO route: two violations after 13 passes, both M3
+       shorts to the grid, which ``eco_open`` now routes again
+       (``runs/top-19-repaired-rtl.rst``)

@@ -1,10 +1,10 @@
-top-19: the top on the repaired RTL (not ended)
-===============================================
+top-19: the top on the repaired RTL
+===================================
 
 top-19 is the top built from an empty build folder on this landing's RTL
 (design review rows D1 to D7) and on rail-13's views, with the flow as
 top-18 ran it and ``ECO_ROUTE_CLEAR`` empty (``make top-gds``, four threads,
-fourteen for the routes). It had not ended at this landing.
+fourteen for the routes).
 
 Synthesis gives 59,604 cells, 8,702.5 um2 (the RTL at 1ba3d18, before the
 fixes, gives 58,569 cells and 8,612.5 um2 in the same Yosys). Most of the difference is in
@@ -27,5 +27,52 @@ The clock stage's worst endpoints are partition 0's ``scan_in[1]`` in
 output register (-60.7 ps). ``cmpl_ready``'s path to the register's load
 enable has the same logic as before the fixes; the new ``flush_hold``
 register adds one load to it. top-17's clock stage read -59.9 ps and TNS
--8,486 ps. The global route, which repairs every endpoint, had started at
-this landing.
+-8,486 ps.
+
+Global route and detailed route
+-------------------------------
+
+The global route's repair could not mend partition 0's ``scan_in[1]``,
+whose path the global routes read at -190.0 ps, and ended with TNS -4.3 ns.
+That path crosses the die from the east end of the south edge (review row
+C23), and the extraction later read it far better. One FF endpoint read
+-43.4 ps on the global routes and +30.7 ps on placement estimates of the
+same database; the extraction read FF setup at +135.8 ps.
+
+::
+
+   global route, before repair        SS -132.6 ps, TNS -35,987 ps; FF +30.5 ps; hold -18.1 / -39.9 ps
+   global route (grt_slack.txt)       SS -190.0 ps, TNS -4,345 ps, hold +10.1 ps; FF -43.4 ps, hold -16.3 ps
+   hold buffers at global route       1,853; 146 endpoints left for want of setup room
+   core_clk tree on global routes     554.1 to 665.6 ps at SS (mean 591.8), skew 111.5 ps
+   cells after global route           82,062, SLVT 6.1%
+   shift hold (grt_shift_slack.txt)   +23.9 ps (SS), +15.0 ps (FF)
+   detailed route                     13 passes, 53 minutes on 14 threads, 23 violations (shorts on M2 and M3)
+   wire length, vias                  1,061,539 um, 1,103,945
+
+ECO on the extraction
+---------------------
+
+The functional stage read the routed top on its own extraction at -88.2 ps
+and TNS -10.7 ns at SS, with hold -30.6 ps (SS) and -11.1 ps (FF). It
+repaired 93 slew pins down to 29, setup to +7.7 ps, and hold with 76
+buffers, which left setup at -6.1 ps (TNS -10 ps) and hold at +5.1 ps (SS)
+and +5.2 ps (FF): 173 new cells, 47 resized or moved, 480 nets changed. The
+shift stage measured the partitions' rx_clk pins within 55.1 ps of their
+core_clk pins at SS, and mended shift hold from -45.1 ps to +5.0 ps (SS)
+and +5.9 ps (FF) with 39 buffers.
+
+The ECO's route, which lays only the changed nets among the kept wires,
+did not converge (review row C31). Its first pass read 3,649 violations.
+The first attempt stopped on DRT-1231 (a pin without an access point) and
+the second on DRT-0206 with 18 nets that miss a pin. The third ended after
+64 passes, and 72 minutes in all, at 350 violations, unchanged over its last
+40 passes: 190 shorts, 66 of them against VDD or VSS, nearly all between x
+200 and 300 um and y 80 and 160 um, in the band's densest logic. Where the
+ECO's new cells stand was not measured. The stage now routes every net again from its
+guides when ``ECO_ROUTE_FULL`` is 1, bounded at 13 passes as the first
+route is. That route ended in one attempt with two violations (4,246 s),
+both M3 shorts to the grid (``_044904_`` to VDD at x 246.8 um, the stack
+that shorted in top-17 and top-18, and ``net18479`` to VSS), and
+``eco_check`` found no open net. The ``eco_open`` stage now also routes the
+signal nets of the route's last violations again.
