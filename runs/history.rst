@@ -146,3 +146,11 @@ the outline fixed at RTL freeze, in which the counter outputs first missed
 their port budget by 3.0 ps (rail-12) and then met it with SLVT output
 registers (rail-13, runs/rail-11-repaired-rtl.rst). The top, top-19, was
 started on rail-13's views (runs/top-19-repaired-rtl.rst).
+On the extraction of top-19's first route the ECO repaired setup from
+-88.2 ps to -6.1 ps, but its route, which lays only the changed nets among
+the kept wires, stalled at 350 violations in the band's centre. The ECO now
+routes every net again from its guides, which ended with two shorts to the
+grid, and ``eco_open`` routes the nets of such shorts again (review row
+C31). The bench also gained a check of the order in which a rail's replayed
+fragments leave its place port, and the partition's whole sign-off run
+passed again on it (runs/bench-mutants-04.rst).

@@ -445,14 +445,16 @@ before a clock tree exists.
      - ``rail-11-repaired-rtl.rst``
    * - top-19
      - rmu_top
-     - this landing's RTL and rail-13's views from an empty build folder;
-       placement, clock stage; global route not ended at the landing
-     - +4.1 (placement, ideal clocks); -89.4 (clock stage)
-     - -15,089 (clock stage)
-     - +2.0 SS, +2.1 FF func (clock stage)
-     - 0 in the placement's global route
-     - not run
-     - 79,932 cells after the clock stage / 52%
+     - the repaired RTL and rail-13's views from an empty build folder;
+       routed, ECO on the extraction, ECO route of every net; final stage
+       not run
+     - +4.1 (placement, ideal clocks); -89.4 (clock stage); -190.0 (GR);
+       -88.2 (extracted) repaired to -6.1 by the ECO
+     - -10 (ECO)
+     - +5.1 SS, +5.2 FF func; +5.0 SS shift (ECO)
+     - 0
+     - 23 (router); ECO's incremental route 350 (stalled), full route 2
+     - 82,062 cells after the global route / 52%
      - ``top-19-repaired-rtl.rst``
    * - bench-mutants-03
      - rmu_top

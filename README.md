@@ -24,15 +24,17 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 ## Targets and results
 
 Each row names the run that its figures come from, and every run has its
-record in `runs/`. The RTL changed at this landing for seven faults at legal
-input (design review rows D1 to D7, runs/bench-faults-01.rst). The bench,
-coverage, mutants and rate figures, and the partition's figures, come from
-this landing's RTL: the partition is rail-13, built from an empty build
-folder (runs/rail-11-repaired-rtl.rst). The top has not been laid out on
-this RTL yet: its run top-19 was started at this landing. The top's layout
-figures come from top-18 after its ECO, built from the RTL at 2a99da5
-before the repairs, with the flow at fcbbe67 up to the detailed route and
-the ECO stages at 533da6f and 16cb556 (runs/top-18-eco-route.rst). Rows
+record in `runs/`. The RTL changed for seven faults at legal input
+(design review rows D1 to D7, runs/bench-faults-01.rst), and it has not
+changed since 8237a34. The bench, coverage, mutants and rate figures, and
+the partition's figures, come from this RTL: the partition is rail-13,
+built from an empty build folder (runs/rail-11-repaired-rtl.rst). The top
+on this RTL is top-19 (runs/top-19-repaired-rtl.rst), routed with this
+landing's flow; its final stage, extraction and sign-off are not yet run,
+so its timing figures come from the ECO stage on the first route's
+extraction. The rows that top-19 has not measured yet keep top-18's
+figures, built from the RTL at 2a99da5 before the repairs
+(runs/top-18-eco-route.rst). Rows
 that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
 were not measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty. SRAM figures at the top are estimates,
@@ -43,16 +45,16 @@ because the kit's SRAM views are typical only.
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13c`) |
 | Top sign-off (`signoff run signoff/rmu_top.toml`) | top-18's whole run (`--record`, on the ECO's routed and extracted top) had not ended at this landing; of the checks that reported, 15 passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, rtl, grid, drc, placement, crossings, corners); parasitics fails (5 open nets), slack (setup -29.7 ps, hold -25.6 ps in shift at SS) and electrical (71 slew pins at SS) are open; routing, lvs, clocks, ir and the project checks had not reported | top-18 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
-| core_clk 1.0 GHz, top | top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-18 |
+| core_clk 1.0 GHz, top | top-19's ECO on its first route's extraction: setup -88.2 ps (TNS -10.7 ns) repaired to -6.1 ps (TNS -10 ps), hold +5.1 ps (SS) and +5.2 ps (FF), shift hold +5.0 ps; the ECO's route then laid every net again, and the final extraction is not yet run. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-19, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
-| Top routing with no overflow | the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-18 |
+| Top routing with no overflow | top-19: no overflow; the detailed route ends after 13 passes with 23 violations; the ECO's incremental route stalled at 350 violations in the band's centre (review row C31), and the ECO's full route of every net ends with 2, M3 shorts to the grid, which `eco_open` routes again (not ended at this landing). top-18: the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-19, top-18 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 2,992 in sign-off's run, not met: 8 to 64-fragment messages striped over the rails, random order, over 20,000 cycles after 4,000 (3,077 in index order; `make bench` seeds 1 to 6: 3,004 to 3,017 and 3,050 to 3,102) | bench-rate-02 |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,607 in sign-off's run, not met (`make bench` seeds 1 to 6: 2,599 to 2,618) | bench-rate-02 |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.58% over the whole RTL (sign-off coverage) | this landing's RTL |
 | Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); 28 of 30, 19 of 20 (partition draw: 23 and 102 cannot act at the specified clock ratio, and 11, which shifts one reset's wake by a cycle, has no test) | bench-mutants-03, bench-mutants-04, rail-13 |
-| Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295) | rail-13, top-19 synthesis |
+| Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295), 82,062 placed after the global route | rail-13, top-19 |
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
 | SLVT at most 28% of cells | 2.48% (routed partition), 3.96% at the top, routed | rail-13, top-17 |
@@ -95,17 +97,22 @@ cycle earlier after a rail reset. It is not equivalent, but no rule of the
 specification tells the two apart, and it has no test
 (runs/bench-mutants-04.rst).
 
-The top is not signed off, and it has not been laid out on this RTL: its run
-top-19 (from synthesis, 59,604 cells) was started at this landing, read
-setup -89.4 ps at SS at its clock stage and was in its global route
-(runs/top-19-repaired-rtl.rst). The top's layout figures above are top-18's,
+The top is not signed off on this RTL. Its run top-19, from synthesis
+(59,604 cells), is routed (runs/top-19-repaired-rtl.rst). Its ECO, on the
+first route's extraction, left setup at -6.1 ps and hold at +5.1 ps at SS.
+The ECO's route, which lays only the changed nets among the kept wires,
+stalled at 350 violations in the band's centre, so the ECO now routes every
+net again (review row C31). That route ends with two shorts to the grid,
+whose nets `eco_open` was routing again at this landing. The final stage,
+its extraction, flat timing, the layout checks, the GDS and sign-off of
+top-19 are not yet run. The top's other figures above are top-18's,
 on the RTL at 2a99da5, whose whole sign-off run had not ended: 15 checks had
 passed, drc among them, parasitics failed on five open nets that the
 `eco_check` and `eco_open` stages now route again, and slack and electrical
 were open. These items are still open:
 
-- the top's layout, sign-off and project checks on this landing's RTL,
-  and the hand-off of both levels on it
+- top-19's final stage, GDS, layout checks, flat timing and sign-off, and
+  the hand-off of both levels on this RTL
 - a test for the partition draw's mutant 11 (the gate's wake cycle after a
   rail reset)
 - setup and hold after extraction, and flat timing across the hierarchy
