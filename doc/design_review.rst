@@ -908,5 +908,5 @@ measures it.
        again from their guides, bounded at ``DETAIL_ROUTE_ITERATIONS``
        passes as the first route is (``flow/top/eco_route.tcl``).
      - top-19's full ECO route: two violations after 13 passes, both M3
-       shorts to the grid, which ``eco_open`` now routes again
-       (``runs/top-19-repaired-rtl.rst``)
+       shorts to the grid, which ``eco_open`` now routes again, with no
+       violation left (``runs/top-19-repaired-rtl.rst``)

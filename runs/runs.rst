@@ -453,7 +453,8 @@ before a clock tree exists.
      - -10 (ECO)
      - +5.1 SS, +5.2 FF func; +5.0 SS shift (ECO)
      - 0
-     - 23 (router); ECO's incremental route 350 (stalled), full route 2
+     - 23 (router); ECO's incremental route 350 (stalled), full route 2,
+       0 after ``eco_open``
      - 82,062 cells after the global route / 52%
      - ``top-19-repaired-rtl.rst``
    * - bench-mutants-03

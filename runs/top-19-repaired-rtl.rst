@@ -75,4 +75,6 @@ route is. That route ended in one attempt with two violations (4,246 s),
 both M3 shorts to the grid (``_044904_`` to VDD at x 246.8 um, the stack
 that shorted in top-17 and top-18, and ``net18479`` to VSS), and
 ``eco_check`` found no open net. The ``eco_open`` stage now also routes the
-signal nets of the route's last violations again.
+signal nets of the route's last violations again: it laid those two nets
+again and ended with no violation (1,831 s on eight threads, most of it the
+router's first pass over the whole die).

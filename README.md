@@ -47,7 +47,7 @@ because the kit's SRAM views are typical only.
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
 | core_clk 1.0 GHz, top | top-19's ECO on its first route's extraction: setup -88.2 ps (TNS -10.7 ns) repaired to -6.1 ps (TNS -10 ps), hold +5.1 ps (SS) and +5.2 ps (FF), shift hold +5.0 ps; the ECO's route then laid every net again, and the final extraction is not yet run. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-19, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
-| Top routing with no overflow | top-19: no overflow; the detailed route ends after 13 passes with 23 violations; the ECO's incremental route stalled at 350 violations in the band's centre (review row C31), and the ECO's full route of every net ends with 2, M3 shorts to the grid, which `eco_open` routes again (not ended at this landing). top-18: the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-19, top-18 |
+| Top routing with no overflow | top-19: no overflow; the detailed route ends after 13 passes with 23 violations; the ECO's incremental route stalled at 350 violations in the band's centre (review row C31), and the ECO's full route of every net ends with 2, M3 shorts to the grid, whose nets `eco_open` routes again with no violation left. top-18: the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-19, top-18 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 2,992 in sign-off's run, not met: 8 to 64-fragment messages striped over the rails, random order, over 20,000 cycles after 4,000 (3,077 in index order; `make bench` seeds 1 to 6: 3,004 to 3,017 and 3,050 to 3,102) | bench-rate-02 |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,607 in sign-off's run, not met (`make bench` seeds 1 to 6: 2,599 to 2,618) | bench-rate-02 |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
@@ -103,7 +103,7 @@ first route's extraction, left setup at -6.1 ps and hold at +5.1 ps at SS.
 The ECO's route, which lays only the changed nets among the kept wires,
 stalled at 350 violations in the band's centre, so the ECO now routes every
 net again (review row C31). That route ends with two shorts to the grid,
-whose nets `eco_open` was routing again at this landing. The final stage,
+whose nets `eco_open` then routes again with no violation left. The final stage,
 its extraction, flat timing, the layout checks, the GDS and sign-off of
 top-19 are not yet run. The top's other figures above are top-18's,
 on the RTL at 2a99da5, whose whole sign-off run had not ended: 15 checks had
