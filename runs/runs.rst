@@ -446,12 +446,12 @@ before a clock tree exists.
    * - top-19
      - rmu_top
      - the repaired RTL and rail-13's views from an empty build folder;
-       routed, ECO on the extraction, ECO route of every net; final stage
-       not run
+       routed, ECO on the extraction, ECO route of every net, final stage,
+       GDS; sign-off not run
      - +4.1 (placement, ideal clocks); -89.4 (clock stage); -190.0 (GR);
-       -88.2 (extracted) repaired to -6.1 by the ECO
-     - -10 (ECO)
-     - +5.1 SS, +5.2 FF func; +5.0 SS shift (ECO)
+       -88.2 (extracted) repaired to -6.1 by the ECO; -47.7 (final stage)
+     - -738 (final stage)
+     - +0.7 SS, +4.6 FF func (final stage)
      - 0
      - 23 (router); ECO's incremental route 350 (stalled), full route 2,
        0 after ``eco_open``

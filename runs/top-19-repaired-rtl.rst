@@ -78,3 +78,29 @@ that shorted in top-17 and top-18, and ``net18479`` to VSS), and
 signal nets of the route's last violations again: it laid those two nets
 again and ended with no violation (1,831 s on eight threads, most of it the
 router's first pass over the whole die).
+
+Final stage
+-----------
+
+The final stage's extraction of the routed and filled top (``make
+top-gds``; ``final_slack.txt``, ``final_tree.txt``) reads:
+
+::
+
+   setup, SS                          -47.7 ps, TNS -738.4 ps, 75 failing endpoints
+   setup, FF                          +135.9 ps
+   hold, func                         +0.7 ps (SS), +4.6 ps (FF)
+   core_clk insertion at SS           513.6 to 620.1 ps (mean 556.1), skew 106.4 ps; FF skew 74.7 ps
+   cfg_clk insertion at SS            554.5 to 563.5 ps, skew 9.0 ps
+   utilization, SLVT                  52%, 2.8% of the cells, fill included
+
+The worst paths are the two groups that top-18 left: bank 0's
+``mreq_head_valid`` into the cluster's ``mreq_data`` register (-47.7 ps)
+and ``post_valid`` into the match unit's post buffer (-43.6 ps). The ECO
+had met setup to -6.1 ps on the first route's extraction, so laying every
+net again lost about 40 ps on these paths. Their repair must follow the
+route that stays, which the ECO's full route is not: the next ECO repairs
+this extraction, and routes only what it changes.
+
+Not run at this landing: the whole sign-off run, the hand-off views, idle
+power on the workload's new window, and the scan shift of the top's chains.

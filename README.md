@@ -29,10 +29,10 @@ record in `runs/`. The RTL changed for seven faults at legal input
 changed since 8237a34. The bench, coverage, mutants and rate figures, and
 the partition's figures, come from this RTL: the partition is rail-13,
 built from an empty build folder (runs/rail-11-repaired-rtl.rst). The top
-on this RTL is top-19 (runs/top-19-repaired-rtl.rst), routed with this
-landing's flow; its final stage, extraction and sign-off are not yet run,
-so its timing figures come from the ECO stage on the first route's
-extraction. The rows that top-19 has not measured yet keep top-18's
+on this RTL is top-19 (runs/top-19-repaired-rtl.rst), routed, extracted
+and streamed with this landing's flow; its whole sign-off run is not yet
+run, so its timing figures come from the flow's final stage. The rows that
+top-19 has not measured yet keep top-18's
 figures, built from the RTL at 2a99da5 before the repairs
 (runs/top-18-eco-route.rst). Rows
 that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
@@ -45,7 +45,7 @@ because the kit's SRAM views are typical only.
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13c`) |
 | Top sign-off (`signoff run signoff/rmu_top.toml`) | top-18's whole run (`--record`, on the ECO's routed and extracted top) had not ended at this landing; of the checks that reported, 15 passed (lock, size, design, structure, equiv, bench, coverage, gatesim, mutants, rtl, grid, drc, placement, crossings, corners); parasitics fails (5 open nets), slack (setup -29.7 ps, hold -25.6 ps in shift at SS) and electrical (71 slew pins at SS) are open; routing, lvs, clocks, ir and the project checks had not reported | top-18 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
-| core_clk 1.0 GHz, top | top-19's ECO on its first route's extraction: setup -88.2 ps (TNS -10.7 ns) repaired to -6.1 ps (TNS -10 ps), hold +5.1 ps (SS) and +5.2 ps (FF), shift hold +5.0 ps; the ECO's route then laid every net again, and the final extraction is not yet run. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-19, top-18 |
+| core_clk 1.0 GHz, top | top-19, final stage (extracted): setup -47.7 ps at SS over 75 endpoints (TNS -0.74 ns; the bank cluster's mreq_data register -47.7 ps, post_valid into the match unit -43.6 ps), hold +0.7 ps (SS), +4.6 ps (FF); its ECO had repaired the first route's extraction from -88.2 ps to -6.1 ps before the ECO's route laid every net again. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-19, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
 | Top routing with no overflow | top-19: no overflow; the detailed route ends after 13 passes with 23 violations; the ECO's incremental route stalled at 350 violations in the band's centre (review row C31), and the ECO's full route of every net ends with 2, M3 shorts to the grid, whose nets `eco_open` routes again with no violation left. top-18: the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-19, top-18 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 2,992 in sign-off's run, not met: 8 to 64-fragment messages striped over the rails, random order, over 20,000 cycles after 4,000 (3,077 in index order; `make bench` seeds 1 to 6: 3,004 to 3,017 and 3,050 to 3,102) | bench-rate-02 |
@@ -58,7 +58,7 @@ because the kit's SRAM views are typical only.
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
 | SLVT at most 28% of cells | 2.48% (routed partition), 3.96% at the top, routed | rail-13, top-17 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 333.9 ps, 44.9 ps of skew at SS (routed); at the top on the extracted routes after the ECO: 627.3 ps and 126.3 ps of skew (make top-layout-checks), not met (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-13, top-18, top-17 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 333.9 ps, 44.9 ps of skew at SS (routed); top-19's final stage: 620.1 ps and 106.4 ps of skew at SS, not met; at the top of top-18 on the extracted routes after the ECO: 627.3 ps and 126.3 ps of skew (make top-layout-checks), not met (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-13, top-19, top-18, top-17 |
 | Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on the extracted routes 22 of 24 within 20 ps; banks 22.7 ps and band 28.6 ps off plan at FF, not met (top-17: 22.6 and 28.8) | top-18 |
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-13, top-17 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 302.3 ps, 18.0 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-13, top-12 |
@@ -98,21 +98,23 @@ specification tells the two apart, and it has no test
 (runs/bench-mutants-04.rst).
 
 The top is not signed off on this RTL. Its run top-19, from synthesis
-(59,604 cells), is routed (runs/top-19-repaired-rtl.rst). Its ECO, on the
-first route's extraction, left setup at -6.1 ps and hold at +5.1 ps at SS.
-The ECO's route, which lays only the changed nets among the kept wires,
-stalled at 350 violations in the band's centre, so the ECO now routes every
-net again (review row C31). That route ends with two shorts to the grid,
-whose nets `eco_open` then routes again with no violation left. The final stage,
-its extraction, flat timing, the layout checks, the GDS and sign-off of
-top-19 are not yet run. The top's other figures above are top-18's,
+(59,604 cells), is routed with no violation, extracted and streamed
+(runs/top-19-repaired-rtl.rst). Its ECO, on the first route's extraction,
+left setup at -6.1 ps and hold at +5.1 ps at SS. The ECO's route, which
+lays only the changed nets among the kept wires, stalled at 350 violations
+in the band's centre, so the ECO now routes every net again (review row
+C31). That route ends with two shorts to the grid, whose nets `eco_open`
+then routes again with no violation left. The final extraction reads setup
+-47.7 ps at SS over 75 endpoints, in the two groups that top-18 left, and
+hold +0.7 ps. Its whole sign-off run is not yet run. The top's other figures
+above are top-18's,
 on the RTL at 2a99da5, whose whole sign-off run had not ended: 15 checks had
 passed, drc among them, parasitics failed on five open nets that the
 `eco_check` and `eco_open` stages now route again, and slack and electrical
 were open. These items are still open:
 
-- top-19's final stage, GDS, layout checks, flat timing and sign-off, and
-  the hand-off of both levels on this RTL
+- top-19's whole sign-off run, an ECO on its final extraction, and the
+  hand-off of both levels on this RTL
 - a test for the partition draw's mutant 11 (the gate's wake cycle after a
   rail reset)
 - setup and hold after extraction, and flat timing across the hierarchy
