@@ -14,8 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-18 after its ECO, on the RTL before this
-landing's repairs):
+*The routed top level (run top-19, on the repaired RTL, after its ECO):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
