@@ -104,3 +104,43 @@ this extraction, and routes only what it changes.
 
 Not run at this landing: the whole sign-off run, the hand-off views, idle
 power on the workload's new window, and the scan shift of the top's chains.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads top-19's and rail-13's final netlists and
+extractions flat, one mode and corner a run (about five minutes each at
+func, two at shift). Every loaded pin has parasitics, so the open nets of
+review row C30 are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst hold path
+   * - func SS
+     - -47.7 (TNS -322.8)
+     - +4.3
+     -
+   * - func FF
+     - +135.2
+     - -5.1 (TNS -9.3)
+     - partition 0's ``u_lookup.lkp_data[70]`` into the cluster's ``lane_q[70]``
+   * - shift SS
+     - +6,981.0
+     - -34.3 (TNS -62.4)
+     - partition 7's ``u_crossing.state[0]`` into ``u_flush_sync.meta``
+   * - shift FF
+     - +7,478.4
+     - -16.9 (TNS -218.7)
+     - partition 7's ``u_desc_fifo.write_gray[0]`` into ``u_write_sync.meta[0]``
+
+core_clk reaches its registers from 620.1 ps at the latest, with 142.5 ps of
+skew over both levels; each partition's own skew is 44.0 ps, and each
+rx_clk's 18.0 ps. The top's final stage read func FF hold at +4.6 ps
+through rail-13's FF view, 9.7 ps better than flat timing on the same port
+path. The shift misses are review row C26's, in partitions 5 to 7, where
+scan_clk reaches the partitions' core_clk and rx_clk pins at different
+times.

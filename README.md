@@ -65,7 +65,7 @@ because the kit's SRAM views are typical only.
 | Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD, VSS not analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-13, top-17, top-15, top-12 |
 | Scan shift simulation through every chain | both partition chains (1,969 and 2,459 flops) shift with no mismatch on rail-13's routed netlist; the top's chains 16 and 17 (13,152 and 141 flops) on top-14's routed netlist; each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-13, rail-07, top-14, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles (`make fourstate` on this landing's RTL) | this landing's RTL |
-| Flat timing across the hierarchy | not run on top-18: each of its four runs stops at its annotation test on the five open nets. On top-17 it fails: func SS setup -115.4 ps, hold -32.6 ps; func FF hold -18.7 ps; shift SS hold -64.4 ps, shift FF -26.2 ps; insertion 629.6 ps, skew 143.9 ps | top-18, top-17, rail-10 |
+| Flat timing across the hierarchy | top-19 with rail-13 (`make flat-timing`): every loaded pin is annotated; func SS setup -47.7 ps, hold +4.3 ps; func FF hold -5.1 ps (partition 0's lkp_data register into the cluster's lane_q); shift SS hold -34.3 ps (partition 7's core_clk crossing state into its rx_clk flush synchroniser) and shift FF -16.9 ps (partition 7's rx_clk write pointer into a core_clk synchroniser), review row C26; core_clk insertion 620.1 ps, flat skew 142.5 ps. Not met. On top-17 it read setup -115.4 ps, hold -32.6 ps, shift hold -64.4 ps and -26.2 ps | top-19, rail-13, top-17 |
 
 ## Status
 
@@ -117,8 +117,9 @@ were open. These items are still open:
 - a test for the partition draw's mutant 11 (the gate's wake cycle after a
   rail reset)
 - setup and hold after extraction, and flat timing across the hierarchy
-  (not run on top-18: it stops on the five open nets; shift hold inside the
-  partitions in both directions on top-17, review row C26)
+  (top-19: setup -47.7 ps, func FF hold -5.1 ps, and shift hold inside
+  partitions 6 and 7 in both directions, -34.3 ps and -16.9 ps, review row
+  C26)
 - core_clk insertion and skew, and two trunk taps at FF
 - slew, and the sign-off checks that have not reported on top-18
 - static IR drop (VDD read 2.17% on top-17) and idle power (review row C27;
