@@ -144,3 +144,11 @@ through rail-13's FF view, 9.7 ps better than flat timing on the same port
 path. The shift misses are review row C26's, in partitions 5 to 7, where
 scan_clk reaches the partitions' core_clk and rx_clk pins at different
 times.
+
+Layout checks
+-------------
+
+``make top-layout-checks`` on the extracted routes reads core_clk at 620.1
+ps at the latest and 117.5 ps of skew at SS, against 600 and 100 (top-18:
+627.3 and 126.3). Every rx_clk is within its limits (336.7 ps at most, 18.0
+ps of skew).
