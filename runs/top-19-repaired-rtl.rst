@@ -150,5 +150,5 @@ Layout checks
 
 ``make top-layout-checks`` on the extracted routes reads core_clk at 620.1
 ps at the latest and 117.5 ps of skew at SS, against 600 and 100 (top-18:
-627.3 and 126.3). Every rx_clk is within its limits (336.7 ps at most, 18.0
+627.3 and 126.3). Every rx_clk is within its limits (337.3 ps at most, 18.0
 ps of skew).
