@@ -151,4 +151,7 @@ Layout checks
 ``make top-layout-checks`` on the extracted routes reads core_clk at 620.1
 ps at the latest and 117.5 ps of skew at SS, against 600 and 100 (top-18:
 627.3 and 126.3). Every rx_clk is within its limits (337.3 ps at most, 18.0
-ps of skew).
+ps of skew). 22 of the 24 trunk taps are within 20 ps of their plan; the
+banks' and the band's taps are 23.3 ps and 27.6 ps off at FF (top-18: 22.7
+and 28.6). The check of the regional gates' advance had not ended at this
+landing.
