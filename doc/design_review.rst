@@ -910,3 +910,34 @@ measures it.
      - top-19's full ECO route: two violations after 13 passes, both M3
        shorts to the grid, which ``eco_open`` now routes again, with no
        violation left (``runs/top-19-repaired-rtl.rst``)
+   * - C32
+     - The ECO's full route lays every wire again, and the ECO's repairs
+       were timed on the first route's extraction: top-19's ECO repaired
+       setup to -6.1 ps, and its final extraction read -47.7 ps over 75
+       endpoints. A further repair with buffers or sizing would need a
+       further route.
+     - high
+     - The Vt stages (``flow/top/eco_vt.tcl``) time the routed ECO on its
+       own extraction and change only Vt flavours, which keep every cell's
+       outline, pins and wires: faster cells on failing setup paths where
+       hold keeps 8 ps, slower cells on hold paths where setup keeps 20 ps.
+     - top-19's Vt stages (``runs/top-19-vt-eco.rst``)
+   * - C33
+     - The flow's shift sessions read the kit's ICG arcs, whose condition
+       ``(ENA) + (!ENA * SE)`` stops every clock edge in OpenSTA once the
+       shift mode holds SE at 1. Every register behind a clock gate was
+       untimed there and left out of the mean clock arrival that the port
+       budgets use: top-19's shift sessions counted 1,336 registers and read
+       hold at +5.7 ps (SS), where sign-off, which times through the gates,
+       read -38.2 ps (SS), -8.9 ps (TT) and -10.9 ps (FF), from the AXI
+       address ports into the configuration block's read registers and from
+       its epoch registers into the match unit. The partition's flow reads
+       the same arcs.
+     - high
+     - The Vt stages, the hold pass after them and flat timing read
+       run-time copies of the kit's sequential libraries without that
+       condition (``TOP_ICG_LIB_DIR`` in ``flow/top.mk``), and the shift
+       repair sees one corner a session, as sign-off does, or all three
+       together. The stages before the route still read the kit's files;
+       they change at the top's next full build.
+     - top-19's Vt stages and hold pass (``runs/top-19-vt-eco.rst``)

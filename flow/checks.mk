@@ -112,7 +112,8 @@ FLAT_CORNERS ?= SS FF
 FLAT_CASE ?=
 FLAT_VARS = FLAT_TOP FLAT_PARTITION FLAT_LIBS_SS FLAT_LIBS_FF FLAT_SDC_func FLAT_SDC_shift FLAT_TOP_NETLIST \
   FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_CASE CHECK_TARGETS
-flat_libs = $(call asap7_libs,$(1),$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib)
+# The sequential libraries are the run-time copies whose clock gates are timed in shift (flow/top.mk, TOP_ICG_LIB_DIR).
+flat_libs = $(call icg_timed_libs,$(call asap7_libs,$(1),$(TOP_VT))) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib)
 
 flat-timing: FLAT_TOP = rmu_top
 flat-timing: FLAT_PARTITION = rmu_rail
@@ -121,7 +122,7 @@ flat-timing: FLAT_LIBS_FF = $(call flat_libs,FF)
 flat-timing: FLAT_SDC_func = $(TOP_SDC_FUNC) scripts/flat_timing/partitions.func.sdc
 flat-timing: FLAT_SDC_shift = $(TOP_SDC_SHIFT) scripts/flat_timing/partitions.shift.sdc
 flat-timing: CHECK_TARGETS = $(LAYOUT_CHECK_TARGETS)
-flat-timing:
+flat-timing: $(TOP_ECO_VT_LIBS)
 	@mkdir -p $(CHECK_BUILD)/flat
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \

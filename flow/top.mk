@@ -496,15 +496,167 @@ $(TOP_BUILD)/5_4_eco_open.odb: $(TOP_BUILD)/stamps/5_4_eco_open.stamp
 	$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_eco_open.log,$(TOP_ECO_OPEN_VARS))
 	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_eco_open.log
 
+# Vt swaps on the routed ECO's own extraction
+# The ECO's repairs are timed on the first route's extraction, and its full route lays every wire again (top-19:
+# setup -6.1 ps at the repair, -47.7 ps on the final extraction). flow/top/eco_vt.tcl times the routed ECO on its
+# own extraction and changes only Vt flavours, which keep every cell's outline, pins and wires: setup and hold in
+# the functional mode, then hold in shift. Setup is repaired to 5 ps, and a cell is made faster only where its pins
+# keep 8 ps of hold; one LVT to SLVT step takes about 4 ps from a 25 ps cell at SS. Hold is repaired to 10 ps, the
+# margin that flat timing needs over the partitions' views (top-19: +4.6 ps at the top, -5.1 ps flat), on cells
+# whose pins keep 20 ps of setup.
+TOP_ECO_VT_VARS = $(TOP_ECO_VARS) ECO_STAGE HOLD_SDC ECO_FUNC_SETUP ECO_VT_SETUP_MARGIN ECO_VT_HOLD_GUARD \
+  ECO_VT_HOLD_MARGIN ECO_VT_SETUP_ROOM ECO_VT_ROUNDS FLOW_LIBS_TT
+$(TOP_BUILD)/%: private ECO_VT_SETUP_MARGIN = 5
+$(TOP_BUILD)/%: private ECO_VT_HOLD_GUARD = 8
+$(TOP_BUILD)/%: private ECO_VT_HOLD_MARGIN = 10
+$(TOP_BUILD)/%: private ECO_VT_SETUP_ROOM = 20
+$(TOP_BUILD)/%: private ECO_VT_ROUNDS = 20
+TOP_ECO_VT_SPEF = $(TOP_BUILD)/5_4_vt_input.spef
+
+# Clock gates timed in shift
+# The kit's ICG arcs carry 'when : "(ENA) + (!ENA * SE)"', and with SE held at 1 by the shift mode's case analysis
+# OpenSTA passes no edge through them, so every register behind a gate is untimed in the flow's shift sessions and
+# left out of the mean clock arrival that the port budgets use (top-19: 1,336 of the top's registers counted, and
+# shift hold read +5.7 ps at SS where sign-off, which times through the gates, read -38.2 ps). The Vt stages read
+# run-time copies of the sequential libraries without that condition, made here from the kit's files.
+TOP_ICG_LIB_DIR = $(TOP_BUILD)/lib_icg_timed
+icg_timed_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(TOP_ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(TOP_ICG_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	@grep -c 'when : "(ENA) + (!ENA \* SE)";' $< > /dev/null || { echo "FAILED: $< has no ICG condition to remove"; exit 1; }
+	sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+TOP_ECO_VT_LIBS = $(foreach corner,SS FF TT,$(filter $(TOP_ICG_LIB_DIR)/%,$(call icg_timed_libs,$(call asap7_libs,$(corner),$(TOP_VT)))))
+
+$(TOP_ECO_VT_SPEF) $(TOP_BUILD)/stamps/5_4_vt_input.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_open.odb
+$(TOP_ECO_VT_SPEF) $(TOP_BUILD)/stamps/5_4_vt_input.stamp: FLOW_OUTPUT = $(TOP_ECO_VT_SPEF)
+$(TOP_ECO_VT_SPEF) $(TOP_BUILD)/stamps/5_4_vt_input.stamp: private ECO_SPEF = $(TOP_ECO_VT_SPEF)
+
+$(TOP_BUILD)/stamps/5_4_vt_input.stamp: $(TOP_BUILD)/5_4_eco_open.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_extract.tcl $(TOP_TCL_COMMON),$(TOP_ECO_VARS))
+
+$(TOP_ECO_VT_SPEF): $(TOP_BUILD)/stamps/5_4_vt_input.stamp
+	$(call run_openroad,flow/top/eco_extract.tcl,$(TOP_BUILD)/logs/5_4_vt_input.log,$(TOP_ECO_VARS))
+
+# The functional stage sees the slow and the fast corner together. Shift is repaired one corner a session, slow,
+# fast, then typical, since the port budgets' reference register is chosen from the corners loaded, and sign-off
+# loads one.
+$(TOP_BUILD)/5_4_eco_vt_%: private ECO_SPEF = $(TOP_ECO_VT_SPEF)
+$(TOP_BUILD)/5_4_eco_vt_%: private ECO_FUNC_SETUP = $(TOP_BUILD)/reports/eco_vt_func_setup.txt
+$(TOP_BUILD)/stamps/5_4_eco_vt_%: private ECO_SPEF = $(TOP_ECO_VT_SPEF)
+$(TOP_BUILD)/stamps/5_4_eco_vt_%: private ECO_FUNC_SETUP = $(TOP_BUILD)/reports/eco_vt_func_setup.txt
+$(TOP_BUILD)/5_4_eco_vt_% $(TOP_BUILD)/stamps/5_4_eco_vt_%: private FLOW_LIBS_SS = $(call icg_timed_libs,$(FLOW_LIBS))
+$(TOP_BUILD)/5_4_eco_vt_% $(TOP_BUILD)/stamps/5_4_eco_vt_%: private FLOW_LIBS_FF = $(call icg_timed_libs,\
+  $(call asap7_libs,FF,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB_FF))
+$(TOP_BUILD)/5_4_eco_vt_% $(TOP_BUILD)/stamps/5_4_eco_vt_%: private FLOW_LIBS_TT = $(call icg_timed_libs,\
+  $(call asap7_libs,TT,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_TT.lib)
+
+ECO_VT_STAMP_FILES = $(ECO_SPEF) $(FLOW_SDC) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) $(TOP_ECO_VT_LIBS) flow/top/eco_vt.tcl \
+  flow/common/reports.tcl $(TOP_TCL_COMMON)
+
+$(TOP_BUILD)/5_4_eco_vt_func.odb $(TOP_BUILD)/stamps/5_4_eco_vt_func.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_open.odb
+$(TOP_BUILD)/5_4_eco_vt_func.odb $(TOP_BUILD)/stamps/5_4_eco_vt_func.stamp: private ECO_STAGE = vt_func
+
+$(TOP_BUILD)/5_4_eco_vt_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_SS.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_func.odb
+$(TOP_BUILD)/5_4_eco_vt_FF.odb $(TOP_BUILD)/stamps/5_4_eco_vt_FF.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_SS.odb
+$(TOP_BUILD)/5_4_eco_vt_TT.odb $(TOP_BUILD)/stamps/5_4_eco_vt_TT.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_FF.odb
+$(foreach corner,SS FF TT,$(TOP_BUILD)/5_4_eco_vt_$(corner).odb $(TOP_BUILD)/stamps/5_4_eco_vt_$(corner).stamp): \
+  private ECO_STAGE = vt_shift
+$(foreach corner,SS FF TT,$(eval $(TOP_BUILD)/5_4_eco_vt_$(corner).odb $(TOP_BUILD)/stamps/5_4_eco_vt_$(corner).stamp: \
+  private FLOW_CORNERS = $(corner)))
+
+$(foreach stage,func SS FF TT,$(eval $(TOP_BUILD)/5_4_eco_vt_$(stage).odb $(TOP_BUILD)/stamps/5_4_eco_vt_$(stage).stamp: \
+  FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_$(stage).odb))
+
+$(TOP_BUILD)/stamps/5_4_eco_vt_func.stamp: $(TOP_BUILD)/5_4_eco_open.odb $(TOP_ECO_VT_SPEF) $(TOP_ECO_VT_LIBS) FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_VT_STAMP_FILES),$(TOP_ECO_VT_VARS))
+$(TOP_BUILD)/stamps/5_4_eco_vt_SS.stamp: $(TOP_BUILD)/5_4_eco_vt_func.odb $(TOP_ECO_VT_LIBS) FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_FUNC_SETUP) $(ECO_VT_STAMP_FILES),$(TOP_ECO_VT_VARS))
+$(TOP_BUILD)/stamps/5_4_eco_vt_FF.stamp: $(TOP_BUILD)/5_4_eco_vt_SS.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_FUNC_SETUP) $(ECO_VT_STAMP_FILES),$(TOP_ECO_VT_VARS))
+$(TOP_BUILD)/stamps/5_4_eco_vt_TT.stamp: $(TOP_BUILD)/5_4_eco_vt_FF.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_FUNC_SETUP) $(ECO_VT_STAMP_FILES),$(TOP_ECO_VT_VARS))
+
+TOP_ECO_VT_ODBS = $(foreach stage,func SS FF TT,$(TOP_BUILD)/5_4_eco_vt_$(stage).odb)
+$(TOP_ECO_VT_ODBS): $(TOP_BUILD)/5_4_eco_vt_%.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_%.stamp
+	$(call run_openroad,flow/top/eco_vt.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_$*.log,$(TOP_ECO_VT_VARS))
+	@grep -E '^eco_vt: (before|after|setup round|hold round)' $(TOP_BUILD)/logs/5_4_eco_vt_$*.log
+
+# Hold buffers after the Vt stages, and their route
+# Paths that the Vt stages leave under the hold margin get buffers (flow/top/eco_hold.tcl), with the slow, typical
+# and fast corners loaded together and the clock gates timed, to 5 ps as in the first pass. Only the nets that it
+# changes are routed again (ECO_ROUTE_FULL = 0), then checked and opened as after the first route. The pass keeps
+# its reports in a folder of its own.
+TOP_HOLD_PASS = $(TOP_BUILD)/reports/hold_pass
+TOP_ECO_HOLD_VARS = $(TOP_ECO_VT_VARS) ECO_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_ROUNDS HOLD_BUFFER ROUTE_ADJUSTMENT \
+  ROUTE_OPTIONS ECO_PRIOR_NETS
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_TT.odb
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_hold.odb
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private ECO_STAGE = hold
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private FLOW_CORNERS = SS TT FF
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private ECO_HOLD_MARGIN = 5
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private ECO_PRIOR_NETS =
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/5_4_eco_vt_open.odb \
+  $(TOP_HOLD_PASS)/eco_open_nets.txt: private FLOW_REPORTS = $(TOP_HOLD_PASS)
+$(foreach stage,hold route open check,$(TOP_BUILD)/stamps/5_4_eco_vt_$(stage).stamp): private FLOW_REPORTS = $(TOP_HOLD_PASS)
+
+$(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: $(TOP_BUILD)/5_4_eco_vt_TT.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_VT_STAMP_FILES) $(ECO_FUNC_SETUP) flow/top/eco_hold.tcl $(TOP_ECO_TCL),\
+	  $(TOP_ECO_HOLD_VARS))
+
+$(TOP_BUILD)/5_4_eco_vt_hold.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp
+	@mkdir -p $(TOP_HOLD_PASS)
+	$(call run_openroad,flow/top/eco_hold.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_hold.log,$(TOP_ECO_HOLD_VARS))
+	@grep '^eco:' $(TOP_BUILD)/logs/5_4_eco_vt_hold.log
+
+$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_hold.odb
+$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_route.odb
+$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: private ECO_ROUTE_FULL = 0
+$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_eco_vt_route.log
+
+$(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: $(TOP_BUILD)/5_4_eco_vt_hold.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_route.tcl $(TOP_TCL_COMMON),$(TOP_ECO_ROUTE_VARS))
+
+$(TOP_BUILD)/5_4_eco_vt_route.odb: private override NUM_THREADS = 14
+$(TOP_BUILD)/5_4_eco_vt_route.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp
+	$(call run_openroad,flow/top/eco_route.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_route.log,$(TOP_ECO_ROUTE_VARS))
+	@grep -E 'eco_route:|Number of violations' $(TOP_BUILD)/logs/5_4_eco_vt_route.log | tail -n 4
+
+$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_route.odb
+$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: FLOW_OUTPUT = $(TOP_HOLD_PASS)/eco_open_nets.txt
+$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: private ECO_OPEN_NETS = $(TOP_HOLD_PASS)/eco_open_nets.txt
+$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: private FLOW_REPORTS = $(TOP_HOLD_PASS)
+
+$(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: $(TOP_BUILD)/5_4_eco_vt_route.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_check.tcl $(TOP_TCL_COMMON),$(TOP_ECO_CHECK_VARS))
+
+$(TOP_HOLD_PASS)/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp
+	$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_check.log,$(TOP_ECO_CHECK_VARS))
+	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_eco_vt_check.log | tail -n 1
+
+$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_route.odb
+$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_open.odb
+$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: private ECO_OPEN_NETS = $(TOP_HOLD_PASS)/eco_open_nets.txt
+$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: private ECO_OPEN_DRC = $(TOP_HOLD_PASS)/eco_route_drc.rpt
+
+$(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: $(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_HOLD_PASS)/eco_open_nets.txt FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_OPEN_NETS) $(ECO_OPEN_DRC) flow/top/eco_open.tcl $(TOP_TCL_COMMON),$(TOP_ECO_OPEN_VARS))
+
+$(TOP_BUILD)/5_4_eco_vt_open.odb: private override NUM_THREADS = 8
+$(TOP_BUILD)/5_4_eco_vt_open.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp
+	$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_open.log,$(TOP_ECO_OPEN_VARS))
+	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_eco_vt_open.log
+
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
 TOP_FILL_VARS = $(TOP_STAGE_VARS) FILL_CELLS
 $(TOP_BUILD)/%: private FILL_CELLS = $(foreach vt,$(call vt_suffix,$(TOP_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_open.odb
+$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_open.odb
 $(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_5_fill.odb
 
-$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_4_eco_open.odb FORCE
+$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_4_eco_vt_open.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(TOP_TCL_COMMON),$(TOP_FILL_VARS))
 
 $(TOP_BUILD)/5_5_fill.odb: $(TOP_BUILD)/stamps/5_5_fill.stamp
