@@ -610,12 +610,34 @@ $(TOP_BUILD)/5_4_eco_vt_hold.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp
 	$(call run_openroad,flow/top/eco_hold.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_hold.log,$(TOP_ECO_HOLD_VARS))
 	@grep '^eco:' $(TOP_BUILD)/logs/5_4_eco_vt_hold.log
 
-$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_hold.odb
+# A second session with the slow corner alone, to 15 ps: after the first session, which read shift hold at +5.1 ps
+# at SS, sign-off read -5.7 ps (top-19, axi_araddr[3] into u_cfg.read_word[1], through a new buffer), and a session
+# with SS alone read +5.1 ps as well. Two differences may cause it, neither measured alone: the new nets are
+# estimated from the placement here and extracted there, and sign-off's port budgets count the partitions' and
+# SRAMs' clock pins in the mean arrival, which the sign-off helper leaves out in the flow's sessions, where a
+# database is loaded. The first session's nets are estimated from its list.
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_hold.odb
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_hold_SS.odb
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: private ECO_STAGE = hold_SS
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: private FLOW_CORNERS = SS
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: private ECO_HOLD_MARGIN = 15
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: private ECO_PRIOR_NETS = $(TOP_HOLD_PASS)/eco_hold_nets.txt
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: private FLOW_REPORTS = $(TOP_HOLD_PASS)
+
+$(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp: $(TOP_BUILD)/5_4_eco_vt_hold.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_PRIOR_NETS) $(ECO_VT_STAMP_FILES) $(ECO_FUNC_SETUP) flow/top/eco_hold.tcl \
+	  $(TOP_ECO_TCL),$(TOP_ECO_HOLD_VARS))
+
+$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stamp
+	$(call run_openroad,flow/top/eco_hold.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_hold_SS.log,$(TOP_ECO_HOLD_VARS))
+	@grep '^eco:' $(TOP_BUILD)/logs/5_4_eco_vt_hold_SS.log
+
+$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_hold_SS.odb
 $(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_route.odb
 $(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: private ECO_ROUTE_FULL = 0
 $(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_eco_vt_route.log
 
-$(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: $(TOP_BUILD)/5_4_eco_vt_hold.odb FORCE
+$(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: $(TOP_BUILD)/5_4_eco_vt_hold_SS.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_route.tcl $(TOP_TCL_COMMON),$(TOP_ECO_ROUTE_VARS))
 
 $(TOP_BUILD)/5_4_eco_vt_route.odb: private override NUM_THREADS = 14

@@ -82,4 +82,28 @@ loaded together:
 
 The first attempt at the pass's route ran beside a sign-off run and was
 stopped by the kernel's out-of-memory killer at 28 GB, in the route's
-first optimisation pass; the route was run again alone.
+first optimisation pass; the route was run again alone. Only the 60
+changed nets were routed among the kept wires (``ECO_ROUTE_FULL`` = 0):
+18 violations after the first pass, 3 after the next two and none after
+the third (1,159 s on fourteen threads, 30.1 GB at the peak), in one
+attempt. ``eco_check`` found no open net (the 196 unannotated pins are
+unread input ports, as after the first route), so ``eco_open`` had nothing
+to route.
+
+Final stage
+-----------
+
+::
+
+   setup, SS                          -18.8 ps, TNS -31.8 ps, 3 failing endpoints (top-19 before: -47.7 ps, -738.4 ps, 75)
+   setup, FF                          +135.9 ps
+   hold, func                         +5.1 ps (SS), +4.6 ps (FF)
+   core_clk insertion at SS           513.6 to 620.1 ps (mean 556.1), skew 106.4 ps; FF skew 74.7 ps (unchanged)
+   cfg_clk insertion at SS            554.5 to 563.5 ps, skew 9.0 ps
+   logic cells by flavour             27,603 LVT, 41,242 RVT, 6,518 SLVT (8.6%), fill and taps left out
+   utilization                        52%
+
+The final stage's own report counts fill cells in its flavour shares
+(``final_cells.txt``: SLVT 2.8%); the shares above are counted from the
+final DEF without fill and tap cells. The clock trees are unchanged: the
+Vt stages never swap a cell that drives a clock net.

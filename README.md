@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-19, on the repaired RTL, after its ECO):
+*The routed top level (run top-19, on the repaired RTL, after its ECO, its Vt stages and its hold pass):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -56,10 +56,10 @@ because the kit's SRAM views are typical only.
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295), 82,062 placed after the global route | rail-13, top-19 |
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
-| SLVT at most 28% of cells | 2.48% (routed partition), 3.96% at the top, routed | rail-13, top-17 |
+| SLVT at most 28% of cells | 2.48% (routed partition); 8.65% of the top's own cells and 5.12% of both levels' (`make top-layout-checks`) after the Vt stages made 150 cells faster | rail-13, top-19 |
 | core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 333.9 ps, 44.9 ps of skew at SS (routed); top-19 on its extracted routes (make top-layout-checks): 620.1 ps and 117.5 ps of skew at SS, not met (its final stage's report: 106.4 ps); at the top of top-18 on the extracted routes after the ECO: 627.3 ps and 126.3 ps of skew (make top-layout-checks), not met (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-13, top-19, top-18, top-17 |
 | Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on top-19's extracted routes 22 of 24 within 20 ps; banks 23.3 ps and band 27.6 ps off plan at FF, not met (top-18: 22.7 and 28.6) | top-19, top-18 |
-| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; match gate 304.6 ps; bank gate 343.3 ps at SS (190.0 ps at FF; top-15: 390.8 ps) | rail-13, top-17 |
+| Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; bank gate 325.9 ps at SS, 181.9 ps at FF; match gate 307.8 ps and 169.6 ps (`make top-layout-checks`; top-17: bank gate 343.3 ps) | rail-13, top-19 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 302.3 ps, 18.0 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-13, top-12 |
 | Idle standard-cell power at most 15% of full load | 15.36% at TT on top-18's routed and extracted top after its ECO (`make idle-power`; 8.609 of 56.034 mW, the top's clock network 3.769 mW of it), not met (top-17: 15.34%); the tree builder's 163 BUFx12f delay buffers made BUFx4 cut the top's idle clock power by 0.42 mW at a trial clock stage, for 14 ps more skew there (review row C27) | top-18 |
 | Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD, VSS not analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-13, top-17, top-15, top-12 |
