@@ -828,7 +828,10 @@ measures it.
        ps from them.
      - top-18's shift ECO (``runs/top-18-route-and-eco.rst``); flat timing
        on top-18 stops on the open nets of row C30
-       (``runs/top-18-eco-route.rst``)
+       (``runs/top-18-eco-route.rst``); on top-19 with the clock gates
+       timed (row C33), flat timing reads -102.9 ps (SS) and -37.0 ps (FF)
+       inside the partitions, the worst in partitions 5 to 7, from a FIFO's gray pointer in the gated
+       core_clk domain into its synchroniser (``runs/top-19-vt-eco.rst``)
    * - C27
      - Idle power is mostly the band's free clock trees: on top-17's routed
        top at TT the top's idle clock network draws 3.77 mW of 8.58, and a

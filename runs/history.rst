@@ -154,3 +154,16 @@ grid, and ``eco_open`` routes the nets of such shorts again (review row
 C31). The bench also gained a check of the order in which a rail's replayed
 fragments leave its place port, and the partition's whole sign-off run
 passed again on it (runs/bench-mutants-04.rst).
+
+top-19's final extraction read setup at -47.7 ps, about 40 ps worse than its
+ECO's repair, since the ECO's full route laid every net again. A repair that
+needs no new route came next: Vt stages that time the routed ECO on its own
+extraction and change only flavours, which keep every wire (review row C32),
+took setup to -18.8 ps over 3 endpoints. The first whole sign-off run on
+top-19 showed shift hold at -38.2 ps where the flow read +5.7 ps: the flow's
+shift sessions had never timed the registers behind clock gates, because the
+kit's ICG arcs carry a condition that stops every edge with scan enable held
+at 1, and those registers were also left out of the mean arrival that the
+port budgets use (review row C33). The Vt stages, a new hold pass and flat
+timing now read libraries without that condition; the hold pass's 100
+buffers were routed alone, without violations (runs/top-19-vt-eco.rst).

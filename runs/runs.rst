@@ -447,7 +447,8 @@ before a clock tree exists.
      - rmu_top
      - the repaired RTL and rail-13's views from an empty build folder;
        routed, ECO on the extraction, ECO route of every net, final stage,
-       GDS; sign-off not run
+       GDS; a whole sign-off run stopped after 77 minutes
+       (``top-19-vt-eco.rst``)
      - +4.1 (placement, ideal clocks); -89.4 (clock stage); -190.0 (GR);
        -88.2 (extracted) repaired to -6.1 by the ECO; -47.7 (final stage)
      - -738 (final stage)
@@ -457,6 +458,18 @@ before a clock tree exists.
        0 after ``eco_open``
      - 82,062 cells after the global route / 52%
      - ``top-19-repaired-rtl.rst``
+   * - top-19 (Vt stages and hold pass)
+     - rmu_top
+     - Vt stages on the routed ECO's own extraction, hold pass of 100
+       buffers and its route, final stage, GDS; whole sign-off run
+       (``build/signoff_top19f``)
+     - -47.7 repaired to -18.8 (final stage); -15.9 on 2 endpoints (sign-off)
+     - -31.8 (final stage)
+     - +14.5 SS, +4.6 FF func (final stage); every hold check met in both modes (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 75,432 logic cells, SLVT 8.6% / 52%
+     - ``top-19-vt-eco.rst``
    * - bench-mutants-03
      - rmu_top
      - RTL bench and mutants

@@ -71,24 +71,49 @@ Hold pass
 ---------
 
 The shift hold paths that no flavour mends get buffers
-(``flow/top/eco_hold.tcl``), with the slow, typical and fast corners
-loaded together:
+(``flow/top/eco_hold.tcl``). The first session loads the slow, typical and
+fast corners together and repairs to 5 ps:
 
 ::
 
    before                             shift hold -38.1 ps (SS), -8.5 ps (TT), -10.9 ps (FF)
-   buffers                            31 BUFx2 in two rounds, 60 nets changed, 29 nets' wires destroyed
+   buffers                            31 BUFx2 in two rounds, 60 nets changed
    after                              +5.1 ps (SS), +7.1 ps (TT), +5.1 ps (FF)
 
-The first attempt at the pass's route ran beside a sign-off run and was
-stopped by the kernel's out-of-memory killer at 28 GB, in the route's
-first optimisation pass; the route was run again alone. Only the 60
-changed nets were routed among the kept wires (``ECO_ROUTE_FULL`` = 0):
-18 violations after the first pass, 3 after the next two and none after
-the third (1,159 s on fourteen threads, 30.1 GB at the peak), in one
-attempt. ``eco_check`` found no open net (the 196 unannotated pins are
-unread input ports, as after the first route), so ``eco_open`` had nothing
-to route.
+Its route (60 nets among the kept wires, ``ECO_ROUTE_FULL`` = 0) ended with
+no violation after three passes (1,159 s on fourteen threads; a first
+attempt beside a sign-off run was stopped by the kernel's out-of-memory
+killer at 28 GB). Sign-off of that database (``build/signoff_top19h``,
+stopped after its slack, electrical, drc, lvs, parasitics and power checks
+had reported, to free memory for the next route) read:
+
+::
+
+   FAIL  slack        setup/func/SS -19.9 ps, 3 endpoints, 35.2 ps in all (post_valid into second[57]);
+                      hold/shift/SS -5.7 ps, 2 endpoints (axi_araddr[3] into u_cfg.read_word[1]);
+                      hold/shift/TT, hold/shift/FF and hold/func/FF pass
+   OPEN  electrical   slew over 0.32 ns on 53 pins at SS, 37 at TT, 38 at FF, in both modes
+   PASS  drc, power, grid, corners; lvs and parasitics pass but for their stale pending rows
+
+A session with the slow corner alone read that SS path at +5.1 ps too, so
+the difference is not the corners loaded. Two causes remain, neither
+measured alone: the new nets are estimated from the placement in the flow
+and extracted in sign-off, and sign-off's port budgets count the
+partitions' and SRAMs' clock pins in the mean clock arrival, which the
+sign-off helper leaves out where a database is loaded, as in the flow's
+sessions. The pass therefore has a second session, with the slow corner
+alone and a margin of 15 ps:
+
+::
+
+   buffers                            69 BUFx2 in one round, 138 nets changed
+   after                              shift hold +15.4 ps at SS (flow)
+   route                              196 nets without wires; 138, 12, 14, then 0 violations
+                                      (1,246 s on fourteen threads, 30.0 GB at the peak)
+
+``eco_check`` found no open net after either route (the 196 unannotated
+pins are unread input ports, as after the first route), so ``eco_open``
+had nothing to route.
 
 Final stage
 -----------
@@ -97,13 +122,70 @@ Final stage
 
    setup, SS                          -18.8 ps, TNS -31.8 ps, 3 failing endpoints (top-19 before: -47.7 ps, -738.4 ps, 75)
    setup, FF                          +135.9 ps
-   hold, func                         +5.1 ps (SS), +4.6 ps (FF)
+   hold, func                         +14.5 ps (SS), +4.6 ps (FF)
    core_clk insertion at SS           513.6 to 620.1 ps (mean 556.1), skew 106.4 ps; FF skew 74.7 ps (unchanged)
    cfg_clk insertion at SS            554.5 to 563.5 ps, skew 9.0 ps
-   logic cells by flavour             27,603 LVT, 41,242 RVT, 6,518 SLVT (8.6%), fill and taps left out
    utilization                        52%
 
-The final stage's own report counts fill cells in its flavour shares
-(``final_cells.txt``: SLVT 2.8%); the shares above are counted from the
-final DEF without fill and tap cells. The clock trees are unchanged: the
-Vt stages never swap a cell that drives a clock net.
+The flavour shares above are counted from the final DEF without fill and
+tap cells; the final stage's own report counts fill cells in them
+(``final_cells.txt``: SLVT 2.8%), as earlier final stages did. The clock trees are unchanged: the Vt
+stages never swap a cell that drives a clock net, and the hold buffers sit
+on data paths.
+
+Sign-off
+--------
+
+The whole sign-off run of this database (``signoff run signoff/rmu_top.toml
+--record``, twelve cores, ``build/signoff_top19f``) reported:
+
+::
+
+   PASS  lock, size, design, equiv, structure, bench, coverage, placement, gatesim,
+         mutants, rtl, grid, crossings, drc, corners
+   FAIL  slack        41 of 46: setup/func/SS -15.9 ps, 2 of 30,403 endpoints, 24.8 ps in all
+                      (post_valid into u_match.u_post_buffer.second[57]); every hold check passes,
+                      in both modes at SS, TT and FF; the other four fails are pending rows
+                      (hold/func/FF and hold/shift at SS, TT and FF) under which nothing fails now
+   FAIL  parasitics   3 of 4: only the pending row rmu_top:parasitics, under which nothing fails now
+   OPEN  electrical   slew over 0.32 ns on 53 pins at SS, 37 at TT, 38 at FF, in both modes,
+                      worst _059637_/A2 0.366 ns at SS (top-18: 71, 52, 49)
+
+lvs, routing, clocks, ir and the project's own checks had not reported
+when this record was written: after 75 minutes the run was in its shift
+audit, a single session on one thread. lvs had passed on the database
+before the hold pass's second session (``build/signoff_top19h``), whose
+69 buffers are the only change since. The run's ``--record`` writes
+``runs/signoff.csv`` only when it ends, so that file still holds an
+earlier run's figures.
+
+Layout checks, flat timing, power and scan
+------------------------------------------
+
+On the final database (``make top-layout-checks``, ``make flat-timing``,
+``make idle-power``, ``make top-scan-test``):
+
+::
+
+   core_clk at the top's registers    620.1 ps at the latest, 117.5 ps of skew at SS (limits 600 and 100)
+   trunk taps                         22 of 24 within 20 ps; banks 23.3 ps and band 27.6 ps off at FF
+   regional gates ahead of flops      banks 325.9 ps (SS), 181.9 ps (FF); match 307.8 ps, 169.6 ps;
+                                      partitions 240.8 ps, 133.5 ps (limit 350)
+   utilization, channels              51.9%; 7.72 to 8.15 um
+   SLVT                               8.65% of the top's own cells, 5.12% of both levels'
+   flat timing, func                  SS setup +5.8 ps, hold +7.3 ps; FF hold -1.1 ps
+                                      (partition 0's lkp_data[70] into the cluster's lane_q[70])
+   flat timing, shift                 hold -102.9 ps (SS), -37.0 ps (FF)
+   idle power at TT                   14.64% (8.603 of 58.765 mW), 10 of 10 regional gates closed
+   scan shift                         chains 16 and 17 (13,169 and 141 flops) shift with no mismatch (1,249 s)
+
+Flat timing now reads the sequential libraries without the ICG arcs'
+condition, so the partitions' gated registers are timed in shift. Its
+shift misses are inside the partitions, the worst in partitions 5 to 7, from a FIFO's gray pointer in
+the gated core_clk domain into its synchroniser in the rx_clk domain
+(review row C26): with the kit's arcs it had read -34.3 ps and -16.9 ps.
+Both clocks come from scan_clk at the top in shift, and reach partition 7's
+core_clk pin about 55 ps before its rx_clk pin at SS. Flat func SS setup
+reads +5.8 ps where the top alone reads -18.8 ps. The difference was not
+traced; one candidate is the port budgets, whose mean clock arrival flat
+timing takes over both levels' registers.
