@@ -501,9 +501,9 @@ $(TOP_BUILD)/5_4_eco_open.odb: $(TOP_BUILD)/stamps/5_4_eco_open.stamp
 # setup -6.1 ps at the repair, -47.7 ps on the final extraction). flow/top/eco_vt.tcl times the routed ECO on its
 # own extraction and changes only Vt flavours, which keep every cell's outline, pins and wires: setup and hold in
 # the functional mode, then hold in shift. Setup is repaired to 5 ps, and a cell is made faster only where its pins
-# keep 8 ps of hold; one LVT to SLVT step takes about 4 ps from a 25 ps cell at SS. Hold is repaired to 10 ps, the
-# margin that flat timing needs over the partitions' views (top-19: +4.6 ps at the top, -5.1 ps flat), on cells
-# whose pins keep 20 ps of setup.
+# keep 8 ps of hold; in top-19 each round's swap on the worst path took 4 to 10 ps from it. Hold is repaired to
+# 10 ps, the margin that flat timing needs over the partitions' views (top-19: +4.6 ps at the top, -5.1 ps flat),
+# on cells whose pins keep 20 ps of setup.
 TOP_ECO_VT_VARS = $(TOP_ECO_VARS) ECO_STAGE HOLD_SDC ECO_FUNC_SETUP ECO_VT_SETUP_MARGIN ECO_VT_HOLD_GUARD \
   ECO_VT_HOLD_MARGIN ECO_VT_SETUP_ROOM ECO_VT_ROUNDS FLOW_LIBS_TT
 $(TOP_BUILD)/%: private ECO_VT_SETUP_MARGIN = 5

@@ -69,7 +69,7 @@ because the kit's SRAM views are typical only.
 
 ## Status
 
-The RTL changed at this landing for seven faults at legal input, each with a
+The RTL changed at 8237a34 for seven faults at legal input, each with a
 bench test that fails on the RTL before its fix (design review rows D1 to
 D7, runs/bench-faults-01.rst): placements waiting in a rail now leave in the
 order of their answers, a post keeps its turn at the match unit's pick, a
