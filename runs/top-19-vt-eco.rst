@@ -151,13 +151,12 @@ The whole sign-off run of this database (``signoff run signoff/rmu_top.toml
    OPEN  electrical   slew over 0.32 ns on 53 pins at SS, 37 at TT, 38 at FF, in both modes,
                       worst _059637_/A2 0.366 ns at SS (top-18: 71, 52, 49)
 
-lvs, routing, clocks, ir and the project's own checks had not reported
-when this record was written: after 75 minutes the run was in its shift
-audit, a single session on one thread. lvs had passed on the database
-before the hold pass's second session (``build/signoff_top19h``), whose
-69 buffers are the only change since. The run's ``--record`` writes
-``runs/signoff.csv`` only when it ends, so that file still holds an
-earlier run's figures.
+lvs then passed too, but for its stale pending row (7 of 8 items, after
+91 minutes). routing, clocks, ir and the project's own checks had not
+reported when this record was written: the run had spent about 50 minutes
+in its audits of the timing runs, single sessions on one thread. The run's
+``--record`` writes ``runs/signoff.csv`` only when it ends, so that file
+still holds an earlier run's figures.
 
 Layout checks, flat timing, power and scan
 ------------------------------------------
