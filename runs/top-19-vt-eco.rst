@@ -152,7 +152,7 @@ The whole sign-off run of this database (``signoff run signoff/rmu_top.toml
                       worst _059637_/A2 0.366 ns at SS (top-18: 71, 52, 49)
 
 lvs then passed too, but for its stale pending row (7 of 8 items, after
-91 minutes). routing, clocks, ir and the project's own checks had not
+91 minutes), and power passed (13 of 13, after 96 minutes). routing, clocks, ir and the project's own checks had not
 reported when this record was written: the run had spent about 50 minutes
 in its audits of the timing runs, single sessions on one thread. The run's
 ``--record`` writes ``runs/signoff.csv`` only when it ends, so that file

@@ -42,7 +42,7 @@ because the kit's SRAM views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13c`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. top-19's whole run (`--record`, `build/signoff_top19f`): 15 checks pass, drc among them; lvs and parasitics pass but for their stale pending rows; routing, clocks, ir and the project checks had not reported at this landing; slack fails on setup alone, -15.9 ps at SS on 2 of 30,403 endpoints (`post_valid` into the match unit's post buffer), with hold met in both modes at every corner; electrical is open on slew (53 pins over 0.32 ns at SS, 37 at TT, 38 at FF) | top-19 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. top-19's whole run (`--record`, `build/signoff_top19f`): 16 checks pass, drc and power among them; lvs and parasitics pass but for their stale pending rows; routing, clocks, ir and the project checks had not reported at this landing; slack fails on setup alone, -15.9 ps at SS on 2 of 30,403 endpoints (`post_valid` into the match unit's post buffer), with hold met in both modes at every corner; electrical is open on slew (53 pins over 0.32 ns at SS, 37 at TT, 38 at FF) | top-19 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
 | core_clk 1.0 GHz, top | top-19 after its Vt stages and hold pass: sign-off setup -15.9 ps at SS on 2 endpoints, hold met in both modes at every corner; the final stage -18.8 ps at SS over 3 endpoints (TNS -31.8 ps), hold +14.5 ps (SS), +4.6 ps (FF). top-19 before them, final stage (extracted): setup -47.7 ps at SS over 75 endpoints (TNS -0.74 ns; the bank cluster's mreq_data register -47.7 ps, post_valid into the match unit -43.6 ps), hold +0.7 ps (SS), +4.6 ps (FF); its ECO had repaired the first route's extraction from -88.2 ps to -6.1 ps before the ECO's route laid every net again. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-19, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
