@@ -944,3 +944,29 @@ measures it.
        together. The stages before the route still read the kit's files;
        they change at the top's next full build.
      - top-19's Vt stages and hold pass (``runs/top-19-vt-eco.rst``)
+   * - C34
+     - After the Vt stages and the hold pass, two setup endpoints still
+       failed at SS (top-19 in sign-off: -15.9 ps and -8.8 ps, ``post_valid``
+       into the match unit's post buffer), each through an AO21 gate
+       followed by six hold buffers of the shift mode, and 53 pins on seven
+       nets were over the slew limit. The shift hold that the buffers serve
+       runs through another input of the gate (``post_data``, 14.0 ps at
+       FF), the setup path through the first; every cell on the setup path
+       was already SLVT. ``repair_design`` judges the nets that it changes
+       on placement estimates, which read these nets faster than their
+       extraction does: in a trial it changed 12 nets and left all 53 pins
+       over the limit. ``insert_buffer`` and ``remove_buffers`` stopped or
+       refused in this session (EST-0104, RSZ-0097).
+     - high
+     - A closing pass after the hold pass (``flow/top/eco_close.tcl``,
+       ``TOP_CLOSE_PASS`` in ``flow/top.mk``): stronger drivers of the same
+       function for slew, and a buffer at the centre of the loads that a
+       driver cannot reach; on each setup endpoint under 5 ps whose path
+       carries a run of hold buffers, as many of them are taken out as its
+       setup needs, where the gate's input on the path keeps 5 ps of hold in
+       both modes at every corner (the shift mode's slack from
+       ``flow/top/eco_slack.tcl``, one corner a session), and the gate's
+       other inputs get SLVT buffers where their hold needs them and their
+       setup keeps 5 ps. Buffers are made and taken out through the
+       database. Only the changed nets are routed again.
+     - top-19's closing pass (``runs/top-19-close.rst``)

@@ -670,15 +670,135 @@ $(TOP_BUILD)/5_4_eco_vt_open.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp
 	$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_open.log,$(TOP_ECO_OPEN_VARS))
 	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_eco_vt_open.log
 
+# Closing pass: slew, and setup by moving the shift mode's hold buffers
+# Times the hold pass's routed database on its own extraction (flow/top/eco_close.tcl): stronger drivers for slew
+# (top-19: 53 pins over the limit at SS in sign-off, on seven nets), and each endpoint under 5 ps of setup whose
+# path carries a run of hold buffers loses as many of them as its setup needs, where the gate ahead of the run keeps
+# 5 ps of hold on its inputs in both modes at every corner (the shift mode's slack read from flow/top/eco_slack.tcl,
+# one session a corner), with SLVT buffers on the gate's other inputs where their hold needs them and their setup
+# keeps 5 ps. The changed nets are routed again (ECO_ROUTE_FULL = 0), checked and opened as in the hold
+# pass, with the reports in a folder of their own.
+TOP_CLOSE_PASS = $(TOP_BUILD)/reports/close_pass
+TOP_CLOSE_SPEF = $(TOP_BUILD)/5_4_close_input.spef
+TOP_ECO_SLACK_VARS = $(TOP_ECO_VARS) HOLD_SDC FLOW_LIBS_TT
+TOP_ECO_CLOSE_VARS = $(TOP_ECO_VARS) ECO_STAGE ROUTE_ADJUSTMENT ROUTE_OPTIONS ECO_PRIOR_NETS FLOW_LIBS_TT \
+  ECO_CLOSE_SETUP_MARGIN ECO_CLOSE_HOLD_ROOM ECO_CLOSE_SETUP_ROOM ECO_CLOSE_HOLD_NAMES ECO_CLOSE_BUFFER ECO_CLOSE_SLEW_BUFFER \
+  ECO_SHIFT_HOLD_SS ECO_SHIFT_HOLD_TT ECO_SHIFT_HOLD_FF
+TOP_CLOSE_SHIFT_HOLD = $(foreach corner,SS TT FF,$(TOP_CLOSE_PASS)/shift_hold_$(corner).txt)
+TOP_MACRO_LIBS_FF = $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB_FF)
+TOP_MACRO_LIBS_TT = $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_TT.lib
+
+$(TOP_CLOSE_SPEF) $(TOP_BUILD)/stamps/5_4_close_input.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_open.odb
+$(TOP_CLOSE_SPEF) $(TOP_BUILD)/stamps/5_4_close_input.stamp: FLOW_OUTPUT = $(TOP_CLOSE_SPEF)
+$(TOP_CLOSE_SPEF) $(TOP_BUILD)/stamps/5_4_close_input.stamp: private ECO_SPEF = $(TOP_CLOSE_SPEF)
+
+$(TOP_BUILD)/stamps/5_4_close_input.stamp: $(TOP_BUILD)/5_4_eco_vt_open.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_extract.tcl $(TOP_TCL_COMMON),$(TOP_ECO_VARS))
+
+$(TOP_CLOSE_SPEF): $(TOP_BUILD)/stamps/5_4_close_input.stamp
+	$(call run_openroad,flow/top/eco_extract.tcl,$(TOP_BUILD)/logs/5_4_close_input.log,$(TOP_ECO_VARS))
+
+# Shift hold slack, one corner a session, with the clock gates timed
+$(TOP_CLOSE_PASS)/shift_hold_%.txt $(TOP_BUILD)/stamps/close_shift_hold_%.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_open.odb
+$(TOP_CLOSE_PASS)/shift_hold_%.txt $(TOP_BUILD)/stamps/close_shift_hold_%.stamp: FLOW_OUTPUT = $(TOP_CLOSE_PASS)/shift_hold_$*.txt
+$(TOP_CLOSE_PASS)/shift_hold_%.txt $(TOP_BUILD)/stamps/close_shift_hold_%.stamp: private FLOW_CORNERS = $*
+$(TOP_CLOSE_PASS)/shift_hold_%.txt $(TOP_BUILD)/stamps/close_shift_hold_%.stamp: private ECO_SPEF = $(TOP_CLOSE_SPEF)
+$(TOP_CLOSE_PASS)/shift_hold_%.txt $(TOP_BUILD)/stamps/close_shift_hold_%.stamp: private FLOW_LIBS_SS = $(call icg_timed_libs,$(FLOW_LIBS))
+$(TOP_CLOSE_PASS)/shift_hold_%.txt $(TOP_BUILD)/stamps/close_shift_hold_%.stamp: private FLOW_LIBS_FF = $(call icg_timed_libs,\
+  $(call asap7_libs,FF,$(TOP_VT)) $(TOP_MACRO_LIBS_FF))
+$(TOP_CLOSE_PASS)/shift_hold_%.txt $(TOP_BUILD)/stamps/close_shift_hold_%.stamp: private FLOW_LIBS_TT = $(call icg_timed_libs,\
+  $(call asap7_libs,TT,$(TOP_VT)) $(TOP_MACRO_LIBS_TT))
+
+$(TOP_BUILD)/stamps/close_shift_hold_%.stamp: $(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_CLOSE_SPEF) $(TOP_ECO_VT_LIBS) FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SPEF) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) $(TOP_ECO_VT_LIBS) flow/top/eco_slack.tcl \
+	  $(TOP_TCL_COMMON),$(TOP_ECO_SLACK_VARS))
+
+$(TOP_CLOSE_PASS)/shift_hold_%.txt: $(TOP_BUILD)/stamps/close_shift_hold_%.stamp
+	@mkdir -p $(TOP_CLOSE_PASS)
+	$(call run_openroad,flow/top/eco_slack.tcl,$(TOP_BUILD)/logs/close_shift_hold_$*.log,$(TOP_ECO_SLACK_VARS))
+	@grep '^eco_slack:' $(TOP_BUILD)/logs/close_shift_hold_$*.log
+
+.PRECIOUS: $(TOP_BUILD)/stamps/close_shift_hold_%.stamp
+
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_open.odb
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_close.odb
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private ECO_STAGE = close
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private ECO_SPEF = $(TOP_CLOSE_SPEF)
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private ECO_PRIOR_NETS =
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private FLOW_CORNERS = SS TT FF
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private FLOW_LIBS_SS = $(call icg_timed_libs,$(FLOW_LIBS))
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private FLOW_LIBS_FF = $(call icg_timed_libs,\
+  $(call asap7_libs,FF,$(TOP_VT)) $(TOP_MACRO_LIBS_FF))
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private FLOW_LIBS_TT = $(call icg_timed_libs,\
+  $(call asap7_libs,TT,$(TOP_VT)) $(TOP_MACRO_LIBS_TT))
+$(TOP_BUILD)/%: private ECO_CLOSE_SETUP_MARGIN = 5
+$(TOP_BUILD)/%: private ECO_CLOSE_HOLD_ROOM = 5
+$(TOP_BUILD)/%: private ECO_CLOSE_SETUP_ROOM = 5
+$(TOP_BUILD)/%: private ECO_CLOSE_HOLD_NAMES = *hold*
+$(TOP_BUILD)/%: private ECO_CLOSE_BUFFER = BUFx2_ASAP7_75t_SL
+$(TOP_BUILD)/%: private ECO_CLOSE_SLEW_BUFFER = BUFx12f_ASAP7_75t_SL
+$(TOP_BUILD)/%: private ECO_SHIFT_HOLD_SS = $(TOP_CLOSE_PASS)/shift_hold_SS.txt
+$(TOP_BUILD)/%: private ECO_SHIFT_HOLD_TT = $(TOP_CLOSE_PASS)/shift_hold_TT.txt
+$(TOP_BUILD)/%: private ECO_SHIFT_HOLD_FF = $(TOP_CLOSE_PASS)/shift_hold_FF.txt
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/5_4_close_open.odb \
+  $(TOP_CLOSE_PASS)/eco_open_nets.txt: private FLOW_REPORTS = $(TOP_CLOSE_PASS)
+$(foreach stage,close close_route close_open close_check,$(TOP_BUILD)/stamps/5_4_$(stage).stamp): private FLOW_REPORTS = $(TOP_CLOSE_PASS)
+
+$(TOP_BUILD)/stamps/5_4_close.stamp: $(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_CLOSE_SPEF) $(TOP_CLOSE_SHIFT_HOLD) FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SPEF) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) $(TOP_ECO_VT_LIBS) $(TOP_CLOSE_SHIFT_HOLD) \
+	  flow/top/eco_close.tcl $(TOP_ECO_TCL),$(TOP_ECO_CLOSE_VARS))
+
+$(TOP_BUILD)/5_4_close.odb: $(TOP_BUILD)/stamps/5_4_close.stamp
+	@mkdir -p $(TOP_CLOSE_PASS)
+	$(call run_openroad,flow/top/eco_close.tcl,$(TOP_BUILD)/logs/5_4_close.log,$(TOP_ECO_CLOSE_VARS))
+	@grep '^eco:' $(TOP_BUILD)/logs/5_4_close.log
+
+$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_close.odb
+$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_close_route.odb
+$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: private ECO_ROUTE_FULL = 0
+$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_close_route.log
+
+$(TOP_BUILD)/stamps/5_4_close_route.stamp: $(TOP_BUILD)/5_4_close.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_route.tcl $(TOP_TCL_COMMON),$(TOP_ECO_ROUTE_VARS))
+
+$(TOP_BUILD)/5_4_close_route.odb: private override NUM_THREADS = 14
+$(TOP_BUILD)/5_4_close_route.odb: $(TOP_BUILD)/stamps/5_4_close_route.stamp
+	$(call run_openroad,flow/top/eco_route.tcl,$(TOP_BUILD)/logs/5_4_close_route.log,$(TOP_ECO_ROUTE_VARS))
+	@grep -E 'eco_route:|Number of violations' $(TOP_BUILD)/logs/5_4_close_route.log | tail -n 4
+
+$(TOP_CLOSE_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_close_check.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_close_route.odb
+$(TOP_CLOSE_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_close_check.stamp: FLOW_OUTPUT = $(TOP_CLOSE_PASS)/eco_open_nets.txt
+$(TOP_CLOSE_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_close_check.stamp: private ECO_OPEN_NETS = $(TOP_CLOSE_PASS)/eco_open_nets.txt
+
+$(TOP_BUILD)/stamps/5_4_close_check.stamp: $(TOP_BUILD)/5_4_close_route.odb FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_check.tcl $(TOP_TCL_COMMON),$(TOP_ECO_CHECK_VARS))
+
+$(TOP_CLOSE_PASS)/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_close_check.stamp
+	$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_close_check.log,$(TOP_ECO_CHECK_VARS))
+	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_close_check.log | tail -n 1
+
+$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_close_route.odb
+$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_close_open.odb
+$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: private ECO_OPEN_NETS = $(TOP_CLOSE_PASS)/eco_open_nets.txt
+$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: private ECO_OPEN_DRC = $(TOP_CLOSE_PASS)/eco_route_drc.rpt
+
+$(TOP_BUILD)/stamps/5_4_close_open.stamp: $(TOP_BUILD)/5_4_close_route.odb $(TOP_CLOSE_PASS)/eco_open_nets.txt FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_OPEN_NETS) $(ECO_OPEN_DRC) flow/top/eco_open.tcl $(TOP_TCL_COMMON),$(TOP_ECO_OPEN_VARS))
+
+$(TOP_BUILD)/5_4_close_open.odb: private override NUM_THREADS = 8
+$(TOP_BUILD)/5_4_close_open.odb: $(TOP_BUILD)/stamps/5_4_close_open.stamp
+	$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_close_open.log,$(TOP_ECO_OPEN_VARS))
+	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_close_open.log
+
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
 TOP_FILL_VARS = $(TOP_STAGE_VARS) FILL_CELLS
 $(TOP_BUILD)/%: private FILL_CELLS = $(foreach vt,$(call vt_suffix,$(TOP_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_open.odb
+$(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_close_open.odb
 $(TOP_BUILD)/5_5_fill.odb $(TOP_BUILD)/stamps/5_5_fill.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_5_fill.odb
 
-$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_4_eco_vt_open.odb FORCE
+$(TOP_BUILD)/stamps/5_5_fill.stamp: $(TOP_BUILD)/5_4_close_open.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) flow/common/fill.tcl $(TOP_TCL_COMMON),$(TOP_FILL_VARS))
 
 $(TOP_BUILD)/5_5_fill.odb: $(TOP_BUILD)/stamps/5_5_fill.stamp

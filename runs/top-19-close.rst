@@ -1,0 +1,107 @@
+top-19: closing pass for slew and setup
+=======================================
+
+This record continues ``runs/top-19-vt-eco.rst``. The database is top-19's
+after its Vt stages and hold pass (``5_4_eco_vt_open.odb``); the pass below
+runs after it and before fill (``flow/top.mk``, four threads, fourteen for
+the route). Its reports are in ``build/rmu_top/reports/close_pass``.
+
+Sign-off checks that had not reported on top-19
+-----------------------------------------------
+
+The whole run ``build/signoff_top19f`` had not reached routing, clocks and
+ir when the last record was written. They were run alone on the same
+database (``signoff run signoff/rmu_top.toml --only routing,clocks,ir``,
+``build/signoff_top19_rest``, twelve cores, 2 h 10 min):
+
+::
+
+   PASS  routing      5 of 5: 0 rule violations, 0 of 79,538 signal nets open, 0 shorts (7,794 s)
+   OPEN  clocks       11 of 13: port skew within its limits in both modes at SS, TT and FF
+                      (core_clk 44.7 ps at FF against 50); slew/func/TT and slew/shift/TT fail:
+                      159.18 ps against 60 at u_bank_cluster.stage4_fields[40]/CLK, 57 of 13,314 pins over
+   OPEN  ir           drop/VDD 2.22% (limit 2.5) passes; drop/VSS 2.55% fails,
+                      17.9 mV at grt_hold_45329837 (266.1, 186.3 um)
+
+The router's checker is the one that had never reported on the top. Its
+raw reports per strip hold markers (4, 30, 70 and 10 in the first four
+strips), which the check leaves out as false markers at its tiles' edges;
+its verdict is clean.
+
+The clock slew misses sit on the clock tree's leaves and on the SRAMs'
+clock buffers. A session with the typical corner alone on the final
+database (``get_property slew_max`` on every input pin of a clock net) read
+over 55 ps on, among others: the leaf net of the bank cluster's gated
+``stage4_fields`` registers (a BUFx12f driving 5 registers, 47 ps of wire
+delay to the worst, 159.4 ps of slew), the first-level nets of several
+gated subtrees (BUFx12f driving 16 registers, every one over, 81 to
+122 ps), and the 21 SRAM clock buffers (BUFx4, 60.7 to 129.7 ps at the
+SRAMs' clock pins). A stronger driver cannot mend a long leaf wire, and a
+buffer on a clock leaf changes the arrival of the registers behind it; the
+tree builder's clustering and the SRAM clock buffers change at the top's
+next full build. The flow had no clock slew check at TT: in the closing
+pass's session, ``set_max_transition -clock_path`` on every clock gave no
+violator where ``get_property slew_max`` read 159 ps, so that step was taken
+out again.
+
+The VSS miss is at the die's top edge. The bump rows alternate between the
+supplies every 20 um from 14.6 um, so on the 189.3 um die VDD has five rows,
+the outermost 14.6 um from the top and bottom edges, and VSS four, the
+outermost 34.6 um from them (``signoff/rmu_top.sources.toml``, written by
+``flow/top/pdn.tcl``).
+
+Closing pass
+------------
+
+``flow/top/eco_slack.tcl`` writes the shift mode's hold slack of every input
+pin, one corner a session (103 to 107 s each; worst 1.2 ps at SS, 12.3 ps
+at TT, 5.1 ps at FF), after an extraction of the hold pass's database
+(``5_4_close_input.spef``, 57 s). ``flow/top/eco_close.tcl`` then loads the
+functional mode at SS, TT and FF together (review row C34):
+
+::
+
+   before                             setup -19.2 ps (SS), TNS -33.0 ps; hold +14.5 ps (SS), +12.3 ps (TT), +4.6 ps (FF)
+                                      53 pins over the 0.32 ns slew limit, on 7 nets
+   slew                               6 drivers stronger: SDFHx1 -> SDFHx2, 2 BUFx5 -> BUFx10, 2 BUFx3 -> BUFx4,
+                                      BUFx10 -> BUFx12; a BUFx10 SLVT with 36 loads, which no stronger driver helps,
+                                      gets a BUFx12f SLVT at the centre of its 20 loads over the limit; 0 pins over
+   setup                              21 endpoints under 5 ps; 5 mended by taking out 6 hold buffers of the shift mode,
+                                      4 SLVT BUFx2 added on other inputs of the gates ahead of them; 16 kept
+                                      (u_cmpl.out_held, -1.8 to +5.0 ps, no hold buffer on their paths)
+   after                              setup -1.8 ps (SS), TNS -1.8 ps; hold unchanged
+   changed                            5 new cells, 6 resized; 29 nets routed again
+
+``second[57]``: its AO21 gate's first input (``post_valid``) carries the
+setup path, and its second (``post_data[31]``) the shift hold path at FF
+(14.0 ps). Two buffers out (35.4 ps at SS, 19.7 ps at FF) took setup from
+-19.2 ps to +16.6 ps, and two SLVT buffers on the second input give its
+hold back. ``second[54]`` lost one buffer: -12.1 ps to +5.5 ps.
+
+``repair_design`` was tried first for slew: it judges the nets that it
+changes on placement estimates, which read them faster than their
+extraction does, and it changed 12 nets and left all 53 pins over.
+``insert_buffer`` stopped the session with EST-0104 (inconsistent
+parasitics state) and ``remove_buffers`` refused the first and last buffer
+of a run (RSZ-0097), so the stage makes and takes out its buffers through
+the database.
+
+The route of the 29 nets among the kept wires (``ECO_ROUTE_FULL`` = 0)
+ended with no violation (305, 19, 10, 1, 1, 0 over its passes; 1,203 s on
+fourteen threads, 29.8 GB at the peak). ``eco_check`` found no open net,
+and ``eco_open`` had nothing to route.
+
+Final stage
+-----------
+
+::
+
+   setup, SS                          -1.4 ps, TNS -1.4 ps, 1 endpoint (before the pass: -18.8 ps, -31.8 ps, 3)
+   setup, FF                          +135.9 ps
+   hold, func                         +14.5 ps (SS), +4.6 ps (FF)
+   core_clk insertion at SS           513.6 to 620.1 ps, skew 106.5 ps (unchanged)
+   utilization                        52%
+
+``eco_finish`` (``flow/top/eco_common.tcl``) counts the nets that a stage
+names beside its changed cells as "only for router violations", its first
+use; here they are the five nets that taking out buffers joined.
