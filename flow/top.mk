@@ -583,6 +583,50 @@ $(TOP_ECO_VT_ODBS): $(TOP_BUILD)/5_4_eco_vt_%.odb: $(TOP_BUILD)/stamps/5_4_eco_v
 	$(call run_openroad,flow/top/eco_vt.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_$*.log,$(TOP_ECO_VT_VARS))
 	@grep -E '^eco_vt: (before|after|setup round|hold round)' $(TOP_BUILD)/logs/5_4_eco_vt_$*.log
 
+# Route, check and opening of the nets that a pass after the first ECO changed, as after the first route: $(1) the
+# pass's name in its stages' files (5_4_$(1)_route.odb, 5_4_$(1)_check, 5_4_$(1)_open.odb), $(2) the database that
+# the pass's repairs save, $(3) the pass's report folder. Only the changed nets are routed (ECO_ROUTE_FULL = 0).
+define eco_pass_route
+$(TOP_BUILD)/5_4_$(1)_route.odb $(TOP_BUILD)/stamps/5_4_$(1)_route.stamp: FLOW_INPUT = $(2)
+$(TOP_BUILD)/5_4_$(1)_route.odb $(TOP_BUILD)/stamps/5_4_$(1)_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_$(1)_route.odb
+$(TOP_BUILD)/5_4_$(1)_route.odb $(TOP_BUILD)/stamps/5_4_$(1)_route.stamp: private ECO_ROUTE_FULL = 0
+$(TOP_BUILD)/5_4_$(1)_route.odb $(TOP_BUILD)/stamps/5_4_$(1)_route.stamp: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_$(1)_route.log
+$(TOP_BUILD)/5_4_$(1)_route.odb $(TOP_BUILD)/5_4_$(1)_open.odb $(3)/eco_open_nets.txt: private FLOW_REPORTS = $(3)
+$(foreach stage,route open check,$(TOP_BUILD)/stamps/5_4_$(1)_$(stage).stamp): private FLOW_REPORTS = $(3)
+
+$(TOP_BUILD)/stamps/5_4_$(1)_route.stamp: $(2) FORCE
+	$$(call write_stamp,$$@,$$(FLOW_INPUT) flow/top/eco_route.tcl $$(TOP_TCL_COMMON),$$(TOP_ECO_ROUTE_VARS))
+
+$(TOP_BUILD)/5_4_$(1)_route.odb: private override NUM_THREADS = 14
+$(TOP_BUILD)/5_4_$(1)_route.odb: $(TOP_BUILD)/stamps/5_4_$(1)_route.stamp
+	$$(call run_openroad,flow/top/eco_route.tcl,$(TOP_BUILD)/logs/5_4_$(1)_route.log,$$(TOP_ECO_ROUTE_VARS))
+	@grep -E 'eco_route:|Number of violations' $(TOP_BUILD)/logs/5_4_$(1)_route.log | tail -n 4
+
+$(3)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_$(1)_check.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_$(1)_route.odb
+$(3)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_$(1)_check.stamp: FLOW_OUTPUT = $(3)/eco_open_nets.txt
+$(3)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_$(1)_check.stamp: private ECO_OPEN_NETS = $(3)/eco_open_nets.txt
+
+$(TOP_BUILD)/stamps/5_4_$(1)_check.stamp: $(TOP_BUILD)/5_4_$(1)_route.odb FORCE
+	$$(call write_stamp,$$@,$$(FLOW_INPUT) flow/top/eco_check.tcl $$(TOP_TCL_COMMON),$$(TOP_ECO_CHECK_VARS))
+
+$(3)/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_$(1)_check.stamp
+	$$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_$(1)_check.log,$$(TOP_ECO_CHECK_VARS))
+	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_$(1)_check.log | tail -n 1
+
+$(TOP_BUILD)/5_4_$(1)_open.odb $(TOP_BUILD)/stamps/5_4_$(1)_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_$(1)_route.odb
+$(TOP_BUILD)/5_4_$(1)_open.odb $(TOP_BUILD)/stamps/5_4_$(1)_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_$(1)_open.odb
+$(TOP_BUILD)/5_4_$(1)_open.odb $(TOP_BUILD)/stamps/5_4_$(1)_open.stamp: private ECO_OPEN_NETS = $(3)/eco_open_nets.txt
+$(TOP_BUILD)/5_4_$(1)_open.odb $(TOP_BUILD)/stamps/5_4_$(1)_open.stamp: private ECO_OPEN_DRC = $(3)/eco_route_drc.rpt
+
+$(TOP_BUILD)/stamps/5_4_$(1)_open.stamp: $(TOP_BUILD)/5_4_$(1)_route.odb $(3)/eco_open_nets.txt FORCE
+	$$(call write_stamp,$$@,$$(FLOW_INPUT) $$(ECO_OPEN_NETS) $$(ECO_OPEN_DRC) flow/top/eco_open.tcl $$(TOP_TCL_COMMON),$$(TOP_ECO_OPEN_VARS))
+
+$(TOP_BUILD)/5_4_$(1)_open.odb: private override NUM_THREADS = 8
+$(TOP_BUILD)/5_4_$(1)_open.odb: $(TOP_BUILD)/stamps/5_4_$(1)_open.stamp
+	$$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_$(1)_open.log,$$(TOP_ECO_OPEN_VARS))
+	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_$(1)_open.log
+endef
+
 # Hold buffers after the Vt stages, and their route
 # Paths that the Vt stages leave under the hold margin get buffers (flow/top/eco_hold.tcl), with the slow, typical
 # and fast corners loaded together and the clock gates timed, to 5 ps as in the first pass. Only the nets that it
@@ -597,9 +641,7 @@ $(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: priv
 $(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private FLOW_CORNERS = SS TT FF
 $(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private ECO_HOLD_MARGIN = 5
 $(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private ECO_PRIOR_NETS =
-$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/5_4_eco_vt_open.odb \
-  $(TOP_HOLD_PASS)/eco_open_nets.txt: private FLOW_REPORTS = $(TOP_HOLD_PASS)
-$(foreach stage,hold route open check,$(TOP_BUILD)/stamps/5_4_eco_vt_$(stage).stamp): private FLOW_REPORTS = $(TOP_HOLD_PASS)
+$(TOP_BUILD)/5_4_eco_vt_hold.odb $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: private FLOW_REPORTS = $(TOP_HOLD_PASS)
 
 $(TOP_BUILD)/stamps/5_4_eco_vt_hold.stamp: $(TOP_BUILD)/5_4_eco_vt_TT.odb FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_VT_STAMP_FILES) $(ECO_FUNC_SETUP) flow/top/eco_hold.tcl $(TOP_ECO_TCL),\
@@ -632,43 +674,7 @@ $(TOP_BUILD)/5_4_eco_vt_hold_SS.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_hold_SS.stam
 	$(call run_openroad,flow/top/eco_hold.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_hold_SS.log,$(TOP_ECO_HOLD_VARS))
 	@grep '^eco:' $(TOP_BUILD)/logs/5_4_eco_vt_hold_SS.log
 
-$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_hold_SS.odb
-$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_route.odb
-$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: private ECO_ROUTE_FULL = 0
-$(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_eco_vt_route.log
-
-$(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp: $(TOP_BUILD)/5_4_eco_vt_hold_SS.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_route.tcl $(TOP_TCL_COMMON),$(TOP_ECO_ROUTE_VARS))
-
-$(TOP_BUILD)/5_4_eco_vt_route.odb: private override NUM_THREADS = 14
-$(TOP_BUILD)/5_4_eco_vt_route.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_route.stamp
-	$(call run_openroad,flow/top/eco_route.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_route.log,$(TOP_ECO_ROUTE_VARS))
-	@grep -E 'eco_route:|Number of violations' $(TOP_BUILD)/logs/5_4_eco_vt_route.log | tail -n 4
-
-$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_route.odb
-$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: FLOW_OUTPUT = $(TOP_HOLD_PASS)/eco_open_nets.txt
-$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: private ECO_OPEN_NETS = $(TOP_HOLD_PASS)/eco_open_nets.txt
-$(TOP_HOLD_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: private FLOW_REPORTS = $(TOP_HOLD_PASS)
-
-$(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp: $(TOP_BUILD)/5_4_eco_vt_route.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_check.tcl $(TOP_TCL_COMMON),$(TOP_ECO_CHECK_VARS))
-
-$(TOP_HOLD_PASS)/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_eco_vt_check.stamp
-	$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_check.log,$(TOP_ECO_CHECK_VARS))
-	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_eco_vt_check.log | tail -n 1
-
-$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_vt_route.odb
-$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_vt_open.odb
-$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: private ECO_OPEN_NETS = $(TOP_HOLD_PASS)/eco_open_nets.txt
-$(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: private ECO_OPEN_DRC = $(TOP_HOLD_PASS)/eco_route_drc.rpt
-
-$(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp: $(TOP_BUILD)/5_4_eco_vt_route.odb $(TOP_HOLD_PASS)/eco_open_nets.txt FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_OPEN_NETS) $(ECO_OPEN_DRC) flow/top/eco_open.tcl $(TOP_TCL_COMMON),$(TOP_ECO_OPEN_VARS))
-
-$(TOP_BUILD)/5_4_eco_vt_open.odb: private override NUM_THREADS = 8
-$(TOP_BUILD)/5_4_eco_vt_open.odb: $(TOP_BUILD)/stamps/5_4_eco_vt_open.stamp
-	$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_eco_vt_open.log,$(TOP_ECO_OPEN_VARS))
-	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_eco_vt_open.log
+$(eval $(call eco_pass_route,eco_vt,$(TOP_BUILD)/5_4_eco_vt_hold_SS.odb,$(TOP_HOLD_PASS)))
 
 # Closing pass: slew, and setup by moving the shift mode's hold buffers
 # Times the hold pass's routed database on its own extraction (flow/top/eco_close.tcl): stronger drivers for slew
@@ -740,9 +746,7 @@ $(TOP_BUILD)/%: private ECO_CLOSE_SLEW_BUFFER = BUFx12f_ASAP7_75t_SL
 $(TOP_BUILD)/%: private ECO_SHIFT_HOLD_SS = $(TOP_CLOSE_PASS)/shift_hold_SS.txt
 $(TOP_BUILD)/%: private ECO_SHIFT_HOLD_TT = $(TOP_CLOSE_PASS)/shift_hold_TT.txt
 $(TOP_BUILD)/%: private ECO_SHIFT_HOLD_FF = $(TOP_CLOSE_PASS)/shift_hold_FF.txt
-$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/5_4_close_open.odb \
-  $(TOP_CLOSE_PASS)/eco_open_nets.txt: private FLOW_REPORTS = $(TOP_CLOSE_PASS)
-$(foreach stage,close close_route close_open close_check,$(TOP_BUILD)/stamps/5_4_$(stage).stamp): private FLOW_REPORTS = $(TOP_CLOSE_PASS)
+$(TOP_BUILD)/5_4_close.odb $(TOP_BUILD)/stamps/5_4_close.stamp: private FLOW_REPORTS = $(TOP_CLOSE_PASS)
 
 $(TOP_BUILD)/stamps/5_4_close.stamp: $(TOP_BUILD)/5_4_eco_vt_open.odb $(TOP_CLOSE_SPEF) $(TOP_CLOSE_SHIFT_HOLD) FORCE
 	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SPEF) $(FLOW_SDC) $(TOP_RAIL_LIB_FF) $(TOP_ECO_VT_LIBS) $(TOP_CLOSE_SHIFT_HOLD) \
@@ -753,42 +757,7 @@ $(TOP_BUILD)/5_4_close.odb: $(TOP_BUILD)/stamps/5_4_close.stamp
 	$(call run_openroad,flow/top/eco_close.tcl,$(TOP_BUILD)/logs/5_4_close.log,$(TOP_ECO_CLOSE_VARS))
 	@grep '^eco:' $(TOP_BUILD)/logs/5_4_close.log
 
-$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_close.odb
-$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_close_route.odb
-$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: private ECO_ROUTE_FULL = 0
-$(TOP_BUILD)/5_4_close_route.odb $(TOP_BUILD)/stamps/5_4_close_route.stamp: private ECO_ROUTE_LOG = $(TOP_BUILD)/logs/5_4_close_route.log
-
-$(TOP_BUILD)/stamps/5_4_close_route.stamp: $(TOP_BUILD)/5_4_close.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_route.tcl $(TOP_TCL_COMMON),$(TOP_ECO_ROUTE_VARS))
-
-$(TOP_BUILD)/5_4_close_route.odb: private override NUM_THREADS = 14
-$(TOP_BUILD)/5_4_close_route.odb: $(TOP_BUILD)/stamps/5_4_close_route.stamp
-	$(call run_openroad,flow/top/eco_route.tcl,$(TOP_BUILD)/logs/5_4_close_route.log,$(TOP_ECO_ROUTE_VARS))
-	@grep -E 'eco_route:|Number of violations' $(TOP_BUILD)/logs/5_4_close_route.log | tail -n 4
-
-$(TOP_CLOSE_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_close_check.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_close_route.odb
-$(TOP_CLOSE_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_close_check.stamp: FLOW_OUTPUT = $(TOP_CLOSE_PASS)/eco_open_nets.txt
-$(TOP_CLOSE_PASS)/eco_open_nets.txt $(TOP_BUILD)/stamps/5_4_close_check.stamp: private ECO_OPEN_NETS = $(TOP_CLOSE_PASS)/eco_open_nets.txt
-
-$(TOP_BUILD)/stamps/5_4_close_check.stamp: $(TOP_BUILD)/5_4_close_route.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) flow/top/eco_check.tcl $(TOP_TCL_COMMON),$(TOP_ECO_CHECK_VARS))
-
-$(TOP_CLOSE_PASS)/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_close_check.stamp
-	$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_close_check.log,$(TOP_ECO_CHECK_VARS))
-	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_close_check.log | tail -n 1
-
-$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_close_route.odb
-$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_close_open.odb
-$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: private ECO_OPEN_NETS = $(TOP_CLOSE_PASS)/eco_open_nets.txt
-$(TOP_BUILD)/5_4_close_open.odb $(TOP_BUILD)/stamps/5_4_close_open.stamp: private ECO_OPEN_DRC = $(TOP_CLOSE_PASS)/eco_route_drc.rpt
-
-$(TOP_BUILD)/stamps/5_4_close_open.stamp: $(TOP_BUILD)/5_4_close_route.odb $(TOP_CLOSE_PASS)/eco_open_nets.txt FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_OPEN_NETS) $(ECO_OPEN_DRC) flow/top/eco_open.tcl $(TOP_TCL_COMMON),$(TOP_ECO_OPEN_VARS))
-
-$(TOP_BUILD)/5_4_close_open.odb: private override NUM_THREADS = 8
-$(TOP_BUILD)/5_4_close_open.odb: $(TOP_BUILD)/stamps/5_4_close_open.stamp
-	$(call run_openroad,flow/top/eco_open.tcl,$(TOP_BUILD)/logs/5_4_close_open.log,$(TOP_ECO_OPEN_VARS))
-	@grep -E 'eco_open:' $(TOP_BUILD)/logs/5_4_close_open.log
+$(eval $(call eco_pass_route,close,$(TOP_BUILD)/5_4_close.odb,$(TOP_CLOSE_PASS)))
 
 # Fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires above them.
