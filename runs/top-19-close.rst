@@ -57,20 +57,25 @@ Closing pass
 pin, one corner a session (103 to 107 s each; worst 1.2 ps at SS, 12.3 ps
 at TT, 5.1 ps at FF), after an extraction of the hold pass's database
 (``5_4_close_input.spef``, 57 s). ``flow/top/eco_close.tcl`` then loads the
-functional mode at SS, TT and FF together (review row C34):
+functional mode at SS, TT and FF together (review row C34). The pass ran
+twice; the second adds step 3 and two more drive steps for slew, after the
+first's sign-off:
 
 ::
 
    before                             setup -19.2 ps (SS), TNS -33.0 ps; hold +14.5 ps (SS), +12.3 ps (TT), +4.6 ps (FF)
                                       53 pins over the 0.32 ns slew limit, on 7 nets
-   slew                               6 drivers stronger: SDFHx1 -> SDFHx2, 2 BUFx5 -> BUFx10, 2 BUFx3 -> BUFx4,
-                                      BUFx10 -> BUFx12; a BUFx10 SLVT with 36 loads, which no stronger driver helps,
-                                      gets a BUFx12f SLVT at the centre of its 20 loads over the limit; 0 pins over
-   setup                              21 endpoints under 5 ps; 5 mended by taking out 6 hold buffers of the shift mode,
-                                      4 SLVT BUFx2 added on other inputs of the gates ahead of them; 16 kept
-                                      (u_cmpl.out_held, -1.8 to +5.0 ps, no hold buffer on their paths)
-   after                              setup -1.8 ps (SS), TNS -1.8 ps; hold unchanged
-   changed                            5 new cells, 6 resized; 29 nets routed again
+   1. slew                            6 drivers stronger, each two steps past the first that meets the limit:
+                                      SDFHx1 -> SDFHx2 SLVT, 2 BUFx5 -> BUFx10 SLVT, 2 BUFx3 -> BUFx4 SLVT,
+                                      BUFx10 -> BUFx12 SLVT (the first pass: one step, in the drivers' own flavour);
+                                      a BUFx10 SLVT with 36 loads, which no stronger driver helps, gets a BUFx12f
+                                      SLVT at the centre of its 20 loads over the limit; 0 pins over
+   2. setup, hold buffers             21 endpoints under 5 ps; 5 mended by taking out 6 hold buffers of the shift
+                                      mode, 4 SLVT BUFx2 added on other inputs of the gates ahead of them; 16 kept
+                                      (u_cmpl.out_held, -1.8 to +4.8 ps, no hold buffer on their paths)
+   3. setup, stronger drivers         out_held[33]: -1.8 -> +9.0 ps, the BUFx4f SLVT with 49 loads -> BUFx6f SLVT
+   after                              setup +5.1 ps (SS), hold unchanged; 0 pins over the slew limit
+   changed                            5 new cells, 7 resized; 31 nets routed again (the first pass: 6 resized, 29 nets)
 
 ``second[57]``: its AO21 gate's first input (``post_valid``) carries the
 setup path, and its second (``post_data[31]``) the shift hold path at FF
@@ -84,24 +89,59 @@ extraction does, and it changed 12 nets and left all 53 pins over.
 ``insert_buffer`` stopped the session with EST-0104 (inconsistent
 parasitics state) and ``remove_buffers`` refused the first and last buffer
 of a run (RSZ-0097), so the stage makes and takes out its buffers through
-the database.
+the database. A trial of the second pass with the data paths held 5% under
+the slew limit added nine more centre buffers on estimated wires, one of
+which put a partition input 125 ps behind; that margin was dropped for the
+two extra drive steps. The same trial reused the name ``before`` at the
+script's top level, where ``flow/top/eco_common.tcl`` keeps every cell's
+footprint, so that every cell read as changed and the saved database had
+every wire destroyed; it was rebuilt before anything read it.
 
-The route of the 29 nets among the kept wires (``ECO_ROUTE_FULL`` = 0)
-ended with no violation (305, 19, 10, 1, 1, 0 over its passes; 1,203 s on
+First pass: route, final stage and sign-off
+-------------------------------------------
+
+The route of its 29 nets among the kept wires (``ECO_ROUTE_FULL`` = 0) ended
+with no violation (305, 19, 10, 1, 1, 0 over its passes; 1,203 s on
 fourteen threads, 29.8 GB at the peak). ``eco_check`` found no open net,
-and ``eco_open`` had nothing to route.
+and ``eco_open`` had nothing to route. Its final stage read setup -1.4 ps at
+SS (TNS -1.4 ps, 1 endpoint; before the pass -18.8 ps, -31.8 ps, 3), +135.9
+ps at FF, hold +14.5 ps (SS) and +4.6 ps (FF), core_clk 513.6 to 620.1 ps at
+SS (106.5 ps of skew, unchanged), utilization 52%.
 
-Final stage
------------
+A whole sign-off run on that database (``build/signoff_top19c``, twelve
+cores) was stopped after 70 minutes, to free memory for the second pass's
+route; what had reported:
 
 ::
 
-   setup, SS                          -1.4 ps, TNS -1.4 ps, 1 endpoint (before the pass: -18.8 ps, -31.8 ps, 3)
-   setup, FF                          +135.9 ps
-   hold, func                         +14.5 ps (SS), +4.6 ps (FF)
-   core_clk insertion at SS           513.6 to 620.1 ps, skew 106.5 ps (unchanged)
-   utilization                        52%
+   PASS  lock, size, design, equiv, structure, placement, bench, coverage, lvs (7 of 7),
+         gatesim, crossings, mutants, drc, rtl, corners, power
+   OPEN  slack        41 of 42: setup/func/SS -2.5 ps, 1 of 30,403 endpoints
+                      (cmpl_ready into u_cmpl.out_held[33], through a BUFx4f SLVT with 49 loads);
+                      every hold check passes; post_valid's endpoints pass
+   OPEN  electrical   11 of 13: slew 3 pins over at FF, in both modes, worst _082311_/A1 0.3208 ns
+                      against 0.32 (loads of a BUFx10 that the pass had made stronger); SS and TT pass
 
 ``eco_finish`` (``flow/top/eco_common.tcl``) counts the nets that a stage
 names beside its changed cells as "only for router violations", its first
 use; here they are the five nets that taking out buffers joined.
+
+Clock slew at TT, by net
+------------------------
+
+A session with the typical corner alone on the final database read the
+slew at every register and SRAM clock pin (``get_property slew_max``):
+95 such pins over 60 ps on 30 nets, against sign-off's 57 of 13,314 pins.
+Each net's driver was then tried one size and two sizes stronger in the
+same session (the nets keep their extracted parasitics):
+
+::
+
+   21 SRAM clock buffers (BUFx4)      BUFx16f brings 18 under 60 ps; sram_clock_1 to _3 stay at 74 to 93 ps
+   9 nets of gated subtrees (BUFx12f) BUFx16f or BUFx24 brings 2 under 60 ps; 7 stay at 64 to 157 ps
+                                      (clknet_3_7__leaf__055051_: 159 ps, 157 ps with a BUFx16f)
+
+On the gated subtrees the wire, not the driver, sets the slew: their far
+registers need a buffer of their own near them, which moves their clock
+arrival. That and the SRAM clock buffers' size are left to the next
+change of the top's clock tree.

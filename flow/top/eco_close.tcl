@@ -10,7 +10,8 @@
 #    the functional mode (timed here) and in shift (ECO_SHIFT_HOLD_<corner>, flow/top/eco_slack.tcl), after the
 #    removed buffers' delay at each corner; every other input of the gate that would not gets as many ECO_CLOSE_BUFFERs
 #    as it needs, where its functional setup slack keeps ECO_CLOSE_SETUP_ROOM (ps) after them. An endpoint that no
-#    such move serves is listed and kept.
+#    such move serves is listed and kept;
+# 3. setup: the endpoints still under the margin get stronger drivers on their paths (see below).
 # Removing a buffer leaves its two nets as one with the same pin count, so the joined net is named to eco_finish.
 source flow/top/eco_common.tcl
 
@@ -48,8 +49,8 @@ eco_log "before: [eco_electrical]"
 # repair_design serves not here: it estimates the nets that it judges from the placement, where the extraction is
 # slower, and in top-19's trial it changed 12 nets and left all 53 pins over the limit. Each net with a pin over the
 # limit at a loaded corner gets a stronger driver instead: the same function at the next drive strengths, in its
-# own flavour or SLVT, the first that takes every pin of the net under the limit, and one step more for the route's
-# change; where none does, the one that leaves the fewest pins over, and the loads still over the limit get an
+# own flavour or SLVT, the first that takes every pin of the net under the limit, and ECO_CLOSE_SLEW_STEPS steps more
+# for the route's change (top-19's first closing pass took one, and sign-off then read 3 pins at 0.3208 ns at FF); where none does, the one that leaves the fewest pins over, and the loads still over the limit get an
 # ECO_CLOSE_SLEW_BUFFER of their own at their centre (top-19: a BUFx10 SLVT driving 36 loads, 20 of them over).
 # Pins over their slew limit as a dict of net and pins, with report_check_types' arguments (scenes, a net)
 proc close_slew_nets {args} {
@@ -159,7 +160,8 @@ proc close_drive {label name scenes} {
     set count [close_net_over $name $scenes]
     if {$fixed} {
       set best $candidate
-      break
+      if {[incr fixed] > $::env(ECO_CLOSE_SLEW_STEPS)} break
+      continue
     }
     if {$count < $best_count || ($count == 0 && $best_count == 0)} {
       set best $candidate
@@ -467,6 +469,115 @@ foreach name [lsort -unique $extra_names] {
 if {[llength $joined]} {
   eco_estimate_nets $joined
 }
+# 3. Setup by stronger drivers
+# An endpoint still under the margin with no hold buffer to take out (top-19 in sign-off: cmpl_ready into the
+# completion output's out_held[33], -2.5 ps, through a BUFx4f SLVT with 49 loads ahead of an AO32) gets stronger
+# drivers on its worst path. In each round the worst endpoint's path cells are tried at their first
+# ECO_CLOSE_SIZE_STEPS stronger masters (close_stronger), and the one swap that gains the endpoint the most setup is
+# kept if the cell's output keeps ECO_CLOSE_HOLD_ROOM (ps) of hold at every corner in both modes: the functional
+# mode's timed here, the shift mode's from its file (the least over the cell's loads) less what the swap took from
+# the functional one. At most ECO_CLOSE_SIZE_ROUNDS rounds; a resized cell moves in legalisation, so its nets are
+# routed again.
+proc close_func_hold {pin corner} {
+  set path [find_timing_paths -path_delay min -through [get_pins $pin] -corner $corner]
+  if {![llength $path]} {
+    return 1e30
+  }
+  set slack [get_property $path slack]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
+
+proc close_shift_hold_of_loads {inst corner} {
+  set worst 1e30
+  set shift [dict get $::shift_hold $corner]
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {[dict exists $shift $name]} {
+        set worst [expr {min($worst, [dict get $shift $name])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc close_output_pin {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return "[$inst getName]/[[$term getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+set resized 0
+set refused [dict create]
+for {set round 0} {$round < $::env(ECO_CLOSE_SIZE_ROUNDS)} {incr round} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} break
+  set endpoint [get_full_name [get_property $worst endpoint]]
+  set slack [get_property $worst slack]
+  set cells [close_path_cells $worst]
+  set best ""
+  set best_slack [expr {$slack + 0.1}]
+  foreach item $cells {
+    set inst [$::block findInst [lindex $item 0]]
+    if {$inst eq "NULL" || $inst eq "" || [dict exists $refused [$inst getName]]} continue
+    set output [close_output_pin $inst]
+    if {$output eq "" || [[[$inst findITerm [lindex [split $output /] end]] getNet] getSigType] ne "SIGNAL"} continue
+    set original [$inst getMaster]
+    set tried 0
+    foreach candidate [close_stronger $inst] {
+      if {[incr tried] > $::env(ECO_CLOSE_SIZE_STEPS)} break
+      $inst swapMaster $candidate
+      set gained [get_property [get_pins $endpoint] slack_max]
+      if {$gained > $best_slack} {
+        set best [list $inst $candidate $original]
+        set best_slack $gained
+      }
+    }
+    $inst swapMaster $original
+  }
+  if {$best eq ""} {
+    eco_log "size: $endpoint at [format %.1f $slack] ps, no stronger driver on its path gains"
+    break
+  }
+  lassign $best inst candidate original
+  set output [close_output_pin $inst]
+  # (not "before", which eco_common.tcl keeps the cells' footprints in)
+  set hold_before [dict create]
+  foreach corner $corners {
+    dict set hold_before $corner [close_func_hold $output $corner]
+  }
+  $inst swapMaster $candidate
+  set short ""
+  foreach corner $corners {
+    set func [close_func_hold $output $corner]
+    set shift [expr {[close_shift_hold_of_loads $inst $corner] - ([dict get $hold_before $corner] - $func)}]
+    if {min($func, $shift) < $room} {
+      set short "hold at $corner would be [format %.1f [expr {min($func, $shift)}]] ps"
+      break
+    }
+  }
+  if {$short ne ""} {
+    $inst swapMaster $original
+    dict set refused [$inst getName] 1
+    eco_log "size: [$inst getName] [$original getName] -> [$candidate getName] refused, $short"
+    continue
+  }
+  incr resized
+  eco_log "size: $endpoint [format %.1f $slack] -> [format %.1f $best_slack] ps, [$inst getName] [$original getName] -> [$candidate getName]"
+}
+eco_log "size: $resized cells stronger"
+eco_legalize
+
 report_corner_slack $reports/eco_${stage}_slack_after.txt
 foreach removal $removals {
   set endpoint [lindex $removal 0]
