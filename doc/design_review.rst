@@ -967,6 +967,10 @@ measures it.
        both modes at every corner (the shift mode's slack from
        ``flow/top/eco_slack.tcl``, one corner a session), and the gate's
        other inputs get SLVT buffers where their hold needs them and their
-       setup keeps 5 ps. Buffers are made and taken out through the
-       database. Only the changed nets are routed again.
-     - top-19's closing pass (``runs/top-19-close.rst``)
+       setup keeps 5 ps; an endpoint with no hold buffer to take out gets a
+       stronger driver on its worst path where hold keeps 5 ps. Buffers are
+       made and taken out through the database. Only the changed nets are
+       routed again.
+     - top-19's closing pass (``runs/top-19-close.rst``): sign-off setup
+       +4.4 ps at SS, every hold check met, no pin over the slew limit
+       (``build/signoff_top19d``)

@@ -464,14 +464,12 @@ current figures. The keys cover these items:
 
    * - Key
      - Item
-   * - ``rmu_top:slack``
-     - setup and hold in sign-off, in both modes
-   * - ``rmu_top_setup``
-     - setup at SS on the final extraction
-   * - ``rmu_top_flat_timing``
-     - timing across the hierarchy, with the partitions flat
    * - ``rmu_top:clocks``
-     - ``core_clk`` skew at the port registers, and clock slew
+     - clock slew at TT
+   * - ``rmu_top:ir``
+     - static IR drop in sign-off
+   * - ``rmu_top_ir_drop``
+     - static IR drop, the project's check
    * - ``rmu_top_core_clk_insertion``
      - ``core_clk`` insertion at the top's registers
    * - ``rmu_top_core_clk_skew``
@@ -479,22 +477,11 @@ current figures. The keys cover these items:
    * - ``rmu_top_trunk_taps``
      - trunk taps against their plan
    * - ``rmu_top_routing``
-     - nets that the ECO's route leaves open, and the sign-off of the route
-       that closes them
-   * - ``rmu_top:routing``
-     - the sign-off routing check
-   * - ``rmu_top:parasitics``
-     - loaded nets without parasitics in the sign-off extraction
-   * - ``rmu_top:lvs``
-     - layout against netlist
-   * - ``rmu_top:electrical``
-     - slew at every corner
-   * - ``rmu_top:ir``
-     - static IR drop in sign-off
-   * - ``rmu_top_ir_drop``
-     - static IR drop, the project's check
-   * - ``rmu_top_idle_power``
-     - standard-cell power with every rail idle, as a share of full load
+     - sign-off's routing check on the final database
+   * - ``rmu_top_flat_timing``
+     - timing across the hierarchy, with the partitions flat
+   * - ``rmu_top:goals:bench_placements_per_kcycle``
+     - placements of the workload at line rate
    * - ``rmu_top:goals:bench_seven_fragment_placements_per_kcycle``
      - placements of 7-fragment messages at line rate
 

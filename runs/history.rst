@@ -167,3 +167,14 @@ at 1, and those registers were also left out of the mean arrival that the
 port budgets use (review row C33). The Vt stages, a new hold pass and flat
 timing now read libraries without that condition; the hold pass's 100
 buffers were routed alone, without violations (runs/top-19-vt-eco.rst).
+
+top-19's whole sign-off run then failed setup alone, on two endpoints of
+``post_valid``, and slew on 53 pins; its routing check, run alone, passed,
+the first time that check reported on the top, while clocks failed on clock
+slew at TT and ir on VSS (2.55% at the die's top edge, where VSS has no bump
+row). A closing pass (review row C34) gave stronger drivers to the nets over
+the slew limit and took hold buffers of the shift mode off the two setup
+paths, whose shift hold runs through another input of the gate ahead of
+them, which got buffers of its own; a second version also made the driver
+of the completion output's 49 ``cmpl_ready`` loads stronger. Its 31 nets
+were routed alone, without violations (runs/top-19-close.rst).

@@ -470,6 +470,20 @@ before a clock tree exists.
      - 0 (router); sign-off drc passes
      - 75,432 logic cells, SLVT 8.6% / 52%
      - ``top-19-vt-eco.rst``
+   * - top-19 (closing pass)
+     - rmu_top
+     - sign-off's routing, clocks and ir on the hold pass's database;
+       closing pass (stronger drivers for slew and setup, shift hold
+       buffers taken out on setup paths), its route of 31 nets, final
+       stage, GDS; sign-off run of every check but bench, coverage and mutants
+       (``build/signoff_top19d``)
+     - -18.8 repaired to +5.5 (final stage); +4.4 (sign-off)
+     - 0 (final stage)
+     - +14.5 SS, +4.6 FF func (final stage); every hold check met in both modes, shift SS +1.2 (sign-off)
+     - 0
+     - 0 (router); sign-off routing passes on the hold pass's database
+     - 75,431 logic cells, SLVT 8.7% / 52%
+     - ``top-19-close.rst``
    * - bench-mutants-03
      - rmu_top
      - RTL bench and mutants

@@ -122,6 +122,52 @@ route; what had reported:
    OPEN  electrical   11 of 13: slew 3 pins over at FF, in both modes, worst _082311_/A1 0.3208 ns
                       against 0.32 (loads of a BUFx10 that the pass had made stronger); SS and TT pass
 
+Second pass: route, final stage and checks
+------------------------------------------
+
+The route of its 31 nets ended with no violation (353, 19, 10, 1, 1, 0
+over its passes; 1,187 s on fourteen threads, 29.7 GB at the peak);
+``eco_check`` found no open net, and ``eco_open`` had nothing to route.
+
+::
+
+   setup, SS                          +5.5 ps, TNS 0 (before the pass: -18.8 ps, -31.8 ps, 3 endpoints)
+   setup, FF                          +135.9 ps
+   hold, func                         +14.5 ps (SS), +4.6 ps (FF)
+   core_clk at the top's registers    620.1 ps at the latest, 117.6 ps of skew at SS (make top-layout-checks; unchanged)
+   trunk taps                         22 of 24 within 20 ps; banks 23.3 ps and band 27.6 ps off at FF (unchanged)
+   regional gates                     banks 325.9 ps (SS), match 307.8 ps (unchanged)
+   cells, utilization                 75,431 of the top's own (SLVT 6,526, 8.65%; 5.12% of both levels'); 51.9%
+
+Second pass: sign-off
+---------------------
+
+``signoff run signoff/rmu_top.toml --only`` every check but bench, coverage
+and mutants, whose RTL is unchanged (``build/signoff_top19d``, twelve
+cores), reported by this record:
+
+::
+
+   PASS  lock, size, structure, design, equiv, grid, gatesim, rtl, drc (3 of 3), crossings,
+         placement, lvs (7 of 7), power, parasitics, corners
+   FAIL  slack        42 of 43: every setup and hold item passes; the one fail is the pending row
+                      rmu_top:slack:setup/func/SS, under which nothing fails now
+   FAIL  electrical   13 of 14: every slew, capacitance and port item passes; the one fail is the
+                      pending row rmu_top:electrical, under which nothing fails now
+
+Worst slack from its reports: setup +4.4 ps (func SS, ``post_valid`` into
+``u_match.u_post_buffer.second[13]``), +89.7 ps (TT), +135.0 ps (FF) in the functional mode; hold
++14.5 ps, +12.3 ps and +4.6 ps in the functional mode at SS, TT and FF, and
++1.2 ps, +12.3 ps and +5.1 ps in shift. Both pending rows are removed.
+routing, clocks, ir, sdc, constrained and exceptions had not reported.
+
+On the final database (``make top-layout-checks``, ``make flat-timing``,
+``make idle-power``, ``make top-scan-test``): chains 16 and 17 (13,169 and
+141 flops) shift with no mismatch (1,059 s); flat timing reads the same figures as after the hold
+pass (func SS setup +5.8 ps, hold +7.3 ps; func FF hold -1.1 ps; shift hold
+-102.9 ps at SS and -37.0 ps at FF inside the partitions), and idle power
+is 14.64% (8.603 of 58.768 mW).
+
 ``eco_finish`` (``flow/top/eco_common.tcl``) counts the nets that a stage
 names beside its changed cells as "only for router violations", its first
 use; here they are the five nets that taking out buffers joined.

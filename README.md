@@ -14,7 +14,7 @@ writer. The design is built in ASAP7 with 21 SRAM macros.
 
 ![Routed top level](runs/rmu_top_routed.png)
 
-*The routed top level (run top-19, on the repaired RTL, after its ECO, its Vt stages and its hold pass):
+*The routed top level (run top-19, on the repaired RTL, after its ECO, its Vt stages, its hold pass and its closing pass):
 eight partitions along the south edge, the bank cluster's sixteen regfiles
 above partitions 1 to 6 and the match unit's five macros above partition 7
 and the east region. The placed top is in `runs/rmu_top_placed.png` (top-08) and the
@@ -30,8 +30,12 @@ the partition's figures, come from this RTL: the partition is rail-13,
 built from an empty build folder (runs/rail-11-repaired-rtl.rst). The top
 on this RTL is top-19 (runs/top-19-repaired-rtl.rst), routed, extracted
 and streamed, then repaired on its routed database by Vt stages and a hold
-pass (runs/top-19-vt-eco.rst); its timing figures come from its whole
-sign-off run (`build/signoff_top19f`) and its final stage. The rows that
+pass (runs/top-19-vt-eco.rst) and by a closing pass (runs/top-19-close.rst).
+Its timing figures come from the sign-off run after the closing pass
+(`build/signoff_top19d`, every check but bench, coverage and mutants, whose
+RTL is unchanged) and its final stage; its routing, clocks and ir figures
+come from the run on the hold pass's database (`build/signoff_top19_rest`),
+since the run after the closing pass had not reached them. The rows that
 top-19 has not measured keep top-18's figures, built from the RTL at
 2a99da5 before the repairs (runs/top-18-eco-route.rst). Rows
 that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
@@ -42,11 +46,11 @@ because the kit's SRAM views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13c`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. top-19's whole run (`--record`, `build/signoff_top19f`): 16 checks pass, drc and power among them; lvs and parasitics pass but for their stale pending rows; routing, clocks, ir and the project checks had not reported at this landing; slack fails on setup alone, -15.9 ps at SS on 2 of 30,403 endpoints (`post_valid` into the match unit's post buffer), with hold met in both modes at every corner; electrical is open on slew (53 pins over 0.32 ns at SS, 37 at TT, 38 at FF) | top-19 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. After the closing pass (`build/signoff_top19d`, every check but bench, coverage and mutants, whose RTL is unchanged): slack passes, setup +4.4 ps at SS (`post_valid` into the match unit's post buffer) and hold met in both modes at SS, TT and FF; electrical, drc, lvs, parasitics, power, equiv, rtl, gatesim, crossings, grid and placement pass; routing, clocks, ir and the constraint checks had not reported at this landing. On the hold pass's database (`build/signoff_top19_rest`): routing passes, the first time it reported on the top; clocks fails on clock slew at TT (159.18 ps against 60 at a bank cluster register, 57 of 13,314 pins), with port skew met; ir fails on VSS, 2.55% against 2.5% at the die's top edge (VDD 2.22%) | top-19 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
-| core_clk 1.0 GHz, top | top-19 after its Vt stages and hold pass: sign-off setup -15.9 ps at SS on 2 endpoints, hold met in both modes at every corner; the final stage -18.8 ps at SS over 3 endpoints (TNS -31.8 ps), hold +14.5 ps (SS), +4.6 ps (FF). top-19 before them, final stage (extracted): setup -47.7 ps at SS over 75 endpoints (TNS -0.74 ns; the bank cluster's mreq_data register -47.7 ps, post_valid into the match unit -43.6 ps), hold +0.7 ps (SS), +4.6 ps (FF); its ECO had repaired the first route's extraction from -88.2 ps to -6.1 ps before the ECO's route laid every net again. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns; post_valid into the match unit -30.7 ps, the bank cluster -27.4 ps, cmpl_ready -6.6 ps), hold +4.5 ps (SS), -0.5 ps (FF, the port path from scan_in[14]); before its ECO -120.9 ps over 304 endpoints, hold -35.5 ps and -15.8 ps (top-17: -115.4 ps over 711, hold -32.6 ps and -18.7 ps) | top-19, top-18 |
+| core_clk 1.0 GHz, top | top-19 after its closing pass: sign-off setup +4.4 ps at SS, hold +14.5 ps (func SS), +4.6 ps (func FF), +1.2 ps (shift SS), met in both modes at every corner; the final stage +5.5 ps at SS, hold +14.5 ps (SS), +4.6 ps (FF). After its Vt stages and hold pass: sign-off -15.9 ps at SS on 2 endpoints; the final stage -18.8 ps over 3 (TNS -31.8 ps). Before them, final stage (extracted): setup -47.7 ps at SS over 75 endpoints (TNS -0.74 ns), hold +0.7 ps (SS), +4.6 ps (FF); its ECO had repaired the first route's extraction from -88.2 ps to -6.1 ps before the ECO's route laid every net again. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns), hold +4.5 ps (SS), -0.5 ps (FF); before its ECO -120.9 ps over 304 endpoints (top-17: -115.4 ps over 711) | top-19, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
-| Top routing with no overflow | top-19: no overflow; the hold pass's routes of 60 and 196 nets among the kept wires end with no violation, and sign-off's drc passes; the detailed route ends after 13 passes with 23 violations; the ECO's incremental route stalled at 350 violations in the band's centre (review row C31), and the ECO's full route of every net ends with 2, M3 shorts to the grid, whose nets `eco_open` routes again with no violation left. top-18: the first global route after the tree ends with no overflow (no congestion report written); the detailed route, bounded at pass 13, ends with 2 violations, M3 shorts of two signals to VDD at the grid stack at x 246.8 um; the ECO's route (526 nets) ends with none, but leaves five untouched nets open, two without wires and three short of a pin, which the new eco_check and eco_open stages find and route again with no violation left (review row C30) | top-19, top-18 |
+| Top routing with no overflow | top-19: no overflow; sign-off's routing check passes on the hold pass's database (0 rule violations, no open, no short); the closing pass's route of 31 nets and the hold pass's of 60 and 196 nets among the kept wires end with no violation, and sign-off's drc passes on the final database; the detailed route ends after 13 passes with 23 violations; the ECO's incremental route stalled at 350 violations in the band's centre (review row C31), and the ECO's full route of every net ends with 2, M3 shorts to the grid, whose nets `eco_open` routes again with no violation left. top-18: the ECO's route (526 nets) left five untouched nets open, which the eco_check and eco_open stages find and route again (review row C30) | top-19, top-18 |
 | Placements per 1,000 core cycles, all rails at line rate (goal at least 3,100) | 2,992 in sign-off's run, not met: 8 to 64-fragment messages striped over the rails, random order, over 20,000 cycles after 4,000 (3,077 in index order; `make bench` seeds 1 to 6: 3,004 to 3,017 and 3,050 to 3,102) | bench-rate-02 |
 | 7-fragment messages at line rate (at least 3,100 placements a kcycle) | 2,607 in sign-off's run, not met (`make bench` seeds 1 to 6: 2,599 to 2,618) | bench-rate-02 |
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
@@ -56,16 +60,16 @@ because the kit's SRAM views are typical only.
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295), 82,062 placed after the global route | rail-13, top-19 |
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
-| SLVT at most 28% of cells | 2.48% (routed partition); 8.65% of the top's own cells and 5.12% of both levels' (`make top-layout-checks`) after the Vt stages made 150 cells faster | rail-13, top-19 |
-| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 333.9 ps, 44.9 ps of skew at SS (routed); top-19 on its extracted routes (make top-layout-checks): 620.1 ps and 117.5 ps of skew at SS, not met (its final stage's report: 106.4 ps); at the top of top-18 on the extracted routes after the ECO: 627.3 ps and 126.3 ps of skew (make top-layout-checks), not met (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-13, top-19, top-18, top-17 |
-| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on top-19's extracted routes 22 of 24 within 20 ps; banks 23.3 ps and band 27.6 ps off plan at FF, not met (top-18: 22.7 and 28.6) | top-19, top-18 |
+| SLVT at most 28% of cells | 2.48% (routed partition); 8.65% of the top's own cells and 5.12% of both levels' (`make top-layout-checks`) after the closing pass | rail-13, top-19 |
+| core_clk insertion at most 600 ps, skew 100 ps (80 ps in a partition) | partition: 333.9 ps, 44.9 ps of skew at SS (routed); top-19 after its closing pass, on its extracted routes (make top-layout-checks): 620.1 ps and 117.6 ps of skew at SS, not met (its final stage's report: 106.5 ps); top-18 after its ECO: 627.3 ps and 126.3 ps (top-17: 629.6 ps and 124.9 ps, flat across both levels 143.9 ps) | rail-13, top-19, top-18, top-17 |
+| Every trunk tap within 20 ps of its plan (210 ps at SS, 145 ps at FF, from top-13's extracted trunk) | on top-19's extracted routes after its closing pass 22 of 24 within 20 ps; banks 23.3 ps and band 27.6 ps off plan at FF, not met (top-18: 22.7 and 28.6) | top-19, top-18 |
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; bank gate 325.9 ps at SS, 181.9 ps at FF; match gate 307.8 ps and 169.6 ps (`make top-layout-checks`; top-17: bank gate 343.3 ps) | rail-13, top-19 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 302.3 ps, 18.0 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-13, top-12 |
-| Idle standard-cell power at most 15% of full load | 14.64% at TT on top-19's routed and extracted top (`make idle-power`, the workload's new window; 8.603 of 58.765 mW, the top's clock network 3.749 mW of it); top-18 read 15.36% on the old window (8.609 of 56.034 mW) | top-19, top-18 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top: sign-off ir on top-17's routed top with the stronger grid read 2.17% on VDD, VSS not analysed; the early run on top-15's placement reads 1.64% (VDD) and 2.19% (VSS); top-12's sign-off on the old grid read 3.74% and 5.22% | rail-13, top-17, top-15, top-12 |
-| Scan shift simulation through every chain | both partition chains (1,969 and 2,459 flops) shift with no mismatch on rail-13's routed netlist; the top's chains 16 and 17 (13,169 and 141 flops) on top-19's final netlist (`make top-scan-test`, 1,249 s); each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-13, rail-07, top-19, top-12 |
+| Idle standard-cell power at most 15% of full load | 14.64% at TT on top-19's routed and extracted top after its closing pass (`make idle-power`; 8.603 of 58.768 mW); top-18 read 15.36% on the old window (8.609 of 56.034 mW) | top-19, top-18 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top-19 on its hold pass's database (sign-off ir): VDD 2.22%, VSS 2.55%, not met, at the die's top edge, where the nearest VSS bump row is 34.6 um away (VDD's 14.6 um); the early run on top-15's placement read 1.64% (VDD) and 2.19% (VSS) | rail-13, top-19, top-15 |
+| Scan shift simulation through every chain | both partition chains (1,969 and 2,459 flops) shift with no mismatch on rail-13's routed netlist; the top's chains 16 and 17 (13,169 and 141 flops) on top-19's final netlist after its closing pass (`make top-scan-test`, 1,059 s); each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-13, rail-07, top-19, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles (`make fourstate` on this landing's RTL) | this landing's RTL |
-| Flat timing across the hierarchy | top-19 with rail-13 (`make flat-timing`, the clock gates timed): func SS setup +5.8 ps, hold +7.3 ps; func FF hold -1.1 ps (partition 0's lkp_data register into the cluster's lane_q); shift hold -102.9 ps at SS and -37.0 ps at FF inside the partitions, the worst in partitions 5 to 7, from a FIFO's gray pointer into its synchroniser, now that the partitions' gated registers are timed (review rows C26, C33); core_clk insertion 620.1 ps, flat skew 142.5 ps. Not met. Before the Vt stages and with the kit's ICG arcs it read setup -47.7 ps, func FF hold -5.1 ps and shift hold -34.3 ps | top-19, rail-13 |
+| Flat timing across the hierarchy | top-19 after its closing pass, with rail-13 (`make flat-timing`, the clock gates timed): func SS setup +5.8 ps, hold +7.3 ps; func FF hold -1.1 ps (partition 0's lkp_data register into the cluster's lane_q); shift hold -102.9 ps at SS and -37.0 ps at FF inside the partitions, the worst in partitions 5 to 7, from a FIFO's gray pointer into its synchroniser (review rows C26, C33); core_clk insertion 620.1 ps, flat skew 142.6 ps. Not met; the same figures as after the Vt stages and hold pass | top-19, rail-13 |
 
 ## Status
 
@@ -100,48 +104,48 @@ The top is not signed off on this RTL. Its run top-19, from synthesis
 (59,604 cells), is routed with no violation, extracted and streamed
 (runs/top-19-repaired-rtl.rst). Its ECO repaired the first route's
 extraction, but its full route of every net (review row C31) left setup at
--47.7 ps over 75 endpoints. Two new scripted stages then worked on the routed
-database (runs/top-19-vt-eco.rst):
+-47.7 ps over 75 endpoints. Three scripted passes then worked on the routed
+database, each routing only the nets that it changed:
 
-- Vt stages (review row C32) time the routed ECO on its own extraction and
-  change only Vt flavours, which keeps every wire: setup went from -47.7 ps
-  to -18.8 ps over 3 endpoints (150 cells faster), and hold was mended where
-  a slower flavour could serve.
-- A hold pass adds buffers where no flavour can serve (100 in two sessions)
-  and routes only their nets, with no violation left.
+- Vt stages (review row C32) change only Vt flavours, which keeps every
+  wire: setup went to -18.8 ps over 3 endpoints (runs/top-19-vt-eco.rst).
+- A hold pass adds buffers where no flavour can serve (100 in two
+  sessions). The flow had not timed the registers behind clock gates in
+  shift, since the kit's ICG arcs carry a condition that stops every edge
+  once scan enable is held at 1 (review row C33); the passes and flat timing
+  now read run-time copies of the sequential libraries without it.
+- A closing pass (review row C34, runs/top-19-close.rst) gives stronger
+  drivers to the nets over the slew limit and to the worst path of the
+  completion output, and takes hold buffers of the shift mode off the two
+  setup paths of `post_valid`, whose shift hold runs through another input
+  of the gate ahead of them, which gets buffers of its own.
 
-Sign-off showed that the flow had not timed the registers behind clock gates
-in shift, since the kit's ICG arcs carry a condition that stops every edge
-once scan enable is held at 1 (review row C33): the first whole run on
-top-19 read shift hold at -38.2 ps where the flow read +5.7 ps. The new
-stages and flat timing read run-time copies of the sequential libraries
-without that condition; the stages before the route still read the kit's
-files, until the top's next full build.
-
-top-19's whole sign-off run (`build/signoff_top19f`) fails slack on setup
-alone: -15.9 ps at SS on 2 of 30,403 endpoints, `post_valid` into the match
-unit's post buffer. Every hold check passes, in both modes at every corner.
-Slew is open on 53 pins at SS. drc and lvs pass on this database; routing,
-clocks, ir and the project's own checks had not reported when this landing
-was made.
+After the closing pass, sign-off's slack and electrical checks pass
+(`build/signoff_top19d`): setup +4.4 ps at SS, hold met in both modes at
+every corner, no pin over the slew limit; drc, lvs and every other check of
+that run that reported pass. Its routing, clocks, ir and constraint checks
+had not reported when this landing was made. On the hold pass's database
+(`build/signoff_top19_rest`) routing passed, and clocks and ir failed.
 
 These items are still open:
 
-- setup at SS: -15.9 ps on 2 endpoints in sign-off, `post_valid` into the
-  match unit's post buffer, whose path is all SLVT and carries six hold
-  buffers of the shift mode; the flow reads -18.8 ps on 3, the third
-  `cmpl_ready` into the completion output
-- slew (53 pins over 0.32 ns at SS on top-19's final database) and the
-  sign-off checks listed in `signoff/pending`
-- core_clk insertion and skew (620.1 ps and 117.5 ps at SS), and two trunk
+- clock slew at TT: 57 register clock pins over 60 ps (159.18 ps at the
+  worst), on the tree's leaves behind clock gates, where the wire sets the
+  slew, and at the SRAMs' clock buffers; these change with the top's clock
+  tree
+- static IR drop on VSS: 2.55% against 2.5% at the die's top edge, where
+  VSS has no bump row within 34.6 um (the plan's two offset bump grids give
+  VSS 56 bumps and VDD 75, review row C8)
+- core_clk insertion and skew (620.1 ps and 117.6 ps at SS), and two trunk
   taps at FF
-- flat timing's shift hold inside the partitions (review row C26), now
-  that flat timing times the partitions' gated registers: -102.9 ps at SS
-  from a FIFO's gray pointer into its synchroniser in partition 7; and the
-  flow's stages before the route, which still read the kit's ICG arcs
+- sign-off's routing, clocks, ir and constraint checks on the closing
+  pass's database, and a whole run with `--record` (runs/signoff.csv still
+  holds an earlier run's figures)
+- flat timing's shift hold inside the partitions (review row C26): -102.9 ps
+  at SS from a FIFO's gray pointer into its synchroniser in partition 7; and
+  the flow's stages before the route, which still read the kit's ICG arcs
 - the hand-off of the top: `make handoff` stops at the top's trunk check,
   which fails; the top's views and scan tables are built alone
-- static IR drop (VDD read 2.17% on top-17)
 - a test for the partition draw's mutant 11 (the gate's wake cycle after a
   rail reset)
 - the placement rates of the workload and of 7-fragment messages at line
