@@ -33,7 +33,7 @@ and streamed, then repaired on its routed database by Vt stages and a hold
 pass (runs/top-19-vt-eco.rst) and by a closing pass (runs/top-19-close.rst).
 Its timing figures come from the sign-off run after the closing pass
 (`build/signoff_top19d`, every check but bench, coverage and mutants, whose
-RTL is unchanged) and its final stage; its routing, clocks and ir figures
+RTL is unchanged) and its final stage, made with the flow at 0d914b2; its routing, clocks and ir figures
 come from the run on the hold pass's database (`build/signoff_top19_rest`),
 since the run after the closing pass had not reached them. The rows that
 top-19 has not measured keep top-18's figures, built from the RTL at
