@@ -23,19 +23,19 @@ database (``signoff run signoff/rmu_top.toml --only routing,clocks,ir``,
    OPEN  ir           drop/VDD 2.22% (limit 2.5) passes; drop/VSS 2.55% fails,
                       17.9 mV at grt_hold_45329837 (266.1, 186.3 um)
 
-The router's checker is the one that had never reported on the top. Its
-raw reports per strip hold markers (4, 30, 70 and 10 in the first four
-strips), which the check leaves out as false markers at its tiles' edges;
-its verdict is clean.
+The routing check had never reported on the top before. Its raw reports
+per strip hold markers (4, 30, 70 and 10 in the first four strips); its
+verdict counts no rule violation, and its help says that it leaves out the
+false markers that a bare ``drt::check_drc`` reports at its tiles' edges.
 
 The clock slew misses sit on the clock tree's leaves and on the SRAMs'
-clock buffers. A session with the typical corner alone on the final
-database (``get_property slew_max`` on every input pin of a clock net) read
+clock buffers. A session with the typical corner alone on the first closing pass's final
+database, which changed no clock net (``get_property slew_max`` on every
+input pin of a clock net), read
 over 55 ps on, among others: the leaf net of the bank cluster's gated
 ``stage4_fields`` registers (a BUFx12f driving 5 registers, 47 ps of wire
-delay to the worst, 159.4 ps of slew), the first-level nets of several
-gated subtrees (BUFx12f driving 16 registers, every one over, 81 to
-122 ps), and the 21 SRAM clock buffers (BUFx4, 60.7 to 129.7 ps at the
+delay to the worst, 159.4 ps of slew), the root nets of several gated
+subtrees (a BUFx12f with 16 loads, every one over, up to 122.8 ps), and the 21 SRAM clock buffers (BUFx4, 60.7 to 129.7 ps at the
 SRAMs' clock pins). A stronger driver cannot mend a long leaf wire, and a
 buffer on a clock leaf changes the arrival of the registers behind it; the
 tree builder's clustering and the SRAM clock buffers change at the top's
@@ -120,7 +120,8 @@ route; what had reported:
                       (cmpl_ready into u_cmpl.out_held[33], through a BUFx4f SLVT with 49 loads);
                       every hold check passes; post_valid's endpoints pass
    OPEN  electrical   11 of 13: slew 3 pins over at FF, in both modes, worst _082311_/A1 0.3208 ns
-                      against 0.32 (loads of a BUFx10 that the pass had made stronger); SS and TT pass
+                      against 0.32 (pins that were over before the pass, and that the flow then read
+                      under the limit); SS and TT pass
 
 Second pass: route, final stage and checks
 ------------------------------------------
