@@ -188,14 +188,35 @@ $(TOP_BUILD)/3_3_scan.odb: $(TOP_BUILD)/stamps/3_3_scan.stamp
 	$(call run_openroad,flow/top/scan.tcl,$(TOP_BUILD)/logs/3_3_scan.log,$(TOP_SCAN_VARS))
 	@grep '^scan: chain' $(TOP_BUILD)/logs/3_3_scan.log
 
+# Clock gates timed in shift
+# The kit's ICG arcs carry 'when : "(ENA) + (!ENA * SE)"', and with SE held at 1 by the shift mode's case analysis
+# OpenSTA passes no edge through them, so every register behind a gate is untimed in the flow's shift sessions and
+# left out of the mean clock arrival that the port budgets use (top-19: 1,336 of the top's registers counted, and
+# shift hold read +5.7 ps at SS where sign-off, which times through the gates, read -38.2 ps). Every stage that
+# loads the shift mode reads run-time copies of the sequential libraries without that condition, made here from the
+# kit's files: the scan clock balance and the shift hold repair before the route, the ECO's shift stage, the Vt
+# stages, the hold and closing passes, and flat timing. In function the scan enable is 0, the condition reduces to
+# the gate's enable, which no constant holds, so the arcs are timed with either file. Until top-19 the stages before
+# the route read the kit's files.
+TOP_ICG_LIB_DIR = $(TOP_BUILD)/lib_icg_timed
+icg_timed_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(TOP_ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(TOP_ICG_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	@grep -c 'when : "(ENA) + (!ENA \* SE)";' $< > /dev/null || { echo "FAILED: $< has no ICG condition to remove"; exit 1; }
+	sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+TOP_ICG_LIBS = $(foreach corner,SS FF TT,$(filter $(TOP_ICG_LIB_DIR)/%,$(call icg_timed_libs,$(call asap7_libs,$(corner),$(TOP_VT)))))
+TOP_ECO_VT_LIBS = $(TOP_ICG_LIBS)
+
 # Stages after the tree
 # Repair and reports see the slow and the fast corner together, each with the partition's own view.
 TOP_RAIL_LIB_FF ?= $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_FF.lib
 TOP_CORNER_VARS = $(TOP_STAGE_VARS) FLOW_CORNERS FLOW_LIBS_SS FLOW_LIBS_FF
 $(TOP_BUILD)/%: private FLOW_CORNERS = SS FF
 $(TOP_BUILD)/%: private FLOW_LIBS_SS = $(FLOW_LIBS)
-$(TOP_BUILD)/%: private FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) \
-  $(TOP_RAIL_LIB_FF)
+TOP_FLOW_LIBS_FF = $(call asap7_libs,FF,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) $(TOP_RAIL_LIB_FF)
+$(TOP_BUILD)/%: private FLOW_LIBS_FF = $(TOP_FLOW_LIBS_FF)
 
 # Clock trunk and trees
 # The trunk brings core_clk to twelve taps at the latencies of flow/top/trunk_plan.tcl, with the eight partition
@@ -229,7 +250,9 @@ $(TOP_BUILD)/%: private CTS_SINK_TARGET = 550
 # At most three delay buffers (about 60 ps) in front of an early clock gate.
 $(TOP_BUILD)/%: private CTS_GATE_PAD_MAX = 3
 $(TOP_BUILD)/%: private CTS_SRAM_ADVANCE = 30
-$(TOP_BUILD)/%: private CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
+# Each SRAM's clock buffer is a BUFx16f: on top-19's routed top, read at TT alone, the BUFx4 gave the SRAM clock
+# pins 60.7 to 129.7 ps of slew against sign-off's 60, and a BUFx16f in its place brought 18 of the 21 under 60 ps.
+$(TOP_BUILD)/%: private CTS_SRAM_BUFFER = BUFx16f_ASAP7_75t_L
 # A leaf net whose registers span more than 60 um is split behind buffers, each group at most 30 um wide. At 100 um,
 # top-12's sign-off still read 92.4 ps of clock slew at TT on 65 pins against 60.
 $(TOP_BUILD)/%: private CTS_LEAF_SPAN_UM = 60
@@ -320,9 +343,11 @@ $(TOP_BUILD)/%: private SCAN_CLOCK_DELAY_STEP = 17
 
 $(TOP_BUILD)/5_2_scan_clock.odb $(TOP_BUILD)/stamps/5_2_scan_clock.stamp: FLOW_INPUT = $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/5_2_scan_clock.odb $(TOP_BUILD)/stamps/5_2_scan_clock.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_scan_clock.odb
+$(TOP_BUILD)/5_2_scan_clock.odb $(TOP_BUILD)/stamps/5_2_scan_clock.stamp: private FLOW_LIBS_SS = $(call icg_timed_libs,$(FLOW_LIBS))
+$(TOP_BUILD)/5_2_scan_clock.odb $(TOP_BUILD)/stamps/5_2_scan_clock.stamp: private FLOW_LIBS_FF = $(call icg_timed_libs,$(TOP_FLOW_LIBS_FF))
 
-$(TOP_BUILD)/stamps/5_2_scan_clock.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/scan_clock.tcl flow/top/trunk.tcl \
+$(TOP_BUILD)/stamps/5_2_scan_clock.stamp: $(TOP_BUILD)/5_1_grt.odb $(TOP_ICG_LIBS) FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) $(TOP_ICG_LIBS) flow/top/scan_clock.tcl flow/top/trunk.tcl \
 	  flow/common/reports.tcl $(TOP_TCL_COMMON),$(TOP_SCAN_CLOCK_VARS))
 
 $(TOP_BUILD)/5_2_scan_clock.odb: $(TOP_BUILD)/stamps/5_2_scan_clock.stamp
@@ -341,9 +366,11 @@ $(TOP_BUILD)/%: private SHIFT_HOLD_ROUTED_ROUNDS = 3
 
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_2_scan_clock.odb
 $(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_2_hold_shift.odb
+$(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: private FLOW_LIBS_SS = $(call icg_timed_libs,$(FLOW_LIBS))
+$(TOP_BUILD)/5_2_hold_shift.odb $(TOP_BUILD)/stamps/5_2_hold_shift.stamp: private FLOW_LIBS_FF = $(call icg_timed_libs,$(TOP_FLOW_LIBS_FF))
 
-$(TOP_BUILD)/stamps/5_2_hold_shift.stamp: $(TOP_BUILD)/5_2_scan_clock.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/hold_shift.tcl flow/top/hold_endpoints.tcl flow/common/reports.tcl \
+$(TOP_BUILD)/stamps/5_2_hold_shift.stamp: $(TOP_BUILD)/5_2_scan_clock.odb $(TOP_ICG_LIBS) FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) $(TOP_ICG_LIBS) flow/top/hold_shift.tcl flow/top/hold_endpoints.tcl flow/common/reports.tcl \
 	  $(TOP_TCL_COMMON),$(TOP_HOLD_SHIFT_VARS))
 
 $(TOP_BUILD)/5_2_hold_shift.odb: $(TOP_BUILD)/stamps/5_2_hold_shift.stamp
@@ -432,12 +459,14 @@ $(TOP_BUILD)/5_4_eco_func.odb: $(TOP_BUILD)/stamps/5_4_eco_func.stamp
 
 $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_func.odb
 $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_shift.odb
+$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: private FLOW_LIBS_SS = $(call icg_timed_libs,$(FLOW_LIBS))
+$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: private FLOW_LIBS_FF = $(call icg_timed_libs,$(TOP_FLOW_LIBS_FF))
 $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: private ECO_STAGE = shift
 # The nets that the functional stage changed are estimated from the placement, since the extraction predates them.
 $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/stamps/5_4_eco_shift.stamp: private ECO_PRIOR_NETS = $(TOP_BUILD)/reports/eco_func_nets.txt
 
-$(TOP_BUILD)/stamps/5_4_eco_shift.stamp: $(TOP_BUILD)/5_4_eco_func.odb FORCE
-	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SPEF) $(ECO_FUNC_SETUP) $(ECO_PRIOR_NETS) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) flow/top/eco_shift.tcl \
+$(TOP_BUILD)/stamps/5_4_eco_shift.stamp: $(TOP_BUILD)/5_4_eco_func.odb $(TOP_ICG_LIBS) FORCE
+	$(call write_stamp,$@,$(FLOW_INPUT) $(ECO_SPEF) $(ECO_FUNC_SETUP) $(ECO_PRIOR_NETS) $(HOLD_SDC) $(TOP_RAIL_LIB_FF) $(TOP_ICG_LIBS) flow/top/eco_shift.tcl \
 	  flow/top/eco_scan_clock.tcl flow/top/trunk.tcl flow/top/trunk_plan.tcl $(TOP_ECO_TCL),$(TOP_ECO_REPAIR_VARS))
 
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/stamps/5_4_eco_shift.stamp
@@ -513,21 +542,6 @@ $(TOP_BUILD)/%: private ECO_VT_SETUP_ROOM = 20
 $(TOP_BUILD)/%: private ECO_VT_ROUNDS = 20
 TOP_ECO_VT_SPEF = $(TOP_BUILD)/5_4_vt_input.spef
 
-# Clock gates timed in shift
-# The kit's ICG arcs carry 'when : "(ENA) + (!ENA * SE)"', and with SE held at 1 by the shift mode's case analysis
-# OpenSTA passes no edge through them, so every register behind a gate is untimed in the flow's shift sessions and
-# left out of the mean clock arrival that the port budgets use (top-19: 1,336 of the top's registers counted, and
-# shift hold read +5.7 ps at SS where sign-off, which times through the gates, read -38.2 ps). The Vt stages read
-# run-time copies of the sequential libraries without that condition, made here from the kit's files.
-TOP_ICG_LIB_DIR = $(TOP_BUILD)/lib_icg_timed
-icg_timed_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(TOP_ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
-
-$(TOP_ICG_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(dir $@)
-	@grep -c 'when : "(ENA) + (!ENA \* SE)";' $< > /dev/null || { echo "FAILED: $< has no ICG condition to remove"; exit 1; }
-	sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
-
-TOP_ECO_VT_LIBS = $(foreach corner,SS FF TT,$(filter $(TOP_ICG_LIB_DIR)/%,$(call icg_timed_libs,$(call asap7_libs,$(corner),$(TOP_VT)))))
 
 $(TOP_ECO_VT_SPEF) $(TOP_BUILD)/stamps/5_4_vt_input.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco_open.odb
 $(TOP_ECO_VT_SPEF) $(TOP_BUILD)/stamps/5_4_vt_input.stamp: FLOW_OUTPUT = $(TOP_ECO_VT_SPEF)
@@ -942,15 +956,42 @@ top-maps: $(TOP_MAPS)
 
 .PHONY: top-maps
 
+# Clock slew at TT
+# Sign-off limits clock slew at the typical corner, which no stage loads (flow/top/clock_slew.tcl gives the cause).
+# The report reads the clock stage's estimate and the final extraction at TT alone, and lists each clock net with a
+# pin over the limit.
+TOP_CLOCK_SLEW_VARS = FLOW_DESIGN FLOW_LEFS FLOW_LIBS FLOW_SDC FLOW_INPUT FLOW_MIN_LAYER FLOW_MAX_LAYER CTS_CLOCK_LAYER \
+  CTS_CLOCK_RC CLOCK_SLEW_LIMIT_PS CLOCK_SLEW_SPEF CLOCK_SLEW_REPORT
+TOP_CLOCK_SLEW_REPORTS = $(TOP_BUILD)/reports/clock_slew_cts.txt $(TOP_BUILD)/reports/clock_slew_final.txt
+$(TOP_CLOCK_SLEW_REPORTS): private FLOW_LIBS = $(call asap7_libs,TT,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib) \
+  $(RAIL_BUILD)/$(TOP_RAIL_VIEW_DIR)/rmu_rail_TT.lib
+$(TOP_CLOCK_SLEW_REPORTS): private CLOCK_SLEW_LIMIT_PS = 60
+$(TOP_CLOCK_SLEW_REPORTS): private CLOCK_SLEW_REPORT = $@
+$(TOP_BUILD)/reports/clock_slew_cts.txt: private FLOW_INPUT = $(TOP_BUILD)/4_1_cts.odb
+$(TOP_BUILD)/reports/clock_slew_cts.txt: private CLOCK_SLEW_SPEF =
+$(TOP_BUILD)/reports/clock_slew_final.txt: private FLOW_INPUT = $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/reports/clock_slew_final.txt: private CLOCK_SLEW_SPEF = $(TOP_BUILD)/6_final.spef
+
+$(TOP_BUILD)/reports/clock_slew_cts.txt: $(TOP_BUILD)/4_1_cts.odb flow/top/clock_slew.tcl
+	$(call run_openroad,flow/top/clock_slew.tcl,$(TOP_BUILD)/logs/clock_slew_cts.log,$(TOP_CLOCK_SLEW_VARS))
+	@tail -n 1 $@
+
+$(TOP_BUILD)/reports/clock_slew_final.txt: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/top/clock_slew.tcl
+	$(call run_openroad,flow/top/clock_slew.tcl,$(TOP_BUILD)/logs/clock_slew_final.log,$(TOP_CLOCK_SLEW_VARS))
+	@tail -n 1 $@
+
 # Targets
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/rmu_top_placed.png
 top-scan: $(TOP_BUILD)/3_3_scan.odb
-top-cts: $(TOP_BUILD)/4_1_cts.odb
+top-cts: $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/reports/clock_slew_cts.txt
 top-route: $(TOP_BUILD)/6_final.odb
 top-trunk: $(TOP_BUILD)/reports/trunk.txt
 top-ir: $(TOP_BUILD)/reports/ir_early.txt
-top-gds: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/rmu_top_routed.png $(TOP_BUILD)/reports/trunk.txt
+top-gds: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/rmu_top_routed.png $(TOP_BUILD)/reports/trunk.txt \
+  $(TOP_BUILD)/reports/clock_slew_final.txt
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-trunk top-ir top-gds
+top-clock-slew: $(TOP_CLOCK_SLEW_REPORTS)
+
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-trunk top-ir top-gds top-clock-slew
