@@ -131,8 +131,11 @@ $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/stamps/2_2_pins.stamp
 # VDD and VSS bumps each stand on their own 40 um grid, offset by half a pitch. The source points under them are
 # written to the file that the sign-off configuration includes for power.sources, so they follow the die: one point
 # on each M9 strap of the bump's net under its 16 um pad.
-TOP_PDN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BUMP_PITCH TOP_BUMP_PAD_UM TOP_SOURCES
+TOP_PDN_VARS = $(TOP_STAGE_VARS) TOP_PARTITION TOP_BUMP_PITCH TOP_BUMP_PAD_UM TOP_SOURCES TOP_MESH_STRAPS TOP_MESH_WIDTH_UM
 $(TOP_BUILD)/%: private TOP_BUMP_PITCH = 40
+# The M8 and M9 mesh: seven straps of each net a bump pitch, 1.84 um wide (flow/top/pdn.tcl gives the cause).
+$(TOP_BUILD)/%: private TOP_MESH_STRAPS = 7
+$(TOP_BUILD)/%: private TOP_MESH_WIDTH_UM = 1.84
 $(TOP_BUILD)/%: private TOP_BUMP_PAD_UM = 16
 $(TOP_BUILD)/%: private TOP_SOURCES = signoff/rmu_top.sources.toml
 

@@ -34,15 +34,21 @@ puts [format "bumps: %d columns from %.2f um, %d rows from %.2f um, every %.1f u
 
 # Build the grid for the top's cells
 # M7 straps cross the partitions' M6 supply straps, and M8 and M9 form a mesh under the bumps. The M8 and M9
-# straps of each net stand every fifth of a bump pitch and run through its bump rows and columns, so every bump
-# lands on straps of its own net. With straps only under the bumps, the SRAMs' M5 straps ran up to 20 um to the
-# nearest M8 strap of their net, and the early IR run read 9.8%. Signals stop at M7, so M8 and M9 carry power
-# only. Strap offsets count from the core's corner.
-set mesh_pitch [expr {$pitch / 5.0}]
-# M8 and M9 stand at the deck's widest, 2 um (M8.W.5, M9.W.5): sign-off feeds each bump point over a square of
-# the M9 strap's width, and at 1.6 um top-12's placement read 2.40% VDD and 3.38% VSS in the early run, against
-# 1.78% and 2.53% at 2 um; on top-14's placement 1.6 um read 2.10% and 2.92%.
-set mesh_width 2.0
+# straps of each net stand TOP_MESH_STRAPS times a bump pitch (an odd count) and run through its bump rows and
+# columns, so every bump lands on straps of its own net. With straps only under the bumps, the SRAMs' M5 straps ran
+# up to 20 um to the nearest M8 strap of their net, and the early IR run read 9.8%. Signals stop at M7, so M8 and
+# M9 carry power only. Strap offsets count from the core's corner.
+set mesh_pitch [expr {$pitch / double($::env(TOP_MESH_STRAPS))}]
+# Sign-off feeds each bump point over a square of the M9 strap's width, and gives M8 and M9 the resistance a square
+# of M7. At 1.6 um wide, five straps a pitch, top-12's placement read 2.40% VDD and 3.38% VSS in the early run,
+# against 1.78% and 2.53% at 2 um, the deck's widest (M8.W.5, M9.W.5). Seven straps a pitch at TOP_MESH_WIDTH_UM
+# keep the deck's 1 um between wide straps (M8.S.8, M9.S.8) and cover 64% of each layer, against 50% at five of 2 um.
+set mesh_width $::env(TOP_MESH_WIDTH_UM)
+if {$mesh_pitch / 2 - $mesh_width < 1.0} {
+  error [format "the mesh leaves %.3f um between straps, under the deck's 1 um" [expr {$mesh_pitch / 2 - $mesh_width}]]
+}
+puts [format "mesh: M8 and M9 straps %.3f um wide every %.3f um a net, %.3f um apart" $mesh_width $mesh_pitch \
+  [expr {$mesh_pitch / 2 - $mesh_width}]]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
