@@ -231,7 +231,7 @@ $(TOP_BUILD)/%: private FLOW_LIBS_FF = $(TOP_FLOW_LIBS_FF)
 TOP_CTS_VARS = $(TOP_CORNER_VARS) TOP_PARTITION TRUNK_GATES TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_TAP_BUFFER \
   TRUNK_SEGMENT_UM TRUNK_DELAY_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLOCK_LAYER CTS_SINK_TARGET \
   CTS_SRAM_ADVANCE CTS_SRAM_BUFFER TOP_MACRO_HALO TRUNK_DELAY_STEP BAND_SECTORS SCAN_CHAINS SCAN_SYNC_FIRST SCAN_STRIP_UM REPAIR_SETUP_MARGIN REPAIR_SETUP_OPTIONS \
-  REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS REPAIR_DESIGN_OPTIONS \
+  REPAIR_HOLD_MARGIN HOLD_BUFFER CTS_LEAF_SPAN_UM CTS_LEAF_REACH_UM CTS_LEAF_BUFFER PORT_CLOCK_WINDOW_PS REPAIR_DESIGN_OPTIONS \
   CTS_CLOCK_RC CTS_GATE_PAD_MAX ROUTE_ADJUSTMENT ROUTE_CLOCK_NDR ROUTE_OPTIONS
 $(TOP_BUILD)/%: private TRUNK_GATES = banks u_bank_cluster.u_gate.u_icg match u_match.u_gate.u_icg
 $(TOP_BUILD)/%: private TRUNK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
@@ -260,6 +260,8 @@ $(TOP_BUILD)/%: private CTS_SRAM_BUFFER = BUFx16f_ASAP7_75t_L
 # top-12's sign-off still read 92.4 ps of clock slew at TT on 65 pins against 60.
 $(TOP_BUILD)/%: private CTS_LEAF_SPAN_UM = 60
 $(TOP_BUILD)/%: private CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+# A leaf buffer more than 25 um from the middle of its loads moves there (flow/top/cts.tcl gives the cause).
+$(TOP_BUILD)/%: private CTS_LEAF_REACH_UM = 25
 # Port registers more than 15 ps before their clock's mean are padded. On top-11's clock stage none of its 269
 # port registers stood more than 30 ps before the mean; top-10's sign-off read them up to 52.6 ps early.
 $(TOP_BUILD)/%: private PORT_CLOCK_WINDOW_PS = 15

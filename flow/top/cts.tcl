@@ -335,11 +335,20 @@ delete_clock [get_clocks local_*]
 # Split the wide leaves
 # Below a clock gate whose few registers lie far apart, the tree builder drives them all from one or two buffers:
 # in top-10, 14 registers of the crossbar's stage 3 below one gate hung on two BUFx12f whose nets spanned 222 um,
-# and sign-off read 238 ps of clock slew at TT against 60 on 65 such pins. Each leaf net whose registers span
+# and sign-off read 238 ps of clock slew at TT against 60 on 65 such pins. Each leaf net whose loads span
 # more than CTS_LEAF_SPAN_UM along x or y is cut into groups no wider than half that. The leaf's driver moves to
 # the first group and each other group gets a copy of it (a buffer or a clock gate) at its middle, fed like the
 # original, so that every register keeps its depth. A new buffer stage in front of each group, as until top-13's
 # first clock stage, put those registers 40 to 50 ps after the rest of their tree.
+# A leaf's loads are its registers and the clock gates and buffers that it feeds: on a trial clock stage of top-20,
+# leaves of the band's sectors fed clock gates 250 to 496 um apart, since the tree builder clusters gates with
+# registers, and a register's leaf that counted its registers alone was never split.
+# A leaf buffer that stands more than CTS_LEAF_REACH_UM from the middle of its loads moves there. The tree builder
+# puts the buffers of a gated subtree on the branch points of its own tree, which can lie far from the registers
+# when they sit in a few distant groups: on that trial, a BUFx12f drove 11 registers within 20 um of each other
+# from 73 um away, and the estimate read 107.6 ps of slew at TT at their clock pins. top-19's sign-off read up to
+# 159.2 ps at such registers on the extraction. The buffer's own input wire grows by as much, and carries one
+# pin instead of the registers.
 proc leaf_nets {net} {
   set nets {}
   set sinks 0
@@ -351,6 +360,7 @@ proc leaf_nets {net} {
       lappend nets {*}[leaf_nets [[$inst findITerm Y] getNet]]
     } elseif {[string match ICG* $master]} {
       lappend nets {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
+      incr sinks
     } elseif {![[$inst getMaster] isBlock]} {
       incr sinks
     }
@@ -373,25 +383,40 @@ proc clock_gate_copy {gate name x y} {
   $inst setPlacementStatus PLACED
   return $output
 }
-proc split_leaf {net span master} {
+proc split_leaf {net span master reach} {
   set loads {}
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend loads [list [um $x] [um $y] $term]
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [center $inst] x y
+    lappend loads [list $x $y $term]
   }
-  if {[llength $loads] < 2} {
+  if {![llength $loads]} {
     return 0
   }
+  set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  if {$driver eq ""} {
+    return 0
+  }
+  set source [$driver getInst]
+  set source_master [[$source getMaster] getName]
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {max($width, $height) <= $span} {
+    if {![regexp {^(BUF|INV)} $source_master]} {
+      return 0
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [center $source] sx sy
+    if {abs($sx - $cx) + abs($sy - $cy) <= $reach} {
+      return 0
+    }
+    $source setLocation [dbu $cx] [dbu $cy]
+    incr ::leaf_moved
     return 0
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -405,9 +430,6 @@ proc split_leaf {net span master} {
     lappend group $load
   }
   lappend groups $group
-  set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-  set source [$driver getInst]
-  set source_master [[$source getMaster] getName]
   set first 1
   foreach group $groups {
     set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
@@ -433,10 +455,13 @@ proc split_leaf {net span master} {
   return [llength $groups]
 }
 set ::leaf_split_count 0
+set ::leaf_moved 0
 set split_nets 0
 foreach root $tree_roots {
   foreach net [leaf_nets [$root getNet]] {
-    if {[split_leaf $net $::env(CTS_LEAF_SPAN_UM) $::env(CTS_LEAF_BUFFER)]} {
+    # A tree's root net stays as the trunk and the sectors laid it.
+    if {$net eq [$root getNet]} continue
+    if {[split_leaf $net $::env(CTS_LEAF_SPAN_UM) $::env(CTS_LEAF_BUFFER) $::env(CTS_LEAF_REACH_UM)]} {
       incr split_nets
     }
   }
@@ -444,6 +469,7 @@ foreach root $tree_roots {
 global_connect
 detailed_placement
 puts "cts: $split_nets leaf nets wider than $::env(CTS_LEAF_SPAN_UM) um split behind $::leaf_split_count buffers"
+puts "cts: $::leaf_moved leaf buffers more than $::env(CTS_LEAF_REACH_UM) um from the middle of their loads moved there"
 set ::flow_scan_enable_free 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
