@@ -4,7 +4,8 @@
 # pin (top-19). This report loads the typical corner alone, times the functional mode with propagated clocks, and
 # reads get_property slew_max at every input pin of every clock net: on the extraction (CLOCK_SLEW_SPEF) or, without
 # one, on the clock stage's estimate (CTS_CLOCK_LAYER, CTS_CLOCK_RC). It lists the nets with a pin over
-# CLOCK_SLEW_LIMIT_PS: driver, its cell, the net's loads and span, and its worst pin. It reports and does not fail
+# CLOCK_SLEW_LIMIT_PS: driver, its cell, the net's loads and span, and its worst pin, and it counts the registers'
+# clock pins apart, the population of sign-off's check (top-19: 13,314 pins). It reports and does not fail
 # on a miss, since the limit is sign-off's; it fails when it finds no clock pin or a pin without a slew.
 source flow/common/load.tcl
 
@@ -34,6 +35,10 @@ sta::worst_slack_cmd max
 set limit $::env(CLOCK_SLEW_LIMIT_PS)
 set pins 0
 set over 0
+set register_pins 0
+set register_over 0
+set register_worst 0.0
+set register_worst_pin ""
 set worst 0.0
 set worst_pin ""
 set rows {}
@@ -65,6 +70,17 @@ foreach net [$block getNets] {
       error "clock_slew: $name has no slew ($slew)"
     }
     incr pins
+    set master [[$term getInst] getMaster]
+    if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+      incr register_pins
+      if {$slew > $limit} {
+        incr register_over
+      }
+      if {$slew > $register_worst} {
+        set register_worst $slew
+        set register_worst_pin $name
+      }
+    }
     lassign [[$term getInst] getLocation] x y
     lappend xs [um $x]
     lappend ys [um $y]
@@ -109,6 +125,10 @@ foreach row [lsort -real -decreasing -index 0 $rows] {
 }
 set summary [format "clock_slew: %d of %d clock pins over %s ps at TT on %d nets, worst %.1f ps at %s (%s)" $over $pins $limit \
   [llength $rows] $worst $worst_pin $source]
+set registers [format "clock_slew: %d of %d register clock pins over %s ps at TT, worst %.1f ps at %s" $register_over \
+  $register_pins $limit $register_worst $register_worst_pin]
+puts $handle $registers
 puts $handle $summary
 close $handle
+puts $registers
 puts $summary
