@@ -974,3 +974,41 @@ measures it.
      - top-19's closing pass (``runs/top-19-close.rst``): sign-off setup
        +4.4 ps at SS, every hold check met, no pin over the slew limit
        (``build/signoff_top19d``)
+   * - C35
+     - Sign-off read VSS drop at 2.55% against the top's 2.5% on top-19's
+       routed top, at the die's top edge (VDD 2.22%). VSS's outermost bump
+       rows lie 34.6 um from the top and bottom edges, VDD's 14.6 um, so
+       the edge rows draw VSS current farther through the M8 and M9 mesh,
+       which sign-off gives M7's resistance a square. The mesh had five
+       straps of each net a bump pitch, 2 um wide, 2 um apart: half of each
+       layer.
+     - high
+     - The bumps stay as planned (row C8). The mesh takes seven straps of
+       each net a bump pitch, 1.84 um wide and 1.017 um apart, the deck's
+       spacing for wide straps (M8.S.8, M9.S.8): 64% of each layer. Every
+       bump still lands on a strap of its own net, and its 16 um pad now
+       covers three such M9 straps, not two, each a source point.
+     - the early IR run on a trial placement of the same netlist (early
+       partition views): 1.64% (VDD) and 2.19% (VSS) with the old mesh,
+       1.22% and 1.47% with the new (``runs/top-20-mesh-and-clock.rst``);
+       sign-off ir on top-20 is planned
+   * - C36
+     - Sign-off read clock slew at TT up to 159.2 ps against 60 on 57 of
+       top-19's 13,314 register clock pins. The tree builder puts the
+       buffers of a gated subtree on the branch points of its own tree, far
+       from registers that sit in a few distant groups (a BUFx12f drove 11
+       registers within 20 um of each other from 73 um away), and it
+       clusters clock gates with registers on the band's leaves, which the
+       leaf split did not count. No flow stage loads the typical corner, and
+       ``set_max_transition -clock_path`` flagged nothing at 159 ps.
+     - high
+     - A leaf's loads count its clock gates and buffers, and a leaf buffer
+       more than 25 um from the middle of its loads moves there
+       (``CTS_LEAF_REACH_UM``). Each SRAM's clock buffer is a BUFx16f. A
+       report reads every clock pin at TT alone, on the clock stage's
+       estimate and on the final extraction (``flow/top/clock_slew.tcl``,
+       ``make top-clock-slew``), and counts the registers' pins apart.
+     - a trial clock stage on the same netlist with early partition views:
+       32 register clock pins over 60 ps at TT on the estimate (up to
+       107.6 ps) before, none after (``runs/top-20-mesh-and-clock.rst``);
+       sign-off clocks on top-20 is planned
