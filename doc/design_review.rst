@@ -941,8 +941,8 @@ measures it.
        run-time copies of the kit's sequential libraries without that
        condition (``TOP_ICG_LIB_DIR`` in ``flow/top.mk``), and the shift
        repair sees one corner a session, as sign-off does, or all three
-       together. The stages before the route still read the kit's files;
-       they change at the top's next full build.
+       together. From top-20 the scan clock balance, the shift hold repair
+       before the route and the ECO's shift stage read them too.
      - top-19's Vt stages and hold pass (``runs/top-19-vt-eco.rst``)
    * - C34
      - After the Vt stages and the hold pass, two setup endpoints still
