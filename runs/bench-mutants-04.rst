@@ -129,3 +129,21 @@ whose proof finds no difference within its limit of 8 frames but cannot
 see the clock ratio that rules them out. In ``placement_burst`` a replay of L finds at
 most two placements waiting ahead of it, so the order check does not see a
 queue of 4 or 5.
+
+Mutant 11 was looked at again with a bench of the partition alone, outside
+the repository, with the mutant behind a plusarg. Call R the first core
+cycle after an rx reset in which the crossing is back in ``RUN``; only in R
+is ``draining`` high in that state. The design's gate passes the edges at
+the end of R, R + 1 and R + 2 and then closes while the partition is idle,
+and the mutant's loses the edge at the end of R + 2. The ports differ only
+by a cycle: a release in R + 1 gives the mutant's first lookup a cycle
+earlier (297.5 against 298.5 ns), a release in R + 2 a cycle later, a
+statistics clear in R - 2 to R + 1 reaches zero a cycle later, and a second
+rx reset seen during ``RELEASE`` delays the second flush's ``TAINT``
+lookups by a cycle. ``desc_ready`` was the same in every case. R itself is
+set by the two-flop acknowledge synchroniser from rx back to core: over rx
+phases from 0 to 2,560 ps it began 0.06 to 0.54 ns before ``desc_ready``
+rose, and a synchroniser that resolves a cycle late moves it by a whole
+cycle. A check of that exact cycle would test the simulator's resolution of
+the crossing, and the specification gives no such bound, so the mutant
+stays a survivor with no test.
