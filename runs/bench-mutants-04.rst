@@ -135,7 +135,7 @@ the repository, with the mutant behind a plusarg. Call R the first core
 cycle after an rx reset in which the crossing is back in ``RUN``; only in R
 is ``draining`` high in that state. The design's gate passes the edges at
 the end of R, R + 1 and R + 2 and then closes while the partition is idle,
-and the mutant's loses the edge at the end of R + 2. The ports differ only
+and the mutant's gate loses the edge at the end of R + 2. The ports differ only
 by a cycle: a release in R + 1 gives the mutant's first lookup a cycle
 earlier (297.5 against 298.5 ns), a release in R + 2 a cycle later, a
 statistics clear in R - 2 to R + 1 reaches zero a cycle later, and a second
