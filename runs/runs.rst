@@ -484,6 +484,18 @@ before a clock tree exists.
      - 0 (router); sign-off routing passes on the hold pass's database
      - 75,431 logic cells, SLVT 8.7% / 52%
      - ``top-19-close.rst``
+   * - top-20
+     - rmu_top
+     - denser M8 and M9 mesh, leaf buffers moved to their loads, ICG-timed
+       shift stages; from an empty build folder through the clock stage and
+       into the global route at this landing
+     - -83.5 (clock stage); -131.2 (GR, after setup repair)
+     - -10,012 (clock stage); -3,046 (GR)
+     - +3.6 SS, +3.0 FF (clock stage)
+     - 0 (placement GR)
+     - not run
+     - 74,131 placed cells, 52%
+     - ``top-20-mesh-and-clock.rst``
    * - bench-mutants-03
      - rmu_top
      - RTL bench and mutants

@@ -1,0 +1,117 @@
+top-20: denser supply mesh and clock leaves at their registers
+==============================================================
+
+top-20 is the top built from an empty build folder on the RTL of 8237a34
+and on rail-13's views, with three changes to the flow after top-19's
+sign-off (``make top-gds``, four threads, fourteen for the routes). The
+machine that held top-19's build folder was replaced, so the partition was
+built again first (``make rail-final``, 45 minutes). Its final stage reads
+as rail-13's did: setup +4.4 ps and hold +12.1 ps at SS, +51.8 ps and
++4.7 ps at FF.
+
+Changes
+-------
+
+Supply mesh (review row C35). Sign-off read VSS drop at 2.55% on top-19,
+at the die's top edge, where VSS's outermost bump row is 34.6 um in and
+VDD's 14.6 um. Sign-off gives M8 and M9 the resistance a square of M7, so
+the mesh that carries current from the edge rows to the bumps counts. The
+mesh now has seven straps of each net a bump pitch, 1.84 um wide and
+1.017 um apart (``TOP_MESH_STRAPS``, ``TOP_MESH_WIDTH_UM``), where it had
+five of 2 um, 2 um apart: 64% of M8 and M9 against 50%. Every bump still
+lands on a strap of its own net, and its 16 um pad now covers three M9
+straps of its net, so the sources file holds 225 VDD and 168 VSS points
+(150 and 112 before).
+
+Clock leaves (review row C36). Sign-off read clock slew at TT up to
+159.2 ps on 57 of top-19's 13,314 register clock pins. The tree builder
+places the buffers of a gated subtree on the branch points of its own tree.
+Where the gate's registers sit in a few distant groups, a leaf buffer can
+stand far from its registers: on the trial clock stage below, a BUFx12f drove 11
+registers within 20 um of each other from 73 um away. The band's leaves
+also feed clock gates 250 to 496 um apart, and the leaf split counted only
+registers. A leaf's loads now count its clock gates and buffers, and a
+leaf buffer more than 25 um from the middle of its loads moves there
+(``CTS_LEAF_REACH_UM``). Each SRAM's clock buffer is a BUFx16f (it was a
+BUFx4). A new report, ``flow/top/clock_slew.tcl`` (``make
+top-clock-slew``), reads every clock pin at TT alone, on the clock stage's
+estimate or on the final extraction, and counts the registers' pins apart.
+
+Shift stages (review row C33). The scan clock balance, the shift hold
+repair before the route and the ECO's shift stage read the ICG-timed copies
+of the sequential libraries, as the Vt stages, the hold and closing passes
+and flat timing already did.
+
+Trial on early views
+--------------------
+
+Each change was first judged on a trial top in a build folder of its own,
+placed from the same netlist against the partition's early views
+(``TOP_RAIL_VIEW_DIR=early_views``). The early IR run (``flow/top/ir.tcl``,
+the SRAM powers of ``IR_MACRO_MW``) was repeated on the trial's placement
+with the grid drawn again by the new script, and the clock stage was run
+with the old and the new leaf rules on the same scan database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Before
+     - After
+   * - early IR drop, VDD and VSS
+     - 1.64% and 2.19% (150 and 112 sources)
+     - 1.22% and 1.47% (225 and 168 sources)
+   * - register clock pins over 60 ps at TT, clock stage estimate
+     - 32 of 13,314, worst 107.6 ps (``stage3_frag_idx[36]``)
+     - none, worst 35.8 ps
+   * - every clock pin over 60 ps at TT, clock stage estimate
+     - 104 of 16,592 on 36 nets
+     - 76 of 16,600 on 33 nets
+   * - leaf nets split, leaf buffers moved
+     - 28 split behind 35 buffers
+     - 34 split behind 42 buffers, 50 moved
+   * - hold buffers at the clock stage
+     - 1,484
+     - 1,402
+
+The clock pins still over 60 ps on the estimate are inputs of trunk
+buffers, of leaf copies fed over long wires, of the SRAM clock buffers, and
+the partitions' ``rx_clk`` pins behind their clock muxes. Sign-off's clock
+slew check counts the registers' pins alone (13,314 on top-19). The five
+SRAMs of the match unit keep 70 to 94 ps at their clock pins: their pins
+face the die's north edge, and the nearest rows lie 26 to 42 um away below
+the macros, so the clock buffer's wire crosses the macro. On the
+estimate, the branches' mean depths below their taps moved by at most 3 ps,
+but band sector 3's, which fell from 327.4 to 312.5 ps. Band sector 2's
+spread narrowed from 57.4 to 39.3 ps and sector 3's from 38.8 to 29.0 ps;
+sector 5's widened from 27.9 to 31.8 ps.
+
+The build
+---------
+
+::
+
+   synthesis                          59,604 cells, 8,702.5 um2 (as top-19)
+   placement (place_timing.txt)       core_clk +7.5 ps with ideal clocks, 0 failing; 74,131 cells
+   placement global route             0 overflow, 1,084,522 um
+   early IR on the placement          VDD 1.19%, VSS 1.47% (top-15, old mesh: 1.64% and 2.19%)
+   clock stage                        36 leaf nets split behind 47 buffers, 54 leaf buffers moved
+   clock stage (cts_slack.txt)        SS setup -83.5 ps, TNS -10,012 ps; hold +3.6 ps (SS), +3.0 ps (FF)
+   core_clk tree                      517.2 to 599.1 ps at SS (mean 546.8), skew 81.9 ps; FF skew 70.3 ps
+   SRAM clock pins                    38 on 21 buffers, worst 29.2 ps from plan
+   clock slew at TT, estimate         0 of 13,314 register clock pins over 60 ps, worst 42.9 ps
+   global route, before repair        SS -168.7 ps, TNS -38,873 ps; FF +31.5 ps; hold -17.7 / -41.1 ps
+   global route, after setup repair   SS -131.2 ps, TNS -3,046 ps
+
+top-19's clock stage read -89.4 ps and TNS -15,089 ps, and its tree 517.2
+to 596.9 ps (skew 79.6 ps).
+
+Not run at this landing
+-----------------------
+
+The build had not finished when this record was written; the stages it
+reached are listed above. Not run: the route, the ECO and its passes, the
+final stage, the layout checks, flat timing, idle power, the scan shift of
+the top's chains and every sign-off check of top-20. Sign-off's ir and
+clocks on top-20 are the tests of the two fixes; the early IR run and the
+clock stage's estimate are not.

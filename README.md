@@ -37,7 +37,11 @@ RTL is unchanged) and its final stage, made with the flow at 0d914b2; its routin
 come from the run on the hold pass's database (`build/signoff_top19_rest`),
 since the run after the closing pass had not reached them. The rows that
 top-19 has not measured keep top-18's figures, built from the RTL at
-2a99da5 before the repairs (runs/top-18-eco-route.rst). Rows
+2a99da5 before the repairs (runs/top-18-eco-route.rst). top-20, the top
+built again from an empty build folder with a denser supply mesh and new
+rules for the clock tree's leaves, for top-19's ir and clock misses, had
+not finished at this landing (runs/top-20-mesh-and-clock.rst); the rows
+that name it give its placement and clock stage. Rows
 that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
 were not measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty. SRAM figures at the top are estimates,
@@ -46,7 +50,7 @@ because the kit's SRAM views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13c`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. After the closing pass (`build/signoff_top19d`, every check but bench, coverage and mutants, whose RTL is unchanged): slack passes, setup +4.4 ps at SS (`post_valid` into the match unit's post buffer) and hold met in both modes at SS, TT and FF; electrical, drc, lvs, parasitics, power, equiv, rtl, gatesim, crossings, grid and placement pass; routing, clocks, ir and the constraint checks had not reported at this landing. On the hold pass's database (`build/signoff_top19_rest`): routing passes, the first time it reported on the top; clocks fails on clock slew at TT (159.18 ps against 60 at a bank cluster register, 57 of 13,314 pins), with port skew met; ir fails on VSS, 2.55% against 2.5% at the die's top edge (VDD 2.22%) | top-19 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. After the closing pass (`build/signoff_top19d`, every check but bench, coverage and mutants, whose RTL is unchanged): slack passes, setup +4.4 ps at SS (`post_valid` into the match unit's post buffer) and hold met in both modes at SS, TT and FF; electrical, drc, lvs, parasitics, power, equiv, rtl, gatesim, crossings, grid and placement pass; routing, clocks, ir and the constraint checks had not reported at this landing. On the hold pass's database (`build/signoff_top19_rest`): routing passes, the first time it reported on the top; clocks fails on clock slew at TT (159.18 ps against 60 at a bank cluster register, 57 of 13,314 pins), with port skew met; ir fails on VSS, 2.55% against 2.5% at the die's top edge (VDD 2.22%). top-20, built for these two misses, had not reached sign-off at this landing | top-19 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
 | core_clk 1.0 GHz, top | top-19 after its closing pass: sign-off setup +4.4 ps at SS, hold +14.5 ps (func SS), +4.6 ps (func FF), +1.2 ps (shift SS), met in both modes at every corner; the final stage +5.5 ps at SS, hold +14.5 ps (SS), +4.6 ps (FF). After its Vt stages and hold pass: sign-off -15.9 ps at SS on 2 endpoints; the final stage -18.8 ps over 3 (TNS -31.8 ps). Before them, final stage (extracted): setup -47.7 ps at SS over 75 endpoints (TNS -0.74 ns), hold +0.7 ps (SS), +4.6 ps (FF); its ECO had repaired the first route's extraction from -88.2 ps to -6.1 ps before the ECO's route laid every net again. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns), hold +4.5 ps (SS), -0.5 ps (FF); before its ECO -120.9 ps over 304 endpoints (top-17: -115.4 ps over 711) | top-19, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
@@ -66,7 +70,7 @@ because the kit's SRAM views are typical only.
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; bank gate 325.9 ps at SS, 181.9 ps at FF; match gate 307.8 ps and 169.6 ps (`make top-layout-checks`; top-17: bank gate 343.3 ps) | rail-13, top-19 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 302.3 ps, 18.0 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-13, top-12 |
 | Idle standard-cell power at most 15% of full load | 14.64% at TT on top-19's routed and extracted top after its closing pass (`make idle-power`; 8.603 of 58.768 mW); top-18 read 15.36% on the old window (8.609 of 56.034 mW) | top-19, top-18 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top-19 on its hold pass's database (sign-off ir): VDD 2.22%, VSS 2.55%, not met, at the die's top edge, where the nearest VSS bump row is 34.6 um away (VDD's 14.6 um); the early run on top-15's placement read 1.64% (VDD) and 2.19% (VSS) | rail-13, top-19, top-15 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top-19 on its hold pass's database (sign-off ir): VDD 2.22%, VSS 2.55%, not met, at the die's top edge, where the nearest VSS bump row is 34.6 um away (VDD's 14.6 um); the early run on top-15's placement read 1.64% (VDD) and 2.19% (VSS). With the denser M8 and M9 mesh of top-20 the early run on its placement reads 1.19% and 1.47%; sign-off ir on top-20 has not run | rail-13, top-19, top-15, top-20 |
 | Scan shift simulation through every chain | both partition chains (1,969 and 2,459 flops) shift with no mismatch on rail-13's routed netlist; the top's chains 16 and 17 (13,169 and 141 flops) on top-19's final netlist after its closing pass (`make top-scan-test`, 1,059 s); each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-13, rail-07, top-19, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles (`make fourstate` on this landing's RTL) | this landing's RTL |
 | Flat timing across the hierarchy | top-19 after its closing pass, with rail-13 (`make flat-timing`, the clock gates timed): func SS setup +5.8 ps, hold +7.3 ps; func FF hold -1.1 ps (partition 0's lkp_data register into the cluster's lane_q); shift hold -102.9 ps at SS and -37.0 ps at FF inside the partitions, the worst in partitions 5 to 7, from a FIFO's gray pointer into its synchroniser (review rows C26, C33); core_clk insertion 620.1 ps, flat skew 142.6 ps. Not met; the same figures as after the Vt stages and hold pass | top-19, rail-13 |
@@ -124,30 +128,48 @@ After the closing pass, sign-off's slack and electrical checks pass
 (`build/signoff_top19d`): setup +4.4 ps at SS, hold met in both modes at
 every corner, no pin over the slew limit; drc, lvs and every other check of
 that run that reported pass. Its routing, clocks, ir and constraint checks
-had not reported when this landing was made. On the hold pass's database
+had not reported when that landing was made. On the hold pass's database
 (`build/signoff_top19_rest`) routing passed, and clocks and ir failed.
+
+top-20 (runs/top-20-mesh-and-clock.rst) is the top built again for those
+two misses, from an empty build folder, since the machine that held
+top-19's build was replaced. Its M8 and M9 mesh has seven straps of each
+net a bump pitch, 1.84 um wide, where top-19 had five of 2 um (review row
+C35): the early IR run on its placement reads 1.19% (VDD) and 1.47% (VSS),
+against 1.64% and 2.19% on top-15's with the old mesh. Its clock stage
+moves every leaf buffer that stands more than 25 um from the middle of its
+loads there, and counts clock gates among a leaf's loads when it splits a
+wide leaf (review row C36): a new report at TT alone
+(`flow/top/clock_slew.tcl`) reads none of the 13,314 register clock pins
+over 60 ps on the clock stage's estimate (worst 42.9 ps), where a trial of
+the old rule read 32 (up to 107.6 ps). The shift stages before the route
+now read the ICG-timed libraries too. Its build had passed the clock stage
+and was in the global route when this landing was made; the partition,
+rebuilt first, reproduces rail-13's final figures.
 
 These items are still open:
 
-- clock slew at TT: 57 register clock pins over 60 ps (159.18 ps at the
-  worst), on the tree's leaves behind clock gates, where the wire sets the
-  slew, and at the SRAMs' clock buffers; these change with the top's clock
-  tree
-- static IR drop on VSS: 2.55% against 2.5% at the die's top edge, where
-  VSS has no bump row within 34.6 um (the plan's two offset bump grids give
-  VSS 56 bumps and VDD 75, review row C8)
+- clock slew at TT: 57 register clock pins over 60 ps on top-19 (159.18 ps
+  at the worst), on the tree's leaves behind clock gates; top-20's clock
+  stage moves those leaves' buffers, and sign-off clocks on top-20 has not
+  run
+- static IR drop on VSS: 2.55% against 2.5% on top-19 at the die's top edge,
+  where VSS has no bump row within 34.6 um (review row C8); top-20 has the
+  denser mesh of review row C35, and sign-off ir on top-20 has not run
+- top-20's route, ECO, passes and final stage, and its whole sign-off run
 - core_clk insertion and skew (620.1 ps and 117.6 ps at SS), and two trunk
   taps at FF
 - sign-off's routing, clocks, ir and constraint checks on the closing
   pass's database, and a whole run with `--record` (runs/signoff.csv still
   holds an earlier run's figures)
 - flat timing's shift hold inside the partitions (review row C26): -102.9 ps
-  at SS from a FIFO's gray pointer into its synchroniser in partition 7; and
-  the flow's stages before the route, which still read the kit's ICG arcs
+  at SS from a FIFO's gray pointer into its synchroniser in partition 7
 - the hand-off of the top: `make handoff` stops at the top's trunk check,
   which fails; the top's views and scan tables are built alone
-- a test for the partition draw's mutant 11 (the gate's wake cycle after a
-  rail reset)
+- a test for the partition draw's mutant 11: it moves one event at the
+  ports by a core cycle that an acknowledge synchroniser sets, and the
+  specification gives no exact bound for that cycle, so it stays a survivor
+  (runs/bench-mutants-04.rst)
 - the placement rates of the workload and of 7-fragment messages at line
   rate
 - the scan inputs of partitions 0 to 3, which sit at the east end of the
@@ -183,6 +205,7 @@ freeze, and the flow builds them whatever a later synthesis gives:
 | `make model` | the two Murphi protocol models and their fault runs (needs `rumur`) |
 | `make rail-final` | the partition to GDS and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
 | `make top-place`, `make top-cts`, `make top-gds`, `make top-abstract` | the top level through placement, its clock trunk and trees, GDS, and its LEF and Liberty views (SS, TT, FF, each in a session of its own) |
+| `make top-clock-slew` | clock slew at TT of every clock pin of the top, on the clock stage's estimate and on the final extraction, with the registers' pins counted apart |
 | `make top-maps` | standard-cell density and global-route demand of the placed top and of its first global route after the tree, as small pictures in `build/rmu_top/maps` |
 | `make scan-chains` | the scan chains of both routed levels: ports, clock, length, order and lockup latches |
 | `make rail-layout-checks`, `make top-layout-checks`, `make flat-timing` | clock insertion and skew, trunk taps, regional clock gate advance, utilization, channels and SLVT share of each level, and flat timing over both |
