@@ -487,13 +487,13 @@ before a clock tree exists.
    * - top-20
      - rmu_top
      - denser M8 and M9 mesh, leaf buffers moved to their loads, ICG-timed
-       shift stages; from an empty build folder through the clock stage and
-       into the global route at this landing
-     - -83.5 (clock stage); -131.2 (GR, after setup repair)
-     - -10,012 (clock stage); -3,046 (GR)
-     - +3.6 SS, +3.0 FF (clock stage)
+       shift stages; from an empty build folder through the detailed route
+       and the ECO's repair stages at this landing
+     - -131.2 (GR); -131.3 repaired to -53.4 (ECO on the route's extraction)
+     - -3,130 (GR); -14,664 repaired to -199 (ECO)
+     - +5.9 SS, +5.6 FF func; +5.0 SS, +5.1 FF shift (ECO)
      - 0 (placement GR)
-     - not run
+     - 1 (router)
      - 74,131 placed cells, 52%
      - ``top-20-mesh-and-clock.rst``
    * - bench-mutants-03

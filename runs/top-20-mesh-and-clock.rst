@@ -101,17 +101,45 @@ The build
    SRAM clock pins                    38 on 21 buffers, worst 29.2 ps from plan
    clock slew at TT, estimate         0 of 13,314 register clock pins over 60 ps, worst 42.9 ps
    global route, before repair        SS -168.7 ps, TNS -38,873 ps; FF +31.5 ps; hold -17.7 / -41.1 ps
-   global route, after setup repair   SS -131.2 ps, TNS -3,046 ps
+   global route (grt_slack.txt)       SS -131.2 ps, TNS -3,130 ps, hold +10.2 ps; FF +20.0 ps, hold -12.2 ps
+   hold buffers at global route       2,368; 94 endpoints left for want of setup room
+   cells after global route           82,597, SLVT 6.2%
+   shift hold (grt_shift_slack.txt)   2,776 buffers at endpoints; +16.1 ps (SS), +8.7 ps (FF)
+   detailed route                     13 passes, 3,515 s on 14 threads, 1 violation (M3), peak 31.8 GB
+   wire length, vias                  1,067,640 um, 1,124,019
+   ECO, functional (extraction)       SS -131.3 ps, TNS -14.7 ns, hold -7.3 ps (SS), -16.1 ps (FF), 35 slew pins
+   ECO, functional, after repair      SS -53.4 ps, TNS -199 ps over 64 endpoints (u_rail0/scan_in[1]); hold +5.9 / +5.6 ps;
+                                      123 new cells, 51 resized or moved, 360 nets changed; 8 slew pins left
+   ECO, shift                         rx_clk pins within 50.1 ps (SS) and 23.9 ps (FF) of their core_clk pins;
+                                      hold -43.3 ps (SS), -18.8 ps (FF) mended to +5.0 / +5.1 ps with 115 buffers
 
 top-19's clock stage read -89.4 ps and TNS -15,089 ps, and its tree 517.2
-to 596.9 ps (skew 79.6 ps).
+to 596.9 ps (skew 79.6 ps). Its global route read -190.0 ps and TNS
+-4,345 ps at SS after repair, with 1,853 hold buffers, and its detailed
+route ended with 23 violations after 53 minutes.
+
+The shift hold repair before the route now times the registers behind
+clock gates, which it did not see before (review row C33), and it added
+2,776 buffers, where top-14's added 320 (the first round buffered 1,680
+endpoints, from a worst hold of -17.2 ps at SS and -39.8 ps at FF on
+placement estimates, against its 15 ps margin). Of its buffers, 1,106 stand
+on the registers' D pins, whose kit hold check holds in shift too (one of
+the three hold arcs of SDFHx1's D pin has no condition on SE), 803 on scan
+inputs, 627 in front of other buffers and 166 on output ports. That session
+times shift alone, so the buffers on D pins lengthen functional paths that
+it cannot see. On the route's extraction the ECO's functional stage read
+TNS -14.7 ns at SS, where top-19's read -10.7 ns, and its repair left
+-53.4 ps at partition 0's ``scan_in[1]`` (review row C23), where top-19's
+left -6.1 ps. How much of the difference the D-pin buffers cause was not
+measured.
 
 Not run at this landing
 -----------------------
 
 The build had not finished when this record was written; the stages it
-reached are listed above. Not run: the route, the ECO and its passes, the
-final stage, the layout checks, flat timing, idle power, the scan shift of
+reached are listed above. The ECO's route of every net had started and was
+stopped at this landing. Not run: the ECO's route and the passes after it,
+the final stage, the layout checks, flat timing, idle power, the scan shift of
 the top's chains and every sign-off check of top-20. Sign-off's ir and
 clocks on top-20 are the tests of the two fixes; the early IR run and the
 clock stage's estimate are not.

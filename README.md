@@ -143,9 +143,14 @@ wide leaf (review row C36): a new report at TT alone
 (`flow/top/clock_slew.tcl`) reads none of the 13,314 register clock pins
 over 60 ps on the clock stage's estimate (worst 42.9 ps), where a trial of
 the old rule read 32 (up to 107.6 ps). The shift stages before the route
-now read the ICG-timed libraries too. Its build had passed the clock stage
-and was in the global route when this landing was made; the partition,
-rebuilt first, reproduces rail-13's final figures.
+now read the ICG-timed libraries too, and their repair added 2,776 shift
+hold buffers, 1,106 of them on the registers' D pins, whose functional
+paths that session cannot see. Its detailed route ends with one violation
+(top-19: 23). On that route's extraction the ECO's functional stage left
+setup at -53.4 ps at SS (partition 0's `scan_in[1]`, review row C23; TNS
+-199 ps), where top-19's left -6.1 ps. The ECO's route of every net had
+started when this landing was made, and the passes after it had not run.
+The partition, rebuilt first, reproduces rail-13's final figures.
 
 These items are still open:
 
