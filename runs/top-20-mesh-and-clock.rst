@@ -45,8 +45,8 @@ and flat timing already did.
 Trial on early views
 --------------------
 
-Each change was first judged on a trial top in a build folder of its own,
-placed from the same netlist against the partition's early views
+The mesh and the leaf rules were first judged on a trial top in a build
+folder of its own, placed from the same netlist against the partition's early views
 (``TOP_RAIL_VIEW_DIR=early_views``). The early IR run (``flow/top/ir.tcl``,
 the SRAM powers of ``IR_MACRO_MW``) was repeated on the trial's placement
 with the grid drawn again by the new script, and the clock stage was run
@@ -137,8 +137,8 @@ Not run at this landing
 -----------------------
 
 The build had not finished when this record was written; the stages it
-reached are listed above. The ECO's route of every net had started and was
-stopped at this landing. Not run: the ECO's route and the passes after it,
+reached are listed above. The ECO's route of every net had started, and it
+was stopped before this landing, since it could not finish in the session. Not run: the ECO's route and the passes after it,
 the final stage, the layout checks, flat timing, idle power, the scan shift of
 the top's chains and every sign-off check of top-20. Sign-off's ir and
 clocks on top-20 are the tests of the two fixes; the early IR run and the
