@@ -41,7 +41,8 @@ top-19 has not measured keep top-18's figures, built from the RTL at
 built again from an empty build folder with a denser supply mesh and new
 rules for the clock tree's leaves, for top-19's ir and clock misses, had
 not finished at this landing (runs/top-20-mesh-and-clock.rst); the rows
-that name it give its placement and clock stage. Rows
+that name it give figures of its placement, made with the flow at 3e4b329.
+Rows
 that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
 were not measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty. SRAM figures at the top are estimates,
