@@ -225,8 +225,9 @@ Completion record
 ``cmpl_valid`` stays high with stable data until ``cmpl_ready`` is sampled
 high. Completions of different messages are delivered in any order. A
 ``post_full`` record has only ``status`` and ``recv_id`` set. ``peer`` and
-``msg_seq`` are zero when the message's header never reached its bank, or
-reached it with a ``frag_last`` that differs from the slot's.
+``msg_seq`` are zero when the message's header never reached its bank. A
+header whose ``frag_last`` differs from the slot's gives them as for any
+other header, and the message completes with ``protocol``.
 
 When a message has several faults, its status is the first that applies of
 ``protocol``, ``no_match``, ``dropped`` and ``ok``.
@@ -350,7 +351,10 @@ Registers
 
 AXI4-Lite on ``cfg_clk``. A counter read takes 11 ``cfg_clk`` cycles from
 ``axi_arvalid`` to ``axi_rvalid``, because the counters are collected along
-the partition row. The unit accepts a write when both ``axi_awvalid``
+the partition row, and 12 when ``axi_arvalid`` is first high at the first
+``cfg_clk`` edge after ``cfg_rst_n`` rises, since the configuration unit
+leaves reset through a two-flop synchroniser and raises ``axi_arready`` a
+cycle later. The unit accepts a write when both ``axi_awvalid``
 and ``axi_wvalid`` are high, and raises ``axi_awready`` and ``axi_wready``
 together. One write and one read may be outstanding. Accesses to unmapped
 addresses, and writes to read-only registers, answer ``SLVERR`` (2) and change

@@ -230,7 +230,10 @@ word holds the header's match fields until the match operation clears it.
 Duplicates are never counted, whether they arrive in one cycle or after the
 match. A second header in the same cycle as the first is answered
 ``retry``. A fragment whose ``frag_last`` differs from the slot's is counted,
-discarded and sets status ``protocol``. When the count reaches
+discarded and sets status ``protocol``. Such a header, or such a ``DROP`` of
+fragment 0, still starts the search of an ``OPEN`` slot with its match fields,
+as any header does, so the key is released, the held fragments are replayed
+and the message completes with ``protocol``. When the count reaches
 ``frag_last + 1`` the bank queues a completion and frees the slot.
 
 A match result enters the owning bank as an operation of its own, and is

@@ -646,7 +646,9 @@ module rmu_bank
   // Compare the new lanes with the fragments still missing, off the count adder
   assign remaining = {2'b0, base.frag_last} + 8'd1 - {1'b0, base.count};
 
-  assign header_request = !mismatch && (base.state == SLOT_OPEN) && |(s4_header & ~s4_dup);
+  // A header whose frag_last differs from the slot's is counted as a protocol lane and still starts the
+  // search, so that the key is released, the held fragments are replayed and the message completes.
+  assign header_request = (base.state == SLOT_OPEN) && |(s4_header & ~s4_dup);
 
   always_comb begin
     for (int high = 0; high < 8; high++) begin
