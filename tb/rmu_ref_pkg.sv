@@ -743,10 +743,13 @@ package rmu_ref_pkg;
         end
       end
 
+      // A protocol message that is not stale was searched as well, even when its header's frag_last differs.
       foreach (all_msgs[i]) begin
         ref_msg m = all_msgs[i];
         bit [71:0] k;
-        if (m.discarded || !m.done || m.status != ST_NO_MATCH)
+        if (m.discarded || !m.done || !m.has_header || m.matched)
+          continue;
+        if (m.status != ST_NO_MATCH && (m.status != ST_PROTOCOL || m.stale))
           continue;
         k = {32'(m.era), m.tag, m.peer};
         if (!same_match.exists(k))
@@ -758,8 +761,8 @@ package rmu_ref_pkg;
           if (p.accepted >= m.header_sent)
             continue;
           if (p.matched_by == null || p.matched_by.header_sent > m.done_at)
-            error($sformatf("key %0d completes no_match while recv_id %0d (tag %h peer %0d) was posted",
-                            m.key, p.recv_id, p.tag, p.peer));
+            error($sformatf("key %0d completes %s without a match while recv_id %0d (tag %h peer %0d) was posted",
+                            m.key, (m.status == ST_NO_MATCH) ? "no_match" : "protocol", p.recv_id, p.tag, p.peer));
         end
       end
 

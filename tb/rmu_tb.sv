@@ -495,6 +495,7 @@ module rmu_tb;
   longint  window_post_stalls = 0;
   cmpl_t   cmpl_last [bit [9:0]];
   int      cmpl_n [bit [9:0]];
+  int      bank_records [8] = '{default: 0};
   real     cmpl_edge_ns [bit [9:0]];
   longint  cmpl_count = 0;
   longint  cmpl_window = 0;
@@ -534,6 +535,7 @@ module rmu_tb;
         end
       end
       if (cmpl_data_seen.status != ST_POST_FULL) begin
+        bank_records[key_bank(cmpl_data_seen.msg_key)]++;
         if (cmpl_n.exists(cmpl_data_seen.msg_key))
           cmpl_n[cmpl_data_seen.msg_key]++;
         else
@@ -2879,6 +2881,9 @@ module rmu_tb;
         fail($sformatf("key %0d with both fragments dropped completes as %h, expected dropped, 2 drops, recv_id %0d",
                        owed.key, cmpl_last[owed.key], owed_recv));
     end
+
+    $display("faults: header frag_last mismatch");
+    run_header_mismatch();
   endtask
 
   // helpers for the directed traces
@@ -3807,18 +3812,21 @@ module rmu_tb;
   // Senders idle with their 16 credits while core_rst_n asserts, at a later point of the core cycle each round,
   // and a one-fragment message is queued on every rail at once. desc_ready must be low from the first rx edge
   // after the assertion, which rail_sample checks at every edge, so only descriptors sent in the cycle in which
-  // it falls are lost. Any other would have been taken in reset, and its message must still complete.
+  // it falls are lost. Any other would have been taken in reset, and its message must still complete. Each
+  // bank's completion counter, cleared by the reset and not by the host, must then equal its records.
   task automatic run_reset_core_ready();
     for (int round = 0; round < 8; round++) begin
       desc_item items [8];
       bit [9:0] keys [8];
       int lost = 0;
       int taken = 0;
+      int counted = 0;
       drain(2000);
       wait_rails_ready();
       step();
       #(core_period * real'(round) / 8.0);
       core_reset_assert();
+      bank_records = '{default: 0};
       for (int r = 0; r < 8; r++) begin
         keys[r] = 10'(free_key());
         items[r] = queue_frag(r, keys[r], 0, 0, 0, 8'(98), 16'd0, $urandom());
@@ -3844,8 +3852,26 @@ module rmu_tb;
                            r, keys[r], items[r].sampled_ns - core_reset_ns));
         end
       end
-      $display("reset_core_ready round %0d: core_rst_n at %.3f ns, %0d descriptors lost as desc_ready fell, %0d taken",
-               round, core_reset_ns, lost, taken);
+
+      // one message without a receive into each bank, counted with any taken above
+      for (int b = 0; b < 8; b++) begin
+        int key = free_key(b);
+        model.expect_status(10'(key), ST_NO_MATCH);
+        void'(queue_frag(b, 10'(key), 0, 0, 0, 8'd99, 16'd0, free_tag()));
+      end
+      step(200);
+
+      // compare the bank counters with the records before any abort adds one
+      for (int b = 0; b < 8; b++) begin
+        bit [31:0] value;
+        axi_read(REG_BANK + 12'(16 * b) + 12'h8, value);
+        counted += int'(value);
+        if (value != 32'(bank_records[b]))
+          fail($sformatf("round %0d: bank %0d counts %0d completions since core reset, %0d records delivered", round,
+                         b, value, bank_records[b]));
+      end
+      $display("reset_core_ready round %0d: core_rst_n at %.3f ns, %0d descriptors lost as desc_ready fell, %0d taken, %0d completions counted",
+               round, core_reset_ns, lost, taken, counted);
       abort_stuck();
     end
     drain();
@@ -4001,6 +4027,120 @@ module rmu_tb;
     drain();
   endtask
 
+  // bank completions and protocol errors, matches and no-matches
+  task automatic read_mismatch_counters(int bank, output bit [31:0] value [4]);
+    axi_read(REG_BANK + 12'(16 * bank) + 12'h8, value[0]);
+    axi_read(REG_BANK + 12'(16 * bank) + 12'hc, value[1]);
+    axi_read(REG_MATCH, value[2]);
+    axi_read(REG_MATCH + 12'h4, value[3]);
+  endtask
+
+  // Fragment k of unordered message M allocates its slot with frag_last F and is held. M's header follows on
+  // another rail 100 cycles later with frag_last G, and the other fragments 200 cycles after that with F. The
+  // header is counted and discarded, and still starts the search, so M completes protocol without the host,
+  // with the receive when one is posted for its tag and peer. Each case is F, G, k and whether it is posted.
+  task automatic run_header_mismatch();
+    int cases [8][4] = '{'{2, 5, 1, 0}, '{2, 1, 2, 1}, '{3, 0, 3, 0}, '{3, 6, 1, 1}, '{4, 63, 2, 0}, '{5, 1, 5, 1},
+                         '{6, 2, 3, 0}, '{6, 7, 6, 1}};
+    bit [7:0] peer = 8'd120;
+    foreach (cases[c]) begin
+      int last = cases[c][0];
+      int header_last = cases[c][1];
+      int held = cases[c][2];
+      bit posted = cases[c][3][0];
+      int held_rail = c % 8;
+      int header_rail = (c + 4) % 8;
+      int key = free_key();
+      int bank = key_bank(10'(key));
+      bit [31:0] tag = free_tag();
+      bit [15:0] seq = 16'($urandom());
+      int recv = posted ? post_recv(tag, peer) : 0;
+      int mark = done_mark(10'(key));
+      bit [31:0] start_counts [4];
+      bit [31:0] end_counts [4];
+      bit [63:0] placed_want;
+      bit [63:0] placed_seen;
+      desc_item first;
+      desc_item header;
+      desc_item rest [$];
+      longint last_sent = 0;
+      int guard = 0;
+      ref_msg m;
+
+      wait_posts();
+      read_mismatch_counters(bank, start_counts);
+      $display("header_mismatch %0d: key %0d in bank %0d, fragment %0d of frag_last %0d held on rail %0d, header with frag_last %0d on rail %0d, %s",
+               c, key, bank, held, last, held_rail, header_last, header_rail,
+               posted ? $sformatf("recv_id %0d posted", recv) : "no receive");
+
+      // fragment k takes the slot with F
+      model.expect_status(10'(key), ST_PROTOCOL);
+      first = queue_frag(held_rail, 10'(key), held, last, 0, 8'd0, 16'd0, 32'd0);
+      wait_sent(first);
+
+      // the header with G, then the rest with F
+      header = queue_frag(header_rail, 10'(key), 0, header_last, 0, peer, seq, tag, cycle + 100);
+      wait_sent(header);
+      for (int i = 1; i <= last; i++) begin
+        if (i != held)
+          rest.push_back(queue_frag((c + i + 1) % 8, 10'(key), i, last, 0, 8'd0, 16'd0, 32'd0, cycle + 200));
+      end
+      while (done_mark(10'(key)) == mark && guard < 600) begin
+        step();
+        guard++;
+      end
+      foreach (rest[i]) begin
+        if (rest[i].sent_at > last_sent)
+          last_sent = rest[i].sent_at;
+      end
+      step(100);
+      read_mismatch_counters(bank, end_counts);
+
+      // counters: one completion and one protocol error at the bank, and one search result
+      if (end_counts[0] - start_counts[0] != 32'd1 || 16'(end_counts[1] - start_counts[1]) != 16'd1 ||
+          end_counts[2] - start_counts[2] != 32'(posted) || end_counts[3] - start_counts[3] != 32'(!posted))
+        fail($sformatf("header_mismatch %0d: bank %0d counts %0d completions and %0d protocol errors, the match unit %0d matches and %0d no-matches; expected 1, 1, %0d and %0d",
+                       c, bank, end_counts[0] - start_counts[0], 16'(end_counts[1] - start_counts[1]),
+                       end_counts[2] - start_counts[2], end_counts[3] - start_counts[3], posted, !posted));
+
+      // Abort a message that never completes, so that the run goes on. The abort discards its held copies.
+      if (done_mark(10'(key)) == mark) begin
+        bit [1:0] resp;
+        bit [31:0] rdata;
+        m = model.open_msg(10'(key));
+        fail($sformatf("header_mismatch %0d: key %0d never completes, %0d cycles after its header with frag_last %0d differing from the slot's %0d",
+                       c, key, cycle - header.sent_at, header_last, last));
+        if (m != null) begin
+          model.dump(m);
+          m.has_expect = 0;
+        end
+        model.abort_request(10'(key));
+        axi_access(1, REG_ABORT_KEY, 32'(key), resp, rdata);
+        step(100);
+        model.abort_settled(10'(key));
+        continue;
+      end
+
+      // the record and the placements
+      m = model.key_q[key][$];
+      placed_want = '0;
+      if (posted) begin
+        for (int i = 1; i <= last; i++)
+          placed_want[i] = 1;
+      end
+      placed_seen = m.idx_placed;
+      if (cmpl_last[key].status != ST_PROTOCOL || cmpl_last[key].recv_id != 10'(recv) ||
+          cmpl_last[key].drop_count != 0 || placed_seen != placed_want)
+        fail($sformatf("header_mismatch %0d: key %0d completes with status %0d, recv_id %0d and %0d drops, fragment mask %h placed; expected protocol, recv_id %0d, no drops, mask %h",
+                       c, key, cmpl_last[key].status, cmpl_last[key].recv_id, cmpl_last[key].drop_count,
+                       placed_seen, recv, placed_want));
+      $display("header_mismatch %0d: key %0d completed %0d cycles after its last fragment was sent, status %0d, recv_id %0d, peer %0d, msg_seq %0d, %0d placements",
+               c, key, m.done_at - last_sent, cmpl_last[key].status, cmpl_last[key].recv_id, cmpl_last[key].peer,
+               cmpl_last[key].msg_seq, $countones(placed_seen));
+    end
+    drain();
+  endtask
+
   // regional gate enables seen by the probes
   function automatic void gate_summary();
     if (gate_names.size() == 0) begin
@@ -4037,6 +4177,7 @@ module rmu_tb;
       "hold_replay": run_hold_replay();
       "deferred_stream": run_deferred_stream();
       "gate_wake": run_gate_wake();
+      "header_mismatch": run_header_mismatch();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

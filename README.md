@@ -233,10 +233,20 @@ alone, for example `make bench BENCH_RUN=test=post_stream`.
 | `post_stream` | `ordering` | `post_ready` is low for at most 8 cycles while headers of its set stream in, and later headers find the receive |
 | `deferred_resend` | `bank_hazards` | five deferred headers in one bank, rows 31 and 32 among them, are all searched again within 2,000 cycles; then with a deferred header in every bank, a new header into each bank completes within 60 cycles of its descriptor, and each deferred header is searched again within 3,000 cycles of the completion before it |
 | `reset_rx_record` | `reset_rx` | an `ok` record held at the output across a rail reset is not delivered after `desc_ready` rises with placements flushed |
-| `reset_core_ready` | `reset_core` | `desc_ready` is low from the first `rx_clk` edge after `core_rst_n` asserts, which every run checks |
+| `reset_core_ready` | `reset_core` | `desc_ready` is low from the first `rx_clk` edge after `core_rst_n` asserts, which every run checks; after each of its eight core resets, and with no counter clear from the host, every bank's completion counter equals the records of its messages delivered since the reset |
 | `hold_replay` | `model_traces` | a fragment held at the top of a rail's hold buffer and released first is replayed ahead of fourteen below it released later, while the rail's lookups lose at a busy bank, so its message completes within 100 core cycles of its header |
 | `deferred_stream` | `faults` | two deferred headers in one bank are each searched again within 5,000 cycles of the completion before them while headers stream into the bank |
 | `gate_wake` | `idle` | on every rail, a last fragment that finds the partition's clock gate closed completes 1 to 3 core cycles later, on average, than one that finds it held open by a fragment in the hold buffer |
+
+`header_mismatch` is the last step of `faults` and can also run alone. In
+eight cases a fragment of an unordered message opens its slot with
+`frag_last` F (2 to 6) and is held, the header follows 100 cycles later on
+another rail with a different `frag_last`, and the other fragments follow 200
+cycles after that. The message must complete `protocol` without an abort,
+with the receive's `recv_id` and every fragment but the header placed when a
+receive is posted, and with no `recv_id` and no placement otherwise. The
+bank's completion and protocol-error counters must each rise by one, and the
+match unit's match or no-match counter by one.
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
