@@ -412,7 +412,8 @@ RTL faults at legal input
 Rows D1 to D5 are faults of the RTL at legal input, found by directed cases
 against the specification and the interface after the first layouts. Rows D6
 and D7 are further cases of the same patterns, found while D1 and D3 were
-mended. Each test named fails on the RTL before its fix.
+mended, and row D8 was found after top-20 was routed. Each test named fails
+on the RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +499,18 @@ mended. Each test named fails on the RTL before its fix.
        header, so probes and headers take turns; every deferred row is
        resent within one pass of 128 probes (``rtl/top/rmu_bank.sv``).
      - ``test=deferred_stream``
+   * - D8
+     - A header whose ``frag_last`` differed from its slot's was counted as
+       a protocol error but sent no match request, so the slot stayed
+       ``OPEN``, its key was never released and the fragments held before
+       it were never replayed: the message never completed, and its
+       fragments kept their hold-buffer entries.
+     - high
+     - Such a header, or such a ``DROP`` of fragment 0, starts the search
+       as any header does (``rtl/top/rmu_bank.sv``); the message completes
+       with ``protocol`` and its record carries the header's ``peer`` and
+       ``msg_seq``.
+     - ``test=faults`` (``header_mismatch``)
 
 Closure findings
 ----------------
