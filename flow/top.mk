@@ -516,13 +516,9 @@ $(TOP_BUILD)/reports/eco_open_nets.txt: $(TOP_BUILD)/stamps/5_4_eco_check.stamp
 	$(call run_openroad,flow/top/eco_check.tcl,$(TOP_BUILD)/logs/5_4_eco_check.log,$(TOP_ECO_CHECK_VARS))
 	@grep -E 'eco_check:' $(TOP_BUILD)/logs/5_4_eco_check.log | tail -n 1
 
-# Violations that the route leaves get up to ECO_OPEN_ROUNDS more routes, each with the signal nets in or within
-# ECO_OPEN_MARGIN_UM of them laid again together.
-TOP_ECO_OPEN_VARS = $(TOP_STAGE_VARS) ECO_OPEN_ATTEMPTS ECO_OPEN_NETS ECO_OPEN_DRC ECO_OPEN_ROUNDS ECO_OPEN_MARGIN_UM
+TOP_ECO_OPEN_VARS = $(TOP_STAGE_VARS) ECO_OPEN_ATTEMPTS ECO_OPEN_NETS ECO_OPEN_DRC
 $(TOP_BUILD)/%: private ECO_OPEN_DRC = $(TOP_BUILD)/reports/eco_route_drc.rpt
 $(TOP_BUILD)/%: private ECO_OPEN_ATTEMPTS = 2
-$(TOP_BUILD)/%: private ECO_OPEN_ROUNDS = 2
-$(TOP_BUILD)/%: private ECO_OPEN_MARGIN_UM = 2
 $(TOP_BUILD)/5_4_eco_open.odb $(TOP_BUILD)/stamps/5_4_eco_open.stamp: FLOW_INPUT = $(TOP_BUILD)/5_4_eco.odb
 $(TOP_BUILD)/5_4_eco_open.odb $(TOP_BUILD)/stamps/5_4_eco_open.stamp: FLOW_OUTPUT = $(TOP_BUILD)/5_4_eco_open.odb
 

@@ -2,11 +2,6 @@
 # The nets that flow/top/eco_check.tcl lists (ECO_OPEN_NETS), and the signal nets of the violations that the ECO's
 # route ended with (ECO_OPEN_DRC), lose what wires they have and are routed again on their guides, at most
 # ECO_OPEN_ATTEMPTS times while a net has no wires; the stage stops if one is still without wires.
-# A net laid again alone among kept wires can stay in violation with its neighbours (top-20: nine shorts and
-# end-of-line misses between one 9-pin net and five others in a field of OA222 gates, unchanged over the route's
-# last passes). While the route leaves violations, at most ECO_OPEN_ROUNDS more times, every signal net that a
-# violation names, and every signal net on a cell within ECO_OPEN_MARGIN_UM of one, loses its wires, and they are
-# routed again together.
 # Whether each net now reaches all of its pins is read again by the final stage's extraction and by the flat
 # timing check's annotation test.
 source flow/common/load.tcl
@@ -77,107 +72,47 @@ proc pin_net {token} {
   }
   return NULL
 }
-# Route the nets without wires, at most ECO_OPEN_ATTEMPTS times, past stops on DRT-1231; the names of the nets
-# that a stop adds are appended to the list named by names_var
-proc route_bare {names_var} {
-  upvar 1 $names_var names
-  set bare [bare_nets $names]
-  set stops 0
-  for {set attempt 1} {[llength $bare] && $attempt <= $::env(ECO_OPEN_ATTEMPTS)} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(FLOW_REPORTS)/eco_open_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {$failed} {
-      if {![string match *DRT-1231* "$output $message"] || [incr stops] > $::env(ECO_OPEN_ATTEMPTS)} {
-        error "eco_open: the detailed route stopped in attempt $attempt ($stops stops on DRT-1231): $message"
-      }
-      set cleared {}
-      foreach line [split "$output\n$message" \n] {
-        if {![string match *DRT-1231* $line]} continue
-        foreach token [regexp -all -inline {[^ \t(){}]+/[^ \t(){}.]+} $line] {
-          set net [pin_net $token]
-          if {$net eq "NULL" || $net eq "" || [$net getWire] eq "NULL"} continue
-          odb::dbWire_destroy [$net getWire]
-          puts "eco_open: wires of [$net getName] destroyed after DRT-1231 at $token"
-          lappend cleared [$net getName]
-        }
-      }
-      if {![llength $cleared]} {
-        error "eco_open: DRT-1231 in attempt $attempt names no routed net: $message"
-      }
-      lappend names {*}[lsort -unique $cleared]
-      puts "eco_open: attempt $attempt stopped on DRT-1231 (stop $stops); it runs again with [llength $names] nets"
-      set bare [bare_nets $names]
-      incr attempt -1
-      continue
+set bare [bare_nets $names]
+set stops 0
+for {set attempt 1} {[llength $bare] && $attempt <= $::env(ECO_OPEN_ATTEMPTS)} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(FLOW_REPORTS)/eco_open_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {![string match *DRT-1231* "$output $message"] || [incr stops] > $::env(ECO_OPEN_ATTEMPTS)} {
+      error "eco_open: the detailed route stopped in attempt $attempt ($stops stops on DRT-1231): $message"
     }
-    set bare [bare_nets $names]
-    puts "eco_open: after attempt $attempt, [llength $bare] of them without wires: $bare"
-  }
-  if {[llength $bare]} {
-    error "eco_open: [llength $bare] nets are still without wires: $bare"
-  }
-}
-
-# The violations of the last route: their count, and the signal nets that they name or that have a pin on a cell
-# within margin um of one
-proc violation_nets {margin} {
-  set handle [open $::env(FLOW_REPORTS)/eco_open_drc.rpt]
-  set report [read $handle]
-  close $handle
-  set count [regexp -all {violation type} $report]
-  set names {}
-  set boxes {}
-  set dbu [$::block getDbUnitsPerMicron]
-  foreach {match srcs x1 y1 x2 y2} [regexp -all -inline \
-      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-    foreach {m name} [regexp -all -inline {net:(\S+)} $srcs] {
-      set net [$::block findNet $name]
-      if {$net ne "NULL" && $net ne "" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend names $name
-      }
-    }
-    lappend boxes [lmap v [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
-      {expr {round($v * $dbu)}}]
-  }
-  if {[llength $boxes] != $count} {
-    error "eco_open: eco_open_drc.rpt has $count violations, of which [llength $boxes] have a box"
-  }
-  if {$count} {
-    foreach inst [$::block getInsts] {
-      set b [$inst getBBox]
-      foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL" && [llength [$net getGuides]]} {
-            lappend names [$net getName]
-          }
-        }
-        break
-      }
-    }
-  }
-  return [list $count [lsort -unique $names]]
-}
-
-if {$count} {
-  route_bare names
-  lassign [violation_nets $::env(ECO_OPEN_MARGIN_UM)] violations neighbours
-  puts "eco_open: $violations violations left by the route"
-  for {set round 1} {$violations && $round <= $::env(ECO_OPEN_ROUNDS)} {incr round} {
-    foreach name $neighbours {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
+    set cleared {}
+    foreach line [split "$output\n$message" \n] {
+      if {![string match *DRT-1231* $line]} continue
+      foreach token [regexp -all -inline {[^ \t(){}]+/[^ \t(){}.]+} $line] {
+        set net [pin_net $token]
+        if {$net eq "NULL" || $net eq "" || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
+        puts "eco_open: wires of [$net getName] destroyed after DRT-1231 at $token"
+        lappend cleared [$net getName]
       }
     }
-    puts "eco_open: round $round: [llength $neighbours] nets in or within $::env(ECO_OPEN_MARGIN_UM) um of the violations routed again: $neighbours"
-    set names [lsort -unique [concat $names $neighbours]]
-    route_bare names
-    lassign [violation_nets $::env(ECO_OPEN_MARGIN_UM)] violations neighbours
-    puts "eco_open: round $round: $violations violations left by the route"
+    if {![llength $cleared]} {
+      error "eco_open: DRT-1231 in attempt $attempt names no routed net: $message"
+    }
+    lappend names {*}[lsort -unique $cleared]
+    puts "eco_open: attempt $attempt stopped on DRT-1231 (stop $stops); it runs again with [llength $names] nets"
+    set bare [bare_nets $names]
+    incr attempt -1
+    continue
   }
+  set bare [bare_nets $names]
+  puts "eco_open: after attempt $attempt, [llength $bare] of them without wires: $bare"
+}
+set count [llength $names]
+if {[llength $bare]} {
+  error "eco_open: [llength $bare] nets are still without wires: $bare"
+}
+if {$count} {
+  set handle [open $::env(FLOW_REPORTS)/eco_open_drc.rpt]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  puts "eco_open: $violations violations left by the route"
 }
 save_stage
