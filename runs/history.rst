@@ -178,3 +178,19 @@ paths, whose shift hold runs through another input of the gate ahead of
 them, which got buffers of its own; a second version also made the driver
 of the completion output's 49 ``cmpl_ready`` loads stronger. Its 31 nets
 were routed alone, without violations (runs/top-19-close.rst).
+
+top-19's sign-off misses, clock slew at TT on the tree's leaves behind clock
+gates and VSS drop at the die's top edge, led to top-20: a denser M8 and M9
+mesh (review row C35) and a clock stage that moves each leaf buffer to the
+middle of its loads (review row C36). top-20 was built from an empty folder,
+since the machine had been replaced, and its clock stage read no register
+clock pin over 60 ps at TT on the estimate. Its ECO's route ended with one
+violation that routing its net again could not clear, and a stop on a pin
+without an access point led the opening stage to clear the nets that such a
+stop names (runs/top-20-mesh-and-clock.rst). The RTL then changed for review
+row D8, a header whose ``frag_last`` differs from its slot's, with a bench
+step that fails before the repair and a counter check after each core reset
+(runs/bench-tests-05.rst), and the top was laid out again as top-21, whose
+global route estimate read setup far worse than top-20's, on nets that the
+global routes take around a crowded part of the band
+(runs/top-21-header-repair.rst).

@@ -487,8 +487,9 @@ before a clock tree exists.
    * - top-20
      - rmu_top
      - denser M8 and M9 mesh, leaf buffers moved to their loads, ICG-timed
-       shift stages; from an empty build folder through the detailed route
-       and the ECO's repair stages at this landing
+       shift stages; from an empty build folder through the ECO's route and
+       its opening stage (nine violations left), then stopped for the RTL
+       change of review row D8
      - -131.2 (GR); -131.3 repaired to -53.4 (ECO on the route's extraction)
      - -3,130 (GR); -14,664 repaired to -199 (ECO)
      - +5.9 SS, +5.6 FF func; +5.0 SS, +5.1 FF shift (ECO)
@@ -516,3 +517,25 @@ before a clock tree exists.
      -
      - 28 of 30 and 19 of 20 (partition), 29 of 30 and 18 of 20 (top)
      - ``bench-mutants-04.rst``
+   * - bench-tests-05
+     - rmu_top
+     - RTL bench and mutants, on the RTL with review row D8
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 and 18 of 20 (top)
+     - ``bench-tests-05.rst``
+   * - top-21
+     - rmu_top
+     - the RTL with review row D8 on top-20's flow; through the clock stage,
+       global route repair running at this landing
+     - -130.4 (placement GR); -69.6 (clock stage); -991.2 (GR before repair),
+       -473.8 after slew repair
+     - -13,719 (clock stage); -226,379 after slew repair
+     - +4.0 SS, -2.6 FF (clock stage)
+     - 0 (placement GR)
+     - not run
+     - 74,345 placed cells, 52%
+     - ``top-21-header-repair.rst``

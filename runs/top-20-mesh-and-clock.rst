@@ -133,13 +133,34 @@ TNS -14.7 ns at SS, where top-19's read -10.7 ns, and its repair left
 left -6.1 ps. How much of the difference the D-pin buffers cause was not
 measured.
 
-Not run at this landing
------------------------
+ECO route and the end of top-20
+-------------------------------
 
-The build had not finished when this record was written; the stages it
-reached are listed above. The ECO's route of every net had started, and it
-was stopped before this landing, since it could not finish in the session. Not run: the ECO's route and the passes after it,
-the final stage, the layout checks, flat timing, idle power, the scan shift of
-the top's chains and every sign-off check of top-20. Sign-off's ir and
-clocks on top-20 are the tests of the two fixes; the early IR run and the
-clock stage's estimate are not.
+The ECO's route of every net (``5_4_eco``) ended after 3,188 s on fourteen
+threads (peak 31.7 GB) with one violation, on ``net20519``, a 9-pin net
+from a BUFx3 into eight OA222 and OA33 gates of the bank cluster's
+multiplexers; 1,068,004 um of wire and 1,125,606 vias. ``eco_check`` found
+no open net.
+
+``eco_open`` then laid ``net20519`` again alone. Its first attempt stopped
+after eight minutes with DRT-1231, a pin without an access point, on the D
+pin of a match-unit register on another net (``u_match.u_sets.rows[2236]``),
+which the stage did not handle. It now clears the wires of the nets that
+such a stop names and routes again (``flow/top/eco_open.tcl``). The second
+attempt ended with nine violations, all between ``net20519`` and five
+neighbours at or near its own pins (five shorts on M3, M4 and M6, and four
+end-of-line misses on M2), after 60 passes that left them unchanged.
+
+A trial version of the stage then laid again every signal net in or within
+2 um of those violations, 624 nets, in two further routes. Each converged
+from about 140 violations to the same nine, in about 20 minutes, so the
+trial was taken out of the flow again. The Vt stages' functional session
+on that database read setup at -76.0 ps at SS (TNS -1,245 ps) and left
+-76.0 ps (TNS -82 ps) after 208 swaps, with four endpoints that had no cell
+left to swap.
+
+The RTL then changed for review row D8 (``rtl/top/rmu_bank.sv``), and the
+top is laid out again from synthesis as top-21, so top-20 was stopped here.
+Its Vt stages, hold and closing passes, final stage and sign-off were not
+run. Sign-off's ir and clocks were never run on top-20, so the two fixes it
+carries are judged on top-21.

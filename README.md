@@ -23,27 +23,27 @@ routed partition in `runs/rmu_rail_routed.png` (rail-06, flops in green).*
 ## Targets and results
 
 Each row names the run that its figures come from, and every run has its
-record in `runs/`. The RTL changed for seven faults at legal input
-(design review rows D1 to D7, runs/bench-faults-01.rst), and it has not
-changed since 8237a34. The bench, coverage, mutants and rate figures, and
-the partition's figures, come from this RTL: the partition is rail-13,
-built from an empty build folder (runs/rail-11-repaired-rtl.rst). The top
-on this RTL is top-19 (runs/top-19-repaired-rtl.rst), routed, extracted
-and streamed, then repaired on its routed database by Vt stages and a hold
-pass (runs/top-19-vt-eco.rst) and by a closing pass (runs/top-19-close.rst).
-Its timing figures come from the sign-off run after the closing pass
-(`build/signoff_top19d`, every check but bench, coverage and mutants, whose
-RTL is unchanged) and its final stage, made with the flow at 0d914b2; its routing, clocks and ir figures
-come from the run on the hold pass's database (`build/signoff_top19_rest`),
-since the run after the closing pass had not reached them. The rows that
+record in `runs/`. The RTL changed for seven faults at legal input at
+8237a34 (design review rows D1 to D7, runs/bench-faults-01.rst), and once
+more at a8d7b8c, where a header whose `frag_last` differs from its slot's
+now starts the match search (row D8, runs/bench-tests-05.rst). The bench,
+coverage, mutants and rate figures come from this RTL
+(`build/signoff_fn41_top`). The partition's RTL is unchanged since
+8237a34; it is rail-13, built from an empty build folder
+(runs/rail-11-repaired-rtl.rst). The top's layout figures come from top-19,
+laid out on the RTL of 8237a34, before row D8 (runs/top-19-repaired-rtl.rst),
+routed, extracted and streamed, then repaired on its routed database by Vt
+stages and a hold pass (runs/top-19-vt-eco.rst) and by a closing pass
+(runs/top-19-close.rst). Its timing figures come from the sign-off run
+after the closing pass (`build/signoff_top19d`) and its final stage, made
+with the flow at 0d914b2; its routing, clocks and ir figures come from the
+run on the hold pass's database (`build/signoff_top19_rest`). The rows that
 top-19 has not measured keep top-18's figures, built from the RTL at
-2a99da5 before the repairs (runs/top-18-eco-route.rst). top-20, the top
-built again from an empty build folder with a denser supply mesh and new
-rules for the clock tree's leaves, for top-19's ir and clock misses, had
-not finished at this landing (runs/top-20-mesh-and-clock.rst); the rows
-that name it give figures of its placement, made with the flow at 3e4b329.
-Rows
-that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
+2a99da5 (runs/top-18-eco-route.rst). top-20, the top built again with a
+denser supply mesh and new rules for the clock tree's leaves, was stopped
+after its ECO's route when the RTL changed (runs/top-20-mesh-and-clock.rst).
+top-21, the top laid out on this RTL with top-20's flow, had not finished
+at this landing (runs/top-21-header-repair.rst). Rows that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
 were not measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty. SRAM figures at the top are estimates,
 because the kit's SRAM views are typical only.
@@ -90,6 +90,20 @@ batches. The bench, coverage and mutants pass on it. The workload now runs
 a sender's traffic (fragments striped over the rails, in index and in random
 order, 20,000 cycles), and on it the placement rate misses its goal:
 2,992 against 3,100 (runs/bench-rate-02.rst).
+
+The RTL changed again at a8d7b8c for an eighth fault (review row D8). A
+header whose `frag_last` differed from its slot's was counted as a protocol
+error but sent no match request, so its message never completed and its
+held fragments kept their hold-buffer entries. Such a header now starts the
+search, and the message completes with `protocol` and the header's `peer`
+and `msg_seq`. The bench's `header_mismatch` step checks eight such messages
+and fails on the RTL before the repair. `reset_core_ready` now also reads
+each bank's completion counter after every core reset, with no counter
+clear, and catches a reset value of 1 in the bank's registered completion
+event, which no run caught before (runs/bench-tests-05.rst). On this RTL
+sign-off's bench, coverage and mutants pass (`build/signoff_fn41_top`): the
+rate figures are unchanged, and the top's draw catches 29 of 30 and 18 of
+20, as before.
 
 The partition is signed off on this RTL. rail-13, built from an empty build
 folder in the outline fixed at RTL freeze, passes its whole sign-off run (27
@@ -149,25 +163,38 @@ hold buffers, 1,106 of them on the registers' D pins, whose functional
 paths that session cannot see. Its detailed route ends with one violation
 (top-19: 23). On that route's extraction the ECO's functional stage left
 setup at -53.4 ps at SS (partition 0's `scan_in[1]`, review row C23; TNS
--199 ps), where top-19's left -6.1 ps. The ECO's route of every net had
-started when this landing was made, and the passes after it had not run.
-The partition, rebuilt first, reproduces rail-13's final figures.
+-199 ps), where top-19's left -6.1 ps. The ECO's route of every net ended
+with one violation, which the stage that routes such nets again could not
+clear: nine violations stayed between that net and its neighbours, also
+after a trial that laid the 624 nets around them again. That stage now also
+clears the nets that a stop on DRT-1231 (a pin without an access point)
+names and routes again. top-20 was stopped there when the RTL changed for
+row D8. The partition, rebuilt first, reproduces rail-13's final figures.
+
+top-21 (runs/top-21-header-repair.rst) is the top laid out on the RTL with
+row D8, with top-20's flow. Its clock stage reads no register clock pin
+over 60 ps at TT on the estimate (worst 47.4 ps), and its tree spans 509.7
+to 608.0 ps at SS. Its global route estimate reads setup at -991.2 ps at SS
+before repair, where top-20's read -168.7 ps: on the worst path three nets
+of about 50 fF, each driven across the band, add 337 to 550 ps of wire and
+slew, and slew repair buffered 510 nets and left -473.8 ps over 1,527
+endpoints. Its setup repair had not ended when this landing was made.
 
 These items are still open:
 
+- top-21's layout from its global route on, and its whole sign-off run, so
+  that the top is laid out and signed off on the RTL with row D8; its
+  global route estimate reads setup at -473.8 ps after slew repair
 - clock slew at TT: 57 register clock pins over 60 ps on top-19 (159.18 ps
-  at the worst), on the tree's leaves behind clock gates; top-20's clock
-  stage moves those leaves' buffers, and sign-off clocks on top-20 has not
-  run
+  at the worst), on the tree's leaves behind clock gates; top-21's clock
+  stage moves those leaves' buffers, and sign-off clocks has not run on it
 - static IR drop on VSS: 2.55% against 2.5% on top-19 at the die's top edge,
-  where VSS has no bump row within 34.6 um (review row C8); top-20 has the
-  denser mesh of review row C35, and sign-off ir on top-20 has not run
-- top-20's route, ECO, passes and final stage, and its whole sign-off run
+  where VSS has no bump row within 34.6 um (review row C8); top-21 has the
+  denser mesh of review row C35, and sign-off ir has not run on it
 - core_clk insertion and skew (620.1 ps and 117.6 ps at SS), and two trunk
   taps at FF
-- sign-off's routing, clocks, ir and constraint checks on the closing
-  pass's database, and a whole run with `--record` (runs/signoff.csv still
-  holds an earlier run's figures)
+- a whole sign-off run of the top with `--record`: runs/signoff.csv holds
+  the bench figures of this RTL and an earlier top run's layout figures
 - flat timing's shift hold inside the partitions (review row C26): -102.9 ps
   at SS from a FIFO's gray pointer into its synchroniser in partition 7
 - the hand-off of the top: `make handoff` stops at the top's trunk check,
@@ -194,7 +221,8 @@ runs/runs.rst.
 
 RTL freeze was declared at commit 8466ef0. After freeze an RTL change needs
 a reason from a report, a review or a failing test, recorded in `runs/`;
-the RTL changed once since, for the faults of runs/bench-faults-01.rst. The
+the RTL changed twice since, for the faults of runs/bench-faults-01.rst and
+for the fault of review row D8 (runs/bench-tests-05.rst). The
 outlines that follow from the specification's utilization were fixed at
 freeze, and the flow builds them whatever a later synthesis gives:
 
