@@ -196,13 +196,36 @@ twelve runs on the current RTL. The bench build took 353 s.
 The times are wall-clock seconds on a shared machine, against the budget
 of 40 s a run.
 
+Sign-off on the new RTL and bench
+---------------------------------
+
+Sign-off's bench, coverage and mutants checks of the top then ran on the
+RTL of a8d7b8c and this bench (``signoff run signoff/rmu_top.toml --only
+lock,design,bench,mutants,coverage --record``, ``build/signoff_fn41_top``,
+four cores), and the partition's whole run was repeated, since its bench is
+the top's (``signoff run signoff/rmu_rail.toml --record``,
+``build/signoff/rmu_rail``, four cores, 4,182 s):
+
+.. code-block:: text
+
+   rmu_top   PASS  bench      25 of 25 items passed
+             PASS  coverage   lines 99.869 %, branches 99.58 %
+             PASS  mutants    29 of 30 (24 left), 18 of 20 (106 and 109 left)
+   rmu_rail  SIGNOFF PASS rmu_rail: 27 passed
+             PASS  mutants    survivors 11, 23 and 102, as before
+
+The rate figures are unchanged (2,992 and 2,607 placements a kcycle), and
+so is every recorded figure of the partition. The top's survivors are those
+of runs/bench-mutants-03.rst and the partition's those of
+runs/bench-mutants-04.rst. ``make bench-selftest`` passed in a run of
+``.ci/run`` on a clean clone of ff1ddce.
+
 Open
 ----
 
-Sign-off (``signoff run``) and ``make bench-selftest`` were not run, and
-only seed 1 was run. In every round of ``reset_core_ready`` the eight
-descriptors queued at the reset were lost as ``desc_ready`` fell, so the
-counter is compared over the eight no-match messages alone. Whether a
-header reaches its bank in a given case is not seen at the ports, but a
-completion of M needs fragment k's replay, so a completion also shows that
-k left its rail's hold buffer.
+Only seed 1 of ``make bench`` was run. In every round of
+``reset_core_ready`` the eight descriptors queued at the reset were lost as
+``desc_ready`` fell, so the counter is compared over the eight no-match
+messages alone. Whether a header reaches its bank in a given case is not
+seen at the ports, but a completion of M needs fragment k's replay, so a
+completion also shows that k left its rail's hold buffer.

@@ -27,17 +27,21 @@ rmu_rail,setup_slack_ns,0.005298
 rmu_rail,synth_cells,11301
 rmu_rail,timed_endpoints,18240
 rmu_rail,wire_length_um,93584.3
-rmu_top,bench_cycles,10550
+rmu_top,bench_cycles,52292
 rmu_top,bench_first_pass_cycles,38
 rmu_top,bench_idle_end_ns,3501
 rmu_top,bench_idle_start_ns,501
 rmu_top,bench_last_fragment_cycles,18
-rmu_top,bench_messages_per_kcycle,463
+rmu_top,bench_messages_per_kcycle,457
 rmu_top,bench_messages_per_kcycle_posted_ahead,687
-rmu_top,bench_placements_per_kcycle,3121
-rmu_top,bench_seven_fragment_placements_per_kcycle,2676
-rmu_top,bench_window_end_ns,10183
-rmu_top,bench_window_start_ns,2183
+rmu_top,bench_placements_per_kcycle,2992
+rmu_top,bench_placements_per_kcycle_index_order,3077
+rmu_top,bench_placements_per_kcycle_random_order,2992
+rmu_top,bench_seven_fragment_placements_per_kcycle,2607
+rmu_top,bench_seven_fragment_placements_per_kcycle_index_order,2607
+rmu_top,bench_seven_fragment_placements_per_kcycle_random_order,2613
+rmu_top,bench_window_end_ns,24183
+rmu_top,bench_window_start_ns,4183
 rmu_top,cell_area_um2,11538.2
 rmu_top,core_area_um2,109739
 rmu_top,die_area_um2,111415

@@ -50,7 +50,7 @@ because the kit's SRAM views are typical only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow | rail-13 (`build/signoff_rail13c`) |
+| Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow (every recorded figure unchanged) | rail-13 (`build/signoff/rmu_rail`) |
 | Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. After the closing pass (`build/signoff_top19d`, every check but bench, coverage and mutants, whose RTL is unchanged): slack passes, setup +4.4 ps at SS (`post_valid` into the match unit's post buffer) and hold met in both modes at SS, TT and FF; electrical, drc, lvs, parasitics, power, equiv, rtl, gatesim, crossings, grid and placement pass; routing, clocks, ir and the constraint checks had not reported at this landing. On the hold pass's database (`build/signoff_top19_rest`): routing passes, the first time it reported on the top; clocks fails on clock slew at TT (159.18 ps against 60 at a bank cluster register, 57 of 13,314 pins), with port skew met; ir fails on VSS, 2.55% against 2.5% at the die's top edge (VDD 2.22%). top-20, built for these two misses, had not reached sign-off at this landing | top-19 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
 | core_clk 1.0 GHz, top | top-19 after its closing pass: sign-off setup +4.4 ps at SS, hold +14.5 ps (func SS), +4.6 ps (func FF), +1.2 ps (shift SS), met in both modes at every corner; the final stage +5.5 ps at SS, hold +14.5 ps (SS), +4.6 ps (FF). After its Vt stages and hold pass: sign-off -15.9 ps at SS on 2 endpoints; the final stage -18.8 ps over 3 (TNS -31.8 ps). Before them, final stage (extracted): setup -47.7 ps at SS over 75 endpoints (TNS -0.74 ns), hold +0.7 ps (SS), +4.6 ps (FF); its ECO had repaired the first route's extraction from -88.2 ps to -6.1 ps before the ECO's route laid every net again. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns), hold +4.5 ps (SS), -0.5 ps (FF); before its ECO -120.9 ps over 304 endpoints (top-17: -115.4 ps over 711) | top-19, top-18 |
@@ -61,7 +61,7 @@ because the kit's SRAM views are typical only.
 | Bank path, matched fragment to completion, at most 10 core cycles | 9 cycles from the partition's lookup register (`make bench`, `FIGURE bank_path_cycles`); in sign-off, 16.6 to 17.5 from the descriptor's rx edge, crossing included, against 22 | bench-probes-01 |
 | First pass, header lookup to completion of a one-fragment message, budget 29 and at most 32 core cycles | 29 cycles (`make bench`, `FIGURE first_pass_lookup_cycles`); in sign-off, 36.7 to 37.4 from the descriptor's rx edge, against 44 | bench-probes-01 |
 | Coverage of lines and branches, at least 90% | 99.87% and 99.58% over the whole RTL (sign-off coverage) | this landing's RTL |
-| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); 28 of 30, 19 of 20 (partition draw: 23 and 102 cannot act at the specified clock ratio, and 11, which shifts one reset's wake by a cycle, has no test) | bench-mutants-03, bench-mutants-04, rail-13 |
+| Mutants caught, all modules and control (at least 26 of 30, 14 of 20) | 29 of 30, 18 of 20 (top draw, the three left shown equivalent); 28 of 30, 19 of 20 (partition draw: 23 and 102 cannot act at the specified clock ratio, and 11, which shifts one reset's wake by a cycle, has no test) | bench-mutants-03, bench-mutants-04, bench-tests-05, rail-13 |
 | Cells: partition 22,000 and top's own 116,000 at most (planned sizes corrected at first synthesis) | 11,301 synthesized per partition (rail-10: 10,986); 59,604 synthesized at the top (top-18: 58,295), 82,062 placed after the global route | rail-13, top-19 |
 | Utilization: partition 58%, top 52% (within 2 points) | 59.2% routed in the outline fixed at RTL freeze; 51.8% at the top, routed | rail-13, top-14 |
 | Channels between partitions at most 10 um | 7.72 to 8.15 um | top-14 |
@@ -107,9 +107,10 @@ rate figures are unchanged, and the top's draw catches 29 of 30 and 18 of
 
 The partition is signed off on this RTL. rail-13, built from an empty build
 folder in the outline fixed at RTL freeze, passes its whole sign-off run (27
-checks) and every layout check (runs/rail-11-repaired-rtl.rst). Its whole
-run was repeated on this landing's bench and passes again (27 checks,
-`build/signoff_rail13c`). The bench now checks the order in which a rail's
+checks) and every layout check (runs/rail-11-repaired-rtl.rst). Its bench
+is the top's, around the partition's instance, so its whole run was
+repeated on this landing's RTL and bench, and passes again (27 checks,
+`build/signoff/rmu_rail`, every recorded figure unchanged). The bench now checks the order in which a rail's
 replayed fragments leave its place port (`placement_burst`), which catches
 the partition draw's mutant 4, so that draw gives 28 of 30 and 19 of 20.
 Mutants 23 and 102 act only with six or seven placements waiting in a rail,
