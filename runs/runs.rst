@@ -529,12 +529,12 @@ before a clock tree exists.
      - ``bench-tests-05.rst``
    * - top-21
      - rmu_top
-     - the RTL with review row D8 on top-20's flow; through the clock stage,
-       global route repair running at this landing
+     - the RTL with review row D8 on top-20's flow; through the global
+       route and its repair at this landing
      - -130.4 (placement GR); -69.6 (clock stage); -991.2 (GR before repair),
-       -473.8 after slew repair
-     - -13,719 (clock stage); -226,379 after slew repair
-     - +4.0 SS, -2.6 FF (clock stage)
+       -226.8 (GR after repair)
+     - -13,719 (clock stage); -13,241 (GR after repair)
+     - +4.0 SS, -2.6 FF (clock stage); -35.3 SS, -39.9 FF before the GR's hold rounds
      - 0 (placement GR)
      - not run
      - 74,345 placed cells, 52%

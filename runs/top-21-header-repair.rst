@@ -32,6 +32,9 @@ The build so far
    clock slew at TT, estimate         0 of 13,314 register clock pins over 60 ps, worst 47.4 ps
    global route, before repair        SS -991.2 ps, TNS -189,059 ps; FF -354.1 ps; hold -78.9 / -91.6 ps
    global route, after slew repair    1,052 buffers on 510 nets (top-20: 214 on 142); SS -473.8 ps, 1,527 endpoints
+   global route, after setup repair   SS -226.8 ps, TNS -13,241 ps; FF -36.3 ps; hold -35.3 / -39.9 ps
+                                      (top-20: SS -131.2 ps, TNS -3,046 ps; FF +20.0 ps)
+   hold buffers at global route       1,345 endpoints in three rounds; 104 left for want of setup room
 
 The clock stage's figures are close to top-20's. Its latest register stands
 at 608.0 ps, 8.9 ps later than top-20's, and over the plan's 600.
@@ -46,15 +49,26 @@ wire and slew. On the clock stage's database those three nets span 28 to
 32 um between their pins (bounding boxes within x = 224 to 262 um and y =
 93 to 108 um), so their 46 to 52 fF come from the global routes, which
 take them far around that part of the band. top-20's last route violations
-sat about 15 um above it (x = 238 to 264 um, y = 121 to 128 um). Slew repair buffered 510 nets and left setup at -473.8 ps over 1,527
-endpoints, and setup repair had started when this record was written.
+sat about 15 um above it (x = 238 to 264 um, y = 121 to 128 um).
+
+A second session repeated the global route on the clock stage's database
+with the stage's layer adjustments and listed those nets' guides. It read
+no constraints, so the clock nets were routed as signal nets. The router
+needed 26 or more of its extra iterations to remove overflow (the global
+route of top-21's placement needed 11, and top-20's 8), and then reported
+none, with 1,317,473 um of wire. It removes overflow by detours: the 2-pin net
+from the OA222 gate at x = 261.0 um to the OA211 gate at x = 232.5 um, 28 um
+apart at y = 93.5 um, has 53 guide boxes over 307.8 um, on M2 and M3 with a
+few on M4, reaching down to y = 10.3 um between the partitions. Slew repair
+buffered 510 nets and left setup at -473.8 ps over 1,527 endpoints; setup
+repair then reached -226.8 ps (TNS -13.2 ns), far from top-20's -131.2 ps.
 
 Not run at this landing
 -----------------------
 
-The global route's setup and hold repair had not ended, and the stages
-after it (the scan clock and shift hold stages, the detailed route, the ECO
-and its passes, the final stage, the layout checks and every sign-off check
-of top-21) had not run. The global route's congestion map of that region
-was not read: the stage's log does not print the router's congestion
-report.
+The stages after the global route (the scan clock and shift hold stages,
+the detailed route, the ECO and its passes, the final stage, the layout
+checks and every sign-off check of top-21) had not run. The congestion map
+of that part of the band was not drawn, and what crowds its lower layers
+there (cells, the regfiles' blockages or the grid) was not measured. The
+stage's own log does not print the router's congestion report.

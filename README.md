@@ -177,15 +177,19 @@ row D8, with top-20's flow. Its clock stage reads no register clock pin
 over 60 ps at TT on the estimate (worst 47.4 ps), and its tree spans 509.7
 to 608.0 ps at SS. Its global route estimate reads setup at -991.2 ps at SS
 before repair, where top-20's read -168.7 ps: on the worst path three nets
-of about 50 fF, each driven across the band, add 337 to 550 ps of wire and
-slew, and slew repair buffered 510 nets and left -473.8 ps over 1,527
-endpoints. Its setup repair had not ended when this landing was made.
+of about 50 fF add 337 to 550 ps of wire and slew. Those nets span about
+30 um on the placement, and the global router takes them far around a
+crowded part of the band to remove overflow: one 2-pin net of 28 um has
+307.8 um of guides. After repair the global route reads -226.8 ps at SS
+(TNS -13.2 ns), against top-20's -131.2 ps (TNS -3.0 ns), and the detailed
+route has not started.
 
 These items are still open:
 
 - top-21's layout from its global route on, and its whole sign-off run, so
   that the top is laid out and signed off on the RTL with row D8; its
-  global route estimate reads setup at -473.8 ps after slew repair
+  global route reads setup at -226.8 ps at SS after repair, on detours
+  around a crowded part of the band whose cause was not measured
 - clock slew at TT: 57 register clock pins over 60 ps on top-19 (159.18 ps
   at the worst), on the tree's leaves behind clock gates; top-21's clock
   stage moves those leaves' buffers, and sign-off clocks has not run on it
