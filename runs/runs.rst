@@ -533,8 +533,8 @@ before a clock tree exists.
        route and its repair at this landing
      - -130.4 (placement GR); -69.6 (clock stage); -991.2 (GR before repair),
        -226.8 (GR after repair)
-     - -13,719 (clock stage); -13,241 (GR after repair)
-     - +4.0 SS, -2.6 FF (clock stage); -35.3 SS, -39.9 FF before the GR's hold rounds
+     - -13,719 (clock stage); -13,239 (GR after repair)
+     - +4.0 SS, -2.6 FF (clock stage); -2.3 SS, -23.9 FF (GR)
      - 0 (placement GR)
      - not run
      - 74,345 placed cells, 52%

@@ -32,9 +32,10 @@ The build so far
    clock slew at TT, estimate         0 of 13,314 register clock pins over 60 ps, worst 47.4 ps
    global route, before repair        SS -991.2 ps, TNS -189,059 ps; FF -354.1 ps; hold -78.9 / -91.6 ps
    global route, after slew repair    1,052 buffers on 510 nets (top-20: 214 on 142); SS -473.8 ps, 1,527 endpoints
-   global route, after setup repair   SS -226.8 ps, TNS -13,241 ps; FF -36.3 ps; hold -35.3 / -39.9 ps
-                                      (top-20: SS -131.2 ps, TNS -3,046 ps; FF +20.0 ps)
+   global route (grt_slack.txt)       SS -226.8 ps, TNS -13,239 ps, hold -2.3 ps; FF -36.3 ps, hold -23.9 ps
+                                      (top-20: SS -131.2 ps, TNS -3,130 ps, hold +10.2 ps; FF +20.0 ps, hold -12.2 ps)
    hold buffers at global route       1,345 endpoints in three rounds; 104 left for want of setup room
+   cells after global route           82,423, SLVT 6.1% (top-20: 82,597, 6.2%)
 
 The clock stage's figures are close to top-20's. Its latest register stands
 at 608.0 ps, 8.9 ps later than top-20's, and over the plan's 600.
