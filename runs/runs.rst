@@ -530,7 +530,8 @@ before a clock tree exists.
    * - top-21
      - rmu_top
      - the RTL with review row D8 on top-20's flow; through the global
-       route and its repair at this landing
+       route, the shift hold stage and the SRAM clearance, stopped before
+       the detailed route
      - -130.4 (placement GR); -69.6 (clock stage); -991.2 (GR before repair),
        -226.8 (GR after repair)
      - -13,719 (clock stage); -13,239 (GR after repair)

@@ -36,6 +36,8 @@ The build so far
                                       (top-20: SS -131.2 ps, TNS -3,130 ps, hold +10.2 ps; FF +20.0 ps, hold -12.2 ps)
    hold buffers at global route       1,345 endpoints in three rounds; 104 left for want of setup room
    cells after global route           82,423, SLVT 6.1% (top-20: 82,597, 6.2%)
+   shift hold (grt_shift_slack.txt)   2,869 buffers at endpoints; +17.4 ps (SS), -2.5 ps (FF) (top-20: 2,776, +16.1 / +8.7 ps)
+   SRAM clearance                     1,980 cells moved out of the SRAMs' halo
 
 The clock stage's figures are close to top-20's. Its latest register stands
 at 608.0 ps, 8.9 ps later than top-20's, and over the plan's 600.
@@ -67,9 +69,11 @@ repair then reached -226.8 ps (TNS -13.2 ns), far from top-20's -131.2 ps.
 Not run at this landing
 -----------------------
 
-The stages after the global route (the scan clock and shift hold stages,
-the detailed route, the ECO and its passes, the final stage, the layout
-checks and every sign-off check of top-21) had not run. The congestion map
-of that part of the band was not drawn, and what crowds its lower layers
-there (cells, the regfiles' blockages or the grid) was not measured. The
-stage's own log does not print the router's congestion report.
+The build was stopped at the start of the detailed route, with
+``5_2_clearance.odb`` saved, since the global route left setup far from
+met. The detailed route, the ECO and its passes, the final stage, the
+layout checks and every sign-off check of top-21 had not run. The
+congestion map of that part of the band was not drawn, and what crowds its
+lower layers there (cells, the regfiles' blockages or the grid) was not
+measured. The stage's own log does not print the router's congestion
+report.

@@ -181,8 +181,8 @@ of about 50 fF add 337 to 550 ps of wire and slew. Those nets span about
 30 um on the placement, and the global router takes them far around a
 crowded part of the band to remove overflow: one 2-pin net of 28 um has
 307.8 um of guides. After repair the global route reads -226.8 ps at SS
-(TNS -13.2 ns), against top-20's -131.2 ps (TNS -3.0 ns), and the detailed
-route has not started.
+(TNS -13.2 ns), against top-20's -131.2 ps (TNS -3.0 ns). The build was
+stopped before the detailed route.
 
 These items are still open:
 
