@@ -1025,3 +1025,21 @@ measures it.
        32 register clock pins over 60 ps at TT on the estimate (up to
        107.6 ps) before, none after (``runs/top-20-mesh-and-clock.rst``);
        sign-off clocks on top-20 is planned
+   * - C37
+     - top-21's first global route after the clock tree overflowed by
+       9,818 horizontal tracks in the regfile row before its extra
+       iterations (top-20: 6,358), nearly all over the three middle pairs
+       of regfiles, where only M6 runs east and west. The placer had put
+       bank logic in the tiles' columns beside the regfiles, on both sides
+       of the back-to-back pairs, and pulled the banks toward the middle of
+       the cluster. The router removed the overflow by detours of up to
+       300 um, and its estimate read -991.2 ps before repair.
+     - medium
+     - A soft blockage over each tile's column, from the regfiles' lower
+       edge to the core's top, keeps the global placer's cells below the
+       regfile row (``flow/top/global_place.tcl``). Holding each bank's
+       logic in its own tile was tried and dropped: wire grew 76% and
+       slack with ideal clocks fell to -164.7 ps.
+     - top-22's placement (``runs/top-22-bank-columns.rst``): 2,582 cells
+       in the columns against 13,279, 5 overflow iterations against 11,
+       and a global route estimate of -76.2 ps against -130.4 ps

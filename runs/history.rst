@@ -194,3 +194,12 @@ step that fails before the repair and a counter check after each core reset
 global route estimate read setup far worse than top-20's, on nets that the
 global routes take around a crowded part of the band
 (runs/top-21-header-repair.rst).
+
+A congestion report of the first global route, before the router's extra
+iterations, showed where: over the three middle pairs of bank regfiles,
+where only M6 runs east and west, and the placer had put bank logic on both
+sides of each pair. Holding each bank's logic inside its own tile cost too
+much wire and slack, so top-22 only keeps the placer's cells out of the
+tiles' columns beside the regfiles (review row C37). Its placement's global
+route estimate read -76.2 ps, against top-21's -130.4 ps
+(runs/top-22-bank-columns.rst).

@@ -540,3 +540,14 @@ before a clock tree exists.
      - not run
      - 74,345 placed cells, 52%
      - ``top-21-header-repair.rst``
+   * - top-22
+     - rmu_top
+     - top-21's netlist with soft blockages over the bank tiles' columns
+       beside the regfiles (review row C37); from the global placement on
+     - -76.2 (placement GR)
+     - -2,544 (placement GR)
+     - not run
+     - 0 (placement GR)
+     - not run
+     - 74,955 placed cells, 52%
+     - ``top-22-bank-columns.rst``
