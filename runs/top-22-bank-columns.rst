@@ -105,8 +105,48 @@ Results
    placement global route           5 overflow iterations (top-21: 11), 1,128,437 um, no overflow
                                     core_clk -76.2 ps, TNS -2,544 ps, 216 endpoints
                                     (top-21: -130.4 ps, TNS -15,642 ps; top-20: -79.0 ps)
+   scan                             chains 16 and 17, 13,169 and 141 flops (as top-21)
+   clock stage (cts_slack.txt)      SS setup -77.3 ps, TNS -13,069 ps; hold +4.4 ps (SS), +2.0 ps (FF)
+   core_clk tree (cts_tree.txt)     507.7 to 585.8 ps at SS (mean 541.3), skew 78.1 ps; FF skew 54.0 ps
+                                    (top-21: 509.7 to 608.0 ps, skew 98.3 ps)
+   trunk taps, placed               within 11.2 ps of plan at SS; banks -18.7 ps and band -21.8 ps at FF
+   clock stage                      2,270 s (top-21: 2,466 s)
+   global route, before repair      SS -209.2 ps, TNS -48,171 ps; FF -9.2 ps; hold -66.2 / -72.9 ps
+                                    (top-21: SS -991.2 ps, TNS -189,059 ps; top-20: -168.7 ps)
+   global route, slew repair        103 buffers on 76 nets (top-21: 1,052 on 510)
+   global route (grt_slack.txt)     SS -162.5 ps, TNS -5,671 ps, hold +8.7 ps; FF -7.5 ps, hold -13.2 ps
+                                    (top-21: SS -226.8 ps, TNS -13,239 ps; top-20: -131.2 ps, TNS -3,130 ps)
+   core_clk tree on global routes   553.0 to 647.6 ps at SS, skew 94.6 ps (top-21: 548.2 to 718.9, 170.8)
+   hold buffers at global route     1,349 in four rounds; 30 endpoints left for want of setup room
+   cells after global route         82,264, SLVT 5.3%
+   global route stage               4,367 s
+
+The first global route of the clock stage's database, repeated as for
+top-20 and top-21 above, overflowed by 8,118 horizontal tracks before the
+router's extra iterations (top-21: 15,726; top-20: 11,747), most of what
+remains at the partitions' north edge. It also overflowed by 4,263 vertical
+tracks, on eleven nets that it first took straight up over partitions 6 and 7,
+in gcells where the report gives no vertical capacity. The stage's own
+route runs the router's extra iterations; its log does not print the
+router's final report, and the demand map of its guides has no tile over
+its tracks.
+
+After setup repair on the global routes, the two worst paths run from the
+scan inputs of partitions 0 and 1, at the east end of the south edge, to
+the partitions at the west end (review row C23): ``scan_in[1]`` into
+``u_rail0`` at -162.5 ps through five buffers of 84 to 114 ps, and
+``scan_in[3]`` into ``u_rail1`` at -127.1 ps. The worst path inside the
+top, from ``u_match.relaunch_valid`` to ``u_match.issue_snapshot[0]``,
+reads -60.9 ps. The detailed route was started on these figures, as for
+top-20 (-131.2 ps), whose ECO passes brought the same scan path to -53.4 ps.
 
 The placement stage's demand map (``make top-maps``) no longer shows the
 regfile row crowded: the band's densest wiring now lies along the row's
-lower edge, where every routing layer is free
+lower edge, where every routing layer is open to it
 (``runs/maps/top-21-place-demand.png``, ``runs/maps/top-22-place-demand.png``).
+The same holds on the global route stage's guides
+(``runs/maps/top-21-grt-demand.png``, ``runs/maps/top-22-grt-demand.png``).
+Each map is drawn by ``flow/top/maps.tcl`` and ``flow/top/maps.py`` from the
+stage's database, in tiles of ten gcells: the guides on M2 to M7 over the
+tracks that the tile's layers hold, from white (none) through yellow to red
+(all).

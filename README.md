@@ -42,8 +42,10 @@ top-19 has not measured keep top-18's figures, built from the RTL at
 2a99da5 (runs/top-18-eco-route.rst). top-20, the top built again with a
 denser supply mesh and new rules for the clock tree's leaves, was stopped
 after its ECO's route when the RTL changed (runs/top-20-mesh-and-clock.rst).
-top-21, the top laid out on this RTL with top-20's flow, had not finished
-at this landing (runs/top-21-header-repair.rst). Rows that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
+top-21, the top laid out on this RTL with top-20's flow, was stopped before
+its detailed route (runs/top-21-header-repair.rst), and top-22, its netlist
+placed again with the bank tiles' columns kept clear, had reached its
+detailed route at this landing (runs/top-22-bank-columns.rst). Rows that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
 were not measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty. SRAM figures at the top are estimates,
 because the kit's SRAM views are typical only.
@@ -51,7 +53,7 @@ because the kit's SRAM views are typical only.
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Partition sign-off (`signoff run signoff/rmu_rail.toml`) | SIGNOFF PASS, 27 checks, on this landing's RTL, bench and flow (every recorded figure unchanged) | rail-13 (`build/signoff/rmu_rail`) |
-| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. After the closing pass (`build/signoff_top19d`, every check but bench, coverage and mutants, whose RTL is unchanged): slack passes, setup +4.4 ps at SS (`post_valid` into the match unit's post buffer) and hold met in both modes at SS, TT and FF; electrical, drc, lvs, parasitics, power, equiv, rtl, gatesim, crossings, grid and placement pass; routing, clocks, ir and the constraint checks had not reported at this landing. On the hold pass's database (`build/signoff_top19_rest`): routing passes, the first time it reported on the top; clocks fails on clock slew at TT (159.18 ps against 60 at a bank cluster register, 57 of 13,314 pins), with port skew met; ir fails on VSS, 2.55% against 2.5% at the die's top edge (VDD 2.22%). top-21, which carries top-20's fixes for these two misses and the RTL with review row D8, had not reached sign-off at this landing | top-19 |
+| Top sign-off (`signoff run signoff/rmu_top.toml`) | not signed off. After the closing pass (`build/signoff_top19d`, every check but bench, coverage and mutants, whose RTL is unchanged): slack passes, setup +4.4 ps at SS (`post_valid` into the match unit's post buffer) and hold met in both modes at SS, TT and FF; electrical, drc, lvs, parasitics, power, equiv, rtl, gatesim, crossings, grid and placement pass; routing, clocks, ir and the constraint checks had not reported at this landing. On the hold pass's database (`build/signoff_top19_rest`): routing passes, the first time it reported on the top; clocks fails on clock slew at TT (159.18 ps against 60 at a bank cluster register, 57 of 13,314 pins), with port skew met; ir fails on VSS, 2.55% against 2.5% at the die's top edge (VDD 2.22%). top-22, which carries top-20's fixes for these two misses and the RTL with review row D8, had not reached sign-off at this landing | top-19 |
 | core_clk 1.0 GHz, partition, setup and hold after extraction | sign-off: setup +5.3 ps at SS (`flush_hold` into its pin register against its port budget), outputs +6.9 ps; hold +4.7 ps (func FF), +0.3 ps (shift SS); the flow's final stage +4.4 ps and +12.1 ps at SS | rail-13 |
 | core_clk 1.0 GHz, top | top-19 after its closing pass: sign-off setup +4.4 ps at SS, hold +14.5 ps (func SS), +4.6 ps (func FF), +1.2 ps (shift SS), met in both modes at every corner; the final stage +5.5 ps at SS, hold +14.5 ps (SS), +4.6 ps (FF). After its Vt stages and hold pass: sign-off -15.9 ps at SS on 2 endpoints; the final stage -18.8 ps over 3 (TNS -31.8 ps). Before them, final stage (extracted): setup -47.7 ps at SS over 75 endpoints (TNS -0.74 ns), hold +0.7 ps (SS), +4.6 ps (FF); its ECO had repaired the first route's extraction from -88.2 ps to -6.1 ps before the ECO's route laid every net again. top-18 after its ECO, final stage (extracted): setup -32.6 ps at SS over 84 endpoints (TNS -0.78 ns), hold +4.5 ps (SS), -0.5 ps (FF); before its ECO -120.9 ps over 304 endpoints (top-17: -115.4 ps over 711) | top-19, top-18 |
 | Partition detailed route, DRC, LVS | 0 router violations (1,515 s); signoff drc, lvs and routing pass | rail-13 |
@@ -71,7 +73,7 @@ because the kit's SRAM views are typical only.
 | Each regional clock gate at most 350 ps (about 300 ps) ahead of its flops | partition gate 240.8 ps at SS, 133.5 ps at FF; bank gate 325.9 ps at SS, 181.9 ps at FF; match gate 307.8 ps and 169.6 ps (`make top-layout-checks`; top-17: bank gate 343.3 ps) | rail-13, top-19 |
 | rx_clk insertion at most 600 ps, skew 80 ps | 302.3 ps, 18.0 ps of skew at SS (routed partition); 343.7 to 345.6 ps at the top | rail-13, top-12 |
 | Idle standard-cell power at most 15% of full load | 14.64% at TT on top-19's routed and extracted top after its closing pass (`make idle-power`; 8.603 of 58.768 mW); top-18 read 15.36% on the old window (8.609 of 56.034 mW) | top-19, top-18 |
-| Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top-19 on its hold pass's database (sign-off ir): VDD 2.22%, VSS 2.55%, not met, at the die's top edge, where the nearest VSS bump row is 34.6 um away (VDD's 14.6 um); the early run on top-15's placement read 1.64% (VDD) and 2.19% (VSS). With the denser M8 and M9 mesh of top-20 the early run on its placement reads 1.19% and 1.47%; sign-off ir has not run on top-20 or top-21 | rail-13, top-19, top-15, top-20 |
+| Static IR drop: partition 0.5%, top 2.5% | 0.23% on VDD and 0.26% on VSS (partition, signoff ir); top-19 on its hold pass's database (sign-off ir): VDD 2.22%, VSS 2.55%, not met, at the die's top edge, where the nearest VSS bump row is 34.6 um away (VDD's 14.6 um); the early run on top-15's placement read 1.64% (VDD) and 2.19% (VSS). With the denser M8 and M9 mesh of top-20 the early run on its placement reads 1.19% and 1.47%; sign-off ir has not run on top-20, top-21 or top-22 | rail-13, top-19, top-15, top-20 |
 | Scan shift simulation through every chain | both partition chains (1,969 and 2,459 flops) shift with no mismatch on rail-13's routed netlist; the top's chains 16 and 17 (13,169 and 141 flops) on top-19's final netlist after its closing pass (`make top-scan-test`, 1,059 s); each self-test catches a broken link (partition: rail-07's scan database; top: top-12's) | rail-13, rail-07, top-19, top-12 |
 | Four-state simulation: no control output unknown after reset | 0 of 31 control outputs unknown over 1,001 cycles (`make fourstate` on this landing's RTL) | this landing's RTL |
 | Flat timing across the hierarchy | top-19 after its closing pass, with rail-13 (`make flat-timing`, the clock gates timed): func SS setup +5.8 ps, hold +7.3 ps; func FF hold -1.1 ps (partition 0's lkp_data register into the cluster's lane_q); shift hold -102.9 ps at SS and -37.0 ps at FF inside the partitions, the worst in partitions 5 to 7, from a FIFO's gray pointer into its synchroniser (review rows C26, C33); core_clk insertion 620.1 ps, flat skew 142.6 ps. Not met; the same figures as after the Vt stages and hold pass | top-19, rail-13 |
@@ -184,17 +186,32 @@ crowded part of the band to remove overflow: one 2-pin net of 28 um has
 (TNS -13.2 ns), against top-20's -131.2 ps (TNS -3.0 ns). The build was
 stopped before the detailed route.
 
+top-22 (runs/top-22-bank-columns.rst) is top-21's netlist placed again with
+the bank tiles' columns beside the regfiles kept clear (review row C37).
+The router's congestion report before its extra iterations showed top-21's
+crowding over the three middle pairs of bank regfiles, where only M6 runs
+east and west and the placer had put bank logic on both sides of each pair:
+9,818 tracks of horizontal overflow there (top-20: 6,358). A soft blockage
+over each tile's column, from the regfiles' lower edge up, keeps the
+placer's cells below the regfile row. On top-22 that overflow falls to
+8,118 in all (top-21: 15,726), the placement's global route estimate reads
+-76.2 ps (top-21: -130.4 ps), and the clock stage's tree spans 507.7 to
+585.8 ps at SS. After repair its global route reads -162.5 ps at SS (TNS
+-5.7 ns) on the scan input of partition 0 (review row C23), and -60.9 ps on
+the worst path inside the top. Its detailed route was started at this
+landing.
+
 These items are still open:
 
-- top-21's layout from its global route on, and its whole sign-off run, so
-  that the top is laid out and signed off on the RTL with row D8; its
-  global route reads setup at -226.8 ps at SS after repair, on detours
-  around a crowded part of the band whose cause was not measured
+- top-22's layout from its detailed route on (the ECO and its passes, the
+  final stage) and its whole sign-off run, so that the top is laid out and
+  signed off on the RTL with row D8; its global route reads setup at
+  -162.5 ps at SS after repair, on the scan input of partition 0
 - clock slew at TT: 57 register clock pins over 60 ps on top-19 (159.18 ps
-  at the worst), on the tree's leaves behind clock gates; top-21's clock
+  at the worst), on the tree's leaves behind clock gates; top-22's clock
   stage moves those leaves' buffers, and sign-off clocks has not run on it
 - static IR drop on VSS: 2.55% against 2.5% on top-19 at the die's top edge,
-  where VSS has no bump row within 34.6 um (review row C8); top-21 has the
+  where VSS has no bump row within 34.6 um (review row C8); top-22 has the
   denser mesh of review row C35, and sign-off ir has not run on it
 - core_clk insertion and skew (620.1 ps and 117.6 ps at SS), and two trunk
   taps at FF
