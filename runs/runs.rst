@@ -543,10 +543,14 @@ before a clock tree exists.
    * - top-22
      - rmu_top
      - top-21's netlist with soft blockages over the bank tiles' columns
-       beside the regfiles (review row C37); from the global placement on
-     - -76.2 (placement GR)
-     - -2,544 (placement GR)
-     - not run
+       beside the regfiles (review row C37); from the global placement
+       through the global route, the shift hold stage and the SRAM
+       clearance; the detailed route stopped unfinished
+     - -76.2 (placement GR); -77.3 (clock stage); -209.2 (GR before
+       repair), -162.5 (GR after repair)
+     - -2,544 (placement GR); -13,069 (clock stage); -5,671 (GR after
+       repair)
+     - +4.4 SS, +2.0 FF (clock stage); +8.7 SS, -13.2 FF (GR)
      - 0 (placement GR)
      - not run
      - 74,955 placed cells, 52%

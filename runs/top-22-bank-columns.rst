@@ -120,6 +120,9 @@ Results
    hold buffers at global route     1,349 in four rounds; 30 endpoints left for want of setup room
    cells after global route         82,264, SLVT 5.3%
    global route stage               4,367 s
+   shift hold (grt_shift_slack.txt) 2,312 buffers at endpoints; +15.0 ps (SS), +15.0 ps (FF)
+                                    (top-21: 2,869, +17.4 / -2.5 ps)
+   SRAM clearance                   1,357 cells moved out of the SRAMs' halo (top-21: 1,980)
 
 The first global route of the clock stage's database, repeated as for
 top-20 and top-21 above, overflowed by 8,118 horizontal tracks before the
@@ -150,3 +153,14 @@ Each map is drawn by ``flow/top/maps.tcl`` and ``flow/top/maps.py`` from the
 stage's database, in tiles of ten gcells: the guides on M2 to M7 over the
 tracks that the tile's layers hold, from white (none) through yellow to red
 (all).
+
+Not run at this landing
+-----------------------
+
+The detailed route (``5_3_route``, fourteen threads) started from the SRAM
+clearance's database and was still in its first pass when this landing was
+made; it stopped with the session and starts again from that database. Its
+first pass ran at about half top-20's pace (90% with 39,974 violations after
+21.6 minutes, where top-20's reached 90% with 36,702 after 11.8). The ECO
+and its passes, the final stage, the layout checks and every sign-off check
+of top-22 have not run.

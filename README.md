@@ -44,8 +44,8 @@ denser supply mesh and new rules for the clock tree's leaves, was stopped
 after its ECO's route when the RTL changed (runs/top-20-mesh-and-clock.rst).
 top-21, the top laid out on this RTL with top-20's flow, was stopped before
 its detailed route (runs/top-21-header-repair.rst), and top-22, its netlist
-placed again with the bank tiles' columns kept clear, had reached its
-detailed route at this landing (runs/top-22-bank-columns.rst). Rows that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
+placed again with the bank tiles' columns kept clear, had passed its global
+route at this landing (runs/top-22-bank-columns.rst). Rows that name top-17, top-15, top-14, top-13 or top-12 come from those runs and
 were not measured again. Timing is at SS (0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty. SRAM figures at the top are estimates,
 because the kit's SRAM views are typical only.
@@ -198,13 +198,13 @@ placer's cells below the regfile row. On top-22 that overflow falls to
 -76.2 ps (top-21: -130.4 ps), and the clock stage's tree spans 507.7 to
 585.8 ps at SS. After repair its global route reads -162.5 ps at SS (TNS
 -5.7 ns) on the scan input of partition 0 (review row C23), and -60.9 ps on
-the worst path inside the top. Its detailed route was started at this
-landing.
+the worst path inside the top. Its detailed route was running when this
+landing was made, and stopped with it.
 
 These items are still open:
 
-- top-22's layout from its detailed route on (the ECO and its passes, the
-  final stage) and its whole sign-off run, so that the top is laid out and
+- top-22's layout from its detailed route on (the route, the ECO and its
+  passes, the final stage) and its whole sign-off run, so that the top is laid out and
   signed off on the RTL with row D8; its global route reads setup at
   -162.5 ps at SS after repair, on the scan input of partition 0
 - clock slew at TT: 57 register clock pins over 60 ps on top-19 (159.18 ps
