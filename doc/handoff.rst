@@ -340,7 +340,7 @@ The top is 588.65 x 189.27 um (core 586.49 x 187.11 um) and routes signals
 on M2 to M7. The eight partitions stand in a row above a 10 um south strip,
 rail r's partition above rail r's pins, with channels of 7.72 to 8.15 um
 between them (top-12). The bank cluster's sixteen regfiles line the north
-edge above partitions 2 to 5, and the match unit's five macros stand above
+edge above partitions 1 to 6, and the match unit's five macros stand above
 partitions 6 and 7. The 60 um east region, east of partition 7, holds the
 posted-receive input, the completion output, the configuration unit and the
 ``cfg_clk`` tree. The south strip carries the pin buffers, the clock

@@ -805,9 +805,11 @@ top-02).
      - eight partitions of about 58 x 78 um, 8 um channels, partition r
        under rail r's pins
    * - Bank cluster
-     - above partitions 2 to 5
+     - above partitions 1 to 6 (x 67.9 to 442.3 um)
      - eight bank tiles, each two regfiles mirrored to face the bank logic
-       between them
+       between them; the placer keeps its cells out of the column between
+       a tile's regfiles, so that nets reach the regfile pins from below
+       rather than across the regfile row (review row C37)
    * - Match unit
      - above partitions 6 and 7
      - four posted-receive macros as two facing pairs, the epoch regfile,
