@@ -158,9 +158,10 @@ Not run at this landing
 -----------------------
 
 The detailed route (``5_3_route``, fourteen threads) started from the SRAM
-clearance's database and was still in its first pass when this landing was
-made; it stopped with the session and starts again from that database. Its
-first pass ran at about half top-20's pace (90% with 39,974 violations after
-21.6 minutes, where top-20's reached 90% with 36,702 after 11.8). The ECO
+clearance's database and was stopped in its first pass, since at its pace
+it could not end before this landing: 90% of that pass with 39,974
+violations after 21.6 minutes, where top-20's reached 90% with 36,702 after
+11.8, and top-20's whole route took 59 minutes. It starts again from the
+SRAM clearance's database. The ECO
 and its passes, the final stage, the layout checks and every sign-off check
 of top-22 have not run.

@@ -198,8 +198,8 @@ placer's cells below the regfile row. On top-22 that overflow falls to
 -76.2 ps (top-21: -130.4 ps), and the clock stage's tree spans 507.7 to
 585.8 ps at SS. After repair its global route reads -162.5 ps at SS (TNS
 -5.7 ns) on the scan input of partition 0 (review row C23), and -60.9 ps on
-the worst path inside the top. Its detailed route was running when this
-landing was made, and stopped with it.
+the worst path inside the top. Its detailed route was started and then
+stopped in its first pass, since it could not end before this landing.
 
 These items are still open:
 
